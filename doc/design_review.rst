@@ -1,0 +1,182 @@
+Design review
+=============
+
+This table keeps the faults that were found when the plan was worked through
+with concrete cases before any design work. Each row gives the failing case,
+its severity, the fix that the specification now carries, and the test or run
+that covers it. Engine tests carry their ``ctest`` names, and a part marked
+open has no test or run in the repository yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Before hold repair a store-data flop into an SRAM's ``A_DIN`` shows
+       −0.18 ns of hold at the fast corner. A fixed hold margin then asked
+       for a 0.42 ns SRAM advance or reported a conflict that one delay cell
+       later fixes. In the trim step, two met holds of 3 and 4 ps became
+       infeasible at zero shift once a 20 to 30 ps margin was subtracted.
+     - high
+     - A hold term may not fall below ``min(SLACK, 0) − ROOM``, so zero
+       shift is always feasible. At the schedule step the room is what the
+       stock repair can pad without breaking setup, charged as area. A
+       negative cycle among hard terms is an export defect.
+     - ``engine.review1_prerepair_hold`` and
+       ``engine.review1_met_hold_small``. Open: hold buffer count and area
+       of the full-size run.
+   * - An ICG with a −0.40 ns gating check drives 64 sinks at −0.05 ns in
+       ``R``. With ``R`` counted as one endpoint, the engine delayed the
+       gate by 0.175 ns and booked a gain while the real TNS lost
+       64 × 0.175 = 11.2 ns. A group of 8 flops at −0.30 ns with one
+       +0.05 ns outgoing path was held to 0.05 ns of delay.
+     - high
+     - Every capture pin in the slack window is its own term, in ``R`` or
+       not. The engine maximizes the sum of negative pin slacks, with the
+       block's WNS as the only floor, so positive slack may be lent.
+     - ``engine.review2_gate_fanout``, ``engine.review2_group_lend_lp`` and
+       ``engine.review2_group_lend_flow``, and the ``engine.random_*``
+       batches against GLOP. Open: the judge's TNS on the full-size run.
+   * - A flop moved onto a full leaf gives 9 loads against the fanout limit
+       of 8. A drive-1 delay cell ahead of 8 flops (about 33 fF) reaches
+       150 ps of clock slew at the typical corner.
+     - high
+     - Menu entries carry their fanout and typical-corner slew, and those
+       past 8 loads or 150 ps are dropped. A sink moves only to a leaf with
+       a free slot, and a delay cell that drives more than one sink is
+       followed by a buffer of drive 2 or more.
+     - ``engine.menu_limits`` for the engine's side. Open: realization test
+       with a full leaf and a large group, and signoff's electrical check
+       on the full-size run.
+   * - A flop behind the execute-stage gate needs 90 ps, and the nearest
+       leaf with that arrival lies under the refill-buffer gate. Test mode
+       opens every gate, so both modes' terms pass, yet in functional mode
+       the flop now sees the wrong enable. A move under the divider would
+       change its clock.
+     - high
+     - Each leaf carries a gating signature, and a sink moves only between
+       leaves of equal signature.
+     - open: realization test that offers only a leaf of another signature
+       planned, and signoff's equivalence check on the full-size run.
+   * - A 1 KiB way leaves a 22-bit tag and a valid bit for a 32-bit address,
+       and the planned 256x16 tag macros held 16 bits, so only 32 MiB could
+       be cached.
+     - high
+     - The cache tag arrays are 256x32 macros and the branch target buffer
+       keeps a partial tag. The floorplan was redone for 4.0 mm of macro
+       edge, with a second row.
+     - ``core_tb`` run ``smoke``, whose program runs code at 0x4200_0000
+       and data at 0x4500_0000. Open: floorplan and area figures in the
+       record of the first full-size run.
+   * - ORFS runs ``repair_timing_helper`` and ``detailed_placement`` before
+       it sources the post-CTS hook, so the schedule step would follow the
+       stock repair. Turning that repair off in the tool flow alone would
+       make the two flows differ.
+     - high
+     - Both flows set ``SKIP_CTS_REPAIR_TIMING = 1`` and share one hook that
+       sources the SDC again and runs the stock repair. The tool flow calls
+       the schedule step at the top of that hook.
+     - open: flow test that compares the commands of both flows planned.
+       The run record shows both flows starting from one CTS database.
+   * - A group capturing SRAM read data has −0.20 ns of setup and +0.11 ns
+       of hold on its bypass input. One ratio of 0.48 and a 20 ps margin
+       certified a −12.5 ps conflict, yet with the timer's figures and the
+       derates a shift between 0.211 and 0.218 ns meets both.
+     - medium
+     - Derates are coefficients and each node's ratio bounds come from its
+       own menu, wire included. A certificate that mixes corners stands only
+       if it stays negative with no margin and the most favourable ratio,
+       which it prints. Otherwise the pin is a realization shortfall.
+     - ``engine.review7_single_ratio`` and ``engine.review7_ratio_range``,
+       and the planted wrong certificates ``positive_sum`` and
+       ``ratio_range`` of ``confirm/test.sh``. Open: the confirm script on
+       the full-size result.
+   * - An SRAM lends 0.30 ns to 32 read endpoints and leaves them at
+       0.00 ns. The nearest cell gives 0.32 ns and the late derate adds
+       16 ps, so the 32 pins end near −0.036 ns and TNS grows by 1.15 ns.
+     - medium
+     - Rounding is checked against every term, the WNS floor and the pin
+       sum, and goes to the side that keeps them. The schedule step also
+       keeps a setup guard band.
+     - ``engine.review8_rounding`` and ``engine.review8_guard_band``.
+   * - Moving an SRAM clock pin onto an upstream net adds about 44 fF to a
+       ``sg13g2_buf_8`` and delays every other sink under it by about 24 ps.
+       Those sinks are in ``R``, fixed at zero, so the change went unseen.
+     - medium
+     - Each menu entry carries the shift it causes at every node it
+       disturbs. Every sink is measured after each round, and a sink of
+       ``R`` that moved beyond the reference tolerance is split out of
+       ``R``.
+     - ``engine.disturb_accounting``, ``engine.disturb_reference`` and
+       ``engine.disturb_reference_pins`` for the engine's side. Open:
+       realization test that moves a pin onto a shared net and compares the
+       measured shift of the other sinks with the menu.
+   * - With the slow and fast corners in one session, the bus clock's fast
+       arrival takes the slow latency up to the divider and comes about
+       0.6 ns late. A core-to-bus path then shows a hold limit that a
+       one-corner timer rejects.
+     - medium
+     - The exporter, the measurement, the judge and the confirm script
+       each load one corner a session, with parasitics at signoff's RC
+       corners.
+     - open: test on the reduced block comparing the bus clock's fast
+       arrival with the exporter's figure planned.
+   * - A leaf behind an odd number of inverters, or on the tree of another
+       clock port, had the same chain of gates as the sink's own leaf, so a
+       move could put a register on the opposite edge or on another clock.
+     - high
+     - The gating signature holds the source port of each mode and the
+       inversion parity, as well as the ICG enables, divider and mux.
+     - open: realization test that offers an inverted leaf and a leaf of
+       another root planned.
+   * - A conflict cycle that enters ``R`` at one register and leaves at
+       another is not a loop of paths, because those two registers can
+       still move apart. Endpoints that a finer schedule fixes were reported
+       as unfixable.
+     - high
+     - A certificate through ``R`` stands only where it enters and leaves
+       at the same point. Otherwise those registers are promoted to
+       scheduled nodes and the step solves again.
+     - ``engine.second_a_promote_through_r``, and the case
+       ``different_points`` of ``confirm/test.sh``.
+   * - A hold violation that appears after routing already met its hold
+       term at zero shift in the trim step, and the objective counted only
+       setup, so nothing repaired it.
+     - high
+     - In the trim step every failing hold pin gets a shortfall variable,
+       weighted above any setup gain, and each miss that remains gets a
+       certificate.
+     - ``engine.second_b_trim_hold``.
+   * - With the 0.95 and 1.05 derates and the fast-corner ratios the
+       constraints are no longer difference constraints. Graph algorithms
+       alone gave certificates that the timer does not uphold and lost
+       slack that the real coefficients allow.
+     - high
+     - Both engine steps are solved as linear programs with the real
+       coefficients. The certificate is the set of dual multipliers, and
+       the confirm script checks their weighted sum.
+     - ``engine.second_c_derates``, ``engine.second_c_unit_cycle_lp`` and
+       ``engine.second_c_unit_cycle_flow``, the ``engine.random_derated_*``
+       batches against GLOP, and the cases ``positive_sum``, ``no_cancel``
+       and ``sum_mismatch`` of ``confirm/test.sh``.
+   * - The worst-slack step certifies only the endpoints at its bound, so
+       endpoints that still failed after the total-slack step and rounding
+       were left with no certificate.
+     - medium
+     - Reasons are derived after the final rounded schedule, for every pin
+       still failing.
+     - ``engine.second_d_reasons_after_schedule``, and the case
+       ``uncovered`` of ``confirm/test.sh``.
+   * - The bus ports ran on an internal divided clock that the block's user
+       could not see, so the port timing had no clock at the boundary.
+     - high
+     - ``bus_clk`` is forwarded at an output port and every bus port is
+       constrained on it. The Core test block specifies the behaviour
+       during and after each reset.
+     - ``core_tb`` runs ``bus_reset``, ``bus_reset_refill``,
+       ``bus_reset_drain``, ``core_reset``, ``core_reset_refill`` and
+       ``core_reset_drain``, each of which checks the first access after the
+       reset ends.

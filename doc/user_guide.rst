@@ -1,0 +1,602 @@
+User guide
+==========
+
+nsukka-skew is a post-CTS useful-skew tool for IHP SG13G2 blocks built with
+OpenROAD. It moves the clock arrival at SRAM clock pins, at integrated clock
+gates (ICGs) and at the registers next to them, so that paths with margin lend
+slack to the paths that fail. The arrivals are scheduled as a linear program
+over the block's own timing checks, realized as whole clock-tree edits, and
+then measured by the timer rather than assumed. For every endpoint that still
+fails, the tool names the limit that proves it cannot be fixed by skew.
+
+The tool has two parts. The Tcl package ``nsukka_skew`` runs inside
+``openroad``. It exports the clock tree and the timing checks, applies the
+edits that come back, legalizes and routes them, and re-times the block. The
+engine ``skew_engine`` is a separate executable that reads the exported graph
+and edit menu and writes the schedule, the chosen edits and the certificates.
+The files that pass between them are defined in Exchange formats, and the
+engine's problem and algorithms in Scheduling engine. The options and setup
+keys of both commands are listed in the Commands reference.
+
+Place in the flow
+-----------------
+
+The tool runs twice in a block's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 34 26
+
+   * - Step
+     - Starts from
+     - What it does
+     - Followed by
+   * - schedule
+     - the database right after clock tree synthesis, before any timing
+       repair, with placement-estimated parasitics
+     - export, solve, edit, legalize and re-time, for up to three rounds
+     - the stock post-CTS repair, global routing and its repair, detailed
+       routing
+   * - trim
+     - the routed database with SPEF at the slow and fast corners
+     - export with small shift bounds, solve, edit, ECO route, extract and
+       re-time, then keep or roll back
+     - the stock final reports and GDS
+
+The stock ORFS flow runs its own timing repair before it sources the post-CTS
+hook, which would put the schedule step behind the repair. You therefore set
+``SKIP_CTS_REPAIR_TIMING = 1`` in both the baseline and the tool flow, and give
+both the same ``POST_CTS_TCL`` hook. The hook sets ``::clock_tree_built`` to 1,
+sources the SDC again and runs ``repair_timing_helper`` and
+``detailed_placement``. In the tool flow it calls ``nsukka_skew::schedule``
+first. The two flows are then identical up to the built tree and after the
+schedule step, so they share synthesis, floorplan, placement and the clock
+tree.
+
+The trim step runs on the routed database (``6_final.odb``) as an ECO flow
+variant. Its edits are rerouted incrementally, the block is extracted again at
+both corners, and the stock final reports and GDS follow.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Use
+   * - OpenROAD database
+     - the placed block with its built clock tree (schedule step) or the
+       routed block (trim step)
+   * - Liberty, slow corner (``slow_1p08V_125C``)
+     - setup checks and the slow-corner delay of each edit
+   * - Liberty, fast corner (``fast_1p32V_m40C``)
+     - hold checks and the fast-corner delay of each edit
+   * - Liberty, typical corner (``typ_1p20V_25C``)
+     - the clock-pin slew of each edit
+   * - SDC of every mode
+     - clocks, case analysis and exceptions (``func`` and ``test`` on the
+       core)
+   * - SPEF at the slow and fast corners
+     - trim step only, extracted at signoff's RC corners (maximum RC at the
+       slow corner, minimum at the fast one)
+   * - setup file
+     - names the inputs above and overrides the default limits
+
+Every SRAM needs its views at all three corners. The kit ships its SRAMs'
+fast view at −55 °C (``fast_1p32V_m55C``), which you load together with the
+cells' −40 °C view as the fast corner.
+
+Running the tool
+----------------
+
+.. code-block:: tcl
+
+   nsukka_skew::schedule -setup FILE -out DIR ?-rounds N? ?-no_edits?
+   nsukka_skew::trim -setup FILE -out DIR ?-no_edits?
+
+The schedule step works in rounds, three unless you give ``-rounds``. A round
+exports the graph and the edit menu at the current arrivals, runs the engine,
+applies its choices, legalizes new and resized cells with every other
+instance locked, and re-times the clock nets. The realized arrival of every
+sink, scheduled or not, is then measured at both corners. A sink of the
+reference node ``R`` whose arrival moved by more than the reference tolerance
+is reported and split out of ``R``, and so is every register that the engine
+named in a ``promote`` record. The next round starts from the measured
+arrivals. The step ends early once a round makes no edit and splits nothing.
+
+The trim step makes one round with the trim shift bound on every node. Every
+net whose pins changed has its wires destroyed and is rerouted by incremental
+global routing and detailed routing, and the block is extracted at both of
+signoff's RC corners and re-timed. If the setup TNS or WNS, or the number or
+the worst slack of the fast-corner hold violations, got worse, the trim is
+rolled back and the reports say so. A trim that is kept leaves its routed
+copy of the database and its SPEF at both corners in the output folder.
+
+With ``-no_edits`` a step exports, solves and writes all of its reports, but
+applies no edit. The trim step still runs its ECO route and extraction, so
+that a run with edits suppressed carries the same routing noise as a real
+one.
+
+Each corner is timed in an ``openroad`` session of its own, in the exporter
+and in the measurement alike. With several corners in one session, a divided
+clock takes the slow corner's latency up to its divider at the fast corner as
+well, which shows phantom hold limits on paths between the core and bus
+clocks.
+
+Bad or unsupported input (a missing corner or mode, an unreadable file, a
+clock the tool cannot trace, an engine exit code other than 0) stops the step
+with a clear error and leaves the block as it was read. An error in a later
+round undoes the edits of the earlier ones. The database file that a step
+read is never written.
+
+Data model
+----------
+
+Clock tree
+~~~~~~~~~~
+
+The exporter walks each clock from its source port through buffers,
+inverters, the test-mode mux, the divide-by-two register and the ICGs down to
+the sinks. Each tree node records its cell, its output net, its location, its
+arrival at each corner in each mode, and whether it or its net is dont-touch.
+A node above the test-mode mux or above the divider is shared by modes or by
+clocks and is never edited. Every edit is made below the mux, where it moves
+both modes by the same delay, and every mode's terms go into one problem.
+
+Each leaf net carries a gating signature. A sink may only move between leaves
+whose signatures are equal, so a move never changes which clock, which edge
+or which enable a register sees. In the graph the signature is printed as one
+string of five fields separated by ``|``, with the items of a field joined by
+``+``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Contents
+   * - ``ports=``
+     - the clock source ports that reach the leaf in any mode, sorted
+   * - ``mux=``
+     - the clock muxes on the way, from the root down
+   * - ``div=``
+     - the output pins of the clock dividers on the way
+   * - ``inv=``
+     - the number of inverting arcs since the last source (a port or a
+       divider output), modulo 2
+   * - ``en=``
+     - for each ICG on the way, its enable pins and their nets as
+       ``PIN=NET`` pairs separated by commas
+
+On the core, for example, the leaf of an SRAM clock pin reads
+``ports=core_clk+test_clk|mux=u_clocks.u_root_mux|div=|inv=0|en=``, and a
+leaf behind one of the pipeline's clock gates names that gate's ``GATE`` and
+``SCE`` nets in ``en=``. Because an ICG is named by its enable nets, a gate
+and its clone have equal signatures, and sinks may move between them.
+
+Scheduled nodes
+~~~~~~~~~~~~~~~
+
+A scheduled node is a set of sinks whose arrival moves together under one
+edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Kind
+     - Sinks
+     - What a shift moves
+   * - ``sram``
+     - one SRAM clock pin
+     - the launch of read data and the capture of address, data and control
+       together. The macro's internal clock latency is fixed in its Liberty
+       arcs.
+   * - ``gate``
+     - one ICG and its fanout
+     - every sink behind the gate one way and its enable check the other way.
+       Sinks that need different shifts are split off by cloning the gate.
+   * - ``group``
+     - registers on one leaf net, one stage from an ``sram`` or ``gate``
+       node, on a path inside the slack window
+     - their launch and capture together
+   * - ``ref``
+     - every other sink, as the single node ``R``
+     - nothing. The shift of ``R`` is zero.
+
+Timing constraint graph
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift ``x`` of a node is its change of clock arrival at the slow corner,
+in nanoseconds. Its shift at the fast corner lies between ``RATIO_LO·x`` and
+``RATIO_HI·x``, bounds taken from the node's own menu, cells and added wire
+together. The derates enter as coefficients, so a capture shift gains
+``0.95·x`` of setup at the slow corner and a launch shift costs ``1.05·x``.
+The terms are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Term
+     - What it bounds
+   * - setup
+     - the setup slack of one capture pin after shifts, worst over the paths
+       from one launching node, slow corner, every mode
+   * - hold
+     - the hold slack of one capture pin after shifts at the fast corner,
+       which may not fall below ``min(SLACK, 0) − ROOM``
+   * - gating
+     - the clock-gating setup and hold checks at an ICG's enable pin, as
+       setup and hold terms
+   * - folded
+     - one hard edge each way between a node and ``R``, carrying the worst
+       slack of the paths outside the slack window
+   * - latency cap
+     - the insertion delay of each scheduled node after its shift
+   * - spread cap
+     - the spread of the scheduled nodes' insertion delays after shifts
+   * - bound
+     - the shifts that the node's edits can realize, and zero for a
+       dont-touch node
+
+Every capture pin whose slack lies inside the slack window is a term of its
+own, whether it belongs to a scheduled node or to ``R``, so the objective
+counts real endpoints. A path between two scheduled nodes is always a term.
+Paths between the core and bus clocks are timed against their related edges,
+so a shift changes their slack linearly and they enter like any other term.
+The current arrivals (every shift zero) satisfy every hard term by
+construction. A negative cycle or a violated hard term at zero shift is a
+defect of the export, and the engine stops with an error.
+
+Outputs
+-------
+
+Each step writes these files into the folder given by ``-out``, together
+with the exchange files of each round, so that you can replay any engine run
+without OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents
+   * - ``change.tcl``
+     - the edits as plain OpenROAD and odb commands (``insert_buffer
+       -load_pins`` with ``-buffer_name`` and ``-net_name``, ``replace_cell``,
+       ``remove_buffers`` with an explicit list, iterm disconnect and connect,
+       a new ICG of the same master for a clone) and the placement of every
+       new or resized cell. Sourced on the input database, it gives the same
+       netlist and placement. After a trim step you still run the ECO route.
+   * - ``arrivals.csv``
+     - one row in each mode for every SRAM clock pin, every scheduled ICG,
+       every register of a group and every sink of ``R`` that moved
+   * - ``reasons.rpt``
+     - one entry for every endpoint still failing, with its reason and the
+       figures that prove it
+
+The columns of the arrival table are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Column
+     - Meaning
+   * - ``pin``, ``instance``, ``kind``, ``node``, ``mode``
+     - the sink's clock pin, its instance, the node's kind and ID, and the
+       mode
+   * - ``latency_before_slow``, ``latency_before_fast``
+     - the insertion delay before the step
+   * - ``target_slow``, ``target_fast_lo``, ``target_fast_hi``
+     - the engine's continuous target shift
+   * - ``chosen_slow``, ``chosen_fast``
+     - the shift of the menu option that was chosen
+   * - ``realized_slow``, ``realized_fast``
+     - the shift measured by the timer after the edits
+
+Each entry of the reason report gives the mode, the pin, the check, its
+slack, the reason kind and its figures. The kinds are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Meaning
+   * - ``cycle``
+     - the setup and hold limits of a set of paths conflict. Each member path
+       is listed with its multiplier, its slack and, for a hold term, the
+       fast-to-slow ratio used. The weighted sum of the slacks, with the
+       derates and ratios applied, is negative while the weighted shifts
+       cancel. With unit factors this is a loop of paths. A set that passes
+       through ``R`` is reported only where it enters and leaves ``R`` at the
+       same register or port.
+   * - ``latency_cap``
+     - the fix needs a node later than the insertion-delay cap. The node, the
+       cap and the member paths are listed.
+   * - ``spread_cap``
+     - the fix needs the scheduled insertion delays to spread further than
+       the spread cap
+   * - ``dont_touch``
+     - the fix needs a dont-touch node to move
+   * - ``shortfall``
+     - the target was not realized. The entry gives the target, the realized
+       shift and the term that the next option of the menu would break.
+   * - ``unscheduled``
+     - the failing path runs between two registers of ``R``, which the tool
+       does not schedule
+
+Reasons are derived after the final, rounded schedule, for every setup and
+hold pin that still fails. At the schedule step a hold pin that fails within
+its room is reported as left to the stock hold repair that follows. A failing
+hold pin in the trim step carries a shortfall variable in the engine whose
+weight exceeds any setup gain, so a hold miss that a shift can fix is always
+fixed, and one that remains gets a reason like any other pin.
+
+Limits
+------
+
+The tool enforces the following limits. Each default is computed from the
+block when the step starts, unless the setup file sets it. The names are
+those of the graph parameters in Exchange formats. ``P`` is the shortest
+clock period in the block's first mode, ``L0`` the largest insertion delay
+of any sink at the slow corner, ``S0`` the spread of the scheduled nodes'
+insertion delays at the slow corner, and ``g`` the setup guard band, all
+taken at the schedule step's first export. For the trim step you give the
+caps that the schedule step printed in its first graph, so that they never
+grow from one step to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Limit
+     - Default
+     - Parameter
+   * - largest shift (schedule step)
+     - ``s = 0.105·P``, either way
+     - node bounds ``LO`` and ``HI``
+   * - insertion-delay cap
+     - ``L0 + s``
+     - ``latency_max``
+   * - spread cap
+     - ``S0 + s``
+     - ``spread_max``
+   * - setup guard band
+     - ``g = 0.05 ns``
+     - ``setup_guard``
+   * - slack window
+     - ``1.05·s + g = 0.11·P + g``
+     - ``window``
+   * - hold room (schedule step)
+     - ``0.42·(S_p − g)``, at least 0 and at most 0.28 ns
+     - ``ROOM`` of each hold term
+   * - trim shift bound
+     - 0.15 ns either way
+     - node bounds ``LO`` and ``HI``
+   * - reference tolerance
+     - ``g/10``, 5 ps at the default
+     - none (Tcl package)
+   * - hold weight (trim step)
+     - 2.5 × the number of setup pins in the window
+     - ``hold_weight``
+   * - fanout
+     - 8 loads on a clock net
+     - none (menu filter)
+   * - clock slew
+     - 150 ps at the clock pins, typical corner
+     - none (menu filter)
+   * - dont-touch
+     - marked nets and instances, nodes above the mux or a divider
+     - bound ``[0, 0]``
+
+The derivations below use these figures from the kit's Liberty, at an input
+slew of 0.1 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cell and load
+     - Slow delay
+     - Fast delay
+     - Typical slew
+     - Area
+   * - ``sg13g2_buf_8``, 20 fF
+     - 0.147 ns
+     - 0.079 ns
+     - 0.027 ns
+     - 23.6 µm²
+   * - ``sg13g2_dlygate4sd3_1``, 5 fF
+     - 0.637 ns
+     - 0.293 ns
+     - 0.043 ns
+     - 16.3 µm²
+   * - ``sg13g2_dlygate4sd1_1``, 35 fF
+     - 0.389 ns
+     - 0.177 ns
+     - 0.150 ns
+     - 14.5 µm²
+   * - ``sg13g2_buf_2``, 35 fF
+     - 0.211 ns
+     - 0.105 ns
+     - 0.082 ns
+     - 9.1 µm²
+   * - ``sg13g2_buf_1``, 5 fF and 50 fF
+     - 0.135 and 0.335 ns
+     -
+     -
+     - 7.3 µm²
+
+The clock pin of ``sg13g2_dfrbp_1`` is 2.8 fF at the typical corner, and the
+platform estimates signal wire at 0.173 fF/µm.
+
+Largest shift and latency cap
+   The requirement starts from a slow-corner WNS within 10% of the period, so
+   no SRAM read path misses by more than ``0.10·P``. A capture shift gains
+   0.95 of its size, so the largest shift that any read path needs is
+   ``0.10·P / 0.95 = 0.105·P``. This is the bound on every node's shift at
+   the schedule step. The cap lets the latest sink of the current tree take
+   that whole shift, ``latency_max = L0 + 0.105·P``.
+
+Spread cap
+   The spread of the scheduled nodes may grow by one largest shift,
+   ``spread_max = S0 + 0.105·P``. A node may then move the full shift away
+   from the current envelope in either direction, but two nodes cannot move
+   apart by twice that.
+
+Setup guard band
+   The schedule step times with placement estimates, which the platform fits
+   to nominal extraction, while the judge reads parasitics at signoff's RC
+   corners, about 11% from nominal. A drive-1 cell at the slow corner slows by
+   (0.335 − 0.135) / 45 = 4.4 ps for each fF of load. A path of ten stages
+   with about 60 µm of wire each (an assumed figure) carries 104 fF of wire,
+   which is 104 × 4.4 = 0.46 ns of wire-load delay, and 11% of that is
+   0.05 ns. The null run measures the real error as the loss from the
+   schedule step's estimated slack to the judge's extracted slack, over the
+   setup pins in the window that pass at both points. If the 95th percentile
+   of that loss exceeds 0.05 ns, the block's setup file takes the measured
+   figure, and the run record says so. Hold padding by the stock repair can
+   only add to the loss, so the figure errs on the safe side.
+
+Slack window
+   A shift of at most ``s`` moves the slack of a path between a node and
+   ``R`` by at most ``1.05·s``. A pin whose slack exceeds
+   ``1.05 × 0.105·P + g = 0.11·P + g`` can therefore neither fail nor come
+   within the guard band, and folding it loses nothing.
+
+Hold room
+   At the schedule step a hold slack may fall below ``min(SLACK, 0)`` by as
+   much as the stock repair can pad on that path without breaking its setup.
+   A delay cell's fast delay is 0.293 / 0.637 = 0.46 of its slow delay. With
+   the late derate on setup and the early derate on hold, padding that costs
+   ``S_p − g`` of setup (``S_p`` being the pin's worst setup slack at the
+   slow corner) restores 0.95 × 0.46 / 1.05 = 0.42 of that at the fast
+   corner. A pin without setup slack to spare gets no room. The room is
+   capped at one ``sg13g2_dlygate4sd3_1`` a path, 0.95 × 0.293 = 0.28 ns, so
+   that each unit of room is charged as one cell of 16.3 µm². In the trim
+   step the room is zero.
+
+Trim shift bound
+   The trim step corrects what routing moved and the hold misses that appear
+   after routing. One buffer is the smallest whole step of delay, 0.147 ns at
+   the slow corner and 0.079 ns at the fast corner for ``sg13g2_buf_8`` at
+   20 fF. The bound of 0.15 ns admits one buffer, a resize or a move to a
+   nearby leaf at each node. That is three guard bands of setup, enough for
+   a hold miss of up to 0.075 ns at the fast corner, and it keeps the ECO
+   route to a few nets.
+
+Reference tolerance
+   A sink of ``R`` whose measured arrival moved by more than ``g/10`` at
+   either corner is split out of ``R``. A path whose two ends both drift by
+   that much loses at most 2 × 1.05 × 5 ps = 10.5 ps, a fifth of the guard
+   band.
+
+Hold weight
+   A shift ``δ`` changes the slack of each setup pin by at most ``1.05·δ``
+   and repairs a hold shortfall by at least ``0.95·RATIO_LO·δ``. Cells give
+   the smallest ratio, about 0.46, so any weight above
+   1.05 / (0.95 × 0.46) = 2.4 times the number of setup pins in the window
+   makes every fixable hold miss worth more than any setup gain. The
+   default rounds this up to 2.5.
+
+Fanout and clock slew
+   The kit's Liberty sets a fanout limit of 8, which signoff applies to
+   clock nets too, and signoff holds the clock pins to 150 ps of slew at the
+   typical corner. Eight flip-flop clock pins (22 fF) and their leaf wire
+   (about 11 fF) put 33 fF on a net, at which a drive-1 delay cell reaches
+   about 0.150 ns, while ``sg13g2_buf_2`` stays at 0.082 ns. Menu entries
+   past 8 loads or 150 ps are dropped, a sink moves only to a leaf with a
+   free slot, and a delay cell that drives more than one sink is followed by
+   a buffer of drive 2 or more.
+
+Dont-touch
+   Nets and instances marked dont-touch in the database or the SDC, every
+   node above the test-mode mux and every node above a divider get the bound
+   ``[0, 0]``. An edit above the mux would move one mode only, and one above
+   a divider would move two clocks by different amounts.
+
+Judging a run
+-------------
+
+Every bar is measured on the whole routed, extracted block by tools in a
+fresh process, never by the session that made the edits. Three runs of each
+block are compared: the baseline (the stock flow with every repair step on),
+the tool run, and the null run (the tool flow with ``-no_edits`` on both
+steps). Before the tool is tuned on a block, its sources and flow settings
+are frozen and its baseline figures recorded. The bars assume that the
+baseline's slow-corner WNS in the first mode lies between ``−0.10·P`` and
+``−0.05·P``.
+
+signoff judges each run's timing, electrical limits, placement, routing, DRC
+and equivalence with the synthesized netlist, and extracts its own
+parasitics. The project's judge is a separate ``sta`` script that shares no
+code with the exporter. It runs one session for each mode and corner, reads
+the final netlist, the Liberty of that corner, signoff's SPEF of that corner
+and the mode's SDC, propagates the clocks and applies the 5% derates. It
+reports the worst setup and hold slack of every endpoint, clock-gating checks
+included, and from them the setup TNS (the sum of the negative endpoint
+slacks), the setup WNS and the hold violations of each mode and corner.
+
+The noise band of a figure is the absolute difference between the null run and
+the baseline. A figure is no worse than the baseline beyond the noise band
+when the tool run's figure is at most that difference worse than the
+baseline's.
+
+The confirm script shares no code with the exporter either. It re-times the
+final block, one corner a session, and for each entry of the reason report
+recomputes the named limit from its own timer. For a certificate it times
+every member path in the mode and corner given and applies the multipliers,
+derates and printed ratios. The certificate is upheld only if the weighted
+sum is negative, the weighted shifts cancel at every node, each printed ratio
+lies within its nodes' ranges and a chain through ``R`` enters and leaves at
+the same points. A cap's figure takes the place of a path where the kind is
+a cap, and a dont-touch node must not have moved. For a shortfall the script
+checks the realized shift and that the next option would break the named
+term, and for an unscheduled path that it fails and that neither end belongs
+to a scheduled node. An endpoint that fails in any mode and has no entry, or
+whose entry the script rejects, fails the bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Bar
+     - Figure
+     - Measured by
+   * - setup TNS, slow corner, gating checks included
+     - at least 40% better than the baseline (``TNS ≥ 0.6·TNS_baseline``)
+       in every mode whose baseline TNS is negative, and no failing endpoint
+       in a mode whose baseline passes
+     - judge
+   * - hold, fast corner
+     - no violation, apart from listed pins whose reason the confirm script
+       upholds
+     - judge and confirm script
+   * - WNS at either corner
+     - no worse than the baseline beyond the noise band
+     - judge
+   * - slew, capacitance and fanout
+     - no more violations than the baseline beyond the noise band
+     - signoff, electrical
+   * - DRC and placement
+     - no more DRC violations than the baseline beyond the noise band, and
+       every instance placed legally
+     - signoff, drc and placement
+   * - cell area
+     - at most 3% above the baseline's ``cell_area_um2``
+     - signoff, placement
+   * - failing endpoints
+     - each has a reason that the confirm script upholds
+     - confirm script
+   * - logic
+     - the final netlist proved equal to the synthesized one
+     - signoff, equiv
+   * - run time
+     - both steps together at most 40 minutes of wall-clock time at full
+       size, the ECO route included
+     - the step logs
