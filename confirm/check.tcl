@@ -1,0 +1,1145 @@
+# Confirm schedule reasons
+
+set setup_checks {setup gating_setup folded_setup}
+set hold_checks {hold gating_hold folded_hold}
+set reason_kinds {cycle latency_cap spread_cap dont_touch shortfall unscheduled}
+
+# Stop on bad input
+proc fatal {message} {
+  puts stderr "confirm: error: $message"
+  exit 2
+}
+
+# Check a number
+proc is_number {value} {
+  return [string is double -strict $value]
+}
+
+# Parse one exchange file
+proc read_table {path name version layouts} {
+  if {![file readable $path]} {
+    fatal "cannot read $path"
+  }
+  set stream [open $path r]
+  fconfigure $stream -encoding utf-8
+  set records {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trimright $line "\r"]
+    if {$number == 1} {
+      if {$line ne "format\t$name\t$version"} {
+        fatal "$path:1: expected header 'format $name $version'"
+      }
+      continue
+    }
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    set type [lindex $fields 0]
+    if {![dict exists $layouts $type]} {
+      fatal "$path:$number: unknown record type '$type'"
+    }
+    set layout [dict get $layouts $type]
+    if {[llength $fields] != [llength $layout] + 1} {
+      fatal "$path:$number: $type has [expr {[llength $fields] - 1}] fields, expected [llength $layout]"
+    }
+    set record [dict create type $type line $number]
+    foreach spec $layout value [lrange $fields 1 end] {
+      lassign [split $spec :] field form
+      switch -- $form {
+        number {
+          if {![is_number $value]} {
+            fatal "$path:$number: $field '$value' is not a number"
+          }
+        }
+        ratio {
+          foreach part [split $value ,] {
+            if {$value ne "" && ![is_number $part]} {
+              fatal "$path:$number: $field '$value' is not one or two numbers"
+            }
+          }
+          if {[llength [split $value ,]] > 2} {
+            fatal "$path:$number: $field '$value' is not one or two numbers"
+          }
+        }
+        flag {
+          if {$value ni {0 1}} {
+            fatal "$path:$number: $field '$value' is not 0 or 1"
+          }
+        }
+        text {
+        }
+        default {
+          if {$value eq ""} {
+            fatal "$path:$number: $field is empty"
+          }
+        }
+      }
+      dict set record $field $value
+    }
+    lappend records $record
+  }
+  close $stream
+  if {$number == 0} {
+    fatal "$path is empty"
+  }
+  return $records
+}
+
+# Read the graph
+proc read_graph {path} {
+  global setup_checks hold_checks
+  set layouts {
+    param {name value}
+    node {id kind name lat_slow:number lat_fast:number lo:number hi:number
+          ratio_lo:number ratio_hi:number dont_touch:flag signature:text}
+    term {id check mode pin launch_node launch_point capture_node capture_point
+          slack:number room:number}
+  }
+  set graph [dict create params {} nodes {} terms {}]
+  foreach record [read_table $path nsukka-skew-graph 1 $layouts] {
+    set where "$path:[dict get $record line]"
+    switch -- [dict get $record type] {
+      param {
+        dict set graph params [dict get $record name] [dict get $record value]
+      }
+      node {
+        set id [dict get $record id]
+        if {[dict exists $graph nodes $id]} {
+          fatal "$where: node $id defined twice"
+        }
+        if {[dict get $record kind] ni {sram gate group ref}} {
+          fatal "$where: unknown node kind '[dict get $record kind]'"
+        }
+        if {([dict get $record kind] eq "ref") != ($id eq "R")} {
+          fatal "$where: the reference node must be R with kind ref"
+        }
+        dict set graph nodes $id $record
+      }
+      term {
+        set id [dict get $record id]
+        if {[dict exists $graph terms $id]} {
+          fatal "$where: term $id defined twice"
+        }
+        if {[dict get $record check] ni [concat $setup_checks $hold_checks]} {
+          fatal "$where: unknown check '[dict get $record check]'"
+        }
+        dict set graph terms $id $record
+      }
+    }
+  }
+  if {![dict exists $graph nodes R]} {
+    fatal "$path: no reference node R"
+  }
+  dict for {id term} [dict get $graph terms] {
+    foreach side {launch_node capture_node} {
+      if {![dict exists $graph nodes [dict get $term $side]]} {
+        fatal "$path:[dict get $term line]: term $id names unknown node [dict get $term $side]"
+      }
+    }
+  }
+  foreach name {setup_capture_derate setup_launch_derate hold_launch_derate hold_capture_derate} {
+    if {![dict exists $graph params $name] || ![is_number [dict get $graph params $name]]} {
+      fatal "$path: parameter $name missing or not a number"
+    }
+  }
+  return $graph
+}
+
+# Read the schedule
+proc read_schedule {path} {
+  global reason_kinds
+  set layouts {
+    summary {key value:text}
+    target {node x_slow:number y_fast_lo:number y_fast_hi:number}
+    choice {node option shift_slow:number shift_fast:number command:text}
+    pin {mode pin check slack_before:number slack_after:number}
+    reason {mode pin kind certificate:text}
+    certificate {id kind sum:number detail:text}
+    member {certificate term multiplier:number slack:number ratio:ratio}
+    promote {point}
+  }
+  set schedule [dict create summary {} pins {} reasons {} certificates {} members {} promotes {}]
+  foreach record [read_table $path nsukka-skew-schedule 1 $layouts] {
+    set where "$path:[dict get $record line]"
+    switch -- [dict get $record type] {
+      summary {
+        dict set schedule summary [dict get $record key] [dict get $record value]
+      }
+      pin {
+        dict lappend schedule pins $record
+      }
+      reason {
+        if {[dict get $record kind] ni $reason_kinds} {
+          fatal "$where: unknown reason kind '[dict get $record kind]'"
+        }
+        dict lappend schedule reasons $record
+      }
+      certificate {
+        set id [dict get $record id]
+        if {[dict exists $schedule certificates $id]} {
+          fatal "$where: certificate $id defined twice"
+        }
+        if {[dict get $record kind] ni $reason_kinds} {
+          fatal "$where: unknown certificate kind '[dict get $record kind]'"
+        }
+        dict set schedule certificates $id $record
+      }
+      member {
+        if {[dict get $record multiplier] < 0} {
+          fatal "$where: negative multiplier"
+        }
+        dict lappend schedule members $record
+      }
+      promote {
+        dict lappend schedule promotes [dict get $record point]
+      }
+    }
+  }
+  foreach member [dict get $schedule members] {
+    if {![dict exists $schedule certificates [dict get $member certificate]]} {
+      fatal "$path:[dict get $member line]: member of unknown certificate [dict get $member certificate]"
+    }
+  }
+  foreach reason [dict get $schedule reasons] {
+    set id [dict get $reason certificate]
+    if {$id ni {"" -} && ![dict exists $schedule certificates $id]} {
+      fatal "$path:[dict get $reason line]: reason names unknown certificate $id"
+    }
+  }
+  if {![dict exists $schedule summary status]} {
+    fatal "$path: no summary status"
+  }
+  if {[dict get $schedule summary status] ne "ok"} {
+    fatal "$path: schedule status is '[dict get $schedule summary status]'"
+  }
+  return $schedule
+}
+
+# List the members of one certificate
+proc members_of {schedule certificate} {
+  set result {}
+  foreach member [dict get $schedule members] {
+    if {[dict get $member certificate] eq $certificate} {
+      lappend result $member
+    }
+  }
+  return $result
+}
+
+# Split a certificate detail into clauses
+proc parse_detail {detail} {
+  set clauses {}
+  foreach text [split $detail ";"] {
+    set clause [dict create kind ""]
+    foreach token [regexp -all -inline {\S+} $text] {
+      if {[regexp {^([a-z_]+)=(.*)$} $token -> key value]} {
+        dict set clause $key $value
+      } elseif {[dict get $clause kind] eq "" && [llength [dict keys $clause]] == 1} {
+        dict set clause kind $token
+      }
+    }
+    lappend clauses $clause
+  }
+  return $clauses
+}
+
+# Read the menu's options
+proc read_menu {path} {
+  set layouts {
+    option {id node edit shift_slow:number shift_fast:number fanout:number slew_typ:number area:number command:text}
+    disturb {option node shift_slow:number shift_fast:number}
+  }
+  set options [dict create]
+  foreach record [read_table $path nsukka-skew-menu 1 $layouts] {
+    if {[dict get $record type] eq "option"} {
+      dict set options [dict get $record id] $record
+    }
+  }
+  return $options
+}
+
+# Pick the corner of a check
+proc corner_of {check} {
+  global setup_checks
+  if {$check in $setup_checks} {
+    return slow
+  }
+  return fast
+}
+
+# Pick the path delay of a check
+proc delay_of {check} {
+  global setup_checks
+  if {$check in $setup_checks} {
+    return max
+  }
+  return min
+}
+
+# List a node's instances
+proc instance_points {graph node} {
+  global instance_cache
+  if {[info exists instance_cache($node)]} {
+    return $instance_cache($node)
+  }
+  set points {}
+  dict for {id term} [dict get $graph terms] {
+    foreach side {launch capture} {
+      set point [dict get $term ${side}_point]
+      if {[dict get $term ${side}_node] eq $node && $point ni {* ""} && $point ni $points} {
+        lappend points $point
+      }
+    }
+  }
+  set instance_cache($node) $points
+  return $points
+}
+
+# Map scheduled points to nodes
+proc scheduled_points {graph} {
+  set points [dict create]
+  dict for {id term} [dict get $graph terms] {
+    foreach side {launch capture} {
+      if {[dict get $term ${side}_node] ne "R"} {
+        dict set points [dict get $term ${side}_point] [dict get $term ${side}_node]
+      }
+    }
+  }
+  return $points
+}
+
+# Give a node's latest clock arrival
+proc node_latency {mode corner node} {
+  global latencies graph
+  set points [instance_points $graph $node]
+  if {[llength $points] == 0} {
+    error "node $node has no instance in any term"
+  }
+  set latest ""
+  foreach point $points {
+    if {![dict exists $latencies $mode $corner $node $point]} {
+      error "latency of $node at $point was not measured in $mode $corner"
+    }
+    lassign [dict get $latencies $mode $corner $node $point] pin value
+    if {$pin eq "none"} {
+      error "no clock latency at $point ($value)"
+    }
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+# Give a path's own slack
+proc own_slack {key} {
+  global paths
+  if {![dict exists $paths $key]} {
+    error "path for $key was not timed"
+  }
+  set result [dict get $paths $key]
+  if {[lindex $result 0] eq "none"} {
+    error "$key: [lindex $result 1]"
+  }
+  return [lindex $result 0]
+}
+
+# List a term's shift coefficients
+proc coefficients {term ratios} {
+  global params setup_checks
+  if {[dict get $term check] in $setup_checks} {
+    return [list [dict get $term capture_node] [dict get $params setup_capture_derate] \
+                 [dict get $term launch_node] [expr {-[dict get $params setup_launch_derate]}]]
+  }
+  lassign $ratios launch_ratio capture_ratio
+  return [list [dict get $term launch_node] [expr {[dict get $params hold_launch_derate] * $launch_ratio}] \
+               [dict get $term capture_node] [expr {-[dict get $params hold_capture_derate] * $capture_ratio}]]
+}
+
+# Give a member's launch and capture ratios
+# A fixed node (R or dont-touch) takes no ratio and stays at 1, as its shift is zero.
+proc member_ratios {term ratio problems_name} {
+  global nodes setup_checks
+  upvar $problems_name problems
+  if {[dict get $term check] in $setup_checks} {
+    if {$ratio ne ""} {
+      lappend problems "setup term [dict get $term id] carries a ratio"
+    }
+    return {1.0 1.0}
+  }
+  set free {}
+  foreach side {launch_node capture_node} {
+    set node [dict get $term $side]
+    if {$node ne "R" && ![dict get $nodes $node dont_touch]} {
+      lappend free $side
+    }
+  }
+  set values [split $ratio ,]
+  if {[llength $free] == 0} {
+    return {1.0 1.0}
+  }
+  if {$ratio eq ""} {
+    lappend problems "hold term [dict get $term id] has no ratio"
+    return {1.0 1.0}
+  }
+  if {[llength $values] == 2 && [llength $free] == 1} {
+    lappend problems "hold term [dict get $term id] has two ratios for one scheduled node"
+  }
+  set result [dict create launch_node 1.0 capture_node 1.0]
+  foreach side $free value [lrange [concat $values $values] 0 [expr {[llength $free] - 1}]] {
+    set node [dict get $term $side]
+    if {$value < [dict get $nodes $node ratio_lo] - 1e-4 || $value > [dict get $nodes $node ratio_hi] + 1e-4} {
+      lappend problems "ratio $value of [dict get $term id] lies outside node $node's range"
+    }
+    dict set result $side $value
+  }
+  return [list [dict get $result launch_node] [dict get $result capture_node]]
+}
+
+# Give a term's two sides
+proc sides {term} {
+  global setup_checks
+  set launch [list [dict get $term launch_node] [dict get $term launch_point]]
+  set capture [list [dict get $term capture_node] [dict get $term capture_point]]
+  if {[dict get $term check] in $setup_checks} {
+    return [list $capture $launch]
+  }
+  return [list $launch $capture]
+}
+
+# Judge a cycle, cap or dont-touch certificate
+proc judge_certificate {certificate reason} {
+  global schedule terms nodes params tolerance shift_tolerance
+  set kind [dict get $certificate kind]
+  set members [members_of $schedule [dict get $certificate id]]
+  set problems {}
+  set notes {}
+  set rows {}
+  set total ""
+
+  # Read the bounds that stand in for paths
+  set caps {}
+  set spread ""
+  set fixed {}
+  foreach clause [parse_detail [dict get $certificate detail]] {
+    switch -- [dict get $clause kind] {
+      latency_cap {
+        foreach key {node limit multiplier} {
+          if {![dict exists $clause $key] || ($key ne "node" && ![is_number [dict get $clause $key]])} {
+            return [list could-not-check "" "latency_cap clause lacks a $key" {}]
+          }
+        }
+        lappend caps $clause
+      }
+      spread_cap {
+        foreach key {limit multiplier latest earliest} {
+          if {![dict exists $clause $key]} {
+            return [list could-not-check "" "spread_cap clause lacks $key" {}]
+          }
+        }
+        set spread [dict create limit [dict get $clause limit] multiplier [dict get $clause multiplier] \
+                      latest {} earliest {}]
+        foreach side {latest earliest} {
+          foreach item [split [dict get $clause $side] ,] {
+            lassign [split $item :] node weight
+            if {![is_number $weight]} {
+              return [list could-not-check "" "spread_cap $side entry '$item' has no weight" {}]
+            }
+            dict lappend spread $side $node $weight
+          }
+        }
+        if {![is_number [dict get $spread limit]] || ![is_number [dict get $spread multiplier]]} {
+          return [list could-not-check "" "spread_cap limit or multiplier is not a number" {}]
+        }
+      }
+      dont_touch {
+        if {![dict exists $clause node]} {
+          return [list could-not-check "" "dont_touch clause lacks a node" {}]
+        }
+        lappend fixed [dict get $clause node]
+      }
+    }
+    if {[dict exists $clause total]} {
+      if {![is_number [dict get $clause total]]} {
+        return [list could-not-check "" "detail total is not a number" {}]
+      }
+      set total [dict get $clause total]
+    }
+  }
+  set named [concat $fixed]
+  foreach clause $caps {
+    lappend named [dict get $clause node]
+  }
+  if {$spread ne ""} {
+    foreach {node weight} [concat [dict get $spread latest] [dict get $spread earliest]] {
+      lappend named $node
+    }
+  }
+  foreach node $named {
+    if {![dict exists $nodes $node] || $node eq "R"} {
+      return [list could-not-check "" "detail names $node, which is not a scheduled node" {}]
+    }
+  }
+  set expected [expr {[llength $caps] > 0 ? "latency_cap" : $spread ne "" ? "spread_cap" :
+                      [llength $fixed] > 0 ? "dont_touch" : "cycle"}]
+  if {$expected ne $kind} {
+    lappend problems "a $kind certificate whose detail describes a $expected"
+  }
+  if {[llength $members] == 0} {
+    return [list could-not-check "" "certificate has no members" {}]
+  }
+
+  # Sum members and their shifts
+  set residual [dict create]
+  set reported 0.0
+  set own 0.0
+  set positive_points {}
+  set negative_points {}
+  set reason_is_member 0
+  set largest 1.0
+  set mode_list {}
+  foreach member $members {
+    set term_id [dict get $member term]
+    if {![dict exists $terms $term_id]} {
+      return [list could-not-check "" "unknown term $term_id" $rows]
+    }
+    set term [dict get $terms $term_id]
+    if {[catch {own_slack term:$term_id} slack]} {
+      return [list could-not-check "" $slack $rows]
+    }
+    set multiplier [dict get $member multiplier]
+    lappend rows [list $term_id [dict get $term check] [dict get $term mode] [dict get $term launch_point] \
+                    [dict get $term pin] $multiplier [dict get $member ratio] [dict get $member slack] $slack]
+    if {$multiplier > $largest} {
+      set largest $multiplier
+    }
+    if {[dict get $term mode] ni $mode_list} {
+      lappend mode_list [dict get $term mode]
+    }
+    if {abs([dict get $member slack] - [dict get $term slack]) > 1e-4} {
+      lappend problems "member $term_id slack [dict get $member slack] differs from the graph's [dict get $term slack]"
+    }
+    if {[dict get $term pin] eq [dict get $reason pin] && [dict get $term mode] eq [dict get $reason mode]} {
+      set reason_is_member 1
+    }
+    set ratios [member_ratios $term [dict get $member ratio] problems]
+    set reported [expr {$reported + $multiplier * [dict get $member slack]}]
+    set own [expr {$own + $multiplier * $slack}]
+    if {$multiplier > 0} {
+      foreach {node factor} [coefficients $term $ratios] {
+        set previous [expr {[dict exists $residual $node] ? [dict get $residual $node] : 0.0}]
+        dict set residual $node [expr {$previous + $multiplier * $factor}]
+      }
+      lassign [sides $term] positive negative
+      if {[lindex $positive 0] eq "R"} {
+        lappend positive_points [lindex $positive 1]
+      }
+      if {[lindex $negative 0] eq "R"} {
+        lappend negative_points [lindex $negative 1]
+      }
+    }
+  }
+  if {!$reason_is_member} {
+    lappend problems "the reason's pin is not a member"
+  }
+
+  # Take the caps' shifts off the residuals
+  foreach clause $caps {
+    set node [dict get $clause node]
+    set previous [expr {[dict exists $residual $node] ? [dict get $residual $node] : 0.0}]
+    dict set residual $node [expr {$previous - [dict get $clause multiplier]}]
+  }
+  if {$spread ne ""} {
+    set top [expr {-[dict get $spread multiplier]}]
+    set bottom [dict get $spread multiplier]
+    foreach {side sign} {latest -1.0 earliest 1.0} {
+      foreach {node weight} [dict get $spread $side] {
+        set previous [expr {[dict exists $residual $node] ? [dict get $residual $node] : 0.0}]
+        dict set residual $node [expr {$previous + $sign * $weight}]
+        if {$side eq "latest"} {
+          set top [expr {$top + $weight}]
+        } else {
+          set bottom [expr {$bottom - $weight}]
+        }
+      }
+    }
+    dict set residual "spread top" $top
+    dict set residual "spread bottom" $bottom
+  }
+
+  # Check that shifts cancel at every node that can move
+  set cancel_tolerance [expr {1e-3 * $largest}]
+  dict for {node value} $residual {
+    set movable [expr {![dict exists $nodes $node] || ($node ne "R" && ![dict get $nodes $node dont_touch])}]
+    if {$movable && abs($value) > $cancel_tolerance} {
+      lappend problems [format "shifts do not cancel at %s (residual %.4f)" $node $value]
+    }
+    if {!$movable && $node ne "R" && abs($value) > $cancel_tolerance && $node ni $fixed} {
+      lappend fixed $node
+    }
+  }
+
+  # Check the same-point rule at R
+  # A chain that touches R on one side only is anchored there and must be closed by a bound.
+  if {"*" in [concat $positive_points $negative_points]} {
+    lappend problems "passes R at an unnamed point"
+  }
+  set entering [lsort -unique $positive_points]
+  set leaving [lsort -unique $negative_points]
+  set bounded [expr {[llength $caps] > 0 || $spread ne "" || [llength $fixed] > 0}]
+  if {(!$bounded || ([llength $entering] > 0 && [llength $leaving] > 0)) && $entering ne $leaving} {
+    lappend problems "enters and leaves R at different points ([join $entering ,] against [join $leaving ,])"
+  }
+
+  # Add the caps with the graph's latencies and with the timer's
+  if {[llength $caps] > 0 || $spread ne ""} {
+    set bound_graph 0.0
+    foreach clause $caps {
+      if {![dict exists $params latency_max] || abs([dict get $params latency_max] - [dict get $clause limit]) > 1e-4} {
+        lappend problems "latency limit [dict get $clause limit] is not the graph's latency_max"
+      }
+      set bound_graph [expr {$bound_graph + [dict get $clause multiplier] *
+                             ([dict get $clause limit] - [dict get $nodes [dict get $clause node] lat_slow])}]
+    }
+    if {$spread ne ""} {
+      if {![dict exists $params spread_max] || abs([dict get $params spread_max] - [dict get $spread limit]) > 1e-4} {
+        lappend problems "spread limit [dict get $spread limit] is not the graph's spread_max"
+      }
+      set bound_graph [expr {$bound_graph + [dict get $spread multiplier] * [dict get $spread limit]}]
+      foreach {side sign} {latest -1.0 earliest 1.0} {
+        foreach {node weight} [dict get $spread $side] {
+          set bound_graph [expr {$bound_graph + $sign * $weight * [dict get $nodes $node lat_slow]}]
+        }
+      }
+    }
+    set bound_own ""
+    foreach mode $mode_list {
+      if {[catch {
+        set bound 0.0
+        foreach clause $caps {
+          set bound [expr {$bound + [dict get $clause multiplier] *
+                           ([dict get $clause limit] - [node_latency $mode slow [dict get $clause node]])}]
+        }
+        if {$spread ne ""} {
+          set bound [expr {$bound + [dict get $spread multiplier] * [dict get $spread limit]}]
+          foreach {side sign} {latest -1.0 earliest 1.0} {
+            foreach {node weight} [dict get $spread $side] {
+              set bound [expr {$bound + $sign * $weight * [node_latency $mode slow $node]}]
+            }
+          }
+        }
+      } message]} {
+        return [list could-not-check "" $message $rows]
+      }
+      if {$bound_own eq "" || $bound > $bound_own} {
+        set bound_own $bound
+      }
+    }
+    set reported_total [expr {$reported + $bound_graph}]
+    set own_total [expr {$own + $bound_own}]
+    lappend notes [format "member sum %.4f (printed %.4f), caps add %.4f (graph %.4f)" \
+                     $own [dict get $certificate sum] $bound_own $bound_graph]
+  }
+
+  # Check that dont-touch nodes are fixed and did not move
+  foreach node $fixed {
+    if {![dict get $nodes $node dont_touch] || [dict get $nodes $node lo] != 0 || [dict get $nodes $node hi] != 0} {
+      lappend problems "node $node is not dont-touch with a zero bound in the graph"
+    }
+    foreach mode $mode_list {
+      foreach {corner field} {slow lat_slow fast lat_fast} {
+        if {[catch {node_latency $mode $corner $node} latency]} {
+          return [list could-not-check "" $latency $rows]
+        }
+        set moved [expr {$latency - [dict get $nodes $node $field]}]
+        if {abs($moved) > $shift_tolerance} {
+          lappend problems [format "dont-touch node %s moved by %.4f ns at the %s corner in %s" $node $moved $corner $mode]
+        }
+      }
+    }
+  }
+
+  # Compare sums
+  # SUM is the members' weighted slack, and a cap certificate also prints its total with the caps.
+  set margin [expr {$tolerance + 1e-4 * [llength $members] * $largest}]
+  if {abs($reported - [dict get $certificate sum]) > $margin} {
+    lappend problems [format "printed sum %.4f does not match its members (%.4f)" [dict get $certificate sum] $reported]
+  }
+  if {$own >= -$tolerance} {
+    lappend problems [format "own member sum %.4f is not below -%.4f" $own $tolerance]
+  }
+  set printed [dict get $certificate sum]
+  if {[info exists own_total]} {
+    if {$total ne "" && abs($reported_total - $total) > $margin} {
+      lappend problems [format "printed total %.4f does not match its members and caps (%.4f)" $total $reported_total]
+    }
+    if {$own_total >= -$tolerance} {
+      lappend problems [format "own total %.4f is not below -%.4f" $own_total $tolerance]
+    }
+    set own $own_total
+    set printed [expr {$total eq "" ? $reported_total : $total}]
+  }
+  if {[llength $problems] == 0} {
+    return [list upheld $own [join $notes "; "] $rows $printed]
+  }
+  return [list rejected $own [join [concat $notes $problems] "; "] $rows $printed]
+}
+
+# Judge a shortfall
+proc judge_shortfall {certificate reason} {
+  global terms nodes menu tolerance shift_tolerance
+  set problems {}
+  set rows {}
+
+  # Read the detail
+  set fields [dict create]
+  foreach clause [parse_detail [dict get $certificate detail]] {
+    set fields [dict merge $fields $clause]
+  }
+  foreach key {node realized next breaks} {
+    if {![dict exists $fields $key]} {
+      return [list could-not-check "" "detail names no $key, so the timer cannot check it" {}]
+    }
+  }
+  if {![regexp {\((-?[0-9.]+) below limit (-?[0-9.]+)\)} [dict get $certificate detail] -> value limit]} {
+    return [list could-not-check "" "detail gives no value and limit of the broken term" {}]
+  }
+  set node [dict get $fields node]
+  set term_id [dict get $fields breaks]
+  set next [dict get $fields next]
+  if {![dict exists $nodes $node] || $node eq "R"} {
+    return [list could-not-check "" "detail names $node, which is not a scheduled node" {}]
+  }
+  if {![dict exists $terms $term_id]} {
+    return [list could-not-check "" "unknown term $term_id" {}]
+  }
+  if {$next eq "no-edit"} {
+    set next_slow 0.0
+    set next_fast 0.0
+  } elseif {[dict exists $menu $next]} {
+    if {[dict get $menu $next node] ne $node} {
+      lappend problems "option $next belongs to node [dict get $menu $next node]"
+    }
+    set next_slow [dict get $menu $next shift_slow]
+    set next_fast [dict get $menu $next shift_fast]
+  } else {
+    return [list could-not-check "" "option $next is not in the menu" {}]
+  }
+
+  # Check that the reason's pin depends on the node
+  set touches 0
+  foreach term [dict values $terms] {
+    if {[dict get $term pin] eq [dict get $reason pin] && [dict get $term mode] eq [dict get $reason mode]
+        && $node in [list [dict get $term launch_node] [dict get $term capture_node]]} {
+      set touches 1
+    }
+  }
+  if {!$touches} {
+    lappend problems "no term of the reason's pin involves node $node"
+  }
+
+  # Apply the rest of the next option to the broken term
+  set term [dict get $terms $term_id]
+  if {[catch {own_slack term:$term_id} slack]} {
+    return [list could-not-check "" $slack $rows]
+  }
+  lappend rows [list $term_id [dict get $term check] [dict get $term mode] [dict get $term launch_point] \
+                  [dict get $term pin] - - $value $slack]
+  set mode [dict get $term mode]
+  if {[catch {
+    set realized_slow [expr {[node_latency $mode slow $node] - [dict get $nodes $node lat_slow]}]
+    set realized_fast [expr {[node_latency $mode fast $node] - [dict get $nodes $node lat_fast]}]
+  } message]} {
+    return [list could-not-check "" $message $rows]
+  }
+  if {abs($realized_slow - [dict get $fields realized]) > $shift_tolerance} {
+    lappend problems [format "realized shift of %s is %.4f, the report says %.4f" \
+                        $node $realized_slow [dict get $fields realized]]
+  }
+  if {[corner_of [dict get $term check]] eq "slow"} {
+    set rest [expr {$next_slow - $realized_slow}]
+  } else {
+    set rest [expr {$next_fast - $realized_fast}]
+  }
+  set factor 0.0
+  foreach {coefficient_node coefficient} [coefficients $term {1.0 1.0}] {
+    if {$coefficient_node eq $node} {
+      set factor [expr {$factor + $coefficient}]
+    }
+  }
+  if {$factor == 0.0} {
+    lappend problems "term $term_id does not involve node $node"
+  }
+  set after [expr {$slack + $factor * $rest}]
+  set notes [list [format "realized %.4f, next %s at %.4f, limit %.4f" $realized_slow $next $next_slow $limit]]
+  if {$after >= $limit - $tolerance} {
+    lappend problems "the next option keeps $term_id above its limit"
+  }
+  if {[llength $problems] == 0} {
+    return [list upheld $after [join $notes "; "] $rows $value]
+  }
+  return [list rejected $after [join [concat $notes $problems] "; "] $rows $value]
+}
+
+# Judge an unscheduled reason
+proc judge_unscheduled {reason index} {
+  global schedule terms paths points
+  set keys {}
+  set checks [dict create]
+  set problems {}
+  set rows {}
+
+  # Collect the member terms, or the pin's failing checks
+  set id [dict get $reason certificate]
+  if {$id ni {"" -}} {
+    foreach member [members_of $schedule $id] {
+      set term_id [dict get $member term]
+      if {![dict exists $terms $term_id]} {
+        return [list could-not-check "" "unknown term $term_id" {}]
+      }
+      set term [dict get $terms $term_id]
+      if {[dict get $term launch_node] ne "R" || [dict get $term capture_node] ne "R"} {
+        lappend problems "term $term_id is not between two registers of R"
+      }
+      if {[dict get $term pin] ne [dict get $reason pin] || [dict get $term mode] ne [dict get $reason mode]} {
+        lappend problems "term $term_id does not end at the reason's pin"
+      }
+      lappend keys term:$term_id [dict get $member slack]
+      dict set checks term:$term_id [dict get $term check]
+    }
+  } else {
+    dict for {key result} $paths {
+      if {[string match "reason:$index:*" $key]} {
+        lappend keys $key -
+        dict set checks $key [lindex [split $key :] 2]
+      }
+    }
+  }
+  if {[llength $keys] == 0} {
+    return [list could-not-check "" "no failing check is named for the pin" {}]
+  }
+
+  # Check each path against the timer
+  set worst ""
+  foreach {key reported} $keys {
+    if {[catch {own_slack $key} slack]} {
+      return [list could-not-check "" $slack $rows]
+    }
+    lassign [dict get $paths $key] slack start start_register end end_instance end_register
+    set term_id -
+    if {[string match term:* $key]} {
+      set term_id [string range $key 5 end]
+    }
+    lappend rows [list $term_id [dict get $checks $key] [dict get $reason mode] $start $end - - $reported $slack]
+    if {!$start_register || [dict exists $points $start]} {
+      lappend problems "launch point $start is not an unscheduled register"
+    }
+    if {!$end_register || [dict exists $points $end_instance]} {
+      lappend problems "capture point $end_instance is not an unscheduled register"
+    }
+    if {$slack >= 0} {
+      lappend problems "path does not fail"
+    }
+    if {$worst eq "" || $slack > $worst} {
+      set worst $slack
+    }
+  }
+  if {[llength $problems] == 0} {
+    return [list upheld $worst "" $rows]
+  }
+  return [list rejected $worst [join $problems "; "] $rows]
+}
+
+# Read arguments
+set options [dict create]
+foreach argument $argv {
+  if {![regexp {^([a-z_]+)=(.*)$} $argument -> key value]} {
+    fatal "bad argument '$argument'"
+  }
+  dict set options $key $value
+}
+foreach name {derate tolerance shift_tolerance} {
+  if {![is_number [dict get $options $name]] || [dict get $options $name] < 0} {
+    fatal "$name '[dict get $options $name]' is not a non-negative number"
+  }
+}
+set work [dict get $options work]
+set modes [dict get $options modes]
+set graph [read_graph [dict get $options graph]]
+set schedule [read_schedule [dict get $options schedule]]
+set menu [dict create]
+if {[dict get $options menu] ne ""} {
+  set menu [read_menu [dict get $options menu]]
+}
+set terms [dict get $graph terms]
+set nodes [dict get $graph nodes]
+set params [dict get $graph params]
+
+# Check the graph's derates against the timer's
+set derate [dict get $options derate]
+foreach {name value} [list setup_capture_derate [expr {1.0 - $derate}] \
+                           setup_launch_derate [expr {1.0 + $derate}] \
+                           hold_launch_derate [expr {1.0 - $derate}] \
+                           hold_capture_derate [expr {1.0 + $derate}]] {
+  if {abs([dict get $params $name] - $value) > 1e-6} {
+    fatal "graph $name is [dict get $params $name] but the timer is derated by $derate"
+  }
+}
+
+# Check modes
+foreach term [dict values $terms] {
+  if {[dict get $term mode] ni $modes} {
+    fatal "term [dict get $term id] is in mode [dict get $term mode], which has no SDC"
+  }
+}
+foreach reason [dict get $schedule reasons] {
+  if {[dict get $reason mode] ni $modes} {
+    fatal "reason for [dict get $reason pin] is in mode [dict get $reason mode], which has no SDC"
+  }
+}
+
+# Plan queries
+if {[dict get $options phase] eq "plan"} {
+  set queries [dict create]
+  foreach mode $modes {
+    dict set queries "$mode slow" [list [list failing max]]
+    dict set queries "$mode fast" [list [list failing min]]
+  }
+  set latency_nodes {}
+  dict for {id certificate} [dict get $schedule certificates] {
+    set term_ids {}
+    foreach member [members_of $schedule $id] {
+      lappend term_ids [dict get $member term]
+    }
+    set named {}
+    foreach clause [parse_detail [dict get $certificate detail]] {
+      if {[dict exists $clause breaks]} {
+        lappend term_ids [dict get $clause breaks]
+      }
+      foreach key {node latest earliest} {
+        if {[dict exists $clause $key]} {
+          foreach item [split [dict get $clause $key] ,] {
+            lappend named [lindex [split $item :] 0]
+          }
+        }
+      }
+    }
+    foreach term_id $term_ids {
+      if {![dict exists $terms $term_id]} {
+        continue
+      }
+      set term [dict get $terms $term_id]
+      foreach side {launch_node capture_node} {
+        set node [dict get $term $side]
+        if {$node ne "R" && [dict get $nodes $node dont_touch] && $node ni $named} {
+          lappend named $node
+        }
+      }
+    }
+    foreach term_id $term_ids {
+      if {![dict exists $terms $term_id]} {
+        continue
+      }
+      set term [dict get $terms $term_id]
+      foreach node $named {
+        lappend latency_nodes [dict get $term mode] $node
+      }
+      set to [dict get $term pin]
+      if {$to eq "*"} {
+        set to [dict get $term capture_point]
+      }
+      if {[dict get $term launch_point] eq "*" || $to eq "*"} {
+        continue
+      }
+      set query [list path term:$term_id [delay_of [dict get $term check]] [dict get $term launch_point] $to]
+      set key "[dict get $term mode] [corner_of [dict get $term check]]"
+      if {$query ni [dict get $queries $key]} {
+        dict lappend queries $key $query
+      }
+    }
+  }
+  set index 0
+  foreach reason [dict get $schedule reasons] {
+    incr index
+    if {[dict get $reason kind] ne "unscheduled" || [dict get $reason certificate] ni {"" -}} {
+      continue
+    }
+    foreach pin [dict get $schedule pins] {
+      if {[dict get $pin mode] eq [dict get $reason mode] && [dict get $pin pin] eq [dict get $reason pin]
+          && [dict get $pin slack_after] < 0} {
+        set check [dict get $pin check]
+        dict lappend queries "[dict get $reason mode] [corner_of $check]" \
+          [list path reason:$index:$check [delay_of $check] - [dict get $reason pin]]
+      }
+    }
+  }
+  foreach {mode node} $latency_nodes {
+    if {![dict exists $nodes $node] || $node eq "R"} {
+      continue
+    }
+    foreach point [instance_points $graph $node] {
+      foreach corner {slow fast} {
+        set query [list latency $node $point]
+        if {$query ni [dict get $queries "$mode $corner"]} {
+          dict lappend queries "$mode $corner" $query
+        }
+      }
+    }
+  }
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set stream [open [file join $work query_${mode}_$corner.tsv] w]
+      foreach query [dict get $queries "$mode $corner"] {
+        puts $stream [join $query "\t"]
+      }
+      close $stream
+    }
+  }
+  puts "confirm: [llength [dict get $schedule reasons]] reasons,\
+    [dict size [dict get $schedule certificates]] certificates, [dict size $terms] terms in the graph"
+  exit 0
+}
+
+# Read session results
+set paths [dict create]
+set latencies [dict create]
+set failing [dict create]
+foreach mode $modes {
+  foreach corner {slow fast} {
+    set path [file join $work result_${mode}_$corner.tsv]
+    if {![file readable $path]} {
+      fatal "no timing result for $mode $corner"
+    }
+    set stream [open $path r]
+    set complete 0
+    while {[gets $stream line] >= 0} {
+      set fields [split $line "\t"]
+      switch -- [lindex $fields 0] {
+        path {
+          dict set paths [lindex $fields 1] [lrange $fields 2 end]
+        }
+        latency {
+          lassign $fields kind node point pin value
+          dict set latencies $mode $corner $node $point [list $pin $value]
+        }
+        failing {
+          lassign $fields kind delay pin slack
+          dict set failing $mode $pin $delay $slack
+        }
+        done {
+          set complete 1
+        }
+        default {
+          fatal "$path: unparsed line '$line'"
+        }
+      }
+    }
+    close $stream
+    if {!$complete} {
+      fatal "timing result for $mode $corner is incomplete"
+    }
+  }
+}
+
+# Judge every reason
+set tolerance [dict get $options tolerance]
+set shift_tolerance [dict get $options shift_tolerance]
+set report [open [dict get $options report] w]
+puts $report "format\tnsukka-skew-confirm\t1"
+puts $report "# graph [dict get $options graph]"
+puts $report "# schedule [dict get $options schedule]"
+puts $report "# derate $derate, tolerance $tolerance ns, shift tolerance $shift_tolerance ns"
+puts $report "# reason\tVERDICT\tMODE\tPIN\tKIND\tCERTIFICATE\tREPORTED\tOWN\tNOTE"
+puts $report "# member\tTERM\tCHECK\tMODE\tLAUNCH_POINT\tPIN\tMULTIPLIER\tRATIO\tREPORTED_SLACK\tOWN_SLACK"
+puts $report "# uncovered\tMODE\tPIN\tCHECK\tOWN_SLACK"
+set points [scheduled_points $graph]
+set counts [dict create upheld 0 rejected 0 could-not-check 0]
+set total [llength [dict get $schedule reasons]]
+set index 0
+foreach reason [dict get $schedule reasons] {
+  incr index
+  set id [dict get $reason certificate]
+  set kind [dict get $reason kind]
+  set reported ""
+  if {$id ni {"" -}} {
+    set certificate [dict get $schedule certificates $id]
+    set reported [dict get $certificate sum]
+    if {[dict get $certificate kind] ne $kind} {
+      set verdict [list rejected "" "certificate $id is of kind [dict get $certificate kind]" {}]
+    } elseif {$kind eq "shortfall"} {
+      set verdict [judge_shortfall $certificate $reason]
+    } elseif {$kind eq "unscheduled"} {
+      set verdict [judge_unscheduled $reason $index]
+    } else {
+      set verdict [judge_certificate $certificate $reason]
+    }
+  } elseif {$kind eq "unscheduled"} {
+    set verdict [judge_unscheduled $reason $index]
+  } else {
+    set verdict [list could-not-check "" "reason of kind $kind names no certificate" {}]
+  }
+  lassign $verdict result own note rows printed
+  if {$printed ne ""} {
+    set reported $printed
+  }
+  if {$id eq ""} {
+    set id -
+  }
+  set mode [dict get $reason mode]
+  set pin [dict get $reason pin]
+  if {![dict exists $failing $mode $pin]} {
+    set note [string trimleft "$note; pin passes in this timer" "; "]
+  }
+  dict incr counts $result
+  set figures {}
+  foreach value [list $reported $own] {
+    if {$value eq ""} {
+      lappend figures -
+    } else {
+      lappend figures [format %.4f $value]
+    }
+  }
+  puts $report [join [list reason $result $mode $pin $kind $id {*}$figures $note] "\t"]
+  foreach row $rows {
+    lassign $row term check row_mode from to multiplier ratio member_slack slack
+    puts $report [join [list member $term $check $row_mode $from $to $multiplier $ratio $member_slack \
+                          [format %.4f $slack]] "\t"]
+  }
+  puts "confirm: \[$index/$total\] $mode $pin $kind $id: $result (reported [lindex $figures 0],\
+    own [lindex $figures 1]) $note"
+}
+
+# Check that every failing endpoint has a reason
+set covered [dict create]
+foreach reason [dict get $schedule reasons] {
+  dict set covered [dict get $reason mode] [dict get $reason pin] 1
+}
+set uncovered 0
+dict for {mode pins} $failing {
+  dict for {pin checks} $pins {
+    if {![dict exists $covered $mode $pin]} {
+      incr uncovered
+      dict for {delay slack} $checks {
+        set check [dict get {max setup min hold} $delay]
+        puts $report [join [list uncovered $mode $pin $check $slack] "\t"]
+        puts "confirm: $mode $pin fails $check at $slack ns and has no reason"
+      }
+    }
+  }
+}
+foreach point [dict get $schedule promotes] {
+  puts $report "promote\t$point"
+}
+
+set summary "[dict get $counts upheld] upheld, [dict get $counts rejected] rejected,\
+  [dict get $counts could-not-check] could not be checked, $uncovered failing endpoints without a reason"
+puts $report "summary\t$summary"
+close $report
+puts "confirm: $summary"
+if {[dict get $counts rejected] + [dict get $counts could-not-check] + $uncovered > 0} {
+  exit 1
+}
+exit 0

@@ -1,0 +1,278 @@
+#!/usr/bin/env bash
+# Confirm script tests
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/confirm
+work=${CONFIRM_TEST_WORK:-$root/build/confirm/test}
+stdcells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+tab=$'\t'
+passed=0 failed=0 missed=()
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# Copy the true inputs
+prepare() {
+  dir=$work/$1
+  mkdir -p "$dir"
+  cp "$cases"/block.v "$cases"/func.sdc "$cases"/test.sdc "$cases"/block_slow.spef \
+     "$cases"/block_fast.spef "$cases"/graph.tsv "$cases"/schedule.tsv "$cases"/menu.tsv "$dir"/
+}
+
+# Run one case and compare
+expect() {
+  local name=$1 status=$2 pattern=$3
+  echo "test: $name"
+  local menu=()
+  [ -f "$dir/menu.tsv" ] && menu=(--menu "$dir/menu.tsv")
+  "$root/confirm/confirm.sh" --netlist "$dir/block.v" --top confirm_block "${menu[@]}" \
+    --graph "$dir/graph.tsv" --schedule "$dir/schedule.tsv" --out "$dir/out" \
+    --sdc func="$dir/func.sdc" --sdc test="$dir/test.sdc" \
+    --spef-slow "$dir/block_slow.spef" --spef-fast "$dir/block_fast.spef" \
+    --lib-slow "$stdcells/sg13g2_stdcell_slow_1p08V_125C.lib" \
+    --lib-fast "$stdcells/sg13g2_stdcell_fast_1p32V_m40C.lib" > "$dir/confirm.log" 2>&1
+  local actual=$?
+  local verdict=pass
+  if [ "$actual" != "$status" ]; then
+    verdict="fail (status $actual, expected $status)"
+  elif [ -n "$pattern" ] && ! grep -qE "$pattern" "$dir/out/confirm.rpt" "$dir/confirm.log" 2> /dev/null; then
+    verdict="fail (no line matches '$pattern')"
+  fi
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    echo "test: $name passed"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "test: $name $verdict"
+    sed 's/^/  | /' "$dir/confirm.log" | tail -n 15
+  fi
+}
+
+# Replace one line of a case file
+replace() {
+  local file=$dir/$1 old=$2 new=$3
+  grep -qxF -- "$old" "$file" || { echo "test: bad edit, '$old' is not in $1"; exit 2; }
+  OLD=$old NEW=$new awk '$0 == ENVIRON["OLD"] { if (ENVIRON["NEW"] != "") print ENVIRON["NEW"]; next } { print }' \
+    "$file" > "$file.new" && mv "$file.new" "$file"
+}
+
+# Join fields with tabs
+line() {
+  local IFS=$tab
+  echo "$*"
+}
+
+# Uphold true certificates
+prepare true
+expect true 0 "^summary${tab}5 upheld, 0 rejected, 0 could not be checked, 0 failing"
+
+prepare spread
+replace schedule.tsv "$(line reason func icg/GATE latency_cap C2)" "$(line reason func icg/GATE spread_cap C6)"
+line certificate C6 spread_cap -0.6192 \
+  "spread_cap limit=0.150000 multiplier=0.950000 latest=K:0.950000 earliest=H:0.950000 contribution=0.013775; total=-0.605405" \
+  >> "$dir/schedule.tsv"
+line member C6 T4 1.0000 -0.9830 "" >> "$dir/schedule.tsv"
+line member C6 T7 0.9048 0.4021 "" >> "$dir/schedule.tsv"
+expect spread 0 "^reason${tab}upheld${tab}func${tab}icg/GATE${tab}spread_cap"
+
+prepare unscheduled_certificate
+replace schedule.tsv "$(line reason func "r_c[0]/D" unscheduled "")" "$(line reason func "r_c[0]/D" unscheduled C5)"
+line certificate C5 unscheduled -0.3141 "" >> "$dir/schedule.tsv"
+line member C5 T8 1.0000 -0.3141 "" >> "$dir/schedule.tsv"
+expect unscheduled_certificate 0 "^reason${tab}upheld${tab}func${tab}r_c\[0\]/D${tab}unscheduled${tab}C5"
+
+# Reject a cycle whose sum the timer shows positive
+prepare positive_sum
+replace graph.tsv "$(line term T9 setup func g_z/D R r_f G g_z 0.8608 0.0000)" \
+                  "$(line term T9 setup func g_z/D R r_f G g_z -0.3000 0.0000)"
+replace graph.tsv "$(line term T10 hold func g_z/D R r_f G g_z 0.3671 0.0000)" \
+                  "$(line term T10 hold func g_z/D R r_f G g_z 0.0500 0.0000)"
+line reason func g_z/D cycle C9 >> "$dir/schedule.tsv"
+line certificate C9 cycle -0.1995 nodes=G,R >> "$dir/schedule.tsv"
+line member C9 T9 1.0000 -0.3000 "" >> "$dir/schedule.tsv"
+line member C9 T10 2.0106 0.0500 0.4500 >> "$dir/schedule.tsv"
+expect positive_sum 1 "^reason${tab}rejected${tab}func${tab}g_z/D${tab}cycle${tab}C9${tab}-0.1995${tab}1.59"
+
+prepare relaxed_clock
+replace func.sdc "create_clock -name core_clk -period 2.0 [get_ports core_clk]" \
+                 "create_clock -name core_clk -period 3.0 [get_ports core_clk]"
+expect relaxed_clock 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle${tab}C1${tab}-0.1935${tab}0.80"
+
+# Reject a cycle through R that enters and leaves at different registers
+prepare different_points
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T3 2.0106 0.2096 0.4500)"
+replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.2080 nodes=G,R)"
+expect different_points 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*enters and leaves R at different points"
+
+# Reject a certificate whose shifts do not cancel
+prepare no_cancel
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 1.0000 0.2168 0.4500)"
+replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.4126 nodes=G,R)"
+expect no_cancel 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*do not cancel at G"
+
+# Reject a hold ratio outside the node's range
+prepare ratio_range
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 2.5850 0.2168 0.3500)"
+replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.0690 nodes=G,R)"
+expect ratio_range 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*outside node G's range"
+
+prepare two_ratios
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 2.0106 0.2168 0.4500,0.4500)"
+expect two_ratios 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*two ratios for one scheduled node"
+
+# Reject a printed sum that its members do not give
+prepare sum_mismatch
+replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.9000 nodes=G,R)"
+expect sum_mismatch 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*printed sum"
+
+# Reject a certificate that does not contain the reason's pin
+prepare not_member
+replace schedule.tsv "$(line reason func d_y/D dont_touch C3)" "$(line reason func d_y/D cycle C1)"
+expect not_member 1 "^reason${tab}rejected${tab}func${tab}d_y/D${tab}cycle.*not a member"
+
+# Reject a latency cap that the node's own latency does not reach
+prepare cap_stale
+replace graph.tsv "$(line param latency_max 0.6000)" "$(line param latency_max 2.0000)"
+replace graph.tsv "$(line node K gate icg 0.4994 0.2067 -0.2000 0.6000 0.4000 0.6000 0 core_clk)" \
+                  "$(line node K gate icg 1.8000 0.2067 -0.2000 0.6000 0.4000 0.6000 0 core_clk)"
+replace schedule.tsv \
+  "$(line certificate C2 latency_cap -0.9830 "latency_cap node=K limit=0.600000 latency=0.499400 multiplier=0.950000 contribution=0.095570; total=-0.887430")" \
+  "$(line certificate C2 latency_cap -0.9830 "latency_cap node=K limit=2.000000 latency=1.800000 multiplier=0.950000 contribution=0.190000; total=-0.793000")"
+expect cap_stale 1 "^reason${tab}rejected${tab}func${tab}icg/GATE${tab}latency_cap${tab}C2${tab}-0.7930${tab}0.44.*own total"
+
+# Reject a spread cap that the nodes' own latencies do not reach
+prepare spread_stale
+replace graph.tsv "$(line param latency_max 0.6000)" "$(line param latency_max 1.0000)"
+replace graph.tsv "$(line param spread_max 0.1500)" "$(line param spread_max 0.9000)"
+replace graph.tsv "$(line node K gate icg 0.4994 0.2067 -0.2000 0.6000 0.4000 0.6000 0 core_clk)" \
+                  "$(line node K gate icg 0.8000 0.2067 -0.2000 0.6000 0.4000 0.6000 0 core_clk)"
+replace schedule.tsv "$(line reason func icg/GATE latency_cap C2)" "$(line reason func icg/GATE spread_cap C6)"
+line certificate C6 spread_cap -0.6192 \
+  "spread_cap limit=0.900000 multiplier=0.950000 latest=K:0.950000 earliest=H:0.950000 contribution=0.440705; total=-0.178475" \
+  >> "$dir/schedule.tsv"
+line member C6 T4 1.0000 -0.9830 "" >> "$dir/schedule.tsv"
+line member C6 T7 0.9048 0.4021 "" >> "$dir/schedule.tsv"
+expect spread_stale 1 "^reason${tab}rejected${tab}func${tab}icg/GATE${tab}spread_cap${tab}C6${tab}-0.1785${tab}0.10.*own total"
+
+# Reject a dont-touch node that moved or is not dont-touch
+prepare dont_touch_moved
+replace graph.tsv "$(line node D group clk_d 0.3939 0.1611 0.0000 0.0000 1.0000 1.0000 1 core_clk)" \
+                  "$(line node D group clk_d 0.3500 0.1611 0.0000 0.0000 1.0000 1.0000 1 core_clk)"
+expect dont_touch_moved 1 "^reason${tab}rejected${tab}func${tab}d_y/D${tab}dont_touch.*moved by 0.04"
+
+prepare dont_touch_flag
+replace graph.tsv "$(line node D group clk_d 0.3939 0.1611 0.0000 0.0000 1.0000 1.0000 1 core_clk)" \
+                  "$(line node D group clk_d 0.3939 0.1611 0.0000 0.0000 1.0000 1.0000 0 core_clk)"
+expect dont_touch_flag 1 "^reason${tab}rejected${tab}func${tab}d_y/D${tab}dont_touch.*not dont-touch"
+
+# Reject a shortfall whose next option breaks nothing, or whose realized shift is wrong
+shortfall=$(line certificate C4 shortfall -0.4060 \
+  "target meets the pin; node=H target=0.4574 realized=0.0300 next=H_delay_2 breaks=T7 (-0.0389 below limit 0.0000)")
+prepare shortfall_next
+line option H_delay_3 H add_delay 0.2000 0.0860 1 0.0500 6.3504 insert_buffer >> "$dir/menu.tsv"
+replace schedule.tsv "$shortfall" "${shortfall/H_delay_2/H_delay_3}"
+expect shortfall_next 1 "^reason${tab}rejected${tab}func${tab}h_a/D${tab}shortfall.*keeps T7 above its limit"
+
+prepare shortfall_realized
+replace schedule.tsv "$shortfall" "${shortfall/realized=0.0300/realized=0.1000}"
+expect shortfall_realized 1 "^reason${tab}rejected${tab}func${tab}h_a/D${tab}shortfall.*realized shift of H is 0.03"
+
+prepare shortfall_no_menu
+rm "$dir/menu.tsv"
+expect shortfall_no_menu 1 "^reason${tab}could-not-check${tab}func${tab}h_a/D${tab}shortfall.*not in the menu"
+
+# Reject an unscheduled reason at a scheduled register
+prepare unscheduled_false
+replace schedule.tsv "$(line reason func g_x/D cycle C1)" "$(line reason func g_x/D unscheduled -)"
+expect unscheduled_false 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}unscheduled.*capture point g_x"
+
+# Fail on a failing endpoint without a reason
+prepare uncovered
+replace schedule.tsv "$(line reason func "r_c[0]/D" unscheduled "")" ""
+expect uncovered 1 "^uncovered${tab}func${tab}r_c\[0\]/D${tab}setup"
+
+# Fail on terms and paths that cannot be checked
+prepare unknown_term
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T99 2.0106 0.2168 0.4500)"
+expect unknown_term 1 "^reason${tab}could-not-check${tab}func${tab}g_x/D${tab}cycle.*unknown term T99"
+
+prepare no_path
+replace graph.tsv "$(line term T1 setup func g_x/D R r_a G g_x -0.6294 0.0000)" \
+                  "$(line term T1 setup func g_x/D R r_b G g_x -0.6294 0.0000)"
+expect no_path 1 "^reason${tab}could-not-check${tab}func${tab}g_x/D${tab}cycle.*no constrained path"
+
+# Fail on missing or malformed input
+prepare missing_schedule
+rm "$dir/schedule.tsv"
+expect missing_schedule 2 "cannot read .*schedule.tsv"
+
+prepare graph_fields
+replace graph.tsv "$(line term T3 hold func g_x/D R r_e G g_x 0.2096 0.0000)" "$(line term T3 hold func g_x/D R r_e G g_x 0.2096)"
+expect graph_fields 2 "graph.tsv:[0-9]+: term has 9 fields, expected 10"
+
+prepare graph_version
+replace graph.tsv "$(line format nsukka-skew-graph 1)" "$(line format nsukka-skew-graph 2)"
+expect graph_version 2 "expected header"
+
+prepare bad_number
+replace schedule.tsv "$(line member C3 T5 1.0000 -0.4060 "")" "$(line member C3 T5 one -0.4060 "")"
+expect bad_number 2 "multiplier 'one' is not a number"
+
+prepare bad_ratio
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 2.0106 0.2168 0.45,0.40,0.50)"
+expect bad_ratio 2 "ratio '0.45,0.40,0.50' is not one or two numbers"
+
+prepare unknown_record
+line bogus C1 >> "$dir/schedule.tsv"
+expect unknown_record 2 "unknown record type 'bogus'"
+
+prepare schedule_error
+replace schedule.tsv "$(line summary status ok)" "$(line summary status error)"
+expect schedule_error 2 "schedule status is 'error'"
+
+prepare missing_mode
+echo "test: missing_mode"
+"$root/confirm/confirm.sh" --netlist "$dir/block.v" --top confirm_block \
+  --graph "$dir/graph.tsv" --schedule "$dir/schedule.tsv" --out "$dir/out" --sdc func="$dir/func.sdc" \
+  --spef-slow "$dir/block_slow.spef" --spef-fast "$dir/block_fast.spef" > "$dir/confirm.log" 2>&1
+if [ $? = 2 ] && grep -q "mode test, which has no SDC" "$dir/confirm.log"; then
+  passed=$((passed + 1)); echo "test: missing_mode passed"
+else
+  failed=$((failed + 1)); missed+=(missing_mode); echo "test: missing_mode failed"
+fi
+
+# Fail when the timer cannot load the block
+prepare black_box
+replace block.v "  sg13g2_dfrbpq_1 r_f (.CLK(clk_r), .D(din), .RESET_B(rst_n), .Q(f_q));" \
+                "  sg13g2_dfrbpq_7 r_f (.CLK(clk_r), .D(din), .RESET_B(rst_n), .Q(f_q));"
+expect black_box 2 "sta failed"
+
+prepare sdc_error
+echo "set_input_delay 0.1 -clok core_clk [get_ports din]" >> "$dir/func.sdc"
+expect sdc_error 2 "sta failed"
+
+prepare sdc_warning
+echo "set_input_delay 0.1 -clock no_such_clock [get_ports din]" >> "$dir/func.sdc"
+expect sdc_warning 2 "warning in the constraints"
+
+# Uphold what the engine itself writes for the test block
+engine=${SKEW_ENGINE:-$root/build/engine/skew_engine}
+prepare engine_round_trip
+if [ -x "$engine" ] && "$engine" --graph "$dir/graph.tsv" --menu "$dir/menu.tsv" --out "$dir/schedule.tsv" \
+     > "$dir/engine.log" 2>&1; then
+  expect engine_round_trip 0 "^summary${tab}[0-9]+ upheld, 0 rejected, 0 could not be checked, 0 failing"
+else
+  echo "test: engine_round_trip failed (no schedule from $engine, build the engine first)"
+  failed=$((failed + 1))
+  missed+=(engine_round_trip)
+fi
+
+echo "$passed passed, $failed failed"
+if [ $failed -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+  exit 1
+fi
+exit 0
