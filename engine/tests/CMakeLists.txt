@@ -1,0 +1,138 @@
+# Engine unit tests
+
+cmake_minimum_required(VERSION 3.20)
+if(CMAKE_CURRENT_SOURCE_DIR STREQUAL CMAKE_SOURCE_DIR)
+  project(nsukka_skew_engine_tests CXX)
+endif()
+enable_testing()
+
+set(CMAKE_CXX_STANDARD 17)
+set(CMAKE_CXX_STANDARD_REQUIRED ON)
+add_compile_options(-O2 -Wall -Wextra)
+
+# Locate the engine under test
+if(TARGET skew_engine)
+  set(SKEW_ENGINE_UNDER_TEST $<TARGET_FILE:skew_engine>)
+else()
+  set(SKEW_ENGINE "" CACHE FILEPATH "skew_engine executable to test when it is not built in this tree")
+  if(SKEW_ENGINE)
+    set(SKEW_ENGINE_UNDER_TEST ${SKEW_ENGINE})
+  else()
+    # A missing engine must fail every test, so point at a path that never exists
+    set(SKEW_ENGINE_UNDER_TEST ${CMAKE_CURRENT_BINARY_DIR}/skew_engine-not-built)
+    message(WARNING "skew_engine target not found and SKEW_ENGINE not set: engine tests will fail")
+  endif()
+endif()
+
+set(TEST_WORK ${CMAKE_CURRENT_BINARY_DIR}/work)
+file(MAKE_DIRECTORY ${TEST_WORK})
+
+# Build the harness without OR-Tools
+add_library(skew_test_harness STATIC
+  harness/formats.cpp
+  harness/evaluate.cpp
+  harness/session.cpp
+  harness/generate.cpp)
+target_include_directories(skew_test_harness PUBLIC ${CMAKE_CURRENT_SOURCE_DIR})
+
+add_executable(engine_worked_cases worked_cases.cpp)
+target_link_libraries(engine_worked_cases PRIVATE skew_test_harness)
+
+add_executable(engine_input_cases input_cases.cpp)
+target_link_libraries(engine_input_cases PRIVATE skew_test_harness)
+
+set(WORKED_CASES
+  prerepair_hold_room met_hold_small_margin
+  gate_sinks_as_endpoints group_lends_slack_lp group_lends_slack_flow
+  mixed_corner_single_ratio mixed_corner_ratio_range
+  rounding_keeps_pin_sum rounding_guard_band
+  promote_through_r trim_hold_fix derated_loop_no_conflict
+  unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule
+  cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
+  menu_limits disturb_accounting disturb_reference disturb_reference_pins self_loop_derates)
+foreach(name ${WORKED_CASES})
+  add_test(NAME engine.${name}
+    COMMAND engine_worked_cases --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} ${name})
+  set_tests_properties(engine.${name} PROPERTIES LABELS worked TIMEOUT 300)
+endforeach()
+
+set(INPUT_CASES
+  valid_inputs_accepted
+  reject_empty_file reject_header_missing reject_header_name reject_header_spaces
+  reject_graph_version reject_menu_version
+  reject_node_fields reject_term_fields reject_param_fields reject_option_fields reject_disturb_fields
+  reject_unknown_record reject_unparsed_slack reject_nan_slack reject_unknown_check reject_unknown_kind
+  reject_unknown_term_node reject_unknown_option_node reject_unknown_disturb_option
+  reject_missing_ref reject_second_ref reject_missing_graph_file reject_unknown_solver
+  reject_hard_negative_cycle reject_latency_over_cap reject_spread_over_cap)
+foreach(name ${INPUT_CASES})
+  add_test(NAME engine.${name}
+    COMMAND engine_input_cases --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} ${name})
+  set_tests_properties(engine.${name} PROPERTIES LABELS input TIMEOUT 120)
+endforeach()
+
+# Build the oracle part, or register its tests as failures when OR-Tools is missing
+list(APPEND CMAKE_PREFIX_PATH /opt/or-tools)
+find_package(ortools CONFIG QUIET)
+
+set(RANDOM_BATCHES
+  "unit 1-8" "unit 9-16"
+  "derated 101-108" "derated 109-116" "derated 117-124"
+  "schedule 201-206" "schedule 207-212"
+  "trimhold 401-408"
+  "large 301-304")
+
+if(ortools_FOUND)
+  add_library(skew_test_oracle STATIC harness/oracle.cpp)
+  target_link_libraries(skew_test_oracle PUBLIC skew_test_harness ortools::ortools)
+
+  add_executable(engine_random_tests random_tests.cpp)
+  target_link_libraries(engine_random_tests PRIVATE skew_test_oracle)
+
+  add_executable(engine_oracle_selfcheck oracle_selfcheck.cpp)
+  target_link_libraries(engine_oracle_selfcheck PRIVATE skew_test_oracle)
+
+  add_executable(stub_engine stub_engine.cpp)
+  target_link_libraries(stub_engine PRIVATE skew_test_oracle)
+
+  foreach(batch ${RANDOM_BATCHES})
+    separate_arguments(parts UNIX_COMMAND "${batch}")
+    list(GET parts 0 kind)
+    list(GET parts 1 seeds)
+    add_test(NAME engine.random_${kind}_${seeds}
+      COMMAND engine_random_tests --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} --kind ${kind} --seeds ${seeds})
+    set_tests_properties(engine.random_${kind}_${seeds} PROPERTIES LABELS random TIMEOUT 900)
+  endforeach()
+
+  # Check the oracle against hand-computed optima of the worked cases
+  add_test(NAME harness.oracle_selfcheck COMMAND engine_oracle_selfcheck)
+  set_tests_properties(harness.oracle_selfcheck PROPERTIES LABELS selftest TIMEOUT 120)
+
+  # Check that the harness passes an oracle-built schedule and rejects wrong ones
+  add_test(NAME harness.reference_stub_passes
+    COMMAND engine_random_tests --engine $<TARGET_FILE:stub_engine> --work ${TEST_WORK}/selftest --kind derated --seeds 101-106)
+  set_tests_properties(harness.reference_stub_passes PROPERTIES LABELS selftest TIMEOUT 300
+    ENVIRONMENT SKEW_STUB_MODE=reference)
+  foreach(mode zero nearest badcert)
+    add_test(NAME harness.rejects_${mode}_stub
+      COMMAND engine_random_tests --engine $<TARGET_FILE:stub_engine> --work ${TEST_WORK}/selftest_${mode}
+              --kind derated --seeds 101-106 --expect-rejection)
+    set_tests_properties(harness.rejects_${mode}_stub PROPERTIES LABELS selftest TIMEOUT 300
+      ENVIRONMENT SKEW_STUB_MODE=${mode})
+  endforeach()
+  add_test(NAME harness.rejects_zero_stub_worked
+    COMMAND engine_worked_cases --engine $<TARGET_FILE:stub_engine> --work ${TEST_WORK}/selftest_worked
+            --expect-rejection group_lends_slack_lp)
+  set_tests_properties(harness.rejects_zero_stub_worked PROPERTIES LABELS selftest TIMEOUT 120
+    ENVIRONMENT SKEW_STUB_MODE=zero)
+else()
+  message(WARNING "OR-Tools not found under /opt/or-tools: oracle tests are registered as failures")
+  foreach(batch ${RANDOM_BATCHES})
+    separate_arguments(parts UNIX_COMMAND "${batch}")
+    list(GET parts 0 kind)
+    list(GET parts 1 seeds)
+    add_test(NAME engine.random_${kind}_${seeds}
+      COMMAND sh -c "echo 'OR-Tools not found, the GLOP oracle cannot run'; exit 1")
+    set_tests_properties(engine.random_${kind}_${seeds} PROPERTIES LABELS random)
+  endforeach()
+endif()

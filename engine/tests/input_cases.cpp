@@ -1,0 +1,254 @@
+// Rejected inputs of the engine
+
+#include <filesystem>
+#include <fstream>
+#include <functional>
+#include <iostream>
+#include <map>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "harness/evaluate.hpp"
+#include "harness/session.hpp"
+
+using namespace skewtest;
+
+namespace {
+
+using Lines = std::vector<std::string>;
+
+Lines readLines(const std::string& path) {
+    std::ifstream stream(path);
+    Lines lines;
+    std::string line;
+    while (std::getline(stream, line)) lines.push_back(line);
+    return lines;
+}
+
+void writeLines(const Lines& lines, const std::string& path) {
+    std::ofstream stream(path);
+    for (const auto& line : lines) stream << line << '\n';
+}
+
+// Replace the first line that starts with prefix, or fail loudly when none does
+void replaceLine(Lines& lines, const std::string& prefix, const std::string& replacement) {
+    for (auto& line : lines)
+        if (line.rfind(prefix, 0) == 0) {
+            line = replacement;
+            return;
+        }
+    throw std::runtime_error("no line starts with '" + prefix + "'");
+}
+
+void removeLine(Lines& lines, const std::string& prefix) {
+    for (auto it = lines.begin(); it != lines.end(); ++it)
+        if (it->rfind(prefix, 0) == 0) {
+            lines.erase(it);
+            return;
+        }
+    throw std::runtime_error("no line starts with '" + prefix + "'");
+}
+
+// A small valid pair that the engine accepts
+void validInputs(Graph& graph, Menu& menu) {
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.10);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.30);
+    addTerm(graph, "h_read", "hold", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.05);
+    addNode(graph, "n", "group", -0.10, 0.10, 0.50, 0.50);
+    addTerm(graph, "s_n", "setup", "n_reg/D", "R", "src_reg", "n", "n_reg", 0.20);
+    setBlockWns(graph);
+    menu = Menu{};
+    addOption(menu, "o_m", "m", "add_delay", 0.11, 0.055);
+    addDisturb(menu, "o_m", "n", 0.002, 0.001);
+}
+
+struct Mutation {
+    std::function<void(Lines& graph, Lines& menu)> edit;
+    std::vector<std::string> extra;
+    std::string graphOverride;
+};
+
+// Expect exit code 1, a message, and no schedule
+int expectRejected(const Session& session, const std::string& name, const Mutation& mutation) {
+    Check check(name);
+    Graph graph;
+    Menu menu;
+    validInputs(graph, menu);
+    std::string directory = session.prepare(name);
+    std::string graphPath = directory + "/graph.tsv", menuPath = directory + "/menu.tsv";
+    writeGraph(graph, graphPath);
+    writeMenu(menu, menuPath);
+    Lines graphLines = readLines(graphPath), menuLines = readLines(menuPath);
+    try {
+        mutation.edit(graphLines, menuLines);
+    } catch (const std::exception& error) {
+        check.expect(false, "input mutation applies", error.what());
+        return check.finish();
+    }
+    writeLines(graphLines, graphPath);
+    writeLines(menuLines, menuPath);
+    if (!mutation.graphOverride.empty()) graphPath = mutation.graphOverride;
+
+    CaseRun run = session.runFiles(name, graphPath, menuPath, check, mutation.extra);
+    if (!run.run.command.empty()) {
+        check.expect(!run.run.timedOut && !run.run.signaled, "engine ended by itself");
+        check.expect(run.run.exitCode == 1, "exit code 1 for a rejected input", std::to_string(run.run.exitCode));
+        check.expect(!run.run.standardError.empty(), "message on standard error");
+        check.expect(!run.scheduleWritten, "no schedule written");
+    }
+    return check.finish();
+}
+
+// The unmodified inputs must pass, so every rejection above is due to its own mutation
+int expectAccepted(const Session& session) {
+    Check check("valid_inputs_accepted");
+    Graph graph;
+    Menu menu;
+    validInputs(graph, menu);
+    CaseRun run = session.run("valid_inputs_accepted", graph, menu, check);
+    if (check.expect(run.run.exitCode == 0 && run.schedule.has_value(), "engine exits 0 with a schedule"))
+        checkSchedule(graph, menu, *run.schedule, check);
+    return check.finish();
+}
+
+const std::string tab = "\t";
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    std::vector<std::string> rest;
+    Session session = Session::fromArguments(argc, argv, rest);
+    const std::map<std::string, Mutation> mutations = {
+        {"reject_empty_file", {[](Lines& graph, Lines&) { graph.clear(); }, {}, ""}},
+        {"reject_header_missing", {[](Lines& graph, Lines&) { graph.erase(graph.begin()); }, {}, ""}},
+        {"reject_header_name",
+         {[](Lines& graph, Lines&) { graph[0] = "format" + tab + "nsukka-skew-menu" + tab + "1"; }, {}, ""}},
+        {"reject_header_spaces", {[](Lines& graph, Lines&) { graph[0] = "format nsukka-skew-graph 1"; }, {}, ""}},
+        {"reject_graph_version",
+         {[](Lines& graph, Lines&) { graph[0] = "format" + tab + "nsukka-skew-graph" + tab + "2"; }, {}, ""}},
+        {"reject_menu_version",
+         {[](Lines&, Lines& menu) { menu[0] = "format" + tab + "nsukka-skew-menu" + tab + "0"; }, {}, ""}},
+        {"reject_node_fields",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "node" + tab + "m" + tab,
+                          "node\tm\tsram\tu_m\t1.0000\t0.5000\t-0.1000\t0.3000\t0.5000\t0.5000\t0");
+          },
+          {},
+          ""}},
+        {"reject_term_fields",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "term" + tab + "s_addr" + tab,
+                          "term\ts_addr\tsetup\tfunc\tmem0/A_ADDR[0]\tR\taddr_reg\tm\tmem0\t-0.1000\t0.0000\textra");
+          },
+          {},
+          ""}},
+        {"reject_param_fields",
+         {[](Lines& graph, Lines&) { replaceLine(graph, "param" + tab + "window", "param\twindow"); }, {}, ""}},
+        {"reject_option_fields",
+         {[](Lines&, Lines& menu) {
+              replaceLine(menu, "option" + tab, "option\to_m\tm\tadd_delay\t0.1100\t0.0550\t2\t0.0600\t7.2600");
+          },
+          {},
+          ""}},
+        {"reject_disturb_fields",
+         {[](Lines&, Lines& menu) { replaceLine(menu, "disturb" + tab, "disturb\to_m\tn\t0.0020\t0.0010\t0.0000"); },
+          {},
+          ""}},
+        {"reject_unknown_record",
+         {[](Lines& graph, Lines&) { graph.push_back("edge\tR\tm\t0.1000"); }, {}, ""}},
+        {"reject_unparsed_slack",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "term" + tab + "s_addr" + tab,
+                          "term\ts_addr\tsetup\tfunc\tmem0/A_ADDR[0]\tR\taddr_reg\tm\tmem0\t-0.1000x\t0.0000");
+          },
+          {},
+          ""}},
+        {"reject_nan_slack",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "term" + tab + "s_read" + tab,
+                          "term\ts_read\tsetup\tfunc\trd_reg/D\tm\tmem0\tR\trd_reg\tnan\t0.0000");
+          },
+          {},
+          ""}},
+        {"reject_unknown_check",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "term" + tab + "h_read" + tab,
+                          "term\th_read\trecovery\tfunc\trd_reg/D\tm\tmem0\tR\trd_reg\t0.0500\t0.0000");
+          },
+          {},
+          ""}},
+        {"reject_unknown_kind",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "node" + tab + "m" + tab,
+                          "node\tm\tflop\tu_m\t1.0000\t0.5000\t-0.1000\t0.3000\t0.5000\t0.5000\t0\troot/mux");
+          },
+          {},
+          ""}},
+        {"reject_unknown_term_node",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "term" + tab + "s_addr" + tab,
+                          "term\ts_addr\tsetup\tfunc\tmem0/A_ADDR[0]\tQ\taddr_reg\tm\tmem0\t-0.1000\t0.0000");
+          },
+          {},
+          ""}},
+        {"reject_unknown_option_node",
+         {[](Lines&, Lines& menu) {
+              replaceLine(menu, "option" + tab,
+                          "option\to_m\tQ\tadd_delay\t0.1100\t0.0550\t2\t0.0600\t7.2600\tadd_delay Q o_m");
+          },
+          {},
+          ""}},
+        {"reject_unknown_disturb_option",
+         {[](Lines&, Lines& menu) { replaceLine(menu, "disturb" + tab, "disturb\to_none\tn\t0.0020\t0.0010"); }, {}, ""}},
+        {"reject_missing_ref", {[](Lines& graph, Lines&) { removeLine(graph, "node" + tab + "R" + tab); }, {}, ""}},
+        {"reject_second_ref",
+         {[](Lines& graph, Lines&) {
+              graph.push_back("node\tR2\tref\treference\t1.0000\t0.5000\t0.0000\t0.0000\t1.0000\t1.0000\t0\troot/mux");
+          },
+          {},
+          ""}},
+        {"reject_missing_graph_file", {[](Lines&, Lines&) {}, {}, "/nonexistent/graph.tsv"}},
+        {"reject_unknown_solver", {[](Lines&, Lines&) {}, {"--solver", "simplex"}, ""}},
+
+        // Hard terms infeasible at zero shift: x_m >= LO = 0.10 and x_m <= x_n + 0.01 <= HI_n = 0.02
+        {"reject_hard_negative_cycle",
+         {[](Lines& graph, Lines&) {
+              replaceLine(graph, "node" + tab + "m" + tab,
+                          "node\tm\tsram\tu_m\t1.0000\t0.5000\t0.1000\t0.3000\t1.0000\t1.0000\t0\troot/mux");
+              graph.push_back("node\tn\tgroup\tu_n\t1.0000\t0.5000\t-0.1000\t0.0200\t1.0000\t1.0000\t0\troot/mux");
+              graph.push_back("term\th_nm\thold\tfunc\tmem0/A_DIN[0]\tn\tu_n_reg\tm\tmem0\t0.0100\t0.0000");
+          },
+          {},
+          ""}},
+        {"reject_latency_over_cap",
+         {[](Lines& graph, Lines&) { replaceLine(graph, "param" + tab + "latency_max", "param\tlatency_max\t0.9000"); },
+          {},
+          ""}},
+        {"reject_spread_over_cap",
+         {[](Lines& graph, Lines&) {
+              graph.push_back("node\tn\tgroup\tu_n\t1.5000\t0.7500\t-0.1000\t0.1000\t1.0000\t1.0000\t0\troot/mux");
+              replaceLine(graph, "param" + tab + "spread_max", "param\tspread_max\t0.2000");
+          },
+          {},
+          ""}},
+    };
+    if (rest.size() == 1 && rest[0] == "--list") {
+        std::cout << "valid_inputs_accepted" << std::endl;
+        for (const auto& [name, mutation] : mutations) std::cout << name << std::endl;
+        return 0;
+    }
+    if (rest.size() != 1) {
+        std::cerr << "usage: engine_input_cases --engine PATH [--work DIR] CASE | --list" << std::endl;
+        return 2;
+    }
+    if (rest[0] == "valid_inputs_accepted") return expectAccepted(session);
+    auto found = mutations.find(rest[0]);
+    if (found == mutations.end()) {
+        std::cerr << "unknown case " << rest[0] << std::endl;
+        return 2;
+    }
+    return expectRejected(session, found->first, found->second);
+}

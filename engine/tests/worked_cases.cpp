@@ -1,0 +1,522 @@
+// Worked cases of the engine
+
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <iostream>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "harness/evaluate.hpp"
+#include "harness/session.hpp"
+#include "worked_inputs.hpp"
+
+using namespace skewtest;
+
+namespace {
+
+std::string fixed(double value) {
+    char buffer[64];
+    std::snprintf(buffer, sizeof buffer, "%.6f", value);
+    return buffer;
+}
+
+bool parsedAny = false;
+
+struct Outcome {
+    std::optional<Schedule> schedule;
+    Evaluation evaluation;
+    bool ok = false;
+};
+
+// Run a case and apply every generic check before the case's own
+Outcome runCase(const Session& session, const std::string& name, const Graph& graph, const Menu& menu, Check& check,
+                const std::vector<std::string>& extra = {}) {
+    Outcome outcome;
+    CaseRun run = session.run(name, graph, menu, check, extra);
+    if (!check.expect(run.run.exitCode == 0 && run.schedule.has_value(), "engine exits 0 with a schedule",
+                      run.run.standardError.substr(0, 200)))
+        return outcome;
+    parsedAny = true;
+    outcome.schedule = run.schedule;
+    outcome.evaluation = checkSchedule(graph, menu, *outcome.schedule, check);
+    outcome.ok = true;
+    check.section("case figures");
+    return outcome;
+}
+
+double targetOf(const Outcome& outcome, const std::string& node) {
+    auto found = outcome.evaluation.target.find(node);
+    return found == outcome.evaluation.target.end() ? std::nan("") : found->second;
+}
+
+std::string choiceOf(const Outcome& outcome, const std::string& node) {
+    auto found = outcome.evaluation.choiceByNode.find(node);
+    return found == outcome.evaluation.choiceByNode.end() ? "none" : found->second->optionId;
+}
+
+double afterOf(const Outcome& outcome, const std::string& pin, const std::string& checkKind,
+               const std::string& mode = "func") {
+    auto found = outcome.evaluation.afterByKey.find(pinKey(mode, pin, checkKind));
+    return found == outcome.evaluation.afterByKey.end() ? std::nan("") : found->second;
+}
+
+const ReasonRecord* reasonOf(const Outcome& outcome, const std::string& pin, const std::string& mode = "func") {
+    auto found = outcome.evaluation.reasonsByPin.find(mode + " " + pin);
+    if (found == outcome.evaluation.reasonsByPin.end() || found->second.empty()) return nullptr;
+    return found->second.front();
+}
+
+// Certificate sum per unit multiplier of the pin's own term
+double normalizedSum(const Outcome& outcome, const Graph& graph, const ReasonRecord& reason) {
+    const CertificateRecord* certificate = outcome.schedule->findCertificate(reason.certificateId);
+    if (!certificate) return std::nan("");
+    double own = 0.0;
+    for (const auto& member : outcome.schedule->members) {
+        if (member.certificateId != certificate->id) continue;
+        const Term* term = graph.findTerm(member.termId);
+        if (term && term->pin == reason.pin && term->mode == reason.mode) own = std::max(own, member.multiplier.value);
+    }
+    return own > 0.0 ? certificate->sum.value / own : std::nan("");
+}
+
+const MemberRecord* memberOf(const Outcome& outcome, const std::string& certificateId, const std::string& termId) {
+    for (const auto& member : outcome.schedule->members)
+        if (member.certificateId == certificateId && member.termId == termId) return &member;
+    return nullptr;
+}
+
+bool hasPromote(const Outcome& outcome, const std::string& point) {
+    for (const auto& promote : outcome.schedule->promotes)
+        if (promote == point) return true;
+    return false;
+}
+
+// Expect a proven reason of the given kind, or a promote record with the certificate withheld
+void expectReasonOrPromote(const Outcome& outcome, const std::string& pin, const std::string& kind,
+                           const std::string& point, Check& check) {
+    const ReasonRecord* reason = reasonOf(outcome, pin);
+    if (hasPromote(outcome, point) && (!reason || reason->certificateId.empty())) {
+        check.expect(true, point + " promoted out of R, certificate of " + pin + " withheld this round");
+        return;
+    }
+    if (check.expect(reason != nullptr, pin + " has a reason"))
+        check.expect(reason->kind == kind && !reason->certificateId.empty(),
+                     "reason of " + pin + " is " + kind + " with a certificate", reason->kind);
+}
+
+int prerepairHoldRoom(const Session& session) {
+    Check check("prerepair_hold_room");
+    Inputs in = prerepairHoldRoomInputs();
+    Outcome outcome = runCase(session, "prerepair_hold_room", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.152381, 5e-4, "SRAM target stops at the hold padding room");
+        check.expect(targetOf(outcome, "m") > 0.0, "no SRAM advance is demanded");
+        check.expect(choiceOf(outcome, "m") == "o_150", "rounded to the 0.15 ns cell", choiceOf(outcome, "m"));
+        check.near(afterOf(outcome, "dcache_data0/A_DIN[3]", "hold"), -0.2556, 1e-4, "hold pin after");
+        check.near(afterOf(outcome, "dcache_data0/A_ADDR[2]", "setup"), -0.0575, 1e-4, "address pin after");
+    }
+    return check.finish();
+}
+
+int metHoldSmallMargin(const Session& session) {
+    Check check("met_hold_small_margin");
+    Inputs in = metHoldSmallMarginInputs();
+    Outcome outcome = runCase(session, "met_hold_small_margin", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "grp"), 0.004762, 2e-4, "group target at the 3 ps hold limit");
+        check.expect(choiceOf(outcome, "grp") == "o_4", "rounded to the 4 ps option", choiceOf(outcome, "grp"));
+        check.expect(afterOf(outcome, "ex_q_reg[0]/D", "hold") >= 0.0, "3 ps hold stays met");
+        check.expect(afterOf(outcome, "mem_q_reg[0]/D", "hold") >= 0.0, "4 ps hold stays met");
+        const ReasonRecord* reason = reasonOf(outcome, "ex_q_reg[1]/D");
+        if (check.expect(reason != nullptr, "failing setup pin has a reason") &&
+            check.expect(reason->kind == "cycle", "reason is a setup-hold cycle", reason->kind)) {
+            check.near(normalizedSum(outcome, in.graph, *reason), -0.044571, 2e-4, "certificate sum per unit of s_in");
+            const MemberRecord* hold = memberOf(outcome, reason->certificateId, "h_in");
+            if (check.expect(hold && hold->ratio, "certificate prints the hold member's ratio"))
+                check.near(hold->ratio->value, 0.50, 1e-4, "ratio is the most favourable, RATIO_LO");
+        }
+    }
+    return check.finish();
+}
+
+int gateSinksAsEndpoints(const Session& session) {
+    Check check("gate_sinks_as_endpoints");
+    Inputs in = gateSinksAsEndpointsInputs();
+    Outcome outcome = runCase(session, "gate_sinks_as_endpoints", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "g"), -0.047619, 5e-4, "gate target advances to clear its 64 sinks");
+        check.expect(choiceOf(outcome, "g") == "o_m50", "rounded to the -0.05 ns resize", choiceOf(outcome, "g"));
+        check.near(outcome.evaluation.tnsAfter, -0.9475, 2e-4, "TNS after");
+        check.near(afterOf(outcome, "icg_ex/GATE", "gating_setup"), -0.4475, 1e-4, "gating pin after");
+        check.expect(afterOf(outcome, "dst_reg[63]/D", "setup") >= 0.0, "sinks pass");
+    }
+    return check.finish();
+}
+
+int groupLendsSlack(const Session& session, const std::string& solver) {
+    Check check("group_lends_slack_" + solver);
+    Inputs in = groupLendsSlackInputs();
+    Outcome outcome = runCase(session, "group_lends_slack_" + solver, in.graph, in.menu, check, {"--solver", solver});
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "grp"), 0.30, 1e-3, "group target lends the outgoing slack");
+        check.expect(choiceOf(outcome, "grp") == "o_300", "rounded to 0.30 ns", choiceOf(outcome, "grp"));
+        check.near(outcome.evaluation.tnsAfter, -0.25, 1e-4, "TNS after");
+
+        // The loop through ctl_reg enters and leaves R at one register: -0.30 + 0.05
+        const ReasonRecord* reason = reasonOf(outcome, "ctl_reg/D");
+        if (check.expect(reason != nullptr, "lending pin has a reason") &&
+            check.expect(reason->kind == "cycle", "reason is a cycle", reason->kind))
+            check.near(normalizedSum(outcome, in.graph, *reason), -0.25, 1e-4, "certificate sum");
+    }
+    return check.finish();
+}
+
+int mixedCornerSingleRatio(const Session& session) {
+    Check check("mixed_corner_single_ratio");
+    Inputs in = mixedCornerInputs(false);
+    Outcome outcome = runCase(session, "mixed_corner_single_ratio", in.graph, in.menu, check);
+    if (outcome.ok) {
+        double x = targetOf(outcome, "grp");
+        check.expect(x >= 0.210526 - 2e-4 && x <= 0.218254 + 2e-4, "target inside the window", fixed(x));
+        check.expect(choiceOf(outcome, "grp") == "o_214", "rounded to 0.214 ns", choiceOf(outcome, "grp"));
+        check.expect(afterOf(outcome, "byp_reg/D", "setup") >= 0.0, "setup pin fixed");
+        check.expect(afterOf(outcome, "byp_reg/D", "hold") >= 0.0, "hold pin kept");
+        check.expect(outcome.schedule->certificates.empty(), "no certificate issued",
+                     std::to_string(outcome.schedule->certificates.size()));
+    }
+    return check.finish();
+}
+
+int mixedCornerRatioRange(const Session& session) {
+    Check check("mixed_corner_ratio_range");
+    Inputs in = mixedCornerInputs(true);
+    Outcome outcome = runCase(session, "mixed_corner_ratio_range", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "grp"), 0.201465, 5e-4, "target at the worst-ratio hold limit");
+        check.expect(choiceOf(outcome, "grp") == "o_200", "rounded to 0.20 ns", choiceOf(outcome, "grp"));
+        check.near(afterOf(outcome, "byp_reg/D", "setup"), -0.01, 1e-4, "setup pin after");
+        check.expect(afterOf(outcome, "byp_reg/D", "hold") >= 0.0, "hold pin kept");
+        bool mixed = false;
+        for (const auto& member : outcome.schedule->members)
+            if (member.termId == "h_byp") mixed = true;
+        check.expect(!mixed, "no certificate uses the hold term");
+        const ReasonRecord* reason = reasonOf(outcome, "byp_reg/D");
+        if (check.expect(reason != nullptr, "failing pin has a reason"))
+            check.expect(reason->kind == "shortfall", "reason is a realization shortfall", reason->kind);
+    }
+    return check.finish();
+}
+
+int roundingKeepsPinSum(const Session& session) {
+    Check check("rounding_keeps_pin_sum");
+    Inputs in = roundingInputs("trim", 0.0);
+    Outcome outcome = runCase(session, "rounding_keeps_pin_sum", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.30, 5e-4, "continuous target");
+        check.expect(choiceOf(outcome, "m") == "o_275", "rounded down to 0.275 ns", choiceOf(outcome, "m"));
+        check.near(outcome.evaluation.tnsAfter, -0.095, 1e-4, "TNS after");
+        check.expect(afterOf(outcome, "if_reg[31]/D", "setup") >= 0.0, "read pins pass");
+    }
+    return check.finish();
+}
+
+int roundingGuardBand(const Session& session) {
+    Check check("rounding_guard_band");
+    Inputs in = roundingInputs("schedule", 0.03);
+    Outcome outcome = runCase(session, "rounding_guard_band", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_250", "rounded to 0.25 ns for the guard", choiceOf(outcome, "m"));
+        check.near(outcome.evaluation.tnsAfter, -0.19, 1e-4, "TNS after");
+        check.expect(afterOf(outcome, "if_reg[0]/D", "setup") >= 0.03 - 1e-6, "read pins keep the guard");
+    }
+    return check.finish();
+}
+
+int promoteThroughR(const Session& session) {
+    Check check("promote_through_r");
+    Inputs in = promoteThroughRInputs();
+    Outcome outcome = runCase(session, "promote_through_r", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), -0.10, 5e-4, "SRAM target");
+        check.near(targetOf(outcome, "r1"), 0.05, 5e-4, "group target");
+        check.near(afterOf(outcome, "r1_reg/D", "setup"), -0.15, 1e-4, "r1_reg/D after");
+        check.expect(hasPromote(outcome, "r0_reg"), "r0_reg promoted");
+        check.expect(hasPromote(outcome, "r3_reg"), "r3_reg promoted");
+        const ReasonRecord* reason = reasonOf(outcome, "r1_reg/D");
+        check.expect(!reason || reason->certificateId.empty(), "no certificate cited for r1_reg/D",
+                     reason ? reason->kind + " " + reason->certificateId : "none");
+        bool loop = false;
+        for (const auto& member : outcome.schedule->members)
+            if (member.termId == "t_r1_r3" || member.termId == "t_r0_m") loop = true;
+        check.expect(!loop, "no certificate uses the R-m-r1-R loop");
+    }
+    return check.finish();
+}
+
+int trimHoldFix(const Session& session) {
+    Check check("trim_hold_fix");
+    Inputs in = trimHoldFixInputs();
+    Outcome outcome = runCase(session, "trim_hold_fix", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(targetOf(outcome, "g") >= 0.042105 - 2e-4, "target clears the hold miss",
+                     fixed(targetOf(outcome, "g")));
+        check.expect(choiceOf(outcome, "g") == "o_60", "rounded to the 0.06 ns cell", choiceOf(outcome, "g"));
+        check.near(afterOf(outcome, "dcache_tag0/A_ADDR[4]", "hold"), 0.01135, 1e-4, "address hold after");
+        check.near(summaryNumber(*outcome.schedule, "hold_shortfall", check), 0.0, 1e-4, "no hold shortfall left");
+    }
+    return check.finish();
+}
+
+int deratedLoopNoConflict(const Session& session) {
+    Check check("derated_loop_no_conflict");
+    Inputs in = twoNodeLoopInputs(true);
+    Outcome outcome = runCase(session, "derated_loop_no_conflict", in.graph, in.menu, check);
+    if (outcome.ok) {
+        double pinSum = totalSlackObjective(in.graph, outcome.evaluation.target, false);
+        check.expect(pinSum >= -1e-4, "targets pass both pins", fixed(pinSum));
+        check.expect(afterOf(outcome, "b_reg/D", "setup") >= 0.0, "A->B passes after rounding");
+        check.expect(afterOf(outcome, "a_reg/D", "setup") >= 0.0, "B->A passes after rounding");
+        check.expect(outcome.schedule->certificates.empty(), "no certificate issued");
+        check.expect(outcome.schedule->reasons.empty(), "no reason issued");
+        double beta = summaryNumber(*outcome.schedule, "beta", check);
+        check.expect(beta >= -1e-4 && beta <= 0.0195 + 1e-4, "beta is not negative", fixed(beta));
+    }
+    return check.finish();
+}
+
+int unitLoopCertificate(const Session& session, const std::string& solver) {
+    Check check("unit_loop_certificate_" + solver);
+    Inputs in = twoNodeLoopInputs(false);
+    Outcome outcome = runCase(session, "unit_loop_certificate_" + solver, in.graph, in.menu, check, {"--solver", solver});
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "A") - targetOf(outcome, "B"), 0.0, 2e-4, "equal targets");
+        check.expect(outcome.schedule->choices.empty(), "no edit chosen");
+        check.near(summaryNumber(*outcome.schedule, "beta", check), -0.01, 1e-4, "beta");
+        const ReasonRecord* reason = reasonOf(outcome, "b_reg/D");
+        if (check.expect(reason != nullptr, "failing pin has a reason") &&
+            check.expect(reason->kind == "cycle", "reason is a cycle", reason->kind)) {
+            check.near(normalizedSum(outcome, in.graph, *reason), -0.02, 1e-4, "certificate sum");
+            check.expect(memberOf(outcome, reason->certificateId, "t_ba") != nullptr, "certificate holds B->A");
+        }
+    }
+    return check.finish();
+}
+
+int reasonsAfterSchedule(const Session& session) {
+    Check check("reasons_after_schedule");
+    Inputs in = reasonsAfterScheduleInputs();
+    Outcome outcome = runCase(session, "reasons_after_schedule", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.40, 1e-3, "SRAM target");
+        check.expect(choiceOf(outcome, "m") == "o_400", "rounded to 0.40 ns", choiceOf(outcome, "m"));
+        check.near(afterOf(outcome, "ptr_reg/D", "setup"), -0.30, 1e-4, "b1 after");
+        check.near(afterOf(outcome, "ptr_reg/SCD", "setup"), -0.10, 1e-4, "b2 after");
+        for (const auto& [pin, sum] : std::vector<std::pair<std::string, double>>{{"ptr_reg/D", -0.30},
+                                                                               {"ptr_reg/SCD", -0.10}}) {
+            const ReasonRecord* reason = reasonOf(outcome, pin);
+            if (check.expect(reason != nullptr, pin + " has a reason") &&
+                check.expect(reason->kind == "cycle", pin + " reason is a cycle", reason->kind))
+                check.near(normalizedSum(outcome, in.graph, *reason), sum, 1e-4, pin + " certificate sum");
+        }
+    }
+    return check.finish();
+}
+
+int capLatency(const Session& session) {
+    Check check("cap_latency");
+    Inputs in = capLatencyInputs();
+    Outcome outcome = runCase(session, "cap_latency", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.10, 5e-4, "target at the cap");
+        check.expect(choiceOf(outcome, "m") == "o_100", "0.20 ns option refused", choiceOf(outcome, "m"));
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.105, 1e-4, "address pin after");
+        expectReasonOrPromote(outcome, "mem0/A_ADDR[0]", "latency_cap", "addr_reg", check);
+    }
+    return check.finish();
+}
+
+int capSpread(const Session& session) {
+    Check check("cap_spread");
+    Inputs in = capSpreadInputs();
+    Outcome outcome = runCase(session, "cap_spread", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m1"), 0.08, 5e-4, "m1 target at the spread cap");
+        check.near(targetOf(outcome, "m2"), 0.0, 5e-4, "m2 target");
+        check.expect(choiceOf(outcome, "m1") == "o1_80", "0.12 ns option refused", choiceOf(outcome, "m1"));
+        check.near(afterOf(outcome, "mem1/A_ADDR[0]", "setup"), -0.114, 1e-4, "address pin after");
+        expectReasonOrPromote(outcome, "mem1/A_ADDR[0]", "spread_cap", "addr_reg", check);
+    }
+    return check.finish();
+}
+
+int dontTouch(const Session& session) {
+    Check check("dont_touch");
+    Inputs in = dontTouchInputs();
+    Outcome outcome = runCase(session, "dont_touch", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.0, 1e-6, "dont-touch target is zero");
+        check.expect(choiceOf(outcome, "m") == "none", "no choice at the dont-touch node");
+        check.expect(choiceOf(outcome, "grp") == "o_g", "the other node still moves", choiceOf(outcome, "grp"));
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.10, 1e-4, "address pin stays");
+        expectReasonOrPromote(outcome, "mem0/A_ADDR[0]", "dont_touch", "addr_reg", check);
+    }
+    return check.finish();
+}
+
+int zeroSlackTies(const Session& session) {
+    Check check("zero_slack_ties");
+    Inputs in = zeroSlackTiesInputs();
+    Outcome outcome = runCase(session, "zero_slack_ties", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "A"), 0.10, 5e-4, "A target");
+        check.near(targetOf(outcome, "B"), 0.10, 5e-4, "B target");
+        check.near(outcome.evaluation.tnsAfter, 0.0, 1e-9, "TNS after is zero");
+        check.expect(outcome.schedule->reasons.empty(), "no reason for a zero-slack pin");
+        check.expect(outcome.schedule->certificates.empty(), "no certificate for a zero-sum loop");
+        for (const auto& pin : outcome.schedule->pins)
+            check.expect(pin.slackAfter.value >= 0.0, "pin " + pin.pin + " printed non-negative",
+                         fixed(pin.slackAfter.value));
+    }
+    return check.finish();
+}
+
+int disconnectedNode(const Session& session) {
+    Check check("disconnected_node");
+    Inputs in = disconnectedNodeInputs();
+    Outcome outcome = runCase(session, "disconnected_node", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "iso"), 0.0, 1e-4, "isolated node target is zero");
+        check.expect(choiceOf(outcome, "iso") == "none", "no edit at the isolated node", choiceOf(outcome, "iso"));
+        check.expect(choiceOf(outcome, "m") == "o_m", "connected node still fixed", choiceOf(outcome, "m"));
+    }
+    return check.finish();
+}
+
+int emptyGraph(const Session& session) {
+    Check check("empty_graph");
+    Inputs in = emptyGraphInputs();
+    Outcome outcome = runCase(session, "empty_graph", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(outcome.schedule->pins.empty(), "no pins");
+        check.expect(outcome.schedule->choices.empty(), "no choices");
+        check.near(outcome.evaluation.tnsAfter, 0.0, 1e-9, "TNS zero");
+    }
+    return check.finish();
+}
+
+int disturbReference(const Session& session) {
+    Check check("disturb_reference");
+    Inputs in = disturbReferenceInputs();
+    Outcome outcome = runCase(session, "disturb_reference", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_buf", "move that delays R refused", choiceOf(outcome, "m"));
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.019, 1e-4, "address pin after");
+    }
+    return check.finish();
+}
+
+int disturbReferencePins(const Session& session) {
+    Check check("disturb_reference_pins");
+    Inputs in = disturbReferencePinsInputs();
+    Outcome outcome = runCase(session, "disturb_reference_pins", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_move", "only option chosen", choiceOf(outcome, "m"));
+        check.near(outcome.evaluation.pinByKey.count(pinKey("func", "rd_reg/D", "setup"))
+                       ? outcome.evaluation.pinByKey.at(pinKey("func", "rd_reg/D", "setup"))->slackAfter.value
+                       : std::nan(""),
+                   0.2185, 1e-4, "printed read pin slack includes the R disturb");
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.0315, 1e-4, "address pin after");
+    }
+    return check.finish();
+}
+
+int selfLoop(const Session& session) {
+    Check check("self_loop_derates");
+    Inputs in = selfLoopInputs();
+    Outcome outcome = runCase(session, "self_loop_derates", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "grp"), 0.096774, 5e-4, "target stops at the derated hold path");
+        check.expect(choiceOf(outcome, "grp") == "o_10", "rounded to 0.10 ns", choiceOf(outcome, "grp"));
+        check.near(afterOf(outcome, "cnt_reg[1]/D", "setup"), -0.03, 1e-4, "setup path inside the group after");
+        check.near(afterOf(outcome, "cnt_reg[2]/D", "hold"), 0.0095, 1e-4, "hold path inside the group after");
+    }
+    return check.finish();
+}
+
+int menuLimits(const Session& session) {
+    Check check("menu_limits");
+    Inputs in = menuLimitsInputs();
+    Outcome outcome = runCase(session, "menu_limits", in.graph, in.menu, check);
+    if (outcome.ok) check.expect(choiceOf(outcome, "m") == "o_150", "legal 0.15 ns option chosen", choiceOf(outcome, "m"));
+    return check.finish();
+}
+
+int disturbAccounting(const Session& session) {
+    Check check("disturb_accounting");
+    Inputs in = disturbAccountingInputs();
+    Outcome outcome = runCase(session, "disturb_accounting", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_buf", "disturbing move refused", choiceOf(outcome, "m"));
+        check.expect(afterOf(outcome, "n_reg/D", "hold") >= 0.0, "disturbed hold kept");
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.019, 1e-4, "address pin after");
+    }
+    return check.finish();
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    std::vector<std::string> rest;
+    Session session = Session::fromArguments(argc, argv, rest);
+    const std::map<std::string, std::function<int()>> cases = {
+        {"prerepair_hold_room", [&] { return prerepairHoldRoom(session); }},
+        {"met_hold_small_margin", [&] { return metHoldSmallMargin(session); }},
+        {"gate_sinks_as_endpoints", [&] { return gateSinksAsEndpoints(session); }},
+        {"group_lends_slack_lp", [&] { return groupLendsSlack(session, "lp"); }},
+        {"group_lends_slack_flow", [&] { return groupLendsSlack(session, "flow"); }},
+        {"mixed_corner_single_ratio", [&] { return mixedCornerSingleRatio(session); }},
+        {"mixed_corner_ratio_range", [&] { return mixedCornerRatioRange(session); }},
+        {"rounding_keeps_pin_sum", [&] { return roundingKeepsPinSum(session); }},
+        {"rounding_guard_band", [&] { return roundingGuardBand(session); }},
+        {"promote_through_r", [&] { return promoteThroughR(session); }},
+        {"trim_hold_fix", [&] { return trimHoldFix(session); }},
+        {"derated_loop_no_conflict", [&] { return deratedLoopNoConflict(session); }},
+        {"unit_loop_certificate_lp", [&] { return unitLoopCertificate(session, "lp"); }},
+        {"unit_loop_certificate_flow", [&] { return unitLoopCertificate(session, "flow"); }},
+        {"reasons_after_schedule", [&] { return reasonsAfterSchedule(session); }},
+        {"cap_latency", [&] { return capLatency(session); }},
+        {"cap_spread", [&] { return capSpread(session); }},
+        {"dont_touch", [&] { return dontTouch(session); }},
+        {"zero_slack_ties", [&] { return zeroSlackTies(session); }},
+        {"disconnected_node", [&] { return disconnectedNode(session); }},
+        {"empty_graph", [&] { return emptyGraph(session); }},
+        {"menu_limits", [&] { return menuLimits(session); }},
+        {"disturb_accounting", [&] { return disturbAccounting(session); }},
+        {"disturb_reference", [&] { return disturbReference(session); }},
+        {"disturb_reference_pins", [&] { return disturbReferencePins(session); }},
+        {"self_loop_derates", [&] { return selfLoop(session); }},
+    };
+    if (rest.size() == 1 && rest[0] == "--list") {
+        for (const auto& [name, run] : cases) std::cout << name << std::endl;
+        return 0;
+    }
+    bool expectRejection = false;
+    if (!rest.empty() && rest[0] == "--expect-rejection") {
+        expectRejection = true;
+        rest.erase(rest.begin());
+    }
+    if (rest.size() != 1 || !cases.count(rest[0])) {
+        std::cerr << "usage: engine_worked_cases --engine PATH [--work DIR] [--expect-rejection] CASE | --list"
+                  << std::endl;
+        return 2;
+    }
+    int result = cases.at(rest[0])();
+    if (!expectRejection) return result;
+
+    // A self-test passes only when a parsed schedule was rejected
+    bool rejected = result != 0 && parsedAny;
+    std::cout << (rejected ? "stand-in engine rejected as expected" : "stand-in engine NOT rejected") << std::endl;
+    return rejected ? 0 : 1;
+}

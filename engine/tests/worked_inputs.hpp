@@ -1,0 +1,389 @@
+// Worked case inputs
+#pragma once
+
+#include <string>
+
+#include "harness/session.hpp"
+
+namespace skewtest {
+
+struct Inputs {
+    Graph graph;
+    Menu menu;
+};
+
+// Store-data flop into A_DIN at -0.18 ns hold before repair, 0.08 ns of padding room.
+// Hold may fall to -0.26, so 1.05 * 0.5 * x <= 0.08 and x <= 0.152381, short of the 0.210526 the address wants.
+// o_150 leaves hold at -0.18 - 1.05 * 0.072 = -0.2556 and the address at -0.0575, o_170 would give -0.26568.
+inline Inputs prerepairHoldRoomInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("schedule", true);
+    graph.setParam("setup_guard", 0.01);
+    addNode(graph, "m", "sram", -0.30, 0.40, 0.40, 0.50);
+    addTerm(graph, "h_din", "hold", "dcache_data0/A_DIN[3]", "R", "store_data_reg[3]", "m", "dcache_data0", -0.18, 0.08);
+    addTerm(graph, "s_addr", "setup", "dcache_data0/A_ADDR[2]", "R", "addr_reg[2]", "m", "dcache_data0", -0.20);
+    addTerm(graph, "s_read", "setup", "load_reg[5]/D", "m", "dcache_data0", "R", "load_reg[5]", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_150", "m", "add_delay", 0.15, 0.072);
+    addOption(in.menu, "o_170", "m", "add_delay", 0.17, 0.0816);
+    addOption(in.menu, "o_adv", "m", "resize", -0.30, -0.135);
+    return in;
+}
+
+// Met holds of 3 and 4 ps. Capture hold 0.003 - 1.05 * 0.6 * x >= 0 gives x <= 0.0047619.
+// At the favourable ratio 0.50 the setup-hold conflict stands: -0.05 + (0.95 / 0.525) * 0.003 = -0.044571.
+inline Inputs metHoldSmallMarginInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "grp", "group", -0.10, 0.10, 0.50, 0.60);
+    addTerm(graph, "h_in", "hold", "ex_q_reg[0]/D", "R", "id_q_reg", "grp", "ex_q_reg[0]", 0.003);
+    addTerm(graph, "h_out", "hold", "mem_q_reg[0]/D", "grp", "ex_q_reg[0]", "R", "mem_q_reg[0]", 0.004);
+    addTerm(graph, "s_in", "setup", "ex_q_reg[1]/D", "R", "id_q_reg", "grp", "ex_q_reg[1]", -0.05);
+    addTerm(graph, "s_out", "setup", "mem_q_reg[1]/D", "grp", "ex_q_reg[1]", "R", "mem_q_reg[1]", 0.20);
+    setBlockWns(graph);
+    addOption(in.menu, "o_4", "grp", "add_delay", 0.004, 0.0022);
+    addOption(in.menu, "o_10", "grp", "add_delay", 0.010, 0.0055);
+    return in;
+}
+
+// Gate at -0.40 with 64 sinks at -0.05 into R, block WNS -0.50 from a path inside R.
+// Sinks clear at x = -0.05 / 1.05 = -0.047619 and the gating check drops to -0.445238.
+// With o_m50 the gating pin ends at -0.4475, the sinks at +0.0025, TNS -0.9475 against -4.10 before.
+inline Inputs gateSinksAsEndpointsInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "g", "gate", -0.20, 0.30, 0.50, 0.60);
+    addTerm(graph, "gate_en", "gating_setup", "icg_ex/GATE", "R", "ex_en_reg", "g", "icg_ex", -0.40);
+    for (int i = 0; i < 64; ++i) {
+        std::string index = "[" + std::to_string(i) + "]";
+        addTerm(graph, "sink" + std::to_string(i), "setup", "dst_reg" + index + "/D", "g", "ex_stage_reg" + index, "R",
+                "dst_reg" + index, -0.05);
+    }
+    addTerm(graph, "mul", "setup", "mul_reg[7]/D", "R", "mul_a_reg[3]", "R", "mul_reg[7]", -0.50);
+    setBlockWns(graph);
+    addOption(in.menu, "o_m50", "g", "resize", -0.05, -0.0275);
+    addOption(in.menu, "o_m30", "g", "resize", -0.03, -0.0165);
+    addOption(in.menu, "o_175", "g", "add_delay", 0.175, 0.0963);
+    return in;
+}
+
+// 8 flops at -0.30 with one outgoing path at +0.05, unit factors.
+// x = 0.30 clears the captures and leaves the outgoing pin at -0.25: TNS -2.40 becomes -0.25.
+// Keeping the outgoing pin non-negative would stop at x = 0.05 and TNS -2.00.
+inline Inputs groupLendsSlackInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "grp", "group", -0.10, 0.40);
+    for (int i = 0; i < 8; ++i) {
+        std::string index = "[" + std::to_string(i) + "]";
+        addTerm(graph, "acc" + std::to_string(i), "setup", "acc_reg" + index + "/D", "R", "ctl_reg", "grp",
+                "acc_reg" + index, -0.30);
+    }
+    addTerm(graph, "out", "setup", "ctl_reg/D", "grp", "acc_reg[7]", "R", "ctl_reg", 0.05);
+    setBlockWns(graph);
+    addOption(in.menu, "o_300", "grp", "add_delay", 0.30, 0.30);
+    addOption(in.menu, "o_050", "grp", "add_delay", 0.05, 0.05);
+    return in;
+}
+
+// SRAM read data at -0.20 setup and +0.11 hold on the bypass, both launched by the macro.
+// With one ratio of 0.48 the window is 0.20 / 0.95 = 0.210526 to 0.11 / (1.05 * 0.48) = 0.218254.
+// o_214 gives setup +0.0033 and hold 0.11 - 1.05 * 0.10272 = +0.002144.
+// With ratios 0.48 to 0.52 the plan stops at 0.11 / (1.05 * 0.52) = 0.201465, and at the favourable
+// ratio the weighted sum is -0.20 + (0.95 / 0.504) * 0.11 = +0.0073, so no certificate stands.
+inline Inputs mixedCornerInputs(bool ratioRange) {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "grp", "group", -0.10, 0.30, 0.48, ratioRange ? 0.52 : 0.48);
+    addTerm(graph, "s_rd", "setup", "byp_reg/D", "R", "dcache_data1", "grp", "byp_reg", -0.20);
+    addTerm(graph, "h_byp", "hold", "byp_reg/D", "R", "dcache_data1", "grp", "byp_reg", 0.11);
+    setBlockWns(graph);
+    if (ratioRange) {
+        addOption(in.menu, "o_200", "grp", "add_delay", 0.20, 0.104);
+        addOption(in.menu, "o_214", "grp", "add_delay", 0.214, 0.11128);
+    } else {
+        addOption(in.menu, "o_200", "grp", "add_delay", 0.20, 0.096);
+        addOption(in.menu, "o_214", "grp", "add_delay", 0.214, 0.10272);
+        addOption(in.menu, "o_230", "grp", "add_delay", 0.23, 0.1104);
+    }
+    return in;
+}
+
+// 4 address pins at -0.285 and 32 read pins at +0.315, target 0.30 leaves every pin at 0.
+// The nearest cell, 0.32, gives 32 * (0.315 - 0.336) = -0.672. 0.275 gives 4 * -0.02375 = -0.095
+// with the reads at +0.02625. With a 0.03 guard, 0.25 leaves the reads at +0.0525 and TNS -0.19.
+inline Inputs roundingInputs(const std::string& step, double guard) {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph(step, true);
+    graph.setParam("setup_guard", guard);
+    addNode(graph, "m", "sram", -0.10, 0.40, 0.50, 0.50);
+    for (int i = 0; i < 4; ++i) {
+        std::string index = "[" + std::to_string(i) + "]";
+        addTerm(graph, "addr" + std::to_string(i), "setup", "icache_data0/A_ADDR" + index, "R", "pc_reg" + index, "m",
+                "icache_data0", -0.285);
+    }
+    for (int i = 0; i < 32; ++i) {
+        std::string index = "[" + std::to_string(i) + "]";
+        addTerm(graph, "read" + std::to_string(i), "setup", "if_reg" + index + "/D", "m", "icache_data0", "R",
+                "if_reg" + index, 0.315);
+    }
+    setBlockWns(graph);
+    addOption(in.menu, "o_320", "m", "add_delay", 0.32, 0.16);
+    addOption(in.menu, "o_275", "m", "add_delay", 0.275, 0.1375);
+    addOption(in.menu, "o_250", "m", "add_delay", 0.25, 0.125);
+    return in;
+}
+
+// The three terms sum to -0.15 whatever the shifts. The least shift puts it all on r1_reg/D
+// (x_m = -0.10, x_r1 = +0.05) and leaves r3_reg/D and mem0/A_ADDR[0] at exactly 0.
+inline Inputs promoteThroughRInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "m", "sram", -0.30, 0.30);
+    addNode(graph, "r1", "group", -0.30, 0.30);
+    addTerm(graph, "t_m_r1", "setup", "r1_reg/D", "m", "mem0", "r1", "r1_reg", -0.30);
+    addTerm(graph, "t_r1_r3", "setup", "r3_reg/D", "r1", "r1_reg", "R", "r3_reg", 0.05);
+    addTerm(graph, "t_r0_m", "setup", "mem0/A_ADDR[0]", "R", "r0_reg", "m", "mem0", 0.10);
+    setBlockWns(graph);
+    addOption(in.menu, "o_m", "m", "resize", -0.10, -0.10);
+    addOption(in.menu, "o_r1", "r1", "add_delay", 0.05, 0.05);
+    return in;
+}
+
+// Hold clears at 0.95 * 0.5 * x = 0.02, x = 0.042105. o_60 gives -0.02 + 0.95 * 0.033 = +0.01135,
+// o_20 only -0.00955. The setup pins of the node keep 0.437 and 0.457.
+inline Inputs trimHoldFixInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "g", "group", -0.10, 0.10, 0.50, 0.60);
+    addTerm(graph, "h_addr", "hold", "dcache_tag0/A_ADDR[4]", "g", "addr_q_reg[4]", "R", "dcache_tag0", -0.02);
+    addTerm(graph, "s_addr", "setup", "dcache_tag0/A_ADDR[4]", "g", "addr_q_reg[4]", "R", "dcache_tag0", 0.50);
+    addTerm(graph, "s_in", "setup", "addr_q_reg[4]/D", "R", "pc_next_reg[4]", "g", "addr_q_reg[4]", 0.40);
+    addTerm(graph, "h_in", "hold", "addr_q_reg[4]/D", "R", "pc_next_reg[4]", "g", "addr_q_reg[4]", 0.30);
+    addTerm(graph, "other", "setup", "csr_reg[2]/D", "R", "csr_wdata_reg[2]", "R", "csr_reg[2]", -0.10);
+    setBlockWns(graph);
+    addOption(in.menu, "o_60", "g", "add_delay", 0.06, 0.033);
+    addOption(in.menu, "o_20", "g", "add_delay", 0.02, 0.011);
+    return in;
+}
+
+// At x_A = x_B = -0.30, A->B is -0.02 - 0.285 + 0.315 = +0.01 and B->A +0.03.
+// The least shift passing both is x_A = -0.105, x_B = -0.095, and beta peaks at +0.0195 (x_A = -0.30,
+// x_B = -0.29). With unit factors the loop sum is -0.02 for every shift and beta is -0.01.
+inline Inputs twoNodeLoopInputs(bool derated) {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", derated);
+    double ratioLo = derated ? 0.50 : 1.0, ratioHi = derated ? 0.60 : 1.0;
+    addNode(graph, "A", "group", -0.30, 0.10, ratioLo, ratioHi);
+    addNode(graph, "B", "group", -0.30, 0.10, ratioLo, ratioHi);
+    addTerm(graph, "t_ab", "setup", "b_reg/D", "A", "a_reg", "B", "b_reg", -0.02);
+    addTerm(graph, "t_ba", "setup", "a_reg/D", "B", "b_reg", "A", "a_reg", 0.00);
+    setBlockWns(graph);
+    if (derated) {
+        addOption(in.menu, "o_a110", "A", "resize", -0.11, -0.0605);
+        addOption(in.menu, "o_a300", "A", "remove", -0.30, -0.165);
+        addOption(in.menu, "o_b100", "B", "resize", -0.10, -0.055);
+        addOption(in.menu, "o_b300", "B", "remove", -0.30, -0.165);
+    } else {
+        addOption(in.menu, "o_a110", "A", "resize", -0.11, -0.11);
+        addOption(in.menu, "o_b100", "B", "resize", -0.10, -0.10);
+    }
+    return in;
+}
+
+// X = 0.40 clears the three address pins and leaves b1 at -0.30 and b2 at -0.10.
+// Certificates: address + b1 = -0.30, address + b2 = -0.10. Both read pins sit on the register that
+// launches the address, so every loop closes in R.
+inline Inputs reasonsAfterScheduleInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "m", "sram", -0.10, 0.50);
+    for (int i = 0; i < 3; ++i)
+        addTerm(graph, "addr" + std::to_string(i), "setup", "btb_tag0/A_ADDR[" + std::to_string(i) + "]", "R",
+                "ptr_reg", "m", "btb_tag0", -0.40);
+    addTerm(graph, "b1", "setup", "ptr_reg/D", "m", "btb_tag0", "R", "ptr_reg", 0.10);
+    addTerm(graph, "b2", "setup", "ptr_reg/SCD", "m", "btb_tag0", "R", "ptr_reg", 0.30);
+    setBlockWns(graph);
+    addOption(in.menu, "o_400", "m", "add_delay", 0.40, 0.40);
+    addOption(in.menu, "o_300", "m", "add_delay", 0.30, 0.30);
+    addOption(in.menu, "o_200", "m", "add_delay", 0.20, 0.20);
+    return in;
+}
+
+// Latency cap: x <= 1.10 - 1.00 = 0.10, the address pin ends at -0.20 + 0.095 = -0.105
+inline Inputs capLatencyInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    graph.setParam("latency_max", 1.10);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50, 1.00);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.20);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_100", "m", "add_delay", 0.10, 0.05);
+    addOption(in.menu, "o_200", "m", "add_delay", 0.20, 0.10);
+    return in;
+}
+
+// Spread cap: m2 is held at 0 by its read pin, so x_m1 <= 0.08 and the address ends at -0.19 + 0.076 = -0.114.
+// R sits at 1.04 ns, inside the scheduled range, so it does not matter whether R counts in the spread.
+inline Inputs capSpreadInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    graph.setParam("spread_max", 0.08);
+    graph.nodes.front().latSlow = 1.04;
+    addNode(graph, "m1", "sram", -0.10, 0.30, 0.50, 0.50, 1.00);
+    addNode(graph, "m2", "sram", -0.10, 0.30, 0.50, 0.50, 1.00);
+    addTerm(graph, "s_addr1", "setup", "mem1/A_ADDR[0]", "R", "addr_reg", "m1", "mem1", -0.19);
+    addTerm(graph, "s_read2", "setup", "rd2_reg/D", "m2", "mem2", "R", "rd2_reg", 0.0);
+    addTerm(graph, "h_read2", "hold", "rd2_reg/D", "m2", "mem2", "R", "rd2_reg", 0.0);
+    setBlockWns(graph);
+    addOption(in.menu, "o1_80", "m1", "add_delay", 0.08, 0.04);
+    addOption(in.menu, "o1_120", "m1", "add_delay", 0.12, 0.06);
+    addOption(in.menu, "o2_40", "m2", "add_delay", 0.04, 0.02);
+    return in;
+}
+
+// Dont-touch SRAM next to a movable group: only the group moves, -0.05 + 0.95 * 0.06 = +0.007
+inline Inputs dontTouchInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", 0.0, 0.0, 0.50, 0.50, 1.0, true);
+    addNode(graph, "grp", "group", -0.10, 0.20, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.10);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.50);
+    addTerm(graph, "s_grp", "setup", "acc_reg/D", "R", "ctl_reg", "grp", "acc_reg", -0.05);
+    setBlockWns(graph);
+    addOption(in.menu, "o_g", "grp", "add_delay", 0.06, 0.03);
+    return in;
+}
+
+// Zero-slack ties: the only optimum is x_A = x_B = 0.10, where all five pins are exactly 0
+inline Inputs zeroSlackTiesInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "A", "group", -0.20, 0.20);
+    addNode(graph, "B", "group", -0.20, 0.20);
+    addTerm(graph, "t_ab", "setup", "b_reg/D", "A", "a_reg", "B", "b_reg", 0.0);
+    addTerm(graph, "t_ba", "setup", "a_reg/D", "B", "b_reg", "A", "a_reg", 0.0);
+    addTerm(graph, "t_in", "setup", "a_reg/E", "R", "src_reg", "A", "a_reg", -0.10);
+    addTerm(graph, "t_out_a", "setup", "dst_reg/D", "A", "a_reg", "R", "dst_reg", 0.10);
+    addTerm(graph, "t_out_b", "setup", "dst2_reg/D", "B", "b_reg", "R", "dst2_reg", 0.10);
+    setBlockWns(graph);
+    addOption(in.menu, "o_a", "A", "add_delay", 0.10, 0.10);
+    addOption(in.menu, "o_b", "B", "add_delay", 0.10, 0.10);
+    return in;
+}
+
+// Disconnected node: no terms, so any shift only costs
+inline Inputs disconnectedNodeInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addNode(graph, "iso", "group", -0.20, 0.20, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.10);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.30);
+    setBlockWns(graph);
+    addOption(in.menu, "o_m", "m", "add_delay", 0.11, 0.055);
+    addOption(in.menu, "o_iso_p", "iso", "add_delay", 0.05, 0.025);
+    addOption(in.menu, "o_iso_n", "iso", "resize", -0.05, -0.025);
+    return in;
+}
+
+inline Inputs emptyGraphInputs() {
+    Inputs in;
+    in.graph = baseGraph("trim", true);
+    return in;
+}
+
+// Menu limits: the 0.20 ns options break fanout 8 or the 0.150 ns slew, so only 0.15 ns is legal
+inline Inputs menuLimitsInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.19);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_fanout9", "m", "move", 0.20, 0.10, 9, 0.08);
+    addOption(in.menu, "o_slew160", "m", "add_delay", 0.20, 0.10, 4, 0.160);
+    addOption(in.menu, "o_150", "m", "add_delay", 0.15, 0.075, 4, 0.09);
+    return in;
+}
+
+// Disturb: o_move delays n by 25 ps at the fast corner, leaving n_reg/D at 0.02 - 1.05 * 0.025 = -0.00625.
+// o_buf leaves the address at -0.19 + 0.95 * 0.18 = -0.019.
+inline Inputs disturbAccountingInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addNode(graph, "n", "group", -0.10, 0.10, 0.80, 0.90);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.19);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    addTerm(graph, "h_n", "hold", "n_reg/D", "R", "src_reg", "n", "n_reg", 0.02);
+    setBlockWns(graph);
+    addOption(in.menu, "o_move", "m", "move", 0.20, 0.10);
+    addDisturb(in.menu, "o_move", "n", 0.03, 0.025);
+    addOption(in.menu, "o_buf", "m", "add_delay", 0.18, 0.09);
+    return in;
+}
+
+// Disturb at R: o_move delays every sink of R by 0.03 ns, so the address launch moves too and the pin
+// ends at -0.19 + 0.95 * 0.20 - 1.05 * 0.03 = -0.0315. o_buf leaves it at -0.019 and wins.
+inline Inputs disturbReferenceInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.19);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_move", "m", "move", 0.20, 0.10);
+    addDisturb(in.menu, "o_move", "R", 0.03, 0.025);
+    addOption(in.menu, "o_buf", "m", "add_delay", 0.18, 0.09);
+    return in;
+}
+
+// Disturb at R with one option: the read pin captured in R gains 0.95 * 0.03, so it ends at
+// 0.40 + 0.0285 - 1.05 * 0.20 = 0.2185, and the address pin at -0.0315
+inline Inputs disturbReferencePinsInputs() {
+    Inputs in = disturbReferenceInputs();
+    in.menu.options.pop_back();
+    return in;
+}
+
+// Paths inside one node: with the derates a shift x moves both clock pins of the path, and the graph
+// format's formula gives SLACK + 0.95 * x - 1.05 * x. Planning the hold path with u = 0.5 x at launch and
+// v = 0.6 x at capture gives 0.015 - 0.155 x >= 0, so the target stops at x = 0.096774 short of the
+// 0.210526 the address pin wants. o_10 leaves the hold path at 0.015 - 0.10 * 0.055 = +0.0095 and the
+// setup path at -0.02 - 0.10 * 0.10 = -0.03. o_30 breaks hold at 0.015 - 0.10 * 0.18 = -0.003.
+inline Inputs selfLoopInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "grp", "group", -0.10, 0.40, 0.50, 0.60);
+    addTerm(graph, "s_in", "setup", "cnt_reg[0]/D", "R", "ctl_reg", "grp", "cnt_reg[0]", -0.20);
+    addTerm(graph, "s_self", "setup", "cnt_reg[1]/D", "grp", "cnt_reg[0]", "grp", "cnt_reg[1]", -0.02);
+    addTerm(graph, "h_self", "hold", "cnt_reg[2]/D", "grp", "cnt_reg[1]", "grp", "cnt_reg[2]", 0.015);
+    setBlockWns(graph);
+    addOption(in.menu, "o_10", "grp", "add_delay", 0.10, 0.055);
+    addOption(in.menu, "o_30", "grp", "add_delay", 0.30, 0.18);
+    return in;
+}
+
+}  // namespace skewtest
