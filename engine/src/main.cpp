@@ -1,0 +1,121 @@
+// Skew scheduling engine
+
+#include <chrono>
+#include <cmath>
+#include <iostream>
+#include <map>
+#include <string>
+
+#include "log.h"
+#include "steps.h"
+
+namespace {
+
+const char* kUsage =
+    "usage: skew_engine --graph GRAPH --menu MENU --out SCHEDULE [--solver lp|flow] [--log FILE]\n";
+
+int reject(const std::vector<std::string>& messages) {
+  for (const std::string& message : messages) std::cerr << "skew_engine: " << message << '\n';
+  std::cerr << "skew_engine: input rejected, no schedule written\n";
+  return 1;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  using namespace skew;
+  const auto start = std::chrono::steady_clock::now();
+  auto seconds = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(); };
+
+  // Read the command line
+  std::map<std::string, std::string> options{{"--solver", "lp"}};
+  for (int i = 1; i < argc; ++i) {
+    const std::string flag = argv[i];
+    if (flag == "--help" || flag == "-h") {
+      std::cout << kUsage;
+      return 0;
+    }
+    if (flag != "--graph" && flag != "--menu" && flag != "--out" && flag != "--solver" && flag != "--log")
+      return reject({"unknown option '" + flag + "'\n" + kUsage});
+    if (i + 1 >= argc) return reject({"option " + flag + " needs a value"});
+    options[flag] = argv[++i];
+  }
+  for (const char* required : {"--graph", "--menu", "--out"})
+    if (!options.count(required)) return reject({std::string("missing option ") + required + "\n" + kUsage});
+  const std::string solver = options["--solver"];
+  if (solver != "lp" && solver != "flow") return reject({"--solver must be lp or flow, found '" + solver + "'"});
+
+  Log log;
+  if (options.count("--log") && !log.open(options["--log"]))
+    return reject({"cannot open log file " + options["--log"]});
+
+  bool accepted = false;
+  try {
+    // Read and check the input
+    Problem problem;
+    readGraph(options["--graph"], problem);
+    readMenu(options["--menu"], problem);
+    prepareProblem(problem, log);
+    log.progress("read " + std::to_string(problem.nodes.size()) + " nodes, " + std::to_string(problem.terms.size()) +
+                 " terms, " + std::to_string(problem.pins.size()) + " pins, " +
+                 std::to_string(problem.options.size()) + " options (step " + problem.params.step +
+                 (problem.unitFactors ? ", unit factors" : ", derated") + ")");
+    if (solver == "flow" && !problem.unitFactors)
+      throw InputError({problem.graphPath + ": --solver flow needs every derate factor and every node ratio equal "
+                        "to 1, use --solver lp"});
+    checkFeasibility(problem, log);
+    accepted = true;
+
+    // Solve for the worst and the total slack
+    WorstSlack worst = worstSlack(problem, log);
+    log.line("worst slack finished at " + fixed(seconds(), 3) + " s");
+    TotalSlack total = solver == "flow" ? totalSlackFlow(problem, log) : totalSlackLp(problem, log);
+    log.progress("total slack (" + total.solver + ") objective " + fixed(total.objective) + ", hold shortfall " +
+                 fixed(total.holdShortfall));
+    if (problem.unitFactors && log.detailed()) {
+      // The lp caps the total hold shortfall and the flow each pin's, so the
+      // lp may only be better, and only when a hold pin has a shortfall
+      TotalSlack other = solver == "flow" ? totalSlackLp(problem, log) : totalSlackFlow(problem, log);
+      const TotalSlack& lp = solver == "flow" ? other : total;
+      const TotalSlack& flow = solver == "flow" ? total : other;
+      const double tolerance = 1e-4 + 1e-6 * static_cast<double>(problem.pins.size());
+      log.line("total slack cross-check: lp " + fixed(lp.objective, 9) + ", flow " + fixed(flow.objective, 9) +
+               ", least hold shortfall lp " + fixed(lp.leastShortfall, 9) + ", flow " + fixed(flow.leastShortfall, 9));
+      const bool staged = lp.leastShortfall > 0.0 || flow.leastShortfall > 0.0;
+      const bool agree = std::fabs(lp.leastShortfall - flow.leastShortfall) <= tolerance &&
+                         lp.objective >= flow.objective - tolerance &&
+                         (staged || lp.objective <= flow.objective + tolerance);
+      if (!agree)
+        throw InternalError("total slack: lp and flow disagree (objective " + fixed(lp.objective, 9) + " and " +
+                            fixed(flow.objective, 9) + ", least hold shortfall " + fixed(lp.leastShortfall, 9) +
+                            " and " + fixed(flow.leastShortfall, 9) + ")");
+    }
+    for (std::size_t k = 0; k < problem.nodes.size(); ++k)
+      if (static_cast<int>(k) != problem.ref)
+        log.line("target " + problem.nodes[k].id + " " + fixed(total.x[k]));
+
+    // Round, explain and write
+    log.line("total slack finished at " + fixed(seconds(), 3) + " s");
+    Rounding rounding = quantize(problem, total.x, log);
+    log.line("rounding finished at " + fixed(seconds(), 3) + " s");
+    Reasons reasons = deriveReasons(problem, rounding, total.x, log);
+    log.line("reasons finished at " + fixed(seconds(), 3) + " s");
+    Summary summary;
+    summary.beta = worst.beta;
+    summary.betaDefined = worst.defined;
+    summary.solver = total.solver;
+    summary.seconds = seconds();
+    writeSchedule(options["--out"], problem, summary, total.x, rounding, reasons);
+    log.progress("wrote " + options["--out"] + " in " + fixed(seconds(), 3) + " s");
+    return 0;
+  } catch (const InputError& error) {
+    log.line("input rejected");
+    for (const std::string& message : error.messages()) log.line(message);
+    return reject(error.messages());
+  } catch (const std::exception& error) {
+    std::cerr << "skew_engine: internal error: " << error.what() << '\n';
+    log.line(std::string("internal error: ") + error.what());
+    if (accepted) writeErrorSchedule(options["--out"], error.what(), seconds());
+    return 2;
+  }
+}

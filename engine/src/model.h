@@ -1,0 +1,159 @@
+// Graph and menu model
+#pragma once
+
+#include <map>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+namespace skew {
+
+class Log;
+
+enum class Check { Setup, Hold, GatingSetup, GatingHold, FoldedSetup, FoldedHold };
+
+inline bool isSetupKind(Check check) {
+  return check == Check::Setup || check == Check::GatingSetup || check == Check::FoldedSetup;
+}
+inline bool isFolded(Check check) { return check == Check::FoldedSetup || check == Check::FoldedHold; }
+
+struct Params {
+  std::string step;
+  double setupCaptureDerate = 0.0;
+  double setupLaunchDerate = 0.0;
+  double holdLaunchDerate = 0.0;
+  double holdCaptureDerate = 0.0;
+  double wns = 0.0;
+  double latencyMax = 0.0;
+  double spreadMax = 0.0;
+  double window = 0.0;
+  double setupGuard = 0.0;
+  double shiftCost = 0.0;
+  double editCost = 0.0;
+  double holdWeight = 1.0;
+  bool trim() const { return step == "trim"; }
+};
+
+struct Node {
+  std::string id;
+  std::string kind;
+  std::string name;
+  double latSlow = 0.0;
+  double latFast = 0.0;
+  double lo = 0.0;
+  double hi = 0.0;
+  double ratioLo = 1.0;
+  double ratioHi = 1.0;
+  bool dontTouch = false;
+  std::string signature;
+  int line = 0;
+};
+
+struct Term {
+  std::string id;
+  Check check = Check::Setup;
+  std::string checkName;
+  std::string mode;
+  std::string pin;
+  int launch = -1;
+  std::string launchPoint;
+  int capture = -1;
+  std::string capturePoint;
+  double slack = 0.0;
+  double room = 0.0;
+  int line = 0;
+  int pinIndex = -1;
+  int group = -1;
+  bool setup() const { return isSetupKind(check); }
+  bool folded() const { return isFolded(check); }
+  // A shift common to launch and capture is removed by clock reconvergence
+  // pessimism removal, so such a term does not depend on any shift.
+  bool constant() const { return launch == capture; }
+};
+
+// Capture pin in one mode for one check, holding the terms that end there
+struct Pin {
+  std::string mode;
+  std::string pin;
+  std::string check;
+  bool setup = true;
+  int captureNode = -1;
+  std::vector<int> terms;
+  double before = 0.0;
+};
+
+struct Disturb {
+  int node = -1;
+  double slow = 0.0;
+  double fast = 0.0;
+  int line = 0;
+};
+
+struct Option {
+  std::string id;
+  int node = -1;
+  std::string edit;
+  double shiftSlow = 0.0;
+  double shiftFast = 0.0;
+  int fanout = 0;
+  double slewTyp = 0.0;
+  double area = 0.0;
+  std::string command;
+  int line = 0;
+  std::vector<Disturb> disturbs;
+  bool usable = true;
+  std::string dropReason;
+};
+
+struct Problem {
+  std::string graphPath;
+  std::string menuPath;
+  Params params;
+  std::vector<Node> nodes;
+  std::map<std::string, int> nodeIndex;
+  int ref = -1;
+  std::vector<Term> terms;
+  std::map<std::string, int> termIndex;
+  std::vector<Pin> pins;
+  // Terms of one check kind between the same two nodes share their shift
+  // coefficients, so only the least slack of a group can bind a row
+  std::vector<std::vector<int>> groups;
+  std::vector<Option> options;
+  std::map<std::string, int> optionIndex;
+  std::vector<std::vector<int>> nodeOptions;
+  bool unitFactors = false;
+
+  // Fixed nodes never move: the reference node and dont-touch nodes
+  bool fixedNode(int node) const { return node == ref || nodes[node].dontTouch; }
+  double setupFloor(const Term& term) const;
+  double holdFloor(const Term& term) const;
+  double hardFloor(const Term& term) const {
+    return term.setup() ? setupFloor(term) : holdFloor(term);
+  }
+};
+
+// Rejected input, carrying one message per problem found
+class InputError : public std::runtime_error {
+ public:
+  explicit InputError(std::vector<std::string> messages);
+  const std::vector<std::string>& messages() const { return messages_; }
+
+ private:
+  std::vector<std::string> messages_;
+};
+
+// Failed self-check, such as two solvers that disagree
+class InternalError : public std::runtime_error {
+ public:
+  using std::runtime_error::runtime_error;
+};
+
+void readGraph(const std::string& path, Problem& problem);
+void readMenu(const std::string& path, Problem& problem);
+void prepareProblem(Problem& problem, Log& log);
+
+// Limits of the menu that the engine enforces
+constexpr int kFanoutLimit = 8;
+constexpr double kSlewLimit = 0.150;
+
+}  // namespace skew

@@ -1,0 +1,98 @@
+// Engine steps
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "model.h"
+#include "ratio_cycle.h"
+#include "shifts.h"
+
+namespace skew {
+
+class Log;
+
+// Feasibility at zero shift
+void checkFeasibility(const Problem& problem, Log& log);
+
+// Difference graph of the unit-factor problem: hard terms, bounds and caps,
+// plus setup terms with time 1 (active) or fixed at a level
+RatioGraph unitGraph(const Problem& problem, const std::vector<int>& active,
+                     const std::vector<std::pair<int, double>>& fixed, bool setupFloors);
+
+// Worst slack by iterated minimum balance
+struct BalanceLevel {
+  double beta = 0.0;
+  std::vector<int> terms;
+};
+struct WorstSlack {
+  bool defined = false;
+  double beta = 0.0;
+  std::vector<BalanceLevel> levels;
+};
+WorstSlack worstSlack(const Problem& problem, Log& log);
+
+// Total slack
+struct TotalSlack {
+  std::string solver;
+  std::vector<double> x;
+  double objective = 0.0;
+  double holdShortfall = 0.0;
+  double leastShortfall = 0.0;
+};
+TotalSlack totalSlackLp(const Problem& problem, Log& log);
+TotalSlack totalSlackFlow(const Problem& problem, Log& log);
+double continuousObjective(const Problem& problem, const std::vector<double>& x, double* holdShortfall);
+
+// Quantization
+struct Rounding {
+  std::vector<int> choice;
+  ShiftState state;
+  std::vector<double> after;
+  double objective = 0.0;
+  int edits = 0;
+  double area = 0.0;
+};
+Rounding quantize(const Problem& problem, const std::vector<double>& target, Log& log);
+ShiftState realizedState(const Problem& problem, const std::vector<int>& choice);
+std::vector<double> roundingFloors(const Problem& problem, const std::vector<double>& target);
+
+// Reasons
+struct Member {
+  int term = -1;
+  double multiplier = 1.0;
+  std::string ratio;
+};
+struct Certificate {
+  std::string id;
+  std::string kind;
+  double sum = 0.0;
+  std::string detail;
+  std::vector<Member> members;
+};
+struct Reason {
+  int pin = -1;
+  std::string kind;
+  std::string certificate;
+};
+struct Reasons {
+  std::vector<Reason> reasons;
+  std::vector<Certificate> certificates;
+  std::vector<std::string> promote;
+};
+Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
+                      Log& log);
+
+// Schedule file
+struct Summary {
+  double beta = 0.0;
+  bool betaDefined = false;
+  double seconds = 0.0;
+  double objective = 0.0;
+  std::string solver;
+};
+void writeSchedule(const std::string& path, const Problem& problem, const Summary& summary,
+                   const std::vector<double>& target, const Rounding& rounding, const Reasons& reasons);
+void writeErrorSchedule(const std::string& path, const std::string& message, double seconds);
+
+}  // namespace skew
