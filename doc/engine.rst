@@ -8,6 +8,9 @@ formats) and writes a schedule. It knows no design by name.
 
    skew_engine --graph graph.tsv --menu menu.tsv --out schedule.tsv [--solver lp|flow] [--log FILE]
 
+``--solver flow`` needs every derate factor and every node ratio equal to 1,
+and the engine rejects it otherwise.
+
 The problem
 -----------
 
@@ -20,27 +23,37 @@ linear program: each node gets a lower fast estimate ``u_k`` (at most both
 products) and an upper one ``v_k`` (at least both), a hold term uses ``u`` on
 its launch side and ``v`` on its capture side, and a setup term uses ``x``.
 
-============  ====================================================================
-Term          Constraint after shifts
-============  ====================================================================
-setup kinds   ``SLACK + 0.95·x_capture − 1.05·x_launch ≥ wns`` (the WNS floor)
-hold kinds    ``SLACK + 0.95·u_launch − 1.05·v_capture ≥ min(SLACK, 0) − ROOM``
-latency cap   ``LAT_SLOW_k + x_k ≤ latency_max`` for every scheduled node
-spread cap    ``max − min of (LAT_SLOW_k + x_k) ≤ spread_max`` over scheduled nodes
-bound         ``LO_k ≤ x_k ≤ HI_k``, with ``x_R = 0``
-============  ====================================================================
+==============  ====================================================================
+Term            Constraint after shifts
+==============  ====================================================================
+setup kinds     ``SLACK + 0.95·x_capture − 1.05·x_launch ≥ min(wns, SLACK)`` (the WNS floor)
+folded setup    ``SLACK + 0.95·x_capture − 1.05·x_launch ≥ min(SLACK, 0)``
+hold kinds      ``SLACK + 0.95·u_launch − 1.05·v_capture ≥ min(SLACK, 0) − ROOM``
+latency cap     ``LAT_SLOW_k + x_k ≤ latency_max`` for every node other than ``R``
+spread cap      ``max − min of (LAT_SLOW_k + x_k) ≤ spread_max`` over every node other than ``R``
+bound           ``LO_k ≤ x_k ≤ HI_k``, with ``x_R = 0``
+==============  ====================================================================
 
-The factors are the graph's derate parameters (0.95 and 1.05 above). With
-every shift at zero each hard term holds by construction.
+The factors are the graph's derate parameters (0.95 and 1.05 above). A term
+whose launch and capture nodes are the same node keeps its ``SLACK``, as the
+Exchange formats state. A folded term stands for endpoints that the objective
+does not count, so it may lend its slack down to zero but never starts to
+fail, and its floor is ``min(SLACK, 0)``.
+With every shift at zero each term meets its floor by construction, and the
+caps are checked (see Feasibility).
 
 Steps
 -----
 
 Feasibility
-   The hard terms (hold, caps and bounds) are checked at zero shift, and a
-   Bellman–Ford pass with early cycle detection runs on their difference
-   graph. A violated term or a negative cycle is an export defect and stops the
-   engine with exit code 1.
+   The engine checks the graph at zero shift. A setup term other than a
+   folded one whose ``SLACK`` lies below ``wns``, a node whose ``LAT_SLOW``
+   exceeds ``latency_max`` and a spread of ``LAT_SLOW`` above ``spread_max``
+   are export defects. With unit factors the hard terms, caps and bounds are
+   difference constraints, and a Bellman–Ford pass with early cycle detection
+   also looks for a negative cycle among them. With the derates they are not
+   difference constraints, and the zero-shift check is the proof of
+   feasibility. An export defect stops the engine with exit code 1.
 
 Worst slack
    The engine maximizes ``β`` such that every setup term, less ``β``, holds
@@ -48,51 +61,110 @@ Worst slack
    found by Howard's policy iteration and checked by Lawler's bisection. With
    the derates the same problem is solved as a linear program. The limiting
    terms are fixed at ``β``, and the step repeats on the rest while ``β < 0``
-   (iterated minimum balance).
+   (iterated minimum balance). A setup term inside one node bounds ``β`` at
+   its ``SLACK``.
 
 Total slack
-   Every setup pin in the window gets ``t_p ≤ 0`` and ``t_p ≤`` each of its
-   terms after shifts. The engine maximizes the sum of ``t_p`` over all pins
-   and modes, less ``shift_cost`` per nanosecond of absolute shift. No pin may
-   fall below ``wns``. With unit factors this is a min-cost tension problem,
+   Every setup pin gets ``t_p ≤ 0`` and ``t_p ≤`` each of its terms after
+   shifts. The engine maximizes the sum of ``t_p`` over all pins and modes,
+   less ``shift_cost`` per nanosecond of absolute shift, under the
+   constraints above. With unit factors this is a min-cost tension problem,
    solved as the dual of a min-cost flow by LEMON's network simplex
    (``--solver flow``). Otherwise, and by default, it is a linear program
-   (``--solver lp``, GLPK through LEMON). In the trim step each hold pin that
-   fails at zero shift gets a shortfall variable ``h_p ≥ 0`` whose hard bound
-   becomes ``SLACK + h_p ≥ 0`` after shifts, and ``hold_weight·h_p`` is
-   subtracted from the objective, so a fixable hold miss is always fixed.
+   (``--solver lp``, GLPK through LEMON).
+
+   In the trim step each hold pin that fails at zero shift also gets a
+   shortfall ``h_p ≥ 0``, and each of its terms must reach ``−h_p`` after
+   shifts. The hold shortfall is solved first. The engine finds the least
+   total shortfall, then holds that total while it maximizes the setup
+   objective, so a hold miss that shifts can fix is always fixed. The flow
+   solver cannot cap a sum, so it holds each pin's shortfall at its first
+   value instead, which can only cost setup slack. ``hold_weight`` does not
+   change the targets.
 
 Quantization
-   Each node takes one menu option or none. Targets are rounded node by node,
-   largest shift first, to the option whose shift lies nearest the target on
-   the side that keeps every term at both corners, the WNS floor and the
-   predicted pin sum. The option's ``disturb`` shifts are applied to the nodes
-   it disturbs, ``R`` included. At the schedule step every setup term keeps
-   ``setup_guard`` of margin where its slack before allowed it. An option
-   whose fanout exceeds 8 or whose typical clock slew exceeds 0.150 ns is
-   never chosen, and ``edit_cost`` is charged for each chosen option.
+   The engine first drops every menu option that it may not use and logs the
+   reason, without rejecting the input. An option is dropped when its node is
+   dont-touch, its shift lies outside the node's ``[LO, HI]``, its fanout
+   exceeds 8, its typical clock slew exceeds 0.150 ns, it has no shift and no
+   ``disturb`` record, or one of its ``disturb`` records moves a dont-touch
+   node. An option whose fast-to-slow ratio lies outside the node's ratio
+   bounds is logged and kept.
+
+   Each node then takes one remaining option or none. Nodes are rounded one at
+   a time, largest target first, against the targets of the nodes not yet
+   rounded. Each takes the choice with the best predicted objective among
+   those that break no rounding limit further, and the one whose shift lies
+   nearest its target on a tie. A repair pass changes any choice that still
+   breaks a limit, and further passes improve one node at a time and then
+   both nodes of each failing term together. The rounded set is kept only if
+   it keeps every limit and predicts at least the objective of no edit, and
+   otherwise no edit is made. The options' ``disturb`` records apply as the
+   Exchange formats define them.
+
+   The predicted objective is the sum of the negative setup pin slacks, less
+   ``shift_cost`` per nanosecond of each node's shift and ``edit_cost`` per
+   chosen option. In the trim step ``hold_weight`` times the hold shortfall is
+   subtracted as well, so rounding may trade a hold fix against setup slack
+   at that weight.
+
+   The rounding limits are the term floors and caps of the problem, at both
+   corners, and one more rule for setup terms. A setup term that passes
+   before and at the continuous target must still pass after rounding, and at
+   the schedule step it must also keep ``min(SLACK, setup_guard)`` for the
+   error of estimated parasitics. A setup term that the target lends below
+   zero keeps only its WNS floor. The trim step has no guard band.
 
 Reasons
 -------
 
-Reasons are derived after the rounded schedule, for every pin that still
-fails:
+Reasons are derived after the rounded schedule, for every pin that fails in
+any mode, hold pins at the schedule step included. A pin that fails two checks
+in one mode keeps one reason, because the reason record names no check. A
+reason that proves its limit (a standing certificate or ``unscheduled``) is
+kept first, and otherwise the one of the check that the step answers for,
+setup at the schedule step and hold at the trim step.
 
-* ``cycle``: the engine solves the system of the pin's own term at zero slack
-  together with every other hard and setup term at its current bound, and
-  takes the Farkas multipliers of the infeasible system. The certificate lists
-  the terms with positive multipliers. For a hold term it prints the ratio
-  within ``[RATIO_LO, RATIO_HI]`` that is most favourable to the schedule, and
-  the certificate stands only if its weighted sum stays negative with that
-  ratio and no margin. With unit factors the multipliers are all 1 and the
-  certificate is a cycle of paths.
-* A certificate that passes through ``R`` stands only where it enters and
-  leaves ``R`` at the same point (register or port). Otherwise each register
-  where it does not is written as a ``promote`` record, and no certificate is
-  given for the pin in this round.
+A pin that the continuous target meets is a ``shortfall`` of the rounding.
+For any other pin the engine tries its three worst failing terms in turn, and
+the first that gives a proof sets the reason:
+
+* A term inside one node gives ``unscheduled``.
+* ``cycle``: the engine solves the system of the term at zero slack together
+  with every other term at its current bound (a setup term at the lower of 0
+  and its slack after rounding, a hold term at its floor) and the caps. ``R``
+  and dont-touch nodes stay at zero, and the menu's ``LO`` and ``HI`` are left
+  out, because a limit of the menu is reported as a shortfall. The Farkas
+  multipliers of the infeasible system form the certificate. With unit factors
+  the engine finds the same proof as a shortest path, so every multiplier is 1
+  and the certificate is a cycle of paths.
 * ``latency_cap``, ``spread_cap`` and ``dont_touch`` name the bound that the
-  multipliers use in place of a path.
-* ``shortfall``: a target that rounding or the menu did not realize, with the
-  target, the realized shift and the term that the next option would break.
-* ``unscheduled``: the pin's failing path runs between two registers of
-  ``R``, which the tool does not schedule, so no shift changes it.
+  multipliers use in place of a path, in that order of precedence.
+
+With the derates a hold member's ratio decides whether a proof stands. For
+each node at the ends of the hold members, the engine tries the two ends of
+its ratio range, ``RATIO_LO`` and ``RATIO_HI``, and keeps whichever value
+leaves the proof weakest, in up to two sweeps. The two ends of each hold
+member then share one ratio within both nodes' bounds, again the common value
+that leaves the proof weakest. The certificate stands only if ``SUM`` and the
+total stay negative at those ratios with no margin. Otherwise the pin is a
+``shortfall``.
+
+A proof that passes through ``R`` follows the direction of its constraints,
+which run from capture to launch for a setup member and from launch to capture
+for a hold member. It therefore enters ``R`` at some points (registers or
+ports) and leaves it at others. A cycle stands only where the set of points by
+which it enters ``R`` equals the set by which it leaves. A proof closed by a
+cap or a dont-touch bound may touch ``R`` on one side only, because those
+bounds refer to the clock root and not to a register, but if it both enters
+and leaves ``R`` the two sets must match. When the first proof crosses ``R``
+at different points, the engine looks for one that closes at the same points.
+If none stands, each point in which the sets differ is written as a
+``promote`` record, and the pin gets a ``cycle`` reason without a certificate
+until the Tcl package has split those registers out of ``R``.
+
+A proof that uses a folded term is reported as a ``shortfall``, since no
+timer path confirms a folded term. A failing pin without a proof is a
+``shortfall`` as well, with the target, the realized shift and the term that
+the next option would break. At the schedule step a failing hold pin without
+a proof is left to the stock repair.

@@ -46,20 +46,30 @@ hold_capture_derate     factor on a capture-side shift in a hold check (1.05)
 wns                     the block's current worst setup slack over all modes, gating included
 latency_max             insertion-delay cap at the slow corner
 spread_max              cap on the spread of scheduled insertion delays at the slow corner
-window                  slack window in which a capture pin is its own term
-setup_guard             setup guard band kept by rounding (schedule step only)
+window                  slack window in which a capture pin is its own term, applied by the
+                        exporter
+setup_guard             setup guard band kept by rounding at the schedule step
 shift_cost              objective cost per nanosecond of absolute shift
 edit_cost               objective cost per chosen edit
-hold_weight             objective weight of hold shortfall, relative to setup (trim step)
+hold_weight             weight of hold shortfall against setup slack when the trim step rounds
+                        to the menu
 ======================  ====================================================================
+
+Every parameter is required, except ``setup_guard`` at the trim step and
+``hold_weight`` at the schedule step, where the engine does not use them. The
+four derates, ``latency_max`` and ``hold_weight`` must be positive, and the
+other figures apart from ``wns`` must not be negative. A reader rejects an
+unknown or repeated parameter.
 
 A ``node`` is a scheduled node. ``KIND`` is ``sram``, ``gate``, ``group`` or
 ``ref``. Exactly one node has kind ``ref`` and ID ``R``: the reference node,
 whose shift is fixed at zero. ``LAT_SLOW`` and ``LAT_FAST`` are its current
 insertion delays. ``LO`` and ``HI`` bound the slow-corner shift that its menu
-can realize (both 0 for dont-touch). The fast-corner shift of the node lies
-between ``RATIO_LO·x`` and ``RATIO_HI·x``. ``SIGNATURE`` is the gating
-signature of the node's leaf (see the user guide), printed as one string.
+can realize, with ``LO ≤ 0 ≤ HI``, and both are 0 for a dont-touch node. The
+fast-corner shift of the node lies between ``RATIO_LO·x`` and
+``RATIO_HI·x``, where both ratios are positive and ``RATIO_LO ≤ RATIO_HI``.
+``SIGNATURE`` is the gating signature of the node's leaf (see the user guide),
+printed as one string.
 
 A ``term`` is one timing check between two nodes, taken from the timer at the
 current arrivals:
@@ -83,17 +93,26 @@ ROOM             for a hold term at the schedule step, the hold slack that the s
 After shifts the slack of a setup-kind term is
 ``SLACK + setup_capture_derate·x_capture − setup_launch_derate·x_launch`` and that of
 a hold-kind term is ``SLACK + hold_launch_derate·y_launch − hold_capture_derate·y_capture``,
-where ``y`` is the fast-corner shift. A hold term must end at or above
-``min(SLACK, 0) − ROOM``. Several terms may share one pin in one mode. The
-pin's slack is then the least of them. A folded term stands for every path
-between a node and ``R`` whose slack lies outside the window, and carries the
-worst of them.
+where ``y`` is the fast-corner shift.
+
+A term whose launch and capture nodes are the same node keeps its ``SLACK``
+whatever that node's shift, at both corners. The shift lies on the common part
+of the path's launch and capture clock paths, and the timer removes the derate
+pessimism of that common part, so neither derate factor applies. A
+``disturb`` record of ``R`` is not such a shift (see Edit menu).
+
+Several terms may share one pin in one mode, and terms of one pin, mode and
+check must name the same capture node. The pin's slack is the least of them.
+A folded term stands for every path between a node and ``R`` whose slack lies
+outside the window, and carries the worst of them. It must join one scheduled
+node and ``R``, and it gets no pin or reason record in the schedule. ``ROOM``
+is never negative, and it must be 0 for a setup term and at the trim step.
 
 Edit menu (``menu.tsv``)
 ------------------------
 
 Written by the Tcl package. Each ``option`` is one way to realize a shift at one
-node; the engine chooses at most one option for each node, and no option means
+node. The engine chooses at most one option for each node, and no option means
 no edit.
 
 .. code-block:: text
@@ -107,10 +126,24 @@ no edit.
 ``FANOUT`` and ``SLEW_TYP`` are the resulting fanout and typical-corner clock
 slew at the driven net, and ``AREA`` the cell area added (negative when
 removed). ``COMMAND`` is an opaque string that the Tcl package uses to apply
-the option; the engine copies it into the schedule unchanged. A ``disturb``
-record gives the shift that an option causes at another node, ``R``
-included (a moved pin loads its new net, a resized buffer moves its
-subtree).
+the option, and the engine copies it into the schedule unchanged. ``R``
+cannot be edited, so a reader rejects an option at ``R``. Options that the
+engine may not use are dropped, not rejected (see the engine's quantization
+step).
+
+A ``disturb`` record gives the shift that an option causes at another node (a
+moved pin loads its new net, a resized buffer moves its subtree). An option has
+at most one record for each node and none for its own node. At a scheduled
+node the record's shifts add to that node's own shift.
+
+A ``disturb`` record of ``R`` means that some sinks of ``R`` move by up to the
+given figure, and the menu does not say which. Each end of a term that lies in
+``R`` therefore takes the worse of no shift and the record's shift,
+independently of the other end. In a setup check a launch end in ``R`` takes
+only a positive figure and a capture end only a negative one, and a hold check
+takes them the other way round. This applies to a path with both ends in
+``R`` as well, because the disturbed sinks need not lie on its common clock
+path. Records of ``R`` from several chosen options add up, each taken this way.
 
 Schedule (``schedule.tsv``)
 ---------------------------
@@ -129,23 +162,114 @@ Written by the engine.
    member	CERTIFICATE_ID	TERM_ID	MULTIPLIER	SLACK	RATIO
    promote	POINT
 
-``summary`` keys include ``status`` (``ok`` or ``error``), ``beta``,
-``wns_before``, ``wns_after``, ``tns_before``, ``tns_after``,
-``hold_shortfall`` and the run time. ``target`` gives the continuous
-schedule, and ``choice`` the rounded one. ``pin`` lists every term pin with its
-slack before and predicted after the rounded schedule.
+The summary keys are:
 
-Every pin still failing after the rounded schedule has one ``reason``. ``KIND``
-is ``cycle``, ``latency_cap``, ``spread_cap``, ``dont_touch``, ``shortfall``
-or ``unscheduled``. A certificate's ``member`` records list the terms whose
-non-negative multipliers prove the limit: the weighted sum of their slacks,
-with the derate and ratio coefficients applied, is ``SUM`` and is negative,
-while the weighted shifts cancel. A plain cycle has every multiplier 1.
-``RATIO`` is the fast-to-slow ratio used for a hold term (empty for setup).
-``DETAIL`` names a cap's node and limit. A ``promote`` record names a register
-that a certificate passed through at ``R`` entering and leaving at different
-points. Such a certificate is not reported, and the Tcl package splits the
-register out of ``R`` and solves again.
+==================  ================================================================================
+Key                 Value
+==================  ================================================================================
+status              ``ok``, or ``error`` after an internal error
+step                the graph's ``step``
+solver              ``lp`` or ``flow``
+beta                the worst-slack optimum, or ``wns`` when the graph has no setup term
+wns_before          least setup pin slack before the schedule, or ``wns`` when there is no setup pin
+wns_after           least setup pin slack after the rounded schedule, or ``wns`` as above
+tns_before          sum of the negative setup pin slacks before the schedule
+tns_after           sum of the negative setup pin slacks after the rounded schedule
+hold_shortfall      sum of the negative hold pin slacks after the rounded schedule, as a positive figure
+edits               number of ``choice`` records
+area_added          sum of the chosen options' ``AREA``
+objective           the rounded schedule's predicted objective (see the engine's quantization step)
+failing_pins        number of ``reason`` records
+seconds             run time
+message             the error, written only with status ``error``
+==================  ================================================================================
 
-The engine exits with 0 on success, 1 on a rejected input (with a message on
-standard error and no schedule written) and 2 on an internal error.
+``target`` gives the continuous schedule, where ``Y_FAST_LO`` and
+``Y_FAST_HI`` are the smaller and the larger of ``RATIO_LO·x`` and
+``RATIO_HI·x``. ``choice`` gives the rounded one. ``pin`` lists every term
+pin, one record for each mode, pin and check, with its slack before and
+predicted after the rounded schedule, disturb records included.
+
+Every pin that still fails after the rounded schedule has exactly one
+``reason`` in each mode where it fails. The record names no check, so a pin
+that fails both setup and hold in one mode still has one reason.
+
+===============  =================================================================================
+KIND             Meaning
+===============  =================================================================================
+cycle            a conflict among paths, proved by a certificate
+latency_cap      a conflict that the insertion-delay cap closes
+spread_cap       a conflict that the spread cap closes
+dont_touch       a conflict that the zero bound of a dont-touch node closes
+shortfall        a target that rounding or the menu did not realize, or a limit without a proof
+unscheduled      the failing path starts and ends in one node (two points of ``R``, or two
+                 registers of one scheduled node), so the schedule cannot fix it
+===============  =================================================================================
+
+Every reason cites a certificate, except ``unscheduled`` and a ``cycle``
+that waits for promotion, whose ``CERTIFICATE_ID`` is empty.
+
+A certificate of the first four kinds lists in its ``member`` records the
+terms whose non-negative multipliers prove the limit. The multipliers carry
+the derate and ratio coefficients, so the members' weighted shifts cancel at
+every node that can move, or are closed by the caps and bounds that
+``DETAIL`` names. ``SUM`` is the weighted member sum, ``Σ MULTIPLIER·SLACK``,
+alone. A plain cycle has every multiplier 1. ``RATIO`` is one fast-to-slow
+ratio for a hold member, shared by both ends of its path and within the ratio
+bounds of both its nodes, ``R`` aside. It is empty for a setup member.
+
+``DETAIL`` holds clauses separated by ``;`` and a space:
+
+===================================================================================  ====================================
+Clause                                                                               Meaning
+===================================================================================  ====================================
+``latency_cap node=K limit=L latency=t multiplier=μ contribution=C``                 the cap of node K, whose
+                                                                                     ``LAT_SLOW`` is t, with
+                                                                                     C = μ·(L − t)
+``spread_cap limit=S multiplier=c latest=K:a,… earliest=J:b,… contribution=C``       the spread cap with the multipliers
+                                                                                     of its latest and earliest nodes,
+                                                                                     C = c·S − Σ a·t_K + Σ b·t_J
+``dont_touch node=D``                                                                the zero bound of node D
+``total=T``                                                                          ``SUM`` plus every contribution
+``nodes=A,B,…``                                                                      the nodes that a plain cycle
+                                                                                     passes through
+===================================================================================  ====================================
+
+``total=`` is written only with a cap clause, and ``nodes=`` only when no
+other clause is. A certificate stands only if both ``SUM`` and the total are
+negative. For a certificate without caps the total is ``SUM``.
+
+A ``shortfall`` certificate has no members, and its ``SUM`` is the slack of
+the pin's worst failing term after the rounded schedule. Its ``DETAIL`` reads
+
+.. code-block:: text
+
+   node=K target=X realized=Y next=OPTION breaks=T (V below limit F)
+
+where K is the node of that term whose realized shift Y lies furthest from
+its target X, and ``OPTION`` is the next menu option of K towards the
+target, or ``no-edit`` when that step removes K's edit. ``breaks`` names the
+term T that ``OPTION`` would take furthest below its rounding limit F, and V
+is its value there. In three cases the tail differs:
+
+===================================================  ==============================================
+Tail                                                 Case
+===================================================  ==============================================
+``next=OPTION lowers the predicted objective``       the next option breaks no limit
+``menu offers no larger shift`` (or ``smaller``)     the menu has no option towards the target
+``continuous schedule leaves the term at V``         both nodes sit at their targets, and no
+                                                     ``node=`` clause is written
+===================================================  ==============================================
+
+A short note that ends in ``;`` may come first, such as
+``target meets the pin;`` or ``hold left to the stock repair;``.
+
+A ``promote`` record names a point of ``R`` (a register or port) at which a
+proof entered ``R`` without leaving it there, or left without entering. The
+pin of such a proof gets a ``cycle`` reason with an empty ``CERTIFICATE_ID``,
+and the Tcl package splits the register out of ``R`` and solves again.
+
+The engine exits with 0 on success, 1 on a rejected input, export defects
+included (with a message on standard error and no schedule written), and 2 on
+an internal error. On exit 2 the schedule holds only the summary keys
+``status`` (``error``), ``message`` and ``seconds``.

@@ -79,7 +79,10 @@ class Evaluator {
         pinValue_(problem.pins.size()) {
     for (std::size_t i = 0; i < problem.terms.size(); ++i) {
       const Term& term = problem.terms[i];
-      if (term.constant()) continue;
+      if (term.constant()) {
+        if (term.launch == problem.ref) nodeTerms_[problem.ref].push_back(static_cast<int>(i));
+        continue;
+      }
       nodeTerms_[term.launch].push_back(static_cast<int>(i));
       nodeTerms_[term.capture].push_back(static_cast<int>(i));
     }

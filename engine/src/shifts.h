@@ -27,7 +27,8 @@ struct ShiftState {
 
 // Worst-case slack of one term over the intervals of its two nodes
 inline double termAfter(const Problem& problem, const Term& term, const ShiftState& state) {
-  if (term.constant()) return term.slack;
+  // Keep paths inside R open to a disturb of R, since the moved sinks need not share their clock path
+  if (term.constant() && term.launch != problem.ref) return term.slack;
   const Params& p = problem.params;
   if (term.setup())
     return term.slack + p.setupCaptureDerate * state.slowLo[term.capture] -

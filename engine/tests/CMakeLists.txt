@@ -49,7 +49,8 @@ set(WORKED_CASES
   promote_through_r trim_hold_fix derated_loop_no_conflict
   unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule
   cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
-  menu_limits disturb_accounting disturb_reference disturb_reference_pins self_loop_derates)
+  menu_limits disturb_accounting disturb_reference disturb_reference_pins disturb_reference_inside
+  self_loop_derates)
 foreach(name ${WORKED_CASES})
   add_test(NAME engine.${name}
     COMMAND engine_worked_cases --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} ${name})

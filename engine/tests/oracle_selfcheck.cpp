@@ -47,7 +47,7 @@ int main() {
         {"menu_limits", menuLimitsInputs(), {{"m", 0.20}}, std::nullopt, std::nullopt},
         {"disturb_accounting", disturbAccountingInputs(), {{"m", 0.20}, {"n", 0.0}}, std::nullopt, std::nullopt},
         {"disturb_reference", disturbReferenceInputs(), {{"m", 0.20}}, std::nullopt, std::nullopt},
-        {"self_loop_derates", selfLoopInputs(), {{"grp", 0.096774}}, std::nullopt, std::nullopt},
+        {"self_loop_derates", selfLoopInputs(), {{"grp", 0.210526}}, -0.020211, std::nullopt},
     };
 
     int passed = 0, failed = 0;

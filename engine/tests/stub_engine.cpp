@@ -29,16 +29,10 @@ Shifts shiftsOf(const Graph& graph, const Menu& menu, const Rounding& rounding) 
     std::set<std::string> ids;
     for (const auto& [node, option] : rounding.chosen) {
         ids.insert(option->id);
-        shifts[node].slow += option->shiftSlow;
-        shifts[node].fastLo += option->shiftFast;
-        shifts[node].fastHi += option->shiftFast;
+        addOptionShift(shifts, *option);
     }
     for (const auto& disturb : menu.disturbs)
-        if (ids.count(disturb.optionId)) {
-            shifts[disturb.node].slow += disturb.shiftSlow;
-            shifts[disturb.node].fastLo += disturb.shiftFast;
-            shifts[disturb.node].fastHi += disturb.shiftFast;
-        }
+        if (ids.count(disturb.optionId)) addDisturbShift(shifts, disturb);
     return shifts;
 }
 
@@ -52,7 +46,7 @@ bool keepsHardTerms(const Graph& graph, const Shifts& shifts) {
     double latest = -1e9, earliest = 1e9;
     for (const auto& node : graph.nodes) {
         if (node.id == "R") continue;
-        double x = shifts.at(node.id).slow;
+        double x = shifts.at(node.id).slowLo;
         if (x < node.lo - 1e-9 || x > node.hi + 1e-9) return false;
         if (node.latSlow + x > graph.param("latency_max") + 1e-9) return false;
         latest = std::max(latest, node.latSlow + x);

@@ -62,6 +62,13 @@ double afterOf(const Outcome& outcome, const std::string& pin, const std::string
     return found == outcome.evaluation.afterByKey.end() ? std::nan("") : found->second;
 }
 
+// Slack after as the engine printed it in the pin record
+double printedOf(const Outcome& outcome, const std::string& pin, const std::string& checkKind,
+                 const std::string& mode = "func") {
+    auto found = outcome.evaluation.pinByKey.find(pinKey(mode, pin, checkKind));
+    return found == outcome.evaluation.pinByKey.end() ? std::nan("") : found->second->slackAfter.value;
+}
+
 const ReasonRecord* reasonOf(const Outcome& outcome, const std::string& pin, const std::string& mode = "func") {
     auto found = outcome.evaluation.reasonsByPin.find(mode + " " + pin);
     if (found == outcome.evaluation.reasonsByPin.end() || found->second.empty()) return nullptr;
@@ -422,12 +429,30 @@ int disturbReferencePins(const Session& session) {
     Inputs in = disturbReferencePinsInputs();
     Outcome outcome = runCase(session, "disturb_reference_pins", in.graph, in.menu, check);
     if (outcome.ok) {
-        check.expect(choiceOf(outcome, "m") == "o_move", "only option chosen", choiceOf(outcome, "m"));
-        check.near(outcome.evaluation.pinByKey.count(pinKey("func", "rd_reg/D", "setup"))
-                       ? outcome.evaluation.pinByKey.at(pinKey("func", "rd_reg/D", "setup"))->slackAfter.value
-                       : std::nan(""),
-                   0.2185, 1e-4, "printed read pin slack includes the R disturb");
-        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.0315, 1e-4, "address pin after");
+        check.expect(choiceOf(outcome, "m") == "o_move", "m takes its only option", choiceOf(outcome, "m"));
+        check.expect(choiceOf(outcome, "n") == "o_n", "n takes its only option", choiceOf(outcome, "n"));
+        check.near(printedOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.0315, 1e-4,
+                   "launch at R takes the late disturb, +0.03");
+        check.near(printedOf(outcome, "rd_reg/D", "setup"), 0.171, 1e-4, "capture at R takes the early disturb, -0.02");
+        check.near(printedOf(outcome, "out_reg/D", "setup"), -0.0165, 1e-4,
+                   "capture at R takes -0.02 on the other node's path too");
+        check.near(printedOf(outcome, "rd_reg/D", "hold"), 0.26875, 1e-4, "hold capture at R takes +0.025 fast");
+        check.near(printedOf(outcome, "n_reg/D", "hold"), 0.112, 1e-4, "hold launch at R takes -0.015 fast");
+    }
+    return check.finish();
+}
+
+int disturbReferenceInside(const Session& session) {
+    Check check("disturb_reference_inside");
+    Inputs in = disturbReferenceInsideInputs();
+    Outcome outcome = runCase(session, "disturb_reference_inside", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_move", "m takes its only option", choiceOf(outcome, "m"));
+        check.expect(choiceOf(outcome, "n") == "o_n", "n takes its only option", choiceOf(outcome, "n"));
+        check.near(printedOf(outcome, "b_reg/D", "setup"), 0.0095, 1e-4,
+                   "setup path inside R takes +0.03 at launch and -0.02 at capture");
+        check.near(printedOf(outcome, "b_reg/D", "hold"), 0.0095, 1e-4,
+                   "hold path inside R takes -0.015 at launch and +0.025 at capture");
     }
     return check.finish();
 }
@@ -437,10 +462,17 @@ int selfLoop(const Session& session) {
     Inputs in = selfLoopInputs();
     Outcome outcome = runCase(session, "self_loop_derates", in.graph, in.menu, check);
     if (outcome.ok) {
-        check.near(targetOf(outcome, "grp"), 0.096774, 5e-4, "target stops at the derated hold path");
-        check.expect(choiceOf(outcome, "grp") == "o_10", "rounded to 0.10 ns", choiceOf(outcome, "grp"));
-        check.near(afterOf(outcome, "cnt_reg[1]/D", "setup"), -0.03, 1e-4, "setup path inside the group after");
-        check.near(afterOf(outcome, "cnt_reg[2]/D", "hold"), 0.0095, 1e-4, "hold path inside the group after");
+        check.near(targetOf(outcome, "grp"), 0.210526, 5e-4, "target ignores the paths inside the group");
+        check.expect(choiceOf(outcome, "grp") == "o_30", "rounded to 0.30 ns", choiceOf(outcome, "grp"));
+        check.near(printedOf(outcome, "cnt_reg[0]/D", "setup"), 0.085, 1e-4, "entering path after");
+        check.near(printedOf(outcome, "cnt_reg[1]/D", "setup"), -0.02, 1e-4,
+                   "setup path inside the group keeps its slack");
+        check.near(printedOf(outcome, "cnt_reg[2]/D", "hold"), 0.015, 1e-4,
+                   "hold path inside the group keeps its slack");
+        const ReasonRecord* reason = reasonOf(outcome, "cnt_reg[1]/D");
+        if (check.expect(reason != nullptr, "failing path inside the group has a reason"))
+            check.expect(reason->kind == "unscheduled" && reason->certificateId.empty(),
+                         "reason is unscheduled without a certificate", reason->kind + " " + reason->certificateId);
     }
     return check.finish();
 }
@@ -496,6 +528,7 @@ int main(int argc, char** argv) {
         {"disturb_accounting", [&] { return disturbAccounting(session); }},
         {"disturb_reference", [&] { return disturbReference(session); }},
         {"disturb_reference_pins", [&] { return disturbReferencePins(session); }},
+        {"disturb_reference_inside", [&] { return disturbReferenceInside(session); }},
         {"self_loop_derates", [&] { return selfLoop(session); }},
     };
     if (rest.size() == 1 && rest[0] == "--list") {

@@ -343,8 +343,9 @@ inline Inputs disturbAccountingInputs() {
     return in;
 }
 
-// Disturb at R: o_move delays every sink of R by 0.03 ns, so the address launch moves too and the pin
-// ends at -0.19 + 0.95 * 0.20 - 1.05 * 0.03 = -0.0315. o_buf leaves it at -0.019 and wins.
+// Disturb at R: o_move delays some sinks of R by up to 0.03 ns, so the address launch at R takes the
+// full figure and the pin ends at -0.19 + 0.95 * 0.20 - 1.05 * 0.03 = -0.0315. o_buf leaves it at
+// -0.019 and wins.
 inline Inputs disturbReferenceInputs() {
     Inputs in;
     Graph& graph = in.graph;
@@ -359,19 +360,46 @@ inline Inputs disturbReferenceInputs() {
     return in;
 }
 
-// Disturb at R with one option: the read pin captured in R gains 0.95 * 0.03, so it ends at
-// 0.40 + 0.0285 - 1.05 * 0.20 = 0.2185, and the address pin at -0.0315
+// Disturb at R of both signs, one option at each node. Each end at R takes the worse of zero and every
+// figure, so R spans -0.02..+0.03 slow and -0.015..+0.025 fast, and no end gains from a disturb:
+// address  -0.19 + 0.95 * 0.20 - 1.05 * 0.03 = -0.0315     read  0.40 - 0.95 * 0.02 - 1.05 * 0.20 = 0.171
+// read hold 0.20 + 0.95 * 0.10 - 1.05 * 0.025 = 0.26875    out  -0.05 - 0.95 * 0.02 + 1.05 * 0.05 = -0.0165
+// n hold    0.10 - 0.95 * 0.015 + 1.05 * 0.025 = 0.112
+// Both options beat either alone (pin sum -0.048 against -0.0815 and -0.2065).
 inline Inputs disturbReferencePinsInputs() {
-    Inputs in = disturbReferenceInputs();
-    in.menu.options.pop_back();
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addNode(graph, "n", "group", -0.10, 0.10, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.19);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    addTerm(graph, "h_read", "hold", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.20);
+    addTerm(graph, "s_out", "setup", "out_reg/D", "n", "n_reg", "R", "out_reg", -0.05);
+    addTerm(graph, "h_in", "hold", "n_reg/D", "R", "src_reg", "n", "n_reg", 0.10);
+    setBlockWns(graph);
+    addOption(in.menu, "o_move", "m", "move", 0.20, 0.10);
+    addDisturb(in.menu, "o_move", "R", 0.03, 0.025);
+    addOption(in.menu, "o_n", "n", "resize", -0.05, -0.025);
+    addDisturb(in.menu, "o_n", "R", -0.02, -0.015);
     return in;
 }
 
-// Paths inside one node: with the derates a shift x moves both clock pins of the path, and the graph
-// format's formula gives SLACK + 0.95 * x - 1.05 * x. Planning the hold path with u = 0.5 x at launch and
-// v = 0.6 x at capture gives 0.015 - 0.155 x >= 0, so the target stops at x = 0.096774 short of the
-// 0.210526 the address pin wants. o_10 leaves the hold path at 0.015 - 0.10 * 0.055 = +0.0095 and the
-// setup path at -0.02 - 0.10 * 0.10 = -0.03. o_30 breaks hold at 0.015 - 0.10 * 0.18 = -0.003.
+// Paths inside R under the same disturbs: the launch end takes +0.03 (+0.025 fast) and the capture end
+// -0.02 (-0.015 fast), since the disturbed sinks need not lie on the common clock path
+// setup 0.06 - 0.95 * 0.02 - 1.05 * 0.03 = 0.0095    hold 0.05 - 0.95 * 0.015 - 1.05 * 0.025 = 0.0095
+inline Inputs disturbReferenceInsideInputs() {
+    Inputs in = disturbReferencePinsInputs();
+    addTerm(in.graph, "s_rr", "setup", "b_reg/D", "R", "a_reg", "R", "b_reg", 0.06);
+    addTerm(in.graph, "h_rr", "hold", "b_reg/D", "R", "a_reg", "R", "b_reg", 0.05);
+    return in;
+}
+
+// Paths inside one node: a shift x lies on the common clock path of both registers, so both paths keep
+// their slack at either corner. The target is the 0.20 / 0.95 = 0.210526 that cnt_reg[0]/D wants, and
+// o_30 (+0.085 there) beats o_10 (-0.105). Reading the paths as SLACK + 0.95 * x - 1.05 * x instead
+// would stop the target at 0.015 / (1.05 * 0.6 - 0.95 * 0.5) = 0.096774 and refuse o_30 for breaking
+// the hold path at 0.015 - 0.10 * 0.18 = -0.003. The setup path stays at -0.02 and is unscheduled.
 inline Inputs selfLoopInputs() {
     Inputs in;
     Graph& graph = in.graph;

@@ -71,9 +71,33 @@ Shifts planningShifts(const Graph& graph, const std::map<std::string, double>& s
         auto found = slow.find(node.id);
         double x = (found == slow.end() || isRef(node.id)) ? 0.0 : found->second;
         double a = node.ratioLo * x, b = node.ratioHi * x;
-        shifts[node.id] = {x, std::min(a, b), std::max(a, b)};
+        shifts[node.id] = {x, x, std::min(a, b), std::max(a, b)};
     }
     return shifts;
+}
+
+void addOptionShift(Shifts& shifts, const Option& option) {
+    NodeShift& shift = shifts[option.node];
+    shift.slowLo += option.shiftSlow;
+    shift.slowHi += option.shiftSlow;
+    shift.fastLo += option.shiftFast;
+    shift.fastHi += option.shiftFast;
+}
+
+void addDisturbShift(Shifts& shifts, const Disturb& disturb) {
+    NodeShift& shift = shifts[disturb.node];
+    if (!isRef(disturb.node)) {
+        shift.slowLo += disturb.shiftSlow;
+        shift.slowHi += disturb.shiftSlow;
+        shift.fastLo += disturb.shiftFast;
+        shift.fastHi += disturb.shiftFast;
+        return;
+    }
+    // Widen R from zero to the figure, since only some of its sinks move
+    shift.slowLo += std::min(0.0, disturb.shiftSlow);
+    shift.slowHi += std::max(0.0, disturb.shiftSlow);
+    shift.fastLo += std::min(0.0, disturb.shiftFast);
+    shift.fastHi += std::max(0.0, disturb.shiftFast);
 }
 
 namespace {
@@ -83,14 +107,20 @@ NodeShift shiftOf(const Shifts& shifts, const std::string& node) {
     return found == shifts.end() ? NodeShift{} : found->second;
 }
 
+// A path inside one scheduled node keeps its slack, since the timer removes the pessimism of the
+// common clock path. R takes the worse end of its disturb range at each end, even inside R.
+bool shiftInvariant(const Term& term) { return term.launchNode == term.captureNode && !isRef(term.launchNode); }
+
 }  // namespace
 
 double setupAfter(const Term& term, const Shifts& shifts, const Derates& derates) {
-    return term.slack + derates.setupCapture * shiftOf(shifts, term.captureNode).slow -
-           derates.setupLaunch * shiftOf(shifts, term.launchNode).slow;
+    if (shiftInvariant(term)) return term.slack;
+    return term.slack + derates.setupCapture * shiftOf(shifts, term.captureNode).slowLo -
+           derates.setupLaunch * shiftOf(shifts, term.launchNode).slowHi;
 }
 
 double holdAfter(const Term& term, const Shifts& shifts, const Derates& derates) {
+    if (shiftInvariant(term)) return term.slack;
     return term.slack + derates.holdLaunch * shiftOf(shifts, term.launchNode).fastLo -
            derates.holdCapture * shiftOf(shifts, term.captureNode).fastHi;
 }
@@ -145,7 +175,7 @@ double totalSlackObjective(const Graph& graph, const std::map<std::string, doubl
     if (withCosts) {
         double cost = graph.param("shift_cost");
         for (const auto& node : graph.nodes)
-            if (!isRef(node.id)) objective -= cost * std::fabs(shifts[node.id].slow);
+            if (!isRef(node.id)) objective -= cost * std::fabs(shifts[node.id].slowLo);
         if (graph.step() == "trim") objective -= graph.param("hold_weight") * holdShortfallSum(graph, shifts);
     }
     return objective;
@@ -456,18 +486,10 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
                      fixed(option->slewTyp, 4));
         const Node* node = graph.findNode(choice.node);
         if (node) check.expect(!node->dontTouch, "choice " + option->id + " is not at a dont-touch node");
-        auto& shift = evaluation.rounded[option->node];
-        shift.slow += option->shiftSlow;
-        shift.fastLo += option->shiftFast;
-        shift.fastHi += option->shiftFast;
+        addOptionShift(evaluation.rounded, *option);
     }
-    for (const auto& disturb : menu.disturbs) {
-        if (!chosenOptions.count(disturb.optionId)) continue;
-        auto& shift = evaluation.rounded[disturb.node];
-        shift.slow += disturb.shiftSlow;
-        shift.fastLo += disturb.shiftFast;
-        shift.fastHi += disturb.shiftFast;
-    }
+    for (const auto& disturb : menu.disturbs)
+        if (chosenOptions.count(disturb.optionId)) addDisturbShift(evaluation.rounded, disturb);
 
     // Check the rounded schedule against every hard term and the floor
     check.section("rounded schedule");
@@ -487,7 +509,7 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
     double latest = -1e9, earliest = 1e9;
     for (const auto& node : graph.nodes) {
         if (isRef(node.id)) continue;
-        double x = evaluation.rounded[node.id].slow;
+        double x = evaluation.rounded[node.id].slowLo;
         // A disturb may carry a node past its own menu's reach, which is realized all the same
         if (x < node.lo - 1e-6 || x > node.hi + 1e-6)
             check.note("rounded shift of " + node.id + " " + fixed(x) + " lies outside [LO, HI] through disturbs");
@@ -639,16 +661,12 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
             }
         }
         if (reason.kind == "unscheduled") {
-            bool refToRef = false;
+            bool insideNode = false;
             for (const std::string& key : keys->second)
                 for (const Term* term : pins[key])
-                    if (term->launchNode == term->captureNode &&
-                        (isRef(term->launchNode) || (term->isSetupKind() && derates.setupCapture == derates.setupLaunch) ||
-                         (term->isHoldKind() && derates.holdCapture == derates.holdLaunch &&
-                          graph.findNode(term->launchNode)->ratioLo == graph.findNode(term->launchNode)->ratioHi)) &&
-                        termAfter(*term, evaluation.rounded, derates) < 0.0)
-                        refToRef = true;
-            check.expect(refToRef, "unscheduled reason of " + reason.pin + " has a failing path that no shift changes");
+                    if (term->launchNode == term->captureNode && termAfter(*term, evaluation.rounded, derates) < 0.0)
+                        insideNode = true;
+            check.expect(insideNode, "unscheduled reason of " + reason.pin + " has a failing path inside one node");
         }
     }
     int missing = 0, extra = 0;

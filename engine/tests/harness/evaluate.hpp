@@ -35,8 +35,11 @@ struct Derates {
 
 Derates graphDerates(const Graph& graph);
 
+// Shift range of one node at each corner. A scheduled node has one slow shift, and R widens when a
+// disturb record moves some of its sinks.
 struct NodeShift {
-    double slow = 0.0;
+    double slowLo = 0.0;
+    double slowHi = 0.0;
     double fastLo = 0.0;
     double fastHi = 0.0;
 };
@@ -45,6 +48,10 @@ using Shifts = std::map<std::string, NodeShift>;
 
 // Planning shifts of a continuous schedule: fast range from each node's ratio bounds
 Shifts planningShifts(const Graph& graph, const std::map<std::string, double>& slow);
+
+// Shifts of a rounded schedule: each chosen option at its node, each disturb record at the node it names
+void addOptionShift(Shifts& shifts, const Option& option);
+void addDisturbShift(Shifts& shifts, const Disturb& disturb);
 
 double setupAfter(const Term& term, const Shifts& shifts, const Derates& derates);
 double holdAfter(const Term& term, const Shifts& shifts, const Derates& derates);

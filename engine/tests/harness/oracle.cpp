@@ -81,7 +81,9 @@ public:
     MPSolver& solver() { return *solver_; }
     const Derates& derates() const { return derates_; }
 
+    // A path inside one node keeps its slack whatever the node's shift
     void addSetupShifts(MPConstraint* row, const Term& term) {
+        if (term.launchNode == term.captureNode) return;
         if (term.captureNode != "R")
             row->SetCoefficient(nodes_[term.captureNode].x,
                                 row->GetCoefficient(nodes_[term.captureNode].x) + derates_.setupCapture);
@@ -91,6 +93,7 @@ public:
     }
 
     void addHoldShifts(MPConstraint* row, const Term& term) {
+        if (term.launchNode == term.captureNode) return;
         if (term.launchNode != "R") {
             MPVariable* u = nodes_[term.launchNode].fastLow;
             row->SetCoefficient(u, row->GetCoefficient(u) + derates_.holdLaunch);
