@@ -298,6 +298,15 @@ proc instance_points {graph node} {
   return $points
 }
 
+# Name the node of a point
+proc node_of_point {point} {
+  global points
+  if {[dict exists $points $point]} {
+    return [dict get $points $point]
+  }
+  return R
+}
+
 # Map scheduled points to nodes
 proc scheduled_points {graph} {
   set points [dict create]
@@ -801,8 +810,8 @@ proc judge_unscheduled {reason index} {
         return [list could-not-check "" "unknown term $term_id" {}]
       }
       set term [dict get $terms $term_id]
-      if {[dict get $term launch_node] ne "R" || [dict get $term capture_node] ne "R"} {
-        lappend problems "term $term_id is not between two registers of R"
+      if {[dict get $term launch_node] ne [dict get $term capture_node]} {
+        lappend problems "term $term_id does not start and end in one node"
       }
       if {[dict get $term pin] ne [dict get $reason pin] || [dict get $term mode] ne [dict get $reason mode]} {
         lappend problems "term $term_id does not end at the reason's pin"
@@ -834,11 +843,10 @@ proc judge_unscheduled {reason index} {
       set term_id [string range $key 5 end]
     }
     lappend rows [list $term_id [dict get $checks $key] [dict get $reason mode] $start $end - - $reported $slack]
-    if {!$start_register || [dict exists $points $start]} {
-      lappend problems "launch point $start is not an unscheduled register"
-    }
-    if {!$end_register || [dict exists $points $end_instance]} {
-      lappend problems "capture point $end_instance is not an unscheduled register"
+    if {!$start_register || !$end_register} {
+      lappend problems "path from $start to $end_instance does not run between two registers"
+    } elseif {[node_of_point $start] ne [node_of_point $end_instance]} {
+      lappend problems "launch point $start and capture point $end_instance lie in different nodes"
     }
     if {$slack >= 0} {
       lappend problems "path does not fail"
