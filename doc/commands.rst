@@ -1,0 +1,347 @@
+OpenROAD commands
+=================
+
+The Tcl package ``nsukka_skew`` runs inside ``openroad``. It walks the clock
+tree of the loaded block, exports a timing constraint graph and an edit menu
+for the engine, applies the edits that the engine chooses, and measures what
+they realized. You load it with:
+
+.. code-block:: tcl
+
+   lappend auto_path /path/to/nsukka-skew/tcl
+   package require nsukka_skew
+
+Two commands are provided, one for each step of the flow:
+
+=============================  ==================================================================
+Command                        Runs on
+=============================  ==================================================================
+``nsukka_skew::schedule``      the placed database right after clock tree synthesis, before repair
+``nsukka_skew::trim``          the routed database, as an engineering change order
+=============================  ==================================================================
+
+Both commands read a setup file, write their results into an output folder
+and return normally, or stop with an error whose message begins with
+``nsukka_skew:``. Bad or unsupported input stops a command before its first
+edit, so the design in the session is left as it was.
+
+The schedule step
+-----------------
+
+.. code-block:: text
+
+   nsukka_skew::schedule -setup FILE -out DIR ?-rounds N? ?-no_edits?
+
+==============  ==========================================================================
+Option          Meaning
+==============  ==========================================================================
+``-setup``      the setup file (see below); required
+``-out``        the output folder, created if needed; required
+``-rounds``     the largest number of edit rounds, 3 by default
+``-no_edits``   run everything, the engine included, but apply no edit (the null run)
+==============  ==========================================================================
+
+You call it at the top of the post-clock-tree hook, in the session that holds
+the clock tree database with both the slow and the fast Liberty loaded and
+before the stock timing repair. With the package loaded, a flow hook needs
+one line:
+
+.. code-block:: tcl
+
+   if {[info exists ::env(NSUKKA_SKEW_SETUP)]} { nsukka_skew::schedule -setup $::env(NSUKKA_SKEW_SETUP) -out $::env(NSUKKA_SKEW_OUT) }
+
+The package keeps its state in its own namespace, so it does not matter that
+ORFS sources a hook inside a procedure.
+
+Each round times the block, lets the engine choose, applies the chosen edits
+in the session and legalizes them. The next round starts by timing the edited
+block again, which measures what the previous round realized. The step stops
+early when the engine chooses no edit. When the last round has edited the
+block, a final timing measures it once more. The edited block stays in the
+session, so the commands that follow the hook (the stock repair, routing)
+work on it.
+
+The trim step
+-------------
+
+.. code-block:: text
+
+   nsukka_skew::trim -setup FILE -out DIR ?-no_edits?
+
+You call it in a session that holds the routed database. It times the block
+with the SPEF of each corner named in the setup file, or extracts both
+corners itself when the setup names none. Shifts are bounded by
+``trim_max_shift``. The chosen edits are applied to a copy of the database in
+a separate ``openroad`` process under incremental global routing
+(``global_route -start_incremental`` and ``-end_incremental``), with the wires
+of every changed net destroyed, followed by ``detailed_route`` and extraction
+at both corners. The copy is then timed again. It is kept only if detailed
+routing leaves no violation, setup WNS and TNS are not worse, and the count
+and worst slack of hold violations are not worse than before (1 ps of noise
+allowed). Otherwise it is rolled back.
+
+The trim step never writes the database of the session or the file it was
+read from. A kept result is written to ``DIR/trim.odb`` with its parasitics in
+``DIR/slow.spef`` and ``DIR/fast.spef``, and the command returns 1. A rolled
+back or null run returns 0 and leaves ``change.tcl`` without edits. The
+rejected edits are then kept in ``change.rejected.tcl``.
+
+The setup file
+--------------
+
+The setup file is a Tcl script. It runs in an interpreter of its own, which
+starts with an empty dict in the variable ``setup``, and must leave its
+settings in that dict. An unknown key is an error. A typical file reads:
+
+.. code-block:: tcl
+
+   set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+   dict set setup modes func [dict create sdc [list func.sdc]]
+   dict set setup modes test [dict create sdc [list test.sdc]]
+   dict set setup corners slow [dict create rc max liberty [list \
+     $lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
+   dict set setup corners fast [dict create rc min liberty [list \
+     $lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+   dict set setup corners typical [dict create liberty [list \
+     $lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib]]
+
+``modes`` maps each mode name (a plain word) to a dict with ``sdc``, the list
+of its SDC files, and optionally ``variables``, pairs of global Tcl variables
+set before the SDC is read. ``corners`` must hold ``slow``, ``fast`` and
+``typical``, each with ``liberty``, the list of its Liberty files (the macros'
+views included). ``rc`` is the RC role of the corner (``max`` or ``min``),
+and ``spef`` the corner's parasitics for the trim step. Setup checks are taken
+from the slow corner, hold checks from the fast one, and clock slew from the
+typical one.
+
+The other keys have defaults:
+
+======================  ==========================================================  ===========================================
+Key                     Meaning                                                     Default
+======================  ==========================================================  ===========================================
+``rc_script``           layer and wire RC for placement estimates                   ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
+``rc_rules``            extraction rules of the trim step                           ``$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules``
+``rc_scale``            capacitance factor of each RC role on extracted SPEF        ``max 1.12 min 0.88``
+``derate``              timing derate, early ``1 − d`` and late ``1 + d``            0.05
+``latency_max``         insertion delay cap at the slow corner (ns)                 current largest insertion delay plus ``window``
+``spread_max``          cap on the spread of scheduled insertion delays (ns)        current spread plus ``window``
+``window``              a capture pin with slack below this is its own term (ns)    0.3
+``setup_guard``         setup margin kept by the engine's rounding (ns)             0.02
+``shift_cost``          objective cost per ns of shift                              0.01
+``edit_cost``           objective cost per edit                                     0.002
+``hold_weight``         weight of hold shortfall in the trim step                   10.0
+``hold_room_max``       cap on the hold room left to the stock repair (ns)          0.1
+``trim_max_shift``      largest shift of a node in the trim step (ns)               0.05
+``dont_touch``          glob patterns of clock nets that are never edited           none
+``engine``              path of ``skew_engine``                                     ``build/engine/skew_engine`` in the checkout
+``openroad``            the ``openroad`` executable for timing sessions             the running one
+``jobs``                timing sessions run at once, and router threads             3
+``delay_cells``         delay cells that edits may add                              ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+``buffer_cells``        buffers that edits may add or resize to, smallest first     ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+``clock_gate_cells``    integrated clock gate masters (pins CLK and GCLK)           ``sg13g2_slgcp_1 sg13g2_lgcp_1``
+``clock_mux_cells``     clock mux masters with their select pins                    ``sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}``
+``fanout_max``          largest fanout of a clock net after an edit                 8
+``slew_max``            largest clock slew at the typical corner (ns)               0.150
+``tolerance``           arrival change that counts as a move (ns)                   0.005
+``endpoint_paths``      paths kept at each endpoint in the window                   8
+``move_candidates``     leaves offered to each node for a sink move                 4
+``routing_layers``      lowest and highest routing layer of the trim step           ``Metal2 Metal5``
+``routing_adjustment``  global routing layer adjustment of the trim step            0.05
+======================  ==========================================================  ===========================================
+
+The caps are raised to the current figures when you give lower ones, so the
+current arrivals always meet them. The log says when this happens.
+
+How the block is timed
+----------------------
+
+The package never times the block in its own session. A divided clock takes
+the slow corner's latency up to its divider at the fast corner too when
+several corners share a session, and that would show hold limits that a
+one-corner timer rejects. Every timing therefore writes the block to a
+temporary database and runs one ``openroad -exit`` process for each mode and
+corner (``tcl/nsukka_skew_session.tcl``). That process reads only the
+corner's Liberty, sets ``::clock_tree_built`` to 1, reads the mode's SDC,
+propagates every clock, enables recovery, removal and clock gating checks, and
+annotates the corner's SPEF, or else estimates placement parasitics after
+sourcing ``rc_script``. It writes the clock arrival and slew at every sink
+without derate, then applies the derate and writes the worst path at every
+endpoint, several paths at each endpoint inside the window, and the paths from
+and to each scheduled node.
+
+The package merges these files into ``graph.tsv`` (see Exchange formats):
+setup terms from the slow corner, hold terms from the fast corner, gating
+terms at clock gate enable pins, and both modes in one problem. A pin outside
+the window that a node shares with R goes into that node's folded term. At the
+schedule step a hold term gets as room the setup slack of its pin less
+``setup_guard``, capped at ``hold_room_max``, which the stock hold repair can
+pad without breaking setup.
+
+The clock tree and the scheduled nodes
+--------------------------------------
+
+The walk starts at every input port whose net reaches a register clock pin,
+and follows buffers, inverters, clock muxes (through their data inputs),
+divider registers (registers whose output drives clock pins) and clock gates
+(through CLK to GCLK). It records for each cell its master, nets, location and
+dont-touch flag. Cells on the way to a mux or a divider serve several clocks
+or modes and are never resized, removed or moved onto.
+
+Each net of the tree has a gating signature: the clock ports that reach it,
+the muxes and dividers above it, its inversion parity, and the enable nets of
+every clock gate above it. A sink only moves to a net of equal signature, so a
+move never puts it on another clock, an inverted branch or another enable.
+
+=============  ======================================================================
+Node           Sinks
+=============  ======================================================================
+``S``\ *n*     one SRAM clock pin
+``G``\ *n*     one clock gate, with every sink behind it that no other node holds
+``K``\ *n*     registers on one leaf net that share a setup path inside the window with
+               an SRAM or a gate node, a register that the engine promoted, or registers
+               of R that moved in the previous round
+``R``          every other sink, never shifted
+=============  ======================================================================
+
+When the engine names registers in ``promote`` records, the package makes each
+of them a node of its own and solves the round again.
+
+The edit menu
+-------------
+
+Each node is offered these edits, and each is measured before the engine sees
+it:
+
+==============  ===========================================================================
+Edit            Realization
+==============  ===========================================================================
+add_delay       ``insert_buffer -load_pins`` with ``-buffer_name`` and ``-net_name``, one
+                cell at a time, for each delay cell, two of the largest, and buffers. A
+                delay cell ahead of several sinks is followed by the first buffer of
+                drive 2 or more.
+resize          ``replace_cell`` of the buffer that drives the node, one size up or down
+remove          ``remove_buffers`` with the explicit names of one to three buffers of a
+                chain that serves the node, where the merged fanout stays within
+                ``fanout_max``
+move            odb ``disconnect`` and ``connect`` of the node's pins to one of the
+                ``move_candidates`` nearest leaves of equal signature with free slots
+clone           for a group behind a clock gate: a new gate of the same master on the same
+                clock and enable nets, driving only the group, with or without a delay
+                cell ahead of its clock pin, both created and wired in odb
+==============  ===========================================================================
+
+The shifts are measured, not computed from the tables. One timing process
+for each of the slow, fast and typical corners loads the block in the first
+mode and times it without edits. It then takes the candidates batch by batch:
+it applies a batch inside an odb journal (``odb::dbDatabase_beginEco``),
+estimates parasitics, writes every sink's arrival and slew, and undoes the
+journal. A batch holds candidates whose affected nets do not overlap, except
+that delay cells ahead of different pins of one leaf may share a batch. The
+change that they cause together at the leaf's other sinks is then charged to
+each of them, which can only overstate it. Non-default routing rules are
+removed from the trial copy, because the journal cannot undo edits on nets
+that carry one (ODB-0445).
+
+The shift of an option is the mean change at its node's sinks, and the change
+at other nodes' sinks in the affected nets becomes a ``disturb`` record.
+Options whose slow and fast shifts differ in sign, whose fanout exceeds
+``fanout_max`` or whose typical clock slew exceeds ``slew_max`` are dropped.
+When the engine promotes registers, only the new candidates are measured
+again. Trial copies use placement estimates at both steps, so in the trim step
+the menu gives estimated changes, while the terms come from SPEF.
+
+Applying edits
+--------------
+
+The chosen options are applied as plain OpenROAD and odb commands. New cells
+and nets get the names ``nss_s``\ *round*\ ``_``\ *node*\ ``_``\ *k* in the
+schedule step and ``nss_t_``\ *node*\ ``_``\ *k* in the trim step, and
+``insert_buffer``'s numbered names are renamed to those. New and resized cells
+are legalized with every other instance set to LOCKED around
+``detailed_placement``, and their statuses are set back afterwards.
+
+The edits of a round are applied in the order add_delay, resize, remove,
+clone, move. After ``replace_cell`` or an odb connect, an active parasitic
+estimator rejects ``insert_buffer`` and ``remove_buffers`` (EST-0104) until it
+runs again. The package therefore applies the resizer's edits first, estimates
+parasitics again after each resize and removal when the session has estimated
+them, and once more at the end of the step, so the repair that follows finds
+the estimator in step. A removal
+always names its buffers and checks that each exists, because
+``remove_buffers`` with an empty or unmatched list strips every buffer of the
+block, the clock tree included.
+
+After each round every sink is measured again. A sink of R that moved by more
+than ``tolerance`` is reported and forms a node of its own in the next round.
+
+Outputs
+-------
+
+=======================  ========================================================================
+File                     Contents
+=======================  ========================================================================
+``change.tcl``           the edits and the legal places of new and resized cells, as plain
+                         commands that give the same netlist and placement when sourced in an
+                         openroad session holding the input database and its Liberty
+``arrivals.csv``         one row for each mode and each SRAM pin, gate, group register and moved
+                         register of R
+``reasons.rpt``          a reason for every endpoint still failing, the edits with their chosen
+                         and realized shifts, and the sinks of R that moved
+``graph.tsv``            the graph of the last solved round
+``menu.tsv``             its edit menu
+``schedule.tsv``         the engine's schedule for it
+``nsukka_skew.log``      the progress of the step and its run time by part
+``work/``                every round's files, the timing processes' requests, outputs and logs
+=======================  ========================================================================
+
+The columns of ``arrivals.csv`` are:
+
+=======================  ========================================================================
+Column                   Meaning
+=======================  ========================================================================
+pin, instance            the sink
+kind, node               its kind (sram, gate, group, register) and node in the first round that
+                         held it
+mode                     the SDC mode
+latency_before_slow      clock latency before the step, slow corner, late (ns)
+latency_before_fast      the same at the fast corner, early (ns)
+target_slow              the engine's target shift, added over the rounds (ns)
+target_fast_lo, _hi      the fast-corner range of the target
+chosen_slow, _fast       the measured shift of the chosen options, added over the rounds
+realized_slow, _fast     the measured change of the arrival over the whole step
+=======================  ========================================================================
+
+For each failing endpoint ``reasons.rpt`` gives the engine's reason and its
+certificate with every member term and its figures. A failing hold endpoint
+at the schedule step that the engine did not name is left to the stock hold
+repair, and the report gives its slack before the step. An endpoint the
+engine did not name otherwise is reported as a shortfall of the nodes on its
+paths, as unscheduled when it lies between two registers of R, or as
+unmodelled when it started failing only after the edits.
+
+Run time
+--------
+
+The log ends with the run time of each part: ``walk``, ``export`` (writing
+databases and timing), ``menu`` (trial measurements), ``engine``, ``edit``,
+``legalize``, ``route`` and ``extract`` (trim), ``measure``, ``report`` and
+``total``.
+
+Errors
+------
+
+These stop a command before any edit, with a message:
+
+* a missing, unreadable or unknown setup key, mode setting or corner,
+  a mode name that is not a plain word, a mode without SDC;
+* a file named in the setup that cannot be read, an engine that is not
+  executable, a cell name that the database or Liberty does not hold;
+* no design in the session, no Liberty for the buffers, no clock port that
+  reaches a register, a mode whose SDC defines no clock;
+* a timing process that fails, or a trim on a database without wires;
+* an engine that rejects its input or fails, a schedule that does not parse or
+  names an option that the menu does not hold.
+
+A failure in a later round of the schedule step ends the rounds and keeps the
+edits of the earlier ones, which were legal and measured. The log says so.

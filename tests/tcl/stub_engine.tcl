@@ -1,0 +1,217 @@
+#!/usr/bin/env tclsh
+# Stand-in scheduling engine for package tests
+
+# It reads graph.tsv and menu.tsv as the engine does and chooses options by
+# greedy descent on the pin sum, keeping hold, the WNS floor and the latency
+# cap. It certifies nothing; every pin left failing gets a shortfall or
+# unscheduled reason. NSUKKA_SKEW_STUB_PROMOTE names a register to promote,
+# and NSUKKA_SKEW_STUB_REJECT makes it reject its input.
+
+proc usage {} {
+  puts stderr "usage: stub_engine.tcl --graph FILE --menu FILE --out FILE ?--log FILE?"
+  exit 1
+}
+
+array set option_value {--log {}}
+foreach {key value} $argv {
+  if {$key ni {--graph --menu --out --log --solver}} usage
+  set option_value($key) $value
+}
+foreach key {--graph --menu --out} {
+  if {![info exists option_value($key)]} usage
+}
+if {[info exists env(NSUKKA_SKEW_STUB_REJECT)]} {
+  puts stderr "stub engine: input rejected on request"
+  exit 1
+}
+set started [clock milliseconds]
+
+proc lines_of {file name} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  if {[lrange [split [lindex $lines 0] \t] 0 2] ne [list format $name 1]} {
+    puts stderr "stub engine: $file is not $name version 1"
+    exit 1
+  }
+  return [lrange $lines 1 end]
+}
+
+# Read the graph
+set nodes {}
+set terms {}
+foreach line [lines_of $option_value(--graph) nsukka-skew-graph] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    param { set param([lindex $fields 1]) [lindex $fields 2] }
+    node {
+      lassign $fields - id kind name slow fast low high ratio_low ratio_high dont_touch signature
+      lappend nodes $id
+      set latency($id) $slow
+    }
+    term { lappend terms [lrange $fields 1 end] }
+    default { puts stderr "stub engine: unknown graph record [lindex $fields 0]"; exit 1 }
+  }
+}
+
+# Read the menu
+set options {}
+foreach line [lines_of $option_value(--menu) nsukka-skew-menu] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    option {
+      lassign $fields - id node edit slow fast fanout slew area command
+      if {$fanout > 8 || $slew > 0.150} continue
+      set option($id) [list $node $slow $fast $command]
+      lappend options_of($node) $id
+    }
+    disturb {
+      lassign $fields - id node slow fast
+      lappend disturb($id) $node $slow $fast
+    }
+    default { puts stderr "stub engine: unknown menu record [lindex $fields 0]"; exit 1 }
+  }
+}
+
+# Shifts of every node for a set of choices
+proc shifts {choice} {
+  global option disturb nodes
+  foreach id $nodes { set x($id) 0.0; set y($id) 0.0 }
+  dict for {node id} $choice {
+    lassign $option($id) - slow fast
+    set x($node) [expr {$x($node) + $slow}]
+    set y($node) [expr {$y($node) + $fast}]
+    if {[info exists disturb($id)]} {
+      foreach {other slow fast} $disturb($id) {
+        if {![info exists x($other)]} continue
+        set x($other) [expr {$x($other) + $slow}]
+        set y($other) [expr {$y($other) + $fast}]
+      }
+    }
+  }
+  return [list [array get x] [array get y]]
+}
+
+proc after_shift {term x y} {
+  global param
+  lassign $term id check mode pin launch - capture - slack room
+  if {[string match *setup $check]} {
+    return [expr {$slack + $param(setup_capture_derate) * [dict get $x $capture] - $param(setup_launch_derate) * [dict get $x $launch]}]
+  }
+  return [expr {$slack + $param(hold_launch_derate) * [dict get $y $launch] - $param(hold_capture_derate) * [dict get $y $capture]}]
+}
+
+# Pin sum, or {} where a hard term breaks
+proc score {choice} {
+  global terms param latency nodes
+  lassign [shifts $choice] x y
+  set pins {}
+  foreach term $terms {
+    lassign $term id check mode pin launch - capture - slack room
+    set value [after_shift $term $x $y]
+    if {[string match *hold $check]} {
+      if {$value < min($slack, 0.0) - $room - 1e-9} { return {} }
+      continue
+    }
+    if {[string match folded* $check]} {
+      if {$value < min($slack, 0.0) - 1e-9} { return {} }
+      continue
+    }
+    if {$value < min($slack, $param(wns)) - 1e-9} { return {} }
+    set key $mode,$pin
+    if {![dict exists $pins $key] || $value < [dict get $pins $key]} { dict set pins $key $value }
+  }
+  foreach id $nodes {
+    if {$id ne "R" && $latency($id) + [dict get $x $id] > $param(latency_max) + 1e-9} { return {} }
+  }
+  set total 0.0
+  dict for {key value} $pins { set total [expr {$total + min(0.0, $value)}] }
+  set cost 0.0
+  dict for {node id} $choice { set cost [expr {$cost + $param(edit_cost) + $param(shift_cost) * abs([dict get $x $node])}] }
+  return [list [expr {$total - $cost}] $pins]
+}
+
+# Greedy descent over the nodes
+set choice {}
+lassign [score $choice] best before
+for {set pass 0} {$pass < 4} {incr pass} {
+  set improved 0
+  foreach node $nodes {
+    if {![info exists options_of($node)]} continue
+    foreach id [concat {{}} $options_of($node)] {
+      set trial $choice
+      if {$id eq ""} { dict unset trial $node } else { dict set trial $node $id }
+      set result [score $trial]
+      if {$result eq ""} continue
+      if {[lindex $result 0] > $best + 1e-6} {
+        set best [lindex $result 0]
+        set choice $trial
+        set improved 1
+      }
+    }
+  }
+  if {!$improved} break
+}
+lassign [score $choice] - after
+lassign [shifts $choice] x y
+
+# Write the schedule
+set out [open $option_value(--out) w]
+puts $out "format\tnsukka-skew-schedule\t1"
+set tns_before 0.0
+set tns_after 0.0
+set wns_before 0.0
+set wns_after 0.0
+dict for {key value} $before {
+  set tns_before [expr {$tns_before + min(0.0, $value)}]
+  set wns_before [expr {min($wns_before, $value)}]
+}
+dict for {key value} $after {
+  set tns_after [expr {$tns_after + min(0.0, $value)}]
+  set wns_after [expr {min($wns_after, $value)}]
+}
+foreach {key value} [list status ok beta $wns_after wns_before $wns_before wns_after $wns_after tns_before $tns_before \
+    tns_after $tns_after hold_shortfall 0.0 runtime [expr {([clock milliseconds] - $started) / 1000.0}]] {
+  puts $out "summary\t$key\t$value"
+}
+foreach node $nodes {
+  if {$node eq "R"} continue
+  puts $out [join [list target $node [format %.4f [dict get $x $node]] [format %.4f [dict get $y $node]] [format %.4f [dict get $y $node]]] \t]
+}
+dict for {node id} $choice {
+  lassign $option($id) - slow fast command
+  puts $out [join [list choice $node $id $slow $fast $command] \t]
+}
+set certificate 0
+foreach term $terms {
+  lassign $term id check mode pin launch - capture - slack
+  if {$pin eq "*" || ![string match *setup $check]} continue
+  set key $mode,$pin
+  if {![dict exists $after $key]} continue
+  puts $out [join [list pin $mode $pin $check [format %.4f [dict get $before $key]] [format %.4f [dict get $after $key]]] \t]
+  if {[dict get $after $key] < 0} {
+    set kind [expr {$launch eq "R" && $capture eq "R" ? "unscheduled" : "shortfall"}]
+    puts $out [join [list reason $mode $pin $kind C[incr certificate]] \t]
+    puts $out [join [list certificate C$certificate $kind [format %.4f [dict get $after $key]] "stand-in engine, no proof"] \t]
+    puts $out [join [list member C$certificate $id 1 [format %.4f $slack] ""] \t]
+    dict unset after $key
+  }
+}
+if {[info exists env(NSUKKA_SKEW_STUB_PROMOTE)]} {
+  foreach term $terms {
+    lassign $term id check mode pin launch start capture end
+    if {($launch eq "R" && $start eq $env(NSUKKA_SKEW_STUB_PROMOTE)) || ($capture eq "R" && $end eq $env(NSUKKA_SKEW_STUB_PROMOTE))} {
+      puts $out "promote\t$env(NSUKKA_SKEW_STUB_PROMOTE)"
+      break
+    }
+  }
+}
+close $out
+if {$option_value(--log) ne ""} {
+  set log [open $option_value(--log) w]
+  puts $log "stand-in engine: [dict size $choice] choices, pin sum $tns_before -> $tns_after"
+  close $log
+}
+exit 0
