@@ -174,7 +174,8 @@ Tag bits   Name         Content
 =========  ===========  ==============================
 
 With two ways, a flop per set (64 per cache) names the way that was not used
-last, and a miss replaces that way. With one way, the single way is replaced.
+last, and a miss replaces that way. Every hit counts as a use, a store hit
+included. With one way, the single way is replaced.
 After a core reset, each cache spends 256 core cycles writing every tag entry
 to 0 before the first lookup.
 
@@ -331,6 +332,12 @@ test     1          root clock from ``test_clk``, every clock gate is open
 =======  =========  ======================================================
 
 ``test_mode`` is static. Change it only while ``core_rst_n`` is asserted.
+
+The test mode exists to clock the block from ``test_clk`` for at-speed test.
+Because every clock gate is open, gated registers load on every cycle and the
+core does not execute a program. Only the clocks and resets are defined in
+this mode: ``bus_clk`` divides ``test_clk`` by two, and both resets act as in
+the func mode.
 
 Resets
 ------

@@ -3,6 +3,7 @@
 module core_bus (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         core_rst_n,
   input  logic         bus_clock,
   input  logic         bus_reset_n,
   input  logic         test_mode,
@@ -176,8 +177,8 @@ module core_bus (
   // Return the toggle, kept through a bus reset
   // This flop is reset by the core reset only, so a bus reset leaves the
   // command pending and the bus port offers it again once it leaves reset.
-  always_ff @(posedge bus_clock or negedge reset_n)
-    if (!reset_n)                      done_toggle <= 1'b0;
+  always_ff @(posedge bus_clock or negedge core_rst_n)
+    if (!core_rst_n)                   done_toggle <= 1'b0;
     else if (write_done || read_done)  done_toggle <= ~done_toggle;
 
   // Shift read words into the refill buffer

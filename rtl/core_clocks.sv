@@ -49,7 +49,7 @@ module core_clocks (
   );
 
   // Synchronize the bus reset, which a core reset also asserts
-  assign bus_reset_request_n = core_reset_n & bus_rst_n;
+  assign bus_reset_request_n = core_rst_n & bus_rst_n;
 
   always_ff @(posedge bus_clock or negedge bus_reset_request_n)
     if (!bus_reset_request_n) bus_reset_sync <= 2'b00;
