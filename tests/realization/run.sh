@@ -1,0 +1,84 @@
+#!/bin/sh
+# Realization tests of the nsukka_skew package
+
+here=$(cd "$(dirname "$0")" && pwd)
+repo=$(cd "$here/../.." && pwd)
+scratch=${REALIZATION_SCRATCH:-$repo/build/realization}
+export REALIZATION_SCRATCH=$scratch
+mkdir -p "$scratch/logs"
+tests=${*:-signature fanout_slew disturb corner replay bad_input}
+passed=0
+failed=0
+
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+
+# Run one test script in openroad and add up its checks
+run_test() {
+  name=$1
+  script=$2
+  log=$scratch/logs/$name.log
+  echo "== $name"
+  started=$(date +%s)
+  (env "$3" openroad -no_init -no_splash -exit "$here/$script" 2>&1; echo $? >"$log.status") |
+    tee "$log" | grep --line-buffered -E '^(PASS|FAIL|-- |  caught as:|nsukka_skew: (r[0-9]+|final):)'
+  status=$(cat "$log.status" 2>/dev/null || echo 1)
+  result=$(grep -E '^RESULT [0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ -z "$result" ]; then
+    fail "$name: the test did not finish (exit $status), see $log"
+    tail -5 "$log" | sed 's/^/  /'
+    return
+  fi
+  passed=$((passed + $(echo "$result" | cut -d' ' -f2)))
+  failed=$((failed + $(echo "$result" | cut -d' ' -f4)))
+  [ "$status" -eq 0 ] || fail "$name: openroad exited with $status, see $log"
+  echo "   $name took $(( $(date +%s) - started )) s"
+}
+
+# Check the environment
+for variable in FLOW_HOME PDK_ROOT; do
+  eval value=\${$variable:-}
+  if [ -z "$value" ]; then
+    fail "environment: $variable is not set"
+  fi
+done
+for tool in openroad yosys tclsh sha256sum; do
+  command -v $tool >/dev/null 2>&1 || fail "environment: $tool is not on PATH"
+done
+
+# Build the test databases
+prepare() {
+  "$repo/tests/cases/skew_small/build.sh" "$scratch/skew_small" &&
+  REALIZATION_INPUT=$scratch/skew_small/skew_small.odb REALIZATION_OUTPUT=$scratch/skew_small/full_leaf.odb \
+    openroad -no_init -no_splash -exit "$repo/tests/cases/realization/full_leaf.tcl" >"$scratch/logs/full_leaf.log" 2>&1 &&
+  "$repo/tests/cases/realization/build.sh" "$scratch/sig_block" &&
+  REALIZATION_INPUT=$scratch/sig_block/sig_block.odb REALIZATION_OUTPUT=$scratch/sig_block/sig_block_spare.odb \
+    openroad -no_init -no_splash -exit "$repo/tests/cases/realization/sig_block_spare.tcl" >"$scratch/logs/sig_block_spare.log" 2>&1
+}
+if [ "$failed" -eq 0 ]; then
+  echo "== databases"
+  prepare || fail "databases: a test database could not be built, see $scratch/logs"
+fi
+
+# Run the tests
+if [ "$failed" -eq 0 ]; then
+  for test in $tests; do
+    case $test in
+      signature)
+        run_test signature_only signature.tcl SIGNATURE_VARIANT=only
+        run_test signature_control signature.tcl SIGNATURE_VARIANT=control ;;
+      disturb)
+        run_test disturb_move disturb.tcl DISTURB_VARIANT=move
+        run_test disturb_resize disturb.tcl DISTURB_VARIANT=resize ;;
+      fanout_slew|corner|replay|bad_input)
+        run_test $test $test.tcl REALIZATION_TEST=$test ;;
+      *)
+        fail "unknown test $test (signature, fanout_slew, disturb, corner, replay, bad_input)" ;;
+    esac
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
