@@ -97,8 +97,9 @@ proc read_graph {path} {
           ratio_lo:number ratio_hi:number dont_touch:flag signature:text}
     term {id check mode pin launch_node launch_point capture_node capture_point
           slack:number room:number}
+    port {name}
   }
-  set graph [dict create params {} nodes {} terms {}]
+  set graph [dict create params {} nodes {} terms {} ports {}]
   foreach record [read_table $path nsukka-skew-graph 1 $layouts] {
     set where "$path:[dict get $record line]"
     switch -- [dict get $record type] {
@@ -117,6 +118,12 @@ proc read_graph {path} {
           fatal "$where: the reference node must be R with kind ref"
         }
         dict set graph nodes $id $record
+      }
+      port {
+        if {[dict exists $graph ports [dict get $record name]]} {
+          fatal "$where: port [dict get $record name] named twice"
+        }
+        dict set graph ports [dict get $record name] 1
       }
       term {
         set id [dict get $record id]
@@ -408,20 +415,28 @@ proc member_ratios {term ratio problems_name} {
   return [list [dict get $result launch_node] [dict get $result capture_node]]
 }
 
-# Give a term's two sides
-proc sides {term} {
-  global setup_checks
-  set launch [list [dict get $term launch_node] [dict get $term launch_point]]
-  set capture [list [dict get $term capture_node] [dict get $term capture_point]]
-  if {[dict get $term check] in $setup_checks} {
-    return [list $capture $launch]
+# Name the point of R at one end of a member, every port as one point.
+# The timer decides what is a port, and the graph's port records must agree.
+proc r_point {term_id term side problems_name} {
+  global paths graph_ports
+  upvar $problems_name problems
+  set point [dict get $term ${side}_point]
+  if {$point eq "*"} {
+    return $point
   }
-  return [list $launch $capture]
+  set port [lindex [dict get $paths term:$term_id] [expr {$side eq "launch" ? 6 : 7}]]
+  set named [dict exists $graph_ports $point]
+  if {$port ni {0 1}} {
+    lappend problems "the timer does not say whether $point is a port"
+  } elseif {$port != $named} {
+    lappend problems "the graph [expr {$named ? "names" : "does not name"}] $point a port, and the timer disagrees"
+  }
+  return [expr {$port eq "1" ? "<ports>" : $point}]
 }
 
 # Judge a cycle, cap or dont-touch certificate
 proc judge_certificate {certificate reason} {
-  global schedule terms nodes params tolerance shift_tolerance
+  global schedule terms nodes params tolerance shift_tolerance setup_checks
   set kind [dict get $certificate kind]
   set members [members_of $schedule [dict get $certificate id]]
   set problems {}
@@ -542,12 +557,12 @@ proc judge_certificate {certificate reason} {
         set previous [expr {[dict exists $residual $node] ? [dict get $residual $node] : 0.0}]
         dict set residual $node [expr {$previous + $multiplier * $factor}]
       }
-      lassign [sides $term] positive negative
-      if {[lindex $positive 0] eq "R"} {
-        lappend positive_points [lindex $positive 1]
-      }
-      if {[lindex $negative 0] eq "R"} {
-        lappend negative_points [lindex $negative 1]
+      set setup_kind [expr {[dict get $term check] in $setup_checks}]
+      foreach {list side} [list positive_points [expr {$setup_kind ? "capture" : "launch"}] \
+                                negative_points [expr {$setup_kind ? "launch" : "capture"}]] {
+        if {[dict get $term ${side}_node] eq "R"} {
+          lappend $list [r_point $term_id $term $side problems]
+        }
       }
     }
   }
@@ -885,6 +900,7 @@ if {[dict get $options menu] ne ""} {
 set terms [dict get $graph terms]
 set nodes [dict get $graph nodes]
 set params [dict get $graph params]
+set graph_ports [dict get $graph ports]
 
 # Check the graph's derates against the timer's
 set derate [dict get $options derate]

@@ -107,6 +107,35 @@ replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member 
 replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.2080 nodes=G,R)"
 expect different_points 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*enters and leaves R at different points"
 
+# Uphold a cycle that enters R at one port and leaves at another, and reject
+# it where the graph does not name the ports
+ports_case() {
+  prepare "$1"
+  printf '%s\n' "set_input_delay 1.0 -clock core_clk [get_ports din]" \
+    "set_output_delay 3.0 -clock core_clk [get_ports dout]" >> "$dir/func.sdc"
+  line node P group clk_k 0.5000 0.2100 -0.3000 0.5000 0.4000 0.6000 0 core_clk >> "$dir/graph.tsv"
+  line term T12 setup func k_a/D R din P k_a 1.4291 0.0000 >> "$dir/graph.tsv"
+  line term T13 setup func dout P k_a R dout -2.5505 0.0000 >> "$dir/graph.tsv"
+  line reason func dout cycle C7 >> "$dir/schedule.tsv"
+  line certificate C7 cycle -0.8785 nodes=P,R >> "$dir/schedule.tsv"
+  line member C7 T12 1.0000 1.4291 "" >> "$dir/schedule.tsv"
+  line member C7 T13 0.904762 -2.5505 "" >> "$dir/schedule.tsv"
+}
+ports_case ports
+line port din >> "$dir/graph.tsv"
+line port dout >> "$dir/graph.tsv"
+expect ports 0 "^reason${tab}upheld${tab}func${tab}dout${tab}cycle${tab}C7"
+ports_case ports_unnamed
+expect ports_unnamed 1 "^reason${tab}rejected${tab}func${tab}dout${tab}cycle.*does not name din a port"
+
+# Reject a graph that names two registers as ports to close a cycle
+prepare port_claimed
+replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T3 2.0106 0.2096 0.4500)"
+replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" "$(line certificate C1 cycle -0.2080 nodes=G,R)"
+line port r_a >> "$dir/graph.tsv"
+line port r_e >> "$dir/graph.tsv"
+expect port_claimed 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle.*names r_a a port, and the timer disagrees"
+
 # Reject a certificate whose shifts do not cancel
 prepare no_cancel
 replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 1.0000 0.2168 0.4500)"
@@ -228,6 +257,11 @@ expect bad_ratio 2 "ratio '0.45,0.40,0.50' is not one or two numbers"
 prepare unknown_record
 line bogus C1 >> "$dir/schedule.tsv"
 expect unknown_record 2 "unknown record type 'bogus'"
+
+prepare port_twice
+line port din >> "$dir/graph.tsv"
+line port din >> "$dir/graph.tsv"
+expect port_twice 2 "port din named twice"
 
 prepare schedule_error
 replace schedule.tsv "$(line summary status ok)" "$(line summary status error)"

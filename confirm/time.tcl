@@ -143,7 +143,8 @@ foreach query $queries {
   set startpoint [get_property $path_end startpoint]
   set start_name [get_full_name $startpoint]
   set start_register 0
-  if {![sta::Pin_is_top_level_port $startpoint]} {
+  set start_port [sta::Pin_is_top_level_port $startpoint]
+  if {!$start_port} {
     set start_name [get_full_name [sta::Pin_instance $startpoint]]
     set start_register [has_register_clock [sta::Pin_instance $startpoint]]
   }
@@ -151,12 +152,13 @@ foreach query $queries {
   set end_name [get_full_name $endpoint]
   set end_instance $end_name
   set end_register 0
-  if {![sta::Pin_is_top_level_port $endpoint]} {
+  set end_port [sta::Pin_is_top_level_port $endpoint]
+  if {!$end_port} {
     set end_instance [get_full_name [sta::Pin_instance $endpoint]]
     set end_register [has_register_clock [sta::Pin_instance $endpoint]]
   }
   puts $results [join [list path $key [format %.6f [get_property $path_end slack]] \
-    $start_name $start_register $end_name $end_instance $end_register] "\t"]
+    $start_name $start_register $end_name $end_instance $end_register $start_port $end_port] "\t"]
 }
 
 # List failing endpoints

@@ -71,20 +71,25 @@ The trim step
 You call it in a session that holds the routed database. It times the block
 with the SPEF of each corner named in the setup file, or extracts both
 corners itself when the setup names none. Shifts are bounded by
-``trim_max_shift``. The chosen edits are applied to a copy of the database in
-a separate ``openroad`` process under incremental global routing
-(``global_route -start_incremental`` and ``-end_incremental``), with the wires
-of every changed net destroyed, followed by ``detailed_route`` and extraction
-at both corners. The copy is then timed again. It is kept only if detailed
-routing leaves no violation, setup WNS and TNS are not worse, and the count
-and worst slack of hold violations are not worse than before (1 ps of noise
-allowed). Otherwise it is rolled back.
+``trim_max_shift``, and the insertion-delay and spread caps are those that the
+schedule step kept in the block (see the setup keys below). The chosen edits
+are applied to a copy of the database in a separate ``openroad`` process under
+incremental global routing (``global_route -start_incremental`` and
+``-end_incremental``), with the wires of every changed net destroyed, followed
+by ``detailed_route`` and extraction at both corners. The copy is then timed
+again. It is kept only if detailed routing leaves no violation, setup WNS and
+TNS are not worse, and the count and worst slack of hold violations are not
+worse than before (1 ps of noise allowed). Otherwise it is rolled back.
+
+With ``-no_edits``, or when the engine chooses no edit, the copy is routed,
+extracted and judged in the same way without any edit, so that a null run
+carries the routing noise of a real one.
 
 The trim step never writes the database of the session or the file it was
 read from. A kept result is written to ``DIR/trim.odb`` with its parasitics in
 ``DIR/slow.spef`` and ``DIR/fast.spef``, and the command returns 1. A rolled
-back or null run returns 0 and leaves ``change.tcl`` without edits. The
-rejected edits are then kept in ``change.rejected.tcl``.
+back run returns 0. A run without edits leaves ``change.tcl`` without edits,
+and rejected edits are kept in ``change.rejected.tcl``.
 
 The setup file
 --------------
@@ -124,15 +129,18 @@ Key                     Meaning                                                 
 ``rc_rules``            extraction rules of the trim step                           ``$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules``
 ``rc_scale``            capacitance factor of each RC role on extracted SPEF        ``max 1.12 min 0.88``
 ``derate``              timing derate, early ``1 − d`` and late ``1 + d``            0.05
-``latency_max``         insertion delay cap at the slow corner (ns)                 current largest insertion delay plus ``window``
-``spread_max``          cap on the spread of scheduled insertion delays (ns)        current spread plus ``window``
-``window``              a capture pin with slack below this is its own term (ns)    0.3
-``setup_guard``         setup margin kept by the engine's rounding (ns)             0.02
+``latency_max``         insertion delay cap at the slow corner (ns)                 see below
+``spread_max``          cap on the spread of scheduled insertion delays (ns)        see below
+``window``              a capture pin with slack below this is its own term (ns)    ``1.05·s + setup_guard`` (schedule),
+                                                                                    ``1.05·trim_max_shift`` (trim)
+``setup_guard``         setup margin kept by the engine's rounding (ns)             0.05
 ``shift_cost``          objective cost per ns of shift                              0.01
 ``edit_cost``           objective cost per edit                                     0.002
-``hold_weight``         weight of hold shortfall in the trim step                   10.0
-``hold_room_max``       cap on the hold room left to the stock repair (ns)          0.1
-``trim_max_shift``      largest shift of a node in the trim step (ns)               0.05
+``hold_weight``         weight of hold shortfall in the trim step's rounding        2.5 × the setup pins in the window
+``hold_room_max``       cap on the hold room left to the stock repair (ns)          0.28
+``trim_max_shift``      largest shift of a node in the trim step (ns)               0.15
+``port_skew_max``       largest distance of a register on a port path from its      ``max(0.03·period, 0.5)`` with macros,
+                        clock's mean arrival (ns)                                   ``max(0.02·period, 0.3)`` without
 ``dont_touch``          glob patterns of clock nets that are never edited           none
 ``engine``              path of ``skew_engine``                                     ``build/engine/skew_engine`` in the checkout
 ``openroad``            the ``openroad`` executable for timing sessions             the running one
@@ -143,15 +151,28 @@ Key                     Meaning                                                 
 ``clock_mux_cells``     clock mux masters with their select pins                    ``sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}``
 ``fanout_max``          largest fanout of a clock net after an edit                 8
 ``slew_max``            largest clock slew at the typical corner (ns)               0.150
-``tolerance``           arrival change that counts as a move (ns)                   0.005
+``tolerance``           arrival change that counts as a move (ns)                   ``setup_guard / 10``
 ``endpoint_paths``      paths kept at each endpoint in the window                   8
 ``move_candidates``     leaves offered to each node for a sink move                 4
 ``routing_layers``      lowest and highest routing layer of the trim step           ``Metal2 Metal5``
 ``routing_adjustment``  global routing layer adjustment of the trim step            0.05
 ======================  ==========================================================  ===========================================
 
-The caps are raised to the current figures when you give lower ones, so the
-current arrivals always meet them. The log says when this happens.
+``s`` is the largest shift of the schedule step, ``0.105·P``, where ``P`` is
+the shortest clock period of the first mode, read by a timing process of its
+own. The User guide derives every default in its section on limits.
+
+The schedule step sets its caps once, from its first graph:
+``latency_max`` is the largest insertion delay of any sink at the slow corner
+plus ``s``, and ``spread_max`` the spread of the scheduled nodes' insertion
+delays plus ``s``. Later rounds keep them. At the end of the step, with or
+without edits, the caps are stored in the block as the double properties
+``nsukka_skew_latency_max`` and ``nsukka_skew_spread_max``, which the flow's
+database files carry to the routed block. The trim step takes its caps from
+those properties. On a block without them it uses the current largest
+insertion delay and spread, so neither can grow. A cap in the setup file
+overrides both. A cap is raised to the current figure when it lies below it,
+so the current arrivals always meet it, and the log says when this happens.
 
 How the block is timed
 ----------------------
@@ -170,13 +191,39 @@ without derate, then applies the derate and writes the worst path at every
 endpoint, several paths at each endpoint inside the window, and the paths from
 and to each scheduled node.
 
+The process finds every sink and scheduled instance by its exact database
+name (``sta::find_pin``, ``sta::find_instance``), never by a ``get_pins`` or
+``get_cells`` pattern. A flattened name keeps the escaped brackets of its
+generate blocks and buses (``g_register\[10\].u_gate_write``), and a pattern
+would escape them once more and find nothing. The process writes the points
+of every path by their database names too, so they match the clock tree walk.
+A sink or scheduled instance that the block does not hold stops the timing
+with an error.
+
 The package merges these files into ``graph.tsv`` (see Exchange formats):
 setup terms from the slow corner, hold terms from the fast corner, gating
 terms at clock gate enable pins, and both modes in one problem. A pin outside
 the window that a node shares with R goes into that node's folded term. At the
-schedule step a hold term gets as room the setup slack of its pin less
-``setup_guard``, capped at ``hold_room_max``, which the stock hold repair can
-pad without breaking setup.
+schedule step a hold term gets as room ``0.42·(S − setup_guard)``, where
+``S`` is the worst setup slack of its pin in the mode, at least 0 and at most
+``hold_room_max``. That is the hold slack that the stock hold repair can
+restore with padding that costs ``S − setup_guard`` of setup. The factor is
+``0.95 × 0.46 / 1.05`` for the default derate, from the fast-to-slow delay
+ratio of a delay cell.
+
+The slow-corner process of each mode also lists the registers on port paths
+as signoff's clocks check finds them: the capturing registers of checked
+paths from input ports that are not clock sources, and the launching
+registers of paths to output ports with an output delay. A node that holds
+such registers gets ``LO`` and ``HI`` narrowed so that each of them stays
+within ``port_skew_max`` of the mean arrival of its clock's flip-flops, at
+the slow and fast corners of every mode and at the typical corner of the
+first mode (from the menu's base timing). The limit is divided by the late
+derate, which signoff's arrivals carry. The fast shift is taken at the node's
+``RATIO_HI`` and the typical one at the slow shift. A register that already
+lies beyond the limit may move only towards the mean. The log lists every
+node so bounded, and after the step the worst register on a port path in the
+block, ``R`` included.
 
 The clock tree and the scheduled nodes
 --------------------------------------
@@ -223,7 +270,8 @@ add_delay       ``insert_buffer -load_pins`` with ``-buffer_name`` and ``-net_na
 resize          ``replace_cell`` of the buffer that drives the node, one size up or down
 remove          ``remove_buffers`` with the explicit names of one to three buffers of a
                 chain that serves the node, where the merged fanout stays within
-                ``fanout_max``
+                ``fanout_max``. The schedule step only, because ``remove_buffers``
+                under incremental global routing stops with GRT-0703.
 move            odb ``disconnect`` and ``connect`` of the node's pins to one of the
                 ``move_candidates`` nearest leaves of equal signature with free slots
 clone           for a group behind a clock gate: a new gate of the same master on the same
@@ -231,22 +279,54 @@ clone           for a group behind a clock gate: a new gate of the same master o
                 cell ahead of its clock pin, both created and wired in odb
 ==============  ===========================================================================
 
-The shifts are measured, not computed from the tables. One timing process
-for each of the slow, fast and typical corners loads the block in the first
-mode and times it without edits. It then takes the candidates batch by batch:
-it applies a batch inside an odb journal (``odb::dbDatabase_beginEco``),
-estimates parasitics, writes every sink's arrival and slew, and undoes the
-journal. A batch holds candidates whose affected nets do not overlap, except
-that delay cells ahead of different pins of one leaf may share a batch. The
-change that they cause together at the leaf's other sinks is then charged to
-each of them, which can only overstate it. Non-default routing rules are
-removed from the trial copy, because the journal cannot undo edits on nets
-that carry one (ODB-0445).
+The shifts are measured, not computed from the tables. Timing processes for
+the slow, fast and typical corners load the block in the first mode, estimate
+placement parasitics and write the arrival of every sink without edits. Each
+then takes its candidates batch by batch. It applies a batch inside an odb
+journal (``odb::dbDatabase_beginEco``), estimates again the nets that the
+batch touched (``est::estimate_parasitic_net``), writes the arrival and slew
+of the sinks that the batch can move, undoes the journal and estimates the
+same nets once more. The rest of the block keeps its parasitics, so the timer
+updates only the fanout of those nets, and the result is the one that a full
+``estimate_parasitics -placement`` would give. The estimator is detached from
+the journal once at the start, because after an undone odb connect an
+attached estimator rejects the next ``insert_buffer`` (EST-0104).
+
+A batch holds candidates whose regions do not overlap, except that delay cells
+ahead of different pins of one leaf may share a batch. The region of a
+candidate is the net whose load or driver the edit changes and every net below
+it, so the siblings on that driver are in it. The sinks that a candidate can
+move are its node's sinks, the sinks on its region's nets and the sinks behind
+a divider there. The change that the delay cells of one leaf cause together at
+its other sinks is charged to each of them, which can only overstate it.
+Non-default routing rules are removed from the trial copy, because the journal
+cannot undo edits on nets that carry one (ODB-0445).
+
+The batches are split into ``jobs / 3`` shares, at most one share for every
+20 batches, and each share runs one process for each corner, ``jobs`` of them
+at a time. On the reduced core (about 8,300 cells and 1,360 sinks) a batch
+takes about 0.2 s, and one menu of about 600 candidates in 100 batches about
+30 s on three cores.
+
+Every candidate is checked in its process. Before its edit, the pins,
+instances and nets that the command names must be in the block. After it, the
+named pins must hang behind a new cell of the chain, on the target net or
+behind the new clone, a resized buffer must have its new master and a removed
+one must be gone. A candidate that fails a check or whose commands stop with
+an error is dropped, and its batch is applied again without it. The log names
+it with the reason (``menu: O155 ... is unmeasurable: ...``), and it never
+enters the menu with a zero shift.
 
 The shift of an option is the mean change at its node's sinks, and the change
-at other nodes' sinks in the affected nets becomes a ``disturb`` record.
-Options whose slow and fast shifts differ in sign, whose fanout exceeds
-``fanout_max`` or whose typical clock slew exceeds ``slew_max`` are dropped.
+at other nodes' sinks in the region becomes a ``disturb`` record. Options
+whose slow and fast shifts differ in sign, whose fanout exceeds
+``fanout_max``, whose typical clock slew exceeds ``slew_max``, or whose
+``disturb`` record moves another node's registers on port paths out of that
+node's room are dropped. The fanout counts every load of the net in the
+database, the dummy loads that clock tree synthesis leaves on a leaf
+included. A move first checks that its target net still exists, since an
+earlier edit of the round may have removed it, so that a failed edit changes
+nothing.
 When the engine promotes registers, only the new candidates are measured
 again. Trial copies use placement estimates at both steps, so in the trim step
 the menu gives estimated changes, while the terms come from SPEF.
@@ -264,10 +344,16 @@ are legalized with every other instance set to LOCKED around
 The edits of a round are applied in the order add_delay, resize, remove,
 clone, move. After ``replace_cell`` or an odb connect, an active parasitic
 estimator rejects ``insert_buffer`` and ``remove_buffers`` (EST-0104) until it
-runs again. The package therefore applies the resizer's edits first, estimates
-parasitics again after each resize and removal when the session has estimated
-them, and once more at the end of the step, so the repair that follows finds
-the estimator in step. A removal
+runs again. The package therefore applies the resizer's edits first, and
+estimates parasitics again after each resize and removal and at the end of
+each round when the session has estimated them, so that the next round and
+the repair that follows find the estimator in step. New cells come with their
+supply pins unconnected, so when the block holds global connection rules
+(``add_global_connection``, as the power grid step leaves them) each round
+ends with ``global_connect``, and so does the trim step's ECO session. The
+change list holds the same commands in the same places: the re-estimates
+guarded by ``est::have_estimated_parasitics``, and ``global_connect`` where
+the step ran it. A removal
 always names its buffers and checks that each exists, because
 ``remove_buffers`` with an empty or unmatched list strips every buffer of the
 block, the clock tree included.
@@ -281,9 +367,11 @@ Outputs
 =======================  ========================================================================
 File                     Contents
 =======================  ========================================================================
-``change.tcl``           the edits and the legal places of new and resized cells, as plain
-                         commands that give the same netlist and placement when sourced in an
-                         openroad session holding the input database and its Liberty
+``change.tcl``           the edits, the legal places of new and resized cells, the supply
+                         connections and re-estimates of each round and, after a schedule step,
+                         the caps kept in the block, as plain commands that give the same
+                         netlist, placement and supply connections when sourced in an openroad
+                         session holding the input database and its Liberty
 ``arrivals.csv``         one row for each mode and each SRAM pin, gate, group register and moved
                          register of R
 ``reasons.rpt``          a reason for every endpoint still failing, the edits with their chosen

@@ -152,16 +152,24 @@ total stay negative at those ratios with no margin. Otherwise the pin is a
 
 A proof that passes through ``R`` follows the direction of its constraints,
 which run from capture to launch for a setup member and from launch to capture
-for a hold member. It therefore enters ``R`` at some points (registers or
-ports) and leaves it at others. A cycle stands only where the set of points by
-which it enters ``R`` equals the set by which it leaves. A proof closed by a
-cap or a dont-touch bound may touch ``R`` on one side only, because those
-bounds refer to the clock root and not to a register, but if it both enters
-and leaves ``R`` the two sets must match. When the first proof crosses ``R``
-at different points, the engine looks for one that closes at the same points.
-If none stands, each point in which the sets differ is written as a
-``promote`` record, and the pin gets a ``cycle`` reason without a certificate
-until the Tcl package has split those registers out of ``R``.
+for a hold member. It therefore enters ``R`` at some points and leaves it at
+others. A point is a register of ``R``, or the one point that stands for every
+port named in a ``port`` record. Ports count as one point because their timing
+is set outside the block, so no edit moves one port against another. A cycle
+stands only where the set of points by which it enters ``R`` equals the set by
+which it leaves. A cycle that enters ``R`` at one port and leaves at another
+therefore stands, and one that enters at a port and leaves at a register does
+not. A proof closed by a cap or a dont-touch bound may touch ``R`` on one side
+only, because those bounds refer to the clock root and not to a register, but
+if it both enters and leaves ``R`` the two sets must match. When the first
+proof crosses ``R`` at different points, the engine looks for one that closes
+at the same points, in a system where each register of ``R`` is a variable of
+its own and all ports share one. If none stands, each register in which the
+sets differ is written as a ``promote`` record, and the pin gets a ``cycle``
+reason without a certificate until the Tcl package has split those registers
+out of ``R``. A port is never promoted. Where the sets differ only in the port
+point, there is no register to promote, and the pin gets a ``shortfall``
+whose note reads ``conflict passes R between a port and a register;``.
 
 A proof that uses a folded term is reported as a ``shortfall``, since no
 timer path confirms a folded term. A failing pin without a proof is a

@@ -32,6 +32,7 @@ Written by the Tcl package from one timing session for each mode and corner.
    param	NAME	VALUE
    node	ID	KIND	NAME	LAT_SLOW	LAT_FAST	LO	HI	RATIO_LO	RATIO_HI	DONT_TOUCH	SIGNATURE
    term	ID	CHECK	MODE	PIN	LAUNCH_NODE	LAUNCH_POINT	CAPTURE_NODE	CAPTURE_POINT	SLACK	ROOM
+   port	NAME
 
 The parameters are:
 
@@ -107,6 +108,15 @@ A folded term stands for every path between a node and ``R`` whose slack lies
 outside the window, and carries the worst of them. It must join one scheduled
 node and ``R``, and it gets no pin or reason record in the schedule. ``ROOM``
 is never negative, and it must be 0 for a setup term and at the trim step.
+
+A ``port`` record names a top-level port of the block. The Tcl package writes
+one for every port that appears as a ``LAUNCH_POINT`` or ``CAPTURE_POINT``,
+and for no instance. Its timing is set outside the block, so a port never
+moves, and the engine treats every port as one point of ``R`` (see the
+engine's reasons). A port belongs to ``R``, so a reader rejects a term that
+names a port as the point of a scheduled node, as well as a repeated
+``port`` record. A port record that no term names has no effect. A graph
+without ``port`` records is read as before, with every point a register.
 
 Edit menu (``menu.tsv``)
 ------------------------
@@ -264,10 +274,11 @@ Tail                                                 Case
 A short note that ends in ``;`` may come first, such as
 ``target meets the pin;`` or ``hold left to the stock repair;``.
 
-A ``promote`` record names a point of ``R`` (a register or port) at which a
-proof entered ``R`` without leaving it there, or left without entering. The
-pin of such a proof gets a ``cycle`` reason with an empty ``CERTIFICATE_ID``,
-and the Tcl package splits the register out of ``R`` and solves again.
+A ``promote`` record names a register of ``R`` at which a proof entered ``R``
+without leaving it there, or left without entering. A port is never
+promoted. The pin of such a proof gets a ``cycle`` reason with an empty
+``CERTIFICATE_ID``, and the Tcl package splits the register out of ``R`` and
+solves again.
 
 The engine exits with 0 on success, 1 on a rejected input, export defects
 included (with a message on standard error and no schedule written), and 2 on

@@ -314,7 +314,7 @@ slack, the reason kind and its figures. The kinds are:
        derates and ratios applied, is negative while the weighted shifts
        cancel. With unit factors this is a loop of paths. A set that passes
        through ``R`` is reported only where it enters and leaves ``R`` at the
-       same register or port.
+       same register, or at ports, which all count as one fixed point.
    * - ``latency_cap``
      - the fix needs a node later than the insertion-delay cap. The node, the
        cap and the member paths are listed.
@@ -342,54 +342,60 @@ Limits
 
 The tool enforces the following limits. Each default is computed from the
 block when the step starts, unless the setup file sets it. The names are
-those of the graph parameters in Exchange formats. ``P`` is the shortest
-clock period in the block's first mode, ``L0`` the largest insertion delay
-of any sink at the slow corner, ``S0`` the spread of the scheduled nodes'
-insertion delays at the slow corner, and ``g`` the setup guard band, all
-taken at the schedule step's first export. For the trim step you give the
-caps that the schedule step printed in its first graph, so that they never
-grow from one step to the next.
+those of the graph parameters in Exchange formats and of the setup keys in
+the Commands reference. ``P`` is the shortest clock period in the block's
+first mode, ``L0`` the largest insertion delay of any sink at the slow
+corner, ``S0`` the spread of the scheduled nodes' insertion delays at the
+slow corner, and ``g`` the setup guard band, all taken at the schedule
+step's first export. The schedule step keeps its caps in the block, and the
+trim step takes them from there, so that they never grow from one step to
+the next.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 34 36
 
    * - Limit
      - Default
-     - Parameter
+     - Parameter or key
    * - largest shift (schedule step)
      - ``s = 0.105·P``, either way
      - node bounds ``LO`` and ``HI``
    * - insertion-delay cap
-     - ``L0 + s``
+     - ``L0 + s``, kept for the trim step
      - ``latency_max``
    * - spread cap
-     - ``S0 + s``
+     - ``S0 + s``, kept for the trim step
      - ``spread_max``
    * - setup guard band
      - ``g = 0.05 ns``
      - ``setup_guard``
    * - slack window
-     - ``1.05·s + g = 0.11·P + g``
+     - ``1.05·s + g = 0.11·P + g`` (schedule step), ``1.05 × 0.15 = 0.16 ns``
+       (trim step)
      - ``window``
    * - hold room (schedule step)
      - ``0.42·(S_p − g)``, at least 0 and at most 0.28 ns
-     - ``ROOM`` of each hold term
+     - ``ROOM`` of each hold term, ``hold_room_max``
    * - trim shift bound
      - 0.15 ns either way
-     - node bounds ``LO`` and ``HI``
+     - node bounds ``LO`` and ``HI``, ``trim_max_shift``
    * - reference tolerance
      - ``g/10``, 5 ps at the default
-     - none (Tcl package)
+     - ``tolerance``
    * - hold weight (trim step)
      - 2.5 × the number of setup pins in the window
      - ``hold_weight``
+   * - registers on port paths
+     - within ``max(0.03·P_c, 0.5 ns)`` of their clock's mean arrival
+       (``max(0.02·P_c, 0.3 ns)`` on a block without macros)
+     - node bounds ``LO`` and ``HI``, ``port_skew_max``
    * - fanout
      - 8 loads on a clock net
-     - none (menu filter)
+     - ``fanout_max`` (menu filter)
    * - clock slew
      - 150 ps at the clock pins, typical corner
-     - none (menu filter)
+     - ``slew_max`` (menu filter)
    * - dont-touch
      - marked nets and instances, nodes above the mux or a divider
      - bound ``[0, 0]``
@@ -440,14 +446,26 @@ Largest shift and latency cap
    no SRAM read path misses by more than ``0.10·P``. A capture shift gains
    0.95 of its size, so the largest shift that any read path needs is
    ``0.10·P / 0.95 = 0.105·P``. This is the bound on every node's shift at
-   the schedule step. The cap lets the latest sink of the current tree take
-   that whole shift, ``latency_max = L0 + 0.105·P``.
+   the schedule step, 1.05 ns at ``P = 10 ns``. The cap lets
+   the latest sink of the current tree take that whole shift,
+   ``latency_max = L0 + 0.105·P``. The schedule step sets it from its first
+   graph and keeps it for its later rounds, whose arrivals already include
+   the earlier shifts.
 
 Spread cap
    The spread of the scheduled nodes may grow by one largest shift,
    ``spread_max = S0 + 0.105·P``. A node may then move the full shift away
    from the current envelope in either direction, but two nodes cannot move
    apart by twice that.
+
+Caps in the trim step
+   At its end the schedule step stores both caps in the block as the
+   properties ``nsukka_skew_latency_max`` and ``nsukka_skew_spread_max``,
+   with edits or without, and the change list sets them as well. The flow
+   carries them in its database files to the routed block, where the trim
+   step reads them. On a routed block without them (one that never went
+   through a schedule step) the trim step takes the current largest
+   insertion delay and spread, so that neither can grow.
 
 Setup guard band
    The schedule step times with placement estimates, which the platform fits
@@ -467,7 +485,23 @@ Slack window
    A shift of at most ``s`` moves the slack of a path between a node and
    ``R`` by at most ``1.05·s``. A pin whose slack exceeds
    ``1.05 × 0.105·P + g = 0.11·P + g`` can therefore neither fail nor come
-   within the guard band, and folding it loses nothing.
+   within the guard band, and folding it loses nothing. A smaller window
+   would fold pins that a full shift can still break, and the folded edge
+   then forbids the shift that the limit does not. In the trim step the
+   bound is 0.15 ns and there is no guard band, so the window is
+   1.05 × 0.15 = 0.16 ns.
+
+   The window stays affordable at full size. On the core's clock-tree
+   database, timed at ``P = 10 ns``, it is 1.15 ns, which holds 304 of the
+   4,932 setup endpoints and 4,155 of the 4,927 hold endpoints of the first
+   mode. The first graph of both modes then has 25,993 terms over 128 nodes,
+   against 20,990 terms over 99 nodes with a 0.3 ns window, and the engine
+   solved it in 21 s instead of 16 s, most of it in rounding. Its menu for
+   that run had 1,662 options (1,230 with the smaller window), whose shifts
+   were set from nominal cell delays rather than measured. The export took
+   about 180 s with three timing processes either way. The trial timing of
+   the menu, about 40 s per batch of candidates at this size, grows with the
+   number of nodes that the window brings in, not with the terms.
 
 Hold room
    At the schedule step a hold slack may fall below ``min(SLACK, 0)`` by as
@@ -486,9 +520,11 @@ Trim shift bound
    after routing. One buffer is the smallest whole step of delay, 0.147 ns at
    the slow corner and 0.079 ns at the fast corner for ``sg13g2_buf_8`` at
    20 fF. The bound of 0.15 ns admits one buffer, a resize or a move to a
-   nearby leaf at each node. That is three guard bands of setup, enough for
-   a hold miss of up to 0.075 ns at the fast corner, and it keeps the ECO
-   route to a few nets.
+   nearby leaf at each node, where a bound of 0.05 ns would admit no whole
+   buffer. That is three guard bands of setup, enough for a hold miss of up
+   to 0.075 ns at the fast corner, and it keeps the ECO route to a few nets.
+   The trim step offers no buffer removal, because ``remove_buffers`` under
+   incremental global routing stops with GRT-0703.
 
 Reference tolerance
    A sink of ``R`` whose measured arrival moved by more than ``g/10`` at
@@ -497,12 +533,41 @@ Reference tolerance
    band.
 
 Hold weight
-   A shift ``δ`` changes the slack of each setup pin by at most ``1.05·δ``
-   and repairs a hold shortfall by at least ``0.95·RATIO_LO·δ``. Cells give
-   the smallest ratio, about 0.46, so any weight above
-   1.05 / (0.95 × 0.46) = 2.4 times the number of setup pins in the window
-   makes every fixable hold miss worth more than any setup gain. The
-   default rounds this up to 2.5.
+   The engine fixes the trim step's hold shortfall first and holds it while
+   it improves setup (see Scheduling engine), so the weight acts only when
+   the targets are rounded to the menu. There a shift ``δ`` changes the
+   slack of each setup pin by at most ``1.05·δ`` and repairs a hold
+   shortfall by at least ``0.95·RATIO_LO·δ``. Cells give the smallest ratio,
+   about 0.46, so any weight above 1.05 / (0.95 × 0.46) = 2.4 times the
+   number of setup pins in the window makes every fixable hold miss worth
+   more than any setup gain in rounding as well. The default rounds this up
+   to 2.5.
+
+Registers on port paths
+   signoff's clocks check holds every flip-flop on a port path (one that
+   captures a checked path from an input port, or launches a path to an output
+   port with an output delay) within ``max(0.03·P_c, 0.5 ns)`` of the mean
+   arrival of its clock's flip-flops at every corner, where ``P_c`` is that
+   clock's period, on a block with macros. At ``P = 10 ns`` that is 0.5 ns,
+   under half of the largest shift, so a node that holds such registers could
+   take them out of the limit. Each such node's ``LO`` and ``HI`` are therefore
+   narrowed so that every one of its registers stays within the limit at the
+   slow and fast corners of every mode and at the typical corner of the first
+   mode. The limit is divided by the late derate of 1.05, which signoff's
+   arrivals carry, and the fast shift is taken at the node's ``RATIO_HI``,
+   since a larger fast shift moves the register further. A gate node answers
+   for the registers of the groups behind it, and such a group keeps only the
+   room that its gate's bound leaves, because the two shifts add. An option
+   whose disturbance would move another node's port registers past that node's
+   room is dropped from the menu. A register already beyond the limit may move
+   only towards the mean.
+
+   The mean itself moves with the scheduled nodes. A node that holds an eighth
+   of a clock's flip-flops moves the mean by an eighth of its own shift, which
+   is 0.131 ns for the largest shift at ``P = 10 ns``. That drift, and the sum
+   of several options' disturbances, are not bounded. After the step the log
+   gives the worst register on a port path in the whole block, ``R`` included,
+   against the limit, and the run record must quote it.
 
 Fanout and clock slew
    The kit's Liberty sets a fanout limit of 8, which signoff applies to
@@ -554,11 +619,11 @@ every member path in the mode and corner given and applies the multipliers,
 derates and printed ratios. The certificate is upheld only if the weighted
 sum is negative, the weighted shifts cancel at every node, each printed ratio
 lies within its nodes' ranges and a chain through ``R`` enters and leaves at
-the same points. A cap's figure takes the place of a path where the kind is
+the same points, every port counting as one point. A cap's figure takes the place of a path where the kind is
 a cap, and a dont-touch node must not have moved. For a shortfall the script
 checks the realized shift and that the next option would break the named
-term, and for an unscheduled path that it fails and that neither end belongs
-to a scheduled node. An endpoint that fails in any mode and has no entry, or
+term, and for an unscheduled path that it fails and that both ends lie in
+one node. An endpoint that fails in any mode and has no entry, or
 whose entry the script rejects, fails the bar.
 
 .. list-table::

@@ -93,9 +93,13 @@ namespace eval nsukka_skew {
     variable masters
     variable moves
     variable final_sessions
+    variable caps
+    variable limits
     set runtimes [dict create]
     set masters [dict create]
     set moves {}
+    set caps {}
+    set limits [dict create]
     unset -nocomplain final_sessions
     if {[ord::get_db_block] eq "NULL"} {
       fail "$step: no design is loaded"
@@ -132,6 +136,89 @@ namespace eval nsukka_skew {
     variable setup
     set rc [list estimate [dict get $setup rc_script]]
     return [dict create slow $rc fast $rc typical $rc]
+  }
+
+  # Shortest clock period of the first mode, from a session that reads only its clocks
+  proc first_mode_period {odb} {
+    variable setup
+    set mode [lindex [dict keys [dict get $setup modes]] 0]
+    set name clocks.$mode
+    set request [session_request $name $odb $mode slow clocks_only 1]
+    run_sessions [list [dict create name $name request $request]]
+    set periods {}
+    foreach clock [dict get [read_session [dict get $request output] $mode slow] clocks] {
+      set period [lindex $clock 1]
+      if {[string is double -strict $period] && $period > 0} { lappend periods $period }
+    }
+    if {[llength $periods] == 0} {
+      fail "mode $mode defines no clock"
+    }
+    return [tcl::mathfunc::min {*}$periods]
+  }
+
+  # Largest shift and slack window of the step
+  proc step_limits {step odb} {
+    variable setup
+    variable limits
+    if {$step eq "trim"} {
+      set shift [dict get $setup trim_max_shift]
+      set guard 0.0
+      log [format "largest shift %.4f ns (trim_max_shift)" $shift]
+    } else {
+      set period [timed export {first_mode_period $odb}]
+      dict set limits period $period
+      set shift [expr {0.105 * $period}]
+      set guard [dict get $setup setup_guard]
+      log [format "shortest clock period %.4f ns, largest shift %.4f ns (0.105 P)" $period $shift]
+    }
+    dict set limits shift $shift
+    if {[dict get $setup window] eq ""} {
+      dict set setup window [expr {1.05 * $shift + $guard}]
+      log [format "slack window %.4f ns (1.05 times the largest shift plus %.4f ns of guard band)" \
+        [dict get $setup window] $guard]
+    } else {
+      log [format "slack window %.4f ns (setup)" [dict get $setup window]]
+    }
+  }
+
+  # Keep the caps of the schedule step in the block, where the trim step finds them
+  proc store_caps {} {
+    variable caps
+    set block [ord::get_db_block]
+    set lines [list "# insertion-delay caps for the trim step"]
+    foreach {key name} {latency_max nsukka_skew_latency_max spread_max nsukka_skew_spread_max} {
+      set value [format %.4f [dict get $caps $key]]
+      set property [odb::dbDoubleProperty_find $block $name]
+      if {$property eq "NULL"} {
+        odb::dbDoubleProperty_create $block $name $value
+      } else {
+        $property setValue $value
+      }
+      lappend lines "if \{\[odb::dbDoubleProperty_find \[ord::get_db_block\] $name\] eq \"NULL\"\} \{ odb::dbDoubleProperty_create \[ord::get_db_block\] $name $value \} else \{ \[odb::dbDoubleProperty_find \[ord::get_db_block\] $name\] setValue $value \}"
+    }
+    log [format "caps kept in the block for the trim step: latency_max %.4f ns, spread_max %.4f ns" \
+      [dict get $caps latency_max] [dict get $caps spread_max]]
+    return $lines
+  }
+
+  # Connect the supply pins of new cells, and bring the parasitic estimate up
+  # to date. After replace_cell or an odb connect, an active estimator rejects
+  # insert_buffer and remove_buffers (EST-0104) until it runs again.
+  proc finish_edits {} {
+    set lines {}
+    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+      global_connect
+      lappend lines global_connect
+    }
+    if {[est::have_estimated_parasitics]} {
+      estimate_parasitics -placement
+    }
+    lappend lines [estimate_line]
+    return $lines
+  }
+
+  proc estimate_line {} {
+    return "if \{\[est::have_estimated_parasitics\]\} \{ estimate_parasitics -placement \}"
   }
 
   # Run the engine and read its schedule
@@ -234,7 +321,8 @@ namespace eval nsukka_skew {
 
     set candidates [menu_candidates $step]
     set options [timed menu {measure_menu $tag.menu $odb $candidates}]
-    set bounds [node_bounds $options $step]
+    set bounds [node_bounds $options $step $sessions]
+    set options [port_disturbances $options]
     set caps [write_graph [file join $work $tag.graph.tsv] $step $timing $latencies $bounds]
     set options [write_menu [file join $work $tag.menu.tsv] $options $step]
     log "$tag: [llength $options] menu options"
@@ -297,6 +385,9 @@ namespace eval nsukka_skew {
         dict set failed $node [list $option_id $message]
         continue
       }
+      if {[lindex $command 0] in {resize remove}} {
+        append text \n[estimate_line]
+      }
       lappend texts $text
       lappend created {*}$new_cells
       lappend touched {*}$nets
@@ -349,6 +440,7 @@ namespace eval nsukka_skew {
       fail "no clock reaches a register from an input port"
     }
     log "clock ports [join $ports {, }], [dict size $sinks] sinks"
+    step_limits schedule $odb
 
     set change [change_header schedule]
     set promoted {}
@@ -406,6 +498,7 @@ namespace eval nsukka_skew {
       if {[dict get $edits placement] ne ""} {
         lappend change "# legal places" [dict get $edits placement]
       }
+      lappend change {*}[timed edit finish_edits]
       log "$tag: [dict size [dict get $edits applied]] edits applied, [dict size [dict get $edits failed]] left out"
       lappend history [dict merge $result $edits [dict create round $round]]
       incr round
@@ -436,8 +529,10 @@ namespace eval nsukka_skew {
       estimate_parasitics -placement
     }
 
+    lappend change "" {*}[store_caps]
     write_file [file join $out change.tcl] [join $change \n]\n
     timed report {
+      log_port_registers $final
       write_arrivals [file join $out arrivals.csv] $history $first $final
       write_reasons [file join $out reasons.rpt] schedule $history $last [dict get $first timing] $final_timing $moved
     }

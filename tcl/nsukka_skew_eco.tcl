@@ -18,7 +18,16 @@ source [dict get $request rc_script]
 # Apply the edits under incremental global routing
 global_route -start_incremental
 source [dict get $request edits]
-set placement [nsukka_skew::legalize [dict get $request cells]]
+set placement {}
+if {[llength [dict get $request cells]] > 0} {
+  set placement [nsukka_skew::legalize [dict get $request cells]]
+}
+
+# Connect the supply pins of the new cells
+if {[llength [dict get $request cells]] > 0 && [llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+  global_connect
+  append placement \nglobal_connect
+}
 set channel [open [dict get $request placement] w]
 puts $channel $placement
 close $channel

@@ -2,8 +2,10 @@
 
 namespace eval nsukka_skew {
 
+  # Search pattern that matches one database name, whether or not its
+  # brackets are escaped
   proc sta_name {name} {
-    return [string map {[ \\[ ] \\]} $name]
+    return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
   }
 
   proc iterm_expr {pin} {
@@ -69,6 +71,7 @@ namespace eval nsukka_skew {
       move {
         lassign $command - pins target
         lappend lines "# move [join $pins { }] to $target"
+        lappend lines "if \{\[\[ord::get_db_block\] findNet [list $target]\] eq \"NULL\"\} \{ error [list "net $target is missing"] \}"
         foreach pin $pins {
           set slash [string last / $pin]
           set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \

@@ -69,7 +69,7 @@ namespace eval nsukka_skew {
 
   # Read one session's records
   proc read_session {file mode corner} {
-    set result [dict create clocks {} arrivals {} paths {} missing {}]
+    set result [dict create clocks {} arrivals {} paths {} missing {} port_registers {}]
     set complete 0
     foreach line [split [read_file $file] \n] {
       if {$line eq ""} continue
@@ -82,6 +82,7 @@ namespace eval nsukka_skew {
         }
         path { dict lappend result paths [list $mode $corner {*}[lrange $fields 1 end]] }
         missing { dict lappend result missing [lindex $fields 1] }
+        port_register { dict lappend result port_registers [lindex $fields 1] }
         end { set complete 1 }
         default { fail "timing session output $file: unknown record [lindex $fields 0]" }
       }
@@ -123,16 +124,17 @@ namespace eval nsukka_skew {
     foreach mode [dict keys [dict get $setup modes]] {
       foreach {corner checks} {slow max fast min} {
         set name $tag.$mode.$corner
-        lappend jobs [dict create name $name request [session_request $name $odb $mode $corner \
+        lappend jobs [dict create name $name mode $mode corner $corner request [session_request $name $odb $mode $corner \
           pins $pins nodes [nodes_request $ids] checks $checks \
-          parasitics [dict get $parasitics $corner]]]
+          parasitics [dict get $parasitics $corner] port_registers [expr {$corner eq "slow"}]]]
       }
     }
     run_sessions $jobs
     set sessions [dict create]
     foreach job $jobs {
       set request [dict get $job request]
-      lassign [split [dict get $job name] .] - mode corner
+      set mode [dict get $job mode]
+      set corner [dict get $job corner]
       set session [read_session [dict get $request output] $mode $corner]
       if {[llength [dict get $session clocks]] == 0} {
         fail "mode $mode defines no clock at the $corner corner"
@@ -149,7 +151,7 @@ namespace eval nsukka_skew {
     foreach mode [dict keys [dict get $setup modes]] {
       foreach {corner checks} {slow max fast min} {
         set name $tag.$mode.$corner
-        lappend jobs [dict create name $name request [session_request $name $odb $mode $corner \
+        lappend jobs [dict create name $name mode $mode corner $corner request [session_request $name $odb $mode $corner \
           nodes [nodes_request $ids] checks $checks parasitics [dict get $parasitics $corner] \
           endpoints 0]]
       }
@@ -157,8 +159,7 @@ namespace eval nsukka_skew {
     run_sessions $jobs
     set paths {}
     foreach job $jobs {
-      lassign [split [dict get $job name] .] - mode corner
-      set session [read_session [dict get [dict get $job request] output] $mode $corner]
+      set session [read_session [dict get [dict get $job request] output] [dict get $job mode] [dict get $job corner]]
       lappend paths {*}[dict get $session paths]
     }
     return $paths
@@ -178,6 +179,12 @@ namespace eval nsukka_skew {
     set window [dict get $setup window]
     set worst [dict create]
     set candidates [dict create]
+
+    # Hold padding restores this share of the setup slack that it costs. A
+    # delay cell's fast delay is 0.46 of its slow delay, and the late derate
+    # applies to the setup cost and the early one to the hold gain.
+    set derate [dict get $setup derate]
+    set padding [expr {(1.0 - $derate) * 0.46 / (1.0 + $derate)}]
     foreach record $paths {
       lassign $record mode corner query role start start_point end end_point slack
       set kind [check_kind $role]
@@ -228,7 +235,7 @@ namespace eval nsukka_skew {
       set room 0.0
       if {$step eq "schedule" && [string match *hold $check] && [dict exists $setup_worst $mode,$pin]} {
         set spare [expr {[dict get $setup_worst $mode,$pin] - [dict get $setup setup_guard]}]
-        set room [expr {min([dict get $setup hold_room_max], max(0.0, $spare))}]
+        set room [expr {min([dict get $setup hold_room_max], max(0.0, $padding * $spare))}]
       }
       lappend terms [list $check $mode $pin $launch $start_point $capture $end_point $slack $room]
     }
@@ -311,15 +318,8 @@ namespace eval nsukka_skew {
     set late [format %.4f [expr {1.0 + $derate}]]
     set window [dict get $setup window]
 
-    # Caps that the current arrivals meet
+    # Caps of the step, set by its first graph, and raised to what the current arrivals need
     set highest [lindex [dict get $latencies *] 0]
-    set latency_max [dict get $setup latency_max]
-    if {$latency_max eq ""} {
-      set latency_max [expr {$highest + $window}]
-    } elseif {$latency_max < $highest} {
-      log "latency_max $latency_max lies below the current insertion delay [format %.4f $highest]; using the latter"
-      set latency_max $highest
-    }
     set lowest_node 1e9
     set highest_node 0.0
     dict for {id node} $nodes {
@@ -328,12 +328,30 @@ namespace eval nsukka_skew {
       set highest_node [expr {max($highest_node, $slow)}]
     }
     set spread [expr {[dict size $nodes] > 0 ? $highest_node - $lowest_node : 0.0}]
-    set spread_max [dict get $setup spread_max]
-    if {$spread_max eq ""} {
-      set spread_max [expr {$spread + $window}]
-    } elseif {$spread_max < $spread} {
-      log "spread_max $spread_max lies below the current spread [format %.4f $spread]; using the latter"
+    variable caps
+    if {$caps eq ""} {
+      set caps [first_caps $step $highest $spread]
+    }
+    set latency_max [dict get $caps latency_max]
+    if {$latency_max < $highest} {
+      log "latency_max [format %.4f $latency_max] lies below the current insertion delay [format %.4f $highest]; using the latter"
+      set latency_max $highest
+    }
+    set spread_max [dict get $caps spread_max]
+    if {$spread_max < $spread} {
+      log "spread_max [format %.4f $spread_max] lies below the current spread [format %.4f $spread]; using the latter"
       set spread_max $spread
+    }
+
+    # Weigh hold above setup, with 2.5 times the setup pins of the window
+    set hold_weight [dict get $setup hold_weight]
+    if {$hold_weight eq ""} {
+      set setup_pins [dict create]
+      foreach term [dict get $timing terms] {
+        lassign $term check mode pin
+        if {$check in {setup gating_setup}} { dict set setup_pins $mode,$pin,$check 1 }
+      }
+      set hold_weight [expr {2.5 * max(1, [dict size $setup_pins])}]
     }
 
     set lines [list "format\tnsukka-skew-graph\t1"]
@@ -342,7 +360,7 @@ namespace eval nsukka_skew {
         latency_max [format %.4f $latency_max] spread_max [format %.4f $spread_max] window [format %.4f $window] \
         setup_guard [format %.4f [expr {$step eq "schedule" ? [dict get $setup setup_guard] : 0.0}]] \
         shift_cost [format %.4f [dict get $setup shift_cost]] edit_cost [format %.4f [dict get $setup edit_cost]] \
-        hold_weight [format %.4f [dict get $setup hold_weight]]] {
+        hold_weight [format %.4f $hold_weight]] {
       lappend lines param\t$name\t$value
     }
     lassign [dict get $latencies R] slow fast
@@ -360,12 +378,52 @@ namespace eval nsukka_skew {
         [format %.4f $ratio_high] [dict get $node dont_touch] [dict get $node signature]] \t]
     }
     set count 0
+    set points [dict create]
     foreach term [dict get $timing terms] {
       lassign $term check mode pin launch start_point capture end_point slack room
       lappend lines [join [list term T[incr count] $check $mode $pin $launch $start_point $capture $end_point \
         [format %.4f $slack] [format %.4f $room]] \t]
+      dict set points $start_point 1
+      dict set points $end_point 1
+    }
+
+    # Name the top-level ports among the points
+    set block [ord::get_db_block]
+    foreach point [lsort [dict keys $points]] {
+      if {[$block findBTerm $point] ne "NULL" && [$block findInst $point] eq "NULL"} {
+        lappend lines port\t$point
+      }
     }
     write_file $file [join $lines \n]\n
     return [dict create latency_max $latency_max spread_max $spread_max]
+  }
+
+  # Caps from the setup, else at the schedule step the current figures plus
+  # the largest shift, and at the trim step those that the schedule step kept
+  proc first_caps {step highest spread} {
+    variable setup
+    variable limits
+    set block [ord::get_db_block]
+    set caps [dict create]
+    foreach {key current property} [list latency_max $highest nsukka_skew_latency_max spread_max $spread nsukka_skew_spread_max] {
+      set value [dict get $setup $key]
+      set source setup
+      if {$value eq "" && $step eq "schedule"} {
+        set value [expr {$current + [dict get $limits shift]}]
+        set source "current [format %.4f $current] plus the largest shift"
+      } elseif {$value eq ""} {
+        set kept [odb::dbDoubleProperty_find $block $property]
+        if {$kept ne "NULL"} {
+          set value [$kept getValue]
+          set source "kept by the schedule step"
+        } else {
+          set value $current
+          set source "no cap kept by a schedule step, so the current figure"
+        }
+      }
+      dict set caps $key $value
+      log [format "%s %.4f ns (%s)" $key $value $source]
+    }
+    return $caps
   }
 }

@@ -11,6 +11,27 @@ namespace eval nsukka_skew {
     return 1
   }
 
+  # Loads of every tree net in the database, the dummy loads of clock tree
+  # synthesis and output ports included, since the walk records only the
+  # loads that lead to sinks
+  proc load_counts {} {
+    variable nets
+    set block [ord::get_db_block]
+    set counts [dict create]
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} { incr count }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+      }
+      dict set counts $name $count
+    }
+    return $counts
+  }
+
   # Candidate edits at every node, before measurement
   proc menu_candidates {step} {
     variable setup
@@ -18,6 +39,7 @@ namespace eval nsukka_skew {
     variable nets
     variable cells
     set fanout_max [dict get $setup fanout_max]
+    set counts [load_counts]
     set candidates {}
     set buffers [dict get $setup buffer_cells]
     set strong [lindex [lmap cell $buffers { expr {[drive_of $cell] >= 2 ? $cell : [continue]} }] 0]
@@ -28,7 +50,7 @@ namespace eval nsukka_skew {
       set pins [dict get $node pins]
       set net [dict get $node net]
       if {![dict exists $nets $net]} continue
-      set loads [llength [dict get $nets $net loads]]
+      set loads [dict get $counts $net]
 
       # Delay cells and buffers ahead of the node's pins
       set chains {}
@@ -64,13 +86,15 @@ namespace eval nsukka_skew {
               fanout $loads area [expr {[cell_area $other] - [cell_area [dict get $cell master]]}] region $region]
           }
 
-          # Remove up to three buffers in a chain that serves only this branch
+          # Remove up to three buffers in a chain that serves only this branch.
+          # The trim step offers no removal, because remove_buffers under
+          # incremental global routing stops with GRT-0703.
           set chain [list $driver]
           set area [expr {-[cell_area [dict get $cell master]]}]
-          while {1} {
+          while {$step ne "trim"} {
             set above [lindex $chain end]
             set in_net [dict get $cells $above in_net]
-            set merged [expr {[llength [dict get $nets $in_net loads]] - 1 + [llength [dict get $nets [dict get $cells $above out_net] loads]]}]
+            set merged [expr {[dict get $counts $in_net] - 1 + [dict get $counts $net]}]
             if {$merged <= $fanout_max} {
               lappend candidates [dict create node $id edit remove command [list remove $chain] \
                 fanout $merged area $area region [nets_below $in_net]]
@@ -103,10 +127,10 @@ namespace eval nsukka_skew {
         set other_driver [dict get $record driver]
         if {![dict exists $cells $other_driver]} continue
         if {[dict get $cells $other_driver shared] || [dict get $cells $other_driver kind] eq "divider"} continue
-        if {[llength [dict get $record loads]] + [llength $pins] > $fanout_max} continue
+        if {[dict get $counts $other] + [llength $pins] > $fanout_max} continue
         if {[signature $other] ne $signature} continue
         set distance [expr {abs([dict get $cells $other_driver x] - $x) + abs([dict get $cells $other_driver y] - $y)}]
-        lappend targets [list $distance $other [llength [dict get $record loads]]]
+        lappend targets [list $distance $other [dict get $counts $other]]
       }
       foreach target [lrange [lsort -real -index 0 $targets] 0 [expr {[dict get $setup move_candidates] - 1}]] {
         lassign $target distance other other_loads
@@ -119,7 +143,7 @@ namespace eval nsukka_skew {
       if {[dict get $node kind] eq "group" && [dict get $node gate] ne ""} {
         set gate [dict get $node gate]
         set gate_net [dict get $cells $gate in_net]
-        if {[llength [dict get $nets $gate_net loads]] < $fanout_max} {
+        if {[dict get $counts $gate_net] < $fanout_max} {
           set master [dict get $cells $gate master]
           foreach chain [list {} [list [lindex [dict get $setup delay_cells] 0]] [list [lindex [dict get $setup delay_cells] end]]] {
             set area [cell_area $master]
@@ -211,6 +235,27 @@ namespace eval nsukka_skew {
     return $result
   }
 
+  # Sinks whose arrival a candidate can change: its node's own sinks, every
+  # sink on the nets of its region and every sink behind a divider there, in
+  # the order of the walk
+  proc trial_pins {candidate} {
+    variable nodes
+    variable nets
+    variable sinks
+    variable order
+    variable walk
+    set pins [dict get $nodes [dict get $candidate node] sinks]
+    foreach net [dict get $candidate region] {
+      if {![dict exists $nets $net]} continue
+      foreach pin [dict get $nets $net loads] {
+        if {![dict exists $sinks $pin]} continue
+        lappend pins $pin
+        if {[dict get $sinks $pin kind] eq "divider"} { lappend pins {*}[sinks_below $net 0] }
+      }
+    }
+    return [lmap index [lsort -integer -unique [lmap pin $pins { dict get $order $pin }]] { lindex $walk $index }]
+  }
+
   # Measure the candidates on trial copies, slow, fast and typical. Results are
   # kept for the database, so a second solve of one round measures only new
   # commands.
@@ -218,11 +263,19 @@ namespace eval nsukka_skew {
     variable setup
     variable work
     variable trials
+    variable sinks
     if {![info exists trials] || [dict get $trials odb] ne $odb} {
       set trials [dict create odb $odb arrivals {} measured {} count 0 batches 0]
     }
     set mode [lindex [dict keys [dict get $setup modes]] 0]
     set pins [sink_pins_file $tag]
+    set cut {}
+    dict for {pin sink} $sinks {
+      if {[dict get $sink kind] in {register sram}} { lappend cut [dict get $sink inst] }
+    }
+    variable walk [dict keys $sinks]
+    variable order [dict create]
+    foreach pin $walk { dict set order $pin [dict size $order] }
 
     set fresh {}
     set seen [dict create]
@@ -232,54 +285,60 @@ namespace eval nsukka_skew {
       dict set seen $command 1
       lappend fresh $candidate
     }
+
+    # Write each batch as trial calls with the edit text that the live session would run
     set batches [trial_batches $fresh]
     set keys {}
-    set files {}
+    set requests {}
     foreach batch $batches {
       dict incr trials batches
       set key $tag.b[dict get $trials batches]
       set lines {}
+      set batch_pins {}
       foreach candidate [lsort -command compare_edits $batch] {
         dict incr trials count
-        set prefix nss_x[dict get $trials count]_
-        lassign [edit_text [dict get $candidate command] $prefix] text
-        lappend lines "if \{\[catch \{\n$text\n\} message\]\} \{ emit trial_failed [dict get $candidate id] \$message \}"
-        if {[lindex [dict get $candidate command] 0] in {resize remove}} {
-          lappend lines "estimate_parasitics -placement"
-        }
+        set command [dict get $candidate command]
+        lassign [edit_text $command nss_x[dict get $trials count]_] text created nets
+        lappend lines [list trial [dict get $candidate id] $command $created $nets $text]
+        lappend batch_pins {*}[trial_pins $candidate]
       }
-      set edits [file join $work $key.tcl]
-      write_file $edits [join $lines \n]\n
+      set file [file join $work $key.tcl]
+      write_file $file [join $lines \n]\n
       lappend keys $key $batch
-      lappend files $key $edits
+      lappend requests [dict create key $key file $file pins [lsort -unique $batch_pins]]
     }
 
-    # One session a corner for a share of the batches
-    set shares [expr {max(1, [dict get $setup jobs] / 3)}]
+    # Spread the batches over the sessions that the jobs allow, three corners each
+    set shares [expr {max(1, min([dict get $setup jobs] / 3, ([llength $batches] + 19) / 20))}]
     set size [expr {max(1, ([llength $batches] + $shares - 1) / $shares)}]
     set jobs {}
     for {set share 0} {$share * $size < max(1, [llength $batches])} {incr share} {
-      set part [lrange $files [expr {2 * $share * $size}] [expr {2 * ($share + 1) * $size - 1}]]
+      set part [lrange $requests [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
       foreach corner {slow fast typical} {
-        set name [expr {[llength $part] > 0 ? "[lindex $part 0]" : "$tag.base"}].$corner
-        lappend jobs [dict create corner $corner request \
-          [session_request $name $odb $mode $corner pins $pins batches $part endpoints 0 derate 0.0]]
+        set name [expr {[llength $part] > 0 ? [dict get [lindex $part 0] key] : "$tag.base"}].$corner
+        lappend jobs [dict create corner $corner request [session_request $name $odb $mode $corner \
+          pins $pins batches $part buffer [lindex [dict get $setup buffer_cells] 0] cut [lsort -unique $cut] \
+          endpoints 0 derate 0.0]]
       }
     }
-    log "menu: [llength $candidates] candidates, [llength $fresh] to measure in [llength $batches] trial batches"
+    log "menu: [llength $candidates] candidates, [llength $fresh] to measure in [llength $batches] trial batches, [llength $jobs] sessions"
+    set started [clock milliseconds]
     run_sessions $jobs
 
     set failed [dict create]
     foreach job $jobs {
       set corner [dict get $job corner]
+      set request [dict get $job request]
       set key base
       set current [dict create]
-      foreach line [split [read_file [dict get [dict get $job request] output]] \n] {
+      set written {}
+      foreach line [split [read_file [dict get $request output]] \n] {
         set fields [split $line \t]
         switch [lindex $fields 0] {
           batch {
             if {![dict exists $trials arrivals $key,$corner]} { dict set trials arrivals $key,$corner $current }
             set key [lindex $fields 1]
+            lappend written $key
             set current [dict create]
           }
           arrival {
@@ -287,10 +346,17 @@ namespace eval nsukka_skew {
             dict set current $pin [list $late $early $slew]
           }
           trial_failed { dict set failed [lindex $fields 1] [lindex $fields 2] }
+          note { log "menu: [file tail [dict get $request output]]: [lindex $fields 1]" }
         }
       }
       if {![dict exists $trials arrivals $key,$corner]} { dict set trials arrivals $key,$corner $current }
+      foreach batch [dict get $request batches] {
+        if {[dict get $batch key] ni $written} {
+          fail "timing session [file tail [dict get $request output]] wrote no arrivals for [dict get $batch key]"
+        }
+      }
     }
+    log [format "menu: %d trial batches measured in %.1f s" [llength $batches] [expr {([clock milliseconds] - $started) / 1000.0}]]
     foreach {key batch} $keys {
       foreach candidate $batch {
         set others {}
@@ -307,28 +373,21 @@ namespace eval nsukka_skew {
 
     # Shift at the node and at every sink of the region
     set options {}
+    set unmeasured 0
     foreach candidate $candidates {
       lassign [dict get $trials measured [dict get $candidate command]] key others message
       if {$message ne ""} {
-        log "menu: [dict get $candidate id] [dict get $candidate command] fails on a trial copy: $message"
+        log "menu: [dict get $candidate id] [dict get $candidate command] is unmeasurable: $message"
+        incr unmeasured
         continue
       }
       set option [measure_option $candidate $key $others [dict get $trials arrivals]]
       if {$option ne ""} { lappend options $option }
     }
-    return $options
-  }
-
-  proc read_session_lenient {file} {
-    set arrivals [dict create]
-    foreach line [split [read_file $file] \n] {
-      set fields [split $line \t]
-      if {[lindex $fields 0] eq "arrival"} {
-        lassign $fields - pin clock late early slew
-        dict set arrivals $pin [list $late $early $slew]
-      }
+    if {$unmeasured > 0} {
+      log "menu: $unmeasured candidates are unmeasurable and left out"
     }
-    return $arrivals
+    return $options
   }
 
   proc measure_option {candidate key others arrivals} {
@@ -348,7 +407,7 @@ namespace eval nsukka_skew {
     set shift_fast {}
     set slew 0.0
     set disturbed [dict create]
-    foreach pin [dict keys $sinks] {
+    foreach pin [trial_pins $candidate] {
       set mine [dict exists $own $pin]
       if {!$mine && (![dict exists $region [dict get $sinks $pin net]] || [dict exists $skip $pin])} continue
       set deltas {}
@@ -393,8 +452,9 @@ namespace eval nsukka_skew {
     return [dict merge $candidate [dict create shift_slow $mean_slow shift_fast $mean_fast slew $slew disturbed $disturbed]]
   }
 
-  # Bounds and fast-to-slow ratios of each node from its menu
-  proc node_bounds {options step} {
+  # Bounds and fast-to-slow ratios of each node from its menu, narrowed for
+  # registers on port paths
+  proc node_bounds {options step sessions} {
     variable setup
     variable nodes
     set bounds [dict create]
@@ -423,7 +483,195 @@ namespace eval nsukka_skew {
       set ratios [lsort -real $ratios]
       dict set bounds $id [list $low $high [lindex $ratios 0] [lindex $ratios end]]
     }
+    return [port_bounds $bounds $sessions]
+  }
+
+  # Distance of each register on a port path from its clock's mean arrival,
+  # one row a timing: mode, corner, pin, clock, offset and limit. Offsets
+  # carry no derate, so the limit is divided by the late derate that
+  # signoff's arrivals carry.
+  proc port_offsets {timings registers} {
+    variable setup
+    variable sinks
+    variable limits
+    if {![dict exists $limits macros]} {
+      set macros 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { set macros 1; break }
+      }
+      dict set limits macros $macros
+    }
+    lassign [expr {[dict get $limits macros] ? {0.03 0.5} : {0.02 0.3}}] share least
+    set late [expr {1.0 + [dict get $setup derate]}]
+    set rows {}
+    foreach {mode corner arrivals periods} $timings {
+      set sums [dict create]
+      dict for {pin arrival} $arrivals {
+        if {![dict exists $sinks $pin] || [dict get $sinks $pin kind] ne "register"} continue
+        lassign $arrival clock latency
+        dict incr sums $clock,count
+        dict set sums $clock,sum [expr {([dict exists $sums $clock,sum] ? [dict get $sums $clock,sum] : 0.0) + $latency}]
+      }
+      foreach pin $registers {
+        if {![dict exists $arrivals $pin] || ![dict exists $sinks $pin] || [dict get $sinks $pin kind] ne "register"} continue
+        lassign [dict get $arrivals $pin] clock latency
+        if {![dict exists $sums $clock,count] || ![dict exists $periods $clock]} continue
+        set mean [expr {[dict get $sums $clock,sum] / [dict get $sums $clock,count]}]
+        set limit [dict get $setup port_skew_max]
+        if {$limit eq ""} {
+          set limit [expr {max($share * [dict get $periods $clock], $least)}]
+        }
+        lappend rows [list $mode $corner $pin $clock [expr {$latency - $mean}] [expr {$limit / $late}]]
+      }
+    }
+    return $rows
+  }
+
+  # Timings of every mode at the slow and fast corners, late arrivals, and the
+  # first mode at the typical corner from the menu's base timing
+  proc port_timings {sessions typical} {
+    variable setup
+    variable trials
+    set timings {}
+    set registers [dict create]
+    set first [lindex [dict keys [dict get $setup modes]] 0]
+    set first_periods {}
+    dict for {key session} $sessions {
+      lassign [split $key ,] mode corner
+      set periods [dict create]
+      foreach clock [dict get $session clocks] { dict set periods [lindex $clock 0] [lindex $clock 1] }
+      if {$mode eq $first && $corner eq "slow"} { set first_periods $periods }
+      set arrivals [dict create]
+      dict for {pin arrival} [dict get $session arrivals] {
+        dict set arrivals $pin [lrange $arrival 0 1]
+      }
+      lappend timings $mode $corner $arrivals $periods
+      foreach pin [dict get $session port_registers] { dict set registers $pin 1 }
+    }
+    if {$typical && [info exists trials] && [dict exists $trials arrivals base,typical] && [dict exists $sessions $first,slow]} {
+      set clocks [dict get $sessions $first,slow arrivals]
+      set arrivals [dict create]
+      dict for {pin arrival} [dict get $trials arrivals base,typical] {
+        if {[dict exists $clocks $pin]} {
+          dict set arrivals $pin [list [lindex [dict get $clocks $pin] 0] [lindex $arrival 0]]
+        }
+      }
+      lappend timings $first typical $arrivals $first_periods
+    }
+    return [list $timings [dict keys $registers]]
+  }
+
+  # Bound each node whose registers lie on port paths, so that every such
+  # register stays within signoff's distance of its clock's mean arrival at
+  # every corner. The fast shift is taken at the node's largest ratio, and the
+  # typical one at the slow shift, which it never exceeds. A gate node also
+  # answers for the registers of the groups behind it, which it moves too, and
+  # such a group keeps only the room that its gate's bound leaves.
+  proc port_bounds {bounds sessions} {
+    variable nodes
+    variable port_rooms
+    set port_rooms [dict create]
+    lassign [port_timings $sessions 1] timings registers
+    set owners [dict create]
+    set above [dict create]
+    dict for {id node} $nodes {
+      set gate [expr {[dict get $node gate] ne "" ? [node_of [dict get $node gate]] : "R"}]
+      if {$gate ne "R" && $gate ne $id} { dict set above $id $gate }
+      foreach pin [dict get $node sinks] {
+        dict lappend owners $pin $id
+        if {[dict exists $above $id]} { dict lappend owners $pin $gate }
+      }
+    }
+    set held {}
+    foreach pin $registers {
+      if {[dict exists $owners $pin]} { lappend held $pin }
+    }
+    if {[llength $held] == 0} { return $bounds }
+
+    # Room of each node at every timing of its registers
+    set reasons [dict create]
+    foreach row [port_offsets $timings $held] {
+      lassign $row mode corner pin clock offset limit
+      foreach id [dict get $owners $pin] {
+        set ratio [expr {$corner eq "fast" ? [lindex [dict get $bounds $id] 3] : 1.0}]
+        set up [expr {max(0.0, ($limit - $offset) / $ratio)}]
+        set down [expr {min(0.0, (-$limit - $offset) / $ratio)}]
+        lassign [expr {[dict exists $port_rooms $id] ? [dict get $port_rooms $id] : {-1e9 1e9}}] low high
+        if {$up < $high} {
+          set high $up
+          dict set reasons $id,high "$pin $mode $corner"
+        }
+        if {$down > $low} {
+          set low $down
+          dict set reasons $id,low "$pin $mode $corner"
+        }
+        dict set port_rooms $id [list $low $high]
+      }
+    }
+
+    # Narrow the bounds, gates ahead of the groups behind them
+    foreach pass {gates groups} {
+      dict for {id room} $port_rooms {
+        if {[dict exists $above $id] != ($pass eq "groups")} continue
+        lassign $room room_low room_high
+        if {$pass eq "groups"} {
+          lassign [dict get $bounds [dict get $above $id]] gate_low gate_high
+          set room_low [expr {min(0.0, $room_low - min(0.0, $gate_low))}]
+          set room_high [expr {max(0.0, $room_high - max(0.0, $gate_high))}]
+          dict set port_rooms $id [list $room_low $room_high]
+        }
+        lassign [dict get $bounds $id] low high ratio_low ratio_high
+        dict set bounds $id [list [expr {max($low, $room_low)}] [expr {min($high, $room_high)}] $ratio_low $ratio_high]
+      }
+    }
+    foreach id [lsort -dictionary [dict keys $port_rooms]] {
+      lassign [dict get $bounds $id] low high
+      set by [lsort -unique [concat [expr {[dict exists $reasons $id,low] ? [list [dict get $reasons $id,low]] : {}}] \
+        [expr {[dict exists $reasons $id,high] ? [list [dict get $reasons $id,high]] : {}}]]]
+      log [format "port registers bound %s to \[%.4f, %.4f\] ns (%s)" $id $low $high [join $by {; }]]
+    }
     return $bounds
+  }
+
+  # Drop the options that move another node's registers on port paths out
+  # of that node's room
+  proc port_disturbances {options} {
+    variable port_rooms
+    set kept {}
+    foreach option $options {
+      set past ""
+      dict for {other shift} [dict get $option disturbed] {
+        if {![dict exists $port_rooms $other]} continue
+        lassign [dict get $port_rooms $other] low high
+        set slow [lindex $shift 0]
+        if {$slow > $high + 1e-6 || $slow < $low - 1e-6} {
+          set past $other
+          break
+        }
+      }
+      if {$past ne ""} {
+        log "menu: [dict get $option id] drops, it moves the port registers of $past past their room"
+        continue
+      }
+      lappend kept $option
+    }
+    return $kept
+  }
+
+  # Log the worst port register after the step, R included
+  proc log_port_registers {sessions} {
+    lassign [port_timings $sessions 0] timings registers
+    set worst {}
+    set over 0
+    foreach row [port_offsets $timings $registers] {
+      lassign $row mode corner pin clock offset limit
+      if {abs($offset) > $limit + 1e-6} { incr over }
+      if {$worst eq "" || abs($offset) - $limit > abs([lindex $worst 4]) - [lindex $worst 5]} { set worst $row }
+    }
+    if {$worst eq ""} return
+    lassign $worst mode corner pin clock offset limit
+    log [format "port registers: %d beyond the limit; worst %s %s %s, %.4f ns from the mean of %s against %.4f ns" \
+      $over $pin $mode $corner $offset $clock $limit]
   }
 
   # Write menu.tsv

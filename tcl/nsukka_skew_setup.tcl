@@ -9,13 +9,14 @@ namespace eval nsukka_skew {
     derate 0.05 \
     latency_max {} \
     spread_max {} \
-    window 0.3 \
-    setup_guard 0.02 \
+    window {} \
+    setup_guard 0.05 \
     shift_cost 0.01 \
     edit_cost 0.002 \
-    hold_weight 10.0 \
-    hold_room_max 0.1 \
-    trim_max_shift 0.05 \
+    hold_weight {} \
+    hold_room_max 0.28 \
+    trim_max_shift 0.15 \
+    port_skew_max {} \
     dont_touch {} \
     engine {} \
     openroad {} \
@@ -26,7 +27,7 @@ namespace eval nsukka_skew {
     clock_mux_cells {sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}} \
     fanout_max 8 \
     slew_max 0.150 \
-    tolerance 0.005 \
+    tolerance {} \
     endpoint_paths 8 \
     move_candidates 4 \
     routing_layers {Metal2 Metal5} \
@@ -82,6 +83,9 @@ namespace eval nsukka_skew {
       dict set setup openroad [info nameofexecutable]
     }
     check_setup $setup $file
+    if {[dict get $setup tolerance] eq ""} {
+      dict set setup tolerance [expr {[dict get $setup setup_guard] / 10.0}]
+    }
     return $setup
   }
 
@@ -138,13 +142,18 @@ namespace eval nsukka_skew {
     }
 
     # Numbers
-    foreach key {derate window setup_guard shift_cost edit_cost hold_weight hold_room_max trim_max_shift
-                 slew_max tolerance routing_adjustment} {
+    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift slew_max routing_adjustment} {
       if {![string is double -strict [dict get $setup $key]] || [dict get $setup $key] < 0} {
         fail "setup file $file: $key must be a number of at least 0"
       }
     }
-    foreach key {latency_max spread_max} {
+    foreach key {window tolerance} {
+      set value [dict get $setup $key]
+      if {$value ne "" && (![string is double -strict $value] || $value < 0)} {
+        fail "setup file $file: $key must be empty or a number of at least 0"
+      }
+    }
+    foreach key {latency_max spread_max hold_weight port_skew_max} {
       set value [dict get $setup $key]
       if {$value ne "" && (![string is double -strict $value] || $value <= 0)} {
         fail "setup file $file: $key must be empty or a positive number"

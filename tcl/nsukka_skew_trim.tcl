@@ -82,6 +82,7 @@ namespace eval nsukka_skew {
       fail "no clock reaches a register from an input port"
     }
     log "clock ports [join $ports {, }], [dict size $sinks] sinks"
+    step_limits trim $odb
 
     # Parasitics from the setup or from a fresh extraction
     set given [dict create]
@@ -117,89 +118,103 @@ namespace eval nsukka_skew {
     set final [dict get $result sessions]
     set final_timing $before
     set kept 0
+
+    # Write the edits for the ECO session. A run without edits still routes,
+    # so that it carries the same routing noise as one with edits.
+    set options [dict create]
+    foreach option [dict get $result options] { dict set options [dict get $option id] $option }
+    set texts {}
+    set cells {}
+    set nets {}
+    set applied [dict create]
     if {$no_edits} {
-      log "t1: [dict size $choices] edits chosen, none applied (-no_edits)"
+      log "t1: [dict size $choices] edits chosen, none applied (-no_edits); ECO route without edits"
+      set choices {}
     } elseif {[dict size $choices] == 0} {
-      log "t1: the engine chooses no edit"
-    } else {
-
-      # Write the edits for the ECO session
-      set options [dict create]
-      foreach option [dict get $result options] { dict set options [dict get $option id] $option }
-      set texts {}
-      set cells {}
-      set nets {}
-      set applied [dict create]
-      set ordered {}
-      dict for {node choice} $choices {
-        lappend ordered [list [edit_rank [lindex $choice 3]] $node $choice]
+      log "t1: the engine chooses no edit; ECO route without edits"
+    }
+    set ordered {}
+    dict for {node choice} $choices {
+      lappend ordered [list [edit_rank [lindex $choice 3]] $node $choice]
+    }
+    foreach entry [lsort -integer -index 0 $ordered] {
+      lassign $entry - node choice
+      lassign $choice option_id shift_slow shift_fast command
+      if {![dict exists $options $option_id]} {
+        fail "schedule chooses $option_id, which the menu does not hold"
       }
-      foreach entry [lsort -integer -index 0 $ordered] {
-        lassign $entry - node choice
-        lassign $choice option_id shift_slow shift_fast command
-        if {![dict exists $options $option_id]} {
-          fail "schedule chooses $option_id, which the menu does not hold"
-        }
-        lassign [edit_text $command nss_t_${node}_] text created touched
-        lappend texts $text
-        lappend cells {*}$created
-        if {[lindex $command 0] eq "resize"} { lappend cells [lindex $command 1] }
-        lappend nets {*}$touched
-        dict set applied $node [dict get $options $option_id]
+      lassign [edit_text $command nss_t_${node}_] text created touched
+      if {[lindex $command 0] in {resize remove}} {
+        append text \n[estimate_line]
       }
-      set edits [file join $work trim.edits.tcl]
-      write_file $edits [join $texts \n]\n
-      set trimmed [file join $work trim.odb]
-      set placement [file join $work trim.placement.tcl]
-      set spef [file join $work trim.spef]
-      set scales [dict create]
-      foreach corner {slow fast} {
-        set role [expr {[dict exists $setup corners $corner rc] ? [dict get $setup corners $corner rc] : ($corner eq "slow" ? "max" : "min")}]
-        dict set scales $corner [dict get $setup rc_scale $role]
-      }
-      timed route {run_tool_script eco nsukka_skew_eco.tcl [dict create package $home \
-        liberty [dict get $setup corners slow liberty] odb $odb edits $edits cells $cells nets [lsort -unique $nets] \
-        placement $placement output $trimmed spef $spef scales $scales rules [dict get $setup rc_rules] \
-        rc_script [dict get $setup rc_script] routing_layers [dict get $setup routing_layers] \
-        routing_adjustment [dict get $setup routing_adjustment] droute_iterations 20]}
+      lappend texts $text
+      lappend cells {*}$created
+      if {[lindex $command 0] eq "resize"} { lappend cells [lindex $command 1] }
+      lappend nets {*}$touched
+      dict set applied $node [dict get $options $option_id]
+    }
+    set edits [file join $work trim.edits.tcl]
+    write_file $edits [join $texts \n]\n
+    set trimmed [file join $work trim.odb]
+    set placement [file join $work trim.placement.tcl]
+    set spef [file join $work trim.spef]
+    set scales [dict create]
+    foreach corner {slow fast} {
+      set role [expr {[dict exists $setup corners $corner rc] ? [dict get $setup corners $corner rc] : ($corner eq "slow" ? "max" : "min")}]
+      dict set scales $corner [dict get $setup rc_scale $role]
+    }
+    timed route {run_tool_script eco nsukka_skew_eco.tcl [dict create package $home \
+      liberty [dict get $setup corners slow liberty] odb $odb edits $edits cells $cells nets [lsort -unique $nets] \
+      placement $placement output $trimmed spef $spef scales $scales rules [dict get $setup rc_rules] \
+      rc_script [dict get $setup rc_script] routing_layers [dict get $setup routing_layers] \
+      routing_adjustment [dict get $setup routing_adjustment] droute_iterations 20]}
 
-      set violations [string trim [read_file $trimmed.violations]]
-      log "trim: detailed routing leaves $violations violations"
+    set violations [string trim [read_file $trimmed.violations]]
+    log "trim: detailed routing leaves $violations violations"
 
-      # Re-time the routed copy at both corners and keep it only if it is better
-      set after_parasitics [dict create slow [list spef $spef.slow] fast [list spef $spef.fast] \
-        typical [list estimate [dict get $setup rc_script]]]
-      set after_sessions [timed measure {export_timing trimmed $trimmed $after_parasitics}]
-      set paths {}
-      dict for {key session} $after_sessions { lappend paths {*}[dict get $session paths] }
-      set after [build_terms $paths trim]
-      set worst_hold_before [worst_hold $before]
-      set worst_hold_after [worst_hold $after]
-      log [format "trim: setup WNS %.4f -> %.4f ns, TNS %.4f -> %.4f ns, hold failures %d -> %d, worst hold %.4f -> %.4f ns" \
-        [dict get $before wns] [dict get $after wns] [dict get $before tns] [dict get $after tns] \
-        [dict get $before hold_failing] [dict get $after hold_failing] $worst_hold_before $worst_hold_after]
-      set noise 0.001
-      if {$violations == 0 && [dict get $after tns] >= [dict get $before tns] - $noise && [dict get $after wns] >= [dict get $before wns] - $noise
-          && [dict get $after hold_failing] <= [dict get $before hold_failing] && $worst_hold_after >= min(0.0, $worst_hold_before) - $noise} {
-        set kept 1
-        lappend change "" {*}$texts "# legal places" [read_file $placement]
-        file copy -force $trimmed [file join $out trim.odb]
-        file copy -force $spef.slow [file join $out slow.spef]
-        file copy -force $spef.fast [file join $out fast.spef]
-        set final $after_sessions
-        set final_timing $after
-        variable final_sessions $after_sessions
-        lset history 0 [dict merge [lindex $history 0] [dict create applied $applied]]
-        log "trim: kept, [dict size $applied] edits in trim.odb"
+    # Re-time the routed copy at both corners and keep it only if it is not worse
+    set after_parasitics [dict create slow [list spef $spef.slow] fast [list spef $spef.fast] \
+      typical [list estimate [dict get $setup rc_script]]]
+    set after_sessions [timed measure {export_timing trimmed $trimmed $after_parasitics}]
+    set paths {}
+    dict for {key session} $after_sessions { lappend paths {*}[dict get $session paths] }
+    set after [build_terms $paths trim]
+    set worst_hold_before [worst_hold $before]
+    set worst_hold_after [worst_hold $after]
+    log [format "trim: setup WNS %.4f -> %.4f ns, TNS %.4f -> %.4f ns, hold failures %d -> %d, worst hold %.4f -> %.4f ns" \
+      [dict get $before wns] [dict get $after wns] [dict get $before tns] [dict get $after tns] \
+      [dict get $before hold_failing] [dict get $after hold_failing] $worst_hold_before $worst_hold_after]
+    set noise 0.001
+    set finish [read_file $placement]
+    if {$violations == 0 && [dict get $after tns] >= [dict get $before tns] - $noise && [dict get $after wns] >= [dict get $before wns] - $noise
+        && [dict get $after hold_failing] <= [dict get $before hold_failing] && $worst_hold_after >= min(0.0, $worst_hold_before) - $noise} {
+      set kept 1
+      if {[llength $texts] > 0} {
+        lappend change "" {*}$texts "# legal places" [string trimright $finish \n]
       } else {
-        lappend change "" "# The trim made the measured figures worse and was rolled back."
-        write_file [file join $out change.rejected.tcl] [join [concat [change_header trim] $texts [list [read_file $placement]]] \n]\n
+        lappend change "" "# ECO route without edits; trim.odb holds the rerouted block"
+      }
+      file copy -force $trimmed [file join $out trim.odb]
+      file copy -force $spef.slow [file join $out slow.spef]
+      file copy -force $spef.fast [file join $out fast.spef]
+      set final $after_sessions
+      set final_timing $after
+      variable final_sessions $after_sessions
+      lset history 0 [dict merge [lindex $history 0] [dict create applied $applied]]
+      log "trim: kept, [dict size $applied] edits in trim.odb"
+    } else {
+      lappend change "" "# The trim made the measured figures worse and was rolled back."
+      if {[llength $texts] > 0} {
+        write_file [file join $out change.rejected.tcl] [join [concat [change_header trim] $texts [list [string trimright $finish \n]]] \n]\n
         log "trim: rolled back, the edits are kept in change.rejected.tcl"
+      } else {
+        log "trim: rolled back, the rerouted block without edits is dropped"
       }
     }
 
     write_file [file join $out change.tcl] [join $change \n]\n
     timed report {
+      log_port_registers $final
       write_arrivals [file join $out arrivals.csv] $history $result $final
       write_reasons [file join $out reasons.rpt] trim $history $result $before $final_timing {}
     }

@@ -257,6 +257,10 @@ void readGraph(const std::string& path, Problem& problem) {
       problem.termIndex[term.id] = static_cast<int>(problem.terms.size());
       problem.terms.push_back(term);
       pending.push_back({f[5], f[7]});
+    } else if (type == "port") {
+      if (f.size() != 2) return reader.fail(line, "port record needs 2 fields, found " + std::to_string(f.size()));
+      if (f[1].empty()) return reader.fail(line, "empty port NAME");
+      if (!problem.ports.insert(f[1]).second) reader.fail(line, "duplicate port '" + f[1] + "'");
     } else {
       reader.fail(line, "unknown record type '" + type + "'");
     }
@@ -283,6 +287,18 @@ void readGraph(const std::string& path, Problem& problem) {
     reader.failFile("no reference node (exactly one node with ID R and KIND ref is needed)");
   else
     problem.ref = ref->second;
+
+  // A port belongs to R
+  if (problem.ref >= 0) {
+    for (const Term& term : problem.terms) {
+      if (term.launch >= 0 && term.launch != problem.ref && problem.ports.count(term.launchPoint))
+        reader.fail(term.line, "term " + term.id + ": LAUNCH_POINT '" + term.launchPoint +
+                                   "' is a port, so LAUNCH_NODE must be R");
+      if (term.capture >= 0 && term.capture != problem.ref && problem.ports.count(term.capturePoint))
+        reader.fail(term.line, "term " + term.id + ": CAPTURE_POINT '" + term.capturePoint +
+                                   "' is a port, so CAPTURE_NODE must be R");
+    }
+  }
   if (problem.ref >= 0) {
     for (const Term& term : problem.terms) {
       if (!term.folded() || term.launch < 0 || term.capture < 0) continue;

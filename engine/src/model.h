@@ -2,6 +2,7 @@
 #pragma once
 
 #include <map>
+#include <set>
 #include <stdexcept>
 #include <string>
 #include <vector>
@@ -9,6 +10,9 @@
 namespace skew {
 
 class Log;
+
+// Name of the one point that stands for every port; names never hold a tab
+inline const std::string kPortPoint = "\tport";
 
 enum class Check { Setup, Hold, GatingSetup, GatingHold, FoldedSetup, FoldedHold };
 
@@ -115,6 +119,9 @@ struct Problem {
   std::vector<Term> terms;
   std::map<std::string, int> termIndex;
   std::vector<Pin> pins;
+  // Top-level ports among the term points. Their timing is set outside the
+  // block, so every port is one fixed point of R.
+  std::set<std::string> ports;
   // Terms of one check kind between the same two nodes share their shift
   // coefficients, so only the least slack of a group can bind a row
   std::vector<std::vector<int>> groups;
@@ -125,6 +132,9 @@ struct Problem {
 
   // Fixed nodes never move: the reference node and dont-touch nodes
   bool fixedNode(int node) const { return node == ref || nodes[node].dontTouch; }
+  // Point of R by which a proof enters or leaves, with all ports as one
+  std::string pointOf(const std::string& point) const { return ports.count(point) ? kPortPoint : point; }
+  bool isPortPoint(const std::string& point) const { return point == kPortPoint; }
   double setupFloor(const Term& term) const;
   double holdFloor(const Term& term) const;
   double hardFloor(const Term& term) const {

@@ -58,8 +58,10 @@ class System {
     if (strict) {
       for (const Term& term : problem.terms) {
         if (term.constant()) continue;
-        if (term.launch == problem.ref) points_.emplace(term.launchPoint, static_cast<int>(points_.size()));
-        if (term.capture == problem.ref) points_.emplace(term.capturePoint, static_cast<int>(points_.size()));
+        if (term.launch == problem.ref)
+          points_.emplace(problem.pointOf(term.launchPoint), static_cast<int>(points_.size()));
+        if (term.capture == problem.ref)
+          points_.emplace(problem.pointOf(term.capturePoint), static_cast<int>(points_.size()));
       }
     }
     xhat_.assign(n, 0.0);
@@ -211,7 +213,7 @@ class System {
   // Variable of a term end: its node, or in the strict system its R point
   int variableOf(int node, const std::string& point) const {
     if (!strict_ || node != problem_.ref) return node;
-    return static_cast<int>(problem_.nodes.size()) + 2 + points_.at(point);
+    return static_cast<int>(problem_.nodes.size()) + 2 + points_.at(problem_.pointOf(point));
   }
 
   double shiftOf(int variable) const {
@@ -719,11 +721,11 @@ class Reasoner {
       // A setup constraint runs from capture to launch and a hold
       // constraint from launch to capture, which sets where R is entered
       if (term.setup()) {
-        if (term.launch == problem_.ref) entries.insert(term.launchPoint);
-        if (term.capture == problem_.ref) exits.insert(term.capturePoint);
+        if (term.launch == problem_.ref) entries.insert(problem_.pointOf(term.launchPoint));
+        if (term.capture == problem_.ref) exits.insert(problem_.pointOf(term.capturePoint));
       } else {
-        if (term.capture == problem_.ref) entries.insert(term.capturePoint);
-        if (term.launch == problem_.ref) exits.insert(term.launchPoint);
+        if (term.capture == problem_.ref) entries.insert(problem_.pointOf(term.capturePoint));
+        if (term.launch == problem_.ref) exits.insert(problem_.pointOf(term.launchPoint));
       }
 
       // Track the weight left on dont-touch nodes
@@ -788,9 +790,10 @@ class Reasoner {
     dontTouch.erase(std::unique(dontTouch.begin(), dontTouch.end()), dontTouch.end());
     for (int k : dontTouch) details.push_back("dont_touch node=" + problem_.nodes[k].id);
 
-    // Apply the same-point rule at R. A certificate closed by a cap or a
-    // dont-touch bound may cross R once, since those bounds refer to the
-    // clock root and not to a register.
+    // Apply the same-point rule at R, with every port as one point. A
+    // certificate closed by a cap or a dont-touch bound may cross R once,
+    // since those bounds refer to the clock root and not to a register. The
+    // registers in which the two sets differ are promoted, never a port.
     const bool bounded = latency || spread || !dontTouch.empty();
     std::vector<std::string> mismatch;
     if (!bounded || (!entries.empty() && !exits.empty()))
@@ -798,7 +801,8 @@ class Reasoner {
                                     std::back_inserter(mismatch));
     if (!mismatch.empty()) {
       outcome.status = Outcome::Promote;
-      outcome.promote = mismatch;
+      for (const std::string& point : mismatch)
+        if (!problem_.isPortPoint(point)) outcome.promote.push_back(point);
       return outcome;
     }
 
@@ -954,6 +958,7 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
   // Try the worst few failing terms for a proof
   int foldedTerm = -1;
   bool conflictWithoutProof = false;
+  bool portOnly = false;
   const std::size_t tries = std::min<std::size_t>(failing.size(), 3);
   for (std::size_t t = 0; t < tries; ++t) {
     if (problem.terms[failing[t]].constant()) {
@@ -977,6 +982,7 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
         return candidate;
       case Outcome::Promote:
         candidate.promote.insert(candidate.promote.end(), outcome.promote.begin(), outcome.promote.end());
+        if (outcome.promote.empty()) portOnly = true;
         break;
       case Outcome::Folded:
         foldedTerm = outcome.foldedTerm;
@@ -995,6 +1001,7 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
   if (foldedTerm >= 0)
     return shortfall("limit runs through folded term " + problem.terms[foldedTerm].id +
                      ", which no timer path confirms;");
+  if (portOnly) return shortfall("conflict passes R between a port and a register;");
   if (conflictWithoutProof) return shortfall("conflict does not stand with the most favourable ratio;");
   if (!pin.setup && !problem.params.trim()) return shortfall("hold left to the stock repair;");
   return shortfall("");

@@ -63,3 +63,39 @@ proc tsv_records {file type} {
   }
   return $result
 }
+
+# Give the block supply nets and the global connection rules that a block with a power grid holds
+proc add_supplies {} {
+  set block [ord::get_db_block]
+  foreach {name type} {VDD POWER VSS GROUND} {
+    if {[$block findNet $name] eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSpecial
+      $net setSigType $type
+    }
+  }
+  foreach {net pattern kind} {VDD ^VDD$ -power VSS ^VSS$ -ground VDD ^VDD!$ -power VDD ^VDDARRAY!$ -power VSS ^VSS!$ -ground} {
+    add_global_connection -net $net -pin_pattern $pattern $kind
+  }
+  global_connect
+}
+
+# Supply pins of the block's instances that no net reaches
+proc unconnected_supply_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Parameters of a graph as a dict
+proc graph_params {file} {
+  set result [dict create]
+  foreach record [tsv_records $file param] { dict set result [lindex $record 1] [lindex $record 2] }
+  return $result
+}

@@ -1,10 +1,11 @@
 #!/usr/bin/env tclsh
 # Stand-in scheduling engine for package tests
 
-# It reads graph.tsv and menu.tsv as the engine does and chooses options by
-# greedy descent on the pin sum, keeping hold, the WNS floor and the latency
-# cap. It certifies nothing; every pin left failing gets a shortfall or
-# unscheduled reason. NSUKKA_SKEW_STUB_PROMOTE names a register to promote,
+# It reads graph.tsv and menu.tsv as the engine does, drops the options that
+# the engine drops for fanout, slew or a shift outside the node's bounds, and
+# chooses options by greedy descent on the pin sum, keeping hold, the WNS
+# floor and the latency cap. It certifies nothing; every pin left failing
+# gets a shortfall or unscheduled reason. NSUKKA_SKEW_STUB_PROMOTE names a register to promote,
 # and NSUKKA_SKEW_STUB_REJECT makes it reject its input.
 
 proc usage {} {
@@ -40,6 +41,7 @@ proc lines_of {file name} {
 # Read the graph
 set nodes {}
 set terms {}
+set ports {}
 foreach line [lines_of $option_value(--graph) nsukka-skew-graph] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set fields [split $line \t]
@@ -49,8 +51,10 @@ foreach line [lines_of $option_value(--graph) nsukka-skew-graph] {
       lassign $fields - id kind name slow fast low high ratio_low ratio_high dont_touch signature
       lappend nodes $id
       set latency($id) $slow
+      set bound($id) [list $low $high]
     }
     term { lappend terms [lrange $fields 1 end] }
+    port { lappend ports [lindex $fields 1] }
     default { puts stderr "stub engine: unknown graph record [lindex $fields 0]"; exit 1 }
   }
 }
@@ -64,6 +68,8 @@ foreach line [lines_of $option_value(--menu) nsukka-skew-menu] {
     option {
       lassign $fields - id node edit slow fast fanout slew area command
       if {$fanout > 8 || $slew > 0.150} continue
+      lassign $bound($node) low high
+      if {$slow < $low - 1e-9 || $slow > $high + 1e-9} continue
       set option($id) [list $node $slow $fast $command]
       lappend options_of($node) $id
     }

@@ -12,5 +12,5 @@ lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check null_leaves_design [expr {[llength $extra] == 0 && [llength $missing] == 0}] "[lrange $extra 0 2]"
 check null_schedule_written [file exists [file join $out schedule.tsv]]
 set change [slurp [file join $out change.tcl]]
-check null_change_list_empty [expr {![regexp -line {^[^#\s]} $change]}]
+check null_change_list_without_edits [expr {![regexp -line {^(insert_buffer|replace_cell|remove_buffers|odb::dbInst_create|global_connect)|\] (dis)?connect} $change]}]
 check null_engine_chose [expr {[llength [tsv_records [file join $out schedule.tsv] choice]] > 0}]

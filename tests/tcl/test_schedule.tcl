@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $tests_dir load_small.tcl]
+add_supplies
 set out [file join $scratch schedule]
 file delete -force $out
 set setup_file [expr {[info exists ::env(NSUKKA_SKEW_SETUP)] ? $::env(NSUKKA_SKEW_SETUP) : [file join $tests_dir stub_setup.tcl]}]
@@ -53,3 +54,78 @@ set report [split [slurp [file join $out reasons.rpt]] \n]
 set endpoints [llength [lsearch -all -regexp $report {^\S+ \S+ \S+ slack }]]
 set reasons [llength [lsearch -all -regexp $report {^  reason }]]
 check every_failure_has_reason [expr {$endpoints == $reasons}] "$endpoints endpoints, $reasons reasons"
+
+# Supply pins of new cells are connected, in the session and in the change list
+set open_pins [unconnected_supply_pins]
+check supply_pins_connected [expr {[llength $open_pins] == 0}] "[llength $open_pins] open: [lrange $open_pins 0 3]"
+check change_connects_supplies [regexp -line {^global_connect$} $change]
+
+# Defaults as the user guide derives them, from the first graph
+set period 1e9
+foreach clock [all_clocks] {
+  set clock_period [get_property $clock period]
+  if {$clock_period > 0} { set period [expr {min($period, $clock_period)}] }
+}
+set shift [expr {0.105 * $period}]
+set first [file join $out work r1.graph.tsv]
+set params [graph_params $first]
+check default_window [expr {abs([dict get $params window] - (1.05 * $shift + 0.05)) < 2e-4}] \
+  "window [dict get $params window] for P = $period"
+check default_setup_guard [expr {[dict get $params setup_guard] == 0.05}] "setup_guard [dict get $params setup_guard]"
+set latencies {}
+set scheduled {}
+foreach node [tsv_records $first node] {
+  lappend latencies [lindex $node 4]
+  if {[lindex $node 1] ne "R"} { lappend scheduled [lindex $node 4] }
+}
+set latency_cap [expr {[tcl::mathfunc::max {*}$latencies] + $shift}]
+set spread_cap [expr {[tcl::mathfunc::max {*}$scheduled] - [tcl::mathfunc::min {*}$scheduled] + $shift}]
+check default_caps [expr {abs([dict get $params latency_max] - $latency_cap) < 2e-4 && abs([dict get $params spread_max] - $spread_cap) < 2e-4}] \
+  "latency_max [dict get $params latency_max] against $latency_cap, spread_max [dict get $params spread_max] against $spread_cap"
+set kept [odb::dbDoubleProperty_find [ord::get_db_block] nsukka_skew_latency_max]
+check caps_kept_in_block [expr {$kept ne "NULL" && abs([$kept getValue] - [dict get $params latency_max]) < 2e-4}]
+
+# Hold weight and hold room
+set setup_slack [dict create]
+foreach term [tsv_records $first term] {
+  lassign $term - id kind mode pin - - - - slack
+  if {$kind in {setup gating_setup}} {
+    set key $mode,$pin
+    if {![dict exists $setup_slack $key] || $slack < [dict get $setup_slack $key]} { dict set setup_slack $key $slack }
+  }
+}
+check default_hold_weight [expr {abs([dict get $params hold_weight] - 2.5 * [dict size $setup_slack]) < 1e-3}] \
+  "hold_weight [dict get $params hold_weight] for [dict size $setup_slack] setup pins"
+set share [expr {0.95 * 0.46 / 1.05}]
+set least [expr {min(0.28, $share * ([dict get $params window] - 0.05))}]
+set checked 0
+set wrong {}
+foreach term [tsv_records $first term] {
+  lassign $term - id kind mode pin - - - - slack room
+  if {$kind ni {hold gating_hold}} continue
+  incr checked
+  if {[dict exists $setup_slack $mode,$pin]} {
+    set expected [expr {min(0.28, max(0.0, $share * ([dict get $setup_slack $mode,$pin] - 0.05)))}]
+    if {abs($room - $expected) > 2e-4} { lappend wrong "$id $room against $expected" }
+  } elseif {$room < $least - 2e-4 || $room > 0.28 + 1e-6} {
+    lappend wrong "$id $room outside \[$least, 0.28\]"
+  }
+}
+check default_hold_room [expr {$checked > 0 && [llength $wrong] == 0}] "$checked hold terms, wrong: [lrange $wrong 0 3]"
+
+# A port record for every port among the term points, and for nothing else
+set block [ord::get_db_block]
+set ports [dict create]
+foreach record [tsv_records $first port] { dict set ports [lindex $record 1] 1 }
+set missing {}
+foreach term [tsv_records $first term] {
+  foreach point [list [lindex $term 6] [lindex $term 8]] {
+    if {[$block findBTerm $point] ne "NULL" && ![dict exists $ports $point]} { lappend missing $point }
+  }
+}
+set extra {}
+foreach port [dict keys $ports] {
+  if {[$block findBTerm $port] eq "NULL"} { lappend extra $port }
+}
+check port_records [expr {[dict size $ports] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] \
+  "[dict size $ports] records, missing [lrange [lsort -unique $missing] 0 3], not ports [lrange $extra 0 3]"

@@ -7,6 +7,11 @@ source [file join $tests_dir load_small.tcl]
 set out [file join $scratch trim]
 file delete -force $out
 
+# Keep caps in the block as a schedule step would
+set block [ord::get_db_block]
+odb::dbDoubleProperty_create $block nsukka_skew_latency_max 9.5
+odb::dbDoubleProperty_create $block nsukka_skew_spread_max 8.5
+
 set before [design_fingerprint]
 set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $out} kept]
 check trim_runs [expr {$code == 0}] $kept
@@ -24,9 +29,34 @@ if {$code == 0 && $kept == 1} {
 }
 set wide 0
 foreach option [tsv_records [file join $out menu.tsv] option] {
-  if {abs([lindex $option 4]) > 0.05} { incr wide }
+  if {abs([lindex $option 4]) > 0.15} { incr wide }
 }
-check trim_shift_bound [expr {$wide == 0}] "$wide options past 0.05 ns"
+check trim_shift_bound [expr {$wide == 0}] "$wide options past 0.15 ns"
+
+# Defaults of the trim step: the kept caps, a window of 1.05 times the bound, hold above setup
+set params [graph_params [file join $out graph.tsv]]
+check trim_reuses_caps [expr {[dict get $params latency_max] == 9.5 && [dict get $params spread_max] == 8.5}] \
+  "latency_max [dict get $params latency_max], spread_max [dict get $params spread_max]"
+check trim_window [expr {abs([dict get $params window] - 1.05 * 0.15) < 1e-4}] "window [dict get $params window]"
+set setup_pins [dict create]
+foreach term [tsv_records [file join $out graph.tsv] term] {
+  if {[lindex $term 2] in {setup gating_setup}} { dict set setup_pins [lindex $term 3],[lindex $term 4] 1 }
+}
+check trim_hold_weight [expr {abs([dict get $params hold_weight] - 2.5 * max(1, [dict size $setup_pins])) < 1e-3}] \
+  "hold_weight [dict get $params hold_weight] for [dict size $setup_pins] setup pins"
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
 check trim_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
+
+# A null trim routes, extracts and decides like a real one
+set null_out [file join $scratch trim_null]
+file delete -force $null_out
+set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $null_out -no_edits} kept]
+check trim_null_runs [expr {$code == 0}] $kept
+set log [slurp [file join $null_out nsukka_skew.log]]
+check trim_null_routes [expr {[regexp {ECO route without edits} $log] && [regexp {trim: detailed routing leaves} $log]
+  && [regexp {trim: (kept|rolled back)} $log]}]
+check trim_null_without_edits [expr {![regexp -line {^(insert_buffer|replace_cell|remove_buffers|odb::dbInst_create)|\] (dis)?connect} \
+  [slurp [file join $null_out change.tcl]]]}]
+lassign [fingerprint_difference [design_fingerprint] $before] extra missing
+check trim_null_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]

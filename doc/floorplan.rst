@@ -1,0 +1,216 @@
+Floorplan and flow of the core blocks
+=====================================
+
+Both test blocks, ``core`` and ``core_small``, go through the same ORFS flow
+on ihp-sg13g2. The SRAMs sit in rows along the top and bottom edges of the
+core with their pins facing the logic, the ports sit on the left and right
+edges, and the standard cells fill the band between the SRAM rows. This guide
+derives the sizes, describes the settings that differ from the platform's, and
+shows you how to run the flow.
+
+Floorplan
+---------
+
+Every kit SRAM has all its signal pins on its bottom edge and its supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) running upright on Metal4.
+
+==================================  ===========  ===========  =====  =====
+Macro                               Width (um)   Height (um)  core   small
+==================================  ===========  ===========  =====  =====
+RM_IHPSG13_1P_256x32_c2_bm_bist     416.64       118.78       9      4
+RM_IHPSG13_1P_256x16_c2_bm_bist     236.80       118.78       1      0
+==================================  ===========  ===========  =====  =====
+
+A row at the top edge is placed R0 and a row at the bottom edge MX, so the
+pins of both face the core's centre. The SRAMs of one row stand in columns
+426.64 um apart (the widest SRAM and a gap of 10 um). Every SRAM keeps a halo
+of 40 um, and the rows under a SRAM and its halo are cut, so the gap between
+two SRAMs of a row holds no rail that the grid cannot reach. The nine 256x32
+arrays alone are 3.75 mm long, which is about the whole usable edge of a core
+sized for the logic, so the full core needs a second row inside each edge
+row. A second row stands 80 um (two halos) inside its edge row, and its
+SRAMs take the outer columns only. The middle column of each edge row then
+faces the logic directly, and the outer SRAMs of the edge row route their
+pins along the channel to the middle.
+
+=======  ===========================================  ==============================================
+Row      core                                         core_small
+=======  ===========================================  ==============================================
+top      instruction cache: way 0 data, way 0 tags,   instruction cache: way 0 data, way 0 tags
+         way 1 data
+top 2    instruction cache way 1 tags, -, branch       (none)
+         target buffer targets
+bottom 2 data cache way 1 tags, -, branch target       (none)
+         buffer partial tags
+bottom   data cache: way 0 data, way 0 tags,          data cache: way 0 data, way 0 tags
+         way 1 data
+=======  ===========================================  ==============================================
+
+``SKEW_MACRO_ROWS`` in each block's ``config.mk`` gives this plan, and
+``flow/common/macro_place.tcl`` places it. The script stops if an SRAM of the
+design is in no row, or a named instance does not exist.
+
+Core size
+~~~~~~~~~
+
+Three columns span 1269.92 um, so the full core is 1300.32 um wide (2709
+sites of 0.48 um). Its height follows from the standard-cell area.
+Synthesis gives 18,600 cells and 268,000 um² once the ABC buffers are removed,
+and the tie cells that the flow adds for the SRAMs' test inputs bring about
+10,000 um² more. The clock tree, hold padding and timing repair are expected
+to add about a quarter, to 350,000 um², which needs 535,000 um² of rows at
+65% utilization. The SRAMs with their halos and channels block about
+770,000 um², and a first run with a core 1001.70 um high reached 70% after
+repair, so the core is 1043.28 um high (276 rows of 3.78 um). The die
+adds 17.76 um at the sides and 18.90 um at the top and bottom for the supply
+rings.
+
+The reduced core has four SRAMs in two columns (843.28 um), and a core of
+859.68 um by 646.38 um. Its 7,700 cells take 128,000 um² after synthesis,
+and the rows offer 275,000 um².
+
+=============  ======================  ======================
+Figure         core                    core_small
+=============  ======================  ======================
+die (um)       1335.84 x 1081.08       895.20 x 684.18
+core (um)      1300.32 x 1043.28       859.68 x 646.38
+SRAM area      0.474 mm²               0.198 mm²
+row area       0.533 mm²               0.275 mm²
+=============  ======================  ======================
+
+Ports
+~~~~~
+
+The SRAM rows cover the top and bottom edges, so the 111 ports are placed on
+the left and right edges only (``PLACE_PINS_ARGS``). Each of those edges is
+1043.28 um long and offers about 2,480 Metal3 tracks, far more than the ports
+need, so the pin placer can put each port next to its logic.
+
+Power grid
+~~~~~~~~~~
+
+The platform's grid (Metal1 rails, TopMetal1 and TopMetal2 straps at a
+75.6 um pitch and the core rings) does not reach the SRAMs' supply pins. A
+macro grid adds Metal5 stripes 2 um wide at a 16 um pitch over every SRAM.
+They cross the Metal4 supply pins, and the TopMetal1 straps cross them in
+turn. ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
+
+Clocks and port budgets
+-----------------------
+
+=============  =============================  ==========  ==============================
+Clock          Defined at                     Period      Mode
+=============  =============================  ==========  ==============================
+core_clk       ``core_clk`` port              P           func
+test_clk       ``test_clk`` port              P           test
+bus_clk        ``u_clocks.u_bus_root_buf/X``  2P          both, divided from the root
+bus_clk_out    ``bus_clk`` port               2P          both, divided from the root
+=============  =============================  ==========  ==============================
+
+P is 10.0 ns. The test clock runs at P as well, so test mode times the same
+paths at speed. ``flow/core/core.sdc`` serves both blocks and both modes. It
+takes the mode from ``SIGNOFF_MODE`` (func when unset) and holds
+``test_mode`` by case analysis, so the root mux passes exactly one clock in
+each mode and no clock is defined on the mux.
+
+The bus ports are timed against the forwarded clock at the ``bus_clk`` pin.
+The device outside is given 30% of the bus period for setup on inputs and on
+outputs. It holds its outputs (the block's inputs) for at least 10% of the
+bus period after the edge, and needs no hold time on the block's outputs. Every input is driven by a sg13g2_buf_4 and every
+output carries 10 fF. The two reset inputs are asynchronous. Their paths to
+the synchronizers' first stages are bounded by P, and have no hold check.
+All cell and net delays carry 5% early and late derates, and the clocks carry
+0.1 ns of setup and 0.05 ns of hold uncertainty.
+
+The flow taps the forwarded clock at the divider, ahead of the bus clock
+root buffer. On the root buffer's net the tree builder treats the port buffer
+as a sink and pads it with delay buffers to match the gated bus registers,
+which left the port clock up to 1.5 ns behind them and the output hold
+beyond repair.
+
+Flow
+----
+
+The flow runs in stages, each a set of ORFS steps, and records for each stage
+a hash of its inputs: the ORFS variables that the stage reads, the content of
+every file they name, and the hash of the stage before it. A stage runs again
+only when that hash changes, so a fresh checkout of the same sources rebuilds
+nothing, and a changed file rebuilds from the first stage that reads it.
+
+==========  ===============================  ==========================================
+Stage       ORFS steps                       Output
+==========  ===============================  ==========================================
+synth       yosys, 1_synth                   ``1_synth.odb``
+floorplan   2_1 to 2_4                       ``2_floorplan.odb``
+place       3_1 to 3_5                       ``3_place.odb``
+cts         4_1 (without the post-CTS hook)  ``4_1_cts.odb``, the tree before repair
+post_cts    the post-CTS hook                ``4_cts.odb``
+grt         5_1                              ``5_1_grt.odb``
+route       5_2, 5_3                         ``5_route.odb``
+final       6_1, 6_report, gds               ``6_final.odb``, ``6_final.gds``
+==========  ===============================  ==========================================
+
+The first four stages run once for each block, in the run ``tree``. Every
+other run (``base``, ``rerun``, ``tool``, ``null``) copies their results,
+so all runs share synthesis, floorplan, placement and the clock tree. The
+post-CTS stage loads ``4_1_cts.odb`` and sources ``POST_CTS_TCL``
+(``flow/common/post_cts.tcl``), which marks the tree as built, sources the
+SDC again, calls the schedule step when ``SKEW_SCHEDULE_TCL`` names one, and
+runs the stock repair (``repair_timing_helper`` and ``detailed_placement``).
+Between the two it removes every buffer that the setup repair left in a
+chain (``rebuffer*`` driving ``rebuffer*``): on the full core the repair
+strung 14 buf_1 along a side path of a cache tag read, which cost 0.75 ns of
+slack at the slow corner.
+``SKIP_CTS_REPAIR_TIMING`` is 1, so ORFS runs no repair of its own after the
+tree. A baseline and a tool run thus differ only in the schedule step.
+
+You run the flow from the repository's root::
+
+    make core_small                                   # tree and base run of the reduced core
+    make core                                         # the same for the full core, outside CI
+    make flow BLOCK=core RUN=tool SKEW_SCHEDULE_TCL=$PWD/tcl/schedule.tcl
+    make post_cts BLOCK=core_small RUN=base           # one stage
+    make judge BLOCK=core RUN=base                    # timing judge of a finished run
+
+Results go to ``build/flow/BLOCK/RUN/`` (ORFS's ``results``, ``logs`` and
+``reports``), and the stage hashes to ``build/flow/BLOCK/RUN/stamps/``.
+``NUM_CORES`` sets the cores of each step (8 by default).
+
+Settings
+~~~~~~~~
+
+The blocks share ``flow/common/common.mk``. It differs from the platform in
+these settings.
+
+===========================  ====================================================================
+Setting                      Value and reason
+===========================  ====================================================================
+CORNERS                      slow and fast, with the SRAMs' Liberty in both lists
+ABC_AREA                     1; the speed script gives slower logic on this kit
+REMOVE_ABC_BUFFERS           1
+MAKE_TRACKS                  0.48 um by 0.42 um on Metal1 to Metal5, the cells' grid
+FASTROUTE_TCL                a flat 0.3 adjustment for placement
+PRE_GLOBAL_ROUTE_TCL         0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5, and antenna
+                             diodes beside every SRAM input and every gate an SRAM drives
+CTS_CLUSTER_SIZE             8, the kit's fanout limit
+CTS_BUF_DISTANCE             50 um; at 100 um the H-tree of a gated group put no buffer on its
+                             short inner segments, and the root buffer drove 16 loads
+CTS_BUF_LIST                 sg13g2_buf_2, _4 and _8; with sg13g2_buf_16 everywhere the
+                             clock buffers took twice the area
+SLEW_MARGIN                  50%; detailed routing and antenna diodes raised SRAM-input slews
+                             40% above what global-route repair saw
+HOLD_SLACK_MARGIN            0.1 ns; with 0.03 ns a routed reduced core kept SRAM-input hold
+                             misses of up to 0.15 ns at the slow corner
+SKIP_CTS_REPAIR_TIMING       1, with the repair in the post-CTS hook
+FILL_CELLS                   sg13g2_fill_1 and sg13g2_fill_2, no decap cells
+===========================  ====================================================================
+
+``flow/common/keep_clock_cells.tcl`` keeps the root mux and the two bus clock
+buffers through the flow's buffer removal, and keeps the ``bus_clk`` port
+net unbuffered. A port buffer on that net makes the tree builder skip the
+whole bus clock net.
+
+Results
+-------
+
+The baseline figures are recorded once the full-size run is in its band.
