@@ -1,0 +1,81 @@
+# Block flows
+
+BLOCK ?= core_small
+RUN ?= base
+NUM_CORES ?= 8
+export NUM_CORES
+
+STAGES = synth floorplan place cts post_cts grt route $(if $(filter $(RUN),$(TOOL_RUNS)),trim) final
+TOOL_RUNS = skew null
+TREE_STAGES = synth floorplan place cts
+
+.PHONY: flow tree $(STAGES) core core_small judge judge-test hook-test clean-run
+.PHONY: skew-engine record compare flow-test run-record $(BLOCK_RUNS)
+
+# Run every stage of one run; each is skipped while its inputs are unchanged.
+flow:
+	@for stage in $(STAGES); do \
+	  tclsh flow/common/stage.tcl $(BLOCK) $(RUN) $$stage || exit 1; \
+	done
+
+# Build the clock tree that every run of the block starts from.
+tree:
+	@for stage in $(TREE_STAGES); do \
+	  tclsh flow/common/stage.tcl $(BLOCK) tree $$stage || exit 1; \
+	done
+
+$(STAGES):
+	tclsh flow/common/stage.tcl $(BLOCK) $(RUN) $@
+
+# Full-size and reduced baselines
+core:
+	$(MAKE) flow BLOCK=core RUN=base
+
+core_small:
+	$(MAKE) flow BLOCK=core_small RUN=base
+
+# Timing judge of a finished run
+judge:
+	judge/judge.sh $(BLOCK) $(RUN)
+
+judge-test:
+	judge/test.sh
+
+# Check that the post-CTS hook runs the same commands with a schedule step
+hook-test:
+	flow/test/hook_test.sh $(BLOCK)
+
+# Skew engine for the tool runs
+skew-engine:
+	cmake -S engine -B build/engine -DCMAKE_BUILD_TYPE=Release -DCMAKE_PREFIX_PATH=/opt/or-tools
+	cmake --build build/engine -j $(NUM_CORES)
+
+# Judge a finished run and write its record under runs/
+record:
+	tclsh flow/common/record_run.tcl $(BLOCK) $(RUN)
+
+# Compare the recorded runs of a block against the bars
+compare:
+	tclsh flow/common/compare_runs.tcl $(BLOCK)
+
+# Compare the commands and variables of the baseline and tool runs
+flow-test:
+	tests/flow/run_diff.sh $(BLOCK)
+
+# Results, one target each (core-base, core-skew, core_small-null, ...)
+# Each rebuilds its run from the committed files and records it. The
+# full-size ones run outside CI.
+BLOCK_RUNS = $(foreach block,core core_small,$(foreach run,base rerun skew null,$(block)-$(run)))
+
+$(BLOCK_RUNS):
+	$(MAKE) run-record BLOCK=$(firstword $(subst -, ,$@)) RUN=$(lastword $(subst -, ,$@))
+
+run-record:
+	$(if $(filter $(RUN),$(TOOL_RUNS)),$(MAKE) skew-engine)
+	$(MAKE) tree
+	$(MAKE) flow
+	$(MAKE) record
+
+# Remove one run; the tree and other runs stay.
+clean-run:
+	rm -rf build/flow/$(BLOCK)/$(RUN)

@@ -1,0 +1,212 @@
+#!/usr/bin/env tclsh
+# Run comparison
+
+if {[llength $argv] != 1} {
+  puts stderr "usage: compare_runs.tcl BLOCK"
+  exit 2
+}
+set block [lindex $argv 0]
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set folder $root/runs/$block
+set runs {base rerun null skew}
+
+# Read the records
+set figures [dict create]
+foreach run $runs {
+  set path $folder/$run/figures.tsv
+  if {![file isfile $path]} {
+    puts "compare: no record of $block/$run"
+    continue
+  }
+  set channel [open $path]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match "#*" $line] || $line eq "figure\tvalue"} continue
+    lassign [split $line \t] name value
+    dict set figures $run $name $value
+  }
+  close $channel
+  puts "compare: read $block/$run"
+}
+if {![dict exists $figures base] || ![dict exists $figures skew]} {
+  puts stderr "compare: the base and skew runs of $block must both be recorded"
+  exit 1
+}
+
+proc figure {run name} {
+  global figures
+  if {[dict exists $figures $run $name]} {
+    set value [dict get $figures $run $name]
+    if {[string is double -strict $value]} {
+      return $value
+    }
+  }
+  return ""
+}
+
+proc show {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  if {[string is integer -strict $value]} {
+    return $value
+  }
+  return [format %.3f $value]
+}
+
+# Noise band
+# The band of a figure is its difference between the null run and the
+# baseline. The rerun's difference is shown beside it.
+proc band {name} {
+  set base [figure base $name]
+  set null [figure null $name]
+  if {$base eq "" || $null eq ""} {
+    return ""
+  }
+  return [expr {abs($null - $base)}]
+}
+
+set rows {}
+set verdicts [dict create met 0 unmet 0 unchecked 0]
+proc row {label name bar verdict {note ""}} {
+  global rows verdicts
+  set cells [list $label]
+  foreach run {base rerun null skew} {
+    lappend cells [show [figure $run $name]]
+  }
+  lappend cells [show [band $name]] $bar $verdict
+  lappend rows $cells
+  if {$verdict ne ""} {
+    dict incr verdicts [lindex $verdict 0]
+  }
+}
+
+proc judged {condition} {
+  return [expr {$condition ? "met" : "unmet"}]
+}
+
+# Setup TNS
+foreach mode {func test} {
+  set name judge_${mode}_slow_setup.tns
+  set base [figure base $name]
+  set skew [figure skew $name]
+  set failing [figure skew judge_${mode}_slow_setup.failing]
+  if {$base eq "" || $skew eq ""} {
+    row "setup TNS, $mode, slow (ns)" $name "40% better" unchecked
+  } elseif {$base < 0} {
+    row "setup TNS, $mode, slow (ns)" $name "at least [format %.3f [expr {0.6 * $base}]]" \
+      [judged [expr {$skew >= 0.6 * $base}]]
+  } else {
+    row "setup TNS, $mode, slow (ns)" $name "no failing endpoint" [judged [expr {$failing == 0}]]
+  }
+}
+
+# WNS at both corners
+foreach mode {func test} {
+  foreach corner {slow fast} {
+    set name judge_${mode}_${corner}_setup.wns
+    set base [figure base $name]
+    set skew [figure skew $name]
+    set band [band $name]
+    if {$base eq "" || $skew eq "" || $band eq ""} {
+      row "setup WNS, $mode, $corner (ns)" $name "baseline less band" unchecked
+    } else {
+      row "setup WNS, $mode, $corner (ns)" $name "at least [format %.3f [expr {$base - $band}]]" \
+        [judged [expr {$skew >= $base - $band}]]
+    }
+  }
+}
+
+# Hold at the fast corner
+set confirmed [expr {[dict exists $figures skew confirm_status] && [dict get $figures skew confirm_status] eq "pass"}]
+foreach mode {func test} {
+  set name judge_${mode}_fast_hold.failing
+  set skew [figure skew $name]
+  if {$skew eq ""} {
+    row "hold violations, $mode, fast" $name "none unlisted" unchecked
+  } elseif {$skew == 0} {
+    row "hold violations, $mode, fast" $name "none unlisted" met
+  } else {
+    row "hold violations, $mode, fast" $name "none unlisted" \
+      [expr {$confirmed ? "met (every one has an upheld reason)" : "unmet"}]
+  }
+}
+
+# Counts that may not grow beyond the band
+foreach {label name} {
+  "slew violations (pins)" electrical_slew_pins
+  "capacitance violations (pins)" electrical_capacitance_pins
+  "fanout violations (pins)" electrical_fanout_pins
+  "router DRC violations" router_violations
+  "deck DRC violations" drc_violations
+} {
+  set base [figure base $name]
+  set skew [figure skew $name]
+  set band [band $name]
+  if {$base eq "" || $skew eq "" || $band eq ""} {
+    row $label $name "baseline plus band" unchecked
+  } else {
+    row $label $name "at most [show [expr {$base + $band}]]" [judged [expr {$skew <= $base + $band}]]
+  }
+}
+
+# Area and cells
+set base [figure base cell_area_um2]
+set skew [figure skew cell_area_um2]
+if {$base eq "" || $skew eq ""} {
+  row "cell area (um2)" cell_area_um2 "at most 3% above" unchecked
+} else {
+  row "cell area (um2)" cell_area_um2 "at most [format %.0f [expr {1.03 * $base}]]" \
+    [judged [expr {$skew <= 1.03 * $base}]]
+}
+row "placed cells" placed_cells "" ""
+
+# Logic and reasons
+set equiv [expr {[dict exists $figures skew check_equiv] ? [dict get $figures skew check_equiv] : ""}]
+lappend rows [list "logic equivalence" - - - $equiv - "proved equal" \
+  [expr {$equiv eq "" ? "unchecked" : [judged [expr {$equiv eq "pass"}]]}]]
+dict incr verdicts [lindex [lindex $rows end end] 0]
+if {![dict exists $figures skew confirm_status]} {
+  lappend rows [list "failing endpoints with an upheld reason" - - - - - "all" unchecked]
+} else {
+  set upheld [dict get $figures skew confirm_upheld]
+  set total [expr {$upheld + [dict get $figures skew confirm_rejected] + [dict get $figures skew confirm_could-not-check]}]
+  lappend rows [list "failing endpoints with an upheld reason" - - - "$upheld of $total, [dict get $figures skew confirm_uncovered] without one" \
+    - "all" [judged $confirmed]]
+}
+dict incr verdicts [lindex [lindex $rows end end] 0]
+
+# Tool run time
+set seconds {}
+foreach run {null skew} {
+  set schedule [figure $run schedule_seconds]
+  set trim [figure $run trim_seconds]
+  dict set seconds $run [expr {$schedule ne "" && $trim ne "" ? $schedule + $trim : ""}]
+}
+set skew_seconds [dict get $seconds skew]
+lappend rows [list "tool run time, both steps (s)" - - [show [dict get $seconds null]] [show $skew_seconds] - \
+  "at most 2400 at full size" [expr {$skew_seconds eq "" ? "unchecked" : [judged [expr {$skew_seconds <= 2400}]]}]]
+dict incr verdicts [lindex [lindex $rows end end] 0]
+
+# Write the table
+set out $folder/compare.md
+set channel [open $out w]
+puts $channel "<!-- Generated by flow/common/compare_runs.tcl from runs/$block/*/figures.tsv; do not edit. -->\n"
+puts $channel "# $block: baseline, rerun, null and skew runs\n"
+puts $channel "| Run | Commit | signoff verdict |"
+puts $channel "|---|---|---|"
+foreach run $runs {
+  if {[dict exists $figures $run]} {
+    puts $channel "| $run | [dict get $figures $run commit] | [dict get $figures $run signoff_verdict] |"
+  } else {
+    puts $channel "| $run | not run | - |"
+  }
+}
+puts $channel "\nThe noise band of a figure is its difference between the null run and the baseline.\n"
+puts $channel "| Figure | base | rerun | null | skew | band | Bar | Verdict |"
+puts $channel "|---|---|---|---|---|---|---|---|"
+foreach cells $rows {
+  puts $channel "| [join $cells { | }] |"
+}
+puts $channel "\n[dict get $verdicts met] bars met, [dict get $verdicts unmet] unmet, [dict get $verdicts unchecked] unchecked."
+close $channel
+puts "compare: [dict get $verdicts met] met, [dict get $verdicts unmet] unmet, [dict get $verdicts unchecked] unchecked; table in $out"

@@ -1,0 +1,239 @@
+#!/usr/bin/env tclsh
+# Run record
+
+package require json
+
+if {[llength $argv] != 2} {
+  puts stderr "usage: record_run.tcl BLOCK RUN"
+  exit 2
+}
+lassign $argv block run
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+cd $root
+set work build/flow/$block/$run
+set results $work/results/ihp-sg13g2/$block/$run
+set signoff_out build/signoff/$block-$run
+set scratch build/skewflow/$block-$run
+set record runs/$block/$run
+set checks [expr {[info exists ::env(SIGNOFF_CHECKS)] ? $::env(SIGNOFF_CHECKS)
+  : "timing,placement,routing,antenna,grid,equiv,drc"}]
+set cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+proc fail {message} {
+  puts stderr "record: $message"
+  exit 1
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Run a tool, echo its output and return its exit status
+proc run_tool {name log args} {
+  puts "record: $name: [join $args]"
+  set start [clock seconds]
+  set code [catch {exec {*}$args > $log 2>@1} message options]
+  set status 0
+  if {$code} {
+    set error [dict get $options -errorcode]
+    if {[lindex $error 0] ne "CHILDSTATUS"} {
+      fail "$name did not run: $message"
+    }
+    set status [lindex $error 2]
+  }
+  foreach line [lrange [split [string trim [read_text $log]] \n] end-3 end] {
+    puts "  $line"
+  }
+  puts "record: $name ended with status $status after [expr {[clock seconds] - $start}] s"
+  return $status
+}
+
+# Check the run
+foreach file [list $results/6_final.odb $results/6_final.gds \
+    build/flow/$block/tree/results/ihp-sg13g2/$block/tree/1_2_yosys.v] {
+  if {![file isfile $file]} {
+    fail "$block/$run is not finished: $file is missing"
+  }
+}
+set tool_run [file isdirectory $work/skew/trim]
+file delete -force $scratch $record
+file mkdir $scratch $record
+set figures [dict create block $block run $run]
+set excerpts {}
+
+# Name the commit
+set commit [string trim [exec git rev-parse --short=12 HEAD]]
+if {[string trim [exec git status --porcelain -- flow tcl engine judge confirm signoff rtl Makefile]] ne ""} {
+  append commit "+uncommitted"
+}
+dict set figures commit $commit
+
+# Run signoff
+# A failing check is a result, so only an unreadable configuration or a
+# missing report stops the record.
+set status [run_tool signoff $scratch/signoff.log signoff run signoff/$block.toml -D run=$run \
+  --only $checks --out $signoff_out -j $cores]
+if {$status > 1 || ![file isfile $signoff_out/report.json]} {
+  fail "signoff could not judge $block-$run (status $status); see $scratch/signoff.log"
+}
+set report [json::json2dict [read_text $signoff_out/report.json]]
+dict set figures signoff_verdict [dict get $report verdict]
+dict for {name check} [dict get $report checks] {
+  dict set figures check_$name [dict get $check status]
+}
+foreach name {cell_area_um2 placed_cells utilisation_pct router_violations drc_violations wire_length_um
+              setup_slack_ns hold_slack_ns clock_slew_ps} {
+  if {[dict exists $report figures $name]} {
+    dict set figures $name [dict get $report figures $name]
+  } else {
+    dict set figures $name n/a
+  }
+}
+
+# Count the electrical violations
+# Each kind takes its worst mode and corner, so a pin is not counted twice.
+if {[dict exists $report checks electrical]} {
+  foreach kind {slew capacitance fanout} {
+    set worst 0
+    foreach item [dict get $report checks electrical items] {
+      if {[string match $kind/* [dict get $item name]]} {
+        if {![regexp {^(\d+) pins over} [dict get $item text] -> count]} {
+          fail "unparsed electrical item: [dict get $item name] [dict get $item text]"
+        }
+        set worst [expr {max($worst, $count)}]
+      }
+    }
+    dict set figures electrical_${kind}_pins $worst
+  }
+}
+lappend excerpts "signoff (--only $checks): [dict get $report verdict]"
+dict for {name check} [dict get $report checks] {
+  set failed [lmap item [dict get $check items] {
+    expr {[dict get $item status] eq "fail" ? "[dict get $item name]: [dict get $item text]" : [continue]}
+  }]
+  lappend excerpts [format "  %-12s %s" $name [dict get $check status]]
+  foreach line [lrange $failed 0 4] {
+    lappend excerpts "      $line"
+  }
+  if {[llength $failed] > 5} {
+    lappend excerpts "      ... [expr {[llength $failed] - 5}] more failing items"
+  }
+}
+
+# Run the timing judge on signoff's parasitics
+if {[run_tool judge $scratch/judge.log judge/judge.sh $block $run] != 0} {
+  fail "the judge failed on $block-$run; see $scratch/judge.log"
+}
+set summary [split [string trim [read_text build/judge/$block/$run/summary.tsv]] \n]
+set columns [split [lindex $summary 0] \t]
+foreach line [lrange $summary 1 end] {
+  set values [split $line \t]
+  set mode [lindex $values 0]
+  set corner [lindex $values 1]
+  foreach column [lrange $columns 2 end] value [lrange $values 2 end] {
+    dict set figures judge_${mode}_${corner}_$column $value
+  }
+}
+lappend excerpts "" "judge (signoff's parasitics)"
+foreach line [lrange [split [read_text build/judge/$block/$run/report.txt] \n] 5 25] {
+  lappend excerpts "  $line"
+}
+
+# Run the confirm script on the trim step
+if {$tool_run} {
+  set trim $work/skew/trim
+  foreach mode {func test} {
+    file mkdir $scratch/sdc/$mode
+    set channel [open $scratch/sdc/$mode/core.sdc w]
+    puts $channel "set ::clock_tree_built 1\nset ::env(SIGNOFF_MODE) $mode\nsource [list $root/flow/core/core.sdc]"
+    close $channel
+  }
+  set spef_slow [lindex [glob -nocomplain $signoff_out/parasitics/slow*.spef] 0]
+  set spef_fast [lindex [glob -nocomplain $signoff_out/parasitics/fast*.spef] 0]
+  set status [run_tool confirm $scratch/confirm.log confirm/confirm.sh --netlist $signoff_out/layout/final.v \
+    --top $block --graph $trim/graph.tsv --schedule $trim/schedule.tsv --menu $trim/menu.tsv \
+    --sdc func=$scratch/sdc/func/core.sdc --sdc test=$scratch/sdc/test/core.sdc \
+    --spef-slow $spef_slow --spef-fast $spef_fast --out $scratch/confirm]
+  if {$status > 1} {
+    fail "the confirm script could not run on $block-$run; see $scratch/confirm.log"
+  }
+  dict set figures confirm_status [expr {$status == 0 ? "pass" : "fail"}]
+  set counts [dict create upheld 0 rejected 0 could-not-check 0 uncovered 0]
+  lappend excerpts "" "confirm script (trim step's graph and schedule, final block)"
+  foreach line [split [read_text $scratch/confirm/confirm.rpt] \n] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      reason {
+        dict incr counts [lindex $fields 1]
+        if {[lindex $fields 1] ne "upheld"} {
+          lappend excerpts "  [join [lrange $fields 1 4] { }]: [lindex $fields end]"
+        }
+      }
+      uncovered {
+        dict incr counts uncovered
+        lappend excerpts "  uncovered [join [lrange $fields 1 end] { }]"
+      }
+    }
+  }
+  dict for {name count} $counts {
+    dict set figures confirm_$name $count
+  }
+  lappend excerpts "  [dict get $counts upheld] upheld, [dict get $counts rejected] rejected,\
+    [dict get $counts could-not-check] not checked, [dict get $counts uncovered] endpoints without a reason"
+
+  # Read the tool's own account
+  foreach step {schedule trim} {
+    set log $work/skew/$step/nsukka_skew.log
+    if {![file isfile $log]} {
+      fail "the $step step left no log ($log)"
+    }
+    set text [read_text $log]
+    if {![regexp -line {run time total\s+([0-9.]+) s} $text -> seconds]} {
+      fail "$log gives no total run time"
+    }
+    dict set figures ${step}_seconds $seconds
+    set edits 0
+    foreach {- count} [regexp -all -inline -line {^\S+ r\d+: (\d+) edits applied} $text] {
+      incr edits $count
+    }
+    if {[regexp -line {trim: kept, (\d+) edits} $text -> count]} {
+      incr edits $count
+    }
+    dict set figures ${step}_edits $edits
+    lappend excerpts "" "$step step log"
+    foreach line [split $text \n] {
+      if {[regexp {edits|kept|rolled back|final:|trim:|WNS|run time total} $line]} {
+        lappend excerpts "  [regsub {^\d\d:\d\d:\d\d } $line {}]"
+      }
+    }
+  }
+  dict set figures trim_kept [file isfile $trim/trim.odb]
+}
+
+# Collect the stage times
+foreach {folder stages} [list tree {synth floorplan place cts} $run {post_cts grt route trim final}] {
+  foreach stage $stages {
+    set file build/flow/$block/$folder/stamps/$stage.seconds
+    if {[file isfile $file]} {
+      dict set figures stage_${stage}_seconds [string trim [read_text $file]]
+    }
+  }
+}
+
+# Write the record
+set channel [open $record/figures.tsv w]
+puts $channel "# Generated by flow/common/record_run.tcl from build/flow/$block/$run; do not edit."
+puts $channel "figure\tvalue"
+dict for {name value} $figures {
+  puts $channel "$name\t$value"
+}
+close $channel
+set channel [open $record/report.txt w]
+puts $channel "Generated by flow/common/record_run.tcl from build/flow/$block/$run; do not edit.\n"
+puts $channel "$block, run $run, commit $commit\n"
+puts $channel [join $excerpts \n]
+close $channel
+puts "record: $record/figures.tsv and $record/report.txt written"

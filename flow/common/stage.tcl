@@ -1,0 +1,275 @@
+#!/usr/bin/env tclsh
+# Flow stage runner
+
+package require yaml
+package require sha256
+
+if {[llength $argv] != 3} {
+  puts stderr "usage: stage.tcl BLOCK RUN STAGE"
+  exit 2
+}
+lassign $argv block run stage
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set flow_home $::env(FLOW_HOME)
+set config $root/flow/$block/config.mk
+set cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+if {![file exists $config]} {
+  puts stderr "stage.tcl: no flow configuration for block '$block' ($config)"
+  exit 2
+}
+
+# Stages
+# The tree run owns synthesis, floorplan, placement and the clock tree. Every
+# other run starts from a copy of its CTS database.
+set tree_stages {synth floorplan place cts}
+set run_stages {post_cts grt route final}
+set orfs_stage {synth synth floorplan floorplan place place cts cts post_cts cts grt grt route route final final}
+set outputs {
+  synth 1_synth.odb floorplan 2_floorplan.odb place 3_place.odb cts 4_1_cts.odb
+  post_cts 4_cts.odb grt 5_1_grt.odb route 5_route.odb final 6_final.gds
+}
+set project_vars {
+  CORE_CLOCK_PERIOD synth SKEW_MACRO_GAP floorplan SKEW_MACRO_ROWS floorplan
+  SKEW_SDC_FILE post_cts SKEW_SCHEDULE_TCL post_cts SKEW_RUN_INPUTS post_cts
+}
+set per_run_vars {WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
+  DESIGN_CONFIG UTILS_DIR SCRIPTS_DIR FLOW_HOME PLATFORM_DIR}
+
+# Tool runs
+# The skew and null runs call the schedule step at the top of the post-CTS
+# hook and trim the routed block before the final stage. The null run makes
+# both steps apply no edit. Their settings are hashed only in these runs, so
+# the stages of the other runs keep their hashes.
+set tool_runs {skew null}
+set run_settings {}
+if {$run in $tool_runs} {
+  set run_stages {post_cts grt route trim final}
+  dict set orfs_stage trim route
+  dict set outputs trim 6_1_fill.odb
+  dict set project_vars SKEW_SETUP post_cts SKEW_NO_EDITS post_cts SKEW_TRIM_TCL trim
+  set run_settings [list SKEW_SCHEDULE_TCL=$root/flow/common/skew_schedule.tcl \
+    SKEW_TRIM_TCL=$root/flow/common/skew_trim.tcl SKEW_SETUP=$root/flow/$block/skew_setup.tcl \
+    SKEW_NO_EDITS=[expr {$run eq "null"}] "SKEW_RUN_INPUTS=$root/tcl $root/build/engine/skew_engine"]
+}
+
+if {$stage in $tree_stages} {
+  set folder tree
+} elseif {$stage in $run_stages} {
+  if {$run eq "tree"} {
+    puts stderr "stage.tcl: the tree run stops at cts"
+    exit 2
+  }
+  set folder $run
+} else {
+  puts stderr "stage.tcl: unknown stage '$stage'"
+  exit 2
+}
+set work $root/build/flow/$block/$folder
+
+proc orfs_args {work variant} {
+  global flow_home config cores run_settings
+  set args [list -f $flow_home/Makefile DESIGN_CONFIG=$config WORK_HOME=$work \
+    FLOW_VARIANT=$variant NUM_CORES=$cores]
+  if {$variant ne "tree"} {
+    lappend args {*}$run_settings
+  }
+  # Build the tree without the post-CTS hook, so 4_1_cts.odb holds the tree
+  # before any repair and every run sources the hook from the same database.
+  if {$variant eq "tree"} {
+    lappend args POST_CTS_TCL=
+  }
+  return $args
+}
+
+proc orfs {work variant args} {
+  global flow_home
+  set command [list make {*}[orfs_args $work $variant] {*}$args]
+  puts "stage.tcl: [join $command]"
+  cd $flow_home
+  exec {*}$command >@ stdout 2>@ stderr
+}
+
+# Hash the stage inputs
+# A stage's hash covers the flow variables that it reads, the content of
+# every file they name, and the hash of the stage before it, so a new
+# checkout with the same content reruns nothing.
+proc variable_values {work variant names} {
+  global flow_home
+  set rule "skew-dump-vars:\n\t@true"
+  append rule {$(foreach v,$(SKEW_DUMP_VARS),$(info SKEWVAR $(v)=$($(v))))}
+  set command [list make -s {*}[orfs_args $work $variant] \
+    --eval $rule SKEW_DUMP_VARS=$names skew-dump-vars]
+  cd $flow_home
+  set values {}
+  foreach line [split [exec {*}$command 2>@ stderr] \n] {
+    if {[regexp {^SKEWVAR ([A-Za-z0-9_]+)=(.*)$} $line -> name value]} {
+      dict set values $name [string trim $value]
+    }
+  }
+  return $values
+}
+
+proc content_hash {path} {
+  if {[file isfile $path]} {
+    return [lindex [exec sha256sum $path] 0]
+  }
+  set parts {}
+  foreach entry [lsort [glob -nocomplain -directory $path *]] {
+    lappend parts "[file tail $entry]:[content_hash $entry]"
+  }
+  return [sha2::sha256 -hex [join $parts \n]]
+}
+
+proc canonical {name value} {
+  set words {}
+  foreach word $value {
+    if {[file isfile $word] || ($name eq "SKEW_RUN_INPUTS" && [file isdirectory $word])} {
+      lappend words "content:[content_hash $word]"
+    } else {
+      lappend words $word
+    }
+  }
+  return [join $words " "]
+}
+
+proc stage_hashes {work variant stages previous} {
+  global flow_home orfs_stage project_vars per_run_vars
+  set catalog [yaml::yaml2dict -file $flow_home/scripts/variables.yaml]
+  set names [lsort [concat [dict keys $catalog] [dict keys $project_vars]]]
+  set values [variable_values $work $variant $names]
+  set hashes {}
+  foreach stage $stages {
+    set lines [list "previous $previous" "stage $stage"]
+    set wanted [dict get $orfs_stage $stage]
+    foreach name $names {
+      if {$name in $per_run_vars || ![dict exists $values $name]} {
+        continue
+      }
+      if {[dict exists $project_vars $name]} {
+        set used [expr {[lsearch -exact $stages [dict get $project_vars $name]] >= 0
+          && [lsearch -exact $stages [dict get $project_vars $name]]
+             <= [lsearch -exact $stages $stage]}]
+        if {!$used} {
+          continue
+        }
+      } else {
+        set spec [dict get $catalog $name]
+        if {[dict exists $spec stages]} {
+          set stage_list [dict get $spec stages]
+          if {$wanted ni $stage_list && "All stages" ni $stage_list} {
+            continue
+          }
+        }
+      }
+      lappend lines "$name=[canonical $name [dict get $values $name]]"
+    }
+    set previous [sha2::sha256 -hex [join $lines \n]]
+    dict set hashes $stage $previous
+    dict set ::hash_inputs $stage [join $lines \n]
+  }
+  return $hashes
+}
+
+set hashes [stage_hashes $root/build/flow/$block/tree tree $tree_stages ""]
+if {$folder ne "tree"} {
+  set hashes [dict merge $hashes \
+    [stage_hashes $work $run $run_stages [dict get $hashes cts]]]
+}
+set hash [dict get $hashes $stage]
+
+proc recorded_hash {stamp} {
+  if {![file exists $stamp]} {
+    return ""
+  }
+  set channel [open $stamp]
+  set recorded [string trim [read $channel]]
+  close $channel
+  return $recorded
+}
+
+# Check the stage before
+set sequence [concat $tree_stages $run_stages]
+set index [lsearch -exact $sequence $stage]
+if {$index > 0} {
+  set before [lindex $sequence [expr {$index - 1}]]
+  set before_folder [expr {$before in $tree_stages ? "tree" : $folder}]
+  set before_stamp $root/build/flow/$block/$before_folder/stamps/$before.hash
+  if {[recorded_hash $before_stamp] ne [dict get $hashes $before]} {
+    puts stderr "stage.tcl: $block/$before_folder $before is missing or out of date; run it first"
+    exit 1
+  }
+}
+
+# Skip a stage whose inputs are unchanged
+set results $work/results/ihp-sg13g2/$block/$folder
+set stamp $work/stamps/$stage.hash
+set output $results/[dict get $outputs $stage]
+if {[recorded_hash $stamp] eq $hash && [file exists $output]} {
+  puts "stage.tcl: $block/$folder $stage is up to date"
+  exit 0
+}
+file mkdir [file dirname $stamp]
+file delete $stamp
+
+# Run the stage
+puts "stage.tcl: $block/$folder $stage starts on $cores cores"
+set start [clock seconds]
+switch $stage {
+  synth {
+    orfs $work tree do-yosys-canonicalize do-yosys do-1_synth
+  }
+  floorplan {
+    orfs $work tree do-floorplan
+  }
+  place {
+    orfs $work tree do-place
+  }
+  cts {
+    orfs $work tree do-4_1_cts do-4_cts
+  }
+  post_cts {
+    # Copy the shared stages from the tree run.
+    set tree_results $root/build/flow/$block/tree/results/ihp-sg13g2/$block/tree
+    file mkdir $results
+    foreach file [glob -directory $tree_results {[1-3]_*} 4_1_cts.odb] {
+      file copy -force $file $results
+    }
+    file copy -force $tree_results/4_cts.sdc $results/4_1_cts.sdc
+    orfs $work $run run RUN_SCRIPT=$root/flow/common/post_cts_step.tcl \
+      RUN_LOG_NAME_STEM=4_2_post_cts
+  }
+  grt {
+    orfs $work $run do-5_1_grt
+  }
+  route {
+    orfs $work $run do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  }
+  trim {
+    orfs $work $run run RUN_SCRIPT=$root/flow/common/trim_step.tcl RUN_LOG_NAME_STEM=5_4_trim
+    orfs $work $run run RUN_SCRIPT=$root/flow/common/trim_fill.tcl RUN_LOG_NAME_STEM=5_5_trim_fill
+  }
+  final {
+    # A trimmed run leaves 6_1_fill.odb from its trim stage.
+    if {"trim" in $run_stages} {
+      orfs $work $run do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
+    } else {
+      orfs $work $run do-finish do-gds
+    }
+  }
+}
+if {![file exists $output]} {
+  puts stderr "stage.tcl: $block/$folder $stage left no $output"
+  exit 1
+}
+
+set channel [open $stamp w]
+puts $channel $hash
+close $channel
+set channel [open [file rootname $stamp].inputs w]
+puts $channel [dict get $hash_inputs $stage]
+close $channel
+set channel [open [file rootname $stamp].seconds w]
+puts $channel [expr {[clock seconds] - $start}]
+close $channel
+puts "stage.tcl: $block/$folder $stage done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Timing judge test
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/judge
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+judge() {
+  tclsh "$root/judge/judge.tcl" -top core -netlist "$1" -spef_slow "$2" -spef_fast "$2" \
+    -sdc "$root/flow/core/core.sdc" -out "$3" > "$3.log" 2>&1
+}
+
+record() {
+  if [[ $2 == pass ]]; then
+    echo "PASS  $1"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $1"
+    sed 's/^/      /' "$3" | tail -5
+    failed=$((failed + 1))
+  fi
+}
+
+# Good input
+# At a 4 ns period the SRAM read path fails setup, so the kinds are exercised.
+echo "test: good input"
+export CORE_CLOCK_PERIOD=4.0
+if judge "$cases/tiny_core.v" "$cases/tiny_core.spef" "$work/good" \
+   && [[ $(wc -l < "$work/good/summary.tsv") -eq 5 ]] \
+   && awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i }
+                  $1 == "func" && $2 == "slow" { found = ($(column["setup.sram_read.count"]) >= 1) }
+                  END { exit !found }' "$work/good/summary.tsv"; then
+  record "good input is judged, with a failing SRAM read path" pass
+else
+  record "good input is judged, with a failing SRAM read path" fail "$work/good.log"
+fi
+
+# Missing parasitics
+echo "test: missing parasitics"
+if judge "$cases/tiny_core.v" "$work/absent.spef" "$work/missing"; then
+  record "missing parasitics fail" fail "$work/missing.log"
+elif grep -q "missing input" "$work/missing.log"; then
+  record "missing parasitics fail" pass
+else
+  record "missing parasitics fail with a clear message" fail "$work/missing.log"
+fi
+
+# Broken parasitics
+echo "test: broken parasitics"
+head -c 600 "$cases/tiny_core.spef" > "$work/broken.spef"
+echo "*D_NET clock garbage" >> "$work/broken.spef"
+if judge "$cases/tiny_core.v" "$work/broken.spef" "$work/broken"; then
+  record "broken parasitics fail" fail "$work/broken.log"
+else
+  record "broken parasitics fail" pass
+fi
+
+# Unknown mode
+echo "test: unknown mode"
+if tclsh "$root/judge/judge.tcl" -top core -netlist "$cases/tiny_core.v" \
+     -spef_slow "$cases/tiny_core.spef" -spef_fast "$cases/tiny_core.spef" \
+     -sdc "$root/flow/core/core.sdc" -out "$work/mode" -modes scan > "$work/mode.log" 2>&1; then
+  record "unknown mode fails" fail "$work/mode.log"
+else
+  record "unknown mode fails" pass
+fi
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,3 @@
+# Empty schedule step
+
+puts "schedule step: no edits"
