@@ -41,6 +41,12 @@ target_link_libraries(engine_worked_cases PRIVATE skew_test_harness)
 add_executable(engine_input_cases input_cases.cpp)
 target_link_libraries(engine_input_cases PRIVATE skew_test_harness)
 
+# Check that the certificate check rejects faulty DETAIL totals, caps and crossings of R
+add_executable(harness_certificate_selfcheck harness/selfcheck_certificates.cpp)
+target_link_libraries(harness_certificate_selfcheck PRIVATE skew_test_harness)
+add_test(NAME harness.certificate_selfcheck COMMAND harness_certificate_selfcheck)
+set_tests_properties(harness.certificate_selfcheck PROPERTIES LABELS selftest TIMEOUT 60)
+
 set(WORKED_CASES
   prerepair_hold_room met_hold_small_margin
   gate_sinks_as_endpoints group_lends_slack_lp group_lends_slack_flow
@@ -50,7 +56,11 @@ set(WORKED_CASES
   unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule
   cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
   menu_limits disturb_accounting disturb_reference disturb_reference_pins disturb_reference_inside
-  self_loop_derates)
+  self_loop_derates
+  port_cycle_lp port_cycle_flow port_register_promote port_records_absent port_alternative_proof
+  port_spread_cap port_spread_register port_setup_hold port_setup_hold_register port_unused_no_effect
+  port_reject_repeated port_reject_short_record port_reject_long_record
+  port_reject_launch_point port_reject_capture_point)
 foreach(name ${WORKED_CASES})
   add_test(NAME engine.${name}
     COMMAND engine_worked_cases --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} ${name})

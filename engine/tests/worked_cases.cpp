@@ -2,6 +2,7 @@
 
 #include <cmath>
 #include <cstdio>
+#include <fstream>
 #include <functional>
 #include <iostream>
 #include <map>
@@ -111,6 +112,35 @@ void expectReasonOrPromote(const Outcome& outcome, const std::string& pin, const
     if (check.expect(reason != nullptr, pin + " has a reason"))
         check.expect(reason->kind == kind && !reason->certificateId.empty(),
                      "reason of " + pin + " is " + kind + " with a certificate", reason->kind);
+}
+
+// Multiplier of the pin's own term in a certificate, by which hand figures per unit are scaled
+double ownMultiplier(const Outcome& outcome, const Graph& graph, const ReasonRecord& reason) {
+    double own = 0.0;
+    for (const auto& member : outcome.schedule->members) {
+        if (member.certificateId != reason.certificateId) continue;
+        const Term* term = graph.findTerm(member.termId);
+        if (term && term->pin == reason.pin && term->mode == reason.mode) own = std::max(own, member.multiplier.value);
+    }
+    return own > 0.0 ? own : std::nan("");
+}
+
+// Reason of a pin, required to cite a certificate of the given kind
+const CertificateRecord* provenBy(const Outcome& outcome, const std::string& pin, const std::string& kind,
+                                  Check& check) {
+    const ReasonRecord* reason = reasonOf(outcome, pin);
+    if (!check.expect(reason != nullptr, pin + " has a reason")) return nullptr;
+    if (!check.expect(reason->kind == kind && !reason->certificateId.empty(),
+                      "reason of " + pin + " is " + kind + " with a certificate",
+                      reason->kind + " " + reason->certificateId))
+        return nullptr;
+    return outcome.schedule->findCertificate(reason->certificateId);
+}
+
+std::string promoteList(const Outcome& outcome) {
+    std::string text;
+    for (const auto& point : outcome.schedule->promotes) text += (text.empty() ? "" : ",") + point;
+    return text.empty() ? "none" : text;
 }
 
 int prerepairHoldRoom(const Session& session) {
@@ -340,6 +370,23 @@ int capLatency(const Session& session) {
         check.expect(choiceOf(outcome, "m") == "o_100", "0.20 ns option refused", choiceOf(outcome, "m"));
         check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.105, 1e-4, "address pin after");
         expectReasonOrPromote(outcome, "mem0/A_ADDR[0]", "latency_cap", "addr_reg", check);
+
+        // Per unit of s_addr the SUM is -0.20 and the cap adds 0.95 * 0.10, so the total is -0.105
+        const ReasonRecord* reason = reasonOf(outcome, "mem0/A_ADDR[0]");
+        const CertificateRecord* certificate =
+            reason ? outcome.schedule->findCertificate(reason->certificateId) : nullptr;
+        if (certificate) {
+            double own = ownMultiplier(outcome, in.graph, *reason);
+            CertificateDetail detail = parseDetail(certificate->detail);
+            check.near(certificate->sum.value / own, -0.20, 1e-4, "certificate SUM per unit of s_addr");
+            if (check.expect(detail.latency.size() == 1 && detail.total, "one latency_cap clause and a total",
+                             certificate->detail)) {
+                check.expect(detail.latency[0].node == "m", "cap of node m", detail.latency[0].node);
+                check.near(detail.latency[0].multiplier.value / own, 0.95, 1e-4, "cap multiplier per unit");
+                check.near(detail.latency[0].contribution.value / own, 0.095, 1e-4, "cap contribution per unit");
+                check.near(detail.total->value / own, -0.105, 1e-4, "certificate total per unit");
+            }
+        }
     }
     return check.finish();
 }
@@ -497,6 +544,265 @@ int disturbAccounting(const Session& session) {
     return check.finish();
 }
 
+int portCycle(const Session& session, const std::string& solver) {
+    Check check("port_cycle_" + solver);
+    Inputs in = portChainInputs(true);
+    Outcome outcome = runCase(session, "port_cycle_" + solver, in.graph, in.menu, check, {"--solver", solver});
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.12, 5e-4, "target stops where the exit path reaches 0");
+        check.expect(choiceOf(outcome, "m") == "o_100", "rounded to 0.10 ns", choiceOf(outcome, "m"));
+        check.near(printedOf(outcome, "fifo0/A_DIN[0]", "setup"), -0.10, 1e-4, "entry pin after");
+        check.near(printedOf(outcome, "tx_data[0]", "setup"), 0.02, 1e-4, "exit pin after");
+        check.near(printedOf(outcome, "tx_valid", "setup"), -0.03, 1e-4, "feedthrough keeps its slack");
+        check.near(outcome.evaluation.tnsAfter, -0.13, 1e-4, "TNS after");
+        check.expect(outcome.schedule->promotes.empty(), "no promote record", promoteList(outcome));
+        const CertificateRecord* certificate = provenBy(outcome, "fifo0/A_DIN[0]", "cycle", check);
+        if (certificate) {
+            check.near(normalizedSum(outcome, in.graph, *reasonOf(outcome, "fifo0/A_DIN[0]")), -0.08, 1e-4,
+                       "loop from port to port sums to -0.08");
+            check.expect(memberOf(outcome, certificate->id, "s_out") != nullptr, "certificate holds the exit path");
+        }
+        const ReasonRecord* feed = reasonOf(outcome, "tx_valid");
+        if (check.expect(feed != nullptr, "feedthrough pin has a reason"))
+            check.expect(feed->kind == "unscheduled" && feed->certificateId.empty(),
+                         "path between two ports is unscheduled", feed->kind + " " + feed->certificateId);
+    }
+    return check.finish();
+}
+
+int portRegisterPromote(const Session& session) {
+    Check check("port_register_promote");
+    Inputs in = portChainInputs(false);
+    Outcome outcome = runCase(session, "port_register_promote", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.12, 5e-4, "target stops where the exit path reaches 0");
+        check.expect(choiceOf(outcome, "m") == "o_100", "rounded to 0.10 ns", choiceOf(outcome, "m"));
+        check.near(printedOf(outcome, "fifo0/A_DIN[0]", "setup"), -0.10, 1e-4, "entry pin after");
+        check.expect(hasPromote(outcome, "tx_q_reg[0]"), "register tx_q_reg[0] promoted", promoteList(outcome));
+        check.expect(!hasPromote(outcome, "rx_data[0]"), "port rx_data[0] never promoted", promoteList(outcome));
+        check.expect(outcome.schedule->promotes.size() == 1, "exactly one promote record", promoteList(outcome));
+        const ReasonRecord* reason = reasonOf(outcome, "fifo0/A_DIN[0]");
+        if (check.expect(reason != nullptr, "entry pin has a reason"))
+            check.expect(reason->kind == "cycle" && reason->certificateId.empty(),
+                         "reason is a cycle waiting for promotion", reason->kind + " " + reason->certificateId);
+        bool loop = false;
+        for (const auto& member : outcome.schedule->members)
+            if (member.termId == "s_in" || member.termId == "s_out") loop = true;
+        check.expect(!loop, "no certificate uses the loop between a port and a register");
+    }
+    return check.finish();
+}
+
+int portRecordsAbsent(const Session& session) {
+    Check check("port_records_absent");
+    Inputs in = portChainInputs(false, false);
+    Outcome outcome = runCase(session, "port_records_absent", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(hasPromote(outcome, "tx_q_reg[0]"), "tx_q_reg[0] promoted", promoteList(outcome));
+        check.expect(hasPromote(outcome, "rx_data[0]"), "rx_data[0] promoted, read as a register",
+                     promoteList(outcome));
+        const ReasonRecord* feed = reasonOf(outcome, "tx_valid");
+        if (check.expect(feed != nullptr, "path inside R has a reason"))
+            check.expect(feed->kind == "unscheduled", "path inside R is unscheduled", feed->kind);
+    }
+    return check.finish();
+}
+
+int portAlternativeProof(const Session& session) {
+    Check check("port_alternative_proof");
+    Inputs in = portAlternativeInputs();
+    Outcome outcome = runCase(session, "port_alternative_proof", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m"), 0.12, 5e-4, "target stops at the register exit");
+        check.expect(choiceOf(outcome, "m") == "o_100", "rounded to 0.10 ns", choiceOf(outcome, "m"));
+        check.near(printedOf(outcome, "fifo0/A_DIN[0]", "setup"), -0.10, 1e-4, "entry pin after");
+        check.near(printedOf(outcome, "tx_q_reg[0]/D", "setup"), 0.02, 1e-4, "register exit after");
+        check.near(printedOf(outcome, "tx_data[0]", "setup"), 0.05, 1e-4, "port exit after");
+        check.expect(outcome.schedule->promotes.empty(), "nothing promoted, a loop between ports stands",
+                     promoteList(outcome));
+        const CertificateRecord* certificate = provenBy(outcome, "fifo0/A_DIN[0]", "cycle", check);
+        if (certificate) {
+            check.near(normalizedSum(outcome, in.graph, *reasonOf(outcome, "fifo0/A_DIN[0]")), -0.05, 1e-4,
+                       "loop through the port exit sums to -0.05");
+            const MemberRecord* port = memberOf(outcome, certificate->id, "s_port");
+            const MemberRecord* reg = memberOf(outcome, certificate->id, "s_reg");
+            check.expect(port && port->multiplier.value > 0.0, "certificate holds the port exit");
+            check.expect(!reg || reg->multiplier.value == 0.0, "certificate leaves out the register exit");
+        }
+    }
+    return check.finish();
+}
+
+int portSpreadCap(const Session& session) {
+    Check check("port_spread_cap");
+    Inputs in = portSpreadInputs(true);
+    Outcome outcome = runCase(session, "port_spread_cap", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "m1"), 0.08, 5e-4, "m1 target at the spread cap");
+        check.expect(choiceOf(outcome, "m1") == "o1_80", "0.12 ns option refused", choiceOf(outcome, "m1"));
+        check.near(printedOf(outcome, "mem1/A_ADDR[0]", "setup"), -0.114, 1e-4, "address pin after");
+        check.expect(outcome.schedule->promotes.empty(), "no promote record", promoteList(outcome));
+        const CertificateRecord* certificate = provenBy(outcome, "mem1/A_ADDR[0]", "spread_cap", check);
+        if (certificate) {
+            double own = ownMultiplier(outcome, in.graph, *reasonOf(outcome, "mem1/A_ADDR[0]"));
+            CertificateDetail detail = parseDetail(certificate->detail);
+            check.near(certificate->sum.value / own, -0.19, 1e-4, "SUM per unit of s_addr1");
+            const MemberRecord* read = memberOf(outcome, certificate->id, "s_read2");
+            if (check.expect(read != nullptr, "certificate holds the read path"))
+                check.near(read->multiplier.value / own, 0.904762, 1e-4, "read path multiplier per unit");
+            if (check.expect(detail.spread.size() == 1 && detail.latency.empty() && detail.total,
+                             "one spread_cap clause and a total", certificate->detail)) {
+                const SpreadClause& cap = detail.spread[0];
+                check.near(cap.multiplier.value / own, 0.95, 1e-4, "spread multiplier per unit");
+                check.expect(cap.latest.size() == 1 && cap.latest[0].first == "m1", "latest node is m1");
+                check.expect(cap.earliest.size() == 1 && cap.earliest[0].first == "m2", "earliest node is m2");
+                check.near(cap.contribution.value / own, 0.076, 1e-4, "spread contribution per unit");
+                check.near(detail.total->value / own, -0.114, 1e-4, "certificate total per unit");
+            }
+        }
+    }
+    return check.finish();
+}
+
+int portSpreadRegister(const Session& session) {
+    Check check("port_spread_register");
+    Inputs in = portSpreadInputs(false);
+    Outcome outcome = runCase(session, "port_spread_register", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(printedOf(outcome, "mem1/A_ADDR[0]", "setup"), -0.114, 1e-4, "address pin after");
+        check.expect(hasPromote(outcome, "rd2_reg"), "register rd2_reg promoted", promoteList(outcome));
+        check.expect(!hasPromote(outcome, "addr_in[0]"), "port addr_in[0] never promoted", promoteList(outcome));
+        check.expect(outcome.schedule->promotes.size() == 1, "exactly one promote record", promoteList(outcome));
+        const ReasonRecord* reason = reasonOf(outcome, "mem1/A_ADDR[0]");
+        if (check.expect(reason != nullptr, "address pin has a reason"))
+            check.expect(reason->kind == "cycle" && reason->certificateId.empty(),
+                         "reason is a cycle waiting for promotion", reason->kind + " " + reason->certificateId);
+    }
+    return check.finish();
+}
+
+int portSetupHold(const Session& session, bool holdAtPort) {
+    const std::string name = holdAtPort ? "port_setup_hold" : "port_setup_hold_register";
+    Check check(name);
+    Inputs in = portSetupHoldInputs(holdAtPort);
+    Outcome outcome = runCase(session, name, in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.near(targetOf(outcome, "grp"), 0.004762, 2e-4, "group target at the 3 ps hold limit");
+        check.expect(choiceOf(outcome, "grp") == "o_4", "rounded to the 4 ps option", choiceOf(outcome, "grp"));
+        if (holdAtPort) {
+            check.expect(outcome.schedule->promotes.empty(), "no promote record", promoteList(outcome));
+            const CertificateRecord* certificate = provenBy(outcome, "ex_q_reg[1]/D", "cycle", check);
+            if (certificate) {
+                check.near(normalizedSum(outcome, in.graph, *reasonOf(outcome, "ex_q_reg[1]/D")), -0.044571, 2e-4,
+                           "certificate sum per unit of s_in");
+                const MemberRecord* hold = memberOf(outcome, certificate->id, "h_in");
+                if (check.expect(hold && hold->ratio, "certificate prints the hold member's ratio"))
+                    check.near(hold->ratio->value, 0.50, 1e-4, "ratio is the most favourable, RATIO_LO");
+            }
+        } else {
+            check.expect(hasPromote(outcome, "cfg_q_reg"), "register cfg_q_reg promoted", promoteList(outcome));
+            check.expect(!hasPromote(outcome, "cfg_in[1]"), "port cfg_in[1] never promoted", promoteList(outcome));
+            check.expect(outcome.schedule->promotes.size() == 1, "exactly one promote record", promoteList(outcome));
+            const ReasonRecord* reason = reasonOf(outcome, "ex_q_reg[1]/D");
+            if (check.expect(reason != nullptr, "failing setup pin has a reason"))
+                check.expect(reason->kind == "cycle" && reason->certificateId.empty(),
+                             "reason is a cycle waiting for promotion", reason->kind + " " + reason->certificateId);
+        }
+    }
+    return check.finish();
+}
+
+std::vector<std::string> scheduleLines(const std::string& path) {
+    std::vector<std::string> lines;
+    std::ifstream stream(path);
+    std::string line;
+    while (std::getline(stream, line))
+        if (line.rfind("summary\tseconds\t", 0) != 0) lines.push_back(line);
+    return lines;
+}
+
+// Port records that no term names leave every record but the run time unchanged
+int portUnusedNoEffect(const Session& session) {
+    Check check("port_unused_no_effect");
+    Inputs plain = portChainInputs(false);
+    Inputs spare = plain;
+    spare.graph.ports.push_back("scan_en");
+    spare.graph.ports.push_back("spare_in[3]");
+    CaseRun first = session.run("port_unused_no_effect_plain", plain.graph, plain.menu, check);
+    CaseRun second = session.run("port_unused_no_effect_spare", spare.graph, spare.menu, check);
+    if (check.expect(first.run.exitCode == 0 && second.run.exitCode == 0 && first.schedule && second.schedule,
+                     "both runs exit 0 with a schedule")) {
+        parsedAny = true;
+        checkSchedule(spare.graph, spare.menu, *second.schedule, check);
+        check.section("case figures");
+        std::vector<std::string> a = scheduleLines(first.schedulePath), b = scheduleLines(second.schedulePath);
+        size_t differ = 0;
+        for (size_t i = 0; i < std::max(a.size(), b.size()); ++i)
+            if (i >= a.size() || i >= b.size() || a[i] != b[i]) {
+                if (differ++ < 3)
+                    check.note("line " + std::to_string(i + 1) + ": '" + (i < a.size() ? a[i] : "") + "' vs '" +
+                               (i < b.size() ? b[i] : "") + "'");
+            }
+        check.expect(differ == 0, "schedule unchanged apart from the run time",
+                     std::to_string(differ) + " lines differ");
+    }
+    return check.finish();
+}
+
+// Run the valid graph first, so that exit code 1 comes from the edit alone
+int portRejected(const Session& session, const std::string& name,
+                 const std::function<void(std::vector<std::string>&)>& edit) {
+    Check check(name);
+    Inputs in = portChainInputs(true);
+    check.section("valid inputs");
+    CaseRun control = session.run(name + "_valid", in.graph, in.menu, check);
+    check.expect(control.run.exitCode == 0 && control.schedule.has_value(), "unedited graph accepted",
+                 control.run.standardError.substr(0, 200));
+
+    check.section("edited graph");
+    std::string directory = session.prepare(name);
+    std::string graphPath = directory + "/graph.tsv", menuPath = directory + "/menu.tsv";
+    writeGraph(in.graph, graphPath);
+    writeMenu(in.menu, menuPath);
+    std::vector<std::string> lines;
+    {
+        std::ifstream stream(graphPath);
+        std::string line;
+        while (std::getline(stream, line)) lines.push_back(line);
+    }
+    size_t before = lines.size();
+    std::vector<std::string> original = lines;
+    edit(lines);
+    if (!check.expect(lines != original, "edit applies", std::to_string(before) + " lines"))
+        return check.finish();
+    {
+        std::ofstream stream(graphPath);
+        for (const auto& line : lines) stream << line << '\n';
+    }
+    CaseRun run = session.runFiles(name, graphPath, menuPath, check);
+    if (!run.run.command.empty()) {
+        parsedAny = parsedAny || run.schedule.has_value();
+        check.expect(!run.run.timedOut && !run.run.signaled, "engine ended by itself");
+        check.expect(run.run.exitCode == 1, "exit code 1 for a rejected input", std::to_string(run.run.exitCode));
+        check.expect(!run.run.standardError.empty(), "message on standard error");
+        check.expect(!run.scheduleWritten, "no schedule written");
+    }
+    return check.finish();
+}
+
+// Replace the term record of the given ID, keeping its other fields
+void editTerm(std::vector<std::string>& lines, const std::string& id, size_t field, const std::string& value) {
+    for (auto& line : lines) {
+        std::vector<std::string> fields = splitTabs(line);
+        if (fields.size() == 11 && fields[0] == "term" && fields[1] == id) {
+            fields[field] = value;
+            line.clear();
+            for (size_t i = 0; i < fields.size(); ++i) line += (i ? "\t" : "") + fields[i];
+            return;
+        }
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -530,6 +836,35 @@ int main(int argc, char** argv) {
         {"disturb_reference_pins", [&] { return disturbReferencePins(session); }},
         {"disturb_reference_inside", [&] { return disturbReferenceInside(session); }},
         {"self_loop_derates", [&] { return selfLoop(session); }},
+        {"port_cycle_lp", [&] { return portCycle(session, "lp"); }},
+        {"port_cycle_flow", [&] { return portCycle(session, "flow"); }},
+        {"port_register_promote", [&] { return portRegisterPromote(session); }},
+        {"port_records_absent", [&] { return portRecordsAbsent(session); }},
+        {"port_alternative_proof", [&] { return portAlternativeProof(session); }},
+        {"port_spread_cap", [&] { return portSpreadCap(session); }},
+        {"port_setup_hold", [&] { return portSetupHold(session, true); }},
+        {"port_setup_hold_register", [&] { return portSetupHold(session, false); }},
+        {"port_spread_register", [&] { return portSpreadRegister(session); }},
+        {"port_unused_no_effect", [&] { return portUnusedNoEffect(session); }},
+        {"port_reject_repeated",
+         [&] { return portRejected(session, "port_reject_repeated", [](auto& lines) { lines.push_back("port\trx_valid"); }); }},
+        {"port_reject_short_record",
+         [&] { return portRejected(session, "port_reject_short_record", [](auto& lines) { lines.push_back("port"); }); }},
+        {"port_reject_long_record",
+         [&] {
+             return portRejected(session, "port_reject_long_record",
+                                 [](auto& lines) { lines.push_back("port\tscan_en\tinput"); });
+         }},
+        {"port_reject_launch_point",
+         [&] {
+             return portRejected(session, "port_reject_launch_point",
+                                 [](auto& lines) { editTerm(lines, "s_out", 6, "rx_valid"); });
+         }},
+        {"port_reject_capture_point",
+         [&] {
+             return portRejected(session, "port_reject_capture_point",
+                                 [](auto& lines) { editTerm(lines, "s_in", 8, "tx_data[0]"); });
+         }},
     };
     if (rest.size() == 1 && rest[0] == "--list") {
         for (const auto& [name, run] : cases) std::cout << name << std::endl;

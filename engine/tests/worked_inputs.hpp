@@ -414,4 +414,97 @@ inline Inputs selfLoopInputs() {
     return in;
 }
 
+// Input port rx_data[0] into the FIFO macro and out again, unit factors. For x <= 0.12 the pin sum is
+// -0.20 + x, beyond it -0.08, so the shift cost stops the target at 0.12. o_100 leaves fifo0/A_DIN[0] at
+// -0.10 and the exit path at +0.02. The loop sums to -0.20 + 0.12 = -0.08 whatever the shift, and the
+// feedthrough rx_valid to tx_valid stays at -0.03 inside R.
+// With the exit at output port tx_data[0] both ends are the port point, and the loop is a certificate.
+// With the exit at register tx_q_reg[0] the loop crosses R between the port point and the register,
+// so tx_q_reg[0] is promoted and the port is not.
+inline Inputs portChainInputs(bool exitAtPort, bool portRecords = true) {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "m", "sram", -0.10, 0.30);
+    addTerm(graph, "s_in", "setup", "fifo0/A_DIN[0]", "R", "rx_data[0]", "m", "fifo0", -0.20);
+    if (exitAtPort)
+        addTerm(graph, "s_out", "setup", "tx_data[0]", "m", "fifo0", "R", "tx_data[0]", 0.12);
+    else
+        addTerm(graph, "s_out", "setup", "tx_q_reg[0]/D", "m", "fifo0", "R", "tx_q_reg[0]", 0.12);
+    addTerm(graph, "s_feed", "setup", "tx_valid", "R", "rx_valid", "R", "tx_valid", -0.03);
+    setBlockWns(graph);
+    if (portRecords) {
+        graph.ports = {"rx_data[0]", "rx_valid", "tx_valid"};
+        if (exitAtPort) graph.ports.push_back("tx_data[0]");
+    }
+    addOption(in.menu, "o_050", "m", "add_delay", 0.05, 0.05);
+    addOption(in.menu, "o_100", "m", "add_delay", 0.10, 0.10);
+    return in;
+}
+
+// Two exits from the FIFO macro, to register tx_q_reg[0] at +0.12 and to output port tx_data[0] at +0.15.
+// The target stops at 0.12 as above, and o_100 leaves the exits at +0.02 and +0.05. The register exit
+// gives the tighter loop (-0.08) but crosses R between a port and a register. Split at tx_q_reg[0],
+// the loop through the port stands with sum -0.20 + 0.15 = -0.05, so nothing is promoted.
+inline Inputs portAlternativeInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    addNode(graph, "m", "sram", -0.10, 0.30);
+    addTerm(graph, "s_in", "setup", "fifo0/A_DIN[0]", "R", "rx_data[0]", "m", "fifo0", -0.20);
+    addTerm(graph, "s_reg", "setup", "tx_q_reg[0]/D", "m", "fifo0", "R", "tx_q_reg[0]", 0.12);
+    addTerm(graph, "s_port", "setup", "tx_data[0]", "m", "fifo0", "R", "tx_data[0]", 0.15);
+    setBlockWns(graph);
+    graph.ports = {"rx_data[0]", "tx_data[0]"};
+    addOption(in.menu, "o_050", "m", "add_delay", 0.05, 0.05);
+    addOption(in.menu, "o_100", "m", "add_delay", 0.10, 0.10);
+    return in;
+}
+
+// The spread case with input port addr_in[0] launching the address. With the read exit at output port
+// rd_out[0] the chain R -> m1 -> spread -> m2 -> R crosses R at the port point only, so it stands.
+// Per unit of s_addr1, s_read2 takes 0.95 / 1.05 = 0.904762 to cancel the spread at m2, SUM = -0.19, the spread
+// clause has c = a_m1 = b_m2 = 0.95 and C = 0.95 * 0.08 - 0.95 * 1.00 + 0.95 * 1.00 = 0.076, and
+// total = -0.19 + 0.076 = -0.114, the address pin's slack after o1_80.
+// With the read exit at register rd2_reg the chain crosses R between the port point and rd2_reg, so
+// only rd2_reg is promoted.
+inline Inputs portSpreadInputs(bool readAtPort) {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    graph.setParam("spread_max", 0.08);
+    graph.nodes.front().latSlow = 1.04;
+    addNode(graph, "m1", "sram", -0.10, 0.30, 0.50, 0.50, 1.00);
+    addNode(graph, "m2", "sram", -0.10, 0.30, 0.50, 0.50, 1.00);
+    addTerm(graph, "s_addr1", "setup", "mem1/A_ADDR[0]", "R", "addr_in[0]", "m1", "mem1", -0.19);
+    std::string point = readAtPort ? "rd_out[0]" : "rd2_reg";
+    std::string pin = readAtPort ? point : point + "/D";
+    addTerm(graph, "s_read2", "setup", pin, "m2", "mem2", "R", point, 0.0);
+    addTerm(graph, "h_read2", "hold", pin, "m2", "mem2", "R", point, 0.0);
+    setBlockWns(graph);
+    graph.ports = {"addr_in[0]"};
+    if (readAtPort) graph.ports.push_back("rd_out[0]");
+    addOption(in.menu, "o1_80", "m1", "add_delay", 0.08, 0.04);
+    addOption(in.menu, "o1_120", "m1", "add_delay", 0.12, 0.06);
+    addOption(in.menu, "o2_40", "m2", "add_delay", 0.04, 0.02);
+    return in;
+}
+
+// The met-hold case with the setup path launched at input port cfg_in[1]. A hold constraint runs from
+// launch to capture and a setup constraint the other way, so the conflict leaves R where the hold path
+// starts and enters where the setup path starts. With the hold path launched at port cfg_in[0] both are
+// the port point, and the certificate stands as in the register case, with h_in at
+// 0.95 / (1.05 * 0.50) = 1.809524 per unit of s_in and SUM -0.05 + 1.809524 * 0.003 = -0.044571.
+// With the hold path launched at register cfg_q_reg only cfg_q_reg is promoted.
+inline Inputs portSetupHoldInputs(bool holdAtPort) {
+    Inputs in = metHoldSmallMarginInputs();
+    for (auto& term : in.graph.terms) {
+        if (term.id == "s_in") term.launchPoint = "cfg_in[1]";
+        if (term.id == "h_in") term.launchPoint = holdAtPort ? "cfg_in[0]" : "cfg_q_reg";
+    }
+    in.graph.ports = {"cfg_in[1]"};
+    if (holdAtPort) in.graph.ports.push_back("cfg_in[0]");
+    return in;
+}
+
 }  // namespace skewtest

@@ -194,6 +194,110 @@ double summaryNumber(const Schedule& schedule, const std::string& key, Check& ch
     }
 }
 
+namespace {
+
+std::vector<std::string> splitOn(const std::string& text, const std::string& separator) {
+    std::vector<std::string> parts;
+    size_t start = 0;
+    while (true) {
+        size_t at = text.find(separator, start);
+        if (at == std::string::npos) {
+            parts.push_back(text.substr(start));
+            return parts;
+        }
+        parts.push_back(text.substr(start, at - start));
+        start = at + separator.size();
+    }
+}
+
+// Split "name key=value key=value" into its name and fields, noting a repeated or malformed field
+std::string clauseFields(const std::string& clause, std::map<std::string, std::string>& fields,
+                         std::vector<std::string>& errors) {
+    std::vector<std::string> words = splitOn(clause, " ");
+    for (size_t i = 1; i < words.size(); ++i) {
+        size_t equals = words[i].find('=');
+        if (equals == std::string::npos || equals == 0) {
+            errors.push_back("field '" + words[i] + "' of clause '" + clause + "' is not KEY=VALUE");
+            continue;
+        }
+        if (!fields.emplace(words[i].substr(0, equals), words[i].substr(equals + 1)).second)
+            errors.push_back("field '" + words[i].substr(0, equals) + "' repeated in clause '" + clause + "'");
+    }
+    return words.front();
+}
+
+// Parse NODE:VALUE,NODE:VALUE
+std::vector<std::pair<std::string, Number>> weightedNodes(const std::string& text, const std::string& what) {
+    std::vector<std::pair<std::string, Number>> list;
+    if (text.empty()) return list;
+    for (const std::string& item : splitOn(text, ",")) {
+        size_t colon = item.rfind(':');
+        if (colon == std::string::npos || colon == 0) throw FormatError(what + " item '" + item + "' is not NODE:VALUE");
+        list.emplace_back(item.substr(0, colon), parseNumber(item.substr(colon + 1), what + " of " + item.substr(0, colon)));
+    }
+    return list;
+}
+
+}  // namespace
+
+CertificateDetail parseDetail(const std::string& detail) {
+    CertificateDetail parsed;
+    for (const std::string& clause : splitOn(detail, "; ")) {
+        try {
+            if (clause.rfind("total=", 0) == 0) {
+                if (parsed.total) parsed.errors.push_back("total= written twice");
+                parsed.total = parseNumber(clause.substr(6), "total");
+                continue;
+            }
+            if (clause.rfind("nodes=", 0) == 0) {
+                if (parsed.nodes) parsed.errors.push_back("nodes= written twice");
+                parsed.nodes = splitOn(clause.substr(6), ",");
+                continue;
+            }
+            std::map<std::string, std::string> fields;
+            std::string name = clauseFields(clause, fields, parsed.errors);
+            auto take = [&](const std::string& key) {
+                auto found = fields.find(key);
+                if (found == fields.end()) throw FormatError("clause '" + clause + "' lacks " + key + "=");
+                std::string value = found->second;
+                fields.erase(found);
+                return value;
+            };
+            if (name == "latency_cap") {
+                LatencyClause cap;
+                cap.node = take("node");
+                cap.limit = parseNumber(take("limit"), "latency_cap limit");
+                cap.latency = parseNumber(take("latency"), "latency_cap latency");
+                cap.multiplier = parseNumber(take("multiplier"), "latency_cap multiplier");
+                cap.contribution = parseNumber(take("contribution"), "latency_cap contribution");
+                parsed.latency.push_back(cap);
+            } else if (name == "spread_cap") {
+                SpreadClause cap;
+                cap.limit = parseNumber(take("limit"), "spread_cap limit");
+                cap.multiplier = parseNumber(take("multiplier"), "spread_cap multiplier");
+                cap.latest = weightedNodes(take("latest"), "spread_cap latest");
+                cap.earliest = weightedNodes(take("earliest"), "spread_cap earliest");
+                cap.contribution = parseNumber(take("contribution"), "spread_cap contribution");
+                parsed.spread.push_back(cap);
+            } else if (name == "dont_touch") {
+                parsed.dontTouch.push_back(take("node"));
+            } else {
+                parsed.errors.push_back("unknown clause '" + clause + "'");
+                continue;
+            }
+            for (const auto& [key, value] : fields)
+                parsed.errors.push_back("clause '" + name + "' has an unknown field " + key + "=" + value);
+        } catch (const FormatError& error) {
+            parsed.errors.push_back(error.what());
+        }
+    }
+    return parsed;
+}
+
+std::string rPoint(const Graph& graph, const std::string& point) {
+    return graph.isPort(point) ? std::string(portPoint) : point;
+}
+
 bool checkCertificate(const Graph& graph, const Schedule& schedule, const CertificateRecord& certificate,
                       Check& check) {
     Derates derates = graphDerates(graph);
@@ -216,7 +320,7 @@ bool checkCertificate(const Graph& graph, const Schedule& schedule, const Certif
 
     double sumPrinted = 0.0, sumGraph = 0.0, sumTolerance = certificate.sum.halfUnit() + 1e-6;
     std::map<std::string, double> residual, residualTolerance;
-    std::set<std::string> entries, exits;
+    std::set<std::string> entries, exits, pathNodes;
     bool membersValid = true;
     for (const MemberRecord* member : members) {
         const Term* term = graph.findTerm(member->termId);
@@ -227,6 +331,7 @@ bool checkCertificate(const Graph& graph, const Schedule& schedule, const Certif
         }
         double m = member->multiplier.value;
         if (m < 0.0) require(false, "multiplier of " + term->id + " is non-negative", fixed(m));
+        if (term->isFolded()) require(false, "member " + term->id + " is not a folded term");
         if (std::fabs(member->slack.value - term->slack) > member->slack.halfUnit() + 1e-6) {
             require(false, "member " + term->id + " slack equals the graph's",
                     fixed(member->slack.value) + " vs " + fixed(term->slack));
@@ -235,6 +340,10 @@ bool checkCertificate(const Graph& graph, const Schedule& schedule, const Certif
         sumPrinted += m * member->slack.value;
         sumGraph += m * term->slack;
         sumTolerance += member->multiplier.halfUnit() * std::fabs(member->slack.value) + m * member->slack.halfUnit();
+        if (m > 1e-9) {
+            pathNodes.insert(term->launchNode);
+            pathNodes.insert(term->captureNode);
+        }
 
         // Accumulate shift coefficients with derates and ratio
         double ratio = 1.0, ratioError = 0.0;
@@ -262,65 +371,172 @@ bool checkCertificate(const Graph& graph, const Schedule& schedule, const Certif
                 derates.holdLaunch * (member->multiplier.halfUnit() * ratio + m * ratioError);
             residualTolerance[term->captureNode] +=
                 derates.holdCapture * (member->multiplier.halfUnit() * ratio + m * ratioError);
-            // A hold path is traversed from capture to launch
-            if (m > 1e-9 && isRef(term->launchNode)) entries.insert(term->launchPoint);
-            if (m > 1e-9 && isRef(term->captureNode)) exits.insert(term->capturePoint);
+
+            // A hold constraint runs from launch to capture, and every port is one point of R
+            if (m > 1e-9 && isRef(term->launchNode)) exits.insert(rPoint(graph, term->launchPoint));
+            if (m > 1e-9 && isRef(term->captureNode)) entries.insert(rPoint(graph, term->capturePoint));
         } else {
             if (member->ratio) require(false, "setup member " + term->id + " has an empty ratio");
             residual[term->captureNode] += m * derates.setupCapture;
             residual[term->launchNode] -= m * derates.setupLaunch;
             residualTolerance[term->captureNode] += derates.setupCapture * member->multiplier.halfUnit();
             residualTolerance[term->launchNode] += derates.setupLaunch * member->multiplier.halfUnit();
-            if (m > 1e-9 && isRef(term->captureNode)) entries.insert(term->capturePoint);
-            if (m > 1e-9 && isRef(term->launchNode)) exits.insert(term->launchPoint);
+
+            // A setup constraint runs from capture to launch
+            if (m > 1e-9 && isRef(term->captureNode)) exits.insert(rPoint(graph, term->capturePoint));
+            if (m > 1e-9 && isRef(term->launchNode)) entries.insert(rPoint(graph, term->launchPoint));
         }
     }
     if (!membersValid || members.empty()) return false;
 
     require(std::fabs(sumPrinted - sumGraph) <= sumTolerance, "sum of members from the graph's slacks",
             fixed(sumGraph));
+    require(std::fabs(certificate.sum.value - sumPrinted) <= sumTolerance, "SUM is the weighted member sum alone",
+            fixed(certificate.sum.value) + " vs " + fixed(sumPrinted));
     require(certificate.sum.value < 0.0, "sum is negative", fixed(certificate.sum.value));
 
-    // A cycle enters and leaves R at the same points
-    if (certificate.kind == "cycle") {
-        for (const auto& point : entries)
-            require(exits.count(point) > 0, "enters R at " + point + " and leaves there too");
-        for (const auto& point : exits)
-            require(entries.count(point) > 0, "leaves R at " + point + " and enters there too");
-    } else if (entries != exits) {
-        check.note(label + ": ends at R points that differ, accepted for a bound");
+    // Check the same-point rule, where a proof closed by a bound may touch R on one side only
+    auto pointList = [](const std::set<std::string>& points) {
+        std::string text;
+        for (const auto& point : points) text += (text.empty() ? "" : ",") + point;
+        return text.empty() ? std::string("none") : text;
+    };
+    if (certificate.kind == "cycle" || (!entries.empty() && !exits.empty()))
+        require(entries == exits, "enters and leaves R at the same points",
+                "enters at " + pointList(entries) + ", leaves at " + pointList(exits));
+
+    // Check DETAIL clauses against the caps and the graph
+    CertificateDetail detail = parseDetail(certificate.detail);
+    for (const auto& error : detail.errors) require(false, "DETAIL parses", error);
+    const bool anyCap = !detail.latency.empty() || !detail.spread.empty();
+    const std::string kindFromDetail = !detail.latency.empty()      ? "latency_cap"
+                                       : !detail.spread.empty()     ? "spread_cap"
+                                       : !detail.dontTouch.empty()  ? "dont_touch"
+                                                                    : "cycle";
+    require(kindFromDetail == certificate.kind, "kind is the first bound that DETAIL names",
+            kindFromDetail + " from '" + certificate.detail + "'");
+    require(detail.total.has_value() == anyCap, "total= written exactly when a cap clause is",
+            certificate.detail);
+    const bool plainCycle = !anyCap && detail.dontTouch.empty();
+    require(detail.nodes.has_value() == plainCycle, "nodes= written exactly when no other clause is",
+            certificate.detail);
+    if (detail.nodes) {
+        std::set<std::string> listed(detail.nodes->begin(), detail.nodes->end());
+        require(listed == pathNodes, "nodes= lists the nodes of the member paths",
+                pointList(listed) + " vs " + pointList(pathNodes));
     }
 
-    // Weighted shifts cancel, except where a cap or bound stands in
-    std::map<std::string, double> open;
-    for (const auto& [node, value] : residual) {
-        if (isRef(node)) continue;
-        if (std::fabs(value) > residualTolerance[node] + 1e-6) open[node] = value;
+    const double latencyMax = graph.param("latency_max");
+    const double spreadMax = graph.param("spread_max");
+    std::map<std::string, double> closed, closedTolerance;
+    double contributions = 0.0, contributionsGraph = 0.0, totalTolerance = sumTolerance;
+    for (const auto& cap : detail.latency) {
+        const Node* node = graph.findNode(cap.node);
+        if (!node || isRef(cap.node)) {
+            require(false, "latency_cap names a scheduled node", cap.node);
+            continue;
+        }
+        double mu = cap.multiplier.value, room = latencyMax - node->latSlow;
+        require(mu >= 0.0, "latency_cap multiplier of " + cap.node + " is non-negative", fixed(mu));
+        require(std::fabs(cap.limit.value - latencyMax) <= cap.limit.halfUnit() + 1e-9,
+                "latency_cap limit is latency_max", fixed(cap.limit.value) + " vs " + fixed(latencyMax));
+        require(std::fabs(cap.latency.value - node->latSlow) <= cap.latency.halfUnit() + 1e-9,
+                "latency_cap latency is LAT_SLOW of " + cap.node,
+                fixed(cap.latency.value) + " vs " + fixed(node->latSlow));
+        double tolerance = cap.contribution.halfUnit() + cap.multiplier.halfUnit() * std::fabs(room) +
+                           mu * (cap.limit.halfUnit() + cap.latency.halfUnit()) + 1e-9;
+        require(std::fabs(cap.contribution.value - mu * room) <= tolerance,
+                "latency_cap contribution of " + cap.node + " is multiplier * (limit - latency)",
+                fixed(cap.contribution.value) + " vs " + fixed(mu * room));
+        contributions += cap.contribution.value;
+        contributionsGraph += mu * room;
+        totalTolerance += cap.contribution.halfUnit() + cap.multiplier.halfUnit() * std::fabs(room);
+        closed[cap.node] += mu;
+        closedTolerance[cap.node] += cap.multiplier.halfUnit();
     }
-    if (certificate.kind == "cycle") {
-        for (const auto& [node, value] : open) require(false, "shift of node " + node + " cancels", fixed(value));
-        require(std::fabs(certificate.sum.value - sumPrinted) <= sumTolerance, "printed sum recomputes",
-                fixed(certificate.sum.value) + " vs " + fixed(sumPrinted));
-    } else {
-        require(!open.empty(), "a bound stands in for a path", "no shift left open");
-        double bounded = sumGraph;
-        double latencyMax = graph.param("latency_max");
-        for (const auto& [node, value] : open) {
-            const Node* record = graph.findNode(node);
-            if (!record) continue;
-            double upper = std::min(record->hi, latencyMax - record->latSlow);
-            double lower = record->lo;
-            if (record->dontTouch) upper = lower = 0.0;
-            bounded += value * (value > 0 ? upper : lower);
+    for (const auto& cap : detail.spread) {
+        double c = cap.multiplier.value, sumLatest = 0.0, sumEarliest = 0.0, weightError = cap.multiplier.halfUnit();
+        double value = c * spreadMax, error = cap.contribution.halfUnit() + cap.multiplier.halfUnit() * spreadMax;
+        require(c >= 0.0, "spread_cap multiplier is non-negative", fixed(c));
+        require(std::fabs(cap.limit.value - spreadMax) <= cap.limit.halfUnit() + 1e-9, "spread_cap limit is spread_max",
+                fixed(cap.limit.value) + " vs " + fixed(spreadMax));
+        for (const auto& [side, list] : {std::make_pair(+1, &cap.latest), std::make_pair(-1, &cap.earliest)}) {
+            double weightSum = 0.0, weightSumError = weightError;
+            for (const auto& [id, weight] : *list) {
+                const Node* node = graph.findNode(id);
+                if (!node || isRef(id)) {
+                    require(false, "spread_cap names a scheduled node", id);
+                    continue;
+                }
+                require(weight.value >= 0.0, "spread_cap weight of " + id + " is non-negative", fixed(weight.value));
+                weightSum += weight.value;
+                weightSumError += weight.halfUnit();
+                value += -side * weight.value * node->latSlow;
+                error += weight.halfUnit() * node->latSlow;
+                closed[id] += side * weight.value;
+                closedTolerance[id] += weight.halfUnit();
+            }
+            require(std::fabs(weightSum - c) <= weightSumError + 1e-9,
+                    std::string("spread_cap ") + (side > 0 ? "latest" : "earliest") + " weights sum to its multiplier",
+                    fixed(weightSum) + " vs " + fixed(c));
+            (side > 0 ? sumLatest : sumEarliest) = weightSum;
         }
-        if (certificate.kind != "spread_cap") {
-            require(bounded < 1e-6, "with node bounds the sum stays negative", fixed(bounded));
-            require(std::fabs(certificate.sum.value - sumPrinted) <= sumTolerance ||
-                        std::fabs(certificate.sum.value - bounded) <= sumTolerance,
-                    "printed sum recomputes, with or without the bound", fixed(certificate.sum.value));
-        } else {
-            check.note(label + ": spread cap bound not recomputed, sum of members " + fixed(sumPrinted));
+        require(std::fabs(cap.contribution.value - value) <= error + 1e-9,
+                "spread_cap contribution is c * S - sum a * t_K + sum b * t_J",
+                fixed(cap.contribution.value) + " vs " + fixed(value));
+        contributions += cap.contribution.value;
+        contributionsGraph += value;
+        totalTolerance += error;
+    }
+    for (const auto& id : detail.dontTouch) {
+        const Node* node = graph.findNode(id);
+        require(node && node->dontTouch, "dont_touch names a dont-touch node", id);
+    }
+    if (detail.total) {
+        double printed = detail.total->value, tolerance = totalTolerance + detail.total->halfUnit();
+        require(std::fabs(printed - (certificate.sum.value + contributions)) <=
+                    tolerance + certificate.sum.halfUnit(),
+                "total is SUM plus every printed contribution",
+                fixed(printed) + " vs " + fixed(certificate.sum.value + contributions));
+        require(std::fabs(printed - (sumGraph + contributionsGraph)) <= tolerance,
+                "total recomputes from the members, the caps and the graph",
+                fixed(printed) + " vs " + fixed(sumGraph + contributionsGraph));
+        require(printed < 0.0, "total is negative", fixed(printed));
+    }
+
+    // Weighted shifts cancel at every node that can move, less what the named caps close
+    std::set<std::string> named(detail.dontTouch.begin(), detail.dontTouch.end());
+    std::set<std::string> nodes;
+    for (const auto& [id, value] : residual) nodes.insert(id);
+    for (const auto& [id, value] : closed) nodes.insert(id);
+    for (const auto& id : nodes) {
+        if (isRef(id)) continue;
+        const Node* node = graph.findNode(id);
+        double open = residual[id] - closed[id];
+        if (std::fabs(open) <= residualTolerance[id] + closedTolerance[id] + 1e-6) continue;
+        // A node that cannot move needs no closure, and the clause naming its zero bound is only noted
+        if (node && node->dontTouch) {
+            if (!named.count(id))
+                check.note(label + ": dont-touch node " + id + " holds " + fixed(open) +
+                           " of weighted shift without a dont_touch clause");
+            continue;
         }
+        require(false, "weighted shift of node " + id + " cancels or is closed by a bound that DETAIL names",
+                fixed(open) + " left open");
+    }
+    return good;
+}
+
+bool checkPromotes(const Graph& graph, const Schedule& schedule, Check& check) {
+    std::set<std::string> rPoints;
+    for (const auto& term : graph.terms) {
+        if (isRef(term.launchNode)) rPoints.insert(term.launchPoint);
+        if (isRef(term.captureNode)) rPoints.insert(term.capturePoint);
+    }
+    bool good = true;
+    for (const auto& point : schedule.promotes) {
+        good = check.expect(rPoints.count(point) > 0, "promote names a point of R", point) && good;
+        good = check.expect(!graph.isPort(point), "promote names a register, never a port", point) && good;
     }
     return good;
 }
@@ -720,13 +936,7 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
     for (const auto& member : schedule.members)
         if (!certificateIds.count(member.certificateId))
             check.expect(false, "member cites an existing certificate", member.certificateId);
-    std::set<std::string> rPoints;
-    for (const auto& term : graph.terms) {
-        if (isRef(term.launchNode)) rPoints.insert(term.launchPoint);
-        if (isRef(term.captureNode)) rPoints.insert(term.capturePoint);
-    }
-    for (const auto& point : schedule.promotes)
-        check.expect(rPoints.count(point) > 0, "promote names a point of R", point);
+    checkPromotes(graph, schedule, check);
     check.note(std::to_string(schedule.certificates.size()) + " certificates, " +
                std::to_string(schedule.promotes.size()) + " promote records, " +
                std::to_string(schedule.choices.size()) + " choices");

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <map>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -94,8 +95,37 @@ struct CheckOptions {
 Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& schedule, Check& check,
                          const CheckOptions& options = {});
 
+// Parsed DETAIL of a certificate
+struct LatencyClause {
+    std::string node;
+    Number limit, latency, multiplier, contribution;
+};
+
+struct SpreadClause {
+    Number limit, multiplier, contribution;
+    std::vector<std::pair<std::string, Number>> latest, earliest;
+};
+
+struct CertificateDetail {
+    std::vector<LatencyClause> latency;
+    std::vector<SpreadClause> spread;
+    std::vector<std::string> dontTouch;
+    std::optional<Number> total;
+    std::optional<std::vector<std::string>> nodes;
+    std::vector<std::string> errors;
+};
+
+CertificateDetail parseDetail(const std::string& detail);
+
+// Point of R where a proof crosses it, with every port as one point
+inline constexpr const char* portPoint = "<port>";
+std::string rPoint(const Graph& graph, const std::string& point);
+
 // Certificate checks, also used by worked cases
 bool checkCertificate(const Graph& graph, const Schedule& schedule, const CertificateRecord& certificate, Check& check);
+
+// Promote records name registers of R, never a port
+bool checkPromotes(const Graph& graph, const Schedule& schedule, Check& check);
 
 double summaryNumber(const Schedule& schedule, const std::string& key, Check& check);
 

@@ -125,6 +125,12 @@ const Term* Graph::findTerm(const std::string& id) const {
     return nullptr;
 }
 
+bool Graph::isPort(const std::string& point) const {
+    for (const auto& port : ports)
+        if (port == point) return true;
+    return false;
+}
+
 std::string Graph::step() const { return paramText("step").value_or(""); }
 
 const Option* Menu::findOption(const std::string& id) const {
@@ -234,6 +240,10 @@ Graph readGraph(const std::string& path) {
             term.room = reader.number(fields[10], "ROOM").value;
             if (!term.isSetupKind() && !term.isHoldKind()) reader.fail("unknown CHECK '" + term.check + "'");
             graph.terms.push_back(term);
+        } else if (type == "port") {
+            reader.expectFields(fields, 2);
+            if (graph.isPort(fields[1])) reader.fail("repeated port '" + fields[1] + "'");
+            graph.ports.push_back(fields[1]);
         } else {
             reader.fail("unknown record type '" + type + "'");
         }
@@ -353,6 +363,7 @@ void writeGraph(const Graph& graph, const std::string& path) {
         out << "term\t" << term.id << '\t' << term.check << '\t' << term.mode << '\t' << term.pin << '\t'
             << term.launchNode << '\t' << term.launchPoint << '\t' << term.captureNode << '\t' << term.capturePoint
             << '\t' << formatTime(term.slack) << '\t' << formatTime(term.room) << '\n';
+    for (const auto& port : graph.ports) out << "port\t" << port << '\n';
 }
 
 void writeMenu(const Menu& menu, const std::string& path) {

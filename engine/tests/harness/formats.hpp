@@ -55,6 +55,7 @@ struct Graph {
     std::vector<std::pair<std::string, std::string>> params;
     std::vector<Node> nodes;
     std::vector<Term> terms;
+    std::vector<std::string> ports;
 
     void setParam(const std::string& name, double value);
     void setParam(const std::string& name, const std::string& value);
@@ -62,6 +63,7 @@ struct Graph {
     double param(const std::string& name) const;
     const Node* findNode(const std::string& id) const;
     const Term* findTerm(const std::string& id) const;
+    bool isPort(const std::string& point) const;
     std::string step() const;
 };
 

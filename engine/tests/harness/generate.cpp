@@ -64,8 +64,16 @@ Instance randomInstance(const RandomSpec& spec) {
     }
 
     // Draw terms, some sharing a pin, a few inside R
-    std::vector<std::string> refPoints;
-    for (int i = 0; i < std::max(4, spec.nodes / 2); ++i) refPoints.push_back("u_core/r" + std::to_string(i) + "_reg");
+    // Name every third point of R a top-level port, without a draw, so each seed keeps its graph
+    std::vector<std::string> refPoints, portNames;
+    for (int i = 0; i < std::max(4, spec.nodes / 2); ++i) {
+        if (i % 3 == 1) {
+            portNames.push_back("gpio[" + std::to_string(i) + "]");
+            refPoints.push_back(portNames.back());
+        } else {
+            refPoints.push_back("u_core/r" + std::to_string(i) + "_reg");
+        }
+    }
     auto pointOf = [&](const std::string& node) {
         if (node == "R") return draw.pick(refPoints);
         const Node* record = graph.findNode(node);
@@ -120,6 +128,14 @@ Instance randomInstance(const RandomSpec& spec) {
         }
         graph.terms.push_back(term);
     }
+
+    // Record the ports that terms name
+    for (const std::string& port : portNames)
+        for (const auto& term : graph.terms)
+            if (term.launchPoint == port || term.capturePoint == port) {
+                graph.ports.push_back(port);
+                break;
+            }
 
     // Fold distant paths into one edge per node and direction
     int folded = 0;
