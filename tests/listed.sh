@@ -29,7 +29,7 @@ done < "$list"
 
 # Match every failure to a listed miss
 unlisted=0
-declare -A seen
+declare -A seen=()
 while IFS= read -r line; do
   matched=0
   for index in "${!patterns[@]}"; do
@@ -47,13 +47,16 @@ done < <(grep -E '^ *FAIL' "$log")
 # Catch stale rows
 stale=0
 for index in "${!patterns[@]}"; do
-  if [[ -z "${seen[$index]:-}" ]]; then
+  if [[ -z "${seen[$index]+set}" ]]; then
     echo "listed: known miss no longer fails in $suite: ${patterns[$index]}"
     stale=$((stale + 1))
   fi
 done
 
-listed=${#seen[@]}
+listed=0
+for index in "${!patterns[@]}"; do
+  [[ -n "${seen[$index]+set}" ]] && listed=$((listed + 1))
+done
 if [[ $status -ne 0 && $listed -eq 0 ]]; then
   echo "listed: $suite exited with $status and no listed miss explains it"
   unlisted=$((unlisted + 1))
