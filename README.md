@@ -1,0 +1,83 @@
+# nsukka-skew
+
+nsukka-skew is a post-CTS useful-skew tool for IHP SG13G2 blocks built with
+OpenROAD. It schedules clock arrivals at SRAM clock pins, integrated clock
+gates and the registers next to them, realizes the schedule as clock-tree
+edits, and reports a proven reason for every endpoint left failing. A C++
+engine (`engine/`) computes the schedule from files that a Tcl package
+(`tcl/`) exports from `openroad`, and the package applies the edits that come
+back.
+
+The tool runs twice in a block's flow: the schedule step right after clock
+tree synthesis, ahead of the stock repair, and the trim step on the routed,
+extracted block. Each step writes a replayable change list (`change.tcl`), an
+arrival table (`arrivals.csv`) and a reason report (`reasons.rpt`).
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/user_guide.rst | what the tool does, its limits and their defaults, how each bar is measured |
+| doc/commands.rst | the two commands, the setup file and the outputs |
+| doc/formats.rst | the exchange formats between the package and the engine |
+| doc/engine.rst | the scheduling problem and the engine's steps |
+| doc/core.rst | the core test block: function, ports, clocks, modes, resets |
+| doc/floorplan.rst | the floorplan and flow of the core blocks |
+| doc/design_review.rst | the review table of the plan |
+
+## Building and testing
+
+The test command is `.ci/run`. It installs the packages it needs, lints the
+RTL, builds the engine and runs its unit tests, runs the smoke testbench on
+`core_small`, the judge, confirm, package, realization and planted-fault
+tests, and takes `core_small` through the flow.
+
+## Status
+
+The figures below name the commit and run that made them. Full-size runs are
+make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
+`core-null`); each rebuilds its run from committed files and records it
+under `runs/`.
+
+| Part | State |
+|---|---|
+| specification, exchange formats, review table | landed |
+| core and core_small RTL, smoke testbench with ISA model | landed; 22 of 22 bench runs pass |
+| engine and its unit tests | landed; 85 of 85 ctest cases pass |
+| OpenROAD package, package tests, realization tests | landed; package 85 of 85, realization 90 of 95 (five listed misses) |
+| confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
+| core_small flow in CI | to the clock tree only |
+| full-size baseline | running, not frozen |
+| full-size tool run, null run | not run |
+
+## Known issues
+
+Each entry is a missed target, a failing test or a part not yet built.
+
+- The full-size baseline is not frozen yet, so no bar is measured. The core
+  clock period P is not final until the baseline's slow-corner WNS lies
+  between 5% and 10% of P.
+- The tool has not run on the full-size core. On core_small its menu
+  measurement took about 25 minutes a round, which would be hours at full
+  size.
+- CI takes core_small only to the clock tree, not through both tool steps,
+  routing, the judge and the confirm script. A routed core_small took 47
+  minutes of detailed routing on three cores.
+- core_small synthesizes to 8,338 cells in the flow (5,834 with Yosys's
+  default ABC script), against the specification's limit of under 5,000.
+  The register file and the five-stage pipeline alone are about 4,700 cells
+  with the default script.
+- The full core synthesizes to about 20,000 cells, against the plan's
+  estimate of about 30,000. It was neither padded nor cut.
+- Realization tests list five misses (`tests/known_misses.tsv`): two edits
+  of one round can land on one leaf and exceed the fanout limit of 8, edits
+  on the bus clock tree left its root net with 19 loads, moves and removals
+  leave tree buffers driving nothing, and no move is offered onto the
+  control block's spare net.
+- The engine rounds greedily, node by node with single and pair moves, not
+  to an exact discrete optimum. The hold room that the stock repair pads at
+  the schedule step is not charged as area.
+- The confirm script checks certificates at their printed ratios only, and
+  cannot re-time folded terms.
+- The testbench does not model the instruction cache exactly, because fetch
+  is speculative, and in test mode the core runs no program (as specified).
