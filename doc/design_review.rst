@@ -25,8 +25,8 @@ open has no test or run in the repository yet.
        shift is always feasible. At the schedule step the room is what the
        stock repair can pad without breaking setup, charged as area. A
        negative cycle among hard terms is an export defect.
-     - ``engine.review1_prerepair_hold`` and
-       ``engine.review1_met_hold_small``. Open: hold buffer count and area
+     - ``engine.prerepair_hold_room`` and
+       ``engine.met_hold_small_margin``. Open: hold buffer count and area
        of the full-size run.
    * - An ICG with a −0.40 ns gating check drives 64 sinks at −0.05 ns in
        ``R``. With ``R`` counted as one endpoint, the engine delayed the
@@ -37,8 +37,8 @@ open has no test or run in the repository yet.
      - Every capture pin in the slack window is its own term, in ``R`` or
        not. The engine maximizes the sum of negative pin slacks, with the
        block's WNS as the only floor, so positive slack may be lent.
-     - ``engine.review2_gate_fanout``, ``engine.review2_group_lend_lp`` and
-       ``engine.review2_group_lend_flow``, and the ``engine.random_*``
+     - ``engine.gate_sinks_as_endpoints``, ``engine.group_lends_slack_lp`` and
+       ``engine.group_lends_slack_flow``, and the ``engine.random_*``
        batches against GLOP. Open: the judge's TNS on the full-size run.
    * - A flop moved onto a full leaf gives 9 loads against the fanout limit
        of 8. A drive-1 delay cell ahead of 8 flops (about 33 fF) reaches
@@ -48,9 +48,10 @@ open has no test or run in the repository yet.
        past 8 loads or 150 ps are dropped. A sink moves only to a leaf with
        a free slot, and a delay cell that drives more than one sink is
        followed by a buffer of drive 2 or more.
-     - ``engine.menu_limits`` for the engine's side. Open: realization test
-       with a full leaf and a large group, and signoff's electrical check
-       on the full-size run.
+     - ``engine.menu_limits`` for the engine's side, and the realization
+       test ``fanout_slew`` with a full leaf and a large group, which still
+       shows two edits of one round exceeding the limit together (a listed
+       miss). Open: signoff's electrical check on the full-size run.
    * - A flop behind the execute-stage gate needs 90 ps, and the nearest
        leaf with that arrival lies under the refill-buffer gate. Test mode
        opens every gate, so both modes' terms pass, yet in functional mode
@@ -59,8 +60,10 @@ open has no test or run in the repository yet.
      - high
      - Each leaf carries a gating signature, and a sink moves only between
        leaves of equal signature.
-     - open: realization test that offers only a leaf of another signature
-       planned, and signoff's equivalence check on the full-size run.
+     - the realization test ``signature``, which offers only leaves behind
+       another enable, behind the divider, on an inverted branch and on a
+       second clock port. Open: signoff's equivalence check on the
+       full-size run.
    * - A 1 KiB way leaves a 22-bit tag and a valid bit for a 32-bit address,
        and the planned 256x16 tag macros held 16 bits, so only 32 MiB could
        be cached.
@@ -79,8 +82,10 @@ open has no test or run in the repository yet.
      - Both flows set ``SKIP_CTS_REPAIR_TIMING = 1`` and share one hook that
        sources the SDC again and runs the stock repair. The tool flow calls
        the schedule step at the top of that hook.
-     - open: flow test that compares the commands of both flows planned.
-       The run record shows both flows starting from one CTS database.
+     - ``tests/flow/run_diff.sh`` (``make flow-test``), which compares the
+       commands and variables of the base and skew runs, the schedule call
+       aside. The run records show every run starting from one CTS
+       database.
    * - A group capturing SRAM read data has −0.20 ns of setup and +0.11 ns
        of hold on its bypass input. One ratio of 0.48 and a 20 ps margin
        certified a −12.5 ps conflict, yet with the timer's figures and the
@@ -90,7 +95,7 @@ open has no test or run in the repository yet.
        own menu, wire included. A certificate that mixes corners stands only
        if it stays negative with no margin and the most favourable ratio,
        which it prints. Otherwise the pin is a realization shortfall.
-     - ``engine.review7_single_ratio`` and ``engine.review7_ratio_range``,
+     - ``engine.mixed_corner_single_ratio`` and ``engine.mixed_corner_ratio_range``,
        and the planted wrong certificates ``positive_sum`` and
        ``ratio_range`` of ``confirm/test.sh``. Open: the confirm script on
        the full-size result.
@@ -101,7 +106,7 @@ open has no test or run in the repository yet.
      - Rounding is checked against every term, the WNS floor and the pin
        sum, and goes to the side that keeps them. The schedule step also
        keeps a setup guard band.
-     - ``engine.review8_rounding`` and ``engine.review8_guard_band``.
+     - ``engine.rounding_keeps_pin_sum`` and ``engine.rounding_guard_band``.
    * - Moving an SRAM clock pin onto an upstream net adds about 44 fF to a
        ``sg13g2_buf_8`` and delays every other sink under it by about 24 ps.
        Those sinks are in ``R``, fixed at zero, so the change went unseen.
@@ -110,10 +115,12 @@ open has no test or run in the repository yet.
        disturbs. Every sink is measured after each round, and a sink of
        ``R`` that moved beyond the reference tolerance is split out of
        ``R``.
-     - ``engine.disturb_accounting``, ``engine.disturb_reference`` and
-       ``engine.disturb_reference_pins`` for the engine's side. Open:
-       realization test that moves a pin onto a shared net and compares the
-       measured shift of the other sinks with the menu.
+     - ``engine.disturb_accounting``, ``engine.disturb_reference``,
+       ``engine.disturb_reference_pins`` and
+       ``engine.disturb_reference_inside`` for the engine's side, and the
+       realization test ``disturb``, which forces a move onto a shared leaf
+       and a resize of a shared buffer and compares the measured shift of
+       the other sinks with the menu.
    * - With the slow and fast corners in one session, the bus clock's fast
        arrival takes the slow latency up to the divider and comes about
        0.6 ns late. A core-to-bus path then shows a hold limit that a
@@ -122,16 +129,18 @@ open has no test or run in the repository yet.
      - The exporter, the measurement, the judge and the confirm script
        each load one corner a session, with parasitics at signoff's RC
        corners.
-     - open: test on the reduced block comparing the bus clock's fast
-       arrival with the exporter's figure planned.
+     - the realization test ``corner``, which compares the divided clock's
+       fast arrival from a one-corner session with the exporter's figure on
+       the small package block (not on core_small) and shows that a
+       two-corner session differs.
    * - A leaf behind an odd number of inverters, or on the tree of another
        clock port, had the same chain of gates as the sink's own leaf, so a
        move could put a register on the opposite edge or on another clock.
      - high
      - The gating signature holds the source port of each mode and the
        inversion parity, as well as the ICG enables, divider and mux.
-     - open: realization test that offers an inverted leaf and a leaf of
-       another root planned.
+     - the realization test ``signature``, with an inverted leaf and a leaf
+       of a second clock port, and the package test ``signature``.
    * - A conflict cycle that enters ``R`` at one register and leaves at
        another is not a loop of paths, because those two registers can
        still move apart. Endpoints that a finer schedule fixes were reported
@@ -140,7 +149,7 @@ open has no test or run in the repository yet.
      - A certificate through ``R`` stands only where it enters and leaves
        at the same point. Otherwise those registers are promoted to
        scheduled nodes and the step solves again.
-     - ``engine.second_a_promote_through_r``, and the case
+     - ``engine.promote_through_r`` and the ``engine.port_*`` cases, and the case
        ``different_points`` of ``confirm/test.sh``.
    * - A hold violation that appears after routing already met its hold
        term at zero shift in the trim step, and the objective counted only
@@ -149,7 +158,7 @@ open has no test or run in the repository yet.
      - In the trim step every failing hold pin gets a shortfall variable,
        weighted above any setup gain, and each miss that remains gets a
        certificate.
-     - ``engine.second_b_trim_hold``.
+     - ``engine.trim_hold_fix``.
    * - With the 0.95 and 1.05 derates and the fast-corner ratios the
        constraints are no longer difference constraints. Graph algorithms
        alone gave certificates that the timer does not uphold and lost
@@ -158,8 +167,8 @@ open has no test or run in the repository yet.
      - Both engine steps are solved as linear programs with the real
        coefficients. The certificate is the set of dual multipliers, and
        the confirm script checks their weighted sum.
-     - ``engine.second_c_derates``, ``engine.second_c_unit_cycle_lp`` and
-       ``engine.second_c_unit_cycle_flow``, the ``engine.random_derated_*``
+     - ``engine.derated_loop_no_conflict``, ``engine.unit_loop_certificate_lp`` and
+       ``engine.unit_loop_certificate_flow``, the ``engine.random_derated_*``
        batches against GLOP, and the cases ``positive_sum``, ``no_cancel``
        and ``sum_mismatch`` of ``confirm/test.sh``.
    * - The worst-slack step certifies only the endpoints at its bound, so
@@ -168,7 +177,7 @@ open has no test or run in the repository yet.
      - medium
      - Reasons are derived after the final rounded schedule, for every pin
        still failing.
-     - ``engine.second_d_reasons_after_schedule``, and the case
+     - ``engine.reasons_after_schedule``, and the case
        ``uncovered`` of ``confirm/test.sh``.
    * - The bus ports ran on an internal divided clock that the block's user
        could not see, so the port timing had no clock at the boundary.
