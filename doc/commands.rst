@@ -287,15 +287,31 @@ journal (``odb::dbDatabase_beginEco``), estimates again the nets that the
 batch touched (``est::estimate_parasitic_net``), writes the arrival and slew
 of the sinks that the batch can move, undoes the journal and estimates the
 same nets once more. The rest of the block keeps its parasitics, so the timer
-updates only the fanout of those nets, and the result is the one that a full
-``estimate_parasitics -placement`` would give. The estimator is detached from
-the journal once at the start, because after an undone odb connect an
+updates only the fanout of those nets, and every arrival equals the one that
+a full ``estimate_parasitics -placement`` would give.
+
+Three details keep it so. The per-net estimate does not invalidate the
+delays of the net's driver, and neither does a load that leaves its net in
+odb, so the process sets one Elmore delay of each such net again to its own
+value (``sta::set_elmore_cmd``), which does. The incremental search keeps the
+insertion delay of a generated clock behind a divider as it was, so every
+arrival is searched again before the sinks are written
+(``sta::arrivals_invalid``), while the delays stay. The estimator is detached
+from the journal once at the start, because after an undone odb connect an
 attached estimator rejects the next ``insert_buffer`` (EST-0104).
+
+To save time, the launch arcs of every register and SRAM that is not a
+divider are disabled in the trial process (``set_disable_timing``), so a
+changed clock slew stops at the clock pins instead of running through every
+data path. The process compares the arrivals of all sinks before and after,
+and takes the arcs back if any differs.
 
 A batch holds candidates whose regions do not overlap, except that delay cells
 ahead of different pins of one leaf may share a batch. The region of a
 candidate is the net whose load or driver the edit changes and every net below
-it, so the siblings on that driver are in it. The sinks that a candidate can
+it, so the siblings on that driver are in it, together with the tree below
+every other net that its edit text touches (the net above a chain that a move
+leaves without a sink and deletes). The sinks that a candidate can
 move are its node's sinks, the sinks on its region's nets and the sinks behind
 a divider there. The change that the delay cells of one leaf cause together at
 its other sinks is charged to each of them, which can only overstate it.
@@ -304,9 +320,11 @@ cannot undo edits on nets that carry one (ODB-0445).
 
 The batches are split into ``jobs / 3`` shares, at most one share for every
 20 batches, and each share runs one process for each corner, ``jobs`` of them
-at a time. On the reduced core (about 8,300 cells and 1,360 sinks) a batch
-takes about 0.2 s, and one menu of about 600 candidates in 100 batches about
-30 s on three cores.
+at a time. Each batch file names the sinks to write on its first line. On the
+reduced core (about 8,300 cells and 1,360 sinks) a batch takes about 0.2 s,
+and a menu of 850 candidates in 141 batches takes about 35 s on three cores.
+On the full core (2,440 sinks) 1,770 candidates in 169 batches take about
+100 s.
 
 Every candidate is checked in its process. Before its edit, the pins,
 instances and nets that the command names must be in the block. After it, the
@@ -357,6 +375,14 @@ the step ran it. A removal
 always names its buffers and checks that each exists, because
 ``remove_buffers`` with an empty or unmatched list strips every buffer of the
 block, the clock tree included.
+
+Each option keeps the fanout limit alone, but two options of one round can
+land on one net. Before each edit the package therefore counts the loads of
+the nets that the edit grows, dummy loads included, and skips an edit that
+would exceed ``fanout_max``. A skipped edit is a realization shortfall in the
+log and in ``reasons.rpt``. A move or clone that takes the last sinks off a
+net would leave that net's buffer, and any delay chain above it, driving
+nothing, so the edit ends by deleting those cells and nets by name in odb.
 
 After each round every sink is measured again. A sink of R that moved by more
 than ``tolerance`` is reported and forms a node of its own in the next round.

@@ -352,6 +352,7 @@ namespace eval nsukka_skew {
 
   # Apply the chosen options of a round in the live session
   proc apply_choices {result prefix} {
+    variable setup
     set options [dict create]
     foreach option [dict get $result options] { dict set options [dict get $option id] $option }
     set texts {}
@@ -373,6 +374,14 @@ namespace eval nsukka_skew {
     foreach entry [lsort -integer -index 0 $ordered] {
       lassign $entry - node choice
       lassign $choice option_id shift_slow shift_fast command
+
+      # Leave out an edit that the earlier edits of the round have pushed past the fanout limit
+      set excess [fanout_excess $command [dict get $setup fanout_max]]
+      if {$excess ne ""} {
+        log "edit $option_id at $node is left out, a realization shortfall: $excess after the earlier edits of the round"
+        dict set failed $node [list $option_id "realization shortfall, $excess after the earlier edits of the round"]
+        continue
+      }
       set code [catch {edit_text $command $prefix${node}_} edit]
       if {!$code} {
         lassign $edit text new_cells nets

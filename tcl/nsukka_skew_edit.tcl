@@ -2,10 +2,10 @@
 
 namespace eval nsukka_skew {
 
-  # Search pattern that matches one database name, whether or not its
-  # brackets are escaped
-  proc sta_name {name} {
-    return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+  # Exact timer lookup of a database pin name, since a get_pins pattern
+  # misreads the escaped brackets of flattened names
+  proc pin_lookup {name} {
+    return "\[sta::find_pin [list $name]\]"
   }
 
   proc iterm_expr {pin} {
@@ -17,6 +17,165 @@ namespace eval nsukka_skew {
 
   proc input_pin {master_name} {
     return [lindex [dict get [master_class $master_name] inputs] 0]
+  }
+
+  proc pin_iterm {pin} {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { return NULL }
+    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  }
+
+  # Count every load of a net, the dummy loads of clock tree synthesis and output ports included
+  proc net_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} { incr count }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+  }
+
+  # Tell a dummy load, a buffer or inverter whose output is left open
+  proc is_dummy_load {inst} {
+    if {[dict get [master_class [[$inst getMaster] getName]] class] ni {buffer inverter}} { return 0 }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+  }
+
+  # Find the buffers and inverters that drive no sink once the pins in losses
+  # (net to pins) have left their nets. A chain that empties is followed
+  # upwards, up to the net that receives the pins. Each entry gives the cell,
+  # its output net, its input net and the dummy loads left on the output net.
+  proc orphaned_cells {losses receiver} {
+    variable cells
+    set block [ord::get_db_block]
+    set result {}
+    set done [dict create]
+    set queue [dict keys $losses]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue name]
+      set net [$block findNet $name]
+      if {$name eq $receiver || $net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set gone [dict get $losses $name]
+      set driver NULL
+      set dummies {}
+      set live 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $inst
+        } elseif {"[$inst getName]/[[$iterm getMTerm] getName]" ni $gone} {
+          if {![is_dummy_load $inst]} { set live 1 }
+          lappend dummies [$inst getName]
+        }
+      }
+      if {$live || $driver eq "NULL" || [dict exists $done [$driver getName]]} continue
+      set driver_name [$driver getName]
+      if {[dict get [master_class [[$driver getMaster] getName]] class] ni {buffer inverter} || [$driver isDoNotTouch]} continue
+      if {[info exists cells] && [dict exists $cells $driver_name] && [dict get $cells $driver_name shared]} continue
+      dict set done $driver_name 1
+      set in_name ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          set in_name [[$iterm getNet] getName]
+          dict lappend losses $in_name $driver_name/[[$iterm getMTerm] getName]
+          lappend queue $in_name
+        }
+      }
+      lappend result [list $driver_name $name $in_name $dummies]
+    }
+    return $result
+  }
+
+  # Delete orphaned cells with their dummy loads and output nets
+  proc orphan_text {orphans} {
+    set lines {}
+    foreach orphan $orphans {
+      lassign $orphan inst net - dummies
+      lappend lines "# delete $inst, which drives no sink any more"
+      foreach name [concat $dummies [list $inst]] {
+        lappend lines "if \{\[\[ord::get_db_block\] findInst [list $name]\] eq \"NULL\"\} \{ error [list "cell $name is missing"] \}"
+        lappend lines "odb::dbInst_destroy \[\[ord::get_db_block\] findInst [list $name]\]"
+      }
+      lappend lines "odb::dbNet_destroy \[\[ord::get_db_block\] findNet [list $net]\]"
+    }
+    return $lines
+  }
+
+  # Group pins by the nets they leave
+  proc pin_losses {pins {target ""}} {
+    set losses [dict create]
+    foreach pin $pins {
+      set iterm [pin_iterm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set name [[$iterm getNet] getName]
+      if {$name ne $target} { dict lappend losses $name $pin }
+    }
+    return $losses
+  }
+
+  # Check an edit against the loads that the nets it adds to hold now, so
+  # that the limit holds after every edit of a round and not only for each
+  # option alone. Returns the excess, or nothing.
+  proc fanout_excess {command limit} {
+    set block [ord::get_db_block]
+    set counts [dict create]
+    set orphans {}
+    switch [lindex $command 0] {
+      add_delay {
+        dict set counts "the new net ahead of [lindex $command 2 0]" [llength [lindex $command 2]]
+      }
+      remove {
+        set insts [lindex $command 1]
+        set top [$block findInst [lindex $insts end]]
+        set bottom [$block findInst [lindex $insts 0]]
+        if {$top eq "NULL" || $bottom eq "NULL"} { return "" }
+        set above NULL
+        foreach iterm [$top getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set above [$iterm getNet]
+          }
+        }
+        set below [output_net $bottom]
+        if {$above eq "NULL" || $below eq "NULL"} { return "" }
+        dict set counts [$above getName] [expr {[net_load_count $above] - 1 + [net_load_count $below]}]
+      }
+      move {
+        lassign $command - pins target
+        set net [$block findNet $target]
+        if {$net eq "NULL"} { return "" }
+        set losses [pin_losses $pins $target]
+        set added 0
+        dict for {name gone} $losses { incr added [llength $gone] }
+        dict set counts $target [expr {[net_load_count $net] + $added}]
+        set orphans [orphaned_cells $losses $target]
+      }
+      clone {
+        lassign $command - gate pins
+        set inst [$block findInst $gate]
+        if {$inst eq "NULL"} { return "" }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+        dict set counts [[$clock getNet] getName] [expr {[net_load_count [$clock getNet]] + 1}]
+        dict set counts "the clone's net" [llength $pins]
+        set orphans [orphaned_cells [pin_losses $pins] [[$clock getNet] getName]]
+      }
+    }
+
+    # A cell that the edit deletes takes its load off the net above
+    foreach orphan $orphans {
+      set above [lindex $orphan 2]
+      if {[dict exists $counts $above]} { dict incr counts $above -1 }
+    }
+    dict for {name count} $counts {
+      if {$count > $limit} { return "$name would drive $count loads, above fanout_max $limit" }
+    }
+    return ""
   }
 
   # Plain OpenROAD and odb commands for one edit. Returns the text, the cells it
@@ -64,27 +223,29 @@ namespace eval nsukka_skew {
             }
           }
         }
-        set names [lmap inst $insts { sta_name $inst }]
-        lappend lines "if \{\[llength \[get_cells -quiet [list $names]\]\] != [llength $insts]\} \{ error [list "buffers $insts are not all found"] \}"
-        lappend lines "remove_buffers [join [lmap name $names { list $name }] { }]"
+        # Guard the removal, since remove_buffers with no argument strips every buffer
+        lappend lines "set removal \[list [join [lmap inst $insts { string cat {[sta::find_instance } [list $inst] {]} }] { }]\]"
+        lappend lines "if \{\[lsearch -exact \$removal {}\] >= 0 || \[llength \$removal\] != [llength $insts]\} \{ error [list "buffers $insts are not all found"] \}"
+        lappend lines "remove_buffers {*}\$removal"
       }
       move {
         lassign $command - pins target
+        set orphans [orphaned_cells [pin_losses $pins $target] $target]
         lappend lines "# move [join $pins { }] to $target"
         lappend lines "if \{\[\[ord::get_db_block\] findNet [list $target]\] eq \"NULL\"\} \{ error [list "net $target is missing"] \}"
         foreach pin $pins {
-          set slash [string last / $pin]
-          set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
-            [string range $pin [expr {$slash + 1}] end]] getNet]
-          lappend touched [$net getName]
+          lappend touched [[[pin_iterm $pin] getNet] getName]
           lappend lines "[iterm_expr $pin] disconnect"
           lappend lines "[iterm_expr $pin] connect \[\[ord::get_db_block\] findNet [list $target]\]"
         }
         lappend touched $target
+        lappend lines {*}[orphan_text $orphans]
+        foreach orphan $orphans { lappend touched {*}[lsearch -all -inline -not -exact [lrange $orphan 1 2] ""] }
       }
       clone {
         lassign $command - gate pins chain
         set instance [$block findInst $gate]
+        set orphans [orphaned_cells [pin_losses $pins] [[[$instance findITerm CLK] getNet] getName]]
         set master [[$instance getMaster] getName]
         set name ${prefix}c
         set net ${name}_n
@@ -101,10 +262,7 @@ namespace eval nsukka_skew {
         lappend lines "odb::dbNet_create \[ord::get_db_block\] $net"
         lappend lines "[iterm_expr $name/GCLK] connect \[\[ord::get_db_block\] findNet $net\]"
         foreach pin $pins {
-          set slash [string last / $pin]
-          set old [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
-            [string range $pin [expr {$slash + 1}] end]] getNet]
-          lappend touched [$old getName]
+          lappend touched [[[pin_iterm $pin] getNet] getName]
           lappend lines "[iterm_expr $pin] disconnect"
           lappend lines "[iterm_expr $pin] connect \[\[ord::get_db_block\] findNet $net\]"
         }
@@ -135,6 +293,8 @@ namespace eval nsukka_skew {
           lappend lines "[iterm_expr $name/CLK] disconnect"
           lappend lines "[iterm_expr $name/CLK] connect $source"
         }
+        lappend lines {*}[orphan_text $orphans]
+        foreach orphan $orphans { lappend touched {*}[lsearch -all -inline -not -exact [lrange $orphan 1 2] ""] }
       }
       default {
         fail "internal: unknown edit $kind"
@@ -153,7 +313,7 @@ namespace eval nsukka_skew {
     foreach cell [lreverse $chain] {
       set name $prefix$index
       set net ${name}_n
-      lappend lines "insert_buffer -buffer_cell $cell -load_pins \[get_pins [list [lmap pin $loads { sta_name $pin }]]\] -buffer_name $name -net_name $net"
+      lappend lines "insert_buffer -buffer_cell $cell -load_pins \[list [join [lmap pin $loads { pin_lookup $pin }] { }]\] -buffer_name $name -net_name $net"
       lappend lines "\[[iterm_expr [lindex $loads 0]] getNet\] rename $net"
       lappend lines "\[\[\[\[ord::get_db_block\] findNet $net\] getFirstOutput\] getInst\] rename $name"
       lappend created $name

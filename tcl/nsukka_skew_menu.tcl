@@ -164,9 +164,23 @@ namespace eval nsukka_skew {
       if {[dict exists $commands [dict get $candidate command]]} continue
       dict set commands [dict get $candidate command] 1
       dict set candidate id O[incr count]
+      dict set candidate region [edit_region $candidate]
       lappend result $candidate
     }
     return $result
+  }
+
+  # Widen a candidate's region to the tree below every net that its edit
+  # text touches, since an edit may also delete cells that it leaves without
+  # a sink, up to the net above them
+  proc edit_region {candidate} {
+    variable nets
+    set region [dict get $candidate region]
+    if {[catch {edit_text [dict get $candidate command] nss_region_} edit]} { return $region }
+    foreach net [lindex $edit 2] {
+      if {[dict exists $nets $net]} { lappend region {*}[nets_below $net] }
+    }
+    return [lsort -unique $region]
   }
 
   # Batches of candidates whose regions do not overlap. Delay cells ahead of
@@ -290,6 +304,7 @@ namespace eval nsukka_skew {
     set batches [trial_batches $fresh]
     set keys {}
     set requests {}
+    set failed [dict create]
     foreach batch $batches {
       dict incr trials batches
       set key $tag.b[dict get $trials batches]
@@ -298,14 +313,18 @@ namespace eval nsukka_skew {
       foreach candidate [lsort -command compare_edits $batch] {
         dict incr trials count
         set command [dict get $candidate command]
-        lassign [edit_text $command nss_x[dict get $trials count]_] text created nets
+        if {[catch {edit_text $command nss_x[dict get $trials count]_} edit]} {
+          dict set failed [dict get $candidate id] "no edit text: [string map {\n " "} $edit]"
+          continue
+        }
+        lassign $edit text created nets
         lappend lines [list trial [dict get $candidate id] $command $created $nets $text]
         lappend batch_pins {*}[trial_pins $candidate]
       }
       set file [file join $work $key.tcl]
-      write_file $file [join $lines \n]\n
+      write_file $file [join [linsert $lines 0 [list measure [lsort -unique $batch_pins]]] \n]\n
       lappend keys $key $batch
-      lappend requests [dict create key $key file $file pins [lsort -unique $batch_pins]]
+      lappend requests [dict create key $key file $file]
     }
 
     # Spread the batches over the sessions that the jobs allow, three corners each
@@ -325,7 +344,6 @@ namespace eval nsukka_skew {
     set started [clock milliseconds]
     run_sessions $jobs
 
-    set failed [dict create]
     foreach job $jobs {
       set corner [dict get $job corner]
       set request [dict get $job request]

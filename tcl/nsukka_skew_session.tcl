@@ -104,7 +104,7 @@ proc arrival_records {names} {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} { continue }
     set clock [lindex $clocks 0]
-    set edge [lindex [$clock waveform] [expr {[dict get $::parities $name] ? 1 : 0}]]
+    set edge [sta::time_sta_ui [lindex [$clock waveform] [expr {[dict get $::parities $name] ? 1 : 0}]]]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]} { continue }
@@ -210,8 +210,7 @@ proc edit_outcome {command cells before} {
   switch [lindex $command 0] {
     add_delay {
       lassign $command - chain pins
-      set new [pin_state [lindex $pins 0]]
-      lassign $new net_id - driver_id driver master
+      lassign [pin_state [lindex $pins 0]] net_id - driver_id driver master
       foreach pin $pins {
         lassign [dict get $before $pin] old_net - old_driver
         if {$net_id eq $old_net} { return "pin $pin was not moved behind a new cell" }
@@ -248,6 +247,11 @@ proc edit_outcome {command cells before} {
     }
   }
   return ""
+}
+
+# Sinks to write after a trial batch, named first in the batch file
+proc measure {pins} {
+  set ::measured $pins
 }
 
 # One candidate of a trial batch, called from the batch file
@@ -302,12 +306,11 @@ proc estimate_nets {names} {
     if {$sta_net eq "NULL"} continue
     est::estimate_parasitic_net $sta_net
     lassign [net_ends $net] driver load
-    if {$driver eq ""} continue
-    if {$load eq ""} {
+    if {$driver eq "" || $load eq ""} {
       sta::delays_invalid
-      continue
+    } else {
+      sta::set_elmore_cmd $driver $load rise max [sta::find_elmore $driver $load rise max]
     }
-    sta::set_elmore_cmd $driver $load rise max [sta::find_elmore $driver $load rise max]
   }
 }
 
@@ -399,8 +402,12 @@ if {[dict exists $request batches]} {
       }
     }
     estimate_nets $touched
+
+    # Search every arrival again. The incremental search leaves the insertion
+    # delay of a generated clock behind its divider as it was.
+    sta::arrivals_invalid
     emit batch [dict get $batch key]
-    emit_arrivals [dict get $batch pins]
+    emit_arrivals $measured
     odb::dbDatabase_undoEco $block
     estimate_nets $touched
   }

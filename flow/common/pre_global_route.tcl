@@ -2,9 +2,11 @@
 
 # Set layer adjustments
 # Crowding Metal2 slows detailed routing, so it gets the largest reduction.
+# With 0.65 on Metal2 and 0.5 on Metal3 the hold buffers at the bus port
+# logic overflowed global routing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

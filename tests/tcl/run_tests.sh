@@ -6,7 +6,7 @@ repo=$(cd "$here/../.." && pwd)
 out=${NSUKKA_SKEW_TEST_OUT:-$repo/build/tcl/tests}
 database=$repo/build/tcl/skew_small/skew_small.odb
 routed=$repo/build/tcl/routed/skew_small_routed.odb
-tests=${*:-schedule replay judge null errors promote signature trim}
+tests=${*:-schedule replay judge null errors promote signature guards trim}
 mkdir -p "$out"
 export NSUKKA_SKEW_TEST_OUT=$out
 
