@@ -20,3 +20,9 @@ export SKEW_MACRO_ROWS = \
   top2:u_icache.u_array.g_way1.u_way1_tag,-,g_btb.u_btb.u_target_ram \
   bottom2:u_dcache.u_array.g_way1.u_way1_tag,-,g_btb.u_btb.u_tag_ram \
   bottom1:u_dcache.u_array.u_way0_data,u_dcache.u_array.u_way0_tag,u_dcache.u_array.g_way1.u_way1_data
+
+# Global route
+# Stop antenna repair after two rounds at global route: the jumpers of a third
+# round overflowed the full core (GRT-0232), and detailed routing repairs the
+# rest with diodes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
