@@ -44,11 +44,22 @@ under `runs/`.
 | specification, exchange formats, review table | landed |
 | core and core_small RTL, smoke testbench with ISA model | landed; 22 of 22 bench runs pass |
 | engine and its unit tests | landed; 85 of 85 ctest cases pass |
-| OpenROAD package, package tests, realization tests | landed; package 85 of 85, realization 90 of 95 (five listed misses) |
+| OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
 | core_small flow in CI | to the clock tree only |
-| full-size baseline | running, not frozen |
-| full-size tool run, null run | not run |
+| full-size baseline | running (base and rerun, P = 10.0 ns), not frozen |
+| full-size tool run, null run | running |
+
+The schedule step has run once on the full core's CTS database (run
+`core/skew` at commit 5ce9177, package as of f40c86d). In its own
+one-corner sessions, with placement-estimated parasitics and before the stock
+repair, it took setup WNS from −2.111 to −0.663 ns and TNS from −336.3 to
+−20.3 ns over three rounds of 42, 31 and 18 edits, with 10 SRAM, 52 gate and
+65 register-group nodes, in 1,428 s (export 545 s, engine 404 s, menu
+263 s). At global route, after the stock repair, that run read WNS −0.009 ns
+where the baseline read −1.174 ns, in the flow's two-corner session. These
+are flow figures, not bars: the bars are judged after routing and
+extraction, which have not finished.
 
 ## Known issues
 
@@ -57,9 +68,8 @@ Each entry is a missed target, a failing test or a part not yet built.
 - The full-size baseline is not frozen yet, so no bar is measured. The core
   clock period P is not final until the baseline's slow-corner WNS lies
   between 5% and 10% of P.
-- The tool has not run on the full-size core. On core_small its menu
-  measurement took about 25 minutes a round, which would be hours at full
-  size.
+- The tool has not finished a full-size run through routing, the trim step
+  and the judge, so no bar is measured yet.
 - CI takes core_small only to the clock tree, not through both tool steps,
   routing, the judge and the confirm script. A routed core_small took 47
   minutes of detailed routing on three cores.
@@ -69,11 +79,17 @@ Each entry is a missed target, a failing test or a part not yet built.
   with the default script.
 - The full core synthesizes to about 20,000 cells, against the plan's
   estimate of about 30,000. It was neither padded nor cut.
-- Realization tests list five misses (`tests/known_misses.tsv`): two edits
-  of one round can land on one leaf and exceed the fanout limit of 8, edits
-  on the bus clock tree left its root net with 19 loads, moves and removals
-  leave tree buffers driving nothing, and no move is offered onto the
-  control block's spare net.
+- An edit that would exceed the fanout limit after the earlier edits of its
+  round is skipped as a realization shortfall, first come, first applied; the
+  engine is not told the net's capacity. The trim step writes its edits
+  without that round-wide count. The menu still offers moves onto nets that
+  are not leaves.
+- In the flow's two-corner session the stock hold repair sees the divided
+  clock's fast arrival with the slow latency up to the divider and pads
+  paths into the bus domain (1,941 hold buffers in the baseline's post-CTS
+  repair); in the tool run it stopped with RSZ-0064 after 8 buffers,
+  because the schedule had spent the setup slack those paths needed.
+  Sign-off, one corner a session, decides which of these misses are real.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum. The hold room that the stock repair pads at
   the schedule step is not charged as area.
