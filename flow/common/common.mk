@@ -60,7 +60,11 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export SKEW_SCHEDULE_TCL ?=
 
 # Routing
+# Let global routing end with a few overflowing cells, which detailed routing
+# clears. Without it the full core stopped with GRT-0232 on two cells of
+# overflow 1 after an antenna repair round.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
