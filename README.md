@@ -47,19 +47,24 @@ under `runs/`.
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
 | core_small flow in CI | to the clock tree only |
-| full-size baseline | running (base and rerun, P = 10.0 ns), not frozen |
-| full-size tool run, null run | running |
+| full-size baseline | P = 10.0 ns chosen; base and rerun in routing; WNS band not yet judged |
+| full-size tool run, null run | schedule step done; in routing |
 
-The schedule step has run once on the full core's CTS database (run
-`core/skew` at commit 5ce9177, package as of f40c86d). In its own
-one-corner sessions, with placement-estimated parasitics and before the stock
-repair, it took setup WNS from −2.111 to −0.663 ns and TNS from −336.3 to
-−20.3 ns over three rounds of 42, 31 and 18 edits, with 10 SRAM, 52 gate and
-65 register-group nodes, in 1,428 s (export 545 s, engine 404 s, menu
-263 s). At global route, after the stock repair, that run read WNS −0.009 ns
-where the baseline read −1.174 ns, in the flow's two-corner session. These
-are flow figures, not bars: the bars are judged after routing and
-extraction, which have not finished.
+The full core's runs share one CTS database at P = 10.0 ns (commit ee6e930).
+Routing had not finished when this was written, so no bar is judged yet.
+Stage figures, from `judge/stage.sh` with placement-estimated parasitics,
+one mode and corner a session (record: `runs/core/README.md`):
+
+| Run, after the post-CTS repair | Setup WNS (ns) | Setup TNS (ns) | Hold WNS, fast (ns) |
+|---|---|---|---|
+| base | −1.933 | −221.0 | +0.094 |
+| null (tool flow, no edits) | −1.933 | −221.0 | +0.094 |
+| skew (tool flow) | −1.484 | −102.1 | +0.099 |
+
+These are not the bars, which are judged after routing and extraction.
+The schedule step itself took 1,428 s on the full core and, in its own
+sessions before the stock repair, took TNS over both modes from −336.3 to
+−20.3 ns with 91 edits in three rounds.
 
 ## Known issues
 
