@@ -4,9 +4,7 @@ Floorplan and flow of the core blocks
 Both test blocks, ``core`` and ``core_small``, go through the same ORFS flow
 on ihp-sg13g2. The SRAMs sit in rows along the top and bottom edges of the
 core with their pins facing the logic, the ports sit on the left and right
-edges, and the standard cells fill the band between the SRAM rows. This guide
-derives the sizes, describes the settings that differ from the platform's, and
-shows you how to run the flow.
+edges, and the standard cells fill the band between the SRAM rows.
 
 Floorplan
 ---------
@@ -33,18 +31,18 @@ SRAMs take the outer columns only. The middle column of each edge row then
 faces the logic directly, and the outer SRAMs of the edge row route their
 pins along the channel to the middle.
 
-=======  ===========================================  ==============================================
-Row      core                                         core_small
-=======  ===========================================  ==============================================
-top      instruction cache: way 0 data, way 0 tags,   instruction cache: way 0 data, way 0 tags
-         way 1 data
-top 2    instruction cache way 1 tags, -, branch       (none)
-         target buffer targets
-bottom 2 data cache way 1 tags, -, branch target       (none)
-         buffer partial tags
-bottom   data cache: way 0 data, way 0 tags,          data cache: way 0 data, way 0 tags
-         way 1 data
-=======  ===========================================  ==============================================
+=========  ===========================================  ==============================================
+Row        core                                         core_small
+=========  ===========================================  ==============================================
+top1       instruction cache: way 0 data, way 0 tags,   instruction cache: way 0 data, way 0 tags
+           way 1 data
+top2       instruction cache way 1 tags, (empty),       (none)
+           branch target buffer targets
+bottom2    data cache way 1 tags, (empty), branch       (none)
+           target buffer partial tags
+bottom1    data cache: way 0 data, way 0 tags,          data cache: way 0 data, way 0 tags
+           way 1 data
+=========  ===========================================  ==============================================
 
 ``SKEW_MACRO_ROWS`` in each block's ``config.mk`` gives this plan, and
 ``flow/common/macro_place.tcl`` places it. The script stops if an SRAM of the

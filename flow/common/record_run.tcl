@@ -48,6 +48,7 @@ proc run_tool {name log args} {
     puts "  $line"
   }
   puts "record: $name ended with status $status after [expr {[clock seconds] - $start}] s"
+  dict set ::figures ${name}_seconds [expr {[clock seconds] - $start}]
   return $status
 }
 
@@ -74,12 +75,20 @@ dict set figures commit $commit
 # Run signoff
 # A failing check is a result, so only an unreadable configuration or a
 # missing report stops the record.
-set status [run_tool signoff $scratch/signoff.log signoff run signoff/$block.toml -D run=$run \
-  --only $checks --out $signoff_out -j $cores]
-if {$status > 1 || ![file isfile $signoff_out/report.json]} {
-  fail "signoff could not judge $block-$run (status $status); see $scratch/signoff.log"
+# With RECORD_REUSE_SIGNOFF set, a signoff report newer than the final
+# database is read again instead of running signoff.
+set report_file $signoff_out/report.json
+if {[info exists ::env(RECORD_REUSE_SIGNOFF)] && [file isfile $report_file]
+    && [file mtime $report_file] >= [file mtime $results/6_final.odb]} {
+  puts "record: signoff: reusing $report_file"
+} else {
+  set status [run_tool signoff $scratch/signoff.log signoff run signoff/$block.toml -D run=$run \
+    --only $checks --out $signoff_out -j $cores]
+  if {$status > 1 || ![file isfile $report_file]} {
+    fail "signoff could not judge $block-$run (status $status); see $scratch/signoff.log"
+  }
 }
-set report [json::json2dict [read_text $signoff_out/report.json]]
+set report [json::json2dict [read_text $report_file]]
 dict set figures signoff_verdict [dict get $report verdict]
 dict for {name check} [dict get $report checks] {
   dict set figures check_$name [dict get $check status]
@@ -134,6 +143,9 @@ foreach line [lrange $summary 1 end] {
   set mode [lindex $values 0]
   set corner [lindex $values 1]
   foreach column [lrange $columns 2 end] value [lrange $values 2 end] {
+    if {[regexp {^(setup|hold)\.[a-z_]+\.(count|tns)$} $column] && $value == 0} {
+      continue
+    }
     dict set figures judge_${mode}_${corner}_$column $value
   }
 }
@@ -153,10 +165,22 @@ if {$tool_run} {
   }
   set spef_slow [lindex [glob -nocomplain $signoff_out/parasitics/slow*.spef] 0]
   set spef_fast [lindex [glob -nocomplain $signoff_out/parasitics/fast*.spef] 0]
+
+  # Give the confirm script the Liberty that the flow and signoff read,
+  # since the kit's own copy of the standard cells is a later revision.
+  set design [json::json2dict [read_text designs/$block.json]]
+  set libraries {}
+  foreach {corner sram_corner} {slow slow_1p08V_125C fast fast_1p32V_m55C} {
+    set stdcell_corner [expr {$corner eq "slow" ? "slow_1p08V_125C" : "fast_1p32V_m40C"}]
+    lappend libraries --lib-$corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner.lib
+    foreach macro [dict get $design macros] {
+      lappend libraries --lib-$corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    }
+  }
   set status [run_tool confirm $scratch/confirm.log confirm/confirm.sh --netlist $signoff_out/layout/final.v \
     --top $block --graph $trim/graph.tsv --schedule $trim/schedule.tsv --menu $trim/menu.tsv \
     --sdc func=$scratch/sdc/func/core.sdc --sdc test=$scratch/sdc/test/core.sdc \
-    --spef-slow $spef_slow --spef-fast $spef_fast --out $scratch/confirm]
+    --spef-slow $spef_slow --spef-fast $spef_fast {*}$libraries --out $scratch/confirm]
   if {$status > 1} {
     fail "the confirm script could not run on $block-$run; see $scratch/confirm.log"
   }

@@ -1,0 +1,138 @@
+Tool runs and judging
+=====================
+
+Every block is judged on four runs that share one clock tree. The baseline
+``base`` is the stock flow with all of its repair steps. ``rerun`` repeats
+it. The tool run ``skew`` calls the schedule step at the top of the
+post-CTS hook and the trim step on the routed block. The null run ``null``
+is the tool run with ``-no_edits`` on both steps, so its difference from the
+baseline is the noise band of every figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Run
+     - Post-CTS hook
+     - After detailed routing
+     - Final stage
+   * - ``base``, ``rerun``
+     - repair only
+     - nothing
+     - ``do-finish do-gds``
+   * - ``skew``
+     - ``nsukka_skew::schedule``, then the same repair
+     - ``nsukka_skew::trim``
+     - the same steps without the fill copy
+   * - ``null``
+     - ``nsukka_skew::schedule -no_edits``, then the same repair
+     - ``nsukka_skew::trim -no_edits``
+     - as ``skew``
+
+Flow
+----
+
+``flow/common/stage.tcl`` knows ``skew`` and ``null`` as tool runs. For
+them it passes these variables to every ORFS step after the tree and adds a
+``trim`` stage between ``route`` and ``final``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Variable
+     - Value
+   * - ``SKEW_SCHEDULE_TCL``
+     - ``flow/common/skew_schedule.tcl``, sourced by ``post_cts.tcl``
+       ahead of the stock repair
+   * - ``SKEW_TRIM_TCL``
+     - ``flow/common/skew_trim.tcl``, sourced by the trim stage
+   * - ``SKEW_SETUP``
+     - ``flow/BLOCK/skew_setup.tcl``
+   * - ``SKEW_NO_EDITS``
+     - 1 in the null run, 0 in the skew run
+   * - ``SKEW_RUN_INPUTS``
+     - ``tcl/`` and ``build/engine/skew_engine``, hashed by content
+
+These variables enter the stage hashes of the tool runs only, so the
+baseline's stages keep their hashes. Every other variable and every ORFS
+step is the same in all four runs, which ``tests/flow/run_diff.sh`` checks.
+
+The block's setup file names the two modes and the three corners and
+nothing else, apart from the number of timing sessions, which follows the
+run's ``NUM_CORES`` (at most 3). ``flow/core/core.sdc`` serves both modes
+and takes the mode from ``SIGNOFF_MODE``, so each mode sets that variable.
+
+The schedule step writes to ``build/flow/BLOCK/RUN/skew/schedule``. The
+trim stage runs two ORFS steps on ``5_route.odb``:
+
+1. ``5_4_trim`` (``flow/common/trim_step.tcl``) loads the routed block,
+   removes the filler cells so that new cells find free sites, and calls
+   ``nsukka_skew::trim`` with the insertion-delay and spread caps of the
+   schedule step's first graph. Its output goes to
+   ``build/flow/BLOCK/RUN/skew/trim``. A kept trim is copied to
+   ``5_4_trim.odb``.
+2. ``5_5_trim_fill`` (``flow/common/trim_fill.tcl``) places the filler
+   cells again on ``5_4_trim.odb``, connects the supplies of the new cells
+   and writes ``6_1_fill.odb``. When the trim was rolled back or
+   suppressed, it copies ``5_route.odb`` as ORFS's own fill step does with
+   ``USE_FILL`` off.
+
+The final stage of a tool run then runs ``do-6_1_fill.sdc do-6_final.sdc
+do-6_report elapsed do-gds``, which is ``do-finish do-gds`` without the fill
+copy that the trim stage has made.
+
+Running
+-------
+
+You build and record one run with a single target. Each rebuilds the clock
+tree if its inputs changed, runs the flow, and writes the record:
+
+.. code-block:: text
+
+   make core_small-base NUM_CORES=4
+   make core_small-skew NUM_CORES=4
+   make compare BLOCK=core_small
+
+The full-size results are ``core-base``, ``core-rerun``, ``core-skew`` and
+``core-null``, run outside CI from a clean checkout. The tool runs build
+the engine first (``make skew-engine``).
+
+Judging a run
+-------------
+
+``make record BLOCK=B RUN=R`` (``flow/common/record_run.tcl``) judges a
+finished run in fresh processes:
+
+1. signoff runs ``signoff/B.toml -D run=R --only
+   timing,placement,routing,antenna,grid,equiv,drc --out
+   build/signoff/B-R``. ``SIGNOFF_CHECKS`` replaces the list.
+2. The timing judge reads signoff's netlist and its parasitics at the slow
+   and fast corners (``judge/judge.sh B R``).
+3. For a tool run, the confirm script checks the trim step's graph and
+   schedule against signoff's netlist and parasitics, with each mode's SDC
+   read under its ``SIGNOFF_MODE``.
+
+A failing check is a result and is recorded. A tool that cannot run stops
+the record. The record is ``runs/B/R/figures.tsv`` (one figure a line) and
+``runs/B/R/report.txt`` (signoff's check list, the judge's table, the
+confirm script's verdicts and the tool's log lines), both named with the
+commit they came from.
+
+``make compare BLOCK=B`` (``flow/common/compare_runs.tcl``) writes
+``runs/B/compare.md`` from the four records, with the figure of each run,
+the noise band and a verdict for every bar of the user guide.
+
+Flow test
+---------
+
+``tests/flow/run_diff.sh BLOCK`` runs every stage of ``base``, ``skew`` and
+``null`` through a stand-in for ``make`` that records each ORFS call, while
+the variable values come from the real ORFS Makefile. It compares each
+stage's variables and every ORFS call of the tool runs with the baseline's,
+leaving out only the variables above, the trim stage and the fill copy. Two
+planted differences must then be caught: a hold margin that only the tool
+runs set, and a step dropped from their final stage. With ``--hook`` it also
+traces every command of the post-CTS hook on the block's tree, once without
+and once with the schedule step, and compares them, and a hook that sets a
+margin only in the tool flow must be caught.
