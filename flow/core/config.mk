@@ -22,7 +22,8 @@ export SKEW_MACRO_ROWS = \
   bottom1:u_dcache.u_array.u_way0_data,u_dcache.u_array.u_way0_tag,u_dcache.u_array.g_way1.u_way1_data
 
 # Global route
-# Stop antenna repair after two rounds at global route: the jumpers of a third
-# round overflowed the full core (GRT-0232), and detailed routing repairs the
-# rest with diodes.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# Stop antenna repair after one round at global route: the incremental route
+# after a later round's jumpers and diodes overflowed the full core (GRT-0232,
+# which -allow_congestion does not cover inside repair_antennas), and detailed
+# routing repairs the rest with diodes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
