@@ -1,10 +1,11 @@
 # Core runs
 
 All four runs of the full core (`base`, `rerun`, `skew`, `null`) start from
-one CTS database, built by the `tree` run at commit ee6e930 with the core
-clock period P = 10.0 ns. The RTL is that of commit 3606346. Global routing
-and detailed routing of the four runs were still running when this record
-was written, so no bar has been judged yet. Every figure below is a flow
+one CTS database, built by the `tree` run with the core clock period
+P = 10.0 ns. Its stage hashes still match the committed sources and settings
+(the tree stages report "up to date"), and its RTL is that of commit 3606346.
+Global routing of the full core failed three times before a setting held, so
+no run has been routed and no bar has been judged yet. Every figure below is a flow
 or stage figure, named with the run and stage that gave it.
 
 ![Placement of the base run after the post-CTS repair](placement_post_cts.png)
@@ -87,3 +88,4 @@ lands between 5% and 10% of P is still to be judged.
 | core base, P = 10.0 ns | clock fanout 16 on short H-tree segments | CTS_BUF_DISTANCE 50; tree rebuilt |
 | core base, rerun, null | global route stopped with GRT-0232 in the third antenna repair round, after jumpers | MAX_REPAIR_ANTENNAS_ITER_GRT = 2 |
 | core base, rerun, null | global route stopped with GRT-0232 in the second round, two cells over by one track | `-allow_congestion`; detailed routing clears it |
+| core base | global route stopped again with GRT-0232 inside `repair_antennas`, whose own incremental route `-allow_congestion` does not reach | MAX_REPAIR_ANTENNAS_ITER_GRT = 1; base and skew restarted from global route, rerun and null stopped |
