@@ -50,7 +50,8 @@ under `runs/`.
 | full-size baseline | P = 10.0 ns chosen and the CTS database built; global routing failed three times (GRT-0232), base restarted with one antenna round; WNS band not yet judged |
 | full-size tool run, null run | schedule step and post-CTS repair done for both; skew restarted at global route, null stopped there |
 
-The full core's runs share one CTS database at P = 10.0 ns (commit ee6e930).
+The full core's runs share one CTS database at P = 10.0 ns, whose stage
+hashes match the committed sources and settings.
 No run has been routed yet, so no bar is judged.
 Stage figures, from `judge/stage.sh` with placement-estimated parasitics,
 one mode and corner a session (record: `runs/core/README.md`):
@@ -93,12 +94,15 @@ Each entry is a missed target, a failing test or a part not yet built.
   engine is not told the net's capacity. The trim step writes its edits
   without that round-wide count. The menu still offers moves onto nets that
   are not leaves.
-- In the flow's two-corner session the stock hold repair sees the divided
-  clock's fast arrival with the slow latency up to the divider and pads
-  paths into the bus domain (1,941 hold buffers in the baseline's post-CTS
-  repair); in the tool run it stopped with RSZ-0064 after 8 buffers,
-  because the schedule had spent the setup slack those paths needed.
-  Sign-off, one corner a session, decides which of these misses are real.
+- Paths from the core domain into the bus domain miss hold by up to
+  1.73 ns on the CTS database (one corner a session), because the bus clock
+  reaches the bus registers about 1.7 ns after the core clock. The
+  baseline's post-CTS repair padded them with 1,941 hold buffers. In the
+  tool run the same repair stopped with RSZ-0064 after 8 buffers, reading
+  −0.953 ns in the flow's two-corner session, while one-corner sessions read
+  hold met (+0.099 ns at the fast corner). A two-corner session gives the
+  divided clock the slow latency at the fast corner, so the flow's hold
+  figures on these paths are not to be trusted.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum. The hold room that the stock repair pads at
   the schedule step is not charged as area.
