@@ -47,7 +47,7 @@ under `runs/`.
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
 | core_small flow in CI | to the clock tree only |
-| full-size baseline | P = 10.0 ns chosen and the CTS database built; global routing failed three times (GRT-0232), base restarted with one antenna round; WNS band not yet judged |
+| full-size baseline | P = 10.0 ns chosen and the CTS database built; global routing failed three times (GRT-0232), then passed with one antenna round (base, 2,942 s); detailed routing not finished; WNS band not yet judged |
 | full-size tool run, null run | schedule step and post-CTS repair done for both; skew restarted at global route, null stopped there |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
@@ -76,8 +76,8 @@ Each entry is a missed target, a failing test or a part not yet built.
   between 5% and 10% of P. Global routing of the full core stopped with
   GRT-0232 three times, last inside `repair_antennas`, whose incremental
   route `-allow_congestion` does not reach; the flow now runs one antenna
-  round at global route and leaves the rest to detailed routing, which is
-  not yet seen to work at full size.
+  round at global route, which the base run passed, and leaves the rest to
+  detailed routing, which has not finished at full size.
 - The tool has not finished a full-size run through routing, the trim step
   and the judge, so no bar is measured yet.
 - CI takes core_small only to the clock tree, not through both tool steps,

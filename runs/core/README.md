@@ -89,3 +89,8 @@ lands between 5% and 10% of P is still to be judged.
 | core base, rerun, null | global route stopped with GRT-0232 in the third antenna repair round, after jumpers | MAX_REPAIR_ANTENNAS_ITER_GRT = 2 |
 | core base, rerun, null | global route stopped with GRT-0232 in the second round, two cells over by one track | `-allow_congestion`; detailed routing clears it |
 | core base | global route stopped again with GRT-0232 inside `repair_antennas`, whose own incremental route `-allow_congestion` does not reach | MAX_REPAIR_ANTENNAS_ITER_GRT = 1; base and skew restarted from global route, rerun and null stopped |
+
+With one antenna round the base run's global route finished in 2,942 s.
+Its repair at global-route parasitics, in the flow's two-corner session,
+ended at setup WNS −1.174 ns and TNS −22.4 ns, with hold at +0.048 ns. Its
+detailed routing had only started when this record was written.
