@@ -10,7 +10,7 @@ TOOL_RUNS = skew null
 TREE_STAGES = synth floorplan place cts
 
 .PHONY: flow tree $(STAGES) core core_small judge judge-test hook-test clean-run
-.PHONY: skew-engine record compare flow-test run-record $(BLOCK_RUNS)
+.PHONY: skew-engine record compare flow-test run-record
 
 # Run every stage of one run; each is skipped while its inputs are unchanged.
 flow:
@@ -66,6 +66,7 @@ flow-test:
 # Each rebuilds its run from the committed files and records it. The
 # full-size ones run outside CI.
 BLOCK_RUNS = $(foreach block,core core_small,$(foreach run,base rerun skew null,$(block)-$(run)))
+.PHONY: $(BLOCK_RUNS)
 
 $(BLOCK_RUNS):
 	$(MAKE) run-record BLOCK=$(firstword $(subst -, ,$@)) RUN=$(lastword $(subst -, ,$@))

@@ -180,28 +180,32 @@ Settings
 The blocks share ``flow/common/common.mk``. It differs from the platform in
 these settings.
 
-===========================  ====================================================================
-Setting                      Value and reason
-===========================  ====================================================================
-CORNERS                      slow and fast, with the SRAMs' Liberty in both lists
-ABC_AREA                     1; the speed script gives slower logic on this kit
-REMOVE_ABC_BUFFERS           1
-MAKE_TRACKS                  0.48 um by 0.42 um on Metal1 to Metal5, the cells' grid
-FASTROUTE_TCL                a flat 0.3 adjustment for placement
-PRE_GLOBAL_ROUTE_TCL         0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5, and antenna
-                             diodes beside every SRAM input and every gate an SRAM drives
-CTS_CLUSTER_SIZE             8, the kit's fanout limit
-CTS_BUF_DISTANCE             50 um; at 100 um the H-tree of a gated group put no buffer on its
-                             short inner segments, and the root buffer drove 16 loads
-CTS_BUF_LIST                 sg13g2_buf_2, _4 and _8; with sg13g2_buf_16 everywhere the
-                             clock buffers took twice the area
-SLEW_MARGIN                  50%; detailed routing and antenna diodes raised SRAM-input slews
-                             40% above what global-route repair saw
-HOLD_SLACK_MARGIN            0.1 ns; with 0.03 ns a routed reduced core kept SRAM-input hold
-                             misses of up to 0.15 ns at the slow corner
-SKIP_CTS_REPAIR_TIMING       1, with the repair in the post-CTS hook
-FILL_CELLS                   sg13g2_fill_1 and sg13g2_fill_2, no decap cells
-===========================  ====================================================================
+==============================  ====================================================================
+Setting                         Value and reason
+==============================  ====================================================================
+CORNERS                         slow and fast, with the SRAMs' Liberty in both lists
+ABC_AREA                        1; the speed script gives slower logic on this kit
+REMOVE_ABC_BUFFERS              1
+MAKE_TRACKS                     0.48 um by 0.42 um on Metal1 to Metal5, the cells' grid
+FASTROUTE_TCL                   a flat 0.3 adjustment for placement
+PRE_GLOBAL_ROUTE_TCL            0.5, 0.4, 0.15 and 0.15 on Metal2 to Metal5 (0.65 and 0.5 on
+                                Metal2 and Metal3 overflowed at the bus port logic), and antenna
+                                diodes beside every SRAM input and every gate an SRAM drives
+GLOBAL_ROUTE_ARGS               the platform's, with -allow_congestion, so a few overflowing
+                                cells go on to detailed routing
+MAX_REPAIR_ANTENNAS_ITER_GRT    1 on the full core; a later round's incremental route overflowed
+CTS_CLUSTER_SIZE                8, the kit's fanout limit
+CTS_BUF_DISTANCE                50 um; at 100 um the H-tree of a gated group put no buffer on its
+                                short inner segments, and the root buffer drove 16 loads
+CTS_BUF_LIST                    sg13g2_buf_2, _4 and _8; with sg13g2_buf_16 everywhere the
+                                clock buffers took twice the area
+SLEW_MARGIN                     50%; detailed routing and antenna diodes raised SRAM-input slews
+                                40% above what global-route repair saw
+HOLD_SLACK_MARGIN               0.1 ns; with 0.03 ns a routed reduced core kept SRAM-input hold
+                                misses of up to 0.15 ns at the slow corner
+SKIP_CTS_REPAIR_TIMING          1, with the repair in the post-CTS hook
+FILL_CELLS                      sg13g2_fill_1 and sg13g2_fill_2, no decap cells
+==============================  ====================================================================
 
 ``flow/common/keep_clock_cells.tcl`` keeps the root mux and the two bus clock
 buffers through the flow's buffer removal, and keeps the ``bus_clk`` port

@@ -68,8 +68,9 @@ trim stage runs two ORFS steps on ``5_route.odb``:
 
 1. ``5_4_trim`` (``flow/common/trim_step.tcl``) loads the routed block,
    removes the filler cells so that new cells find free sites, and calls
-   ``nsukka_skew::trim`` with the insertion-delay and spread caps of the
-   schedule step's first graph. Its output goes to
+   ``nsukka_skew::trim`` with the block's setup file. The trim step takes
+   the insertion-delay and spread caps that the schedule step kept in the
+   block. Its output goes to
    ``build/flow/BLOCK/RUN/skew/trim``. A kept trim is copied to
    ``5_4_trim.odb``.
 2. ``5_5_trim_fill`` (``flow/common/trim_fill.tcl``) places the filler
@@ -132,7 +133,19 @@ the variable values come from the real ORFS Makefile. It compares each
 stage's variables and every ORFS call of the tool runs with the baseline's,
 leaving out only the variables above, the trim stage and the fill copy. Two
 planted differences must then be caught: a hold margin that only the tool
-runs set, and a step dropped from their final stage. With ``--hook`` it also
-traces every command of the post-CTS hook on the block's tree, once without
-and once with the schedule step, and compares them, and a hook that sets a
-margin only in the tool flow must be caught.
+runs set, and a step dropped from their final stage. The check takes about
+four minutes, most of it in reading the ORFS Makefile.
+
+With ``--runs`` it also compares the finished runs in ``build/flow/BLOCK``.
+The variables that each stage recorded must agree, and the null run, which
+calls the real schedule step without edits, must leave the same final
+netlist and DEF as the baseline byte for byte. That holds only if its
+post-CTS hook ran the same repair commands. The skew run must differ, which
+shows that the comparison can tell. ``make hook-test`` traces the hook's
+commands with a stand-in for the schedule step.
+
+``tests/flow/trim_fill.sh BLOCK RUN`` checks the trim stage's second step on
+a routed run: a rolled-back trim leaves ``5_route.odb`` unchanged, a trimmed
+block without fillers and with one new clock buffer is filled again with
+every supply pin connected, and a fill step without ``global_connect`` is
+caught.

@@ -81,6 +81,7 @@ set report_file $signoff_out/report.json
 if {[info exists ::env(RECORD_REUSE_SIGNOFF)] && [file isfile $report_file]
     && [file mtime $report_file] >= [file mtime $results/6_final.odb]} {
   puts "record: signoff: reusing $report_file"
+  dict set figures signoff_reused 1
 } else {
   set status [run_tool signoff $scratch/signoff.log signoff run signoff/$block.toml -D run=$run \
     --only $checks --out $signoff_out -j $cores]

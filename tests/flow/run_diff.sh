@@ -4,12 +4,12 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 block=core_small
-hook=0
+runs=0
 for arg in "$@"; do
   case $arg in
-    --hook) hook=1 ;;
+    --runs) runs=1 ;;
     core|core_small) block=$arg ;;
-    *) echo "usage: run_diff.sh [core|core_small] [--hook]"; exit 2 ;;
+    *) echo "usage: run_diff.sh [core|core_small] [--runs]"; exit 2 ;;
   esac
 done
 work=${FLOW_TEST_WORK:-$root/build/skewflow/flow_test}
@@ -173,57 +173,48 @@ else
   fi
 fi
 
-# Trace the post-CTS hook on the built tree
-# Every command that the hook runs is recorded, those inside the schedule
-# step aside, once without the step and once with it.
-if [[ $hook -eq 1 ]]; then
-  tree=$root/build/flow/$block/tree/results/ihp-sg13g2/$block/tree
-  hook_work=$work/hook
-  trace_run() {
-    local name=$1 post_cts=$2
-    shift 2
-    local results=$hook_work/results/ihp-sg13g2/$block/$name
-    mkdir -p "$results"
-    cp "$tree/4_1_cts.odb" "$results/"
-    cp "$tree/4_cts.sdc" "$results/4_1_cts.sdc"
-    echo "flow test: hook trace, $name"
-    ( cd "$FLOW_HOME" && make -f Makefile DESIGN_CONFIG="$root/flow/$block/config.mk" WORK_HOME="$hook_work" \
-        FLOW_VARIANT=$name NUM_CORES="${NUM_CORES:-2}" POST_CTS_TCL="$post_cts" \
-        SKEW_TRACE_FILE="$hook_work/$name.trace" "$@" \
-        run RUN_SCRIPT="$root/flow/test/trace_hook.tcl" RUN_LOG_NAME_STEM=trace_hook ) > "$hook_work/$name.log" 2>&1 \
-      && [[ -s $hook_work/$name.trace ]]
+# Compare the finished runs
+# The stage variables that each run recorded must agree, the tool's aside.
+# The null run calls the real schedule step without edits, so its final
+# netlist and layout must equal the baseline's byte for byte, which holds
+# only if its hook ran the same repair. The skew run must differ, to show
+# that the comparison can tell. The databases are not compared, because the
+# schedule step keeps its caps in the block as properties.
+if [[ $runs -eq 1 ]]; then
+  built=$root/build/flow/$block
+  echo "flow test: finished runs in $built"
+  finished=1
+  for run in base null skew; do
+    if [[ ! -f $built/$run/results/ihp-sg13g2/$block/$run/6_final.def ]]; then
+      record "finished runs: $block/$run is finished" fail
+      finished=0
+    else
+      tclsh "$root/tests/flow/transcript.tcl" "$built/$run" $run "$FLOW_HOME/Makefile" > "$work/$run.stages" \
+        2> "$work/$run.stages.log" || finished=0
+    fi
+  done
+fi
+if [[ $runs -eq 1 && $finished -eq 1 ]]; then
+  for run in null skew; do
+    if diff "$work/base.stages" "$work/$run.stages" > "$work/$run.stages.diff"; then
+      record "finished runs: base and $run recorded the same stage variables, the tool's aside" pass
+    else
+      record "finished runs: base and $run recorded the same stage variables, the tool's aside" fail "$work/$run.stages.diff"
+    fi
+  done
+  layout() {
+    local folder=$built/$1/results/ihp-sg13g2/$block/$1
+    echo "$(md5sum < "$folder/6_final.v" | cut -d' ' -f1) $(grep -v '^#' "$folder/6_final.def" | md5sum | cut -d' ' -f1)"
   }
-  if [[ ! -f $tree/4_1_cts.odb ]]; then
-    record "hook trace: the tree of $block exists" fail
+  if [[ $(layout base) == "$(layout null)" ]]; then
+    record "finished runs: null leaves the same final netlist and layout as base" pass
   else
-    mkdir -p "$hook_work"
-    trace_run base "$root/flow/common/post_cts.tcl" SKEW_SCHEDULE_TCL= \
-      && trace_run skew "$root/flow/common/post_cts.tcl" SKEW_SCHEDULE_TCL="$root/flow/common/skew_schedule.tcl" \
-           SKEW_SETUP="$root/flow/$block/skew_setup.tcl" SKEW_NO_EDITS=0
-    status=$?
-    if [[ $status -ne 0 ]]; then
-      record "hook trace: both runs finish" fail "$(ls -t "$hook_work"/*.log | head -1)"
-    elif ! grep -q "nsukka_skew: schedule step" "$hook_work/skew.log"; then
-      record "hook trace: the skew run calls the schedule step" fail "$hook_work/skew.log"
-    elif cmp -s "$hook_work/base.trace" "$hook_work/skew.trace"; then
-      record "hook trace: base and skew run the same $(wc -l < "$hook_work/base.trace") hook commands around the schedule step" pass
-    else
-      diff "$hook_work/base.trace" "$hook_work/skew.trace" > "$hook_work/trace.diff"
-      record "hook trace: base and skew run the same hook commands" fail "$hook_work/trace.diff"
-    fi
-
-    # Plant a hold margin that only the tool flow's hook sets
-    planted=$hook_work/post_cts_planted.tcl
-    sed 's/^repair_timing_helper$/if {$::env(SKEW_SCHEDULE_TCL) ne ""} { set ::env(HOLD_SLACK_MARGIN) 0.077 }\nrepair_timing_helper/' \
-      "$root/flow/common/post_cts.tcl" > "$planted"
-    if ! grep -q "HOLD_SLACK_MARGIN" "$planted"; then
-      record "hook trace: the planted command is caught" fail
-    elif trace_run planted "$planted" SKEW_SCHEDULE_TCL="$root/tests/cases/flow/empty_schedule.tcl" \
-         && ! cmp -s "$hook_work/base.trace" "$hook_work/planted.trace"; then
-      record "hook trace: the planted command is caught" pass
-    else
-      record "hook trace: the planted command is caught" fail "$hook_work/planted.log"
-    fi
+    record "finished runs: null leaves the same final netlist and layout as base" fail
+  fi
+  if [[ $(layout base) != "$(layout skew)" ]]; then
+    record "finished runs: skew, which made edits, differs from base" pass
+  else
+    record "finished runs: skew, which made edits, differs from base" fail
   fi
 fi
 

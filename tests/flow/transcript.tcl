@@ -35,6 +35,9 @@ foreach stage {post_cts grt route final} {
 
 # Write the ORFS calls
 # The trim stage's calls and the fill copy that it takes over are left out.
+if {![file exists $folder/calls.log]} {
+  exit 0
+}
 set calls {}
 foreach line [read_lines $folder/calls.log] {
   if {$line eq "call"} {
