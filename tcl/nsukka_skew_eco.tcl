@@ -16,7 +16,9 @@ set_global_routing_layer_adjustment $bottom-$top [dict get $request routing_adju
 source [dict get $request rc_script]
 
 # Apply the edits under incremental global routing
-global_route -start_incremental
+# A routed block can hold a few global-route cells over capacity that its
+# detailed routing cleared, so the incremental routes allow them.
+global_route -start_incremental -allow_congestion
 source [dict get $request edits]
 set placement {}
 if {[llength [dict get $request cells]] > 0} {
@@ -51,7 +53,7 @@ foreach name [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter [dict get $request droute_iterations] -verbose 0 -output_drc [dict get $request output].drc
 write_db [dict get $request output]
 

@@ -60,7 +60,7 @@ foreach file [list $results/6_final.odb $results/6_final.gds \
   }
 }
 set tool_run [file isdirectory $work/skew/trim]
-file delete -force $scratch $record
+file delete -force $scratch $record/figures.tsv $record/report.txt
 file mkdir $scratch $record
 set figures [dict create block $block run $run]
 set excerpts {}
