@@ -98,11 +98,14 @@ Each entry is a missed target, a failing test or a part not yet built.
   1.73 ns on the CTS database (one corner a session), because the bus clock
   reaches the bus registers about 1.7 ns after the core clock. The
   baseline's post-CTS repair padded them with 1,941 hold buffers. In the
-  tool run the same repair stopped with RSZ-0064 after 8 buffers, reading
-  −0.953 ns in the flow's two-corner session, while one-corner sessions read
-  hold met (+0.099 ns at the fast corner). A two-corner session gives the
-  divided clock the slow latency at the fast corner, so the flow's hold
-  figures on these paths are not to be trusted.
+  tool run the same repair ended with RSZ-0064, reading −0.953 ns in the
+  flow's two-corner session, while one-corner sessions read hold met
+  (+0.099 ns at the fast corner). Its message reports 8 hold buffers, but
+  the database holds 1,737 new `hold*` cells, so the repair's count covers
+  its last pass only. A two-corner session gives the divided clock the slow
+  latency at the fast corner, so the flow's hold figures on these paths are
+  not to be trusted, and most of those buffers crowd the bus port logic on
+  the left edge, where the skew run's incremental global route overflowed.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum. The hold room that the stock repair pads at
   the schedule step is not charged as area.
