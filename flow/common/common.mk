@@ -64,6 +64,8 @@ export SKEW_SCHEDULE_TCL ?=
 # clears. Without it the full core stopped with GRT-0232 on two cells of
 # overflow 1 after an antenna repair round.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
+export ROUTE_REPAIR_TCL = $(FLOW_COMMON)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_TCL)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
