@@ -10,13 +10,24 @@ file delete -force $trim_out $trimmed
 # Free the sites of the filler cells for new cells
 remove_fillers
 
+# Give the trim step every core of the run
+# Its ECO session routes the whole block again on as many threads as the
+# setup's jobs, which the block setups cap at three for the schedule step.
+# The figures do not depend on the count.
+set trim_setup $::env(WORK_HOME)/skew/trim_setup.tcl
+set channel [open $trim_setup w]
+puts $channel "# Trim setup, written by flow/common/skew_trim.tcl\n"
+puts $channel [list source $::env(SKEW_SETUP)]
+puts $channel [list dict set setup jobs $::env(NUM_CORES)]
+close $channel
+
 # Run the trim step
 # The caps of the schedule step travel in the block, where the trim step
 # reads them.
 if {$::env(SKEW_NO_EDITS)} {
-  set kept [nsukka_skew::trim -setup $::env(SKEW_SETUP) -out $trim_out -no_edits]
+  set kept [nsukka_skew::trim -setup $trim_setup -out $trim_out -no_edits]
 } else {
-  set kept [nsukka_skew::trim -setup $::env(SKEW_SETUP) -out $trim_out]
+  set kept [nsukka_skew::trim -setup $trim_setup -out $trim_out]
 }
 if {$kept} {
   file copy $trim_out/trim.odb $trimmed
