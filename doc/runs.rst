@@ -60,8 +60,12 @@ step is the same in all four runs, which ``tests/flow/run_diff.sh`` checks.
 
 The block's setup file names the two modes and the three corners and
 nothing else, apart from the number of timing sessions, which follows the
-run's ``NUM_CORES`` (at most 3). ``flow/core/core.sdc`` serves both modes
-and takes the mode from ``SIGNOFF_MODE``, so each mode sets that variable.
+run's ``NUM_CORES`` (at most 3 for ``core``, every core for ``core_small``).
+The same number sets the threads of the trim step's ECO route, which routes
+the whole block again, so the trim hook writes a setup that sources the
+block's and gives the trim step every core of its run. ``flow/core/core.sdc`` serves
+both modes and takes the mode from ``SIGNOFF_MODE``, so each mode sets that
+variable.
 
 The schedule step writes to ``build/flow/BLOCK/RUN/skew/schedule``. The
 trim stage runs two ORFS steps on ``5_route.odb``:
@@ -149,3 +153,73 @@ a routed run: a rolled-back trim leaves ``5_route.odb`` unchanged, a trimmed
 block without fillers and with one new clock buffer is filled again with
 every supply pin connected, and a fill step without ``global_connect`` is
 caught.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run``) takes ``core_small`` through the tool run ``skew`` from a
+clean checkout and judges the result in fresh processes. Each step must pass,
+or CI fails:
+
+1. ``make tree BLOCK=core_small`` and ``make flow BLOCK=core_small RUN=skew``
+   build the tree and run every stage above, with ``NUM_CORES`` set to every
+   core of the machine.
+2. ``signoff run signoff/core_small.toml -D run=skew --only parasitics --out
+   build/signoff/core_small-skew`` writes the final netlist and the
+   parasitics at the slow and fast RC corners. It leaves out signoff's own
+   timing sessions and checks, which ``make record`` runs, so that it takes
+   under a minute.
+3. ``judge/judge.sh core_small skew`` times both modes at both corners on that
+   netlist and those parasitics and prints setup and hold WNS and TNS, gating
+   checks included. A session that cannot run fails. The figures are printed,
+   not held to the bars, which are measured on the full-size runs.
+4. ``confirm/flow.sh core_small skew`` runs the confirm script on the trim
+   step's graph, schedule and menu against the same netlist and parasitics.
+   A rejected or unchecked reason and a failing endpoint without one fail.
+
+The judge and the confirm script run side by side. CI writes nothing under
+``runs/``. The unit, package, realization and planted-fault tests run in
+lanes of their own at a lower priority, and each suite runs its tests side by
+side.
+
+The table gives a CI run on four cores of a loaded machine (``taskset`` to
+four cores, so ``NUM_CORES`` was 4 and the setup file ran four timing
+sessions). The stage figures are the flow's own stage records.
+
+=========================  ===========  ===============================================
+Step                       Seconds      Where the time goes
+=========================  ===========  ===============================================
+tree                       147          global placement 50 s, synthesis 20 s
+post_cts                   511          schedule step 479 s: export 163 s, menu
+                                        172 s, engine 116 s in four solves, most
+                                        of each in rounding
+grt                        209          pin access 123 s (7 CPU minutes), then
+                                        repair and the incremental routes
+route                      2,515        detailed routing 2,500 s (118 CPU minutes),
+                                        3,718 violations after the first
+                                        iteration, mostly Metal2 shorts and spacing
+trim                       1,080        ECO route 1,003 s
+final                      50           report 41 s
+parasitics, judge,         64
+confirm
+whole CI                   4,626        the flow lane; the other lanes ended
+                                        within it
+=========================  ===========  ===============================================
+
+In that run the schedule step removed one delay chain of three buffers
+ahead of an SRAM clock pin in its first round, which took setup WNS in its
+own sessions from −0.205 ns to 0.000 ns and TNS from −0.736 ns to 0, and
+chose no edit in its second round. The routed block met timing before the
+trim step, so the trim step chose no edit either. The judge read setup WNS
++0.113 ns at the slow corner and hold WNS +0.047 ns at the fast corner in
+both modes, with no failing endpoint, so the confirm script had no reason to
+check and passed on its coverage check alone.
+
+The trim step's ECO route routes the whole block again, even without edits.
+A trial of the ECO session's commands on the routed block assigned tracks to
+exactly as many wires as the first detailed route, so the trim stage costs
+nearly as much as a second detailed route. With every core of a 15-core
+machine the two routes are expected to take about 10 and 6 minutes, and CI
+25 to 30 minutes, which misses the twenty-minute aim. That estimate is scaled
+from the CPU time of the run above, which the load on the machine inflates,
+and has not been measured.

@@ -22,25 +22,33 @@ copy_tree() {
 }
 
 # Run a check in its own process group, echo its log and stop it at the limit
+# Each echoed line starts with the name of the copy, since checks run side by
+# side.
 run_check() {
-  local folder=$1 log=$2 limit=$3 command=$4
+  local folder=$1 log=$2 limit=$3 command=$4 label
+  label=$(basename "$folder")
+  : > "$log"
   (cd "$folder" && exec setsid bash -c "$command") > "$log" 2>&1 < /dev/null &
   local pid=$! start=$SECONDS shown=0 code
+  # shellcheck disable=SC2064
+  trap "kill -TERM -- -$pid 2> /dev/null; exit 143" TERM INT
   while kill -0 "$pid" 2> /dev/null; do
-    shown=$(show_new "$log" "$shown")
+    shown=$(show_new "$log" "$shown" "$label")
     if ((SECONDS - start >= limit)); then
       kill -TERM -- -"$pid" 2> /dev/null
       sleep 5
       kill -KILL -- -"$pid" 2> /dev/null
       wait "$pid"
-      show_new "$log" "$shown" > /dev/null
+      trap - TERM INT
+      show_new "$log" "$shown" "$label" > /dev/null
       return 124
     fi
     sleep 1
   done
   wait "$pid"
   code=$?
-  show_new "$log" "$shown" > /dev/null
+  trap - TERM INT
+  show_new "$log" "$shown" "$label" > /dev/null
   return $code
 }
 
@@ -48,7 +56,7 @@ show_new() {
   local total
   total=$(wc -l < "$1")
   if [ "$total" -gt "$2" ]; then
-    sed -n "$(($2 + 1)),${total}p" "$1" | sed 's/^/    /' >&2
+    sed -n "$(($2 + 1)),${total}p" "$1" | sed "s/^/    $3: /" >&2
   fi
   echo "$total"
 }
@@ -83,78 +91,99 @@ if [ $# -eq 0 ]; then
   fi
 fi
 
-# Run every check once on a clean copy
-declare -A clean_time clean_code
-echo "faults: clean copy in $scratch/clean"
-copy_tree "$scratch/clean"
-index=0
-for id in "${ids[@]}"; do
-  command=${check[$id]}
-  [ "${status[$id]}" = active ] && [ -z "${clean_code[$command]:-}" ] || continue
-  index=$((index + 1))
+# Run one check: once on a clean copy, then on each of its rows
+# The rows of one check run in turn, and the checks run side by side, each in
+# copies of its own. Verdicts go to the check's verdict file as well.
+run_chain() {
+  local command=$1 index=$2 verdicts=$3
+  shift 3
+  local clean_code clean_time id file operator folder limit start code seconds
   echo "== clean: $command"
   start=$SECONDS
-  run_check "$scratch/clean" "$scratch/clean.$index.log" 1800 "$command"
-  clean_code[$command]=$?
-  clean_time[$command]=$((SECONDS - start))
-  if [ "${clean_code[$command]}" -eq 0 ]; then
-    echo "clean: passes in ${clean_time[$command]} s"
+  run_check "$scratch/clean.$index" "$scratch/clean.$index.log" 1800 "$command"
+  clean_code=$?
+  clean_time=$((SECONDS - start))
+  if [ "$clean_code" -eq 0 ]; then
+    echo "clean: $command passes in $clean_time s"
   else
-    echo "clean: FAILS with status ${clean_code[$command]} in ${clean_time[$command]} s, see $scratch/clean.$index.log"
+    echo "clean: $command FAILS with status $clean_code in $clean_time s, see $scratch/clean.$index.log"
   fi
+  for id in "$@"; do
+    file=$(table field "$id" file)
+    operator=$(table field "$id" operator)
+    echo "== $id $file $operator: $command"
+    if [ "$clean_code" -ne 0 ]; then
+      echo "FAIL $id: the check fails on the clean copy, so it cannot judge the fault" | tee -a "$verdicts"
+      continue
+    fi
+    folder=$scratch/$id
+    copy_tree "$folder"
+    if ! table plant "$id" "$folder"; then
+      echo "FAIL $id: the fault cannot be planted" | tee -a "$verdicts"
+      continue
+    fi
+    limit=$((4 * clean_time))
+    [ $limit -ge 300 ] || limit=300
+    start=$SECONDS
+    run_check "$folder" "$scratch/$id.log" "$limit" "$command"
+    code=$?
+    seconds=$((SECONDS - start))
+    case $code in
+      1) echo "PASS $id: caught, the check fails on the faulty copy ($seconds s)" ;;
+      0) echo "FAIL $id: missed, the check passes on the faulty copy ($seconds s)" ;;
+      2) echo "FAIL $id: the faulty copy does not build or the check cannot run ($seconds s); a row that does not build leaves the table" ;;
+      124) echo "FAIL $id: the check did not finish within $limit s" ;;
+      *) echo "FAIL $id: the check crashed with status $code ($seconds s)" ;;
+    esac | tee -a "$verdicts"
+  done
+}
+
+# Group the active rows by their check
+commands=()
+declare -A rows
+for id in "${ids[@]}"; do
+  if [ "${status[$id]}" = equivalent ]; then
+    echo "== $id $(table field "$id" file) $(table field "$id" operator): equivalent, not run ($(table field "$id" note))"
+    continue
+  fi
+  command=${check[$id]}
+  [ -n "${rows[$command]+set}" ] || commands+=("$command")
+  rows[$command]="${rows[$command]:-} $id"
 done
 
-# Plant each fault in its own copy and run its check
-for id in "${ids[@]}"; do
-  file=$(table field "$id" file)
-  operator=$(table field "$id" operator)
-  command=${check[$id]}
-  if [ "${status[$id]}" = equivalent ]; then
-    echo "== $id $file $operator: equivalent, not run ($(table field "$id" note))"
-    continue
-  fi
-  echo "== $id $file $operator: $command"
-  if [ "${clean_code[$command]}" -ne 0 ]; then
-    echo "FAIL $id: the check fails on the clean copy, so it cannot judge the fault"
-    failed=$((failed + 1))
-    misses+=("$id")
-    continue
-  fi
-  folder=$scratch/$id
-  copy_tree "$folder"
-  if ! table plant "$id" "$folder"; then
-    echo "FAIL $id: the fault cannot be planted"
-    failed=$((failed + 1))
-    misses+=("$id")
-    continue
-  fi
-  limit=$((4 * clean_time[$command]))
-  [ $limit -ge 300 ] || limit=300
-  start=$SECONDS
-  run_check "$folder" "$scratch/$id.log" "$limit" "$command"
-  code=$?
-  seconds=$((SECONDS - start))
-  case $code in
-    1)
-      echo "PASS $id: caught, the check fails on the faulty copy ($seconds s)"
-      passed=$((passed + 1)) ;;
-    0)
-      echo "FAIL $id: missed, the check passes on the faulty copy ($seconds s)"
-      failed=$((failed + 1))
-      misses+=("$id") ;;
-    2)
-      echo "FAIL $id: the faulty copy does not build or the check cannot run ($seconds s); a row that does not build leaves the table"
-      failed=$((failed + 1))
-      misses+=("$id") ;;
-    124)
-      echo "FAIL $id: the check did not finish within $limit s"
-      failed=$((failed + 1))
-      misses+=("$id") ;;
-    *)
-      echo "FAIL $id: the check crashed with status $code ($seconds s)"
-      failed=$((failed + 1))
-      misses+=("$id") ;;
-  esac
+# Run the checks side by side
+# A stopped runner stops its checks too, since each runs in a session of its own.
+echo "faults: clean copies in $scratch/clean.N"
+pids=()
+trap 'kill -TERM "${pids[@]}" 2> /dev/null; wait; exit 143' TERM INT
+index=0
+for command in "${commands[@]}"; do
+  index=$((index + 1))
+  copy_tree "$scratch/clean.$index"
+  rm -f "$scratch/verdicts.$index"
+  # shellcheck disable=SC2086
+  run_chain "$command" "$index" "$scratch/verdicts.$index" ${rows[$command]} &
+  pids+=($!)
+done
+wait "${pids[@]}"
+
+# Add up the verdicts
+# A row without a verdict line counts as failed.
+for index in $(seq 1 ${#commands[@]}); do
+  command=${commands[$((index - 1))]}
+  for id in ${rows[$command]}; do
+    verdict=$(grep -E "^(PASS|FAIL) $id: " "$scratch/verdicts.$index" 2> /dev/null | tail -1)
+    case $verdict in
+      PASS*) passed=$((passed + 1)) ;;
+      FAIL*)
+        failed=$((failed + 1))
+        misses+=("$id") ;;
+      *)
+        echo "FAIL $id: the runner gave no verdict"
+        failed=$((failed + 1))
+        misses+=("$id") ;;
+    esac
+  done
 done
 
 [ ${#misses[@]} -eq 0 ] || echo "faults: not caught: ${misses[*]}"

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 # Realization tests of the nsukka_skew package
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,26 +15,37 @@ fail() {
   failed=$((failed + 1))
 }
 
-# Run one test script in openroad and add up its checks
+# Run one test script in openroad and print its checks when it ends
+# Every test works in its own folder under the scratch folder, so the tests
+# run side by side. The checks are added up once all have ended.
 run_test() {
   name=$1
   script=$2
   log=$scratch/logs/$name.log
-  echo "== $name"
+  rm -f "$log" "$log.status"
+  echo "== $name starts"
   started=$(date +%s)
-  (env "$3" openroad -no_init -no_splash -exit "$here/$script" 2>&1; echo $? >"$log.status") |
-    tee "$log" | grep --line-buffered -E '^(PASS|FAIL|-- |  caught as:|nsukka_skew: (r[0-9]+|final):)'
+  env "$3" openroad -no_init -no_splash -exit "$here/$script" >"$log" 2>&1
+  echo $? >"$log.status"
+  { echo "== $name ended after $(( $(date +%s) - started )) s"
+    grep -E '^(PASS|FAIL|-- |  caught as:|nsukka_skew: (r[0-9]+|final):)' "$log"; } >"$log.summary"
+  cat "$log.summary"
+}
+
+# Add up the checks of one test
+count_test() {
+  name=$1
+  log=$scratch/logs/$name.log
   status=$(cat "$log.status" 2>/dev/null || echo 1)
-  result=$(grep -E '^RESULT [0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  result=$(grep -E '^RESULT [0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -1)
   if [ -z "$result" ]; then
     fail "$name: the test did not finish (exit $status), see $log"
-    tail -5 "$log" | sed 's/^/  /'
+    tail -5 "$log" 2>/dev/null | sed 's/^/  /'
     return
   fi
   passed=$((passed + $(echo "$result" | cut -d' ' -f2)))
   failed=$((failed + $(echo "$result" | cut -d' ' -f4)))
   [ "$status" -eq 0 ] || fail "$name: openroad exited with $status, see $log"
-  echo "   $name took $(( $(date +%s) - started )) s"
 }
 
 # Check the environment
@@ -49,34 +60,50 @@ for tool in openroad yosys tclsh sha256sum; do
 done
 
 # Build the test databases
-prepare() {
+# The two blocks are built side by side.
+prepare_skew_small() {
   "$repo/tests/cases/skew_small/build.sh" "$scratch/skew_small" &&
   REALIZATION_INPUT=$scratch/skew_small/skew_small.odb REALIZATION_OUTPUT=$scratch/skew_small/full_leaf.odb \
-    openroad -no_init -no_splash -exit "$repo/tests/cases/realization/full_leaf.tcl" >"$scratch/logs/full_leaf.log" 2>&1 &&
+    openroad -no_init -no_splash -exit "$repo/tests/cases/realization/full_leaf.tcl" >"$scratch/logs/full_leaf.log" 2>&1
+}
+prepare_sig_block() {
   "$repo/tests/cases/realization/build.sh" "$scratch/sig_block" &&
   REALIZATION_INPUT=$scratch/sig_block/sig_block.odb REALIZATION_OUTPUT=$scratch/sig_block/sig_block_spare.odb \
     openroad -no_init -no_splash -exit "$repo/tests/cases/realization/sig_block_spare.tcl" >"$scratch/logs/sig_block_spare.log" 2>&1
 }
 if [ "$failed" -eq 0 ]; then
   echo "== databases"
-  prepare || fail "databases: a test database could not be built, see $scratch/logs"
+  prepare_skew_small &
+  skew_small_build=$!
+  prepare_sig_block &
+  sig_block_build=$!
+  wait $skew_small_build || fail "databases: skew_small or its full leaf could not be built, see $scratch/logs"
+  wait $sig_block_build || fail "databases: sig_block or its spare variant could not be built, see $scratch/logs"
 fi
 
 # Run the tests
+names=()
 if [ "$failed" -eq 0 ]; then
   for test in $tests; do
     case $test in
       signature)
-        run_test signature_only signature.tcl SIGNATURE_VARIANT=only
-        run_test signature_control signature.tcl SIGNATURE_VARIANT=control ;;
+        run_test signature_only signature.tcl SIGNATURE_VARIANT=only &
+        run_test signature_control signature.tcl SIGNATURE_VARIANT=control &
+        names+=(signature_only signature_control) ;;
       disturb)
-        run_test disturb_move disturb.tcl DISTURB_VARIANT=move
-        run_test disturb_resize disturb.tcl DISTURB_VARIANT=resize ;;
+        run_test disturb_move disturb.tcl DISTURB_VARIANT=move &
+        run_test disturb_resize disturb.tcl DISTURB_VARIANT=resize &
+        names+=(disturb_move disturb_resize) ;;
       fanout_slew|corner|replay|bad_input)
-        run_test $test $test.tcl REALIZATION_TEST=$test ;;
+        run_test $test $test.tcl REALIZATION_TEST=$test &
+        names+=("$test") ;;
       *)
         fail "unknown test $test (signature, fanout_slew, disturb, corner, replay, bad_input)" ;;
     esac
+  done
+  wait
+  for name in "${names[@]}"; do
+    count_test "$name"
   done
 fi
 

@@ -28,9 +28,24 @@ arrival table (`arrivals.csv`) and a reason report (`reasons.rpt`).
 ## Building and testing
 
 The test command is `.ci/run`. It installs the packages it needs, lints the
-RTL, builds the engine and runs its unit tests, runs the smoke testbench on
-`core_small`, the judge, confirm, package, realization and planted-fault
-tests, and takes `core_small` through the flow.
+RTL and builds the engine, and then runs four lanes side by side, each line
+marked with its lane:
+
+| Lane | Steps |
+|---|---|
+| flow | `make tree` and `make flow BLOCK=core_small RUN=skew` (schedule step, post-CTS repair, global and detailed routing, trim step, final stage), `signoff run signoff/core_small.toml -D run=skew --only parasitics`, then the judge (`judge/judge.sh core_small skew`) and the confirm script (`confirm/flow.sh core_small skew`) on signoff's netlist and parasitics |
+| unit | engine unit tests, smoke testbench on `core_small`, judge and confirm self-tests, realization tests |
+| package | package tests |
+| faults | planted-fault table, once the tree is built |
+
+The flow lane gets every core, and the other lanes run at a lower priority.
+A failing or missing step in any lane fails CI, and the run ends with the
+start, length and status of every step (`build/ci/steps.tsv`).
+On four loaded cores CI took 4,626 s, set by the flow lane: detailed
+routing took 2,515 s and the trim step 1,080 s, 1,003 s of which went to its
+ECO route, which routes the whole block again. It has not been timed on 15
+cores, where it is expected to take 25 to 30 minutes, so it misses the
+twenty-minute aim (see doc/runs.rst, Continuous integration).
 
 ## Status
 
@@ -46,7 +61,7 @@ under `runs/`.
 | engine and its unit tests | landed; 85 of 85 ctest cases pass |
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
-| core_small flow in CI | to the clock tree only |
+| core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; 4,626 s on four loaded cores, so the twenty-minute aim is missed |
 | full-size baseline | P = 10.0 ns chosen and the CTS database built; global routing failed three times (GRT-0232), then passed with one antenna round (base, 2,942 s); detailed routing not finished; WNS band not yet judged |
 | full-size tool run, null run | schedule step and post-CTS repair done for both; skew restarted at global route, null stopped there |
 
@@ -80,9 +95,13 @@ Each entry is a missed target, a failing test or a part not yet built.
   detailed routing, which has not finished at full size.
 - The tool has not finished a full-size run through routing, the trim step
   and the judge, so no bar is measured yet.
-- CI takes core_small only to the clock tree, not through both tool steps,
-  routing, the judge and the confirm script. A routed core_small took 47
-  minutes of detailed routing on three cores.
+- CI misses its twenty-minute aim. On four loaded cores it took 4,626 s
+  (detailed routing of core_small 2,515 s, the trim step 1,080 s); it has not
+  been timed on 15 cores. The trim step's ECO session routes the whole block
+  again, even without edits, because the package keeps the same routing
+  noise in both tool runs; routing only the touched nets would save most of
+  that step. core_small meets timing after routing, so in CI the trim step
+  chooses no edit and the confirm script has no reason to check.
 - core_small synthesizes to 8,338 cells in the flow (5,834 with Yosys's
   default ABC script), against the specification's limit of under 5,000.
   The register file and the five-stage pipeline alone are about 4,700 cells
