@@ -10,6 +10,19 @@ file delete -force $trim_out $trimmed
 # Free the sites of the filler cells for new cells
 remove_fillers
 
+# Unlock cells left FIRM
+# An antenna repair that stops with DPL-0036 in detailed routing leaves
+# every cell that it locked for its own legalization FIRM, and the trim
+# step's edits and legalization cannot move a FIRM cell.
+set unlocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr unlocked
+  }
+}
+puts "Unlocked $unlocked FIRM cells"
+
 # Give the trim step every core of the run
 # Its ECO session routes the whole block again on as many threads as the
 # setup's jobs, which the block setups cap at three for the schedule step.
