@@ -62,14 +62,32 @@ under `runs/`.
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
 | core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; 4,626 s on four loaded cores, so the twenty-minute aim is missed |
-| full-size baseline | P = 10.0 ns chosen and the CTS database built; global routing failed three times (GRT-0232), then passed with one antenna round (base, 2,942 s); detailed routing not finished; WNS band not yet judged |
-| full-size tool run, null run | schedule step and post-CTS repair done for both; skew restarted at global route, null stopped there |
+| full-size baseline | routed, extracted and judged (base run); setup WNS −4.973 ns at the slow corner, 49.7% of P, so the WNS condition (5% to 10% of P) is unmet; not frozen |
+| full-size tool run | schedule step, routing and trim step run; trim, final stage and judge in progress at this commit |
+| full-size null run, rerun | routing in progress |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
-hashes match the committed sources and settings.
-No run has been routed yet, so no bar is judged.
-Stage figures, from `judge/stage.sh` with placement-estimated parasitics,
-one mode and corner a session (record: `runs/core/README.md`):
+hashes match the committed sources and settings. The base run was routed
+with the flow of commit 8a2f374, and its record (`runs/core/base/`) names the
+commit that recorded it. The judge timed signoff's netlist and parasitics
+one mode and corner a session (`runs/core/README.md`):
+
+| Run | Mode | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS, fast (ns) |
+|---|---|---|---|---|---|
+| base, routed | func | −4.973 | −411.7 | 244 | +0.065 |
+| base, routed | test | −4.973 | −411.7 | 244 | +0.065 |
+
+Of the 244 failing endpoints, 198 are SRAM reads. The routed block is
+about 3 ns worse than the flow read it before routing: the hold buffers
+that the flow's two-corner session adds on core-to-bus paths crowd the bus
+port logic, detailed placement stretches the nets around them, detailed
+routing detours through the overflow, and slews of up to 6.1 ns stand in
+the final block with no repair after routing. The period was left at
+10.0 ns, since it would only absorb that fault. No bar of the tool is
+judged yet.
+
+Stage figures before routing, from `judge/stage.sh` with placement-estimated
+parasitics, one mode and corner a session:
 
 | Run, after the post-CTS repair | Setup WNS (ns) | Setup TNS (ns) | Hold WNS, fast (ns) |
 |---|---|---|---|
@@ -77,24 +95,42 @@ one mode and corner a session (record: `runs/core/README.md`):
 | null (tool flow, no edits) | −1.933 | −221.0 | +0.094 |
 | skew (tool flow) | −1.484 | −102.1 | +0.099 |
 
-These are not the bars, which are judged after routing and extraction.
-The schedule step itself took 1,428 s on the full core and, in its own
-sessions before the stock repair, took TNS over both modes from −336.3 to
-−20.3 ns with 91 edits in three rounds.
+The schedule step took 1,428 s on the full core and, in its own sessions
+before the stock repair, took TNS over both modes from −336.3 to −20.3 ns
+with 91 edits in three rounds. After the global-route repair the flow's
+session read the skew run at WNS −0.009 ns against the base's −1.174 ns,
+but the trim step's first timing of the routed skew block read
+WNS −8.071 ns and TNS −1,067.9 ns, on the same core-to-bus and SRAM read
+paths that fail in the routed baseline.
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not yet built.
 
-- The full-size baseline is not frozen yet, so no bar is measured. The core
-  clock period P is not final until the baseline's slow-corner WNS lies
-  between 5% and 10% of P. Global routing of the full core stopped with
-  GRT-0232 three times, last inside `repair_antennas`, whose incremental
-  route `-allow_congestion` does not reach; the flow now runs one antenna
-  round at global route, which the base run passed, and leaves the rest to
-  detailed routing, which has not finished at full size.
-- The tool has not finished a full-size run through routing, the trim step
-  and the judge, so no bar is measured yet.
+- The full-size baseline misses the WNS condition: routed and extracted,
+  its slow-corner setup WNS is −4.973 ns (49.7% of P = 10.0 ns), against
+  5% to 10%, so it is not frozen. The cause is in the flow (the hold
+  padding of core-to-bus paths described below, the crowding and detours
+  it brings, and no repair after detailed routing). signoff's electrical
+  check fails with slews up to 6.1 ns, and nine antenna violations remain
+  after five antenna rounds of detailed routing. The next step is a hold
+  repair that reads one corner at a time, then every run again from the
+  post-CTS stage.
+- No bar of the tool is judged yet. The skew run's trim, final stage and
+  record, the null run and the rerun had not finished when these figures
+  were written.
+- Global routing of the full core needed three changes: one antenna round
+  at global route, `-allow_congestion` on every incremental route and on
+  the antenna repair (ORFS passes it to the first route only), and a
+  fallback in `flow/common/route_repair.tcl` for a repair diode put at an
+  SRAM pin inside the macro's halo (DPL-0036), which moves it out beside
+  the pin and legalizes it with a wider reach. The skew run took that
+  fallback at global route and in detailed routing. In detailed routing the
+  stopped repair left every cell it had locked FIRM (29,586 in the skew
+  run's routed block), which the fallback does not undo; the trim hook
+  sets them PLACED again. The moved diode can end up 520 um from its pin.
+  After that fallback the skew run's next pin access took about 30
+  minutes, against 3 to 4 in the other rounds, for reasons not found.
 - CI misses its twenty-minute aim. On four loaded cores it took 4,626 s
   (detailed routing of core_small 2,515 s, the trim step 1,080 s); it has not
   been timed on 15 cores. The trim step's ECO session routes the whole block

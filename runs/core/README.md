@@ -2,13 +2,63 @@
 
 All four runs of the full core (`base`, `rerun`, `skew`, `null`) start from
 one CTS database, built by the `tree` run with the core clock period
-P = 10.0 ns. Its stage hashes still match the committed sources and settings
-(the tree stages report "up to date"), and its RTL is that of commit 3606346.
-Global routing of the full core failed three times before a setting held, so
-no run has been routed and no bar has been judged yet. Every figure below is a flow
-or stage figure, named with the run and stage that gave it.
+P = 10.0 ns. Its stage hashes match the committed sources and settings (the
+tree stages report "up to date"), and its RTL is that of commit 3606346.
+The base run is routed, extracted by signoff and judged. It misses the
+period condition by far: its slow-corner setup WNS is −4.973 ns, 49.7% of P,
+against the 5% to 10% that the baseline must show. Every figure below names
+the run and stage that gave it.
 
-![Placement of the base run after the post-CTS repair](placement_post_cts.png)
+![Placement of the routed base run (6_final.odb), fill cells hidden](placement_base_final.png)
+
+## Routed baseline
+
+The base run's stages ran at commit 8a2f374 (global route, 1,420 s), then
+detailed routing (8,720 s on five cores, first route 4,066 s and five
+antenna rounds) and the final stage (75 s). signoff (`--only timing`, with
+placement, routing, antenna, grid, equivalence and DRC) wrote the netlist and
+the parasitics at its slow and fast RC corners, and the judge timed them one
+mode and corner a session (`runs/core/base/figures.tsv` and `report.txt`,
+written by `make record BLOCK=core RUN=base`):
+
+| Mode | Corner | Setup WNS (ns) | Setup TNS (ns) | Failing setup | Hold WNS (ns) | Failing hold |
+|---|---|---|---|---|---|---|
+| func | slow | −4.973 | −411.7 | 244 | +0.192 | 0 |
+| func | fast | +4.680 | 0 | 0 | +0.065 | 0 |
+| test | slow | −4.973 | −411.7 | 244 | +0.192 | 0 |
+| test | fast | +4.680 | 0 | 0 | +0.065 | 0 |
+
+Of the 244 failing setup endpoints at the slow corner, 198 are SRAM read
+paths (TNS −382.7 ns), 5 SRAM inputs, 1 a gate enable and 40 registers, so
+the failing endpoints are mostly SRAM endpoints, which the tool can reach.
+
+The routed block is far worse than the flow's own figures before routing
+(−1.933 ns after the post-CTS repair, −1.2 ns after the global-route repair
+in the flow's two-corner session). signoff's electrical check fails with
+slews of up to 6.1 ns against the limit of 2.5 ns, on weak cells that drive
+long nets: in the worst path (`u_dcache.count[1]` to
+`u_bus.command_data[18]`, −4.973 ns) an `sg13g2_o21ai_1` drives 260 fF with a
+3.94 ns slew and takes 4.24 ns, and four `sg13g2_buf_1` placement buffers
+drive up to 374 fF. The SRAM read paths start 5.5 ns after the SRAM's clock
+(its slow-corner access time) and lose another 1 to 1.3 ns on `sg13g2_nand2_1`
+and `nand3_1` cells that drive 60 to 175 fF. The cause lies in the flow, not
+in the period:
+
+1. The flow's two-corner session reads hold misses on core-to-bus paths that
+   one-corner sessions do not see, and the post-CTS repair pads them with
+   1,941 hold buffers (1,737 in the skew run).
+2. Most of them crowd the bus port logic on the left edge, which the
+   picture shows packed from the core's edge to x = 200 um, and detailed
+   placement moves cells up to 540 um to make room, stretching nets.
+3. Global routing overflows there, and the incremental routes now pass
+   their overflow to detailed routing, which detours.
+4. No repair runs after detailed routing, so the slews that the longer nets
+   bring stand in the final block.
+
+The period is therefore not changed: a P chosen from this block would only
+absorb the flow's fault. The fix is to repair hold one corner at a time, so
+that only the real core-to-bus misses (up to 0.79 ns at the fast corner)
+are padded, and to rebuild every run from the post-CTS stage.
 
 ## Stage figures
 
@@ -89,8 +139,18 @@ lands between 5% and 10% of P is still to be judged.
 | core base, rerun, null | global route stopped with GRT-0232 in the third antenna repair round, after jumpers | MAX_REPAIR_ANTENNAS_ITER_GRT = 2 |
 | core base, rerun, null | global route stopped with GRT-0232 in the second round, two cells over by one track | `-allow_congestion`; detailed routing clears it |
 | core base | global route stopped again with GRT-0232 inside `repair_antennas`, whose own incremental route `-allow_congestion` does not reach | MAX_REPAIR_ANTENNAS_ITER_GRT = 1; base and skew restarted from global route, rerun and null stopped |
+| core skew | global route stopped twice with GRT-0232 in the incremental route after the global-route repair, after an hour of congestion iterations, on cells of zero capacity beside the bus input ports (`bus_rsp_rdata[16]`, `[17]`) | every incremental route gets `-allow_congestion` (ORFS passes it to the first route only); all four runs restarted from global route, and skew and null from the post-CTS stage, since the trim step's ECO routes got the flag too |
+| core base, skew | with 30 congestion iterations on the incremental routes (the first route's count) the base's routes ended with overflow and its antenna repair stopped with GRT-0232; the skew's antenna repair stopped with DPL-0036 on a diode at the data cache SRAM's `A_DIN[0]`, inside the macro's halo | the incremental routes keep the router's 50 iterations; `repair_antennas` gets `-allow_congestion`, and on DPL-0036 a diode in an SRAM halo is moved out beside its pin and legalized with a 1000 by 500 um reach (`flow/common/route_repair.tcl`, before global and detailed routing) |
 
-With one antenna round the base run's global route finished in 2,942 s.
-Its repair at global-route parasitics, in the flow's two-corner session,
-ended at setup WNS −1.174 ns and TNS −22.4 ns, with hold at +0.048 ns. Its
-detailed routing had only started when this record was written.
+With one antenna round an earlier base run's global route finished in
+2,942 s. Its repair at global-route parasitics, in the flow's two-corner
+session, ended at setup WNS −1.174 ns and TNS −22.4 ns, with hold at
++0.048 ns. That run was stopped in detailed routing when the routing repair
+setup changed, and every run was routed again from global route.
+
+The skew run's long nets at the bus port logic come from the hold buffers
+of the post-CTS repair (1,737 in the skew run, 1,941 in the base). Many of
+them are placed far from the registers they feed, since the area beside
+the bus ports is full: `hold14523` at x = 22 um, y = 652 um drives
+`u_bus.bus_req_wdata[27]` at y = 471 um. Such nets carry most of the
+antenna violations that the repair diodes fix.
