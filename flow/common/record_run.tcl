@@ -155,8 +155,20 @@ foreach line [lrange [split [read_text build/judge/$block/$run/report.txt] \n] 5
   lappend excerpts "  $line"
 }
 
+# Report a trim step that stopped
+# The confirm script then has no trim schedule to check, and the trim step
+# no run time or edit count.
+set trim_failed [file isfile $work/skew/trim/failed]
+if {$trim_failed} {
+  set reason [string trim [read_text $work/skew/trim/failed]]
+  dict set figures trim_status failed
+  dict set figures confirm_status "not run"
+  lappend excerpts "" "trim step stopped; the routed block went on unchanged" "  $reason" \
+    "confirm script not run: the trim step left no schedule"
+}
+
 # Run the confirm script on the trim step
-if {$tool_run} {
+if {$tool_run && !$trim_failed} {
   set trim $work/skew/trim
   foreach mode {func test} {
     file mkdir $scratch/sdc/$mode
@@ -209,33 +221,34 @@ if {$tool_run} {
   lappend excerpts "  [dict get $counts upheld] upheld, [dict get $counts rejected] rejected,\
     [dict get $counts could-not-check] not checked, [dict get $counts uncovered] endpoints without a reason"
 
-  # Read the tool's own account
-  foreach step {schedule trim} {
-    set log $work/skew/$step/nsukka_skew.log
-    if {![file isfile $log]} {
-      fail "the $step step left no log ($log)"
-    }
-    set text [read_text $log]
-    if {![regexp -line {run time total\s+([0-9.]+) s} $text -> seconds]} {
-      fail "$log gives no total run time"
-    }
-    dict set figures ${step}_seconds $seconds
-    set edits 0
-    foreach {- count} [regexp -all -inline -line {^\S+ r\d+: (\d+) edits applied} $text] {
-      incr edits $count
-    }
-    if {[regexp -line {trim: kept, (\d+) edits} $text -> count]} {
-      incr edits $count
-    }
-    dict set figures ${step}_edits $edits
-    lappend excerpts "" "$step step log"
-    foreach line [split $text \n] {
-      if {[regexp {edits|kept|rolled back|final:|trim:|WNS|run time total} $line]} {
-        lappend excerpts "  [regsub {^\d\d:\d\d:\d\d } $line {}]"
-      }
+  dict set figures trim_kept [file isfile $trim/trim.odb]
+}
+
+# Read the tool's own account
+foreach step [expr {$tool_run ? ($trim_failed ? {schedule} : {schedule trim}) : {}}] {
+  set log $work/skew/$step/nsukka_skew.log
+  if {![file isfile $log]} {
+    fail "the $step step left no log ($log)"
+  }
+  set text [read_text $log]
+  if {![regexp -line {run time total\s+([0-9.]+) s} $text -> seconds]} {
+    fail "$log gives no total run time"
+  }
+  dict set figures ${step}_seconds $seconds
+  set edits 0
+  foreach {- count} [regexp -all -inline -line {^\S+ r\d+: (\d+) edits applied} $text] {
+    incr edits $count
+  }
+  if {[regexp -line {trim: kept, (\d+) edits} $text -> count]} {
+    incr edits $count
+  }
+  dict set figures ${step}_edits $edits
+  lappend excerpts "" "$step step log"
+  foreach line [split $text \n] {
+    if {[regexp {edits|kept|rolled back|final:|trim:|WNS|run time total} $line]} {
+      lappend excerpts "  [regsub {^\d\d:\d\d:\d\d } $line {}]"
     }
   }
-  dict set figures trim_kept [file isfile $trim/trim.odb]
 }
 
 # Collect the stage times

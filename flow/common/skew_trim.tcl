@@ -37,10 +37,18 @@ close $channel
 # Run the trim step
 # The caps of the schedule step travel in the block, where the trim step
 # reads them.
+# A trim step that stops leaves the routed block unchanged. The stop is
+# written to trim/failed, which the run record reports.
+set options [list -setup $trim_setup -out $trim_out]
 if {$::env(SKEW_NO_EDITS)} {
-  set kept [nsukka_skew::trim -setup $trim_setup -out $trim_out -no_edits]
-} else {
-  set kept [nsukka_skew::trim -setup $trim_setup -out $trim_out]
+  lappend options -no_edits
+}
+if {[catch {nsukka_skew::trim {*}$options} kept]} {
+  puts "Trim step stopped, the routed block goes on unchanged: $kept"
+  set channel [open $trim_out/failed w]
+  puts $channel $kept
+  close $channel
+  set kept 0
 }
 if {$kept} {
   file copy $trim_out/trim.odb $trimmed
