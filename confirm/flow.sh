@@ -16,8 +16,13 @@ out=$root/build/confirm/$block-$run
 odb=$root/build/flow/$block/$run/results/ihp-sg13g2/$block/$run/6_final.odb
 
 # Check the inputs
+# A trim step that stopped leaves no schedule of the final block to check.
 # The netlist and parasitics must come from signoff's extraction of this
 # final layout, at its RC corners.
+if [ -f "$trim/failed" ]; then
+  echo "confirm: the trim step of $block/$run stopped: $(head -1 "$trim/failed")" >&2
+  exit 2
+fi
 spef_slow=$(ls "$signoff"/parasitics/slow*.spef 2>/dev/null | head -1)
 spef_fast=$(ls "$signoff"/parasitics/fast*.spef 2>/dev/null | head -1)
 for file in "$odb" "$trim/graph.tsv" "$trim/schedule.tsv" "$trim/menu.tsv" "$signoff/layout/final.v" \
