@@ -76,7 +76,10 @@ trim stage runs two ORFS steps on ``5_route.odb``:
    the insertion-delay and spread caps that the schedule step kept in the
    block. Its output goes to
    ``build/flow/BLOCK/RUN/skew/trim``. A kept trim is copied to
-   ``5_4_trim.odb``.
+   ``5_4_trim.odb``. Cells that a stopped antenna repair left FIRM are set
+   PLACED first, and a trim step that stops is caught: its reason goes to
+   ``trim/failed``, the routed block goes on unchanged, and the run record
+   reports the stop instead of running the confirm script.
 2. ``5_5_trim_fill`` (``flow/common/trim_fill.tcl``) places the filler
    cells again on ``5_4_trim.odb``, connects the supplies of the new cells
    and writes ``6_1_fill.odb``. When the trim was rolled back or
