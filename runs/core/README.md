@@ -28,6 +28,15 @@ written by `make record BLOCK=core RUN=base`):
 | test | slow | −4.973 | −411.7 | 244 | +0.192 | 0 |
 | test | fast | +4.680 | 0 | 0 | +0.065 | 0 |
 
+signoff's other checks on the base block, from the same record (commit
+1f8f602): DRC, routing, placement, grid and logic equivalence pass; nine
+nets still break the antenna rule after five antenna rounds, worst
+`bus_rsp_rdata[13]` on Metal2 at a hold buffer (ratio 376 against 200);
+electrical fails with 71 slew and 92 capacitance pins over at the slow
+corner. The block holds 29,218 placed cells with 384,673 um2 of cell area,
+63.3% of the core, and 2,076 mm of wire; clock slew is at most 130 ps.
+signoff took 1,203 s.
+
 Of the 244 failing setup endpoints at the slow corner, 198 are SRAM read
 paths (TNS −382.7 ns), 5 SRAM inputs, 1 a gate enable and 40 registers, so
 the failing endpoints are mostly SRAM endpoints, which the tool can reach.
