@@ -63,8 +63,8 @@ under `runs/`.
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
 | core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; 4,626 s on four loaded cores, so the twenty-minute aim is missed |
 | full-size baseline | routed, extracted and judged (base run); setup WNS −4.973 ns at the slow corner, 49.7% of P, so the WNS condition (5% to 10% of P) is unmet; not frozen |
-| full-size tool run | schedule step, routing and trim step run; trim, final stage and judge in progress at this commit |
-| full-size null run, rerun | routing in progress |
+| full-size tool run | schedule step, routing, trim step, final stage, signoff and judge run (skew); the routed block has 56 open nets from a flow fault and the trim step stopped, so no bar is judged |
+| full-size null run, rerun | rerun routed and being recorded; null run in its trim step at this commit |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
 hashes match the committed sources and settings. The base run was routed
@@ -76,6 +76,8 @@ one mode and corner a session (`runs/core/README.md`):
 |---|---|---|---|---|---|
 | base, routed | func | −4.973 | −411.7 | 244 | +0.065 |
 | base, routed | test | −4.973 | −411.7 | 244 | +0.065 |
+| skew, routed, open nets | func | −8.071 | −533.9 | 274 | −0.029 |
+| skew, routed, open nets | test | −8.071 | −533.9 | 274 | −0.029 |
 
 Of the 244 failing endpoints, 198 are SRAM reads. The routed block is
 about 3 ns worse than the flow read it before routing: the hold buffers
@@ -83,8 +85,11 @@ that the flow's two-corner session adds on core-to-bus paths crowd the bus
 port logic, detailed placement stretches the nets around them, detailed
 routing detours through the overflow, and slews of up to 6.1 ns stand in
 the final block with no repair after routing. The period was left at
-10.0 ns, since it would only absorb that fault. No bar of the tool is
-judged yet.
+10.0 ns, since it would only absorb that fault. The skew run's record
+(commit 85279fb) is no measure of the tool: a fallback of the flow's
+antenna repair left 56 nets open in its routed block, and its trim step
+stopped when two new clock buffers found no site. No bar of the tool is
+judged.
 
 Stage figures before routing, from `judge/stage.sh` with placement-estimated
 parasitics, one mode and corner a session:
@@ -116,9 +121,24 @@ Each entry is a missed target, a failing test or a part not yet built.
   after five antenna rounds of detailed routing. The next step is a hold
   repair that reads one corner at a time, then every run again from the
   post-CTS stage.
-- No bar of the tool is judged yet. The skew run's trim, final stage and
-  record, the null run and the rerun had not finished when these figures
-  were written.
+- No bar of the tool is judged. The skew run went through every stage,
+  signoff and the judge, but its routed block has 56 open nets: when the
+  antenna repair of detailed routing stopped with DPL-0036, the fallback
+  in `flow/common/route_repair.tcl` legalized the stranded diode and
+  rerouted its net only, not the nets of the round's other diodes, and it
+  left the cells that the repair had locked FIRM. The fix (reroute every
+  net that the stopped round gave a diode, and restore the placement
+  status) changes the stage hashes of every run from global route, so it
+  waits until the runs in progress are recorded.
+- The trim step stops at full size: its ECO session could not legalize two
+  of its 71 new clock buffers beside the crowded bus port logic
+  (DPL-0036), and the package treats a failed ECO session as an error
+  instead of rolling the trim back. The trim hook catches the stop and
+  lets the routed block go on unchanged; the record then reports it and
+  runs no confirm script.
+- The trim step's ECO session routes the whole block again, so a full-size
+  trim step would take about an hour, and both steps together would miss
+  the run-time limit of 2,400 s; the schedule step alone took 1,759 s.
 - Global routing of the full core needed three changes: one antenna round
   at global route, `-allow_congestion` on every incremental route and on
   the antenna repair (ORFS passes it to the first route only), and a

@@ -69,6 +69,46 @@ absorb the flow's fault. The fix is to repair hold one corner at a time, so
 that only the real core-to-bus misses (up to 0.79 ns at the fast corner)
 are padded, and to rebuild every run from the post-CTS stage.
 
+## Tool run (skew)
+
+The skew run's stages ran from the same CTS database: the schedule step and
+the post-CTS repair (1,832 s), global route (856 s), detailed routing
+(9,125 s), the trim stage (439 s) and the final stage (105 s). Its record
+(`runs/core/skew/`, commit 85279fb) is not a valid measure of the tool,
+because the routed block is broken:
+
+- The antenna repair of detailed routing stopped with DPL-0036 on a diode at
+  an SRAM pin, and the fallback in `flow/common/route_repair.tcl` legalized
+  that diode but left the nets of the round's other 84 diodes unrouted to
+  them. signoff's routing check finds 56 open nets (`bus_rsp_rdata[20]`:
+  `ANTENNA_134/A` does not reach the port), and their parasitics are
+  partial. The stopped repair also left 29,586 cells FIRM.
+- The trim step measured the routed block at WNS −8.071 ns and TNS
+  −1,067.9 ns over both modes, chose 71 edits (clock buffers ahead of gates
+  and register groups) and stopped when its ECO session could not legalize
+  two of them (`nss_t_K4_1`, `nss_t_K5_1`, DPL-0036). The trim hook let the
+  routed block go on unchanged, so the confirm script had no trim schedule
+  to check and was not run.
+
+| Figure, func at the slow corner | base | skew |
+|---|---|---|
+| setup WNS (ns) | −4.973 | −8.071 |
+| setup TNS (ns) | −411.7 | −533.9 |
+| failing setup endpoints (SRAM read) | 244 (198) | 274 (202) |
+| hold violations, slow / fast corner | 0 / 0 | 9 / 3 |
+| slew / capacitance pins over | 71 / 92 | 224 / 139 |
+| antenna nets | 9 | 58 |
+| open nets | 0 | 56 |
+| cell area (um2) | 384,673 | 388,550 |
+
+The schedule step took 1,759 s (export 646 s, engine 526 s, menu 335 s)
+and applied 91 edits in three rounds, the same edits as its earlier run.
+Before routing the tool run led the baseline (stage judge TNS −102.1 ns
+against −221.0 ns; the global-route repair read −0.009 ns against
+−1.174 ns), but both blocks lost 3 to 6 ns in routing, and the skew block
+lost more on the core-to-bus and SRAM read paths that cross the crowded
+bus port logic.
+
 ## Stage figures
 
 `judge/stage.sh` timed each stage database in one `sta` session per mode and
