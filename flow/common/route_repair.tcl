@@ -102,12 +102,22 @@ proc move_stranded_diodes {} {
   return $moved
 }
 
+# Keep the placement status of every cell, and the names of the diodes
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [$inst getPlacementStatus]
+  }
+  return $states
+}
+
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
     if {"-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
+    set before [cell_states]
     if {![catch {uplevel 1 [list ::repair_antennas_stock {*}$args]} result options]} {
       return $result
     }
@@ -116,30 +126,53 @@ if {[info commands ::repair_antennas_stock] eq ""} {
     }
     puts "repair_antennas stopped with DPL-0036; legalizing its diodes with a wider reach"
     set block [ord::get_db_block]
+
+    # Find the diodes of the stopped round
+    set fresh {}
+    foreach inst [$block getInsts] {
+      if {[string match ANTENNA_* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+        lappend fresh $inst
+      }
+    }
+
     if {[grt::have_detailed_routes]} {
-      set nets [move_stranded_diodes]
+      # Legalize the stranded diode while the repair's locks still hold, so
+      # that no routed cell moves, then route every net of the round again.
+      move_stranded_diodes
       detailed_placement -max_displacement {1000 500}
-      foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
+      foreach diode $fresh {
+        set net [[$diode findITerm A] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
     } else {
       global_route_stock -start_incremental
-      foreach inst [$block getInsts] {
-        if {[string match ANTENNA_* [$inst getName]]} {
-          set iterm [$inst findITerm A]
-          set net [$iterm getNet]
-          if {$net ne "NULL"} {
-            $iterm disconnect
-            $iterm connect $net
-          }
+      foreach diode $fresh {
+        set iterm [$diode findITerm A]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          $iterm disconnect
+          $iterm connect $net
         }
       }
       move_stranded_diodes
       detailed_placement -max_displacement {1000 500}
       global_route_stock -end_incremental -allow_congestion
     }
+
+    # Release the repair's locks
+    # The stopped repair never unlocks the cells that it made FIRM.
+    set released 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq "PLACED"
+          && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
+      }
+    }
+    puts "Rerouted [llength $fresh] diode nets and released $released locked cells"
     check_placement
     return 1
   }
