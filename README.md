@@ -128,8 +128,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   rerouted its net only, not the nets of the round's other diodes, and it
   left the cells that the repair had locked FIRM. The fix (reroute every
   net that the stopped round gave a diode, and restore the placement
-  status) changes the stage hashes of every run from global route, so it
-  waits until the runs in progress are recorded.
+  status) is committed and was checked on the skew run's routed block, not
+  in a run: the recorded full-size runs were made before it, so their
+  stages from global route no longer match the committed flow, and
+  `make core-base` and the others route again.
 - The trim step stops at full size: its ECO session could not legalize two
   of its 71 new clock buffers beside the crowded bus port logic
   (DPL-0036), and the package treats a failed ECO session as an error
