@@ -41,10 +41,11 @@ marked with its lane:
 The flow lane gets every core, and the other lanes run at a lower priority.
 A failing or missing step in any lane fails CI, and the run ends with the
 start, length and status of every step (`build/ci/steps.tsv`).
-On four loaded cores CI took 4,626 s, set by the flow lane: detailed
-routing took 2,515 s and the trim step 1,080 s, 1,003 s of which went to its
-ECO route, which routes the whole block again. It has not been timed on 15
-cores, where it is expected to take 25 to 30 minutes, so it misses the
+In a clean clone of commit a8dca9f on seven cores, shared with full-size
+runs, CI passed in 3,332 s (on four loaded cores earlier, 4,626 s), set by
+the flow lane: the core_small skew run took 3,062 s, most of it in detailed
+routing and in the trim step's ECO route, which routes the whole block
+again. It has not been timed on an idle machine, and it misses the
 twenty-minute aim (see doc/runs.rst, Continuous integration).
 
 ## Status
@@ -61,10 +62,11 @@ under `runs/`.
 | engine and its unit tests | landed; 85 of 85 ctest cases pass |
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
-| core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; 4,626 s on four loaded cores, so the twenty-minute aim is missed |
+| core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; passed in 3,332 s on seven shared cores (commit a8dca9f), so the twenty-minute aim is missed |
 | full-size baseline | routed, extracted and judged (base run); setup WNS −4.973 ns at the slow corner, 49.7% of P, so the WNS condition (5% to 10% of P) is unmet; not frozen |
 | full-size tool run | schedule step, routing, trim step, final stage, signoff and judge run (skew); the routed block has 56 open nets from a flow fault and the trim step stopped, so no bar is judged |
-| full-size null run, rerun | rerun routed and being recorded; null run in its trim step at this commit |
+| full-size rerun | routed and recorded (commit a8dca9f): every judged figure equals the baseline's, so the flow adds no noise between runs |
+| full-size null run | trim step (0 edits, ECO route kept, 1,612 s) and final stage done; being recorded at this commit |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
 hashes match the committed sources and settings. The base run was routed
@@ -153,9 +155,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   sets them PLACED again. The moved diode can end up 520 um from its pin.
   After that fallback the skew run's next pin access took about 30
   minutes, against 3 to 4 in the other rounds, for reasons not found.
-- CI misses its twenty-minute aim. On four loaded cores it took 4,626 s
-  (detailed routing of core_small 2,515 s, the trim step 1,080 s); it has not
-  been timed on 15 cores. The trim step's ECO session routes the whole block
+- CI misses its twenty-minute aim. It passed in 3,332 s on seven cores
+  shared with full-size runs (the core_small skew run 3,062 s, most of it in
+  detailed routing and the trim step); it has not been timed on an idle
+  machine. The trim step's ECO session routes the whole block
   again, even without edits, because the package keeps the same routing
   noise in both tool runs; routing only the touched nets would save most of
   that step. core_small meets timing after routing, so in CI the trim step

@@ -69,6 +69,15 @@ absorb the flow's fault. The fix is to repair hold one corner at a time, so
 that only the real core-to-bus misses (up to 0.79 ns at the fast corner)
 are padded, and to rebuild every run from the post-CTS stage.
 
+## Rerun
+
+The rerun repeated the base run from the same CTS database on a different
+number of cores (post-CTS 73 s, global route 1,926 s, detailed routing and
+final stage). Its record (`runs/core/rerun/`, commit a8dca9f) equals the
+baseline's in every judged figure (setup WNS −4.973410 ns, TNS −411.745 ns,
+the same 244 endpoints, hold +0.065 ns) and in signoff's counts, so the flow
+is repeatable and its noise band between runs is zero.
+
 ## Tool run (skew)
 
 The skew run's stages ran from the same CTS database: the schedule step and
