@@ -165,8 +165,13 @@ set equiv [expr {[dict exists $figures skew check_equiv] ? [dict get $figures sk
 lappend rows [list "logic equivalence" - - - $equiv - "proved equal" \
   [expr {$equiv eq "" ? "unchecked" : [judged [expr {$equiv eq "pass"}]]}]]
 dict incr verdicts [lindex [lindex $rows end end] 0]
-if {![dict exists $figures skew confirm_status]} {
-  lappend rows [list "failing endpoints with an upheld reason" - - - - - "all" unchecked]
+set routing [expr {[dict exists $figures skew check_routing] ? [dict get $figures skew check_routing] : ""}]
+lappend rows [list "routing check (opens and shorts)" - - - $routing - "pass" \
+  [expr {$routing eq "" ? "unchecked" : [judged [expr {$routing eq "pass"}]]}]]
+dict incr verdicts [lindex [lindex $rows end end] 0]
+if {![dict exists $figures skew confirm_upheld]} {
+  set status [expr {[dict exists $figures skew confirm_status] ? [dict get $figures skew confirm_status] : "no record"}]
+  lappend rows [list "failing endpoints with an upheld reason" - - - "confirm script: $status" - "all" unchecked]
 } else {
   set upheld [dict get $figures skew confirm_upheld]
   set total [expr {$upheld + [dict get $figures skew confirm_rejected] + [dict get $figures skew confirm_could-not-check]}]

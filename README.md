@@ -66,7 +66,8 @@ under `runs/`.
 | full-size baseline | routed, extracted and judged (base run); setup WNS −4.973 ns at the slow corner, 49.7% of P, so the WNS condition (5% to 10% of P) is unmet; not frozen |
 | full-size tool run | schedule step, routing, trim step, final stage, signoff and judge run (skew); the routed block has 56 open nets from a flow fault and the trim step stopped, so no bar is judged |
 | full-size rerun | routed and recorded (commit a8dca9f): every judged figure equals the baseline's, so the flow adds no noise between runs |
-| full-size null run | trim step (0 edits, ECO route kept, 1,612 s) and final stage done; being recorded at this commit |
+| full-size null run | routed, trimmed without edits (ECO route kept, 1,612 s) and recorded (commit 50631ae): setup WNS −4.972 ns, TNS −411.5 ns, within 1.3 ps and 0.28 ns of the baseline; the confirm script rejects 100 of its trim reasons |
+| bars of the tool | `runs/core/compare.md`: 5 met (DRC, fanout, area, equivalence), 11 unmet, 2 unchecked, on a skew block that is no measure of the tool (open nets, trim stopped) |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
 hashes match the committed sources and settings. The base run was routed

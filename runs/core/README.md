@@ -78,6 +78,28 @@ baseline's in every judged figure (setup WNS −4.973410 ns, TNS −411.745 ns,
 the same 244 endpoints, hold +0.065 ns) and in signoff's counts, so the flow
 is repeatable and its noise band between runs is zero.
 
+## Null run
+
+The null run calls both tool steps without edits. Its schedule step took
+733 s, and its trim step (1,602 s) chose 93 edits, applied none, routed the
+whole block again in its ECO session and kept it (0 router violations,
+setup WNS −4.9734 to −4.9721 ns in its own session). Its record
+(`runs/core/null/`, commit 50631ae) lies within 1.3 ps of the baseline's
+setup WNS and 0.28 ns of its TNS, with two more slew pins (73), which is
+the noise band of the tool flow against the baseline.
+
+The confirm script, run on the null trim step's graph, schedule and menu
+against the final block, upheld 2 reasons, rejected 100 and could not
+check 352, and 346 failing endpoints had no reason. With `-no_edits` the
+trim step still writes the reasons of the schedule that it chose but did
+not apply (for example the report gives `G1` a shift of 0.1073 ns where
+the block realizes 0.1264 ns), so its reason report does not describe the
+block it leaves.
+
+The comparison against the bars (`runs/core/compare.md`, written by
+`make compare BLOCK=core`) meets 5 of them and misses 11, but the skew block
+it judges has open nets and no trim, so it is no measure of the tool.
+
 ## Tool run (skew)
 
 The skew run's stages ran from the same CTS database: the schedule step and
