@@ -141,9 +141,14 @@ Each entry is a missed target, a failing test or a part not yet built.
   instead of rolling the trim back. The trim hook catches the stop and
   lets the routed block go on unchanged; the record then reports it and
   runs no confirm script.
-- The trim step's ECO session routes the whole block again, so a full-size
-  trim step would take about an hour, and both steps together would miss
-  the run-time limit of 2,400 s; the schedule step alone took 1,759 s.
+- The trim step's ECO session routes the whole block again, so the null
+  run's trim step took 1,602 s, and with the skew run's schedule step
+  (1,759 s) both steps would miss the run-time limit of 2,400 s.
+- With `-no_edits` the trim step writes the reasons of the schedule it
+  chose and did not apply, so its reason report does not describe the block
+  it leaves: on the null run the confirm script rejected 100 of them,
+  upheld 2, could not check 352, and found 346 failing endpoints without a
+  reason.
 - Global routing of the full core needed three changes: one antenna round
   at global route, `-allow_congestion` on every incremental route and on
   the antenna repair (ORFS passes it to the first route only), and a
@@ -152,8 +157,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   the pin and legalizes it with a wider reach. The skew run took that
   fallback at global route and in detailed routing. In detailed routing the
   stopped repair left every cell it had locked FIRM (29,586 in the skew
-  run's routed block), which the fallback does not undo; the trim hook
-  sets them PLACED again. The moved diode can end up 520 um from its pin.
+  run's routed block), which the recorded run's fallback did not undo; the
+  trim hook sets them PLACED again. The moved diode can end up 520 um from
+  its pin.
   After that fallback the skew run's next pin access took about 30
   minutes, against 3 to 4 in the other rounds, for reasons not found.
 - CI misses its twenty-minute aim. It passed in 3,332 s on seven cores
