@@ -70,9 +70,10 @@ under `runs/`.
 | bars of the tool | `runs/core/compare.md`: 5 met (DRC, fanout, area, equivalence), 11 unmet, 2 unchecked, on a skew block that is no measure of the tool (open nets, trim stopped) |
 
 The full core's runs share one CTS database at P = 10.0 ns, whose stage
-hashes match the committed sources and settings. The base run was routed
-with the flow of commit 8a2f374, and its record (`runs/core/base/`) names the
-commit that recorded it. The judge timed signoff's netlist and parasitics
+hashes match the committed sources and settings. Their stages from global
+route were made with the flow of commit 8a2f374 (the trim stages with that
+of 85279fb), before the antenna fallback was fixed, and each record under
+`runs/core/` names the commit that recorded it. The judge timed signoff's netlist and parasitics
 one mode and corner a session (`runs/core/README.md`):
 
 | Run | Mode | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS, fast (ns) |
@@ -103,8 +104,9 @@ parasitics, one mode and corner a session:
 | null (tool flow, no edits) | −1.933 | −221.0 | +0.094 |
 | skew (tool flow) | −1.484 | −102.1 | +0.099 |
 
-The schedule step took 1,428 s on the full core and, in its own sessions
-before the stock repair, took TNS over both modes from −336.3 to −20.3 ns
+The schedule step took 1,428 s on the full core in its first run and
+1,759 s in the recorded one and, in its own sessions before the stock
+repair, took TNS over both modes from −336.3 to −20.3 ns
 with 91 edits in three rounds. After the global-route repair the flow's
 session read the skew run at WNS −0.009 ns against the base's −1.174 ns,
 but the trim step's first timing of the routed skew block read
