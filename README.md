@@ -41,12 +41,12 @@ marked with its lane:
 The flow lane gets every core, and the other lanes run at a lower priority.
 A failing or missing step in any lane fails CI, and the run ends with the
 start, length and status of every step (`build/ci/steps.tsv`).
-In a clean clone of commit a8dca9f on seven cores, shared with full-size
-runs, CI passed in 3,332 s (on four loaded cores earlier, 4,626 s), set by
-the flow lane: the core_small skew run took 3,062 s, most of it in detailed
+In a clean clone of commit 13ce03c on eleven cores CI passed in 2,200 s
+(3,332 s on seven cores shared with full-size runs at a8dca9f), set by the
+flow lane: the core_small skew run took 1,960 s, most of it in detailed
 routing and in the trim step's ECO route, which routes the whole block
-again. It has not been timed on an idle machine, and it misses the
-twenty-minute aim (see doc/runs.rst, Continuous integration).
+again. It misses the twenty-minute aim (see doc/runs.rst, Continuous
+integration).
 
 ## Status
 
@@ -62,7 +62,7 @@ under `runs/`.
 | engine and its unit tests | landed; 85 of 85 ctest cases pass |
 | OpenROAD package, package tests, realization tests | landed; package 97 of 97, realization 95 of 95 |
 | confirm script, judge, planted-fault table | landed; confirm 38 of 38, judge 4 of 4, faults 4 of 4 caught |
-| core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; passed in 3,332 s on seven shared cores (commit a8dca9f), so the twenty-minute aim is missed |
+| core_small flow in CI | through the schedule step, routing, the trim step, the judge and the confirm script; passed in 2,200 s on eleven cores (commit 13ce03c), so the twenty-minute aim is missed |
 | full-size baseline | routed, extracted and judged (base run); setup WNS −4.973 ns at the slow corner, 49.7% of P, so the WNS condition (5% to 10% of P) is unmet; not frozen |
 | full-size tool run | schedule step, routing, trim step, final stage, signoff and judge run (skew); the routed block has 56 open nets from a flow fault and the trim step stopped, so no bar is judged |
 | full-size rerun | routed and recorded (commit a8dca9f): every judged figure equals the baseline's, so the flow adds no noise between runs |
@@ -164,10 +164,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   its pin.
   After that fallback the skew run's next pin access took about 30
   minutes, against 3 to 4 in the other rounds, for reasons not found.
-- CI misses its twenty-minute aim. It passed in 3,332 s on seven cores
-  shared with full-size runs (the core_small skew run 3,062 s, most of it in
-  detailed routing and the trim step); it has not been timed on an idle
-  machine. The trim step's ECO session routes the whole block
+- CI misses its twenty-minute aim. It passed in 2,200 s on eleven cores
+  (commit 13ce03c; the core_small skew run 1,960 s, most of it in detailed
+  routing and the trim step). The trim step's ECO session routes the whole block
   again, even without edits, because the package keeps the same routing
   noise in both tool runs; routing only the touched nets would save most of
   that step. core_small meets timing after routing, so in CI the trim step
