@@ -221,8 +221,7 @@ check and passed on its coverage check alone.
 The trim step's ECO route routes the whole block again, even without edits.
 A trial of the ECO session's commands on the routed block assigned tracks to
 exactly as many wires as the first detailed route, so the trim stage costs
-nearly as much as a second detailed route. With every core of a 15-core
-machine the two routes are expected to take about 10 and 6 minutes, and CI
-25 to 30 minutes, which misses the twenty-minute aim. That estimate is scaled
-from the CPU time of the run above, which the load on the machine inflates,
-and has not been measured.
+nearly as much as a second detailed route. A later CI run in a clean clone
+of commit 13ce03c on eleven cores passed in 2,200 s: tree 180 s, post_cts
+334 s, grt 88 s, route 935 s, trim 529 s, final 47 s, then parasitics,
+judge and confirm in 67 s. That misses the twenty-minute aim.
