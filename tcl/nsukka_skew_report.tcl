@@ -176,6 +176,9 @@ namespace eval nsukka_skew {
     foreach round $history {
       if {[dict size [dict get $round applied]] > 0} { set edited 1 }
     }
+    if {$last ne "" && [dict exists $last unedited]} {
+      set edited explained
+    }
 
     foreach entry $failing {
       lassign $entry mode check pin slack
@@ -296,6 +299,9 @@ namespace eval nsukka_skew {
       }
     }
     set launches [lsort -unique $launches]
+    if {$edited eq "explained"} {
+      return "unexplained: the engine gave the endpoint no reason at zero shift on the block that the step leaves"
+    }
     if {!$edited} {
       return "unexplained: the step applied no edit, and the engine gave the endpoint no reason at zero shift"
     }

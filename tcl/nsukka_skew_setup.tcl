@@ -35,6 +35,7 @@ namespace eval nsukka_skew {
     move_candidates 4 \
     routing_layers {Metal2 Metal5} \
     routing_adjustment 0.05 \
+    trim_band {} \
   ]
 
   variable required {modes corners}
@@ -168,6 +169,17 @@ namespace eval nsukka_skew {
         fail "setup file $file: $key must be a positive integer"
       }
     }
+    set band [dict get $setup trim_band]
+    if {$band ne ""} {
+      if {[catch {dict size $band}] || [lsort [dict keys $band]] ne {tns wns}} {
+        fail "setup file $file: trim_band must be empty or map wns and tns to numbers"
+      }
+      dict for {figure value} $band {
+        if {![string is double -strict $value] || $value < 0} {
+          fail "setup file $file: trim_band $figure must be a number of at least 0"
+        }
+      }
+    }
     dict for {role scale} [dict get $setup rc_scale] {
       if {$role ni {max min} || ![string is double -strict $scale]} {
         fail "setup file $file: rc_scale must map max and min to numbers"
@@ -191,6 +203,57 @@ namespace eval nsukka_skew {
         fail "setup file $file: delay cell $cell has no Liberty in this session"
       }
     }
+    check_macro_views $setup $file
+  }
+
+  # Refuse a corner without a view of a macro in the block
+  # Each timing session reads only its corner's Liberty files. Without a
+  # macro's view the session times the block without the macro's arcs, and
+  # a trial session later stops on a NULL instance.
+  proc check_macro_views {setup file} {
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} {
+      fail "setup file $file: no design is loaded, so the macros' Liberty views cannot be checked"
+    }
+    set macros [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && ![dict exists $macros [$master getName]]} {
+        dict set macros [$master getName] [$inst getName]
+      }
+    }
+    set cells [dict create]
+    foreach corner {slow fast typical} {
+      set defined [dict create]
+      foreach path [dict get $setup corners $corner liberty] {
+        if {![dict exists $cells $path]} {
+          dict set cells $path [liberty_cells $path]
+        }
+        foreach name [dict get $cells $path] { dict set defined $name 1 }
+      }
+      foreach master [lsort [dict keys $macros]] {
+        if {![dict exists $defined $master]} {
+          fail "setup file $file: corner $corner has no Liberty view of macro $master\
+            (instance [dict get $macros $master]), so its timing sessions cannot time it.\
+            Add the macro's $corner view to the corner's liberty list."
+        }
+      }
+    }
+  }
+
+  # Read the cell names of a Liberty file
+  proc liberty_cells {path} {
+    set channel [open $path rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $path]} {
+      set text [zlib gunzip $text]
+    }
+    set names {}
+    foreach {- name} [regexp -all -inline {\mcell\s*\(\s*"?([^\s")]+)"?\s*\)} $text] {
+      lappend names $name
+    }
+    return $names
   }
 
   proc need_file {path what} {

@@ -119,12 +119,14 @@ namespace eval nsukka_skew {
       log "t1: the engine chooses no edit"
     }
     set ordered {}
+    set commands {}
     dict for {node choice} $choices {
       lappend ordered [list [edit_rank [lindex $choice 3]] $node $choice]
     }
     foreach entry [lsort -integer -index 0 $ordered] {
       lassign $entry - node choice
       lassign $choice option_id shift_slow shift_fast command
+      lappend commands $command
       if {![dict exists $options $option_id]} {
         fail "schedule chooses $option_id, which the menu does not hold"
       }
@@ -151,19 +153,26 @@ namespace eval nsukka_skew {
         "the engine's rounding chose no edit"]
     }
 
-    # Route the edited copy and a copy without edits side by side
+    # Route the edited copy, and a copy without edits beside it
     # The copy without edits measures the noise of the ECO route itself, the
-    # band of the keep rule. With -no_edits it is the only route, and it is
-    # dropped after the measurement.
+    # band of the keep rule. A band given in the setup saves that route. With
+    # -no_edits it is the only route, and it is dropped after the measurement.
     set band_route eco_reference
+    set given_band [dict get $setup trim_band]
+    set measure_band [expr {$no_edits || $given_band eq ""}]
     set sessions [dict create]
-    set threads [expr {$no_edits ? [dict get $setup jobs] : max(1, [dict get $setup jobs] / 2)}]
+    set threads [expr {$no_edits || !$measure_band ? [dict get $setup jobs] : max(1, [dict get $setup jobs] / 2)}]
     if {!$no_edits} {
       dict set sessions eco [eco_request $odb $edits $cells [lsort -unique $nets] eco $threads]
     }
-    set empty [file join $work empty.edits.tcl]
-    write_file $empty "\n"
-    dict set sessions $band_route [eco_request $odb $empty {} {} $band_route $threads]
+    if {$measure_band} {
+      set empty [file join $work empty.edits.tcl]
+      write_file $empty "\n"
+      dict set sessions $band_route [eco_request $odb $empty {} {} $band_route $threads]
+    } else {
+      log [format "trim: the setup gives the band (WNS %.4f ns, TNS %.4f ns), so no copy without edits is routed" \
+        [dict get $given_band wns] [dict get $given_band tns]]
+    }
     set failures [timed route {run_eco_sessions $sessions}]
     set routes [dict create]
     dict for {name message} $failures {
@@ -190,12 +199,16 @@ namespace eval nsukka_skew {
     set bounds [graph_bounds [file join $work t1.graph.tsv]]
     set measured [timed measure {measure_copies [concat [list before $odb $given] [route_copies $routes]]}]
     set holds_before [fixable_holds [concat [dict get $measured before paths] [result_paths $result]] $bounds]
-    set band [dict create wns 0.0 tns 0.0 measured 0]
-    if {[dict exists $routes $band_route]} {
+    set band [dict create wns 0.0 tns 0.0 measured 0 source none]
+    if {!$measure_band} {
+      set band [dict create wns [dict get $given_band wns] tns [dict get $given_band tns] measured 1 source setup]
+    } elseif {[dict exists $routes $band_route]} {
       set reference [dict get $measured $band_route timing]
       dict set band wns [expr {abs([dict get $reference wns] - [dict get $before wns])}]
       dict set band tns [expr {abs([dict get $reference tns] - [dict get $before tns])}]
       dict set band measured 1
+      dict set band source route
+      write_file [file join $out band.tsv] [format "figure\tvalue\nwns\t%.4f\ntns\t%.4f\n" [dict get $band wns] [dict get $band tns]]
       set holds_reference [fixable_holds [dict get $measured $band_route paths] $bounds]
       log [format "trim: ECO route without edits moved setup WNS %.4f -> %.4f ns, TNS %.4f -> %.4f ns,\
         fixable hold failures %d -> %d" [dict get $before wns] [dict get $reference wns] [dict get $before tns] \
@@ -203,7 +216,13 @@ namespace eval nsukka_skew {
     } else {
       log "trim: the ECO route without edits failed ([dict get $failures $band_route]); the keep rule takes no band"
     }
+    if {[dict get $band source] eq "route"} {
+      log "trim: band measured by the route without edits, WNS [format %.4f [dict get $band wns]] ns, TNS [format %.4f [dict get $band tns]] ns"
+    }
     if {$no_edits} {
+      if {![dict exists $routes $band_route]} {
+        fail "trim: the ECO route without edits failed: [dict get $failures $band_route]"
+      }
       log "trim: detailed routing leaves [dict get $routes $band_route violations] violations"
       log "trim: rolled back, the rerouted block without edits is dropped"
       lappend change "" "# No edit was applied (-no_edits); the route without edits only measured the band."
@@ -242,8 +261,11 @@ namespace eval nsukka_skew {
       variable final_sessions $after_sessions
       lset history 0 [dict merge [lindex $history 0] [dict create applied $applied]]
       log "trim: kept, [dict size $applied] edits in trim.odb"
+      set explained [explain_trimmed $edits [dict get $sessions eco placement] $commands $cells [lsort -unique $nets] \
+        $trimmed $spef $promoted $result $out]
       return [finish_trim $out $change $history $result $before $after 1 $total_start \
-        "the engine's rounding did not choose it" $after_sessions]
+        "the trim step applies one round of edits, and the menu of the trimmed block offers these after it" \
+        $after_sessions $explained]
     }
     lappend change "" "# The keep rule rolled the trim back: $verdict"
     write_file [file join $out change.rejected.tcl] [join [concat [change_header trim] $texts [list [string trimright $finish \n]]] \n]\n
@@ -251,10 +273,46 @@ namespace eval nsukka_skew {
     return [finish_trim $out $change $history $result $before $before 0 $total_start "the keep rule rolled the trim back: $verdict"]
   }
 
+  # Solve the trimmed block again at zero shift for its reasons
+  # The trim schedule's predicted shifts describe a block that the routes
+  # changed, so the reasons of a kept trim come from a fresh export and menu
+  # of trim.odb. The tree walk and the menu read the live session, so it
+  # takes the same edits and places for the solve and gives them back after
+  # it; the wires of nets that an edit removed stay gone. A failed solve
+  # leaves the trim schedule's reasons, and the report says so.
+  proc explain_trimmed {edits placement commands cells nets trimmed spef promoted result out} {
+    variable work
+    set snapshot [dict create nets {} insts {} pins {}]
+    foreach command $commands {
+      set part [edit_snapshot $command $nets]
+      foreach key {nets insts pins} {
+        dict set snapshot $key [dict merge [dict get $snapshot $key] [dict get $part $key]]
+      }
+    }
+    set code [catch {
+      uplevel #0 [list source $edits]
+      uplevel #0 [list source $placement]
+      timed walk { walk_clock_tree }
+      set trimmed_parasitics [dict create slow [list spef $spef.slow] fast [list spef $spef.fast] \
+        typical [list spef $spef.typical]]
+      set explained [solve_round trim t2 $trimmed $trimmed_parasitics $promoted {} $result]
+      copy_round_files t2 $out
+      dict set explained schedule [unedited_schedule t2 [file join $work t2.graph.tsv] $out]
+      dict set explained unedited 1
+    } message]
+    uplevel #0 [undo_text $snapshot $cells $nets "trim edits after the reasons"]
+    timed walk { walk_clock_tree }
+    if {$code} {
+      log "t2: the trimmed block could not be solved again ($message); the reasons quote the trim schedule"
+      return [dict create failed $message]
+    }
+    return $explained
+  }
+
   # Write the reports of the block that the step leaves and close the step
   # Without an applied edit the engine explains the round again at zero shift,
   # because the chosen schedule describes a block that the step did not leave.
-  proc finish_trim {out change history result before final_timing kept started cause {final_sessions {}}} {
+  proc finish_trim {out change history result before final_timing kept started cause {final_sessions {}} {explained {}}} {
     variable work
     variable runtimes
     write_file [file join $out change.tcl] [join $change \n]\n
@@ -263,13 +321,24 @@ namespace eval nsukka_skew {
       dict set result schedule [unedited_schedule t1 [file join $work t1.graph.tsv] $out]
       lset history 0 [dict merge [lindex $history 0] [dict create schedule [dict get $result schedule]]]
     }
+    set reasoned $result
+    set tag t1
+    if {$explained ne "" && ![dict exists $explained failed]} {
+      set reasoned $explained
+      set tag t2
+    }
     timed report {
       log_port_registers $final
       write_arrivals [file join $out arrivals.csv] $history $result $final
-      write_reasons [file join $out reasons.rpt] trim $history $result $before $final_timing {}
-      log_reasons t1 [dict get $result schedule]
+      write_reasons [file join $out reasons.rpt] trim $history $reasoned $before $final_timing {}
+      log_reasons $tag [dict get $reasoned schedule]
       if {$cause ne ""} {
-        note_withheld [file join $out reasons.rpt] [dict get $result schedule] $cause
+        note_withheld [file join $out reasons.rpt] [dict get $reasoned schedule] $cause
+      }
+      if {$explained ne "" && [dict exists $explained failed]} {
+        set channel [open [file join $out reasons.rpt] a]
+        puts $channel "\nThe trimmed block could not be solved again, so the reasons above quote the trim schedule's\npredicted shifts: [dict get $explained failed]"
+        close $channel
       }
     }
     dict set runtimes total [expr {([clock milliseconds] - $started) / 1000.0}]
@@ -496,6 +565,8 @@ namespace eval nsukka_skew {
         $hold_before $hold_after $name [dict get $before $figure] [dict get $after $figure] [dict get $band $figure]]
       if {![dict get $band measured]} {
         append text " (not measured)"
+      } elseif {[dict get $band source] eq "setup"} {
+        append text " (from the setup)"
       }
       if {abs($change) > [dict get $band $figure]} {
         return [list [expr {$change > 0}] $text]

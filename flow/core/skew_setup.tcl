@@ -23,3 +23,10 @@ dict set setup corners typical [dict create liberty [concat \
 if {[info exists ::env(NUM_CORES)]} {
   dict set setup jobs [expr {min(3, $::env(NUM_CORES))}]
 }
+
+# Keep rule band
+# The ECO route without edits moved setup WNS by at most 0.0027 ns and TNS by
+# at most 0.0731 ns in the skew and null runs recorded at commit 24cf2e8, so
+# the trim step takes that band and routes no second copy to measure it.
+# The null run still measures it on every rebuild (band.tsv of its trim).
+dict set setup trim_band {wns 0.0027 tns 0.0731}
