@@ -175,7 +175,8 @@ namespace eval nsukka_skew {
         fail "setup file $file: trim_band must be empty or map wns and tns to numbers"
       }
       dict for {figure value} $band {
-        if {![string is double -strict $value] || $value < 0} {
+        # string is double takes NaN and Inf, which no band can be
+        if {![regexp {^[+]?([0-9]+[.]?[0-9]*|[.][0-9]+)([eE][-+]?[0-9]+)?$} $value]} {
           fail "setup file $file: trim_band $figure must be a number of at least 0"
         }
       }

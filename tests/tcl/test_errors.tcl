@@ -53,5 +53,45 @@ set ::env(NSUKKA_SKEW_STUB_REJECT) 1
 expect_error engine_rejects "*engine rejected its input*" [list -setup $good]
 unset ::env(NSUKKA_SKEW_STUB_REJECT)
 
+# Trim bands that the setup reader refuses
+# The trim step reads its setup before it looks for routed wires, so a
+# band that the reader passes stops at the unrouted block instead.
+proc expect_trim_error {name pattern arguments} {
+  global out
+  set code [catch {nsukka_skew::trim {*}$arguments -out [file join $out $name]} message]
+  check error_$name [expr {$code == 1 && [string match $pattern $message]}] "got: $message"
+}
+
+foreach {name band} {
+  band_one_figure {wns 0.01}
+  band_extra_figure {wns 0.01 tns 0.02 hold 0.01}
+  band_negative {wns -0.01 tns 0.02}
+  band_word {wns 0.01 tns small}
+  band_odd_list {wns 0.01 tns}
+  band_not_a_number {wns NaN tns 0.02}
+} {
+  expect_trim_error $name "*trim_band*" [list -setup [bad_setup $name [list dict set setup trim_band $band]]]
+}
+expect_error band_schedule "*trim_band*" [list -setup [bad_setup band_schedule {dict set setup trim_band {wns 0.01 tns -1}}]]
+foreach {name band} {band_accepted {wns 0.01 tns 0.02} band_zero {wns 0 tns 0} band_empty {}} {
+  expect_trim_error $name "*holds no routed wire*" [list -setup [bad_setup $name [list dict set setup trim_band $band]]]
+}
+
+# A slow or fast corner without the SRAM's Liberty view
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+proc expect_view_error {name corner step arguments} {
+  global out sram_master
+  set code [catch {nsukka_skew::$step {*}$arguments -out [file join $out $name]} message]
+  set text [string map [list [lindex $arguments 1] setup.tcl] $message]
+  check error_$name [expr {$code == 1 && [string first $sram_master $text] >= 0 && [regexp "\\m$corner\\M" $text]}] \
+    "got: $message"
+}
+expect_view_error sram_view_slow slow schedule [list -setup [bad_setup sram_view_slow \
+  [list dict set setup corners slow liberty [list $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib]]]]
+expect_view_error sram_view_fast fast trim [list -setup [bad_setup sram_view_fast \
+  [list dict set setup corners fast liberty [list $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib]]]]
+
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check errors_leave_design [expr {[llength $extra] == 0 && [llength $missing] == 0}] "[lrange $extra 0 2]"

@@ -1,11 +1,12 @@
 # Trim step on the routed skew_small
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $tests_dir trim_checks.tcl]
 set routed $::env(SKEW_SMALL_DB)
 set checksum_before [lindex [exec md5sum $routed] 0]
 source [file join $tests_dir load_small.tcl]
 set out [file join $scratch trim]
-file delete -force $out
+file delete -force $out $out.check
 
 # Keep caps in the block as a schedule step would
 set block [ord::get_db_block]
@@ -13,6 +14,9 @@ odb::dbDoubleProperty_create $block nsukka_skew_latency_max 9.5
 odb::dbDoubleProperty_create $block nsukka_skew_spread_max 8.5
 
 set before [design_fingerprint]
+set wires_before [wire_fingerprint]
+set engine [file join $tests_dir stub_engine.tcl]
+puts "trim: the step with the band measured by a route without edits"
 set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $out} kept]
 check trim_runs [expr {$code == 0}] $kept
 foreach name {change.tcl arrivals.csv reasons.rpt graph.tsv menu.tsv schedule.tsv nsukka_skew.log} {
@@ -48,10 +52,26 @@ check trim_hold_weight [expr {abs([dict get $params hold_weight] - 2.5 * max(1, 
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
 check trim_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
+lassign [fingerprint_difference [wire_fingerprint] $wires_before] extra missing
+check trim_leaves_session_wires [expr {[llength $extra] == 0 && [llength $missing] == 0}] \
+  "[llength $missing] nets lost or changed their wires: [lrange $missing 0 3]"
+
+# Band measured by the route without edits, and the path that the engine's edits took
+check_band_measured trim $out
+check_routes trim_routes_with_reference $out {edits reference}
+check_verdict_band trim $out [expr {$code == 0 && $kept == 1}] [band_figures $out] ""
+if {$code == 0 && $kept == 1} {
+  puts "trim: the edits were kept, so the kept path is checked"
+  check_kept trim $out $kept $engine
+} else {
+  puts "trim: the edits were rolled back, so the rolled-back path is checked"
+  check_explained_t1 trim $out $engine
+}
 
 # A null trim routes, extracts and decides like a real one
 set null_out [file join $scratch trim_null]
-file delete -force $null_out
+file delete -force $null_out $null_out.check
+puts "trim: a null trim"
 set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $null_out -no_edits} kept]
 check trim_null_runs [expr {$code == 0}] $kept
 set log [slurp [file join $null_out nsukka_skew.log]]
@@ -63,6 +83,9 @@ check trim_null_schedule_unedited [expr {[llength [tsv_records [file join $null_
   "[llength [tsv_records [file join $null_out work t1.schedule.tsv] choice]] chosen in work/t1.schedule.tsv"
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_null_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
+check_band_measured trim_null $null_out
+check_routes trim_null_routes_reference_only $null_out reference
+check_explained_t1 trim_null $null_out $engine
 
 # A failed ECO session rolls the trim back
 # The routing layers reach only the ECO session, so a layer that the
@@ -73,7 +96,8 @@ puts $channel "source [list [file join $tests_dir stub_setup.tcl]]"
 puts $channel "dict set setup routing_layers {Metal2 Metal99}"
 close $channel
 set broken_out [file join $scratch trim_broken]
-file delete -force $broken_out
+file delete -force $broken_out $broken_out.check
+puts "trim: a rolled-back trim, whose ECO session fails"
 set code [catch {nsukka_skew::trim -setup $broken_setup -out $broken_out} kept]
 check trim_eco_failure_runs [expr {$code == 0}] $kept
 check trim_eco_failure_rolls_back [expr {$code == 0 && $kept == 0}] $kept
@@ -88,3 +112,43 @@ check trim_eco_failure_no_result [expr {![file exists [file join $broken_out tri
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_eco_failure_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
 check trim_eco_failure_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
+check_explained_t1 trim_eco_failure $broken_out $engine
+
+# A band from the setup routes only the edited copy
+# The band is small, so any gain beyond it keeps the trim and the kept path
+# runs whatever the engine chose. A trim that is rolled back anyway fails
+# the kept checks.
+puts "trim: the band from the setup"
+set band {wns 0.0004 tns 0.0009}
+set band_setup [file join $scratch trim_given_band_setup.tcl]
+set channel [open $band_setup w]
+puts $channel "source [list [file join $tests_dir stub_setup.tcl]]"
+puts $channel "dict set setup trim_band [list $band]"
+puts $channel "dict set setup jobs 3"
+close $channel
+set band_out [file join $scratch trim_given_band]
+file delete -force $band_out $band_out.check
+set code [catch {nsukka_skew::trim -setup $band_setup -out $band_out} kept]
+check trim_given_band_runs [expr {$code == 0}] $kept
+set kept [expr {$code == 0 ? $kept : 0}]
+check_band_given trim_given_band $band_out $band 3
+check_verdict_band trim_given_band $band_out $kept $band " (from the setup)"
+check_kept trim_given_band $band_out $kept $engine
+lassign [fingerprint_difference [design_fingerprint] $before] extra missing
+check trim_given_band_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}] "[lrange $extra 0 2] [lrange $missing 0 2]"
+lassign [fingerprint_difference [wire_fingerprint] $wires_before] extra missing
+check trim_given_band_leaves_session_wires [expr {[llength $extra] == 0 && [llength $missing] == 0}] \
+  "[llength $missing] nets lost or changed their wires: [lrange $missing 0 3]"
+check trim_given_band_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
+
+# A null trim measures the band even when the setup gives one
+puts "trim: a null trim with the band from the setup"
+set null_band_out [file join $scratch trim_null_given_band]
+file delete -force $null_band_out $null_band_out.check
+set code [catch {nsukka_skew::trim -setup $band_setup -out $null_band_out -no_edits} kept]
+check trim_null_given_band_runs [expr {$code == 0}] $kept
+check_routes trim_null_given_band_routes_reference_only $null_band_out reference
+check_band_measured trim_null_given_band $null_band_out
+check_explained_t1 trim_null_given_band $null_band_out $engine
+lassign [fingerprint_difference [design_fingerprint] $before] extra missing
+check trim_null_given_band_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
