@@ -59,7 +59,8 @@ block again, which measures what the previous round realized. The step stops
 early when the engine chooses no edit. When the last round has edited the
 block, a final timing measures it once more. The edited block stays in the
 session, so the commands that follow the hook (the stock repair, routing)
-work on it.
+work on it. The command returns an empty string, and its results are the
+edited block and the files in ``DIR``.
 
 The trim step
 -------------
@@ -72,34 +73,70 @@ You call it in a session that holds the routed database. It times the block
 with the SPEF of each corner named in the setup file, or extracts both
 corners itself when the setup names none. Shifts are bounded by
 ``trim_max_shift``, and the insertion-delay and spread caps are those that the
-schedule step kept in the block (see the setup keys below). The chosen edits
-are applied to a copy of the database in a separate ``openroad`` process under
-incremental global routing (``global_route -start_incremental`` and
-``-end_incremental``), with the wires of every changed net destroyed, followed
-by ``detailed_route`` and extraction at both corners. The copy is then timed
-again. It is kept only if detailed routing leaves no violation, setup WNS and
-TNS are not worse, and the count and worst slack of hold violations are not
-worse than before (1 ps of noise allowed). Otherwise it is rolled back.
+schedule step kept in the block (see the setup keys below).
 
-With ``-no_edits``, or when the engine chooses no edit, the copy is routed,
-extracted and judged in the same way without any edit, so that a null run
-carries the routing noise of a real one.
+The chosen edits are applied to a copy of the database in a separate
+``openroad`` process under incremental global routing (``global_route
+-start_incremental`` and ``-end_incremental``), with the wires of every
+changed net destroyed, followed by ``detailed_route`` and extraction at both
+corners. When the setup gives no ``trim_band``, a second process routes a
+copy without edits beside it, and each process gets half of the setup's
+``jobs``. The change of setup WNS and of setup TNS from the input to that
+copy, each taken as a magnitude, is the band of the keep rule. It is logged
+and written to ``DIR/band.tsv`` (columns ``figure`` and ``value``, rows
+``wns`` and ``tns``, in ns). When the setup gives ``trim_band``, the step
+takes that band, routes only the edited copy and gives it every job.
+
+Each routed copy is timed in every mode at the slow and fast corners, and at
+the typical corner for clock slew. The keep rule of the User guide
+(``keep_rule`` in ``tcl/nsukka_skew_trim.tcl``) then compares the edited copy
+with the input. It rolls back a copy whose detailed route leaves a
+violation, whose edited nets drive more than ``fanout_max`` loads, or that
+has more clock pins past ``slew_max`` at the typical corner than the input.
+Otherwise the fixable hold failures at the slow and fast corners decide,
+then the setup WNS and then the setup TNS, each of the two against its band,
+and a copy that is better by none of them is rolled back. The slew test
+needs the input's typical parasitics, which only the step's own extraction
+gives, so when the setup names SPEF files the slew test is left out and the
+log says so. If the route without edits fails, the band is zero and the log
+says so. If the edited copy's session fails, the trim is rolled back.
+
+When the engine chooses no edit, nothing is routed and the block is left as
+it was, since a detailed route in a fresh session rewires a few percent of
+the nets that no edit touched. With ``-no_edits`` the step routes only the
+copy without edits, on every job, logs its band, writes ``DIR/band.tsv`` and
+drops the copy, so the block is left as it was. You measure the band this
+way once for a block, on its routed database, and give it to the block's
+later trims as ``trim_band``.
+
+After a kept trim the step solves one more round, tagged ``t2``, on the
+trimmed block. It exports the copy's timing from its SPEF, measures a fresh
+menu and runs the engine at zero shift. ``graph.tsv``, ``menu.tsv``,
+``schedule.tsv`` and the reasons in ``reasons.rpt`` then describe the block
+that the step leaves, so that the confirm script can re-time every reason on
+it. The realization section of ``reasons.rpt`` still lists the trim's edits
+with their chosen and realized shifts, and ``arrivals.csv`` still gives
+their target and realized arrivals. The tree walk and the menu read the live
+session, so the step applies the trim's edits and legal places in the
+session for this solve and takes them back afterwards. If the solve fails,
+the log and the end of ``reasons.rpt`` say so, and the reasons quote the
+trim schedule's predicted shifts instead.
 
 A step that applies none of the edits that the engine chose, with
 ``-no_edits`` or after a roll-back, solves its round again with the engine's
 ``--no-edits``. Its ``schedule.tsv`` and ``reasons.rpt`` then give the reasons
 of the block that it leaves, and the schedule that the engine chose stays in
-``work/t1.schedule.tsv`` (``work/r1.schedule.tsv`` for the schedule step). A
-kept trim without edits leaves the rerouted block, whose slacks differ from
-the first graph's by the routing noise. Its round is therefore solved again on
-a graph of the rerouted block's timing (``work/t1.rerouted.graph.tsv``, copied
-to ``graph.tsv``), with the first graph's node bounds and the same menu.
+``work/t1.schedule.tsv`` (``work/r1.schedule.tsv`` for the schedule step).
 
-The trim step never writes the database of the session or the file it was
-read from. A kept result is written to ``DIR/trim.odb`` with its parasitics in
-``DIR/slow.spef`` and ``DIR/fast.spef``, and the command returns 1. A rolled
-back run returns 0. A run without edits leaves ``change.tcl`` without edits,
-and rejected edits are kept in ``change.rejected.tcl``.
+The trim step never writes the file it was read from, and the routed copies
+are made in other processes. The edits that a kept trim applies in the
+session for its second solve are taken back after it, so you go on from
+``DIR/trim.odb``, as the flow does. A kept result is
+written to ``DIR/trim.odb`` with its parasitics in ``DIR/slow.spef`` and
+``DIR/fast.spef``, and the command returns 1. A trim that is rolled back,
+that chooses no edit or that runs with ``-no_edits`` returns 0. A run without
+edits leaves ``change.tcl`` without edits, and rejected edits are kept in
+``change.rejected.tcl``.
 
 The setup file
 --------------
@@ -169,6 +206,8 @@ Key                           Meaning                                           
 ``move_candidates``           leaves offered to each node for a sink move                 4
 ``routing_layers``            lowest and highest routing layer of the trim step           ``Metal2 Metal5``
 ``routing_adjustment``        global routing layer adjustment of the trim step            0.05
+``trim_band``                 band of the trim step's keep rule, ``{wns W tns T}`` in ns  empty, measured by a copy routed
+                              (see The trim step)                                         without edits
 ============================  ==========================================================  ===========================================
 
 ``s`` is the largest shift of the schedule step, ``0.105·P``, where ``P`` is
@@ -529,10 +568,45 @@ unmodelled when it started failing only after the edits.
 Run time
 --------
 
-The log ends with the run time of each part: ``walk``, ``export`` (writing
-databases and timing), ``menu`` (trial measurements), ``engine``, ``edit``,
-``legalize``, ``realize`` (the realization check's databases and timing),
-``route`` and ``extract`` (trim), ``measure``, ``report`` and ``total``.
+The log ends with one ``run time`` line for each part of the step that ran,
+and the run record of the test blocks copies them into ``figures.tsv`` as
+``schedule_time_``\ *part* and ``trim_time_``\ *part*:
+
+========================  ================================================================
+Part                      Wall-clock time of
+========================  ================================================================
+``export``                writing the step's databases and timing them, one process for
+                          each mode and corner, in every round, and reading the first
+                          mode's clock period (schedule step)
+``walk``                  walking the clock tree
+``extract``               extracting the input at both RC corners when the setup names no
+                          SPEF (trim step)
+``menu``                  timing the menu's candidates on trial copies
+``engine``                the engine's runs
+``engine_read``           reading the graph and menu and checking that the hard terms are
+                          feasible
+``engine_worst_slack``    the worst-slack solve
+``engine_total_slack``    the total-slack solve
+``engine_rounding``       rounding the targets to the menu
+``engine_reasons``        deriving the reasons
+``engine_look_ahead``     looking ahead for registers to promote
+``edit``                  applying a round's edits in the session, with their
+                          legalization, supply connections and estimates (schedule step)
+``legalize``              legalizing new and resized cells in the session, contained in
+                          ``edit`` apart from the realization check's replacements
+                          (schedule step)
+``realize``               the realization check's databases and timing (schedule step)
+``measure``               timing the final block (schedule step), or the input and every
+                          routed copy (trim step)
+``route``                 the ECO sessions, which apply the edits, legalize, route and
+                          extract the copies side by side (trim step)
+``report``                writing ``arrivals.csv`` and ``reasons.rpt``
+``total``                 the whole step
+========================  ================================================================
+
+The ``engine_`` parts are the engine's own phases, summed over its runs and
+contained in ``engine``. The second solve of a kept trim adds to the trim
+step's ``export``, ``walk``, ``menu`` and ``engine``.
 
 Errors
 ------
@@ -543,11 +617,36 @@ These stop a command before any edit, with a message:
   a mode name that is not a plain word, a mode without SDC;
 * a file named in the setup that cannot be read, an engine that is not
   executable, a cell name that the database or Liberty does not hold;
+* a corner whose Liberty files hold no view of a macro that the block
+  instantiates (see below);
 * no design in the session, no Liberty for the buffers, no clock port that
   reaches a register, a mode whose SDC defines no clock;
 * a timing process that fails, or a trim on a database without wires;
 * an engine that rejects its input or fails, a schedule that does not parse or
   names an option that the menu does not hold.
 
-A failure in a later round of the schedule step ends the rounds and keeps the
-edits of the earlier ones, which were legal and measured. The log says so.
+Every timing process reads only its corner's Liberty files from the setup,
+so each corner must name a view of every macro master in the block. The
+check reads the ``cell`` names of those files and stops the step with a
+message that names the corner, the master and one of its instances::
+
+   nsukka_skew: setup file FILE: corner fast has no Liberty view of macro
+   RM_IHPSG13_1P_256x32_c2_bm_bist (instance ...), so its timing sessions
+   cannot time it. Add the macro's fast view to the corner's liberty list.
+
+In the schedule step the list above holds for the first round. An error
+while a later round exports, measures its menu or runs the engine ends the
+rounds instead. The edits of the earlier rounds, which were legalized and
+checked, stay in the block, the block is timed once more, every output is
+written, and the command returns as usual. The log gives the error in a
+line ``round N stops: ...``. An error while a round's edits are applied or
+checked (a schedule that names an option the menu does not hold, a
+realization timing or an undo that fails) or while the final block is timed
+stops the step with an error. The edits made so far then stay in the
+session, and no change list or report is written. In the flow the hook
+fails with it and writes no database, so you start again from the clock
+tree database.
+
+The trim step makes its edits in other processes, so an error leaves the
+session's block as it was read. A failed ECO session of the edited copy
+rolls the trim back, and the command returns 0.

@@ -178,8 +178,10 @@ final       6_1, 6_report, gds               ``6_final.odb``, ``6_final.gds``
 ==========  ===============================  ==========================================
 
 The first four stages run once for each block, in the run ``tree``. Every
-other run (``base``, ``rerun``, ``tool``, ``null``) copies their results,
+other run (``base``, ``rerun``, ``skew``, ``null``) copies their results,
 so all runs share synthesis, floorplan, placement and the clock tree. The
+tool runs ``skew`` and ``null`` add a ``trim`` stage between ``route`` and
+``final`` (see Tool runs and judging). The
 post-CTS stage loads ``4_1_cts.odb`` and sources ``POST_CTS_TCL``
 (``flow/common/post_cts.tcl``), which marks the tree as built, sources the
 SDC again, clocks the bus clock divider from the root
@@ -233,11 +235,24 @@ session's log counts the hold endpoints still failing.
 
 You run the flow from the repository's root::
 
-    make core_small                                   # tree and base run of the reduced core
-    make core                                         # the same for the full core, outside CI
-    make flow BLOCK=core RUN=tool SKEW_SCHEDULE_TCL=$PWD/tcl/schedule.tcl
-    make post_cts BLOCK=core_small RUN=base           # one stage
-    make judge BLOCK=core RUN=base                    # timing judge of a finished run
+    make core_small                          # tree and base run of the reduced core
+    make core                                # the same for the full core, outside CI
+    make skew-engine                         # the engine, before the first tool run
+    make flow BLOCK=core_small RUN=skew      # tree and tool run of the reduced core
+    make flow BLOCK=core_small RUN=null      # the same with -no_edits on both steps
+    make post_cts BLOCK=core_small RUN=base  # one stage
+    make record BLOCK=core_small RUN=base    # signoff, judge and run record of a finished run
+
+``make core_small`` is ``make flow BLOCK=core_small RUN=base``. ``make
+flow`` runs every stage of the run from ``synth`` on, and the first four
+go to the run ``tree`` whatever ``RUN`` is, so one command builds the tree
+and the run. A stage whose hash is unchanged is skipped, so a second run of
+the same block starts at ``post_cts``. ``RUN`` takes ``base``, ``rerun``,
+``skew`` and ``null``. The two tool runs get their hooks and setup from
+``flow/common/stage.tcl`` and read the engine from
+``build/engine/skew_engine``, so you build it first. ``make judge`` needs
+signoff's netlist and parasitics of the run, which ``make record`` writes
+(see Tool runs and judging).
 
 Results go to ``build/flow/BLOCK/RUN/`` (ORFS's ``results``, ``logs`` and
 ``reports``), and the stage hashes to ``build/flow/BLOCK/RUN/stamps/``.

@@ -637,31 +637,36 @@ band, 93,792 um². The blocked area is therefore 2 x (206,465 + 2 x 93,792)
 = 788,100 um². The same arithmetic gives the full core 604,000 um² of rows,
 within 1% of the row area behind signoff's 62.5% on its routed baseline.
 
-The standard-cell area follows from the cell estimate below. Its 3,679
-registers at 49.0 um² and 8,916 other cells at 9.3 um² (the core's
-synthesized means) take 263,000 um², and the tie cells for the SRAMs' test
-inputs about 10,000 um² more. On the core, the tree, repair and antenna
-cells took the routed cell area to 1.35 times the same sum, which gives the
-slice 369,000 um². At 65% utilization that needs 568,000 um² of rows, so
-the core must be (568,000 + 788,100) / 1300.32 = 1042.9 um high. The core
-is 1043.28 um high (276 rows of 3.78 um), the full core's height, and
-offers 568,500 um² of rows, 64.9% utilization for the expected cells. The
-die adds 17.76 um at the sides and 18.90 um at the top and bottom for the
-supply rings.
+The core's height follows from the standard-cell area that synthesis
+gives, not from the cell estimate below. Synthesis of the slice with the
+core's settings gives 318,600 um² of standard cells beside the SRAMs. The
+floorplan stage removes 1,542 of its buffers and adds 3,063 tie cells, for
+the registers without a reset and the SRAMs' test inputs, which leaves
+20,971 standard cells of 323,300 um² (``2_1_floorplan.odb`` of the tree
+run). On the core, the tree, repair and antenna cells took the routed cell
+area to 1.35 times the same sum, which gives the slice 436,500 um². At 65%
+utilization that needs 671,500 um² of rows, so the core must be
+(671,500 + 788,100) / 1300.32 = 1122.5 um high. The core is 1122.66 um
+high (297 rows of 3.78 um). The die adds 17.76 um at the sides and
+18.90 um at the top and bottom for the supply rings.
+
+The placed database has 658,800 um² of rows, 2% less than the arithmetic
+gives, because the rows cut at the halos end on whole sites and rows. The
+expected cells then fill 66.3% of them.
 
 =============  ======================
 Figure         l2
 =============  ======================
-die (um)       1335.84 x 1081.08
-core (um)      1300.32 x 1043.28
+die (um)       1335.84 x 1160.46
+core (um)      1300.32 x 1122.66
 SRAM area      0.495 mm²
-row area       0.569 mm²
+row area       0.659 mm²
 =============  ======================
 
-The upstream port, the clocks, the resets and ``test_mode`` (111 ports)
-are placed on the left edge, and the memory port (105 ports) on the right
-edge. Each edge offers about 2,480 Metal3 tracks. The power grid is the
-core's, with the macro grid over every SRAM.
+The SRAM rows cover the top and bottom edges, so the 216 ports are placed
+on the left and right edges only, each next to its logic. Each edge offers
+about 2,670 Metal3 tracks. The power grid is the core's, with the macro
+grid over every SRAM.
 
 Cell estimate
 -------------
@@ -737,14 +742,15 @@ has ten macros of the same family, so it should get
 Check this against synthesis before the floorplan is frozen. The block is
 neither padded nor cut to meet the figure.
 
-The first synthesis of the RTL, with the core's synthesis settings, gives
-19,462 cells: the ten SRAMs, 3,682 registers, the 20 clock gates and 15,750
-other cells, of which 1,544 are buffers. The registers match the estimate,
-but the other cells are 1.77 times its 8,916. The same arithmetic then gives
-about 30,900 placed cells. The standard cells take 318,600 um², against
-the 263,000 um² above, and with the tie cells and the factor of 1.35 the
-routed cells would take 443,600 um², 78.0% of the rows. The floorplan must
-therefore be recomputed before the first run.
+Synthesis of the RTL with the core's synthesis settings gives 19,462
+cells: the ten SRAMs, 3,682 registers, the 20 clock gates and 15,750 other
+cells, of which 1,544 are buffers. The registers match the estimate, but
+the other cells are 1.77 times its 8,916, and the standard cells take
+318,600 um² against the 263,000 um² that the estimate gives. The floorplan
+is therefore derived from synthesis (see Floorplan). The floorplan stage
+removes 1,542 buffers and adds 3,063 tie cells in place of the 1,440 tie
+and other cells above, and the same growth then gives about 30,500 placed
+cells (20,981 + 2,022 + 0.47 x 3,682 + 0.32 x 17,918).
 
 Models
 ------

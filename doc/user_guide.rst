@@ -55,9 +55,11 @@ the fast corner; the test blocks' flow does so in its post-CTS stage. The two fl
 schedule step, so they share synthesis, floorplan, placement and the clock
 tree.
 
-The trim step runs on the routed database (``6_final.odb``) as an ECO flow
-variant. Its edits are rerouted incrementally, the block is extracted again at
-both corners, and the stock final reports and GDS follow.
+The trim step runs on the routed database after detailed routing, ahead of
+the final stage. The test blocks' flow gives it ``5_route.odb`` with the
+filler cells removed, so that new cells find free sites. Its edits are
+rerouted incrementally, the block is extracted again at both corners, the
+filler cells are placed again, and the stock final reports and GDS follow.
 
 Inputs
 ------
@@ -88,7 +90,9 @@ Inputs
 
 Every SRAM needs its views at all three corners. The kit ships its SRAMs'
 fast view at −55 °C (``fast_1p32V_m55C``), which you load together with the
-cells' −40 °C view as the fast corner.
+cells' −40 °C view as the fast corner. A step whose setup leaves out a view
+of a macro in the block stops at its start with an error that names the
+corner and the macro.
 
 Running the tool
 ----------------
@@ -120,11 +124,12 @@ the block is left as it was.
 
 With ``-no_edits`` a step exports, solves and writes all of its reports, but
 applies no edit. The trim step still routes the block once without edits to
-measure the band of the keep rule, and then drops that copy, so a null run
-leaves its routed block as it was. A step that applies none of its chosen
-edits, with ``-no_edits`` or after a roll-back, has the engine explain its
-round again at zero shift, so that its reasons describe the block that it
-leaves rather than the schedule that it dropped.
+measure the band of the keep rule, logs the band, writes it to ``band.tsv``
+and then drops that copy, so a null run leaves its routed block as it was.
+A step that applies none of its chosen edits, with ``-no_edits`` or after a
+roll-back, has the engine explain its round again at zero shift, so that
+its reasons describe the block that it leaves rather than the schedule that
+it dropped.
 
 Each corner is timed in an ``openroad`` session of its own, in the exporter
 and in the measurement alike. With several corners in one session, a divided
@@ -134,9 +139,15 @@ clocks.
 
 Bad or unsupported input (a missing corner or mode, an unreadable file, a
 clock the tool cannot trace, an engine exit code other than 0) stops the step
-with a clear error and leaves the block as it was read. An error in a later
-round undoes the edits of the earlier ones. The database file that a step
-read is never written.
+with a clear error and leaves the block as it was read. In a later round of
+the schedule step, an error in the export, the menu or the engine ends the
+rounds and keeps the edits of the earlier rounds, which were legalized and
+checked. The step then measures the block and writes its outputs as usual,
+and the log names the error. An error while a round's edits are applied or
+checked, or while the final block is timed, stops the step and leaves the
+edits made so far in the session, without a change list. The Commands
+reference lists these cases. The database file that a step read is never
+written.
 
 Realizing the schedule
 ----------------------
@@ -168,17 +179,31 @@ keep rule must hold the same limits after routing.
 The keep rule
 -------------
 
-The trim step routes two copies of the block side by side, each on half of
-the setup's ``jobs``: one with the chosen edits and one without any edit.
-``detailed_route`` in a fresh session routes every net of the block again,
-dirty or not, and rewires a few percent of the nets that no edit touched
-(177 of 10,720 nets on ``core_small``, the same 177 on every rerun, since
-the router is deterministic). The copy without edits therefore measures
-the noise of the ECO route itself. Its band is the change of setup WNS and
-of setup TNS from the input to that copy, each taken as a magnitude.
+The trim step routes the edited copy of the block and judges it against the
+band of an ECO route without edits. ``detailed_route`` in a fresh session
+routes every net of the block again, dirty or not, and rewires a few percent
+of the nets that no edit touched (177 of 10,720 nets on ``core_small``, the
+same 177 on every rerun, since the router is deterministic). A copy routed
+without edits therefore measures the noise of the ECO route itself. Its band
+is the change of setup WNS and of setup TNS from the input to that copy, each
+taken as a magnitude.
 
-The edited copy is compared with the input in this order, and the first
-figure that differs decides:
+You measure the band once for a block, with a trim step run with
+``-no_edits`` on its routed database. That run routes only the copy without
+edits, logs the band and writes it to ``band.tsv`` (columns ``figure`` and
+``value``, in ns). You then copy the two figures into the block's setup as
+``dict set setup trim_band {wns W tns T}``, and every later trim
+routes only its edited copy, on all of the setup's ``jobs``. The band is the
+router's own noise, not a setting to tune. When ``trim_band`` is left empty,
+the step routes the copy without edits beside the edited one, each on half
+of the ``jobs``, and measures the band in every trim step that routes. If
+that route fails, the band is zero and the log says so.
+
+The edited copy is rolled back at once when its detailed route leaves a
+violation, when a net that an edit touched drives more than ``fanout_max``
+loads, or when more clock pins exceed ``slew_max`` at the typical corner
+than in the input. Otherwise it is compared with the input in this order,
+and the first figure that differs decides:
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +219,7 @@ figure that differs decides:
      - better by more than the TNS band keeps it, worse by more rolls it back
 
 A copy that is better by none of them is rolled back, because it shows no
-gain beyond the noise of its own route. Before the comparison, a copy is
-rolled back when its detailed route leaves a violation, when a net that an
-edit touched drives more than ``fanout_max`` loads, or when more clock pins
-exceed ``slew_max`` at the typical corner than in the input.
+gain beyond the noise of its own route.
 
 A hold failure is fixable when the worst hold path of its endpoint runs
 between two different nodes and at least one of them has a shift range
@@ -209,17 +231,25 @@ trim that removes fixable hold failures is therefore kept even when its
 WNS is worse. The engine's rounding keeps the WNS floor, so such a loss
 comes from realization and routing, and the run record must show it.
 
-The rule has no default for you to set, since the band is measured in
-every trim step that routes. If the route without edits fails, the band is
-zero and the log says so. The log gives each route's dirty nets, rewired nets,
-violations and detailed-route time, the band, and the decision with its
-figures, for example::
+The log gives each route's dirty nets, rewired nets, violations and
+detailed-route time, the band and where it came from, and the decision with
+its figures, for example::
 
    trim: ECO route with edits: 21 dirty nets, 49 of 806 nets rewired, 0 violations, detailed route 170 s
    trim: keep rule: fixable hold failures 400 -> 400, setup WNS -0.9187 -> -0.5662 ns against a band of 0.0001 ns
 
 ``routes.tsv`` in the output folder holds the same route figures, one row
 for each route.
+
+After a kept trim, the step solves one more round (tag ``t2``) on the
+trimmed block, with a fresh export from its SPEF, a fresh menu and an
+engine run at zero shift. The reasons in ``reasons.rpt``, ``graph.tsv``,
+``menu.tsv`` and ``schedule.tsv`` then describe the block that the step
+leaves, so that the confirm script can re-time every reason on it. The
+realization section of ``reasons.rpt`` still lists the trim's edits with
+their chosen and realized shifts, and ``arrivals.csv`` still gives their
+target and realized arrivals. If that round cannot be solved, the reasons
+quote the trim schedule, and the report says so.
 
 Data model
 ----------

@@ -13,6 +13,41 @@ tree synthesis, ahead of the stock repair, and the trim step on the routed,
 extracted block. Each step writes a replayable change list (`change.tcl`), an
 arrival table (`arrivals.csv`) and a reason report (`reasons.rpt`).
 
+## Quick start
+
+You need OpenROAD with the flow scripts in `$FLOW_HOME`, the IHP SG13G2 kit
+with its SRAMs in `$PDK_ROOT`, and `signoff` on the path. The engine builds
+with CMake against LEMON and GLPK, and its oracle test needs OR-Tools in
+`/opt/or-tools` (it fails without it). From the repository's root:
+
+```sh
+apt-get install liblemon-dev libglpk-dev cmake g++ make tcllib  # as CI installs them
+.ci/run                                         # the CI test, on every core
+make skew-engine                                # build/engine/skew_engine
+make flow BLOCK=core_small RUN=skew NUM_CORES=4 # tree, schedule step, routing, trim step
+make record BLOCK=core_small RUN=skew           # signoff, judge and confirm script
+```
+
+`make flow` builds the clock tree (run `tree`) before the run itself, and
+skips every stage whose inputs are unchanged. In a clone of commit 9ba2795
+on 3 cores of a machine with a load of about 20 on 15 processors, the tree
+and the core_small tool run took 2,428 s, 1,721 s of it in detailed routing.
+The schedule step writes its three outputs to
+`build/flow/core_small/skew/skew/schedule/` and the trim step to
+`build/flow/core_small/skew/skew/trim/`, each with the step's log
+(`nsukka_skew.log`). The final block is
+`build/flow/core_small/skew/results/ihp-sg13g2/core_small/skew/6_final.odb`.
+`make record` writes `runs/core_small/skew/`. `RUN=null` runs the tool flow
+with both steps' edits suppressed, and `make core_small` runs the baseline.
+
+The full-size runs are make targets outside CI, which take hours and most
+of the machine: `make core-base`, `core-rerun`, `core-skew` and `core-null`
+each rebuild one run of the core and record it under `runs/core/`, and
+`make core-release` makes all four and compares them against the bars
+(`runs/core/compare.md`). The runs guide (`doc/runs.rst`) describes the
+runs and their judging, and `doc/commands.rst` the two commands and the
+setup file.
+
 ## Documents
 
 | Document | Contents |
@@ -148,13 +183,6 @@ Each entry is a missed target, a failing test or a part not yet built.
   and no testbench connects a core to it.
 - core_small synthesizes to 8,338 cells. The figure of under 5,000 was an
   estimate; its flow runs in CI in 550 s of the 650 s total.
-- The user guide was tried on core_small as a new user would. Faults found
-  and open: the README gives no quick-start commands (they are in
-  doc/runs.rst), `doc/floorplan.rst` shows a run example with `RUN=tool`
-  that cannot work, `doc/commands.rst` still describes the earlier keep rule
-  and says an error in a later round keeps earlier edits where the user
-  guide says it undoes them, and a fast corner without an SRAM view is not
-  refused until a trial session fails with an unclear message.
 - The fast-corner hold session leaves nets below 0.8 ns of slow-corner
   setup slack untouched (one hold cell's slow delay and the clock
   uncertainty). A net with more slack than that can still take a chain of
