@@ -768,7 +768,7 @@ std::vector<std::string> scheduleLines(const std::string& path) {
     std::ifstream stream(path);
     std::string line;
     while (std::getline(stream, line))
-        if (line.rfind("summary\tseconds\t", 0) != 0) lines.push_back(line);
+        if (line.rfind("summary\tseconds", 0) != 0) lines.push_back(line);
     return lines;
 }
 
