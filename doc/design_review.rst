@@ -336,3 +336,16 @@ open has no test or run in the repository yet.
        600,000 um2 of rows.
      - the routed baseline's cell area and utilization
        (``runs/core/base``).
+   * - Five SRAM inputs tied to constants break the antenna rule after
+       routing (ratios up to 445 against 200). Each pin faces a channel
+       that the halos close, so its tie cell and every diode on its net
+       are legalized 200 to 270 um away, and the tie cell's output has no
+       diffusion area in the LEF.
+     - medium
+     - None in the flow: detailed routing's antenna rounds add diodes
+       only where a site is free, which is beyond the second-row SRAM. A
+       diode site beside each such pin needs a floorplan change, which
+       would also serve the electrical misses at the same pins. Listed as
+       a known issue.
+     - signoff's antenna check on every full-size run, and the net probe
+       of the base run at commit e696818 (``runs/core/README.md``).

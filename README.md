@@ -134,14 +134,20 @@ Each entry is a missed target, a failing test or a part not yet built.
   differ; the routed WNS therefore moves by about a nanosecond for 0.4 ns
   of P. P = 9.4 ns and the flow of commit ff52c62 are frozen for the tool
   runs.
-- The routed runs fail signoff's antenna check at SRAM BIST inputs tied
-  to constants (5 nets in the baseline, 7 in the tool run, Metal3 and Metal4
-  ratios up to 445 against 200). The baseline of commit da84017 passed it.
-  The hold repair after global route changes and reroutes nets after the
-  stage's antenna repair; repairing antennas again in each hold session
-  brought detailed routing's starting count from 51 to 33, but its five
-  antenna rounds end above zero. Not yet tried: more detailed-route antenna
-  rounds or guard diodes on the BIST tie nets.
+- The routed runs fail signoff's antenna check on five nets at SRAM inputs
+  tied to constants (`A_BIST_DIN`, `A_BIST_ADDR` and `A_BM` of three data
+  SRAMs, Metal3 and Metal4 ratios up to 445 against 200), the same five in
+  the base runs of commits 24cf2e8 and e696818. The baseline of commit
+  da84017 passed it. Read from the base run's `6_final.odb` of commit
+  e696818: every one of these pins faces a channel that the halos close,
+  so its tie cell, the flow's guard diode and the five to eight diodes of
+  detailed routing's antenna rounds are all legalized 200 to 270 um away,
+  behind the second-row SRAM. The tie cells' LEF gives their outputs no
+  diffusion area, so nothing protects the pin's side of the route until a
+  higher layer joins it to the far diodes, and more diodes there cannot
+  help (the five rounds went 33, 11, 8, 7 and 5 nets). A diode needs a site
+  beside the pin, which is the floorplan cause of the electrical misses
+  below, and the floorplan stays frozen.
 - The confirm script upholds none of the tool run's 64 failing endpoints:
   the trim step was kept, and its reasons quote the schedule's predicted
   shifts (S8 at −0.180 ns where it realized −0.289 ns), so the script
@@ -171,9 +177,14 @@ Each entry is a missed target, a failing test or a part not yet built.
   one on early paths (`tests/cases/two_corner`: 0.362 against 0.758 ns at
   one bus register), so the flow, the package, the judge and the confirm
   script time one corner a session. The case runs in CI as a listed miss.
-- The hold repair after global route cost the baseline setup: WNS
-  −1.279 to −1.436 ns and TNS −118.0 to −144.8 ns against commit da84017.
-  Its cause was not traced beyond the stage figures (`runs/core/base`).
+- The routed baseline lost setup against commit da84017 (WNS −1.279 to
+  −1.436 ns, TNS −118.0 to −144.8 ns) once hold was repaired after global
+  route, but not at global route itself: the stage judge read −1.100 and
+  −79.5 ns there before and −1.095 and −79.4 ns after, and in the base run
+  of commit e696818 the slow hold session left the flow's WNS at −1.350 ns
+  before and after its repair (2 hold cells, `5_1_hold_slow.log`). The loss
+  therefore arises in detailed routing and its antenna rounds, which were
+  not compared net by net.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum; the null run withholds 16 endpoints that a
   single option would fix.

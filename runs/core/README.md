@@ -1,5 +1,39 @@
 # Core runs
 
+## Rebuild from a clean checkout (commit e696818)
+
+The machine that held every earlier database was replaced, so the tree and
+all four runs were built again from a clean clone, with `make skew-engine`,
+`make tree` and `make core-<run> PREPARED=1 NUM_CORES=5` for each run. Base
+and rerun started at commit 9ba2795 and were recorded at commit e696818;
+their stage inputs are the same at both commits, since only the package,
+the tool setup and the documents changed. Both give exactly the figures of
+commit 24cf2e8 below (WNS −1.436 ns, TNS −144.8 ns, 207 failing setup
+endpoints, no hold failure, 20 slew and 63 capacitance pins, the same five
+antenna nets), so the flow rebuilds its baseline to the picosecond on a new
+machine. The machine ran the four core runs, an L2 slice flow and CI beside
+each other, at a load of 20 to 36 on 15 processors, so the stage times are
+long (detailed routing 11,157 s against 4,034 s).
+
+The five antenna nets were traced in the base run's `6_final.odb`. Each is
+an SRAM input tied to a constant (`A_BIST_DIN[6]` of the data cache's way-0
+data SRAM, `A_BIST_ADDR[5]`, `A_BIST_ADDR[1]`, `A_BIST_DIN[10]` and `A_BM[13]`
+of the instruction cache's data SRAMs) whose pin faces a halo-closed
+channel. Its tie cell lies 230 to 250 um from the pin, and the guard diode
+and the five to eight diodes of detailed routing's antenna rounds lie 200
+to 270 um from it, all behind the second-row SRAM:
+
+```
+net358  u_dcache.u_array.u_way0_data/A_BIST_DIN[6]  pin at (104.4, 137.6) um
+        tie cell u_way0_data_359 (sg13g2_tielo) at (116.6, 381.8) um
+        antenna_guard_768 at (94.6, 404.5) um, ANTENNA_128 to ANTENNA_225 at y 412 to 424 um
+```
+
+The tie cells' outputs carry no diffusion area in the library's LEF, so the
+pin's side of each route stays unprotected until a higher layer joins the
+far diodes. The antenna rounds of detailed routing went 33, 11, 8, 7 and 5
+nets (`5_2_route.log`).
+
 ## Rebuilt runs (commit 24cf2e8)
 
 The four runs were rebuilt from the tree, whose judged figures equal those
