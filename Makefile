@@ -65,7 +65,7 @@ flow-test:
 # Results, one target each (core-base, core-skew, core_small-null, ...)
 # Each rebuilds its run from the committed files and records it. The
 # full-size ones run outside CI.
-BLOCK_RUNS = $(foreach block,core core_small,$(foreach run,base rerun skew null,$(block)-$(run)))
+BLOCK_RUNS = $(foreach block,core core_small l2,$(foreach run,base rerun skew null,$(block)-$(run)))
 .PHONY: $(BLOCK_RUNS)
 
 $(BLOCK_RUNS):

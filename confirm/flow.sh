@@ -41,11 +41,13 @@ done
 
 # Write one constraint file for each mode
 # core.sdc takes its mode from SIGNOFF_MODE, as signoff and the judge set it.
+sdc=$root/flow/core/core.sdc
+[[ -f $root/flow/$block/$block.sdc ]] && sdc=$root/flow/$block/$block.sdc
 rm -rf "$out"
 mkdir -p "$out"
 for mode in func test; do
   mkdir -p "$out/sdc/$mode"
-  printf 'set ::clock_tree_built 1\nset ::env(SIGNOFF_MODE) %s\nsource {%s}\n' "$mode" "$root/flow/core/core.sdc" \
+  printf 'set ::clock_tree_built 1\nset ::env(SIGNOFF_MODE) %s\nsource {%s}\n' "$mode" "$sdc" \
     > "$out/sdc/$mode/core.sdc"
 done
 

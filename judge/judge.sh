@@ -49,6 +49,10 @@ else
   note="netlist and parasitics written by signoff"
 fi
 
+# Constraints of the block, the core's where the block has none of its own
+sdc=$root/flow/core/core.sdc
+[[ -f $root/flow/$block/$block.sdc ]] && sdc=$root/flow/$block/$block.sdc
+
 exec tclsh "$root/judge/judge.tcl" -top "$block" -netlist "$netlist" \
   -spef_slow "$spef_slow" -spef_fast "$spef_fast" \
-  -sdc "$root/flow/core/core.sdc" -out "$out" -note "$note"
+  -sdc "$sdc" -out "$out" -note "$note"

@@ -37,7 +37,11 @@ for corner in slow fast; do
   [[ -s $out/parasitics/$corner.spef ]] || { echo "judge: no parasitics written for $corner" >&2; exit 1; }
 done
 
+# Constraints of the block, the core's where the block has none of its own
+sdc=$root/flow/core/core.sdc
+[[ -f $root/flow/$block/$block.sdc ]] && sdc=$root/flow/$block/$block.sdc
+
 exec tclsh "$root/judge/judge.tcl" -top "$block" -netlist "$out/parasitics/stage.v" \
   -spef_slow "$out/parasitics/slow.spef" -spef_fast "$out/parasitics/fast.spef" \
-  -sdc "$root/flow/core/core.sdc" -out "$out" \
+  -sdc "$sdc" -out "$out" \
   -note "stage $stage of run $run, placement-estimated parasitics from the platform's layer RC, not a sign-off figure"

@@ -176,10 +176,12 @@ if {$trim_failed} {
 # Run the confirm script on the trim step
 if {$tool_run && !$trim_failed} {
   set trim $work/skew/trim
+  set sdc $root/flow/core/core.sdc
+  if {[file exists $root/flow/$block/$block.sdc]} { set sdc $root/flow/$block/$block.sdc }
   foreach mode {func test} {
     file mkdir $scratch/sdc/$mode
     set channel [open $scratch/sdc/$mode/core.sdc w]
-    puts $channel "set ::clock_tree_built 1\nset ::env(SIGNOFF_MODE) $mode\nsource [list $root/flow/core/core.sdc]"
+    puts $channel "set ::clock_tree_built 1\nset ::env(SIGNOFF_MODE) $mode\nsource [list $sdc]"
     close $channel
   }
   set spef_slow [lindex [glob -nocomplain $signoff_out/parasitics/slow*.spef] 0]

@@ -1,0 +1,25 @@
+# L2 slice skew setup
+
+set lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sdc [file normalize [file join [file dirname [info script]] l2.sdc]]
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Modes
+# l2.sdc takes its mode from SIGNOFF_MODE, as signoff and the judge set it.
+dict set setup modes func [dict create sdc [list $sdc] variables {env(SIGNOFF_MODE) func}]
+dict set setup modes test [dict create sdc [list $sdc] variables {env(SIGNOFF_MODE) test}]
+
+# Corners
+dict set setup corners slow [dict create rc max liberty [concat \
+  $lib/sg13g2_stdcell_slow_1p08V_125C.lib [lmap macro $macros { string cat $sram/$macro _slow_1p08V_125C.lib }]]]
+dict set setup corners fast [dict create rc min liberty [concat \
+  $lib/sg13g2_stdcell_fast_1p32V_m40C.lib [lmap macro $macros { string cat $sram/$macro _fast_1p32V_m55C.lib }]]]
+dict set setup corners typical [dict create liberty [concat \
+  $lib/sg13g2_stdcell_typ_1p20V_25C.lib [lmap macro $macros { string cat $sram/$macro _typ_1p20V_25C.lib }]]]
+
+# Timing sessions
+# Run no more sessions at once than the flow gives the run cores.
+if {[info exists ::env(NUM_CORES)]} {
+  dict set setup jobs [expr {min(3, $::env(NUM_CORES))}]
+}

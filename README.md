@@ -100,7 +100,7 @@ clean checkout has not been made.
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s |
 | full-size core runs | base, rerun, null and skew rebuilt at P = 9.4 ns with the flow of commit d4f5538 and recorded at commit 24cf2e8 (`runs/core`) |
 | bars of the tool | `runs/core/compare.md`: 15 met, 3 unmet (slew pins 21 against 20, no failing endpoint's reason upheld, both steps 2,456 s against 2,400 s) |
-| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (45 of 45 runs, 9 of 9 planted faults, in CI); no flow configuration or full-size run yet |
+| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (45 of 45 runs, 9 of 9 planted faults, in CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P, `runs/l2`); base signoff record and rerun not yet finished |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
 session; the test mode gives the same figures as the func mode:
@@ -189,9 +189,14 @@ Each entry is a missed target, a failing test or a part not yet built.
   to an exact discrete optimum; the null run withholds 16 endpoints that a
   single option would fix.
 - The L2 slice synthesizes to 19,462 cells, against the specification's
-  estimate (about 12,600 synthesized, 21,800 placed), so its floorplan must
-  be derived again; it has no flow configuration, SDC or full-size run yet,
-  and no testbench connects a core to it.
+  estimate (about 12,600 synthesized, 21,800 placed), and routes to 28,717
+  standard cells, against the requirement's figure of about 22,000; it was
+  neither padded nor cut. Its floorplan was derived again for 65% from the
+  synthesized area and the core's growth factor of 1.35, but the slice grew
+  by about 1.30, so the routed block fills 63.9% of its rows. Its base run
+  has judge figures only (signoff's record and the rerun were still running
+  at commit time), no tool run has been made on it, and no testbench
+  connects a core to it.
 - core_small synthesizes to 8,338 cells. The figure of under 5,000 was an
   estimate; its flow runs in CI in 550 s of the 650 s total.
 - The fast-corner hold session leaves nets below 0.8 ns of slow-corner
