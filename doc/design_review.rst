@@ -107,10 +107,10 @@ open has no test or run in the repository yet.
        which it prints. Otherwise the pin is a realization shortfall.
      - ``engine.mixed_corner_single_ratio`` and ``engine.mixed_corner_ratio_range``,
        and the planted wrong certificates ``positive_sum`` and
-       ``ratio_range`` of ``confirm/test.sh``. Open: on the full-size tool
-       run the confirm script upheld 26 reasons, rejected none and could
-       not check 86 shortfalls of the re-solve after the trim's roll-back,
-       whose detail names no broken limit.
+       ``ratio_range`` of ``confirm/test.sh``. On the full-size tool run of
+       commit e696818 the confirm script upheld all 58 reasons of the
+       trimmed block, which the trim step solves again after a kept trim
+       (``runs/core/skew``).
    * - An SRAM lends 0.30 ns to 32 read endpoints and leaves them at
        0.00 ns. The nearest cell gives 0.32 ns and the late derate adds
        16 ps, so the 32 pins end near −0.036 ns and TNS grows by 1.15 ns.

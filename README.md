@@ -88,9 +88,12 @@ The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 `core-null`, or all four with `make core-release`); each rebuilds its run
 from committed files and records it under `runs/`. `runs/core/README.md`
-gives each run's figures and what limited them. Release 1.0 is not reached:
-three bars of `runs/core/compare.md` are unmet, and the release run from a
-clean checkout has not been made.
+gives each run's figures and what limited them. The release run was made
+from a clean checkout of commit e696818 on a replaced machine (tree, base,
+rerun, null and skew with `make skew-engine`, `make tree` and the four
+`make core-<run>` targets; base and rerun began at commit 9ba2795, whose
+stage inputs are the same). Release 1.0 is not reached: two bars of
+`runs/core/compare.md` are unmet.
 
 | Part | State |
 |---|---|
@@ -98,8 +101,8 @@ clean checkout has not been made.
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; engine 99 of 99, package 109 of 109, realization 108 of 108, confirm 63 of 63, judge 4 of 4 (CI, commit ce87ae4) |
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s |
-| full-size core runs | base, rerun, null and skew rebuilt at P = 9.4 ns with the flow of commit d4f5538 and recorded at commit 24cf2e8 (`runs/core`) |
-| bars of the tool | `runs/core/compare.md`: 15 met, 3 unmet (slew pins 21 against 20, no failing endpoint's reason upheld, both steps 2,456 s against 2,400 s) |
+| full-size core runs | base, rerun, null and skew rebuilt from a clean checkout at P = 9.4 ns and recorded at commit e696818 (`runs/core`); base, rerun and null equal the figures of commit 24cf2e8 |
+| bars of the tool | `runs/core/compare.md` (commit e696818): 16 met, 2 unmet (slew pins 21 against 20, both steps 4,600 s against 2,400 s on a loaded machine); all 58 failing endpoints' reasons upheld by the confirm script |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (45 of 45 runs, 9 of 9 planted faults, in CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P, `runs/l2`); base signoff record and rerun not yet finished |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -112,9 +115,10 @@ session; the test mode gives the same figures as the func mode:
 | null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | skew | −0.540 | −5.09 | 29 | +0.035 / +0.003 | 0 / 0 |
 
-The tool run's schedule step took 1,225 s (5,014 s at commit da84017) and
-its trim step 1,231 s, of which 1,068 s were its two ECO routes, with a mean
-machine load of 18.7 and 10.6 on 15 processors (`runs/core/skew/figures.tsv`).
+In the release run the schedule step took 3,289 s at a mean machine load of
+24 on 15 processors (1,225 s at a load of 18.7 in the run of commit
+24cf2e8) and the trim step 1,310 s, 776 s of it in its one ECO route and
+the rest in the solve of the trimmed block (`runs/core/skew/figures.tsv`).
 
 ## Known issues
 
@@ -148,18 +152,16 @@ Each entry is a missed target, a failing test or a part not yet built.
   help (the five rounds went 33, 11, 8, 7 and 5 nets). A diode needs a site
   beside the pin, which is the floorplan cause of the electrical misses
   below, and the floorplan stays frozen.
-- The confirm script upholds none of the tool run's 64 failing endpoints:
-  the trim step was kept, and its reasons quote the schedule's predicted
-  shifts (S8 at −0.180 ns where it realized −0.289 ns), so the script
-  rejects them; 2 endpoints have no reason. A kept trim needs its reasons
-  solved again on the trimmed block with a fresh menu. The null run's
-  reasons: 398 upheld, 16 withheld (one menu option would fix the pin and
-  break nothing), none rejected.
-- Both tool steps took 2,456 s on the full core against 2,400 s: the
-  schedule step 1,225 s (export 391 s, menu 370 s, engine 204 s) and the
-  trim step 1,231 s, 1,068 s of it in two ECO routes side by side (the
-  edited one and one without edits that measures the noise band), on a
-  machine with a mean load of 10.6 to 18.7 on 15 processors.
+- Both tool steps took 4,600 s on the full core in the release run against
+  2,400 s: the schedule step 3,289 s (export 1,017 s, menu 1,125 s, engine
+  539 s) and the trim step 1,310 s, on a machine that ran four core runs,
+  an L2 slice flow and CI at once (mean load 24 on 15 processors). The
+  same schedule step took 1,225 s at a load of 18.7 (commit 24cf2e8), and
+  the null run's took 1,052 s here against 260 s there, so the load
+  dominates; no run on an unloaded machine was made. The trim step now
+  routes one copy, since the core's setup gives the keep rule's band
+  (`trim_band`, measured by the ECO routes without edits at commit
+  24cf2e8; the null run measured the same band again).
 - The tool run has 21 slew pins over their limits against the baseline's
   20, and 7 register clock pins slew at up to 154 ps at the typical corner
   against 150 ps, so signoff's clock check fails on the tool run only.

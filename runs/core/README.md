@@ -15,6 +15,26 @@ machine. The machine ran the four core runs, an L2 slice flow and CI beside
 each other, at a load of 20 to 36 on 15 processors, so the stage times are
 long (detailed routing 11,157 s against 4,034 s).
 
+Null and skew ran with the package of commit e696818. The null run again
+gives the base figures, with 398 reasons upheld and 16 withheld, and its
+trim measured the keep band at WNS 0.0017 ns and TNS 0.0731 ns, inside the
+band that the core's setup gives the skew run (0.0027 ns, 0.0731 ns). The
+skew run repeats the figures of commit 24cf2e8 (WNS −0.540 ns, TNS −5.09 ns,
+no hold failure, 21 slew and 62 capacitance pins, the same placement
+picture). Its trim was kept on the given band after one ECO route:
+
+```
+trim: keep rule: fixable hold failures 0 -> 0, setup WNS -0.8347 -> -0.5397 ns against a band of 0.0027 ns (from the setup)
+t2: WNS -0.5397 ns, TNS -10.1807 ns, 58 failing setup endpoints, 0 failing hold endpoints, 43388 terms
+t2: 58 failing pins: 58 menu limit
+```
+
+The confirm script upheld all 58 reasons (none rejected, none unchecked),
+against 0 of 64 when the reasons quoted the trim schedule's predicted
+shifts. `compare.md` gives 16 bars met and 2 unmet: 21 slew pins against
+20, and 4,600 s for both steps against 2,400 s, with the schedule step at
+3,289 s on a machine loaded to about 24 on 15 processors.
+
 The five antenna nets were traced in the base run's `6_final.odb`. Each is
 an SRAM input tied to a constant (`A_BIST_DIN[6]` of the data cache's way-0
 data SRAM, `A_BIST_ADDR[5]`, `A_BIST_ADDR[1]`, `A_BIST_DIN[10]` and `A_BM[13]`

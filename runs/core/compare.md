@@ -4,10 +4,10 @@
 
 | Run | Commit | signoff verdict |
 |---|---|---|
-| base | 24cf2e845c49 | FAIL |
-| rerun | 24cf2e845c49 | FAIL |
-| null | 24cf2e845c49 | FAIL |
-| skew | 24cf2e845c49 | FAIL |
+| base | e6968187e9d6 | FAIL |
+| rerun | e6968187e9d6 | FAIL |
+| null | e6968187e9d6 | FAIL |
+| skew | e6968187e9d6 | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
@@ -30,7 +30,7 @@ The noise band of a figure is its difference between the null run and the baseli
 | placed cells | 29213 | 29213 | 29213 | 29405 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
-| failing endpoints with an upheld reason | - | - | - | 0 of 64, 2 without one | - | all | unmet |
-| tool run time, both steps (s) | - | - | 1152.100 | 2456.400 | - | at most 2400 at full size | unmet |
+| failing endpoints with an upheld reason | - | - | - | 58 of 58, 0 without one | - | all | met |
+| tool run time, both steps (s) | - | - | 2801.200 | 4599.700 | - | at most 2400 at full size | unmet |
 
-15 bars met, 3 unmet, 0 unchecked.
+16 bars met, 2 unmet, 0 unchecked.
