@@ -99,8 +99,8 @@ stage inputs are the same). Release 1.0 is not reached: two bars of
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; engine 99 of 99, package 109 of 109, realization 108 of 108, confirm 63 of 63, judge 4 of 4 (CI, commit ce87ae4) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s |
+| engine, package, confirm script, judge | landed; in a clean clone of commit d0b8df8 under load: package 187 of 187, realization 108 of 108, judge 4 of 4, confirm tests passed, engine 98 of 99 (`engine.port_unused_no_effect` compared phase times; fixed in commit cc46fba, 99 of 99 after it) |
+| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s; in a clean clone of commit d0b8df8 every lane passed but the engine case above, in 7,451 s on a machine loaded by the full-size runs |
 | full-size core runs | base, rerun, null and skew rebuilt from a clean checkout at P = 9.4 ns and recorded at commit e696818 (`runs/core`); base, rerun and null equal the figures of commit 24cf2e8 |
 | bars of the tool | `runs/core/compare.md` (commit e696818): 16 met, 2 unmet (slew pins 21 against 20, both steps 4,600 s against 2,400 s on a loaded machine); all 58 failing endpoints' reasons upheld by the confirm script |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (45 of 45 runs, 9 of 9 planted faults, in CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P, `runs/l2`); base signoff record and rerun not yet finished |
