@@ -198,6 +198,8 @@ Key                           Meaning                                           
 ``clock_mux_cells``           clock mux masters with their select pins                    ``sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}``
 ``fanout_max``                largest fanout of a clock net after an edit                 8
 ``slew_max``                  largest clock slew at the typical corner (ns)               0.150
+``slew_margin``               share of ``slew_max`` that placement estimates keep free    0.10
+                              for routing
 ``legal_move_max``            farthest that legalization may move a trial cell (µm)       80
 ``realized_delay_tolerance``  least tolerance of a realized shift (ns)                    0.020
 ``realized_delay_fraction``   share of the expected shift that the tolerance grows to     0.10
@@ -419,7 +421,7 @@ enters the menu with a zero shift.
 The shift of an option is the mean change at its node's sinks, and the change
 at other nodes' sinks in the region becomes a ``disturb`` record. Options
 whose slow and fast shifts differ in sign, whose fanout exceeds
-``fanout_max``, whose typical clock slew exceeds ``slew_max``, or whose
+``fanout_max``, whose typical clock slew exceeds ``slew_max × (1 − slew_margin)``, or whose
 ``disturb`` record moves another node's registers on port paths out of that
 node's room are dropped. The fanout counts every load of the net in the
 database, the dummy loads that clock tree synthesis leaves on a leaf
@@ -481,7 +483,8 @@ of every net that the edit left behind. An edit fails the check when:
 
 * its slow or fast shift differs from the expected one by more than
   ``max(realized_delay_tolerance, realized_delay_fraction × |expected|)``;
-* a sink that it drives slews past ``slew_max`` at the typical corner; or
+* a sink that it drives slews past ``slew_max × (1 − slew_margin)`` at the
+  typical corner; or
 * a net that it drives holds more than ``fanout_max`` loads.
 
 A failed edit is undone. Before every edit the package records the nets it
@@ -509,7 +512,7 @@ and placement. The log gives every checked edit with its measured and
 expected shifts, its slew and how far legalization moved its cells, and
 ``reasons.rpt`` gives every undone or replaced edit a line that names the
 limit it broke (``round 1 S9 O2150 add_delay undone, realization shortfall:
-typical clock slew 0.2633 ns at ... beyond slew_max 0.1500 ns``). The trim
+typical clock slew 0.2633 ns at ... beyond slew_max 0.1500 ns less slew_margin 0.10``). The trim
 step has no such check: its keep rule judges the routed copy as a whole.
 
 Outputs

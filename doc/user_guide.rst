@@ -166,15 +166,16 @@ After each round's legalization the schedule step times the edited block
 once more, at the slow and fast corners for delay and at the typical corner
 for slew. An edit whose measured shift differs from its menu entry, the
 round's other edits included, by more than the realized delay tolerance, or
-that leaves a clock pin past 150 ps or a net past 8 loads, is undone. Its
+that leaves a clock pin past 135 ps (150 ps less the routing margin, see
+Fanout and clock slew) or a net past 8 loads, is undone. Its
 node then gets another option from its menu when one lies within the same
 tolerance of the chosen one, and that option is checked in turn. Undone and
 replaced edits stay in ``change.tcl``, so the change list still replays
 exactly, and each has a line in ``reasons.rpt`` that names the limit it
 broke. The arrival table gives every edited clock pin its realized arrival
 and typical slew. Every clock pin that the schedule step drives thus ends
-within 150 ps and 8 loads at the placement estimate, and the trim step's
-keep rule must hold the same limits after routing.
+within 135 ps and 8 loads at the placement estimate, and the trim step's
+keep rule must hold 150 ps and 8 loads after routing.
 
 The keep rule
 -------------
@@ -569,7 +570,8 @@ the next.
      - ``fanout_max`` (menu filter, leaf records, realization check)
    * - clock slew
      - 150 ps at the clock pins, typical corner
-     - ``slew_max`` (menu filter, realization check)
+     - ``slew_max`` (routed), ``slew_max × (1 − slew_margin)`` at the
+       placement estimate (menu filter, realization check)
    * - legalization move
      - 80 µm
      - ``legal_move_max`` (menu refusal)
@@ -775,6 +777,17 @@ Fanout and clock slew
    package still skips an edit that the round's earlier edits have pushed
    past the limit. The realization check holds both limits again on the
    legalized round.
+
+   The slew limit of the menu and of the realization check is
+   ``slew_max × (1 − slew_margin)``, 135 ps by default, because routing
+   adds to the placement estimate. In the core's skew run of commit
+   e696818, without the margin, the realization check passed a resized
+   ``sg13g2_buf_1`` driving seven flip-flops at 145.8 ps; routed and
+   extracted, its pins slewed 153.9 ps (5.6% more), and signoff's clock
+   check failed on those seven pins only. A margin of 10% covers that rise
+   of 5.6% with room for a longer route; it was set from that one net, and
+   no survey of routed against estimated slew over many nets was made.
+   The trim step counts routed slews against ``slew_max`` itself.
 
 Legalization move
    On the full core the schedule step once put a delay cell beside an SRAM

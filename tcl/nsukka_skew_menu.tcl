@@ -489,8 +489,8 @@ namespace eval nsukka_skew {
 
     # A shift whose corners disagree in sign is noise of the estimate, not an edit
     if {$mean_slow * $mean_fast < 0} { return {} }
-    if {$slew > [dict get $setup slew_max]} {
-      log "menu: $id drops, typical clock slew [format %.4f $slew] ns"
+    if {$slew > [placed_slew_limit $setup]} {
+      log "menu: $id drops, typical clock slew [format %.4f $slew] ns beyond [format %.4f [placed_slew_limit $setup]] ns"
       return {}
     }
     dict unset disturbed $node_id

@@ -202,8 +202,9 @@ namespace eval nsukka_skew {
         set worst_pin $pin
       }
     }
-    if {$slew > [dict get $setup slew_max]} {
-      lappend broken [format "typical clock slew %.4f ns at %s, beyond slew_max %.4f ns" $slew $worst_pin [dict get $setup slew_max]]
+    if {$slew > [placed_slew_limit $setup]} {
+      lappend broken [format "typical clock slew %.4f ns at %s, beyond slew_max %.4f ns less slew_margin %.2f" \
+        $slew $worst_pin [dict get $setup slew_max] [dict get $setup slew_margin]]
     }
     set block [ord::get_db_block]
     foreach name [lsort -unique $nets] {

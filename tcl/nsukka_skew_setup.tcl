@@ -27,6 +27,7 @@ namespace eval nsukka_skew {
     clock_mux_cells {sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}} \
     fanout_max 8 \
     slew_max 0.150 \
+    slew_margin 0.10 \
     legal_move_max 80.0 \
     realized_delay_tolerance 0.020 \
     realized_delay_fraction 0.10 \
@@ -146,11 +147,14 @@ namespace eval nsukka_skew {
     }
 
     # Numbers
-    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift slew_max routing_adjustment
+    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift slew_max slew_margin routing_adjustment
         legal_move_max realized_delay_tolerance realized_delay_fraction} {
       if {![string is double -strict [dict get $setup $key]] || [dict get $setup $key] < 0} {
         fail "setup file $file: $key must be a number of at least 0"
       }
+    }
+    if {[dict get $setup slew_margin] >= 1} {
+      fail "setup file $file: slew_margin must be a number of at least 0 and below 1"
     }
     foreach key {window tolerance} {
       set value [dict get $setup $key]
@@ -205,6 +209,13 @@ namespace eval nsukka_skew {
       }
     }
     check_macro_views $setup $file
+  }
+
+  # Largest typical clock slew that a placement estimate may show
+  # Routing adds to the estimate, so the menu and the realization check keep
+  # the share slew_margin of slew_max free; routed slews meet slew_max itself.
+  proc placed_slew_limit {setup} {
+    return [expr {[dict get $setup slew_max] * (1.0 - [dict get $setup slew_margin])}]
   }
 
   # Refuse a corner without a view of a macro in the block
