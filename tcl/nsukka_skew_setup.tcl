@@ -149,7 +149,7 @@ namespace eval nsukka_skew {
     # Numbers
     foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift slew_max slew_margin routing_adjustment
         legal_move_max realized_delay_tolerance realized_delay_fraction} {
-      if {![string is double -strict [dict get $setup $key]] || [dict get $setup $key] < 0} {
+      if {![finite_number [dict get $setup $key]] || [dict get $setup $key] < 0} {
         fail "setup file $file: $key must be a number of at least 0"
       }
     }
@@ -158,13 +158,13 @@ namespace eval nsukka_skew {
     }
     foreach key {window tolerance} {
       set value [dict get $setup $key]
-      if {$value ne "" && (![string is double -strict $value] || $value < 0)} {
+      if {$value ne "" && (![finite_number $value] || $value < 0)} {
         fail "setup file $file: $key must be empty or a number of at least 0"
       }
     }
     foreach key {latency_max spread_max hold_weight port_skew_max} {
       set value [dict get $setup $key]
-      if {$value ne "" && (![string is double -strict $value] || $value <= 0)} {
+      if {$value ne "" && (![finite_number $value] || $value <= 0)} {
         fail "setup file $file: $key must be empty or a positive number"
       }
     }
@@ -179,14 +179,13 @@ namespace eval nsukka_skew {
         fail "setup file $file: trim_band must be empty or map wns and tns to numbers"
       }
       dict for {figure value} $band {
-        # string is double takes NaN and Inf, which no band can be
-        if {![regexp {^[+]?([0-9]+[.]?[0-9]*|[.][0-9]+)([eE][-+]?[0-9]+)?$} $value]} {
+        if {![finite_number $value] || $value < 0} {
           fail "setup file $file: trim_band $figure must be a number of at least 0"
         }
       }
     }
     dict for {role scale} [dict get $setup rc_scale] {
-      if {$role ni {max min} || ![string is double -strict $scale]} {
+      if {$role ni {max min} || ![finite_number $scale]} {
         fail "setup file $file: rc_scale must map max and min to numbers"
       }
     }
@@ -209,6 +208,12 @@ namespace eval nsukka_skew {
       }
     }
     check_macro_views $setup $file
+  }
+
+  # A number that is neither NaN nor infinite
+  # string is double takes both, and every comparison with NaN is false.
+  proc finite_number {value} {
+    return [expr {[string is double -strict $value] && $value == $value && abs($value) < 1e300}]
   }
 
   # Largest typical clock slew that a placement estimate may show
