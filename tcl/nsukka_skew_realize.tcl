@@ -203,7 +203,7 @@ namespace eval nsukka_skew {
       }
     }
     if {$slew > [placed_slew_limit $setup]} {
-      lappend broken [format "typical clock slew %.4f ns at %s, beyond slew_max %.4f ns less slew_margin %.2f" \
+      lappend broken [format "typical clock slew %.4f ns at %s, beyond slew_max %.4f ns less slew_margin %s" \
         $slew $worst_pin [dict get $setup slew_max] [dict get $setup slew_margin]]
     }
     set block [ord::get_db_block]

@@ -11,6 +11,7 @@ set case_setup [file join $cases_dir skew_small setup.tcl]
 set group_net clknet_3_0__leaf_gclk_rd
 set fanout_max 8
 set slew_max 0.150
+set placed_slew_max 0.135
 
 set engine [stub_engine [file join $work engine] fanout [dict create group_net $group_net]]
 set setup_file [write_setup [file join $work setup.tcl] $case_setup [list engine $engine]]
@@ -34,7 +35,7 @@ proc menu_failures {menu_file} {
       lappend failures "option $id: fanout '$fanout' or slew '$slew' does not parse"
     } elseif {$fanout > $::fanout_max} {
       lappend failures "option $id of $node ($command) has fanout $fanout"
-    } elseif {$slew > $::slew_max} {
+    } elseif {$slew > $::placed_slew_max} {
       lappend failures "option $id of $node ($command) has typical slew $slew ns"
     }
   }
@@ -155,7 +156,7 @@ if {$status eq "ok"} {
   check "fanout_slew: the menu offers the group a delay cell" {$delay_options > 0}
 
   set failures [menu_failures $menu]
-  check "fanout_slew: no menu option exceeds fanout $fanout_max or typical slew $slew_max ns" \
+  check "fanout_slew: no menu option exceeds fanout $fanout_max or typical slew $placed_slew_max ns (slew_max less the routing margin)" \
     {[llength $failures] == 0} [join [lrange $failures 0 4] "; "]
 
   lassign [move_fanout_failures $menu $nets_before] moves failures

@@ -6,7 +6,7 @@ repo=$(cd "$here/../.." && pwd)
 out=${NSUKKA_SKEW_TEST_OUT:-$repo/build/tcl/tests}
 database=$repo/build/tcl/skew_small/skew_small.odb
 routed=$repo/build/tcl/routed/skew_small_routed.odb
-tests=${*:-schedule replay judge null errors promote signature guards trim}
+tests=${*:-schedule replay judge null errors promote signature guards slew_margin trim trim_slew}
 threads=${PACKAGE_TEST_THREADS:-3}
 mkdir -p "$out"
 export NSUKKA_SKEW_TEST_OUT=$out
@@ -20,7 +20,7 @@ fi
 # Each test writes its own folder under $out, so the tests run side by side.
 run_test() {
   local test=$1 input=$database start=$SECONDS
-  [ "$test" = trim ] && input=$routed
+  case $test in trim|trim_slew) input=$routed ;; esac
   SKEW_SMALL_DB=$input openroad -no_init -no_splash -exit -threads "$threads" "$here/test_$test.tcl" \
     >"$out/$test.log" 2>&1
   echo $? >"$out/$test.status"
@@ -28,10 +28,10 @@ run_test() {
   cat "$out/$test.summary"
 }
 
-# Route the block once for the trim test
+# Route the block once for the trim tests
 route_block() {
   [ -f "$routed" ] && return 0
-  echo "routing skew_small for the trim test"
+  echo "routing skew_small for the trim tests"
   mkdir -p "$(dirname "$routed")"
   SKEW_SMALL_DB=$database SKEW_SMALL_ROUTED=$routed openroad -no_init -no_splash -exit -threads "$threads" \
     "$here/route_small.tcl" >"$(dirname "$routed")/route.log" 2>&1
@@ -39,18 +39,22 @@ route_block() {
 
 # Start the tests
 # replay, judge and signature read the schedule test's result, so they wait
-# for it when it runs too.
+# for it when it runs too. trim and trim_slew wait for the routed block.
 after_schedule=()
+after_route=()
 for test in $tests; do
   rm -f "$out/$test.log" "$out/$test.status" "$out/$test.summary" "$out/$test.route_failed"
   case $test in
     replay|judge|signature)
       [[ " $tests " == *" schedule "* ]] && after_schedule+=("$test") ;;
+    trim|trim_slew)
+      after_route+=("$test") ;;
   esac
 done
 pids=()
 for test in $tests; do
   [[ " ${after_schedule[*]} " == *" $test "* ]] && continue
+  [[ " ${after_route[*]:1} " == *" $test "* ]] && continue
   echo "== $test starts"
   case $test in
     schedule)
@@ -60,11 +64,15 @@ for test in $tests; do
          run_test "$next" &
        done
        wait) & ;;
-    trim)
+    trim|trim_slew)
       (if route_block; then
-         run_test trim
+         for next in "${after_route[@]}"; do
+           [ "$next" = "$test" ] || echo "== $next starts"
+           run_test "$next" &
+         done
+         wait
        else
-         touch "$out/trim.route_failed"
+         for next in "${after_route[@]}"; do touch "$out/$next.route_failed"; done
          echo "routing failed, see $(dirname "$routed")/route.log"
        fi) & ;;
     *)

@@ -77,6 +77,26 @@ foreach {name band} {band_accepted {wns 0.01 tns 0.02} band_zero {wns 0 tns 0} b
   expect_trim_error $name "*holds no routed wire*" [list -setup [bad_setup $name [list dict set setup trim_band $band]]]
 }
 
+# Slew margins that the setup reader refuses
+# They go to the trim step, so a margin that the reader passes stops at the
+# unrouted block and edits nothing.
+foreach {name margin} {
+  margin_negative -0.05
+  margin_one 1
+  margin_above_one 1.5
+  margin_word wide
+  margin_empty {}
+  margin_not_a_number NaN
+  margin_infinite Inf
+  margin_negative_infinite -Inf
+} {
+  expect_trim_error $name "*setup file*slew_margin*" [list -setup [bad_setup $name [list dict set setup slew_margin $margin]]]
+}
+expect_error margin_schedule "*setup file*slew_margin*" [list -setup [bad_setup margin_schedule {dict set setup slew_margin 1}]]
+foreach {name margin} {margin_zero 0 margin_half 0.5 margin_below_one 0.999} {
+  expect_trim_error $name "*holds no routed wire*" [list -setup [bad_setup $name [list dict set setup slew_margin $margin]]]
+}
+
 # A slow or fast corner without the SRAM's Liberty view
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

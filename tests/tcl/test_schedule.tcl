@@ -38,9 +38,9 @@ check rounds_finish [expr {![string match "*round * stops*" $log]}] [lindex [reg
 # Menu limits
 set over 0
 foreach option [tsv_records [file join $out menu.tsv] option] {
-  if {[lindex $option 6] > 8 || [lindex $option 7] > 0.150} { incr over }
+  if {[lindex $option 6] > 8 || [lindex $option 7] > 0.135} { incr over }
 }
-check menu_fanout_and_slew [expr {$over == 0}] "$over options past fanout 8 or 0.150 ns"
+check menu_fanout_and_slew [expr {$over == 0}] "$over options past fanout 8 or 0.135 ns (0.150 ns less the routing margin)"
 
 # Arrival table rows for the srams and gates in both modes
 set rows [split [string trim [slurp [file join $out arrivals.csv]]] \n]
