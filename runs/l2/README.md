@@ -19,12 +19,14 @@ session (`base/routed_judge.txt`):
 | test | slow | −0.608 | −67.75 | 709 | +0.064 | 0 |
 | test | fast | +5.052 | 0 | 0 | +0.027 | 0 |
 
-The WNS is 6.8% of P, inside the band of 5% to 10%. Of the 709 failing
-endpoints, 707 are SRAM read paths (TNS −67.69 ns) and two are gate
-enables (−0.062 ns), so every failing endpoint is one that the tool can
-reach. The worst ones are the enables of the miss queue entries' clock
-gates, fed from the way-0 tag SRAM, and the response buffer, fed from the
-way-1 tag SRAM:
+The WNS is 6.8% of P, inside the band of 5% to 10%. Every failing
+endpoint starts at an SRAM read (707, TNS −67.69 ns) or at a register
+feeding a clock gate (2, −0.062 ns), so every one is a path that the tool
+can reach. By their ends, 698 are register data pins (−63.81 ns) and 11
+are clock gate enables (−3.94 ns); none is an SRAM input
+(`build/judge/l2/base/func.slow.endpoints.tsv`). The worst ones are the
+enables of the miss queue entries' clock gates, fed from the way-0 tag
+SRAM, and the response buffer, fed from the way-1 tag SRAM:
 
 ```
   setup sram_read      -0.608  u_miss.g_entry[0].u_gate/GATE (from u_arrays.g_tag[0].u_tag/A_DOUT[17])
@@ -38,15 +40,45 @@ and −0.613 ns after global route (`base/post_cts_judge.tsv`,
 route. The routed block holds 28,717 standard cells (fill cells aside) of
 421,300 um², 63.9% of the 658,800 um² of rows (counted on `6_final.odb`).
 
+`make record BLOCK=l2 RUN=base` then ran signoff (`--only
+timing,placement,routing,antenna,grid,equiv,drc`, 1,540 s) and the judge
+on signoff's parasitics (`base/report.txt`, `base/figures.tsv`). The
+judge's figures equal those above. Equivalence, placement, grid, routing,
+antenna, DRC, the clock checks and the SDC checks pass. Two checks fail:
+
+```
+  slack        fail
+      setup/func/slow_1p08V_125C: -0.60847 ns (at least 0), u_arrays.g_tag[0].u_tag/A_DOUT[17] to u_miss.g_entry[0].u_gate/GATE; 709 of 4362 endpoints miss, by 67.75 ns in all
+  electrical   fail
+      slew/func/slow_1p08V_125C: 66 pins over; worst u_arrays.g_bank[1].u_data_way0/A_BM[15] 1.275 ns (at most 0.5952)
+      capacitance/func/slow_1p08V_125C: 71 pins over; worst u_arrays.g_bank[1].u_data_way0/A_DOUT[15] 155.1 fF (at most 64)
+```
+
+The slack miss is the baseline's setup WNS that the period was chosen for.
+The electrical misses lie at SRAM pins, as on the core. The slew pins are
+65 byte-mask inputs (`A_BM`) of the four data SRAMs and the clock pin of
+the way-0 tag SRAM, and the capacitance pins are 70 data outputs
+(`A_DOUT`) of the data SRAMs and one of the way-1 tag SRAM
+(`max_slew.rpt` and `max_capacitance.rpt` of the slow corner). Their
+causes were not traced on the slice.
+
 ![Placement of the routed base run (6_final.odb), fill cells hidden](placement_base_final.png)
 
 ## Rerun
 
 The rerun started from the same CTS database on four cores, beside the
-base run. Its post-CTS database equals the base run's byte for byte
-(`4_cts.odb`), and its detailed routing followed the same violation
-counts and antenna rounds. It had not finished routing when this record
-was written, and it has no record yet.
+base run, and was finished and recorded in a later session (`make flow
+BLOCK=l2 RUN=rerun`, then `make record BLOCK=l2 RUN=rerun` at commit
+38f5608, whose flow and settings for the slice equal those of the base
+run). Its post-CTS database and its final database equal the base run's
+byte for byte (`4_cts.odb`, `6_final.odb`, `6_final.def` and `6_final.v`),
+and its record (`rerun/report.txt`) gives every figure of the base run:
+WNS −0.608 ns, TNS −67.75 ns, 709 failing setup endpoints, no hold
+failure, 66 slew and 71 capacitance pins, and the same signoff verdicts.
+Its stages took 479 s (post-CTS), 1,208 s (global route), 7,759 s
+(detailed routing on four cores beside other runs) and 102 s (final),
+and signoff 1,811 s. The slice's flow therefore rebuilds its baseline
+exactly, and no band of run-to-run noise is seen.
 
 ## How the period was chosen
 
@@ -98,16 +130,11 @@ routed judge report is `period_9.4/routed_judge.txt`.
 
 ## What failed or went unchecked
 
-- `make record BLOCK=l2 RUN=base` fails as committed: `judge/judge.sh`
-  and `judge/stage.sh` time every block with `flow/core/core.sdc`, whose
-  ports the slice does not have (the judge stops on unconstrained
-  endpoints). The figures above come from the same `judge/judge.tcl` with
-  `-sdc flow/l2/l2.sdc`, and the stage figures from a copy of
-  `judge/stage.sh` with the same change. The full record (`base/figures.tsv`
-  and `report.txt`, with signoff's timing, placement, routing, antenna,
-  grid, equivalence and DRC checks) was still running when this page was
-  written, so signoff's checks are unchecked here.
-- The rerun had not finished. The 9.2 ns attempt has no signoff record,
-  only the judge on signoff's parasitics.
+- signoff's slack and electrical checks fail on both runs, as described
+  above. The causes of the electrical misses at the data SRAMs' `A_BM`
+  and `A_DOUT` pins were not traced on the slice.
+- The 9.2 ns attempt has no signoff record, only the judge on signoff's
+  parasitics.
 - The stage figures use placement-estimated parasitics and are not sign-off
   figures.
+- No tool run (skew or null) has been made on the slice.
