@@ -42,6 +42,37 @@ namespace eval nsukka_skew {
     return 0
   }
 
+  # A macro clock pin that the driver would reach over more than legal_move_max
+  # The placement estimate runs a straight wire, but a route from beyond a
+  # facing macro runs around it. On the core a resized buffer 263 um from an
+  # SRAM clock pin slewed 97 ps in the estimate and 175 ps routed.
+  proc far_macro_pin {driver pins} {
+    variable setup
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDefUnits])}]
+    set limit [dict get $setup legal_move_max]
+    set inst [$block findInst $driver]
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set sink [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$sink eq "NULL" || ![[$sink getMaster] isBlock]} continue
+      if {$inst eq "NULL"} {
+        return "its driver $driver has no place to measure from macro clock pin $pin"
+      }
+      lassign [[$sink findITerm [string range $pin [expr {$slash + 1}] end]] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        return "macro clock pin $pin has no shape to measure from its driver $driver"
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $units}]
+      if {$distance > $limit} {
+        return [format "its driver %s lies %.1f um from macro clock pin %s, beyond legal_move_max %.1f um" \
+          $driver $distance $pin $limit]
+      }
+    }
+    return ""
+  }
+
   # Candidate edits at every node, before measurement
   proc menu_candidates {step} {
     variable setup
@@ -92,10 +123,11 @@ namespace eval nsukka_skew {
           set neighbours {}
           if {$position > 0} { lappend neighbours [lindex $buffers [expr {$position - 1}]] }
           if {$position >= 0 && $position < [llength $buffers] - 1} { lappend neighbours [lindex $buffers [expr {$position + 1}]] }
+          set far [far_macro_pin $driver $pins]
           foreach other $neighbours {
             lappend candidates [dict create node $id edit resize command [list resize $driver $other] \
               fanout $loads area [expr {[cell_area $other] - [cell_area [dict get $cell master]]}] region $region \
-              leaf_net - loads 0]
+              leaf_net - loads 0 far $far]
           }
 
           # Remove up to three buffers in a chain that serves only this branch.
@@ -110,7 +142,8 @@ namespace eval nsukka_skew {
             if {$merged <= $fanout_max} {
               lappend candidates [dict create node $id edit remove command [list remove $chain] \
                 fanout $merged area $area region [nets_below $in_net] \
-                leaf_net $in_net loads [expr {[dict get $counts $net] - 1}]]
+                leaf_net $in_net loads [expr {[dict get $counts $net] - 1}] \
+                far [far_macro_pin [dict get $nets $in_net driver] $pins]]
             }
             if {[llength $chain] >= 3 || [llength [dict get $nets $in_net loads]] != 1} break
             set next [dict get $nets $in_net driver]
@@ -152,7 +185,7 @@ namespace eval nsukka_skew {
         lappend candidates [dict create node $id edit move command [list move $pins $other] \
           fanout [expr {$other_loads + [llength $pins]}] area 0.0 \
           region [lsort -unique [concat [nets_below $net] [nets_below $other]]] \
-          leaf_net $other loads [llength $pins]]
+          leaf_net $other loads [llength $pins] far [far_macro_pin [dict get $nets $other driver] $pins]]
       }
 
       # Clone the gate above a group that sits behind one
@@ -181,6 +214,11 @@ namespace eval nsukka_skew {
       if {[dict exists $commands [dict get $candidate command]]} continue
       dict set commands [dict get $candidate command] 1
       dict set candidate id O[incr count]
+      if {[dict exists $candidate far] && [dict get $candidate far] ne ""} {
+        log "menu: [dict get $candidate id] [dict get $candidate command] is refused, [dict get $candidate far]"
+        continue
+      }
+      dict unset candidate far
       dict set candidate region [edit_region $candidate]
       lappend result $candidate
     }
