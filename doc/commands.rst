@@ -375,7 +375,12 @@ without it. The log names it with the distance
 260.3 um, beyond legal_move_max 80.0 um``). A cell next to a macro pin, which
 the macro's halo leaves without a site, is therefore measured outside the
 halo, and a pin that faces another macro across a closed channel gets no
-delay cell at all. The tree cells that a removal, move or clone may delete
+delay cell at all. The same limit holds for the cells already in the tree:
+a resize, a move or a buffer removal that leaves a macro clock pin driven
+by a cell more than ``legal_move_max`` from the pin is refused before it is
+measured (``menu: O2004 resize delaybuf_50_core_clk sg13g2_buf_4 is
+refused, its driver delaybuf_50_core_clk lies 263.0 um from macro clock pin
+..., beyond legal_move_max 80.0 um``). The tree cells that a removal, move or clone may delete
 are unlocked for that candidate alone, because the journal restores a
 deleted instance with its status before its place and refuses to place a
 locked one (ODB-0359).

@@ -214,6 +214,25 @@ open has no test or run in the repository yet.
      - the realization test ``channel``, which failed on the package before
        the fix and passes after it, and the full-size tool run
        (``runs/core/skew``), whose menu refused 20 such options.
+   * - A resized ``sg13g2_buf_1`` ahead of seven flip-flops passed the
+       realization check at 145.8 ps of typical-corner slew and slewed
+       153.9 ps routed, which failed signoff's clock check on those pins.
+     - medium
+     - The menu and the realization check hold placement estimates to
+       ``slew_max × (1 − slew_margin)``, 135 ps by default, and the trim
+       step counts routed slews against 150 ps.
+     - the package tests ``slew_margin`` and ``trim_slew``, and signoff's
+       clock check on the full-size tool run of commit 19564c3, which passes
+       (``runs/core/skew_19564c3``).
+   * - A resize of the stock buffer that drives an SRAM clock pin from 263 um
+       away, beyond the SRAM the pin faces, measured 97 ps in the estimate and
+       slewed 175 ps routed, since the route runs around the facing SRAM.
+     - medium
+     - A resize, move or buffer removal that leaves a macro clock pin driven
+       from more than ``legal_move_max`` is refused before it is measured.
+     - the package test ``schedule`` on ``skew_small``, whose SRAM pins lose
+       their moves to leaves 88 to 123 um away, and the full-size tool run
+       (``runs/core/skew``).
    * - The global-route stage repaired setup only, so the baseline kept 11
        fast-corner hold misses at the instruction cache's data inputs that
        the global-route parasitics expose.

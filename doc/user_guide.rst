@@ -160,7 +160,9 @@ legalization moves further than ``legal_move_max`` (80 µm) from where the
 edit put them is refused, and the log says so with the distance. A clock pin
 of a macro gets its delay cell just outside the macro's halo, and a pin that
 faces another macro across a channel that the halos close gets none, because
-the nearest site lies on the far side of the other macro.
+the nearest site lies on the far side of the other macro. For the same
+reason no resize, move or buffer removal may leave a macro clock pin driven
+from more than ``legal_move_max`` away.
 
 After each round's legalization the schedule step times the edited block
 once more, at the slow and fast corners for delay and at the typical corner
@@ -810,7 +812,12 @@ Legalization move
    the SRAM they face, 207 to 261 µm away, whose delay cells are refused.
    Note that the menu's slew filter alone would have dropped the 250 µm
    cell, but not one at 100 µm (127 ps in the estimate) behind the same
-   channel.
+   channel. The stock tree drives such pins from beyond the facing SRAM as
+   well, and in the core's skew run of commit 19564c3 the schedule step
+   resized that driver, 263 µm from the pin, from ``sg13g2_buf_8`` to
+   ``sg13g2_buf_4``: 97 ps in the estimate, 175 ps routed. An edit that
+   leaves a macro clock pin driven from more than 80 µm is therefore
+   refused too.
 
 Realized delay tolerance
    An edit whose shift is off by ``e`` moves the slack of each of its

@@ -1,5 +1,53 @@
 # Core runs
 
+## Clock slew margin (commit 19564c3)
+
+The skew run of commit e696818 failed signoff's clock check on seven
+flip-flops behind one resized `sg13g2_buf_1` (145.8 ps in the placement
+estimate, 153.9 ps routed). The package now holds placement estimates to
+`slew_max` less a margin of 10% (135 ps), and the skew run was made again
+with the package of commit 19564c3 in the clean clone of the release run
+(`make core-skew PREPARED=1 NUM_CORES=10`; base, rerun and null are those
+of commit e696818). Its record is kept in `skew_19564c3/`:
+
+| Figure | skew, e696818 | skew, 19564c3 | base |
+|---|---|---|---|
+| setup WNS, slow (ns) | −0.540 | −0.601 | −1.436 |
+| setup TNS, slow (ns) | −5.09 | −1.658 | −144.8 |
+| failing setup endpoints | 29 | 9 | 207 |
+| hold failures, slow / fast | 0 / 0 | 0 / 0 | 0 / 0 |
+| signoff clock check | fail (7 pins) | pass | pass |
+| slew / capacitance pins | 21 / 62 | 22 / 64 | 20 / 63 |
+| antenna nets | 7 | 1 | 5 |
+| schedule step, trim step (s) | 3,289, 1,310 | 1,723, 901 | |
+| mean load on 15 processors | 24 | 5.3, 5.8 | |
+
+The trim step was kept by fixable hold (4 fast-corner failures to none)
+after one ECO route of 481 s, and the confirm script upheld all 18
+reasons. Signoff's clock check passes, but one SRAM clock pin still
+slewed 175 ps at the typical corner, which that check does not count:
+`u_icache.u_array.u_way0_data/A_CLK`, whose stock driver, 263 um away
+behind the SRAM the pin faces, the schedule step had resized from
+`sg13g2_buf_8` to `sg13g2_buf_4` (97 ps in the estimate). Commit 9fc8dd4
+refuses such edits. With three timing sessions the schedule step spent
+463 s exporting and 562 s in the menu, since each export needs four
+sessions and the menu's trial batches shared three, so the full-size
+blocks now run up to nine (commits 38f5608 and 2a86488).
+
+The slew pins are the 16 byte-mask inputs of the data cache's way-0 data
+SRAM and `A_DIN[31]` of its way-0 tag SRAM, as in the baseline, and five
+data inputs of the way-1 tag SRAM (`A_DIN[0]`, `[2]` to `[5]`) against
+three in the baseline. Each of them is driven by a `sg13g2_buf_2` that
+the repair during global placement put at x = 490 to 508 um, about 460 um
+from the SRAM at x = 33 um, and the flow's guard diode on each net lies
+above the SRAM (y = 382 to 397 um). Their routed slews range from 0.29 to
+0.67 ns against 0.595 ns between the base run and the two skew runs. The
+capacitance pins are SRAM data outputs: 63 in the baseline and 64 here,
+of which 11 of the baseline's and 12 of this run's appear in one run
+only. Near-limit nets that any change of the
+routes moves across the limit make up the difference, and the null run,
+which routes exactly as the baseline does, shows no band for them.
+
 ## Rebuild from a clean checkout (commit e696818)
 
 The machine that held every earlier database was replaced, so the tree and
