@@ -285,7 +285,7 @@ open has no test or run in the repository yet.
      - The memory is reset by ``l2_rst_n`` and drops every line read that it
        has accepted, keeping its contents and accepted writes. The
        testbench memory does the same.
-     - ``l2_tb`` run ``slice_reset_cut_burst``, and ``l2_messages`` rule
+     - ``tb/l2/run.sh`` run ``slice_reset_cut_burst``, and ``l2_messages`` rule
        ``slice reset``, where a word of a cut burst is an error.
    * - A line read is accepted at bus edge B0 and ``l2_rst_n`` pulses at
        B0+2. The slice empties its hand-off register and response buffer
@@ -295,7 +295,7 @@ open has no test or run in the repository yet.
      - A read outstanding at a slice reset is never answered, so the device
        resets its bus port asynchronously whenever ``l2_rst_n`` is low. A
        directly connected core shares the slice's reset.
-     - ``l2_tb`` runs ``slice_reset_read_pending`` and
+     - ``tb/l2/run.sh`` runs ``slice_reset_read_pending`` and
        ``slice_reset_mid_response``, and the deadlock check of
        ``l2_messages`` with rule ``slice reset``.
    * - Only the slice of a core and slice on one root is reset, and its
@@ -306,7 +306,7 @@ open has no test or run in the repository yet.
      - A direct connection needs ``core_rst_n`` and ``l2_rst_n`` to be one
        signal. A slice reset alone needs a device that times its port on
        the forwarded ``bus_clk``.
-     - ``l2_tb`` run ``slice_reset_bus_phase``. Open: no testbench
+     - ``tb/l2/run.sh`` run ``slice_reset_bus_phase``. Open: no testbench
        connects a core to the slice yet.
    * - A word write of 0xA5 hits a line and makes it dirty, then
        ``l2_rst_n`` pulses. A read of the line correctly returns memory's
@@ -315,7 +315,7 @@ open has no test or run in the repository yet.
      - medium
      - At every slice reset the testbench reloads its image from the
        memory's contents, torn lines included.
-     - ``l2_tb`` runs ``slice_reset_dirty_lost`` and
+     - ``tb/l2/run.sh`` runs ``slice_reset_dirty_lost`` and
        ``slice_reset_cut_writeback``, and the data check of ``l2_messages``,
        whose ghost copy is reloaded from memory at rule ``slice reset``.
    * - A line read of X misses, and ``bus_req_ready`` stays 0 until the
@@ -326,7 +326,7 @@ open has no test or run in the repository yet.
      - The rule now promises only that a hit never waits for a write miss
        to another line, and says that a hit behind a read miss waits for
        its fill.
-     - ``l2_tb`` runs ``hit_behind_read_miss`` and
+     - ``tb/l2/run.sh`` runs ``hit_behind_read_miss`` and
        ``hit_under_write_miss``.
    * - A read issued in the ``bus_phase`` cycle from B0 to B0+P is in T
        from B0+P to B0+2P, so a hit loads the response buffer exactly at
@@ -336,7 +336,8 @@ open has no test or run in the repository yet.
      - The response buffer is named as the exception. The bus domain reads
        it only after the response toggle flips, and it holds until the done
        toggle returns.
-     - ``l2_tb`` run ``response_both_edges``, with the bench's check that
+     - ``tb/l2/run.sh`` run ``response_both_edges``, with the inside bench's
+       (``l2_inside_tb``) check that
        the buffer holds from the response toggle to the done toggle.
    * - The port table gave ``mem_req_wstrb`` as always 1111, but the core's
        bus protocol requires ``wdata`` and ``wstrb`` at 0 on a line read, so
@@ -344,8 +345,8 @@ open has no test or run in the repository yet.
      - low
      - ``mem_req_wstrb`` is 1111 on a word write, and 0000 with
        ``mem_req_wdata`` at 0 on a line read.
-     - ``l2_tb`` run ``memory_fields``, and the memory model's field check
-       in every ``l2_tb`` run.
+     - ``tb/l2/run.sh`` run ``memory_fields``, and the memory model's field check
+       in every run of both bench tops.
    * - The floorplan of the core blocks gives 1300.32 x 1043.28 um less
        about 770,000 um2 blocked, which is 586,600 um2 of rows, not its
        0.533 mm2. The core's 374,841 um2 at 62.5% implies 599,700 um2, close

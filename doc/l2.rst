@@ -955,16 +955,31 @@ full miss queue).
 Verification
 ------------
 
-The testbench ``l2_tb`` drives the upstream port with a reference model of
-memory, a flat image that applies each write when it is accepted, and a
-memory on the memory port with random latency, idle edges and stray
-response words while no line read is outstanding. It checks every response
-word against the image. The slice writes back whole lines at eviction, so
-the value of a memory write is checked against the values that the image
-held for that word, and it must be no older than the value that memory
-already holds. Its traffic keeps to few lines of few sets so that requests
-collide. Run every case with ``tb/l2/run.sh``, which prints one line a run
-and the pass and fail counts and exits non-zero on any failure.
+The testbench drives the upstream port with a reference model of memory, a
+flat image that applies each write when it is accepted, and a memory on the
+memory port with random latency, idle edges and stray response words while
+no line read is outstanding. It checks every response word against the
+image. The slice writes back whole lines at eviction, so the value of a
+memory write is checked against the values that the image held for that
+word, and it must be no older than the value that memory already holds. Its
+traffic keeps to few lines of few sets so that requests collide.
+
+The testbench has two tops, which include the same bench and tests:
+
+================  =====================  ==========================================
+Top               Depths                 Sees
+================  =====================  ==========================================
+``l2_tb``         8 and 2, the slice's   the ports only, and is the top that signoff
+                  own                    runs
+``l2_inside_tb``  8 and 2, or 2 and 1    the ports and the slice's own signals
+================  =====================  ==========================================
+
+Run every case with ``tb/l2/run.sh``. It builds ``l2_inside_tb`` at both
+pairs of depths, elaborates ``l2_tb``, and runs each case at the first
+clock's period in ``designs/l2.json``, as signoff does. It prints one line a
+run and the pass and fail counts, and exits non-zero on any failure. A case
+that passes in ``l2_inside_tb`` at depths 8 and 2 also passes in ``l2_tb``,
+because the inside view adds checks and changes no stimulus.
 
 The memory and the requester's bus port are reset with the slice, as the
 section Slice reset requires. At every slice reset the testbench reloads
@@ -982,15 +997,86 @@ leaves the image as it is. The testbench covers:
   memory latency of 20 root cycles, so that the cut burst would overlap
   the next line read;
 - a request offered in the first cycle after each reset ends;
+- a write hit of every byte lane in both ways, and replacement by ``lru``
+  after a fill and after a hit;
 - the test mode, for clocks and resets only.
+
+Covers at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The bench judges a cover at the ports wherever they show it. A memory word
+write shows a dirty eviction, a line read of the outstanding read's line
+shows a read answered by a fill, and a request accepted after a bus reset
+that cut a read shows a discarded response. A full queue is proven from
+spans of root edges in which an entry must exist:
+
+- a miss queue entry from the acceptance of the request after the last one
+  to its line, or from its line read if that is earlier, until the edge
+  that takes its line's last word;
+- a writeback entry from its first word's offer, or from the line read
+  after the last line read into its set that was complete before that
+  offer if that is earlier, until its fourth word is accepted.
+
+Where as many spans overlap as the queue has entries, the queue is full,
+and a line completed while the writeback buffer is full waits for its fill.
+
+Inside view
+~~~~~~~~~~~
+
+``l2_inside_tb`` adds what the ports cannot show, so these checks run in
+``tb/l2/run.sh`` and in CI, not in signoff's runs:
+
+- no SRAM is read and written in one cycle;
+- the response buffer holds from the response toggle's flip until the done
+  toggle returns;
+- nothing issues in the two cycles after a write or a fill;
+- the covers of a read joining an entry and a merged write
+  (``dt7_writes_merge``), a fill in A with a read of its line in T
+  (``dt1_read_joins_fill``), a miss waiting for its own writeback
+  (``dt5_miss_to_writeback``), a fill waiting for a free writeback entry
+  (``dt2_hit_moves_lru`` and ``dt9_fill_waits_writeback``) and a response
+  loaded in either bus phase (``response_both_edges``);
+- every full queue that the ports claim is full in the slice at that edge,
+  and no port cover counts more events than the slice shows.
+
+The ports still see what these faults do. A response buffer that changes
+returns a wrong word, and a fill that issues in a write's W cycle reads the
+write's set, which ``dt10_write_hit_then_fill`` turns into a wrong
+writeback by filling another set over a dirty victim.
+
+Runs
+~~~~
+
+Signoff takes at most twelve runs, so three runs take the directed cases in
+turn, each case after a slice reset and so from an empty cache:
+
+===================  ==========================================================
+Run                  Cases
+===================  ==========================================================
+``directed_models``  ``dt1_read_joins_fill``, both ``dt3_reset_in_burst``
+                     cases, ``dt4_bus_reset_owed``, ``dt5_miss_to_writeback``,
+                     ``dt6_writeback_drains``, ``dt7_writes_merge``,
+                     ``dt8_cut_read_discarded``, ``dt10_write_hit_then_fill``
+                     and ``dt11_full_queue_holds_hit``
+``directed_resets``  ``slice_reset_cut_burst``, ``slice_reset_read_pending``,
+                     ``slice_reset_mid_response``, ``slice_reset_bus_phase``,
+                     ``slice_reset_dirty_lost`` and
+                     ``slice_reset_cut_writeback``
+``directed_port``    ``hit_behind_read_miss``, ``hit_under_write_miss``,
+                     ``response_both_edges``, ``memory_fields``,
+                     ``byte_lanes`` and ``lru_order``
+===================  ==========================================================
+
+The other signoff runs are the random traffic runs, each reset alone and
+the test mode. ``tb/l2/run.sh`` runs these, the three groups and every case
+on its own.
 
 The testbench also runs with ``MISS_QUEUE_DEPTH`` = 2 and
 ``WRITEBACK_DEPTH`` = 1, the models' sizes, to reach both full conditions
 often. Its traffic must then include four lines of one set, because three
-lines never fill the writeback buffer. The directed runs that need a full
-queue (``dt2_hit_moves_lru``, ``dt6_writeback_drains``,
-``dt9_fill_waits_writeback`` and ``dt11_full_queue_holds_hit``) run at
-these depths only.
+lines never fill the writeback buffer. ``dt2_hit_moves_lru`` and
+``dt9_fill_waits_writeback`` fill the writeback buffer and run at these
+depths only.
 
 Two runs must fail, so that the checks are seen to act:
 ``slice_reset_cut_burst`` with a memory that keeps its cut burst, and

@@ -40,6 +40,8 @@ plant() {
     echo "MISSED $name: $(grep -m 1 '^PASS' "$folder/run.log")" > "$folder/verdict"
   elif grep -q "FAIL build" "$folder/run.log"; then
     echo "MISSED $name: the planted copy does not build, see $folder/run.log" > "$folder/verdict"
+  elif ! grep -q "^FAIL \(default\|reduced\) " "$folder/run.log"; then
+    echo "MISSED $name: no run failed, see $folder/run.log" > "$folder/verdict"
   else
     echo "CAUGHT $name: $(grep -m 1 'BENCH ERROR' "$folder"/build/*/run.*.log | sed 's/.*BENCH ERROR/BENCH ERROR/')" > "$folder/verdict"
   fi

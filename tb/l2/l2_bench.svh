@@ -1,16 +1,27 @@
 // L2 slice bench body
 
 // Run control
+// The period comes before any clock edge, so it is read as the bench starts.
+function automatic real plusarg_period();
+  real value = 10.0;
+  void'($value$plusargs("period_ns=%f", value));
+  return value;
+endfunction
+
 string       test_name = "random";
 string       plant = "";
 int          seed = 1;
-real         period_ns = 10.0;
+real         period_ns = plusarg_period();
 int          errors = 0;
 bit          checks_armed = 0;
 bit          port_checks_armed = 0;
 bit          function_checks = 1;
 bit          finishing = 0;
 bit          trace = 0;
+string       current_test = "";
+event        test_starting;
+event        test_ending;
+event        run_ending;
 localparam int ERROR_LIMIT = 8;
 localparam int WATCHDOG_CYCLES = 2000;
 localparam int RUN_LIMIT_CYCLES = 400000;
@@ -18,9 +29,12 @@ localparam int RUN_LIMIT_CYCLES = 400000;
 function automatic void fail(string message);
   $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
   errors++;
+endfunction
+
+// Stop a run that keeps failing
+always @(errors)
   if (errors >= ERROR_LIMIT && !finishing)
     finish_run();
-endfunction
 
 // Ports
 logic        l2_clk = 0;
@@ -131,6 +145,12 @@ int          writes_accepted = 0;
 int          reads_accepted = 0;
 realtime     last_answer_time = 0;
 int          reset_edge_check = 0;
+bit          port_ready = 0;
+int          ready_edges = 0;
+bit          read_fetched = 0;
+bit          cut_read_owed = 0;
+int          cover_fill_answers = 0;
+int          cover_discard = 0;
 
 typedef struct {
   bit          write;
@@ -182,6 +202,11 @@ always @(bus_cb) begin
   if (port_checks_armed && ready && in_reset)
     fail($sformatf("bus_req_ready is 1 at bus edge E%0d after reset", released_edges));
 
+  // Note a ready port that takes nothing, which shows the slice quiet
+  port_ready = ready && !in_reset && !offering;
+  if (port_ready)
+    ready_edges++;
+
   // Take an accepted request
   if (offering && ready && !in_reset && port_checks_armed) begin
     if (read_active && function_checks)
@@ -192,12 +217,20 @@ always @(bus_cb) begin
       reset_edge_check = 0;
     end
     accept_log.push_back('{offer.write, offer.address, $realtime});
+    bound_request(offer.address);
+
+    // A request after a bus reset that cut a read shows its response discarded
+    if (cut_read_owed) begin
+      cover_discard++;
+      cut_read_owed = 0;
+    end
     if (offer.write) begin
       writes_accepted++;
       image_write(offer.address, offer.data, offer.strobe);
     end else begin
       reads_accepted++;
       read_active = 1;
+      read_fetched = 0;
       read_words = 0;
       read_address = offer.address;
       for (int word = 0; word < 4; word++)
@@ -218,6 +251,8 @@ always @(bus_cb) begin
       if (read_words == 4) begin
         read_active = 0;
         last_answer_time = $realtime;
+        if (read_fetched)
+          cover_fill_answers++;
       end
     end
   end
@@ -297,7 +332,159 @@ logic [31:4] writeback_line;
 int          writeback_next = 0;
 int          memory_reads = 0;
 int          memory_writes = 0;
+int          bursts_done = 0;
+logic [31:4] burst_done_line;
 realtime     burst_done_time = 0;
+realtime     burst_done_times [$];
+longint      offer_first_edge = 0;
+
+// Queue occupancy seen from the ports
+// A miss queue entry is allocated before the upstream port accepts the next
+// request and before memory accepts the entry's line read. It stays at least
+// until the edge that takes the line's last word. A writeback entry is pushed
+// by the fill of a line read into its set, so before memory sees its first
+// word and before the line read after that fill is accepted. It stays until
+// its fourth word is accepted. Each entry thus holds over a span of edges that
+// the ports show, and where the spans of DEPTH entries overlap, the queue is
+// full. Only recent requests and line reads are kept, and an entry whose start
+// is no longer among them gives no span.
+typedef struct {
+  longint first;
+  longint last;
+} span_t;
+
+typedef struct {
+  logic [31:4] line;
+  longint      accepted;
+  longint      done;
+} line_read_t;
+
+typedef struct {
+  int          kind;
+  longint      edge_number;
+} claim_t;
+
+localparam int SPAN_WINDOW = 32;
+localparam int CLAIM_FULL_QUEUE = 0;
+localparam int CLAIM_FULL_WRITEBACK = 1;
+localparam int CLAIM_FILL_WAITS = 2;
+
+longint      request_edges [$];
+logic [31:4] request_lines [$];
+line_read_t  line_reads [$];
+span_t       miss_spans [$];
+span_t       writeback_spans [$];
+longint      miss_span_first = -1;
+longint      writeback_span_first = -1;
+claim_t      claims [$];
+int          cover_full_queue = 0;
+int          cover_full_writeback = 0;
+int          cover_fill_waits = 0;
+int          cover_dirty_eviction = 0;
+
+function automatic int spans_at(const ref span_t spans [$], input longint edge_number);
+  int count = 0;
+  foreach (spans[index])
+    if (spans[index].first <= edge_number && edge_number <= spans[index].last)
+      count++;
+  return count;
+endfunction
+
+// Keep a claim for the inside view to confirm
+function automatic void claim(int kind, longint edge_number);
+  if (INSIDE_VIEW)
+    claims.push_back('{kind, edge_number});
+endfunction
+
+function automatic void bound_reset();
+  request_edges.delete();
+  request_lines.delete();
+  line_reads.delete();
+  miss_spans.delete();
+  writeback_spans.delete();
+  miss_span_first = -1;
+  writeback_span_first = -1;
+endfunction
+
+function automatic void bound_request(logic [31:0] address);
+  request_edges.push_back(root_edges);
+  request_lines.push_back(address[31:4]);
+  if (request_edges.size() > 4 * SPAN_WINDOW) begin
+    void'(request_edges.pop_front());
+    void'(request_lines.pop_front());
+  end
+endfunction
+
+// Start the entry's span at its line read or at the request after the last one to its line
+function automatic void bound_line_read(logic [31:4] line);
+  miss_span_first = -1;
+  for (int index = request_lines.size() - 1; index >= 0; index--)
+    if (request_lines[index] == line) begin
+      miss_span_first = root_edges;
+      if (index + 1 < request_edges.size() && request_edges[index + 1] < root_edges)
+        miss_span_first = request_edges[index + 1];
+      break;
+    end
+  line_reads.push_back('{line, root_edges, -1});
+  if (line_reads.size() > SPAN_WINDOW)
+    void'(line_reads.pop_front());
+endfunction
+
+function automatic void bound_line_done();
+  span_t span;
+  if (line_reads.size() > 0)
+    line_reads[line_reads.size() - 1].done = root_edges;
+  if (miss_span_first < 0)
+    return;
+  span = '{miss_span_first, root_edges};
+  miss_span_first = -1;
+  miss_spans.push_back(span);
+  if (miss_spans.size() > SPAN_WINDOW)
+    void'(miss_spans.pop_front());
+  foreach (miss_spans[index])
+    if (miss_spans[index].first >= span.first && spans_at(miss_spans, miss_spans[index].first) >= MISS_QUEUE_DEPTH) begin
+      cover_full_queue++;
+      claim(CLAIM_FULL_QUEUE, miss_spans[index].first);
+    end
+endfunction
+
+// Start the entry's span at its first offer or at the line read after the fill that may have pushed it
+function automatic void bound_writeback_first(logic [31:4] line);
+  writeback_span_first = -1;
+  for (int index = line_reads.size() - 1; index >= 0; index--)
+    if (line_reads[index].done >= 0 && line_reads[index].done < offer_first_edge
+        && line_reads[index].line[11:4] == line[11:4]) begin
+      writeback_span_first = offer_first_edge;
+      if (index + 1 < line_reads.size() && line_reads[index + 1].accepted < offer_first_edge)
+        writeback_span_first = line_reads[index + 1].accepted;
+      break;
+    end
+endfunction
+
+function automatic void bound_writeback_done();
+  span_t span;
+  if (writeback_span_first < 0)
+    return;
+  span = '{writeback_span_first, root_edges - 1};
+  writeback_span_first = -1;
+  writeback_spans.push_back(span);
+  if (writeback_spans.size() > SPAN_WINDOW)
+    void'(writeback_spans.pop_front());
+  foreach (writeback_spans[index])
+    if (writeback_spans[index].first >= span.first
+        && spans_at(writeback_spans, writeback_spans[index].first) >= WRITEBACK_DEPTH) begin
+      cover_full_writeback++;
+      claim(CLAIM_FULL_WRITEBACK, writeback_spans[index].first);
+    end
+
+  // A line whose last word came while the buffer was full waited for its fill
+  foreach (line_reads[index])
+    if (line_reads[index].done >= span.first && line_reads[index].done <= span.last
+        && spans_at(writeback_spans, line_reads[index].done) >= WRITEBACK_DEPTH) begin
+      cover_fill_waits++;
+      claim(CLAIM_FILL_WAITS, line_reads[index].done);
+    end
+endfunction
 
 clocking root_cb @(posedge root_clk);
   default input #1step;
@@ -311,12 +498,16 @@ function automatic void memory_accept(bit write, logic [31:0] address, logic [31
     memory_writes++;
 
     // Writebacks come word 0 to 3 of one line at a time
-    if (address[3:2] == 2'd0 && writeback_next == 0)
+    if (address[3:2] == 2'd0 && writeback_next == 0) begin
       writeback_line = address[31:4];
-    else if (address[31:4] != writeback_line || int'(address[3:2]) != writeback_next)
+      cover_dirty_eviction++;
+      bound_writeback_first(address[31:4]);
+    end else if (address[31:4] != writeback_line || int'(address[3:2]) != writeback_next)
       fail($sformatf("word write %h out of order, expected word %0d of line %h", address, writeback_next,
                      {writeback_line, 4'h0}));
     writeback_next = (int'(address[3:2]) + 1) % 4;
+    if (address[3:2] == 2'd3 && address[31:4] == writeback_line)
+      bound_writeback_done();
 
     // Trace the value to one that the image held, no older than memory's own
     if (data != memory_word(word)) begin
@@ -343,6 +534,9 @@ function automatic void memory_accept(bit write, logic [31:0] address, logic [31
     memory_read_active = 1;
     memory_read_line = address[31:4];
     burst_words_sent = 0;
+    bound_line_read(address[31:4]);
+    if (read_active && address[31:4] == read_address[31:4])
+      read_fetched = 1;
   end
 endfunction
 
@@ -388,7 +582,11 @@ always @(root_cb) begin
     burst_words_sent++;
     if (burst.size() == 0) begin
       memory_read_active = 0;
+      bursts_done++;
+      burst_done_line = memory_read_line;
       burst_done_time = $realtime;
+      burst_done_times.push_back($realtime);
+      bound_line_done();
     end
   end
   if (cut_driven) begin
@@ -397,6 +595,8 @@ always @(root_cb) begin
   end
 
   // Accept a request
+  if (valid && !memory_offer_pending)
+    offer_first_edge = root_edges;
   if (valid && mem_req_ready && root_released >= 3) begin
     memory_accept(write, address, data);
     memory_offer_pending = 0;
@@ -463,46 +663,11 @@ function automatic void memory_reset();
   mem_rsp_valid = 0;
 endfunction
 
-// Watch the slice's own checks
-// No SRAM is read in a cycle in which it is written, and the response
-// buffer holds from the response toggle's flip until the done toggle returns.
-bit          response_held = 0;
-logic [127:0] response_copy;
+// Fail a read that memory does not hold up and that is not answered
 int          watchdog = 0;
-int          cover_full_queue = 0;
-int          cover_full_writeback = 0;
-int          cover_join = 0;
-int          cover_merge = 0;
-int          cover_dirty_eviction = 0;
-int          cover_fill_answers = 0;
-int          cover_fill_waits = 0;
-int          cover_miss_waits = 0;
-int          cover_discard = 0;
-int          cover_fill_meets_read = 0;
-int          cover_load_phase [2] = '{0, 0};
-int          fills = 0;
-int          fills_at_take = -1;
-realtime     first_fill_time = 0;
-longint      last_write_issue = -100;
-longint      fill_issue_gap = 1000;
 
 always @(negedge root_clk) begin
   if (checks_armed && function_checks) begin
-    if (dut.u_arrays.data_read && |dut.u_arrays.data_write)
-      fail("a data SRAM is read and written in one cycle");
-    if (dut.u_arrays.tag_read && |dut.u_arrays.tag_write)
-      fail("a tag SRAM is read and written in one cycle");
-    if (dut.u_port.response_toggle != dut.u_port.done_toggle) begin
-      if (!response_held)
-        response_copy = dut.u_port.response_line;
-      else if (dut.u_port.response_line != response_copy)
-        fail("response buffer changed before the done toggle returned");
-      response_held = 1;
-    end else begin
-      response_held = 0;
-    end
-
-    // Fail a read that memory does not hold up and that is not answered
     if (read_active && !hold_reads && !hold_writes && !hold_responses
         && !(hold_word >= 0 && root_edges < hold_word_release)
         && !(hold_write_word >= 0 && root_edges < hold_write_release))
@@ -513,35 +678,13 @@ always @(negedge root_clk) begin
       fail($sformatf("watchdog: read of %h not answered within %0d root cycles", read_address, WATCHDOG_CYCLES));
       finish_run();
     end
-
-    // Count covers
-    if (dut.u_miss.full) cover_full_queue++;
-    if (!dut.u_writeback.free) cover_full_writeback++;
-    if (dut.u_pipeline.miss && dut.u_miss.match && dut.u_pipeline.t_read) cover_join++;
-    if (dut.u_pipeline.miss && dut.u_miss.match && dut.u_pipeline.t_write) cover_merge++;
-    if (dut.u_pipeline.writeback_push) cover_dirty_eviction++;
-    if (dut.u_pipeline.t_fill && dut.u_pipeline.head_read) cover_fill_answers++;
-    if (dut.u_memory.refill_full && !dut.u_writeback.free) cover_fill_waits++;
-    if (!dut.u_miss.empty && dut.u_writeback.holds_line) cover_miss_waits++;
-    if (dut.u_port.response_discard && dut.u_port.bus_reset_n) cover_discard++;
-    if (dut.u_pipeline.issue_fill && dut.u_pipeline.t_read && dut.u_pipeline.miss
-        && dut.u_pipeline.t_address[31:4] == dut.u_pipeline.head_line)
-      cover_fill_meets_read++;
-    if (dut.u_pipeline.response_load) cover_load_phase[dut.u_pipeline.bus_phase]++;
-
-    // Note the gap from a write's issue to the next fill
-    if (dut.u_pipeline.issue_request && dut.u_pipeline.request_write)
-      last_write_issue = root_edges;
-    if (dut.u_pipeline.issue_fill) begin
-      if (fills == 0)
-        first_fill_time = $realtime;
-      fills++;
-      if (root_edges - last_write_issue < fill_issue_gap)
-        fill_issue_gap = root_edges - last_write_issue;
-    end
-    if (dut.u_pipeline.request_take && fills_at_take < 0)
-      fills_at_take = fills;
   end
+end
+
+// Forget what a slice reset ends
+always @(negedge l2_rst_n) begin
+  cut_read_owed = 0;
+  bound_reset();
 end
 
 // A reset drops the port outputs at once
@@ -576,7 +719,27 @@ always @(posedge root_clk) begin
 end
 
 // Pulse a reset between clock edges
+// One process pulses each reset for every caller, as drain does below.
+event        slice_reset_start;
+event        slice_reset_end;
+int          slice_reset_cycles;
+event        bus_reset_start;
+event        bus_reset_end;
+int          bus_reset_cycles;
+
 task automatic slice_reset(int cycles);
+  slice_reset_cycles = cycles;
+  -> slice_reset_start;
+  @(slice_reset_end);
+endtask
+
+task automatic bus_reset(int bus_cycles_low);
+  bus_reset_cycles = bus_cycles_low;
+  -> bus_reset_start;
+  @(bus_reset_end);
+endtask
+
+always @(slice_reset_start) begin
   #(period_ns * 0.37);
   $display("bench: slice reset asserted at %0.1f ns (reads %0d, writes %0d, read active %b, memory read %b)",
            $realtime, reads_accepted, writes_accepted, read_active, memory_read_active);
@@ -584,37 +747,54 @@ task automatic slice_reset(int cycles);
   requester_reset();
   memory_reset();
   image_reload();
-  #(period_ns * (cycles - 0.24));
+  #(period_ns * (slice_reset_cycles - 0.24));
   l2_rst_n = 1;
   $display("bench: slice reset released at %0.1f ns", $realtime);
-endtask
+  -> slice_reset_end;
+end
 
-task automatic bus_reset(int bus_cycles_low);
+always @(bus_reset_start) begin
   @(negedge bus_clk);
   #(period_ns * 0.37);
   $display("bench: bus reset asserted at %0.1f ns (reads %0d, writes %0d, read active %b)",
            $realtime, reads_accepted, writes_accepted, read_active);
   bus_rst_n = 0;
+  if (read_active)
+    cut_read_owed = 1;
   requester_reset();
-  #(period_ns * 2 * bus_cycles_low);
+  #(period_ns * 2 * bus_reset_cycles);
   bus_rst_n = 1;
   $display("bench: bus reset released at %0.1f ns", $realtime);
-endtask
+  -> bus_reset_end;
+end
 
 // Wait until every request is answered and the slice is quiet
+// A ready port with nothing offered shows that the slice has taken the last
+// request and owes no response. One process waits for every caller, because
+// a task body is copied into the tests at each call and slows their build.
+event        drain_start;
+event        drain_end;
+int          drain_limit;
+
 task automatic drain(int limit = 20000);
+  drain_limit = limit;
+  -> drain_start;
+  @(drain_end);
+endtask
+
+always @(drain_start) begin
   int cycles = 0;
-  while (!requester_idle() || dut.u_port.request_pending || dut.u_port.response_owed) begin
+  while ((!requester_idle() || !port_ready) && cycles <= drain_limit) begin
     @(posedge root_clk);
     cycles++;
-    if (cycles > limit) begin
-      fail($sformatf("requests not drained within %0d root cycles (%0d queued, offering %b, read active %b)",
-                     limit, requests.size(), offering, read_active));
-      return;
-    end
   end
-  repeat (8) @(posedge root_clk);
-endtask
+  if (cycles > drain_limit)
+    fail($sformatf("requests not drained within %0d root cycles (%0d queued, offering %b, read active %b)",
+                   drain_limit, requests.size(), offering, read_active));
+  else
+    repeat (8) @(posedge root_clk);
+  -> drain_end;
+end
 
 // Align to a rising bus clock edge X and hold the next queued request for a while
 // The request is offered after bus edge X + ahead and accepted at the edge after it.
@@ -632,11 +812,9 @@ function automatic void finish_run();
                    read_active));
   $display("bench: test=%s seed=%0d reads=%0d writes=%0d memory reads=%0d memory writes=%0d root cycles=%0d",
            test_name, seed, reads_accepted, writes_accepted, memory_reads, memory_writes, root_edges);
-  $display("bench: covers full_queue=%0d full_writeback=%0d join=%0d merge=%0d dirty_eviction=%0d fill_answers=%0d",
-           cover_full_queue, cover_full_writeback, cover_join, cover_merge, cover_dirty_eviction, cover_fill_answers);
-  $display("bench: covers fill_waits=%0d miss_waits=%0d discard=%0d fill_meets_read=%0d load_phase=%0d/%0d",
-           cover_fill_waits, cover_miss_waits, cover_discard, cover_fill_meets_read, cover_load_phase[0],
-           cover_load_phase[1]);
+  $display("bench: port covers full_queue=%0d full_writeback=%0d fill_waits=%0d dirty_eviction=%0d fill_answers=%0d discard=%0d",
+           cover_full_queue, cover_full_writeback, cover_fill_waits, cover_dirty_eviction, cover_fill_answers,
+           cover_discard);
   $display("bench: errors=%0d", errors);
   if (errors == 0)
     $display("BENCH PASS");

@@ -9,9 +9,11 @@ localparam longint      NEVER = 64'h7fff_ffff_ffff_ffff;
 int          value_count = 0;
 logic [31:4] touched [$];
 
+// Give every write its own value, with every byte varied
+// The odd factor makes the map one to one.
 function automatic logic [31:0] next_value();
   value_count++;
-  return 32'h1111_0000 + 32'(value_count);
+  return 32'(value_count) * 32'h9E37_79B1;
 endfunction
 
 function automatic logic [31:0] line_address(int tag, int set);
@@ -98,7 +100,6 @@ task automatic dt1_read_joins_fill();
     drain();
     hold_word = -1;
   end
-  require("fill in A with a read of its line in T", cover_fill_meets_read);
 endtask
 
 // DT-2 and DT-9: a fill waits for the writeback buffer while a read hit moves lru
@@ -117,12 +118,12 @@ task automatic dt2_setup(int set, int hold_cycles, logic [31:0] values [3]);
   write(line_c, values[1]);
   write(line_b, values[2]);
 
-  // Wait for the refill of B behind the held writeback of D
-  wait (dut.u_memory.refill_full && mem_req_valid && mem_req_write && mem_req_addr == line_d);
+  // Wait for the whole line of B while the writeback of D is held
+  wait (bursts_done > 0 && burst_done_line == line_b[31:4] && mem_req_valid && mem_req_write && mem_req_addr == line_d);
   $display("bench: refill of %h waits behind the writeback of %h", line_b, line_d);
   for (int cycle = 0; cycle < hold_cycles; cycle++) begin
     @(negedge root_clk);
-    if (!dut.u_memory.refill_full || !mem_req_valid || !mem_req_write || mem_req_addr != line_d)
+    if (!mem_req_valid || !mem_req_write || mem_req_addr != line_d)
       fail($sformatf("memory port left the held writeback of %h in cycle %0d of the hold", line_d, cycle));
   end
 endtask
@@ -167,7 +168,6 @@ task automatic dt2_hit_moves_lru(int hold_cycles, bit sweep);
     if (find_memory(1, line_c, log_start) >= 0 && find_memory(1, line_c, log_start) < find_memory(1, line_d | 32'hc, log_start))
       fail("writeback of C started before the writeback of D was complete");
   end
-  require("fill waiting for a free writeback entry", cover_fill_waits);
 endtask
 
 // DT-3: slice reset during a line read burst
@@ -194,6 +194,7 @@ endtask
 // DT-4 and DT-8: a bus reset cuts a read miss
 task automatic bus_reset_read_miss(bit write_first);
   int      reads_before = memory_reads;
+  int      discards_before = cover_discard;
   int      accepts_before;
   realtime accepted;
   hold_responses = 1;
@@ -217,7 +218,7 @@ task automatic bus_reset_read_miss(bit write_first);
     fail($sformatf("request accepted at %0.1f ns, before the cut read's line arrived at %0.1f ns", accepted,
                    burst_done_time));
   auto_reoffer = 1;
-  require("discarded response", cover_discard);
+  require("discarded response", cover_discard - discards_before);
 endtask
 
 // DT-5 and DT-6: a miss to a line in the writeback buffer
@@ -243,7 +244,6 @@ task automatic dt5_miss_to_writeback();
   drain();
   if (find_memory(0, LINE_A, log_start) < find_memory(1, LINE_A | 32'hc, log_start))
     fail("line read of A offered before its writeback was complete");
-  require("miss waiting for its own writeback", cover_miss_waits);
 endtask
 
 task automatic dt6_writeback_drains();
@@ -251,7 +251,9 @@ task automatic dt6_writeback_drains();
   dt5_setup(next_value(), next_value());
   write(LINE_A | 32'h4, next_value());
   write(LINE_D, next_value());
-  wait (dut.u_miss.full);
+
+  // Wait until the slice has taken both misses, which fill the reduced miss queue
+  drain();
   log_start = memory_log.size();
   hold_writes = 0;
   drain();
@@ -278,65 +280,112 @@ task automatic dt7_writes_merge();
   drain();
   if (count_memory(0, LINE_A, log_start) != 1)
     fail($sformatf("%0d line reads of A, expected one", count_memory(0, LINE_A, log_start)));
-  require("merged write", cover_merge);
-  require("read joining an entry", cover_join);
 endtask
 
 // DT-10: a write hit followed by a fill
+// The second sweep fills another set than the write's, over a dirty victim.
+// A fill that reads the arrays in the write's W cycle then reads the write's
+// set, and memory sees the wrong line written back.
 task automatic dt10_write_hit_then_fill();
-  for (int offset = -4; offset <= 4; offset++) begin
-    logic [31:0] line_a = line_address(0, offset + 4);
-    logic [31:0] line_b = line_address(1, offset + 4);
-    int          log_start = memory_log.size();
-    longint      edge_number;
-    $display("bench: fill of %h released %0d root cycles from the cycle after the write of %h", line_b, offset, line_a);
-    read(line_a);
-    drain();
-    hold_word = 3;
-    hold_word_release = NEVER;
-    write(line_b, next_value());
-    wait (memory_read_active && burst_words_sent == 3);
-    offer_not_before = NEVER;
-    write(line_a | 32'h4, next_value());
-    offer_aligned(edge_number, 2);
-    hold_word_release = edge_number + 7 + offset;
-    drain();
-    hold_word = -1;
-    read(line_b);
-    read(line_a);
-    drain();
-    if (count_memory(0, line_b, log_start) != 1)
-      fail($sformatf("read of %h missed after its fill", line_b));
-  end
-  if (fill_issue_gap < 3)
-    fail($sformatf("a fill issued %0d cycles after a write", fill_issue_gap));
+  for (int other_set = 0; other_set < 2; other_set++)
+    for (int offset = -4; offset <= 4; offset++) begin
+      int          set_a = offset + 4 + 16 * other_set;
+      int          set_b = other_set ? set_a + 16 : set_a;
+      logic [31:0] line_a = line_address(0, set_a);
+      logic [31:0] line_b = line_address(1, set_b);
+      logic [31:0] line_victim = line_address(2, set_b);
+      int          log_start = memory_log.size();
+      longint      edge_number;
+      $display("bench: fill of %h released %0d root cycles from the cycle after the write of %h", line_b, offset,
+               line_a);
+
+      // Leave a dirty victim in the fill's set when it is another set
+      if (other_set) begin
+        read(line_victim);
+        read(line_address(3, set_b));
+        write(line_victim | 32'h8, next_value());
+        read(line_address(3, set_b));
+      end
+      read(line_a);
+      drain();
+
+      hold_word = 3;
+      hold_word_release = NEVER;
+      write(line_b, next_value());
+      wait (memory_read_active && burst_words_sent == 3);
+      offer_not_before = NEVER;
+      write(line_a | 32'h4, next_value());
+      offer_aligned(edge_number, 2);
+      hold_word_release = edge_number + 7 + offset;
+      drain();
+      hold_word = -1;
+      read(line_b);
+      read(line_a);
+      if (other_set)
+        read(line_victim);
+      drain();
+      if (count_memory(0, line_b, log_start) != 1)
+        fail($sformatf("read of %h missed after its fill", line_b));
+      if (other_set && count_memory(1, line_victim | 32'h8, log_start) != 1)
+        fail($sformatf("the fill of %h did not write back %h", line_b, line_victim));
+    end
 endtask
 
 // DT-11: a full miss queue holds a hit
+// The misses after B go to line C and then to other sets, so that only B
+// and C share the set of A and D.
 task automatic dt11_full_queue_holds_hit();
   logic [31:0] value = next_value();
+  logic [31:0] misses [$];
+  int          writes_before;
+  int          ready_before;
+  int          reads_before;
+  int          bursts_before;
+  int          cycles = 0;
+  int          full_before = cover_full_queue;
   read(LINE_A);
   read(LINE_D);
   read(LINE_A);
   drain();
+
+  // Fill the miss queue with write misses
+  misses.push_back(LINE_B);
+  for (int entry = 1; entry < MISS_QUEUE_DEPTH; entry++)
+    misses.push_back(line_address(2, entry - 1));
   hold_reads = 1;
-  write(LINE_B, next_value());
-  write(LINE_C, next_value());
-  wait (dut.u_miss.full);
-  fills = 0;
-  fills_at_take = -1;
+  foreach (misses[index])
+    write(misses[index], next_value());
+  drain();
+
+  // The write hit of A is accepted but not taken, so bus_req_ready stays 0
+  writes_before = writes_accepted;
   write(LINE_A, value);
+  wait (writes_accepted > writes_before);
+  ready_before = ready_edges;
   wait_cycles(100);
-  if (!dut.u_port.request_pending || bus_req_ready)
-    fail("the write of A was taken or bus_req_ready rose while the miss queue was full");
+  if (ready_edges != ready_before || bus_req_ready)
+    fail("bus_req_ready rose while the write of A waited behind a full miss queue");
+
+  // Let only the line of B in, and expect the write of A taken after its fill
+  reads_before = memory_reads;
+  bursts_before = bursts_done;
+  hold_reads = 0;
+  wait (memory_reads > reads_before);
+  hold_reads = 1;
+  wait (bursts_done > bursts_before);
+  while (ready_edges == ready_before && cycles < 200) begin
+    @(posedge root_clk);
+    cycles++;
+  end
+  if (ready_edges == ready_before)
+    fail("the write of A was not taken after the fill of B, with the next line read held");
   hold_reads = 0;
   drain();
-  if (fills_at_take != 1)
-    fail($sformatf("the write of A was taken after %0d fills, expected after the fill of B only", fills_at_take));
   read(LINE_A);
-  read(LINE_B);
-  read(LINE_C);
+  foreach (misses[index])
+    read(misses[index]);
   drain();
+  require("full miss queue", cover_full_queue - full_before);
 endtask
 
 // Slice reset one root cycle after memory accepts a line read
@@ -463,24 +512,26 @@ task automatic hit_behind_read_miss();
 endtask
 
 // A read hit under two write misses
+// The hit must be answered before the first missing line is complete, and
+// so before its fill.
 task automatic hit_under_write_miss();
+  int bursts_before;
   memory_latency_min = 40;
   memory_latency_max = 40;
   read(LINE_A);
   drain();
-  fills = 0;
-  first_fill_time = 0;
+  bursts_before = bursts_done;
   write(line_address(1, 1), next_value());
   write(line_address(2, 2), next_value());
   read(LINE_A);
   drain();
-  for (int cycle = 0; fills < 2 && cycle < 1000; cycle++)
+  for (int cycle = 0; bursts_done < bursts_before + 2 && cycle < 1000; cycle++)
     @(posedge root_clk);
-  if (fills < 2)
-    fail("the two write misses were not filled");
-  else if (last_answer_time > first_fill_time)
-    fail($sformatf("read hit answered at %0.1f ns, after the first fill at %0.1f ns", last_answer_time,
-                   first_fill_time));
+  if (bursts_done < bursts_before + 2)
+    fail("the lines of the two write misses were not read");
+  else if (last_answer_time > burst_done_times[bursts_before])
+    fail($sformatf("read hit answered at %0.1f ns, after the first missing line arrived at %0.1f ns",
+                   last_answer_time, burst_done_times[bursts_before]));
 endtask
 
 // Read hits and misses back to back
@@ -491,19 +542,18 @@ task automatic response_both_edges();
   for (int index = 0; index < 300; index++)
     read(line_address(random(3), random(2)));
   drain(200000);
-  require("response loaded in a bus_phase cycle", cover_load_phase[1]);
-  require("response loaded in the other cycle", cover_load_phase[0]);
 endtask
 
 // Line reads and dirty evictions only
 task automatic memory_fields();
+  int evictions_before = cover_dirty_eviction;
   for (int index = 0; index < 40; index++) begin
     logic [31:0] line = line_address(index % 5, 0);
     read(line);
     write(line | (32'(index % 4) << 2), next_value());
   end
   drain(200000);
-  require("dirty eviction", cover_dirty_eviction);
+  require("dirty eviction", cover_dirty_eviction - evictions_before);
 endtask
 
 // Each reset alone with a request held from the first cycle after it
@@ -569,12 +619,80 @@ task automatic test_mode_run();
   read_back();
 endtask
 
+// Write hits of every byte in both ways, and merged write misses
+// Each byte is written with the complement of the image's byte, so that a
+// lost byte always shows.
+task automatic byte_lanes();
+  logic [31:0] ways [2] = '{LINE_A, LINE_B};
+  logic [31:0] merged = line_address(2, 1);
+  int          reads_before;
+  read(LINE_A);
+  read(LINE_B);
+  drain();
+  foreach (ways[way])
+    for (int word = 0; word < 4; word++)
+      for (int lane = 0; lane < 4; lane++) begin
+        write(ways[way] | (32'(word) << 2), ~image_word(ways[way][31:2] | 30'(word)), 4'(1 << lane));
+        read(ways[way]);
+      end
+  drain();
+
+  // Merge the bytes into one entry while its line read is held
+  hold_reads = 1;
+  for (int word = 0; word < 4; word++)
+    for (int lane = 0; lane < 4; lane++)
+      write(merged | (32'(word) << 2), ~image_word(merged[31:2] | 30'(word)), 4'(1 << (3 - lane)));
+  reads_before = reads_accepted;
+  read(merged);
+  wait (reads_accepted > reads_before);
+  wait_cycles(10);
+  hold_reads = 0;
+  drain();
+endtask
+
+// Victims follow lru, after fills and after hits
+// A line that lru keeps must hit afterwards, and the replaced line must miss.
+task automatic lru_order();
+  for (int set = 0; set < 4; set++) begin
+    logic [31:0] line_a = line_address(0, set);
+    logic [31:0] line_b = line_address(1, set);
+    logic [31:0] line_c = line_address(2, set);
+    logic [31:0] kept = set < 2 ? line_b : line_a;
+    logic [31:0] replaced = set < 2 ? line_a : line_b;
+    int          log_start;
+    read(line_a);
+    read(line_b);
+    if (set >= 2)
+      read(line_a);
+    read(line_c);
+    drain();
+    log_start = memory_log.size();
+    read(kept);
+    drain();
+    read(replaced);
+    drain();
+    if (count_memory(0, kept, log_start) != 0 || count_memory(0, replaced, log_start) != 1)
+      fail($sformatf("the line read of %h replaced %h, expected %h", line_c, kept, replaced));
+  end
+endtask
+
 // Settings and sequence of each test
 function automatic void configure(string name);
   memory_ready_percent = 100;
   memory_latency_min = 2;
   memory_latency_max = 6;
   memory_gap_max = 1;
+  spurious_percent = 0;
+  offer_gap_max = 0;
+  offer_not_before = 0;
+  hold_reads = 0;
+  hold_writes = 0;
+  hold_responses = 0;
+  hold_word = -1;
+  hold_write_word = -1;
+  auto_reoffer = 1;
+  send_cut_burst = 0;
+  reset_edge_check = 0;
   case (name)
     "random", "random_slice_reset", "random_bus_reset": begin
       memory_ready_percent = 70;
@@ -640,8 +758,36 @@ task automatic run_test(string name);
     "hit_under_write_miss": hit_under_write_miss();
     "response_both_edges": response_both_edges();
     "memory_fields": memory_fields();
+    "byte_lanes": byte_lanes();
+    "lru_order": lru_order();
     default: fail($sformatf("unknown test %s", name));
   endcase
+endtask
+
+// Tests that a run of a group takes in turn
+function automatic void group_members(string name, ref string members [$]);
+  case (name)
+    "directed_models": members = '{"dt1_read_joins_fill", "dt3_reset_in_burst_sent", "dt3_reset_in_burst_dropped",
+                                   "dt4_bus_reset_owed", "dt5_miss_to_writeback", "dt6_writeback_drains",
+                                   "dt7_writes_merge", "dt8_cut_read_discarded", "dt10_write_hit_then_fill",
+                                   "dt11_full_queue_holds_hit"};
+    "directed_resets": members = '{"slice_reset_cut_burst", "slice_reset_read_pending", "slice_reset_mid_response",
+                                   "slice_reset_bus_phase", "slice_reset_dirty_lost", "slice_reset_cut_writeback"};
+    "directed_port": members = '{"hit_behind_read_miss", "hit_under_write_miss", "response_both_edges",
+                                 "memory_fields", "byte_lanes", "lru_order"};
+    default: members = '{name};
+  endcase
+endfunction
+
+// Run one test between its start and end events, which the inside view follows
+task automatic run_case(string name);
+  configure(name);
+  current_test = name;
+  $display("bench: %s starts at %0.1f ns", name, $realtime);
+  -> test_starting;
+  run_test(name);
+  drain();
+  -> test_ending;
 endtask
 
 // Run limit
@@ -653,6 +799,8 @@ end
 
 // Run sequence
 initial begin
+  string members [$];
+
   void'($value$plusargs("test=%s", test_name));
   void'($value$plusargs("seed=%d", seed));
   void'($value$plusargs("plant=%s", plant));
@@ -661,8 +809,8 @@ initial begin
   if (random_state == 0)
     random_state = 32'h1;
   configure(test_name);
-  $display("bench: test=%s seed=%0d MISS_QUEUE_DEPTH=%0d WRITEBACK_DEPTH=%0d%s", test_name, seed,
-           MISS_QUEUE_DEPTH, WRITEBACK_DEPTH, plant != "" ? {" plant=", plant} : "");
+  $display("bench: test=%s seed=%0d period=%0.3f ns MISS_QUEUE_DEPTH=%0d WRITEBACK_DEPTH=%0d%s", test_name, seed,
+           period_ns, MISS_QUEUE_DEPTH, WRITEBACK_DEPTH, plant != "" ? {" plant=", plant} : "");
 
   // Assert both resets after time zero, then release the bus apart from the slice
   #(period_ns * 0.25);
@@ -677,8 +825,17 @@ initial begin
     bus_rst_n = 1;
     #(period_ns * 2.3);
     l2_rst_n = 1;
-    run_test(test_name);
+
+    // Start each test of a group from a slice reset, so from an empty cache
+    group_members(test_name, members);
+    foreach (members[index]) begin
+      if (index > 0)
+        slice_reset(3);
+      run_case(members[index]);
+    end
   end
   drain();
+  -> run_ending;
+  #(period_ns);
   finish_run();
 end

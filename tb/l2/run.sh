@@ -10,8 +10,9 @@ jobs=${JOBS:-4}
 sram_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Runs as build, expected verdict and arguments
-# The default build has the specified depths, the reduced build the models'
-# sizes. Runs that expect FAIL plant a fault in the bench's memory model.
+# Both builds are of l2_inside_tb, the bench with an inside view. The default
+# build has the specified depths, the reduced build the models' sizes. Runs
+# that expect FAIL plant a fault in the bench's memory model.
 runs=(
   "default PASS +test=random +seed=1"
   "default PASS +test=random +seed=2"
@@ -58,6 +59,13 @@ runs=(
   "reduced PASS +test=response_both_edges +seed=11"
   "default PASS +test=memory_fields"
   "default FAIL +test=memory_fields +plant=read_strobe"
+  "default PASS +test=byte_lanes"
+  "default PASS +test=lru_order"
+  "default PASS +test=dt6_writeback_drains"
+  "default PASS +test=dt11_full_queue_holds_hit"
+  "default PASS +test=directed_models"
+  "default PASS +test=directed_resets"
+  "default PASS +test=directed_port"
 )
 if [ -n "${ONLY:-}" ]; then
   mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$ONLY")
@@ -84,20 +92,41 @@ if ! command -v verilator > /dev/null; then
   exit 1
 fi
 
+# Run at the first clock's period, as signoff does
+period_ns=$(grep -m 1 -o '"period_ns": *[0-9.]*' designs/l2.json | grep -o '[0-9.]*$')
+if [ -z "$period_ns" ]; then
+  echo "no period_ns in designs/l2.json"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
 # Build both configurations side by side
+# GCC's -Og compiles the long coroutine of the tests about a third faster than
+# -O1, and the short runs lose nothing by it.
 build() {
   local name=$1 miss_depth=$2 writeback_depth=$3 folder=$build_dir/$1
   rm -rf "$folder"
   mkdir -p "$folder"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique --top-module l2_tb \
+    -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique --top-module l2_inside_tb \
     -GMISS_QUEUE_DEPTH="$miss_depth" -GWRITEBACK_DEPTH="$writeback_depth" -Itb/l2 \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j "$(( (jobs + 1) / 2 ))" --Mdir "$folder/obj" -o bench \
+    -MAKEFLAGS "OPT_FAST=-Og OPT_GLOBAL=-Og" -j "$(( (jobs + 1) / 2 ))" --Mdir "$folder/obj" -o bench \
     "$rtl_dir"/sim/sg13g2_clock_cells.sv "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$rtl_dir"/l2/*.sv tb/l2/l2_tb.sv > "$folder/build.log" 2>&1
+    "$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$rtl_dir"/l2/*.sv tb/l2/l2_inside_tb.sv > "$folder/build.log" 2>&1
 }
 
 start=$(date +%s)
+
+# Elaborate l2_tb, the port-only bench that signoff runs
+# It includes the same bench and tests as l2_inside_tb, so a default run that
+# passes here passes in l2_tb too, which lacks only the inside checks.
+mkdir -p "$build_dir"
+verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module l2_tb -Itb/l2 "$rtl_dir"/sim/sg13g2_clock_cells.sv \
+  "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$rtl_dir"/l2/*.sv tb/l2/l2_tb.sv > "$build_dir/l2_tb.lint.log" 2>&1 &
+linter=$!
+
 declare -A depths=([default]="8 2" [reduced]="2 1")
 declare -A builders=()
 needed=$(printf '%s\n' "${runs[@]}" | cut -d' ' -f1 | sort -u)
@@ -107,6 +136,14 @@ for name in $needed; do
   build "$name" ${depths[$name]} &
   builders[$name]=$!
 done
+top_failed=0
+if wait "$linter"; then
+  echo "elaborated l2_tb"
+else
+  grep -m 3 "%Error" "$build_dir/l2_tb.lint.log"
+  echo "FAIL l2_tb does not elaborate, see $build_dir/l2_tb.lint.log"
+  top_failed=1
+fi
 for name in $needed; do
   if wait "${builders[$name]}"; then
     echo "built the $name bench after $(( $(date +%s) - start )) s"
@@ -129,7 +166,7 @@ run_one() {
     return
   fi
   # shellcheck disable=SC2086
-  timeout 120 "$folder/obj/bench" $start_args "$@" > "$log" 2>&1
+  timeout 120 "$folder/obj/bench" $start_args "$@" +period_ns="$period_ns" > "$log" 2>&1
   code=$?
   seconds=$(printf "%.1f" "$(echo "$(date +%s.%N) - $started" | bc)")
   verdict=FAIL
@@ -176,4 +213,5 @@ for run in "${runs[@]}"; do
   fi
 done
 echo "l2 bench: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
-[ "$failed" -eq 0 ]
+[ "$top_failed" -eq 0 ] || echo "l2 bench: l2_tb does not elaborate"
+[ "$failed" -eq 0 ] && [ "$top_failed" -eq 0 ]

@@ -103,7 +103,7 @@ stage inputs are the same). Release 1.0 is not reached: two bars of
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s; in a clean clone of commit d0b8df8 every lane passed but the engine case above, in 7,451 s on a machine loaded by the full-size runs |
 | full-size core runs | base, rerun, null and skew rebuilt from a clean checkout at P = 9.4 ns and recorded at commit e696818 (`runs/core`); base, rerun and null equal the figures of commit 24cf2e8 |
 | bars of the tool | `runs/core/compare.md` (commit e696818): 16 met, 2 unmet (slew pins 21 against 20, both steps 4,600 s against 2,400 s on a loaded machine); all 58 failing endpoints' reasons upheld by the confirm script |
-| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (45 of 45 runs, 9 of 9 planted faults, in CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
+| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
 session; the test mode gives the same figures as the func mode:
