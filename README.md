@@ -70,9 +70,9 @@ marked with its lane:
 | Lane | Steps |
 |---|---|
 | flow | `make tree` and `make flow BLOCK=core_small RUN=skew` (schedule step, post-CTS repair, global and detailed routing, trim step, final stage), `signoff run signoff/core_small.toml -D run=skew --only parasitics`, then the judge (`judge/judge.sh core_small skew`) and the confirm script (`confirm/flow.sh core_small skew`) on signoff's netlist and parasitics |
-| unit | engine unit tests, smoke testbench on `core_small`, judge and confirm self-tests, realization tests |
+| unit | engine unit tests, smoke testbench on `core_small`, judge and confirm self-tests, realization tests, the two-corner case, the L2 slice's bench (`tb/l2/run.sh`) and signoff's design and bench checks of the slice |
 | package | package tests |
-| faults | planted-fault table, once the tree is built |
+| faults | planted-fault table, once the tree is built, and the L2 slice's planted faults |
 
 The flow lane gets every core, and the other lanes run at a lower priority.
 A failing or missing step in any lane fails CI, and the run ends with the
