@@ -230,9 +230,11 @@ open has no test or run in the repository yet.
      - medium
      - A resize, move or buffer removal that leaves a macro clock pin driven
        from more than ``legal_move_max`` is refused before it is measured.
-     - the package test ``schedule`` on ``skew_small``, whose SRAM pins lose
-       their moves to leaves 88 to 123 um away, and the full-size tool run
-       (``runs/core/skew``).
+     - the package test ``far_driver`` on ``skew_small``, which found that a
+       resize or removal was checked against its own node's pins only,
+       missing an SRAM pin on the same net (the core's 263 um case), and
+       the full-size tool run of commit 9fc8dd4 (``runs/core/skew``), which
+       still carries that fault.
    * - The global-route stage repaired setup only, so the baseline kept 11
        fast-corner hold misses at the instruction cache's data inputs that
        the global-route parasitics expose.

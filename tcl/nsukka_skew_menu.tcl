@@ -43,6 +43,8 @@ namespace eval nsukka_skew {
   }
 
   # A macro clock pin that the driver would reach over more than legal_move_max
+  # A resize or a removal changes the driver of every load on the node's
+  # net, which may hold the pins of other nodes, so callers pass the loads.
   # The placement estimate runs a straight wire, but a route from beyond a
   # facing macro runs around it. On the core a resized buffer 263 um from an
   # SRAM clock pin slewed 97 ps in the estimate and 175 ps routed.
@@ -123,7 +125,7 @@ namespace eval nsukka_skew {
           set neighbours {}
           if {$position > 0} { lappend neighbours [lindex $buffers [expr {$position - 1}]] }
           if {$position >= 0 && $position < [llength $buffers] - 1} { lappend neighbours [lindex $buffers [expr {$position + 1}]] }
-          set far [far_macro_pin $driver $pins]
+          set far [far_macro_pin $driver [dict get $nets $net loads]]
           foreach other $neighbours {
             lappend candidates [dict create node $id edit resize command [list resize $driver $other] \
               fanout $loads area [expr {[cell_area $other] - [cell_area [dict get $cell master]]}] region $region \
@@ -143,7 +145,7 @@ namespace eval nsukka_skew {
               lappend candidates [dict create node $id edit remove command [list remove $chain] \
                 fanout $merged area $area region [nets_below $in_net] \
                 leaf_net $in_net loads [expr {[dict get $counts $net] - 1}] \
-                far [far_macro_pin [dict get $nets $in_net driver] $pins]]
+                far [far_macro_pin [dict get $nets $in_net driver] [dict get $nets $net loads]]]
             }
             if {[llength $chain] >= 3 || [llength [dict get $nets $in_net loads]] != 1} break
             set next [dict get $nets $in_net driver]
