@@ -15,7 +15,11 @@ set agreement 0.005
 # Rank the clock nets by the reference registers below them
 set engine_dir [file join $work engine]
 set engine [stub_engine $engine_dir disturb {}]
-set setup_file [write_setup [file join $work setup.tcl] $case_setup [list engine $engine]]
+
+# Let the SRAM pins move to leaves up to 300 um away
+# The forced move lands 88 to 123 um from its SRAM clock pin, which the
+# default legal_move_max refuses; the far_driver package test covers that.
+set setup_file [write_setup [file join $work setup.tcl] $case_setup [list engine $engine legal_move_max 300.0]]
 load_hook_session $setup_file $database
 lassign [clock_walk] nets_before sinks_before
 

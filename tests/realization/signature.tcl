@@ -16,8 +16,13 @@ file copy [file join $scratch sig_block [expr {$variant eq "only" ? "sig_block.o
 # moves must then be offered.
 set promoted {bus_data_0__sg13g2_dfrbpq_1_Q neg_data_0__sg13g2_dfrbpq_1_Q aux_out_0__sg13g2_dfrbpq_1_Q}
 set engine [stub_engine [file join $work engine] signature [dict create promote $promoted]]
+
+# Hold the menu to slew_max itself
+# The moves onto the spare main-tree net slew 0.1496 ns in the estimate,
+# inside slew_max but past the default routing margin, which the slew_margin
+# package test covers.
 set setup_file [write_setup [file join $work setup.tcl] [file join $case setup.tcl] \
-  [list engine $engine move_candidates 16]]
+  [list engine $engine move_candidates 16 slew_margin 0.0]]
 
 progress "signature $variant: sig_block, stand-in engine that promotes $promoted and takes every move offered"
 load_hook_session $setup_file $database
