@@ -88,21 +88,23 @@ The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 `core-null`, or all four with `make core-release`); each rebuilds its run
 from committed files and records it under `runs/`. `runs/core/README.md`
-gives each run's figures and what limited them. The release run was made
-from a clean checkout of commit e696818 on a replaced machine (tree, base,
-rerun, null and skew with `make skew-engine`, `make tree` and the four
-`make core-<run>` targets; base and rerun began at commit 9ba2795, whose
-stage inputs are the same). Release 1.0 is not reached: two bars of
-`runs/core/compare.md` are unmet.
+gives each run's figures and what limited them. Base, rerun and null were
+rebuilt from a clean checkout of commit e696818 on a replaced machine; the
+skew run was made again in a clean clone of commit 9fc8dd4 from the same
+tree. Release 1.0 is not reached: four bars of `runs/core/compare.md` are
+unmet in that run (one fast-corner hold miss, two withheld reasons, and
+2,747 s for both steps against 2,400 s), and the skew run of commit
+19564c3 met the hold and reason bars but missed the slew and capacitance
+pins (22 and 64 against 20 and 63).
 
 | Part | State |
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; in a clean clone of commit d0b8df8 under load: package 187 of 187, realization 108 of 108, judge 4 of 4, confirm tests passed, engine 98 of 99 (`engine.port_unused_no_effect` compared phase times; fixed in commit cc46fba, 99 of 99 after it) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; CI passed in a clean clone of commit ce87ae4 in 650 s; in a clean clone of commit d0b8df8 every lane passed but the engine case above, in 7,451 s on a machine loaded by the full-size runs |
-| full-size core runs | base, rerun, null and skew rebuilt from a clean checkout at P = 9.4 ns and recorded at commit e696818 (`runs/core`); base, rerun and null equal the figures of commit 24cf2e8 |
-| bars of the tool | `runs/core/compare.md` (commit e696818): 16 met, 2 unmet (slew pins 21 against 20, both steps 4,600 s against 2,400 s on a loaded machine); all 58 failing endpoints' reasons upheld by the confirm script |
+| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 93e1f78 in 1,457 s beside a full-size record (package 243 of 243, realization 108 of 108, engine 99 of 99) |
+| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,195 s of the 1,457 s CI run of commit 93e1f78 (650 s in all at commit ce87ae4 on an idle machine) |
+| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit 9fc8dd4 (`runs/core`), the skew run of commit 19564c3 in `runs/core/skew_19564c3` |
+| bars of the tool | `runs/core/compare.md` (skew at commit 9fc8dd4): 14 met, 4 unmet (fast-corner hold, 1 endpoint in each mode at −0.013 ns; reasons, 72 upheld and 2 withheld; both steps 2,747 s against 2,400 s) |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -113,12 +115,12 @@ session; the test mode gives the same figures as the func mode:
 | base | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | rerun | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
-| skew | −0.540 | −5.09 | 29 | +0.035 / +0.003 | 0 / 0 |
+| skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
+| skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the release run the schedule step took 3,289 s at a mean machine load of
-24 on 15 processors (1,225 s at a load of 18.7 in the run of commit
-24cf2e8) and the trim step 1,310 s, 776 s of it in its one ECO route and
-the rest in the solve of the trimmed block (`runs/core/skew/figures.tsv`).
+In the skew run of commit 9fc8dd4 the schedule step took 1,869 s at a
+mean load of 3.6 on 15 processors and the trim step 878 s at 5.0
+(`runs/core/skew/figures.tsv`).
 
 ## Known issues
 
@@ -152,19 +154,39 @@ Each entry is a missed target, a failing test or a part not yet built.
   help (the five rounds went 33, 11, 8, 7 and 5 nets). A diode needs a site
   beside the pin, which is the floorplan cause of the electrical misses
   below, and the floorplan stays frozen.
-- Both tool steps took 4,600 s on the full core in the release run against
-  2,400 s: the schedule step 3,289 s (export 1,017 s, menu 1,125 s, engine
-  539 s) and the trim step 1,310 s, on a machine that ran four core runs,
-  an L2 slice flow and CI at once (mean load 24 on 15 processors). The
-  same schedule step took 1,225 s at a load of 18.7 (commit 24cf2e8), and
-  the null run's took 1,052 s here against 260 s there, so the load
-  dominates; no run on an unloaded machine was made. The trim step now
-  routes one copy, since the core's setup gives the keep rule's band
-  (`trim_band`, measured by the ECO routes without edits at commit
-  24cf2e8; the null run measured the same band again).
-- The tool run has 21 slew pins over their limits against the baseline's
-  20, and 7 register clock pins slew at up to 154 ps at the typical corner
-  against 150 ps, so signoff's clock check fails on the tool run only.
+- Both tool steps take more than 2,400 s on the full core. Three attempts
+  missed: faster rounding and promotion at once (commit 24cf2e8, 1,225 s
+  and 1,231 s at a load of 18.7, the best figure at 2,456 s), one ECO
+  route in the trim step on the setup's band (commit e696818, 4,600 s at a
+  load of 24) and nine timing sessions (commit 9fc8dd4, 1,869 s and 878 s
+  at a load of 3.6 to 5, 2,747 s; 2,624 s at commit 19564c3 with three).
+  What limits it: every round exports, measures its menu and solves
+  afresh, each timing session loads the whole block before its first batch
+  (export 314 s and menu 496 s over three rounds), the engine spends
+  381 s writing reasons and 124 s in the promotion's look-ahead, the edits
+  take 228 s, and the trim step's ECO route 507 s.
+- The fast-corner hold and reason bars and the slew and capacitance bars
+  were each met in one of the last two skew runs and missed in the other.
+  At commit 9fc8dd4 one hold endpoint fails at −0.013 ns
+  (`u_icache.u_array.g_way1.u_way1_tag/A_WEN`) and the confirm script
+  withholds `u_icache.u_array.u_way0_tag/A_ADDR[7]`, which one option
+  would fix; at commit 19564c3 the tool run had 22 slew and 64
+  capacitance pins against 20 and 63. The electrical pins are near-limit
+  SRAM nets (five 460 um data nets into the way-1 tag SRAM slew 0.29 to
+  0.67 ns against 0.595 ns between runs, and 11 to 12 SRAM outputs differ
+  between runs), and the null run, which routes exactly as the baseline
+  does, gives them no band. A repair margin for these nets in both flows
+  (the flow's `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline
+  and was not tried.
+- At commit 9fc8dd4 the far-driver refusal checked a resize against the
+  first node's pins only, so a stock buffer that drives two SRAM clock
+  pins was resized and the far pin slewed past 150 ps at the typical
+  corner again (signoff's clock check does not count macro pins). Commit
+  859326a checks every load of the net, covered by the package test
+  `far_driver`, and has not been run at full size. The refusal cost the
+  schedule step its moves at all ten SRAM clock pins and its resizes at
+  the branch target buffer's SRAMs, so that run's TNS (−7.09 ns) is worse
+  than that of commit 19564c3 (−1.66 ns).
 - signoff's electrical check fails on every run at SRAM pins (63 to 65
   capacitance pins, `A_DOUT` driving up to 217 fF against 64 fF, and
   `A_BM` and `A_DIN` inputs slewing up to 1.15 ns against 0.595 ns). The
@@ -190,6 +212,22 @@ Each entry is a missed target, a failing test or a part not yet built.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum; the null run withholds 16 endpoints that a
   single option would fix.
+- The engine drops menu options past a fixed 0.150 ns of typical clock
+  slew (`engine/src/model.h`), whatever the setup's `slew_max` says. The
+  package's own filter lies below it by default, but a `slew_max` above
+  0.150 ns is not honoured. The package test of the realization check's
+  slew margin provokes its case with a stand-in engine that crowds one
+  net, because no edit on `skew_small` realizes between the two limits by
+  itself.
+- The L2 slice's checks that need its internal signals (no SRAM read and
+  written in one cycle, the response buffer's hold, the idle-cycle rule
+  and the ordering covers) run only in the bench top `l2_inside_tb`,
+  which CI runs, not in the top that signoff runs. The reduced depths and
+  two directed tests that need an inside cover run only there too. Test
+  mode checks clocks and resets only. Three mutants survive (the refill
+  gate's test enable stuck at 0, an extra data SRAM read on writes, and a
+  write flag without reset whose only effect is a write to an invalidated
+  line), and signoff's gate-level simulation was not run on the slice.
 - The L2 slice synthesizes to 19,462 cells, against the specification's
   estimate (about 12,600 synthesized, 21,800 placed), and routes to 28,717
   standard cells, against the requirement's figure of about 22,000; it was

@@ -1,5 +1,67 @@
 # Core runs
 
+## Far-driver refusal and nine timing sessions (commit 9fc8dd4)
+
+The skew run was made once more in a clean clone of commit 9fc8dd4, from
+the release run's tree (`make core-skew PREPARED=1 NUM_CORES=12`), with the
+menu refusing edits that leave a macro clock pin driven from beyond
+`legal_move_max` and up to nine timing sessions. Base, rerun and null are
+those of commit e696818, whose stage inputs for those runs are unchanged.
+The record is `skew/`, and `compare.md` compares it with them:
+
+| Figure | skew, e696818 | skew, 19564c3 | skew, 9fc8dd4 | base |
+|---|---|---|---|---|
+| setup WNS, slow (ns) | −0.540 | −0.601 | −0.776 | −1.436 |
+| setup TNS, slow (ns) | −5.09 | −1.658 | −7.093 | −144.8 |
+| failing setup endpoints | 29 | 9 | 36 | 207 |
+| hold failures, fast | 0 | 0 | 1 (−0.013 ns) | 0 |
+| signoff clock check | fail (7 pins) | pass | pass | pass |
+| slew / capacitance pins | 21 / 62 | 22 / 64 | 18 / 63 | 20 / 63 |
+| antenna nets | 7 | 1 | 3 | 5 |
+| reasons upheld (confirm script) | 58 of 58 | 18 of 18 | 72 of 72, 2 withheld | |
+| schedule step, trim step (s) | 3,289, 1,310 | 1,723, 901 | 1,869, 878 | |
+| mean load on 15 processors | 24 | 5.3, 5.8 | 3.6, 5.0 | |
+
+`compare.md` gives 14 bars met and 4 unmet. The slew and capacitance pins
+now meet their bars (18 and 63 against 20 and 63). The unmet ones are
+the fast-corner hold miss and the reasons, because the confirm script
+withheld two endpoints, and the run time:
+
+```
+  hold/func/fast_1p32V_m40C: -0.012697 ns (at least 0), u_icache.state[3]$_DFF_PN0_/Q to u_icache.u_array.g_way1.u_way1_tag/A_WEN; 1 of 2872 endpoints miss
+  withheld func u_icache.u_array.u_way0_tag/A_ADDR[7] shortfall: O713 at S10 would take T11235 from -0.0909 to 0.0008, and the step applied no such edit
+```
+
+The menu refused 55 candidates of each of the first three menus for their
+distance (59 in round 3): 39 moves of the ten SRAM clock pins onto other
+leaves, 12 removals and 4 resizes, among them every resize and removal at
+the branch target buffer's two SRAM clock pins, whose stock drivers lie
+221 to 362 um away. The first solve therefore
+left TNS at −268.9 ns instead of −144.8 ns, the step took three full
+rounds with a promotion of eleven registers, and the routed block entered
+the trim step at −0.819 ns and −21.7 ns (−0.701 ns and −6.76 ns at
+commit 19564c3). The trim step was kept by fixable hold (two to none) and
+left one hold miss at the way-1 tag SRAM's write enable that no option
+fixes at the fast corner.
+
+The run also showed a fault of the new rule. A buffer that drives several
+nodes is offered to the first of them, and the distance was checked
+against that node's pins only, so the stock buffer that drives the
+instruction cache's way-1 tag SRAM clock pin from nearby and its way-0
+data SRAM clock pin from 263 um was resized again (`r1 S8: O1978 resize`),
+and that pin slewed past 150 ps at the typical corner once more (the trim
+log's one pin). Commit 859326a checks every load of the net. It was found
+by the package test `far_driver` and has not been run at full size.
+
+With nine sessions the export took 314 s and the menu 496 s over three
+rounds (463 s and 562 s with three sessions at commit 19564c3), because
+every session loads the whole block before its first batch. The engine
+took 624 s, 381 s of it in writing reasons and 124 s in the promotion's
+look-ahead, and the edits took 228 s. The trim step took 878 s, 507 s of
+it in its ECO route.
+
+![Placement of the routed skew run of commit 9fc8dd4 (6_final.odb), fill cells hidden](placement_skew_final.png)
+
 ## Clock slew margin (commit 19564c3)
 
 The skew run of commit e696818 failed signoff's clock check on seven

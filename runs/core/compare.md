@@ -7,30 +7,30 @@
 | base | e6968187e9d6 | FAIL |
 | rerun | e6968187e9d6 | FAIL |
 | null | e6968187e9d6 | FAIL |
-| skew | e6968187e9d6 | FAIL |
+| skew | 9fc8dd4b5ab6 | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
-| setup TNS, func, slow (ns) | -144.837 | -144.837 | -144.837 | -5.090 | 0.000 | at least -86.902 | met |
-| setup TNS, test, slow (ns) | -144.837 | -144.837 | -144.837 | -5.090 | 0.000 | at least -86.902 | met |
-| setup WNS, func, slow (ns) | -1.436 | -1.436 | -1.436 | -0.540 | 0.000 | at least -1.436 | met |
-| setup WNS, func, fast (ns) | 5.240 | 5.240 | 5.240 | 5.567 | 0.000 | at least 5.240 | met |
-| setup WNS, test, slow (ns) | -1.436 | -1.436 | -1.436 | -0.540 | 0.000 | at least -1.436 | met |
-| setup WNS, test, fast (ns) | 5.240 | 5.240 | 5.240 | 5.567 | 0.000 | at least 5.240 | met |
-| hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
-| hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
-| slew violations (pins) | 20 | 20 | 20 | 21 | 0 | at most 20 | unmet |
-| capacitance violations (pins) | 63 | 63 | 63 | 62 | 0 | at most 63 | met |
+| setup TNS, func, slow (ns) | -144.837 | -144.837 | -144.837 | -7.093 | 0.000 | at least -86.902 | met |
+| setup TNS, test, slow (ns) | -144.837 | -144.837 | -144.837 | -7.093 | 0.000 | at least -86.902 | met |
+| setup WNS, func, slow (ns) | -1.436 | -1.436 | -1.436 | -0.776 | 0.000 | at least -1.436 | met |
+| setup WNS, func, fast (ns) | 5.240 | 5.240 | 5.240 | 5.569 | 0.000 | at least 5.240 | met |
+| setup WNS, test, slow (ns) | -1.436 | -1.436 | -1.436 | -0.776 | 0.000 | at least -1.436 | met |
+| setup WNS, test, fast (ns) | 5.240 | 5.240 | 5.240 | 5.569 | 0.000 | at least 5.240 | met |
+| hold violations, func, fast | 0 | 0 | 0 | 1 | 0 | none unlisted | unmet |
+| hold violations, test, fast | 0 | 0 | 0 | 1 | 0 | none unlisted | unmet |
+| slew violations (pins) | 20 | 20 | 20 | 18 | 0 | at most 20 | met |
+| capacitance violations (pins) | 63 | 63 | 63 | 63 | 0 | at most 63 | met |
 | fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
-| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377117.597 | 0.000 | at most 387891 | met |
-| placed cells | 29213 | 29213 | 29213 | 29405 | 0 |  |  |
+| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 374760.691 | 0.000 | at most 387891 | met |
+| placed cells | 29213 | 29213 | 29213 | 29202 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
-| failing endpoints with an upheld reason | - | - | - | 58 of 58, 0 without one | - | all | met |
-| tool run time, both steps (s) | - | - | 2801.200 | 4599.700 | - | at most 2400 at full size | unmet |
+| failing endpoints with an upheld reason | - | - | - | 72 of 72, 0 without one | - | all | unmet |
+| tool run time, both steps (s) | - | - | 2801.200 | 2747.200 | - | at most 2400 at full size | unmet |
 
-16 bars met, 2 unmet, 0 unchecked.
+14 bars met, 4 unmet, 0 unchecked.
