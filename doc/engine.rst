@@ -6,10 +6,23 @@ formats) and writes a schedule. It knows no design by name.
 
 .. code-block:: text
 
-   skew_engine --graph graph.tsv --menu menu.tsv --out schedule.tsv [--solver lp|flow] [--log FILE] [--no-edits]
+   skew_engine --graph graph.tsv --menu menu.tsv --out schedule.tsv [--solver lp|flow] [--log FILE]
+               [--threads N] [--no-edits]
 
 ``--solver flow`` needs every derate factor and every node ratio equal to 1,
 and the engine rejects it otherwise.
+
+``--threads`` (1 to 256, default 1) sets how many threads explain the failing
+pins, in the reasons and in the promotion look-ahead. The failing pins are
+split in their graph order into chunks of a thirty-second of their number,
+from 4 to 16 pins, and each chunk gets reasoners of its own. A reasoner's
+linear programs start from the basis that its last pin left, and a degenerate
+program can then settle on another proof of the same value, so a pin's proof
+may depend on the pins explained before it in its chunk. The chunks do not
+depend on the thread count, so the schedule is the same for any ``N`` apart
+from its ``seconds`` lines. The first program of a reasoner takes several
+seconds on the core, which sets the lower limit of 4. The Tcl package passes
+the setup's ``jobs``.
 
 With ``--no-edits`` the engine solves for its targets as usual but chooses no
 option, so every node stays at zero shift and the reasons describe the block

@@ -33,8 +33,9 @@ add_executable(skew_engine
   src/promote.cpp
   src/schedule.cpp
 )
+find_package(Threads REQUIRED)
 target_include_directories(skew_engine PRIVATE ${LEMON_INCLUDE_DIR})
-target_link_libraries(skew_engine PRIVATE ${LEMON_LIBRARY})
+target_link_libraries(skew_engine PRIVATE ${LEMON_LIBRARY} Threads::Threads)
 if(GLPK_LIBRARY)
   target_link_libraries(skew_engine PRIVATE ${GLPK_LIBRARY})
 endif()

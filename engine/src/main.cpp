@@ -12,7 +12,8 @@
 namespace {
 
 const char* kUsage =
-    "usage: skew_engine --graph GRAPH --menu MENU --out SCHEDULE [--solver lp|flow] [--log FILE] [--no-edits]\n";
+    "usage: skew_engine --graph GRAPH --menu MENU --out SCHEDULE [--solver lp|flow] [--log FILE] [--threads N]\n"
+    "                   [--no-edits]\n";
 
 int reject(const std::vector<std::string>& messages) {
   for (const std::string& message : messages) std::cerr << "skew_engine: " << message << '\n';
@@ -28,7 +29,7 @@ int main(int argc, char** argv) {
   auto seconds = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(); };
 
   // Read the command line
-  std::map<std::string, std::string> options{{"--solver", "lp"}};
+  std::map<std::string, std::string> options{{"--solver", "lp"}, {"--threads", "1"}};
   bool noEdits = false;
   for (int i = 1; i < argc; ++i) {
     const std::string flag = argv[i];
@@ -40,7 +41,8 @@ int main(int argc, char** argv) {
       noEdits = true;
       continue;
     }
-    if (flag != "--graph" && flag != "--menu" && flag != "--out" && flag != "--solver" && flag != "--log")
+    if (flag != "--graph" && flag != "--menu" && flag != "--out" && flag != "--solver" && flag != "--log" &&
+        flag != "--threads")
       return reject({"unknown option '" + flag + "'\n" + kUsage});
     if (i + 1 >= argc) return reject({"option " + flag + " needs a value"});
     options[flag] = argv[++i];
@@ -49,6 +51,11 @@ int main(int argc, char** argv) {
     if (!options.count(required)) return reject({std::string("missing option ") + required + "\n" + kUsage});
   const std::string solver = options["--solver"];
   if (solver != "lp" && solver != "flow") return reject({"--solver must be lp or flow, found '" + solver + "'"});
+  const std::string threadText = options["--threads"];
+  int threads = 0;
+  if (threadText.empty() || threadText.size() > 4 || threadText.find_first_not_of("0123456789") != std::string::npos ||
+      (threads = std::stoi(threadText)) < 1 || threads > 256)
+    return reject({"--threads must be a whole number from 1 to 256, found '" + threadText + "'"});
 
   Log log;
   if (options.count("--log") && !log.open(options["--log"]))
@@ -115,11 +122,11 @@ int main(int argc, char** argv) {
     endPhase("total slack");
     Rounding rounding = noEdits ? withoutEdits(problem, total.x, log) : quantize(problem, total.x, log);
     endPhase("rounding");
-    Reasons reasons = deriveReasons(problem, rounding, total.x, log);
+    Reasons reasons = deriveReasons(problem, rounding, total.x, log, threads);
     endPhase("reasons");
     if (!reasons.promote.empty()) {
       const std::size_t asked = reasons.promote.size();
-      reasons.promote = lookAheadPromotions(problem, rounding, total.x, reasons, log);
+      reasons.promote = lookAheadPromotions(problem, rounding, total.x, reasons, log, threads);
       log.progress("promotion: " + std::to_string(asked) + " registers asked for, " +
                    std::to_string(reasons.promote.size() - asked) + " more found by look-ahead");
     }

@@ -92,7 +92,8 @@ void keepPins(Problem& problem, const std::set<std::string>& keys) {
 }  // namespace
 
 std::vector<std::string> lookAheadPromotions(const Problem& problem, const Rounding& rounding,
-                                             const std::vector<double>& target, const Reasons& reasons, Log& log) {
+                                             const std::vector<double>& target, const Reasons& reasons, Log& log,
+                                             int threads) {
   std::vector<std::string> points = reasons.promote;
   std::set<std::string> seen(points.begin(), points.end());
   std::set<std::string> waiting = waitingPins(problem, reasons);
@@ -113,7 +114,7 @@ std::vector<std::string> lookAheadPromotions(const Problem& problem, const Round
     shifted.resize(split.nodes.size(), 0.0);
     std::vector<std::string> fresh;
     try {
-      const Reasons more = deriveReasons(split, extended, shifted, quiet);
+      const Reasons more = deriveReasons(split, extended, shifted, quiet, threads);
       for (const std::string& point : more.promote)
         if (seen.insert(point).second) fresh.push_back(point);
       waiting = waitingPins(split, more);

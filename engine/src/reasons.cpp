@@ -3,14 +3,18 @@
 #include <lemon/lp.h>
 
 #include <algorithm>
+#include <atomic>
 #include <cmath>
+#include <exception>
 #include <functional>
 #include <limits>
 #include <map>
 #include <memory>
+#include <mutex>
 #include <queue>
 #include <set>
 #include <sstream>
+#include <thread>
 
 #include "log.h"
 #include "steps.h"
@@ -20,6 +24,12 @@ namespace skew {
 namespace {
 
 constexpr double kFailing = 1e-6;
+// Failing pins that one set of reasoners explains in turn: a thirty-second
+// of them, from 4 to 16. A reasoner's first linear program takes seconds on
+// a full-size block, and later ones start from its basis.
+std::size_t chunkPins(std::size_t failing) {
+  return std::min<std::size_t>(16, std::max<std::size_t>(4, (failing + 31) / 32));
+}
 constexpr double kMultiplier = 1e-9;
 constexpr double kBoundSlack = 1e-9;
 constexpr double kInfinity = std::numeric_limits<double>::infinity();
@@ -1188,24 +1198,66 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
 }  // namespace
 
 Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
-                      Log& log) {
+                      Log& log, int threads) {
   Reasons result;
-  Reasoner strict(problem, rounding, target, log, true);
-  Reasoner reasoner(problem, rounding, target, log, false);
-  Realization realization(problem, rounding);
   const ShiftState targetShifts = targetState(problem, target);
 
-  // Explain every failing pin and check
+  // Gather every failing pin and check
+  std::vector<int> failingPins;
+  for (std::size_t p = 0; p < problem.pins.size(); ++p) {
+    bool fails = false;
+    for (int i : problem.pins[p].terms) fails = fails || rounding.after[i] < -kFailing;
+    if (fails) failingPins.push_back(static_cast<int>(p));
+  }
+
+  // Explain them in chunks of consecutive pins. Each chunk has reasoners of
+  // its own, since a reasoner's linear programs start from the basis that
+  // its last pin left, and a degenerate program can then settle on another
+  // proof of the same value. The chunks are the same for any thread count,
+  // so the reasons do not depend on it.
+  std::vector<Candidate> explained(failingPins.size());
+  const std::size_t chunkSize = chunkPins(failingPins.size());
+  const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
+  std::atomic<std::size_t> next{0};
+  std::exception_ptr error;
+  std::mutex errorMutex;
+  auto work = [&] {
+    for (;;) {
+      const std::size_t chunk = next.fetch_add(1);
+      if (chunk >= chunks) return;
+      try {
+        Reasoner strict(problem, rounding, target, log, true);
+        Reasoner reasoner(problem, rounding, target, log, false);
+        Realization realization(problem, rounding);
+        const std::size_t end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
+        for (std::size_t j = chunk * chunkSize; j < end; ++j)
+          explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, realization, failingPins[j]);
+      } catch (...) {
+        // Keep the first error and stop handing out chunks
+        std::lock_guard<std::mutex> lock(errorMutex);
+        if (!error) error = std::current_exception();
+        next.store(chunks);
+        return;
+      }
+    }
+  };
+  const std::size_t workers = std::min<std::size_t>(std::max(1, threads), std::max<std::size_t>(1, chunks));
+  if (workers <= 1) {
+    work();
+  } else {
+    std::vector<std::thread> pool;
+    for (std::size_t t = 0; t < workers; ++t) pool.emplace_back(work);
+    for (std::thread& thread : pool) thread.join();
+  }
+  if (error) std::rethrow_exception(error);
+
   std::map<std::string, std::vector<Candidate>> byPin;
   std::vector<std::string> order;
-  for (std::size_t p = 0; p < problem.pins.size(); ++p) {
-    const Pin& pin = problem.pins[p];
-    bool fails = false;
-    for (int i : pin.terms) fails = fails || rounding.after[i] < -kFailing;
-    if (!fails) continue;
+  for (std::size_t j = 0; j < failingPins.size(); ++j) {
+    const Pin& pin = problem.pins[failingPins[j]];
     const std::string key = pin.mode + '\t' + pin.pin;
     if (!byPin.count(key)) order.push_back(key);
-    byPin[key].push_back(explainPin(problem, rounding, targetShifts, strict, reasoner, realization, static_cast<int>(p)));
+    byPin[key].push_back(std::move(explained[j]));
   }
 
   // Keep one reason per pin and mode, since the reason record names no

@@ -87,13 +87,16 @@ struct Reasons {
   std::vector<Certificate> certificates;
   std::vector<std::string> promote;
 };
+// Threads explain the failing pins side by side; the reasons do not depend
+// on their number.
 Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
-                      Log& log);
+                      Log& log, int threads = 1);
 
 // Promotions that a re-solve would ask for next: the registers that proofs
 // pass once the promoted ones have left R, found by splitting them out in turn
 std::vector<std::string> lookAheadPromotions(const Problem& problem, const Rounding& rounding,
-                                             const std::vector<double>& target, const Reasons& reasons, Log& log);
+                                             const std::vector<double>& target, const Reasons& reasons, Log& log,
+                                             int threads = 1);
 
 // Schedule file
 struct Summary {

@@ -105,6 +105,9 @@ int expectRejected(const Session& session, const std::string& name, const Mutati
         check.expect(!run.run.timedOut && !run.run.signaled, "engine ended by itself");
         check.expect(run.run.exitCode == 1, "exit code 1 for a rejected input", std::to_string(run.run.exitCode));
         check.expect(!run.run.standardError.empty(), "message on standard error");
+        if (!mutation.extra.empty())
+            check.expect(run.run.standardError.find(mutation.extra.front()) != std::string::npos,
+                         "message names " + mutation.extra.front());
         check.expect(!run.scheduleWritten, "no schedule written");
     }
     return check.finish();
@@ -256,6 +259,17 @@ int main(int argc, char** argv) {
           ""}},
         {"reject_missing_graph_file", {[](Lines&, Lines&) {}, {}, "/nonexistent/graph.tsv"}},
         {"reject_unknown_solver", {[](Lines&, Lines&) {}, {"--solver", "simplex"}, ""}},
+
+        // Thread counts outside 1 to 256, or not a whole number
+        {"reject_threads_zero", {[](Lines&, Lines&) {}, {"--threads", "0"}, ""}},
+        {"reject_threads_negative", {[](Lines&, Lines&) {}, {"--threads", "-1"}, ""}},
+        {"reject_threads_over_limit", {[](Lines&, Lines&) {}, {"--threads", "257"}, ""}},
+        {"reject_threads_wrapped", {[](Lines&, Lines&) {}, {"--threads", "4294967297"}, ""}},
+        {"reject_threads_word", {[](Lines&, Lines&) {}, {"--threads", "x"}, ""}},
+        {"reject_threads_empty", {[](Lines&, Lines&) {}, {"--threads", ""}, ""}},
+        {"reject_threads_fraction", {[](Lines&, Lines&) {}, {"--threads", "2.5"}, ""}},
+        {"reject_threads_trailing", {[](Lines&, Lines&) {}, {"--threads", "2x"}, ""}},
+        {"reject_threads_missing_value", {[](Lines&, Lines&) {}, {"--threads"}, ""}},
 
         // Hard terms infeasible at zero shift: x_m >= LO = 0.10 and x_m <= x_n + 0.01 <= HI_n = 0.02
         {"reject_hard_negative_cycle",
