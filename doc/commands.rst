@@ -191,7 +191,7 @@ Key                           Meaning                                           
 ``dont_touch``                glob patterns of clock nets that are never edited           none
 ``engine``                    path of ``skew_engine``                                     ``build/engine/skew_engine`` in the checkout
 ``openroad``                  the ``openroad`` executable for timing sessions             the running one
-``jobs``                      timing sessions run at once, and router threads             3
+``jobs``                      timing sessions run at once, engine and router threads      3
 ``delay_cells``               delay cells that edits may add                              ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
 ``buffer_cells``              buffers that edits may add or resize to, smallest first     ``sg13g2_buf_1`` to ``sg13g2_buf_16``
 ``clock_gate_cells``          integrated clock gate masters (pins CLK and GCLK)           ``sg13g2_slgcp_1 sg13g2_lgcp_1``
@@ -585,7 +585,9 @@ Part                      Wall-clock time of
 ========================  ================================================================
 ``export``                writing the step's databases and timing them, one process for
                           each mode and corner, in every round, and reading the first
-                          mode's clock period (schedule step)
+                          mode's clock period (schedule step). The paths of new group
+                          nodes are timed in up to ``jobs / 4`` shares of at least ten
+                          nodes for each mode and corner.
 ``walk``                  walking the clock tree
 ``extract``               extracting the input at both RC corners when the setup names no
                           SPEF (trim step)

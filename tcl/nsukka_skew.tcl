@@ -205,6 +205,7 @@ namespace eval nsukka_skew {
   # to date. After replace_cell or an odb connect, an active estimator rejects
   # insert_buffer and remove_buffers (EST-0104) until it runs again.
   proc finish_edits {} {
+    variable estimate_stale
     set lines {}
     if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
       global_connect
@@ -212,6 +213,7 @@ namespace eval nsukka_skew {
     }
     if {[est::have_estimated_parasitics]} {
       estimate_parasitics -placement
+      set estimate_stale 0
     }
     lappend lines [estimate_line]
     return $lines
@@ -225,7 +227,8 @@ namespace eval nsukka_skew {
   proc run_engine {graph menu schedule engine_log args} {
     variable setup
     file delete -force $schedule
-    set code [catch {exec [dict get $setup engine] --graph $graph --menu $menu --out $schedule --log $engine_log {*}$args 2>@1} message options]
+    set code [catch {exec [dict get $setup engine] --graph $graph --menu $menu --out $schedule --log $engine_log \
+      --threads [dict get $setup jobs] {*}$args 2>@1} message options]
     if {$code} {
       set status [lindex [dict get $options -errorcode] 2]
       if {$status eq "1"} {

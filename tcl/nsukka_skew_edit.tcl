@@ -332,12 +332,20 @@ namespace eval nsukka_skew {
   }
 
   # Run edit text in the live session
+  # After replace_cell or an odb connect an active estimator rejects
+  # remove_buffers (EST-0104), so the estimate is brought up to date just
+  # before a removal, once for every run of edits, rather than after each
+  # edit. A full estimate of the core takes over a second.
+  variable estimate_stale 1
   proc apply_text {text command} {
+    variable estimate_stale
+    if {[lindex $command 0] eq "remove" && $estimate_stale && [est::have_estimated_parasitics]} {
+      estimate_parasitics -placement
+      set estimate_stale 0
+    }
+    set estimate_stale 1
     if {[catch {uplevel #0 $text} message]} {
       return -code error $message
-    }
-    if {[lindex $command 0] in {resize remove} && [est::have_estimated_parasitics]} {
-      estimate_parasitics -placement
     }
   }
 

@@ -174,13 +174,21 @@ namespace eval nsukka_skew {
     }
     if {[llength $fresh] == 0} { return $paths }
 
+    # Split the nodes into shares of at least ten, one share for every four
+    # jobs. Each node's paths are searched on their own, and the shares are
+    # read back in node order, so the records do not depend on the count.
+    set shares [expr {max(1, min([dict get $setup jobs] / 4, [llength $fresh] / 10))}]
+    set size [expr {([llength $fresh] + $shares - 1) / $shares}]
     set jobs {}
     foreach mode [dict keys [dict get $setup modes]] {
       foreach {corner checks} {slow max fast min} {
-        set name $tag.$mode.$corner
-        lappend jobs [dict create name $name mode $mode corner $corner request [session_request $name $odb $mode $corner \
-          nodes [nodes_request $fresh] checks $checks parasitics [dict get $parasitics $corner] \
-          endpoints 0]]
+        for {set first 0} {$first < [llength $fresh]} {incr first $size} {
+          set name $tag.$mode.$corner
+          if {$shares > 1} { append name .[expr {$first / $size + 1}] }
+          lappend jobs [dict create name $name mode $mode corner $corner request [session_request $name $odb $mode $corner \
+            nodes [nodes_request [lrange $fresh $first [expr {$first + $size - 1}]]] checks $checks \
+            parasitics [dict get $parasitics $corner] endpoints 0]]
+        }
       }
     }
     run_sessions $jobs

@@ -19,12 +19,12 @@ dict set setup corners typical [dict create liberty [concat \
   $lib/sg13g2_stdcell_typ_1p20V_25C.lib [lmap macro $macros { string cat $sram/$macro _typ_1p20V_25C.lib }]]]
 
 # Timing sessions
-# Run as many sessions at once as the flow gives the run cores, up to nine.
+# Run as many sessions at once as the flow gives the run cores, up to twelve.
 # Each export needs four (two modes at two corners), and the menu splits its
 # trial batches into at most one share for every three jobs, each share timed
 # at three corners.
 if {[info exists ::env(NUM_CORES)]} {
-  dict set setup jobs [expr {min(9, $::env(NUM_CORES))}]
+  dict set setup jobs [expr {min(12, $::env(NUM_CORES))}]
 }
 
 # Keep rule band

@@ -10,7 +10,7 @@
 # NSUKKA_SKEW_STUB_REJECT makes it reject its input.
 
 proc usage {} {
-  puts stderr "usage: stub_engine.tcl --graph FILE --menu FILE --out FILE ?--log FILE? ?--no-edits?"
+  puts stderr "usage: stub_engine.tcl --graph FILE --menu FILE --out FILE ?--log FILE? ?--threads N? ?--no-edits?"
   exit 1
 }
 
@@ -22,7 +22,7 @@ while {[llength $arguments] > 0} {
     set option_value(--no-edits) 1
     continue
   }
-  if {$key ni {--graph --menu --out --log --solver} || [llength $arguments] == 0} usage
+  if {$key ni {--graph --menu --out --log --solver --threads} || [llength $arguments] == 0} usage
   set arguments [lassign $arguments option_value($key)]
 }
 foreach key {--graph --menu --out} {
