@@ -24,9 +24,13 @@ struct RatioCycle {
   double ratio = 0.0;
   std::vector<int> edges;
   int iterations = 0;
+  bool converged = false;
+  int refinements = 0;
 };
 
-// Minimum cost-to-time ratio cycle by Howard's policy iteration
+// Minimum cost-to-time ratio cycle by Howard's policy iteration, confirmed
+// by Bellman-Ford at the ratio found. Converged is false when the policy
+// budget ran out and Bellman-Ford finished the search.
 RatioCycle howardMinRatio(const RatioGraph& graph);
 
 // Same minimum by Lawler's bisection, starting from a feasible beta

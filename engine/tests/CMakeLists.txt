@@ -53,7 +53,7 @@ set(WORKED_CASES
   mixed_corner_single_ratio mixed_corner_ratio_range
   rounding_keeps_pin_sum rounding_guard_band
   promote_through_r promote_look_ahead trim_hold_fix no_edits_reasons derated_loop_no_conflict
-  unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule
+  unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule three_unit_loops_lp three_unit_loops_flow
   cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
   menu_limits disturb_accounting disturb_reference disturb_reference_pins disturb_reference_inside
   leaf_fanout_shared leaf_fanout_room leaf_fanout_full

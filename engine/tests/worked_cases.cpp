@@ -412,6 +412,93 @@ int reasonsAfterSchedule(const Session& session) {
     return check.finish();
 }
 
+// Reason kind of every pin printed with negative slack after, keyed by pin
+std::map<std::string, std::string> failingKinds(const Outcome& outcome) {
+    std::map<std::string, std::string> kinds;
+    for (const auto& pin : outcome.schedule->pins) {
+        if (pin.slackAfter.value >= 0.0) continue;
+        const ReasonRecord* reason = reasonOf(outcome, pin.pin, pin.mode);
+        kinds[pin.pin] = reason ? reason->kind : "none";
+    }
+    return kinds;
+}
+
+std::string kindList(const std::map<std::string, std::string>& kinds) {
+    std::string text;
+    for (const auto& [pin, kind] : kinds) text += (text.empty() ? "" : ", ") + pin + " " + kind;
+    return text.empty() ? "none" : text;
+}
+
+// The reasons_after_schedule loop and two copies of the unit loop in one graph. Each part must keep
+// the figures and reasons that it gets alone, and the worst slack is the SRAM loop's.
+int threeUnitLoops(const Session& session, const std::string& solver) {
+    const std::string name = "three_unit_loops_" + solver;
+    Check check(name);
+    const std::vector<std::string> solverArguments = {"--solver", solver};
+
+    // Run the unit loop alone for the reasons each copy must match
+    check.section("unit loop alone");
+    Inputs loop = twoNodeLoopInputs(false);
+    Outcome alone = runCase(session, name + "_alone", loop.graph, loop.menu, check, solverArguments);
+    std::map<std::string, std::string> aloneKinds;
+    if (alone.ok) {
+        aloneKinds = failingKinds(alone);
+        check.expect(!aloneKinds.empty(), "the loop alone leaves a failing pin");
+        check.note("loop alone: " + kindList(aloneKinds));
+    }
+
+    // Run the merged graph
+    check.section("merged graph");
+    Inputs in = threeUnitLoopsInputs();
+    check.expect(in.graph.nodes.size() == 6 && in.graph.terms.size() == 9, "5 nodes besides R and 9 terms",
+                 std::to_string(in.graph.nodes.size() - 1) + " nodes, " + std::to_string(in.graph.terms.size()) +
+                     " terms");
+    Outcome outcome = runCase(session, name, in.graph, in.menu, check, solverArguments);
+    if (!outcome.ok) return check.finish();
+    check.near(summaryNumber(*outcome.schedule, "beta", check), -0.15, 1e-4, "beta is the SRAM loop's optimum");
+
+    // Check the SRAM part against reasons_after_schedule
+    check.near(targetOf(outcome, "m"), 0.40, 1e-3, "SRAM target");
+    check.expect(choiceOf(outcome, "m") == "o_400", "SRAM rounded to 0.40 ns", choiceOf(outcome, "m"));
+    for (const auto& [pin, sum] : std::vector<std::pair<std::string, double>>{{"ptr_reg/D", -0.30},
+                                                                           {"ptr_reg/SCD", -0.10}}) {
+        check.near(printedOf(outcome, pin, "setup"), sum, 1e-4, pin + " after");
+        if (provenBy(outcome, pin, "cycle", check))
+            check.near(normalizedSum(outcome, in.graph, *reasonOf(outcome, pin)), sum, 1e-4, pin + " certificate sum");
+    }
+
+    // Check each copy against the loop alone
+    std::map<std::string, std::string> kinds = failingKinds(outcome);
+    for (const std::string tag : {"loop1", "loop2"}) {
+        const std::string prefix = tag + "_";
+        check.near(targetOf(outcome, "A_" + tag) - targetOf(outcome, "B_" + tag), 0.0, 2e-4, tag + " equal targets");
+        check.expect(choiceOf(outcome, "A_" + tag) == "none" && choiceOf(outcome, "B_" + tag) == "none",
+                     tag + " has no edit chosen");
+
+        std::map<std::string, std::string> copyKinds;
+        for (const auto& [pin, kind] : kinds)
+            if (pin.rfind(prefix, 0) == 0) copyKinds[pin.substr(prefix.size())] = kind;
+        check.expect(!copyKinds.empty() && copyKinds == aloneKinds,
+                     tag + " fails at the pins of the loop alone, with the same reason kinds",
+                     kindList(copyKinds) + " against " + kindList(aloneKinds));
+
+        const std::string pin = prefix + "b_reg/D";
+        const CertificateRecord* certificate = provenBy(outcome, pin, "cycle", check);
+        if (!certificate) continue;
+        check.near(normalizedSum(outcome, in.graph, *reasonOf(outcome, pin)), -0.02, 1e-4, pin + " certificate sum");
+        check.expect(memberOf(outcome, certificate->id, "t_ba_" + tag) != nullptr, "certificate holds " + tag + " B->A");
+        const std::string suffix = "_" + tag;
+        std::string strangers;
+        for (const auto& member : outcome.schedule->members) {
+            const std::string& id = member.termId;
+            bool own = id.size() > suffix.size() && id.compare(id.size() - suffix.size(), suffix.size(), suffix) == 0;
+            if (member.certificateId == certificate->id && !own) strangers += (strangers.empty() ? "" : ",") + id;
+        }
+        check.expect(strangers.empty(), "certificate of " + pin + " stays inside " + tag, strangers);
+    }
+    return check.finish();
+}
+
 int capLatency(const Session& session) {
     Check check("cap_latency");
     Inputs in = capLatencyInputs();
@@ -907,6 +994,8 @@ int main(int argc, char** argv) {
         {"unit_loop_certificate_lp", [&] { return unitLoopCertificate(session, "lp"); }},
         {"unit_loop_certificate_flow", [&] { return unitLoopCertificate(session, "flow"); }},
         {"reasons_after_schedule", [&] { return reasonsAfterSchedule(session); }},
+        {"three_unit_loops_lp", [&] { return threeUnitLoops(session, "lp"); }},
+        {"three_unit_loops_flow", [&] { return threeUnitLoops(session, "flow"); }},
         {"cap_latency", [&] { return capLatency(session); }},
         {"cap_spread", [&] { return capSpread(session); }},
         {"dont_touch", [&] { return dontTouch(session); }},

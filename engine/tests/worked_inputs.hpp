@@ -1,7 +1,11 @@
 // Worked case inputs
 #pragma once
 
+#include <algorithm>
+#include <set>
+#include <stdexcept>
 #include <string>
+#include <vector>
 
 #include "harness/session.hpp"
 
@@ -548,6 +552,89 @@ inline Inputs leafFanoutInputs(int free) {
     addLeafOption(in.menu, "o_g2_move", "g2", "move", 0.20, "clk_leaf_a", 3);
     addLeafOption(in.menu, "o_g2_delay", "g2", "add_delay", 0.10, "clk_leaf_g2", -1);
     return in;
+}
+
+// Rename every node, term, point, port, leaf and option of a case, keeping R, so copies stay apart
+inline Inputs renamedCopy(const Inputs& in, const std::string& tag) {
+    Inputs out = in;
+    auto node = [&](const std::string& id) { return id == "R" ? id : id + "_" + tag; };
+    auto point = [&](const std::string& name) { return name == "*" ? name : tag + "_" + name; };
+    for (auto& record : out.graph.nodes) {
+        record.id = node(record.id);
+        if (record.id != "R") record.name = point(record.name);
+    }
+    for (auto& term : out.graph.terms) {
+        term.id = term.id + "_" + tag;
+        term.pin = point(term.pin);
+        term.launchNode = node(term.launchNode);
+        term.captureNode = node(term.captureNode);
+        term.launchPoint = point(term.launchPoint);
+        term.capturePoint = point(term.capturePoint);
+    }
+    for (auto& port : out.graph.ports) port = point(port);
+    for (auto& leaf : out.graph.leaves) leaf.net = point(leaf.net);
+    for (auto& option : out.menu.options) {
+        option.id = option.id + "_" + tag;
+        option.node = node(option.node);
+        option.command = option.edit + " " + option.node + " " + option.id;
+        if (option.leafNet != "-") option.leafNet = point(option.leafNet);
+    }
+    for (auto& disturb : out.menu.disturbs) {
+        disturb.optionId = disturb.optionId + "_" + tag;
+        disturb.node = node(disturb.node);
+    }
+    return out;
+}
+
+// Merge cases into one graph and menu with the R and parameters of the first. The parts must agree
+// on every parameter but wns, and no node, term or option ID may repeat.
+inline Inputs mergedInputs(const std::vector<Inputs>& parts) {
+    Inputs out;
+    if (parts.empty()) return out;
+    out.graph = parts.front().graph;
+    out.graph.nodes = {parts.front().graph.nodes.front()};
+    out.graph.terms.clear();
+    out.graph.ports.clear();
+    out.graph.leaves.clear();
+
+    std::set<std::string> nodes, terms, options;
+    auto claim = [](std::set<std::string>& used, const std::string& id, const char* what) {
+        if (!used.insert(id).second) throw std::runtime_error(std::string("merged inputs repeat ") + what + " " + id);
+    };
+    for (const auto& part : parts) {
+        for (const auto& [name, value] : part.graph.params)
+            if (name != "wns" && part.graph.paramText(name) != parts.front().graph.paramText(name))
+                throw std::runtime_error("merged inputs differ in parameter " + name);
+        for (const auto& record : part.graph.nodes) {
+            if (record.id == "R") continue;
+            claim(nodes, record.id, "node");
+            out.graph.nodes.push_back(record);
+        }
+        for (const auto& term : part.graph.terms) {
+            claim(terms, term.id, "term");
+            out.graph.terms.push_back(term);
+        }
+        for (const auto& option : part.menu.options) {
+            claim(options, option.id, "option");
+            out.menu.options.push_back(option);
+        }
+        out.graph.ports.insert(out.graph.ports.end(), part.graph.ports.begin(), part.graph.ports.end());
+        out.graph.leaves.insert(out.graph.leaves.end(), part.graph.leaves.begin(), part.graph.leaves.end());
+        out.menu.disturbs.insert(out.menu.disturbs.end(), part.menu.disturbs.begin(), part.menu.disturbs.end());
+        out.graph.version = std::max(out.graph.version, part.graph.version);
+        out.menu.version = std::max(out.menu.version, part.menu.version);
+    }
+    setBlockWns(out.graph);
+    return out;
+}
+
+// The reasons_after_schedule SRAM loop through R beside two copies of the unit two-node loop, tagged
+// loop1 and loop2 (5 nodes, 9 terms). The loops never reach R, so each part keeps its own optimum, and
+// beta is the SRAM part's -0.15 at x_m = 0.25, where the address and b1 both sit at -0.15.
+// The two copies tie at exactly equal ratio, which Howard's distance step must settle.
+inline Inputs threeUnitLoopsInputs() {
+    return mergedInputs({reasonsAfterScheduleInputs(), renamedCopy(twoNodeLoopInputs(false), "loop1"),
+                         renamedCopy(twoNodeLoopInputs(false), "loop2")});
 }
 
 }  // namespace skewtest
