@@ -20,9 +20,9 @@ linear programs start from the basis that its last pin left, and a degenerate
 program can then settle on another proof of the same value, so a pin's proof
 may depend on the pins explained before it in its chunk. The chunks do not
 depend on the thread count, so the schedule is the same for any ``N`` apart
-from its ``seconds`` lines. The first program of a reasoner takes several
-seconds on the core, which sets the lower limit of 4. The Tcl package passes
-the setup's ``jobs``.
+from its ``seconds`` lines. On the core the first pin of a chunk takes about
+6 s and the later ones reuse its reasoners' proofs and bases, which sets the
+lower limit of 4. The Tcl package passes the setup's ``jobs``.
 
 With ``--no-edits`` the engine solves for its targets as usual but chooses no
 option, so every node stays at zero shift and the reasons describe the block

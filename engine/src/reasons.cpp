@@ -25,8 +25,8 @@ namespace {
 
 constexpr double kFailing = 1e-6;
 // Failing pins that one set of reasoners explains in turn: a thirty-second
-// of them, from 4 to 16. A reasoner's first linear program takes seconds on
-// a full-size block, and later ones start from its basis.
+// of them, from 4 to 16. A chunk's first pin takes seconds on a full-size
+// block, and the later ones reuse its proofs and bases.
 std::size_t chunkPins(std::size_t failing) {
   return std::min<std::size_t>(16, std::max<std::size_t>(4, (failing + 31) / 32));
 }
