@@ -322,8 +322,10 @@ WorstSlack worstSlack(const Problem& problem, Log& log) {
       int tests = 0;
       const double lawler = lawlerMinRatio(graph, feasible - 1e-6, 1e-9, tests);
       log.line("worst slack level " + std::to_string(result.levels.size() + 1) + ": Howard beta " +
-               fixed(cycle.ratio, 9) + " after " + std::to_string(cycle.iterations) + " iterations, Lawler beta " +
-               fixed(lawler, 9) + " after " + std::to_string(tests) + " tests");
+               fixed(cycle.ratio, 9) + " after " + std::to_string(cycle.iterations) + " iterations" +
+               (cycle.converged ? "" : " (policy budget spent)") +
+               (cycle.refinements > 0 ? ", " + std::to_string(cycle.refinements) + " Bellman-Ford steps" : "") +
+               ", Lawler beta " + fixed(lawler, 9) + " after " + std::to_string(tests) + " tests");
       if (std::fabs(cycle.ratio - lawler) > 1e-6)
         throw InternalError("worst slack: Howard beta " + fixed(cycle.ratio, 9) + " and Lawler beta " +
                             fixed(lawler, 9) + " disagree");
