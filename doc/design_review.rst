@@ -233,8 +233,10 @@ open has no test or run in the repository yet.
      - the package test ``far_driver`` on ``skew_small``, which found that a
        resize or removal was checked against its own node's pins only,
        missing an SRAM pin on the same net (the core's 263 um case), and
-       the full-size tool run of commit 9fc8dd4 (``runs/core/skew``), which
-       still carries that fault.
+       the full-size tool run of commit 9fc8dd4 (``runs/core/skew_9fc8dd4``),
+       which still carries that fault, and that of commit f61dfbd
+       (``runs/core/skew``), where no SRAM clock pin slewed past 150 ps but
+       the refusals cost three SRAM nodes their edits.
    * - The global-route stage repaired setup only, so the baseline kept 11
        fast-corner hold misses at the instruction cache's data inputs that
        the global-route parasitics expose.

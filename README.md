@@ -90,21 +90,22 @@ make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 from committed files and records it under `runs/`. `runs/core/README.md`
 gives each run's figures and what limited them. Base, rerun and null were
 rebuilt from a clean checkout of commit e696818 on a replaced machine; the
-skew run was made again in a clean clone of commit 9fc8dd4 from the same
-tree. Release 1.0 is not reached: four bars of `runs/core/compare.md` are
-unmet in that run (one fast-corner hold miss, two withheld reasons, and
-2,747 s for both steps against 2,400 s), and the skew run of commit
-19564c3 met the hold and reason bars but missed the slew and capacitance
-pins (22 and 64 against 20 and 63).
+skew run was made again in a clean clone of commit f61dfbd from the same
+tree. Release 1.0 is not reached: five bars of `runs/core/compare.md` are
+unmet in that run (one fast-corner hold miss in each mode, two withheld
+reasons, 66 capacitance pins against 63 and one deck DRC violation), while
+both steps took 2,342 s and met the run-time bar for the first time. Each of
+these bars was met in one of the earlier skew runs (commit 19564c3: hold,
+reasons and DRC; commit 9fc8dd4: capacitance), but no run has met them all.
 
 | Part | State |
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 93e1f78 in 1,457 s beside a full-size record (package 243 of 243, realization 108 of 108, engine 99 of 99) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,195 s of the 1,457 s CI run of commit 93e1f78 (650 s in all at commit ce87ae4 on an idle machine) |
-| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit 9fc8dd4 (`runs/core`), the skew run of commit 19564c3 in `runs/core/skew_19564c3` |
-| bars of the tool | `runs/core/compare.md` (skew at commit 9fc8dd4): 14 met, 4 unmet (fast-corner hold, 1 endpoint in each mode at −0.013 ns; reasons, 72 upheld and 2 withheld; both steps 2,747 s against 2,400 s) |
+| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 3e9a7af in 1,703 s beside a full-size route (package 265 of 265, realization 108 of 108, engine 119 of 119) |
+| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,392 s of the 1,703 s CI run of commit 3e9a7af (650 s in all at commit ce87ae4 on an idle machine) |
+| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit f61dfbd (`runs/core`), the skew runs of commits 9fc8dd4 and 19564c3 in `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
+| bars of the tool | `runs/core/compare.md` (skew at commit f61dfbd): 13 met, 5 unmet (fast-corner hold, 1 endpoint in each mode at −0.026 ns; reasons, 128 upheld and 2 withheld; 66 capacitance pins against 63; 1 deck DRC violation); both steps 2,342 s against 2,400 s, met |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -115,12 +116,13 @@ session; the test mode gives the same figures as the func mode:
 | base | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | rerun | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
+| skew (f61dfbd) | −1.138 | −17.97 | 64 | +0.023 / −0.026 | 0 / 1 |
 | skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
 | skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the skew run of commit 9fc8dd4 the schedule step took 1,869 s at a
-mean load of 3.6 on 15 processors and the trim step 878 s at 5.0
-(`runs/core/skew/figures.tsv`).
+In the skew run of commit f61dfbd the schedule step took 1,338 s at a
+mean load of 5.1 on 15 processors and the trim step 1,004 s at 5.2
+(`runs/core/skew/figures.tsv`), 2,342 s in all.
 
 ## Known issues
 
@@ -154,40 +156,58 @@ Each entry is a missed target, a failing test or a part not yet built.
   help (the five rounds went 33, 11, 8, 7 and 5 nets). A diode needs a site
   beside the pin, which is the floorplan cause of the electrical misses
   below, and the floorplan stays frozen.
-- Both tool steps take more than 2,400 s on the full core. Three attempts
-  missed: faster rounding and promotion at once (commit 24cf2e8, 1,225 s
-  and 1,231 s at a load of 18.7, the best figure at 2,456 s), one ECO
-  route in the trim step on the setup's band (commit e696818, 4,600 s at a
-  load of 24) and nine timing sessions (commit 9fc8dd4, 1,869 s and 878 s
-  at a load of 3.6 to 5, 2,747 s; 2,624 s at commit 19564c3 with three).
-  What limits it: every round exports, measures its menu and solves
-  afresh, each timing session loads the whole block before its first batch
-  (export 314 s and menu 496 s over three rounds), the engine spends
-  381 s writing reasons and 124 s in the promotion's look-ahead, the edits
-  take 228 s, and the trim step's ECO route 507 s.
-- The fast-corner hold and reason bars and the slew and capacitance bars
-  were each met in one of the last two skew runs and missed in the other.
-  At commit 9fc8dd4 one hold endpoint fails at −0.013 ns
-  (`u_icache.u_array.g_way1.u_way1_tag/A_WEN`) and the confirm script
-  withholds `u_icache.u_array.u_way0_tag/A_ADDR[7]`, which one option
-  would fix; at commit 19564c3 the tool run had 22 slew and 64
-  capacitance pins against 20 and 63. The electrical pins are near-limit
-  SRAM nets (five 460 um data nets into the way-1 tag SRAM slew 0.29 to
-  0.67 ns against 0.595 ns between runs, and 11 to 12 SRAM outputs differ
-  between runs), and the null run, which routes exactly as the baseline
-  does, gives them no band. A repair margin for these nets in both flows
-  (the flow's `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline
-  and was not tried.
-- At commit 9fc8dd4 the far-driver refusal checked a resize against the
-  first node's pins only, so a stock buffer that drives two SRAM clock
-  pins was resized and the far pin slewed past 150 ps at the typical
-  corner again (signoff's clock check does not count macro pins). Commit
-  859326a checks every load of the net, covered by the package test
-  `far_driver`, and has not been run at full size. The refusal cost the
-  schedule step its moves at all ten SRAM clock pins and its resizes at
-  the branch target buffer's SRAMs, so that run's TNS (−7.09 ns) is worse
-  than that of commit 19564c3 (−1.66 ns).
-- signoff's electrical check fails on every run at SRAM pins (63 to 65
+  The skew run of commit f61dfbd fails it on three nets, two of them at
+  the same kind of tied inputs and one the stock delay net
+  `delaynet_50_core_clk` at the way-0 instruction data SRAM's clock pin
+  (Metal3 ratio 505).
+- Both tool steps met 2,400 s on the full core once, at commit f61dfbd
+  (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and 5.2),
+  after three attempts that missed (commit 24cf2e8, 2,456 s; commit
+  e696818, 4,600 s at a load of 24; commit 9fc8dd4, 2,747 s). The margin
+  is 58 s and the figure moves with the machine's load. What limits it now:
+  the trim step's ECO route (531 s), which routes every net again in a
+  fresh session, the menu (459 s over three rounds, twelve sessions
+  hardly faster than nine), and the promotion's look-ahead (226 s in the
+  run, 110 s for the same input on a quieter machine), whose eleven steps
+  each wait for the slowest chunk of pins. A pin that awaits promotion
+  costs about 6 s, almost all in re-solving certificate programs that hold
+  one column for each of the graph's 79,000 terms after a hold node's
+  ratio changes. A start basis handed to every chunk did not shorten the
+  steps and was not kept; a restricted program with column generation was
+  not tried.
+- No skew run has met every bar at once. At commit f61dfbd one hold
+  endpoint fails at −0.026 ns in each mode
+  (`u_pipeline.execute_operand_b[0]$_DFF_PN0_/D`, which the trim step
+  counted as fixable and did not fix), the confirm script withholds
+  `u_pipeline.execute_operand_b[12]$_DFF_PN0_/D`, which an option at K18
+  would fix after the trim step's single ECO route, and 66 capacitance
+  pins fail against 63; at commit 9fc8dd4 a hold miss of −0.013 ns and two
+  withheld reasons; at commit 19564c3 22 slew and 64 capacitance pins
+  against 20 and 63. The electrical pins are near-limit SRAM nets (five
+  460 um data nets into the way-1 tag SRAM slew 0.29 to 0.67 ns against
+  0.595 ns between runs, and 11 to 12 SRAM outputs differ between runs),
+  and the null run, which routes exactly as the baseline does, gives them
+  no band. A repair margin for these nets in both flows (the flow's
+  `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline and was not
+  tried.
+- The deck DRC check found one Metal2 spacing violation (rule M2.b,
+  0.21 um corner to corner at 1031.04, 441.59) in the skew run of commit
+  f61dfbd, where the router's own check reported none. The five nets with
+  Metal2 wires there are the same in the database before the trim step
+  and in the final one, so the flow's detailed route of this placement
+  made it; the base, rerun, null and earlier skew runs pass the check. It
+  was not repaired.
+- The far-driver refusal, which since commit 859326a checks every load of
+  the net that an edit changes, refused 62 to 63 candidates in each menu
+  of the skew run of commit f61dfbd (55 to 59 at commit 9fc8dd4), among
+  them removals of stock delay chains and resizes whose net also drives a
+  second SRAM clock pin 250 to 330 um away. Round 1 then left out the
+  edits at three SRAM nodes and predicted TNS −341.8 ns instead of
+  −235.6 ns, and the routed TNS was −17.97 ns against −7.09 ns at commit
+  9fc8dd4 and −1.66 ns at commit 19564c3. No SRAM clock pin slewed past
+  150 ps at the typical corner in that run. A rule that bounds such edits
+  by a measured slew margin instead of refusing them was not tried.
+- signoff's electrical check fails on every run at SRAM pins (63 to 66
   capacitance pins, `A_DOUT` driving up to 217 fF against 64 fF, and
   `A_BM` and `A_DIN` inputs slewing up to 1.15 ns against 0.595 ns). The
   floorplan puts the outer SRAMs of each edge row behind the second row
@@ -212,6 +232,12 @@ Each entry is a missed target, a failing test or a part not yet built.
 - The engine rounds greedily, node by node with single and pair moves, not
   to an exact discrete optimum; the null run withholds 16 endpoints that a
   single option would fix.
+- The engine's thread tests show that the schedule does not depend on the
+  thread count; they do not show the absence of races, and an engine that
+  ignored `--threads` would pass them. A ThreadSanitizer build ran the
+  threads label once outside CI with no report, with LEMON and GLPK not
+  instrumented. Each worker thread leaves its GLPK environment (a few
+  kilobytes) unfreed until the engine exits.
 - The engine drops menu options past a fixed 0.150 ns of typical clock
   slew (`engine/src/model.h`), whatever the setup's `slew_max` says. The
   package's own filter lies below it by default, but a `slew_max` above

@@ -1,5 +1,88 @@
 # Core runs
 
+## Engine threads and shorter waits (commit f61dfbd)
+
+The skew run was made again in a clean clone of commit f61dfbd from the
+same tree (`make core-skew PREPARED=1 NUM_CORES=12`). Since commit 9fc8dd4
+the far-driver refusal checks every load of the net that an edit changes
+(commit 859326a), the engine explains its failing pins on the setup's
+`jobs` threads (commit 357c642), new group nodes are timed in shares, the
+live session re-estimates parasitics only before a removal, and the
+full-size setups allow twelve jobs (commit f61dfbd). Base, rerun and null
+are still those of commit e696818. The record is `skew/`, and `compare.md`
+compares it with them:
+
+| Figure | skew, 19564c3 | skew, 9fc8dd4 | skew, f61dfbd | base |
+|---|---|---|---|---|
+| setup WNS, slow (ns) | −0.601 | −0.776 | −1.138 | −1.436 |
+| setup TNS, slow (ns) | −1.658 | −7.093 | −17.965 | −144.8 |
+| failing setup endpoints | 9 | 36 | 64 | 207 |
+| hold failures, fast | 0 | 1 (−0.013 ns) | 1 (−0.026 ns) | 0 |
+| slew / capacitance pins | 22 / 64 | 18 / 63 | 17 / 66 | 20 / 63 |
+| deck DRC violations | 0 | 0 | 1 | 0 |
+| antenna nets | 1 | 3 | 3 | 5 |
+| reasons upheld (confirm script) | 18 of 18 | 72 of 72, 2 withheld | 128 of 128, 2 withheld | |
+| schedule step, trim step (s) | 1,723, 901 | 1,869, 878 | 1,338, 1,004 | |
+| mean load on 15 processors | 5.3, 5.8 | 3.6, 5.0 | 5.1, 5.2 | |
+
+`compare.md` gives 13 bars met and 5 unmet. Both steps together took
+2,342 s, which meets the run-time bar of 2,400 s for the first time, and
+setup TNS improved by 88%. The unmet bars are the fast-corner hold miss in
+each mode, the two withheld reasons, 66 capacitance pins against 63 and
+one deck DRC violation:
+
+```
+  hold/func/fast_1p32V_m40C: -0.025796 ns (at least 0), u_pipeline.writeback_result[0]$_DFF_PN0_/Q to u_pipeline.execute_operand_b[0]$_DFF_PN0_/D; 1 of 2872 endpoints miss
+  withheld func u_pipeline.execute_operand_b\[12\]$_DFF_PN0_/D shortfall: next O723 takes T23945 to -0.0282 against -0.0258; O721 at K18 would take T24427 from -0.0152 to 0.0820, and the step applied no such edit
+  rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1031.04, 441.59) in core
+```
+
+The run time went as follows (seconds, the schedule step's parts over its
+three rounds):
+
+| Part | 9fc8dd4 | f61dfbd |
+|---|---|---|
+| export | 314 | 217 |
+| menu | 496 | 459 |
+| engine, of which reasons and look-ahead | 624 (381, 124) | 452 (80, 226) |
+| edits, legalization, realization | 288 | 76 |
+| trim step, of which its ECO route | 878 (507) | 1,004 (531) |
+
+The edits fell from 228 s to 24 s once the live session stopped
+re-estimating the whole core after every resize and removal. The engine's
+reasons fell from 381 s to 80 s on twelve threads, but its look-ahead took
+226 s. On the 9fc8dd4 run's round-1 input the same engine took 110 s for
+the look-ahead at twelve threads and 315 s at one: each of its eleven
+steps waits for the slowest chunk, and a pin that awaits promotion costs
+about 6 s, almost all of it in re-solving the certificate programs after a
+hold node's ratio changes (0.3 to 1.4 s each, with one column for each of
+the graph's 79,000 terms). The menu's twelve sessions were hardly faster
+than nine (115 s against 122 s for round 1), and the trim step's menu and
+measurement took 302 s against 207 s, with more options (303 against 263).
+
+The check of every load refused 62 to 63 candidates in each menu against
+55 to 59, among them removals of stock delay chains and resizes whose net
+also drives a second SRAM clock pin 250 to 330 um away. Round 1 then
+predicted TNS −341.8 ns instead of −235.6 ns, without the edits at three
+SRAM nodes, and the step ended at −299.5 ns against −109.5 ns. The routed
+block entered the trim step at −1.241 ns and −43.2 ns, and the trim kept
+25 edits for setup (WNS −1.138 ns in the judge's timing). No SRAM clock pin
+slewed past 150 ps at the typical corner, and signoff's clock check passes.
+
+The hold miss is a register-to-register path in the execute stage that
+the trim step counted as fixable (two fixable failures before and after),
+and the two withheld reasons are one setup endpoint in each mode that an
+option at K18 would fix, which the trim step's single ECO route leaves to
+a later run. The DRC violation is a corner-to-corner Metal2 spacing at
+0.21 um (edge pair 1031.14, 441.565 and 1030.935, 441.61 in the deck's
+report) between wires that the trim did not touch: the five nets with
+Metal2 there have the same wires in `5_3_fillcell.odb` and in the final
+database, so it comes from the flow's detailed route of this placement,
+whose own check reported none. Capacitance pins rose from 63 to 66 at the
+SRAM outputs, which the earlier runs also found to vary by a few pins.
+
+![Placement of the routed skew run of commit f61dfbd (6_final.odb), fill cells hidden](placement_skew_final.png)
+
 ## Far-driver refusal and nine timing sessions (commit 9fc8dd4)
 
 The skew run was made once more in a clean clone of commit 9fc8dd4, from
@@ -7,7 +90,7 @@ the release run's tree (`make core-skew PREPARED=1 NUM_CORES=12`), with the
 menu refusing edits that leave a macro clock pin driven from beyond
 `legal_move_max` and up to nine timing sessions. Base, rerun and null are
 those of commit e696818, whose stage inputs for those runs are unchanged.
-The record is `skew/`, and `compare.md` compares it with them:
+The record is `skew_9fc8dd4/`, which `compare.md` compared with them then:
 
 | Figure | skew, e696818 | skew, 19564c3 | skew, 9fc8dd4 | base |
 |---|---|---|---|---|
@@ -59,8 +142,6 @@ every session loads the whole block before its first batch. The engine
 took 624 s, 381 s of it in writing reasons and 124 s in the promotion's
 look-ahead, and the edits took 228 s. The trim step took 878 s, 507 s of
 it in its ECO route.
-
-![Placement of the routed skew run of commit 9fc8dd4 (6_final.odb), fill cells hidden](placement_skew_final.png)
 
 ## Clock slew margin (commit 19564c3)
 
