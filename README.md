@@ -177,8 +177,12 @@ Each entry is a missed target, a failing test or a part not yet built.
   not tried.
 - No skew run has met every bar at once. At commit f61dfbd one hold
   endpoint fails at −0.026 ns in each mode
-  (`u_pipeline.execute_operand_b[0]$_DFF_PN0_/D`, which the trim step
-  counted as fixable and did not fix), the confirm script withholds
+  (`u_pipeline.execute_operand_b[0]$_DFF_PN0_/D`, +0.068 ns before the
+  trim step, whose delay cell at node K15 was to leave it at +0.002 ns but
+  realized 4 ps more fast-corner shift than expected and routed to
+  −0.026 ns; the trim step holds passing hold terms at zero, with no guard
+  for realization, and the keep rule counted two fixed misses of −0.003 ns
+  against the two new ones), the confirm script withholds
   `u_pipeline.execute_operand_b[12]$_DFF_PN0_/D`, which an option at K18
   would fix after the trim step's single ECO route, and 66 capacitance
   pins fail against 63; at commit 9fc8dd4 a hold miss of −0.013 ns and two
@@ -189,7 +193,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   and the null run, which routes exactly as the baseline does, gives them
   no band. A repair margin for these nets in both flows (the flow's
   `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline and was not
-  tried.
+  tried. A hold guard in the trim step (passing hold terms kept above the
+  realized delay tolerance) and a keep rule that weighs hold slack as well
+  as the count are the next attempts for the hold miss; neither was tried.
 - The deck DRC check found one Metal2 spacing violation (rule M2.b,
   0.21 um corner to corner at 1031.04, 441.59) in the skew run of commit
   f61dfbd, where the router's own check reported none. The five nets with

@@ -70,10 +70,15 @@ block entered the trim step at −1.241 ns and −43.2 ns, and the trim kept
 slewed past 150 ps at the typical corner, and signoff's clock check passes.
 
 The hold miss is a register-to-register path in the execute stage that
-the trim step counted as fixable (two fixable failures before and after),
-and the two withheld reasons are one setup endpoint in each mode that an
-option at K18 would fix, which the trim step's single ECO route leaves to
-a later run. The DRC violation is a corner-to-corner Metal2 spacing at
+the trim step made. Its hold slack was +0.068 ns before the step, and the
+delay cell that the step added at node K15 was to leave it at +0.002 ns,
+but realized 0.0905 ns of fast-corner shift against 0.0861 ns expected,
+and the path routed to −0.026 ns. The step fixed the two misses it found
+(−0.003 ns at an instruction data SRAM input, in each mode), so the keep
+rule counted two fixable failures before and after and kept the copy for
+its setup WNS. The two withheld reasons are one setup endpoint in each
+mode that an option at K18 would fix, which the trim step's single ECO
+route leaves to a later run. The DRC violation is a corner-to-corner Metal2 spacing at
 0.21 um (edge pair 1031.14, 441.565 and 1030.935, 441.61 in the deck's
 report) between wires that the trim did not touch: the five nets with
 Metal2 there have the same wires in `5_3_fillcell.odb` and in the final
