@@ -109,7 +109,8 @@ open has no test or run in the repository yet.
        and the planted wrong certificates ``positive_sum`` and
        ``ratio_range`` of ``confirm/test.sh``. On the full-size tool run of
        commit e696818 the confirm script upheld all 58 reasons of the
-       trimmed block, which the trim step solves again after a kept trim
+       trimmed block, which the trim step solves again after a kept trim,
+       and on that of commit f61dfbd 128 with 2 withheld
        (``runs/core/skew``).
    * - An SRAM lends 0.30 ns to 32 read endpoints and leaves them at
        0.00 ns. The nearest cell gives 0.32 ns and the late derate adds
