@@ -102,8 +102,8 @@ reasons and DRC; commit 9fc8dd4: capacitance), but no run has met them all.
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 3e9a7af in 1,703 s beside a full-size route (package 265 of 265, realization 108 of 108, engine 119 of 119) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,392 s of the 1,703 s CI run of commit 3e9a7af (650 s in all at commit ce87ae4 on an idle machine) |
+| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 46a15ea in 1,624 s on an otherwise idle machine (package 265 of 265, realization 108 of 108, engine 119 of 119) |
+| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,425 s of the 1,624 s CI run of commit 46a15ea, beside the package tests (650 s in all at commit ce87ae4 on an idle machine) |
 | full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit f61dfbd (`runs/core`), the skew runs of commits 9fc8dd4 and 19564c3 in `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
 | bars of the tool | `runs/core/compare.md` (skew at commit f61dfbd): 13 met, 5 unmet (fast-corner hold, 1 endpoint in each mode at −0.026 ns; reasons, 128 upheld and 2 withheld; 66 capacitance pins against 63; 1 deck DRC violation); both steps 2,342 s against 2,400 s, met |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
