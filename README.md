@@ -81,9 +81,10 @@ In a clean clone of commit ce87ae4 CI passed in 650 s, within the
 twenty-minute aim: the core_small skew run took 550 s and the package tests
 391 s beside it. CI has since grown past the aim: in a clean clone of
 commit 46a15ea on an otherwise idle machine it took 1,624 s, the
-core_small skew run 1,425 s and the package tests 1,245 s beside it, as
-the package tests added trim, far-driver, slew-margin and shares cases
-that run their own timing sessions. `make model` runs the L2 slice's Murphi models outside CI
+core_small skew run 1,425 s and the package tests 1,245 s beside it. The
+package tests have gained cases that run timing sessions of their own
+(slew margin, far driver, shares); how much each lane slows the other was
+not measured. `make model` runs the L2 slice's Murphi models outside CI
 (about ten minutes).
 
 ## Status
