@@ -401,7 +401,7 @@ proc block_latency {corner node} {
 
 # Give a path's own slack
 proc own_slack {key} {
-  global paths
+  global paths terms hold_checks hold_guard
   if {![dict exists $paths $key]} {
     error "path for $key was not timed"
   }
@@ -409,7 +409,12 @@ proc own_slack {key} {
   if {[lindex $result 0] eq "none"} {
     error "$key: [lindex $result 1]"
   }
-  return [lindex $result 0]
+  set slack [lindex $result 0]
+  if {$hold_guard > 0 && [regexp {^term:(.+)$} $key -> term_id] && [dict exists $terms $term_id]
+      && [dict get $terms $term_id check] in $hold_checks && $slack > 0} {
+    set slack [expr {max(0.0, $slack - $hold_guard)}]
+  }
+  return $slack
 }
 
 # List a term's shift coefficients
@@ -1312,6 +1317,18 @@ set terms [dict get $graph terms]
 set nodes [dict get $graph nodes]
 set params [dict get $graph params]
 set graph_ports [dict get $graph ports]
+
+# Take the trim step's hold guard off passing hold slack, as the exporter does
+set hold_guard 0.0
+if {[dict exists $params hold_guard]} {
+  set hold_guard [dict get $params hold_guard]
+  if {![is_number $hold_guard] || $hold_guard < 0} {
+    fatal "graph hold_guard '$hold_guard' is not a number of at least 0"
+  }
+  if {$hold_guard > 0} {
+    puts "confirm: passing hold slack is taken [format %.4f $hold_guard] ns lower, as the graph's hold_guard gives"
+  }
+}
 
 # Check the graph's derates against the timer's
 set derate [dict get $options derate]

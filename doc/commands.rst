@@ -94,7 +94,8 @@ with the input. It rolls back a copy whose detailed route leaves a
 violation, whose edited nets drive more than ``fanout_max`` loads, or that
 has more clock pins past ``slew_max`` at the typical corner than the input.
 Otherwise the fixable hold failures at the slow and fast corners decide,
-then the setup WNS and then the setup TNS, each of the two against its band,
+then their total slack against ``tolerance``, then the setup WNS and then
+the setup TNS, each of the two against its band,
 and a copy that is better by none of them is rolled back. The slew test
 needs the input's typical parasitics, which only the step's own extraction
 gives, so when the setup names SPEF files the slew test is left out and the
@@ -186,6 +187,8 @@ Key                           Meaning                                           
 ``hold_weight``               weight of hold shortfall in the trim step's rounding        2.5 × the setup pins in the window
 ``hold_room_max``             cap on the hold room left to the stock repair (ns)          0.28
 ``trim_max_shift``            largest shift of a node in the trim step (ns)               0.15
+``trim_hold_guard``           hold slack that the trim step keeps on passing hold terms   0.065
+                              (ns)
 ``port_skew_max``             largest distance of a register on a port path from its      ``max(0.03·period, 0.5)`` with macros,
                               clock's mean arrival (ns)                                   ``max(0.02·period, 0.3)`` without
 ``dont_touch``                glob patterns of clock nets that are never edited           none

@@ -60,10 +60,14 @@ shift_cost              objective cost per nanosecond of absolute shift
 edit_cost               objective cost per chosen edit
 hold_weight             weight of hold shortfall against setup slack when the trim step rounds
                         to the menu
+hold_guard              hold slack taken off every passing hold term by the exporter, down to
+                        zero (trim step; 0 at the schedule step)
 ======================  ====================================================================
 
-Every parameter is required, except ``setup_guard`` at the trim step and
-``hold_weight`` at the schedule step, where the engine does not use them. The
+Every parameter is required, except ``setup_guard`` at the trim step,
+``hold_weight`` at the schedule step, where the engine does not use them, and
+``hold_guard``, which is 0 when it is left out and must be 0 at the schedule
+step. The engine only logs ``hold_guard``, since the slacks already carry it. The
 four derates, ``latency_max`` and ``hold_weight`` must be positive, and the
 other figures apart from ``wns`` must not be negative. A reader rejects an
 unknown or repeated parameter.
@@ -92,7 +96,8 @@ LAUNCH_NODE      node ID whose clock launches the path (``R`` for an unscheduled
 LAUNCH_POINT     the launching instance or input port
 CAPTURE_NODE     node ID whose clock captures the path
 CAPTURE_POINT    the capturing instance or output port
-SLACK            setup terms at the slow corner, hold terms at the fast corner, derated
+SLACK            setup terms at the slow corner, hold terms at the fast corner, derated; a
+                 passing hold term less ``hold_guard``, down to zero
 ROOM             for a hold term at the schedule step, the hold slack that the stock repair
                  may restore on this path without breaking its setup (else 0)
 ===============  ============================================================================

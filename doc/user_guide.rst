@@ -216,6 +216,8 @@ and the first figure that differs decides:
      - Decision
    * - fixable hold failures, slow and fast corner, every mode
      - fewer keeps the copy, more rolls it back
+   * - total slack of the fixable hold failures
+     - better by more than ``tolerance`` keeps it, worse by more rolls it back
    * - setup WNS over every mode, gating checks included
      - better by more than the WNS band keeps it, worse by more rolls it back
    * - setup TNS over every mode
@@ -229,7 +231,9 @@ between two different nodes and at least one of them has a shift range
 (``LO < 0`` or ``HI > 0``). A path inside ``R`` or inside one node, or
 between nodes that the menu cannot move, changes only with routing noise,
 so it is not counted. Hold comes first because a hold miss fails the
-block outright, whereas WNS is judged against a noise band. Note that a
+block outright, whereas WNS is judged against a noise band. The total
+slack settles a tie in the count, so that a trim that fixes two small
+misses and makes two larger ones elsewhere is rolled back. Note that a
 trim that removes fixable hold failures is therefore kept even when its
 WNS is worse. The engine's rounding keeps the WNS floor, so such a loss
 comes from realization and routing, and the run record must show it.
@@ -239,7 +243,7 @@ detailed-route time, the band and where it came from, and the decision with
 its figures, for example::
 
    trim: ECO route with edits: 21 dirty nets, 49 of 806 nets rewired, 0 violations, detailed route 170 s
-   trim: keep rule: fixable hold failures 400 -> 400, setup WNS -0.9187 -> -0.5662 ns against a band of 0.0001 ns
+   trim: keep rule: fixable hold failures 400 -> 400, their total slack -61.2034 -> -61.2010 ns, setup WNS -0.9187 -> -0.5662 ns against a band of 0.0001 ns
 
 ``routes.tsv`` in the output folder holds the same route figures, one row
 for each route.
@@ -557,6 +561,9 @@ the next.
    * - trim shift bound
      - 0.15 ns either way
      - node bounds ``LO`` and ``HI``, ``trim_max_shift``
+   * - trim hold guard
+     - 0.065 ns of hold slack kept on every passing hold term (trim step)
+     - ``trim_hold_guard``, the graph's ``hold_guard``
    * - reference tolerance
      - ``g/10``, 5 ps at the default
      - ``tolerance``
@@ -721,6 +728,26 @@ Trim shift bound
    to 0.075 ns at the fast corner, and it keeps the ECO route to a few nets.
    The trim step offers no buffer removal, because ``remove_buffers`` under
    incremental global routing stops with GRT-0703.
+
+Trim hold guard
+   The trim step's edits are measured on the placement estimate, and the
+   ECO route then wires them for real. Their effect on the clock pins of
+   other nodes (the menu's ``disturb`` records) is the least certain part:
+   a move onto a leaf that also sheds an emptied buffer, or a resize of a
+   stock buffer far up the tree, realized about 30 ps away from its record.
+   In the skew run of commit f61dfbd the routed hold slack of the 24,914
+   hold terms that the trim's edits moved ended between 64 ps below and
+   66 ps above the engine's prediction, disturbances included, with 1% more
+   than 47 ps below. One of them, predicted at +0.002 ns, routed to
+   −0.026 ns and failed the block. The exporter therefore writes every
+   passing hold term of the trim step with 0.065 ns taken off its slack,
+   down to zero, so the engine keeps that much hold slack, or all of it
+   where less is left. A failing hold term keeps its slack. The graph's
+   ``hold_guard`` records the figure, and the confirm script takes the same
+   amount off the hold slack that it times. On that run's trim input the
+   guard cut the predicted gain of the trim from 7.9 ns of TNS and 0.11 ns
+   of WNS to 2.5 ns and 5 ps, which is the price of never trading a
+   routed hold miss for setup.
 
 Reference tolerance
    A sink of ``R`` whose measured arrival moved by more than ``g/10`` at

@@ -219,6 +219,18 @@ namespace eval nsukka_skew {
     return {}
   }
 
+  # Hold slack less the trim step's guard
+  # A passing hold term is written with trim_hold_guard taken off, down to
+  # zero, so the engine keeps that much hold slack for the error of the ECO
+  # route and of the menu's disturbances. A failing term keeps its slack.
+  proc guarded {step check slack} {
+    variable setup
+    if {$step ne "trim" || [check_kind $check] ne "hold" || $slack <= 0} {
+      return $slack
+    }
+    return [expr {max(0.0, $slack - [dict get $setup trim_hold_guard])}]
+  }
+
   # Merge session records into graph terms
   proc build_terms {paths step} {
     variable setup
@@ -285,12 +297,12 @@ namespace eval nsukka_skew {
         set spare [expr {[dict get $setup_worst $mode,$pin] - [dict get $setup setup_guard]}]
         set room [expr {min([dict get $setup hold_room_max], max(0.0, $padding * $spare))}]
       }
-      lappend terms [list $check $mode $pin $launch $start_point $capture $end_point $slack $room]
+      lappend terms [list $check $mode $pin $launch $start_point $capture $end_point [guarded $step $check $slack] $room]
     }
     dict for {key value} $folded {
       lassign $key mode check launch capture
       lassign $value slack start_point end_point
-      lappend terms [list $check $mode * $launch $start_point $capture $end_point $slack 0.0]
+      lappend terms [list $check $mode * $launch $start_point $capture $end_point [guarded $step $check $slack] 0.0]
     }
 
     set wns 0.0
@@ -410,7 +422,8 @@ namespace eval nsukka_skew {
         latency_max [format %.4f $latency_max] spread_max [format %.4f $spread_max] window [format %.4f $window] \
         setup_guard [format %.4f [expr {$step eq "schedule" ? [dict get $setup setup_guard] : 0.0}]] \
         shift_cost [format %.4f [dict get $setup shift_cost]] edit_cost [format %.4f [dict get $setup edit_cost]] \
-        hold_weight [format %.4f $hold_weight]] {
+        hold_weight [format %.4f $hold_weight] \
+        hold_guard [format %.4f [expr {$step eq "trim" ? [dict get $setup trim_hold_guard] : 0.0}]]] {
       lappend lines param\t$name\t$value
     }
     lassign [dict get $latencies R] slow fast

@@ -16,6 +16,7 @@ namespace eval nsukka_skew {
     hold_weight {} \
     hold_room_max 0.28 \
     trim_max_shift 0.15 \
+    trim_hold_guard 0.065 \
     port_skew_max {} \
     dont_touch {} \
     engine {} \
@@ -147,7 +148,7 @@ namespace eval nsukka_skew {
     }
 
     # Numbers
-    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift slew_max slew_margin routing_adjustment
+    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift trim_hold_guard slew_max slew_margin routing_adjustment
         legal_move_max realized_delay_tolerance realized_delay_fraction} {
       if {![finite_number [dict get $setup $key]] || [dict get $setup $key] < 0} {
         fail "setup file $file: $key must be a number of at least 0"

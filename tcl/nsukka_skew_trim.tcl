@@ -506,7 +506,7 @@ namespace eval nsukka_skew {
         dict set worst $key [list $slack $start_point $end_point]
       }
     }
-    set counts [dict create slow 0 fast 0]
+    set counts [dict create slow 0 fast 0 total 0.0]
     dict for {key value} $worst {
       lassign $value slack start_point end_point
       set launch [node_of $start_point]
@@ -517,6 +517,7 @@ namespace eval nsukka_skew {
         lassign [dict get $bounds $node] low high
         if {$low < 0 || $high > 0} {
           dict incr counts [lindex $key 1]
+          dict set counts total [expr {[dict get $counts total] + $slack}]
           break
         }
       }
@@ -539,9 +540,11 @@ namespace eval nsukka_skew {
   }
 
   # Keep rule
-  # Fewer fixable hold failures at the two corners wins. On a tie, a setup WNS
-  # or else a TNS that differs by more than the band of the route without
-  # edits decides, and a copy that is better by neither stays out.
+  # Fewer fixable hold failures at the two corners wins. With as many, their
+  # total slack decides where it moves by more than the setup's tolerance, so
+  # two new misses never pass for the two that the trim fixed. Then a setup
+  # WNS or else a TNS that differs by more than the band of the route without
+  # edits decides, and a copy that is better by none of these stays out.
   proc keep_rule {before after band route} {
     variable setup
     if {[dict get $route violations] > 0} {
@@ -559,10 +562,18 @@ namespace eval nsukka_skew {
     if {$hold_after != $hold_before} {
       return [list [expr {$hold_after < $hold_before}] "fixable hold failures $hold_before -> $hold_after"]
     }
+    set total_before [dict get $before holds total]
+    set total_after [dict get $after holds total]
+    set hold_text [format "fixable hold failures %d -> %d, their total slack %.4f -> %.4f ns" \
+      $hold_before $hold_after $total_before $total_after]
+    if {abs($total_after - $total_before) > [dict get $setup tolerance]} {
+      return [list [expr {$total_after > $total_before}] \
+        [format "%s against a tolerance of %.4f ns" $hold_text [dict get $setup tolerance]]]
+    }
     foreach {figure name} {wns WNS tns TNS} {
       set change [expr {[dict get $after $figure] - [dict get $before $figure]}]
-      set text [format "fixable hold failures %d -> %d, setup %s %.4f -> %.4f ns against a band of %.4f ns" \
-        $hold_before $hold_after $name [dict get $before $figure] [dict get $after $figure] [dict get $band $figure]]
+      set text [format "%s, setup %s %.4f -> %.4f ns against a band of %.4f ns" \
+        $hold_text $name [dict get $before $figure] [dict get $after $figure] [dict get $band $figure]]
       if {![dict get $band measured]} {
         append text " (not measured)"
       } elseif {[dict get $band source] eq "setup"} {

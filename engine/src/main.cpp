@@ -82,6 +82,9 @@ int main(int argc, char** argv) {
                  " terms, " + std::to_string(problem.pins.size()) + " pins, " +
                  std::to_string(problem.options.size()) + " options (step " + problem.params.step +
                  (problem.unitFactors ? ", unit factors" : ", derated") + ")");
+    if (problem.params.holdGuard > 0.0)
+      log.progress("passing hold terms carry " + fixed(problem.params.holdGuard, 4) +
+                   " ns less slack than the timer gives (hold_guard)");
     if (solver == "flow" && !problem.unitFactors)
       throw InputError({problem.graphPath + ": --solver flow needs every derate factor and every node ratio equal "
                         "to 1, use --solver lp"});

@@ -324,7 +324,7 @@ void readGraph(const std::string& path, Problem& problem) {
   Params& p = problem.params;
   const char* numeric[] = {"setup_capture_derate", "setup_launch_derate", "hold_launch_derate",
                            "hold_capture_derate", "wns", "latency_max", "spread_max", "window",
-                           "setup_guard", "shift_cost", "edit_cost", "hold_weight"};
+                           "setup_guard", "shift_cost", "edit_cost", "hold_weight", "hold_guard"};
   std::set<std::string> knownNames(std::begin(numeric), std::end(numeric));
   knownNames.insert("step");
   for (const auto& entry : params)
@@ -364,6 +364,9 @@ void readGraph(const std::string& path, Problem& problem) {
   value("shift_cost", p.shiftCost, true, 0.0, false);
   value("edit_cost", p.editCost, true, 0.0, false);
   value("hold_weight", p.holdWeight, p.step == "trim", 0.0, true);
+  value("hold_guard", p.holdGuard, false, 0.0, false);
+  if (p.step == "schedule" && p.holdGuard != 0.0)
+    reader.fail(paramLine["hold_guard"], "param hold_guard must be 0 at the schedule step");
 
   // Check step-specific term fields
   if (p.trim()) {

@@ -36,6 +36,7 @@ struct Params {
   double shiftCost = 0.0;
   double editCost = 0.0;
   double holdWeight = 1.0;
+  double holdGuard = 0.0;
   bool trim() const { return step == "trim"; }
 };
 
