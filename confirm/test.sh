@@ -339,6 +339,103 @@ expect withheld 1 "^reason${tab}withheld${tab}func${tab}h_a/D${tab}shortfall${ta
 menu_case withheld_false "withheld node=H term=T6 option=H_delay_2 value=0.0405"
 expect withheld_false 1 "^reason${tab}rejected${tab}func${tab}h_a/D${tab}shortfall.*option H_delay_2 leaves T6 at -0.03"
 
+# Write the inputs as the trim step exports them with a hold guard: every
+# passing hold term less the guard, down to zero, and C1 printed on that
+guarded() {
+  local guard=$1 id check mode pin launch point capture end slack new t2
+  prepare "$2"
+  while IFS=$tab read -r id check mode pin launch point capture end slack; do
+    new=$(awk -v s="$slack" -v g="$guard" 'BEGIN { v = s - g; printf "%.4f", (v > 0 ? v : 0) }')
+    replace graph.tsv "$(line term "$id" "$check" "$mode" "$pin" "$launch" "$point" "$capture" "$end" "$slack" 0.0000)" \
+                      "$(line term "$id" "$check" "$mode" "$pin" "$launch" "$point" "$capture" "$end" "$new" 0.0000)"
+    [ "$id" = T2 ] && t2=$new
+  done <<EOF
+$(line T2 hold test g_x/D R r_a G g_x 0.2168)
+$(line T3 hold func g_x/D R r_e G g_x 0.2096)
+$(line T10 hold func g_z/D R r_f G g_z 0.3671)
+$(line T11 gating_hold func icg/GATE R r_m K icg 1.0363)
+EOF
+  replace graph.tsv "$(line param hold_weight 1.0000)" "$(line param hold_weight 1.0000)"$'\n'"$(line param hold_guard "$guard")"
+  replace schedule.tsv "$(line member C1 T2 2.0106 0.2168 0.4500)" "$(line member C1 T2 2.0106 "$t2" 0.4500)"
+  replace schedule.tsv "$(line certificate C1 cycle -0.1935 nodes=G,R)" \
+    "$(line certificate C1 cycle "$(awk -v s="$t2" 'BEGIN { printf "%.4f", -0.6294 + 2.0106 * s }')" nodes=G,R)"
+}
+
+# Drop the graph's hold guard, or set it, leaving the guarded slacks
+unguard() {
+  replace graph.tsv "$(line param hold_guard "$1")" "${2:+$(line param hold_guard "$2")}"
+}
+
+# A delay at G (0.30 ns slow, 0.15 ns fast) takes T3 below zero only from
+# its guarded slack: 0.2096 - 0.065 - 1.05 * 0.15 < 0 < 0.2096 - 1.05 * 0.15
+guard_shortfall() {
+  guarded 0.0650 "$1"
+  line option G_delay_1 G add_delay 0.3000 0.1500 1 0.0500 7.2576 insert_buffer >> "$dir/menu.tsv"
+  replace schedule.tsv "$(line reason func g_x/D cycle C1)" "$(line reason func g_x/D shortfall C8)"
+  line certificate C8 shortfall -0.6294 "target beyond the menu; $2" >> "$dir/schedule.tsv"
+}
+next_clause="node=G target=0.6625 realized=0.0000 next=G_delay_1 breaks=T3 (-0.0124 below limit 0.0000)"
+menu_clause="menu node=G term=T1 value=-0.6294 options=G_delay_1:breaks:T3"
+guard_shortfall hold_guard_next "$next_clause"
+expect hold_guard_next 0 "^reason${tab}upheld${tab}func${tab}g_x/D${tab}shortfall${tab}C8"
+guard_shortfall hold_guard_next_unguarded "$next_clause"
+unguard 0.0650
+expect hold_guard_next_unguarded 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}shortfall.*keeps T3 at 0.05[0-9]*, above its limit"
+guard_shortfall hold_guard_menu "$menu_clause"
+expect hold_guard_menu 0 "^reason${tab}upheld${tab}func${tab}g_x/D${tab}shortfall${tab}C8"
+guard_shortfall hold_guard_menu_unguarded "$menu_clause"
+unguard 0.0650
+expect hold_guard_menu_unguarded 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}shortfall.*G_delay_1 keeps T3 at"
+
+# A cycle at ratio 0.30 holds on T2's guarded slack and not on its timed one:
+# -0.6294 + 3.0159 * 0.1518 = -0.1716, and -0.6294 + 3.0159 * 0.2168 = 0.0244
+guard_cycle() {
+  guarded 0.0650 "$1"
+  replace graph.tsv "$(line node G group clk_g 0.4144 0.1633 -0.3000 0.5000 0.4000 0.5500 0 core_clk)" \
+                    "$(line node G group clk_g 0.4144 0.1633 -0.3000 0.5000 0.3000 0.5500 0 core_clk)"
+  replace schedule.tsv "$(line member C1 T2 2.0106 0.1518 0.4500)" "$(line member C1 T2 3.0159 0.1518 0.3000)"
+  replace schedule.tsv "$(line certificate C1 cycle -0.3242 nodes=G,R)" "$(line certificate C1 cycle -0.1716 nodes=G,R)"
+}
+guard_cycle hold_guard_cycle
+expect hold_guard_cycle 0 "^reason${tab}upheld${tab}func${tab}g_x/D${tab}cycle${tab}C1${tab}-0.1716${tab}-0.171[5-8]"
+guard_cycle hold_guard_cycle_unguarded
+unguard 0.0650
+expect hold_guard_cycle_unguarded 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle${tab}C1${tab}-0.1716${tab}0.024"
+guard_cycle hold_guard_cycle_zero
+unguard 0.0650 0.0000
+expect hold_guard_cycle_zero 1 "^reason${tab}rejected${tab}func${tab}g_x/D${tab}cycle${tab}C1${tab}-0.1716${tab}0.024"
+
+# A gating check cycle at K, ratio 0.60, that holds only on the gating hold
+# term's guarded slack: -0.9830 + 1.5079 * (1.0363 - 0.40) = -0.0235
+guard_gating() {
+  guarded 0.4000 "$1"
+  replace schedule.tsv "$(line reason func icg/GATE latency_cap C2)" "$(line reason func icg/GATE cycle C9)"
+  line certificate C9 cycle -0.0235 nodes=K,R >> "$dir/schedule.tsv"
+  line member C9 T4 1.0000 -0.9830 "" >> "$dir/schedule.tsv"
+  line member C9 T11 1.5079 0.6363 0.6000 >> "$dir/schedule.tsv"
+}
+guard_gating hold_guard_gating
+expect hold_guard_gating 0 "^reason${tab}upheld${tab}func${tab}icg/GATE${tab}cycle${tab}C9${tab}-0.0235${tab}-0.02[0-9]"
+guard_gating hold_guard_gating_unguarded
+unguard 0.4000
+expect hold_guard_gating_unguarded 1 "^reason${tab}rejected${tab}func${tab}icg/GATE${tab}cycle${tab}C9${tab}-0.0235${tab}0.5[0-9]"
+
+# Stop the guard at zero: a guard of 0.25 ns leaves T2 nothing, so C1 sums
+# to T1 alone
+guarded 0.2500 hold_guard_floor
+expect hold_guard_floor 0 "^reason${tab}upheld${tab}func${tab}g_x/D${tab}cycle${tab}C1${tab}-0.6294${tab}-0.629[0-9]"
+
+# A zero guard changes nothing, and a malformed one stops the script
+prepare hold_guard_zero
+replace graph.tsv "$(line param hold_weight 1.0000)" "$(line param hold_weight 1.0000)"$'\n'"$(line param hold_guard 0.0000)"
+expect hold_guard_zero 0 "^summary${tab}5 upheld, 0 withheld, 0 rejected, 0 could not be checked, 0 failing"
+guarded 0.0650 hold_guard_negative
+unguard 0.0650 -0.0650
+expect hold_guard_negative 2 "hold_guard"
+guarded 0.0650 hold_guard_word
+unguard 0.0650 guard
+expect hold_guard_word 2 "hold_guard"
+
 # Reject an unscheduled reason at a scheduled register
 prepare unscheduled_false
 replace schedule.tsv "$(line reason func g_x/D cycle C1)" "$(line reason func g_x/D unscheduled -)"

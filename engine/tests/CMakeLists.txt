@@ -87,6 +87,21 @@ foreach(name ${INPUT_CASES})
   set_tests_properties(engine.${name} PROPERTIES LABELS input TIMEOUT 120)
 endforeach()
 
+# Hold guard of the trim step, edited into the example pair of tests/cases/engine
+add_executable(engine_guard_cases guard_cases.cpp)
+target_link_libraries(engine_guard_cases PRIVATE skew_test_harness)
+get_filename_component(ENGINE_EXAMPLE_CASES ${CMAKE_CURRENT_SOURCE_DIR}/../../tests/cases/engine ABSOLUTE)
+
+set(GUARD_CASES
+  hold_guard_logged hold_guard_absent hold_guard_zero hold_guard_other_value hold_guard_schedule_zero
+  reject_hold_guard_schedule reject_hold_guard_negative reject_hold_guard_nan reject_hold_guard_inf
+  reject_hold_guard_word reject_hold_guard_repeated reject_param_unknown)
+foreach(name ${GUARD_CASES})
+  add_test(NAME engine.${name}
+    COMMAND engine_guard_cases --engine ${SKEW_ENGINE_UNDER_TEST} --work ${TEST_WORK} --cases ${ENGINE_EXAMPLE_CASES} ${name})
+  set_tests_properties(engine.${name} PROPERTIES LABELS input TIMEOUT 120)
+endforeach()
+
 # Compare schedules written at several thread counts
 add_executable(engine_threads_cases threads_cases.cpp)
 target_link_libraries(engine_threads_cases PRIVATE skew_test_harness)
@@ -185,6 +200,14 @@ if(ortools_FOUND)
               --kind derated --seeds 101-106 --expect-rejection)
     set_tests_properties(harness.rejects_${mode}_stub PROPERTIES LABELS selftest TIMEOUT 300
       ENVIRONMENT SKEW_STUB_MODE=${mode})
+  endforeach()
+  # Check that the guard cases fail a stand-in engine that neither logs nor checks hold_guard
+  foreach(name hold_guard_logged reject_hold_guard_negative)
+    add_test(NAME harness.guard_${name}_fails_stub
+      COMMAND engine_guard_cases --engine $<TARGET_FILE:stub_engine> --work ${TEST_WORK}/selftest_guard
+              --cases ${ENGINE_EXAMPLE_CASES} ${name})
+    set_tests_properties(harness.guard_${name}_fails_stub PROPERTIES LABELS selftest TIMEOUT 120 WILL_FAIL TRUE
+      ENVIRONMENT SKEW_STUB_MODE=reference)
   endforeach()
   add_test(NAME harness.rejects_zero_stub_worked
     COMMAND engine_worked_cases --engine $<TARGET_FILE:stub_engine> --work ${TEST_WORK}/selftest_worked

@@ -56,10 +56,20 @@ lassign [fingerprint_difference [wire_fingerprint] $wires_before] extra missing
 check trim_leaves_session_wires [expr {[llength $extra] == 0 && [llength $missing] == 0}] \
   "[llength $missing] nets lost or changed their wires: [lrange $missing 0 3]"
 
-# Band measured by the route without edits, and the path that the engine's edits took
+# Hold guard of the default setup in the exported graph
+check_hold_guard trim $out 0.065
+
+# Plant faults in copies of that graph, each of which the guard check must find
+planted_guard_fault passing_hold_unguarded $out 0.065 {replant hold {$slack > 0} {$slack + $guard}}
+planted_guard_fault failing_hold_guarded $out 0.065 {replant hold {$slack < 0} {$slack - $guard}}
+planted_guard_fault setup_guarded $out 0.065 {replant setup {$slack > $guard} {$slack - $guard}}
+planted_guard_fault param_missing $out 0.065 drop_guard
+
+# Band measured by the route without edits, the hold total that decides at
+# the default tolerance of 0.005 ns, and the path that the engine's edits took
 check_band_measured trim $out
 check_routes trim_routes_with_reference $out {edits reference}
-check_verdict_band trim $out [expr {$code == 0 && $kept == 1}] [band_figures $out] ""
+check_verdict_hold_total trim $out [expr {$code == 0 && $kept == 1}] 0.005
 if {$code == 0 && $kept == 1} {
   puts "trim: the edits were kept, so the kept path is checked"
   check_kept trim $out $kept $engine
@@ -69,10 +79,17 @@ if {$code == 0 && $kept == 1} {
 }
 
 # A null trim routes, extracts and decides like a real one
+# Its setup raises the hold guard to 0.1 ns, which passing hold terms of
+# skew_small fall within, so the guard stops at zero on some of them.
+set null_setup [file join $scratch trim_null_setup.tcl]
+set channel [open $null_setup w]
+puts $channel "source [list [file join $tests_dir stub_setup.tcl]]"
+puts $channel "dict set setup trim_hold_guard 0.1"
+close $channel
 set null_out [file join $scratch trim_null]
 file delete -force $null_out $null_out.check
 puts "trim: a null trim"
-set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $null_out -no_edits} kept]
+set code [catch {nsukka_skew::trim -setup $null_setup -out $null_out -no_edits} kept]
 check trim_null_runs [expr {$code == 0}] $kept
 set log [slurp [file join $null_out nsukka_skew.log]]
 check trim_null_routes [expr {[regexp {ECO route without edits} $log] && [regexp {trim: detailed routing leaves} $log]
@@ -83,6 +100,9 @@ check trim_null_schedule_unedited [expr {[llength [tsv_records [file join $null_
   "[llength [tsv_records [file join $null_out work t1.schedule.tsv] choice]] chosen in work/t1.schedule.tsv"
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_null_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
+set counts [check_hold_guard trim_null $null_out 0.1]
+check trim_null_hold_guard_floor [expr {[dict get $counts floor] > 0 && [dict get $counts above] > 0}] \
+  "[dict get $counts floor] passing hold terms within the guard, [dict get $counts above] above it"
 check_band_measured trim_null $null_out
 check_routes trim_null_routes_reference_only $null_out reference
 check_explained_t1 trim_null $null_out $engine
@@ -117,7 +137,10 @@ check_explained_t1 trim_eco_failure $broken_out $engine
 # A band from the setup routes only the edited copy
 # The band is small, so any gain beyond it keeps the trim and the kept path
 # runs whatever the engine chose. A trim that is rolled back anyway fails
-# the kept checks.
+# the kept checks. The tolerance lies far above any change of the hold
+# total, so the totals tie and the band decides. At the trim step it also
+# sets how far a register of R must move to leave R in the t2 solve, so
+# none leaves R here, as the default trim still shows.
 puts "trim: the band from the setup"
 set band {wns 0.0004 tns 0.0009}
 set band_setup [file join $scratch trim_given_band_setup.tcl]
@@ -125,6 +148,7 @@ set channel [open $band_setup w]
 puts $channel "source [list [file join $tests_dir stub_setup.tcl]]"
 puts $channel "dict set setup trim_band [list $band]"
 puts $channel "dict set setup jobs 3"
+puts $channel "dict set setup tolerance 1000.0"
 close $channel
 set band_out [file join $scratch trim_given_band]
 file delete -force $band_out $band_out.check
@@ -132,7 +156,7 @@ set code [catch {nsukka_skew::trim -setup $band_setup -out $band_out} kept]
 check trim_given_band_runs [expr {$code == 0}] $kept
 set kept [expr {$code == 0 ? $kept : 0}]
 check_band_given trim_given_band $band_out $band 3
-check_verdict_band trim_given_band $band_out $kept $band " (from the setup)"
+check_verdict_band trim_given_band $band_out $kept $band " (from the setup)" 1000.0
 check_kept trim_given_band $band_out $kept $engine
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_given_band_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}] "[lrange $extra 0 2] [lrange $missing 0 2]"

@@ -97,12 +97,40 @@ proc check_band_given {name out band jobs} {
     "threads $threads of $jobs jobs, [llength $references] files of a route without edits, logged $routed_without"
 }
 
+# Keep rule verdict of a trim, empty when the log has none
+proc keep_verdict {out} {
+  if {![regexp -line {trim: keep rule: (.*)$} [trim_log $out] - verdict]} { return "" }
+  return $verdict
+}
+
+# The keep rule's verdict on the hold total
+# With as many fixable hold failures as the input, a total that moved by more
+# than the tolerance decides, and a higher one keeps the copy. A verdict
+# decided by anything else leaves that rule unexercised, and the check fails.
+proc check_verdict_hold_total {name out kept tolerance} {
+  set verdict [keep_verdict $out]
+  set pattern {^fixable hold failures (\d+) -> (\d+), their total slack (\S+) -> (\S+) ns against a tolerance of (\S+) ns$}
+  if {![regexp $pattern $verdict - count_before count_after before after quoted]} {
+    check ${name}_verdict_hold_total 0 "the hold total did not decide, so its rule was not exercised: [list $verdict]"
+    return
+  }
+  set logged [regexp {trim: setup WNS \S+ -> \S+ ns, TNS \S+ -> \S+ ns, hold failures \d+ -> \d+, fixable hold failures (\d+) -> (\d+)} \
+    [trim_log $out] - logged_before logged_after]
+  set change [expr {$after - $before}]
+  check ${name}_verdict_hold_total [expr {$logged && $count_before == $count_after && $logged_before == $count_before
+    && $logged_after == $count_after && $quoted eq [format %.4f $tolerance] && abs($change) > $tolerance
+    && ($change > 0) == $kept}] \
+    "verdict: $verdict; expected a tolerance of [format %.4f $tolerance] ns and kept $kept"
+}
+
 # The keep rule's verdict quotes the band it took
-# A verdict decided by hold failures names no band, so the band is not
-# exercised, and the check fails.
-proc check_verdict_band {name out kept band suffix} {
-  set log [trim_log $out]
-  if {![regexp -line {trim: keep rule: (.*)$} $log - verdict]} {
+# The band decides only when the fixable hold failures and their total tie
+# within the tolerance, which the verdict quotes first. A verdict decided
+# before the band names no band, so the band is not exercised, and the check
+# fails.
+proc check_verdict_band {name out kept band suffix tolerance} {
+  set verdict [keep_verdict $out]
+  if {$verdict eq ""} {
     check ${name}_verdict_band 0 "no keep rule verdict in the log"
     return
   }
@@ -111,15 +139,18 @@ proc check_verdict_band {name out kept band suffix} {
     check ${name}_verdict_band 0 "the verdict names no band, so the band was not exercised: $verdict"
     return
   }
+  set holds [regexp {^fixable hold failures (\d+) -> (\d+), their total slack (\S+) -> (\S+) ns, setup } $verdict - \
+    count_before count_after total_before total_after]
+  set tie [expr {$holds && $count_before == $count_after && abs($total_after - $total_before) <= $tolerance + 1e-4}]
   set key [string tolower $figure]
   set expected [dict get $band $key]
   if {[string is double -strict $expected]} { set expected [format %.4f $expected] }
   set change [expr {$after - $before}]
   set inside [string match "*no figure is better beyond the band" $verdict]
   set decision [expr {!$inside && abs($change) > $width && $change > 0}]
-  check ${name}_verdict_band [expr {$width eq $expected && $given eq $suffix && $decision == $kept
+  check ${name}_verdict_band [expr {$tie && $width eq $expected && $given eq $suffix && $decision == $kept
     && $inside == (abs($change) <= $width)}] \
-    "verdict: $verdict; expected a band of $expected ns with [list $suffix] and kept $kept"
+    "verdict: $verdict; expected tied hold figures within [format %.4f $tolerance] ns, a band of $expected ns with [list $suffix] and kept $kept"
 }
 
 # A schedule.tsv that explains its graph at zero shift
@@ -266,4 +297,158 @@ proc check_explained_t1 {name out engine} {
   check ${name}_unexplained_unedited [expr {$report && [llength $other] == 0}] \
     "reasons.rpt [expr {$report ? "has [llength $other] other lines: [lrange $other 0 1]" : "is missing"}]"
   check_reasons_quote $name $out
+}
+
+# Check kind of a graph term or a session path role
+proc kind_of {check} {
+  if {[string match *setup* $check] || [string match *recovery* $check]} { return setup }
+  if {[string match *hold* $check] || [string match *removal* $check]} { return hold }
+  return {}
+}
+
+# Worst slacks that the first export of a trim read from its sessions
+# Setup kinds come from the slow sessions and hold kinds from the fast ones.
+# The result holds the worst slack by mode, kind, pin and launch point, by
+# mode, kind, launch point, capture point and pin, and of each pin's paths
+# in the search over every endpoint.
+proc export_worst {work} {
+  set by_pin [dict create]
+  set by_points [dict create]
+  set endpoints [dict create]
+  set files 0
+  foreach file [lsort [glob -nocomplain -directory $work t1.*.tsv]] {
+    if {![regexp {^t1\.(?:nodes\.)?([^.]+)\.(slow|fast)(?:\.\d+)?\.tsv$} [file tail $file] - mode corner]} continue
+    incr files
+    foreach record [tsv_records $file path] {
+      lassign $record - query role start start_point end end_point slack
+      set kind [kind_of $role]
+      if {$kind eq "" || ($kind eq "setup") != ($corner eq "slow")} continue
+      set key [list $mode $kind $end $start_point]
+      if {![dict exists $by_pin $key] || $slack < [dict get $by_pin $key]} { dict set by_pin $key $slack }
+      set key [list $mode $kind $start_point $end_point $end]
+      if {![dict exists $by_points $key] || $slack < [dict get $by_points $key]} { dict set by_points $key $slack }
+      set key [list $mode $kind $end]
+      if {$query eq "all" && (![dict exists $endpoints $key] || $slack < [dict get $endpoints $key])} {
+        dict set endpoints $key $slack
+      }
+    }
+  }
+  return [dict create files $files by_pin $by_pin by_points $by_points endpoints $endpoints]
+}
+
+# Graph slacks against the session records less the hold guard
+# Every hold-kind term that passes must carry max(0, s - guard) for the
+# worst slack s of its paths, and every failing hold term and setup term s
+# itself. A pin term's s is the worst path of its mode and kind from its
+# launch point to its pin. A folded term's s is the worst path from its
+# launch point to its capture point at a pin whose worst path lies outside
+# the graph's window. Returns a fault, empty when every term matches, and the
+# counts.
+proc hold_guard_fault {graph work guard} {
+  set counts [dict create setup 0 failing 0 above 0 floor 0]
+  if {![file exists $graph]} { return [list "no [file tail $graph]" $counts] }
+  set params [graph_params $graph]
+  set expected_guard [format %.4f $guard]
+  if {![dict exists $params hold_guard] || [dict get $params hold_guard] ne $expected_guard} {
+    set given none
+    if {[dict exists $params hold_guard]} { set given [dict get $params hold_guard] }
+    return [list "param hold_guard is $given, expected $expected_guard" $counts]
+  }
+  set worst [export_worst $work]
+  if {[dict get $worst files] == 0} { return [list "no session records t1.*.slow.tsv or t1.*.fast.tsv" $counts] }
+  set by_pin [dict get $worst by_pin]
+  set by_points [dict get $worst by_points]
+  set endpoints [dict get $worst endpoints]
+  if {![dict exists $params window] || ![string is double -strict [dict get $params window]]} {
+    return [list "the graph gives no window" $counts]
+  }
+  set window [dict get $params window]
+
+  set terms [tsv_records $graph term]
+  set wrong {}
+  foreach term $terms {
+    lassign $term - id check mode pin launch launch_point capture capture_point slack
+    set kind [kind_of $check]
+    set timed {}
+    if {[string match folded_* $check]} {
+      dict for {key value} $by_points {
+        lassign $key key_mode key_kind key_start key_end key_pin
+        if {$key_mode ne $mode || $key_kind ne $kind || $key_start ne $launch_point || $key_end ne $capture_point} continue
+        set endpoint [list $mode $kind $key_pin]
+        if {[dict exists $endpoints $endpoint] && [dict get $endpoints $endpoint] < $window} continue
+        if {$timed eq "" || $value < $timed} { set timed $value }
+      }
+    } elseif {[dict exists $by_pin [list $mode $kind $pin $launch_point]]} {
+      set timed [dict get $by_pin [list $mode $kind $pin $launch_point]]
+    }
+    if {$timed eq ""} {
+      lappend wrong "$id ($check $mode $pin from $launch_point) has no session record"
+      continue
+    }
+    if {$kind eq "setup"} {
+      set want $timed
+      dict incr counts setup
+    } elseif {$timed <= 0} {
+      set want $timed
+      dict incr counts failing
+    } elseif {$timed <= $guard} {
+      set want 0.0
+      dict incr counts floor
+    } else {
+      set want [expr {$timed - $guard}]
+      dict incr counts above
+    }
+    if {![string is double -strict $slack] || abs($slack - $want) > 0.5e-4 + 1e-9} {
+      lappend wrong [format "%s (%s %s %s from %s) has %s, the records give %s, so %.4f" \
+        $id $check $mode $pin $launch_point $slack $timed $want]
+    }
+  }
+  if {[llength $terms] == 0} { return [list "the graph has no term" $counts] }
+  if {[llength $wrong] > 0} {
+    return [list "[llength $wrong] of [llength $terms] terms differ: [lrange $wrong 0 2]" $counts]
+  }
+  return [list "" $counts]
+}
+
+# The trim's graph carries the hold guard of the setup, taken off its passing hold terms
+proc check_hold_guard {name out guard} {
+  lassign [hold_guard_fault [file join $out work t1.graph.tsv] [file join $out work] $guard] fault counts
+  puts [format "%s: hold guard %.4f ns on %d setup terms, %d failing hold terms, %d passing above the guard and %d within it" \
+    $name $guard [dict get $counts setup] [dict get $counts failing] [dict get $counts above] [dict get $counts floor]]
+  check ${name}_hold_guard_terms [expr {$fault eq ""}] $fault
+  return $counts
+}
+
+# Run the guard check on a copy of a trim's graph with one planted change
+proc planted_guard_fault {name out guard edit} {
+  global scratch
+  set lines [split [string trimright [slurp [file join $out work t1.graph.tsv]] \n] \n]
+  set edited [{*}$edit $lines $guard]
+  set copy [file join $scratch trim_planted_$name.graph.tsv]
+  set channel [open $copy w]
+  puts $channel [join $edited \n]
+  close $channel
+  lassign [hold_guard_fault $copy [file join $out work] $guard] fault
+  check trim_hold_guard_catches_$name [expr {$edited ne $lines && $fault ne ""}] \
+    [expr {$edited eq $lines ? "the plant found no line to change" : "no fault found in $copy"}]
+}
+
+# Give the first term of one check whose slack meets the condition a new slack
+proc replant {check condition change lines guard} {
+  set index 0
+  foreach line $lines {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "term" && [lindex $fields 2] eq $check} {
+      set slack [lindex $fields 9]
+      if $condition {
+        return [lreplace $lines $index $index [join [lreplace $fields 9 9 [format %.4f [expr $change]]] \t]]
+      }
+    }
+    incr index
+  }
+  return $lines
+}
+
+proc drop_guard {lines guard} {
+  return [lsearch -all -inline -not -exact $lines "param\thold_guard\t[format %.4f $guard]"]
 }

@@ -21,6 +21,7 @@ The table gives the figures that the engine printed for each case with the defau
 | trim_hold_shortfall | a failing hold at the trim step is fixed ahead of setup | r1 (−0.035) | −0.020, 0 | R to R hold: unscheduled |
 | caps_dont_touch | the latency cap and a dont-touch node as limits | a1 (0.100) | −0.300, −0.205 | latency_cap (total −0.105) and dont_touch |
 | unit_cycle | unit factors, a setup loop of −0.20 between two groups | b1 (0.100) | −0.300, −0.200 | cycle, both multipliers 1 |
+| trim_hold_guard | a trim graph whose passing hold terms carry `hold_guard` 0.065 ns | d1 (0.030) | −0.060, −0.0315 | b_reg/D: cycle of s1 and the guarded h1 (−0.0097). z_reg/D: unscheduled |
 | howard_three_loops | after the SRAM loop sets β at −0.150, two copies of a unit loop tie at β −0.010 in the next level | o_400 (0.400) | −1.240, −0.440 | read pins: cycles of −0.30 and −0.10 through R. Each b_reg/D: the loop of −0.02 between its two groups |
 
 The unit-factor case also runs with `--solver flow`, and with `--log` the engine cross-checks Howard's policy iteration against Lawler's bisection and the linear program, and the flow against the linear program.
