@@ -186,7 +186,7 @@ Key                           Meaning                                           
 ``edit_cost``                 objective cost per edit                                     0.002
 ``hold_weight``               weight of hold shortfall in the trim step's rounding        2.5 × the setup pins in the window
 ``hold_room_max``             cap on the hold room left to the stock repair (ns)          0.28
-``trim_max_shift``            largest shift of a node in the trim step (ns)               0.15
+``trim_max_shift``            largest shift of a node over the whole trim step (ns)       0.15
 ``trim_hold_guard``           hold slack that the trim step keeps on passing hold terms   0.065
                               (ns)
 ``port_skew_max``             largest distance of a register on a port path from its      ``max(0.03·period, 0.5)`` with macros,

@@ -9,6 +9,7 @@ namespace eval nsukka_skew {
   variable work {}
   variable log_channel {}
   variable runtimes {}
+  variable spent {}
 
   namespace export schedule trim
 }

@@ -537,16 +537,37 @@ namespace eval nsukka_skew {
     return [dict merge $candidate [dict create shift_slow $mean_slow shift_fast $mean_fast slew $slew disturbed $disturbed]]
   }
 
+  # Slow-corner shift range that a node's options may take
+  # The trim step's bound holds for the whole step, so once its edits are
+  # routed, the solve that explains the trimmed block offers each node only
+  # what its sinks have left of trim_max_shift.
+  proc shift_range {id step} {
+    variable setup
+    variable nodes
+    variable spent
+    if {$step ne "trim"} { return {-1e9 1e9} }
+    set limit [dict get $setup trim_max_shift]
+    set low [expr {-$limit}]
+    set high $limit
+    if {[info exists spent] && [dict size $spent] > 0 && [dict exists $nodes $id]} {
+      foreach pin [dict get $nodes $id pins] {
+        if {![dict exists $spent $pin]} continue
+        lassign [dict get $spent $pin] least most
+        set low [expr {max($low, -$limit - $least)}]
+        set high [expr {min($high, $limit - $most)}]
+      }
+    }
+    return [list [expr {min(0.0, $low)}] [expr {max(0.0, $high)}]]
+  }
+
   # Bounds and fast-to-slow ratios of each node from its menu, narrowed for
   # registers on port paths
   proc node_bounds {options step sessions} {
-    variable setup
     variable nodes
     set bounds [dict create]
     dict for {id node} $nodes {
       dict set bounds $id [list 0.0 0.0 1.0 1.0]
     }
-    set limit [expr {$step eq "trim" ? [dict get $setup trim_max_shift] : 1e9}]
     set per_node [dict create]
     foreach option $options {
       dict lappend per_node [dict get $option node] $option
@@ -555,9 +576,10 @@ namespace eval nsukka_skew {
       set low 0.0
       set high 0.0
       set ratios {}
+      lassign [shift_range $id $step] least most
       foreach option $list {
         set slow [dict get $option shift_slow]
-        if {abs($slow) > $limit} continue
+        if {$slow < $least || $slow > $most} continue
         set low [expr {min($low, $slow)}]
         set high [expr {max($high, $slow)}]
         if {abs($slow) >= 0.01} {
@@ -761,12 +783,14 @@ namespace eval nsukka_skew {
 
   # Write menu.tsv
   proc write_menu {file options step} {
-    variable setup
-    set limit [expr {$step eq "trim" ? [dict get $setup trim_max_shift] : 1e9}]
     set lines [list "format\tnsukka-skew-menu\t2"]
     set written {}
+    set ranges [dict create]
     foreach option $options {
-      if {abs([dict get $option shift_slow]) > $limit} continue
+      set node [dict get $option node]
+      if {![dict exists $ranges $node]} { dict set ranges $node [shift_range $node $step] }
+      lassign [dict get $ranges $node] least most
+      if {[dict get $option shift_slow] < $least || [dict get $option shift_slow] > $most} continue
       lappend lines [join [list option [dict get $option id] [dict get $option node] [dict get $option edit] \
         [format %.4f [dict get $option shift_slow]] [format %.4f [dict get $option shift_fast]] \
         [dict get $option fanout] [format %.4f [dict get $option slew]] [format %.4f [dict get $option area]] \

@@ -282,6 +282,9 @@ namespace eval nsukka_skew {
   # leaves the trim schedule's reasons, and the report says so.
   proc explain_trimmed {edits placement commands cells nets trimmed spef promoted result out} {
     variable work
+    variable final_sessions
+    variable spent
+    set spent [spent_shifts [dict get $result sessions] $final_sessions]
     set snapshot [dict create nets {} insts {} pins {}]
     foreach command $commands {
       set part [edit_snapshot $command $nets]
@@ -300,6 +303,7 @@ namespace eval nsukka_skew {
       dict set explained schedule [unedited_schedule t2 [file join $work t2.graph.tsv] $out]
       dict set explained unedited 1
     } message]
+    set spent {}
     uplevel #0 [undo_text $snapshot $cells $nets "trim edits after the reasons"]
     timed walk { walk_clock_tree }
     if {$code} {
@@ -307,6 +311,33 @@ namespace eval nsukka_skew {
       return [dict create failed $message]
     }
     return $explained
+  }
+
+  # Least and most slow-corner shift that the routed trim gave each clock pin
+  proc spent_shifts {before after} {
+    set result [dict create]
+    dict for {key session} $after {
+      lassign [split $key ,] mode corner
+      if {$corner ne "slow" || ![dict exists $before $key]} continue
+      set old [dict get $before $key arrivals]
+      dict for {pin arrival} [dict get $session arrivals] {
+        if {![dict exists $old $pin]} continue
+        set shift [expr {[lindex $arrival 1] - [lindex [dict get $old $pin] 1]}]
+        if {[dict exists $result $pin]} {
+          lassign [dict get $result $pin] least most
+          set shift [list [expr {min($least, $shift)}] [expr {max($most, $shift)}]]
+        } else {
+          set shift [list $shift $shift]
+        }
+        dict set result $pin $shift
+      }
+    }
+    set used 0
+    dict for {pin range} $result {
+      if {abs([lindex $range 0]) > 0.01 || abs([lindex $range 1]) > 0.01} { incr used }
+    }
+    log "t2: $used clock pins moved by more than 0.01 ns in the trim, and their nodes keep what is left of trim_max_shift"
+    return $result
   }
 
   # Write the reports of the block that the step leaves and close the step
