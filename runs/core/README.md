@@ -1,5 +1,77 @@
 # Core runs
 
+## Hold guard in the trim step (commit bd959c6)
+
+The skew run was made again in the same clean clone at commit bd959c6
+(`make core-skew PREPARED=1 NUM_CORES=12`). The schedule step, global and
+detailed routing are unchanged and deterministic, so the trim step read the
+same routed block as at commit f61dfbd (WNS −1.2406 ns, TNS −43.2060 ns,
+two failing hold endpoints in its own timing). The trim step now keeps
+0.065 ns of hold slack on every passing hold term (`trim_hold_guard`), and
+its keep rule compares the total slack of the fixable hold failures when
+their count ties. The record is `skew/`:
+
+| Figure | skew, f61dfbd | skew, bd959c6 | base |
+|---|---|---|---|
+| setup WNS, slow (ns) | −1.138 | −1.240 | −1.436 |
+| setup TNS, slow (ns) | −17.965 | −20.455 | −144.8 |
+| failing setup endpoints | 64 | 74 | 207 |
+| hold failures, fast | 1 (−0.026 ns) | 0 (WNS +0.001 ns) | 0 |
+| slew / capacitance pins | 17 / 66 | 17 / 66 | 20 / 63 |
+| deck DRC violations | 1 | 1 | 0 |
+| antenna nets | 3 | 2 | 5 |
+| reasons upheld (confirm script) | 128 of 128, 2 withheld | 142 of 142, 6 withheld | |
+| trim edits kept | 25 | 17 | |
+| schedule step, trim step (s) | 1,338, 1,004 | 1,266, 760 | |
+| mean load on 15 processors | 5.1, 5.2 | 3.9, 5.3 | |
+
+`compare.md` gives 15 bars met and 3 unmet. Fast-corner hold is met in
+both modes for the first time since commit 19564c3, setup TNS improved by
+86%, and both steps took 2,026 s against the bar of 2,400 s. The trim step
+logged:
+
+```
+trim: ECO route with edits: 31 dirty nets, 334 of 27610 nets rewired, 0 violations, detailed route 389 s
+trim: setup WNS -1.2406 -> -1.2402 ns, TNS -43.2060 -> -40.9104 ns, hold failures 2 -> 0, fixable hold failures 2 -> 0 (slow 0 -> 0, fast 2 -> 0)
+trim: keep rule: fixable hold failures 2 -> 0
+```
+
+The hold miss of commit f61dfbd was traced again before the fix. The
+engine's prediction for the path, +0.0016 ns, already held the delay cell
+at K15 with its disturbances (0.0861 ns expected at the fast corner, 0.0905
+realized). The error was on the launch side: the move of four sinks at K30
+onto a net of the writeback clock carried a `disturb` record of +0.0285 ns
+at node G18, but the ECO route, which also deleted the two buffers that the
+move emptied, left G18 at −0.003 ns. Over the 24,914 hold terms that the
+trim's edits moved, the routed slack ended between 64 ps below and 66 ps
+above the prediction, disturbances included, and the worst errors came
+from such records (a resize of a stock buffer far up the tree and the same
+move). The guard sits above the worst of them. On that run's trim input it
+cut the predicted gain of the trim from 7.9 to 2.5 ns of TNS, and the WNS
+gain of the earlier trim (0.10 ns, from an edit that used hold slack) is
+gone.
+
+The three unmet bars:
+
+```
+  withheld func u_icache.u_array.g_way1.u_gate_lru/GATE shortfall: O101 at G11 would take T11319 from -0.0250 to 0.0030, and the step applied no such edit
+  withheld func u_pipeline.execute_operand_a\[17\]$_DFF_PN0_/D shortfall: O652 at K13 would take T20979 from -0.0207 to 0.0113, and the step applied no such edit
+  withheld func u_pipeline.execute_operand_b\[16\]$_DFF_PN0_/D shortfall: O733 at K19 would take T26323 from -0.0559 to 0.0590, and the step applied no such edit
+  rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1031.04, 441.59) in core
+```
+
+Each withheld endpoint (one in each mode) sits at a node that the trim
+edited up to the largest option that its menu offered within
+`trim_max_shift` (G11 at 0.0997 ns, K13 at 0.1201 ns, K19 at 0.1408 ns), and
+the trim's own reasons named that shortfall. The solve that explains the
+trimmed block then measured a fresh menu from the new latencies and offered
+the same nodes up to another 0.15 ns, so a second edit at each node would
+clear the endpoint. The capacitance pins are the same 66 SRAM output pins
+as at commit f61dfbd, and the DRC violation lies at the same place: both
+come from the flow's detailed route of this placement, before the trim step.
+
+![Placement of the routed skew run of commit bd959c6 (6_final.odb), fill cells hidden](placement_skew_final.png)
+
 ## Engine threads and shorter waits (commit f61dfbd)
 
 The skew run was made again in a clean clone of commit f61dfbd from the
@@ -9,8 +81,8 @@ the far-driver refusal checks every load of the net that an edit changes
 `jobs` threads (commit 357c642), new group nodes are timed in shares, the
 live session re-estimates parasitics only before a removal, and the
 full-size setups allow twelve jobs (commit f61dfbd). Base, rerun and null
-are still those of commit e696818. The record is `skew/`, and `compare.md`
-compares it with them:
+are still those of commit e696818. The record is `skew_f61dfbd/`, and
+`compare.md` compared it with them:
 
 | Figure | skew, 19564c3 | skew, 9fc8dd4 | skew, f61dfbd | base |
 |---|---|---|---|---|
@@ -86,7 +158,6 @@ database, so it comes from the flow's detailed route of this placement,
 whose own check reported none. Capacitance pins rose from 63 to 66 at the
 SRAM outputs, which the earlier runs also found to vary by a few pins.
 
-![Placement of the routed skew run of commit f61dfbd (6_final.odb), fill cells hidden](placement_skew_final.png)
 
 ## Far-driver refusal and nine timing sessions (commit 9fc8dd4)
 
@@ -283,7 +354,6 @@ script rejected all 64 reasons of the tool run, which quote the trim
 schedule's predicted shifts, and upheld 398 of the null run's with 16
 withheld. `compare.md` gives 15 bars met and 3 unmet.
 
-![Placement of the routed skew run (6_final.odb), fill cells hidden](placement_skew_final.png)
 
 ## Records of commit da84017
 

@@ -7,30 +7,30 @@
 | base | e6968187e9d6 | FAIL |
 | rerun | e6968187e9d6 | FAIL |
 | null | e6968187e9d6 | FAIL |
-| skew | f61dfbd4c884 | FAIL |
+| skew | bd959c6d1f91 | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
-| setup TNS, func, slow (ns) | -144.837 | -144.837 | -144.837 | -17.965 | 0.000 | at least -86.902 | met |
-| setup TNS, test, slow (ns) | -144.837 | -144.837 | -144.837 | -17.965 | 0.000 | at least -86.902 | met |
-| setup WNS, func, slow (ns) | -1.436 | -1.436 | -1.436 | -1.138 | 0.000 | at least -1.436 | met |
-| setup WNS, func, fast (ns) | 5.240 | 5.240 | 5.240 | 5.366 | 0.000 | at least 5.240 | met |
-| setup WNS, test, slow (ns) | -1.436 | -1.436 | -1.436 | -1.138 | 0.000 | at least -1.436 | met |
-| setup WNS, test, fast (ns) | 5.240 | 5.240 | 5.240 | 5.366 | 0.000 | at least 5.240 | met |
-| hold violations, func, fast | 0 | 0 | 0 | 1 | 0 | none unlisted | unmet |
-| hold violations, test, fast | 0 | 0 | 0 | 1 | 0 | none unlisted | unmet |
+| setup TNS, func, slow (ns) | -144.837 | -144.837 | -144.837 | -20.455 | 0.000 | at least -86.902 | met |
+| setup TNS, test, slow (ns) | -144.837 | -144.837 | -144.837 | -20.455 | 0.000 | at least -86.902 | met |
+| setup WNS, func, slow (ns) | -1.436 | -1.436 | -1.436 | -1.240 | 0.000 | at least -1.436 | met |
+| setup WNS, func, fast (ns) | 5.240 | 5.240 | 5.240 | 5.323 | 0.000 | at least 5.240 | met |
+| setup WNS, test, slow (ns) | -1.436 | -1.436 | -1.436 | -1.240 | 0.000 | at least -1.436 | met |
+| setup WNS, test, fast (ns) | 5.240 | 5.240 | 5.240 | 5.323 | 0.000 | at least 5.240 | met |
+| hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
+| hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
 | slew violations (pins) | 20 | 20 | 20 | 17 | 0 | at most 20 | met |
 | capacitance violations (pins) | 63 | 63 | 63 | 66 | 0 | at most 63 | unmet |
 | fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 1 | 0 | at most 0 | unmet |
-| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377772.595 | 0.000 | at most 387891 | met |
-| placed cells | 29213 | 29213 | 29213 | 29352 | 0 |  |  |
+| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377832.470 | 0.000 | at most 387891 | met |
+| placed cells | 29213 | 29213 | 29213 | 29354 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
-| failing endpoints with an upheld reason | - | - | - | 128 of 128, 0 without one | - | all | unmet |
-| tool run time, both steps (s) | - | - | 2801.200 | 2342.400 | - | at most 2400 at full size | met |
+| failing endpoints with an upheld reason | - | - | - | 142 of 142, 0 without one | - | all | unmet |
+| tool run time, both steps (s) | - | - | 2801.200 | 2026.300 | - | at most 2400 at full size | met |
 
-13 bars met, 5 unmet, 0 unchecked.
+15 bars met, 3 unmet, 0 unchecked.
