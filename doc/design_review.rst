@@ -264,6 +264,29 @@ open has no test or run in the repository yet.
      - A trim is kept by fixable hold first, then WNS and TNS against the band
        of a second ECO route with no edit that runs beside it.
      - the package test ``trim`` and the full-size tool run's trim record.
+   * - The trim step held passing hold terms at zero after its edits, but the
+       ECO route realized the menu's ``disturb`` records up to 30 ps away. A
+       register path predicted at +0.002 ns failed at −0.026 ns, and the keep
+       rule counted its two new misses against the two it fixed as a tie.
+     - high
+     - The exporter writes passing hold terms of the trim step less
+       ``trim_hold_guard`` (0.065 ns, above the worst error of 64 ps seen
+       over 24,914 hold terms), and the confirm script takes the same guard
+       off its own hold slack. The keep rule compares the total slack of the
+       fixable hold failures when their count ties.
+     - engine tests ``engine.hold_guard_*`` and ``engine.reject_hold_guard_*``,
+       ``confirm/test.sh`` (``hold_guard_*``), the
+       package tests ``trim`` and ``keep_rule``, and the core's skew run of
+       commit bd959c6 (no fast-corner hold failure).
+   * - The solve that explains a kept trim offered every node another
+       ``trim_max_shift`` from its new latency, so a node that the trim took
+       to the end of its menu showed an option that only a second trim would
+       apply, and its reason was withheld (six in the core's skew run).
+     - medium
+     - The bound holds for the whole trim step, and the explaining solve
+       offers each node only what its clock pins have left of it.
+     - the package test ``trim`` and the core's skew run of the commit that
+       made the change.
    * - After a roll-back the re-solve wrote shortfalls that named no limit or
        no node (86 in the tool run, 288 in the null run), which the confirm
        script could not check.

@@ -95,13 +95,13 @@ make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 from committed files and records it under `runs/`. `runs/core/README.md`
 gives each run's figures and what limited them. Base, rerun and null were
 rebuilt from a clean checkout of commit e696818 on a replaced machine; the
-skew run was made again in a clean clone of commit f61dfbd from the same
-tree. Release 1.0 is not reached: five bars of `runs/core/compare.md` are
-unmet in that run (one fast-corner hold miss in each mode, two withheld
-reasons, 66 capacitance pins against 63 and one deck DRC violation), while
-both steps took 2,342 s and met the run-time bar for the first time. Each of
-these bars was met in one of the earlier skew runs (commit 19564c3: hold,
-reasons and DRC; commit 9fc8dd4: capacitance), but no run has met them all.
+skew run was made again in a clean clone of commit bd959c6 from the same
+tree. Release 1.0 is not reached: three bars of `runs/core/compare.md` are
+unmet in that run (six withheld reasons, 66 capacitance pins against 63 and
+one deck DRC violation). Fast-corner hold is met in both modes, setup TNS
+improved by 86%, and both steps took 2,026 s against 2,400 s. Each unmet
+bar was met in an earlier skew run (commit 19564c3: reasons and DRC;
+commit 9fc8dd4: capacitance), but no run has met them all.
 
 | Part | State |
 |---|---|
@@ -109,8 +109,8 @@ reasons and DRC; commit 9fc8dd4: capacitance), but no run has met them all.
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 46a15ea in 1,624 s on an otherwise idle machine (package 265 of 265, realization 108 of 108, engine 119 of 119) |
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,425 s of the 1,624 s CI run of commit 46a15ea, beside the package tests (650 s in all at commit ce87ae4 on an idle machine) |
-| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit f61dfbd (`runs/core`), the skew runs of commits 9fc8dd4 and 19564c3 in `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
-| bars of the tool | `runs/core/compare.md` (skew at commit f61dfbd): 13 met, 5 unmet (fast-corner hold, 1 endpoint in each mode at −0.026 ns; reasons, 128 upheld and 2 withheld; 66 capacitance pins against 63; 1 deck DRC violation); both steps 2,342 s against 2,400 s, met |
+| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit bd959c6 (`runs/core`), the skew runs of commits f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_f61dfbd`, `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
+| bars of the tool | `runs/core/compare.md` (skew at commit bd959c6): 15 met, 3 unmet (reasons, 142 upheld and 6 withheld; 66 capacitance pins against 63; 1 deck DRC violation); fast-corner hold met; both steps 2,026 s against 2,400 s, met |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -121,13 +121,14 @@ session; the test mode gives the same figures as the func mode:
 | base | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | rerun | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
+| skew (bd959c6) | −1.240 | −20.46 | 74 | +0.023 / +0.001 | 0 / 0 |
 | skew (f61dfbd) | −1.138 | −17.97 | 64 | +0.023 / −0.026 | 0 / 1 |
 | skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
 | skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the skew run of commit f61dfbd the schedule step took 1,338 s at a
-mean load of 5.1 on 15 processors and the trim step 1,004 s at 5.2
-(`runs/core/skew/figures.tsv`), 2,342 s in all.
+In the skew run of commit bd959c6 the schedule step took 1,266 s at a
+mean load of 3.9 on 15 processors and the trim step 760 s at 5.3
+(`runs/core/skew/figures.tsv`), 2,026 s in all.
 
 ## Known issues
 
@@ -164,46 +165,64 @@ Each entry is a missed target, a failing test or a part not yet built.
   The skew run of commit f61dfbd fails it on three nets, two of them at
   the same kind of tied inputs and one the stock delay net
   `delaynet_50_core_clk` at the way-0 instruction data SRAM's clock pin
-  (Metal3 ratio 505).
-- Both tool steps met 2,400 s on the full core once, at commit f61dfbd
-  (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and 5.2),
-  after three attempts that missed (commit 24cf2e8, 2,456 s; commit
-  e696818, 4,600 s at a load of 24; commit 9fc8dd4, 2,747 s). The margin
-  is 58 s and the figure moves with the machine's load. What limits it now:
-  the trim step's ECO route (531 s), which routes every net again in a
-  fresh session, the menu (459 s over three rounds, twelve sessions
-  hardly faster than nine), and the promotion's look-ahead (226 s in the
-  run, 110 s for the same input on a quieter machine), whose eleven steps
-  each wait for the slowest chunk of pins. A pin that awaits promotion
-  costs about 6 s, almost all in re-solving certificate programs that hold
-  one column for each of the graph's 79,000 terms after a hold node's
-  ratio changes. A start basis handed to every chunk did not shorten the
-  steps and was not kept; a restricted program with column generation was
-  not tried.
-- No skew run has met every bar at once. At commit f61dfbd one hold
-  endpoint fails at −0.026 ns in each mode
-  (`u_pipeline.execute_operand_b[0]$_DFF_PN0_/D`, +0.068 ns before the
-  trim step, whose delay cell at node K15 was to leave it at +0.002 ns but
-  realized 4 ps more fast-corner shift than expected and routed to
-  −0.026 ns; the trim step holds passing hold terms at zero, with no guard
-  for realization, and the keep rule counted two fixed misses of −0.003 ns
-  against the two new ones), the confirm script withholds
-  `u_pipeline.execute_operand_b[12]$_DFF_PN0_/D`, which an option at K18
-  would fix after the trim step's single ECO route, and 66 capacitance
-  pins fail against 63; at commit 9fc8dd4 a hold miss of −0.013 ns and two
-  withheld reasons; at commit 19564c3 22 slew and 64 capacitance pins
-  against 20 and 63. The electrical pins are near-limit SRAM nets (five
-  460 um data nets into the way-1 tag SRAM slew 0.29 to 0.67 ns against
-  0.595 ns between runs, and 11 to 12 SRAM outputs differ between runs),
-  and the null run, which routes exactly as the baseline does, gives them
-  no band. A repair margin for these nets in both flows (the flow's
-  `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline and was not
-  tried. A hold guard in the trim step (passing hold terms kept above the
-  realized delay tolerance) and a keep rule that weighs hold slack as well
-  as the count are the next attempts for the hold miss; neither was tried.
+  (Metal3 ratio 505), and that of commit bd959c6 on two tied inputs of
+  the way-0 instruction data SRAM (Metal3 ratios 215 and 236).
+- Both tool steps met 2,400 s on the full core twice, at commit f61dfbd
+  (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and 5.2) and
+  at commit bd959c6 (1,266 s and 760 s, 2,026 s, at 3.9 and 5.3), after
+  three attempts that missed (commit 24cf2e8, 2,456 s; commit e696818,
+  4,600 s at a load of 24; commit 9fc8dd4, 2,747 s). The figure moves with
+  the machine's load. What limits it now: the trim step's ECO route (389 to
+  531 s), which routes every net again in a fresh session, the menu
+  (438 to 459 s over three rounds, twelve sessions hardly faster than
+  nine), and the promotion's look-ahead (226 to 231 s in the runs, 110 s
+  for the same input on a quieter machine), whose eleven steps each wait
+  for the slowest chunk of pins. A pin that awaits promotion costs about
+  6 s, almost all in re-solving certificate programs that hold one column
+  for each of the graph's 79,000 terms after a hold node's ratio changes.
+  A start basis handed to every chunk did not shorten the steps and was
+  not kept; a restricted program with column generation was not tried.
+- No skew run has met every bar at once. At commit bd959c6 the confirm
+  script withholds six reasons, one in each mode at three endpoints
+  (`u_icache.u_array.g_way1.u_gate_lru/GATE`,
+  `u_pipeline.execute_operand_a[17]$_DFF_PN0_/D` and
+  `u_pipeline.execute_operand_b[16]$_DFF_PN0_/D`, failing by 0.021 to
+  0.056 ns), because the solve that explains the trimmed block offered
+  their nodes another `trim_max_shift` after the trim had taken them to
+  the end of their menus. Commit 03963ff keeps that bound over the whole
+  trim step. The trim stage run again on the routed block of that run
+  gave the same `trim.odb` and 146 upheld reasons with 2 withheld, at the
+  gate `u_gate_lru`, whose trim buffer a resize would slow by another
+  0.03 ns, a second edit at one node that the single round of the trim
+  step does not make. The 66 capacitance pins and the DRC violation of
+  the run are the same pins and place as at commit f61dfbd, since the flow
+  is deterministic up to the trim step and both come from its detailed
+  route. At commit f61dfbd one hold endpoint failed at −0.026 ns in each
+  mode. Its path was predicted at +0.002 ns, and the error came from the
+  `disturb` record of a sink move at K30 onto the writeback clock
+  (+0.0285 ns expected at G18, −0.003 ns routed). The trim step now keeps
+  0.065 ns of hold slack on passing hold terms (`trim_hold_guard`, derived
+  in the User guide), which cut its predicted TNS gain on that input from
+  7.9 to 2.5 ns and gave up 0.10 ns of WNS. At commit 9fc8dd4 a hold miss
+  of −0.013 ns and two withheld reasons; at commit 19564c3 22 slew and 64
+  capacitance pins against 20 and 63. The electrical pins are near-limit
+  SRAM nets (five 460 um data nets into the way-1 tag SRAM slew 0.29 to
+  0.67 ns against 0.595 ns between runs, and 11 to 13 SRAM outputs differ
+  between runs), and the null run, which routes exactly as the baseline
+  does, gives them no band. A repair margin for these nets in both flows
+  (the flow's `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline
+  and was not tried.
+- The keep rule compares the total slack of the fixable hold failures
+  against the setup's `tolerance` (5 ps) when their count ties. On
+  `skew_small`, whose trim sees 400 fixable hold failures, the route
+  without edits moved the total of the failing fast-corner hold slacks by
+  0.052 ns in each mode, ten times that tolerance, so route noise alone can
+  decide the rule there before the setup band does. On the core the trim
+  sees at most two such failures. A band for the hold total, measured like
+  the setup band, was not built.
 - The deck DRC check found one Metal2 spacing violation (rule M2.b,
-  0.21 um corner to corner at 1031.04, 441.59) in the skew run of commit
-  f61dfbd, where the router's own check reported none. The five nets with
+  0.21 um corner to corner at 1031.04, 441.59) in the skew runs of commits
+  f61dfbd and bd959c6, where the router's own check reported none. The five nets with
   Metal2 wires there are the same in the database before the trim step
   and in the final one, so the flow's detailed route of this placement
   made it; the base, rerun, null and earlier skew runs pass the check. It
