@@ -78,6 +78,14 @@ if {$code == 0 && $kept == 1} {
   check_explained_t1 trim $out $engine
 }
 
+# Trim bound over the whole step: the t1 round within it, the t2 solve within
+# what the routed trim left each node's pins, and planted copies past that
+puts "trim: the trim bound in the t1 round and in the t2 solve"
+check_t1_bound trim $out 0.15
+check_t2_bound trim $out 0.15 [expr {$code == 0 && $kept == 1}]
+planted_bound_fault menu $out 0.15
+planted_bound_fault graph $out 0.15
+
 # A null trim routes, extracts and decides like a real one
 # Its setup raises the hold guard to 0.1 ns, which passing hold terms of
 # skew_small fall within, so the guard stops at zero on some of them.
@@ -158,6 +166,7 @@ set kept [expr {$code == 0 ? $kept : 0}]
 check_band_given trim_given_band $band_out $band 3
 check_verdict_band trim_given_band $band_out $kept $band " (from the setup)" 1000.0
 check_kept trim_given_band $band_out $kept $engine
+check_t2_bound trim_given_band $band_out 0.15 $kept
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_given_band_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}] "[lrange $extra 0 2] [lrange $missing 0 2]"
 lassign [fingerprint_difference [wire_fingerprint] $wires_before] extra missing

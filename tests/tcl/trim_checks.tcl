@@ -452,3 +452,258 @@ proc replant {check condition change lines guard} {
 proc drop_guard {lines guard} {
   return [lsearch -all -inline -not -exact $lines "param\thold_guard\t[format %.4f $guard]"]
 }
+
+# Least and most realized slow shift of each pin in arrivals.csv over the modes
+# A pin without a figure in some mode was not timed on both sides of the
+# trim, so it narrows nothing and is counted apart.
+proc realized_shifts {out} {
+  set file [file join $out arrivals.csv]
+  if {![file exists $file]} { return [list "no arrivals.csv" {} {} {}] }
+  set lines [split [string trim [slurp $file]] \n]
+  set header [split [lindex $lines 0] ,]
+  set columns [dict create]
+  foreach name {pin instance node realized_slow} {
+    set index [lsearch -exact $header $name]
+    if {$index < 0} { return [list "arrivals.csv has no column $name" {} {} {}] }
+    dict set columns $name $index
+  }
+  set shifts [dict create]
+  set untimed [dict create]
+  set instances [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    set pin [lindex $fields [dict get $columns pin]]
+    set value [lindex $fields [dict get $columns realized_slow]]
+    dict set instances [lindex $fields [dict get $columns instance]] $pin 1
+    if {$value eq ""} {
+      dict set untimed $pin 1
+      continue
+    }
+    if {![string is double -strict $value]} { return [list "arrivals.csv has realized_slow [list $value] for $pin" {} {} {}] }
+    if {[dict exists $shifts $pin]} {
+      lassign [dict get $shifts $pin] least most
+      dict set shifts $pin [list [expr {min($least, $value)}] [expr {max($most, $value)}]]
+    } else {
+      dict set shifts $pin [list $value $value]
+    }
+  }
+  if {[dict size $shifts] == 0} { return [list "arrivals.csv gives no realized_slow" {} {} {}] }
+  return [list "" $shifts [dict keys $untimed] $instances]
+}
+
+# Clock pins that an option's edit names: add_delay, move and clone carry the node's own pins
+proc edit_pins {command} {
+  switch -- [lindex $command 0] {
+    add_delay - clone { return [lindex $command 2] }
+    move { return [lindex $command 1] }
+  }
+  return {}
+}
+
+# Pins of each node of a graph
+# An sram node is its clock pin and a gate node its CLK pin. A group's pins
+# are those that its edits name in the menu, or else in the trial edits of
+# its export, found by the first register of its name, because a register
+# belongs to one node only. A group without an edit naming pins keeps the
+# pins that arrivals.csv gives its first register.
+proc node_pins {graph menu trials instances} {
+  set lists {}
+  foreach option [tsv_records $menu option] {
+    set pins [edit_pins [lindex $option 9]]
+    if {[llength $pins] > 0} { lappend lists [lindex $option 2] $pins }
+  }
+  foreach file $trials {
+    foreach {- id command} [regexp -all -inline -line {^trial (O\d+) \{((?:[^{}]|\{[^{}]*\})*)\}} [slurp $file]] {
+      set pins [edit_pins $command]
+      if {[llength $pins] > 0} { lappend lists - $pins }
+    }
+  }
+  set result [dict create]
+  set sources [dict create menu 0 trial 0 register 0]
+  foreach node [tsv_records $graph node] {
+    lassign $node - id kind name
+    switch -- $kind {
+      sram { dict set result $id [list $name] }
+      gate { dict set result $id [list $name/CLK] }
+      group {
+        set first [lindex [split $name :] end]
+        set found {}
+        set source register
+        foreach {owner pins} $lists {
+          if {$owner ne $id && $owner ne "-"} continue
+          foreach pin $pins {
+            if {[string range $pin 0 [expr {[string last / $pin] - 1}]] eq $first} {
+              set found $pins
+              set source [expr {$owner eq "-" ? "trial" : "menu"}]
+              break
+            }
+          }
+          if {$found ne ""} break
+        }
+        if {$found eq "" && [dict exists $instances $first]} { set found [dict keys [dict get $instances $first]] }
+        dict set result $id $found
+        dict incr sources $source
+      }
+    }
+  }
+  return [list $result $sources]
+}
+
+# Slow shift range that the trim bound leaves a node after the trim moved its pins
+# The range is not cut to the bound itself, which trim_shift_bound checks
+# on every option.
+proc left_range {pins shifts limit} {
+  set low -1e9
+  set high 1e9
+  set known 0
+  foreach pin $pins {
+    if {![dict exists $shifts $pin]} continue
+    incr known
+    lassign [dict get $shifts $pin] least most
+    set low [expr {max($low, -$limit - $least)}]
+    set high [expr {min($high, $limit - $most)}]
+  }
+  return [list $known [expr {min(0.0, $low)}] [expr {max(0.0, $high)}]]
+}
+
+# t2 options and node bounds within what the pins have left of the trim bound
+# Every option and the LO and HI of every node with a pin in arrivals.csv
+# must keep -limit <= s + x <= limit for each pin's realized slow shift s,
+# within 0.0002 ns for the printed decimals. Returns a fault, empty when all
+# hold, and the counts.
+proc t2_bound_fault {out graph menu limit} {
+  set counts [dict create nodes 0 options 0 narrowed 0 untimed 0 menu 0 trial 0 register 0]
+  foreach file [list $graph $menu] {
+    if {![file exists $file]} { return [list "no [file tail $file]" $counts] }
+  }
+  lassign [realized_shifts $out] fault shifts untimed instances
+  if {$fault ne ""} { return [list $fault $counts] }
+  dict set counts untimed [llength $untimed]
+  set trials [glob -nocomplain -directory [file join $out work] t2.menu.b*.tcl]
+  lassign [node_pins $graph $menu $trials $instances] pins sources
+  set counts [dict merge $counts $sources]
+  set options [dict create]
+  foreach option [tsv_records $menu option] { dict lappend options [lindex $option 2] $option }
+  set tolerance 2e-4
+
+  set wrong {}
+  foreach node [tsv_records $graph node] {
+    set id [lindex $node 1]
+    if {![dict exists $pins $id]} continue
+    lassign [left_range [dict get $pins $id] $shifts $limit] known low high
+    if {$known == 0} continue
+    dict incr counts nodes
+    set moved 0
+    foreach pin [dict get $pins $id] {
+      if {[dict exists $shifts $pin] && max(abs([lindex [dict get $shifts $pin] 0]), abs([lindex [dict get $shifts $pin] 1])) > 0.01} {
+        set moved 1
+      }
+    }
+    set node_options [expr {[dict exists $options $id] ? [dict get $options $id] : {}}]
+    if {$moved && [llength $node_options] > 0} { dict incr counts narrowed }
+    set range [format "\[%.4f, %.4f\]" $low $high]
+    foreach {name value} [list LO [lindex $node 6] HI [lindex $node 7]] {
+      if {![string is double -strict $value] || $value < $low - $tolerance || $value > $high + $tolerance} {
+        lappend wrong "$id $name $value outside $range"
+      }
+    }
+    foreach option $node_options {
+      dict incr counts options
+      set shift [lindex $option 4]
+      if {![string is double -strict $shift] || $shift < $low - $tolerance || $shift > $high + $tolerance} {
+        lappend wrong "[lindex $option 1] of $id shifts $shift outside $range"
+      }
+    }
+  }
+  if {[llength $wrong] > 0} { return [list "[llength $wrong] past the bound: [lrange $wrong 0 3]" $counts] }
+  if {[dict get $counts nodes] == 0} { return [list "no node of [file tail $graph] has a pin in arrivals.csv" $counts] }
+  return [list "" $counts]
+}
+
+# A kept trim explains its block within what the trim left of the bound
+proc check_t2_bound {name out limit kept} {
+  if {!$kept} {
+    check ${name}_t2_bound 0 "the trim was rolled back, so no t2 solve was bounded"
+    return {}
+  }
+  lassign [t2_bound_fault $out [file join $out graph.tsv] [file join $out menu.tsv] $limit] fault counts
+  puts [format "%s: t2 bound checked on %d options of %d nodes, %d nodes narrowed by the trim,\
+    group pins from %d menu edits, %d trial edits and %d first registers, %d pins untimed" \
+    $name [dict get $counts options] [dict get $counts nodes] [dict get $counts narrowed] \
+    [dict get $counts menu] [dict get $counts trial] [dict get $counts register] [dict get $counts untimed]]
+  check ${name}_t2_bound [expr {$fault eq ""}] $fault
+  check ${name}_t2_bound_narrows [expr {[dict get $counts narrowed] > 0}] \
+    "no node with options had a pin that the trim moved by more than 0.01 ns"
+
+  # The log counts every clock pin, and arrivals.csv only some of them
+  lassign [realized_shifts $out] fault shifts
+  set moved 0
+  dict for {pin range} $shifts {
+    if {abs([lindex $range 0]) > 0.01 || abs([lindex $range 1]) > 0.01} { incr moved }
+  }
+  set logged [regexp {t2: (\d+) clock pins moved by more than 0\.01 ns in the trim, and their nodes keep what is left of trim_max_shift} \
+    [trim_log $out] - count]
+  check ${name}_t2_bound_logged [expr {$logged && $count >= $moved && $count > 0}] \
+    [expr {$logged ? "the log gives $count pins, arrivals.csv $moved" : "no t2 bound line in the log"}]
+  return $counts
+}
+
+# The t1 round offers every node at most the trim bound
+proc check_t1_bound {name out limit} {
+  set work [file join $out work]
+  set wide {}
+  foreach option [folder_records $work t1.menu.tsv option] {
+    if {abs([lindex $option 4]) > $limit} { lappend wide "[lindex $option 1] [lindex $option 4]" }
+  }
+  foreach node [folder_records $work t1.graph.tsv node] {
+    if {abs([lindex $node 6]) > $limit || abs([lindex $node 7]) > $limit} { lappend wide "[lindex $node 1] [lrange $node 6 7]" }
+  }
+  set present [expr {[llength [folder_records $work t1.menu.tsv option]] > 0 && [llength [folder_records $work t1.graph.tsv node]] > 0}]
+  check ${name}_t1_bound [expr {$present && [llength $wide] == 0}] \
+    [expr {$present ? "[llength $wide] past $limit ns: [lrange $wide 0 3]" : "work/t1.menu.tsv or work/t1.graph.tsv has no records"}]
+}
+
+# Run the t2 bound check on copies of menu.tsv and graph.tsv, one of them with
+# a narrowed node's first option or bound moved 0.001 ns past its range
+proc planted_bound_fault {name out limit} {
+  global scratch
+  lassign [realized_shifts $out] fault shifts untimed instances
+  set graph [file join $out graph.tsv]
+  set menu [file join $out menu.tsv]
+  set target {}
+  if {$fault eq "" && [file exists $graph] && [file exists $menu]} {
+    set trials [glob -nocomplain -directory [file join $out work] t2.menu.b*.tcl]
+    lassign [node_pins $graph $menu $trials $instances] pins
+    set owners [lsort -unique [lmap option [tsv_records $menu option] { lindex $option 2 }]]
+    foreach node [tsv_records $graph node] {
+      set id [lindex $node 1]
+      if {![dict exists $pins $id] || $id ni $owners} continue
+      lassign [left_range [dict get $pins $id] $shifts $limit] known low high
+      if {$high < $limit - 0.01} {
+        set target [list $id [expr {$high + 0.001}] 7]
+        break
+      } elseif {$low > -$limit + 0.01} {
+        set target [list $id [expr {$low - 0.001}] 6]
+        break
+      }
+    }
+  }
+  if {$target eq ""} {
+    check trim_t2_bound_catches_$name 0 "no narrowed node with options to plant in"
+    return
+  }
+  lassign $target id value field
+  set copies [dict create menu $menu graph $graph]
+  set lines [split [string trimright [slurp [dict get $copies $name]] \n] \n]
+  set index [expr {$name eq "menu" ? [lsearch -regexp $lines "^option\t\[^\t\]+\t$id\t"] : [lsearch -regexp $lines "^node\t$id\t"]}]
+  set column [expr {$name eq "menu" ? 4 : $field}]
+  set fields [split [lindex $lines $index] \t]
+  set lines [lreplace $lines $index $index [join [lreplace $fields $column $column [format %.4f $value]] \t]]
+  set copy [file join $scratch trim_planted_t2_bound.$name.tsv]
+  set channel [open $copy w]
+  puts $channel [join $lines \n]
+  close $channel
+  dict set copies $name $copy
+  lassign [t2_bound_fault $out [dict get $copies graph] [dict get $copies menu] $limit] fault
+  check trim_t2_bound_catches_$name [expr {$fault ne ""}] "no fault found with [lindex $fields 1] of $id at [format %.4f $value] in $copy"
+}
