@@ -285,8 +285,8 @@ open has no test or run in the repository yet.
      - medium
      - The bound holds for the whole trim step, and the explaining solve
        offers each node only what its clock pins have left of it.
-     - the package test ``trim`` and the core's skew run of the commit that
-       made the change.
+     - the package test ``trim`` and the core's skew run of commit 33b2647
+       (2 reasons withheld against 6).
    * - After a roll-back the re-solve wrote shortfalls that named no limit or
        no node (86 in the tool run, 288 in the null run), which the confirm
        script could not check.

@@ -95,11 +95,11 @@ make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 from committed files and records it under `runs/`. `runs/core/README.md`
 gives each run's figures and what limited them. Base, rerun and null were
 rebuilt from a clean checkout of commit e696818 on a replaced machine; the
-skew run was made again in a clean clone of commit bd959c6 from the same
+skew run was made again in a clean clone of commit 33b2647 from the same
 tree. Release 1.0 is not reached: three bars of `runs/core/compare.md` are
-unmet in that run (six withheld reasons, 66 capacitance pins against 63 and
+unmet in that run (two withheld reasons, 66 capacitance pins against 63 and
 one deck DRC violation). Fast-corner hold is met in both modes, setup TNS
-improved by 86%, and both steps took 2,026 s against 2,400 s. Each unmet
+improved by 86%, and both steps took 1,749 s against 2,400 s. Each unmet
 bar was met in an earlier skew run (commit 19564c3: reasons and DRC;
 commit 9fc8dd4: capacitance), but no run has met them all.
 
@@ -109,8 +109,8 @@ commit 9fc8dd4: capacitance), but no run has met them all.
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 46a15ea in 1,624 s on an otherwise idle machine (package 265 of 265, realization 108 of 108, engine 119 of 119) |
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,425 s of the 1,624 s CI run of commit 46a15ea, beside the package tests (650 s in all at commit ce87ae4 on an idle machine) |
-| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit bd959c6 (`runs/core`), the skew runs of commits f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_f61dfbd`, `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
-| bars of the tool | `runs/core/compare.md` (skew at commit bd959c6): 15 met, 3 unmet (reasons, 142 upheld and 6 withheld; 66 capacitance pins against 63; 1 deck DRC violation); fast-corner hold met; both steps 2,026 s against 2,400 s, met |
+| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit 33b2647 (`runs/core`), the skew runs of commits bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_bd959c6`, `runs/core/skew_f61dfbd`, `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
+| bars of the tool | `runs/core/compare.md` (skew at commit 33b2647): 15 met, 3 unmet (reasons, 146 upheld and 2 withheld; 66 capacitance pins against 63; 1 deck DRC violation); fast-corner hold met; both steps 1,749 s against 2,400 s, met |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -121,14 +121,15 @@ session; the test mode gives the same figures as the func mode:
 | base | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | rerun | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
-| skew (bd959c6) | −1.240 | −20.46 | 74 | +0.023 / +0.001 | 0 / 0 |
+| skew (33b2647, bd959c6) | −1.240 | −20.46 | 74 | +0.023 / +0.001 | 0 / 0 |
 | skew (f61dfbd) | −1.138 | −17.97 | 64 | +0.023 / −0.026 | 0 / 1 |
 | skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
 | skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the skew run of commit bd959c6 the schedule step took 1,266 s at a
-mean load of 3.9 on 15 processors and the trim step 760 s at 5.3
-(`runs/core/skew/figures.tsv`), 2,026 s in all.
+In the skew run of commit 33b2647 the schedule step took 1,012 s at a
+mean load of 3.6 on 15 processors and the trim step 737 s at 5.2
+(`runs/core/skew/figures.tsv`), 1,749 s in all. Its layout is that of the
+run of commit bd959c6, whose `trim.odb` it equals byte for byte.
 
 ## Known issues
 
@@ -167,9 +168,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   `delaynet_50_core_clk` at the way-0 instruction data SRAM's clock pin
   (Metal3 ratio 505), and that of commit bd959c6 on two tied inputs of
   the way-0 instruction data SRAM (Metal3 ratios 215 and 236).
-- Both tool steps met 2,400 s on the full core twice, at commit f61dfbd
-  (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and 5.2) and
-  at commit bd959c6 (1,266 s and 760 s, 2,026 s, at 3.9 and 5.3), after
+- Both tool steps met 2,400 s on the full core three times, at commit
+  f61dfbd (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and
+  5.2), at commit bd959c6 (1,266 s and 760 s, 2,026 s, at 3.9 and 5.3) and
+  at commit 33b2647 (1,012 s and 737 s, 1,749 s, at 3.6 and 5.2), after
   three attempts that missed (commit 24cf2e8, 2,456 s; commit e696818,
   4,600 s at a load of 24; commit 9fc8dd4, 2,747 s). The figure moves with
   the machine's load. What limits it now: the trim step's ECO route (389 to
@@ -182,22 +184,20 @@ Each entry is a missed target, a failing test or a part not yet built.
   for each of the graph's 79,000 terms after a hold node's ratio changes.
   A start basis handed to every chunk did not shorten the steps and was
   not kept; a restricted program with column generation was not tried.
-- No skew run has met every bar at once. At commit bd959c6 the confirm
-  script withholds six reasons, one in each mode at three endpoints
-  (`u_icache.u_array.g_way1.u_gate_lru/GATE`,
-  `u_pipeline.execute_operand_a[17]$_DFF_PN0_/D` and
-  `u_pipeline.execute_operand_b[16]$_DFF_PN0_/D`, failing by 0.021 to
-  0.056 ns), because the solve that explains the trimmed block offered
-  their nodes another `trim_max_shift` after the trim had taken them to
-  the end of their menus. Commit 03963ff keeps that bound over the whole
-  trim step. The trim stage run again on the routed block of that run
-  gave the same `trim.odb` and 146 upheld reasons with 2 withheld, at the
-  gate `u_gate_lru`, whose trim buffer a resize would slow by another
-  0.03 ns, a second edit at one node that the single round of the trim
-  step does not make. The 66 capacitance pins and the DRC violation of
-  the run are the same pins and place as at commit f61dfbd, since the flow
-  is deterministic up to the trim step and both come from its detailed
-  route. At commit f61dfbd one hold endpoint failed at −0.026 ns in each
+- No skew run has met every bar at once. At commit 33b2647 the confirm
+  script withholds two reasons, at the clock gate
+  `u_icache.u_array.g_way1.u_gate_lru` in each mode (enable check at
+  −0.025 ns). The trim added a buffer ahead of it at the largest shift its
+  menu offered, and after the route a resize of that buffer would clear the
+  check within what is left of `trim_max_shift`, a second edit at one node
+  that the single round of the trim step does not make. A second trim round
+  would cost another ECO route (389 to 531 s) and was not tried. At commit
+  bd959c6 six reasons were withheld, because the solve that explains the
+  trimmed block offered every node another `trim_max_shift`; commit
+  03963ff keeps the bound over the whole step. The 66 capacitance pins and
+  the DRC violation are the same pins and place at commits f61dfbd, bd959c6
+  and 33b2647, since the flow is deterministic up to the trim step and both
+  come from its detailed route. At commit f61dfbd one hold endpoint failed at −0.026 ns in each
   mode. Its path was predicted at +0.002 ns, and the error came from the
   `disturb` record of a sink move at K30 onto the writeback clock
   (+0.0285 ns expected at G18, −0.003 ns routed). The trim step now keeps
@@ -212,6 +212,13 @@ Each entry is a missed target, a failing test or a part not yet built.
   does, gives them no band. A repair margin for these nets in both flows
   (the flow's `SLEW_MARGIN` and `CAP_MARGIN`) needs a re-frozen baseline
   and was not tried.
+- The solve that explains a kept trim keeps every option within
+  ±`trim_max_shift` as well as within what the node's pins have left of
+  it, so a node that the trim moved up by 0.12 ns is offered shifts down to
+  −0.15 ns, not to the −0.27 ns that would bring it back to the bound. The
+  package test checks the offered range against the realized shifts of
+  `arrivals.csv`, which lists the pins of edited nodes only, so a node made
+  of registers behind a moved gate is checked as unmoved.
 - The keep rule compares the total slack of the fixable hold failures
   against the setup's `tolerance` (5 ps) when their count ties. On
   `skew_small`, whose trim sees 400 fixable hold failures, the route
@@ -222,7 +229,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   the setup band, was not built.
 - The deck DRC check found one Metal2 spacing violation (rule M2.b,
   0.21 um corner to corner at 1031.04, 441.59) in the skew runs of commits
-  f61dfbd and bd959c6, where the router's own check reported none. The five nets with
+  f61dfbd, bd959c6 and 33b2647, where the router's own check reported none. The five nets with
   Metal2 wires there are the same in the database before the trim step
   and in the final one, so the flow's detailed route of this placement
   made it; the base, rerun, null and earlier skew runs pass the check. It

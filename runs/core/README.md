@@ -1,5 +1,45 @@
 # Core runs
 
+## Trim bound over the whole trim step (commit 33b2647)
+
+The skew run was made again in the same clone at commit 33b2647, whose
+package and engine are those of commit 03963ff. The solve that explains a
+kept trim now offers each node only what its clock pins have left of
+`trim_max_shift` after the routed trim. Everything up to the explaining
+solve is deterministic and came out as at commit bd959c6: the same schedule
+(final TNS −299.5 ns), the same routed block, the same 17 trim edits and a
+`trim.odb` equal byte for byte to that of commit bd959c6. The record is
+`skew/`, and the layout figures are those of the run before it:
+
+| Figure | skew, bd959c6 | skew, 33b2647 |
+|---|---|---|
+| setup WNS / TNS, slow (ns) | −1.240 / −20.455 | −1.240 / −20.455 |
+| hold failures, fast | 0 | 0 |
+| capacitance pins, deck DRC | 66, 1 | 66, 1 |
+| reasons upheld (confirm script) | 142 of 142, 6 withheld | 146 of 146, 2 withheld |
+| schedule step, trim step (s) | 1,266, 760 | 1,012, 737 |
+| mean load on 15 processors | 3.9, 5.3 | 3.6, 5.2 |
+
+`compare.md` gives 15 bars met and 3 unmet. The explaining solve logged:
+
+```
+t2: 289 clock pins moved by more than 0.01 ns in the trim, and their nodes keep what is left of trim_max_shift
+t2: 148 failing pins: 6 spread cap, 140 menu limit, 2 withheld edit
+```
+
+The reasons at K13 and K19 now name the menu limit that the trim bound
+sets, and the confirm script upholds them. The two withheld reasons are the
+clock gate `u_icache.u_array.g_way1.u_gate_lru` in each mode. The trim added
+a buffer ahead of it at the largest shift its menu offered (0.0997 ns,
+0.1047 ns realized), and after the route a resize of that buffer (0.0295 ns)
+would clear its enable check at −0.025 ns within what is left of the bound.
+That is a second edit at one node, which the single round of the trim step
+does not make. The schedule step ran 254 s shorter than at commit bd959c6
+on a quieter machine (menu 323 s against 438 s, export 155 s against
+188 s), with the same result.
+
+![Placement of the routed skew run of commits bd959c6 and 33b2647 (6_final.odb), fill cells hidden](placement_skew_final.png)
+
 ## Hold guard in the trim step (commit bd959c6)
 
 The skew run was made again in the same clean clone at commit bd959c6
@@ -9,7 +49,7 @@ same routed block as at commit f61dfbd (WNS −1.2406 ns, TNS −43.2060 ns,
 two failing hold endpoints in its own timing). The trim step now keeps
 0.065 ns of hold slack on every passing hold term (`trim_hold_guard`), and
 its keep rule compares the total slack of the fixable hold failures when
-their count ties. The record is `skew/`:
+their count ties. The record is `skew_bd959c6/`:
 
 | Figure | skew, f61dfbd | skew, bd959c6 | base |
 |---|---|---|---|
@@ -70,7 +110,6 @@ clear the endpoint. The capacitance pins are the same 66 SRAM output pins
 as at commit f61dfbd, and the DRC violation lies at the same place: both
 come from the flow's detailed route of this placement, before the trim step.
 
-![Placement of the routed skew run of commit bd959c6 (6_final.odb), fill cells hidden](placement_skew_final.png)
 
 ## Engine threads and shorter waits (commit f61dfbd)
 

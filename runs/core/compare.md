@@ -7,7 +7,7 @@
 | base | e6968187e9d6 | FAIL |
 | rerun | e6968187e9d6 | FAIL |
 | null | e6968187e9d6 | FAIL |
-| skew | bd959c6d1f91 | FAIL |
+| skew | 33b2647d6e0f | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
@@ -30,7 +30,7 @@ The noise band of a figure is its difference between the null run and the baseli
 | placed cells | 29213 | 29213 | 29213 | 29354 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
-| failing endpoints with an upheld reason | - | - | - | 142 of 142, 0 without one | - | all | unmet |
-| tool run time, both steps (s) | - | - | 2801.200 | 2026.300 | - | at most 2400 at full size | met |
+| failing endpoints with an upheld reason | - | - | - | 146 of 146, 0 without one | - | all | unmet |
+| tool run time, both steps (s) | - | - | 2801.200 | 1748.700 | - | at most 2400 at full size | met |
 
 15 bars met, 3 unmet, 0 unchecked.
