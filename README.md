@@ -81,7 +81,10 @@ In a clean clone of commit ce87ae4 CI passed in 650 s, within the
 twenty-minute aim: the core_small skew run took 550 s and the package tests
 391 s beside it. CI has since grown past the aim: in a clean clone of
 commit 46a15ea on an otherwise idle machine it took 1,624 s, the
-core_small skew run 1,425 s and the package tests 1,245 s beside it. The
+core_small skew run 1,425 s and the package tests 1,245 s beside it, and
+in a clean clone of commit 3cd1116, beside the record step of a full-size
+run, it took 1,425 s (core_small skew run 1,229 s, package tests 1,046 s).
+The
 package tests have gained cases that run timing sessions of their own
 (slew margin, far driver, shares); how much each lane slows the other was
 not measured. `make model` runs the L2 slice's Murphi models outside CI
@@ -107,8 +110,8 @@ commit 9fc8dd4: capacitance), but no run has met them all.
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 46a15ea in 1,624 s on an otherwise idle machine (package 265 of 265, realization 108 of 108, engine 119 of 119) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,425 s of the 1,624 s CI run of commit 46a15ea, beside the package tests (650 s in all at commit ce87ae4 on an idle machine) |
+| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 3cd1116 in 1,425 s beside the record step of a full-size run (package 298 of 298, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
+| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,229 s of the 1,425 s CI run of commit 3cd1116, beside the package tests (650 s in all at commit ce87ae4 on an idle machine) |
 | full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit 33b2647 (`runs/core`), the skew runs of commits bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_bd959c6`, `runs/core/skew_f61dfbd`, `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
 | bars of the tool | `runs/core/compare.md` (skew at commit 33b2647): 15 met, 3 unmet (reasons, 146 upheld and 2 withheld; 66 capacitance pins against 63; 1 deck DRC violation); fast-corner hold met; both steps 1,749 s against 2,400 s, met |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
@@ -219,6 +222,11 @@ Each entry is a missed target, a failing test or a part not yet built.
   package test checks the offered range against the realized shifts of
   `arrivals.csv`, which lists the pins of edited nodes only, so a node made
   of registers behind a moved gate is checked as unmoved.
+- CI runs past its twenty-minute aim (1,425 s at commit 3cd1116, 1,624 s
+  at commit 46a15ea), against 650 s at commit ce87ae4. The core_small flow
+  lane and the package tests (six trims with ECO routes in the trim test,
+  and timing sessions in the slew margin, far-driver and shares tests) run
+  side by side, and neither was cut.
 - The keep rule compares the total slack of the fixable hold failures
   against the setup's `tolerance` (5 ps) when their count ties. On
   `skew_small`, whose trim sees 400 fixable hold failures, the route
