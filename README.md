@@ -83,7 +83,9 @@ twenty-minute aim: the core_small skew run took 550 s and the package tests
 commit 46a15ea on an otherwise idle machine it took 1,624 s, the
 core_small skew run 1,425 s and the package tests 1,245 s beside it, and
 in a clean clone of commit 3cd1116, beside the record step of a full-size
-run, it took 1,425 s (core_small skew run 1,229 s, package tests 1,046 s).
+run, it took 1,425 s (core_small skew run 1,229 s, package tests 1,046 s),
+and in a clean clone of commit a790e6b on an otherwise idle machine
+1,337 s (core_small skew run 1,145 s, package tests 1,011 s).
 The
 package tests have gained cases that run timing sessions of their own
 (slew margin, far driver, shares); how much each lane slows the other was
@@ -222,7 +224,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   package test checks the offered range against the realized shifts of
   `arrivals.csv`, which lists the pins of edited nodes only, so a node made
   of registers behind a moved gate is checked as unmoved.
-- CI runs past its twenty-minute aim (1,425 s at commit 3cd1116, 1,624 s
+- CI runs past its twenty-minute aim (1,337 s at commit a790e6b, 1,624 s
   at commit 46a15ea), against 650 s at commit ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,
   and timing sessions in the slew margin, far-driver and shares tests) run
