@@ -5,7 +5,7 @@ RUN ?= base
 NUM_CORES ?= 8
 export NUM_CORES
 
-STAGES = synth floorplan place cts post_cts grt route $(if $(filter $(RUN),$(TOOL_RUNS)),trim) final
+STAGES = synth floorplan place cts post_cts grt route wires $(if $(filter $(RUN),$(TOOL_RUNS)),trim) final
 TOOL_RUNS = skew null
 TREE_STAGES = synth floorplan place cts
 

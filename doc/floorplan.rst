@@ -173,7 +173,8 @@ place       3_1 to 3_5                       ``3_place.odb``
 cts         4_1 (without the post-CTS hook)  ``4_1_cts.odb``, the tree before repair
 post_cts    the post-CTS hook, hold repair   ``4_cts.odb``
 grt         5_1                              ``5_1_grt.odb``
-route       5_2, 5_3                         ``5_route.odb``
+route       5_2, 5_3                         ``5_3_fillcell.odb``
+wires       wire repair in two sessions      ``5_route.odb``
 final       6_1, 6_report, gds               ``6_final.odb``, ``6_final.gds``
 ==========  ===============================  ==========================================
 
@@ -198,6 +199,23 @@ corner (``flow/common/hold_step.tcl``, ``repair_timing_helper -hold`` and
 (``flow/common/pre_global_route.tcl`` wraps ``repair_timing_helper``).
 ``SKIP_CTS_REPAIR_TIMING`` is 1, so ORFS runs no repair of its own after the
 tree. A baseline and a tool run thus differ only in the schedule step.
+
+The wire stage (``flow/common/wire_repair.tcl``) repairs what the router
+leaves, in two sessions on the routed block. The flow's repairs size and
+buffer on estimated parasitics, and an SRAM output that runs to its repair
+buffer across a channel closed by halos can pass them and still break its
+pin's capacitance limit once coupling is extracted. The first session
+extracts the block at signoff's RC corners, gives every signal net with a
+pin over a slew or capacitance limit a non-default rule that leaves one free
+track either side (two pitches less the wire width), and routes those nets
+again. The router also does not know every rule of the kit's deck. The
+second session streams the block, runs the back-end rules of the kit's
+KLayout deck, and routes again every net whose wire or via lies within
+0.5 um of a marker on a routing layer. Each session keeps its reroute only
+if its own count falls and the router reports no violation, and otherwise
+passes the block on unchanged. Markers of other rules are logged and left
+to signoff. Both flows run the stage, so the trim step of a tool run reads
+the repaired block.
 
 Two faults of the flow's own two-corner sessions set this order. First, the
 tree builder makes the bus clock divider one more sink of the core tree, so

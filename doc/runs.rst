@@ -74,7 +74,8 @@ both modes and takes the mode from ``SIGNOFF_MODE``, so each mode sets that
 variable.
 
 The schedule step writes to ``build/flow/BLOCK/RUN/skew/schedule``. The
-trim stage runs two ORFS steps on ``5_route.odb``:
+trim stage runs two ORFS steps on ``5_route.odb``, the routed block as the
+wire stage of both flows left it:
 
 1. ``5_4_trim`` (``flow/common/trim_step.tcl``) loads the routed block,
    removes the filler cells so that new cells find free sites, and calls

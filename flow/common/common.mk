@@ -71,6 +71,9 @@ export ROUTE_REPAIR_TCL = $(FLOW_COMMON)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_TCL)
 # Hold is repaired after the global-route stage, one corner a session.
 export SKEW_GRT_HOLD_TCL = $(FLOW_COMMON)/grt_hold_step.tcl
+# Routed nets over a pin limit and at the deck's markers are routed again
+# (wire_repair.tcl).
+export WIRE_REPAIR_TCL = $(FLOW_COMMON)/wire_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

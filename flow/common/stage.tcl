@@ -23,17 +23,17 @@ if {![file exists $config]} {
 # The tree run owns synthesis, floorplan, placement and the clock tree. Every
 # other run starts from a copy of its CTS database.
 set tree_stages {synth floorplan place cts}
-set run_stages {post_cts grt route final}
-set orfs_stage {synth synth floorplan floorplan place place cts cts post_cts cts grt grt route route final final}
+set run_stages {post_cts grt route wires final}
+set orfs_stage {synth synth floorplan floorplan place place cts cts post_cts cts grt grt route route wires route final final}
 set outputs {
   synth 1_synth.odb floorplan 2_floorplan.odb place 3_place.odb cts 4_1_cts.odb
-  post_cts 4_cts.odb grt 5_1_grt.odb route 5_route.odb final 6_final.gds
+  post_cts 4_cts.odb grt 5_1_grt.odb route 5_3_fillcell.odb wires 5_route.odb final 6_final.gds
 }
 set project_vars {
   CORE_CLOCK_PERIOD synth SKEW_MACRO_GAP floorplan SKEW_MACRO_ROWS floorplan
   SKEW_SDC_FILE post_cts SKEW_SCHEDULE_TCL post_cts SKEW_RUN_INPUTS post_cts
   SKEW_CLOCK_TAP_TCL post_cts SKEW_HOLD_TCL post_cts
-  ROUTE_REPAIR_TCL grt SKEW_GRT_HOLD_TCL grt
+  ROUTE_REPAIR_TCL grt SKEW_GRT_HOLD_TCL grt WIRE_REPAIR_TCL wires
 }
 set per_run_vars {WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
   DESIGN_CONFIG UTILS_DIR SCRIPTS_DIR FLOW_HOME PLATFORM_DIR}
@@ -46,7 +46,7 @@ set per_run_vars {WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VAR
 set tool_runs {skew null}
 set run_settings {}
 if {$run in $tool_runs} {
-  set run_stages {post_cts grt route trim final}
+  set run_stages {post_cts grt route wires trim final}
   dict set orfs_stage trim route
   dict set outputs trim 6_1_fill.odb
   dict set project_vars SKEW_SETUP post_cts SKEW_NO_EDITS post_cts SKEW_TRIM_TCL trim
@@ -256,6 +256,14 @@ switch $stage {
   }
   route {
     orfs $work $run do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  }
+  wires {
+    # Make the flow's layer technology, with which the deck repair streams.
+    orfs $work $run do-klayout_tech do-klayout
+    foreach part {electrical deck} {
+      orfs $work $run run RUN_SCRIPT=$root/flow/common/wire_step.tcl \
+        RUN_LOG_NAME_STEM=5_4_wires_$part WIRE_PART=$part
+    }
   }
   trim {
     orfs $work $run run RUN_SCRIPT=$root/flow/common/trim_step.tcl RUN_LOG_NAME_STEM=5_4_trim

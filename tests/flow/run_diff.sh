@@ -54,7 +54,7 @@ done
 results=$work/results/ihp-sg13g2/$design/$variant
 mkdir -p "$results"
 for name in 1_synth.odb 1_2_yosys.v 2_floorplan.odb 3_place.odb 4_1_cts.odb 4_cts.sdc 4_cts.odb \
-            5_1_grt.odb 5_route.odb 5_route.sdc 6_1_fill.odb 6_final.gds; do
+            5_1_grt.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_1_fill.odb 6_final.gds; do
   [[ -e $results/$name ]] || : > "$results/$name"
 done
 EOF
