@@ -318,7 +318,7 @@ foreach step [expr {$tool_run ? ($trim_failed ? {schedule} : {schedule trim}) : 
 }
 
 # Collect the stage times
-foreach {folder stages} [list tree {synth floorplan place cts} $run {post_cts grt route trim final}] {
+foreach {folder stages} [list tree {synth floorplan place cts} $run {post_cts grt route wires trim final}] {
   foreach stage $stages {
     set file build/flow/$block/$folder/stamps/$stage.seconds
     if {[file isfile $file]} {

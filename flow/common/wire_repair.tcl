@@ -108,8 +108,12 @@ if {$wire_part eq "electrical"} {
       if {$object eq ""} {
         error "wires: no pin or port $name"
       }
+      # The timer drops the escapes that the database keeps on bus bits.
       set net_name [get_full_name [get_nets -of_objects $object]]
       set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [regsub -all {([][])} $net_name {\\\1}]]
+      }
       if {$net eq "NULL"} {
         error "wires: no net $net_name in the database"
       }
