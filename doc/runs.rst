@@ -164,6 +164,16 @@ block without fillers and with one new clock buffer is filled again with
 every supply pin connected, and a fill step without ``global_connect`` is
 caught.
 
+``tests/flow/wire_repair.sh BLOCK RUN`` runs the wire stage's two sessions
+on a copy of a routed run (``core_small`` and ``base`` by default) and
+checks that the logged counts agree with the reports, that a reroute that is
+not kept leaves the block unchanged, and that a deck marker planted with two
+Metal2 stubs on one net is rerouted, cleared and kept. It plants an
+unreadable line in the limit report, a stream error for a used cell, a
+stream without a GDS, a deck without a report, markers without a shape or a
+rule and router violations, and each must stop the session or roll the
+reroute back. It runs outside CI and takes about 26 minutes on three cores.
+
 Continuous integration
 ----------------------
 

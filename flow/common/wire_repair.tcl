@@ -15,11 +15,28 @@ proc wire_log {message} {
 source $::env(FASTROUTE_TCL)
 source $::env(ROUTE_REPAIR_TCL)
 
+# Count the router's violations
+proc router_violations {file} {
+  set violations 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type*" [string trim $line]]} { incr violations }
+    }
+    close $channel
+  }
+  return $violations
+}
+
 # Reroute a list of nets
 # The nets lose their wires under incremental global routing and the router
-# routes them again in detail. It returns the router's violation count.
-proc reroute_nets {nets name} {
+# routes them again in detail. A rerouted net left without a wire, a router
+# violation and each net that newly breaks an antenna rule count against the
+# reroute, whose total this returns. With diodes allowed, one round of
+# antenna repair follows a reroute that adds antenna violations.
+proc reroute_nets {nets name diodes} {
   global block reports
+  set antennas [check_antennas]
   global_route -start_incremental -allow_congestion
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -28,17 +45,23 @@ proc reroute_nets {nets name} {
   }
   global_route -end_incremental -allow_congestion
   set start [clock seconds]
+  file delete -force $reports/$name.drc $reports/$name.antenna.drc
   detailed_route -verbose 0 -output_drc $reports/$name.drc
-  set violations 0
-  if {[file exists $reports/$name.drc]} {
-    set channel [open $reports/$name.drc]
-    foreach line [split [read $channel] \n] {
-      if {[string match "violation type*" [string trim $line]]} { incr violations }
-    }
-    close $channel
+  set violations [router_violations $reports/$name.drc]
+  set after [check_antennas]
+  if {$diodes && $after > $antennas} {
+    repair_antennas
+    detailed_route -verbose 0 -output_drc $reports/$name.antenna.drc
+    set violations [router_violations $reports/$name.antenna.drc]
+    set after [check_antennas]
   }
-  wire_log "$name: [llength $nets] nets rerouted in [expr {[clock seconds] - $start}] s, $violations router violations"
-  return $violations
+  set open 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { incr open }
+  }
+  wire_log "$name: [llength $nets] nets rerouted in [expr {[clock seconds] - $start}] s,\
+    $violations router violations, $open nets without a wire, antenna nets $antennas -> $after"
+  return [expr {$violations + $open + max(0, $after - $antennas)}]
 }
 
 # Electrical repair
@@ -48,6 +71,8 @@ proc reroute_nets {nets name} {
 # on either side, and the result is kept only if it lowers the count of
 # pins over a limit and leaves no router violation.
 if {$wire_part eq "electrical"} {
+  # Free the filler sites for antenna diodes
+  remove_fillers
   # Extract and count pins over a limit
   # Extraction reorders the wires into a form that the detailed router
   # refuses (DRT-1010), so a copy of the block is extracted in a session of
@@ -55,6 +80,7 @@ if {$wire_part eq "electrical"} {
   # corner and 0.88 at the fast corner.
   proc limit_violators {name} {
     global reports
+    file delete -force $reports/$name.spef $reports/$name.slow.spef $reports/$name.fast.spef
     write_db $reports/$name.odb
     set channel [open $reports/$name.extract.tcl w]
     puts $channel [join [list "read_db [list $reports/$name.odb]" \
@@ -69,7 +95,10 @@ if {$wire_part eq "electrical"} {
     close $channel
     foreach {corner scale} {slow 1.12 fast 0.88} {
       set channel [open $reports/$name.$corner.spef w]
-      puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+      if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+        error "wires: no *C_UNIT 1 PF line in $reports/$name.spef"
+      }
+      puts -nonewline $channel $scaled
       close $channel
       read_spef -corner $corner $reports/$name.$corner.spef
     }
@@ -148,13 +177,17 @@ if {$wire_part eq "electrical"} {
     foreach net $nets {
       assign_ndr -ndr wire_repair_spacing -net [$net getName]
     }
-    set violations [reroute_nets $nets electrical]
+    set violations [reroute_nets $nets electrical 1]
     set after [limit_violators electrical_after]
     wire_log "after the reroute: [llength $after] pins over a limit"
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
   }
   if {$kept} {
     wire_log "electrical repair kept"
+    filler_placement $::env(FILL_CELLS)
+    if {[llength [$block getGlobalConnects]] > 0} {
+      global_connect
+    }
     write_db $results/5_4_wires_electrical.odb
   } else {
     wire_log "electrical repair not kept; the routed block goes on unchanged"
@@ -175,6 +208,7 @@ if {$wire_part eq "deck"} {
   # finds its LEF files from there.
   proc deck_markers {name} {
     global results reports
+    file delete -force $reports/$name.gds $reports/$name.lyrdb
     write_def $results/5_4_$name.def
     set gds [concat $::env(GDS_FILES)]
     catch {
@@ -335,7 +369,7 @@ if {$wire_part eq "deck"} {
   set kept 0
   if {[llength $nets] > 0} {
     wire_log "rerouting [llength $nets] nets at the markers: [lmap net $nets {$net getName}]"
-    set violations [reroute_nets $nets deck]
+    set violations [reroute_nets $nets deck 0]
     set after [deck_markers deck_after]
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
   }
