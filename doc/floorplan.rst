@@ -211,12 +211,11 @@ track either side (two pitches less the wire width), and routes those nets
 again. The router also does not know every rule of the kit's deck. The
 second session streams the block, runs the back-end rules of the kit's
 KLayout deck, and routes again every net whose wire or via lies within
-0.5 um of a marker on a routing layer. The first session removes the filler
-cells, so that one round of antenna repair can place diodes when its
-reroute adds antenna violations, and fills the block again. Each session
-keeps its reroute only if its own count falls, the router reports no
-violation, every rerouted net has a wire and no more nets break an antenna
-rule than before, and otherwise passes the block on unchanged. Markers of other rules are logged and left
+0.5 um of a marker on a routing layer. Each session keeps its reroute only
+if its own count falls, the router reports no violation and every rerouted
+net has a wire, and otherwise passes the block on unchanged. The count of
+nets that break an antenna rule is logged before and after each reroute but
+does not decide, and the reroute runs no antenna repair. Markers of other rules are logged and left
 to signoff. Both flows run the stage, so the trim step of a tool run reads
 the repaired block.
 
