@@ -4,33 +4,33 @@
 
 | Run | Commit | signoff verdict |
 |---|---|---|
-| base | e6968187e9d6 | FAIL |
-| rerun | e6968187e9d6 | FAIL |
-| null | e6968187e9d6 | FAIL |
-| skew | 2f84ca1bf873 | FAIL |
+| base | 8c8280e1fce8 | FAIL |
+| rerun | 8c8280e1fce8 | FAIL |
+| null | 8c8280e1fce8 | FAIL |
+| skew | 8c8280e1fce8 | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
-| setup TNS, func, slow (ns) | -144.837 | -144.837 | -144.837 | -20.075 | 0.000 | at least -86.902 | met |
-| setup TNS, test, slow (ns) | -144.837 | -144.837 | -144.837 | -20.075 | 0.000 | at least -86.902 | met |
-| setup WNS, func, slow (ns) | -1.436 | -1.436 | -1.436 | -1.143 | 0.000 | at least -1.436 | met |
-| setup WNS, func, fast (ns) | 5.240 | 5.240 | 5.240 | 5.364 | 0.000 | at least 5.240 | met |
-| setup WNS, test, slow (ns) | -1.436 | -1.436 | -1.436 | -1.143 | 0.000 | at least -1.436 | met |
-| setup WNS, test, fast (ns) | 5.240 | 5.240 | 5.240 | 5.364 | 0.000 | at least 5.240 | met |
+| setup TNS, func, slow (ns) | -145.352 | -145.352 | -145.352 | -19.977 | 0.000 | at least -87.211 | met |
+| setup TNS, test, slow (ns) | -145.352 | -145.352 | -145.352 | -19.977 | 0.000 | at least -87.211 | met |
+| setup WNS, func, slow (ns) | -1.440 | -1.440 | -1.440 | -1.240 | 0.000 | at least -1.440 | met |
+| setup WNS, func, fast (ns) | 5.239 | 5.239 | 5.239 | 5.323 | 0.000 | at least 5.239 | met |
+| setup WNS, test, slow (ns) | -1.440 | -1.440 | -1.440 | -1.240 | 0.000 | at least -1.440 | met |
+| setup WNS, test, fast (ns) | 5.239 | 5.239 | 5.239 | 5.323 | 0.000 | at least 5.239 | met |
 | hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
 | hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
-| slew violations (pins) | 20 | 20 | 20 | 17 | 0 | at most 20 | met |
-| capacitance violations (pins) | 63 | 63 | 63 | 66 | 0 | at most 63 | unmet |
+| slew violations (pins) | 17 | 17 | 17 | 17 | 0 | at most 17 | met |
+| capacitance violations (pins) | 24 | 24 | 24 | 23 | 0 | at most 24 | met |
 | fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
-| deck DRC violations | 0 | 0 | 0 | 1 | 0 | at most 0 | unmet |
-| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377856.058 | 0.000 | at most 387891 | met |
-| placed cells | 29213 | 29213 | 29213 | 29354 | 0 |  |  |
+| deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377848.800 | 0.000 | at most 387891 | met |
+| placed cells | 29213 | 29213 | 29213 | 29358 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
 | failing endpoints with an upheld reason | - | - | - | 142 of 142, 0 without one | - | all | met |
-| tool run time, both steps (s) | - | - | 2801.200 | 2282.600 | - | at most 2400 at full size | met |
+| tool run time, both steps (s) | - | - | 2237.500 | 1450.400 | - | at most 2400 at full size | met |
 
-16 bars met, 2 unmet, 0 unchecked.
+18 bars met, 0 unmet, 0 unchecked.
