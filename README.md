@@ -98,16 +98,19 @@ The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 `core-null`, or all four with `make core-release`); each rebuilds its run
 from committed files and records it under `runs/`. `runs/core/README.md`
-gives each run's figures and what limited them. Base, rerun and null were
-rebuilt from a clean checkout of commit e696818 on a replaced machine; the
-skew run was made again in a clean clone of commit 2f84ca1 from the same
-tree. Release 1.0 is not reached: two bars of `runs/core/compare.md` are
-unmet in that run (66 capacitance pins against 63 and one deck DRC
-violation, both from the flow's detailed route before the trim step).
-Every failing endpoint's reason is upheld (142 of 142), fast-corner hold is
-met in both modes, setup TNS improved by 86%, and both steps took 2,283 s
-against 2,400 s. Each unmet bar was met in an earlier skew run (commit
-19564c3: DRC; commit 9fc8dd4: capacitance), but no run has met them all.
+gives each run's figures and what limited them. The machine was replaced
+again, and the tree and all four runs of the core were rebuilt from
+committed files with the flow's new wire stage, which routes again the nets
+over a slew or capacitance limit and the nets at markers of the kit's deck
+(records at commit 8c8280e). Every bar of `runs/core/compare.md` is met in
+that run, 18 of 18: setup TNS improved by 86% (−145.35 to −19.98 ns),
+fast-corner hold is met in both modes, slew, capacitance and deck DRC are no
+worse than the baseline's (17, 23 and 0 against 17, 24 and 0), every
+failing endpoint's reason is upheld (142 of 142), and both steps took
+1,450 s against 2,400 s. Release 1.0 on the core still stands on the known
+issues below, among them the baseline's WNS outside the band that the
+specification assumes and signoff's antenna check, which fails in every
+run.
 
 | Part | State |
 |---|---|
@@ -115,8 +118,8 @@ against 2,400 s. Each unmet bar was met in an earlier skew run (commit
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit da0d008 in 1,572 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,299 s of the 1,572 s CI run of commit da0d008, beside the package tests (1,191 s) |
-| full-size core runs | base, rerun and null at P = 9.4 ns recorded at commit e696818, skew at commit 2f84ca1 (`runs/core`), the skew runs of commits 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_33b2647`, `runs/core/skew_bd959c6`, `runs/core/skew_f61dfbd`, `runs/core/skew_9fc8dd4` and `runs/core/skew_19564c3` |
-| bars of the tool | `runs/core/compare.md` (skew at commit 2f84ca1): 16 met, 2 unmet (66 capacitance pins against 63; 1 deck DRC violation); reasons 142 of 142 upheld; fast-corner hold met; both steps 2,283 s against 2,400 s, met |
+| full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 8c8280e (`runs/core`); the base run of commit e696818 in `runs/core/base_e696818` and the skew runs of commits 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
+| bars of the tool | `runs/core/compare.md` (all four runs at commit 8c8280e): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,450 s against 2,400 s |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -124,21 +127,24 @@ session; the test mode gives the same figures as the func mode:
 
 | Run | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS slow / fast (ns) | Failing hold slow / fast |
 |---|---|---|---|---|---|
-| base | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
-| rerun | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
-| null | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
+| base | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
+| rerun | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
+| null | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
+| skew | −1.240 | −19.98 | 71 | +0.024 / +0.001 | 0 / 0 |
+| base (e696818) | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | skew (2f84ca1) | −1.143 | −20.08 | 71 | +0.023 / +0.001 | 0 / 0 |
 | skew (33b2647, bd959c6) | −1.240 | −20.46 | 74 | +0.023 / +0.001 | 0 / 0 |
 | skew (f61dfbd) | −1.138 | −17.97 | 64 | +0.023 / −0.026 | 0 / 1 |
 | skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
 | skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the skew run of commit 2f84ca1 the schedule step took 1,188 s at a
-mean load of 3.5 on 15 processors and the trim step 1,094 s at 5.5
-(`runs/core/skew/figures.tsv`), 2,283 s in all. Commits 66f0a1a and
-7c3181c after it change only what the explaining solve writes for an
-option measured at exactly zero at a trimmed node (there was none in that
-run) and the package tests.
+In the skew run of commit 8c8280e the schedule step took 651 s at a mean
+load of 8.9 on 15 processors and the trim step 799 s at 6.2
+(`runs/core/skew/figures.tsv`), 1,450 s in all. Commit 18adc2a after it
+deletes stale files before the wire stage's extraction and deck runs, stops
+on a missing capacitance unit line, counts a rerouted net without a wire
+against the reroute and logs the antenna count, none of which changes what
+that run did.
 
 ## Known issues
 
@@ -147,7 +153,7 @@ Each entry is a missed target, a failing test or a part not yet built.
 - The baseline misses the WNS condition at three periods. Routed and
   extracted, the slow-corner setup WNS was −4.973 ns at P = 10.0 ns (49.7%,
   with the flow's earlier two-corner hold repair; commit 1f8f602),
-  −1.279 ns at P = 9.4 ns (13.6%, commit da84017; −1.436 ns, 15.3%, in the rebuilt `runs/core/base`) and −0.286 ns at
+  −1.279 ns at P = 9.4 ns (13.6%, commit da84017; −1.440 ns, 15.3%, in the base run of commit 8c8280e) and −0.286 ns at
   P = 9.8 ns (2.9%, `runs/core/period_9.8`, made in a checkout with the
   period set to 9.8 ns), against 5% to 10%. The best figure is the
   9.8 ns one, 2.1 points below the band (9.4 ns lies 3.6 above). What
@@ -158,7 +164,18 @@ Each entry is a missed target, a failing test or a part not yet built.
   differ; the routed WNS therefore moves by about a nanosecond for 0.4 ns
   of P. P = 9.4 ns and the flow of commit ff52c62 are frozen for the tool
   runs.
-- The routed runs fail signoff's antenna check on five nets at SRAM inputs
+- The routed runs fail signoff's antenna check. Since the flow's wire
+  stage reroutes the nets over a slew or capacitance limit with wider
+  spacing, the base run of commit 8c8280e fails it on 12 nets and the skew
+  run on 10, against 5 and 2 before. The rerouted nets run long on Metal3
+  and Metal4 (`net12902` at the slew repair buffer `load_slew14609`,
+  Metal3 ratio 359.5), and the stage runs no antenna repair. One repair
+  round with diodes after the reroute, with the antenna count as a keep
+  condition (commit ec07da8), took the router's count of the base run from
+  5 to 4 but left the skew run's at 3 against 2, so the skew run's reroute
+  was rolled back and its 66 capacitance pins would have faced the
+  baseline's 24; that rule was withdrawn. Before the wire stage the routed
+  runs failed the check on five nets at SRAM inputs
   tied to constants (`A_BIST_DIN`, `A_BIST_ADDR` and `A_BM` of three data
   SRAMs, Metal3 and Metal4 ratios up to 445 against 200), the same five in
   the base runs of commits 24cf2e8 and e696818. The baseline of commit
@@ -177,7 +194,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   `delaynet_50_core_clk` at the way-0 instruction data SRAM's clock pin
   (Metal3 ratio 505), and that of commit bd959c6 on two tied inputs of
   the way-0 instruction data SRAM (Metal3 ratios 215 and 236).
-- Both tool steps met 2,400 s on the full core four times, at commit
+- Both tool steps met 2,400 s on the full core five times, at commit
+  8c8280e (651 s and 799 s, 1,450 s in all, at a mean load of 8.9 and
+  6.2 on a replaced machine), at commit
   f61dfbd (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and
   5.2), at commit bd959c6 (1,266 s and 760 s, 2,026 s, at 3.9 and 5.3),
   at commit 33b2647 (1,012 s and 737 s, 1,749 s, at 3.6 and 5.2) and at
@@ -197,48 +216,38 @@ Each entry is a missed target, a failing test or a part not yet built.
   for each of the graph's 79,000 terms after a hold node's ratio changes.
   A start basis handed to every chunk did not shorten the steps and was
   not kept; a restricted program with column generation was not tried.
-- No skew run has met every bar at once. At commit 2f84ca1 the
-  capacitance and deck DRC bars are unmet (66 pins against 63, one M2.b
-  violation). Both are the same pins and place at commits f61dfbd, bd959c6,
-  33b2647 and 2f84ca1, since the flow is deterministic up to the trim step
-  and both come from its detailed route. At commit 33b2647 the confirm
-  script withheld two reasons, at the clock gate
-  `u_icache.u_array.g_way1.u_gate_lru` in each mode, where after the route
-  a resize of the buffer that the trim had added would have cleared the
-  enable check. Since commit 2f84ca1 the trim's menu offers three buffer
-  sizes (the trim chose `sg13g2_buf_4` there and the check passes), and
-  the solve that explains a kept trim offers no option at a node that the
-  trim edited. An endpoint at such a node is therefore explained by its
-  empty menu, which is the step's one-round rule and not a limit of the
-  block; a second trim round would cost another ECO route (389 to 531 s)
-  and was not tried. At commit bd959c6 six reasons were withheld, because
-  the solve that explains the trimmed block offered every node another
-  `trim_max_shift`; commit 03963ff keeps the bound over the whole step.
-  At commit f61dfbd one hold endpoint failed at −0.026 ns in each mode. Its path was predicted at +0.002 ns, and the error came from the
-  `disturb` record of a sink move at K30 onto the writeback clock
-  (+0.0285 ns expected at G18, −0.003 ns routed). The trim step now keeps
-  0.065 ns of hold slack on passing hold terms (`trim_hold_guard`, derived
-  in the User guide), which cut its predicted TNS gain on that input from
-  7.9 to 2.5 ns and gave up 0.10 ns of WNS. At commit 9fc8dd4 a hold miss
-  of −0.013 ns and two withheld reasons; at commit 19564c3 22 slew and 64
-  capacitance pins against 20 and 63. The electrical pins are near-limit
-  SRAM nets (five 460 um data nets into the way-1 tag SRAM slew 0.29 to
-  0.67 ns against 0.595 ns between runs, and 11 to 13 SRAM outputs differ
-  between runs), and the null run, which routes exactly as the baseline
-  does, gives them no band. Each SRAM output drives one repair buffer 245
-  to 400 um away, across the channel that the halos close, and coupling is
-  60% to 75% of the wire capacitance of the worst of these nets in the base
-  run's slow-corner SPEF. `flow/common/output_spacing_probe.tcl` reroutes
-  the 304 nets that SRAM outputs drive on the base run's routed block of
-  commit e696818 and counts capacitance pins at the slow corner: 63 when
-  they are rerouted as they are (signoff also finds 63, 61 of them the
-  same pins), and 27 with a non-default rule that leaves one free track
-  either side (worst pin about 120 fF against about 220 fF), with no
-  router violation left but about six times the detailed route time
-  (`runs/core/README.md`, spacing probe). Such a
-  rule belongs in both flows, so it needs a re-frozen baseline and full
-  runs, which were not made. A repair margin for these nets (the flow's
-  `SLEW_MARGIN` and `CAP_MARGIN`) was not tried either.
+- Signoff's electrical check fails in every run. In the runs of commit
+  8c8280e, 24 capacitance pins of the baseline and 23 of the skew run are
+  SRAM `A_DOUT` pins (worst 130.1 fF against 64 fF), and 17 slew pins of
+  each are SRAM inputs (worst `A_BM[15]` of the way-0 data cache SRAM,
+  0.856 ns against 0.595 ns). Each SRAM output drives one repair buffer 245
+  to 400 um away, across the channel that the halos close, so the wire
+  stage's one free track either side leaves these nets over the limit; a
+  wider rule was not tried, nor a repair margin for these nets (the flow's
+  `SLEW_MARGIN` and `CAP_MARGIN`). Before the wire stage the skew runs of
+  commits f61dfbd, bd959c6, 33b2647 and 2f84ca1 missed the capacitance bar
+  (66 pins against 63) and the deck DRC bar (one M2.b notch that the
+  router does not check), both from the flow's detailed route, and the
+  null run, which routes exactly as the baseline does, gives such
+  near-limit nets no band. A second trim round would cost another ECO route
+  (389 to 531 s) and was not tried, so an endpoint at a node that the trim
+  edited is explained by its empty menu, which is the step's one-round
+  rule and not a limit of the block.
+- The wire stage's reroutes take the flow's detailed route without its
+  arguments (seed, end iteration, via-in-pin layers) and without antenna
+  repair, and keep a result on its own count and the router's violations
+  alone, with no timing check. Each reroute costs a whole detailed route
+  session (about 300 s on `core_small` for a single net, 551 to 780 s on
+  the full core), the deck runs on every processor of the machine, the
+  nets at a marker are found by a walk that takes the layer after each via
+  to be its top layer (every via of the routed `core_small` goes upward),
+  and clock nets over a limit are counted but not rerouted. The stage's
+  test (`tests/flow/wire_repair.sh`) passed 20 of 21 cases at commit
+  8c8280e's stage; the case of a deck that writes no report over an earlier
+  report failed, since the stage read the stale report, and commit ec07da8
+  deletes it first, which the test has not been run against.
+- The L2 slice's records (`runs/l2`) were made before the wire stage, so a
+  rebuild of the slice runs the stage, and its figures may change.
 - The solve that explains a kept trim keeps every option within
   ±`trim_max_shift` as well as within what the node's pins have left of
   it, so a node that the trim moved up by 0.12 ns is offered shifts down to
