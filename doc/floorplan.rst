@@ -213,9 +213,11 @@ second session streams the block, runs the back-end rules of the kit's
 KLayout deck, and routes again every net whose wire or via lies within
 0.5 um of a marker on a routing layer. Each session keeps its reroute only
 if its own count falls, the router reports no violation and every rerouted
-net has a wire, and otherwise passes the block on unchanged. The count of
-nets that break an antenna rule is logged before and after each reroute but
-does not decide, and the reroute runs no antenna repair. Markers of other rules are logged and left
+net has a wire, and otherwise passes the block on unchanged. The first
+session removes the filler cells and fills the block again, so that one
+round of antenna repair can place diodes when its reroute adds antenna
+violations. The count of nets that break an antenna rule is logged before
+and after each reroute but does not decide. Markers of other rules are logged and left
 to signoff. Both flows run the stage, so the trim step of a tool run reads
 the repaired block.
 

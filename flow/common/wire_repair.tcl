@@ -31,9 +31,11 @@ proc router_violations {file} {
 # Reroute a list of nets
 # The nets lose their wires under incremental global routing and the router
 # routes them again in detail. A router violation and a rerouted net left
-# without a wire count against the reroute, whose total this returns. The
-# antenna count is logged only, since signoff judges antennas.
-proc reroute_nets {nets name} {
+# without a wire count against the reroute, whose total this returns. With
+# diodes allowed, one round of antenna repair follows a reroute that adds
+# antenna violations. The antenna count is logged only, since signoff
+# judges antennas.
+proc reroute_nets {nets name diodes} {
   global block reports
   set antennas [check_antennas]
   global_route -start_incremental -allow_congestion
@@ -44,15 +46,22 @@ proc reroute_nets {nets name} {
   }
   global_route -end_incremental -allow_congestion
   set start [clock seconds]
-  file delete -force $reports/$name.drc
+  file delete -force $reports/$name.drc $reports/$name.antenna.drc
   detailed_route -verbose 0 -output_drc $reports/$name.drc
   set violations [router_violations $reports/$name.drc]
+  set after [check_antennas]
+  if {$diodes && $after > $antennas} {
+    repair_antennas
+    detailed_route -verbose 0 -output_drc $reports/$name.antenna.drc
+    set violations [router_violations $reports/$name.antenna.drc]
+    set after [check_antennas]
+  }
   set open 0
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { incr open }
   }
   wire_log "$name: [llength $nets] nets rerouted in [expr {[clock seconds] - $start}] s,\
-    $violations router violations, $open nets without a wire, antenna nets $antennas -> [check_antennas]"
+    $violations router violations, $open nets without a wire, antenna nets $antennas -> $after"
   return [expr {$violations + $open}]
 }
 
@@ -63,6 +72,8 @@ proc reroute_nets {nets name} {
 # on either side, and the result is kept only if it lowers the count of
 # pins over a limit and leaves no router violation.
 if {$wire_part eq "electrical"} {
+  # Free the filler sites for antenna diodes
+  remove_fillers
   # Extract and count pins over a limit
   # Extraction reorders the wires into a form that the detailed router
   # refuses (DRT-1010), so a copy of the block is extracted in a session of
@@ -167,13 +178,17 @@ if {$wire_part eq "electrical"} {
     foreach net $nets {
       assign_ndr -ndr wire_repair_spacing -net [$net getName]
     }
-    set violations [reroute_nets $nets electrical]
+    set violations [reroute_nets $nets electrical 1]
     set after [limit_violators electrical_after]
     wire_log "after the reroute: [llength $after] pins over a limit"
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
   }
   if {$kept} {
     wire_log "electrical repair kept"
+    filler_placement $::env(FILL_CELLS)
+    if {[llength [$block getGlobalConnects]] > 0} {
+      global_connect
+    }
     write_db $results/5_4_wires_electrical.odb
   } else {
     wire_log "electrical repair not kept; the routed block goes on unchanged"
@@ -355,7 +370,7 @@ if {$wire_part eq "deck"} {
   set kept 0
   if {[llength $nets] > 0} {
     wire_log "rerouting [llength $nets] nets at the markers: [lmap net $nets {$net getName}]"
-    set violations [reroute_nets $nets deck]
+    set violations [reroute_nets $nets deck 0]
     set after [deck_markers deck_after]
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
   }
