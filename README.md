@@ -69,7 +69,7 @@ marked with its lane:
 
 | Lane | Steps |
 |---|---|
-| flow | `make tree` and `make flow BLOCK=core_small RUN=skew` (schedule step, post-CTS repair, global and detailed routing, trim step, final stage), `signoff run signoff/core_small.toml -D run=skew --only parasitics`, then the judge (`judge/judge.sh core_small skew`) and the confirm script (`confirm/flow.sh core_small skew`) on signoff's netlist and parasitics |
+| flow | `make tree` and `make flow BLOCK=core_small RUN=skew` (schedule step, post-CTS repair, global and detailed routing, wire stage, trim step, final stage), `signoff run signoff/core_small.toml -D run=skew --only parasitics`, then the judge (`judge/judge.sh core_small skew`) and the confirm script (`confirm/flow.sh core_small skew`) on signoff's netlist and parasitics |
 | unit | engine unit tests, smoke testbench on `core_small`, judge and confirm self-tests, realization tests, the two-corner case, the L2 slice's bench (`tb/l2/run.sh`) and signoff's design and bench checks of the slice |
 | package | package tests |
 | faults | planted-fault table, once the tree is built, and the L2 slice's planted faults |
@@ -101,16 +101,16 @@ from committed files and records it under `runs/`. `runs/core/README.md`
 gives each run's figures and what limited them. The machine was replaced
 again, and the tree and all four runs of the core were rebuilt from
 committed files with the flow's new wire stage, which routes again the nets
-over a slew or capacitance limit and the nets at markers of the kit's deck
-(records at commit 8c8280e). Every bar of `runs/core/compare.md` is met in
-that run, 18 of 18: setup TNS improved by 86% (−145.35 to −19.98 ns),
-fast-corner hold is met in both modes, slew, capacitance and deck DRC are no
-worse than the baseline's (17, 23 and 0 against 17, 24 and 0), every
-failing endpoint's reason is upheld (142 of 142), and both steps took
-1,450 s against 2,400 s. Release 1.0 on the core still stands on the known
-issues below, among them the baseline's WNS outside the band that the
-specification assumes and signoff's antenna check, which fails in every
-run.
+over a slew or capacitance limit (with one antenna repair round after) and
+the nets at markers of the kit's deck (records at commit 60f8bcf). Every bar
+of `runs/core/compare.md` is met in that run, 18 of 18: setup TNS improved
+by 86% (−145.17 to −19.89 ns), fast-corner hold is met in both modes, slew,
+capacitance and deck DRC are no worse than the baseline's (17, 23 and 0
+against 17, 24 and 0), every failing endpoint's reason is upheld (142 of
+142), and both steps took 1,736 s against 2,400 s. Release 1.0 on the core
+still stands on the known issues below, among them the baseline's WNS
+outside the band that the specification assumes and signoff's antenna
+check, which fails in every run (4 nets in the baseline, 7 in the skew run).
 
 | Part | State |
 |---|---|
@@ -118,8 +118,8 @@ run.
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit da0d008 in 1,572 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
 | core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,299 s of the 1,572 s CI run of commit da0d008, beside the package tests (1,191 s) |
-| full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 8c8280e (`runs/core`); the base run of commit e696818 in `runs/core/base_e696818` and the skew runs of commits 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
-| bars of the tool | `runs/core/compare.md` (all four runs at commit 8c8280e): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,450 s against 2,400 s |
+| full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 60f8bcf (`runs/core`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
+| bars of the tool | `runs/core/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -127,10 +127,12 @@ session; the test mode gives the same figures as the func mode:
 
 | Run | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS slow / fast (ns) | Failing hold slow / fast |
 |---|---|---|---|---|---|
-| base | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
-| rerun | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
-| null | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
-| skew | −1.240 | −19.98 | 71 | +0.024 / +0.001 | 0 / 0 |
+| base | −1.439 | −145.2 | 206 | +0.115 / +0.016 | 0 / 0 |
+| rerun | −1.439 | −145.2 | 206 | +0.115 / +0.016 | 0 / 0 |
+| null | −1.439 | −145.2 | 206 | +0.115 / +0.016 | 0 / 0 |
+| skew | −1.239 | −19.89 | 71 | +0.028 / +0.003 | 0 / 0 |
+| base (8c8280e) | −1.440 | −145.4 | 207 | +0.115 / +0.016 | 0 / 0 |
+| skew (8c8280e) | −1.240 | −19.98 | 71 | +0.024 / +0.001 | 0 / 0 |
 | base (e696818) | −1.436 | −144.8 | 207 | +0.113 / +0.015 | 0 / 0 |
 | skew (2f84ca1) | −1.143 | −20.08 | 71 | +0.023 / +0.001 | 0 / 0 |
 | skew (33b2647, bd959c6) | −1.240 | −20.46 | 74 | +0.023 / +0.001 | 0 / 0 |
@@ -138,13 +140,11 @@ session; the test mode gives the same figures as the func mode:
 | skew (9fc8dd4) | −0.776 | −7.09 | 36 | +0.040 / −0.013 | 0 / 1 |
 | skew (19564c3) | −0.601 | −1.66 | 9 | +0.146 / +0.000 | 0 / 0 |
 
-In the skew run of commit 8c8280e the schedule step took 651 s at a mean
-load of 8.9 on 15 processors and the trim step 799 s at 6.2
-(`runs/core/skew/figures.tsv`), 1,450 s in all. Commit 18adc2a after it
-deletes stale files before the wire stage's extraction and deck runs, stops
-on a missing capacitance unit line, counts a rerouted net without a wire
-against the reroute and logs the antenna count, none of which changes what
-that run did.
+In the skew run of commit 60f8bcf the schedule step took 651 s at a mean
+load of 8.9 on 15 processors and the trim step 1,085 s
+(`runs/core/skew/figures.tsv`), 1,736 s in all. The trim step stood stopped
+for 428 s of that while a CI run started, so it worked for about 657 s
+(799 s at commit 8c8280e, at a load of 6.2).
 
 ## Known issues
 
@@ -153,7 +153,7 @@ Each entry is a missed target, a failing test or a part not yet built.
 - The baseline misses the WNS condition at three periods. Routed and
   extracted, the slow-corner setup WNS was −4.973 ns at P = 10.0 ns (49.7%,
   with the flow's earlier two-corner hold repair; commit 1f8f602),
-  −1.279 ns at P = 9.4 ns (13.6%, commit da84017; −1.440 ns, 15.3%, in the base run of commit 8c8280e) and −0.286 ns at
+  −1.279 ns at P = 9.4 ns (13.6%, commit da84017; −1.439 ns, 15.3%, in the base run of commit 60f8bcf) and −0.286 ns at
   P = 9.8 ns (2.9%, `runs/core/period_9.8`, made in a checkout with the
   period set to 9.8 ns), against 5% to 10%. The best figure is the
   9.8 ns one, 2.1 points below the band (9.4 ns lies 3.6 above). What
@@ -164,18 +164,20 @@ Each entry is a missed target, a failing test or a part not yet built.
   differ; the routed WNS therefore moves by about a nanosecond for 0.4 ns
   of P. P = 9.4 ns and the flow of commit ff52c62 are frozen for the tool
   runs.
-- The routed runs fail signoff's antenna check. Since the flow's wire
-  stage reroutes the nets over a slew or capacitance limit with wider
-  spacing, the base run of commit 8c8280e fails it on 12 nets and the skew
-  run on 10, against 5 and 2 before. The rerouted nets run long on Metal3
-  and Metal4 (`net12902` at the slew repair buffer `load_slew14609`,
-  Metal3 ratio 359.5), and the stage runs no antenna repair. One repair
-  round with diodes after the reroute, with the antenna count as a keep
-  condition (commit ec07da8), took the router's count of the base run from
-  5 to 4 but left the skew run's at 3 against 2, so the skew run's reroute
-  was rolled back and its 66 capacitance pins would have faced the
-  baseline's 24; that rule was withdrawn. Before the wire stage the routed
-  runs failed the check on five nets at SRAM inputs
+- The routed runs fail signoff's antenna check, at commit 60f8bcf on 4
+  nets of the baseline and 7 of the skew run, all at data SRAM inputs.
+  The wire stage's electrical reroute runs the SRAM output nets long on
+  Metal3 and Metal4: without antenna repair (commit 8c8280e) the check
+  failed on 12 and 10 nets, and one repair round with diodes after the
+  reroute took the router's count of the baseline from 5 to 4 and of the
+  skew run from 2 to 3. With that count as a keep condition (commit
+  ec07da8) the skew run's reroute was rolled back and its 66 capacitance
+  pins would have faced the baseline's 24, so the count is logged and does
+  not decide. In the skew run the deck session's reroute of two nets then
+  took the router's count from 3 to 7, since a detailed route in a fresh
+  session also rewires nets that it was not asked to and that session
+  places no diodes. Before the wire stage the routed runs failed the check
+  on five nets at SRAM inputs
   tied to constants (`A_BIST_DIN`, `A_BIST_ADDR` and `A_BM` of three data
   SRAMs, Metal3 and Metal4 ratios up to 445 against 200), the same five in
   the base runs of commits 24cf2e8 and e696818. The baseline of commit
@@ -194,9 +196,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   `delaynet_50_core_clk` at the way-0 instruction data SRAM's clock pin
   (Metal3 ratio 505), and that of commit bd959c6 on two tied inputs of
   the way-0 instruction data SRAM (Metal3 ratios 215 and 236).
-- Both tool steps met 2,400 s on the full core five times, at commit
-  8c8280e (651 s and 799 s, 1,450 s in all, at a mean load of 8.9 and
-  6.2 on a replaced machine), at commit
+- Both tool steps met 2,400 s on the full core six times, at commit
+  60f8bcf (651 s and 1,085 s, 1,736 s in all, the trim step stopped for
+  428 s of it), at commit 8c8280e (651 s and 799 s, 1,450 s, at a mean
+  load of 8.9 and 6.2 on a replaced machine), at commit
   f61dfbd (1,338 s and 1,004 s, 2,342 s in all, at a mean load of 5.1 and
   5.2), at commit bd959c6 (1,266 s and 760 s, 2,026 s, at 3.9 and 5.3),
   at commit 33b2647 (1,012 s and 737 s, 1,749 s, at 3.6 and 5.2) and at
@@ -217,10 +220,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   A start basis handed to every chunk did not shorten the steps and was
   not kept; a restricted program with column generation was not tried.
 - Signoff's electrical check fails in every run. In the runs of commit
-  8c8280e, 24 capacitance pins of the baseline and 23 of the skew run are
+  60f8bcf, 24 capacitance pins of the baseline and 23 of the skew run are
   SRAM `A_DOUT` pins (worst 130.1 fF against 64 fF), and 17 slew pins of
-  each are SRAM inputs (worst `A_BM[15]` of the way-0 data cache SRAM,
-  0.856 ns against 0.595 ns). Each SRAM output drives one repair buffer 245
+  each are SRAM inputs (worst `A_DIN[31]` of the way-0 data cache tag SRAM,
+  0.966 ns against 0.595 ns in the skew run). Each SRAM output drives one repair buffer 245
   to 400 um away, across the channel that the halos close, so the wire
   stage's one free track either side leaves these nets over the limit; a
   wider rule was not tried, nor a repair margin for these nets (the flow's
@@ -245,7 +248,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   test (`tests/flow/wire_repair.sh`) passed 20 of 21 cases at commit
   8c8280e's stage; the case of a deck that writes no report over an earlier
   report failed, since the stage read the stale report, and commit ec07da8
-  deletes it first, which the test has not been run against.
+  deletes it first. The test has not been run against the stage of commit
+  60f8bcf, whose electrical session removes the fillers and may repair
+  antennas.
 - The L2 slice's records (`runs/l2`) were made before the wire stage, so a
   rebuild of the slice runs the stage, and its figures may change.
 - The solve that explains a kept trim keeps every option within
@@ -258,12 +263,17 @@ Each entry is a missed target, a failing test or a part not yet built.
   unchecked. The test matches the explaining solve's nodes to the trim's
   edited nodes by clock pin, and an edited group whose pins land in no
   node of that solve is counted, not failed (once on the full core).
-- CI runs past its twenty-minute aim (1,572 s at commit da0d008, 1,337 s
+- CI runs past its twenty-minute aim (1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
   at commit a790e6b, 1,624 s at commit 46a15ea), against 650 s at commit
   ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,
   and timing sessions in the slew margin, far-driver and shares tests) run
   side by side, and neither was cut.
+  The wire stage adds its two sessions to the core_small flow lane. A CI
+  run of commit 0fc6104, made while four full-size wire stages loaded the
+  machine, failed on the engine test `threads_large_311-312`, which timed
+  out; the same test passed in 38 s in the run of commit fd0a162, for which
+  the full-size runs were stopped during its first seven minutes.
 - The keep rule compares the total slack of the fixable hold failures
   against the setup's `tolerance` (5 ps) when their count ties. On
   `skew_small`, whose trim sees 400 fixable hold failures, the route

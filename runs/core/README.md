@@ -1,6 +1,6 @@
 # Core runs
 
-## Wire stage in both flows (commit 8c8280e)
+## Wire stage in both flows (commits 8c8280e and 60f8bcf)
 
 The last skew runs missed two bars that came from the flow's detailed route
 before the trim step: 66 capacitance pins against the baseline's 63, and one
@@ -13,60 +13,75 @@ every net with a pin over a slew or capacitance limit again with one free
 track either side, which is the rule of the spacing probe below. Its deck
 session runs the deck's back-end rules on a stream of the block and routes
 again every net at a marker. The machine had been replaced, so the tree
-and all four runs were rebuilt from committed files, and their records name
-commit 8c8280e. The stage logged:
+and all four runs were rebuilt from committed files.
+
+The first records (commit 8c8280e, kept in `base_8c8280e` and
+`skew_8c8280e`) met every bar of `compare.md`, but the rerouted SRAM
+output nets run long on Metal3 and Metal4, and signoff's antenna check
+failed on 12 nets of the baseline and 10 of the skew run, against 5 and 2
+before (`net12902` at the slew repair buffer `load_slew14609`, Metal3
+ratio 359.5). Commit ec07da8 added one antenna repair round with diodes
+after the electrical reroute, on the block without its fillers, and made
+the antenna count a keep condition. The base run's reroute was then kept
+with the router's count going from 5 to 4, but the skew run's was rolled
+back (2 to 3), which would have left its 66 capacitance pins against the
+baseline's 24, so that run was stopped in the wire stage. Commit 60f8bcf
+keeps the repair round and logs the count without letting it decide. All
+four runs were made again with it from the same routed blocks, and these
+are the records in `base`, `rerun`, `null` and `skew`. The stage logged:
 
 ```
 base  wires: 83 pins over a slew or capacitance limit on 69 signal nets
-base  wires: electrical: 69 nets rerouted in 759 s, 0 router violations
+base  wires: electrical: 69 nets rerouted in 1713 s, 0 router violations, 0 nets without a wire, antenna nets 5 -> 4
 base  wires: after the reroute: 41 pins over a limit
-base  wires: deck_before: the deck found 0 markers in 301 s
-skew  wires: electrical: 69 nets rerouted in 780 s, 0 router violations
+base  wires: deck_before: the deck found 0 markers in 336 s
+skew  wires: electrical: 69 nets rerouted in 1321 s, 0 router violations, 0 nets without a wire, antenna nets 2 -> 3
 skew  wires: after the reroute: 40 pins over a limit
-skew  wires: deck_before: the deck found 1 markers in 303 s
+skew  wires: deck_before: the deck found 1 markers in 366 s
 skew  wires:   marker M2.b at (1030.935, 441.565) to (1031.14, 441.61)
-skew  wires: rerouting 2 nets at the markers: net12244 _09005_
-skew  wires: deck_after: the deck found 0 markers in 386 s
+skew  wires: rerouting 2 nets at the markers: _09005_ net12244
+skew  wires: deck: 2 nets rerouted in 477 s, 0 router violations, 0 nets without a wire, antenna nets 3 -> 7
+skew  wires: deck_after: the deck found 0 markers in 337 s
 ```
 
 rerun and null logged the same counts as the base run. `compare.md` gives
 18 bars met and none unmet:
 
-| Figure | base, e696818 | base, 8c8280e | skew, 2f84ca1 | skew, 8c8280e |
-|---|---|---|---|---|
-| setup WNS, slow (ns) | −1.436 | −1.440 | −1.143 | −1.240 |
-| setup TNS, slow (ns) | −144.8 | −145.4 | −20.08 | −19.98 |
-| failing setup endpoints | 207 | 207 | 71 | 71 |
-| hold failures, fast | 0 | 0 | 0 | 0 |
-| slew / capacitance pins, slow | 20 / 63 | 17 / 24 | 17 / 66 | 17 / 23 |
-| deck DRC violations | 0 | 0 | 1 | 0 |
-| nets over an antenna rule (signoff) | 5 | 12 | 2 | 10 |
-| reasons upheld | | | 142 of 142 | 142 of 142 |
-| schedule step, trim step (s) | | | 1,188, 1,094 | 651, 799 |
+| Figure | base, e696818 | base, 60f8bcf | skew, 2f84ca1 | skew, 8c8280e | skew, 60f8bcf |
+|---|---|---|---|---|---|
+| setup WNS, slow (ns) | −1.436 | −1.439 | −1.143 | −1.240 | −1.239 |
+| setup TNS, slow (ns) | −144.8 | −145.2 | −20.08 | −19.98 | −19.89 |
+| failing setup endpoints | 207 | 206 | 71 | 71 | 71 |
+| hold failures, fast | 0 | 0 | 0 | 0 | 0 |
+| slew / capacitance pins, slow | 20 / 63 | 17 / 24 | 17 / 66 | 17 / 23 | 17 / 23 |
+| deck DRC violations | 0 | 0 | 1 | 0 | 0 |
+| nets over an antenna rule (signoff) | 5 | 4 | 2 | 10 | 7 |
+| reasons upheld | | | 142 of 142 | 142 of 142 | 142 of 142 |
+| schedule step, trim step (s) | | | 1,188, 1,094 | 651, 799 | 651, 1,085 |
 
+The schedule step is the same in the last two skew runs, since its stage
+did not change (mean load 8.9 on 15 processors). At commit 60f8bcf the
+trim step took 1,085 s of wall time, of which it stood stopped for 428 s
+while a CI run started on the same machine, so it worked for about 657 s;
+the other full-size runs were paused while it ran. The wire stage took
+2,122 s in the base run and 2,599 s in the skew run on four to six cores,
+beside the CI run, against 3,856 s and 2,773 s for their detailed routes.
 The base, rerun and null records agree in every figure. The base run's WNS
-lies 4 ps below that of the baseline of commit e696818, whose route
+lies 3 ps below that of the baseline of commit e696818, whose route
 databases were not kept, so whether the difference comes from the wire
-stage alone was not checked. The schedule step ran at a mean load of 8.9 on 15 processors and
-the trim step at 6.2 (`skew/figures.tsv`); the other runs were paused while
-the trim step ran. The wire stage took 1,104 s in the base run and 2,078 s
-in the skew run on four to six cores, against 3,856 s and 2,773 s for their
-detailed routes.
+stage alone was not checked.
 
 The 24 and 23 capacitance pins left are SRAM `A_DOUT` pins whose nets stay
 over the limit with the wider spacing (worst 130.1 fF against 64 fF at the
 slow corner, `u_icache.u_array.u_way0_data/A_DOUT[6]`), and the 17 slew
-pins are SRAM inputs (worst `u_dcache.u_array.u_way0_data/A_BM[15]`,
-0.856 ns against 0.595 ns). Signoff's antenna check fails on more nets than
-before in both flows, since the rerouted nets run long on Metal3 and Metal4
-and the stage repairs no antenna (12 nets in the base run, among them
-`net12902` at `load_slew14609/A` with a Metal3 ratio of 359.5; 10 in the
-skew run). With one antenna repair round and the antenna count as a keep
-condition (commit ec07da8) the base run's reroute was kept with the
-router's own count going from 5 to 4, but the skew run's was not (2 to 3
-after the round), which would have left its 66 capacitance pins against
-the baseline's 24. That run was stopped in the wire stage and commit
-18adc2a returned to the rule of commit 8c8280e.
+pins are SRAM inputs (worst `u_dcache.u_array.u_way0_tag/A_DIN[31]`,
+0.966 ns against 0.595 ns in the skew run). Every net that breaks an
+antenna rule in the last runs ends at an input of a data SRAM, most of them
+BIST inputs tied to constants (in the skew run also `A_BM[11]` of the
+way-0 and `A_DIN[24]` of the way-1 instruction data SRAM). In the skew run the deck
+session's reroute of two nets took the router's antenna count from 3 to 7,
+since a detailed route in a fresh session also rewires nets that it was not
+asked to, and that session places no diodes.
 
 ## Spacing probe of the SRAM output nets (base run of commit e696818)
 

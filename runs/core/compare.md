@@ -4,20 +4,20 @@
 
 | Run | Commit | signoff verdict |
 |---|---|---|
-| base | 8c8280e1fce8 | FAIL |
-| rerun | 8c8280e1fce8 | FAIL |
-| null | 8c8280e1fce8 | FAIL |
-| skew | 8c8280e1fce8 | FAIL |
+| base | 60f8bcfad596 | FAIL |
+| rerun | 60f8bcfad596 | FAIL |
+| null | 60f8bcfad596 | FAIL |
+| skew | 60f8bcfad596 | FAIL |
 
 The noise band of a figure is its difference between the null run and the baseline.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
-| setup TNS, func, slow (ns) | -145.352 | -145.352 | -145.352 | -19.977 | 0.000 | at least -87.211 | met |
-| setup TNS, test, slow (ns) | -145.352 | -145.352 | -145.352 | -19.977 | 0.000 | at least -87.211 | met |
-| setup WNS, func, slow (ns) | -1.440 | -1.440 | -1.440 | -1.240 | 0.000 | at least -1.440 | met |
+| setup TNS, func, slow (ns) | -145.170 | -145.170 | -145.170 | -19.887 | 0.000 | at least -87.102 | met |
+| setup TNS, test, slow (ns) | -145.170 | -145.170 | -145.170 | -19.887 | 0.000 | at least -87.102 | met |
+| setup WNS, func, slow (ns) | -1.439 | -1.439 | -1.439 | -1.239 | 0.000 | at least -1.439 | met |
 | setup WNS, func, fast (ns) | 5.239 | 5.239 | 5.239 | 5.323 | 0.000 | at least 5.239 | met |
-| setup WNS, test, slow (ns) | -1.440 | -1.440 | -1.440 | -1.240 | 0.000 | at least -1.440 | met |
+| setup WNS, test, slow (ns) | -1.439 | -1.439 | -1.439 | -1.239 | 0.000 | at least -1.439 | met |
 | setup WNS, test, fast (ns) | 5.239 | 5.239 | 5.239 | 5.323 | 0.000 | at least 5.239 | met |
 | hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
 | hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
@@ -26,11 +26,11 @@ The noise band of a figure is its difference between the null run and the baseli
 | fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
-| cell area (um2) | 376593.235 | 376593.235 | 376593.235 | 377848.800 | 0.000 | at most 387891 | met |
-| placed cells | 29213 | 29213 | 29213 | 29358 | 0 |  |  |
+| cell area (um2) | 376658.554 | 376658.554 | 376658.554 | 377930.448 | 0.000 | at most 387958 | met |
+| placed cells | 29225 | 29225 | 29225 | 29369 | 0 |  |  |
 | logic equivalence | - | - | - | pass | - | proved equal | met |
 | routing check (opens and shorts) | - | - | - | pass | - | pass | met |
 | failing endpoints with an upheld reason | - | - | - | 142 of 142, 0 without one | - | all | met |
-| tool run time, both steps (s) | - | - | 2237.500 | 1450.400 | - | at most 2400 at full size | met |
+| tool run time, both steps (s) | - | - | 2522.200 | 1735.800 | - | at most 2400 at full size | met |
 
 18 bars met, 0 unmet, 0 unchecked.
