@@ -89,7 +89,7 @@ else
   before=$(sed -n 's/^wires: \([0-9]*\) pins over a slew or capacitance limit on [0-9]* signal nets$/\1/p' "$log")
   nets=$(sed -n 's/^wires: [0-9]* pins over a slew or capacitance limit on \([0-9]*\) signal nets$/\1/p' "$log")
   after=$(logged_count "$log" "after the reroute: ")
-  violations=$(sed -n 's/^wires: electrical: [0-9]* nets rerouted in [0-9]* s, \([0-9]*\) router violations$/\1/p' "$log")
+  violations=$(sed -n 's/^wires: electrical: [0-9]* nets rerouted in [0-9]* s, \([0-9]*\) router violations, [0-9]* nets without a wire, antenna nets [0-9]* -> [0-9]*$/\1/p' "$log")
   echo "wire repair test: logged $before pins on $nets nets before, ${after:-no reroute} after, ${violations:-no} router violations"
 
   # Compare the logged counts with the limits reports
@@ -202,7 +202,7 @@ results=$(variant_results $variant)
 log=$(variant_log $variant electrical)
 if ! wire_session $variant electrical "$shim"; then
   record "the electrical session runs with the planted router violation" fail "$work/$variant.electrical.out"
-elif ! grep -q "^wires: electrical: [0-9]* nets rerouted in [0-9]* s, 1 router violations$" "$log"; then
+elif ! grep -q "^wires: electrical: [0-9]* nets rerouted in [0-9]* s, 1 router violations, [0-9]* nets without a wire, antenna nets [0-9]* -> [0-9]*$" "$log"; then
   record "the planted router violation is counted" fail "$log"
 elif grep -q "^wires: electrical repair not kept" "$log" \
     && cmp -s "$results/5_3_fillcell.odb" "$results/5_4_wires_electrical.odb"; then
@@ -453,7 +453,7 @@ else
     fi
     rerouted=$(sed -n 's/^wires: rerouting [0-9]* nets at the markers: //p' "$log" | tr -d '{}' | tr ' ' '\n')
     if grep -qxF -- "$net" <<< "$rerouted" \
-        && grep -q "^wires: deck: [0-9]* nets rerouted in [0-9]* s, 0 router violations$" "$log"; then
+        && grep -q "^wires: deck: [0-9]* nets rerouted in [0-9]* s, 0 router violations, 0 nets without a wire, antenna nets [0-9]* -> [0-9]*$" "$log"; then
       record "the deck session reroutes $net without a router violation" pass
     else
       record "the deck session reroutes $net without a router violation" fail "$log"
@@ -484,7 +484,7 @@ else
   results=$(variant_results $variant)
   if ! wire_session $variant deck "$work/router_violation.tcl"; then
     record "the deck session runs with the planted router violation" fail "$work/$variant.deck.out"
-  elif ! grep -q "^wires: deck: [0-9]* nets rerouted in [0-9]* s, 1 router violations$" "$log"; then
+  elif ! grep -q "^wires: deck: [0-9]* nets rerouted in [0-9]* s, 1 router violations, [0-9]* nets without a wire, antenna nets [0-9]* -> [0-9]*$" "$log"; then
     record "the planted router violation in the deck reroute is counted" fail "$log"
   elif grep -q "^wires: deck repair not kept" "$log" \
       && cmp -s "$results/5_4_wires_electrical.odb" "$results/5_route.odb"; then

@@ -116,8 +116,8 @@ check, which fails in every run (4 nets in the baseline, 7 in the skew run).
 |---|---|
 | specification, exchange formats, review table | landed; exchange formats at version 2 (leaf fanout) |
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
-| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit da0d008 in 1,572 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
-| core_small flow in CI | schedule step, routing, trim step, judge and confirm script; 1,299 s of the 1,572 s CI run of commit da0d008, beside the package tests (1,191 s) |
+| engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 960187e in 1,144 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
+| core_small flow in CI | schedule step, routing, wire stage, trim step, judge and confirm script; 1,025 s of the 1,144 s CI run of commit 960187e, beside the package tests (588 s) |
 | full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 60f8bcf (`runs/core`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
 | bars of the tool | `runs/core/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (52 of 52 runs of the bench with the inside view, 9 of 9 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, run once outside CI); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
@@ -248,9 +248,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   test (`tests/flow/wire_repair.sh`) passed 20 of 21 cases at commit
   8c8280e's stage; the case of a deck that writes no report over an earlier
   report failed, since the stage read the stale report, and commit ec07da8
-  deletes it first. The test has not been run against the stage of commit
-  60f8bcf, whose electrical session removes the fillers and may repair
-  antennas.
+  deletes it first. Against the stage of commit 60f8bcf, with its log
+  patterns taken to the stage's new reroute line, it passed 21 of 21 in
+  1,285 s on three cores.
 - The L2 slice's records (`runs/l2`) were made before the wire stage, so a
   rebuild of the slice runs the stage, and its figures may change.
 - The solve that explains a kept trim keeps every option within
@@ -263,7 +263,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   unchecked. The test matches the explaining solve's nodes to the trim's
   edited nodes by clock pin, and an edited group whose pins land in no
   node of that solve is counted, not failed (once on the full core).
-- CI runs past its twenty-minute aim (1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
+- CI runs within its twenty-minute aim at commit 960187e (1,144 s) but past it in other runs (1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
   at commit a790e6b, 1,624 s at commit 46a15ea), against 650 s at commit
   ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,
