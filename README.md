@@ -94,23 +94,56 @@ not measured. `make model` runs the L2 slice's Murphi models outside CI
 
 ## Status
 
+Release 1.0 is the code of commit 960187e, which merged the tool and flows
+with which the core's four full-size runs were recorded at commit 60f8bcf
+(`runs/core`). Every bar of `runs/core/compare.md` is met in those runs, 18
+of 18: setup TNS improved by 86% (−145.17 to −19.89 ns) in both modes,
+fast-corner hold is met in both modes, WNS at both corners, slew,
+capacitance and deck DRC are no worse than the baseline's (slew 17 and
+capacitance 23 pins against 17 and 24, deck 0 against 0), cell area grew
+by 0.3% against 3%, logic is proved equal, every failing endpoint's
+reason is upheld (142 of 142), and both steps took 1,736 s against
+2,400 s. The tool's outputs of that skew run (change lists, arrival tables
+and reason reports of both steps) are kept under `runs/core/skew`.
+
+Release 1.0 leaves these open, each in the known issues below: the
+baseline's slow-corner WNS lies outside the band of 5% to 10% of P that the
+requirement assumes (15.3%, after three period attempts); signoff's
+antenna check fails in every run (4 nets in the baseline, 7 in the skew
+run) and `compare.md` has no antenna row, so the DRC bar read with antennas
+is missed; signoff's electrical check fails in every run at SRAM pins that
+face a channel closed by the halos; and the realized tree passes the
+tool's caps (spread 2.287 ns against 2.033 ns, latest arrival 3.591 ns
+against 3.586 ns) with no bar row to judge it.
+
+`make core-release NUM_CORES=12` was run once from a clean clone of commit
+4f72659 (the code of release 1.0 with later records and text) and took
+3 h 26 min on 15 processors at a load of about 11. It reproduced the
+records of commit 60f8bcf:
+
+| Figure | Records at 60f8bcf | Rebuild of 4f72659 |
+|---|---|---|
+| base, rerun and null setup WNS / TNS (ns) | −1.439 / −145.17 | −1.439 / −145.17 |
+| skew setup WNS / TNS (ns) | −1.239 / −19.887 | −1.239 / −19.887 |
+| fast-corner hold failures, base and skew | 0 / 0 | 0 / 0 |
+| slew / capacitance pins, base and skew | 17, 24 / 17, 23 | 17, 24 / 17, 23 |
+| cell area, base and skew (um²) | 376,659 / 377,931 | 376,659 / 377,931 |
+| antenna nets, base and skew | 4 / 7 | 4 / 7 |
+| reasons upheld | 142 of 142 | 142 of 142 |
+| bars of `compare.md` | 18 of 18 | 18 of 18 |
+| schedule + trim step (s) | 651 + 1,085 = 1,736 | 1,150 + 1,204 = 2,353 |
+| skew trim's ECO detailed route (s) | 291 (36 nets changed, 493 rewired) | 768 |
+| null run's steps (s) | 478 + 2,044 = 2,522, of it 1,647 s of detailed routing (no net changed, 676 rewired) | 626 + 1,446 = 2,072, of it 908 s of detailed routing (no net changed) |
+
+In the rebuild the skew run's steps took 2,353 s, 47 s under the bar, and in
+the records the null run's took 2,522 s, 122 s over it, because its trim
+routed the whole block again with no net changed.
+
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 `core-null`, or all four with `make core-release`); each rebuilds its run
 from committed files and records it under `runs/`. `runs/core/README.md`
-gives each run's figures and what limited them. The machine was replaced
-again, and the tree and all four runs of the core were rebuilt from
-committed files with the flow's new wire stage, which routes again the nets
-over a slew or capacitance limit (with one antenna repair round after) and
-the nets at markers of the kit's deck (records at commit 60f8bcf). Every bar
-of `runs/core/compare.md` is met in that run, 18 of 18: setup TNS improved
-by 86% (−145.17 to −19.89 ns), fast-corner hold is met in both modes, slew,
-capacitance and deck DRC are no worse than the baseline's (17, 23 and 0
-against 17, 24 and 0), every failing endpoint's reason is upheld (142 of
-142), and both steps took 1,736 s against 2,400 s. Release 1.0 on the core
-still stands on the known issues below, among them the baseline's WNS
-outside the band that the specification assumes and signoff's antenna
-check, which fails in every run (4 nets in the baseline, 7 in the skew run).
+gives each run's figures and what limited them.
 
 | Part | State |
 |---|---|
