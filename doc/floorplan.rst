@@ -78,6 +78,57 @@ SRAM area      0.474 mm²               0.198 mm²
 row area       0.600 mm²               0.275 mm²
 =============  ======================  ======================
 
+Pin edge rule
+~~~~~~~~~~~~~
+
+The floorplan above breaks a rule that blocks of the second release must
+keep: every SRAM pin edge faces standard-cell rows deep enough for the
+buffers, tie cells and diodes of its pins. The outer SRAMs of each edge row
+face the back of a second-row SRAM across a channel that the halos close,
+so their cells are legalized 200 to 400 um from the pins. The slew,
+capacitance and antenna misses of the first release's runs (see the runs
+guide) all lie at such pins. The core and core_small keep this floorplan,
+so that the first release's records can be rebuilt.
+
+A 256x32 SRAM has 108 pins that the logic drives or reads (address, data
+in, byte mask, data out and four controls) and 78 inputs tied to constants
+(the BIST port and ``A_DLY``). Its edge therefore needs about 78 tie cells
+(7.3 um² each), 155 guard diodes (5.4 um²) and a buffer at each of 107
+signal pins (``sg13g2_buf_4``, 14.5 um²), 3,000 um² in all, or 4,600 um²
+of rows at 65% utilization. Spread along the 416.64 um edge, that is 11 um.
+The registers that drive the address, data and mask pins (72 flops of
+about 13.9 um² each, with their input logic about 50 um²) need 13 um more.
+The rule asks for 40 um of rows beyond the halo, which leaves about 40% of
+the band for the wires that leave the pins.
+
+``flow/common/sram_check.tcl`` checks the rule after macro placement and
+stops the flow on a fault. For every pin edge it takes a band as wide as
+the edge and one halo plus 40 um deep (80 um with the halo of 40 um). The
+band must lie inside the core and clear of every other SRAM, and its rows
+beyond the edge's own halo must be clear of the other SRAMs' halos and of
+every other pin edge's rows. The check finds seven faults in the first
+release's core: the four outer SRAMs of the edge rows face second-row
+SRAMs, and the bands of the three middle ones end in second-row halos
+(``tests/flow/sram_floorplan.sh``, which CI runs).
+
+Edge rows and an island
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/sram_place.tcl`` places the SRAMs of the second release's
+blocks in two edge rows and an island. The edge rows stand at the top
+(``top``, R0) and bottom (``bottom``, MX) of the core as before, their
+SRAMs side by side with a gap of 10 um and centred. The island holds two
+rows back to back at the middle of the core, ``up`` (placed MX, pins up)
+and ``down`` (placed R0, pins down). Its rows share columns as wide as
+their widest SRAM and the island is centred, so it leaves a passage
+between the two bands of logic at each end. Every pin edge then faces one
+of the two bands: the top row and the island's upper row face the upper
+band from either side, and the bottom row and the island's lower row the
+lower band. Each band must be deeper than two pin bands (160 um) for the
+rule to hold. ``SKEW_MACRO_ROWS`` in the block's ``config.mk`` names the
+rows, with ``MACRO_PLACEMENT_TCL`` set to this script, and the script
+sources the check at its end.
+
 Ports
 ~~~~~
 
@@ -201,7 +252,10 @@ corner (``flow/common/hold_step.tcl``, ``repair_timing_helper -hold`` and
 tree. A baseline and a tool run thus differ only in the schedule step.
 
 The wire stage (``flow/common/wire_repair.tcl``) repairs what the router
-leaves, in two sessions on the routed block. The flow's repairs size and
+leaves, in two sessions on the routed block. The stock flow has no such
+stage. It is the project's own, added for the first release's floorplan,
+and it stays in a block's flow only while signoff still finds what it
+mends there. The flow's repairs size and
 buffer on estimated parasitics, and an SRAM output that runs to its repair
 buffer across a channel closed by halos can pass them and still break its
 pin's capacitance limit once coupling is extracted. The first session

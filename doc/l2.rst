@@ -613,59 +613,60 @@ an abandoned read is still pending.
 Floorplan
 ---------
 
-The slice uses the core's floorplan scheme (see the floorplan and flow of
-the core blocks). The ten macros stand in three columns 426.64 um apart,
-with a first row at the top and bottom edges and a second row 80 um inside
-each, in the outer columns only. Way 0 sits at the top and way 1 at the
-bottom, and the tag banks take the middle columns, which face the logic
-directly.
+The slice's ten SRAMs stand in two edge rows and an island at the middle of
+the core, so that every pin edge faces rows (see the pin edge rule and the
+edge rows and island in the floorplan and flow of the core blocks). Way 0
+of banks 0 and 1 and the tag bank of way 0 stand at the top edge, and the
+same of way 1 at the bottom edge. Banks 2 and 3 form the island, way 0 in
+its upper row facing up and way 1 in its lower row facing down.
 
 =========  ===================================================================
 Row        Macros, left to right
 =========  ===================================================================
-top1       ``g_bank[0].u_data_way0``, ``g_tag[0].u_tag``, ``g_bank[1].u_data_way0``
-top2       ``g_bank[2].u_data_way0``, (empty), ``g_bank[3].u_data_way0``
-bottom2    ``g_bank[2].u_data_way1``, (empty), ``g_bank[3].u_data_way1``
-bottom1    ``g_bank[0].u_data_way1``, ``g_tag[1].u_tag``, ``g_bank[1].u_data_way1``
+top        ``g_bank[0].u_data_way0``, ``g_tag[0].u_tag``, ``g_bank[1].u_data_way0``
+up         ``g_bank[2].u_data_way0``, ``g_bank[3].u_data_way0``
+down       ``g_bank[2].u_data_way1``, ``g_bank[3].u_data_way1``
+bottom     ``g_bank[0].u_data_way1``, ``g_tag[1].u_tag``, ``g_bank[1].u_data_way1``
 =========  ===================================================================
 
-The three columns span 1269.92 um, so the core is 1300.32 um wide (2709
-sites), as the full core is. With halos of 40 um, a first row and its halo
-block a band 158.78 um deep across the whole width, 206,465 um². Each
-second-row macro with its halos blocks 471.84 um by 198.78 um below that
-band, 93,792 um². The blocked area is therefore 2 x (206,465 + 2 x 93,792)
-= 788,100 um². The same arithmetic gives the full core 604,000 um² of rows,
-within 1% of the row area behind signoff's 62.5% on its routed baseline.
+An edge row of three SRAMs spans 1269.92 um, so the core stays 1300.32 um
+wide (2709 sites). With halos of 40 um, each edge row and its halo block a
+band 158.78 um deep across the whole width, 206,465 um². The island is two
+columns of 416.64 um with a gap of 10 um, 843.28 um wide, and two SRAMs and
+the rows between their backs make it 254.86 um high. With its halo it
+blocks 923.28 um by 334.86 um, 309,170 um². The blocked area is therefore
+2 x 206,465 + 309,170 = 722,100 um². The island leaves a passage of
+188.5 um of rows at each end between the bands.
 
-The core's height follows from the standard-cell area that synthesis
-gives, not from the cell estimate below. Synthesis of the slice with the
-core's settings gives 318,600 um² of standard cells beside the SRAMs. The
-floorplan stage removes 1,542 of its buffers and adds 3,063 tie cells, for
-the registers without a reset and the SRAMs' test inputs, which leaves
-20,971 standard cells of 323,300 um² (``2_1_floorplan.odb`` of the tree
-run). On the core, the tree, repair and antenna cells took the routed cell
-area to 1.35 times the same sum, which gives the slice 436,500 um². At 65%
-utilization that needs 671,500 um² of rows, so the core must be
-(671,500 + 788,100) / 1300.32 = 1122.5 um high. The core is 1122.66 um
-high (297 rows of 3.78 um). The die adds 17.76 um at the sides and
-18.90 um at the top and bottom for the supply rings.
-
-The placed database has 658,800 um² of rows, 2% less than the arithmetic
-gives, because the rows cut at the halos end on whole sites and rows. The
-expected cells then fill 66.3% of them.
+The routed base run of the first floorplan held 421,300 um² of standard
+cells. At 65% utilization that needs 648,200 um² of rows, so the core must
+be (648,200 + 722,100) / 1300.32 = 1053.8 um high. The core is 1050.84 um
+high (278 rows of 3.78 um), which puts the island's centre on a row
+boundary and leaves 644,300 um² of rows, so the same cells would fill
+65.4% of them. Each band holds 198.1 um of rows between the edge row's
+halo and the island's, more than the 160 um that two facing pin edges
+need. The die adds 17.76 um at the sides and 18.90 um at the top and
+bottom for the supply rings.
 
 =============  ======================
 Figure         l2
 =============  ======================
-die (um)       1335.84 x 1160.46
-core (um)      1300.32 x 1122.66
+die (um)       1335.84 x 1088.64
+core (um)      1300.32 x 1050.84
 SRAM area      0.495 mm²
-row area       0.659 mm²
+blocked area   0.722 mm²
 =============  ======================
+
+The first floorplan of the slice stood its banks 2 and 3 in second rows
+80 um inside the edge rows, the core's first scheme. Its routed baseline
+failed signoff's electrical check at the data SRAMs (66 slew pins at
+``A_BM`` and one tag SRAM clock pin, 71 capacitance pins at ``A_DOUT``),
+and the pin edge check finds the same faults in it as in the first
+release's core. Its records are kept under ``runs/l2/first_floorplan``.
 
 The SRAM rows cover the top and bottom edges, so the 216 ports are placed
 on the left and right edges only, each next to its logic. Each edge offers
-about 2,670 Metal3 tracks. The power grid is the core's, with the macro
+about 2,500 Metal3 tracks. The power grid is the core's, with the macro
 grid over every SRAM.
 
 Cell estimate
