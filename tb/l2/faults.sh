@@ -7,8 +7,9 @@ scratch=$(realpath -m "${FAULTS_DIR:-build/tb/l2-faults}")
 jobs=${JOBS:-4}
 
 # Faults as name, file, Perl substitution and the run that must fail
-# Each mirrors a fault seeded into the slice's models, planted in a copy of
-# the RTL.
+# Each mirrors a fault seeded into the slice's models, or one of the three
+# mutants that outlived signoff's draw, planted in a copy of the RTL. The
+# last two change no port, so only the inside view's checks catch them.
 faults=(
   "one-idle-cycle|l2_pipeline.sv|s/idle <= 2'd2;/idle <= 2'd1;/|default PASS \+test=dt10_write_hit_then_fill"
   "ready-ignores-owed|l2_port.sv|s/ && !response_owed//|default PASS \+test=dt4_bus_reset_owed"
@@ -18,6 +19,9 @@ faults=(
   "fill-ignores-full-writeback|l2_pipeline.sv|s/refill_full && writeback_free/refill_full/|reduced PASS \+test=dt9_fill_waits_writeback"
   "cut-read-never-discarded|l2_port.sv|s/assign response_discard = .*;/assign response_discard = 1'b0;/|default PASS \+test=dt8_cut_read_discarded"
   "fill-takes-read-flag-in-a|l2_pipeline.sv|s/\(t_fill && head_read\)/(t_fill && t_head_read)/; s/(  \/\/ Compare the tags in stage T)/  logic t_head_read;\n  always_ff \@(posedge clock) t_head_read <= head_read;\n\n\$1/|default PASS \+test=dt1_read_joins_fill"
+  "refill-gate-test-enable-low|l2_memory_port.sv|s/(\.GATE \(response_take\),\n\s+\.SCE  \()test_mode/\${1}1'b0/|default PASS \+test=test_mode"
+  "data-read-on-writes|l2_pipeline.sv|s/\(issue_request && !request_write\);/issue_request;/|default PASS \+test=byte_lanes"
+  "write-flag-without-reset|l2_pipeline.sv|s/      w_write <= 1'b0;\n//; s/      w_write <= t_write && hit;\n//; s/(  always_ff \@\(posedge clock\) begin\n    w_way)/  always_ff \@(posedge clock)\n    w_write <= t_write && hit;\n\n\$1/|default PASS \+test=slice_reset_write_hit"
 )
 
 rm -rf "$scratch"
@@ -36,7 +40,7 @@ plant() {
     echo "MISSED $name: the substitution did not apply" > "$folder/verdict"
     return
   fi
-  if RTL_DIR="$folder/rtl" BUILD_DIR="$folder/build" ONLY="$pattern" JOBS=2 tb/l2/run.sh > "$folder/run.log" 2>&1; then
+  if RTL_DIR="$folder/rtl" BUILD_DIR="$folder/build" ONLY="$pattern" JOBS=1 tb/l2/run.sh > "$folder/run.log" 2>&1; then
     echo "MISSED $name: $(grep -m 1 '^PASS' "$folder/run.log")" > "$folder/verdict"
   elif grep -q "FAIL build" "$folder/run.log"; then
     echo "MISSED $name: the planted copy does not build, see $folder/run.log" > "$folder/verdict"
@@ -61,12 +65,13 @@ else
   caught=$((caught + 1))
 fi
 
-# Plant the bench faults, two at a time
+# Plant the bench faults, one for each core
+# Each copy builds one bench on one thread and runs one case.
 index=0
 for fault in "${faults[@]}"; do
   plant "$fault" &
   index=$((index + 1))
-  if (( index % (jobs / 2 > 0 ? jobs / 2 : 1) == 0 )); then
+  if (( index % jobs == 0 )); then
     wait
   fi
 done

@@ -151,6 +151,7 @@ bit          read_fetched = 0;
 bit          cut_read_owed = 0;
 int          cover_fill_answers = 0;
 int          cover_discard = 0;
+logic [31:0] test_mode_words [$];
 
 typedef struct {
   bit          write;
@@ -255,6 +256,14 @@ always @(bus_cb) begin
           cover_fill_answers++;
       end
     end
+  end
+
+  // Keep the response words of the test mode, which the image does not judge
+  if (bus_cb.bus_rsp_valid && !function_checks && port_checks_armed && read_active) begin
+    test_mode_words.push_back(bus_cb.bus_rsp_rdata);
+    read_words++;
+    if (read_words == 4)
+      read_active = 0;
   end
 
   // Offer the next request

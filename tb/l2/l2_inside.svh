@@ -1,10 +1,13 @@
 // L2 slice inside view
 
 // Watch the slice's own signals
-// No SRAM is read in a cycle in which it is written, the response buffer
-// holds from the response toggle's flip until the done toggle returns, and
-// nothing issues in the two cycles after a write or a fill.
+// No SRAM is read and written in one cycle or enabled while the slice
+// domain is in reset, the data SRAMs are read only for a line read or a
+// fill, the response buffer holds from the response toggle's flip until the
+// done toggle returns, and nothing issues in the two cycles after a write or
+// a fill.
 bit          response_held = 0;
+bit          data_read_before = 0;
 logic [127:0] response_copy;
 longint      last_idle_issue = -100;
 int          inside_full_queue = 0;
@@ -24,11 +27,17 @@ always @(negedge root_clk) begin
   claim_t claimed;
   string  claimed_name;
 
+  if (checks_armed && !dut.reset_n && (dut.u_arrays.data_read || |dut.u_arrays.data_write
+                                       || dut.u_arrays.tag_read || |dut.u_arrays.tag_write))
+    fail("an SRAM is enabled while the slice domain is in reset");
+
   if (checks_armed && function_checks) begin
     if (dut.u_arrays.data_read && |dut.u_arrays.data_write)
       fail("a data SRAM is read and written in one cycle");
     if (dut.u_arrays.tag_read && |dut.u_arrays.tag_write)
       fail("a tag SRAM is read and written in one cycle");
+    if (data_read_before && dut.reset_n && !dut.u_pipeline.t_read && !dut.u_pipeline.t_fill)
+      fail("the data SRAMs were read in stage A of an operation that is neither a line read nor a fill");
     if (dut.u_port.response_toggle != dut.u_port.done_toggle) begin
       if (!response_held)
         response_copy = dut.u_port.response_line;
@@ -59,6 +68,7 @@ always @(negedge root_clk) begin
       inside_fill_meets_read++;
     if (dut.u_pipeline.response_load) inside_load_phase[dut.u_pipeline.bus_phase]++;
   end
+  data_read_before = dut.u_arrays.data_read && dut.reset_n;
 
   // Confirm each full queue that the ports claimed
   inside_history[root_edges] = {dut.u_memory.refill_full && !dut.u_writeback.free, !dut.u_writeback.free,
@@ -78,6 +88,43 @@ end
 
 always @(negedge l2_rst_n)
   last_idle_issue = -100;
+
+// Check that every clock gate is open in the test mode
+// The check starts on the third root edge in the test mode, because a gate
+// latches its test enable only while its clock is low.
+localparam int SLICE_GATES = 9 + MISS_QUEUE_DEPTH + WRITEBACK_DEPTH;
+
+logic [SLICE_GATES-1:0] slice_gates;
+int          test_mode_edges = 0;
+
+for (genvar bank = 0; bank < 4; bank++) begin : g_watch_bank
+  assign slice_gates[bank] = dut.u_arrays.g_bank[bank].u_gate.GCLK;
+end
+for (genvar way = 0; way < 2; way++) begin : g_watch_tag
+  assign slice_gates[4 + way] = dut.u_arrays.g_tag[way].u_gate.GCLK;
+end
+for (genvar entry = 0; entry < MISS_QUEUE_DEPTH; entry++) begin : g_watch_miss
+  assign slice_gates[6 + entry] = dut.u_miss.g_entry[entry].u_gate.GCLK;
+end
+for (genvar entry = 0; entry < WRITEBACK_DEPTH; entry++) begin : g_watch_writeback
+  assign slice_gates[6 + MISS_QUEUE_DEPTH + entry] = dut.u_writeback.g_entry[entry].u_gate.GCLK;
+end
+assign slice_gates[SLICE_GATES-3] = dut.u_memory.u_gate_refill.GCLK;
+assign slice_gates[SLICE_GATES-2] = dut.u_memory.u_gate_request.GCLK;
+assign slice_gates[SLICE_GATES-1] = dut.u_port.u_gate_response.GCLK;
+
+always @(posedge root_clk) begin
+  test_mode_edges = test_mode ? test_mode_edges + 1 : 0;
+  #0.01;
+  if (checks_armed && test_mode_edges > 2 && !(&slice_gates))
+    fail($sformatf("clock gates closed in the test mode (slice gates %b)", slice_gates));
+end
+
+always @(posedge bus_clk) begin
+  #0.01;
+  if (checks_armed && test_mode_edges > 2 && !dut.u_port.u_gate_request.GCLK)
+    fail("the hand-off register's clock gate is closed in the test mode");
+end
 
 // Check the inside covers of each test
 // Counts are taken from the test's start, since a run may hold several tests.

@@ -493,6 +493,25 @@ task automatic slice_reset_cut_writeback();
       fail($sformatf("word %0d of the cut writeback is %h in memory", word, memory_word({LINE_A[31:4], 2'(word)})));
 endtask
 
+// Slice reset in stages A, T and W of a write hit, and after W
+// The write is lost with the line in every case. A write flag that the
+// reset does not clear shows only inside, as an SRAM write under reset.
+task automatic slice_reset_write_hit();
+  for (int stage = 0; stage < 4; stage++) begin
+    int writes_before = writes_accepted;
+    read(LINE_A);
+    drain();
+    write(LINE_A | 32'h4, next_value());
+    wait (writes_accepted > writes_before);
+    repeat (stage) @(posedge root_clk);
+    $display("bench: slice reset %0d root cycles after the write hit was accepted", stage);
+    slice_reset(3);
+    read(LINE_A);
+    reset_edge_check = 4;
+    drain();
+  end
+endtask
+
 // A read hit behind a read miss
 task automatic hit_behind_read_miss();
   realtime hit_time;
@@ -575,7 +594,35 @@ task automatic reset_alone(string target);
   end
 endtask
 
-// Clocks and resets in the test mode
+// Read line 0 twice in the test mode, and look for the open refill gate
+// The refill buffer loads on every edge, so the line that the fill writes
+// holds a word that memory drove with mem_rsp_valid at 0, and the second
+// read hits and returns it. Only line 0 is read, because the hand-off
+// register loads on every bus edge too and then holds the idle address 0.
+task automatic test_mode_refill();
+  int cycles = 0;
+  bit idle_word = 0;
+  test_mode_words.delete();
+  read(LINE_A);
+  read(LINE_A);
+  while (test_mode_words.size() < 8 && cycles < 2000) begin
+    @(posedge root_clk);
+    cycles++;
+  end
+  if (test_mode_words.size() < 8) begin
+    fail($sformatf("the test mode returned %0d of the 8 words of two line reads", test_mode_words.size()));
+    return;
+  end
+  $display("bench: test mode read back %h %h %h %h", test_mode_words[4], test_mode_words[5], test_mode_words[6],
+           test_mode_words[7]);
+  for (int word = 4; word < 8; word++)
+    if (test_mode_words[word][31:16] == 16'hBAD0)
+      idle_word = 1;
+  if (!idle_word)
+    fail("the line filled in the test mode holds only the memory's burst, so its refill buffer was gated");
+endtask
+
+// Clocks, resets and the refill gate in the test mode
 task automatic test_mode_run();
   longint cycles_before;
   l2_rst_n = 0;
@@ -595,6 +642,7 @@ task automatic test_mode_run();
   $display("bench: test mode ran %0d bus cycles in 2000 test_clk cycles", bus_cycles - cycles_before);
   if (bus_cycles - cycles_before < 990)
     fail($sformatf("only %0d bus_clk cycles in 2000 test_clk cycles", bus_cycles - cycles_before));
+  test_mode_refill();
   bus_reset(3);
   wait_cycles(20);
   slice_reset(4);
@@ -754,6 +802,7 @@ task automatic run_test(string name);
     "slice_reset_bus_phase": slice_reset_bus_phase();
     "slice_reset_dirty_lost": slice_reset_dirty_lost();
     "slice_reset_cut_writeback": slice_reset_cut_writeback();
+    "slice_reset_write_hit": slice_reset_write_hit();
     "hit_behind_read_miss": hit_behind_read_miss();
     "hit_under_write_miss": hit_under_write_miss();
     "response_both_edges": response_both_edges();
@@ -772,7 +821,8 @@ function automatic void group_members(string name, ref string members [$]);
                                    "dt7_writes_merge", "dt8_cut_read_discarded", "dt10_write_hit_then_fill",
                                    "dt11_full_queue_holds_hit"};
     "directed_resets": members = '{"slice_reset_cut_burst", "slice_reset_read_pending", "slice_reset_mid_response",
-                                   "slice_reset_bus_phase", "slice_reset_dirty_lost", "slice_reset_cut_writeback"};
+                                   "slice_reset_bus_phase", "slice_reset_dirty_lost", "slice_reset_cut_writeback",
+                                   "slice_reset_write_hit"};
     "directed_port": members = '{"hit_behind_read_miss", "hit_under_write_miss", "response_both_edges",
                                  "memory_fields", "byte_lanes", "lru_order"};
     default: members = '{name};
