@@ -997,9 +997,18 @@ leaves the image as it is. The testbench covers:
   memory latency of 20 root cycles, so that the cut burst would overlap
   the next line read;
 - a request offered in the first cycle after each reset ends;
+- a slice reset in stage A, T or W of a write hit, and just after W;
 - a write hit of every byte lane in both ways, and replacement by ``lru``
   after a fill and after a hit;
-- the test mode, for clocks and resets only.
+- the test mode, for clocks, resets and open clock gates.
+
+In the test mode the bench judges no data, with one exception that shows
+an open gate at the ports. The refill buffer loads on every edge, so a fill
+also takes words that memory drove while ``mem_rsp_valid`` was 0. The
+bench drives such words with 0xBAD0 in their upper half. It reads line 0
+twice, and the second read, a hit, must return at least one of those words.
+Only line 0 is used, because the hand-off register also loads on every bus
+edge and then holds the idle address 0.
 
 Covers at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -1023,13 +1032,15 @@ and a line completed while the writeback buffer is full waits for its fill.
 Inside view
 ~~~~~~~~~~~
 
-``l2_inside_tb`` adds what the ports cannot show, so these checks run in
-``tb/l2/run.sh`` and in CI, not in signoff's runs:
+``l2_inside_tb`` adds what the ports cannot show:
 
 - no SRAM is read and written in one cycle;
+- no SRAM is enabled while the slice domain is in reset;
+- the data SRAMs are read only in stage A of a line read or a fill;
 - the response buffer holds from the response toggle's flip until the done
   toggle returns;
 - nothing issues in the two cycles after a write or a fill;
+- every clock gate passes each clock edge in the test mode;
 - the covers of a read joining an entry and a merged write
   (``dt7_writes_merge``), a fill in A with a read of its line in T
   (``dt1_read_joins_fill``), a miss waiting for its own writeback
@@ -1039,10 +1050,30 @@ Inside view
 - every full queue that the ports claim is full in the slice at that edge,
   and no port cover counts more events than the slice shows.
 
-The ports still see what these faults do. A response buffer that changes
-returns a wrong word, and a fill that issues in a write's W cycle reads the
-write's set, which ``dt10_write_hit_then_fill`` turns into a wrong
-writeback by filling another set over a dirty victim.
+The ports still see what most of these faults do. A response buffer that
+changes returns a wrong word, and a fill that issues in a write's W cycle
+reads the write's set, which ``dt10_write_hit_then_fill`` turns into a wrong
+writeback by filling another set over a dirty victim. An extra data SRAM
+read and an SRAM write under reset change no port (see Mutants).
+
+What signoff runs
+~~~~~~~~~~~~~~~~~
+
+``signoff/l2.toml`` names ``designs/l2.json``, whose bench is ``l2_tb``
+with the eleven runs listed under Runs, and it adds no other bench. Its
+bench, coverage, mutant and gate-level checks all run that top and nothing
+else. CI runs signoff's design and bench checks, and the others run outside
+CI. The mutant and gate-level checks also build the slice as flat
+Verilog, so a top that reads the slice's signals cannot be built there.
+Signoff therefore never runs the following, which ``tb/l2/run.sh`` runs in
+CI:
+
+- every check and cover of the inside view above;
+- every run at the depths of 2 and 1, among them ``dt2_hit_moves_lru``
+  and ``dt9_fill_waits_writeback``, which run only there;
+- ``response_both_edges`` at seeds 10 and 11;
+- the two runs that must fail, and the faults that ``tb/l2/faults.sh``
+  plants.
 
 Runs
 ~~~~
@@ -1060,8 +1091,9 @@ Run                  Cases
                      and ``dt11_full_queue_holds_hit``
 ``directed_resets``  ``slice_reset_cut_burst``, ``slice_reset_read_pending``,
                      ``slice_reset_mid_response``, ``slice_reset_bus_phase``,
-                     ``slice_reset_dirty_lost`` and
-                     ``slice_reset_cut_writeback``
+                     ``slice_reset_dirty_lost``,
+                     ``slice_reset_cut_writeback`` and
+                     ``slice_reset_write_hit``
 ``directed_port``    ``hit_behind_read_miss``, ``hit_under_write_miss``,
                      ``response_both_edges``, ``memory_fields``,
                      ``byte_lanes`` and ``lru_order``
@@ -1081,6 +1113,71 @@ depths only.
 Two runs must fail, so that the checks are seen to act:
 ``slice_reset_cut_burst`` with a memory that keeps its cut burst, and
 ``memory_fields`` with a line read whose strobes the memory model sees as
-1111. ``tb/l2/faults.sh`` plants eight faults in a copy of the RTL, one for
-each fault seeded into the models that the RTL can carry, and passes only if
-the directed run for each one fails.
+1111. ``tb/l2/faults.sh`` plants eleven faults, each in its own copy of the
+RTL: one for each fault seeded into the models that the RTL can carry, and
+the three mutants below. It passes only if the named run fails for each
+one, and if the lint catches an unused signal planted in a further copy.
+
+Mutants
+~~~~~~~
+
+Signoff's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the eleven runs of ``l2_tb`` on each. It runs
+outside CI in about two minutes::
+
+    signoff run signoff/l2.toml --only mutants -j 3
+
+Three mutants of the draw outlived the bench. The test mode's refill check
+above now catches the first. The other two change no port, so only the
+inside view catches them, and they stay survivors of signoff's draw.
+
+======  ===========================================  ==============  ==============================================
+Number  Mutant                                       At the ports    Caught by
+======  ===========================================  ==============  ==============================================
+7       ``SCE`` of ``u_memory.u_gate_refill`` stuck  in test mode    ``test_mode`` in both tops, and the inside
+        at 0                                                         view's open-gate check
+22      ``!request_write`` stuck at 0 in             never           the inside view's data-read check, in every
+        ``data_read``, so a word write also reads                    run with a word write
+        the data SRAMs
+95      ``w_write`` never reset                      never           the inside view's reset check, in
+                                                                     ``slice_reset_write_hit``
+======  ===========================================  ==============  ==============================================
+
+=================================  ========  ========  =====
+Draw                               Before    After     Bar
+=================================  ========  ========  =====
+all modules                        28 of 30  29 of 30  26
+control logic                      19 of 20  19 of 20  14
+=================================  ========  ========  =====
+
+Mutant 22 changes only the data SRAMs' ``A_DOUT`` after a word write's
+stage A. In the func mode ``A_DOUT`` is used only in stage T of a line read
+or a fill, and each of these has read the SRAMs again in its own stage A. A
+word write takes its data from its own stage registers. In the test mode
+the response buffer and the writeback entries load ``A_DOUT`` on every
+edge, but the data of that mode is not specified. Even there a response
+cannot show the extra read, because the upstream port accepts nothing while
+a read is unanswered, so no word write issues between a read and its last
+response word.
+
+Mutant 95 lets a write hit that is in W when ``l2_rst_n`` falls reach its
+SRAM on the next edge, while the slice domain is in reset. The reset clears
+``valid`` and ``dirty``, so the word lands in an invalid line. That line is
+never read or written back, because the next use of its way and set is a
+fill, which writes all four banks and the tag.
+
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Signoff's gate-level check runs the eleven runs of ``l2_tb`` on the
+synthesized netlist (``files.synth``, from the tree run) and on the final
+netlist of a routed run, each from three random starts and from all ones.
+It has not been run on the slice. Once the routed baseline exists, run it
+from the repository's root::
+
+    nice -n 19 signoff run signoff/l2.toml -D run=base --only gatesim \
+      --out build/signoff/l2-base-gatesim -j 3
+
+The checks of the inside view do not run there. The bench passes from
+random starts and from all ones in RTL simulation, with ``INIT_SEED`` set
+for ``tb/l2/run.sh`` and in the mutant check's own runs.
