@@ -111,23 +111,27 @@ release's core: the four outer SRAMs of the edge rows face second-row
 SRAMs, and the bands of the three middle ones end in second-row halos
 (``tests/flow/sram_floorplan.sh``, which CI runs).
 
-Edge rows and an island
-~~~~~~~~~~~~~~~~~~~~~~~
+Rows at every pin edge
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/common/sram_place.tcl`` places the SRAMs of the second release's
-blocks in two edge rows and an island. The edge rows stand at the top
-(``top``, R0) and bottom (``bottom``, MX) of the core as before, their
-SRAMs side by side with a gap of 10 um and centred. The island holds two
-rows back to back at the middle of the core, ``up`` (placed MX, pins up)
-and ``down`` (placed R0, pins down). Its rows share columns as wide as
-their widest SRAM and the island is centred, so it leaves a passage
-between the two bands of logic at each end. Every pin edge then faces one
-of the two bands: the top row and the island's upper row face the upper
-band from either side, and the bottom row and the island's lower row the
-lower band. Each band must be deeper than two pin bands (160 um) for the
-rule to hold. ``SKEW_MACRO_ROWS`` in the block's ``config.mk`` names the
-rows, with ``MACRO_PLACEMENT_TCL`` set to this script, and the script
-sources the check at its end.
+blocks. It keeps the edge rows and second rows of the first release, but a
+second row stands a channel of 120 um inside its edge row: the edge row's
+halo, 40 um of rows and the second row's own halo. The edge row's pins
+face those rows, and the channel reaches the central band of logic through
+the columns that the second row leaves free. The second row's pins face the
+central band. Rows are named ``top``, ``top2``, ``bottom2`` and ``bottom``
+in ``SKEW_MACRO_ROWS``, with ``MACRO_PLACEMENT_TCL`` set to this script,
+which sources the check at its end.
+
+A first attempt stood the second rows back to back in an island at the
+middle of the core, so that every pin edge faced one of two bands of logic
+joined by passages at the island's ends. On the L2 slice at P = 8.9 ns the
+stage judge read −1.458 ns of setup WNS at global route against −0.613 ns
+for the first floorplan at 9.0 ns. The worst path ran from a miss queue
+register in the upper band through the left passage to the memory port in
+the lower band, behind six placement buffers (``runs/l2/centre_island``),
+so the island was given up and the logic kept in one band.
 
 Ports
 ~~~~~

@@ -613,60 +613,61 @@ an abandoned read is still pending.
 Floorplan
 ---------
 
-The slice's ten SRAMs stand in two edge rows and an island at the middle of
-the core, so that every pin edge faces rows (see the pin edge rule and the
-edge rows and island in the floorplan and flow of the core blocks). Way 0
-of banks 0 and 1 and the tag bank of way 0 stand at the top edge, and the
-same of way 1 at the bottom edge. Banks 2 and 3 form the island, way 0 in
-its upper row facing up and way 1 in its lower row facing down.
+The slice's ten SRAMs stand in edge rows at the top and bottom of the core
+and in second rows inside them, with rows in front of every pin edge (see
+the pin edge rule and the rows at every pin edge in the floorplan and flow
+of the core blocks). Way 0 stands at the top and way 1 at the bottom, and
+the tag banks take the middle columns, which face the logic directly.
 
 =========  ===================================================================
 Row        Macros, left to right
 =========  ===================================================================
 top        ``g_bank[0].u_data_way0``, ``g_tag[0].u_tag``, ``g_bank[1].u_data_way0``
-up         ``g_bank[2].u_data_way0``, ``g_bank[3].u_data_way0``
-down       ``g_bank[2].u_data_way1``, ``g_bank[3].u_data_way1``
+top2       ``g_bank[2].u_data_way0``, (empty), ``g_bank[3].u_data_way0``
+bottom2    ``g_bank[2].u_data_way1``, (empty), ``g_bank[3].u_data_way1``
 bottom     ``g_bank[0].u_data_way1``, ``g_tag[1].u_tag``, ``g_bank[1].u_data_way1``
 =========  ===================================================================
 
-An edge row of three SRAMs spans 1269.92 um, so the core stays 1300.32 um
-wide (2709 sites). With halos of 40 um, each edge row and its halo block a
-band 158.78 um deep across the whole width, 206,465 um². The island is two
-columns of 416.64 um with a gap of 10 um, 843.28 um wide, and two SRAMs and
-the rows between their backs make it 254.86 um high. With its halo it
-blocks 923.28 um by 334.86 um, 309,170 um². The blocked area is therefore
-2 x 206,465 + 309,170 = 722,100 um². The island leaves a passage of
-188.5 um of rows at each end between the bands.
+The three columns span 1269.92 um, so the core is 1300.32 um wide (2709
+sites), as the full core is. With halos of 40 um, an edge row and its halo
+block a band 158.78 um deep across the whole width, 206,465 um². Each
+second-row macro with its halos blocks 471.84 um by 198.78 um, 93,792 um²,
+and stands 123.14 um below its edge row, so 40 um of rows lie between the
+two halos. The blocked area is therefore 2 x (206,465 + 2 x 93,792) =
+788,100 um², as in the first floorplan, whose second rows stood only two
+halos inside.
 
 The routed base run of the first floorplan held 421,300 um² of standard
 cells. At 65% utilization that needs 648,200 um² of rows, so the core must
-be (648,200 + 722,100) / 1300.32 = 1053.8 um high. The core is 1050.84 um
-high (278 rows of 3.78 um), which puts the island's centre on a row
-boundary and leaves 644,300 um² of rows, so the same cells would fill
-65.4% of them. Each band holds 198.1 um of rows between the edge row's
-halo and the island's, more than the 160 um that two facing pin edges
-need. The die adds 17.76 um at the sides and 18.90 um at the top and
-bottom for the supply rings.
+be (648,200 + 788,100) / 1300.32 = 1104.6 um high. The rows cut at the
+halos end on whole sites and rows, which cost the first floorplan 2% of its
+row area, so the core is 1111.32 um high (294 rows of 3.78 um), where the
+same cells would fill 65.4% of the rows. The central band is then 307.7 um
+deep between the second rows' halos. The die adds 17.76 um at the sides and
+18.90 um at the top and bottom for the supply rings.
 
 =============  ======================
 Figure         l2
 =============  ======================
-die (um)       1335.84 x 1088.64
-core (um)      1300.32 x 1050.84
+die (um)       1335.84 x 1149.12
+core (um)      1300.32 x 1111.32
 SRAM area      0.495 mm²
-blocked area   0.722 mm²
+blocked area   0.788 mm²
 =============  ======================
 
-The first floorplan of the slice stood its banks 2 and 3 in second rows
-80 um inside the edge rows, the core's first scheme. Its routed baseline
-failed signoff's electrical check at the data SRAMs (66 slew pins at
-``A_BM`` and one tag SRAM clock pin, 71 capacitance pins at ``A_DOUT``),
-and the pin edge check finds the same faults in it as in the first
-release's core. Its records are kept under ``runs/l2/first_floorplan``.
+The first floorplan of the slice stood its second rows 80 um inside the
+edge rows, so the outer SRAMs of each edge row faced a channel that the
+halos closed. Its routed baseline failed signoff's electrical check at the
+data SRAMs (66 slew pins at ``A_BM`` and one tag SRAM clock pin, 71
+capacitance pins at ``A_DOUT``), and the pin edge check finds faults in it
+like those of the first release's core. Its records are kept under
+``runs/l2/first_floorplan``. A trial with the second rows in a centre
+island, which the floorplan guide describes, is kept under
+``runs/l2/centre_island``.
 
 The SRAM rows cover the top and bottom edges, so the 216 ports are placed
 on the left and right edges only, each next to its logic. Each edge offers
-about 2,500 Metal3 tracks. The power grid is the core's, with the macro
+about 2,600 Metal3 tracks. The power grid is the core's, with the macro
 grid over every SRAM.
 
 Cell estimate

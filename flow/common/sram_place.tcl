@@ -1,18 +1,21 @@
-# SRAM placement in edge rows and an island
+# SRAM placement with rows at every pin edge
 
 # SKEW_MACRO_ROWS lists the rows as KIND:SLOT,SLOT,... and each slot holds an
 # instance or '-'. Every SRAM has its pins on its bottom edge.
-#   top     edge row at the core's top, placed R0, pins down
-#   bottom  edge row at the core's bottom, placed MX, pins up
-#   up      upper row of the island, placed MX, pins up
-#   down    lower row of the island, placed R0, pins down
-# The island's two rows stand back to back at the core's middle, so every pin
-# edge faces a band of rows. An edge row packs its slots side by side and is
-# centred. The island's rows share columns as wide as their widest SRAM and
-# the island is centred, which leaves passages between the bands at its ends.
+#   top      edge row at the core's top, placed R0, pins down
+#   bottom   edge row at the core's bottom, placed MX, pins up
+#   top2     second row under the top row, placed R0, pins down
+#   bottom2  second row over the bottom row, placed MX, pins up
+# Slots form columns as wide as the widest SRAM, centred in the core, and an
+# SRAM is centred in its column. A second row stands a channel inside its
+# edge row: the edge row's halo, 40 um of rows (as the pin edge check asks)
+# and the second row's own halo. The edge row's pins then face those rows,
+# which reach the logic through the columns that the second row leaves free.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
+lassign $::env(MACRO_PLACE_HALO) sram_halo_x sram_halo_y
+set channel [expr {round((2 * $sram_halo_y + 40.0) * $dbu)}]
 set gap [expr {round($::env(SKEW_MACRO_GAP) * $dbu)}]
 set site [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
@@ -30,8 +33,10 @@ foreach inst [$block getInsts] {
 }
 set rows {}
 set placed_names {}
+set columns 0
+set pitch 0
 foreach entry $::env(SKEW_MACRO_ROWS) {
-  if {![regexp {^(top|bottom|up|down):(.+)$} $entry -> kind slots]} {
+  if {![regexp {^(top|bottom|top2|bottom2):(.+)$} $entry -> kind slots]} {
     error "sram_place.tcl: bad row '$entry' in SKEW_MACRO_ROWS"
   }
   if {[dict exists $rows $kind]} {
@@ -49,7 +54,9 @@ foreach entry $::env(SKEW_MACRO_ROWS) {
       error "sram_place.tcl: SRAM '$name' is in two slots"
     }
     dict set placed_names $name 1
+    set pitch [expr {max($pitch, [[[dict get $macros $name] getMaster] getWidth] + $gap)}]
   }
+  set columns [expr {max($columns, [llength $slots])}]
   dict set rows $kind $slots
 }
 foreach name [dict keys $macros] {
@@ -57,109 +64,67 @@ foreach name [dict keys $macros] {
     error "sram_place.tcl: SRAM '$name' is in no row of SKEW_MACRO_ROWS"
   }
 }
-
-proc width_of {name} {
-  global macros
-  if {$name eq "-"} {
-    return 0
+foreach kind {top2 bottom2} {
+  set edge [string range $kind 0 end-1]
+  if {[dict exists $rows $kind] && ![dict exists $rows $edge]} {
+    error "sram_place.tcl: row '$kind' needs a '$edge' row"
   }
-  return [[[dict get $macros $name] getMaster] getWidth]
 }
-
-proc height_of {name} {
-  global macros
-  if {$name eq "-"} {
-    return 0
-  }
-  return [[[dict get $macros $name] getMaster] getHeight]
+set span [expr {$columns * $pitch - $gap}]
+if {$span > [$core dx]} {
+  error "sram_place.tcl: $columns columns of SRAMs need [expr {$span / double($dbu)}] um, the core is [expr {[$core dx] / double($dbu)}] um wide"
 }
+set left [expr {[$core xMin] + ([$core dx] - $span) / 2}]
 
-proc place_sram {name x y orient} {
-  global macros dbu
-  set inst [dict get $macros $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  puts [format "SRAM %-45s %s %9.2f %9.2f" $name $orient [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]]
-}
-
-# Place the edge rows
-foreach kind {top bottom} {
-  if {![dict exists $rows $kind]} {
-    continue
-  }
-  set slots [dict get $rows $kind]
-  set span [expr {-$gap}]
+# Find each row's height
+set heights {}
+dict for {kind slots} $rows {
+  set height 0
   foreach name $slots {
+    if {$name ne "-"} {
+      set height [expr {max($height, [[[dict get $macros $name] getMaster] getHeight])}]
+    }
+  }
+  dict set heights $kind $height
+}
+
+# Place the rows
+dict for {kind slots} $rows {
+  set column 0
+  foreach name $slots {
+    set slot_left [expr {$left + $column * $pitch}]
+    incr column
     if {$name eq "-"} {
-      error "sram_place.tcl: the $kind row has an empty slot; leave it out instead"
+      continue
     }
-    set span [expr {$span + [width_of $name] + $gap}]
-  }
-  if {$span > [$core dx]} {
-    error "sram_place.tcl: the $kind row needs [expr {$span / double($dbu)}] um, the core is [expr {[$core dx] / double($dbu)}] um wide"
-  }
-  set x [expr {[$core xMin] + ([$core dx] - $span) / 2}]
-  foreach name $slots {
-    set left [snap $x $site [$core xMin]]
-    if {$kind eq "top"} {
-      set y [snap [expr {[$core yMax] - [height_of $name]}] $row_height [$core yMin]]
-      place_sram $name $left $y R0
-    } else {
-      place_sram $name $left [$core yMin] MX
-    }
-    set x [expr {$x + [width_of $name] + $gap}]
-  }
-}
-
-# Size the island's columns
-set up_slots [expr {[dict exists $rows up] ? [dict get $rows up] : {}}]
-set down_slots [expr {[dict exists $rows down] ? [dict get $rows down] : {}}]
-set columns [expr {max([llength $up_slots], [llength $down_slots])}]
-set column_widths {}
-set up_height 0
-set down_height 0
-for {set column 0} {$column < $columns} {incr column} {
-  set up_name [expr {$column < [llength $up_slots] ? [lindex $up_slots $column] : "-"}]
-  set down_name [expr {$column < [llength $down_slots] ? [lindex $down_slots $column] : "-"}]
-  lappend column_widths [expr {max([width_of $up_name], [width_of $down_name])}]
-  set up_height [expr {max($up_height, [height_of $up_name])}]
-  set down_height [expr {max($down_height, [height_of $down_name])}]
-}
-
-# Place the island
-# The back-to-back gap is a whole number of rows, so the island's centre line
-# lies on a row boundary at the middle of the core.
-if {$columns > 0} {
-  set span [expr {-$gap}]
-  foreach width $column_widths {
-    set span [expr {$span + $width + $gap}]
-  }
-  if {$span > [$core dx]} {
-    error "sram_place.tcl: the island needs [expr {$span / double($dbu)}] um, the core is [expr {[$core dx] / double($dbu)}] um wide"
-  }
-  set back_gap [expr {((($gap + $row_height - 1) / $row_height)) * $row_height}]
-  set middle [snap [expr {[$core yMin] + [$core dy] / 2}] $row_height [$core yMin]]
-  set up_y [expr {$middle + $back_gap / 2}]
-  set up_y [snap [expr {$up_y + $row_height - 1}] $row_height [$core yMin]]
-  set down_top [snap [expr {$middle - $back_gap / 2}] $row_height [$core yMin]]
-  set x [expr {[$core xMin] + ([$core dx] - $span) / 2}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set width [lindex $column_widths $column]
-    foreach kind {up down} slots [list $up_slots $down_slots] {
-      set name [expr {$column < [llength $slots] ? [lindex $slots $column] : "-"}]
-      if {$name eq "-"} {
-        continue
+    set inst [dict get $macros $name]
+    set master [$inst getMaster]
+    set x [snap [expr {$slot_left + ($pitch - $gap - [$master getWidth]) / 2}] $site [$core xMin]]
+    switch $kind {
+      top {
+        set y [snap [expr {[$core yMax] - [$master getHeight]}] $row_height [$core yMin]]
+        set orient R0
       }
-      set left [snap [expr {$x + ($width - [width_of $name]) / 2}] $site [$core xMin]]
-      if {$kind eq "up"} {
-        place_sram $name $left $up_y MX
-      } else {
-        place_sram $name $left [snap [expr {$down_top - [height_of $name]}] $row_height [$core yMin]] R0
+      bottom {
+        set y [$core yMin]
+        set orient MX
+      }
+      top2 {
+        set edge_bottom [snap [expr {[$core yMax] - [dict get $heights top]}] $row_height [$core yMin]]
+        set y [snap [expr {$edge_bottom - $channel - [$master getHeight]}] $row_height [$core yMin]]
+        set orient R0
+      }
+      bottom2 {
+        set edge_top [expr {[$core yMin] + [dict get $heights bottom]}]
+        set y [snap [expr {$edge_top + $channel + $row_height - 1}] $row_height [$core yMin]]
+        set orient MX
       }
     }
-    set x [expr {$x + $width + $gap}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "SRAM %-45s %s %9.2f %9.2f" $name $orient [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
   }
 }
 
