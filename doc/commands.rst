@@ -91,8 +91,10 @@ Each routed copy is timed in every mode at the slow and fast corners, and at
 the typical corner for clock slew. The keep rule of the User guide
 (``keep_rule`` in ``tcl/nsukka_skew_trim.tcl``) then compares the edited copy
 with the input. It rolls back a copy whose detailed route leaves a
-violation, whose edited nets drive more than ``fanout_max`` loads, or that
-has more clock pins past ``slew_max`` at the typical corner than the input.
+violation, whose edited nets drive more than ``fanout_max`` loads, whose
+edits break a cap on its measured arrivals (each cap held at its entry value
+where the input broke it), or that has more clock pins past ``slew_max`` at
+the typical corner than the input.
 Otherwise the fixable hold failures at the slow and fast corners decide,
 then their total slack against ``tolerance``, then the setup WNS and then
 the setup TNS, each of the two against its band,
@@ -179,6 +181,8 @@ Key                           Meaning                                           
 ``derate``                    timing derate, early ``1 − d`` and late ``1 + d``            0.05
 ``latency_max``               insertion delay cap at the slow corner (ns)                 see below
 ``spread_max``                cap on the spread of scheduled insertion delays (ns)        see below
+``cap_guard``                 guard band that the schedule step keeps under each cap      0.14
+                              (ns)
 ``window``                    a capture pin with slack below this is its own term (ns)    ``1.05·s + setup_guard`` (schedule),
                                                                                           ``1.05·trim_max_shift`` (trim)
 ``setup_guard``               setup margin kept by the engine's rounding (ns)             0.05
@@ -200,7 +204,7 @@ Key                           Meaning                                           
 ``clock_gate_cells``          integrated clock gate masters (pins CLK and GCLK)           ``sg13g2_slgcp_1 sg13g2_lgcp_1``
 ``clock_mux_cells``           clock mux masters with their select pins                    ``sg13g2_mux2_1 S sg13g2_mux2_2 S sg13g2_mux4_1 {S0 S1}``
 ``fanout_max``                largest fanout of a clock net after an edit                 8
-``slew_max``                  largest clock slew at the typical corner (ns)               0.150
+``slew_max``                  largest clock slew at the typical corner (ns), positive     0.150
 ``slew_margin``               share of ``slew_max`` that placement estimates keep free    0.10
                               for routing
 ``legal_move_max``            farthest that legalization may move a trial cell (µm)       80
@@ -228,8 +232,14 @@ without edits, the caps are stored in the block as the double properties
 database files carry to the routed block. The trim step takes its caps from
 those properties. On a block without them it uses the current largest
 insertion delay and spread, so neither can grow. A cap in the setup file
-overrides both. A cap is raised to the current figure when it lies below it,
-so the current arrivals always meet it, and the log says when this happens.
+overrides both. The schedule step's graphs carry each cap less
+``cap_guard``, and the trim step's the caps themselves. A cap that the
+current arrivals break is written as it is, and the engine holds it at its
+entry value, so a node above ``latency_max`` may not get later and a spread
+above ``spread_max`` may not grow. The log says when this happens.
+``cap_guard`` must lie below a ``latency_max`` and may not exceed a
+``spread_max`` that the setup gives. ``slew_max`` goes to the engine as the
+graph's ``slew_max``, so the engine drops the options past it.
 
 How the block is timed
 ----------------------
@@ -521,8 +531,16 @@ and placement. The log gives every checked edit with its measured and
 expected shifts, its slew and how far legalization moved its cells, and
 ``reasons.rpt`` gives every undone or replaced edit a line that names the
 limit it broke (``round 1 S9 O2150 add_delay undone, realization shortfall:
-typical clock slew 0.2633 ns at ... beyond slew_max 0.1500 ns less slew_margin 0.10``). The trim
-step has no such check: its keep rule judges the routed copy as a whole.
+typical clock slew 0.2633 ns at ... beyond slew_max 0.1500 ns less slew_margin 0.10``).
+
+The realization check also holds the round's node insertion delays to the
+caps of its graph, as the User guide describes under Realizing the
+schedule. An edit that breaks a cap is undone without a replacement, and its
+line reads ``it breaks the latency cap: node G4 ends at 3.6102 ns against
+3.4455 ns`` or ``it breaks the spread cap: ...``. The trim step has no
+per-edit check, since its edits are routed together: its keep rule judges
+the routed copy as a whole and rolls it back when an edit breaks a cap on the
+routed arrivals.
 
 Outputs
 -------
@@ -537,9 +555,10 @@ File                     Contents
                          session holding the input database and its Liberty
 ``arrivals.csv``         one row for each mode and each SRAM pin, gate, group register, moved
                          register of R and clock pin that a kept edit drives
-``reasons.rpt``          a reason for every endpoint still failing, the edits with their chosen
-                         and realized shifts, the edits that the realization check undid or
-                         replaced, and the sinks of R that moved
+``reasons.rpt``          the block's latency and spread against the caps, a reason for every
+                         endpoint still failing, the edits with their chosen and realized
+                         shifts, the edits that the realization check undid or replaced, and
+                         the sinks of R that moved
 ``graph.tsv``            the graph of the last solved round
 ``menu.tsv``             its edit menu
 ``schedule.tsv``         the engine's schedule for it
@@ -568,6 +587,21 @@ realized_slew_typical    the clock slew at the typical corner in the realization
                          ended the step's last edited round, from the first mode (ns), and empty
                          when the step kept no edit
 =======================  ========================================================================
+
+``reasons.rpt`` opens with the figures against the caps, one line each, which
+the step also logs (``caps: ...``):
+
+.. code-block:: text
+
+   Clock latency against the caps (slow corner, every mode)
+     latency 3.6604 ns, latency_max 3.5855 ns, on entry 3.6604 ns: held
+     spread 1.3952 ns, spread_max 2.0333 ns, on entry 1.3180 ns: met
+
+The latency is the latest slow-corner arrival at any sink in any mode, and
+the spread that of the SRAM and gate nodes' insertion delays. The verdict is
+``met`` within the cap, ``held`` when the step found the cap broken and left
+it no worse, and ``broken`` otherwise. The schedule step adds a line with
+its ``cap_guard``.
 
 For each failing endpoint ``reasons.rpt`` gives the engine's reason and its
 certificate with every member term and its figures. A failing hold endpoint

@@ -47,8 +47,9 @@ Term            Constraint after shifts
 setup kinds     ``SLACK + 0.95·x_capture − 1.05·x_launch ≥ min(wns, SLACK)`` (the WNS floor)
 folded setup    ``SLACK + 0.95·x_capture − 1.05·x_launch ≥ min(SLACK, 0)``
 hold kinds      ``SLACK + 0.95·u_launch − 1.05·v_capture ≥ min(SLACK, 0) − ROOM``
-latency cap     ``LAT_SLOW_k + x_k ≤ latency_max`` for every node other than ``R``
-spread cap      ``max − min of (LAT_SLOW_k + x_k) ≤ spread_max`` over every node other than ``R``
+latency cap     ``LAT_SLOW_k + x_k ≤ max(latency_max, LAT_SLOW_k)`` for every node other than ``R``
+spread cap      ``max − min of (LAT_SLOW_k + x_k) ≤ max(spread_max, S₀)`` over every node other than
+                ``R``, where ``S₀`` is the spread of ``LAT_SLOW`` at zero shift
 bound           ``LO_k ≤ x_k ≤ HI_k``, with ``x_R = 0``
 ==============  ====================================================================
 
@@ -57,17 +58,22 @@ whose launch and capture nodes are the same node keeps its ``SLACK``, as the
 Exchange formats state. A folded term stands for endpoints that the objective
 does not count, so it may lend its slack down to zero but never starts to
 fail, and its floor is ``min(SLACK, 0)``.
-With every shift at zero each term meets its floor by construction, and the
-caps are checked (see Feasibility).
+A cap that the graph already breaks at zero shift may not get worse than its
+value there. A node above ``latency_max`` may move earlier but not later, and
+a spread above ``spread_max`` may shrink but not grow. With every shift at
+zero each term therefore meets its floor, and every cap holds, by
+construction. The engine logs each node that enters above ``latency_max``
+and a spread that enters above ``spread_max``. Certificates still quote
+``latency_max`` and ``spread_max`` themselves (see Reasons).
 
 Steps
 -----
 
 Feasibility
    The engine checks the graph at zero shift. A setup term other than a
-   folded one whose ``SLACK`` lies below ``wns``, a node whose ``LAT_SLOW``
-   exceeds ``latency_max`` and a spread of ``LAT_SLOW`` above ``spread_max``
-   are export defects. With unit factors the hard terms, caps and bounds are
+   folded one whose ``SLACK`` lies below ``wns`` is an export defect. A cap
+   broken at zero shift is not, since it is held at its entry value. With
+   unit factors the hard terms, caps and bounds are
    difference constraints, and a Bellman–Ford pass with early cycle detection
    also looks for a negative cycle among them. With the derates they are not
    difference constraints, and the zero-shift check is the proof of
@@ -104,7 +110,8 @@ Quantization
    The engine first drops every menu option that it may not use and logs the
    reason, without rejecting the input. An option is dropped when its node is
    dont-touch, its shift lies outside the node's ``[LO, HI]``, its fanout
-   exceeds 8, its typical clock slew exceeds 0.150 ns, it has no shift and no
+   exceeds 8, its typical clock slew exceeds the graph's ``slew_max`` (0.150 ns
+   for a graph without it, as signoff's limit), it has no shift and no
    ``disturb`` record, or one of its ``disturb`` records moves a dont-touch
    node. An option whose fast-to-slow ratio lies outside the node's ratio
    bounds is logged and kept.
@@ -178,7 +185,10 @@ the first that gives a proof sets the reason:
   the engine finds the same proof as a shortest path, so every multiplier is 1
   and the certificate is a cycle of paths.
 * ``latency_cap``, ``spread_cap`` and ``dont_touch`` name the bound that the
-  multipliers use in place of a path, in that order of precedence.
+  multipliers use in place of a path, in that order of precedence. A cap
+  clause quotes ``latency_max`` or ``spread_max`` even where the graph breaks
+  it on entry, so its contribution is then negative and the certificate
+  proves that no schedule within the cap passes the pin.
 
 With the derates a hold member's ratio decides whether a proof stands. For
 each node at the ends of the hold members, the engine tries the two ends of

@@ -18,7 +18,10 @@ type, a wrong field count or a field that does not parse.
 The graph and the menu are at version 2, which added the leaf fanout. The
 engine still reads a pair of version 1 files, which carry no leaf fanout, and
 then leaves the fanout of a round unchecked and says so. It rejects a graph
-and a menu of different versions.
+and a menu of different versions. The graph parameter ``slew_max`` was added
+within version 2, because a graph without it reads as before. An engine that
+predates it rejects such a graph with the message ``unknown param
+'slew_max'``.
 
 Times are in nanoseconds, capacitances in femtofarads, lengths in micrometres
 and areas in square micrometres, printed with at least four decimals. A shift
@@ -51,8 +54,8 @@ setup_launch_derate     factor on a launch-side shift in a setup check (1.05)
 hold_launch_derate      factor on a launch-side shift in a hold check (0.95)
 hold_capture_derate     factor on a capture-side shift in a hold check (1.05)
 wns                     the block's current worst setup slack over all modes, gating included
-latency_max             insertion-delay cap at the slow corner
-spread_max              cap on the spread of scheduled insertion delays at the slow corner
+latency_max             cap on each node's insertion delay at the slow corner
+spread_max              cap on the spread of the nodes' insertion delays at the slow corner
 window                  slack window in which a capture pin is its own term, applied by the
                         exporter
 setup_guard             setup guard band kept by rounding at the schedule step
@@ -62,21 +65,30 @@ hold_weight             weight of hold shortfall against setup slack when the tr
                         to the menu
 hold_guard              hold slack taken off every passing hold term by the exporter, down to
                         zero (trim step; 0 at the schedule step)
+slew_max                typical-corner clock slew past which a menu option is dropped
 ======================  ====================================================================
 
 Every parameter is required, except ``setup_guard`` at the trim step,
 ``hold_weight`` at the schedule step, where the engine does not use them, and
 ``hold_guard``, which is 0 when it is left out and must be 0 at the schedule
-step. The engine only logs ``hold_guard``, since the slacks already carry it. The
-four derates, ``latency_max`` and ``hold_weight`` must be positive, and the
-other figures apart from ``wns`` must not be negative. A reader rejects an
-unknown or repeated parameter.
+step, and ``slew_max``, which is 0.150 ns (signoff's limit) when it is left
+out. The engine only logs ``hold_guard``, since the slacks already carry it.
+The four derates, ``latency_max``, ``hold_weight`` and ``slew_max`` must be
+positive, and the other figures apart from ``wns`` must not be negative. A
+reader rejects an unknown or repeated parameter.
+
+The caps may be broken at zero shift. A node whose ``LAT_SLOW`` exceeds
+``latency_max`` may then not get later, and a spread of ``LAT_SLOW`` above
+``spread_max`` may not grow, so zero shift always meets them. At the
+schedule step the Tcl package writes each cap less the setup's
+``cap_guard`` (see the user guide).
 
 A ``node`` is a scheduled node. ``KIND`` is ``sram``, ``gate``, ``group`` or
 ``ref``. Exactly one node has kind ``ref`` and ID ``R``: the reference node,
 whose shift is fixed at zero. ``LAT_SLOW`` and ``LAT_FAST`` are its current
-insertion delays. ``LO`` and ``HI`` bound the slow-corner shift that its menu
-can realize, with ``LO ≤ 0 ≤ HI``, and both are 0 for a dont-touch node. The
+insertion delays, the latest clock arrival among its sinks over every mode.
+``LO`` and ``HI`` bound the slow-corner shift that its menu can realize, with
+``LO ≤ 0 ≤ HI``, and both are 0 for a dont-touch node. The
 fast-corner shift of the node lies between ``RATIO_LO·x`` and
 ``RATIO_HI·x``, where both ratios are positive and ``RATIO_LO ≤ RATIO_HI``.
 ``SIGNATURE`` is the gating signature of the node's leaf (see the user guide),

@@ -179,6 +179,22 @@ and typical slew. Every clock pin that the schedule step drives thus ends
 within 135 ps and 8 loads at the placement estimate, and the trim step's
 keep rule must hold 150 ps and 8 loads after routing.
 
+The same timing checks the caps on the measured arrivals. A node's
+insertion delay after the round is its figure in the round's graph plus the
+change of its latest sink, and it is held to the caps of the round's graph
+(less ``cap_guard`` at the schedule step), each at its entry value where the
+round found it broken. A node that ends above its latency limit has its own
+edit undone when that edit made it later, and otherwise every edit whose
+menu entry delays it. A spread above its limit
+undoes, one at a time, the edit whose own shift widens it most, until the
+spread without those shifts fits. Such an edit gets no replacement. The trim
+step measures the routed copy in the same way, and its keep rule rolls the
+copy back when an edit breaks a cap there. At the end of either step the log
+and ``reasons.rpt`` give the block's latency (its latest sink) and the spread
+of the SRAM and gate nodes against the full caps, with the figures on entry
+and a verdict: ``met`` within the cap, ``held`` when the step found the cap
+broken and left it no worse, and ``broken`` otherwise.
+
 The keep rule
 -------------
 
@@ -204,7 +220,8 @@ that route fails, the band is zero and the log says so.
 
 The edited copy is rolled back at once when its detailed route leaves a
 violation, when a net that an edit touched drives more than ``fanout_max``
-loads, or when more clock pins exceed ``slew_max`` at the typical corner
+loads, when an edit breaks a cap on the copy's arrivals (see Realizing the
+schedule), or when more clock pins exceed ``slew_max`` at the typical corner
 than in the input. Otherwise it is compared with the input in this order,
 and the first figure that differs decides:
 
@@ -555,6 +572,9 @@ the next.
    * - spread cap
      - ``S0 + s``, kept for the trim step
      - ``spread_max``
+   * - cap guard band (schedule step)
+     - 0.14 ns below each cap
+     - ``cap_guard``
    * - setup guard band
      - ``g = 0.05 ns``
      - ``setup_guard``
@@ -668,14 +688,35 @@ Caps in the trim step
 Setting the caps
    You set either cap in the setup file, in ns at the slow corner, when the
    block has a latency budget of its own, for example
-   ``dict set setup latency_max 3.2``. A cap below the current tree's figure
-   is raised to it, with a log line, since the tool cannot shorten the tree.
-   Both steps log the caps they use, and the run record of the test blocks
-   (``make record``) lists them beside the latest arrival in the arrival
-   table and the spread of the SRAM and gate nodes. Note that the arrival
-   table lists only the scheduled nodes and the registers the edits reached,
-   so signoff's insertion delay and spread, taken over every clock pin, are
-   recorded beside them.
+   ``dict set setup latency_max 3.2``. The tool cannot shorten the tree, so a
+   cap that the block already breaks is held at its entry value: a node above
+   ``latency_max`` may move earlier but not later, and a spread above
+   ``spread_max`` may shrink but not grow. The log says when this happens.
+   A node's insertion delay is the latest slow-corner arrival among its sinks
+   in any mode, which for a gate includes the registers behind it. Both steps
+   log the caps they use and, at their end, the figures against them (see
+   Realizing the schedule). The run record of the test blocks (``make
+   record``) lists the caps beside the latest arrival in the arrival table
+   and the spread of the SRAM and gate pins there. Note that the arrival
+   table gives a gate's own clock pin, which arrives earlier than the
+   registers behind it, so the record's spread runs wider than the step's.
+
+Cap guard band
+   The schedule step sees arrivals at the placement estimate, and routing
+   moves them. On the core's first full-size run the insertion delays of the
+   SRAM and gate nodes moved between the schedule step's final timing and the
+   trim step's export of the routed block by at most +0.131 ns (an SRAM) and
+   −0.153 ns (a gate). The block's latest sink went from 3.598 to 3.660 ns
+   (+0.062 ns), beyond its ``latency_max`` of 3.586 ns, and the spread of the
+   SRAM and gate nodes from 1.318 to 1.395 ns (+0.077 ns). Taken at the
+   nodes' own clock pins, as the arrival table lists them, that spread went
+   from 2.176 to 2.287 ns (+0.111 ns). Any node may end up the latest, so
+   the latency cap must allow for the largest rise of one node, 0.131 ns,
+   and the spread cap for the measured growth of the spread, 0.111 ns at
+   most. The schedule step therefore works to each cap less ``cap_guard`` =
+   0.14 ns, the larger of the two rounded up. Only the rounds see the reduced
+   caps. The caps kept for the trim step and judged on the final block are
+   the full ones.
 
 Setup guard band
    The schedule step times with placement estimates, which the platform fits
@@ -943,6 +984,9 @@ rejects, could not check or finds withheld, fails the bar.
    * - cell area
      - at most 3% above the baseline's ``cell_area_um2``
      - signoff, placement
+   * - clock insertion delay and spread
+     - latency and spread ``met`` against ``latency_max`` and ``spread_max``
+     - the caps section of the trim step's ``reasons.rpt``
    * - failing endpoints
      - each has a reason that the confirm script upholds
      - confirm script

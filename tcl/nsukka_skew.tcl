@@ -624,7 +624,9 @@ namespace eval nsukka_skew {
     timed report {
       log_port_registers $final
       write_arrivals [file join $out arrivals.csv] $history $first $final
-      write_reasons [file join $out reasons.rpt] schedule $history $last [dict get $first timing] $final_timing $moved
+      set cap_lines [cap_report schedule [dict get $first sessions] $final]
+      write_reasons [file join $out reasons.rpt] schedule $history $last [dict get $first timing] $final_timing $moved \
+        $cap_lines
     }
     variable runtimes
     dict set runtimes total [expr {([clock milliseconds] - $total_start) / 1000.0}]

@@ -378,7 +378,7 @@ namespace eval nsukka_skew {
     set late [format %.4f [expr {1.0 + $derate}]]
     set window [dict get $setup window]
 
-    # Caps of the step, set by its first graph, and raised to what the current arrivals need
+    # Caps of the step, set by its first graph
     # Compare the latencies as printed, so the rounding of two of them never
     # puts their spread past the cap
     set highest [format %.4f [lindex [dict get $latencies *] 0]]
@@ -391,18 +391,27 @@ namespace eval nsukka_skew {
     }
     set spread [expr {[dict size $nodes] > 0 ? $highest_node - $lowest_node : 0.0}]
     variable caps
+    set guard [expr {$step eq "schedule" ? [dict get $setup cap_guard] : 0.0}]
     if {$caps eq ""} {
       set caps [first_caps $step $highest $spread]
+      if {$guard > 0} {
+        log [format "cap_guard %.4f ns: the engine works to latency_max %.4f ns and spread_max %.4f ns" $guard \
+          [expr {[dict get $caps latency_max] - $guard}] [expr {max(0.0, [dict get $caps spread_max] - $guard)}]]
+      }
     }
-    set latency_max [dict get $caps latency_max]
-    if {$latency_max < $highest} {
-      log "latency_max [format %.4f $latency_max] lies below the current insertion delay [format %.4f $highest]; using the latter"
-      set latency_max $highest
+
+    # Keep the guard band under each cap at the schedule step
+    # The engine holds a cap that the nodes already break at its entry value,
+    # so a node above the cap may not get later and a spread above it may not grow.
+    set latency_max [expr {[dict get $caps latency_max] - $guard}]
+    set spread_max [expr {max(0.0, [dict get $caps spread_max] - $guard)}]
+    if {[dict size $nodes] > 0 && $highest_node > $latency_max + 1e-9} {
+      log [format "node insertion delays reach %.4f ns, above the latency cap of %.4f ns, so nodes above it may not get later" \
+        $highest_node $latency_max]
     }
-    set spread_max [dict get $caps spread_max]
-    if {$spread_max < $spread} {
-      log "spread_max [format %.4f $spread_max] lies below the current spread [format %.4f $spread]; using the latter"
-      set spread_max $spread
+    if {$spread > $spread_max + 1e-9} {
+      log [format "the nodes' insertion delays spread %.4f ns, above the spread cap of %.4f ns, which may not grow" \
+        $spread $spread_max]
     }
 
     # Weigh hold above setup, with 2.5 times the setup pins of the window
@@ -423,7 +432,8 @@ namespace eval nsukka_skew {
         setup_guard [format %.4f [expr {$step eq "schedule" ? [dict get $setup setup_guard] : 0.0}]] \
         shift_cost [format %.4f [dict get $setup shift_cost]] edit_cost [format %.4f [dict get $setup edit_cost]] \
         hold_weight [format %.4f $hold_weight] \
-        hold_guard [format %.4f [expr {$step eq "trim" ? [dict get $setup trim_hold_guard] : 0.0}]]] {
+        hold_guard [format %.4f [expr {$step eq "trim" ? [dict get $setup trim_hold_guard] : 0.0}]] \
+        slew_max [format %.4f [dict get $setup slew_max]]] {
       lappend lines param\t$name\t$value
     }
     lassign [dict get $latencies R] slow fast

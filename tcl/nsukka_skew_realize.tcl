@@ -219,6 +219,114 @@ namespace eval nsukka_skew {
       expected_fast $expected_fast slew $slew pin $worst_pin broken $broken]
   }
 
+  # Insertion delay of each node after a round: its latency in the round's
+  # graph plus the change of its latest sink in the realization timing
+  proc measured_latencies {nodes latencies before after} {
+    set result [dict create]
+    dict for {id node} $nodes {
+      set old ""
+      set new ""
+      foreach pin [dict get $node sinks] {
+        if {![dict exists $before $pin] || ![dict exists $after $pin]} continue
+        set was [lindex [dict get $before $pin] 1]
+        set now [lindex [dict get $after $pin] 1]
+        if {$old eq "" || $was > $old} { set old $was }
+        if {$new eq "" || $now > $new} { set new $now }
+      }
+      set entry [lindex [dict get $latencies $id] 0]
+      dict set result $id [expr {$old eq "" ? $entry : $entry + $new - $old}]
+    }
+    return $result
+  }
+
+  # Insertion delay of each node in a set of timing sessions: the latest
+  # slow-corner arrival among its sinks in any mode
+  proc session_latencies {nodes sessions} {
+    set result [dict create]
+    dict for {key session} $sessions {
+      if {[lindex [split $key ,] 1] ne "slow"} continue
+      set arrivals [dict get $session arrivals]
+      dict for {id node} $nodes {
+        foreach pin [dict get $node sinks] {
+          if {![dict exists $arrivals $pin]} continue
+          set late [lindex [dict get $arrivals $pin] 1]
+          if {![dict exists $result $id] || $late > [dict get $result $id]} { dict set result $id $late }
+        }
+      }
+    }
+    return $result
+  }
+
+  # Applied edits whose measured insertion delays break a cap of the round
+  # A cap that the round's graph already broke is held at its entry value, as
+  # the engine holds it. A node above its limit undoes its own edit when that
+  # edit made it later, and otherwise every edit whose menu entry delays it.
+  # A spread above its limit undoes, one at a time, the edit whose own shift
+  # widens it most, until the spread without those shifts fits. Returns the
+  # reason of each edit to undo.
+  proc cap_breaks {latencies caps measured applied} {
+    set tolerance 1e-4
+    set latency_max [dict get $caps latency_max]
+    set spread_max [dict get $caps spread_max]
+    set result [dict create]
+
+    # Latency cap
+    dict for {id value} $measured {
+      set entry [lindex [dict get $latencies $id] 0]
+      set limit [expr {max($latency_max, $entry)}]
+      if {$value <= $limit + $tolerance} continue
+      set text [format "it breaks the latency cap: node %s ends at %.4f ns against %.4f ns%s" $id $value $limit \
+        [expr {$limit > $latency_max ? ", its insertion delay on entry above latency_max [format %.4f $latency_max] ns" : ""}]]
+      if {[dict exists $applied $id] && $value > $entry + $tolerance} {
+        dict set result $id $text
+        continue
+      }
+      set found 0
+      dict for {other option} $applied {
+        if {[dict exists $option disturbed $id] && [lindex [dict get $option disturbed $id] 0] > 0} {
+          if {![dict exists $result $other]} { dict set result $other $text }
+          set found 1
+        }
+      }
+      if {!$found} {
+        log [format "node %s ends at %.4f ns against a latency cap of %.4f ns, and no edit of the round delays it" $id $value $limit]
+      }
+    }
+
+    # Spread cap
+    set entries [dict create]
+    dict for {id value} $measured { dict set entries $id [lindex [dict get $latencies $id] 0] }
+    if {[dict size $measured] < 2} { return $result }
+    set entry_spread [expr {[tcl::mathfunc::max {*}[dict values $entries]] - [tcl::mathfunc::min {*}[dict values $entries]]}]
+    set limit [expr {max($spread_max, $entry_spread)}]
+    set estimate $measured
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $estimate]] - [tcl::mathfunc::min {*}[dict values $estimate]]}]
+    set measured_spread $spread
+    while {$spread > $limit + $tolerance} {
+      set best ""
+      set best_spread $spread
+      dict for {id option} $applied {
+        if {[dict exists $result $id] || ![dict exists $estimate $id]} continue
+        set trial [dict replace $estimate $id [dict get $entries $id]]
+        set trial_spread [expr {[tcl::mathfunc::max {*}[dict values $trial]] - [tcl::mathfunc::min {*}[dict values $trial]]}]
+        if {$trial_spread < $best_spread - $tolerance} {
+          set best $id
+          set best_spread $trial_spread
+        }
+      }
+      if {$best eq ""} {
+        log [format "the nodes' insertion delays spread %.4f ns against a spread cap of %.4f ns, and no edit of the round widens it" \
+          $spread $limit]
+        break
+      }
+      dict set result $best [format "it breaks the spread cap: the nodes' insertion delays spread %.4f ns against %.4f ns%s" \
+        $measured_spread $limit [expr {$limit > $spread_max ? ", their spread on entry above spread_max [format %.4f $spread_max] ns" : ""}]]
+      dict set estimate $best [dict get $entries $best]
+      set spread $best_spread
+    }
+    return $result
+  }
+
   # Another option of the node whose menu entry lies within the tolerance of
   # the chosen one, at the node and at every node that either disturbs, so
   # that the engine's check of the round still holds
@@ -253,10 +361,11 @@ namespace eval nsukka_skew {
 
   # Re-time the clock pins that a round's edits drive, after its
   # legalization, and undo or replace every edit whose delay or typical slew
-  # left its menu entry. An edit that fails because another one disturbs it
-  # gets a second look once that one is undone. Each node gets at most one
-  # replacement, and the round ends with a timing of the block that it
-  # leaves, after at most four passes.
+  # left its menu entry. An edit that breaks a cap on the measured arrivals is
+  # undone without a replacement. An edit that fails because another one
+  # disturbs it gets a second look once that one is undone. Each node gets at
+  # most one replacement, and the round ends with a timing of the block that
+  # it leaves.
   proc realize_round {tag round result edits prefix} {
     variable setup
     variable work
@@ -315,6 +424,14 @@ namespace eval nsukka_skew {
           log "$text; realized"
         }
       }
+
+      # Check the caps on the measured arrivals of every node
+      set measured [measured_latencies $nodes [dict get $result latencies] [dict get $before slow] [dict get $after slow]]
+      set capped [cap_breaks [dict get $result latencies] [dict get $result caps] $measured $applied]
+      dict for {node text} $capped {
+        if {$node ni $failing} { lappend failing $node }
+        log "$tag $node: [dict get $applied $node id] [dict get $applied $node edit]; $text"
+      }
       if {[llength $failing] == 0} break
 
       # Undo first the failing edits that disturb other failing nodes, since
@@ -330,14 +447,18 @@ namespace eval nsukka_skew {
       }
       set waiting {}
       if {[llength $causes] > 0 && $pass < 3} {
-        set waiting [lmap node $failing { expr {$node in $causes ? [continue] : $node} }]
-        set failing $causes
+        set waiting [lmap node $failing { expr {$node in $causes || [dict exists $capped $node] ? [continue] : $node} }]
+        set failing [lmap node $failing { expr {$node in $causes || [dict exists $capped $node] ? $node : [continue]} }]
       }
 
       # Undo in reverse order, with every later edit of the round whose nets
       # the undone one shares, so that each undo meets the state it recorded
       set undone [dict create]
-      foreach node $failing { dict set undone $node [join [dict get $figures $node broken] {; }] }
+      foreach node $failing {
+        set broken [expr {[dict exists $figures $node] ? [dict get $figures $node broken] : {}}]
+        if {[dict exists $capped $node]} { lappend broken [dict get $capped $node] }
+        dict set undone $node [join $broken {; }]
+      }
       set reversed [lreverse $order]
       foreach node $reversed {
         if {![dict exists $undone $node]} continue
@@ -376,7 +497,7 @@ namespace eval nsukka_skew {
       set replaced {}
       set new_cells {}
       foreach node $failing {
-        if {$pass > 2 || [llength [dict get $tried $node]] > 1} continue
+        if {$pass > 2 || [llength [dict get $tried $node]] > 1 || [dict exists $capped $node]} continue
         set chosen [dict get $originals $node]
         set option [replacement_option $node $chosen $options [dict get $tried $node]]
         if {$option eq ""} continue

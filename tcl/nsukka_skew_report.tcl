@@ -138,8 +138,69 @@ namespace eval nsukka_skew {
     write_file $file [join $lines \n]\n
   }
 
+  # Latency and spread of a timing, as the caps judge them
+  # The latency is the latest slow-corner arrival at any sink in any mode. The
+  # spread is that of the SRAM and gate nodes' insertion delays, each node's
+  # the latest arrival among its sinks, as the graph takes them. Group nodes
+  # exist only within a round, so they are left out.
+  proc cap_figures {sessions} {
+    variable nodes
+    variable inst_node
+    set kept [list $nodes $inst_node]
+    build_nodes {}
+    set tree_nodes $nodes
+    lassign $kept nodes inst_node
+    set latency ""
+    dict for {key session} $sessions {
+      if {[lindex [split $key ,] 1] ne "slow"} continue
+      dict for {pin arrival} [dict get $session arrivals] {
+        if {$latency eq "" || [lindex $arrival 1] > $latency} { set latency [lindex $arrival 1] }
+      }
+    }
+    set values [dict values [session_latencies $tree_nodes $sessions]]
+    set spread [expr {[llength $values] > 1 ? [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] : 0.0}]
+    return [dict create latency $latency spread $spread]
+  }
+
+  # Log the step's final latency and spread against its caps, and give the
+  # lines of reasons.rpt
+  # A figure is met within its cap, held when the step found the cap broken
+  # and left it no worse, and broken otherwise.
+  proc cap_report {step entry final} {
+    variable caps
+    variable setup
+    set before [cap_figures $entry]
+    set after [cap_figures $final]
+    set lines [list "Clock latency against the caps (slow corner, every mode)"]
+    set parts {}
+    foreach {figure key name} {latency latency_max latency spread spread_max "spread of the SRAM and gate nodes"} {
+      set value [dict get $after $figure]
+      set entry_value [dict get $before $figure]
+      if {$value eq "" || $entry_value eq ""} {
+        lappend lines "  $figure not measured, no clock arrival in the timing"
+        lappend parts "$name not measured"
+        continue
+      }
+      set cap [dict get $caps $key]
+      if {$value <= $cap + 1e-4} {
+        set verdict met
+      } elseif {$value <= $entry_value + 1e-4} {
+        set verdict held
+      } else {
+        set verdict broken
+      }
+      lappend lines [format "  %s %.4f ns, %s %.4f ns, on entry %.4f ns: %s" $figure $value $key $cap $entry_value $verdict]
+      lappend parts [format "%s %.4f ns against %s %.4f ns (%.4f ns on entry), %s" $name $value $key $cap $entry_value $verdict]
+    }
+    if {$step eq "schedule"} {
+      lappend lines [format "  cap_guard %.4f ns, kept below each cap by the rounds" [dict get $setup cap_guard]]
+    }
+    log "caps: [join $parts {; }]"
+    return $lines
+  }
+
   # reasons.rpt: a reason for every endpoint still failing
-  proc write_reasons {file step history last first_timing final_timing moved} {
+  proc write_reasons {file step history last first_timing final_timing moved {cap_lines {}}} {
     variable moves
     variable setup
     set lines [list "nsukka-skew reasons" ""]
@@ -153,6 +214,9 @@ namespace eval nsukka_skew {
       [llength $failing] [dict get $final_timing wns] [dict get $final_timing tns] \
       [dict get $final_timing failing] [dict get $final_timing hold_failing]]
     lappend lines ""
+    if {[llength $cap_lines] > 0} {
+      lappend lines {*}$cap_lines ""
+    }
 
     set schedule [expr {$last eq "" ? {} : [dict get $last schedule]}]
     set terms [expr {$last eq "" ? {} : [dict get $last terms]}]

@@ -9,6 +9,7 @@ namespace eval nsukka_skew {
     derate 0.05 \
     latency_max {} \
     spread_max {} \
+    cap_guard 0.14 \
     window {} \
     setup_guard 0.05 \
     shift_cost 0.01 \
@@ -148,11 +149,14 @@ namespace eval nsukka_skew {
     }
 
     # Numbers
-    foreach key {derate setup_guard shift_cost edit_cost hold_room_max trim_max_shift trim_hold_guard slew_max slew_margin routing_adjustment
-        legal_move_max realized_delay_tolerance realized_delay_fraction} {
+    foreach key {derate setup_guard cap_guard shift_cost edit_cost hold_room_max trim_max_shift trim_hold_guard slew_margin
+        routing_adjustment legal_move_max realized_delay_tolerance realized_delay_fraction} {
       if {![finite_number [dict get $setup $key]] || [dict get $setup $key] < 0} {
         fail "setup file $file: $key must be a number of at least 0"
       }
+    }
+    if {![finite_number [dict get $setup slew_max]] || [dict get $setup slew_max] <= 0} {
+      fail "setup file $file: slew_max must be a positive number"
     }
     if {[dict get $setup slew_margin] >= 1} {
       fail "setup file $file: slew_margin must be a number of at least 0 and below 1"
@@ -168,6 +172,13 @@ namespace eval nsukka_skew {
       if {$value ne "" && (![finite_number $value] || $value <= 0)} {
         fail "setup file $file: $key must be empty or a positive number"
       }
+    }
+    set guard [dict get $setup cap_guard]
+    if {[dict get $setup latency_max] ne "" && $guard >= [dict get $setup latency_max]} {
+      fail "setup file $file: cap_guard must lie below latency_max"
+    }
+    if {[dict get $setup spread_max] ne "" && $guard > [dict get $setup spread_max]} {
+      fail "setup file $file: cap_guard must not exceed spread_max"
     }
     foreach key {jobs fanout_max endpoint_paths move_candidates} {
       if {![string is integer -strict [dict get $setup $key]] || [dict get $setup $key] < 1} {

@@ -242,7 +242,9 @@ namespace eval nsukka_skew {
       [dict get $before hold_failing] [dict get $after hold_failing] [hold_total $holds_before] [hold_total $holds_after] \
       [dict get $holds_before slow] [dict get $holds_after slow] [dict get $holds_before fast] [dict get $holds_after fast]]
     set input [dict create holds $holds_before]
-    set copy [dict create holds $holds_after slew_over [dict get $measured eco slew_over]]
+    set capped [cap_breaks [dict get $result latencies] [dict get $result caps] \
+      [session_latencies [dict get $result nodes] $after_sessions] $applied]
+    set copy [dict create holds $holds_after slew_over [dict get $measured eco slew_over] caps $capped]
     if {[dict exists $measured before slew_over]} {
       dict set input slew_over [dict get $measured before slew_over]
       log "trim: clock pins past the slew limit at the typical corner [dict get $input slew_over] -> [dict get $copy slew_over]"
@@ -368,7 +370,8 @@ namespace eval nsukka_skew {
     timed report {
       log_port_registers $final
       write_arrivals [file join $out arrivals.csv] $history $result $final
-      write_reasons [file join $out reasons.rpt] trim $history $reasoned $before $final_timing {}
+      set cap_lines [cap_report trim [dict get $result sessions] $final]
+      write_reasons [file join $out reasons.rpt] trim $history $reasoned $before $final_timing {} $cap_lines
       log_reasons $tag [dict get $reasoned schedule]
       if {$cause ne ""} {
         note_withheld [file join $out reasons.rpt] [dict get $reasoned schedule] $cause
@@ -578,7 +581,9 @@ namespace eval nsukka_skew {
   }
 
   # Keep rule
-  # Fewer fixable hold failures at the two corners wins. With as many, their
+  # Route violations, a fanout past the limit, an edit that breaks a cap on
+  # the routed arrivals and more clock pins past the slew limit roll the copy
+  # back at once. Then fewer fixable hold failures at the two corners wins. With as many, their
   # total slack decides where it moves by more than the setup's tolerance, so
   # two new misses never pass for the two that the trim fixed. Then a setup
   # WNS or else a TNS that differs by more than the band of the route without
@@ -590,6 +595,10 @@ namespace eval nsukka_skew {
     }
     if {[dict get $route fanout] > [dict get $setup fanout_max]} {
       return [list 0 "net [dict get $route fanout_net] drives [dict get $route fanout] loads"]
+    }
+    if {[dict exists $after caps] && [dict size [dict get $after caps]] > 0} {
+      dict for {node text} [dict get $after caps] break
+      return [list 0 "the edit at $node on the routed copy: $text"]
     }
     if {[dict exists $before slew_over] && [dict get $after slew_over] > [dict get $before slew_over]} {
       return [list 0 [format "%d clock pins past %.3f ns of typical slew against %d" [dict get $after slew_over] \

@@ -22,7 +22,7 @@ LpModel::LpModel(const Problem& problem)
   for (std::size_t k = 0; k < problem.nodes.size(); ++k) {
     if (problem.fixedNode(static_cast<int>(k))) continue;
     const Node& node = problem.nodes[k];
-    const double upper = std::min(node.hi, problem.params.latencyMax - node.latSlow);
+    const double upper = std::min(node.hi, problem.latencyRoom(static_cast<int>(k)));
     if (upper - node.lo <= 0.0) continue;
     movable_[k] = true;
     x_[k] = lp.addCol();
@@ -108,7 +108,7 @@ void LpModel::addSpreadCap() {
     lowest = std::min(lowest, node.latSlow + lo);
     ++count;
   }
-  if (count < 2 || highest - lowest <= problem_.params.spreadMax) return;
+  if (count < 2 || highest - lowest <= problem_.spreadLimit()) return;
 
   // Bound every insertion delay between the auxiliary columns top and bottom
   Lp::Col top = lp.addCol(), bottom = lp.addCol();
@@ -120,7 +120,7 @@ void LpModel::addSpreadCap() {
     lp.addRow(top - slow(static_cast<int>(k)) >= latency);
     lp.addRow(slow(static_cast<int>(k)) - bottom >= -latency);
   }
-  lp.addRow(top - bottom <= problem_.params.spreadMax);
+  lp.addRow(top - bottom <= problem_.spreadLimit());
 }
 
 LpModel::Lp::Expr LpModel::absoluteShift() {

@@ -324,7 +324,7 @@ void readGraph(const std::string& path, Problem& problem) {
   Params& p = problem.params;
   const char* numeric[] = {"setup_capture_derate", "setup_launch_derate", "hold_launch_derate",
                            "hold_capture_derate", "wns", "latency_max", "spread_max", "window",
-                           "setup_guard", "shift_cost", "edit_cost", "hold_weight", "hold_guard"};
+                           "setup_guard", "shift_cost", "edit_cost", "hold_weight", "hold_guard", "slew_max"};
   std::set<std::string> knownNames(std::begin(numeric), std::end(numeric));
   knownNames.insert("step");
   for (const auto& entry : params)
@@ -365,6 +365,9 @@ void readGraph(const std::string& path, Problem& problem) {
   value("edit_cost", p.editCost, true, 0.0, false);
   value("hold_weight", p.holdWeight, p.step == "trim", 0.0, true);
   value("hold_guard", p.holdGuard, false, 0.0, false);
+  p.slewGiven = params.count("slew_max") > 0;
+  p.slewMax = kDefaultSlewLimit;
+  value("slew_max", p.slewMax, false, 0.0, true);
   if (p.step == "schedule" && p.holdGuard != 0.0)
     reader.fail(paramLine["hold_guard"], "param hold_guard must be 0 at the schedule step");
 
@@ -552,6 +555,18 @@ void groupTerms(Problem& problem) {
                      [&](int a, int b) { return problem.terms[a].slack < problem.terms[b].slack; });
 }
 
+double spreadAtEntry(const Problem& problem) {
+  double highest = -1e300, lowest = 1e300;
+  int count = 0;
+  for (std::size_t k = 0; k < problem.nodes.size(); ++k) {
+    if (static_cast<int>(k) == problem.ref) continue;
+    highest = std::max(highest, problem.nodes[k].latSlow);
+    lowest = std::min(lowest, problem.nodes[k].latSlow);
+    ++count;
+  }
+  return count >= 2 ? highest - lowest : 0.0;
+}
+
 void prepareProblem(Problem& problem, Log& log) {
   groupTerms(problem);
 
@@ -564,7 +579,28 @@ void prepareProblem(Problem& problem, Log& log) {
         (problem.nodes[k].ratioLo != 1.0 || problem.nodes[k].ratioHi != 1.0))
       problem.unitFactors = false;
 
+  // Hold the caps that the block breaks on entry at their entry values
+  problem.entrySpread = spreadAtEntry(problem);
+  int above = 0;
+  for (std::size_t k = 0; k < problem.nodes.size(); ++k) {
+    const Node& node = problem.nodes[k];
+    if (static_cast<int>(k) == problem.ref || node.latSlow <= p.latencyMax + 1e-9) continue;
+    ++above;
+    log.line("latency cap: node " + node.id + " enters at " + fixed(node.latSlow, 4) + " ns, above latency_max " +
+             fixed(p.latencyMax, 4) + " ns, and may not get later");
+  }
+  if (above > 0)
+    log.progress("latency cap: " + std::to_string(above) + " nodes enter above latency_max " + fixed(p.latencyMax, 4) +
+                 " ns and may not get later (see log)");
+  if (problem.entrySpread > p.spreadMax + 1e-9)
+    log.progress("spread cap: the nodes enter with a spread of " + fixed(problem.entrySpread, 4) +
+                 " ns, above spread_max " + fixed(p.spreadMax, 4) + " ns, which may not grow");
+
   // Drop options that the engine may not choose
+  if (p.slewGiven)
+    log.line("menu: typical clock slew limit " + fixed(p.slewMax, 4) + " ns (slew_max)");
+  else
+    log.progress("graph gives no slew_max, so menu options are held to " + fixed(p.slewMax, 4) + " ns of typical slew");
   problem.nodeOptions.assign(problem.nodes.size(), {});
   int dropped = 0;
   for (std::size_t i = 0; i < problem.options.size(); ++i) {
@@ -574,8 +610,8 @@ void prepareProblem(Problem& problem, Log& log) {
       option.dropReason = "node is dont-touch";
     else if (option.fanout > kFanoutLimit)
       option.dropReason = "fanout " + std::to_string(option.fanout) + " exceeds " + std::to_string(kFanoutLimit);
-    else if (option.slewTyp > kSlewLimit + 1e-12)
-      option.dropReason = "typical slew " + fixed(option.slewTyp, 4) + " exceeds " + fixed(kSlewLimit, 4);
+    else if (option.slewTyp > p.slewMax + 1e-12)
+      option.dropReason = "typical slew " + fixed(option.slewTyp, 4) + " exceeds slew_max " + fixed(p.slewMax, 4);
     else if (option.shiftSlow < node.lo - 1e-9 || option.shiftSlow > node.hi + 1e-9)
       option.dropReason = "shift " + fixed(option.shiftSlow, 4) + " outside [LO, HI] of node " + node.id;
     else if (option.shiftSlow == 0.0 && option.shiftFast == 0.0 && option.disturbs.empty())

@@ -37,6 +37,8 @@ struct Params {
   double editCost = 0.0;
   double holdWeight = 1.0;
   double holdGuard = 0.0;
+  double slewMax = 0.0;
+  bool slewGiven = false;
   bool trim() const { return step == "trim"; }
 };
 
@@ -145,6 +147,8 @@ struct Problem {
   int menuVersion = 0;
   std::vector<std::vector<int>> nodeOptions;
   bool unitFactors = false;
+  // Spread of the scheduled insertion delays at zero shift
+  double entrySpread = 0.0;
 
   // Fixed nodes never move: the reference node and dont-touch nodes
   bool fixedNode(int node) const { return node == ref || nodes[node].dontTouch; }
@@ -160,6 +164,10 @@ struct Problem {
   double hardFloor(const Term& term) const {
     return term.setup() ? setupFloor(term) : holdFloor(term);
   }
+  // A cap that the block breaks on entry may not get worse than its entry
+  // value, so zero shift always meets the caps
+  double latencyRoom(int node) const { return std::max(0.0, params.latencyMax - nodes[node].latSlow); }
+  double spreadLimit() const { return std::max(params.spreadMax, entrySpread); }
 };
 
 // Rejected input, carrying one message per problem found
@@ -181,11 +189,14 @@ class InternalError : public std::runtime_error {
 void readGraph(const std::string& path, Problem& problem);
 void readMenu(const std::string& path, Problem& problem);
 void prepareProblem(Problem& problem, Log& log);
+// Spread of the scheduled insertion delays at zero shift, R aside
+double spreadAtEntry(const Problem& problem);
 // Pins and shift groups of the terms, rebuilt after terms change nodes
 void groupTerms(Problem& problem);
 
-// Limits of the menu that the engine enforces
+// Limits of the menu that the engine enforces. A graph without slew_max
+// was written for signoff's 0.150 ns of typical clock slew.
 constexpr int kFanoutLimit = 8;
-constexpr double kSlewLimit = 0.150;
+constexpr double kDefaultSlewLimit = 0.150;
 
 }  // namespace skew

@@ -278,12 +278,11 @@ class Evaluator {
   }
 
   double capExcess(std::string* note) const {
-    const Params& p = problem_.params;
     double excess = 0.0, highest = -1e300, lowest = 1e300;
     for (int k = 0; k < n_; ++k) {
       if (k == problem_.ref) continue;
       const double latency = problem_.nodes[k].latSlow;
-      const double over = latency + state_.slowHi[k] - p.latencyMax;
+      const double over = state_.slowHi[k] - problem_.latencyRoom(k);
       if (over > kTolerance) {
         excess += over;
         if (note) *note = "latency cap at " + problem_.nodes[k].id;
@@ -291,8 +290,8 @@ class Evaluator {
       highest = std::max(highest, latency + state_.slowHi[k]);
       lowest = std::min(lowest, latency + state_.slowLo[k]);
     }
-    if (highest - lowest - p.spreadMax > kTolerance) {
-      excess += highest - lowest - p.spreadMax;
+    if (highest - lowest - problem_.spreadLimit() > kTolerance) {
+      excess += highest - lowest - problem_.spreadLimit();
       if (note) *note = "spread cap";
     }
     return excess;

@@ -208,7 +208,7 @@ std::vector<double> solveFlowStage(const Problem& problem, bool stageOne, const 
     if (k == r) continue;
     const Node& data = problem.nodes[k];
     const bool fixedNode = problem.fixedNode(k);
-    arc(node[r], node[k], fixedNode ? 0.0 : std::max(0.0, std::min(data.hi, p.latencyMax - data.latSlow)));
+    arc(node[r], node[k], fixedNode ? 0.0 : std::min(data.hi, problem.latencyRoom(k)));
     arc(node[k], node[r], fixedNode ? 0.0 : -data.lo);
     if (!stageOne && !fixedNode && shiftCapacity > 0) {
       arc(node[r], node[k], 0.0, shiftCapacity);
@@ -224,7 +224,7 @@ std::vector<double> solveFlowStage(const Problem& problem, bool stageOne, const 
       arc(top, node[k], -problem.nodes[k].latSlow);
       arc(node[k], bottom, problem.nodes[k].latSlow);
     }
-    arc(bottom, top, p.spreadMax);
+    arc(bottom, top, problem.spreadLimit());
   }
 
   // Add pin nodes: w = x_capture - t for setup pins, q = x_capture - h for

@@ -15,8 +15,7 @@ namespace skew {
 namespace {
 
 double upperShift(const Problem& problem, int k) {
-  const Node& node = problem.nodes[k];
-  return std::min(node.hi, problem.params.latencyMax - node.latSlow);
+  return std::min(problem.nodes[k].hi, problem.latencyRoom(k));
 }
 
 bool spreadCanBind(const Problem& problem) {
@@ -29,7 +28,7 @@ bool spreadCanBind(const Problem& problem) {
     lowest = std::min(lowest, node.latSlow + node.lo);
     ++count;
   }
-  return count >= 2 && highest - lowest > problem.params.spreadMax;
+  return count >= 2 && highest - lowest > problem.spreadLimit();
 }
 
 std::string termList(const Problem& problem, const std::vector<int>& terms) {
@@ -118,7 +117,7 @@ RatioGraph unitGraph(const Problem& problem, const std::vector<int>& active,
       add(n, k, -problem.nodes[k].latSlow, 0, -3);
       add(k, n + 1, problem.nodes[k].latSlow, 0, -3);
     }
-    add(n + 1, n, problem.params.spreadMax, 0, -3);
+    add(n + 1, n, problem.spreadLimit(), 0, -3);
   }
 
   // Add hold floors, folded setup floors and, when asked, the WNS floors
@@ -152,24 +151,6 @@ void checkFeasibility(const Problem& problem, Log& log) {
       defect("term " + term.id + " (line " + std::to_string(term.line) + ") has setup slack " +
              fixed(term.slack) + " below the block's wns " + fixed(p.wns));
   }
-  for (std::size_t k = 0; k < problem.nodes.size(); ++k) {
-    if (static_cast<int>(k) == problem.ref) continue;
-    const Node& node = problem.nodes[k];
-    if (node.latSlow > p.latencyMax + 1e-9)
-      defect("node " + node.id + " (line " + std::to_string(node.line) + ") has insertion delay " +
-             fixed(node.latSlow) + " above latency_max " + fixed(p.latencyMax));
-  }
-  double highest = -1e300, lowest = 1e300;
-  std::string highNode, lowNode;
-  for (std::size_t k = 0; k < problem.nodes.size(); ++k) {
-    if (static_cast<int>(k) == problem.ref) continue;
-    const Node& node = problem.nodes[k];
-    if (node.latSlow > highest) highest = node.latSlow, highNode = node.id;
-    if (node.latSlow < lowest) lowest = node.latSlow, lowNode = node.id;
-  }
-  if (!highNode.empty() && highest - lowest > p.spreadMax + 1e-9)
-    defect("insertion delay spread " + fixed(highest - lowest) + " between nodes " + highNode + " and " + lowNode +
-           " exceeds spread_max " + fixed(p.spreadMax));
   if (!defects.empty()) throw InputError(defects);
 
   // Search the hard difference graph for a negative cycle

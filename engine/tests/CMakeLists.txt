@@ -55,7 +55,8 @@ set(WORKED_CASES
   promote_through_r promote_look_ahead trim_hold_fix no_edits_reasons derated_loop_no_conflict
   unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule three_unit_loops_lp three_unit_loops_flow
   cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
-  menu_limits disturb_accounting disturb_reference disturb_reference_pins disturb_reference_inside
+  menu_limits menu_slew_max cap_latency_entry_lp cap_latency_entry_flow cap_spread_entry_lp cap_spread_entry_flow
+  disturb_accounting disturb_reference disturb_reference_pins disturb_reference_inside
   leaf_fanout_shared leaf_fanout_room leaf_fanout_full
   self_loop_derates
   port_cycle_lp port_cycle_flow port_register_promote port_records_absent port_alternative_proof
@@ -76,7 +77,7 @@ set(INPUT_CASES
   reject_unknown_record reject_unparsed_slack reject_nan_slack reject_unknown_check reject_unknown_kind
   reject_unknown_term_node reject_unknown_option_node reject_unknown_disturb_option
   reject_missing_ref reject_second_ref reject_missing_graph_file reject_unknown_solver
-  reject_hard_negative_cycle reject_latency_over_cap reject_spread_over_cap
+  reject_hard_negative_cycle reject_slew_max_zero reject_slew_max_negative reject_slew_max_word
   reject_version_mismatch reject_leaf_fields reject_leaf_negative_free reject_leaf_unparsed_free
   reject_leaf_repeated reject_option_unknown_leaf reject_option_loads_without_leaf reject_option_unparsed_loads
   reject_threads_zero reject_threads_negative reject_threads_over_limit reject_threads_wrapped reject_threads_word

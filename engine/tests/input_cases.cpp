@@ -281,17 +281,14 @@ int main(int argc, char** argv) {
           },
           {},
           ""}},
-        {"reject_latency_over_cap",
-         {[](Lines& graph, Lines&) { replaceLine(graph, "param" + tab + "latency_max", "param\tlatency_max\t0.9000"); },
-          {},
-          ""}},
-        {"reject_spread_over_cap",
-         {[](Lines& graph, Lines&) {
-              graph.push_back("node\tn\tgroup\tu_n\t1.5000\t0.7500\t-0.1000\t0.1000\t1.0000\t1.0000\t0\troot/mux");
-              replaceLine(graph, "param" + tab + "spread_max", "param\tspread_max\t0.2000");
-          },
-          {},
-          ""}},
+
+        // Typical slew limits that are not positive numbers
+        {"reject_slew_max_zero",
+         {[](Lines& graph, Lines&) { graph.insert(graph.begin() + 1, "param\tslew_max\t0.0000"); }, {}, ""}},
+        {"reject_slew_max_negative",
+         {[](Lines& graph, Lines&) { graph.insert(graph.begin() + 1, "param\tslew_max\t-0.1500"); }, {}, ""}},
+        {"reject_slew_max_word",
+         {[](Lines& graph, Lines&) { graph.insert(graph.begin() + 1, "param\tslew_max\tfast"); }, {}, ""}},
     };
     if (rest.size() == 1 && rest[0] == "--list") {
         std::cout << "valid_inputs_accepted" << std::endl << "valid_v1_inputs_accepted" << std::endl;

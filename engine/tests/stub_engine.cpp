@@ -48,11 +48,11 @@ bool keepsHardTerms(const Graph& graph, const Shifts& shifts) {
         if (node.id == "R") continue;
         double x = shifts.at(node.id).slowLo;
         if (x < node.lo - 1e-9 || x > node.hi + 1e-9) return false;
-        if (node.latSlow + x > graph.param("latency_max") + 1e-9) return false;
+        if (node.latSlow + x > graph.latencyLimit(node) + 1e-9) return false;
         latest = std::max(latest, node.latSlow + x);
         earliest = std::min(earliest, node.latSlow + x);
     }
-    return latest < earliest || latest - earliest <= graph.param("spread_max") + 1e-9;
+    return latest < earliest || latest - earliest <= graph.spreadLimit() + 1e-9;
 }
 
 // Round node by node, largest target first, keeping hard terms and the pin sum
@@ -67,7 +67,7 @@ Rounding roundTargets(const Graph& graph, const Menu& menu, const std::map<std::
     for (const std::string& node : order) {
         std::vector<const Option*> candidates;
         for (const auto& option : menu.options)
-            if (option.node == node && option.fanout <= 8 && option.slewTyp <= 0.150) candidates.push_back(&option);
+            if (option.node == node && option.fanout <= 8 && option.slewTyp <= graph.slewLimit()) candidates.push_back(&option);
         std::sort(candidates.begin(), candidates.end(), [&](const Option* a, const Option* b) {
             return std::fabs(a->shiftSlow - target.at(node)) < std::fabs(b->shiftSlow - target.at(node));
         });

@@ -543,6 +543,66 @@ int capSpread(const Session& session) {
     return check.finish();
 }
 
+// Certificate total per unit of the pin's own term
+double totalPerUnit(const Outcome& outcome, const Graph& graph, const std::string& pin) {
+    const ReasonRecord* reason = reasonOf(outcome, pin);
+    const CertificateRecord* certificate =
+        reason ? outcome.schedule->findCertificate(reason->certificateId) : nullptr;
+    if (!certificate) return std::nan("");
+    CertificateDetail detail = parseDetail(certificate->detail);
+    if (!detail.total) return std::nan("");
+    return detail.total->value / ownMultiplier(outcome, graph, *reason);
+}
+
+int capLatencyEntry(const Session& session, const std::string& solver) {
+    Check check("cap_latency_entry_" + solver);
+    Inputs in = capLatencyEntryInputs();
+    Outcome outcome = runCase(session, "cap_latency_entry_" + solver, in.graph, in.menu, check, {"--solver", solver});
+    if (outcome.ok) {
+        check.expect(targetOf(outcome, "m") <= 5e-4, "m above the cap is not scheduled later",
+                     std::to_string(targetOf(outcome, "m")));
+        check.near(targetOf(outcome, "n"), 0.10, 5e-4, "n target at the cap");
+        check.expect(choiceOf(outcome, "m") == "none", "no later option at m", choiceOf(outcome, "m"));
+        check.expect(choiceOf(outcome, "n") == "o_n100", "0.20 ns option at n refused", choiceOf(outcome, "n"));
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.20, 1e-4, "address pin of m after");
+        check.near(afterOf(outcome, "n_reg/D", "setup"), -0.09, 1e-4, "pin of n after");
+        expectReasonOrPromote(outcome, "mem0/A_ADDR[0]", "latency_cap", "addr_reg", check);
+        expectReasonOrPromote(outcome, "n_reg/D", "latency_cap", "src_reg", check);
+        check.near(totalPerUnit(outcome, in.graph, "mem0/A_ADDR[0]"), -0.25, 1e-4, "cap total of m per unit");
+        check.near(totalPerUnit(outcome, in.graph, "n_reg/D"), -0.09, 1e-4, "cap total of n per unit");
+    }
+    return check.finish();
+}
+
+int capSpreadEntry(const Session& session, const std::string& solver) {
+    Check check("cap_spread_entry_" + solver);
+    Inputs in = capSpreadEntryInputs();
+    Outcome outcome = runCase(session, "cap_spread_entry_" + solver, in.graph, in.menu, check, {"--solver", solver});
+    if (outcome.ok) {
+        check.expect(targetOf(outcome, "m2") <= 5e-4, "m2 at the top of the range is not scheduled later",
+                     std::to_string(targetOf(outcome, "m2")));
+        check.near(targetOf(outcome, "m1"), 0.0, 1e-6, "dont-touch m1 stays");
+        check.expect(choiceOf(outcome, "m2") == "none", "no later option at m2", choiceOf(outcome, "m2"));
+        check.expect(choiceOf(outcome, "m3") == "o3_50", "m3 moves inside the range", choiceOf(outcome, "m3"));
+        check.near(afterOf(outcome, "mem2/A_ADDR[0]", "setup"), -0.10, 1e-4, "address pin of m2 after");
+        expectReasonOrPromote(outcome, "mem2/A_ADDR[0]", "spread_cap", "addr_reg", check);
+        check.near(totalPerUnit(outcome, in.graph, "mem2/A_ADDR[0]"), -0.14, 1e-4, "spread cap total per unit");
+    }
+    return check.finish();
+}
+
+int menuSlewMax(const Session& session) {
+    Check check("menu_slew_max");
+    Inputs in = menuSlewMaxInputs();
+    Outcome outcome = runCase(session, "menu_slew_max", in.graph, in.menu, check);
+    if (outcome.ok) {
+        check.expect(choiceOf(outcome, "m") == "o_slew160", "option slewing 0.160 ns kept under slew_max 0.20 ns",
+                     choiceOf(outcome, "m"));
+        check.near(afterOf(outcome, "mem0/A_ADDR[0]", "setup"), -0.03, 1e-4, "address pin after");
+    }
+    return check.finish();
+}
+
 int dontTouch(const Session& session) {
     Check check("dont_touch");
     Inputs in = dontTouchInputs();
@@ -1003,6 +1063,11 @@ int main(int argc, char** argv) {
         {"disconnected_node", [&] { return disconnectedNode(session); }},
         {"empty_graph", [&] { return emptyGraph(session); }},
         {"menu_limits", [&] { return menuLimits(session); }},
+        {"menu_slew_max", [&] { return menuSlewMax(session); }},
+        {"cap_latency_entry_lp", [&] { return capLatencyEntry(session, "lp"); }},
+        {"cap_latency_entry_flow", [&] { return capLatencyEntry(session, "flow"); }},
+        {"cap_spread_entry_lp", [&] { return capSpreadEntry(session, "lp"); }},
+        {"cap_spread_entry_flow", [&] { return capSpreadEntry(session, "flow"); }},
         {"disturb_accounting", [&] { return disturbAccounting(session); }},
         {"leaf_fanout_shared", [&] { return leafFanout(session, "leaf_fanout_shared", 4); }},
         {"leaf_fanout_room", [&] { return leafFanout(session, "leaf_fanout_room", 6); }},

@@ -271,6 +271,69 @@ inline Inputs capSpreadInputs() {
     return in;
 }
 
+// Latency cap broken on entry: m enters at 1.15 ns against a cap of 1.10 ns and may not get later, so its
+// address stays at -0.20 with a cap total of -0.20 + (1.10 - 1.15) = -0.25. n has 0.10 ns under the cap,
+// which takes its pin from -0.19 to -0.09.
+inline Inputs capLatencyEntryInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    graph.setParam("latency_max", 1.10);
+    addNode(graph, "m", "sram", -0.10, 0.30, 1.0, 1.0, 1.15);
+    addNode(graph, "n", "group", -0.10, 0.30, 1.0, 1.0, 1.00);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.20);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    addTerm(graph, "s_n", "setup", "n_reg/D", "R", "src_reg", "n", "n_reg", -0.19);
+    addTerm(graph, "s_n_out", "setup", "dst_reg/D", "n", "n_reg", "R", "dst_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_m50", "m", "add_delay", 0.05, 0.05);
+    addOption(in.menu, "o_m_adv", "m", "resize", -0.05, -0.05);
+    addOption(in.menu, "o_n100", "n", "add_delay", 0.10, 0.10);
+    addOption(in.menu, "o_n200", "n", "add_delay", 0.20, 0.20);
+    return in;
+}
+
+// Spread cap broken on entry: m1 (1.00 ns, dont-touch) and m2 (1.12 ns) spread 0.12 ns
+// against a cap of 0.08 ns. m2 may not get later, so its address stays at -0.10 with a cap total of
+// -0.10 + 0.08 - 1.12 + 1.00 = -0.14. m3 (1.05 ns) may move inside the range and takes 0.05 ns.
+inline Inputs capSpreadEntryInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", false);
+    graph.setParam("spread_max", 0.08);
+    graph.nodes.front().latSlow = 1.04;
+    addNode(graph, "m1", "sram", 0.0, 0.0, 1.0, 1.0, 1.00, true);
+    addNode(graph, "m2", "sram", -0.10, 0.30, 1.0, 1.0, 1.12);
+    addNode(graph, "m3", "sram", -0.10, 0.30, 1.0, 1.0, 1.05);
+    addTerm(graph, "s_read1", "setup", "rd1_reg/D", "m1", "mem1", "R", "rd1_reg", 0.40);
+    addTerm(graph, "s_addr2", "setup", "mem2/A_ADDR[0]", "R", "addr_reg", "m2", "mem2", -0.10);
+    addTerm(graph, "s_read2", "setup", "rd2_reg/D", "m2", "mem2", "R", "rd2_reg", 0.40);
+    addTerm(graph, "s_addr3", "setup", "mem3/A_ADDR[0]", "R", "addr_reg", "m3", "mem3", -0.05);
+    addTerm(graph, "s_read3", "setup", "rd3_reg/D", "m3", "mem3", "R", "rd3_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o2_40", "m2", "add_delay", 0.04, 0.04);
+    addOption(in.menu, "o3_50", "m3", "add_delay", 0.05, 0.05);
+    addOption(in.menu, "o3_100", "m3", "add_delay", 0.10, 0.10);
+    return in;
+}
+
+// Slew limit from the graph: with slew_max 0.20 the 0.160 ns option is kept and the 0.210 ns one dropped.
+// o_slew210 would clear the address (-0.22 + 0.95 * 0.25 > 0), o_slew160 leaves -0.03, o_150 -0.0775.
+inline Inputs menuSlewMaxInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("trim", true);
+    graph.setParam("slew_max", 0.20);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addTerm(graph, "s_addr", "setup", "mem0/A_ADDR[0]", "R", "addr_reg", "m", "mem0", -0.22);
+    addTerm(graph, "s_read", "setup", "rd_reg/D", "m", "mem0", "R", "rd_reg", 0.40);
+    setBlockWns(graph);
+    addOption(in.menu, "o_slew210", "m", "add_delay", 0.25, 0.125, 4, 0.210);
+    addOption(in.menu, "o_slew160", "m", "add_delay", 0.20, 0.10, 4, 0.160);
+    addOption(in.menu, "o_150", "m", "add_delay", 0.15, 0.075, 4, 0.09);
+    return in;
+}
+
 // Dont-touch SRAM next to a movable group: only the group moves, -0.05 + 0.95 * 0.06 = +0.007
 inline Inputs dontTouchInputs() {
     Inputs in;

@@ -13,8 +13,10 @@ set fanout_max 8
 set slew_max 0.150
 set placed_slew_max 0.135
 
+# Give loose caps, because the stand-in engine ignores them and the
+# realization check would undo its edits for the caps before this test sees them
 set engine [stub_engine [file join $work engine] fanout [dict create group_net $group_net]]
-set setup_file [write_setup [file join $work setup.tcl] $case_setup [list engine $engine]]
+set setup_file [write_setup [file join $work setup.tcl] $case_setup [list engine $engine latency_max 50 spread_max 40]]
 
 progress "fanout_slew: full leaf $group_net of eight read registers, stand-in engine that takes the longest delay cell there and the fullest move elsewhere"
 load_hook_session $setup_file $database

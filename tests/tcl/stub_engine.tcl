@@ -4,7 +4,8 @@
 # It reads graph.tsv and menu.tsv as the engine does, drops the options that
 # the engine drops for fanout, slew or a shift outside the node's bounds, and
 # chooses options by greedy descent on the pin sum, keeping hold, the WNS
-# floor and the latency cap, or chooses nothing with --no-edits. It certifies
+# floor and both caps, each held at its entry value where the graph breaks
+# it, or chooses nothing with --no-edits. It certifies
 # nothing; every pin left failing gets a shortfall or unscheduled reason.
 # NSUKKA_SKEW_STUB_PROMOTE names a register to promote, and
 # NSUKKA_SKEW_STUB_REJECT makes it reject its input.
@@ -68,6 +69,17 @@ foreach line [lines_of $option_value(--graph) nsukka-skew-graph] {
   }
 }
 
+# Hold each cap at its entry value where the graph breaks it
+set slew_max [expr {[info exists param(slew_max)] ? $param(slew_max) : 0.150}]
+set entry_latest -1e9
+set entry_earliest 1e9
+foreach id $nodes {
+  if {$id eq "R"} continue
+  set entry_latest [expr {max($entry_latest, $latency($id))}]
+  set entry_earliest [expr {min($entry_earliest, $latency($id))}]
+}
+set spread_limit [expr {max($param(spread_max), $entry_latest - $entry_earliest)}]
+
 # Read the menu
 set options {}
 foreach line [lines_of $option_value(--menu) nsukka-skew-menu] {
@@ -76,7 +88,7 @@ foreach line [lines_of $option_value(--menu) nsukka-skew-menu] {
   switch [lindex $fields 0] {
     option {
       lassign $fields - id node edit slow fast fanout slew area command
-      if {$fanout > 8 || $slew > 0.150} continue
+      if {$fanout > 8 || $slew > $slew_max} continue
       lassign $bound($node) low high
       if {$slow < $low - 1e-9 || $slow > $high + 1e-9} continue
       set option($id) [list $node $slow $fast $command]
@@ -120,7 +132,7 @@ proc after_shift {term x y} {
 
 # Pin sum, or {} where a hard term breaks
 proc score {choice} {
-  global terms param latency nodes
+  global terms param latency nodes spread_limit
   lassign [shifts $choice] x y
   set pins {}
   foreach term $terms {
@@ -138,9 +150,16 @@ proc score {choice} {
     set key $mode,$pin
     if {![dict exists $pins $key] || $value < [dict get $pins $key]} { dict set pins $key $value }
   }
+  set latest -1e9
+  set earliest 1e9
   foreach id $nodes {
-    if {$id ne "R" && $latency($id) + [dict get $x $id] > $param(latency_max) + 1e-9} { return {} }
+    if {$id eq "R"} continue
+    set value [expr {$latency($id) + [dict get $x $id]}]
+    if {$value > max($param(latency_max), $latency($id)) + 1e-9} { return {} }
+    set latest [expr {max($latest, $value)}]
+    set earliest [expr {min($earliest, $value)}]
   }
+  if {$latest - $earliest > $spread_limit + 1e-9} { return {} }
   set total 0.0
   dict for {key value} $pins { set total [expr {$total + min(0.0, $value)}] }
   set cost 0.0

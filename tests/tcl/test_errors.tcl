@@ -97,6 +97,30 @@ foreach {name margin} {margin_zero 0 margin_half 0.5 margin_below_one 0.999} {
   expect_trim_error $name "*holds no routed wire*" [list -setup [bad_setup $name [list dict set setup slew_margin $margin]]]
 }
 
+# Cap guard bands and slew limits that the setup reader refuses, and good
+# guard bands that stop only at the unrouted block
+foreach {name settings pattern} {
+  cap_guard_negative {cap_guard -0.01} *cap_guard*
+  cap_guard_word {cap_guard wide} *cap_guard*
+  cap_guard_empty {cap_guard {}} *cap_guard*
+  cap_guard_not_a_number {cap_guard NaN} *cap_guard*
+  cap_guard_at_latency_max {latency_max 0.5 cap_guard 0.5} *cap_guard*latency_max*
+  cap_guard_above_spread_max {spread_max 0.1 cap_guard 0.14} *cap_guard*spread_max*
+  slew_max_zero {slew_max 0} *slew_max*
+  slew_max_negative {slew_max -0.15} *slew_max*
+} {
+  set script [join [lmap {key value} $settings { list dict set setup $key $value }] \n]
+  expect_trim_error $name "*setup file*$pattern" [list -setup [bad_setup $name $script]]
+}
+expect_error cap_guard_schedule "*setup file*cap_guard*" [list -setup [bad_setup cap_guard_schedule {dict set setup cap_guard -1}]]
+foreach {name settings} {
+  cap_guard_zero {cap_guard 0}
+  cap_guard_below_caps {latency_max 0.5 spread_max 0.2 cap_guard 0.2}
+} {
+  set script [join [lmap {key value} $settings { list dict set setup $key $value }] \n]
+  expect_trim_error $name "*holds no routed wire*" [list -setup [bad_setup $name $script]]
+}
+
 # A slow or fast corner without the SRAM's Liberty view
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

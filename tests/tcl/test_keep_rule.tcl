@@ -5,8 +5,9 @@ lappend auto_path [file join $repo tcl]
 package require nsukka_skew
 
 # Build one side of the comparison
-proc side {slow fast total wns tns {slew_over 1}} {
-  return [dict create holds [dict create slow $slow fast $fast total $total] wns $wns tns $tns slew_over $slew_over]
+proc side {slow fast total wns tns {slew_over 1} {caps {}}} {
+  return [dict create holds [dict create slow $slow fast $fast total $total] wns $wns tns $tns slew_over $slew_over \
+    caps $caps]
 }
 
 set before [side 3 2 -0.5000 -0.3000 -2.0000]
@@ -48,7 +49,11 @@ set cases [list \
   fanout_at_limit_keeps {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 0 fanout 8 fanout_net clk_leaf_3} 1 \
     "fixable hold failures 5 -> 2*" \
   slew_rolls_back {} [side 1 1 -0.1000 -0.1000 -1.0000 2] $measured $routed 0 \
-    "2 clock pins past*"]
+    "2 clock pins past*" \
+  cap_rolls_back {} [side 1 1 -0.1000 -0.1000 -1.0000 1 {G3 "it breaks the latency cap: node G3 ends at 1.2000 ns"}] \
+    $measured $routed 0 "the edit at G3 on the routed copy: it breaks the latency cap: node G3 ends at 1.2000 ns" \
+  caps_kept_keeps {} [side 1 1 -0.1000 -0.1000 -1.0000 1 {}] $measured $routed 1 \
+    "fixable hold failures 5 -> 2*"]
 
 # Run every case through a rule and return the failing ones with what they gave
 proc rule_faults {rule} {
@@ -89,3 +94,12 @@ foreach name $expected {
 }
 check keep_rule_catches_rule_without_total [expr {[llength $missed] == 0}] \
   "not caught: $missed (caught: $caught)"
+
+# Check that a rule which ignores the caps of the routed copy fails the case they decide
+proc rule_without_caps {before after band route} {
+  dict set after caps {}
+  return [nsukka_skew::keep_rule $before $after $band $route]
+}
+puts "keep_rule: the same cases on a rule that ignores the caps"
+set caught [dict keys [rule_faults rule_without_caps]]
+check keep_rule_catches_rule_without_caps [expr {$caught eq {cap_rolls_back}}] "caught: $caught"

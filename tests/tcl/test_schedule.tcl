@@ -80,10 +80,23 @@ foreach node [tsv_records $first node] {
 }
 set latency_cap [expr {[tcl::mathfunc::max {*}$latencies] + $shift}]
 set spread_cap [expr {[tcl::mathfunc::max {*}$scheduled] - [tcl::mathfunc::min {*}$scheduled] + $shift}]
-check default_caps [expr {abs([dict get $params latency_max] - $latency_cap) < 2e-4 && abs([dict get $params spread_max] - $spread_cap) < 2e-4}] \
-  "latency_max [dict get $params latency_max] against $latency_cap, spread_max [dict get $params spread_max] against $spread_cap"
+check default_caps [expr {abs([dict get $params latency_max] - ($latency_cap - 0.14)) < 2e-4
+  && abs([dict get $params spread_max] - ($spread_cap - 0.14)) < 2e-4}] \
+  "latency_max [dict get $params latency_max] against $latency_cap less cap_guard 0.14,\
+  spread_max [dict get $params spread_max] against $spread_cap less cap_guard 0.14"
 set kept [odb::dbDoubleProperty_find [ord::get_db_block] nsukka_skew_latency_max]
-check caps_kept_in_block [expr {$kept ne "NULL" && abs([$kept getValue] - [dict get $params latency_max]) < 2e-4}]
+check caps_kept_in_block [expr {$kept ne "NULL" && abs([$kept getValue] - $latency_cap) < 2e-4}]
+
+# Final latency and spread against the caps, in the log and the reasons
+set report [slurp [file join $out reasons.rpt]]
+set parsed 0
+foreach figure {latency spread} {
+  if {[regexp -line "^  $figure (\\S+) ns, ${figure}_max (\\S+) ns, on entry (\\S+) ns: (met|held|broken)\$" $report -> value cap]} {
+    if {abs($cap - ($figure eq "latency" ? $latency_cap : $spread_cap)) < 2e-4} { incr parsed }
+  }
+}
+check caps_reported [expr {$parsed == 2 && [regexp -line {^  cap_guard 0\.1400 ns} $report]
+  && [regexp -line {caps: latency \S+ ns against latency_max} $log]}] "$parsed of 2 cap lines"
 
 # Hold weight and hold room
 set setup_slack [dict create]

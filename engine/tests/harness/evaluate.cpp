@@ -547,8 +547,6 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
     Derates derates = graphDerates(graph);
     const bool trim = graph.step() == "trim";
     const double wns = graph.param("wns");
-    const double latencyMax = graph.param("latency_max");
-    const double spreadMax = graph.param("spread_max");
     auto pins = pinTerms(graph);
 
     // Check summary
@@ -636,17 +634,18 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
             double latency = node.latSlow + evaluation.target[node.id];
             double half = evaluation.targetHalfUnit[node.id] + 1e-6;
             capError = std::max(capError, half);
-            if (latency > latencyMax + half) {
+            if (latency > graph.latencyLimit(node) + half) {
                 ++violations;
                 check.expect(false, "target of " + node.id + " keeps the latency cap",
-                             fixed(latency) + " > " + fixed(latencyMax));
+                             fixed(latency) + " > " + fixed(graph.latencyLimit(node)));
             }
             latest = std::max(latest, latency);
             earliest = std::min(earliest, latency);
         }
-        if (latest >= earliest && latest - earliest > spreadMax + 2 * capError) {
+        if (latest >= earliest && latest - earliest > graph.spreadLimit() + 2 * capError) {
             ++violations;
-            check.expect(false, "targets keep the spread cap", fixed(latest - earliest) + " > " + fixed(spreadMax));
+            check.expect(false, "targets keep the spread cap",
+                         fixed(latest - earliest) + " > " + fixed(graph.spreadLimit()));
         }
         check.expect(violations == 0, "continuous targets keep every hard term, cap and the WNS floor");
 
@@ -698,7 +697,8 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
         check.expect(choice.command == option->command, "choice " + option->id + " copies COMMAND unchanged");
         check.expect(option->fanout <= 8, "choice " + option->id + " keeps the fanout limit of 8",
                      std::to_string(option->fanout));
-        check.expect(option->slewTyp <= 0.150 + 1e-9, "choice " + option->id + " keeps the 0.150 ns slew limit",
+        check.expect(option->slewTyp <= graph.slewLimit() + 1e-9,
+                     "choice " + option->id + " keeps the slew limit of " + fixed(graph.slewLimit(), 4) + " ns",
                      fixed(option->slewTyp, 4));
         const Node* node = graph.findNode(choice.node);
         if (node) check.expect(!node->dontTouch, "choice " + option->id + " is not at a dont-touch node");
@@ -751,14 +751,14 @@ Evaluation checkSchedule(const Graph& graph, const Menu& menu, const Schedule& s
             check.expect(false, "dont-touch node " + node.id + " keeps zero shift", fixed(x));
         }
         double latency = node.latSlow + x;
-        if (latency > latencyMax + 1e-6) {
+        if (latency > graph.latencyLimit(node) + 1e-6) {
             ++roundedViolations;
             check.expect(false, "rounded shift of " + node.id + " keeps the latency cap", fixed(latency));
         }
         latest = std::max(latest, latency);
         earliest = std::min(earliest, latency);
     }
-    if (latest >= earliest && latest - earliest > spreadMax + 1e-6) {
+    if (latest >= earliest && latest - earliest > graph.spreadLimit() + 1e-6) {
         ++roundedViolations;
         check.expect(false, "rounded schedule keeps the spread cap", fixed(latest - earliest));
     }

@@ -1,5 +1,6 @@
 // Exchange formats for engine tests
 
+#include <algorithm>
 #include "formats.hpp"
 
 #include <cerrno>
@@ -133,6 +134,22 @@ bool Graph::isPort(const std::string& point) const {
 }
 
 std::string Graph::step() const { return paramText("step").value_or(""); }
+
+double Graph::latencyLimit(const Node& node) const { return std::max(param("latency_max"), node.latSlow); }
+
+double Graph::spreadLimit() const {
+    double latest = -1e300, earliest = 1e300;
+    int count = 0;
+    for (const auto& node : nodes) {
+        if (node.id == "R") continue;
+        latest = std::max(latest, node.latSlow);
+        earliest = std::min(earliest, node.latSlow);
+        ++count;
+    }
+    return std::max(param("spread_max"), count >= 2 ? latest - earliest : 0.0);
+}
+
+double Graph::slewLimit() const { return paramText("slew_max") ? param("slew_max") : 0.150; }
 
 const Option* Menu::findOption(const std::string& id) const {
     for (const auto& option : options)

@@ -72,6 +72,12 @@ struct Graph {
     const Term* findTerm(const std::string& id) const;
     bool isPort(const std::string& point) const;
     std::string step() const;
+    // Caps as the engine holds them: a cap that the graph breaks at zero
+    // shift may not get worse than its value there
+    double latencyLimit(const Node& node) const;
+    double spreadLimit() const;
+    // Typical clock slew limit of the menu, 0.150 ns when the graph gives none
+    double slewLimit() const;
 };
 
 struct Option {

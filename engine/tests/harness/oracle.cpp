@@ -56,17 +56,15 @@ public:
         }
 
         // Add latency and spread caps
-        const double latencyMax = graph.param("latency_max");
-        const double spreadMax = graph.param("spread_max");
         MPVariable* latest = solver_->MakeNumVar(-infinity, infinity, "latest");
         MPVariable* earliest = solver_->MakeNumVar(-infinity, infinity, "earliest");
-        MPConstraint* spread = solver_->MakeRowConstraint(-infinity, spreadMax);
+        MPConstraint* spread = solver_->MakeRowConstraint(-infinity, graph.spreadLimit());
         spread->SetCoefficient(latest, 1.0);
         spread->SetCoefficient(earliest, -1.0);
         for (const auto& node : graph.nodes) {
             if (node.id == "R") continue;
             MPVariable* x = nodes_[node.id].x;
-            MPConstraint* cap = solver_->MakeRowConstraint(-infinity, latencyMax - node.latSlow);
+            MPConstraint* cap = solver_->MakeRowConstraint(-infinity, graph.latencyLimit(node) - node.latSlow);
             cap->SetCoefficient(x, 1.0);
             MPConstraint* top = solver_->MakeRowConstraint(node.latSlow, infinity);
             top->SetCoefficient(latest, 1.0);
