@@ -161,12 +161,29 @@ settings in that dict. An unknown key is an error. A typical file reads:
    dict set setup corners typical [dict create liberty [list \
      $lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib]]
 
+The interpreter is a full Tcl interpreter, so ``::env``, ``file`` and
+``info script`` serve as usual. A relative path is read from the directory
+of the ``openroad`` process, which in an ORFS flow is ``$FLOW_HOME``, so give
+absolute paths, built from ``::env`` or from ``[file dirname [info
+script]]``. The file is read once a design is loaded, after the package has
+checked the database. To check a new setup file, load the block's
+clock-tree database in ``openroad`` and run ``nsukka_skew::schedule -setup
+FILE -out DIR -rounds 1 -no_edits``, which reads and checks the file, times
+every mode and corner once and edits nothing.
+
 ``modes`` maps each mode name (a plain word) to a dict with ``sdc``, the list
 of its SDC files, and optionally ``variables``, pairs of global Tcl variables
-set before the SDC is read. ``corners`` must hold ``slow``, ``fast`` and
+set before the SDC is read. A name may be an array element, such as
+``env(SIGNOFF_MODE)``, which is how an SDC that reads its mode from the
+environment gets it. Every timing process of the mode sets the variables
+itself, so an SDC that reads a variable needs it in every mode, or it falls
+back to whatever the SDC does when the variable is unset. ``corners`` must hold ``slow``, ``fast`` and
 ``typical``, each with ``liberty``, the list of its Liberty files (the macros'
-views included). ``rc`` is the RC role of the corner (``max`` or ``min``),
-and ``spef`` the corner's parasitics for the trim step. Setup checks are taken
+views included). ``rc`` is the RC role of the corner (``max`` or ``min``), which picks its
+``rc_scale`` factor on extracted parasitics. The typical corner needs none,
+since the trim step times its clock slew on placement estimates. ``spef``
+gives the corner's parasitics for the trim step. Without it the trim step
+extracts the routed block itself, which is how the test blocks run it. Setup checks are taken
 from the slow corner, hold checks from the fast one, and clock slew from the
 typical one.
 
@@ -195,10 +212,13 @@ Key                           Meaning                                           
                               (ns)
 ``port_skew_max``             largest distance of a register on a port path from its      ``max(0.03·period, 0.5)`` with macros,
                               clock's mean arrival (ns)                                   ``max(0.02·period, 0.3)`` without
-``dont_touch``                glob patterns of clock nets that are never edited           none
+``dont_touch``                glob patterns of clock nets that are never edited (see      none
+                              below)
 ``engine``                    path of ``skew_engine``                                     ``build/engine/skew_engine`` in the checkout
+                                                                                          whose ``tcl/`` holds the loaded package
 ``openroad``                  the ``openroad`` executable for timing sessions             the running one
-``jobs``                      timing sessions run at once, engine and router threads      3
+``jobs``                      timing sessions run at once, engine and router threads      3 (set it from the flow's ``NUM_CORES`` on
+                                                                                          a full-size block)
 ``delay_cells``               delay cells that edits may add                              ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
 ``buffer_cells``              buffers that edits may add or resize to, smallest first     ``sg13g2_buf_1`` to ``sg13g2_buf_16``
 ``clock_gate_cells``          integrated clock gate masters (pins CLK and GCLK)           ``sg13g2_slgcp_1 sg13g2_lgcp_1``
@@ -218,6 +238,19 @@ Key                           Meaning                                           
 ``trim_band``                 band of the trim step's keep rule, ``{wns W tns T}`` in ns  empty, measured by a copy routed
                               (see The trim step)                                         without edits
 ============================  ==========================================================  ===========================================
+
+A ``dont_touch`` pattern is matched with ``string match`` against net names
+as the database writes them, with the brackets of generate blocks escaped
+(``u_arrays.g_bank\[0\].clock``). A pattern that matches no net is not an
+error, so check the log's list of protected nodes after a first run. The
+patterns reach every clock net, the tree builder's ``clknet_*`` nets
+included. A protected net is never edited, a buffer whose input it is is
+never removed or resized, and a node whose clock pin it drives is held at
+zero shift. Nodes further down keep their bounds. Cells above a clock mux
+or a divider serve several clocks or modes and are never edited, whatever
+``dont_touch`` says. A buffer below a divider, which may carry a generated
+clock of the SDC, is not protected by that rule, so name its output net in
+``dont_touch`` when the SDC defines a clock on it.
 
 ``s`` is the largest shift of the schedule step, ``0.105·P``, where ``P`` is
 the shortest clock period of the first mode, read by a timing process of its

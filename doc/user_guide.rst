@@ -61,6 +61,16 @@ filler cells removed, so that new cells find free sites. Its edits are
 rerouted incrementally, the block is extracted again at both corners, the
 filler cells are placed again, and the stock final reports and GDS follow.
 
+One setup file serves both steps. In the test blocks' flow it is
+``flow/BLOCK/skew_setup.tcl``, which ``flow/common/stage.tcl`` passes to both
+hooks as ``SKEW_SETUP`` in the tool runs, and the block's ``config.mk``
+exports its SDC as ``SKEW_SDC_FILE``, which the setup file can read from
+``::env``. The schedule step times on placement estimates and reads no
+SPEF. The trim step extracts the routed block itself at the slow and fast
+corners when the setup names no SPEF for them, as the test blocks' setup
+files do, and times the typical corner's clock slew on placement
+estimates.
+
 Inputs
 ------
 
