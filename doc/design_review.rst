@@ -410,3 +410,60 @@ open has no test or run in the repository yet.
      - the trim package test (``t1`` lone buffers, closed ``t2`` ranges,
        planted copies) and the full-size skew run of commit 2f84ca1
        (``runs/core/skew``).
+   * - The first release's core stands its second-row SRAMs 80 um inside
+       the edge rows, so the outer SRAMs of each edge row face a channel
+       that the halos close. Their repair buffers, tie cells and diodes are
+       legalized 200 to 400 um from the pins, and the baseline fails
+       signoff's electrical check (17 slew and 24 capacitance pins) and its
+       antenna check (4 nets), all at SRAM pins.
+     - high
+     - Every SRAM pin edge of a second-release block faces rows one halo
+       plus 40 um deep, derived in the floorplan guide from the cells at a
+       256x32 SRAM's pins. ``flow/common/sram_check.tcl`` stops macro
+       placement on a fault, and ``flow/common/sram_place.tcl`` stands
+       second rows a channel of rows inside the edge rows.
+     - ``tests/flow/sram_floorplan.sh`` in CI: seven faults on the first
+       release's core plan, a fault on the slice's plan in a core too low,
+       and a pass on the slice's plan.
+   * - Second rows stood back to back in a centre island, with every pin
+       edge facing one of two bands of logic, split the slice's logic. At
+       global route at P = 8.9 ns its worst path ran from the miss queue
+       in the upper band through a passage at the island's end to the
+       memory port in the lower band (WNS −1.458 ns against −0.613 ns on
+       the first floorplan at 9.0 ns).
+     - medium
+     - The island was given up. Second rows stand beside their edge rows
+       with a channel of rows between, so the logic keeps one band.
+     - the stage judge's figures of the trial (``runs/l2/centre_island``).
+   * - The core's realized spread was 2.29 ns against a cap of 2.03 ns, and
+       its latest arrival 3.591 ns against 3.586 ns. The trim step then
+       exports ``L + x ≤ Lmax`` with the right side already negative, so
+       with ±0.1 ns bounds the cap and bound edges form a negative cycle,
+       which the engine treated as an export defect.
+     - high
+     - A cap that the block already breaks is held at its entry value, so
+       zero shift stays feasible. The schedule step works to each cap less
+       ``cap_guard`` (0.14 ns, from the first release's measured
+       estimate-to-routed error), and each round checks the caps on
+       measured arrivals and undoes the edits that break them.
+     - the engine's cap-broken-on-entry cases and the package test
+       ``caps`` (a trim with both caps broken on entry, and edits that
+       break a cap and are undone).
+   * - The engine dropped every menu option past 0.150 ns of typical clock
+       slew whatever the setup's ``slew_max`` said, so a block with a
+       larger limit lost options that it allows.
+     - low
+     - The package passes ``slew_max`` in the graph and the engine takes
+       its limit from there.
+     - the engine's slew limit cases, which fail on the fixed limit and on
+       no limit.
+   * - Written from the user guide and the commands guide alone, the L2
+       slice's setup file needed facts that neither gave: how to check a
+       setup file, how an SDC that reads its mode from the environment
+       gets it, what relative paths are read from, what ``dont_touch``
+       matches and protects, and that a buffer carrying a generated clock
+       is not protected.
+     - low
+     - The commands guide and the user guide now carry each of these.
+     - the slice's setup file (``flow/l2/skew_setup.tcl``) and its first
+       tool run.
