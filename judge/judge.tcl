@@ -101,6 +101,41 @@ foreach mode [dict get $options -modes] {
   }
 }
 
+# Read the clock at the SRAM and gate pins
+# Every session times the same netlist, so each must list the same pins.
+set sessions {}
+set clock_pins [dict create]
+foreach mode [dict get $options -modes] {
+  foreach corner {slow fast} {
+    set lines [read_tsv $out/$mode.$corner.clocks.tsv]
+    set pins {}
+    foreach line $lines {
+      set fields [split $line \t]
+      lassign $fields kind pin clocks latency
+      if {[llength $fields] != 4 || $kind ni {sram gate} || ![string is double -strict $latency]} {
+        puts stderr "judge: unparsed clock line in $mode.$corner.clocks.tsv: '$line'"
+        exit 1
+      }
+      dict set clock_pins $pin kind $kind
+      dict set clock_pins $pin $mode.$corner $latency
+      lappend pins $pin
+    }
+    if {[llength $sessions] == 0} {
+      set first_pins [lsort $pins]
+    } elseif {[lsort $pins] ne $first_pins} {
+      puts stderr "judge: $mode.$corner.clocks.tsv lists other SRAM and gate pins than [lindex $sessions 0]"
+      exit 1
+    }
+    lappend sessions $mode.$corner
+  }
+}
+set channel [open $out/clocks.tsv w]
+puts $channel "kind\tpin\t[join $sessions \t]"
+foreach pin [lsort [dict keys $clock_pins]] {
+  puts $channel "[dict get $clock_pins $pin kind]\t$pin\t[join [lmap session $sessions { dict get $clock_pins $pin $session }] \t]"
+}
+close $channel
+
 # Write the summary
 set kinds {sram_read sram_input gate_enable register port}
 set columns {setup.wns setup.tns setup.failing hold.wns hold.tns hold.failing}
@@ -185,6 +220,18 @@ foreach mode [dict get $options -modes] {
     }
   }
 }
-puts $channel "\nEvery failing endpoint is in MODE.CORNER.endpoints.tsv, and the worst paths in MODE.CORNER.report.txt."
+puts $channel "\nClock at the SRAM and gate pins without derate (ns), latest and spread\n"
+foreach session $sessions {
+  set latencies [lmap pin [dict keys $clock_pins] { dict get $clock_pins $pin $session }]
+  if {[llength $latencies] == 0} {
+    puts $channel [format "  %-10s no SRAM or gate pin" $session]
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  puts $channel [format "  %-10s %3d pins %9.3f %9.3f" $session [llength $latencies] $latest \
+    [expr {$latest - [tcl::mathfunc::min {*}$latencies]}]]
+}
+puts $channel "\nEvery failing endpoint is in MODE.CORNER.endpoints.tsv, the worst paths in MODE.CORNER.report.txt\
+  and the clock at every SRAM and gate pin in clocks.tsv."
 close $channel
-puts "judge: summary in $out/summary.tsv, $out/summary.json and $out/report.txt"
+puts "judge: summary in $out/summary.tsv, $out/summary.json, $out/clocks.tsv and $out/report.txt"

@@ -178,9 +178,70 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 >> $stem.report.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 >> $stem.report.txt
+
+# Measure the clock at every SRAM clock pin and clock-gate clock pin
+# The tool's insertion-delay and spread caps are figures without derate, so
+# the derates come off, after every timing check above. The timer runs again
+# before any arrival is read, since sta crashed reading one from a stale
+# timer. An SRAM's test clock pin is often tied off, but every SRAM and every
+# gate needs one clocked pin.
+unset_timing_derate
+sta::redirect_string_begin
+report_tns -max
+sta::redirect_string_end
+set clock_rows {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_memory]} {
+    set kind sram
+    set property is_register_clock
+  } elseif {[get_property $cell is_clock_gate]} {
+    set kind gate
+    set property is_clock
+  } else {
+    continue
+  }
+  set clocked 0
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin $property]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} continue
+    set edges [lsort -unique [lmap clock $clocks { sta::time_sta_ui [lindex [$clock waveform] 0] }]]
+    if {[llength $edges] != 1} {
+      puts stderr "judge: [get_full_name $pin] takes clocks with different rising edges ([get_full_name $clocks])"
+      exit 5
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts stderr "judge: no clock arrival at [get_full_name $pin] ('$arrival')"
+      exit 5
+    }
+    lappend clock_rows [list $kind [get_full_name $pin] [join [lsort [lmap clock $clocks { get_full_name $clock }]] ,] \
+      [format %.6f [expr {$arrival - $edges}]]]
+    set clocked 1
+  }
+  if {!$clocked} {
+    puts stderr "judge: the [expr {$kind eq "sram" ? "SRAM" : "clock gate"}] [get_full_name $cell] has no clock at its clock pin"
+    exit 5
+  }
+}
+set channel [open $stem.clocks.tsv w]
+puts $channel "kind\tpin\tclocks\tlatency_ns"
+foreach row [lsort -index 1 $clock_rows] {
+  puts $channel [join $row \t]
+}
+close $channel
+set latencies [lmap row $clock_rows { lindex $row 3 }]
+
 if {$setup_check ne ""} {
   puts stderr "judge: check_setup is not clean in $mode/$corner:\n$setup_check"
   exit 4
+}
+if {[llength $latencies] > 0} {
+  puts "judge: $mode/$corner clock at [llength [lsearch -all -index 0 $clock_rows sram]] SRAM and\
+ [llength [lsearch -all -index 0 $clock_rows gate]] gate pins, latest [tcl::mathfunc::max {*}$latencies] ns,\
+ spread [format %.6f [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]] ns without derate"
+} else {
+  puts "judge: $mode/$corner clock at no SRAM or gate pin"
 }
 puts "judge: $mode/$corner setup WNS [dict get $figures setup.wns] TNS [format %.3f [dict get $figures setup.tns]]\
  ([dict get $figures setup.failing] endpoints), hold WNS [dict get $figures hold.wns]\

@@ -39,6 +39,32 @@ else
   record "good input is judged, with a failing SRAM read path" fail "$work/good.log"
 fi
 
+# Clock at the SRAM and gate pins
+echo "test: clock at the SRAM and gate pins"
+if [[ -f $work/good/clocks.tsv ]] \
+   && awk -F'\t' 'NR == 1 { ok = ($0 == "kind\tpin\tfunc.slow\tfunc.fast\ttest.slow\ttest.fast"); next }
+                  { for (i = 3; i <= 6; i++) if ($i !~ /^[0-9]+\.[0-9]+$/ || $i <= 0) ok = 0; kinds[$1 " " $2] = 1 }
+                  END { exit !(ok && ("sram u_ram/A_CLK" in kinds) && ("gate u_gate/CLK" in kinds) && length(kinds) == 2) }' \
+        "$work/good/clocks.tsv"; then
+  record "the clock is measured at the SRAM and the gate in every session" pass
+else
+  record "the clock is measured at the SRAM and the gate in every session" fail "$work/good.log"
+fi
+
+# A clock gate without a clock
+echo "test: clock gate without a clock"
+sed 's/u_gate (.GATE(enable), .SCE(test_mode), .CLK(clock)/u_gate (.GATE(enable), .SCE(test_mode), .CLK(zero)/' \
+  "$cases/tiny_core.v" > "$work/unclocked_gate.v"
+if ! grep -q 'CLK(zero), .GCLK' "$work/unclocked_gate.v"; then
+  record "a clock gate without a clock fails (netlist not changed)" fail "$work/unclocked_gate.v"
+elif judge "$work/unclocked_gate.v" "$cases/tiny_core.spef" "$work/unclocked"; then
+  record "a clock gate without a clock fails" fail "$work/unclocked.log"
+elif grep -q "clock gate u_gate has no clock at its clock pin" "$work/unclocked.log"; then
+  record "a clock gate without a clock fails" pass
+else
+  record "a clock gate without a clock fails with a clear message" fail "$work/unclocked.log"
+fi
+
 # Missing parasitics
 echo "test: missing parasitics"
 if judge "$cases/tiny_core.v" "$work/absent.spef" "$work/missing"; then
