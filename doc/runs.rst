@@ -123,7 +123,11 @@ finished run in fresh processes:
    timing,placement,routing,antenna,grid,equiv,drc --out
    build/signoff/B-R``. ``SIGNOFF_CHECKS`` replaces the list.
 2. The timing judge reads signoff's netlist and its parasitics at the slow
-   and fast corners (``judge/judge.sh B R``).
+   and fast corners (``judge/judge.sh B R``). Beside the timing checks,
+   each of its sessions measures the clock arrival at every SRAM clock pin
+   and every clock-gate clock pin, without the derates, since the tool's
+   caps are defined without them. An SRAM or gate that no clock reaches
+   stops the judge.
 3. For a tool run, the confirm script checks the trim step's graph and
    schedule against signoff's netlist and parasitics, with each mode's SDC
    read under its ``SIGNOFF_MODE``.
@@ -134,9 +138,33 @@ the record. The record is ``runs/B/R/figures.tsv`` (one figure a line) and
 confirm script's verdicts and the tool's log lines), both named with the
 commit they came from.
 
+The record keeps signoff's count of nets over an antenna rule
+(``antenna_nets``) and, from the judge's ``clocks.tsv``, the number of SRAM
+and gate pins and their latest insertion delay and spread at the slow
+corner (``clock_node_latency_ns``, ``clock_node_spread_ns``). A pin's
+insertion delay is its latest arrival over the modes, as the tool counts it
+for its caps. The caps (``cap_latency_max``, ``cap_spread_max``) come from
+the block's ``flow/B/skew_setup.tcl``, or, where the setup file sets none,
+as in every block so far, from the schedule step's log, which derives them
+from the tree it starts from. An unreadable antenna item, clock table or
+setup file stops the record. The readers are in
+``flow/common/record_parse.tcl``.
+
 ``make compare BLOCK=B`` (``flow/common/compare_runs.tcl``) writes
 ``runs/B/compare.md`` from the four records, with the figure of each run,
-the noise band and a verdict for every bar of the user guide.
+the noise band and a verdict for every bar of the user guide. The antenna
+count is judged like DRC, at most the baseline's count plus the band. The
+clock insertion delay and spread of the skew run must lie within its caps.
+A record without one of these figures fails its row rather than leave it
+unchecked. For a record written before the antenna figure existed, the
+count is read from the signoff lines of its ``report.txt``, and the table
+says so.
+
+``tests/flow/records.tcl`` checks the readers on good and bad inputs and
+runs the comparison on four records that it writes, each with one planted
+fault (an antenna count past the band, a latency or spread past its cap, a
+missing figure or cap), all of which must fail their row. It takes a
+second.
 
 Flow test
 ---------

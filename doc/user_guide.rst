@@ -670,12 +670,12 @@ Setting the caps
    block has a latency budget of its own, for example
    ``dict set setup latency_max 3.2``. A cap below the current tree's figure
    is raised to it, with a log line, since the tool cannot shorten the tree.
-   Both steps log the caps they use, and the run record of the test blocks
-   (``make record``) lists them beside the latest arrival in the arrival
-   table and the spread of the SRAM and gate nodes. Note that the arrival
-   table lists only the scheduled nodes and the registers the edits reached,
-   so signoff's insertion delay and spread, taken over every clock pin, are
-   recorded beside them.
+   Both steps log the caps they use. The run record of the test blocks
+   (``make record``) takes the caps from the setup file, or from the
+   schedule step's log where the setup file sets none, and judges against
+   them the judge's own measurement of every SRAM and clock-gate clock pin
+   on the final block. It also lists the latest arrival in the arrival table
+   and signoff's insertion delay and spread, taken over every clock pin.
 
 Setup guard band
    The schedule step times with placement estimates, which the platform fits
@@ -889,7 +889,10 @@ the final netlist, the Liberty of that corner, signoff's SPEF of that corner
 and the mode's SDC, propagates the clocks and applies the 5% derates. It
 reports the worst setup and hold slack of every endpoint, clock-gating checks
 included, and from them the setup TNS (the sum of the negative endpoint
-slacks), the setup WNS and the hold violations of each mode and corner.
+slacks), the setup WNS and the hold violations of each mode and corner. It
+also measures the clock arrival at every SRAM clock pin and every clock-gate
+clock pin without derate, from which the run record takes the latest
+insertion delay and the spread of those pins at the slow corner.
 
 The noise band of a figure is the absolute difference between the null run and
 the baseline. A figure is no worse than the baseline beyond the noise band
@@ -940,6 +943,14 @@ rejects, could not check or finds withheld, fails the bar.
      - no more DRC violations than the baseline beyond the noise band, and
        every instance placed legally
      - signoff, drc and placement
+   * - antenna
+     - no more nets over an antenna rule than the baseline beyond the noise
+       band
+     - signoff, antenna
+   * - clock insertion delay and spread
+     - the latest insertion delay and the spread of the SRAM and clock-gate
+       clock pins, slow corner, within ``latency_max`` and ``spread_max``
+     - judge
    * - cell area
      - at most 3% above the baseline's ``cell_area_um2``
      - signoff, placement

@@ -2,6 +2,7 @@
 # Run record
 
 package require json
+source [file join [file dirname [info script]] record_parse.tcl]
 
 if {[llength $argv] != 2} {
   puts stderr "usage: record_run.tcl BLOCK RUN"
@@ -125,6 +126,14 @@ if {[dict exists $report checks electrical]} {
     dict set figures electrical_${kind}_pins $worst
   }
 }
+
+# Count the nets over an antenna rule
+if {[catch {antenna_nets $report} count]} {
+  fail $count
+}
+if {$count ne ""} {
+  dict set figures antenna_nets $count
+}
 lappend excerpts "signoff (--only $checks): [dict get $report verdict]"
 dict for {name check} [dict get $report checks] {
   set failed [lmap item [dict get $check items] {
@@ -156,6 +165,19 @@ foreach line [lrange $summary 1 end] {
     dict set figures judge_${mode}_${corner}_$column $value
   }
 }
+
+# Take the clock at the SRAM and gate pins from the judge
+if {[catch {clock_figures build/judge/$block/$run/clocks.tsv} clocks]} {
+  fail "the judge's clock table: $clocks"
+}
+dict set figures clock_sram_pins [dict get $clocks sram]
+dict set figures clock_gate_pins [dict get $clocks gate]
+foreach {key name} {latency clock_node_latency_ns spread clock_node_spread_ns} {
+  if {[dict exists $clocks $key]} {
+    dict set figures $name [dict get $clocks $key]
+  }
+}
+
 lappend excerpts "" "judge (signoff's parasitics)"
 foreach line [lrange [split [read_text build/judge/$block/$run/report.txt] \n] 5 37] {
   lappend excerpts "  $line"
@@ -316,6 +338,39 @@ foreach step [expr {$tool_run ? ($trim_failed ? {schedule} : {schedule trim}) : 
     "  latest listed arrival [expr {$highest eq "" ? "none" : $highest}] ns,\
       spread of the SRAM and gate nodes [expr {[llength $node_arrivals] ? [format %.4f $spread] : "none"}] ns"
 }
+
+# Take the caps from the block's setup file
+# A setup file that sets no cap leaves it to the schedule step, which derives
+# it from the tree it starts from and logs it.
+set setup_file flow/$block/skew_setup.tcl
+set caps {}
+if {[file isfile $setup_file] && [catch {setup_caps $setup_file} caps]} {
+  fail $caps
+}
+foreach cap {latency_max spread_max} {
+  if {[dict exists $caps $cap]} {
+    dict set figures cap_$cap [dict get $caps $cap]
+    dict set figures cap_${cap}_source "setup file"
+  } elseif {[dict exists $figures schedule_cap_$cap]} {
+    dict set figures cap_$cap [dict get $figures schedule_cap_$cap]
+    dict set figures cap_${cap}_source "schedule step"
+  }
+}
+set caps_line {}
+foreach cap {latency_max spread_max} {
+  if {[dict exists $figures cap_$cap]} {
+    lappend caps_line "$cap [dict get $figures cap_$cap] ns ([dict get $figures cap_${cap}_source])"
+  } else {
+    lappend caps_line "no $cap"
+  }
+}
+set shown [lmap name {clock_node_latency_ns clock_node_spread_ns} {
+  expr {[dict exists $figures $name] ? "[dict get $figures $name] ns" : "none"}
+}]
+lappend excerpts "" "clock at the SRAM and gate pins (judge, slow corner, latest over the modes, without derate)" \
+  "  [dict get $figures clock_sram_pins] SRAM and [dict get $figures clock_gate_pins] gate pins,\
+    latest [lindex $shown 0], spread [lindex $shown 1]" \
+  "  caps: [join $caps_line {, }]"
 
 # Collect the stage times
 foreach {folder stages} [list tree {synth floorplan place cts} $run {post_cts grt route wires trim final}] {

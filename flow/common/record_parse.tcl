@@ -1,0 +1,72 @@
+# Run record readers
+
+# Count of nets over an antenna rule from signoff's report, or nothing when
+# the check did not run. Its one item opens with the count, pass or fail.
+proc antenna_nets {report} {
+  if {![dict exists $report checks antenna]} { return "" }
+  foreach item [dict get $report checks antenna items] {
+    if {[dict get $item name] ne "nets"} continue
+    if {![regexp {^(\d+) nets break an antenna rule} [dict get $item text] -> count]} {
+      error "unparsed antenna item: [dict get $item text]"
+    }
+    return $count
+  }
+  return ""
+}
+
+# Clock figures from the judge's clocks.tsv: the SRAM and gate pin counts,
+# and the latest insertion delay and the spread over those pins. A pin's
+# insertion delay is its latest slow-corner arrival over the modes, as the
+# tool's caps count it.
+proc clock_figures {path} {
+  if {![file isfile $path]} {
+    error "no clock table $path"
+  }
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set columns [split [lindex $lines 0] \t]
+  set slow_columns [lsearch -all -glob $columns *.slow]
+  if {[lrange $columns 0 1] ne {kind pin} || [llength $slow_columns] == 0} {
+    error "unparsed header of $path: '[lindex $lines 0]'"
+  }
+  set result [dict create sram 0 gate 0]
+  set latencies {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    set numbers [lmap value [lrange $fields 2 end] { string is double -strict $value }]
+    if {[llength $fields] != [llength $columns] || [lindex $fields 0] ni {sram gate} || 0 in $numbers} {
+      error "unparsed line of $path: '$line'"
+    }
+    set latency [tcl::mathfunc::max {*}[lmap index $slow_columns { lindex $fields $index }]]
+    dict incr result [lindex $fields 0]
+    lappend latencies $latency
+  }
+  if {[llength $latencies] > 0} {
+    set latest [tcl::mathfunc::max {*}$latencies]
+    dict set result latency [format %.4f $latest]
+    dict set result spread [format %.4f [expr {$latest - [tcl::mathfunc::min {*}$latencies]}]]
+  }
+  return $result
+}
+
+# Caps that a block's setup file sets, read in an interpreter of their own
+proc setup_caps {file} {
+  set reader [interp create]
+  $reader eval {set setup [dict create]}
+  set code [catch {$reader eval [list source $file]} message]
+  set setup [expr {$code ? "" : [$reader eval {set setup}]}]
+  interp delete $reader
+  if {$code} {
+    error "cannot read $file: $message"
+  }
+  set caps [dict create]
+  foreach cap {latency_max spread_max} {
+    if {![dict exists $setup $cap] || [dict get $setup $cap] eq ""} continue
+    if {![string is double -strict [dict get $setup $cap]]} {
+      error "$file sets $cap to '[dict get $setup $cap]'"
+    }
+    dict set caps $cap [dict get $setup $cap]
+  }
+  return $caps
+}
