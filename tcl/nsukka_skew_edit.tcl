@@ -107,6 +107,31 @@ namespace eval nsukka_skew {
     return $lines
   }
 
+  # Nets that remove_buffers merges away along a chain. Each removal keeps
+  # the buffer's input net, unless only its output net has a port.
+  proc removal_nets {insts} {
+    set block [ord::get_db_block]
+    set result {}
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set input NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          set input [$iterm getNet]
+        }
+      }
+      set output [output_net $inst]
+      if {$input eq "NULL" || $output eq "NULL"} continue
+      if {[llength [$output getBTerms]] > 0 && [llength [$input getBTerms]] == 0} {
+        lappend result [$input getName]
+      } else {
+        lappend result [$output getName]
+      }
+    }
+    return $result
+  }
+
   # Group pins by the nets they leave
   proc pin_losses {pins {target ""}} {
     set losses [dict create]
@@ -148,7 +173,13 @@ namespace eval nsukka_skew {
       move {
         lassign $command - pins target
         set net [$block findNet $target]
-        if {$net eq "NULL"} { return "" }
+        if {$net eq "NULL"} {
+          variable merged
+          if {[dict exists $merged $target]} {
+            return "its target $target is gone, merged into the net above by the removal of [join [dict get $merged $target] { and }]"
+          }
+          return "its target $target is not in the block"
+        }
         set losses [pin_losses $pins $target]
         set added 0
         dict for {name gone} $losses { incr added [llength $gone] }
@@ -336,17 +367,26 @@ namespace eval nsukka_skew {
   # remove_buffers (EST-0104), so the estimate is brought up to date just
   # before a removal, once for every run of edits, rather than after each
   # edit. A full estimate of the core takes over a second.
+  # A removal's merged nets are kept, so that a move of the round onto one
+  # of them is left out with the removal named.
   variable estimate_stale 1
+  variable merged [dict create]
   proc apply_text {text command} {
     variable estimate_stale
-    if {[lindex $command 0] eq "remove" && $estimate_stale && [est::have_estimated_parasitics]} {
-      estimate_parasitics -placement
-      set estimate_stale 0
+    variable merged
+    set gone {}
+    if {[lindex $command 0] eq "remove"} {
+      set gone [removal_nets [lindex $command 1]]
+      if {$estimate_stale && [est::have_estimated_parasitics]} {
+        estimate_parasitics -placement
+        set estimate_stale 0
+      }
     }
     set estimate_stale 1
     if {[catch {uplevel #0 $text} message]} {
       return -code error $message
     }
+    foreach net $gone { dict set merged $net [lindex $command 1] }
   }
 
   # Legalize new and resized cells with every other instance locked

@@ -483,6 +483,195 @@ namespace eval nsukka_skew {
     return $options
   }
 
+  # Keep every move target in the tree whatever other nodes choose
+  # The engine chooses the options of different nodes as if they were
+  # independent, but a move or clone that takes the last live loads off a
+  # net deletes the cells left driving nothing. A move onto that net later
+  # in the round would find it gone, and two nodes that swap nets have no
+  # order in which both moves land. For each target that other nodes may
+  # leave without a sink, either one of them keeps its pins there (its moves
+  # and clones out of the target's subtree drop) or the moves onto it drop,
+  # whichever narrows the nodes' shift ranges less, and on a tie whichever
+  # drops fewer options.
+  proc drop_lost_targets {options} {
+    variable cells
+    set dropped [dict create]
+    set safe [dict create]
+    while {1} {
+      set leaving [dict create]
+      set joins [dict create]
+      set destinations [dict create]
+      foreach option $options {
+        set id [dict get $option id]
+        if {[dict exists $dropped $id]} continue
+        set command [dict get $option command]
+        set node [dict get $option node]
+        switch [lindex $command 0] {
+          move {
+            dict set leaving $node [lindex $command 1]
+            dict lappend joins [lindex $command 2] $option
+            dict lappend destinations $node [list $id [lindex $command 2]]
+          }
+          clone {
+            dict set leaving $node [lindex $command 2]
+            dict lappend destinations $node [list $id [dict get $cells [lindex $command 1] in_net]]
+          }
+        }
+      }
+
+      # Nets that lose every live load when all those pins leave
+      set all {}
+      set pin_nets [dict create]
+      dict for {node pins} $leaving {
+        foreach pin $pins {
+          lappend all $pin
+          set iterm [pin_iterm $pin]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set pin_nets $pin [[$iterm getNet] getName] }
+        }
+      }
+      set emptied [dict create]
+      foreach orphan [orphaned_cells [pin_losses $all] ""] { dict set emptied [lindex $orphan 1] 1 }
+
+      # Settle the first target at risk, then look again
+      # Dropping options never puts a safe target at risk, so each is looked
+      # at until it is found safe.
+      set settled 0
+      foreach target [lsort [dict keys $joins]] {
+        if {[dict exists $safe $target]} continue
+        if {![dict exists $emptied $target]} {
+          dict set safe $target 1
+          continue
+        }
+        lassign [target_risk $target $joins $leaving $destinations $pin_nets] lost movers away
+        if {[llength $lost] == 0} {
+          dict set safe $target 1
+          continue
+        }
+
+        # Weigh keeping the target against dropping the moves onto it
+        set keepers {}
+        foreach mover $movers {
+          set ids [dict get $away $mover]
+          lappend keepers [list $mover [range_loss $options $dropped $ids] [llength $ids]]
+        }
+        lassign [lindex [lsort -command compare_keepers $keepers] 0] keeper keep_loss keep_count
+        set join_loss [range_loss $options $dropped [lmap option $lost { dict get $option id }]]
+        if {$keep_loss < $join_loss - 1e-6 || (abs($keep_loss - $join_loss) <= 1e-6 && $keep_count <= [llength $lost])} {
+          foreach id [dict get $away $keeper] {
+            log "menu: $id drops, so that $keeper keeps $target for the moves of other nodes onto it"
+            dict set dropped $id 1
+          }
+        } else {
+          set verb [expr {[llength $movers] > 1 ? "move" : "moves"}]
+          foreach option $lost {
+            log "menu: [dict get $option id] drops, its target $target keeps no sink if [join $movers { and }] $verb away"
+            dict set dropped [dict get $option id] 1
+          }
+        }
+        set settled 1
+        break
+      }
+      if {!$settled} break
+    }
+    if {[dict size $dropped] > 0} {
+      log "menu: [dict size $dropped] moves and clones drop, so that no move or clone deletes the target of another"
+    }
+    return [lmap option $options { expr {[dict exists $dropped [dict get $option id]] ? [continue] : $option} }]
+  }
+
+  # Moves onto a target that other nodes' moves and clones may leave without
+  # a sink, those nodes, and the options of each that take its pins out of
+  # the target's subtree. A move back into the subtree leaves a live load.
+  proc target_risk {target joins leaving destinations pin_nets} {
+    set below [dict create]
+    foreach net [nets_below $target] { dict set below $net 1 }
+    set escaping [dict create]
+    set away [dict create]
+    dict for {node list} $destinations {
+      foreach entry $list {
+        lassign $entry id destination
+        if {[dict exists $below $destination]} continue
+        dict set escaping $node [dict get $leaving $node]
+        dict lappend away $node $id
+      }
+    }
+    set pins {}
+    dict for {node list} $escaping { lappend pins {*}$list }
+    if {$target ni [lmap orphan [orphaned_cells [pin_losses $pins] ""] { lindex $orphan 1 }]} {
+      return [list {} {} $away]
+    }
+    set lost {}
+    set movers {}
+    foreach option [dict get $joins $target] {
+      set found [target_movers $target [dict get $option node] $escaping $pin_nets]
+      if {[llength $found] == 0} continue
+      lappend lost $option
+      set movers [lsort -unique [concat $movers $found]]
+    }
+    return [list $lost $movers $away]
+  }
+
+  # Less range lost first, then fewer moves and clones, then by name
+  proc compare_keepers {first second} {
+    lassign $first first_node first_loss first_count
+    lassign $second second_node second_loss second_count
+    if {abs($first_loss - $second_loss) > 1e-6} { return [expr {$first_loss < $second_loss ? -1 : 1}] }
+    if {$first_count != $second_count} { return [expr {$first_count - $second_count}] }
+    return [string compare $first_node $second_node]
+  }
+
+  # Shift range, in ns at the slow corner, that the nodes of the given
+  # options lose when those options drop as well
+  proc range_loss {options dropped ids} {
+    set gone [dict create]
+    foreach id $ids { dict set gone $id 1 }
+    set nodes [dict create]
+    foreach option $options {
+      if {[dict exists $gone [dict get $option id]]} { dict set nodes [dict get $option node] 1 }
+    }
+    set loss 0.0
+    foreach node [dict keys $nodes] {
+      set before {0.0}
+      set after {0.0}
+      foreach option $options {
+        if {[dict get $option node] ne $node || [dict exists $dropped [dict get $option id]]} continue
+        lappend before [dict get $option shift_slow]
+        if {![dict exists $gone [dict get $option id]]} { lappend after [dict get $option shift_slow] }
+      }
+      set loss [expr {$loss + ([tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before])
+        - ([tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after])}]
+    }
+    return $loss
+  }
+
+  # Other nodes whose pins leaving a net may delete it, or none when the
+  # moving node's own pins below that net keep it
+  proc target_movers {target node leaving pin_nets} {
+    set below [dict create]
+    foreach net [nets_below $target] { dict set below $net 1 }
+    set movers {}
+    set own 0
+    dict for {other pins} $leaving {
+      foreach pin $pins {
+        if {![dict exists $pin_nets $pin] || ![dict exists $below [dict get $pin_nets $pin]]} continue
+        if {$other eq $node} { set own 1 } else { lappend movers $other }
+        break
+      }
+    }
+    if {$own} {
+      set others {}
+      dict for {other pins} $leaving {
+        if {$other ne $node} { lappend others {*}$pins }
+      }
+      set lost 0
+      foreach orphan [orphaned_cells [pin_losses $others] ""] {
+        if {[lindex $orphan 1] eq $target} { set lost 1 }
+      }
+      if {!$lost} { return {} }
+    }
+    return $movers
+  }
+
   proc measure_option {candidate key others arrivals} {
     variable setup
     variable nodes
@@ -794,8 +983,7 @@ namespace eval nsukka_skew {
 
   # Write menu.tsv
   proc write_menu {file options step} {
-    set lines [list "format\tnsukka-skew-menu\t2"]
-    set written {}
+    set offered {}
     set ranges [dict create]
     foreach option $options {
       set node [dict get $option node]
@@ -803,6 +991,11 @@ namespace eval nsukka_skew {
       lassign [dict get $ranges $node] least most
       # A closed range holds no option, not even one measured at zero
       if {[dict get $option shift_slow] < $least || [dict get $option shift_slow] > $most || ($least == 0.0 && $most == 0.0)} continue
+      lappend offered $option
+    }
+    set offered [drop_lost_targets $offered]
+    set lines [list "format\tnsukka-skew-menu\t2"]
+    foreach option $offered {
       lappend lines [join [list option [dict get $option id] [dict get $option node] [dict get $option edit] \
         [format %.4f [dict get $option shift_slow]] [format %.4f [dict get $option shift_fast]] \
         [dict get $option fanout] [format %.4f [dict get $option slew]] [format %.4f [dict get $option area]] \
@@ -811,9 +1004,8 @@ namespace eval nsukka_skew {
         lassign $shift slow fast
         lappend lines [join [list disturb [dict get $option id] $other [format %.4f $slow] [format %.4f $fast]] \t]
       }
-      lappend written $option
     }
     write_file $file [join $lines \n]\n
-    return $written
+    return $offered
   }
 }
