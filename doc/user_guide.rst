@@ -706,10 +706,11 @@ Setting the caps
    in any mode, which for a gate includes the registers behind it. Both steps
    log the caps they use and, at their end, the figures against them (see
    Realizing the schedule). The run record of the test blocks (``make
-   record``) lists the caps beside the latest arrival in the arrival table
-   and the spread of the SRAM and gate pins there. Note that the arrival
-   table gives a gate's own clock pin, which arrives earlier than the
-   registers behind it, so the record's spread runs wider than the step's.
+   record``) takes the caps from the setup file, or from the schedule
+   step's log where the setup file sets none, and judges against them the
+   judge's own measurement on the final block: each SRAM's clock pin and,
+   for each gate, the latest clock pin of the registers and SRAMs behind it,
+   so that both count a node's insertion delay as the tool does.
 
 Cap guard band
    The schedule step sees arrivals at the placement estimate, and routing
@@ -940,7 +941,10 @@ the final netlist, the Liberty of that corner, signoff's SPEF of that corner
 and the mode's SDC, propagates the clocks and applies the 5% derates. It
 reports the worst setup and hold slack of every endpoint, clock-gating checks
 included, and from them the setup TNS (the sum of the negative endpoint
-slacks), the setup WNS and the hold violations of each mode and corner.
+slacks), the setup WNS and the hold violations of each mode and corner. It
+also measures the clock arrival at every SRAM clock pin and every clock-gate
+clock pin without derate, from which the run record takes the latest
+insertion delay and the spread of those pins at the slow corner.
 
 The noise band of a figure is the absolute difference between the null run and
 the baseline. A figure is no worse than the baseline beyond the noise band
@@ -991,6 +995,14 @@ rejects, could not check or finds withheld, fails the bar.
      - no more DRC violations than the baseline beyond the noise band, and
        every instance placed legally
      - signoff, drc and placement
+   * - antenna
+     - no more nets over an antenna rule than the baseline beyond the noise
+       band
+     - signoff, antenna
+   * - clock insertion delay and spread
+     - the latest insertion delay and the spread of the SRAM and clock-gate
+       clock pins, slow corner, within ``latency_max`` and ``spread_max``
+     - judge
    * - cell area
      - at most 3% above the baseline's ``cell_area_um2``
      - signoff, placement
