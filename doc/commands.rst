@@ -76,39 +76,76 @@ corners itself when the setup names none. Shifts are bounded by
 schedule step kept in the block (see the setup keys below).
 
 The chosen edits are applied to a copy of the database in a separate
-``openroad`` process under incremental global routing (``global_route
--start_incremental`` and ``-end_incremental``), with the wires of every
-changed net destroyed, followed by ``detailed_route`` and extraction at both
-corners. When the setup gives no ``trim_band``, a second process routes a
-copy without edits beside it, and each process gets half of the setup's
-``jobs``. The change of setup WNS and of setup TNS from the input to that
-copy, each taken as a magnitude, is the band of the keep rule. It is logged
-and written to ``DIR/band.tsv`` (columns ``figure`` and ``value``, rows
-``wns`` and ``tns``, in ns). When the setup gives ``trim_band``, the step
-takes that band, routes only the edited copy and gives it every job.
+``openroad`` process on all of the setup's ``jobs``, under incremental global
+routing (``global_route -start_incremental`` and ``-end_incremental``), with
+the wires of every changed net destroyed. Every other net keeps its wire, so
+``detailed_route`` in that process treats it as routed. Its first three
+iterations route only the changed nets, and the repair iterations after them
+rip up other nets only where a marker lies. The route stops after iteration
+8 (``-droute_end_iter 8``). While it runs, every net that keeps its wire is
+seen under the default rule and gets its non-default rule back afterwards,
+because a fresh session reads the wires of nets under such a rule as breaking
+its spacing (2,080 markers on the first release's routed core, none without
+the rules). A net that the repair iterations rip up is therefore routed under
+the default rule, and the route report counts those nets.
 
-Each routed copy is timed in every mode at the slow and fast corners, and at
+The antennas of the rerouted nets are then repaired. ``repair_antennas``
+takes no list of nets and skips special nets, so every other net over an
+antenna rule is marked special for the call, with its route guides set
+aside, because the global router fails on a special net with guides. Only
+the new diodes move in its legalization, and the nets that get a diode are
+routed again in the same bounded way. The diodes are written into ``change.tcl`` after the legal
+places. The block is then extracted at both corners.
+
+A rerouted net is one whose shapes changed, since the router writes back
+every wire that it loaded and may encode an unchanged wire in another
+order. The log gives the route's figures in one line, and ``DIR/routes.tsv``
+gives them in one row:
+
+============================  ======================================================
+Column                        Figure
+============================  ======================================================
+``route``                     ``edits``, or ``none`` when nothing was routed
+``dirty``                     nets whose wires the edits destroyed
+``rewired``                   nets whose shapes changed, the dirty ones included
+``nets``                      routed nets of the copy
+``violations``                markers that the router leaves
+``iterations``                last iteration of the detailed route
+``seconds``                   time of the detailed routes
+``antennas_before``           nets over an antenna rule in the input, as the
+                              router's checker (``check_antennas``) counts them
+``antennas_routed``           the same after the route
+``antenna_nets``              rerouted nets over a rule, which the repair takes
+``diodes``                    diodes that the repair placed
+``antennas_after``            nets over a rule in the copy
+``default_rule``              rerouted nets with a non-default rule that the
+                              repair iterations routed under the default rule
+============================  ======================================================
+
+The ECO route rewires only the changed nets and the few next to them, so a
+copy routed without edits would show no noise. The band of the keep rule is
+therefore ``trim_band`` when the setup gives it, and zero otherwise.
+
+The routed copy is timed in every mode at the slow and fast corners, and at
 the typical corner for clock slew. The keep rule of the User guide
-(``keep_rule`` in ``tcl/nsukka_skew_trim.tcl``) then compares the edited copy
-with the input. It rolls back a copy whose detailed route leaves a
-violation, whose edited nets drive more than ``fanout_max`` loads, or that
-has more clock pins past ``slew_max`` at the typical corner than the input.
-Otherwise the fixable hold failures at the slow and fast corners decide,
-then their total slack against ``tolerance``, then the setup WNS and then
-the setup TNS, each of the two against its band,
-and a copy that is better by none of them is rolled back. The slew test
-needs the input's typical parasitics, which only the step's own extraction
-gives, so when the setup names SPEF files the slew test is left out and the
-log says so. If the route without edits fails, the band is zero and the log
-says so. If the edited copy's session fails, the trim is rolled back.
+(``keep_rule`` in ``tcl/nsukka_skew_trim.tcl``) then compares it with the
+input. It rolls back a copy whose detailed route leaves a violation, that
+has more nets over an antenna rule than the input, whose edited nets drive
+more than ``fanout_max`` loads, or that has more clock pins past
+``slew_max`` at the typical corner than the input. Otherwise the fixable
+hold failures at the slow and fast corners decide, then their total slack
+against ``tolerance``, then the setup WNS and then the setup TNS, each of
+the two against its band, and a copy that is better by none of them is
+rolled back. The slew test needs the input's typical parasitics, which only
+the step's own extraction gives, so when the setup names SPEF files the
+slew test is left out and the log says so. If the ECO session fails, the
+trim is rolled back.
 
-When the engine chooses no edit, nothing is routed and the block is left as
-it was, since a detailed route in a fresh session rewires a few percent of
-the nets that no edit touched. With ``-no_edits`` the step routes only the
-copy without edits, on every job, logs its band, writes ``DIR/band.tsv`` and
-drops the copy, so the block is left as it was. You measure the band this
-way once for a block, on its routed database, and give it to the block's
-later trims as ``trim_band``.
+A trim that applies no edit, because the engine chooses none or the step
+runs with ``-no_edits``, starts no ECO session and calls no router. The
+block is left as it was, the log says ``ECO route: none``, and
+``routes.tsv`` holds one ``none`` row of zeros with the block's antenna
+count.
 
 After a kept trim the step solves one more round, tagged ``t2``, on the
 trimmed block. It exports the copy's timing from its SPEF, measures a fresh
@@ -211,8 +248,8 @@ Key                           Meaning                                           
 ``move_candidates``           leaves offered to each node for a sink move                 4
 ``routing_layers``            lowest and highest routing layer of the trim step           ``Metal2 Metal5``
 ``routing_adjustment``        global routing layer adjustment of the trim step            0.05
-``trim_band``                 band of the trim step's keep rule, ``{wns W tns T}`` in ns  empty, measured by a copy routed
-                              (see The trim step)                                         without edits
+``trim_band``                 band of the trim step's keep rule, ``{wns W tns T}`` in ns  empty, a band of zero
+                              (see The trim step)
 ============================  ==========================================================  ===========================================
 
 ``s`` is the largest shift of the schedule step, ``0.105·P``, where ``P`` is

@@ -213,13 +213,17 @@ second session streams the block, runs the back-end rules of the kit's
 KLayout deck, and routes again every net whose wire or via lies within
 0.5 um of a marker on a routing layer. Each session keeps its reroute only
 if its own count falls, the router reports no violation and every rerouted
-net has a wire, and otherwise passes the block on unchanged. The first
-session removes the filler cells and fills the block again, so that one
-round of antenna repair can place diodes when its reroute adds antenna
-violations. The count of nets that break an antenna rule is logged before
-and after each reroute but does not decide. Markers of other rules are logged and left
-to signoff. Both flows run the stage, so the trim step of a tool run reads
-the repaired block.
+net has a wire, and otherwise passes the block on unchanged. The router
+also rewires nets next to the ones it was given, so after each reroute the
+antennas of every net whose shapes changed are repaired with diodes, and
+the nets that get one are routed again. ``repair_antennas`` takes no list of
+nets and skips special nets, so every other net over an antenna rule is
+marked special for that call, with its route guides set aside. Both
+sessions remove the filler cells before the reroute and fill the block
+again after it, so that the diodes find free sites. The count of nets that
+break an antenna rule is logged before and after each reroute but does not
+decide. Markers of other rules are logged and left to signoff. Both flows
+run the stage, so the trim step of a tool run reads the repaired block.
 
 Two faults of the flow's own two-corner sessions set this order. First, the
 tree builder makes the bus clock divider one more sink of the core tree, so

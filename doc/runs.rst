@@ -61,14 +61,14 @@ step is the same in all four runs, which ``tests/flow/run_diff.sh`` checks.
 The block's setup file names the two modes and the three corners and
 nothing else, apart from the number of timing sessions, which follows the
 run's ``NUM_CORES`` (at most 3 for ``core``, every core for ``core_small``).
-The same number sets the threads of the trim step's ECO route, which routes
-the whole block again, so the trim hook writes a setup that sources the
-block's and gives the trim step every core of its run. The core's setup
-gives ``trim_band`` as the widest band that the ECO route without edits
-showed in the skew and null runs recorded at commit 24cf2e8 (WNS 0.0027 ns,
-TNS 0.0731 ns), so its skew run routes one copy. The null run measures the
-band again on every rebuild (``band.tsv``). The core_small setup gives none,
-so its trim step measures the band beside the edited copy.
+The same number sets the threads of the trim step's ECO route, so the trim
+hook writes a setup that sources the block's and gives the trim step every
+core of its run. The core's setup gives ``trim_band`` as the widest band
+that the first release's ECO route, which routed the whole block again,
+showed without edits in the skew and null runs recorded at commit 24cf2e8
+(WNS 0.0027 ns, TNS 0.0731 ns). The ECO route now keeps the wire of every
+net that no edit changed, so a null run routes nothing, and the core_small
+setup, which gives no band, has a band of zero.
 ``flow/core/core.sdc`` serves
 both modes and takes the mode from ``SIGNOFF_MODE``, so each mode sets that
 variable.

@@ -115,17 +115,17 @@ arrivals. The step ends early once a round makes no edit and splits nothing.
 
 The trim step makes one round with the trim shift bound on every node. Every
 net whose pins changed has its wires destroyed and is rerouted by incremental
-global routing and detailed routing, and the block is extracted at both of
-signoff's RC corners and re-timed. The keep rule (below) then keeps the
-routed copy or rolls the trim back, and the reports say which. A trim that
-is kept leaves its routed copy of the database and its SPEF at both corners
-in the output folder. When the engine chooses no edit, nothing is routed and
-the block is left as it was.
+global routing and a bounded detailed route that keeps the wires of every
+other net, the antennas of the rerouted nets are repaired, and the block is
+extracted at both of signoff's RC corners and re-timed. The keep rule
+(below) then keeps the routed copy or rolls the trim back, and the reports
+say which. A trim that is kept leaves its routed copy of the database and
+its SPEF at both corners in the output folder. When the engine chooses no
+edit, nothing is routed and the block is left as it was.
 
 With ``-no_edits`` a step exports, solves and writes all of its reports, but
-applies no edit. The trim step still routes the block once without edits to
-measure the band of the keep rule, logs the band, writes it to ``band.tsv``
-and then drops that copy, so a null run leaves its routed block as it was.
+applies no edit. The trim step then routes nothing either, so a null run
+leaves its routed block as it was and spends no time in the router.
 A step that applies none of its chosen edits, with ``-no_edits`` or after a
 roll-back, has the engine explain its round again at zero shift, so that
 its reasons describe the block that it leaves rather than the schedule that
@@ -182,30 +182,27 @@ keep rule must hold 150 ps and 8 loads after routing.
 The keep rule
 -------------
 
-The trim step routes the edited copy of the block and judges it against the
-band of an ECO route without edits. ``detailed_route`` in a fresh session
-routes every net of the block again, dirty or not, and rewires a few percent
-of the nets that no edit touched (177 of 10,720 nets on ``core_small``, the
-same 177 on every rerun, since the router is deterministic). A copy routed
-without edits therefore measures the noise of the ECO route itself. Its band
-is the change of setup WNS and of setup TNS from the input to that copy, each
-taken as a magnitude.
+The trim step routes only the nets that its edits changed. Their wires are
+destroyed, and ``detailed_route`` routes them in a session in which every
+other net keeps its wire. Its first three iterations touch no routed net,
+and its repair iterations, up to iteration 8, rip up other nets only where
+a marker lies. On the first release's core the skew run's 19 edits changed
+36 nets, and the route changed the shapes of 44 nets (474 with the full
+route of the first release). The antennas of every rerouted net are then
+repaired with diodes, and the nets that get one are routed again. The
+Commands reference gives the details.
 
-You measure the band once for a block, with a trim step run with
-``-no_edits`` on its routed database. That run routes only the copy without
-edits, logs the band and writes it to ``band.tsv`` (columns ``figure`` and
-``value``, in ns). You then copy the two figures into the block's setup as
-``dict set setup trim_band {wns W tns T}``, and every later trim
-routes only its edited copy, on all of the setup's ``jobs``. The band is the
-router's own noise, not a setting to tune. When ``trim_band`` is left empty,
-the step routes the copy without edits beside the edited one, each on half
-of the ``jobs``, and measures the band in every trim step that routes. If
-that route fails, the band is zero and the log says so.
+Because the route keeps every other wire, a copy routed without edits would
+be the input itself, and the keep rule has no routing noise to allow for.
+Its band is zero unless you give one in the setup as
+``dict set setup trim_band {wns W tns T}`` (in ns). A trim that applies no
+edit routes nothing.
 
 The edited copy is rolled back at once when its detailed route leaves a
-violation, when a net that an edit touched drives more than ``fanout_max``
-loads, or when more clock pins exceed ``slew_max`` at the typical corner
-than in the input. Otherwise it is compared with the input in this order,
+violation, when it has more nets over an antenna rule than the input, when
+a net that an edit touched drives more than ``fanout_max`` loads, or when
+more clock pins exceed ``slew_max`` at the typical corner than in the
+input. Otherwise it is compared with the input in this order,
 and the first figure that differs decides:
 
 .. list-table::
@@ -238,15 +235,15 @@ trim that removes fixable hold failures is therefore kept even when its
 WNS is worse. The engine's rounding keeps the WNS floor, so such a loss
 comes from realization and routing, and the run record must show it.
 
-The log gives each route's dirty nets, rewired nets, violations and
-detailed-route time, the band and where it came from, and the decision with
-its figures, for example::
+The log gives the route's figures, the band and where it came from, and the
+decision with its figures, for example (a trim of ``skew_small`` in the
+package tests)::
 
-   trim: ECO route with edits: 21 dirty nets, 49 of 806 nets rewired, 0 violations, detailed route 170 s
-   trim: keep rule: fixable hold failures 400 -> 400, their total slack -61.2034 -> -61.2010 ns, setup WNS -0.9187 -> -0.5662 ns against a band of 0.0001 ns
+   trim: ECO route with edits: 16 dirty nets, 17 of 808 nets rewired, 0 violations, detailed route 71 s within 8 iterations, antenna nets 16 -> 16, 0 rerouted nets over a rule, 0 diodes, 16 antenna nets left, 0 rerouted under the default rule
+   trim: keep rule: fixable hold failures 400 -> 400, their total slack -144.7984 -> -125.8877 ns against a tolerance of 0.0050 ns
 
-``routes.tsv`` in the output folder holds the same route figures, one row
-for each route.
+``routes.tsv`` in the output folder holds the same route figures in one
+row, and a trim that routes nothing writes a ``none`` row of zeros.
 
 After a kept trim, the step solves one more round (tag ``t2``) on the
 trimmed block, with a fresh export from its SPEF, a fresh menu and an

@@ -113,7 +113,7 @@ namespace eval nsukka_skew {
     set nets {}
     set applied [dict create]
     if {$no_edits} {
-      log "t1: [dict size $choices] edits chosen, none applied (-no_edits); ECO route without edits"
+      log "t1: [dict size $choices] edits chosen, none applied (-no_edits)"
       set choices {}
     } elseif {[dict size $choices] == 0} {
       log "t1: the engine chooses no edit"
@@ -144,90 +144,49 @@ namespace eval nsukka_skew {
     write_file $edits [join $texts \n]\n
 
     # Leave a block without edits as it was
-    # A detailed route in a fresh session routes every net again and rewires
-    # a few percent of them, so a block that no edit changes is not routed.
-    if {[llength $texts] == 0 && !$no_edits} {
-      log "trim: nothing to route; the block is left as it was"
-      lappend change "" "# No edit was chosen; the block is left as it was."
-      return [finish_trim $out $change $history $result $before $before 0 $total_start \
-        "the engine's rounding chose no edit"]
+    if {[llength $texts] == 0} {
+      set cause [expr {$no_edits ? "the step ran with -no_edits" : "the engine's rounding chose no edit"}]
+      log_no_route $out $cause
+      lappend change "" "# No edit was applied ($cause); nothing was routed and the block is left as it was."
+      return [finish_trim $out $change $history $result $before $before 0 $total_start $cause]
     }
 
-    # Route the edited copy, and a copy without edits beside it
-    # The copy without edits measures the noise of the ECO route itself, the
-    # band of the keep rule. A band given in the setup saves that route. With
-    # -no_edits it is the only route, and it is dropped after the measurement.
-    set band_route eco_reference
+    # Route the edited copy
+    # The ECO route rewires only the changed nets and the few that its repair
+    # iterations rip up next to them, so a copy routed without edits would
+    # rewire nothing and measure no noise. The band of the keep rule is the
+    # setup's, or zero.
+    set band [dict create wns 0.0 tns 0.0 measured 1 source none]
     set given_band [dict get $setup trim_band]
-    set measure_band [expr {$no_edits || $given_band eq ""}]
-    set sessions [dict create]
-    set threads [expr {$no_edits || !$measure_band ? [dict get $setup jobs] : max(1, [dict get $setup jobs] / 2)}]
-    if {!$no_edits} {
-      dict set sessions eco [eco_request $odb $edits $cells [lsort -unique $nets] eco $threads]
-    }
-    if {$measure_band} {
-      set empty [file join $work empty.edits.tcl]
-      write_file $empty "\n"
-      dict set sessions $band_route [eco_request $odb $empty {} {} $band_route $threads]
+    if {$given_band ne ""} {
+      set band [dict create wns [dict get $given_band wns] tns [dict get $given_band tns] measured 1 source setup]
+      log [format "trim: the setup gives the band (WNS %.4f ns, TNS %.4f ns)" [dict get $band wns] [dict get $band tns]]
     } else {
-      log [format "trim: the setup gives the band (WNS %.4f ns, TNS %.4f ns), so no copy without edits is routed" \
-        [dict get $given_band wns] [dict get $given_band tns]]
+      log "trim: the setup gives no band, so the keep rule takes a band of zero"
     }
+    set sessions [dict create eco [eco_request $odb $edits $cells [lsort -unique $nets] eco [dict get $setup jobs]]]
     set failures [timed route {run_eco_sessions $sessions}]
     set routes [dict create]
-    dict for {name message} $failures {
-      if {$message eq ""} {
-        dict set routes $name [route_record $name [dict get $sessions $name output]]
-      }
+    if {[dict get $failures eco] eq ""} {
+      dict set routes eco [route_record eco [dict get $sessions eco output]]
     }
     write_routes [file join $out routes.tsv] $routes
 
     # A failed ECO session (edits that cannot be legalized, a router stop)
     # rolls the trim back instead of stopping the step: the input database
     # is never written, so the routed block stands as it was.
-    set eco_failure [expr {$no_edits ? "" : [dict get $failures eco]}]
+    set eco_failure [dict get $failures eco]
     if {$eco_failure ne ""} {
       log "trim: the ECO session failed, rolling back: $eco_failure"
       lappend change "" "# The ECO session failed and the trim was rolled back: [lindex [split $eco_failure \n] 0]"
-      if {[llength $texts] > 0} {
-        write_file [file join $out change.rejected.tcl] [join [concat [change_header trim] $texts] \n]\n
-      }
+      write_file [file join $out change.rejected.tcl] [join [concat [change_header trim] $texts] \n]\n
       return [finish_trim $out $change $history $result $before $before 0 $total_start "the ECO session failed"]
     }
 
-    # Time the input at the slow corner for hold, and every routed copy
+    # Time the input at the slow corner for hold, and the routed copy
     set bounds [graph_bounds [file join $work t1.graph.tsv]]
     set measured [timed measure {measure_copies [concat [list before $odb $given] [route_copies $routes]]}]
     set holds_before [fixable_holds [concat [dict get $measured before paths] [result_paths $result]] $bounds]
-    set band [dict create wns 0.0 tns 0.0 measured 0 source none]
-    if {!$measure_band} {
-      set band [dict create wns [dict get $given_band wns] tns [dict get $given_band tns] measured 1 source setup]
-    } elseif {[dict exists $routes $band_route]} {
-      set reference [dict get $measured $band_route timing]
-      dict set band wns [expr {abs([dict get $reference wns] - [dict get $before wns])}]
-      dict set band tns [expr {abs([dict get $reference tns] - [dict get $before tns])}]
-      dict set band measured 1
-      dict set band source route
-      write_file [file join $out band.tsv] [format "figure\tvalue\nwns\t%.4f\ntns\t%.4f\n" [dict get $band wns] [dict get $band tns]]
-      set holds_reference [fixable_holds [dict get $measured $band_route paths] $bounds]
-      log [format "trim: ECO route without edits moved setup WNS %.4f -> %.4f ns, TNS %.4f -> %.4f ns,\
-        fixable hold failures %d -> %d" [dict get $before wns] [dict get $reference wns] [dict get $before tns] \
-        [dict get $reference tns] [hold_total $holds_before] [hold_total $holds_reference]]
-    } else {
-      log "trim: the ECO route without edits failed ([dict get $failures $band_route]); the keep rule takes no band"
-    }
-    if {[dict get $band source] eq "route"} {
-      log "trim: band measured by the route without edits, WNS [format %.4f [dict get $band wns]] ns, TNS [format %.4f [dict get $band tns]] ns"
-    }
-    if {$no_edits} {
-      if {![dict exists $routes $band_route]} {
-        fail "trim: the ECO route without edits failed: [dict get $failures $band_route]"
-      }
-      log "trim: detailed routing leaves [dict get $routes $band_route violations] violations"
-      log "trim: rolled back, the rerouted block without edits is dropped"
-      lappend change "" "# No edit was applied (-no_edits); the route without edits only measured the band."
-      return [finish_trim $out $change $history $result $before $before 0 $total_start "the step ran with -no_edits"]
-    }
 
     # Keep the edited copy only if the keep rule prefers it to the input
     set violations [dict get $routes eco violations]
@@ -252,6 +211,10 @@ namespace eval nsukka_skew {
     lassign [keep_rule [dict merge $before $input] [dict merge $after $copy] $band [dict get $routes eco]] kept verdict
     log "trim: keep rule: $verdict"
     set finish [read_file [dict get $sessions eco placement]]
+    set diodes [string trimright [read_file [dict get $sessions eco output].diodes.tcl] \n]
+    if {$diodes ne ""} {
+      append finish "\n# antenna diodes of the rerouted nets\n$diodes"
+    }
     if {$kept} {
       lappend change "" {*}$texts "# legal places" [string trimright $finish \n]
       set spef [dict get $sessions eco spef]
@@ -398,7 +361,7 @@ namespace eval nsukka_skew {
       cells $cells nets $nets placement [file join $work $name.placement.tcl] output [file join $work $name.odb] \
       spef [file join $work $name.spef] scales $scales rules [dict get $setup rc_rules] \
       rc_script [dict get $setup rc_script] routing_layers [dict get $setup routing_layers] \
-      routing_adjustment [dict get $setup routing_adjustment] droute_iterations 20 threads $threads]
+      routing_adjustment [dict get $setup routing_adjustment] droute_iterations [route_iterations] threads $threads]
   }
 
   # Run ECO sessions side by side and wait for all of them
@@ -440,21 +403,57 @@ namespace eval nsukka_skew {
     return $results
   }
 
+  # Last iteration of the ECO route's detailed router
+  # On a routed block iterations 0 to 2 rip up only nets without wires. The
+  # repair iterations after them rip up other nets only where a marker lies,
+  # and a copy that still holds a marker after the last one is rolled back.
+  proc route_iterations {} {
+    return 8
+  }
+
+  # Figures of an ECO route, in the order of routes.tsv
+  variable route_figures {dirty rewired nets violations iterations seconds antennas_before antennas_routed \
+    antenna_nets diodes antennas_after default_rule}
+
   # Route counts of one finished ECO session
   proc route_record {name output} {
+    variable route_figures
     set record [read_file $output.route]
-    log [format "trim: ECO route %s: %d dirty nets, %d of %d nets rewired, %d violations, detailed route %d s" \
-      [expr {$name eq "eco" ? "with edits" : "without edits"}] [dict get $record dirty] [dict get $record rewired] \
-      [dict get $record nets] [dict get $record violations] [dict get $record seconds]]
+    foreach figure $route_figures {
+      if {![dict exists $record $figure] || ![string is integer -strict [dict get $record $figure]]} {
+        fail "ECO session $name: $output.route gives no whole number for $figure"
+      }
+    }
+    log [format "trim: ECO route with edits: %d dirty nets, %d of %d nets rewired, %d violations,\
+      detailed route %d s within %d iterations, antenna nets %d -> %d, %d rerouted nets over a rule, %d diodes,\
+      %d antenna nets left, %d rerouted under the default rule" \
+      {*}[lmap figure {dirty rewired nets violations seconds iterations antennas_before antennas_routed antenna_nets \
+        diodes antennas_after default_rule} { dict get $record $figure }]]
     return $record
+  }
+
+  # Log and record a trim that routes nothing
+  # The antenna count is the router's checker on the block as it is left.
+  proc log_no_route {out cause} {
+    variable route_figures
+    set antennas [check_antennas]
+    log "trim: ECO route: none, since $cause; 0 nets rewired, no detailed route, $antennas antenna nets"
+    set row [lmap figure $route_figures {
+      switch -glob -- $figure {
+        nets { llength [lmap net [[ord::get_db_block] getNets] { expr {[$net getWire] eq "NULL" ? [continue] : $net} }] }
+        antennas_* { set antennas }
+        default { expr 0 }
+      }
+    }]
+    write_file [file join $out routes.tsv] [join [concat route $route_figures] \t]\n[join [concat none $row] \t]\n
   }
 
   # routes.tsv: one row for each ECO route
   proc write_routes {file routes} {
-    set lines [list "route\tdirty\trewired\tnets\tviolations\tseconds"]
+    variable route_figures
+    set lines [list [join [concat route $route_figures] \t]]
     dict for {name record} $routes {
-      lappend lines [join [list [expr {$name eq "eco" ? "edits" : "reference"}] [dict get $record dirty] \
-        [dict get $record rewired] [dict get $record nets] [dict get $record violations] [dict get $record seconds]] \t]
+      lappend lines [join [concat edits [lmap figure $route_figures { dict get $record $figure }]] \t]
     }
     write_file $file [join $lines \n]\n
   }
@@ -488,7 +487,7 @@ namespace eval nsukka_skew {
       set pins [sink_pins_file $tag]
 
       # Time the first mode at the typical corner for the clock slew
-      if {$tag ne "eco_reference" && [dict exists $spefs typical]} {
+      if {[dict exists $spefs typical]} {
         set name $tag.$first.typical
         lappend jobs [dict create name $name tag $tag mode $first corner typical \
           request [session_request $name $odb $first typical parasitics [list spef [dict get $spefs typical]] \
@@ -578,15 +577,19 @@ namespace eval nsukka_skew {
   }
 
   # Keep rule
-  # Fewer fixable hold failures at the two corners wins. With as many, their
-  # total slack decides where it moves by more than the setup's tolerance, so
-  # two new misses never pass for the two that the trim fixed. Then a setup
-  # WNS or else a TNS that differs by more than the band of the route without
-  # edits decides, and a copy that is better by none of these stays out.
+  # A copy whose route leaves a marker or more antenna nets than the input is
+  # rolled back first. Then fewer fixable hold failures at the two corners
+  # wins. With as many, their total slack decides where it moves by more than
+  # the setup's tolerance, so two new misses never pass for the two that the
+  # trim fixed. Then a setup WNS or else a TNS that differs by more than the
+  # band decides, and a copy that is better by none of these stays out.
   proc keep_rule {before after band route} {
     variable setup
     if {[dict get $route violations] > 0} {
       return [list 0 "detailed routing leaves [dict get $route violations] violations"]
+    }
+    if {[dict get $route antennas_after] > [dict get $route antennas_before]} {
+      return [list 0 "antenna nets [dict get $route antennas_before] -> [dict get $route antennas_after] after the repair of the rerouted nets"]
     }
     if {[dict get $route fanout] > [dict get $setup fanout_max]} {
       return [list 0 "net [dict get $route fanout_net] drives [dict get $route fanout] loads"]

@@ -28,16 +28,183 @@ proc router_violations {file} {
   return $violations
 }
 
+# Take the encoding of every routed net's wire
+# The router writes back the wire of every net that it loaded, and a wire
+# whose shapes did not move can come back encoded in another order, so two
+# encodings that differ are compared again by their shapes.
+proc wire_encodings {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set text {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend text [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set result [$net getName] $text
+  }
+  return $result
+}
+
+# Shapes of a wire: merged runs on each layer and track, vias and patches
+proc wire_shapes {wire} {
+  set runs [dict create]
+  set marks {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {} && $point ne $last} {
+        lassign $last ax ay
+        lassign $point bx by
+        if {$ay == $by} {
+          dict lappend runs [list $layer y $ay] [list [expr {min($ax, $bx)}] [expr {max($ax, $bx)}]]
+        } else {
+          dict lappend runs [list $layer x $ax] [list [expr {min($ay, $by)}] [expr {max($ay, $by)}]]
+        }
+      }
+      set last $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend marks [list via [$via getName] $last]
+      set layer [[$via getTopLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend marks [list patch $layer $last]
+    }
+  }
+  rename $decoder {}
+  set shapes [lsort -unique $marks]
+  foreach key [lsort [dict keys $runs]] {
+    set merged {}
+    foreach run [lsort -integer -index 0 [dict get $runs $key]] {
+      lassign $run low high
+      if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    lappend shapes [list $key $merged]
+  }
+  return $shapes
+}
+
+# Names of the nets whose shapes differ from those taken before
+proc changed_nets {encodings shapes} {
+  global block
+  set names [dict create]
+  set now [wire_encodings]
+  dict for {name text} $now {
+    if {![dict exists $encodings $name]} {
+      dict set names $name 1
+    } elseif {[dict get $encodings $name] ne $text
+        && [dict get $shapes $name] ne [wire_shapes [[$block findNet $name] getWire]]} {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
+# Shapes of every routed net's wire
+proc all_wire_shapes {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set result [$net getName] [wire_shapes $wire] }
+  }
+  return $result
+}
+
+# Nets over an antenna rule, from the router's checker
+proc antenna_violators {report} {
+  global block
+  file delete -force $report
+  set count [check_antennas -report_file $report]
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^Net: (\S+)$} $line -> name]} { lappend names $name }
+    }
+    close $channel
+  }
+  if {[llength $names] != $count} {
+    error "wires: check_antennas counts $count nets over a rule, and $report names [llength $names]"
+  }
+  return $names
+}
+
+# Repair antennas on the rerouted nets only
+# repair_antennas takes no list of nets, but its checker skips special nets,
+# so every other net over a rule is marked special for the call. Its route
+# guides are set aside meanwhile, since the global router fails (signal 11
+# in mergeSegments) on a special net that has guides. The legalization moves
+# only the new diodes, and each net that gets a diode loses its wire to the
+# incremental global route. Returns the count of rerouted nets over a rule
+# and of new diodes.
+proc repair_rerouted_antennas {rerouted report} {
+  global block
+  set violating 0
+  set hidden {}
+  foreach name [antenna_violators $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "wires: $report names net $name, which the block does not hold"
+    }
+    if {[dict exists $rerouted $name]} {
+      incr violating
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    $net setSpecial
+    lappend hidden $net $guides
+  }
+  set cells [llength [$block getInsts]]
+  set code 0
+  if {$violating > 0} {
+    set code [catch {repair_antennas -iterations 1 -allow_congestion} message]
+  }
+  foreach {net guides} $hidden {
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper terminal
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $terminal
+    }
+  }
+  if {$code} {
+    error "wires: repair_antennas: $message"
+  }
+  return [list $violating [expr {[llength [$block getInsts]] - $cells}]]
+}
+
 # Reroute a list of nets
 # The nets lose their wires under incremental global routing and the router
 # routes them again in detail. A router violation and a rerouted net left
-# without a wire count against the reroute, whose total this returns. With
-# diodes allowed, one round of antenna repair follows a reroute that adds
-# antenna violations. The antenna count is logged only, since signoff
-# judges antennas.
-proc reroute_nets {nets name diodes} {
+# without a wire count against the reroute, whose total this returns. The
+# router also rewires nets next to the list, so the antennas of every net
+# whose shapes it changed are repaired, and the nets that get a diode are
+# routed once more. The antenna count is logged only, since signoff judges
+# antennas.
+proc reroute_nets {nets name} {
   global block reports
   set antennas [check_antennas]
+  set encodings [wire_encodings]
+  set shapes [all_wire_shapes]
   global_route -start_incremental -allow_congestion
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -49,19 +216,25 @@ proc reroute_nets {nets name diodes} {
   file delete -force $reports/$name.drc $reports/$name.antenna.drc
   detailed_route -verbose 0 -output_drc $reports/$name.drc
   set violations [router_violations $reports/$name.drc]
-  set after [check_antennas]
-  if {$diodes && $after > $antennas} {
-    repair_antennas
+  set routed [check_antennas]
+  set rerouted [changed_nets $encodings $shapes]
+  lassign [repair_rerouted_antennas $rerouted $reports/$name.antennas.rpt] violating diodes
+  if {$diodes > 0} {
+    if {[llength [$block getGlobalConnects]] > 0} {
+      global_connect
+    }
     detailed_route -verbose 0 -output_drc $reports/$name.antenna.drc
     set violations [router_violations $reports/$name.antenna.drc]
-    set after [check_antennas]
   }
+  set after [check_antennas]
   set open 0
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { incr open }
   }
   wire_log "$name: [llength $nets] nets rerouted in [expr {[clock seconds] - $start}] s,\
     $violations router violations, $open nets without a wire, antenna nets $antennas -> $after"
+  wire_log "$name: the router changed the shapes of [dict size $rerouted] nets, $violating of them over an antenna rule,\
+    $diodes diodes placed, antenna nets $antennas -> $routed -> $after"
   return [expr {$violations + $open}]
 }
 
@@ -178,7 +351,7 @@ if {$wire_part eq "electrical"} {
     foreach net $nets {
       assign_ndr -ndr wire_repair_spacing -net [$net getName]
     }
-    set violations [reroute_nets $nets electrical 1]
+    set violations [reroute_nets $nets electrical]
     set after [limit_violators electrical_after]
     wire_log "after the reroute: [llength $after] pins over a limit"
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
@@ -370,7 +543,14 @@ if {$wire_part eq "deck"} {
   set kept 0
   if {[llength $nets] > 0} {
     wire_log "rerouting [llength $nets] nets at the markers: [lmap net $nets {$net getName}]"
-    set violations [reroute_nets $nets deck 0]
+
+    # Free the filler sites for antenna diodes, and fill again for the deck
+    remove_fillers
+    set violations [reroute_nets $nets deck]
+    filler_placement $::env(FILL_CELLS)
+    if {[llength [$block getGlobalConnects]] > 0} {
+      global_connect
+    }
     set after [deck_markers deck_after]
     set kept [expr {$violations == 0 && [llength $after] < [llength $before]}]
   }

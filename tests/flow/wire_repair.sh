@@ -73,6 +73,22 @@ logged_count() {
   sed -n "s/^wires: $2\([0-9][0-9]*\).*/\1/p" "$1" | tail -1
 }
 
+# Fault of a session's antenna repair line, empty when it parses
+# The line must follow the reroute line of the same session and end on the
+# antenna count that the reroute line gives after the reroute.
+antenna_line_fault() {
+  local log=$1 part=$2 line after
+  line=$(grep "^wires: $part: the router changed the shapes of " "$log" | tail -1)
+  after=$(sed -n "s/^wires: $part: [0-9]* nets rerouted in .*, antenna nets [0-9]* -> \([0-9]*\)\$/\1/p" "$log" | tail -1)
+  if [[ -z $line ]]; then
+    echo "no antenna repair line of the $part reroute"
+  elif ! [[ $line =~ ^wires:\ $part:\ the\ router\ changed\ the\ shapes\ of\ [0-9]+\ nets,\ [0-9]+\ of\ them\ over\ an\ antenna\ rule,\ [0-9]+\ diodes\ placed,\ antenna\ nets\ [0-9]+\ -\>\ [0-9]+\ -\>\ ([0-9]+)$ ]]; then
+    echo "unread line: $line"
+  elif [[ ${BASH_REMATCH[1]} != "$after" ]]; then
+    echo "the repair line ends on ${BASH_REMATCH[1]} antenna nets, the reroute line on ${after:-none}"
+  fi
+}
+
 # Electrical session as the stage runs it
 echo "wire repair test: electrical session on $block/$run (about 6 minutes)"
 variant=stage
@@ -147,6 +163,22 @@ else
     record "the electrical repair is not kept and 5_4_wires_electrical.odb equals 5_3_fillcell.odb" pass
   else
     record "the electrical repair is $decision and its output matches that" fail "$log"
+  fi
+
+  # Read the antenna repair of the rerouted nets, and plant a garbled copy
+  if [[ -n $nets && $nets -gt 0 ]]; then
+    fault=$(antenna_line_fault "$log" electrical)
+    if [[ -z $fault ]]; then
+      record "the electrical session logs the antenna repair of the rerouted nets" pass
+    else
+      record "the electrical session logs the antenna repair of the rerouted nets: $fault" fail "$log"
+    fi
+    sed 's/\(the router changed the shapes of \)[0-9]*/\1some/' "$log" > "$work/garbled_antenna.log"
+    if [[ -n $(antenna_line_fault "$work/garbled_antenna.log" electrical) ]]; then
+      record "a garbled antenna repair line is caught" pass
+    else
+      record "a garbled antenna repair line is caught" fail "$work/garbled_antenna.log"
+    fi
   fi
 fi
 
@@ -457,6 +489,12 @@ else
       record "the deck session reroutes $net without a router violation" pass
     else
       record "the deck session reroutes $net without a router violation" fail "$log"
+    fi
+    fault=$(antenna_line_fault "$log" deck)
+    if [[ -z $fault ]]; then
+      record "the deck session repairs the antennas of the nets it reroutes" pass
+    else
+      record "the deck session repairs the antennas of the nets it reroutes: $fault" fail "$log"
     fi
     if [[ -n $before && -n $after && $after -lt $before ]]; then
       record "the deck finds fewer markers after the reroute ($before, then $after)" pass

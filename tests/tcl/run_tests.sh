@@ -6,7 +6,7 @@ repo=$(cd "$here/../.." && pwd)
 out=${NSUKKA_SKEW_TEST_OUT:-$repo/build/tcl/tests}
 database=$repo/build/tcl/skew_small/skew_small.odb
 routed=$repo/build/tcl/routed/skew_small_routed.odb
-tests=${*:-keep_rule schedule replay judge null errors promote signature guards slew_margin far_driver shares trim trim_slew}
+tests=${*:-keep_rule schedule replay judge null errors promote signature guards slew_margin far_driver shares trim trim_slew eco_route}
 threads=${PACKAGE_TEST_THREADS:-3}
 mkdir -p "$out"
 export NSUKKA_SKEW_TEST_OUT=$out
@@ -20,7 +20,7 @@ fi
 # Each test writes its own folder under $out, so the tests run side by side.
 run_test() {
   local test=$1 input=$database start=$SECONDS
-  case $test in trim|trim_slew) input=$routed ;; esac
+  case $test in trim|trim_slew|eco_route) input=$routed ;; esac
   SKEW_SMALL_DB=$input openroad -no_init -no_splash -exit -threads "$threads" "$here/test_$test.tcl" \
     >"$out/$test.log" 2>&1
   echo $? >"$out/$test.status"
@@ -39,7 +39,7 @@ route_block() {
 
 # Start the tests
 # replay, judge and signature read the schedule test's result, so they wait
-# for it when it runs too. trim and trim_slew wait for the routed block.
+# for it when it runs too. trim, trim_slew and eco_route wait for the routed block.
 after_schedule=()
 after_route=()
 for test in $tests; do
@@ -47,7 +47,7 @@ for test in $tests; do
   case $test in
     replay|judge|signature)
       [[ " $tests " == *" schedule "* ]] && after_schedule+=("$test") ;;
-    trim|trim_slew)
+    trim|trim_slew|eco_route)
       after_route+=("$test") ;;
   esac
 done
@@ -64,7 +64,7 @@ for test in $tests; do
          run_test "$next" &
        done
        wait) & ;;
-    trim|trim_slew)
+    trim|trim_slew|eco_route)
       (if route_block; then
          for next in "${after_route[@]}"; do
            [ "$next" = "$test" ] || echo "== $next starts"

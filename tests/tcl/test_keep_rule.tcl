@@ -11,7 +11,7 @@ proc side {slow fast total wns tns {slew_over 1}} {
 
 set before [side 3 2 -0.5000 -0.3000 -2.0000]
 set measured {wns 0.0100 tns 0.0500 measured 1 source route}
-set routed {violations 0 fanout 6 fanout_net clk_leaf_3}
+set routed {violations 0 antennas_before 3 antennas_after 3 fanout 6 fanout_net clk_leaf_3}
 set defaults {fanout_max 8 slew_max 0.150 tolerance 0.0050}
 set hold_text "fixable hold failures 5 -> 5, their total slack"
 
@@ -41,14 +41,20 @@ set cases [list \
     "fixable hold failures 5 -> 4*" \
   more_failures_roll_back {} [side 3 3 -0.1000 -0.1000 -1.0000] $measured $routed 0 \
     "fixable hold failures 5 -> 6*" \
-  route_violations_roll_back {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 2 fanout 6 fanout_net clk_leaf_3} 0 \
+  route_violations_roll_back {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 2 antennas_before 3 antennas_after 3 fanout 6 fanout_net clk_leaf_3} 0 \
     "*2 violations*" \
-  fanout_rolls_back {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 0 fanout 9 fanout_net clk_leaf_3} 0 \
+  fanout_rolls_back {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 0 antennas_before 3 antennas_after 3 fanout 9 fanout_net clk_leaf_3} 0 \
     "*clk_leaf_3*9*" \
-  fanout_at_limit_keeps {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 0 fanout 8 fanout_net clk_leaf_3} 1 \
+  fanout_at_limit_keeps {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured {violations 0 antennas_before 3 antennas_after 3 fanout 8 fanout_net clk_leaf_3} 1 \
     "fixable hold failures 5 -> 2*" \
   slew_rolls_back {} [side 1 1 -0.1000 -0.1000 -1.0000 2] $measured $routed 0 \
-    "2 clock pins past*"]
+    "2 clock pins past*" \
+  antennas_roll_back {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured \
+    {violations 0 antennas_before 3 antennas_after 4 fanout 6 fanout_net clk_leaf_3} 0 \
+    "antenna nets 3 -> 4 after the repair of the rerouted nets" \
+  antennas_repaired_keep {} [side 1 1 -0.1000 -0.1000 -1.0000] $measured \
+    {violations 0 antennas_before 3 antennas_after 2 fanout 6 fanout_net clk_leaf_3} 1 \
+    "fixable hold failures 5 -> 2*"]
 
 # Run every case through a rule and return the failing ones with what they gave
 proc rule_faults {rule} {
@@ -89,3 +95,12 @@ foreach name $expected {
 }
 check keep_rule_catches_rule_without_total [expr {[llength $missed] == 0}] \
   "not caught: $missed (caught: $caught)"
+
+# Check that a rule which ignores the antenna count fails the case it decides
+proc rule_without_antennas {before after band route} {
+  dict set route antennas_after [dict get $route antennas_before]
+  return [nsukka_skew::keep_rule $before $after $band $route]
+}
+puts "keep_rule: the same cases on a rule that ignores the antenna count"
+set caught [dict keys [rule_faults rule_without_antennas]]
+check keep_rule_catches_rule_without_antennas [expr {"antennas_roll_back" in $caught}] "caught: $caught"

@@ -16,7 +16,7 @@ odb::dbDoubleProperty_create $block nsukka_skew_spread_max 8.5
 set before [design_fingerprint]
 set wires_before [wire_fingerprint]
 set engine [file join $tests_dir stub_engine.tcl]
-puts "trim: the step with the band measured by a route without edits"
+puts "trim: the step without a band in the setup"
 set code [catch {nsukka_skew::trim -setup [file join $tests_dir stub_setup.tcl] -out $out} kept]
 check trim_runs [expr {$code == 0}] $kept
 foreach name {change.tcl arrivals.csv reasons.rpt graph.tsv menu.tsv schedule.tsv nsukka_skew.log} {
@@ -65,10 +65,16 @@ planted_guard_fault failing_hold_guarded $out 0.065 {replant hold {$slack < 0} {
 planted_guard_fault setup_guarded $out 0.065 {replant setup {$slack > $guard} {$slack - $guard}}
 planted_guard_fault param_missing $out 0.065 drop_guard
 
-# Band measured by the route without edits, the hold total that decides at
-# the default tolerance of 0.005 ns, and the path that the engine's edits took
-check_band_measured trim $out
-check_routes trim_routes_with_reference $out {edits reference}
+# Route report of the edited copy, a band of zero, the hold total that
+# decides at the default tolerance of 0.005 ns, and the path that the
+# engine's edits took
+set fault [route_report_fault $out]
+check trim_route_report_parses [expr {$fault eq ""}] $fault
+check_routes trim_routes_edits_only $out edits
+set routed_row [route_row $out]
+check trim_route_bounded [expr {[dict exists $routed_row rewired] && [dict get $routed_row rewired] > 0
+  && [dict get $routed_row rewired] <= [dict get $routed_row dirty] + 10}] "routes.tsv $routed_row"
+check trim_band_zero [regexp {trim: the setup gives no band, so the keep rule takes a band of zero} [trim_log $out]]
 check_verdict_hold_total trim $out [expr {$code == 0 && $kept == 1}] 0.005
 if {$code == 0 && $kept == 1} {
   puts "trim: the edits were kept, so the kept path is checked"
@@ -114,7 +120,7 @@ check_lone_buffers trim $t1_menu $t1_trials $buffers $lone
 planted_lone_buffer trim menu sg13g2_buf_8 $t1_menu $t1_trials $buffers $lone
 planted_lone_buffer trim trial_drop sg13g2_buf_4 $t1_menu $t1_trials $buffers $lone
 
-# A null trim routes, extracts and decides like a real one
+# A null trim routes nothing
 # Its setup raises the hold guard to 0.1 ns, which passing hold terms of
 # skew_small fall within, so the guard stops at zero on some of them.
 set null_setup [file join $scratch trim_null_setup.tcl]
@@ -128,8 +134,8 @@ puts "trim: a null trim"
 set code [catch {nsukka_skew::trim -setup $null_setup -out $null_out -no_edits} kept]
 check trim_null_runs [expr {$code == 0}] $kept
 set log [slurp [file join $null_out nsukka_skew.log]]
-check trim_null_routes [expr {[regexp {ECO route without edits} $log] && [regexp {trim: detailed routing leaves} $log]
-  && [regexp {trim: (kept|rolled back)} $log]}]
+set fault [no_route_report_fault $null_out]
+check trim_null_routes_nothing [expr {$fault eq ""}] $fault
 check trim_null_without_edits [expr {![regexp -line {^(insert_buffer|replace_cell|remove_buffers|odb::dbInst_create)|\] (dis)?connect} \
   [slurp [file join $null_out change.tcl]]]}]
 check trim_null_schedule_unedited [expr {[llength [tsv_records [file join $null_out schedule.tsv] choice]] == 0}] \
@@ -139,8 +145,6 @@ check trim_null_leaves_session [expr {[llength $extra] == 0 && [llength $missing
 set counts [check_hold_guard trim_null $null_out 0.1]
 check trim_null_hold_guard_floor [expr {[dict get $counts floor] > 0 && [dict get $counts above] > 0}] \
   "[dict get $counts floor] passing hold terms within the guard, [dict get $counts above] above it"
-check_band_measured trim_null $null_out
-check_routes trim_null_routes_reference_only $null_out reference
 check_explained_t1 trim_null $null_out $engine
 
 # A failed ECO session rolls the trim back
@@ -170,7 +174,7 @@ check trim_eco_failure_leaves_session [expr {[llength $extra] == 0 && [llength $
 check trim_eco_failure_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
 check_explained_t1 trim_eco_failure $broken_out $engine
 
-# A band from the setup routes only the edited copy
+# A band from the setup
 # The band is small, so any gain beyond it keeps the trim and the kept path
 # runs whatever the engine chose. A trim that is rolled back anyway fails
 # the kept checks. The tolerance lies far above any change of the hold
@@ -202,14 +206,50 @@ check trim_given_band_leaves_session_wires [expr {[llength $extra] == 0 && [llen
   "[llength $missing] nets lost or changed their wires: [lrange $missing 0 3]"
 check trim_given_band_leaves_input_file [expr {[lindex [exec md5sum $routed] 0] eq $checksum_before}]
 
-# A null trim measures the band even when the setup gives one
+# A null trim routes nothing when the setup gives a band too
 puts "trim: a null trim with the band from the setup"
 set null_band_out [file join $scratch trim_null_given_band]
 file delete -force $null_band_out $null_band_out.check
 set code [catch {nsukka_skew::trim -setup $band_setup -out $null_band_out -no_edits} kept]
 check trim_null_given_band_runs [expr {$code == 0}] $kept
-check_routes trim_null_given_band_routes_reference_only $null_band_out reference
-check_band_measured trim_null_given_band $null_band_out
+set fault [no_route_report_fault $null_band_out]
+check trim_null_given_band_routes_nothing [expr {$fault eq ""}] $fault
 check_explained_t1 trim_null_given_band $null_band_out $engine
 lassign [fingerprint_difference [design_fingerprint] $before] extra missing
 check trim_null_given_band_leaves_session [expr {[llength $extra] == 0 && [llength $missing] == 0}]
+
+# Plant faults in copies of the route reports, which the checks must find
+# A log line with a word for a count, a routes.tsv row that disagrees with
+# the log, a null trim with an ECO session in its work folder, and a trim
+# that routed, each taken as a trim that routes nothing, must fail.
+puts "trim: planted faults in the route reports"
+proc report_copy {name from} {
+  global scratch
+  set copy [file join $scratch trim_planted_$name]
+  file delete -force $copy
+  file mkdir [file join $copy work]
+  foreach file {nsukka_skew.log routes.tsv} {
+    if {[file exists [file join $from $file]]} { file copy [file join $from $file] $copy }
+  }
+  return $copy
+}
+proc rewrite {file pattern replacement} {
+  set text [slurp $file]
+  set channel [open $file w]
+  puts -nonewline $channel [regsub -line $pattern $text $replacement]
+  close $channel
+}
+set planted [dict create]
+set copy [report_copy word_count $out]
+rewrite [file join $copy nsukka_skew.log] {(ECO route with edits: \d+ dirty nets, )\d+} {\1many}
+dict set planted word_count [route_report_fault $copy]
+set copy [report_copy row_disagrees $out]
+rewrite [file join $copy routes.tsv] {^(edits\t\d+\t)(\d+)} {\1999}
+dict set planted row_disagrees [route_report_fault $copy]
+set copy [report_copy session_files $null_out]
+close [open [file join $copy work eco.log] w]
+dict set planted session_files [no_route_report_fault $copy]
+dict set planted routed_as_none [no_route_report_fault [report_copy routed_as_none $out]]
+dict for {name fault} $planted {
+  check trim_planted_${name}_fails [expr {$fault ne ""}] "the check passed a planted $name"
+}

@@ -13,8 +13,7 @@ odb::dbDoubleProperty_create $block nsukka_skew_spread_max 8.5
 
 # Put slew_max above every routed clock pin and its placement limit below the SRAM pins
 # The routed SRAM clock pins of skew_small slew about 0.085 ns and every
-# other clock pin less than 0.04 ns. The band is given, so only the edited
-# copy is routed.
+# other clock pin less than 0.04 ns.
 set slew_max 0.090
 set margin 0.10
 set limit [expr {$slew_max * (1.0 - $margin)}]

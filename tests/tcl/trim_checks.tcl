@@ -34,6 +34,123 @@ proc check_routes {name out rows} {
   check $name [expr {[route_rows $out] eq $rows}] "routes.tsv rows [route_rows $out]"
 }
 
+# Figures of an ECO route, as the trim step's routes.tsv and the session's
+# route record give them
+set route_figures {dirty rewired nets violations iterations seconds antennas_before antennas_routed antenna_nets
+  diodes antennas_after default_rule}
+
+# Route record of an ECO session, empty when the file is missing or no dict
+proc route_file_record {file} {
+  if {![file exists $file]} { return {} }
+  set record [slurp $file]
+  if {[catch {dict size $record}]} { return {} }
+  return $record
+}
+
+proc record_fault {record} {
+  global route_figures
+  if {$record eq {}} { return "no readable route record" }
+  foreach figure $route_figures {
+    if {![dict exists $record $figure]} { return "the route record gives no $figure" }
+    if {![string is integer -strict [dict get $record $figure]]} { return "$figure is [dict get $record $figure]" }
+  }
+  return ""
+}
+
+# An ECO session that must route nothing
+# It calls detailed_route never, and its record has no dirty or rewired net,
+# no route time and no diode.
+proc no_route_fault {summary record} {
+  if {[dict exists $summary failed]} { return [dict get $summary failed] }
+  set fault [record_fault $record]
+  if {$fault ne ""} { return $fault }
+  if {[dict get $summary calls] != 0} { return "detailed_route was called [dict get $summary calls] times" }
+  foreach figure {dirty rewired seconds diodes} {
+    if {[dict get $record $figure] != 0} { return "$figure is [dict get $record $figure]" }
+  }
+  return ""
+}
+
+# An ECO session with edits whose route stays bounded
+# It calls the router, rewires every dirty net, lists as many rewired nets as
+# its record counts, and rewires at most extra nets besides the dirty ones.
+proc bounded_route_fault {summary record rewired dirty_nets extra} {
+  if {[dict exists $summary failed]} { return [dict get $summary failed] }
+  set fault [record_fault $record]
+  if {$fault ne ""} { return $fault }
+  if {[dict get $summary calls] < 1} { return "detailed_route was never called" }
+  foreach net $dirty_nets {
+    if {$net ni $rewired} { return "dirty net $net is not in the rewired list" }
+  }
+  if {[llength $rewired] != [dict get $record rewired]} {
+    return "the record counts [dict get $record rewired] rewired nets, the list [llength $rewired]"
+  }
+  if {[dict get $record rewired] > [dict get $record dirty] + $extra} {
+    return "[dict get $record rewired] nets rewired for [dict get $record dirty] dirty nets, more than $extra besides"
+  }
+  return ""
+}
+
+# ECO route line of a trim's log and row of its routes.tsv, which must agree
+proc route_report_fault {out} {
+  global route_figures
+  set pattern {trim: ECO route with edits: (\d+) dirty nets, (\d+) of (\d+) nets rewired, (\d+) violations, detailed route (\d+) s within (\d+) iterations, antenna nets (\d+) -> (\d+), (\d+) rerouted nets over a rule, (\d+) diodes, (\d+) antenna nets left, (\d+) rerouted under the default rule$}
+  if {![regexp -line $pattern [trim_log $out] - dirty rewired nets violations seconds iterations antennas_before \
+      antennas_routed antenna_nets diodes antennas_after default_rule]} {
+    return "no ECO route line in the log that parses"
+  }
+  set lines [split [string trim [folder_text $out routes.tsv]] \n]
+  if {[lindex $lines 0] ne [join [concat route $route_figures] \t]} { return "routes.tsv header [list [lindex $lines 0]]" }
+  if {[llength $lines] != 2} { return "routes.tsv has [expr {[llength $lines] - 1}] rows" }
+  set row [split [lindex $lines 1] \t]
+  if {[lindex $row 0] ne "edits"} { return "routes.tsv row [lindex $row 0]" }
+  foreach figure $route_figures value [lrange $row 1 end] {
+    if {![string is integer -strict $value] || $value != [set $figure]} {
+      return "routes.tsv gives $figure [list $value], the log [set $figure]"
+    }
+  }
+  return ""
+}
+
+# A trim that routes nothing: its log line, a routes.tsv row of zeros and
+# no ECO session in its work folder
+proc no_route_report_fault {out} {
+  global route_figures
+  if {![regexp -line {trim: ECO route: none, since .+; 0 nets rewired, no detailed route, (\d+) antenna nets$} \
+      [trim_log $out] - antennas]} {
+    return "no line of a trim that routes nothing in the log"
+  }
+  set lines [split [string trim [folder_text $out routes.tsv]] \n]
+  if {[lindex $lines 0] ne [join [concat route $route_figures] \t] || [llength $lines] != 2} {
+    return "routes.tsv [list $lines]"
+  }
+  set row [split [lindex $lines 1] \t]
+  if {[lindex $row 0] ne "none"} { return "routes.tsv row [lindex $row 0]" }
+  foreach figure $route_figures value [lrange $row 1 end] {
+    set expected [switch -glob -- $figure { nets { string cat } antennas_* { set antennas } default { expr 0 } }]
+    if {![string is integer -strict $value] || ($expected ne "" && $value != $expected)} {
+      return "routes.tsv gives $figure [list $value]"
+    }
+  }
+  set sessions [glob -nocomplain -directory [file join $out work] eco.* eco_*]
+  if {[llength $sessions] > 0} { return "ECO session files in work: [lrange $sessions 0 3]" }
+  return ""
+}
+
+# Figures of the edits row of routes.tsv, empty when there is none
+proc route_row {out} {
+  global route_figures
+  foreach line [lrange [split [string trim [folder_text $out routes.tsv]] \n] 1 end] {
+    set row [split $line \t]
+    if {[lindex $row 0] eq "edits"} {
+      set record [dict create]
+      foreach figure $route_figures value [lrange $row 1 end] { dict set record $figure $value }
+      return $record
+    }
+  }
+  return {}
+}
+
 # Routed nets with the size of their wires, one line a net
 proc wire_fingerprint {} {
   set lines {}
@@ -46,55 +163,17 @@ proc wire_fingerprint {} {
   return [lsort $lines]
 }
 
-# Band of the route without edits: logged, written to band.tsv, equal to that route's change
-proc check_band_measured {name out} {
-  set log [trim_log $out]
-  set logged [regexp {trim: band measured by the route without edits, WNS (\S+) ns, TNS (\S+) ns} $log - wns tns]
-  check ${name}_band_logged $logged
-  set expected [expr {$logged ? "figure\tvalue\nwns\t$wns\ntns\t$tns\n" : "(no band in the log)"}]
-  set file [file join $out band.tsv]
-  set text [expr {[file exists $file] ? [slurp $file] : "(no band.tsv)"}]
-  set decimals [expr {$logged && [regexp {^\d+\.\d{4}$} $wns] && [regexp {^\d+\.\d{4}$} $tns]}]
-  check ${name}_band_file [expr {$decimals && $text eq $expected}] "band.tsv [list $text], log [list $expected]"
-
-  # Compare with the figures of the route without edits, which the log gives to four decimals
-  set moved [regexp {ECO route without edits moved setup WNS (\S+) -> (\S+) ns, TNS (\S+) -> (\S+) ns} $log - \
-    wns_before wns_reference tns_before tns_reference]
-  set matches [expr {$logged && $moved && abs(abs($wns_reference - $wns_before) - $wns) < 2e-4
-    && abs(abs($tns_reference - $tns_before) - $tns) < 2e-4}]
-  check ${name}_band_of_reference_route $matches \
-    [expr {$moved && $logged ? "band $wns, $tns against WNS $wns_before -> $wns_reference, TNS $tns_before -> $tns_reference" : "figures missing from the log"}]
-  check ${name}_band_not_given [expr {$log ne "" && ![regexp {the setup gives the band} $log]}]
-}
-
-# Figures of band.tsv as a dict
-proc band_figures {out} {
-  set band {wns none tns none}
-  set file [file join $out band.tsv]
-  if {[file exists $file]} {
-    foreach line [lrange [split [string trim [slurp $file]] \n] 1 end] {
-      dict set band {*}[split $line \t]
-    }
-  }
-  return $band
-}
-
-# Band from the setup: no route without edits, the edited copy on every job
+# Band from the setup: logged, and the edited copy routed on every job
 proc check_band_given {name out band jobs} {
   set log [trim_log $out]
-  set text [format "trim: the setup gives the band (WNS %.4f ns, TNS %.4f ns), so no copy without edits is routed" \
-    [dict get $band wns] [dict get $band tns]]
+  set text [format "trim: the setup gives the band (WNS %.4f ns, TNS %.4f ns)" [dict get $band wns] [dict get $band tns]]
   check ${name}_logs_given_band [expr {[string first $text $log] >= 0}] "expected: $text"
   check_routes ${name}_routes_edits_only $out edits
-  set work [file join $out work]
-  set request [file join $work eco.request]
+  set request [file join $out work eco.request]
   if {![file exists $request] || [catch {dict get [slurp $request] threads} threads]} {
     set threads "(no threads in eco.request)"
   }
-  set references [glob -nocomplain -directory $work eco_reference.*]
-  set routed_without [regexp {ECO route without edits|band measured by the route without edits} $log]
-  check ${name}_edited_copy_on_every_job [expr {$threads eq $jobs && [llength $references] == 0 && !$routed_without}] \
-    "threads $threads of $jobs jobs, [llength $references] files of a route without edits, logged $routed_without"
+  check ${name}_edited_copy_on_every_job [expr {$threads eq $jobs}] "threads $threads of $jobs jobs"
 }
 
 # Keep rule verdict of a trim, empty when the log has none
