@@ -24,9 +24,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Unlocked $unlocked FIRM cells"
 
 # Give the trim step every core of the run
-# Its ECO session routes the whole block again on as many threads as the
-# setup's jobs, which the block setups cap at twelve for the schedule step.
-# The figures do not depend on the count.
+# Its ECO session routes the changed nets on as many threads as the setup's
+# jobs, which the block setups cap at twelve for the schedule step. The
+# figures do not depend on the count.
 set trim_setup $::env(WORK_HOME)/skew/trim_setup.tcl
 set channel [open $trim_setup w]
 puts $channel "# Trim setup, written by flow/common/skew_trim.tcl\n"
