@@ -20,7 +20,7 @@ foreach {name path} {root_mux u_clocks.u_root_mux bus_root_buffer u_clocks.u_bus
 
 # Root clock period
 # The slice's specification gives the figures behind this choice.
-set clk_period 8.9
+set clk_period 9.35
 
 # Mode selection
 # Hold test_mode at its value in each mode. The root mux then passes exactly
