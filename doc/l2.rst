@@ -437,8 +437,8 @@ outputs for 10% of the bus period. The memory port has the same shares of
 P, against the root clock at ``l2_clk`` (``test_clk`` in test mode).
 
 P is chosen once, so that the routed baseline's slow-corner setup WNS lies
-between 5% and 10% of P, and then frozen. It is frozen at 9.0 ns after
-three attempts ("Flow and period" below). Stage T carries the critical path, from a tag SRAM through
+between 5% and 10% of P, and then frozen. It is frozen at 9.35 ns after
+two attempts on the second floorplan ("Flow and period" below). Stage T carries the critical path, from a tag SRAM through
 the tag compare to the way multiplexer, the miss queue and the set state.
 
 Every clock gate is a sg13g2_slgcp_1 with ``SCE`` tied to ``test_mode``.
@@ -771,37 +771,36 @@ clock. You run the slice from the repository's root::
     make flow BLOCK=l2 RUN=base NUM_CORES=4        # tree and baseline
     make l2-base                                   # the same, then the run record
 
-P was chosen from the stage judge's figures (``judge/stage.sh``) of three
-attempts, each from synthesis on, with the slow-corner setup WNS of the
-func mode at each stage. The routed figures come from the judge on
+P was chosen by the band rule on each floorplan, each attempt from
+synthesis on, from the stage judge's figures (``judge/stage.sh``, slow-corner
+setup WNS of the func mode at each stage) and the judge's routed figures on
 signoff's netlist and parasitics.
 
-=====  ===========  ========  ============  ========  ==========
-P      CTS          Post-CTS  Global route  Routed    Share of P
-=====  ===========  ========  ============  ========  ==========
-9.4    −1.309       −0.487    −0.257        −0.305    3.2%
-9.2    −1.484       −0.563    −0.388        −0.428    4.7%
-9.0    −2.158       −0.897    −0.613        −0.608    6.8%
-=====  ===========  ========  ============  ========  ==========
+=========  ======  ===========  ========  ============  ========  ==========
+Floorplan  P       CTS          Post-CTS  Global route  Routed    Share of P
+=========  ======  ===========  ========  ============  ========  ==========
+first      9.4     −1.309       −0.487    −0.257        −0.305    3.2%
+first      9.2     −1.484       −0.563    −0.388        −0.428    4.7%
+first      9.0     −2.158       −0.897    −0.613        −0.608    6.8%
+second     8.9     −1.765       −1.164    −1.147        −1.370    15.4%
+second     9.35    −1.350       −0.790    −0.549        −0.550    5.9%
+=========  ======  ===========  ========  ============  ========  ==========
 
-Setup WNS is given in ns. At 9.4 ns the path that limits the slice is
-stage T's tag read into the enable of a miss queue entry's clock gate.
-After the post-CTS stage the tag SRAM is clocked about 1.25 ns after the
-gate, and its 5.7 ns access time leaves about 2.5 ns for the compare. The
-stock repair after the tree and after global route shortens that logic
-but cannot move the SRAM, so the routed critical delay stays near 9.7 ns.
-The period of 9.2 ns was chosen at the global route of the first attempt,
-when the core's differences between global route and routing (0.13 to
-0.34 ns) left the routed block at 9.4 ns between 4% and 6% of P. The
-period of 9.0 ns was chosen from the first attempt's routed figure,
-because a critical delay of 9.7 ns puts the middle of the band (7.5%) at
-9.03 ns.
+Setup WNS is given in ns. On both floorplans the path that limits the
+slice is stage T's tag read into the enable of a miss queue entry's clock
+gate. The tree builder clocks the tag SRAM after the gate (about 1.25 ns on
+the first floorplan, 1.45 ns on the second), and the SRAM's 5.7 ns access
+time leaves the rest of the cycle for the compare. The stock repair
+shortens that logic but cannot move the SRAM. On the first floorplan the
+routed critical delay stayed near 9.7 ns and P = 9.0 ns was frozen (6.8%).
 
-At 9.0 ns the routed block reads −0.608 ns, 6.8% of P, in the band, so
-P = 9.0 ns is frozen (bus clock 18.0 ns). The 9.2 ns attempt read
-−0.428 ns routed, 4.7% of P, just short of the band. The routed base run holds 28,717 standard cells
-(fill cells aside) of 421,300 um², 63.9% of the placed rows, against the
-66.3% that the growth factor of 1.35 predicted (``runs/l2``).
+The second floorplan's first attempt took 8.9 ns from those records, where
+a critical delay of 9.61 ns puts the middle of the band, but its routed
+critical delay came out at 10.27 ns. The second attempt was chosen at the
+first one's global route, whose critical delay of 10.05 ns puts the middle
+of the band at 9.35 ns. At 9.35 ns the routed block reads −0.550 ns, 5.9%
+of P, inside the band, so P = 9.35 ns is frozen (bus clock 18.7 ns). The
+figures of every attempt are kept in ``runs/l2``.
 
 Models
 ------
