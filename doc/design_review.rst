@@ -467,3 +467,67 @@ open has no test or run in the repository yet.
      - The commands guide and the user guide now carry each of these.
      - the slice's setup file (``flow/l2/skew_setup.tcl``) and its first
        tool run.
+   * - The trim step routed every net again in a fresh detailed-route
+       session. In the first release's null run it rewired 676 of 27,415
+       nets with no net changed and took 1,647 s, and the null run's two
+       steps took 2,522 s against 2,400 s. The fresh session found 2,080
+       spacing markers on nets with non-default rules (the wire stage's and
+       the clock tree's) before any edit and cleared them by rerouting
+       untouched nets.
+     - high
+     - The ECO session destroys only the changed nets' wires, takes the
+       other nets' non-default rules off while it routes, bounds the router
+       to eight iterations, counts a net as rewired only when its shapes
+       change, and routes nothing when no edit is applied.
+     - the package test ``eco_route`` (no router call without an edit, one
+       buffer edit rewires 3 nets for 2 dirty), the trim test, and the
+       full-size measurement on the core's trim inputs (skew 44 nets in
+       351 s against 474 in 671 s, null no route, ``runs/core/trim_route.md``).
+   * - With a zero noise band the antenna bar failed on the first release's
+       own figures: 7 antenna nets in the skew run against 4 in the
+       baseline. The null run's full trim route alone took the count from
+       4 to 7, and neither the trim route nor the wire stage's deck reroute
+       placed diodes.
+     - medium
+     - The trim and both wire-stage sessions repair antennas on the nets
+       they reroute and on no other, and the trim's keep rule rolls back a
+       copy with more antenna nets than its input. The run comparison has
+       an antenna row judged like DRC.
+     - the keep-rule cases ``antennas_roll_back`` and
+       ``antennas_repaired_keep``, ``eco_route`` under a planted tight rule,
+       and the antenna row of each block's ``compare.md``.
+   * - Round 2 of the core's schedule step left out two edits because the
+       net they named was missing. The engine chose two moves that swapped
+       register groups between two nodes' leaf nets; the first move left
+       the other node's leaf driving nothing, so its buffers and net were
+       deleted before the second move landed on it.
+     - medium
+     - The menu keeps every move target of a round in the tree: for a
+       target that other moves could empty it keeps one node's pins inside
+       it or drops the moves onto it, whichever narrows the shift ranges
+       less. A move onto a net that a chosen removal merges away is left
+       out before it runs, as a realization shortfall that names the
+       removal.
+     - the package test ``targets``, which fails on the old menu (five
+       edits on missing nets).
+   * - The run comparison judged no clock latency or spread, and a judge
+       that measured the gates' own clock pins would count a gate's
+       insertion delay earlier than the tool does (spread 2.287 ns at the
+       pins against 1.395 ns by the tool's count on the first release's
+       core).
+     - medium
+     - The judge measures each SRAM's clock pin and, for each gate, the
+       latest register or SRAM clock pin behind it, without derate, one
+       mode and corner a session, and the comparison judges the latest and
+       the spread against the caps.
+     - ``judge/test.sh`` (a gate with its register moved off the gated
+       clock reads its own pin, earlier) and ``tests/flow/records.tcl``.
+   * - The dropped core's first period would have started from the first
+       release's 9.4 ns, where the band held only for P between about 9.85
+       and 10.3 ns, and the slice on its new floorplan had no rule for its
+       period.
+     - medium
+     - Every block whose floorplan or netlist changes chooses its period
+       again by the band rule, in at most three recorded attempts, the
+       first derived from the reports.
+     - the slice's attempts at 8.9 and 9.35 ns (``runs/l2/README.md``).
