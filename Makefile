@@ -91,10 +91,14 @@ core-release core_small-release:
 	  $(foreach run,$(RELEASE_RUNS),$(subst -release,,$@)-$(run))
 	$(MAKE) compare BLOCK=$(subst -release,,$@)
 
-# Murphi models of the L2 slice's ordering, run outside CI
+# Murphi models of the L2 slice's and the core's ordering, run outside CI
+# Both sets run even if the first fails, and the target fails if either does.
 .PHONY: model
 model:
-	models/l2/run.sh
+	@status=0; \
+	models/l2/run.sh || status=1; \
+	models/core/run.sh || status=1; \
+	exit $$status
 
 # Remove one run; the tree and other runs stay.
 clean-run:

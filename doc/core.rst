@@ -423,3 +423,525 @@ Instance path                            Macro                               Arr
 
 ``core_small`` keeps only the four way-0 macros of the two caches and has no
 branch target buffer.
+
+Netlist drop
+------------
+
+The netlist drop is the version of the core that the second release is
+measured on. It is built from the same RTL as ``core``, with a deeper store
+buffer and a prefetch buffer, an eleventh SRAM that holds instruction lines
+read ahead of the fetch. The top
+``core_drop`` instantiates ``core`` as ``u_core`` with the parameters below,
+as ``core_small`` does, so every instance path in ``core_drop`` begins with
+``u_core.``. Everything that this section does not change is as described
+above.
+
+==========================  ====  ==========  =========  ==================================================
+Parameter                   core  core_small  core_drop  Meaning
+==========================  ====  ==========  =========  ==================================================
+``STORE_BUFFER_DEPTH``      4     1           8          store buffer entries (1 or more)
+``PREFETCH_LINES``          0     0           4          prefetch buffer lines (0 for none, or 1 to 64)
+==========================  ====  ==========  =========  ==================================================
+
+Every other parameter of ``core_drop`` takes the value of ``core``.
+``PREFETCH_LINES`` is a new parameter of ``core`` and ``core_icache``, and it
+defaults to 0. With ``PREFETCH_LINES`` = 0 the RTL must give the same
+synthesized netlist as before the drop, so that ``core`` and ``core_small``,
+whose runs are recorded, do not change. The prefetch logic therefore sits in
+a generate block of ``core_icache``, and ``core_bus`` and ``core_dcache`` are
+not edited.
+
+Prefetch buffer
+~~~~~~~~~~~~~~~
+
+Each instruction cache miss that is served, from the bus or from the
+prefetch buffer, asks for a prefetch of the next line (miss address bits 31
+to 4 plus one). The prefetch reads that line over the bus into the prefetch
+buffer. A later instruction miss looks in the prefetch buffer first, and on
+a match it copies the line into the victim way and frees the entry, without
+a bus read.
+
+A prefetch is offered on the instruction cache's own request port, so the
+bus arbiter still sees three requesters (store buffer, data cache and
+instruction cache, in that order of priority) and one refill buffer. The
+instruction cache offers either its miss or a prefetch, never both. Once a
+prefetch is offered, it is held until it is acknowledged, because the
+instruction cache cannot see whether the arbiter has already taken it. An
+instruction miss therefore waits while a prefetch is offered, whatever its
+line. The prefetch line then takes the refill buffer, is written into the
+SRAM in four cycles, one word per cycle, and releases the refill buffer in
+the fourth.
+
+A new prefetch is dropped in two cases: a prefetch is already in flight
+(offered, loaded in the refill buffer or being written), or an entry
+already holds the next line. The instruction cache is not looked up first,
+because that would take a tag read, so a prefetch can bring in a line that
+the cache holds. That costs a bus read but never a wrong instruction.
+
+Size. With a memory that answers at once, an instruction miss served from
+the bus takes about 19 root cycles from the lookup that misses to the next
+instruction, of which the request channel is busy for 13 and the refill
+buffer for 17. Served from the prefetch buffer it takes 7 (the cycle that
+misses, one that matches and reads the first word, four that write and one
+that reads the cache again). Straight-line code uses a line in about four
+cycles, so a sequential stream is limited by the bus, and at most one line
+read is outstanding. A second line fetched ahead
+would therefore wait for the same channel and gain nothing, so the
+prefetcher keeps one line in flight. A copied entry is freed, so a stream
+occupies one entry however long it runs. The other entries keep lines that
+fetch left behind, for example the line after a call, which the return finds
+after a callee that has left up to three lines of its own. Four lines
+(``PREFETCH_LINES`` = 4) need four 28-bit tags and valid bits in flops and
+four comparators, about 350 cells. The 64 lines that the macro could hold
+would need 1,856 flops and 64 comparators, about 5,000 cells or a sixth of
+the core, so the tags and not the macro limit the size.
+
+Macro. The buffer is one RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 by
+118.78 µm, 0.0495 mm²), the macro of the caches. Its 32-bit word is the
+instruction cache's data word, so a copy moves one word per cycle. A
+RM_IHPSG13_1P_256x16_c2_bm_bist (236.8 by 118.78 µm) would need two
+accesses per word, which makes a copy nine cycles long and the write eight.
+A RM_IHPSG13_1P_64x64_c2_bm_bist (784.48 by 64.36 µm) would need a 64-bit
+path and a pin edge almost twice as long as the others. The core then has
+eleven macros of 0.52 mm² in all, with 4.4 mm of macro length instead of
+4.0 mm. Line e of the buffer occupies SRAM words 4e to 4e + 3,
+and word w of the line is at address {e, w}, so only words 0 to 15 are
+used.
+
+Replacement. A prefetch is written into the lowest-numbered invalid entry.
+When every entry is valid, it replaces the entry named by a round-robin
+pointer, which then advances by one. Every valid entry holds a line that
+no miss has used yet, so the oldest such line is the one to lose.
+
+Instruction miss
+~~~~~~~~~~~~~~~~
+
+The instruction cache captures the missing line and its victim way as
+before. In each cycle of its miss state it then takes the first of these
+that applies:
+
+1. **Copy.** An entry holds the line and the prefetch buffer's SRAM is
+   free. In this cycle the entry's valid bit is cleared and word 0 is read.
+   In each of the next four cycles the cache writes word w (data and tag,
+   as in a fill) and the SRAM reads word w + 1, and the cache then returns
+   to lookup.
+2. **Wait.** An entry holds the line but the SRAM is busy with a prefetch
+   write, or the port offers a prefetch. The cache makes no request.
+3. **Request.** Otherwise the cache offers its miss on the bus, and when it
+   is acknowledged it fills from the refill buffer as before.
+
+The prefetch buffer's SRAM has one port. A copy and a prefetch write never
+overlap, and when a copy can start in the same cycle as a loaded prefetch
+could start its write, the copy goes first, because the pipeline waits for
+it. The write then picks its entry when it starts, after the copy has freed
+one.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The rules below give the outcome wherever two requests meet on one address
+or one resource in the dropped core. The first two hold at every store
+buffer depth, 1, 4 and 8 included.
+
+1. **Load after a store to its address.** There is no forwarding from the
+   store buffer and no stall for a load that hits. A store writes its bytes
+   into the data cache in the memory stage if its line is present, so a
+   later load that hits reads them from the cache. A load that misses waits
+   until the store buffer is empty, so its line read follows every older
+   store on the bus and the memory returns their data. The bus arbiter
+   gives the store buffer priority as well, and either of the two rules
+   alone keeps this order (see Model findings). The RTL keeps both.
+2. **Stores on the bus.** Every store appears exactly once as a word
+   write, oldest first. A store that finds all ``STORE_BUFFER_DEPTH``
+   entries full waits in the memory stage, and a store's write never locks
+   the refill buffer.
+3. **Store to a line in the prefetch buffer.** The entry is neither
+   updated nor invalidated. This is the rule of the instruction cache,
+   which stores never update, and a program must not write memory that it
+   later executes (see Instruction set). A fetch of a written word can
+   return the old word from the prefetch buffer, just as it can from the
+   instruction cache. The store itself is unaffected. It updates the data
+   cache and goes to the bus as usual.
+4. **Prefetch and instruction miss to one line.** While the prefetch is
+   offered, the miss waits. While its line is loaded in the refill buffer
+   or being written, the miss offers its request, which is not granted
+   while the refill buffer is locked, and once the write has set the
+   entry's valid bit the miss copies the line. The line is read from the
+   bus once.
+5. **Prefetch and instruction miss to different lines.** The miss waits
+   for an offered prefetch, then for the refill buffer, and reads its own
+   line. A miss that is served while a prefetch is in flight asks for no
+   new prefetch.
+6. **Three users of the refill buffer.** The data cache's miss, the
+   instruction cache's miss and the prefetch each take the refill buffer
+   from their acknowledge to their release, and nothing else is granted a
+   line read in between. The data cache and the instruction cache release
+   it in the fourth cycle of their fill and the prefetch in the fourth
+   cycle of its write. A data miss that arrives behind a prefetch waits for
+   the prefetch's line read and its write, about 17 root cycles with a
+   memory that answers at once.
+7. **Prefetch buffer port.** The SRAM is read or written at most once per
+   cycle, and a copy that can start goes ahead of a prefetch write that can
+   start.
+
+Resets
+~~~~~~
+
+The prefetch buffer is in the core domain and is reset by the core reset
+only.
+
+A core reset resets both domains, as before. It clears every valid bit, the
+replacement pointer and the prefetch state, so a prefetch in flight is
+forgotten and the memory should drop the rest of its burst. The SRAM keeps
+its words, but no entry is valid, so the buffer needs no clearing pass.
+After the reset the first instruction miss of each line reads the bus.
+
+A bus reset alone leaves the prefetch buffer as it is: the valid bits,
+tags, SRAM words, the replacement pointer and a prefetch in any state. An
+offered prefetch stays offered, and if its line read was cut, the bus port
+offers it again, whole, once the bus domain has left reset. The refill
+buffer is not read before the repeated read has delivered its fourth word.
+A loaded prefetch or one being written completes its write, because its
+line is already in the refill buffer, which the bus reset does not touch.
+An instruction miss that waits for the prefetch keeps waiting.
+
+Registers
+~~~~~~~~~
+
+The registers of the prefetch buffer are in ``core_prefetch``, and you can
+probe them by these names from the testbench.
+
+=====================  =====================  ======================================================
+Register               Width                  Content
+=====================  =====================  ======================================================
+``entry_valid``        ``PREFETCH_LINES``     entry holds a line that no miss has used
+``entry_tag``          28 per entry           line address (bits 31 to 4) of the entry
+``pointer``            log2 of the lines      entry to replace when every entry is valid
+``state``              2                      idle, offered, loaded, write
+``line``               28                     line address of the prefetch in flight
+``count``              2                      word of the write or the copy
+``write_entry``        log2 of the lines      entry being written
+``copy_entry``         log2 of the lines      entry being copied
+=====================  =====================  ======================================================
+
+With ``PREFETCH_LINES`` = 1 the pointer and entry registers have one bit and
+stay 0.
+
+Ports of core_prefetch
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ===========================================================
+Port               Dir    Width  Function
+=================  =====  =====  ===========================================================
+clock              in     1      root clock
+reset_n            in     1      core reset, as for the caches
+test_mode          in     1      to the SCE pins of the clock gates
+miss_valid         in     1      the instruction cache is in its miss state
+miss_line          in     28     the missing line
+miss_served        in     1      the instruction cache's own line read is acknowledged
+copy_start         out    1      an entry holds the line and the SRAM is free: start the copy
+miss_hold          out    1      the instruction cache must not offer its miss
+copy_write         out    1      write ``copy_word`` of the line into the victim way
+copy_word          out    2      word of the line being copied
+copy_data          out    32     SRAM read data
+prefetch_request   out    1      a prefetch is offered, held until ``refill_ack``
+prefetch_line      out    28     the line of the prefetch
+refill_ack         in     1      the instruction port's acknowledge
+refill_line        in     128    the refill buffer
+refill_release     out    1      the prefetch's fourth write cycle
+=================  =====  =====  ===========================================================
+
+In ``core_icache`` the refill request becomes the miss request (miss state,
+no copy, no hold) or ``prefetch_request``, and the refill address is
+``prefetch_line`` while ``prefetch_request`` is 1. An acknowledge belongs to
+the prefetch while ``prefetch_request`` is 1 and to the miss otherwise. The
+refill release of ``core_icache`` is that of its fill or'ed with that of
+the prefetch.
+
+Instances
+~~~~~~~~~
+
+=====================================================  ================================  ====================================
+Instance path in core_drop                             Cell or module                    Contents
+=====================================================  ================================  ====================================
+``u_core.u_icache.g_prefetch.u_prefetch``              core_prefetch                     prefetch buffer
+``u_core.u_icache.g_prefetch.u_prefetch.u_line_ram``   RM_IHPSG13_1P_256x32_c2_bm_bist   prefetch lines
+``u_core.u_icache.g_prefetch.u_prefetch.u_gate_tag``   sg13g2_slgcp_1                    ``entry_tag`` (at a write's end)
+``u_core.u_icache.g_prefetch.u_prefetch.u_gate_line``  sg13g2_slgcp_1                    ``line`` (when a prefetch is asked)
+=====================================================  ================================  ====================================
+
+``u_line_ram`` is tied and clocked like the other macros (``A_DLY`` 1, BIST
+inputs 0, root clock without a gate). Both clock gates are in the core
+domain, with ``SCE`` tied to ``test_mode`` and the enable or'ed with the
+reset as for every other gate. The valid bits, pointer, state and counters
+are on the root clock without a gate.
+
+Bus traffic
+~~~~~~~~~~~
+
+A prefetch is an ordinary line read on the bus, and nothing on the bus
+tells it from an instruction miss or a load miss. It reads the line after
+the line of an instruction miss that has just been served, and that line
+was read on the bus before, by the miss itself or by an earlier prefetch.
+The prefetched line can hold data or lie past the end of the program. If
+your testbench checks the order of load misses, it must therefore accept
+such a read out of turn, and its memory must answer it like any other
+read.
+
+Decisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Decision
+     - Reason
+   * - Stores leave the prefetch buffer alone (rule 3).
+     - The self-modifying-code rule already lets fetch see old words in the
+       instruction cache, so invalidating the buffer would cost a comparator
+       on the store path and change nothing that a program may observe.
+   * - The prefetch shares the instruction cache's request port.
+     - A fourth requester would change ``core_bus`` and with it the recorded
+       netlists of ``core`` and ``core_small``.
+   * - An offered prefetch is held, and a miss waits for it.
+     - The instruction cache does not see the arbiter's grant, so it can tell
+       which read an acknowledge answers only if it never changes an offer.
+   * - One prefetch in flight, of the next line only.
+     - One line read is outstanding on the bus, so a deeper prefetch gains
+       nothing (see Size).
+   * - The instruction cache is not looked up before a prefetch.
+     - It would take a tag read, and a duplicate line is harmless.
+   * - A copy goes ahead of a prefetch write.
+     - The pipeline waits for the copy, and the write then picks its entry
+       after the copy has freed one.
+   * - A copy frees its entry as it starts. A write clears its entry's valid
+       bit as it starts and sets it as it ends.
+     - A valid entry is then always a whole line under its own tag, which the
+       model checks in every state.
+   * - Four lines with tags in flops, the lowest invalid entry first, then
+       round robin.
+     - See Size and Replacement.
+   * - The prefetch buffer is reset by the core reset only.
+     - It is core-domain logic, and a bus reset only repeats the read that it
+       cut.
+
+Model
+~~~~~
+
+These ordering rules were checked in a Murphi model (``models/core``)
+before the RTL was written. You run it with ``make model``, which also runs
+the L2 slice's models and is not part of CI. The model steps the root clock cycle by cycle, and
+every decision in a cycle reads the state at its start. It has the memory
+stage's lookup of an array read in the cycle before, the store state and
+its store buffer stall, the data cache's miss, fill and re-read, the
+instruction cache's lookup, miss, fill and copy, the prefetch states, the
+arbiter with ``bus_phase``, the refill buffer and its lock, and the bus
+domain on every second cycle with its offer, handshake, response words and
+done toggle. It has only the stalls and bypasses given above, and no
+forwarding from the store buffer.
+
+It runs at the smallest size at which the requests of the rules collide:
+three lines, one way and one set in each cache, a store buffer of two
+entries, one prefetch entry, and a bus burst of two beats, so that a bus
+reset can cut a read in the middle. A configuration with two prefetch
+entries also runs, because with one entry a write clears the only entry
+and a miss can never wait for the port. With two lines, a valid entry never
+meets a second prefetch in flight, so the copy ahead of a loaded prefetch,
+a dropped prefetch and the replacement of a valid entry are unreachable.
+The model lets a prefetch take any line but the one that missed, so it
+covers next-line prefetch and every other choice of address, and it keeps
+the lines symmetric. Operations enter the memory stage, and fetches look up
+any line, in any cycle in which the stage allows it. The memory accepts and
+answers after any number of bus cycles, and a bus reset can be asserted or
+released between any two cycles. A core reset returns the model to its
+start.
+
+Data is modelled by freshness, as in the L2 slice's models. A store that
+leaves the memory stage marks stale every other copy of its line: the data
+cache and its array output, older store buffer entries, the command and
+bus request, the memory, the burst and the refill buffer. Instruction words
+carry only the line they came from, because rule 3 allows old instruction
+words. The model checks the following.
+
+- **Data.** A load that hits returns its own line and no stale copy. The
+  youngest store buffer entry of a line, or the memory if there is none,
+  is current in every state, and so is the data cache's copy.
+- **Lines.** A fetch, a fill, a copy and a prefetch write each take the
+  line they expect, and never a partly received refill buffer. A valid
+  entry holds its own line, and each acknowledge answers the read that the
+  instruction cache offered.
+- **Order.** No data line read is accepted while a store is buffered, and
+  no instruction miss is granted a line read of a line whose prefetch is in
+  flight.
+- **Resources.** The SRAM is accessed at most once per cycle, the refill
+  buffer has at most one reader and is locked while it is read, and the
+  store buffer never takes a store while it is full.
+- **Deadlock.** From every state, with the bus reset released, no new
+  operation or fetch, and a memory that answers at every bus_clk edge, the
+  core becomes idle (no operation, empty store buffer, every controller
+  idle, no request on the bus) within 68 root cycles, the longest drain
+  that the model has. This replaces rumur's liveness property, which
+  passed once at this size but took 320 s, past the limit of five
+  minutes.
+
+Covers make sure that the runs reach each collision of the rules above, a
+bus reset that cuts a prefetch read and a store to a line in the prefetch
+buffer. Seeded faults, each a small edit of the model, must each be caught.
+
+The model leaves out the following, which the testbench must cover:
+
+- the store buffer at 8 entries and the prefetch buffer at 4 lines. Neither
+  has a rule that depends on the depth other than full and empty, and
+  depth 2 is the smallest at which a store waits behind another to the same
+  line;
+- the words of a line, byte lanes and strobes, more than one set or way,
+  the LRU bits, the branch target buffer and the pipeline ahead of the
+  memory stage, whose stalls only delay the operations that the model lets
+  arrive freely;
+- the 256-cycle clearing of the caches after a reset, the E2 and E3 edges,
+  a reset that coincides with a clock edge, the test mode and the clock
+  gates;
+- a core reset in mid-traffic other than as a return to the start, and a
+  memory that sends words of a cut burst;
+- fairness, since the drain is checked only with a memory that answers at
+  once.
+
+Model findings
+~~~~~~~~~~~~~~
+
+The model passes every check, and every seeded fault is caught. It was run
+with rumur 2025.02.02 on three threads, and the times vary by a few seconds
+from run to run with the load on the machine.
+
+============================================  ==========  ========
+Check                                         States      Time (s)
+============================================  ==========  ========
+``pipeline``                                  1,216,934   77
+``pipeline-entries2`` (two prefetch entries)  2,542,818   157
+``pipeline-store-first-only``                 1,216,934   77
+``pipeline-miss-waits-only``                  1,216,934   79
+============================================  ==========  ========
+
+No ordering rule of the design failed. The findings below changed the
+rules, the model or their wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Finding
+     - Change
+   * - With two lines, six of the collisions can never happen, because a
+       valid entry and a second prefetch in flight need three lines.
+     - Model size of three lines, with a free choice of prefetch address.
+   * - With one prefetch entry, a miss can never wait for the SRAM port.
+     - Configuration with two entries.
+   * - The drain check found the refill buffer left locked after a store's
+       word write in the first version of the model, so a later miss was
+       never granted. The RTL locks it only for line reads.
+     - Rule 2 now states it, and ``drop_store_then_miss`` tests it.
+   * - The data cache's wait for an empty store buffer and the arbiter's
+       store-first priority each keep a data line read behind the buffered
+       stores. Removing either alone changes nothing that the model sees
+       (the same states), and the seeded fault must remove both.
+     - Rule 1 states both, and the RTL keeps both.
+   * - A miss to the line of a loaded prefetch makes a request that the
+       refill lock holds back, and then copies. Without the lock the line
+       would be read twice.
+     - Rule 4.
+   * - An acknowledge must go to the read that was offered. A port that
+       offers a miss ahead of an offered prefetch has the miss answered
+       with the prefetch's line.
+     - Rule 4, Decisions.
+   * - Rumur's liveness pass takes 320 s at this size, past the limit of
+       five minutes. It passed in that run.
+     - Bounded drain check, with 68 root cycles as its bound.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+Each test below comes from a counterexample of the model, for a seeded
+fault (in brackets) or a finding. The dropped core must pass every one.
+Line names stand for lines with no other use in the test. Unless a test
+says otherwise, the memory answers at once, and a watchdog fails the test
+when an access has not completed 2,000 root cycles after the memory last
+held ``bus_req_ready`` or a response at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Test
+     - Scenario
+     - Expected outcome
+   * - ``drop_store_buffer_full``
+       [store-ignores-full-buffer, store-hit-skips-cache]
+     - Hold ``bus_req_ready`` at 0 and run nine stores, the first to A+0
+       whose line is in the data cache, the others to absent lines, then a
+       load of A+0. Release the bus after 100 root cycles.
+     - The ninth store waits in the memory stage until the first word write
+       is accepted. The nine writes appear once each in program order, and
+       the load returns the first store's data with no line read.
+   * - ``drop_load_miss_behind_stores``
+       [load-passes-store-buffer, store-buffer-drains-newest]
+     - With B absent from the data cache and writes accepted after random
+       delays, run eight stores of different data to B+0, then a load of
+       B+0.
+     - The line read of B follows the eighth word write, and the load
+       returns the eighth store's data.
+   * - ``drop_store_then_miss`` [store-locks-refill-buffer]
+     - A store to absent line C, then at once a load of absent line D.
+     - The word write of C, then the line read of D, and the load completes
+       with D's data.
+   * - ``drop_store_to_prefetched_line``
+     - Let an instruction miss on E put E+1 in the prefetch buffer, then
+       store to a word of E+1 and load it.
+     - One word write. The entry keeps its tag and valid bit, and the load
+       returns the stored data.
+   * - ``drop_miss_waits_for_prefetch`` [port-offers-demand-first]
+     - After the fill of an instruction miss on F, hold ``bus_req_ready``
+       at 0 for 40 root cycles so that the prefetch of F+1 stays offered,
+       and jump to F+1.
+     - One line read of F+1, and fetch runs F+1's instructions, copied from
+       the prefetch buffer.
+   * - ``drop_miss_meets_loaded_prefetch``
+     - As above, but release the bus so that the jump's miss arrives while
+       F+1 is in the refill buffer or being written. Sweep the arrival over
+       8 root cycles.
+     - One line read of F+1 in every run.
+   * - ``drop_copy_during_prefetch`` [served-overwrites-prefetch-line]
+     - A miss on G puts G+1 in an entry. A miss on H follows, and its
+       prefetch of H+1 is held in flight by the memory. Jump to G+1.
+     - G+1 is copied with no line read, no prefetch of G+2 is offered, and
+       H+1 is written under its own tag. A later jump to H+1 runs H+1's
+       instructions with no line read.
+   * - ``drop_copy_before_write`` [write-ignores-copy-start]
+     - As above, but time the miss on G+1 to match in the cycle in which
+       the prefetch of H+1 could start its write. Sweep over 4 root cycles
+       either side.
+     - The copy ends before the write starts, ``u_line_ram`` is never read
+       and written in one cycle, and both lines run correctly.
+   * - ``drop_data_miss_behind_prefetch`` [prefetch-keeps-refill-buffer]
+     - A load miss on absent line J while a prefetch's line read is in
+       flight.
+     - The line read of J follows the prefetch's fourth word and the end of
+       its write, and the load returns J's data.
+   * - ``drop_bus_reset_in_prefetch`` [bus-reset-drops-prefetch]
+     - Assert ``bus_rst_n`` for 2 bus clock cycles after the second word of
+       a prefetch's line read, away from ``bus_clk`` edges, with an
+       instruction miss waiting for it. Also after the fourth word, and in
+       the first cycle after the bus domain leaves reset, an access.
+     - The prefetch read is offered again, whole, after E3 and its line is
+       written once. The waiting miss then reads its own line, and a jump
+       to the prefetched line needs no line read.
+   * - ``drop_core_reset_clears_buffer``
+     - Fill every entry, assert ``core_rst_n`` in mid-traffic, and after
+       the reset jump to each prefetched line, the first in the first cycle
+       after the core domain leaves reset.
+     - Each line is read from the bus again, and no instruction comes from
+       the prefetch buffer before it has been written after the reset.
+   * - ``drop_netlist_unchanged``
+     - Synthesize ``core`` and ``core_small`` from the dropped RTL.
+     - The same cell counts as before the drop and a passing equivalence
+       check against the previous netlists.
