@@ -492,9 +492,20 @@ occupies one entry however long it runs. The other entries keep lines that
 fetch left behind, for example the line after a call, which the return finds
 after a callee that has left up to three lines of its own. Four lines
 (``PREFETCH_LINES`` = 4) need four 28-bit tags and valid bits in flops and
-four comparators, about 350 cells. The 64 lines that the macro could hold
-would need 1,856 flops and 64 comparators, about 5,000 cells or a sixth of
-the core, so the tags and not the macro limit the size.
+eight comparators of 28 bits (the copy's match and the drop check on the
+next line, both in one cycle), a 28-bit incrementer and the data and
+address multiplexers, about 720 cells with 154 flops. The store buffer's
+four more entries of 66 bits add about 370 cells and the eleventh SRAM's
+pin edge about 340 (78 tie cells, 107 buffers and 155 diodes), so the drop
+adds about 1,430 cells. The 64 lines that the macro could hold would need
+1,856 flops and 64 comparators, about 5,000 cells or a sixth of the core,
+so the tags and not the macro limit the size.
+
+A miss that arrives behind a prefetch pays for it. If the first instruction
+of a line that missed jumps to another absent line, that miss waits for the
+prefetch's offer, its line read and its write, and its next instruction
+comes about 33 root cycles after the lookup instead of 19, for a prefetched
+line that is never used.
 
 Macro. The buffer is one RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 by
 118.78 µm, 0.0495 mm²), the macro of the caches. Its 32-bit word is the
@@ -510,8 +521,10 @@ used.
 
 Replacement. A prefetch is written into the lowest-numbered invalid entry.
 When every entry is valid, it replaces the entry named by a round-robin
-pointer, which then advances by one. Every valid entry holds a line that
-no miss has used yet, so the oldest such line is the one to lose.
+pointer. After every write, into an invalid entry or not, the pointer moves
+to the entry after the one written, so with every entry valid it names the
+entry written longest ago. Every valid entry holds a line that no miss has
+used yet, so the oldest such line is the one to lose.
 
 Instruction miss
 ~~~~~~~~~~~~~~~~
@@ -564,10 +577,11 @@ buffer depth, 1, 4 and 8 included.
    cache and goes to the bus as usual.
 4. **Prefetch and instruction miss to one line.** While the prefetch is
    offered, the miss waits. While its line is loaded in the refill buffer
-   or being written, the miss offers its request, which is not granted
-   while the refill buffer is locked, and once the write has set the
-   entry's valid bit the miss copies the line. The line is read from the
-   bus once.
+   or being written, the miss waits too (``miss_hold``, from a compare of
+   the missing line with ``line``), and once the write has set the entry's
+   valid bit the miss copies the line. The line is read from the bus once,
+   whatever the arbiter grants in the cycle that releases the refill
+   buffer.
 5. **Prefetch and instruction miss to different lines.** The miss waits
    for an offered prefetch, then for the refill buffer, and reads its own
    line. A miss that is served while a prefetch is in flight asks for no
@@ -596,14 +610,21 @@ forgotten and the memory should drop the rest of its burst. The SRAM keeps
 its words, but no entry is valid, so the buffer needs no clearing pass.
 After the reset the first instruction miss of each line reads the bus.
 
-A bus reset alone leaves the prefetch buffer as it is: the valid bits,
-tags, SRAM words, the replacement pointer and a prefetch in any state. An
-offered prefetch stays offered, and if its line read was cut, the bus port
-offers it again, whole, once the bus domain has left reset. The refill
-buffer is not read before the repeated read has delivered its fourth word.
-A loaded prefetch or one being written completes its write, because its
-line is already in the refill buffer, which the bus reset does not touch.
-An instruction miss that waits for the prefetch keeps waiting.
+A bus reset alone leaves the prefetch buffer's valid bits, tags, SRAM
+words and replacement pointer as they are. An offered prefetch stays
+offered, and if its line read was cut, the bus port offers it again, whole,
+once the bus domain has left reset. The refill buffer is not read before
+the repeated read has delivered its fourth word. An instruction miss that
+waits for the prefetch keeps waiting.
+
+A loaded prefetch or one being written when the bus domain is in reset, in
+any cycle from its acknowledge to its fourth write, runs its write to the
+end but leaves its entry invalid. The refill buffer is a bus-domain
+register whose clock gate opens while its domain is in reset, so its words
+can change under the write, and a line that may hold them must never be
+fetched. The line is asked for again by the next served miss before it.
+``core_prefetch`` sees the bus domain's reset as the bus port does
+(``bus_reset``).
 
 Registers
 ~~~~~~~~~
@@ -647,7 +668,9 @@ copy_data          out    32     SRAM read data
 prefetch_request   out    1      a prefetch is offered, held until ``refill_ack``
 prefetch_line      out    28     the line of the prefetch
 refill_ack         in     1      the instruction port's acknowledge
-refill_line        in     128    the refill buffer
+refill_line        in     128    the refill buffer, a bus_clk register, stable from refill_ack to refill_release
+bus_phase          in     1      phase of bus_clk in root cycles, as the caches take it
+bus_reset          in     1      the bus domain is in reset, as the bus port sees it
 refill_release     out    1      the prefetch's fourth write cycle
 =================  =====  =====  ===========================================================
 
@@ -667,10 +690,12 @@ Instance path in core_drop                             Cell or module           
 ``u_core.u_icache.g_prefetch.u_prefetch``              core_prefetch                     prefetch buffer
 ``u_core.u_icache.g_prefetch.u_prefetch.u_line_ram``   RM_IHPSG13_1P_256x32_c2_bm_bist   prefetch lines
 ``u_core.u_icache.g_prefetch.u_prefetch.u_gate_tag``   sg13g2_slgcp_1                    ``entry_tag`` (at a write's end)
-``u_core.u_icache.g_prefetch.u_prefetch.u_gate_line``  sg13g2_slgcp_1                    ``line`` (when a prefetch is asked)
+``u_core.u_icache.g_prefetch.u_prefetch.u_gate_line``  sg13g2_slgcp_1                    ``line`` (when a new prefetch starts)
 =====================================================  ================================  ====================================
 
-``u_line_ram`` is tied and clocked like the other macros (``A_DLY`` 1, BIST
+``u_gate_line`` opens only when a served miss asks for a prefetch, no
+prefetch is in flight and no entry holds the next line, so ``line`` always
+names the prefetch in flight. ``u_line_ram`` is tied and clocked like the other macros (``A_DLY`` 1, BIST
 inputs 0, root clock without a gate). Both clock gates are in the core
 domain, with ``SCE`` tied to ``test_mode`` and the enable or'ed with the
 reset as for every other gate. The valid bits, pointer, state and counters
@@ -932,15 +957,33 @@ held ``bus_req_ready`` or a response at 0.
        a prefetch's line read, away from ``bus_clk`` edges, with an
        instruction miss waiting for it. Also after the fourth word, and in
        the first cycle after the bus domain leaves reset, an access.
-     - The prefetch read is offered again, whole, after E3 and its line is
-       written once. The waiting miss then reads its own line, and a jump
-       to the prefetched line needs no line read.
+     - After the second word, the prefetch read is offered again, whole,
+       after E3, its line is written once, and a jump to the prefetched line
+       needs no line read. After the fourth word, the memory drives a
+       pattern on ``bus_rsp_rdata`` during the reset. The write leaves its
+       entry invalid, a jump to the line reads it from the bus, and fetch
+       runs the line's own instructions. In both, the waiting miss then
+       reads its own line.
    * - ``drop_core_reset_clears_buffer``
-     - Fill every entry, assert ``core_rst_n`` in mid-traffic, and after
-       the reset jump to each prefetched line, the first in the first cycle
-       after the core domain leaves reset.
+     - Put the line of ``RESET_PC`` in the prefetch buffer (a miss on the
+       line before it), fill the other entries, and assert ``core_rst_n``
+       in mid-traffic. After the reset, fetch starts at ``RESET_PC`` once
+       the caches are cleared, and then jumps to each other prefetched line.
      - Each line is read from the bus again, and no instruction comes from
        the prefetch buffer before it has been written after the reset.
+   * - ``drop_miss_at_release``
+     - A copy of M starts while the prefetch of L is in flight, so that
+       L's write is shifted by one root cycle and ends in an odd
+       ``bus_phase``. M's first instruction jumps to L, whose miss arrives
+       while the write runs. Sweep the arrival over 8 root cycles.
+     - One line read of L in every run. L is copied from the prefetch
+       buffer, the prefetch of L+1 is written under its own tag, and
+       straight-line code through L and L+1 runs both lines' instructions.
+   * - ``drop_replace_oldest``
+     - Fill the four entries with A, B, C and D, copy A, prefetch E into
+       the freed entry, then prefetch F with every entry valid.
+     - F replaces B, the entry written longest ago, and a jump to E
+       copies it with no line read.
    * - ``drop_netlist_unchanged``
      - Synthesize ``core`` and ``core_small`` from the dropped RTL.
      - The same cell counts as before the drop and a passing equivalence
