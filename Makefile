@@ -65,7 +65,7 @@ flow-test:
 # Results, one target each (core-base, core-skew, core_small-null, ...)
 # Each rebuilds its run from the committed files and records it. The
 # full-size ones run outside CI.
-BLOCK_RUNS = $(foreach block,core core_small l2,$(foreach run,base rerun skew null,$(block)-$(run)))
+BLOCK_RUNS = $(foreach block,core core_small l2 core_drop,$(foreach run,base rerun skew null,$(block)-$(run)))
 .PHONY: $(BLOCK_RUNS)
 
 $(BLOCK_RUNS):
@@ -83,8 +83,8 @@ endif
 # The engine and the tree are built once, ahead of the four runs, which then
 # share the machine's cores.
 RELEASE_RUNS = base rerun null skew
-.PHONY: core-release core_small-release
-core-release core_small-release:
+.PHONY: core-release core_small-release l2-release core_drop-release
+core-release core_small-release l2-release core_drop-release:
 	$(MAKE) skew-engine
 	$(MAKE) tree BLOCK=$(subst -release,,$@)
 	$(MAKE) -j 4 PREPARED=1 NUM_CORES=$$(( $(NUM_CORES) / 4 > 0 ? $(NUM_CORES) / 4 : 1 )) \

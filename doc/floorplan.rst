@@ -122,7 +122,9 @@ face those rows, and the channel reaches the central band of logic through
 the columns that the second row leaves free. The second row's pins face the
 central band. Rows are named ``top``, ``top2``, ``bottom2`` and ``bottom``
 in ``SKEW_MACRO_ROWS``, with ``MACRO_PLACEMENT_TCL`` set to this script,
-which sources the check at its end.
+which sources the check at its end. A second row must leave at least one
+column free, since a full row would close its channel off from the central
+band, and the script stops on one that does not.
 
 A first attempt stood the second rows back to back in an island at the
 middle of the core, so that every pin edge faced one of two bands of logic

@@ -64,10 +64,26 @@ foreach name [dict keys $macros] {
     error "sram_place.tcl: SRAM '$name' is in no row of SKEW_MACRO_ROWS"
   }
 }
+# Keep a way out of each channel
+# The channel behind a second row reaches the central band only through the
+# columns that the row leaves free, so a full second row would close it.
 foreach kind {top2 bottom2} {
   set edge [string range $kind 0 end-1]
-  if {[dict exists $rows $kind] && ![dict exists $rows $edge]} {
+  if {![dict exists $rows $kind]} {
+    continue
+  }
+  if {![dict exists $rows $edge]} {
     error "sram_place.tcl: row '$kind' needs a '$edge' row"
+  }
+  set free 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set name [lindex [dict get $rows $kind] $column]
+    if {$name eq "" || $name eq "-"} {
+      incr free
+    }
+  }
+  if {$free == 0} {
+    error "sram_place.tcl: row '$kind' fills every column, so the channel behind it has no way to the logic"
   }
 }
 set span [expr {$columns * $pitch - $gap}]

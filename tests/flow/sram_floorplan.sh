@@ -18,9 +18,9 @@ config_value() {
 
 # Place the SRAMs of a block and run the pin edge check
 # Arguments: case name, block, expected outcome (pass or fail), expected
-# fault pattern, and optional overrides of the core area.
+# fault pattern, and optional overrides of the core area and the row plan.
 run_case() {
-  local name=$1 block=$2 expected=$3 pattern=$4 core_area=${5:-}
+  local name=$1 block=$2 expected=$3 pattern=$4 core_area=${5:-} row_plan=${6:-}
   local log=$work/$name.log netlist=$work/$name.v
 
   # Write a netlist of the SRAMs alone
@@ -36,7 +36,7 @@ run_case() {
   local die core rows gap halo script
   die=$(config_value "$block" DIE_AREA)
   core=${core_area:-$(config_value "$block" CORE_AREA)}
-  rows=$(config_value "$block" SKEW_MACRO_ROWS)
+  rows=${row_plan:-$(config_value "$block" SKEW_MACRO_ROWS)}
   gap=$(config_value "$block" SKEW_MACRO_GAP)
   halo=$(config_value "$block" MACRO_PLACE_HALO)
   script=$(config_value "$block" MACRO_PLACEMENT_TCL)
@@ -86,6 +86,10 @@ run_case l2 l2 pass "10 pin edges of 10 SRAMs face rows at least 80.0 um deep"
 
 # The same plan on a core too low for its bands
 run_case l2_low_core l2 fail "shares its rows|faces SRAM" "17.76 18.9 1318.08 720.72"
+
+# A second row that fills every column closes its channel
+run_case l2_closed_channel l2 fail "row 'top2' fills every column" "" \
+  'top:u_arrays.g_bank\\[0\\].u_data_way0,u_arrays.g_tag\\[0\\].u_tag,u_arrays.g_bank\\[1\\].u_data_way0 top2:u_arrays.g_bank\\[2\\].u_data_way0,u_arrays.g_bank\\[3\\].u_data_way1,u_arrays.g_bank\\[3\\].u_data_way0 bottom2:u_arrays.g_bank\\[2\\].u_data_way1 bottom:u_arrays.g_bank\\[0\\].u_data_way1,u_arrays.g_tag\\[1\\].u_tag,u_arrays.g_bank\\[1\\].u_data_way1'
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
