@@ -531,3 +531,59 @@ open has no test or run in the repository yet.
        again by the band rule, in at most three recorded attempts, the
        first derived from the reports.
      - the slice's attempts at 8.9 and 9.35 ns (``runs/l2/README.md``).
+   * - The dropped core's eleventh SRAM has no slot that leaves every
+       channel open. Three columns give twelve slots, and the two free ones
+       are the middle columns of the second rows, the only way from the
+       edge rows' channels to the central band. A full second row closes its
+       channel, and the pin edge check alone would pass it.
+     - high
+     - The dropped core gets a floorplan of its own in the floorplan guide,
+       and the placement script stops on a second row that fills every
+       column.
+     - ``tests/flow/sram_floorplan.sh`` (case ``l2_closed_channel``) and
+       the dropped core's floorplan.
+   * - A bus reset after a prefetch's fourth word opens the refill buffer's
+       clock gate (its enable is or'ed with the bus reset) while the core
+       domain writes the line into the prefetch buffer, so the entry can
+       hold words that the memory never sent and is still set valid.
+     - high
+     - A prefetch that sees the bus domain in reset between its
+       acknowledge and its fourth write leaves its entry invalid, and the
+       line is read again when it is needed.
+     - directed test ``drop_bus_reset_in_prefetch`` (after the fourth word,
+       with a pattern on ``bus_rsp_rdata`` during the reset).
+   * - After a copy shifts a prefetch's write by one cycle, its release can
+       fall where the arbiter may grant the instruction port again. A miss
+       to the prefetched line then reads it a second time, and the next
+       acknowledge is credited to the wrong line, so one line's words are
+       stored under the next line's tag.
+     - medium
+     - A miss waits while a loaded or written prefetch is for its line
+       (``miss_hold`` from a 28-bit compare), whatever the arbiter does.
+     - directed test ``drop_miss_at_release``.
+   * - The line register's gate opened whenever a served miss asked for a
+       prefetch, dropped ones included, so a dropped request could rename
+       the prefetch in flight and its words would be stored under the
+       wrong tag.
+     - medium
+     - ``u_gate_line`` opens only for a prefetch that starts.
+     - directed test ``drop_copy_during_prefetch``.
+   * - The replacement pointer advanced only when it replaced, so after a
+       copy freed an entry and a new line filled it, the next replacement
+       could take the newest line instead of the oldest.
+     - low
+     - The pointer moves to the entry after every write.
+     - directed test ``drop_replace_oldest``.
+   * - The drop's size counted only the tags (about 350 cells), not the
+       comparators, the store buffer's four entries or the eleventh SRAM's
+       pin cells, and left out what a miss behind a prefetch costs (33 root
+       cycles instead of 19). ``drop_core_reset_clears_buffer`` asked for a
+       jump in the first cycle after a core reset, before fetch can run.
+       ``core_prefetch`` took a bus-domain register without the bus clock's
+       phase.
+     - low
+     - The specification counts about 1,430 cells and the cost, the test
+       starts from ``RESET_PC``'s line, and the port table gives
+       ``bus_phase`` and ``bus_reset``.
+     - the specification (section Netlist drop) and the dropped core's
+       synthesis.
