@@ -84,6 +84,9 @@ run_case core_first_release core fail "sram_check.tcl: 7 faults against the floo
 # L2 slice on the edge rows and island
 run_case l2 l2 pass "10 pin edges of 10 SRAMs face rows at least 80.0 um deep"
 
+# Dropped core in four columns
+run_case core_drop core_drop pass "11 pin edges of 11 SRAMs face rows at least 80.0 um deep"
+
 # The same plan on a core too low for its bands
 run_case l2_low_core l2 fail "shares its rows|faces SRAM" "17.76 18.9 1318.08 720.72"
 
