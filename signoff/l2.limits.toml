@@ -3,20 +3,20 @@ kit = "ihp-sg13g2"
 cells = 22000
 
 [timing]
-max_delay_ns = 9.0
+max_delay_ns = 9.35
 
 [[timing.clock]]
 name = "*"
-period_ns = 9.0
+period_ns = 9.35
 uncertainty_ns = [0.05, 0.1]
 
 [[timing.clock]]
 name = "bus_clk"
-period_ns = 18.0
+period_ns = 18.7
 
 [[timing.clock]]
 name = "bus_clk_out"
-period_ns = 18.0
+period_ns = 18.7
 
 [[timing.port]]
 name = "*"

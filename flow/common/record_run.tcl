@@ -344,6 +344,11 @@ foreach step [expr {$tool_run ? ($trim_failed ? {schedule} : {schedule trim}) : 
 # it from the tree it starts from and logs it.
 set setup_file flow/$block/skew_setup.tcl
 set caps {}
+# Read the setup as the flow runs it
+# A setup file may take the block's SDC from SKEW_SDC_FILE, which the block's
+# config.mk exports to the flow.
+set ::env(SKEW_SDC_FILE) $root/flow/core/core.sdc
+if {[file exists $root/flow/$block/$block.sdc]} { set ::env(SKEW_SDC_FILE) $root/flow/$block/$block.sdc }
 if {[file isfile $setup_file] && [catch {setup_caps $setup_file} caps]} {
   fail $caps
 }
