@@ -7,7 +7,8 @@ module core #(
   parameter bit          BTB_ENABLE           = 1'b1,
   parameter int          STORE_BUFFER_DEPTH   = 4,
   parameter bit          MULTIPLIER_PIPELINED = 1'b1,
-  parameter logic [31:0] RESET_PC             = 32'h0200_0000
+  parameter logic [31:0] RESET_PC             = 32'h0200_0000,
+  parameter int          PREFETCH_LINES       = 0
 ) (
   input  logic        core_clk,
   input  logic        test_clk,
@@ -110,7 +111,8 @@ module core #(
   );
 
   core_icache #(
-    .WAYS (ICACHE_WAYS)
+    .WAYS           (ICACHE_WAYS),
+    .PREFETCH_LINES (PREFETCH_LINES)
   ) u_icache (
     .clock             (clock),
     .reset_n           (reset_n),
@@ -124,6 +126,7 @@ module core #(
     .refill_address    (icache_address),
     .refill_ack        (icache_ack),
     .refill_line       (refill_line),
+    .bus_reset         (!bus_reset_n),
     .refill_release    (icache_release)
   );
 

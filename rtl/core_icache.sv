@@ -1,7 +1,8 @@
 // Instruction cache
 
 module core_icache #(
-  parameter int WAYS = 2
+  parameter int WAYS           = 2,
+  parameter int PREFETCH_LINES = 0
 ) (
   input  logic         clock,
   input  logic         reset_n,
@@ -17,6 +18,7 @@ module core_icache #(
   output logic [31:4]  refill_address,
   input  logic         refill_ack,
   input  logic [127:0] refill_line,
+  input  logic         bus_reset,
   output logic         refill_release
 );
   typedef enum logic [1:0] {
@@ -43,6 +45,10 @@ module core_icache #(
   logic [WAYS-1:0]   miss_way;
   logic              miss_start;
   logic              miss_clock;
+  logic [31:4]       miss_address;
+  logic              fill_start;
+  logic [1:0]        fill_word;
+  logic [31:0]       fill_data;
 
   // Look up the address read in the previous cycle
   assign fetch_ready = state == STATE_LOOKUP && read_valid && hit;
@@ -63,7 +69,7 @@ module core_icache #(
         STATE_LOOKUP:
           if (miss_start) state <= STATE_MISS;
         STATE_MISS:
-          if (refill_ack) begin
+          if (fill_start) begin
             state   <= STATE_FILL;
             counter <= 8'd0;
           end
@@ -84,15 +90,77 @@ module core_icache #(
 
   always_ff @(posedge miss_clock or negedge reset_n)
     if (!reset_n) begin
-      refill_address <= '0;
-      miss_way       <= '0;
+      miss_address <= '0;
+      miss_way     <= '0;
     end else begin
-      refill_address <= fetch_address[31:4];
-      miss_way       <= victim_way;
+      miss_address <= fetch_address[31:4];
+      miss_way     <= victim_way;
     end
 
-  assign refill_request = state == STATE_MISS;
-  assign refill_release = state == STATE_FILL && counter[1:0] == 2'd3;
+  if (PREFETCH_LINES > 0) begin : g_prefetch
+    logic        copy_start;
+    logic        miss_hold;
+    logic        copy_write;
+    logic [1:0]  copy_word;
+    logic [31:0] copy_data;
+    logic        prefetch_request;
+    logic [31:4] prefetch_line;
+    logic        prefetch_release;
+    logic        bus_phase;
+
+    // Follow the bus clock phase as the arbiter does
+    always_ff @(posedge clock or negedge reset_n)
+      if (!reset_n) bus_phase <= 1'b0;
+      else          bus_phase <= ~bus_phase;
+
+    core_prefetch #(
+      .PREFETCH_LINES (PREFETCH_LINES)
+    ) u_prefetch (
+      .clock            (clock),
+      .reset_n          (reset_n),
+      .test_mode        (test_mode),
+      .miss_valid       (state == STATE_MISS),
+      .miss_line        (miss_address),
+      .miss_served      (state == STATE_MISS && refill_ack && !prefetch_request),
+      .copy_start       (copy_start),
+      .miss_hold        (miss_hold),
+      .copy_write       (copy_write),
+      .copy_word        (copy_word),
+      .copy_data        (copy_data),
+      .prefetch_request (prefetch_request),
+      .prefetch_line    (prefetch_line),
+      .refill_ack       (refill_ack),
+      .refill_line      (refill_line),
+      .bus_phase        (bus_phase),
+      .bus_reset        (bus_reset),
+      .refill_release   (prefetch_release)
+    );
+
+    // Share the request port between the miss and the prefetch
+    // An offered prefetch is held until its acknowledge, because the
+    // arbiter's grant is not visible here, so the miss waits behind it.
+    assign refill_request = (state == STATE_MISS && !copy_start && !miss_hold) || prefetch_request;
+    assign refill_address = prefetch_request ? prefetch_line : miss_address;
+
+    // Fill from the prefetch buffer on a copy, else from the refill buffer
+    assign fill_start     = copy_start || (refill_ack && !prefetch_request);
+    assign fill_word      = copy_write ? copy_word : counter[1:0];
+    assign fill_data      = copy_write ? copy_data : refill_line[32*counter[1:0] +: 32];
+    assign refill_release = (state == STATE_FILL && counter[1:0] == 2'd3 && !copy_write)
+                            || prefetch_release;
+  end else begin : g_no_prefetch
+    // Without a prefetch buffer the bus reset leaves the cache alone.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_bus_reset;
+    assign unused_bus_reset = bus_reset;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign refill_request = state == STATE_MISS;
+    assign refill_address = miss_address;
+    assign fill_start     = refill_ack;
+    assign fill_word      = counter[1:0];
+    assign fill_data      = refill_line[32*counter[1:0] +: 32];
+    assign refill_release = state == STATE_FILL && counter[1:0] == 2'd3;
+  end
 
   // Clear the tags after reset, write refill words, read otherwise
   always_comb begin
@@ -109,8 +177,8 @@ module core_icache #(
       STATE_FILL: begin
         data_write  = miss_way;
         tag_write   = miss_way;
-        tag_in      = {1'b1, 9'd0, refill_address[31:10]};
-        ram_address = {refill_address[9:4], counter[1:0]};
+        tag_in      = {1'b1, 9'd0, miss_address[31:10]};
+        ram_address = {miss_address[9:4], fill_word};
       end
       default:
         ram_read = 1'b1;
@@ -127,7 +195,7 @@ module core_icache #(
     .ram_read    (ram_read),
     .data_write  (data_write),
     .tag_write   (tag_write),
-    .data_in     (refill_line[32*counter[1:0] +: 32]),
+    .data_in     (fill_data),
     .byte_enable (4'hf),
     .tag_in      (tag_in),
     .lookup_tag  (fetch_address[31:10]),

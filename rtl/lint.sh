@@ -19,6 +19,7 @@ sources=(
   "$rtl_dir/core_clocks.sv"
   "$rtl_dir/core_bus.sv"
   "$rtl_dir/core_cache_array.sv"
+  "$rtl_dir/core_prefetch.sv"
   "$rtl_dir/core_icache.sv"
   "$rtl_dir/core_dcache.sv"
   "$rtl_dir/core_btb.sv"
@@ -27,6 +28,7 @@ sources=(
   "$rtl_dir/core_pipeline.sv"
   "$rtl_dir/core.sv"
   "$rtl_dir/core_small.sv"
+  "$rtl_dir/core_drop.sv"
 )
 
 l2_sources=(
@@ -55,7 +57,7 @@ done
 # Lint each top
 passed=0
 failed=0
-for top in core core_small; do
+for top in core core_small core_drop; do
   echo "lint: $top"
   if verilator --lint-only -Wall -DFUNCTIONAL --top-module "$top" "${sources[@]}"; then
     echo "lint: $top passed"
