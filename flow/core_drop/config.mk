@@ -13,8 +13,8 @@ export SKEW_SDC_FILE = $(SDC_FILE)
 # Floorplan
 # Eleven SRAMs in four columns of edge rows and second rows, with rows in
 # front of every pin edge; the floorplan guide derives the size.
-export DIE_AREA = 0 0 1762.48 869.4
-export CORE_AREA = 17.76 18.9 1744.72 850.5
+export DIE_AREA = 0 0 1762.48 892.08
+export CORE_AREA = 17.76 18.9 1744.72 873.18
 export MACRO_PLACEMENT_TCL = $(FLOW_COMMON)/sram_place.tcl
 export SKEW_MACRO_GAP = 10
 export SKEW_MACRO_ROWS = \
