@@ -522,9 +522,10 @@ used.
 Replacement. A prefetch is written into the lowest-numbered invalid entry.
 When every entry is valid, it replaces the entry named by a round-robin
 pointer. After every write, into an invalid entry or not, the pointer moves
-to the entry after the one written, so with every entry valid it names the
-entry written longest ago. Every valid entry holds a line that no miss has
-used yet, so the oldest such line is the one to lose.
+to the entry after the one written, so the line just written is the last
+that the next replacements reach. This is round robin, not age order: after
+a copy frees an entry in the middle and a prefetch fills it, the pointer
+can pass over an older line.
 
 Instruction miss
 ~~~~~~~~~~~~~~~~

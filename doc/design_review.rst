@@ -549,7 +549,10 @@ open has no test or run in the repository yet.
      - high
      - A prefetch that sees the bus domain in reset between its
        acknowledge and its fourth write leaves its entry invalid, and the
-       line is read again when it is needed.
+       line is read again when it is needed. The RTL shows the refill
+       buffer's gate enabled by an accepted response word alone, which is
+       0 in reset, so the case does not arise there. The rule is kept as a
+       guard.
      - directed test ``drop_bus_reset_in_prefetch`` (after the fourth word,
        with a pattern on ``bus_rsp_rdata`` during the reset).
    * - After a copy shifts a prefetch's write by one cycle, its release can
@@ -572,7 +575,8 @@ open has no test or run in the repository yet.
        copy freed an entry and a new line filled it, the next replacement
        could take the newest line instead of the oldest.
      - low
-     - The pointer moves to the entry after every write.
+     - The pointer moves to the entry after every write. This is still
+       round robin and not age order, which the specification now says.
      - directed test ``drop_replace_oldest``.
    * - The drop's size counted only the tags (about 350 cells), not the
        comparators, the store buffer's four entries or the eleventh SRAM's
