@@ -152,14 +152,25 @@ Quantization
    free F)``, where ``N`` is what the round would put on the leaf. With a
    version 1 menu the fanout of a round is not checked.
 
-   Each trial of a choice re-times only the terms of the nodes that it moves,
-   its own and those that its ``disturb`` records name. Before the first pass
-   the engine bounds every node's shift over its target, zero, its options
-   and every disturbance that the other nodes' options can add. A term that
-   stays at or above both zero and its floor at every shift within those
-   bounds can change neither the objective nor a limit, so it is left out of
-   the trials. The sums of a trial are taken in term and pin order, so the
-   rounded set does not depend on which terms a trial visits.
+   Each trial of a choice re-times only the terms that read a shift bound
+   that it moves. A node has an early and a late shift at each corner. A
+   setup term reads the late slow shift of its launch node and the early slow
+   shift of its capture node, and a hold term reads the early fast shift of
+   its launch node and the late fast shift of its capture node. An option
+   moves every bound of its own node, but a ``disturb`` record of ``R`` moves
+   only the late bound at a corner where it is positive and only the early
+   bound where it is negative, so most terms of ``R`` stay out of its
+   trials. Before the first pass the engine bounds every node's shift over
+   its target, zero, its options and every disturbance that the other nodes'
+   options can add. A term that stays at or above both zero and its floor at
+   every shift within those bounds can change neither the objective nor a
+   limit, so it is left out of the trials. A re-timed term enters the sums of
+   a trial only when it lies below its floor, or below zero on a pin that the
+   objective counts, before or after the trial. A term that breaks its floor
+   is summed in every trial that moves one of its nodes. The sums are taken
+   in term and pin order, so the rounded set does not depend on which terms
+   a trial visits, and a trial restores the shifts that it moved exactly. The
+   log gives the trials and term evaluations of each pass.
 
 Reasons
 -------

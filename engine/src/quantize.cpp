@@ -63,7 +63,8 @@ struct Score {
 
 // Incremental evaluation of a rounded set. Each node sits at its option, at
 // zero, or at its continuous target, plus the disturbances of the options
-// chosen elsewhere. A change only re-times the terms of the nodes it moves.
+// chosen elsewhere. A change only re-times the terms that read a shift bound
+// it moves, and only the terms that can count are summed.
 class Evaluator {
  public:
   Evaluator(const Problem& problem, const std::vector<double>& target, const std::vector<double>& floors)
@@ -76,11 +77,14 @@ class Evaluator {
         own_(n_),
         add_(n_),
         state_(n_),
-        nodeTerms_(n_),
+        readers_(4 * static_cast<std::size_t>(n_)),
+        nodeStamp_(n_, 0),
         after_(problem.terms.size()),
         pinValue_(problem.pins.size()),
         termStamp_(problem.terms.size(), 0),
         pinStamp_(problem.pins.size(), 0),
+        listed_(problem.terms.size(), 0),
+        broken_(problem.terms.size(), 0),
         leafUse_(problem.leaves.size(), 0) {
     const std::vector<bool> inert = inertTerms();
     for (std::size_t i = 0; i < problem.terms.size(); ++i) {
@@ -89,21 +93,24 @@ class Evaluator {
         ++inert_;
         continue;
       }
-      if (term.constant()) {
-        if (term.launch == problem.ref) nodeTerms_[problem.ref].push_back(static_cast<int>(i));
-        continue;
+      if (term.constant() && term.launch != problem.ref) continue;
+      listed_[i] = 1;
+      const Reader reader{term.slack, countsBelow(static_cast<int>(i)), static_cast<int>(i), term.launch,
+                          term.capture};
+      if (term.setup()) {
+        readers_[slot(term.capture, kSlowLo)].push_back(reader);
+        readers_[slot(term.launch, kSlowHi)].push_back(reader);
+      } else {
+        readers_[slot(term.launch, kFastLo)].push_back(reader);
+        readers_[slot(term.capture, kFastHi)].push_back(reader);
       }
-      nodeTerms_[term.launch].push_back(static_cast<int>(i));
-      nodeTerms_[term.capture].push_back(static_cast<int>(i));
     }
-    for (int k = 0; k < n_; ++k) refreshNode(k);
-    for (std::size_t i = 0; i < problem.terms.size(); ++i) after_[i] = termAfter(problem, problem.terms[i], state_);
-    for (std::size_t p = 0; p < problem.pins.size(); ++p) pinValue_[p] = pinWorst(static_cast<int>(p));
-    current_ = fullScore();
+    refreshAll();
   }
 
   int choice(int node) const { return choice_[node]; }
   long trials() const { return trials_; }
+  long evaluations() const { return evaluations_; }
   int inert() const { return inert_; }
   const std::vector<int>& choices() const { return choice_; }
   const Score& score() const { return current_; }
@@ -113,7 +120,9 @@ class Evaluator {
   // only needs to stay above the lower of its floor and its present value.
   Score trial(const std::vector<std::pair<int, int>>& changes, bool relative) {
     ++trials_;
+    const long scanned = scanned_;
     apply(changes);
+    evaluations_ += scanned_ - scanned;
     Score result = relative ? relativeScore() : current_;
     undo();
     return result;
@@ -121,16 +130,32 @@ class Evaluator {
 
   void commit(const std::vector<std::pair<int, int>>& changes) {
     apply(changes);
+    bool moved = false;
+    for (const auto& entry : counted_) {
+      const char now = floors_[entry.first] - after_[entry.first] > kTolerance;
+      if (now != broken_[entry.first]) broken_[entry.first] = now, moved = true;
+    }
+    if (moved) {
+      brokenList_.erase(std::remove_if(brokenList_.begin(), brokenList_.end(), [&](int i) { return !broken_[i]; }),
+                        brokenList_.end());
+      for (const auto& entry : counted_)
+        if (broken_[entry.first] && floors_[entry.first] - entry.second <= kTolerance)
+          brokenList_.push_back(entry.first);
+      std::sort(brokenList_.begin(), brokenList_.end());
+    }
     journal_.clear();
-    termJournal_.clear();
+    retimed_.clear();
+    counted_.clear();
     pinJournal_.clear();
   }
 
-  // Place a node at its continuous target until it is rounded
-  void setTarget(int node) {
-    if (realized_[node] && choice_[node] >= 0) useLeaf(choice_[node], -1);
-    realized_[node] = false;
-    choice_[node] = -1;
+  // Place nodes at their continuous targets until they are rounded
+  void setTargets(const std::vector<int>& nodes) {
+    for (int node : nodes) {
+      if (realized_[node] && choice_[node] >= 0) useLeaf(choice_[node], -1);
+      realized_[node] = false;
+      choice_[node] = -1;
+    }
     refreshAll();
   }
 
@@ -168,6 +193,43 @@ class Evaluator {
     int choice;
     bool realized;
   };
+
+  // Shift bounds of a node that terms read
+  enum Bound { kSlowLo, kSlowHi, kFastLo, kFastHi };
+  static std::size_t slot(int node, Bound bound) { return 4 * static_cast<std::size_t>(node) + bound; }
+  static std::vector<double>& part(ShiftState& state, int bound) {
+    switch (bound) {
+      case kSlowLo: return state.slowLo;
+      case kSlowHi: return state.slowHi;
+      case kFastLo: return state.fastLo;
+      default: return state.fastHi;
+    }
+  }
+
+  // Term that reads one shift bound, with what it needs to be re-timed
+  struct Reader {
+    double slack;
+    double countsBelow;
+    int term;
+    int launch;
+    int capture;
+  };
+
+  // Shifts of a touched node before a change, for an exact undo
+  struct NodeShifts {
+    std::array<double, 4> own;
+    std::array<double, 4> add;
+    std::array<double, 4> state;
+  };
+
+  bool objectivePin(int p) const { return problem_.pins[p].setup || problem_.params.trim(); }
+
+  // At or above this value a term neither breaks its floor nor fails an
+  // objective pin, so it cannot change a score
+  double countsBelow(int i) const {
+    const int p = problem_.terms[i].pinIndex;
+    return p >= 0 && objectivePin(p) ? std::max(floors_[i], 0.0) : floors_[i];
+  }
 
   // Terms that no reachable set of choices takes below zero or below their
   // floor. Such a term never changes a score, so trials leave it alone.
@@ -257,6 +319,11 @@ class Evaluator {
     for (int k = 0; k < n_; ++k) refreshNode(k);
     for (std::size_t i = 0; i < problem_.terms.size(); ++i) after_[i] = termAfter(problem_, problem_.terms[i], state_);
     for (std::size_t p = 0; p < problem_.pins.size(); ++p) pinValue_[p] = pinWorst(static_cast<int>(p));
+    brokenList_.clear();
+    for (std::size_t i = 0; i < problem_.terms.size(); ++i) {
+      broken_[i] = listed_[i] && floors_[i] - after_[i] > kTolerance;
+      if (broken_[i]) brokenList_.push_back(static_cast<int>(i));
+    }
     current_ = fullScore();
   }
 
@@ -315,12 +382,15 @@ class Evaluator {
     return score;
   }
 
-  // Re-time the nodes, terms and pins that a set of changes touches, and
-  // keep a journal so the changes can be undone. The journals are visited in
-  // index order, so every sum adds up in the same order whatever the change.
+  // Re-time the terms of every shift bound that a set of changes moves, and
+  // keep a journal so the changes can be undone. Only the terms that count
+  // before or after, and the broken terms of the touched nodes, enter the
+  // sums, in index order, so every sum adds up as it would over every term
+  // of the touched nodes.
   void apply(const std::vector<std::pair<int, int>>& changes) {
     journal_.clear();
-    termJournal_.clear();
+    retimed_.clear();
+    counted_.clear();
     pinJournal_.clear();
     before_ = current_;
     ++stamp_;
@@ -335,7 +405,18 @@ class Evaluator {
     std::sort(touched_.begin(), touched_.end());
     touched_.erase(std::unique(touched_.begin(), touched_.end()), touched_.end());
     double costBefore = 0.0;
-    for (int k : touched_) costBefore += shiftCost(k);
+    saved_.clear();
+    for (int k : touched_) {
+      costBefore += shiftCost(k);
+      nodeStamp_[k] = stamp_;
+      NodeShifts shifts;
+      for (int b = 0; b < 4; ++b) {
+        shifts.own[b] = part(own_, b)[k];
+        shifts.add[b] = part(add_, b)[k];
+        shifts.state[b] = part(state_, b)[k];
+      }
+      saved_.push_back(shifts);
+    }
     for (const auto& change : changes) {
       const int k = change.first;
       journal_.push_back({k, choice_[k], realized_[k]});
@@ -352,24 +433,26 @@ class Evaluator {
     }
     for (int k : touched_) refreshNode(k);
 
-    // Re-time the terms and pins of every touched node
-    // Each node's term list is in index order, so merging the runs sorts the journal
+    // Re-time the readers of each moved bound, and keep broken terms whose slack stays
+    for (std::size_t j = 0; j < touched_.size(); ++j)
+      for (int b = 0; b < 4; ++b)
+        if (part(state_, b)[touched_[j]] != saved_[j].state[b]) retime(touched_[j], static_cast<Bound>(b));
+    for (int i : brokenList_) {
+      const Term& term = problem_.terms[i];
+      if (termStamp_[i] != stamp_ && (nodeStamp_[term.launch] == stamp_ || nodeStamp_[term.capture] == stamp_))
+        counted_.push_back({i, after_[i]});
+    }
+    std::sort(counted_.begin(), counted_.end(),
+              [](const std::pair<int, double>& a, const std::pair<int, double>& b) { return a.first < b.first; });
+
+    // Re-time the pins whose objective can move
     pins_.clear();
-    for (int k : touched_) {
-      const std::size_t run = termJournal_.size();
-      for (int i : nodeTerms_[k]) {
-        if (termStamp_[i] == stamp_) continue;
-        termStamp_[i] = stamp_;
-        termJournal_.push_back({i, after_[i]});
-        after_[i] = termAfter(problem_, problem_.terms[i], state_);
-        const int p = problem_.terms[i].pinIndex;
-        if (p >= 0 && pinStamp_[p] != stamp_) pinStamp_[p] = stamp_, pins_.push_back(p);
-      }
-      if (run > 0 && termJournal_.size() > run)
-        std::inplace_merge(termJournal_.begin(), termJournal_.begin() + static_cast<long>(run), termJournal_.end(),
-                           [](const std::pair<int, double>& a, const std::pair<int, double>& b) {
-                             return a.first < b.first;
-                           });
+    for (const auto& entry : counted_) {
+      const int p = problem_.terms[entry.first].pinIndex;
+      if (p < 0 || pinStamp_[p] == stamp_ || !objectivePin(p)) continue;
+      if (entry.second >= 0.0 && after_[entry.first] >= 0.0) continue;
+      pinStamp_[p] = stamp_;
+      pins_.push_back(p);
     }
     std::sort(pins_.begin(), pins_.end());
     double objective = current_.objective;
@@ -383,10 +466,10 @@ class Evaluator {
     for (int k : touched_) costAfter += shiftCost(k);
     objective -= costAfter - costBefore;
 
-    // Update the violation from the touched terms and the caps
+    // Update the violation from the counted terms and the caps
     Score next = current_;
     next.objective = objective;
-    for (const auto& entry : termJournal_) {
+    for (const auto& entry : counted_) {
       const int i = entry.first;
       next.violation -= std::max(0.0, floors_[i] - entry.second > kTolerance ? floors_[i] - entry.second : 0.0);
       next.violation += std::max(0.0, floors_[i] - after_[i] > kTolerance ? floors_[i] - after_[i] : 0.0);
@@ -399,7 +482,7 @@ class Evaluator {
     if (next.violation < kTolerance) next.violation = 0.0;
     next.worstTerm = -1;
     next.worstAmount = 0.0;
-    for (const auto& entry : termJournal_) {
+    for (const auto& entry : counted_) {
       const int i = entry.first;
       if (floors_[i] - after_[i] > std::max(kTolerance, next.worstAmount))
         next.worstAmount = floors_[i] - after_[i], next.worstTerm = i, next.worstValue = after_[i];
@@ -408,27 +491,54 @@ class Evaluator {
     current_ = next;
   }
 
+  // Re-time the terms that read one bound of a node. A term that reads two
+  // moved bounds is re-timed at the first and left alone at the second.
+  void retime(int node, Bound bound) {
+    const std::vector<Reader>& readers = readers_[slot(node, bound)];
+    const Params& p = problem_.params;
+    scanned_ += static_cast<long>(readers.size());
+    const bool setup = bound == kSlowLo || bound == kSlowHi;
+    for (const Reader& reader : readers) {
+      // Keep the sum order of termAfter so the slack is bit for bit the same
+      const double value =
+          setup ? reader.slack + p.setupCaptureDerate * state_.slowLo[reader.capture] -
+                      p.setupLaunchDerate * state_.slowHi[reader.launch]
+                : reader.slack + p.holdLaunchDerate * state_.fastLo[reader.launch] -
+                      p.holdCaptureDerate * state_.fastHi[reader.capture];
+      const double was = after_[reader.term];
+      if (value == was) continue;
+      retimed_.push_back({reader.term, was});
+      after_[reader.term] = value;
+      if (value < reader.countsBelow || was < reader.countsBelow) {
+        termStamp_[reader.term] = stamp_;
+        counted_.push_back({reader.term, was});
+      }
+    }
+  }
+
+  // Restore the shifts of the touched nodes exactly, since adding a
+  // disturbance and taking it off again can leave a rounding residue
   void undo() {
     for (auto it = journal_.rbegin(); it != journal_.rend(); ++it) {
       const int k = it->node;
-      if (choice_[k] >= 0) {
-        addDisturbs(problem_, problem_.options[choice_[k]], -1.0, add_);
-        useLeaf(choice_[k], -1);
-      }
+      if (choice_[k] >= 0) useLeaf(choice_[k], -1);
       choice_[k] = it->choice;
       realized_[k] = it->realized;
-      if (realized_[k] && choice_[k] >= 0) {
-        addDisturbs(problem_, problem_.options[choice_[k]], 1.0, add_);
-        useLeaf(choice_[k], 1);
-      }
+      if (realized_[k] && choice_[k] >= 0) useLeaf(choice_[k], 1);
     }
-    for (int k : touched_) refreshNode(k);
-    for (const auto& entry : termJournal_) after_[entry.first] = entry.second;
+    for (std::size_t j = 0; j < touched_.size(); ++j)
+      for (int b = 0; b < 4; ++b) {
+        part(own_, b)[touched_[j]] = saved_[j].own[b];
+        part(add_, b)[touched_[j]] = saved_[j].add[b];
+        part(state_, b)[touched_[j]] = saved_[j].state[b];
+      }
+    for (const auto& entry : retimed_) after_[entry.first] = entry.second;
     for (const auto& entry : pinJournal_) pinValue_[entry.first] = entry.second;
     capBase_ = capBefore_;
     current_ = before_;
     journal_.clear();
-    termJournal_.clear();
+    retimed_.clear();
+    counted_.clear();
     pinJournal_.clear();
   }
 
@@ -439,7 +549,7 @@ class Evaluator {
     score.violation = 0.0;
     score.worstTerm = -1;
     score.worstAmount = 0.0;
-    for (const auto& entry : termJournal_) {
+    for (const auto& entry : counted_) {
       const int i = entry.first;
       noteViolation(score, i, std::min(floors_[i], entry.second), after_[i]);
     }
@@ -454,17 +564,22 @@ class Evaluator {
   std::vector<int> choice_;
   std::vector<bool> realized_;
   ShiftState own_, add_, state_;
-  std::vector<std::vector<int>> nodeTerms_;
+  std::vector<std::vector<Reader>> readers_;
+  std::vector<unsigned> nodeStamp_;
   std::vector<double> after_, pinValue_;
   Score current_, before_;
   double capBase_ = 0.0, capBefore_ = 0.0;
   std::vector<NodeRecord> journal_;
+  std::vector<NodeShifts> saved_;
   std::vector<int> touched_, pins_;
-  std::vector<std::pair<int, double>> termJournal_, pinJournal_;
+  std::vector<std::pair<int, double>> retimed_, counted_, pinJournal_;
   std::vector<unsigned> termStamp_, pinStamp_;
   unsigned stamp_ = 0;
+  std::vector<char> listed_, broken_;
+  std::vector<int> brokenList_;
   std::vector<int> leafUse_;
   long trials_ = 0;
+  long scanned_ = 0, evaluations_ = 0;
   int inert_ = 0;
 };
 
@@ -562,8 +677,8 @@ Rounding quantize(const Problem& problem, const std::vector<double>& target, Log
       continue;
     }
     order.push_back(k);
-    evaluator.setTarget(k);
   }
+  evaluator.setTargets(order);
   std::stable_sort(order.begin(), order.end(),
                    [&](int a, int b) { return std::fabs(target[a]) > std::fabs(target[b]); });
   auto candidatesOf = [&](int k) {
@@ -574,13 +689,15 @@ Rounding quantize(const Problem& problem, const std::vector<double>& target, Log
   auto shiftOf = [&](int option) { return option < 0 ? 0.0 : problem.options[option].shiftSlow; };
 
   // Time each pass for the log
-  long trialsBefore = 0;
+  long trialsBefore = 0, evaluationsBefore = 0;
   auto timePass = [&](const std::string& name) {
     const auto now = std::chrono::steady_clock::now();
-    log.line("rounding pass " + name + ": " + std::to_string(evaluator.trials() - trialsBefore) + " trials in " +
+    log.line("rounding pass " + name + ": " + std::to_string(evaluator.trials() - trialsBefore) + " trials, " +
+             std::to_string(evaluator.evaluations() - evaluationsBefore) + " term evaluations in " +
              fixed(std::chrono::duration<double>(now - started).count(), 3) + " s");
     started = now;
     trialsBefore = evaluator.trials();
+    evaluationsBefore = evaluator.evaluations();
   };
   log.line("rounding: " + std::to_string(evaluator.inert()) + " of " + std::to_string(problem.terms.size()) +
            " terms stay above zero and their floor under every choice and are not re-timed");

@@ -7,6 +7,7 @@
 #include <iostream>
 #include <iterator>
 #include <map>
+#include <regex>
 #include <string>
 #include <vector>
 
@@ -1031,6 +1032,45 @@ int leafFanout(const Session& session, const std::string& name, int free) {
     return check.finish();
 }
 
+int roundingRetimesMovedBounds(const Session& session) {
+    Check check("rounding_retimes_moved_bounds");
+    Inputs in = retimedBoundsInputs();
+    const std::string log = session.workRoot + "/rounding_retimes_moved_bounds/engine.log";
+    Outcome outcome = runCase(session, "rounding_retimes_moved_bounds", in.graph, in.menu, check, {"--log", log});
+    if (!outcome.ok) return check.finish();
+    check.expect(choiceOf(outcome, "n") == "o_n", "n takes its resize", choiceOf(outcome, "n"));
+    check.expect(choiceOf(outcome, "m") == "o_m", "m takes its delay cell", choiceOf(outcome, "m"));
+    check.near(printedOf(outcome, "wr_reg/D", "setup"), 0.0275, 1e-4, "write path after");
+    check.near(printedOf(outcome, "out_reg[0]/D", "setup"), 0.0, 1e-4, "path out of R keeps its slack");
+
+    // Read the inert count and each pass's trials and term evaluations from the log
+    std::ifstream stream(log);
+    std::string line;
+    static const std::regex inertLine(R"(^rounding: (\d+) of (\d+) terms stay above zero)");
+    static const std::regex passLine(R"(^rounding pass (\S+): (\d+) trials, (\d+) term evaluations in )");
+    bool inertSeen = false;
+    long trials = 0;
+    int passes = 0;
+    std::smatch match;
+    while (std::getline(stream, line)) {
+        if (std::regex_search(line, match, inertLine)) {
+            inertSeen = true;
+            check.expect(match[1] == "0" && match[2] == "231", "every term takes part in the trials", line);
+        } else if (std::regex_search(line, match, passLine)) {
+            ++passes;
+            const long passTrials = std::stol(match[2]);
+            const long evaluations = std::stol(match[3]);
+            trials += passTrials;
+            check.expect(evaluations <= 30 * passTrials,
+                         "pass " + std::string(match[1]) + " re-times at most 30 terms a trial", line);
+        }
+    }
+    check.expect(inertSeen, "log gives the inert terms");
+    check.expect(passes == 5, "log gives every rounding pass", std::to_string(passes));
+    check.expect(trials > 0, "rounding ran trials", std::to_string(trials));
+    return check.finish();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1046,6 +1086,7 @@ int main(int argc, char** argv) {
         {"mixed_corner_ratio_range", [&] { return mixedCornerRatioRange(session); }},
         {"rounding_keeps_pin_sum", [&] { return roundingKeepsPinSum(session); }},
         {"rounding_guard_band", [&] { return roundingGuardBand(session); }},
+        {"rounding_retimes_moved_bounds", [&] { return roundingRetimesMovedBounds(session); }},
         {"promote_through_r", [&] { return promoteThroughR(session); }},
         {"promote_look_ahead", [&] { return promoteLookAhead(session); }},
         {"trim_hold_fix", [&] { return trimHoldFix(session); }},

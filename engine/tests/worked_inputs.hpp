@@ -617,6 +617,35 @@ inline Inputs leafFanoutInputs(int free) {
     return in;
 }
 
+// Thirty address paths launched at R want SRAM m later, and a write path launched at R wants group n
+// later. The resize of n also makes some sinks of R earlier, by 0.01 ns slow and 0.005 ns fast, which
+// moves only the early bounds of R, and the write path reaches -0.02 + 0.95 * 0.05 = 0.0275. Two
+// hundred paths from R to dont-touch gate d pass at zero slack, so none of them is inert, but they read
+// only the late slow bound of R. A trial of m re-times the 30 address paths and a trial of n the write
+// path, so no trial needs more than 30 term evaluations. Re-timing every term of R would take 231.
+inline Inputs retimedBoundsInputs() {
+    Inputs in;
+    Graph& graph = in.graph;
+    graph = baseGraph("schedule", true);
+    addNode(graph, "m", "sram", -0.10, 0.30, 0.50, 0.50);
+    addNode(graph, "n", "group", -0.10, 0.10, 0.50, 0.50);
+    addNode(graph, "d", "gate", 0.0, 0.0, 0.50, 0.50, 1.0, true);
+    for (int i = 0; i < 30; ++i) {
+        const std::string bit = "[" + std::to_string(i) + "]";
+        addTerm(graph, "s_addr" + bit, "setup", "mem0/A_ADDR" + bit, "R", "addr_reg" + bit, "m", "mem0", -0.05);
+    }
+    addTerm(graph, "s_wr", "setup", "wr_reg/D", "R", "src_reg", "n", "wr_reg", -0.02);
+    for (int i = 0; i < 200; ++i) {
+        const std::string bit = "[" + std::to_string(i) + "]";
+        addTerm(graph, "s_out" + bit, "setup", "out_reg" + bit + "/D", "R", "src_reg", "d", "out_reg" + bit, 0.0);
+    }
+    setBlockWns(graph);
+    addOption(in.menu, "o_m", "m", "add_delay", 0.05, 0.025);
+    addOption(in.menu, "o_n", "n", "resize", 0.05, 0.025);
+    addDisturb(in.menu, "o_n", "R", -0.01, -0.005);
+    return in;
+}
+
 // Rename every node, term, point, port, leaf and option of a case, keeping R, so copies stay apart
 inline Inputs renamedCopy(const Inputs& in, const std::string& tag) {
     Inputs out = in;
