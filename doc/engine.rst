@@ -22,7 +22,11 @@ may depend on the pins explained before it in its chunk. The chunks do not
 depend on the thread count, so the schedule is the same for any ``N`` apart
 from its ``seconds`` lines. On the core the first pin of a chunk takes about
 6 s and the later ones reuse its reasoners' proofs and bases, which sets the
-lower limit of 4. The Tcl package passes the setup's ``jobs``.
+lower limit of 4. The chunks share what depends only on the rounded
+schedule: the terms' strict floors, the certificate systems as built, the
+trials of each node's options and the shortfall notes. A reasoner builds its
+linear program at its first proof, so a chunk of shortfall pins that needs
+no proof builds none. The Tcl package passes the setup's ``jobs``.
 
 With ``--no-edits`` the engine solves for its targets as usual but chooses no
 option, so every node stays at zero shift and the reasons describe the block
@@ -291,3 +295,24 @@ of menu and 3,557 s of engine, over twelve solves, nine of them in the first
 round for one promoted register each. With the look-ahead the first round
 solves twice, and the second solve keeps the first solve's timing sessions and
 times only the nodes whose launch and capture points changed.
+
+On the L2 slice's first graph (252 nodes, 598,526 terms, 12,566 pins and
+2,058 options, with 3,938 failing pins) the engine ran as below at 3 threads,
+one run at a time on a shared machine. Rounding takes 19,712 trials in both
+builds. The older build re-times every term of each node that a trial moves,
+and the trials that move ``R`` re-time its 117,644 terms that are not inert.
+That makes 1.8 billion term re-timings in all. The newer build makes 894
+million term evaluations, about 45,000 a trial, and its reasons share the
+figures of the rounded schedule between chunks. The schedule is identical
+apart from its ``seconds`` lines. In the log, 70 notes of rejected options
+differ, because a trial now restores the shifts that it moved exactly. Each
+names another term with the same shortfall, or in one case rounds the same
+term's figures the other way in the fourth decimal.
+
+==========  ========  ===========  ===========  ========  =========
+Build       Read (s)  LPs (s)      Rounding     Reasons   Total (s)
+                                   (s)          (s)
+==========  ========  ===========  ===========  ========  =========
+before      1.6       0.8          65           126       194
+after       1.7       0.9          10           45        58
+==========  ========  ===========  ===========  ========  =========

@@ -3,6 +3,7 @@
 #include <lemon/lp.h>
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <cmath>
 #include <exception>
@@ -55,6 +56,43 @@ std::vector<double> strictFloors(const Problem& problem, const Rounding& roundin
   return floors;
 }
 
+// Figures of the terms under the rounded schedule, found once for every chunk
+struct TermFigures {
+  TermFigures(const Problem& problem, const Rounding& rounding)
+      : floors(strictFloors(problem, rounding)), timed(problem.terms.size()), nodeTerms(problem.nodes.size()) {
+    for (std::size_t i = 0; i < problem.terms.size(); ++i) {
+      const Term& term = problem.terms[i];
+      timed[i] = timerPath(term);
+      nodeTerms[term.launch].push_back(static_cast<int>(i));
+      if (term.capture != term.launch) nodeTerms[term.capture].push_back(static_cast<int>(i));
+    }
+  }
+  std::vector<double> floors;
+  // Terms that a timer can time again
+  std::vector<char> timed;
+  std::vector<std::vector<int>> nodeTerms;
+};
+
+// Entries that depend only on the rounded schedule, shared by every chunk.
+// Two threads may compute one entry at once, and both get the same value.
+template <typename Value>
+class SharedCache {
+ public:
+  const Value* find(const std::pair<int, int>& key) {
+    std::lock_guard<std::mutex> lock(mutex_);
+    auto found = entries_.find(key);
+    return found == entries_.end() ? nullptr : &found->second;
+  }
+  const Value& insert(const std::pair<int, int>& key, Value value) {
+    std::lock_guard<std::mutex> lock(mutex_);
+    return entries_.emplace(key, std::move(value)).first->second;
+  }
+
+ private:
+  std::mutex mutex_;
+  std::map<std::pair<int, int>, Value> entries_;
+};
+
 // One inequality of the certificate system, written as
 // constant + coefficients * shifts >= bound
 enum class RowKind { Term, LatencyCap, SpreadTop, SpreadBottom, SpreadCap };
@@ -65,6 +103,14 @@ struct SystemRow {
   int node = -1;
   double constant = 0.0;
   double bound = 0.0;
+};
+
+// Coefficients of one row on the free variables, at most two
+struct Coefficients {
+  std::array<std::pair<int, double>, 2> entries;
+  int size = 0;
+  const std::pair<int, double>* begin() const { return entries.data(); }
+  const std::pair<int, double>* end() const { return entries.data() + size; }
 };
 
 // Multipliers of the rows other than the own term, which always has 1
@@ -86,13 +132,15 @@ class System {
   System(const Problem& problem, const Rounding& rounding, bool strict)
       : problem_(problem), rounding_(rounding), strict_(strict) {
     const int n = static_cast<int>(problem.nodes.size());
+    auto layout = std::make_shared<Layout>();
+    std::map<std::string, int>& points = layout->points;
     if (strict) {
       for (const Term& term : problem.terms) {
         if (term.constant()) continue;
         if (term.launch == problem.ref)
-          points_.emplace(problem.pointOf(term.launchPoint), static_cast<int>(points_.size()));
+          points.emplace(problem.pointOf(term.launchPoint), static_cast<int>(points.size()));
         if (term.capture == problem.ref)
-          points_.emplace(problem.pointOf(term.capturePoint), static_cast<int>(points_.size()));
+          points.emplace(problem.pointOf(term.capturePoint), static_cast<int>(points.size()));
       }
     }
     xhat_.assign(n, 0.0);
@@ -116,7 +164,7 @@ class System {
         return problem.terms[a].slack - termBound(a) < problem.terms[b].slack - termBound(b);
       });
       for (std::size_t m = 0; m < members.size() && m < 2; ++m) {
-        termRow_[members[m]] = static_cast<int>(rows_.size());
+        layout->termRow[members[m]] = static_cast<int>(rows_.size());
         rows_.push_back(rowOf(members[m]));
       }
     }
@@ -164,11 +212,26 @@ class System {
       cap.bound = std::min(0.0, problem.params.spreadMax - (top - bottom)) - kBoundSlack;
       rows_.push_back(cap);
     }
+    // Index the hold rows by node, since only they read a ratio
+    layout->holdRows.assign(n, {});
+    for (std::size_t j = 0; j < rows_.size(); ++j) {
+      if (rows_[j].kind != RowKind::Term) continue;
+      const Term& term = problem.terms[rows_[j].term];
+      if (term.setup()) continue;
+      layout->holdRowList.push_back(static_cast<int>(j));
+      layout->holdRows[term.launch].push_back(static_cast<int>(j));
+      if (term.capture != term.launch) layout->holdRows[term.capture].push_back(static_cast<int>(j));
+    }
+    layout_ = layout;
     refreshTermBounds();
   }
 
   const std::vector<SystemRow>& rows() const { return rows_; }
-  int variables() const { return static_cast<int>(problem_.nodes.size()) + 2 + static_cast<int>(points_.size()); }
+  // Rows of hold terms in row order
+  const std::vector<int>& holdRows() const { return layout_->holdRowList; }
+  int variables() const {
+    return static_cast<int>(problem_.nodes.size()) + 2 + static_cast<int>(layout_->points.size());
+  }
   double ratio(int node) const { return ratio_[node]; }
   bool spread() const { return spread_; }
   double xhat(int node) const { return xhat_[node]; }
@@ -176,8 +239,8 @@ class System {
   double bottom() const { return bottom_; }
 
   int termRow(int term) const {
-    auto found = termRow_.find(term);
-    return found == termRow_.end() ? -1 : found->second;
+    auto found = layout_->termRow.find(term);
+    return found == layout_->termRow.end() ? -1 : found->second;
   }
 
   SystemRow rowOf(int term) const {
@@ -188,17 +251,17 @@ class System {
   }
 
   // Coefficients of a row on the free variables: nodes, then top and bottom
-  std::vector<std::pair<int, double>> coefficients(const SystemRow& row) const {
-    std::vector<std::pair<int, double>> out;
+  Coefficients coefficients(const SystemRow& row) const {
+    Coefficients out;
     const int n = static_cast<int>(problem_.nodes.size());
     auto add = [&](int variable, double value) {
       if (variable < n && problem_.fixedNode(variable)) return;
-      for (auto& entry : out)
-        if (entry.first == variable) {
-          entry.second += value;
+      for (int e = 0; e < out.size; ++e)
+        if (out.entries[e].first == variable) {
+          out.entries[e].second += value;
           return;
         }
-      out.push_back({variable, value});
+      out.entries[out.size++] = {variable, value};
     };
     const Params& p = problem_.params;
     switch (row.kind) {
@@ -244,7 +307,7 @@ class System {
   // Variable of a term end: its node, or in the strict system its R point
   int variableOf(int node, const std::string& point) const {
     if (!strict_ || node != problem_.ref) return node;
-    return static_cast<int>(problem_.nodes.size()) + 2 + points_.at(problem_.pointOf(point));
+    return static_cast<int>(problem_.nodes.size()) + 2 + layout_->points.at(problem_.pointOf(point));
   }
 
   double shiftOf(int variable) const {
@@ -257,7 +320,7 @@ class System {
 
   void setRatio(int node, double value) {
     ratio_[node] = value;
-    refreshTermBounds();
+    for (int j : layout_->holdRows[node]) refreshBound(rows_[j]);
   }
 
  private:
@@ -271,16 +334,27 @@ class System {
   // so the system without the own term is always feasible
   void refreshTermBounds() {
     for (SystemRow& row : rows_)
-      if (row.kind == RowKind::Term) row.bound = std::min(termBound(row.term), valueAtSchedule(row)) - kBoundSlack;
+      if (row.kind == RowKind::Term) refreshBound(row);
+  }
+
+  void refreshBound(SystemRow& row) const {
+    row.bound = std::min(termBound(row.term), valueAtSchedule(row)) - kBoundSlack;
   }
 
   const Problem& problem_;
   const Rounding& rounding_;
   bool strict_ = false;
-  std::map<std::string, int> points_;
+  // Points of R, the row of each term and the hold rows of each node, which
+  // copies of a system share
+  struct Layout {
+    std::map<std::string, int> points;
+    std::map<int, int> termRow;
+    std::vector<int> holdRowList;
+    std::vector<std::vector<int>> holdRows;
+  };
+  std::shared_ptr<const Layout> layout_;
   std::vector<double> xhat_, ratio_;
   std::vector<SystemRow> rows_;
-  std::map<int, int> termRow_;
   bool spread_ = false;
   double top_ = 0.0, bottom_ = 0.0;
 };
@@ -301,7 +375,7 @@ class DualProgram {
       lp_.colLowerBound(col, 0.0);
       lp_.objCoeff(col, row.constant - row.bound);
       cols_.push_back(col);
-      for (const auto& entry : system.coefficients(row)) sums[entry.first] += entry.second * col;
+      for (const auto& entry : system.coefficients(row)) sums[entry.first][col] += entry.second;
     }
     equality_.assign(variables, lemon::INVALID);
     for (int v = 0; v < variables; ++v) {
@@ -316,9 +390,8 @@ class DualProgram {
 
   // Rewrite the coefficients and costs of hold rows after a ratio change
   void refresh() {
-    for (std::size_t j = 0; j < system_.rows().size(); ++j) {
+    for (int j : system_.holdRows()) {
       const SystemRow& row = system_.rows()[j];
-      if (row.kind != RowKind::Term || problem_.terms[row.term].setup()) continue;
       lp_.objCoeff(cols_[j], row.constant - row.bound);
       for (const auto& entry : system_.coefficients(row))
         if (equality_[entry.first] != lemon::INVALID) lp_.coeff(equality_[entry.first], cols_[j], entry.second);
@@ -488,14 +561,14 @@ struct GroupProof {
 class Reasoner {
  public:
   Reasoner(const Problem& problem, const Rounding& rounding, const std::vector<double>& target, Log& log,
-           bool strict)
+           const System& system, const TermFigures& figures, SharedCache<std::string>& shortfalls)
       : problem_(problem),
         rounding_(rounding),
         target_(target),
-        system_(problem, rounding, strict),
-        floors_(strictFloors(problem, rounding)) {
-    if (!problem.unitFactors || log.detailed()) dual_ = std::make_unique<DualProgram>(problem, system_);
-    if (problem.unitFactors) cycles_ = std::make_unique<CycleSearch>(problem, system_);
+        system_(system),
+        figures_(figures),
+        shortfallCache_(shortfalls) {
+    crossCheck_ = problem.unitFactors && log.detailed();
   }
 
   Outcome certify(int term) {
@@ -506,6 +579,18 @@ class Reasoner {
   std::string shortfallDetail(int termIndex, const std::string& prefix);
 
  private:
+  // Build the programs at first use, since the reasoners of many chunks never
+  // need them. Every change to the system is undone before a proof returns,
+  // so a program built later starts from the same system.
+  DualProgram& dual() {
+    if (!dual_) dual_ = std::make_unique<DualProgram>(problem_, system_);
+    return *dual_;
+  }
+  CycleSearch& cycles() {
+    if (!cycles_) cycles_ = std::make_unique<CycleSearch>(problem_, system_);
+    return *cycles_;
+  }
+
   Outcome certifyUnit(int termIndex) {
     Outcome outcome;
     const Term& term = problem_.terms[termIndex];
@@ -519,13 +604,13 @@ class Reasoner {
       const int sink = term.setup() ? capture : launch;
       double distance = 0.0;
       std::vector<int> path;
-      entry.bounded = cycles_->path(source, sink, key.second, distance, path);
+      entry.bounded = cycles().path(source, sink, key.second, distance, path);
       entry.firstObjective = distance;
       for (int row : path) entry.proof.rows.push_back({row, 1.0});
 
       // Cross-check the cycle against the dual program in detailed runs
-      if (dual_) {
-        Proof proof = dual_->solve(termIndex);
+      if (crossCheck_) {
+        Proof proof = dual().solve(termIndex);
         const bool agree =
             proof.bounded == entry.bounded && (!entry.bounded || std::fabs(proof.objective - distance) < 1e-6);
         if (!agree) throw InternalError("reasons: cycle search and certificate program disagree on term " + term.id);
@@ -578,7 +663,7 @@ class Reasoner {
   // the schedule, since the conflict stands only if it stays negative there
   GroupProof searchGroup(int termIndex) {
     GroupProof entry;
-    Proof proof = dual_->solve(termIndex);
+    Proof proof = dual().solve(termIndex);
     entry.bounded = proof.bounded;
     entry.firstObjective = proof.objective;
     if (!proof.bounded) return entry;
@@ -595,14 +680,14 @@ class Reasoner {
         for (double candidate : {data.ratioLo, data.ratioHi}) {
           if (candidate == kept) continue;
           system_.setRatio(node, candidate);
-          dual_->refresh();
-          Proof trial = dual_->solve(termIndex);
+          dual().refresh();
+          Proof trial = dual().solve(termIndex);
           const double trialValue = trial.bounded ? trial.objective : kInfinity;
           const double bestValue = best.bounded ? best.objective : kInfinity;
           if (trialValue > bestValue + 1e-9) best = trial, bestRatio = candidate;
         }
         system_.setRatio(node, bestRatio);
-        dual_->refresh();
+        dual().refresh();
         if (bestRatio != kept) moved = true;
         proof = best;
         if (!proof.bounded) break;
@@ -613,7 +698,7 @@ class Reasoner {
     entry.proof = proof;
     for (const auto& ratio : saved) entry.ratios[ratio.first] = system_.ratio(ratio.first);
     for (const auto& ratio : saved) system_.setRatio(ratio.first, ratio.second);
-    if (!saved.empty()) dual_->refresh();
+    if (!saved.empty()) dual().refresh();
     return entry;
   }
 
@@ -693,13 +778,13 @@ class Reasoner {
           if (!saved.count(k)) saved[k] = system_.ratio(k);
           system_.setRatio(k, candidate);
         }
-        dual_->refresh();
-        Proof trial = dual_->solve(termIndex);
+        dual().refresh();
+        Proof trial = dual().solve(termIndex);
         const double value = trial.bounded ? trial.objective : kInfinity;
         if (!haveBest || value > bestValue) best = trial, bestRatio = candidate, bestValue = value, haveBest = true;
       }
       for (int k : group) system_.setRatio(k, bestRatio);
-      dual_->refresh();
+      dual().refresh();
       proof = best;
       if (!proof.bounded) return proof;
     }
@@ -859,11 +944,12 @@ class Reasoner {
   const Rounding& rounding_;
   const std::vector<double>& target_;
   System system_;
-  std::vector<double> floors_;
+  const TermFigures& figures_;
+  bool crossCheck_ = false;
   std::unique_ptr<DualProgram> dual_;
   std::unique_ptr<CycleSearch> cycles_;
   std::map<std::pair<int, int>, GroupProof> unitCache_, derivedCache_;
-  std::map<std::pair<int, int>, std::string> shortfallCache_;
+  SharedCache<std::string>& shortfallCache_;
 };
 
 std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) {
@@ -907,9 +993,8 @@ std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) 
   }
 
   // Name the limit that the next option would break
-  auto cached = shortfallCache_.find({node, next});
-  if (cached != shortfallCache_.end()) {
-    add(cached->second);
+  if (const std::string* cached = shortfallCache_.find({node, next})) {
+    add(*cached);
     return detail;
   }
   std::vector<int> choice = rounding_.choice;
@@ -918,9 +1003,9 @@ std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) 
   int worst = -1;
   double worstAmount = kClaimMargin, worstValue = 0.0, worstLimit = 0.0;
   for (std::size_t i = 0; i < problem_.terms.size(); ++i) {
-    if (!timerPath(problem_.terms[i])) continue;
+    if (!figures_.timed[i]) continue;
     const double value = termAfter(problem_, problem_.terms[i], state);
-    const double limit = floors_[i];
+    const double limit = figures_.floors[i];
     if (limit - value > worstAmount) worstAmount = limit - value, worst = static_cast<int>(i), worstValue = value, worstLimit = limit;
   }
   const std::string nextName = next < 0 ? "no-edit" : problem_.options[next].id;
@@ -929,8 +1014,7 @@ std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) 
   if (worst >= 0)
     text = "next=" + nextName + " breaks=" + problem_.terms[worst].id + " (" + fixed(worstValue, 4) +
            " below limit " + fixed(worstLimit, 4) + ")";
-  shortfallCache_[{node, next}] = text;
-  add(text);
+  add(shortfallCache_.insert({node, next}, text));
   return detail;
 }
 
@@ -943,17 +1027,11 @@ std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) 
 // the term and stops at none of these fits, and the edit was withheld.
 class Realization {
  public:
-  Realization(const Problem& problem, const Rounding& rounding)
-      : problem_(problem), rounding_(rounding), floors_(strictFloors(problem, rounding)) {
+  Realization(const Problem& problem, const Rounding& rounding, const TermFigures& figures)
+      : problem_(problem), rounding_(rounding), figures_(figures) {
     const int n = static_cast<int>(problem.nodes.size());
     options_.assign(n, {});
     for (std::size_t i = 0; i < problem.options.size(); ++i) options_[problem.options[i].node].push_back(static_cast<int>(i));
-    nodeTerms_.assign(n, {});
-    for (std::size_t i = 0; i < problem.terms.size(); ++i) {
-      const Term& term = problem.terms[i];
-      nodeTerms_[term.launch].push_back(static_cast<int>(i));
-      if (term.capture != term.launch) nodeTerms_[term.capture].push_back(static_cast<int>(i));
-    }
     leafUse_.assign(problem.leaves.size(), 0);
     for (int k = 0; k < n; ++k)
       if (rounding.choice[k] >= 0 && problem.leafLoads(rounding.choice[k]) > 0)
@@ -1010,8 +1088,7 @@ class Realization {
   };
 
   const Trial& trialOf(int k, int candidate) {
-    auto found = trials_.find({k, candidate});
-    if (found != trials_.end()) return found->second;
+    if (const Trial* found = trials_.find({k, candidate})) return *found;
     std::vector<int> choice = rounding_.choice;
     choice[k] = candidate;
     Trial trial;
@@ -1022,15 +1099,17 @@ class Realization {
     for (int option : {rounding_.choice[k], candidate})
       if (option >= 0)
         for (const Disturb& disturb : problem_.options[option].disturbs) moved.insert(disturb.node);
-    std::set<int> seen;
     for (int node : moved)
-      for (int i : nodeTerms_[node]) {
-        if (!seen.insert(i).second || !timerPath(problem_.terms[i])) continue;
-        const double value = termAfter(problem_, problem_.terms[i], trial.state);
-        if (value < floors_[i] - kClaimMargin) trial.broken.push_back({value - floors_[i], i});
+      for (int i : figures_.nodeTerms[node]) {
+        // Take a term between two moved nodes at the first of them
+        const Term& term = problem_.terms[i];
+        const int other = term.launch == node ? term.capture : term.launch;
+        if ((other < node && moved.count(other)) || !figures_.timed[i]) continue;
+        const double value = termAfter(problem_, term, trial.state);
+        if (value < figures_.floors[i] - kClaimMargin) trial.broken.push_back({value - figures_.floors[i], i});
       }
     std::sort(trial.broken.begin(), trial.broken.end());
-    return trials_.emplace(std::make_pair(k, candidate), std::move(trial)).first->second;
+    return trials_.insert({k, candidate}, std::move(trial));
   }
 
   // First limit that stops a candidate which clears the term
@@ -1067,10 +1146,10 @@ class Realization {
 
   const Problem& problem_;
   const Rounding& rounding_;
-  std::vector<double> floors_;
-  std::vector<std::vector<int>> options_, nodeTerms_;
+  const TermFigures& figures_;
+  std::vector<std::vector<int>> options_;
   std::vector<int> leafUse_;
-  std::map<std::pair<int, int>, Trial> trials_;
+  SharedCache<Trial> trials_;
 };
 
 std::string pinName(const Problem& problem, int pin) {
@@ -1215,6 +1294,13 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
   // its last pin left, and a degenerate program can then settle on another
   // proof of the same value. The chunks are the same for any thread count,
   // so the reasons do not depend on it.
+  // Build what every chunk shares: the term figures, the two systems as
+  // they start, the realization trials and the shortfall texts
+  const TermFigures figures(problem, rounding);
+  const System strictStart(problem, rounding, true), looseStart(problem, rounding, false);
+  Realization realization(problem, rounding, figures);
+  SharedCache<std::string> shortfalls;
+
   std::vector<Candidate> explained(failingPins.size());
   const std::size_t chunkSize = chunkPins(failingPins.size());
   const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
@@ -1226,9 +1312,8 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
       const std::size_t chunk = next.fetch_add(1);
       if (chunk >= chunks) return;
       try {
-        Reasoner strict(problem, rounding, target, log, true);
-        Reasoner reasoner(problem, rounding, target, log, false);
-        Realization realization(problem, rounding);
+        Reasoner strict(problem, rounding, target, log, strictStart, figures, shortfalls);
+        Reasoner reasoner(problem, rounding, target, log, looseStart, figures, shortfalls);
         const std::size_t end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
         for (std::size_t j = chunk * chunkSize; j < end; ++j)
           explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, realization, failingPins[j]);
