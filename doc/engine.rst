@@ -22,7 +22,11 @@ may depend on the pins explained before it in its chunk. The chunks do not
 depend on the thread count, so the schedule is the same for any ``N`` apart
 from its ``seconds`` lines. On the core the first pin of a chunk takes about
 6 s and the later ones reuse its reasoners' proofs and bases, which sets the
-lower limit of 4. The Tcl package passes the setup's ``jobs``.
+lower limit of 4. The chunks share what depends only on the rounded
+schedule: the terms' strict floors, the certificate systems as built, the
+trials of each node's options and the shortfall notes. A reasoner builds its
+linear program at its first proof, so a chunk of shortfall pins that needs
+no proof builds none. The Tcl package passes the setup's ``jobs``.
 
 With ``--no-edits`` the engine solves for its targets as usual but chooses no
 option, so every node stays at zero shift and the reasons describe the block
@@ -152,14 +156,25 @@ Quantization
    free F)``, where ``N`` is what the round would put on the leaf. With a
    version 1 menu the fanout of a round is not checked.
 
-   Each trial of a choice re-times only the terms of the nodes that it moves,
-   its own and those that its ``disturb`` records name. Before the first pass
-   the engine bounds every node's shift over its target, zero, its options
-   and every disturbance that the other nodes' options can add. A term that
-   stays at or above both zero and its floor at every shift within those
-   bounds can change neither the objective nor a limit, so it is left out of
-   the trials. The sums of a trial are taken in term and pin order, so the
-   rounded set does not depend on which terms a trial visits.
+   Each trial of a choice re-times only the terms that read a shift bound
+   that it moves. A node has an early and a late shift at each corner. A
+   setup term reads the late slow shift of its launch node and the early slow
+   shift of its capture node, and a hold term reads the early fast shift of
+   its launch node and the late fast shift of its capture node. An option
+   moves every bound of its own node, but a ``disturb`` record of ``R`` moves
+   only the late bound at a corner where it is positive and only the early
+   bound where it is negative, so most terms of ``R`` stay out of its
+   trials. Before the first pass the engine bounds every node's shift over
+   its target, zero, its options and every disturbance that the other nodes'
+   options can add. A term that stays at or above both zero and its floor at
+   every shift within those bounds can change neither the objective nor a
+   limit, so it is left out of the trials. A re-timed term enters the sums of
+   a trial only when it lies below its floor, or below zero on a pin that the
+   objective counts, before or after the trial. A term that breaks its floor
+   is summed in every trial that moves one of its nodes. The sums are taken
+   in term and pin order, so the rounded set does not depend on which terms
+   a trial visits, and a trial restores the shifts that it moved exactly. The
+   log gives the trials and term evaluations of each pass.
 
 Reasons
 -------
@@ -280,3 +295,24 @@ of menu and 3,557 s of engine, over twelve solves, nine of them in the first
 round for one promoted register each. With the look-ahead the first round
 solves twice, and the second solve keeps the first solve's timing sessions and
 times only the nodes whose launch and capture points changed.
+
+On the L2 slice's first graph (252 nodes, 598,526 terms, 12,566 pins and
+2,058 options, with 3,938 failing pins) the engine ran as below at 3 threads,
+one run at a time on a shared machine. Rounding takes 19,712 trials in both
+builds. The older build re-times every term of each node that a trial moves,
+and the trials that move ``R`` re-time its 117,644 terms that are not inert.
+That makes 1.8 billion term re-timings in all. The newer build makes 894
+million term evaluations, about 45,000 a trial, and its reasons share the
+figures of the rounded schedule between chunks. The schedule is identical
+apart from its ``seconds`` lines. In the log, 70 notes of rejected options
+differ, because a trial now restores the shifts that it moved exactly. Each
+names another term with the same shortfall, or in one case rounds the same
+term's figures the other way in the fourth decimal.
+
+==========  ========  ===========  ===========  ========  =========
+Build       Read (s)  LPs (s)      Rounding     Reasons   Total (s)
+                                   (s)          (s)
+==========  ========  ===========  ===========  ========  =========
+before      1.6       0.8          65           126       194
+after       1.7       0.9          10           45        58
+==========  ========  ===========  ===========  ========  =========
