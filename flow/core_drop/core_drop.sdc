@@ -5,4 +5,12 @@
 # core's constraints would give it core_small's period. The period is the
 # first attempt of the band rule, which the floorplan guide derives.
 set ::env(CORE_CLOCK_PERIOD) 10.1
-source [file join [file dirname [info script]] .. core core.sdc]
+
+# Read the core's constraints
+# The flow reads a copy of this file from its results folder, so the core's
+# file is found from PROJECT_ROOT there, and beside this file elsewhere.
+if {[info exists ::env(PROJECT_ROOT)]} {
+  source [file join $::env(PROJECT_ROOT) flow core core.sdc]
+} else {
+  source [file join [file dirname [info script]] .. core core.sdc]
+}
