@@ -34,3 +34,74 @@ The routed stage of both attempts took 1,316 s and 1,129 s on eight and
 six cores (7,491 s on the first floorplan). The wire stage found 19 and 9
 pins over a slew or capacitance limit before its reroute and 3 and 0 after
 it, and the kit's deck no marker.
+
+## Runs at P = 9.35 ns
+
+The four runs were made from the tree of the second attempt in a clone of
+commit 42e554d, whose flow and tool code they used, and recorded at commit
+83b57ea (`make record`, signoff `--only
+timing,placement,routing,antenna,grid,equiv,drc`, the judge one mode and
+corner a session, and the confirm script on the tool runs). That commit's
+only flow change, the placement script's stop on a closed channel, was
+held back in the clone because it does not change this placement, so the
+rerun, null and skew records read `+uncommitted`. `compare.md` judges them:
+20 of 21 bars are met.
+
+| Run | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS, fast (ns) | Cell area (um²) |
+|---|---|---|---|---|---|
+| base | −0.550 | −60.23 | 484 | +0.020 | 410,887 |
+| rerun | −0.550 | −60.23 | 484 | +0.020 | 410,887 |
+| null | −0.550 | −60.23 | 484 | +0.020 | 410,887 |
+| skew | +0.020 | 0 | 0 | +0.021 | 415,349 (+1.1%) |
+
+The test mode gives the same figures. The rerun and the null run equal the
+baseline in every figure, so every noise band is zero.
+
+The skew run is the tool's first run on the slice, with the setup file
+written from the user guide alone (its job count from the guide's
+corrected advice) and with no change that the slice motivated, so the
+slice was never tuned on before it. The schedule step made three rounds (52,
+51 and 48 edits) and left setup WNS at −0.999 ns and TNS at −247.4 ns on
+placement estimates, with 2,926 hold failures for the stock repair after
+it. Its gate edits were delay cells ahead of the clock pins of the eight
+miss queue entries' gates, of a data bank's gate and of the response
+buffer's gate, moves of the clock pins of a miss queue gate and the two
+writeback entries' gates to other leaves, and a clone of the response
+buffer's gate for four of its registers. The routed block went into the
+trim step at −0.060 ns and −0.173 ns over four endpoints, and the trim
+added a buffer ahead of each writeback entry's gate, rerouted 3 nets in
+116 s and left no failing endpoint, so the confirm script had no reason to
+check. The baseline's 11 failing gate enables (the eight miss queue
+entries' gates and the response buffer's gate behind the way-1 tag read, and
+the two writeback entries' gates behind a stage T register) all pass in the
+skew run.
+
+```
+  trim: ECO route with edits: 3 dirty nets, 3 of 27142 nets rewired, 0 violations, detailed route 116 s within 8 iterations, antenna nets 0 -> 0
+  trim: setup WNS -0.0603 -> 0.0000 ns, TNS -0.1731 -> 0.0000 ns, hold failures 0 -> 0
+```
+
+The null run routed nothing in its trim step (`ECO route: none`), which
+took 329 s.
+
+What failed:
+
+- Run time. The skew run's steps took 2,765 s and 323 s, 3,088 s against
+  2,400 s, at a mean load of 15.4 and 7.8 on 15 processors (four runs and
+  a CI run shared the machine). The null run's took 2,093 s and 329 s,
+  2,422 s. The engine took 1,903 s of the schedule step, 1,597 s of it in
+  explaining the 3,730 endpoints left failing after each round, most of
+  them hold failures that the stock repair fixes afterwards. The engine was
+  made faster for this (commit 4b6728a, identical schedules), and the
+  schedule step is measured again below.
+- signoff's clock check fails in the skew run and passes in the baseline:
+  96 of the 105 registers on the memory port's paths lie more than 0.5 ns
+  from their clock's mean (0.666 ns at `u_memory.request_address[30]`). The
+  tool's `port_skew_max` of 0.5 ns did not hold on the routed block. The
+  check is not a row of `compare.md`, and the cause was not traced.
+- signoff's electrical check fails on one capacitance pin in every run
+  (`A_DOUT` of a data SRAM, 64.3 fF in the baseline and 64.9 fF in the skew
+  run, against 64 fF). The wire stage's own extraction left it under the
+  limit, so the cause is the gap between the stage's scaled extraction and
+  signoff's, not the floorplan. signoff's slack check fails in the
+  baseline, by design.
