@@ -139,6 +139,20 @@ In the rebuild the skew run's steps took 2,353 s, 47 s under the bar, and in
 the records the null run's took 2,522 s, 122 s over it, because its trim
 routed the whole block again with no net changed.
 
+### Second release
+
+The second release takes the tool to the L2 slice and to the core after its
+netlist drop, with floorplans that have rows in front of every SRAM pin
+edge and the tool fixes that the first release's runs called for. Its parts
+stand as follows (figures name their commit and run):
+
+| Part | State |
+|---|---|
+| floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
+| tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b |
+| L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 20 of 21 bars met, setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; flow configuration `flow/core_drop` (four columns of SRAMs, first period 10.1 ns); RTL and testbench not yet landed |
+
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
 `core-null`, or all four with `make core-release`); each rebuilds its run
@@ -284,8 +298,6 @@ Each entry is a missed target, a failing test or a part not yet built.
   deletes it first. Against the stage of commit 60f8bcf, with its log
   patterns taken to the stage's new reroute line, it passed 21 of 21 in
   1,285 s on three cores.
-- The L2 slice's records (`runs/l2`) were made before the wire stage, so a
-  rebuild of the slice runs the stage, and its figures may change.
 - The solve that explains a kept trim keeps every option within
   ±`trim_max_shift` as well as within what the node's pins have left of
   it, so a node that the trim moved up by 0.12 ns is offered shifts down to
@@ -296,7 +308,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   unchecked. The test matches the explaining solve's nodes to the trim's
   edited nodes by clock pin, and an edited group whose pins land in no
   node of that solve is counted, not failed (once on the full core).
-- CI runs within its twenty-minute aim at commit 960187e (1,144 s) but past it in other runs (1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
+- CI runs within its twenty-minute aim at commit 960187e (1,144 s) but past it in other runs (1,595 s at commit e613a6b and 1,236 s at commit 2c8de2d, each beside full-size runs of the L2 slice or the dropped core, 1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
   at commit a790e6b, 1,624 s at commit 46a15ea), against 650 s at commit
   ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,
@@ -365,13 +377,6 @@ Each entry is a missed target, a failing test or a part not yet built.
   threads label once outside CI with no report, with LEMON and GLPK not
   instrumented. Each worker thread leaves its GLPK environment (a few
   kilobytes) unfreed until the engine exits.
-- The engine drops menu options past a fixed 0.150 ns of typical clock
-  slew (`engine/src/model.h`), whatever the setup's `slew_max` says. The
-  package's own filter lies below it by default, but a `slew_max` above
-  0.150 ns is not honoured. The package test of the realization check's
-  slew margin provokes its case with a stand-in engine that crowds one
-  net, because no edit on `skew_small` realizes between the two limits by
-  itself.
 - The L2 slice's checks that need its internal signals (no SRAM read and
   written in one cycle, the response buffer's hold, the idle-cycle rule
   and the ordering covers) run only in the bench top `l2_inside_tb`,
@@ -384,16 +389,72 @@ Each entry is a missed target, a failing test or a part not yet built.
   the inside top's checks catch both (`tb/l2/faults.sh`, which CI runs).
   signoff's gate-level simulation was not run on the slice.
 - The L2 slice synthesizes to 19,462 cells, against the specification's
-  estimate (about 12,600 synthesized, 21,800 placed), and routes to 28,717
-  standard cells, against the requirement's figure of about 22,000; it was
-  neither padded nor cut. Its floorplan was derived again for 65% from the
-  synthesized area and the core's growth factor of 1.35, but the slice grew
-  by about 1.30, so the routed block fills 63.9% of its rows. Its base run
-  and rerun fail signoff's slack check (the baseline's WNS, by design) and
-  its electrical check at the data SRAMs' byte-mask inputs and data
-  outputs (66 slew and 71 capacitance pins), whose causes were not traced
-  on the slice. No tool run has been made on it, and no testbench connects
-  a core to it.
+  estimate (about 12,600 synthesized, 21,800 placed), and routes to 28,513
+  standard cells on its second floorplan (28,717 on the first), against
+  the requirement's figure of about 22,000; it was neither padded nor cut.
+  Its second floorplan fills about 65% of its rows with the first
+  floorplan's routed area. On it the baseline passes signoff's antenna
+  check and fails its electrical check on one pin in every run (a data
+  SRAM's `A_DOUT`, 64.3 fF in the baseline and 64.9 fF in the skew run,
+  against 64 fF), which the wire stage's own extraction put under the
+  limit, and its slack check by design. No testbench connects a core to
+  it.
+- The tool's first run on the L2 slice (`runs/l2`, commit 83b57ea)
+  missed the run-time bar: both steps took 3,088 s against 2,400 s, and
+  the null run's 2,422 s, at a mean load of about 15 on 15 processors.
+  The engine took 1,903 s of the schedule step, 1,597 s of it explaining
+  the 3,730 endpoints still failing after each round, most of them hold
+  failures that the stock repair fixes afterwards. The engine's rounding
+  and reasons were made faster (commit 4b6728a), with identical schedules
+  on the slice's first graph (194 s to 58 s on three threads) and on the
+  core's three recorded graphs (166, 18 and 23 s in the first release's
+  run against 138, 8 and 8 s on six threads at a load of about 10). The
+  slice's schedule step has not been run again in a whole tool run with
+  it. The schedule step still explains every failing endpoint after each
+  round, hold failures included.
+- In the L2 slice's skew run signoff's clock check fails, and it passes in
+  the baseline: 96 of the 105 registers on the memory port's paths lie
+  more than 0.5 ns from their clock's mean (0.666 ns at
+  `u_memory.request_address[30]`). The setup's `port_skew_max` of 0.5 ns
+  did not hold on the routed block, and the cause was not traced. The
+  check is not a row of `compare.md`.
+- The caps check of each round allows 0.1 ps past a cap, and the engine
+  plans up to the guarded cap, so edits that land a few ps over it are
+  undone at the schedule step, and at the trim step a cap break rolls the
+  whole trim back. The cap guard band (0.14 ns) rests on one run of one
+  block and does not cover the latest node rising while the earliest falls
+  (0.131 + 0.153 ns on the first release's core). After a round, node
+  latencies take the first mode's measured change, a break that no edit
+  caused is only logged, and the trim's menu offers no undo of schedule
+  edits at a node that breaks a cap. The caps come from the schedule
+  step's log where the setup file sets none, so the judge's measurement is
+  independent but the limit is the tool's own, and the latency row judges
+  the SRAM and gate nodes, not every sink.
+- The menu's guard against moves that empty another move's target drops
+  options after the node bounds are computed, so a bound can rest on a
+  dropped option. A move onto a net that a chosen removal merges away is
+  still lost (left out before it runs, as a shortfall), and the trim step
+  builds its edit texts from the unedited block, so two trim moves that
+  only together empty a net would leave a buffer driving nothing.
+- The trim route runs pin access over the whole block every time (140 s
+  of 351 s on the core's skew edits), reroutes a net ripped up beside a
+  changed one without its non-default rule (none on the core), compares
+  wire shapes by layer and position only, and sets other nets' route
+  guides aside while it repairs antennas, because the global router
+  crashes on a special net with guides in this OpenROAD. The second solve
+  after a kept trim works on the session without the trim's diodes. The
+  wire stage's reroutes keep the old route: on core_small one rerouted net
+  changed the shapes of 186 nets in 380 s. The core's setup keeps its
+  `trim_band` from the first release's full route, which is now
+  conservative.
+- The netlist drop's RTL (`rtl/core_drop.sv`, `rtl/core_prefetch.sv`)
+  landed with `core` and `core_small` proved equal to their netlists
+  before the drop, but its testbench is not yet landed, and the drop's
+  period attempts, runs and bars are open. With `STORE_BUFFER_DEPTH` 8 and
+  no prefetch the netlist changes although the cells before ABC are the
+  same, so the unchanged netlists of `core` and `core_small` could break
+  on a later edit. The prefetch buffer samples the asynchronous bus reset
+  flag without a synchronizer.
 - core_small synthesizes to 8,338 cells. The figure of under 5,000 was an
   estimate; its flow runs in CI in 550 s of the 650 s total.
 - The fast-corner hold session leaves nets below 0.8 ns of slow-corner
