@@ -387,7 +387,8 @@ Each entry is a missed target, a failing test or a part not yet built.
   data SRAM read on writes, and a write flag without reset whose only
   effect is a write to an invalidated line): neither changes a port, and
   the inside top's checks catch both (`tb/l2/faults.sh`, which CI runs).
-  signoff's gate-level simulation was not run on the slice.
+  signoff's gate-level simulation passed on the baseline's netlist (22 of
+  22 items, `runs/l2/README.md`), with the port-level bench only.
 - The L2 slice synthesizes to 19,462 cells, against the specification's
   estimate (about 12,600 synthesized, 21,800 placed), and routes to 28,513
   standard cells on its second floorplan (28,717 on the first), against

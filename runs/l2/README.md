@@ -105,3 +105,11 @@ What failed:
   limit, so the cause is the gap between the stage's scaled extraction and
   signoff's, not the floorplan. signoff's slack check fails in the
   baseline, by design.
+
+## Gate-level simulation
+
+signoff's gate-level simulation ran once on the frozen baseline's netlist
+(`signoff run signoff/l2.toml -D run=base --only gatesim`, in the clone of
+the runs at commit 83b57ea): 22 of 22 items passed in 43 s. It runs the
+bench top `l2_tb` through the ports only, so the inside view's checks do
+not run on the netlist.
