@@ -409,9 +409,14 @@ Each entry is a missed target, a failing test or a part not yet built.
   and reasons were made faster (commit 4b6728a), with identical schedules
   on the slice's first graph (194 s to 58 s on three threads) and on the
   core's three recorded graphs (166, 18 and 23 s in the first release's
-  run against 138, 8 and 8 s on six threads at a load of about 10). The
-  slice's schedule step has not been run again in a whole tool run with
-  it. The schedule step still explains every failing endpoint after each
+  run against 138, 8 and 8 s on six threads at a load of about 10). With
+  that engine the slice's schedule step, run again alone on the same tree
+  database (commit e8a5946 with the recorded placement script), wrote the
+  same change list in 1,832 s at a mean load of 9.3, 1,080 s of it in
+  reasons, nearly all on the first graph, whose waiting pins for promotion
+  the faster reasons do not reach. With the recorded trim step's 323 s that
+  is about 2,155 s, under the bar, but no whole tool run was made with it.
+  The schedule step still explains every failing endpoint after each
   round, hold failures included.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in
   the baseline: 96 of the 105 registers on the memory port's paths lie

@@ -92,8 +92,11 @@ What failed:
   2,422 s. The engine took 1,903 s of the schedule step, 1,597 s of it in
   explaining the 3,730 endpoints left failing after each round, most of
   them hold failures that the stock repair fixes afterwards. The engine was
-  made faster for this (commit 4b6728a, identical schedules), and the
-  schedule step is measured again below.
+  made faster for this (commit 4b6728a, identical schedules). Run again
+  alone on the same tree database with that engine, the schedule step
+  wrote the same change list in 1,832 s at a mean load of 9.3 (engine
+  1,143 s, reasons 1,080 s), which with this run's trim step of 323 s
+  comes to about 2,155 s. No whole tool run was made with it.
 - signoff's clock check fails in the skew run and passes in the baseline:
   96 of the 105 registers on the memory port's paths lie more than 0.5 ns
   from their clock's mean (0.666 ns at `u_memory.request_address[30]`). The
