@@ -135,6 +135,38 @@ register in the upper band through the left passage to the memory port in
 the lower band, behind six placement buffers (``runs/l2/centre_island``),
 so the island was given up and the logic kept in one band.
 
+Dropped core
+~~~~~~~~~~~~
+
+The dropped core has eleven SRAMs, ten 256x32 and one 256x16. Three
+columns give twelve slots, but a second row must leave a column free and a
+column cannot hold both second rows, so the dropped core takes four
+columns: 1696.56 um of SRAMs and a core 1726.96 um wide (3598 sites). The
+caches' data and tag SRAMs fill both edge rows, with the tags in the
+middle columns at the top and the outer columns at the bottom, where no
+second row stands in front of them. The second rows hold the branch target
+buffer's targets and the prefetch buffer at the top (outer columns) and the
+branch target buffer's partial tags at the bottom (second column).
+
+=========  =========================================================================================
+Row        Macros, left to right (each under ``u_core.``)
+=========  =========================================================================================
+top        icache way 0 data, way 0 tags, way 1 tags, way 1 data
+top2       branch target buffer targets, (empty), (empty), prefetch buffer lines
+bottom2    (empty), branch target buffer partial tags, (empty), (empty)
+bottom     dcache way 0 tags, way 0 data, way 1 data, way 1 tags
+=========  =========================================================================================
+
+The two edge rows with their halos block 2 x 1726.96 x 158.78 = 548,420 um²,
+the two 256x32 second-row SRAMs 2 x 93,792 um², and the 256x16 one
+316.80 x 198.78 = 62,970 um², 798,970 um² in all. Synthesis gives the
+dropped core 319,472 um² of standard cells, 12.5% over the core's, and the
+same growth on the first release's routed 376,659 um² gives about
+423,700 um², which needs 651,800 um² of rows at 65% utilization. The core
+must then be (651,800 + 798,970) / 1726.96 = 840.1 um high, and with the 2%
+of row area that the cuts at the halos cost it is 854.28 um (226 rows).
+The central band is then 270 um deep in the columns with a second row.
+
 Ports
 ~~~~~
 
