@@ -163,9 +163,9 @@ the two 256x32 second-row SRAMs 2 x 93,792 um², and the 256x16 one
 dropped core 319,472 um² of standard cells, 12.5% over the core's, and the
 same growth on the first release's routed 376,659 um² gives about
 423,700 um², which needs 651,800 um² of rows at 65% utilization. The core
-must then be (651,800 + 798,970) / 1726.96 = 840.1 um high, and with the 2%
+must then be (651,800 + 798,970) / 1726.96 = 840.1 um high, and with about 2%
 of row area that the cuts at the halos cost it is 854.28 um (226 rows).
-The central band is then 270 um deep in the columns with a second row.
+The central band is then 295 um deep in the columns with a second row.
 
 Ports
 ~~~~~
