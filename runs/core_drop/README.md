@@ -30,7 +30,7 @@ landed at commit c5212e1, with the review's findings in it.
 The second attempt is at 10.65 ns. The first release's reports show the
 core's critical delay falling by about 0.6 ns when P rose by 0.4 ns
 (synthesis maps to P), and taking half that slope from 11.87 ns at 10.1 ns
-puts the middle of the band at 10.65 ns.
+puts the middle of the band at 10.65 ns. It reached detailed routing (post-CTS and global route stages done) but was stopped there with the session's runs, so it has no figure yet and counts as an attempt only once it is run to the end.
 
 The routed stage took 1,387 s on eight cores. The wire stage found 25 pins
 over a slew or capacitance limit before its reroute and 1 after it, placed
