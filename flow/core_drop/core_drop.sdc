@@ -2,9 +2,10 @@
 
 # Core clock period
 # The dropped core holds the core as u_core, as core_small does, so the
-# core's constraints would give it core_small's period. The period is the
-# first attempt of the band rule, which the floorplan guide derives.
-set ::env(CORE_CLOCK_PERIOD) 10.1
+# core's constraints would give it core_small's period. The period is
+# frozen at the band rule's second attempt (routed WNS 6.9% of it); the
+# dropped core's run records give both attempts.
+set ::env(CORE_CLOCK_PERIOD) 10.65
 
 # Read the core's constraints
 # The flow reads a copy of this file from its results folder, so the core's

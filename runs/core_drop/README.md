@@ -18,6 +18,7 @@ ns:
 | P (ns) | CTS | Post-CTS | Global route | Routed | Share of P |
 |---|---|---|---|---|---|
 | 10.1 | −2.166 | −1.560 | −1.425 | −1.773 | 17.6% |
+| 10.65 | −1.746 | −0.568 | −0.783 | −0.738 | 6.9% |
 
 The first attempt took 10.1 ns from the first release's reports: the core's
 worst path took 10.84 ns at P = 9.4 ns, which puts the middle of the band
@@ -30,7 +31,21 @@ landed at commit c5212e1, with the review's findings in it.
 The second attempt is at 10.65 ns. The first release's reports show the
 core's critical delay falling by about 0.6 ns when P rose by 0.4 ns
 (synthesis maps to P), and taking half that slope from 11.87 ns at 10.1 ns
-puts the middle of the band at 10.65 ns. It reached detailed routing (post-CTS and global route stages done) but was stopped there with the session's runs, so it has no figure yet and counts as an attempt only once it is run to the end.
+puts the middle of the band at 10.65 ns. Its routed WNS of −0.738 ns is 6.9% of the
+period, inside the band of 5 to 10% (critical delay 11.39 ns), so the
+period is frozen at 10.65 ns after two attempts. Routed TNS was −8.459 ns
+over 47 endpoints: 38 SRAM reads, 2 SRAM inputs, 3 clock-gate enables and
+4 registers; the worst is the instruction cache's miss gate enable, from
+the pipeline's memory result. At the fast corner 5 SRAM inputs fail hold
+by 0.044 ns in all (worst −0.026 ns) at the judge's 5% derate. The wire
+stage found 9 pins over a slew or capacitance limit and 1 after its
+reroute of 9 nets, with no antenna net before or after, and the kit's deck
+found no marker. The attempt ran at commit a289623 with the period set to
+10.65 ns, the content that the freeze commits; its judge files are in
+`period_10.65`. Routing took 2,453 s and the wire stage 987 s on eight
+cores.
+
+The figures of the first attempt follow.
 
 The routed stage took 1,387 s on eight cores. The wire stage found 25 pins
 over a slew or capacitance limit before its reroute and 1 after it, placed
