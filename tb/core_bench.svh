@@ -10,6 +10,7 @@ bit          port_checks_armed = 0;
 bit          finishing = 0;
 bit          trace_bus = 0;
 bit          function_checks = 1;
+bit          directed = 0;
 localparam int ERROR_LIMIT = 8;
 
 function automatic void fail(string message);
@@ -45,6 +46,7 @@ localparam int FETCH_BOUND_CYCLES = 320;
 localparam int REOFFER_BOUND_CYCLES = 12;
 localparam int WATCHDOG_CYCLES = 400000;
 localparam int IDLE_LIMIT_CYCLES = 4000;
+localparam int DIRECTED_WATCHDOG_CYCLES = 2000;
 
 // Bus randomness, seeded per run
 logic [31:0] bus_state = 32'h2F6B_1D35;
@@ -67,6 +69,19 @@ initial forever begin
   #(period_ns / 2.0) test_clk = ~test_clk;
 end
 
+// Root cycle n ends on the n-th rising edge of the root clock, which is also a bus edge,
+// and a falling edge belongs to the cycle that the next rising edge ends. Take the phase
+// from the clock itself, because core_clk and test_clk can differ in phase after the test
+// mode.
+real         root_phase = 0.0;
+
+always @(posedge root_clk)
+  root_phase = $realtime - period_ns * $floor($realtime / period_ns);
+
+function automatic longint root_cycle();
+  return longint'($floor(($realtime - root_phase) / period_ns + 0.5 + 1.0e-6));
+endfunction
+
 // Bus model settings
 int          ready_percent = 100;
 int          ready_stall_max = 0;
@@ -74,10 +89,24 @@ int          response_gap_max = 0;
 int          response_delay_max = 0;
 int          spurious_percent = 0;
 
+// Scenario controls of the directed tests. A hold names the first root cycle whose bus
+// edge may accept a request or take a word. A stall stops the read of one line after
+// some words until it is cleared.
+longint      ready_hold_until = 0;
+longint      response_hold_until = 0;
+bit          stall_armed = 0;
+logic [31:4] stall_line;
+int          stall_words = 0;
+bit          stall_active = 0;
+
 // Bus model state
 logic [31:0] response_words [$];
 logic [31:0] read_address;
 bit          read_outstanding = 0;
+bit          read_is_data = 0;
+bit          read_may_be_prefetch = 0;
+int          read_words_taken = 0;
+logic [31:0] read_words [4];
 int          response_wait = 0;
 int          ready_stall = 0;
 bit          ready_driven = 0;
@@ -89,10 +118,16 @@ logic [3:0]  offer_strobe;
 logic        offer_write;
 longint      bus_cycles = 0;
 longint      last_transfer_cycle = 0;
+longint      last_memory_cycle = 0;
 int          writes_seen = 0;
 int          reads_seen = 0;
 int          words_delivered = 0;
 int          released_edges = 0;
+int          prefetch_reads_out_of_turn = 0;
+
+// Lines read whole since the last core reset, with the words that came
+bit          line_done [logic [31:4]];
+logic [127:0] line_words [logic [31:4]];
 
 // What a bus reset left pending
 bit          reoffer_read = 0;
@@ -114,10 +149,35 @@ endclocking
 // Expected writes and data line reads
 bus_write_t  expected [$];
 int          expected_index = 0;
-logic [31:0] expected_reads [$];
+data_read_t  expected_reads [$];
 int          read_index = 0;
 bit          program_done = 0;
 logic [31:0] tohost_value;
+
+// Events that the directed tests wait for and count
+typedef enum {
+  EVENT_READ_ACCEPT, EVENT_READ_DONE, EVENT_WORD, EVENT_WRITE_ACCEPT, EVENT_READ_OFFER,
+  EVENT_MISS, EVENT_SERVED, EVENT_COPY, EVENT_REQUEST, EVENT_ACK, EVENT_WRITE_START,
+  EVENT_WRITTEN, EVENT_RELEASE, EVENT_STORE_ENTRY, EVENT_CORE_RESET, EVENT_BUS_RESET
+} event_kind_t;
+
+typedef struct {
+  event_kind_t kind;
+  logic [31:4] line;
+  longint      cycle;
+  int          value;
+} bench_event_t;
+
+bench_event_t events [$];
+
+bit          trace_events = 0;
+
+function automatic void note_event(event_kind_t kind, logic [31:4] line, int value = 0);
+  if (PREFETCH_LINES > 0)
+    events.push_back('{kind: kind, line: line, cycle: root_cycle(), value: value});
+  if (trace_events)
+    $display("event %0d: %s %h0 %0d", root_cycle(), kind.name(), line, value);
+endfunction
 
 function automatic bit write_matches(bus_write_t expect_write, logic [31:0] address, logic [31:0] data, logic [3:0] strobe);
   if (address != expect_write.address || strobe != expect_write.strobe)
@@ -180,6 +240,33 @@ function automatic void check_write(logic [31:0] address, logic [31:0] data, log
   end
 endfunction
 
+// Judge a line read of a line that holds no code. A load miss reads its line only after
+// every older store has been written. A prefetch reads the line after a line read whole
+// before, out of turn, and when it takes the line of the next load miss early, that
+// load's own read follows.
+function automatic void check_data_read(logic [31:0] address);
+  bit next_matches = read_index < expected_reads.size() && address == expected_reads[read_index].address;
+  bit in_order = next_matches && expected_index >= expected_reads[read_index].writes_before;
+  bit prefetch_line = PREFETCH_LINES > 0 && line_done.exists(address[31:4] - 28'd1);
+
+  if (in_order) begin
+    read_is_data = 1;
+    read_may_be_prefetch = prefetch_line;
+    read_index++;
+  end else if (prefetch_line) begin
+    prefetch_reads_out_of_turn++;
+  end else if (read_may_be_prefetch && read_index > 0 && address == expected_reads[read_index - 1].address) begin
+    read_may_be_prefetch = 0;
+    read_is_data = 1;
+  end else if (next_matches) begin
+    fail($sformatf("line read of %h after %0d writes, but %0d older stores precede that load miss", address,
+                   expected_index, expected_reads[read_index].writes_before));
+  end else begin
+    fail($sformatf("line read of %h, but the next load miss of the program reads %h", address,
+                   read_index < expected_reads.size() ? expected_reads[read_index].address : 32'hFFFF_FFFF));
+  end
+endfunction
+
 // Sample, check and drive the bus
 always @(bus_cb) begin
   logic        valid;
@@ -190,6 +277,7 @@ always @(bus_cb) begin
   logic [3:0]  strobe;
   bit          in_reset;
   bit          spurious;
+  longint      cycle;
 
   valid = bus_cb.bus_req_valid;
   write = bus_cb.bus_req_write;
@@ -198,6 +286,7 @@ always @(bus_cb) begin
   wdata = bus_cb.bus_req_wdata;
   strobe = bus_cb.bus_req_wstrb;
   bus_cycles++;
+  cycle = root_cycle();
 
   // Count edges since both resets were released (E1, E2, E3, ...)
   if (bus_cb.core_rst_n && bus_cb.bus_rst_n)
@@ -207,8 +296,8 @@ always @(bus_cb) begin
   in_reset = released_edges < 3;
 
   if (trace_bus)
-    $display("bus %0d: valid=%b write=%b burst=%b address=%h data=%h strobe=%b ready=%b response=%b released=%0d",
-             bus_cycles, valid, write, burst, address, wdata, strobe, ready_driven, response_driven, released_edges);
+    $display("bus %0d (root %0d): valid=%b write=%b burst=%b address=%h data=%h strobe=%b ready=%b response=%b released=%0d",
+             bus_cycles, cycle, valid, write, burst, address, wdata, strobe, ready_driven, response_driven, released_edges);
 
   // Judge the port from E2 of the first release on. From a random start a bus-domain
   // flop whose reset net starts low sees neither an edge nor a clock before E1.
@@ -250,38 +339,53 @@ always @(bus_cb) begin
         reoffer_read = 0;
       end
     end
+    if (valid && !offer_pending && !write)
+      note_event(EVENT_READ_OFFER, address[31:4]);
 
     // Deliver one response word
     if (response_driven) begin
-      void'(response_words.pop_front());
+      read_words[read_words_taken] = response_words.pop_front();
+      read_words_taken++;
       words_delivered++;
-      if (response_words.size() == 0)
+      last_transfer_cycle = bus_cycles;
+      last_memory_cycle = cycle;
+      note_event(EVENT_WORD, read_address[31:4], read_words_taken);
+      if (response_words.size() == 0) begin
         read_outstanding = 0;
+        line_done[read_address[31:4]] = 1;
+        line_words[read_address[31:4]] = {read_words[3], read_words[2], read_words[1], read_words[0]};
+        note_event(EVENT_READ_DONE, read_address[31:4]);
+      end
     end
 
     // Accept a request
     if (valid && ready_driven) begin
       last_transfer_cycle = bus_cycles;
+      last_memory_cycle = cycle;
       if (write) begin
         writes_seen++;
+        note_event(EVENT_WRITE_ACCEPT, address[31:4], int'(address[3:0]));
         if (function_checks) begin
           image[address[31:2]] = merge_word(image_read(address), wdata, strobe);
           check_write({address[31:2], 2'b00}, wdata, strobe);
         end
       end else begin
         reads_seen++;
-        if (function_checks && !code_line.exists(address[31:4])) begin
-          if (read_index >= expected_reads.size() || address != expected_reads[read_index])
-            fail($sformatf("line read of %h, but the next load miss of the program reads %h", address,
-                           read_index < expected_reads.size() ? expected_reads[read_index] : 32'hFFFF_FFFF));
-          read_index++;
-        end
+        read_is_data = 0;
+        if (function_checks && !code_line.exists(address[31:4]))
+          check_data_read(address);
+        note_event(EVENT_READ_ACCEPT, address[31:4]);
         read_address = address;
+        read_words_taken = 0;
         response_words.delete();
         for (int i = 0; i < 4; i++)
           response_words.push_back(image_read({address[31:4], 4'b0} + 4 * i));
         read_outstanding = 1;
         response_wait = bus_random(response_delay_max + 1);
+        if (stall_armed && address[31:4] == stall_line) begin
+          stall_armed = 0;
+          stall_active = 1;
+        end
       end
       offer_pending = 0;
     end else if (valid) begin
@@ -290,6 +394,7 @@ always @(bus_cb) begin
       offer_address = address;
       offer_data = wdata;
       offer_strobe = strobe;
+      last_memory_cycle = cycle;
     end else begin
       offer_pending = 0;
     end
@@ -298,6 +403,8 @@ always @(bus_cb) begin
   // Drive ready for the next edge, always 1 while the bus domain is in reset
   if (in_reset) begin
     ready_driven = 1;
+  end else if (cycle + 2 < ready_hold_until) begin
+    ready_driven = 0;
   end else if (ready_stall > 0) begin
     ready_stall--;
     ready_driven = 0;
@@ -314,7 +421,9 @@ always @(bus_cb) begin
   response_driven = 0;
   spurious = 0;
   if (!in_reset && read_outstanding && response_words.size() > 0) begin
-    if (response_wait > 0)
+    if (cycle + 2 < response_hold_until || (stall_active && read_words_taken >= stall_words))
+      last_memory_cycle = cycle;
+    else if (response_wait > 0)
       response_wait--;
     else begin
       response_driven = 1;
@@ -335,14 +444,17 @@ function automatic void note_reset_cut();
   reoffer_write_address = offer_address;
   reoffer_write_data = offer_data;
   reoffer_write_strobe = offer_strobe;
-  if (read_outstanding && !code_line.exists(read_address[31:4]))
+  if (read_outstanding && read_is_data)
     read_index--;
   reoffer_read = read_outstanding || (offer_pending && !offer_write);
   reoffer_read_address = read_outstanding ? read_address : offer_address;
   reset_cut_offer = reoffer_write || reoffer_read;
   read_outstanding = 0;
+  read_is_data = 0;
   response_words.delete();
   offer_pending = 0;
+  stall_active = 0;
+  note_event(EVENT_BUS_RESET, reoffer_read_address[31:4], reoffer_read);
 endfunction
 
 // A core reset drops every transfer and starts the program over
@@ -352,6 +464,9 @@ function automatic void note_core_reset();
   reoffer_write = 0;
   expected_index = 0;
   read_index = 0;
+  read_may_be_prefetch = 0;
+  line_done.delete();
+  note_event(EVENT_CORE_RESET, '0);
 endfunction
 
 // A reset drops bus_req_valid at once
@@ -359,6 +474,22 @@ always @(negedge bus_rst_n or negedge core_rst_n) begin
   #0.01;
   if (port_checks_armed && bus_req_valid)
     fail("bus_req_valid still 1 after a reset was asserted");
+end
+
+// The bus domain acts from E3 on after either reset. This count restarts on the assertion
+// itself, because bus_clk stops during a core reset and no bus edge sees core_rst_n low.
+int          edges_after_reset = 0;
+
+always @(negedge core_rst_n or negedge bus_rst_n)
+  edges_after_reset = 0;
+
+always @(bus_cb) begin
+  if (!bus_cb.core_rst_n || !bus_cb.bus_rst_n)
+    edges_after_reset = 0;
+  else if (edges_after_reset < 4)
+    edges_after_reset++;
+  if (port_checks_armed && edges_after_reset > 0 && edges_after_reset <= 3 && bus_cb.bus_req_valid)
+    fail($sformatf("bus_req_valid is 1 at bus edge E%0d after a reset", edges_after_reset));
 end
 
 // The bus clock stays low through a core reset and starts on the third root edge after it
@@ -398,6 +529,20 @@ end
 string       reset_target = "";
 string       reset_point = "";
 int          reset_pulses = 0;
+
+// Directed tests of the netlist drop, compiled into the dropped core's benches only
+event        case_ended;
+
+`ifdef CORE_DROP_TESTS
+`include "core_drop_tests.svh"
+`else
+function automatic bit directed_cases(string name);
+  return 0;
+endfunction
+
+task automatic run_directed_cases();
+endtask
+`endif
 
 function automatic void configure(string name);
   case (name)
@@ -446,7 +591,14 @@ function automatic void configure(string name);
       response_delay_max = 2;
       spurious_percent = 20;
     end
-    default: fail($sformatf("unknown test %s", name));
+    default:
+      if (directed_cases(name)) begin
+        directed = 1;
+        if (PREFETCH_LINES != 4 || STORE_BUFFER_DEPTH != 8)
+          fail($sformatf("test %s is written for the store buffer and prefetch buffer of core_drop", name));
+      end else begin
+        fail($sformatf("unknown test %s", name));
+      end
   endcase
 endfunction
 
@@ -464,8 +616,8 @@ task automatic wait_reset_point(int after_writes);
   endcase
 endtask
 
-// Pulse one reset between clock edges
-task automatic pulse_reset(string target);
+// Pulse one reset between clock edges, for a random length unless one is given
+task automatic pulse_reset(string target, int root_periods = 0);
   int saved_ready;
   int saved_delay;
   int saved_gap;
@@ -482,7 +634,7 @@ task automatic pulse_reset(string target);
     note_reset_cut();
   end
   length = 3 + bus_random(6);
-  #(period_ns * (length + 0.13));
+  #(period_ns * (root_periods > 0 ? real'(root_periods) : length + 0.13));
 
   // Make the bus ready from the first cycle after release
   saved_ready = ready_percent;
@@ -546,6 +698,11 @@ always @(bus_cb) begin
     fail($sformatf("no bus transfer for %0d bus cycles", IDLE_LIMIT_CYCLES));
     finish_run();
   end
+  if (directed && function_checks && port_checks_armed && !program_done
+      && root_cycle() - last_memory_cycle > DIRECTED_WATCHDOG_CYCLES) begin
+    fail($sformatf("watchdog: no access completed within %0d root cycles of the memory's last wait", DIRECTED_WATCHDOG_CYCLES));
+    finish_run();
+  end
 end
 
 function automatic void finish_run();
@@ -572,15 +729,16 @@ initial begin
   void'($value$plusargs("seed=%d", seed));
   void'($value$plusargs("period_ns=%f", period_ns));
   trace_bus = $test$plusargs("trace");
+  trace_events = $test$plusargs("trace_events");
   bus_state = bus_state ^ (32'(seed) * 32'h9E37_79B9);
   if (bus_state == 0)
     bus_state = 32'h1;
   configure(test_name);
   timing_checks = test_name == "smoke";
-
-  // Build the program and its expected writes
   register_limit = REGISTERS;
   dcache_ways = DCACHE_WAYS;
+
+  // Build the program and its expected writes
   build_program();
   if (program_errors != 0)
     fail("program does not assemble");
@@ -593,69 +751,78 @@ initial begin
   expected_reads = model_data_reads;
   if (expected.size() == 0 || expected[expected.size() - 1].data != PASS_CODE)
     fail("ISA model run does not end with the pass code");
-  $display("bench: test=%s seed=%0d registers=%0d period=%0.3f ns, %0d instructions, %0d writes and %0d load misses expected",
-           test_name, seed, REGISTERS, period_ns, model_retired, expected.size(), expected_reads.size());
+  if (!directed)
+    $display("bench: test=%s seed=%0d registers=%0d period=%0.3f ns, %0d instructions, %0d writes and %0d load misses expected",
+             test_name, seed, REGISTERS, period_ns, model_retired, expected.size(), expected_reads.size());
   if (errors != 0)
     finish_run();
 
-  // Assert both resets after time zero
-  #(period_ns * 0.25);
-  core_rst_n = 0;
-  bus_rst_n = 0;
-  #(period_ns * 3.0);
-  checks_armed = 1;
-
-  // Run on test_clk alone in test mode, where every clock gate is open and the
-  // program is not expected to run, then return to functional mode under reset
-  if (test_name == "test_mode") begin
-    test_mode = 1;
-    core_clk_running = 0;
-    function_checks = 0;
-    #(period_ns * 4.1);
-    bus_rst_n = 1;
-    #(period_ns * 2.3);
-    core_rst_n = 1;
-    repeat (2000) @(posedge root_clk);
-    $display("bench: test mode ran %0d bus cycles on test_clk, %0d requests accepted", bus_cycles, writes_seen + reads_seen);
-    if (bus_cycles < 990)
-      fail($sformatf("only %0d bus_clk cycles in 2000 test_clk cycles", bus_cycles));
-    #(period_ns * 0.3);
+  // Directed tests build a program for each case once its core reset is asserted
+  if (directed) begin
+    run_directed_cases();
+    finish_run();
+  end else begin
+    // Assert both resets after time zero
+    #(period_ns * 0.25);
     core_rst_n = 0;
     bus_rst_n = 0;
-    note_core_reset();
-    #(period_ns * 2.0);
-    test_mode = 0;
-    core_clk_running = 1;
-    #(period_ns * 2.0);
-    function_checks = 1;
-    writes_seen = 0;
-    reads_seen = 0;
+    #(period_ns * 3.0);
+    checks_armed = 1;
+
+    // Run on test_clk alone in test mode, where every clock gate is open and the
+    // program is not expected to run, then return to functional mode under reset
+    if (test_name == "test_mode") begin
+      test_mode = 1;
+      core_clk_running = 0;
+      function_checks = 0;
+      #(period_ns * 4.1);
+      bus_rst_n = 1;
+      #(period_ns * 2.3);
+      core_rst_n = 1;
+      repeat (2000) @(posedge root_clk);
+      $display("bench: test mode ran %0d bus cycles on test_clk, %0d requests accepted", bus_cycles, writes_seen + reads_seen);
+      if (bus_cycles < 990)
+        fail($sformatf("only %0d bus_clk cycles in 2000 test_clk cycles", bus_cycles));
+      #(period_ns * 0.3);
+      core_rst_n = 0;
+      bus_rst_n = 0;
+      note_core_reset();
+      #(period_ns * 2.0);
+      test_mode = 0;
+      core_clk_running = 1;
+      #(period_ns * 2.0);
+      function_checks = 1;
+      writes_seen = 0;
+      reads_seen = 0;
+    end
+
+    // Release bus and core apart
+    #(period_ns * 7.1);
+    bus_rst_n = 1;
+    #(period_ns * 4.3);
+    core_rst_n = 1;
+    start_time = $realtime;
+    check_first_access("core");
+
+    // Resets in the middle of the program, which a core reset starts over
+    for (int pulse = 0; pulse < reset_pulses; pulse++) begin
+      if (reset_target == "core")
+        wait_reset_point(expected.size() / 2);
+      else
+        wait_reset_point(expected.size() * (pulse + 1) / (reset_pulses + 1));
+      if (program_done)
+        fail($sformatf("program finished before reset %0d could land", pulse + 1));
+      else
+        pulse_reset(reset_target);
+    end
+
+    wait (program_done);
+    $display("FIGURE cycles %0d", longint'(($realtime - start_time) / period_ns));
+
+    // Let stray transfers show, and let an inside view judge a cycle before the end
+    repeat (199) @(posedge root_clk);
+    -> case_ended;
+    @(posedge root_clk);
+    finish_run();
   end
-
-  // Release bus and core apart
-  #(period_ns * 7.1);
-  bus_rst_n = 1;
-  #(period_ns * 4.3);
-  core_rst_n = 1;
-  start_time = $realtime;
-  check_first_access("core");
-
-  // Resets in the middle of the program, which a core reset starts over
-  for (int pulse = 0; pulse < reset_pulses; pulse++) begin
-    if (reset_target == "core")
-      wait_reset_point(expected.size() / 2);
-    else
-      wait_reset_point(expected.size() * (pulse + 1) / (reset_pulses + 1));
-    if (program_done)
-      fail($sformatf("program finished before reset %0d could land", pulse + 1));
-    else
-      pulse_reset(reset_target);
-  end
-
-  wait (program_done);
-  $display("FIGURE cycles %0d", longint'(($realtime - start_time) / period_ns));
-
-  // Let stray transfers show
-  repeat (200) @(posedge root_clk);
-  finish_run();
 end

@@ -6,6 +6,12 @@ typedef struct packed {
   logic [3:0]  strobe;
 } bus_write_t;
 
+// A load miss's line read and the count of stores that precede it in program order
+typedef struct packed {
+  logic [31:0] address;
+  int          writes_before;
+} data_read_t;
+
 // Memory image shared by the bus model and the ISA model
 logic [31:0] image [logic [29:0]];
 
@@ -267,7 +273,7 @@ int          dcache_ways;
 logic [31:10] dcache_tag [64][2];
 bit          dcache_valid [64][2];
 bit          dcache_unused [64];
-logic [31:0] model_data_reads [$];
+data_read_t  model_data_reads [$];
 
 function automatic void dcache_access(logic [31:0] address, bit store);
   int set = address[9:4];
@@ -280,7 +286,7 @@ function automatic void dcache_access(logic [31:0] address, bit store);
     return;
 
   // Refill the way not used last, with no write allocate
-  model_data_reads.push_back({address[31:4], 4'b0});
+  model_data_reads.push_back('{address: {address[31:4], 4'b0}, writes_before: model_writes.size()});
   begin
     int victim = dcache_ways == 2 ? int'(dcache_unused[set]) : 0;
     dcache_valid[set][victim] = 1;

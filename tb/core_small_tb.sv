@@ -8,6 +8,8 @@ module core_small_tb;
   localparam int DCACHE_WAYS = 1;
   localparam bit BTB_PRESENT = 0;
   localparam bit MULTIPLIER_PIPELINED = 0;
+  localparam int STORE_BUFFER_DEPTH = 1;
+  localparam int PREFETCH_LINES = 0;
 
   `include "core_bench.svh"
 

@@ -8,6 +8,8 @@ module core_tb;
   localparam int DCACHE_WAYS = 2;
   localparam bit BTB_PRESENT = 1;
   localparam bit MULTIPLIER_PIPELINED = 1;
+  localparam int STORE_BUFFER_DEPTH = 4;
+  localparam int PREFETCH_LINES = 0;
 
   `include "core_bench.svh"
 
