@@ -39,7 +39,7 @@ seed_of() {
   grep -o -- "+test=$1 +seed=[0-9]*" tb/run.sh | head -n 1 | grep -o '[0-9]*$'
 }
 
-for tool in perl python3 verilator; do
+for tool in perl tclsh verilator; do
   if ! command -v $tool > /dev/null; then
     echo "FAIL drop faults: $tool is not on PATH"
     echo "drop faults: 0 caught, ${#faults[@]} missed"
@@ -47,7 +47,7 @@ for tool in perl python3 verilator; do
   fi
 done
 
-echo "drop faults: plant ${#faults[@]} faults in one copy of the RTL"
+echo "drop faults: plant ${#faults[@]} faults in one copy of the RTL, and one in another for the netlist check"
 rm -rf "$scratch"
 mkdir -p "$scratch"
 cp -r rtl "$scratch/rtl"
@@ -85,7 +85,8 @@ if ! RTL_DIR="$scratch/rtl" BUILD_DIR="$scratch/build" TOPS="core_drop core_drop
   exit 1
 fi
 tail -n 1 "$scratch/clean.log" | sed 's/^/  /'
-period=$(python3 -c 'import json; print(json.load(open("designs/core_drop.json"))["clocks"][0]["period_ns"])')
+period=$(echo 'package require json
+  puts [dict get [lindex [dict get [json::json2dict [read [open designs/core_drop.json]]] clocks] 0] period_ns]' | tclsh)
 
 # Run each fault's tests with its bit set in both tops, up to the job count at once
 run_fault() {
@@ -145,6 +146,28 @@ for fault in "${faults[@]}"; do
     missed=$((missed + 1))
   fi
 done
+# Change the first release's instruction cache, which the drop must leave as it was,
+# and expect drop_netlist_unchanged to find the change in core_small
+name=netlist_changes_without_prefetch
+mkdir -p "$scratch/$name"
+cp -r rtl "$scratch/$name/rtl"
+perl -0pi -e "s/(    assign refill_release = state == STATE_FILL && counter\[1:0\] == )2'd3;/\${1}2'd2;/" \
+  "$scratch/$name/rtl/core_icache.sv"
+if cmp -s rtl/core_icache.sv "$scratch/$name/rtl/core_icache.sv"; then
+  echo "MISSED $name: the substitution did not apply"
+  missed=$((missed + 1))
+elif RTL_DIR="$scratch/$name/rtl" BUILD_DIR="$scratch/$name" TOPS=core_small NUM_CORES="$jobs" tb/netlist_unchanged.sh \
+    > "$scratch/$name.log" 2>&1; then
+  echo "MISSED $name: drop_netlist_unchanged passed, see $scratch/$name.log"
+  missed=$((missed + 1))
+elif grep -q "^FAIL drop_netlist_unchanged core_small: the \(netlists\|cell counts\) differ" "$scratch/$name.log"; then
+  echo "CAUGHT $name by drop_netlist_unchanged: $(grep -m 1 '^FAIL' "$scratch/$name.log" | sed 's/^FAIL drop_netlist_unchanged //')"
+  caught=$((caught + 1))
+else
+  echo "MISSED $name: drop_netlist_unchanged failed for another reason, see $scratch/$name.log"
+  missed=$((missed + 1))
+fi
+
 for test in $tests; do
   if [ -z "${test_caught[$test]:-}" ]; then
     echo "FAIL drop faults: no planted fault made $test fail"

@@ -49,12 +49,12 @@ drop_runs=(
 # The port-only top runs exactly the runs that signoff's bench check takes from
 # designs/core_drop.json, and both drop tops run at its first clock's period.
 drop_design=designs/core_drop.json
-if ! drop_signoff=$(python3 -c 'import json, sys; [print(r) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
-    "$drop_design" 2> /dev/null) || ! drop_period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-    "$drop_design" 2> /dev/null); then
-  drop_signoff=""
-  drop_period=""
-fi
+drop_signoff=$(echo "package require json
+  set design [json::json2dict [read [open $drop_design]]]
+  puts [join [dict get \$design bench plusargs] \\n]" | tclsh 2> /dev/null)
+drop_period=$(echo "package require json
+  set design [json::json2dict [read [open $drop_design]]]
+  puts [dict get [lindex [dict get \$design clocks] 0] period_ns]" | tclsh 2> /dev/null)
 
 # Runs of one top, or those of them that match ONLY
 top_runs() {
