@@ -100,6 +100,17 @@ model:
 	models/core/run.sh || status=1; \
 	exit $$status
 
+# Dropped core's benches outside CI: every run of both tops, the planted faults and
+# the netlists of core and core_small across the drop. All three run even if one
+# fails, and the target fails if any does.
+.PHONY: core_drop-bench
+core_drop-bench:
+	@status=0; \
+	TOPS="core_drop core_drop_inside" tb/run.sh || status=1; \
+	tb/drop_faults.sh || status=1; \
+	tb/netlist_unchanged.sh || status=1; \
+	exit $$status
+
 # Remove one run; the tree and other runs stay.
 clean-run:
 	rm -rf build/flow/$(BLOCK)/$(RUN)

@@ -989,3 +989,30 @@ held ``bus_req_ready`` or a response at 0.
      - Synthesize ``core`` and ``core_small`` from the dropped RTL.
      - The same cell counts as before the drop and a passing equivalence
        check against the previous netlists.
+
+The testbench has two tops on one bench body. ``core_drop_tb`` sees only the
+ports, and signoff's bench check takes its twelve runs from
+``designs/core_drop.json``: ten of the first release's runs and
+``drop_ordering`` and ``drop_prefetch``, which run every test above except
+``drop_netlist_unchanged`` one after another, each from a core reset of its
+own. The two groups also hold three tests of the testbench's own:
+``drop_load_after_store_depths`` (a load after one to eight buffered stores
+to its word, hit and miss), ``drop_three_requesters`` (rule 6) and
+``drop_test_mode_resets`` (each reset alone in mid-traffic in the test
+mode). ``core_drop_inside_tb`` adds the checks that need the registers and
+ports of ``core_prefetch`` and the store buffer's clock gate, and runs every
+test alone as well. CI runs the first two rows below. The others take about
+two minutes each, so they are left out to keep CI within its twenty-minute
+aim, and you run them with ``make core_drop-bench`` after a change to the
+core's RTL and before a release. The times were measured on three cores of a
+loaded machine.
+
+==============================================  ===  ==========================================
+Run                                             CI   Time
+==============================================  ===  ==========================================
+signoff design and bench checks, 12 runs        yes  41 s (build 32 s, runs 8 s)
+directed runs of ``core_drop_inside_tb``, 18    yes  53 s (build 50 s, runs 3 s)
+every run of both tops (``tb/run.sh``), 46      no   106 s (two builds, runs 15 s)
+``tb/drop_faults.sh``, 18 planted faults        no   116 s
+``tb/netlist_unchanged.sh``                     no   103 s (four syntheses, structural match)
+==============================================  ===  ==========================================
