@@ -200,16 +200,16 @@ function automatic bit group_hits(int group);
   return group == 0 || group % 2 == 1;
 endfunction
 
-// Lines held in the prefetch buffer when drop_core_reset_clears_buffer resets the core:
-// the last four of the eight that its calls prefetch, RESET_PC's line among them
+// The last four lines that drop_core_reset_clears_buffer's calls prefetch before the
+// core reset, RESET_PC's line first
 function automatic logic [31:4] reset_test_line(int index);
   logic [31:0] address = RESET_PC + PAGE * index;
   return address[31:4];
 endfunction
 
 // Replace the program with the test's own. Each test is a statement of its own, because
-// this function is inlined into the run sequence, which is compiled in parts only where
-// it splits between statements.
+// this function is inlined where it is called, and Verilator compiles it in parts only
+// where it splits between statements.
 function automatic void build_directed(string name);
   image.delete();
   label_address.delete();
