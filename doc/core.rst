@@ -1012,7 +1012,7 @@ Run                                             CI   Time
 ==============================================  ===  ==========================================
 signoff design and bench checks, 12 runs        yes  41 s (build 32 s, runs 8 s)
 directed runs of ``core_drop_inside_tb``, 18    yes  53 s (build 50 s, runs 3 s)
-every run of both tops (``tb/run.sh``), 46      no   106 s (two builds, runs 15 s)
+every run of both tops (``tb/run.sh``), 41      no   106 s (two builds, runs 15 s)
 ``tb/drop_faults.sh``, 18 planted faults        no   116 s
 ``tb/netlist_unchanged.sh``                     no   103 s (four syntheses, structural match)
 ==============================================  ===  ==========================================
