@@ -987,8 +987,10 @@ held ``bus_req_ready`` or a response at 0.
        copies it with no line read.
    * - ``drop_netlist_unchanged``
      - Synthesize ``core`` and ``core_small`` from the dropped RTL.
-     - The same cell counts as before the drop and a passing equivalence
-       check against the previous netlists.
+     - The same cell counts as before the drop, and every instance of the
+       previous netlists matched by name, cell and connections. A SAT
+       equivalence proof of the core gave no answer in 13 minutes, so the
+       check is this structural match.
 
 The testbench has two tops on one bench body. ``core_drop_tb`` sees only the
 ports, and signoff's bench check takes its twelve runs from
