@@ -321,6 +321,19 @@ class System {
   void setRatio(int node, double value) {
     ratio_[node] = value;
     for (int j : layout_->holdRows[node]) refreshBound(rows_[j]);
+    if (changed_.empty()) changed_.assign(problem_.nodes.size(), 0);
+    if (!changed_[node]) changed_[node] = 1, changedNodes_.push_back(node);
+  }
+
+  // Hold rows of the nodes whose ratio was set since the last call
+  std::vector<int> takeChangedRows() {
+    std::vector<int> rows;
+    for (int node : changedNodes_) {
+      changed_[node] = 0;
+      rows.insert(rows.end(), layout_->holdRows[node].begin(), layout_->holdRows[node].end());
+    }
+    changedNodes_.clear();
+    return rows;
   }
 
  private:
@@ -354,6 +367,8 @@ class System {
   };
   std::shared_ptr<const Layout> layout_;
   std::vector<double> xhat_, ratio_;
+  std::vector<char> changed_;
+  std::vector<int> changedNodes_;
   std::vector<SystemRow> rows_;
   bool spread_ = false;
   double top_ = 0.0, bottom_ = 0.0;
@@ -365,7 +380,7 @@ class DualProgram {
  public:
   using Lp = lemon::Lp;
 
-  DualProgram(const Problem& problem, const System& system) : problem_(problem), system_(system) {
+  DualProgram(const Problem& problem, System& system) : problem_(problem), system_(system) {
     lp_.messageLevel(Lp::MESSAGE_NOTHING);
     const int n = static_cast<int>(problem.nodes.size());
     const int variables = system.variables();
@@ -386,11 +401,26 @@ class DualProgram {
       equality_[v] = lp_.addRow(0.0, sums[v], 0.0);
     }
     lp_.min();
+    system_.takeChangedRows();
+    rewrite_.assign(cols_.size(), 0);
+    std::size_t rows = 0;
+    for (Lp::Row row : equality_) rows += row != lemon::INVALID;
+    columnWrites_ = cols_.size() >= rows;
   }
 
-  // Rewrite the coefficients and costs of hold rows after a ratio change
+  // Rewrite the coefficients and costs of hold rows after a ratio change.
+  // Only the rows of changed nodes take new figures, and every basic hold
+  // column is written again with its own figures. A write to a basic column
+  // drops GLPK's updated basis factorization, so the next solve starts from
+  // a fresh one exactly when a write to every hold row would have dropped
+  // it, and the pivots stay the same. LEMON writes a coefficient through its
+  // whole row when the program has fewer columns than rows, which reorders
+  // other columns, so such a program rewrites every hold row.
   void refresh() {
+    for (int j : system_.takeChangedRows()) rewrite_[j] = 1;
     for (int j : system_.holdRows()) {
+      if (columnWrites_ && !rewrite_[j] && lp_.colStatus(cols_[j]) != Lp::BASIC) continue;
+      rewrite_[j] = 0;
       const SystemRow& row = system_.rows()[j];
       lp_.objCoeff(cols_[j], row.constant - row.bound);
       for (const auto& entry : system_.coefficients(row))
@@ -431,8 +461,10 @@ class DualProgram {
   }
 
   const Problem& problem_;
-  const System& system_;
+  System& system_;
   Lp lp_;
+  std::vector<char> rewrite_;
+  bool columnWrites_ = true;
   std::vector<Lp::Col> cols_;
   std::vector<Lp::Row> equality_;
 };
