@@ -2,8 +2,10 @@
 
 #include <chrono>
 #include <cmath>
+#include <fstream>
 #include <iostream>
 #include <map>
+#include <set>
 #include <string>
 
 #include "log.h"
@@ -13,7 +15,7 @@ namespace {
 
 const char* kUsage =
     "usage: skew_engine --graph GRAPH --menu MENU --out SCHEDULE [--solver lp|flow] [--log FILE] [--threads N]\n"
-    "                   [--no-edits]\n";
+    "                   [--no-edits] [--stop-on-promotion PROMOTED]\n";
 
 int reject(const std::vector<std::string>& messages) {
   for (const std::string& message : messages) std::cerr << "skew_engine: " << message << '\n';
@@ -42,7 +44,7 @@ int main(int argc, char** argv) {
       continue;
     }
     if (flag != "--graph" && flag != "--menu" && flag != "--out" && flag != "--solver" && flag != "--log" &&
-        flag != "--threads")
+        flag != "--threads" && flag != "--stop-on-promotion")
       return reject({"unknown option '" + flag + "'\n" + kUsage});
     if (i + 1 >= argc) return reject({"option " + flag + " needs a value"});
     options[flag] = argv[++i];
@@ -60,6 +62,16 @@ int main(int argc, char** argv) {
   Log log;
   if (options.count("--log") && !log.open(options["--log"]))
     return reject({"cannot open log file " + options["--log"]});
+
+  // Read the registers that the caller has already promoted
+  const bool stopOnPromotion = options.count("--stop-on-promotion") > 0;
+  std::set<std::string> promoted;
+  if (stopOnPromotion) {
+    std::ifstream file(options["--stop-on-promotion"]);
+    if (!file) return reject({"cannot read promoted registers from " + options["--stop-on-promotion"]});
+    for (std::string line; std::getline(file, line);)
+      if (!line.empty()) promoted.insert(line);
+  }
 
   // Time each phase for the summary
   std::vector<std::pair<std::string, double>> phases;
@@ -125,15 +137,43 @@ int main(int argc, char** argv) {
     endPhase("total slack");
     Rounding rounding = noEdits ? withoutEdits(problem, total.x, log) : quantize(problem, total.x, log);
     endPhase("rounding");
-    Reasons reasons = deriveReasons(problem, rounding, total.x, log, threads);
+    // With --stop-on-promotion the caller promotes every new register and
+    // solves again, discarding these reasons, so they end with the proofs
+    // once a new register is certain. The look-ahead runs early only when
+    // the proofs ask for known registers alone.
+    std::vector<std::string> lookedAhead;
+    bool aheadDone = false;
+    double lookAheadSeconds = 0.0;
+    auto fresh = [&](const std::vector<std::string>& points) {
+      for (const std::string& point : points)
+        if (!promoted.count(point)) return true;
+      return false;
+    };
+    auto stop = [&](const Reasons& proved) {
+      if (proved.promote.empty()) return false;
+      if (fresh(proved.promote)) return true;
+      const double start = seconds();
+      lookedAhead = lookAheadPromotions(problem, rounding, total.x, proved, log, threads);
+      aheadDone = true;
+      lookAheadSeconds = seconds() - start;
+      return fresh(lookedAhead);
+    };
+    Reasons reasons = deriveReasons(problem, rounding, total.x, log, threads,
+                                    stopOnPromotion ? std::function<bool(const Reasons&)>(stop) : nullptr);
     endPhase("reasons");
+    phases.back().second -= lookAheadSeconds;
+    phaseStart -= lookAheadSeconds;
     if (!reasons.promote.empty()) {
       const std::size_t asked = reasons.promote.size();
-      reasons.promote = lookAheadPromotions(problem, rounding, total.x, reasons, log, threads);
+      reasons.promote =
+          aheadDone ? lookedAhead : lookAheadPromotions(problem, rounding, total.x, reasons, log, threads);
       log.progress("promotion: " + std::to_string(asked) + " registers asked for, " +
                    std::to_string(reasons.promote.size() - asked) + " more found by look-ahead");
     }
     endPhase("look-ahead");
+    if (!reasons.explained)
+      log.progress(std::to_string(reasons.reasons.size()) + " failing pins not explained: " +
+                   std::to_string(reasons.promote.size()) + " registers to promote, and the graph is solved again");
     Summary summary;
     summary.phases = phases;
     summary.beta = worst.beta;

@@ -68,11 +68,11 @@ Problem splitPoints(const Problem& problem, const std::vector<std::string>& poin
 
 std::string pinKey(const Pin& pin) { return pin.mode + '\t' + pin.pin + '\t' + pin.check; }
 
-// Pins that wait for promotion, which a cycle reason without a certificate marks
+// Pins that wait for promotion
 std::set<std::string> waitingPins(const Problem& problem, const Reasons& reasons) {
   std::set<std::string> keys;
   for (const Reason& reason : reasons.reasons)
-    if (reason.kind == "cycle" && reason.certificate.empty()) keys.insert(pinKey(problem.pins[reason.pin]));
+    if (reason.awaiting) keys.insert(pinKey(problem.pins[reason.pin]));
   return keys;
 }
 
@@ -114,7 +114,9 @@ std::vector<std::string> lookAheadPromotions(const Problem& problem, const Round
     shifted.resize(split.nodes.size(), 0.0);
     std::vector<std::string> fresh;
     try {
-      const Reasons more = deriveReasons(split, extended, shifted, quiet, threads);
+      // Stop at the proofs, since the look-ahead reads nothing else
+      const auto proofsOnly = [](const Reasons&) { return true; };
+      const Reasons more = deriveReasons(split, extended, shifted, quiet, threads, proofsOnly);
       for (const std::string& point : more.promote)
         if (seen.insert(point).second) fresh.push_back(point);
       waiting = waitingPins(split, more);

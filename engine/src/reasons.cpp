@@ -592,14 +592,7 @@ struct GroupProof {
 
 class Reasoner {
  public:
-  Reasoner(const Problem& problem, const Rounding& rounding, const std::vector<double>& target, Log& log,
-           const System& system, const TermFigures& figures, SharedCache<std::string>& shortfalls)
-      : problem_(problem),
-        rounding_(rounding),
-        target_(target),
-        system_(system),
-        figures_(figures),
-        shortfallCache_(shortfalls) {
+  Reasoner(const Problem& problem, Log& log, const System& system) : problem_(problem), system_(system) {
     crossCheck_ = problem.unitFactors && log.detailed();
   }
 
@@ -607,8 +600,6 @@ class Reasoner {
     if (problem_.unitFactors) return certifyUnit(term);
     return certifyDerated(term);
   }
-
-  std::string shortfallDetail(int termIndex, const std::string& prefix);
 
  private:
   // Build the programs at first use, since the reasoners of many chunks never
@@ -973,18 +964,31 @@ class Reasoner {
   }
 
   const Problem& problem_;
-  const Rounding& rounding_;
-  const std::vector<double>& target_;
   System system_;
-  const TermFigures& figures_;
   bool crossCheck_ = false;
   std::unique_ptr<DualProgram> dual_;
   std::unique_ptr<CycleSearch> cycles_;
   std::map<std::pair<int, int>, GroupProof> unitCache_, derivedCache_;
-  SharedCache<std::string>& shortfallCache_;
 };
 
-std::string Reasoner::shortfallDetail(int termIndex, const std::string& prefix) {
+// Shortfall notes, which depend only on the rounded schedule
+class ShortfallNotes {
+ public:
+  ShortfallNotes(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
+                 const TermFigures& figures)
+      : problem_(problem), rounding_(rounding), target_(target), figures_(figures) {}
+
+  std::string detail(int termIndex, const std::string& prefix);
+
+ private:
+  const Problem& problem_;
+  const Rounding& rounding_;
+  const std::vector<double>& target_;
+  const TermFigures& figures_;
+  SharedCache<std::string> shortfallCache_;
+};
+
+std::string ShortfallNotes::detail(int termIndex, const std::string& prefix) {
   const Term& term = problem_.terms[termIndex];
   std::string detail = prefix;
   auto add = [&](const std::string& text) { detail += (detail.empty() ? "" : " ") + text; };
@@ -1211,10 +1215,33 @@ struct Candidate {
   bool hasCertificate = false;
   Certificate certificate;
   std::vector<std::string> promote;
+  // Worst failing term of a shortfall, whose note is written after the proofs
+  int shortfallTerm = -1;
 };
 
+// Write the note of a shortfall: the limit of its rounding, then the
+// realization limit at each node of the worst term, or only the withheld
+// fits when a node has one
+void noteShortfall(const Problem& problem, ShortfallNotes& notes, Realization& realization, Candidate& candidate) {
+  const int worst = candidate.shortfallTerm;
+  Certificate& certificate = candidate.certificate;
+  certificate.detail = notes.detail(worst, certificate.detail);
+  std::vector<std::string> limits, fits;
+  const Term& term = problem.terms[worst];
+  std::vector<int> ends{term.launch};
+  if (term.capture != term.launch) ends.push_back(term.capture);
+  for (int k : ends) {
+    bool withheld = false;
+    const std::string text = realization.clause(k, worst, candidate.pin, withheld);
+    if (!text.empty()) (withheld ? fits : limits).push_back(text);
+  }
+  for (const std::string& text : fits.empty() ? limits : fits) certificate.detail += "; " + text;
+}
+
+// Search the proofs of one failing pin and check. A shortfall keeps its
+// prefix in the certificate detail until its note is written.
 Candidate explainPin(const Problem& problem, const Rounding& rounding, const ShiftState& targetShifts,
-                     Reasoner& strict, Reasoner& reasoner, Realization& realization, int p) {
+                     Reasoner& strict, Reasoner& reasoner, int p) {
   const Pin& pin = problem.pins[p];
   Candidate candidate;
   candidate.pin = p;
@@ -1230,20 +1257,8 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
     candidate.hasCertificate = true;
     candidate.certificate.kind = "shortfall";
     candidate.certificate.sum = rounding.after[worst];
-    candidate.certificate.detail = reasoner.shortfallDetail(worst, prefix);
-
-    // Add the realization limit at each node of the worst term, or only the
-    // withheld fits when a node has one
-    std::vector<std::string> limits, fits;
-    const Term& term = problem.terms[worst];
-    std::vector<int> ends{term.launch};
-    if (term.capture != term.launch) ends.push_back(term.capture);
-    for (int k : ends) {
-      bool withheld = false;
-      const std::string text = realization.clause(k, worst, p, withheld);
-      if (!text.empty()) (withheld ? fits : limits).push_back(text);
-    }
-    for (const std::string& text : fits.empty() ? limits : fits) candidate.certificate.detail += "; " + text;
+    candidate.certificate.detail = prefix;
+    candidate.shortfallTerm = worst;
     return candidate;
   };
 
@@ -1306,99 +1321,75 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
   return shortfall("");
 }
 
-}  // namespace
-
-Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
-                      Log& log, int threads) {
-  Reasons result;
-  const ShiftState targetShifts = targetState(problem, target);
-
-  // Gather every failing pin and check
-  std::vector<int> failingPins;
-  for (std::size_t p = 0; p < problem.pins.size(); ++p) {
-    bool fails = false;
-    for (int i : problem.pins[p].terms) fails = fails || rounding.after[i] < -kFailing;
-    if (fails) failingPins.push_back(static_cast<int>(p));
-  }
-
-  // Explain them in chunks of consecutive pins. Each chunk has reasoners of
-  // its own, since a reasoner's linear programs start from the basis that
-  // its last pin left, and a degenerate program can then settle on another
-  // proof of the same value. The chunks are the same for any thread count,
-  // so the reasons do not depend on it.
-  // Build what every chunk shares: the term figures, the two systems as
-  // they start, the realization trials and the shortfall texts
-  const TermFigures figures(problem, rounding);
-  const System strictStart(problem, rounding, true), looseStart(problem, rounding, false);
-  Realization realization(problem, rounding, figures);
-  SharedCache<std::string> shortfalls;
-
-  std::vector<Candidate> explained(failingPins.size());
-  const std::size_t chunkSize = chunkPins(failingPins.size());
-  const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
+// Run work(index) for every index below count on up to threads threads,
+// and rethrow the first error
+void runShared(std::size_t count, int threads, const std::function<void(std::size_t)>& work) {
   std::atomic<std::size_t> next{0};
   std::exception_ptr error;
   std::mutex errorMutex;
-  auto work = [&] {
+  auto loop = [&] {
     for (;;) {
-      const std::size_t chunk = next.fetch_add(1);
-      if (chunk >= chunks) return;
+      const std::size_t index = next.fetch_add(1);
+      if (index >= count) return;
       try {
-        Reasoner strict(problem, rounding, target, log, strictStart, figures, shortfalls);
-        Reasoner reasoner(problem, rounding, target, log, looseStart, figures, shortfalls);
-        const std::size_t end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
-        for (std::size_t j = chunk * chunkSize; j < end; ++j)
-          explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, realization, failingPins[j]);
+        work(index);
       } catch (...) {
-        // Keep the first error and stop handing out chunks
+        // Keep the first error and stop handing out work
         std::lock_guard<std::mutex> lock(errorMutex);
         if (!error) error = std::current_exception();
-        next.store(chunks);
+        next.store(count);
         return;
       }
     }
   };
-  const std::size_t workers = std::min<std::size_t>(std::max(1, threads), std::max<std::size_t>(1, chunks));
+  const std::size_t workers = std::min<std::size_t>(std::max(1, threads), std::max<std::size_t>(1, count));
   if (workers <= 1) {
-    work();
+    loop();
   } else {
     std::vector<std::thread> pool;
-    for (std::size_t t = 0; t < workers; ++t) pool.emplace_back(work);
+    for (std::size_t t = 0; t < workers; ++t) pool.emplace_back(loop);
     for (std::thread& thread : pool) thread.join();
   }
   if (error) std::rethrow_exception(error);
+}
 
-  std::map<std::string, std::vector<Candidate>> byPin;
+// Keep one reason per pin and mode, since the reason record names no
+// check: a proof first, then the check that the step answers for. Without
+// certificates the reasons carry their kinds and promotions only.
+Reasons collectReasons(const Problem& problem, const std::vector<int>& failingPins,
+                       const std::vector<Candidate>& explained, bool certificates, Log& log) {
+  Reasons result;
+  result.explained = certificates;
+  std::map<std::string, std::vector<const Candidate*>> byPin;
   std::vector<std::string> order;
   for (std::size_t j = 0; j < failingPins.size(); ++j) {
     const Pin& pin = problem.pins[failingPins[j]];
     const std::string key = pin.mode + '\t' + pin.pin;
     if (!byPin.count(key)) order.push_back(key);
-    byPin[key].push_back(std::move(explained[j]));
+    byPin[key].push_back(&explained[j]);
   }
 
-  // Keep one reason per pin and mode, since the reason record names no
-  // check: a proof first, then the check that the step answers for
   std::map<std::string, std::string> known;
   std::set<std::string> promoted;
   std::map<std::string, int> counts;
   for (const std::string& key : order) {
-    const std::vector<Candidate>& candidates = byPin[key];
-    const Candidate* chosen = &candidates.front();
+    const std::vector<const Candidate*>& candidates = byPin[key];
+    const Candidate* chosen = candidates.front();
     auto rank = [&](const Candidate& c) {
       const bool answered = problem.pins[c.pin].setup != problem.params.trim();
       return (c.proof ? 2 : 0) + (answered ? 1 : 0);
     };
-    for (const Candidate& c : candidates)
-      if (rank(c) > rank(*chosen)) chosen = &c;
-    if (candidates.size() > 1)
+    for (const Candidate* c : candidates)
+      if (rank(*c) > rank(*chosen)) chosen = c;
+    if (certificates && candidates.size() > 1)
       log.line("reason " + pinName(problem, chosen->pin) + ": " + std::to_string(candidates.size()) +
                " checks fail, the " + problem.pins[chosen->pin].check + " reason is kept");
 
     Reason reason;
     reason.pin = chosen->pin;
     reason.kind = chosen->kind;
-    if (chosen->hasCertificate) {
+    reason.awaiting = chosen->kind == "cycle" && !chosen->hasCertificate;
+    if (certificates && chosen->hasCertificate) {
       const std::string key = certificateKey(chosen->certificate);
       auto found = known.find(key);
       if (found == known.end()) {
@@ -1411,10 +1402,10 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
     }
     for (const std::string& point : chosen->promote)
       if (promoted.insert(point).second) result.promote.push_back(point);
-    if (!chosen->promote.empty())
+    if (certificates && !chosen->promote.empty())
       log.line("reason " + pinName(problem, chosen->pin) + ": conflict passes R at different points, " +
                std::to_string(chosen->promote.size()) + " points to promote");
-    if (reason.kind == "cycle" && reason.certificate.empty())
+    if (reason.awaiting)
       ++counts["promote"];
     else
       ++counts[reason.kind];
@@ -1422,6 +1413,7 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
       ++counts["withheld"];
     result.reasons.push_back(reason);
   }
+  if (!certificates) return result;
   log.progress(std::to_string(result.reasons.size()) + " failing pins: " + std::to_string(counts["cycle"]) +
                " cycle, " + std::to_string(counts["latency_cap"] + counts["spread_cap"]) + " cap, " +
                std::to_string(counts["dont_touch"]) + " dont-touch, " + std::to_string(counts["shortfall"]) +
@@ -1429,6 +1421,58 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
                std::to_string(counts["unscheduled"]) + " unscheduled, " +
                std::to_string(counts["promote"]) + " awaiting promotion");
   return result;
+}
+
+}  // namespace
+
+Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
+                      Log& log, int threads, const std::function<bool(const Reasons&)>& stop) {
+  const ShiftState targetShifts = targetState(problem, target);
+
+  // Gather every failing pin and check
+  std::vector<int> failingPins;
+  for (std::size_t p = 0; p < problem.pins.size(); ++p) {
+    bool fails = false;
+    for (int i : problem.pins[p].terms) fails = fails || rounding.after[i] < -kFailing;
+    if (fails) failingPins.push_back(static_cast<int>(p));
+  }
+
+  // Prove them in chunks of consecutive pins. Each chunk has reasoners of
+  // its own, since a reasoner's linear programs start from the basis that
+  // its last pin left, and a degenerate program can then settle on another
+  // proof of the same value. The chunks are the same for any thread count,
+  // so the reasons do not depend on it.
+  // Build what every chunk shares: the term figures and the two systems as
+  // they start
+  const TermFigures figures(problem, rounding);
+  const System strictStart(problem, rounding, true), looseStart(problem, rounding, false);
+  std::vector<Candidate> explained(failingPins.size());
+  const std::size_t chunkSize = chunkPins(failingPins.size());
+  const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
+  runShared(chunks, threads, [&](std::size_t chunk) {
+    Reasoner strict(problem, log, strictStart);
+    Reasoner reasoner(problem, log, looseStart);
+    const std::size_t end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
+    for (std::size_t j = chunk * chunkSize; j < end; ++j)
+      explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, failingPins[j]);
+  });
+
+  // Stop before the notes when the caller has what it needs from the proofs
+  if (stop) {
+    Reasons proved = collectReasons(problem, failingPins, explained, false, log);
+    if (stop(proved)) return proved;
+  }
+
+  // Write the shortfall notes, which share the realization trials and the
+  // notes of each node's next option and so do not depend on their order
+  ShortfallNotes notes(problem, rounding, target, figures);
+  Realization realization(problem, rounding, figures);
+  std::vector<std::size_t> shortfalls;
+  for (std::size_t j = 0; j < explained.size(); ++j)
+    if (explained[j].shortfallTerm >= 0) shortfalls.push_back(j);
+  runShared(shortfalls.size(), threads,
+            [&](std::size_t index) { noteShortfall(problem, notes, realization, explained[shortfalls[index]]); });
+  return collectReasons(problem, failingPins, explained, true, log);
 }
 
 }  // namespace skew

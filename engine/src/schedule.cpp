@@ -63,6 +63,7 @@ void writeSchedule(const std::string& path, const Problem& problem, const Summar
   summaryLine("area_added", fixed(rounding.area, 4));
   summaryLine("objective", fixed(rounding.objective));
   summaryLine("failing_pins", std::to_string(reasons.reasons.size()));
+  if (!reasons.explained) summaryLine("reasons", "not_explained");
   summaryLine("seconds", fixed(summary.seconds, 3));
   for (const auto& phase : summary.phases) {
     std::string key = "seconds_" + phase.first;
@@ -93,10 +94,12 @@ void writeSchedule(const std::string& path, const Problem& problem, const Summar
     out << "pin" << tab << pin.mode << tab << pin.pin << tab << pin.check << tab << fixed(pin.before) << tab
         << fixed(pinAfter[p]) << '\n';
   }
-  for (const Reason& reason : reasons.reasons) {
-    const Pin& pin = problem.pins[reason.pin];
-    out << "reason" << tab << pin.mode << tab << pin.pin << tab << reason.kind << tab << reason.certificate << '\n';
-  }
+  // Reasons found without their certificates and notes are not written
+  if (reasons.explained)
+    for (const Reason& reason : reasons.reasons) {
+      const Pin& pin = problem.pins[reason.pin];
+      out << "reason" << tab << pin.mode << tab << pin.pin << tab << reason.kind << tab << reason.certificate << '\n';
+    }
   for (const Certificate& certificate : reasons.certificates) {
     out << "certificate" << tab << certificate.id << tab << certificate.kind << tab << fixed(certificate.sum) << tab
         << certificate.detail << '\n';

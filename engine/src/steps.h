@@ -1,6 +1,7 @@
 // Engine steps
 #pragma once
 
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -81,16 +82,23 @@ struct Reason {
   int pin = -1;
   std::string kind;
   std::string certificate;
+  // A conflict through R at different points, which waits for promotion
+  bool awaiting = false;
 };
 struct Reasons {
   std::vector<Reason> reasons;
   std::vector<Certificate> certificates;
   std::vector<std::string> promote;
+  // False when only the proofs were searched, so the reasons carry no
+  // certificate and no shortfall note
+  bool explained = true;
 };
 // Threads explain the failing pins side by side; the reasons do not depend
-// on their number.
+// on their number. The proofs, which decide the promotions, come before the
+// shortfall notes. A stop function sees the reasons of the proofs alone and
+// ends the search there when it returns true.
 Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const std::vector<double>& target,
-                      Log& log, int threads = 1);
+                      Log& log, int threads = 1, const std::function<bool(const Reasons&)>& stop = {});
 
 // Promotions that a re-solve would ask for next: the registers that proofs
 // pass once the promoted ones have left R, found by splitting them out in turn

@@ -52,7 +52,7 @@ set(WORKED_CASES
   gate_sinks_as_endpoints group_lends_slack_lp group_lends_slack_flow
   mixed_corner_single_ratio mixed_corner_ratio_range
   rounding_keeps_pin_sum rounding_guard_band rounding_retimes_moved_bounds
-  promote_through_r promote_look_ahead trim_hold_fix no_edits_reasons derated_loop_no_conflict
+  promote_through_r promote_look_ahead promote_stop trim_hold_fix no_edits_reasons derated_loop_no_conflict
   unit_loop_certificate_lp unit_loop_certificate_flow reasons_after_schedule three_unit_loops_lp three_unit_loops_flow
   cap_latency cap_spread dont_touch zero_slack_ties disconnected_node empty_graph
   menu_limits menu_slew_max cap_latency_entry_lp cap_latency_entry_flow cap_spread_entry_lp cap_spread_entry_flow

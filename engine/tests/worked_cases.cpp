@@ -307,6 +307,87 @@ int promoteLookAhead(const Session& session) {
     return check.finish();
 }
 
+std::vector<std::string> scheduleLines(const std::string& path) {
+    std::vector<std::string> lines;
+    std::ifstream stream(path);
+    std::string line;
+    while (std::getline(stream, line))
+        if (line.rfind("summary\tseconds", 0) != 0) lines.push_back(line);
+    return lines;
+}
+
+std::string fileText(const std::string& path) {
+    std::ifstream stream(path);
+    return std::string((std::istreambuf_iterator<char>(stream)), std::istreambuf_iterator<char>());
+}
+
+// The promote_look_ahead graph with --stop-on-promotion. A call that will be
+// repeated after a new promotion ends at the proofs, with the promotions of a
+// full call and no reason record. When every register asked for is known it
+// explains the pins as a call without the option does.
+int promoteStop(const Session& session) {
+    Check check("promote_stop");
+    Inputs in = promoteLookAheadInputs();
+    Outcome full = runCase(session, "promote_stop_full", in.graph, in.menu, check);
+    if (!full.ok) return check.finish();
+    const std::vector<std::string> fullLines = scheduleLines(session.workRoot + "/promote_stop_full/schedule.tsv");
+    check.expect(!full.schedule->reasons.empty(), "a call without the option explains its failing pins");
+
+    struct Known {
+        std::string name;
+        std::vector<std::string> registers;
+        bool stops;
+    };
+    const std::vector<Known> calls = {
+        {"promote_stop_none_known", {}, true},
+        {"promote_stop_proofs_known", {"r0_reg", "r3_reg"}, true},
+        {"promote_stop_all_known", {"r0_reg", "r3_reg", "r4_reg", "r5_reg"}, false},
+    };
+    for (const Known& call : calls) {
+        check.section(call.name);
+        const std::string promoted = session.workRoot + "/" + call.name + ".promoted.txt";
+        std::ofstream(promoted) << [&] {
+            std::string text;
+            for (const std::string& name : call.registers) text += name + "\n";
+            return text;
+        }();
+        const std::string directory = session.workRoot + "/" + call.name;
+        Outcome outcome = runCase(session, call.name, in.graph, in.menu, check,
+                                  {"--stop-on-promotion", promoted, "--log", directory + "/engine.log"});
+        if (!outcome.ok) continue;
+        const std::string log = fileText(directory + "/engine.log");
+        const bool notExplained = log.find("failing pins not explained") != std::string::npos;
+        check.expect(promoteList(outcome) == promoteList(full), "promotions as without the option",
+                     promoteList(outcome) + " vs " + promoteList(full));
+        if (!call.stops) {
+            check.expect(scheduleLines(directory + "/schedule.tsv") == fullLines,
+                         "schedule as without the option when no register is new");
+            check.expect(!notExplained, "log gives no early end");
+            continue;
+        }
+        check.expect(outcome.schedule->summaryText("reasons") == std::optional<std::string>("not_explained"),
+                     "summary says the reasons were not explained");
+        check.expect(outcome.schedule->reasons.empty() && outcome.schedule->certificates.empty(),
+                     "no reason or certificate record",
+                     std::to_string(outcome.schedule->reasons.size()) + " reasons");
+        check.expect(outcome.schedule->summaryText("failing_pins") == full.schedule->summaryText("failing_pins"),
+                     "summary counts the failing pins");
+        check.expect(outcome.schedule->targets.size() == full.schedule->targets.size() &&
+                         outcome.schedule->choices.size() == full.schedule->choices.size() &&
+                         choiceOf(outcome, "m") == choiceOf(full, "m") && choiceOf(outcome, "r1") == choiceOf(full, "r1"),
+                     "targets and choices as without the option");
+        check.expect(notExplained, "log says the failing pins were not explained");
+    }
+
+    // Reject an unreadable file of promoted registers
+    check.section("unreadable file");
+    CaseRun missing = session.run("promote_stop_missing", in.graph, in.menu, check,
+                                  {"--stop-on-promotion", session.workRoot + "/promote_stop_missing/none.txt"});
+    check.expect(missing.run.exitCode == 1 && !missing.scheduleWritten, "a missing file is rejected",
+                 "exit " + std::to_string(missing.run.exitCode));
+    return check.finish();
+}
+
 int trimHoldFix(const Session& session) {
     Check check("trim_hold_fix");
     Inputs in = trimHoldFixInputs();
@@ -911,15 +992,6 @@ int portSetupHold(const Session& session, bool holdAtPort) {
     return check.finish();
 }
 
-std::vector<std::string> scheduleLines(const std::string& path) {
-    std::vector<std::string> lines;
-    std::ifstream stream(path);
-    std::string line;
-    while (std::getline(stream, line))
-        if (line.rfind("summary\tseconds", 0) != 0) lines.push_back(line);
-    return lines;
-}
-
 // Port records that no term names leave every record but the run time unchanged
 int portUnusedNoEffect(const Session& session) {
     Check check("port_unused_no_effect");
@@ -1089,6 +1161,7 @@ int main(int argc, char** argv) {
         {"rounding_retimes_moved_bounds", [&] { return roundingRetimesMovedBounds(session); }},
         {"promote_through_r", [&] { return promoteThroughR(session); }},
         {"promote_look_ahead", [&] { return promoteLookAhead(session); }},
+        {"promote_stop", [&] { return promoteStop(session); }},
         {"trim_hold_fix", [&] { return trimHoldFix(session); }},
         {"no_edits_reasons", [&] { return noEditsReasons(session); }},
         {"derated_loop_no_conflict", [&] { return deratedLoopNoConflict(session); }},
