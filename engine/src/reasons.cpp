@@ -32,6 +32,9 @@ std::size_t chunkPins(std::size_t failing) {
   return std::min<std::size_t>(16, std::max<std::size_t>(4, (failing + 31) / 32));
 }
 constexpr double kMultiplier = 1e-9;
+// Least distance from the failing limit at which a first proof value rules
+// out a closed proof, far above the rounding error of two bases
+constexpr double kFirstMargin = 1e-7;
 constexpr double kBoundSlack = 1e-9;
 constexpr double kInfinity = std::numeric_limits<double>::infinity();
 
@@ -599,6 +602,31 @@ class Reasoner {
   Outcome certify(int term) {
     if (problem_.unitFactors) return certifyUnit(term);
     return certifyDerated(term);
+  }
+
+  // True when certify would find no derated proof for any of these terms.
+  // It finds none for a term that the first program of its group leaves
+  // passing, before any ratio search, and the optimum of that program at the
+  // starting ratios does not depend on the basis that it starts from. A
+  // value within kFirstMargin of the limit, or a program that does not
+  // finish, gives false.
+  bool neverStands(const std::vector<int>& terms) {
+    std::map<std::pair<int, int>, double> first;
+    try {
+      for (int termIndex : terms) {
+        const Term& term = problem_.terms[termIndex];
+        const auto key = std::make_pair(term.group, system_.termRow(termIndex));
+        auto found = first.find(key);
+        if (found == first.end()) {
+          const Proof proof = dual().solve(termIndex);
+          found = first.emplace(key, proof.bounded ? proof.objective : kInfinity).first;
+        }
+        if (term.slack + found->second < -kFailing + kFirstMargin) return false;
+      }
+    } catch (const InternalError&) {
+      return false;
+    }
+    return true;
   }
 
  private:
@@ -1241,7 +1269,7 @@ void noteShortfall(const Problem& problem, ShortfallNotes& notes, Realization& r
 // Search the proofs of one failing pin and check. A shortfall keeps its
 // prefix in the certificate detail until its note is written.
 Candidate explainPin(const Problem& problem, const Rounding& rounding, const ShiftState& targetShifts,
-                     Reasoner& strict, Reasoner& reasoner, int p) {
+                     const std::function<Outcome(int)>& closedProof, Reasoner& reasoner, int p) {
   const Pin& pin = problem.pins[p];
   Candidate candidate;
   candidate.pin = p;
@@ -1282,7 +1310,7 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
     // another proof closes at one point of R
     Outcome outcome = reasoner.certify(failing[t]);
     if (outcome.status == Outcome::Promote) {
-      Outcome closed = strict.certify(failing[t]);
+      Outcome closed = closedProof(failing[t]);
       if (closed.status == Outcome::Standing) outcome = closed;
     }
     switch (outcome.status) {
@@ -1450,11 +1478,31 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
   const std::size_t chunkSize = chunkPins(failingPins.size());
   const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
   runShared(chunks, threads, [&](std::size_t chunk) {
+    const std::size_t begin = chunk * chunkSize, end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
+
+    // Prove the chunk with the strict proofs held back. A strict proof only
+    // counts when it stands, and the loose proofs never see the strict
+    // system, so the chunk is done when none of the held ones can stand.
+    // This skips the ratio searches of the strict system, which take most of
+    // the time of a graph that asks for promotion.
+    if (!problem.unitFactors) {
+      Reasoner reasoner(problem, log, looseStart);
+      std::vector<int> held;
+      const auto hold = [&](int term) {
+        held.push_back(term);
+        return Outcome();
+      };
+      for (std::size_t j = begin; j < end; ++j)
+        explained[j] = explainPin(problem, rounding, targetShifts, hold, reasoner, failingPins[j]);
+      if (held.empty() || Reasoner(problem, log, strictStart).neverStands(held)) return;
+    }
+
+    // Prove the chunk in full, with each strict proof in turn
     Reasoner strict(problem, log, strictStart);
     Reasoner reasoner(problem, log, looseStart);
-    const std::size_t end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
-    for (std::size_t j = chunk * chunkSize; j < end; ++j)
-      explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, failingPins[j]);
+    const auto closed = [&](int term) { return strict.certify(term); };
+    for (std::size_t j = begin; j < end; ++j)
+      explained[j] = explainPin(problem, rounding, targetShifts, closed, reasoner, failingPins[j]);
   });
 
   // Stop before the notes when the caller has what it needs from the proofs
