@@ -8,10 +8,12 @@
 # it, or chooses nothing with --no-edits. It certifies
 # nothing; every pin left failing gets a shortfall or unscheduled reason.
 # NSUKKA_SKEW_STUB_PROMOTE names a register to promote, and
-# NSUKKA_SKEW_STUB_REJECT makes it reject its input.
+# NSUKKA_SKEW_STUB_REJECT makes it reject its input. With --stop-on-promotion
+# it writes no reason when the register to promote is not yet listed.
 
 proc usage {} {
-  puts stderr "usage: stub_engine.tcl --graph FILE --menu FILE --out FILE ?--log FILE? ?--threads N? ?--no-edits?"
+  puts stderr "usage: stub_engine.tcl --graph FILE --menu FILE --out FILE ?--log FILE? ?--threads N? ?--no-edits?\
+    ?--stop-on-promotion FILE?"
   exit 1
 }
 
@@ -23,7 +25,7 @@ while {[llength $arguments] > 0} {
     set option_value(--no-edits) 1
     continue
   }
-  if {$key ni {--graph --menu --out --log --solver --threads} || [llength $arguments] == 0} usage
+  if {$key ni {--graph --menu --out --log --solver --threads --stop-on-promotion} || [llength $arguments] == 0} usage
   set arguments [lassign $arguments option_value($key)]
 }
 foreach key {--graph --menu --out} {
@@ -191,6 +193,24 @@ for {set pass 0} {$pass < 4 && !$option_value(--no-edits)} {incr pass} {
 lassign [score $choice] - after
 lassign [shifts $choice] x y
 
+# Find the register to promote, and whether the reasons end before it
+set promote {}
+if {[info exists env(NSUKKA_SKEW_STUB_PROMOTE)]} {
+  foreach term $terms {
+    lassign $term id check mode pin launch start capture end
+    if {($launch eq "R" && $start eq $env(NSUKKA_SKEW_STUB_PROMOTE)) || ($capture eq "R" && $end eq $env(NSUKKA_SKEW_STUB_PROMOTE))} {
+      set promote $env(NSUKKA_SKEW_STUB_PROMOTE)
+      break
+    }
+  }
+}
+set explained 1
+if {$promote ne "" && [info exists option_value(--stop-on-promotion)]} {
+  set channel [open $option_value(--stop-on-promotion)]
+  set explained [expr {$promote in [split [read $channel] \n]}]
+  close $channel
+}
+
 # Write the schedule
 set out [open $option_value(--out) w]
 puts $out "format\tnsukka-skew-schedule\t1"
@@ -210,6 +230,7 @@ foreach {key value} [list status ok beta $wns_after wns_before $wns_before wns_a
     tns_after $tns_after hold_shortfall 0.0 runtime [expr {([clock milliseconds] - $started) / 1000.0}]] {
   puts $out "summary\t$key\t$value"
 }
+if {!$explained} { puts $out "summary\treasons\tnot_explained" }
 foreach node $nodes {
   if {$node eq "R"} continue
   puts $out [join [list target $node [format %.4f [dict get $x $node]] [format %.4f [dict get $y $node]] [format %.4f [dict get $y $node]]] \t]
@@ -225,7 +246,7 @@ foreach term $terms {
   set key $mode,$pin
   if {![dict exists $after $key]} continue
   puts $out [join [list pin $mode $pin $check [format %.4f [dict get $before $key]] [format %.4f [dict get $after $key]]] \t]
-  if {[dict get $after $key] < 0} {
+  if {$explained && [dict get $after $key] < 0} {
     set kind [expr {$launch eq "R" && $capture eq "R" ? "unscheduled" : "shortfall"}]
     puts $out [join [list reason $mode $pin $kind C[incr certificate]] \t]
     puts $out [join [list certificate C$certificate $kind [format %.4f [dict get $after $key]] "stand-in engine, no proof"] \t]
@@ -233,15 +254,7 @@ foreach term $terms {
     dict unset after $key
   }
 }
-if {[info exists env(NSUKKA_SKEW_STUB_PROMOTE)]} {
-  foreach term $terms {
-    lassign $term id check mode pin launch start capture end
-    if {($launch eq "R" && $start eq $env(NSUKKA_SKEW_STUB_PROMOTE)) || ($capture eq "R" && $end eq $env(NSUKKA_SKEW_STUB_PROMOTE))} {
-      puts $out "promote\t$env(NSUKKA_SKEW_STUB_PROMOTE)"
-      break
-    }
-  }
-}
+if {$promote ne ""} { puts $out "promote\t$promote" }
 close $out
 if {$option_value(--log) ne ""} {
   set log [open $option_value(--log) w]
