@@ -291,8 +291,10 @@ namespace eval nsukka_skew {
 
   # Export, menu and engine for one round; returns what the round needs.
   # A solve of the same database again, after a promotion, passes the last
-  # result as reuse and keeps its timing sessions.
-  proc solve_round {step tag odb parasitics promoted moved previous {reuse {}}} {
+  # result as reuse and keeps its timing sessions. A caller that solves again
+  # when the engine asks to promote a new register sets repeat, and the
+  # engine then leaves out the reasons that would be discarded.
+  proc solve_round {step tag odb parasitics promoted moved previous {reuse {}} {repeat 0}} {
     variable setup
     variable nodes
     variable work
@@ -349,8 +351,13 @@ namespace eval nsukka_skew {
     set options [write_menu [file join $work $tag.menu.tsv] $options $step]
     log "$tag: [llength $options] menu options"
 
+    set stop {}
+    if {$repeat} {
+      write_file [file join $work $tag.promoted.txt] [join $promoted \n]\n
+      set stop [list --stop-on-promotion [file join $work $tag.promoted.txt]]
+    }
     set schedule [timed engine {run_engine [file join $work $tag.graph.tsv] [file join $work $tag.menu.tsv] \
-      [file join $work $tag.schedule.tsv] [file join $work $tag.engine.log]}]
+      [file join $work $tag.schedule.tsv] [file join $work $tag.engine.log] {*}$stop}]
     return [dict create sessions $sessions timing $timing latencies $latencies options $options \
       schedule $schedule caps $caps nodes $nodes terms $terms moved $moved]
   }
@@ -525,7 +532,8 @@ namespace eval nsukka_skew {
       }
       set previous [expr {[llength $history] > 0 && $measured < $round ? [lindex $history end] : ""}]
       set measured $round
-      if {[catch {solve_round schedule $tag $odb $parasitics $promoted $moved $previous $reuse} result options]} {
+      set repeat [expr {$resolved < $round}]
+      if {[catch {solve_round schedule $tag $odb $parasitics $promoted $moved $previous $reuse $repeat} result options]} {
         if {$round == 1} {
           return -options $options $result
         }

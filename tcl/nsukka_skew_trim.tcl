@@ -90,7 +90,7 @@ namespace eval nsukka_skew {
     set promoted {}
     set solves 0
     while {1} {
-      set result [solve_round trim t1 $odb $parasitics $promoted {} {}]
+      set result [solve_round trim t1 $odb $parasitics $promoted {} {} {} [expr {$solves < 2}]]
       incr solves
       set promote [dict get [dict get $result schedule] promote]
       set fresh [lmap point $promote { expr {$point in $promoted ? [continue] : $point} }]
