@@ -32,8 +32,8 @@ std::size_t chunkPins(std::size_t failing) {
   return std::min<std::size_t>(16, std::max<std::size_t>(4, (failing + 31) / 32));
 }
 constexpr double kMultiplier = 1e-9;
-// Least distance from the failing limit at which a first proof value rules
-// out a closed proof, far above the rounding error of two bases
+// Least distance above the failing limit at which a probe takes the value of
+// a first program as no proof, far above the rounding error of two bases
 constexpr double kFirstMargin = 1e-7;
 constexpr double kBoundSlack = 1e-9;
 constexpr double kInfinity = std::numeric_limits<double>::infinity();
@@ -595,38 +595,19 @@ struct GroupProof {
 
 class Reasoner {
  public:
-  Reasoner(const Problem& problem, Log& log, const System& system) : problem_(problem), system_(system) {
+  // A probe solves only the first program of each group. It answers no
+  // proof wherever that program leaves the term passing, which is what a
+  // full search answers too, and marks itself unsettled anywhere else.
+  Reasoner(const Problem& problem, Log& log, const System& system, bool probe = false)
+      : problem_(problem), system_(system), probe_(probe) {
     crossCheck_ = problem.unitFactors && log.detailed();
   }
+
+  bool unsettled() const { return unsettled_; }
 
   Outcome certify(int term) {
     if (problem_.unitFactors) return certifyUnit(term);
     return certifyDerated(term);
-  }
-
-  // True when certify would find no derated proof for any of these terms.
-  // It finds none for a term that the first program of its group leaves
-  // passing, before any ratio search, and the optimum of that program at the
-  // starting ratios does not depend on the basis that it starts from. A
-  // value within kFirstMargin of the limit, or a program that does not
-  // finish, gives false.
-  bool neverStands(const std::vector<int>& terms) {
-    std::map<std::pair<int, int>, double> first;
-    try {
-      for (int termIndex : terms) {
-        const Term& term = problem_.terms[termIndex];
-        const auto key = std::make_pair(term.group, system_.termRow(termIndex));
-        auto found = first.find(key);
-        if (found == first.end()) {
-          const Proof proof = dual().solve(termIndex);
-          found = first.emplace(key, proof.bounded ? proof.objective : kInfinity).first;
-        }
-        if (term.slack + found->second < -kFailing + kFirstMargin) return false;
-      }
-    } catch (const InternalError&) {
-      return false;
-    }
-    return true;
   }
 
  private:
@@ -687,6 +668,7 @@ class Reasoner {
   Outcome certifyDerated(int termIndex) {
     const Term& term = problem_.terms[termIndex];
     const auto key = std::make_pair(term.group, system_.termRow(termIndex));
+    if (probe_) return probeDerated(termIndex, key);
     auto cached = derivedCache_.find(key);
     if (cached == derivedCache_.end()) cached = derivedCache_.emplace(key, searchGroup(termIndex)).first;
     const GroupProof& entry = cached->second;
@@ -708,6 +690,21 @@ class Reasoner {
     result.value = outcome.value;
     for (const auto& ratio : saved) system_.setRatio(ratio.first, ratio.second);
     return result;
+  }
+
+  // A full search returns no proof when the first program leaves the term
+  // passing, and that program's optimum at the starting ratios does not
+  // depend on the basis that it starts from
+  Outcome probeDerated(int termIndex, const std::pair<int, int>& key) {
+    auto found = firstCache_.find(key);
+    if (found == firstCache_.end()) {
+      const Proof proof = dual().solve(termIndex);
+      found = firstCache_.emplace(key, proof.bounded ? proof.objective : kInfinity).first;
+    }
+    Outcome outcome;
+    outcome.value = problem_.terms[termIndex].slack + found->second;
+    if (outcome.value < -kFailing + kFirstMargin) unsettled_ = true;
+    return outcome;
   }
 
   // Search each hold node's ratio range for the value most favourable to
@@ -993,10 +990,13 @@ class Reasoner {
 
   const Problem& problem_;
   System system_;
+  bool probe_ = false;
+  bool unsettled_ = false;
   bool crossCheck_ = false;
   std::unique_ptr<DualProgram> dual_;
   std::unique_ptr<CycleSearch> cycles_;
   std::map<std::pair<int, int>, GroupProof> unitCache_, derivedCache_;
+  std::map<std::pair<int, int>, double> firstCache_;
 };
 
 // Shortfall notes, which depend only on the rounded schedule
@@ -1269,7 +1269,7 @@ void noteShortfall(const Problem& problem, ShortfallNotes& notes, Realization& r
 // Search the proofs of one failing pin and check. A shortfall keeps its
 // prefix in the certificate detail until its note is written.
 Candidate explainPin(const Problem& problem, const Rounding& rounding, const ShiftState& targetShifts,
-                     const std::function<Outcome(int)>& closedProof, Reasoner& reasoner, int p) {
+                     Reasoner& strict, Reasoner& reasoner, int p) {
   const Pin& pin = problem.pins[p];
   Candidate candidate;
   candidate.pin = p;
@@ -1310,7 +1310,7 @@ Candidate explainPin(const Problem& problem, const Rounding& rounding, const Shi
     // another proof closes at one point of R
     Outcome outcome = reasoner.certify(failing[t]);
     if (outcome.status == Outcome::Promote) {
-      Outcome closed = closedProof(failing[t]);
+      Outcome closed = strict.certify(failing[t]);
       if (closed.status == Outcome::Standing) outcome = closed;
     }
     switch (outcome.status) {
@@ -1479,30 +1479,34 @@ Reasons deriveReasons(const Problem& problem, const Rounding& rounding, const st
   const std::size_t chunks = (failingPins.size() + chunkSize - 1) / chunkSize;
   runShared(chunks, threads, [&](std::size_t chunk) {
     const std::size_t begin = chunk * chunkSize, end = std::min(failingPins.size(), (chunk + 1) * chunkSize);
+    const auto prove = [&](bool probeLoose, bool probeStrict) {
+      Reasoner strict(problem, log, strictStart, probeStrict);
+      Reasoner reasoner(problem, log, looseStart, probeLoose);
+      for (std::size_t j = begin; j < end; ++j) {
+        explained[j] = explainPin(problem, rounding, targetShifts, strict, reasoner, failingPins[j]);
+        if (strict.unsettled() || reasoner.unsettled()) return false;
+      }
+      return true;
+    };
 
-    // Prove the chunk with the strict proofs held back. A strict proof only
-    // counts when it stands, and the loose proofs never see the strict
-    // system, so the chunk is done when none of the held ones can stand.
-    // This skips the ratio searches of the strict system, which take most of
-    // the time of a graph that asks for promotion.
+    // Probe the chunk before searching it. Where every derated proof ends
+    // at its first program with the term passing, no proof stands from any
+    // basis, so the probe's reasons are final and the ratio searches, which
+    // take most of the time, are skipped. A chunk with a loose proof is
+    // searched with its strict proofs probed, since a strict proof only
+    // counts when it stands and the loose system never sees the strict one.
+    // A graph that asks for promotion spends most of its time there. Only a
+    // chunk with a strict proof is searched in full. A program that does not
+    // finish in a probe is left to the full search.
     if (!problem.unitFactors) {
-      Reasoner reasoner(problem, log, looseStart);
-      std::vector<int> held;
-      const auto hold = [&](int term) {
-        held.push_back(term);
-        return Outcome();
-      };
-      for (std::size_t j = begin; j < end; ++j)
-        explained[j] = explainPin(problem, rounding, targetShifts, hold, reasoner, failingPins[j]);
-      if (held.empty() || Reasoner(problem, log, strictStart).neverStands(held)) return;
+      for (bool probeLoose : {true, false}) {
+        try {
+          if (prove(probeLoose, true)) return;
+        } catch (const InternalError&) {
+        }
+      }
     }
-
-    // Prove the chunk in full, with each strict proof in turn
-    Reasoner strict(problem, log, strictStart);
-    Reasoner reasoner(problem, log, looseStart);
-    const auto closed = [&](int term) { return strict.certify(term); };
-    for (std::size_t j = begin; j < end; ++j)
-      explained[j] = explainPin(problem, rounding, targetShifts, closed, reasoner, failingPins[j]);
+    prove(false, false);
   });
 
   // Stop before the notes when the caller has what it needs from the proofs

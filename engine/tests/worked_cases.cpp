@@ -316,6 +316,15 @@ std::vector<std::string> scheduleLines(const std::string& path) {
     return lines;
 }
 
+// Target, choice, pin and promote records of a schedule
+std::vector<std::string> recordLines(const std::string& path) {
+    std::vector<std::string> lines;
+    for (const std::string& line : scheduleLines(path))
+        for (const char* type : {"target\t", "choice\t", "pin\t", "promote\t"})
+            if (line.rfind(type, 0) == 0) lines.push_back(line);
+    return lines;
+}
+
 std::string fileText(const std::string& path) {
     std::ifstream stream(path);
     return std::string((std::istreambuf_iterator<char>(stream)), std::istreambuf_iterator<char>());
@@ -330,7 +339,8 @@ int promoteStop(const Session& session) {
     Inputs in = promoteLookAheadInputs();
     Outcome full = runCase(session, "promote_stop_full", in.graph, in.menu, check);
     if (!full.ok) return check.finish();
-    const std::vector<std::string> fullLines = scheduleLines(session.workRoot + "/promote_stop_full/schedule.tsv");
+    const std::string fullPath = session.workRoot + "/promote_stop_full/schedule.tsv";
+    const std::vector<std::string> fullLines = scheduleLines(fullPath), fullRecords = recordLines(fullPath);
     check.expect(!full.schedule->reasons.empty(), "a call without the option explains its failing pins");
 
     struct Known {
@@ -346,11 +356,9 @@ int promoteStop(const Session& session) {
     for (const Known& call : calls) {
         check.section(call.name);
         const std::string promoted = session.workRoot + "/" + call.name + ".promoted.txt";
-        std::ofstream(promoted) << [&] {
-            std::string text;
-            for (const std::string& name : call.registers) text += name + "\n";
-            return text;
-        }();
+        std::ofstream file(promoted);
+        for (const std::string& name : call.registers) file << name << '\n';
+        file.close();
         const std::string directory = session.workRoot + "/" + call.name;
         Outcome outcome = runCase(session, call.name, in.graph, in.menu, check,
                                   {"--stop-on-promotion", promoted, "--log", directory + "/engine.log"});
@@ -372,10 +380,8 @@ int promoteStop(const Session& session) {
                      std::to_string(outcome.schedule->reasons.size()) + " reasons");
         check.expect(outcome.schedule->summaryText("failing_pins") == full.schedule->summaryText("failing_pins"),
                      "summary counts the failing pins");
-        check.expect(outcome.schedule->targets.size() == full.schedule->targets.size() &&
-                         outcome.schedule->choices.size() == full.schedule->choices.size() &&
-                         choiceOf(outcome, "m") == choiceOf(full, "m") && choiceOf(outcome, "r1") == choiceOf(full, "r1"),
-                     "targets and choices as without the option");
+        check.expect(recordLines(directory + "/schedule.tsv") == fullRecords,
+                     "targets, choices, pins and promotions as without the option");
         check.expect(notExplained, "log says the failing pins were not explained");
     }
 
