@@ -795,8 +795,9 @@ namespace eval nsukka_skew {
 
   # Distance of each register on a port path from its clock's mean arrival,
   # one row a timing: mode, corner, pin, clock, offset and limit. Offsets
-  # carry no derate, so the limit is divided by the late derate that
-  # signoff's arrivals carry.
+  # carry no derate, nor do signoff's, which lie midway between the early
+  # and late arrivals. The limit is still divided by the late derate, which
+  # leaves a small margin for realized shifts.
   proc port_offsets {timings registers} {
     variable setup
     variable sinks
@@ -873,7 +874,11 @@ namespace eval nsukka_skew {
   # every corner. The fast shift is taken at the node's largest ratio, and the
   # typical one at the slow shift, which it never exceeds. A gate node also
   # answers for the registers of the groups behind it, which it moves too, and
-  # such a group keeps only the room that its gate's bound leaves.
+  # such a group keeps only the room that its gate's bound leaves. The mean
+  # moves with every node by the node's share of the clock's registers, so
+  # the bounds of all nodes are first scaled to keep that movement within
+  # what the registers on port paths allow, and each port register's room
+  # then allows for the mean's whole range.
   proc port_bounds {bounds sessions} {
     variable nodes
     variable port_rooms
@@ -889,20 +894,25 @@ namespace eval nsukka_skew {
         if {[dict exists $above $id]} { dict lappend owners $pin $gate }
       }
     }
+    set rows [port_offsets $timings $registers]
+    if {[llength $rows] == 0} { return $bounds }
+    set bounds [mean_bounds $bounds $timings $rows $owners]
+    set moves [mean_moves $bounds $timings $owners]
     set held {}
-    foreach pin $registers {
-      if {[dict exists $owners $pin]} { lappend held $pin }
+    foreach row $rows {
+      if {[dict exists $owners [lindex $row 2]]} { lappend held $row }
     }
     if {[llength $held] == 0} { return $bounds }
 
     # Room of each node at every timing of its registers
     set reasons [dict create]
-    foreach row [port_offsets $timings $held] {
+    foreach row $held {
       lassign $row mode corner pin clock offset limit
+      lassign [dict get $moves $mode,$corner,$clock] fall rise
       foreach id [dict get $owners $pin] {
         set ratio [expr {$corner eq "fast" ? [lindex [dict get $bounds $id] 3] : 1.0}]
-        set up [expr {max(0.0, ($limit - $offset) / $ratio)}]
-        set down [expr {min(0.0, (-$limit - $offset) / $ratio)}]
+        set up [expr {max(0.0, ($limit - $offset + $fall) / $ratio)}]
+        set down [expr {min(0.0, (-$limit - $offset + $rise) / $ratio)}]
         lassign [expr {[dict exists $port_rooms $id] ? [dict get $port_rooms $id] : {-1e9 1e9}}] low high
         if {$up < $high} {
           set high $up
@@ -937,6 +947,99 @@ namespace eval nsukka_skew {
         [expr {[dict exists $reasons $id,high] ? [list [dict get $reasons $id,high]] : {}}]]]
       log [format "port registers bound %s to \[%.4f, %.4f\] ns (%s)" $id $low $high [join $by {; }]]
     }
+    return $bounds
+  }
+
+  # Share of each clock's registers that every node moves, one dict a
+  # timing: mode,corner,clock to node to share
+  proc mean_shares {timings owners} {
+    variable sinks
+    set shares [dict create]
+    foreach {mode corner arrivals periods} $timings {
+      set counts [dict create]
+      set moved [dict create]
+      dict for {pin arrival} $arrivals {
+        if {![dict exists $sinks $pin] || [dict get $sinks $pin kind] ne "register"} continue
+        set clock [lindex $arrival 0]
+        dict incr counts $clock
+        if {![dict exists $owners $pin]} continue
+        foreach id [dict get $owners $pin] { dict incr moved $clock,$id }
+      }
+      dict for {clock count} $counts {
+        dict set shares $mode,$corner,$clock [dict create]
+      }
+      dict for {key count} $moved {
+        lassign [split $key ,] clock id
+        dict set shares $mode,$corner,$clock $id [expr {double($count) / [dict get $counts $clock]}]
+      }
+    }
+    return $shares
+  }
+
+  # Range of each clock's mean arrival over the bounds, one pair a timing,
+  # in the timing's own ns
+  proc mean_moves {bounds timings owners} {
+    set moves [dict create]
+    dict for {key shares} [mean_shares $timings $owners] {
+      set corner [lindex [split $key ,] 1]
+      set fall 0.0
+      set rise 0.0
+      dict for {id share} $shares {
+        lassign [dict get $bounds $id] low high - ratio
+        if {$corner ne "fast"} { set ratio 1.0 }
+        set fall [expr {$fall + $share * $ratio * min(0.0, $low)}]
+        set rise [expr {$rise + $share * $ratio * max(0.0, $high)}]
+      }
+      dict set moves $key [list $fall $rise]
+    }
+    return $moves
+  }
+
+  # Scale the bounds of every node of a clock so that its mean moves no
+  # further than its registers on port paths allow. The mean may rise until
+  # the earliest of them lies the limit behind it, and fall until the latest
+  # lies the limit ahead. A register already beyond the limit lets the mean
+  # move only towards it.
+  proc mean_bounds {bounds timings rows owners} {
+    set allowed [dict create]
+    foreach row $rows {
+      lassign $row mode corner pin clock offset limit
+      set key $mode,$corner,$clock
+      lassign [expr {[dict exists $allowed $key] ? [dict get $allowed $key] : {-1e9 1e9}}] fall rise
+      dict set allowed $key [list [expr {max($fall, min(0.0, $offset - $limit))}] [expr {min($rise, max(0.0, $offset + $limit))}]]
+    }
+    set moves [mean_moves $bounds $timings $owners]
+    set shares [mean_shares $timings $owners]
+    set scales [dict create]
+    dict for {key range} $allowed {
+      lassign $range fall_room rise_room
+      lassign [dict get $moves $key] fall rise
+      set factors [list [expr {$fall < $fall_room ? $fall_room / $fall : 1.0}] [expr {$rise > $rise_room ? $rise_room / $rise : 1.0}]]
+      if {[lindex $factors 0] == 1.0 && [lindex $factors 1] == 1.0} continue
+      lassign [split $key ,] mode corner clock
+      log [format "port registers hold the mean of %s within \[%.4f, %.4f\] ns at %s %s, where the bounds move it over \[%.4f, %.4f\] ns" \
+        $clock $fall_room $rise_room $mode $corner $fall $rise]
+      dict for {id share} [dict get $shares $key] {
+        lassign [expr {[dict exists $scales $id] ? [dict get $scales $id] : {1.0 1.0}}] low high
+        dict set scales $id [list [expr {min($low, [lindex $factors 0])}] [expr {min($high, [lindex $factors 1])}]]
+      }
+    }
+    if {[dict size $scales] == 0} { return $bounds }
+    set scaled {0 0}
+    dict for {id scale} $scales {
+      lassign [dict get $bounds $id] low high ratio_low ratio_high
+      lassign $scale low_scale high_scale
+      if {$low < 0.0 && $low_scale < 1.0} {
+        set low [expr {$low_scale > 0.0 ? $low * $low_scale : 0.0}]
+        lset scaled 0 [expr {[lindex $scaled 0] + 1}]
+      }
+      if {$high > 0.0 && $high_scale < 1.0} {
+        set high [expr {$high_scale > 0.0 ? $high * $high_scale : 0.0}]
+        lset scaled 1 [expr {[lindex $scaled 1] + 1}]
+      }
+      dict set bounds $id [list $low $high $ratio_low $ratio_high]
+    }
+    log [format "port registers: the mean's room narrows the lower bounds of %d nodes and the upper bounds of %d" {*}$scaled]
     return $bounds
   }
 
