@@ -350,16 +350,24 @@ ratio of a delay cell.
 The slow-corner process of each mode also lists the registers on port paths
 as signoff's clocks check finds them: the capturing registers of checked
 paths from input ports that are not clock sources, and the launching
-registers of paths to output ports with an output delay. A node that holds
-such registers gets ``LO`` and ``HI`` narrowed so that each of them stays
-within ``port_skew_max`` of the mean arrival of its clock's flip-flops, at
-the slow and fast corners of every mode and at the typical corner of the
-first mode (from the menu's base timing). The limit is divided by the late
-derate, which signoff's arrivals carry. The fast shift is taken at the node's
+registers of paths to output ports with an output delay. Each of them must
+stay within ``port_skew_max`` of the mean arrival of its clock's flip-flops,
+at the slow and fast corners of every mode and at the typical corner of the
+first mode (from the menu's base timing). The mean moves with every node, by
+the node's share of the clock's flip-flops times its shift, so the bounds are
+set in two passes. First the ``LO`` and ``HI`` of every node of a clock are
+scaled by one factor each, so that the mean can rise no further than the
+earliest port register's distance to the limit, and fall no further than the
+latest one's. Then a node that holds such registers gets ``LO`` and ``HI``
+narrowed so that each of them stays within the limit wherever the mean lands
+in its range. The limit is divided by the late derate. Signoff's arrivals lie
+midway between the early and late ones and carry no derate, so this leaves a
+margin of 24 ps at 0.5 ns. The fast shift is taken at the node's
 ``RATIO_HI`` and the typical one at the slow shift. A register that already
-lies beyond the limit may move only towards the mean. The log lists every
-node so bounded, and after the step the worst register on a port path in the
-block, ``R`` included.
+lies beyond the limit may move only towards the mean, and the mean only
+towards it. The log gives each clock whose mean was held, and its range, lists
+every node so bounded, and after the step gives the worst register on a port
+path in the block, ``R`` included.
 
 The clock tree and the scheduled nodes
 --------------------------------------

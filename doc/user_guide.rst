@@ -829,24 +829,32 @@ Registers on port paths
    arrival of its clock's flip-flops at every corner, where ``P_c`` is that
    clock's period, on a block with macros. At ``P = 10 ns`` that is 0.5 ns,
    under half of the largest shift, so a node that holds such registers could
-   take them out of the limit. Each such node's ``LO`` and ``HI`` are therefore
-   narrowed so that every one of its registers stays within the limit at the
-   slow and fast corners of every mode and at the typical corner of the first
-   mode. The limit is divided by the late derate of 1.05, which signoff's
-   arrivals carry, and the fast shift is taken at the node's ``RATIO_HI``,
-   since a larger fast shift moves the register further. A gate node answers
-   for the registers of the groups behind it, and such a group keeps only the
-   room that its gate's bound leaves, because the two shifts add. An option
-   whose disturbance would move another node's port registers past that node's
-   room is dropped from the menu. A register already beyond the limit may move
-   only towards the mean.
+   take them out of the limit. The mean itself moves with the scheduled
+   nodes: a node that holds an eighth of a clock's flip-flops moves it by an
+   eighth of its own shift, so a third of the flip-flops delayed by 1 ns
+   leaves an unmoved port register 0.33 ns further behind it. The bounds of
+   every node of a clock are therefore first scaled, one factor for the lower
+   bounds and one for the upper, until the largest rise of the mean that they
+   allow is at most the limit less the earliest port register's distance
+   behind the mean, and the largest fall likewise for the latest one. Each
+   node that holds such registers then has its ``LO`` and ``HI`` narrowed so
+   that every one of them stays within the limit, wherever the mean lands, at
+   the slow and fast corners of every mode and at the typical corner of the
+   first mode. The limit is divided by the late derate of 1.05. Signoff takes
+   each arrival midway between the early and the late one, which carries no
+   derate, so this leaves a margin of 24 ps at 0.5 ns. The fast shift is taken
+   at the node's ``RATIO_HI``, since a larger fast shift moves the register
+   further. A gate node answers for the registers of the groups behind it,
+   and such a group keeps only the room that its gate's bound leaves, because
+   the two shifts add. An option whose disturbance would move another node's
+   port registers past that node's room is dropped from the menu. A register
+   already beyond the limit may move only towards the mean, and the mean only
+   towards it.
 
-   The mean itself moves with the scheduled nodes. A node that holds an eighth
-   of a clock's flip-flops moves the mean by an eighth of its own shift, which
-   is 0.131 ns for the largest shift at ``P = 10 ns``. That drift, and the sum
-   of several options' disturbances, are not bounded. After the step the log
-   gives the worst register on a port path in the whole block, ``R`` included,
-   against the limit, and the run record must quote it.
+   The sum of several options' disturbances, and the error of the estimated
+   parasitics against the routed block, are not bounded. After the step the
+   log gives the worst register on a port path in the whole block, ``R``
+   included, against the limit, and the run record must quote it.
 
 Fanout and clock slew
    The kit's Liberty sets a fanout limit of 8, which signoff applies to
