@@ -356,11 +356,11 @@ at the slow and fast corners of every mode and at the typical corner of the
 first mode (from the menu's base timing). The mean moves with every node, by
 the node's share of the clock's flip-flops times its shift, so the bounds are
 set in two passes. First the ``LO`` and ``HI`` of every node of a clock are
-scaled by one factor each, so that the mean can rise no further than the
-earliest port register's distance to the limit, and fall no further than the
-latest one's. Then a node that holds such registers gets ``LO`` and ``HI``
-narrowed so that each of them stays within the limit wherever the mean lands
-in its range. The limit is divided by the late derate. Signoff's arrivals lie
+scaled by one factor each, so that the mean can rise by no more than half the
+earliest port register's distance to the limit, and fall by no more than half
+the latest one's. Then a node that holds such registers gets ``LO`` and
+``HI`` narrowed so that each of them stays within the limit wherever the mean
+lands in its range, which leaves it at least the other half. The limit is divided by the late derate. Signoff's arrivals lie
 midway between the early and late ones and carry no derate, so this leaves a
 margin of 24 ps at 0.5 ns. The fast shift is taken at the node's
 ``RATIO_HI`` and the typical one at the slow shift. A register that already

@@ -835,12 +835,14 @@ Registers on port paths
    leaves an unmoved port register 0.33 ns further behind it. The bounds of
    every node of a clock are therefore first scaled, one factor for the lower
    bounds and one for the upper, until the largest rise of the mean that they
-   allow is at most the limit less the earliest port register's distance
-   behind the mean, and the largest fall likewise for the latest one. Each
-   node that holds such registers then has its ``LO`` and ``HI`` narrowed so
-   that every one of them stays within the limit, wherever the mean lands, at
-   the slow and fast corners of every mode and at the typical corner of the
-   first mode. The limit is divided by the late derate of 1.05. Signoff takes
+   allow is at most half the room between the earliest port register and the
+   limit behind the mean, and the largest fall likewise for the latest one.
+   Each node that holds such registers then has its ``LO`` and ``HI``
+   narrowed so that every one of them stays within the limit, wherever the
+   mean lands, at the slow and fast corners of every mode and at the typical
+   corner of the first mode. That node keeps at least the other half of the
+   room. The split is even because the bounds cannot tell which nodes the
+   engine will move together, and each later round shares out what is left. The limit is divided by the late derate of 1.05. Signoff takes
    each arrival midway between the early and the late one, which carries no
    derate, so this leaves a margin of 24 ps at 0.5 ns. The fast shift is taken
    at the node's ``RATIO_HI``, since a larger fast shift moves the register

@@ -996,17 +996,19 @@ namespace eval nsukka_skew {
   }
 
   # Scale the bounds of every node of a clock so that its mean moves no
-  # further than its registers on port paths allow. The mean may rise until
-  # the earliest of them lies the limit behind it, and fall until the latest
-  # lies the limit ahead. A register already beyond the limit lets the mean
-  # move only towards it.
+  # further than its registers on port paths allow. The earliest of them
+  # lies some room ahead of the limit behind the mean, and the mean may rise
+  # by half of that room, so that the node of the register keeps the other
+  # half to move earlier. The latest register bounds the mean's fall alike.
+  # A register already beyond the limit lets the mean move only towards it.
   proc mean_bounds {bounds timings rows owners} {
     set allowed [dict create]
     foreach row $rows {
       lassign $row mode corner pin clock offset limit
       set key $mode,$corner,$clock
       lassign [expr {[dict exists $allowed $key] ? [dict get $allowed $key] : {-1e9 1e9}}] fall rise
-      dict set allowed $key [list [expr {max($fall, min(0.0, $offset - $limit))}] [expr {min($rise, max(0.0, $offset + $limit))}]]
+      dict set allowed $key [list [expr {max($fall, min(0.0, ($offset - $limit) / 2.0))}] \
+        [expr {min($rise, max(0.0, ($offset + $limit) / 2.0))}]]
     }
     set moves [mean_moves $bounds $timings $owners]
     set shares [mean_shares $timings $owners]

@@ -81,7 +81,7 @@ proc worst_offsets {block bounds} {
 
 set limit [expr {0.5 / 1.05}]
 
-# Build a slice whose port registers hang on a gate without options
+# Build a slice whose port registers hang on a gate of small shifts
 # GA and its group KA hold a third of the clock's registers and may shift
 # by 1.0 ns, which alone moves the mean by more than the port registers'
 # distance to the limit.
@@ -95,7 +95,7 @@ foreach index {0 1 2 3 4} { lappend rows r$index/CLK R 2.02 0 clk }
 lappend rows r5/CLK R 2.05 1 clk
 foreach index {0 1 2} { lappend rows d$index/CLK KC 3.00 0 bus }
 set block [load_block $rows $node_table]
-set menu [dict create GP {0.0 0.0 1.0 1.0} GA {-0.1 1.0 0.40 0.45} KA {0.0 0.5 0.40 0.45} \
+set menu [dict create GP {-0.3 0.3 0.40 0.45} GA {-0.1 1.0 0.40 0.45} KA {0.0 0.5 0.40 0.45} \
   KB {-0.2 0.8 0.40 0.50} KC {-0.3 0.9 0.40 0.45}]
 set before [worst_offsets $block $menu]
 puts "port_mean: worst offsets from the menu alone: $before"
@@ -114,10 +114,10 @@ dict for {pin offset} $after {
 check port_registers_within_limit [expr {[dict size $after] == 3 && [llength $beyond] == 0}] \
   "beyond [format %.4f $limit] ns: $beyond"
 
-# Keep the room that the limit leaves
-# The mean of clk may rise by the limit less p0's distance below it, which
-# the nodes' upper bounds must use in full.
-set counts {GA 6 KA 2 KB 4}
+# Share the room that the limit leaves
+# The mean of clk may rise by half of the limit less p0's distance below it,
+# which the nodes' upper bounds must use in full.
+set counts {GP 2 GA 6 KA 2 KB 4}
 set rise 0.0
 dict for {id count} $counts {
   set rise [expr {$rise + $count * [lindex [dict get $bounds $id] 1] / 18.0}]
@@ -126,7 +126,7 @@ set latencies {}
 foreach {pin node latency port clock} $rows {
   if {$clock eq "clk"} { lappend latencies $latency }
 }
-set room [expr {$limit + 1.90 - [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set room [expr {($limit + 1.90 - [tcl::mathop::+ {*}$latencies] / [llength $latencies]) / 2.0}]
 check mean_room_used [expr {abs($rise - $room) < 1e-4 && [lindex [dict get $bounds KB] 1] > 0.0}] \
   "upper bounds move the mean by [format %.4f $rise] ns against a room of [format %.4f $room] ns"
 check lower_bounds_kept [expr {[lindex [dict get $bounds GA] 0] == -0.1 && [lindex [dict get $bounds KB] 0] == -0.2}] \
