@@ -7,7 +7,7 @@ formats) and writes a schedule. It knows no design by name.
 .. code-block:: text
 
    skew_engine --graph graph.tsv --menu menu.tsv --out schedule.tsv [--solver lp|flow] [--log FILE]
-               [--threads N] [--no-edits]
+               [--threads N] [--no-edits] [--stop-on-promotion FILE]
 
 ``--solver flow`` needs every derate factor and every node ratio equal to 1,
 and the engine rejects it otherwise.
@@ -27,6 +27,17 @@ schedule: the terms' strict floors, the certificate systems as built, the
 trials of each node's options and the shortfall notes. A reasoner builds its
 linear program at its first proof, so a chunk of shortfall pins that needs
 no proof builds none. The Tcl package passes the setup's ``jobs``.
+
+With ``--stop-on-promotion FILE`` the engine reads a list of registers, one a
+line, that the caller has promoted already. When the proofs or the
+look-ahead name a register that the list lacks, the engine writes the
+schedule with its ``promote`` records and the summary ``reasons
+not_explained``, and explains no failing pin, because the caller solves the
+round again after the promotion and would discard those explanations. The
+log then says how many failing pins were not explained. The Tcl package
+passes the option on the first solve of each round and on the trim step's
+first two solves, and writes the list as ``TAG.promoted.txt`` in the step's
+work folder.
 
 With ``--no-edits`` the engine solves for its targets as usual but chooses no
 option, so every node stays at zero shift and the reasons describe the block
@@ -316,3 +327,18 @@ Build       Read (s)  LPs (s)      Rounding     Reasons   Total (s)
 before      1.6       0.8          65           126       194
 after       1.7       0.9          10           45        58
 ==========  ========  ===========  ===========  ========  =========
+
+Most of the reasons' time on the slice's first solve, before its promotion,
+went to ratio searches of the strict certificate system in four chunks
+(about 2,900 of 3,030 thread-seconds, nearly all inside GLPK). A proof can
+stand only if the first program of its group leaves the term failing, and
+that program's optimum does not depend on the starting basis. Each chunk is
+therefore probed with its first programs only, and the full search runs
+only in a chunk where a proof can stand. A ratio change rewrites only the
+changed hold rows and the basic hold columns, so GLPK keeps or drops its
+factorization exactly as before. The schedules, promotions and reasons are
+byte-identical on the slice's three recorded rounds, its first solve rebuilt
+by merging the 19 promoted registers back into ``R``, and the core's three
+rounds. At three threads the slice's first solve took 1,420 s before and
+42 s after (reasons 1,384 s and 25 s), its rounds 70 to 106 s before and 40
+to 52 s after, and the core's first round 212 s before and 82 s after.

@@ -241,7 +241,9 @@ hold_shortfall      sum of the negative hold pin slacks after the rounded schedu
 edits               number of ``choice`` records
 area_added          sum of the chosen options' ``AREA``
 objective           the rounded schedule's predicted objective (see the engine's quantization step)
-failing_pins        number of ``reason`` records
+failing_pins        number of ``reason`` records (0 with ``reasons``)
+reasons             ``not_explained`` when ``--stop-on-promotion`` ended the call at a new promotion,
+                    which then writes no ``reason``, certificate or member record
 seconds             run time
 seconds_PHASE       run time of one phase: ``read``, ``worst_slack``, ``total_slack``, ``rounding``,
                     ``reasons`` and ``look_ahead``, in that order (not written with status ``error``)
