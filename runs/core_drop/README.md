@@ -52,3 +52,48 @@ over a slew or capacitance limit before its reroute and 1 after it, placed
 14 diodes on the 3 rerouted nets that went over an antenna rule, and the
 kit's deck found no marker. `placement_base_p10.1_final.png` shows the
 placement of this attempt.
+
+## Runs at P = 10.65 ns
+
+`make core_drop-release NUM_CORES=16` ran in a clean clone of commit
+57d431d (the freeze), building the engine and the tree once and then the
+four runs side by side on four cores each. Base, rerun and null were
+recorded by it, with signoff and the judge one mode and corner a session.
+The three runs read the same figures, so the noise band of a rerun with no
+edits is zero on this block:
+
+| Run | Setup WNS (ns) | Setup TNS (ns) | Failing | Fast hold WNS (ns) | Hold failing | Cells | Area (um²) |
+|---|---|---|---|---|---|---|---|
+| base | −0.738 | −8.459 | 47 | −0.026 | 5 | 31,358 | 414,335 |
+| rerun | −0.738 | −8.459 | 47 | −0.026 | 5 | 31,358 | 414,335 |
+| null | −0.738 | −8.459 | 47 | −0.026 | 5 | 31,358 | 414,335 |
+
+Failing setup endpoints at the slow corner, by kind: 38 SRAM reads
+(−4.803 ns), 2 SRAM inputs (−0.350 ns), 3 clock-gate enables (−1.789 ns)
+and 4 registers (−1.517 ns). The five fast-corner hold misses are data
+inputs of the data cache's way-1 tag SRAM, from the pipeline's memory
+result, by 0.044 ns in all at the judge's 5% derate.
+
+The null run's two tool steps took 163 s and 152 s. Its trim step applied
+no edit and routed nothing.
+
+signoff passes equivalence, placement, grid, routing, antenna and DRC in
+all three runs. It fails three checks in each, all on the baseline:
+
+- slack, by design, since the block starts with failing setup paths;
+- clocks: three clock pins of the instruction cache reach 155.31 ps of
+  slew at the typical corner against 150 ps (`u_core.u_icache.read_valid`);
+  the clock tree comes from the stock flow and the cause was not traced;
+- electrical: one slew pin, `A_DIN[31]` of the data cache's way-1 tag SRAM
+  at 0.616 ns against 0.595 ns, which the wire stage's reroute took from
+  0.65 ns to 0.62 ns without bringing under the limit, and one capacitance
+  pin, `A_DOUT[23]` of the way-0 data SRAM at 64.37 fF against 64 fF, which
+  the wire stage's own extraction left under the limit (the gap between
+  its extraction and signoff's, as on the slice).
+
+Neither electrical pin faces a macro or a closed channel; their cause is
+not the floorplan. The wire stage found 9 pins over a limit on 9 nets
+before its reroute and 1 after it in 1,261 s, and the kit's deck no
+marker. The routed stage took 5,338 s on four cores with the other runs
+beside it. `placement_base_final.png` shows the baseline's placement.
+
