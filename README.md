@@ -149,9 +149,9 @@ stand as follows (figures name their commit and run):
 | Part | State |
 |---|---|
 | floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
-| tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b |
+| tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b; the engine's reasons probe each chunk's first programs and end a solve that a promotion repeats at its proofs (the slice's first solve 1,420 s to 42 s on three threads, identical schedules and reasons on the slice's and the core's recorded graphs, `doc/engine.rst`); the schedule step bounds the mean arrival of each clock's registers so that registers on port paths stay within signoff's distance of it (`doc/commands.rst`) |
 | L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 20 of 21 bars met, setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
-| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there; testbench, runs and bars open |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); base, rerun and null recorded by `make core_drop-release` in a clean clone of 57d431d with identical figures (setup TNS −8.459 ns over 47 endpoints, `runs/core_drop/README.md`); the tool's first skew run and the bars open |
 
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
@@ -417,13 +417,34 @@ Each entry is a missed target, a failing test or a part not yet built.
   the faster reasons do not reach. With the recorded trim step's 323 s that
   is about 2,155 s, under the bar, but no whole tool run was made with it.
   The schedule step still explains every failing endpoint after each
-  round, hold failures included.
+  round, hold failures included. The time of the first graph was traced to
+  GLPK's ratio searches of the strict certificate system in four chunks;
+  the engine now probes each chunk's first programs and searches in full
+  only where a proof can stand, and ends a solve that a promotion repeats
+  at its proofs (1,420 s to 42 s on the rebuilt first graph, identical
+  outputs). The probe rests on an LP optimum that does not depend on the
+  starting basis to within 1e-7, and a GLPK failure inside a search that is
+  now skipped no longer stops the engine. A second whole skew and null run
+  on the slice with this engine is the second attempt at the bar.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in
   the baseline: 96 of the 105 registers on the memory port's paths lie
   more than 0.5 ns from their clock's mean (0.666 ns at
-  `u_memory.request_address[30]`). The setup's `port_skew_max` of 0.5 ns
-  did not hold on the routed block, and the cause was not traced. The
-  check is not a row of `compare.md`.
+  `u_memory.request_address[30]`). The cause is the mean, not the
+  registers: the tool moved 2,005 of the clock's 3,574 registers more than
+  0.1 ns later and none earlier (the miss queue's gates by 1.02 ns), so the
+  mean rose by 0.454 ns while the port registers stayed, and the tool's
+  per-node bound held the port nodes against a fixed mean. The schedule
+  step now bounds every node so that each clock's mean moves at most half
+  the room of its earliest and latest port registers, and gives the port
+  nodes the rest. The bound is a box, so it is conservative: on
+  `core_small` it cost 0.55 ns of the 4.9 ns setup TNS gain (final TNS
+  −2.278 to −2.833 ns from −7.19 ns). The exact form is a linear row per
+  mode, corner and clock in the engine, not built. The placement estimate
+  puts the worst port register 0.06 ns nearer the mean than the routed
+  block, more than the 24 ps margin that the late derate leaves. With the
+  bound the package test `slew_margin` fails two checks, because the
+  stand-in engine then crowds another leaf net (listed in
+  `tests/known_misses.tsv`). The check is not a row of `compare.md`.
 - The caps check of each round allows 0.1 ps past a cap, and the engine
   plans up to the guarded cap, so edits that land a few ps over it are
   undone at the schedule step, and at the trim step a cap break rolls the
@@ -454,13 +475,34 @@ Each entry is a missed target, a failing test or a part not yet built.
   `trim_band` from the first release's full route, which is now
   conservative.
 - The netlist drop's RTL (`rtl/core_drop.sv`, `rtl/core_prefetch.sv`)
-  landed with `core` and `core_small` proved equal to their netlists
-  before the drop, but its testbench is not yet landed, and the drop's
-  period attempts, runs and bars are open. With `STORE_BUFFER_DEPTH` 8 and
-  no prefetch the netlist changes although the cells before ABC are the
-  same, so the unchanged netlists of `core` and `core_small` could break
-  on a later edit. The prefetch buffer samples the asynchronous bus reset
-  flag without a synchronizer.
+  keeps `core` and `core_small` unchanged by a structural match of their
+  netlists (every instance by name, cell and connections); a SAT proof of
+  the core gave no answer in 13 minutes. With `STORE_BUFFER_DEPTH` 8 and no
+  prefetch the netlist changes although the cells before ABC are the same,
+  so the unchanged netlists could break on a later edit. The prefetch
+  buffer samples the asynchronous bus reset flag without a synchronizer.
+  The refill buffer's clock gate (`u_gate_refill` in `rtl/core_bus.sv`) is
+  enabled by the response alone, not also by the bus reset, against the
+  specification's rule that every gate's enable includes its domain's
+  reset; no test fails on it. `line_pending` in the prefetch buffer's miss
+  hold changes nothing, because the bus arbiter's refill lock already holds
+  the miss, so its planted fault is equivalent and was replaced.
+- The dropped core's testbench: the inside top's sweeps use delays measured
+  on the current RTL and fail with "sweep did not reach" after a timing
+  change, while the port-only top would lose that coverage silently. The
+  shared bench's count of bus edges after a reset does not restart on a
+  core reset in mid-run (the bus clock stops during it), so a separate
+  check holds `bus_req_valid` at 0 for three bus edges after either reset.
+  The test mode makes only about five requests, so its reset tests hold
+  the bus to keep a request in flight. `drop_core_reset_clears_buffer`
+  uses a memory that is ready half the time, where the test table's
+  default answers at once.
+- The dropped core's baseline fails signoff's clocks check (three clock
+  pins of the instruction cache at 155.31 ps of slew at the typical corner
+  against 150 ps) and its electrical check on two SRAM pins, in base, rerun
+  and null alike (`runs/core_drop/README.md`); none is at a pin edge
+  without rows. Five fast-corner hold endpoints fail in the baseline by
+  0.044 ns in all at the judge's 5% derate.
 - core_small synthesizes to 8,338 cells. The figure of under 5,000 was an
   estimate; its flow runs in CI in 550 s of the 650 s total.
 - The fast-corner hold session leaves nets below 0.8 ns of slow-corner
