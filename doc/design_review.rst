@@ -592,3 +592,30 @@ open has no test or run in the repository yet.
        ``bus_phase`` and ``bus_reset``.
      - the specification (section Netlist drop) and the dropped core's
        synthesis.
+   * - On the slice the schedule step spent 1,080 s in the engine's reasons,
+       nearly all of it on the first graph of round 1, which the round
+       solves again after promoting registers, so its explanations were
+       thrown away.
+     - medium
+     - Each chunk of failing pins is probed with its first programs, and
+       only a chunk where a proof can stand gets the full ratio search. A
+       solve that a new promotion repeats ends at its proofs
+       (``--stop-on-promotion``).
+     - engine test ``promote_stop``; identical schedules and reasons on the
+       slice's and the core's recorded graphs (``doc/engine.rst``, section
+       Run time); the slice's second whole skew and null runs.
+   * - The slice's skew run failed signoff's clocks check: the tool held
+       each port node against a fixed mean, while the moves of other nodes
+       raised the clock's mean arrival by 0.454 ns.
+     - high
+     - The schedule step bounds every node so that each clock's mean moves
+       at most half the room of its port registers, which keep the rest.
+     - package test ``port_mean`` (fails on the old bounds); signoff's
+       clocks check on the slice's second skew run.
+   * - The refill buffer's clock gate is enabled by the response alone, not
+       also by the bus reset, against the rule that every gate's enable
+       includes its domain's reset.
+     - low
+     - Open. No test fails on it, and changing ``rtl/core_bus.sv`` would
+       change the frozen netlists of every core block.
+     - known issues.
