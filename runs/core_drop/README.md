@@ -97,3 +97,48 @@ before its reroute and 1 after it in 1,261 s, and the kit's deck no
 marker. The routed stage took 5,338 s on four cores with the other runs
 beside it. `placement_base_final.png` shows the baseline's placement.
 
+## The tool's first run
+
+The skew run of the same release is the tool's first run on the dropped
+core, with the code of commit 57d431d and the core's setup rules
+(`flow/core_drop/skew_setup.tcl`), recorded as it came. `compare.md` gives
+19 bars met and 2 unmet:
+
+| Figure | base | skew |
+|---|---|---|
+| setup TNS, slow, both modes (ns) | −8.459 | −0.301 (96% better) |
+| setup WNS, slow (ns) | −0.738 | −0.217 |
+| fast-corner hold failures | 5 | 0 |
+| slew pins over the limit | 1 | 182 (unmet) |
+| capacitance pins over the limit | 1 | 0 |
+| clock latency / spread, SRAM and gate pins (ns) | 2.913 / 1.474 | 3.337 / 1.681 (caps 4.191 / 2.257) |
+| cell area (um²) | 414,335 | 415,616 (+0.3%) |
+| failing endpoints with an upheld reason | | 6 of 6, one withheld option (unmet) |
+| both tool steps (s) | | 689 + 562 = 1,251 |
+
+The schedule step applied 29, 17 and 12 edits in its three rounds at a mean
+load of 12.9, and the trim step kept 6 edits (11 dirty nets, 14 nets
+rewired in 216 s of detailed routing) at a mean load of 7.2. The routed
+block entered the trim at −1.296 ns of TNS and left it at −0.603 ns in the
+tool's own timing.
+
+The slew miss is one net. All 182 pins hang on `test_mode`, which the port
+drives with no buffer: 50 clock-gate test enables and, in the skew run, 168
+antenna diodes against 104 in the baseline (slew 2.975 ns against
+2.507 ns). The stock global route's antenna repair placed 193 diodes in its
+second pass against 111 in the baseline, once the schedule step's gate
+clones had joined `test_mode` with their test enables and changed its
+route. The wire stage then rerouted the 14 nets over a limit for 7,358 s
+with no gain (182 pins after, 202 before), since spacing does not help a
+net that its driver cannot move. The tool's menu checks no limit on the
+enable and test nets that a clone joins.
+
+The reason miss is `u_core.u_pipeline.u_gate_fetch/GATE`, 0.0095 ns short
+in both modes. The confirm script found that option O683 at K7 would take
+it to +0.0008 ns and that the trim step applied no such edit, so its
+shortfall reason is withheld.
+
+In the skew run signoff's clocks check passes, where the three runs without
+edits fail it on three clock pins at 155.31 ps of slew. The whole release
+took 4 h 25 min of wall time on 15 processors.
+
