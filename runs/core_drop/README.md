@@ -126,12 +126,14 @@ The slew miss is one net. All 182 pins hang on `test_mode`, which the port
 drives with no buffer: 50 clock-gate test enables and, in the skew run, 168
 antenna diodes against 104 in the baseline (slew 2.975 ns against
 2.507 ns). The stock global route's antenna repair placed 193 diodes in its
-second pass against 111 in the baseline, once the schedule step's gate
-clones had joined `test_mode` with their test enables and changed its
-route. The wire stage then rerouted the 14 nets over a limit for 7,358 s
+second pass against 111 in the baseline. The one difference on the net
+before routing is the test enable of a cloned gate (`test_mode` has 50
+test enables in the skew run, 49 in the baseline), so the clone changed
+the net's route, and how that doubled its diodes was not traced further. The wire stage then rerouted the 14 nets over a limit for 7,358 s
 with no gain (182 pins after, 202 before), since spacing does not help a
-net that its driver cannot move. The tool's menu checks no limit on the
-enable and test nets that a clone joins.
+net that its driver cannot move. The tool checks the clock slew of its
+edits but not the electrical limits of the enable and test nets that a
+clone joins.
 
 The reason miss is `u_core.u_pipeline.u_gate_fetch/GATE`, 0.0095 ns short
 in both modes. The confirm script found that option O683 at K7 would take
