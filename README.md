@@ -151,7 +151,7 @@ stand as follows (figures name their commit and run):
 | floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
 | tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b; the engine's reasons probe each chunk's first programs and end a solve that a promotion repeats at its proofs (the slice's first solve 1,420 s to 42 s on three threads, identical schedules and reasons on the slice's and the core's recorded graphs, `doc/engine.rst`); the schedule step bounds the mean arrival of each clock's registers so that registers on port paths stay within signoff's distance of it (`doc/commands.rst`) |
 | L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 20 of 21 bars met, setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
-| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); base, rerun and null recorded by `make core_drop-release` in a clean clone of 57d431d with identical figures (setup TNS −8.459 ns over 47 endpoints, `runs/core_drop/README.md`); the tool's first skew run and the bars open |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/compare.md` 19 of 21 bars met, unmet: slew (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues) |
 
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
@@ -424,8 +424,15 @@ Each entry is a missed target, a failing test or a part not yet built.
   at its proofs (1,420 s to 42 s on the rebuilt first graph, identical
   outputs). The probe rests on an LP optimum that does not depend on the
   starting basis to within 1e-7, and a GLPK failure inside a search that is
-  now skipped no longer stops the engine. A second whole skew and null run
-  on the slice with this engine is the second attempt at the bar.
+  now skipped no longer stops the engine. The second attempt at the bar,
+  a whole skew and null run on the slice's recorded tree with this engine
+  and the bound on the mean arrival (commit 289aac4 in a clone with the
+  recorded placement script), gave the null run's steps in 350 s and 250 s
+  (600 s against 2,422 s) at a load of about 5 to 8. Its skew run stopped
+  in round 3 of the schedule step: undoing a clone at node K277 met a net
+  that a removal at G1 in the same round had destroyed (`undoing O3475 at
+  K277 failed: ODB-0440`), so it has no figures, and the bar stays unmet on
+  the slice until a skew run completes.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in
   the baseline: 96 of the 105 registers on the memory port's paths lie
   more than 0.5 ns from their clock's mean (0.666 ns at
@@ -497,6 +504,20 @@ Each entry is a missed target, a failing test or a part not yet built.
   the bus to keep a request in flight. `drop_core_reset_clears_buffer`
   uses a memory that is ready half the time, where the test table's
   default answers at once.
+- The tool's first run on the dropped core (`runs/core_drop/compare.md`,
+  commit 57d431d) misses two bars. Slew: 182 pins over the limit against
+  1 in the baseline, all on `test_mode`, which its port drives unbuffered
+  through 50 clock-gate test enables and 168 antenna diodes (104 in the
+  baseline); the stock antenna repair placed the extra diodes after a
+  cloned gate's test enable joined the net, and the tool checks no limit
+  on the enable and test nets that a clone joins. The wire stage spent
+  7,358 s rerouting the 14 nets over a limit with no gain, since its
+  reroute is unbounded and spacing does not help a driver-limited net.
+  Reasons: at `u_core.u_pipeline.u_gate_fetch/GATE` (−0.0095 ns) the
+  confirm script found an option (O683 at K7) that the trim step did not
+  apply, so the shortfall reason is withheld. The schedule step's round 2
+  also left the estimated TNS worse than it found it (−8.80 to −13.91 ns),
+  and no round-level rule undoes such a round.
 - The dropped core's baseline fails signoff's clocks check (three clock
   pins of the instruction cache at 155.31 ps of slew at the typical corner
   against 150 ps) and its electrical check on two SRAM pins, in base, rerun
