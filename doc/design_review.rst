@@ -619,3 +619,17 @@ open has no test or run in the repository yet.
      - Open. No test fails on it, and changing ``rtl/core_bus.sv`` would
        change the frozen netlists of every core block.
      - known issues.
+   * - In the tool's first run on the dropped core, 182 pins of the
+       unbuffered ``test_mode`` net went over the slew limit after the stock
+       antenna repair put 64 more diodes on it, once a cloned gate's test
+       enable had joined it. The tool checks the clock slew of its edits
+       but no limit on the enable and test nets that a clone joins.
+     - high
+     - Open.
+     - ``runs/core_drop/compare.md`` (slew row unmet).
+   * - On the slice's second run, undoing a clone met a net that a removal
+       earlier in the round's undo order had destroyed, and the schedule
+       step stopped.
+     - high
+     - Open.
+     - the slice's second skew run (known issues).

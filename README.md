@@ -432,7 +432,8 @@ Each entry is a missed target, a failing test or a part not yet built.
   in round 3 of the schedule step: undoing a clone at node K277 met a net
   that a removal at G1 in the same round had destroyed (`undoing O3475 at
   K277 failed: ODB-0440`), so it has no figures, and the bar stays unmet on
-  the slice until a skew run completes.
+  the slice until a skew run completes. Neither change has yet been run
+  again on the dropped core, whose records predate them.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in
   the baseline: 96 of the 105 registers on the memory port's paths lie
   more than 0.5 ns from their clock's mean (0.666 ns at
