@@ -1,0 +1,22 @@
+# Second run-time attempt on the slice
+
+The slice's tool runs were made again on the recorded tree of `l2p2` with
+the engine's faster reasons and the bound on the mean arrival (commit
+289aac4, with the placement script held at the recorded content, hence
+"+uncommitted"). The null run's two steps took 350 s and 250 s, against
+2,093 s and 329 s in the first run, at a load of about 5 to 8 on 15
+processors, and its timing figures equal the recorded null run's. `null/`
+holds its record.
+
+The skew run stopped in round 3 of the schedule step:
+
+    nsukka_skew: r3 K277: O3475 clone, shift 0.2156 and 0.0794 ns against 0.1769 and 0.0646 ns, ...; outside its menu entry
+    nsukka_skew: r3 G1: O10 remove, shift -0.2379 and -0.1015 ns against -0.2264 and -0.0990 ns, ...; realized
+    [ERROR ODB-0440] Attempt to connect iterm u_miss.g_entry\[6\].u_gate/CLK to a null net
+    Error: post_cts_step.tcl, 14 nsukka_skew: undoing O3475 at K277 failed: ODB-0440
+
+Undoing the clone met the gate's clock net, which the removal at G1 in the
+same round had destroyed. Before it stopped, the rounds began at setup TNS
+−535.83, −426.26 and −322.58 ns in the tool's own placement-estimated
+timing, with 73 and 112 edits applied in rounds 1 and 2. The run has no
+routed figures, so the run-time bar is not judged by this attempt.
