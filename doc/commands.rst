@@ -585,11 +585,15 @@ of every net that the edit left behind. An edit fails the check when:
 
 A failed edit is undone. Before every edit the package records the nets it
 touches with their pins, and every instance on those nets with its master,
-place and connections. The undo recreates what the edit deleted, restores
+place and connections to those nets. A pin on any other net is not recorded,
+because a later edit of the round may move it or delete its net. A clone
+records its gate's clock net but not the enable and test nets, which reach
+every other gate. The undo recreates what the edit deleted, restores
 masters, places and connections, and deletes the cells and nets that the
 edit added, all as plain odb commands and ``replace_cell``. Edits are undone
-in the reverse order of the round, and a later edit that shares a net with
-an undone one is undone with it, so that every undo meets the state it
+in the reverse order of the round. A later edit that shares a recorded or
+touched net with an undone one is undone with it, and so is every later edit
+that shares a net with that one, so that every undo meets the state it
 recorded. An edit that fails while another failing edit of the round
 disturbs its node is checked again once that one is undone, before it is
 undone itself. The node of an undone edit then gets another option from

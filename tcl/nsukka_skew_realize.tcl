@@ -3,15 +3,19 @@
 namespace eval nsukka_skew {
 
   # Record every net that an edit may change, with its pins, and every
-  # instance on those nets with its master, place and connections, so that
-  # the edit can be undone by name
+  # instance on those nets with its master, place and connections on those
+  # nets, so that the edit can be undone by name
+  # A pin on any other net is left out, because a later edit of the round
+  # may move it or delete its net, and the undo would then take it back to
+  # a net that is gone (ODB-0440). A clone leaves its gate as it was, so the
+  # gate's enable and test nets, which reach every other gate, are not
+  # recorded either.
   proc edit_snapshot {command nets} {
     set block [ord::get_db_block]
     set names $nets
     switch [lindex $command 0] {
       resize { set named [list [lindex $command 1]] }
       remove { set named [lindex $command 1] }
-      clone { set named [list [lindex $command 1]] }
       default { set named {} }
     }
     foreach name $named {
@@ -29,7 +33,9 @@ namespace eval nsukka_skew {
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
       dict set snapshot nets $name [$net getSigType]
-      foreach iterm [$net getITerms] {
+    }
+    dict for {name type} [dict get $snapshot nets] {
+      foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         set inst_name [$inst getName]
         if {[dict exists $snapshot insts $inst_name]} continue
@@ -37,11 +43,40 @@ namespace eval nsukka_skew {
         dict set snapshot insts $inst_name [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
         foreach other [$inst getITerms] {
           if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
-          dict set snapshot pins $inst_name/[[$other getMTerm] getName] [[$other getNet] getName]
+          set pin_net [[$other getNet] getName]
+          if {[dict exists $snapshot nets $pin_net]} { dict set snapshot pins $inst_name/[[$other getMTerm] getName] $pin_net }
         }
       }
     }
     return $snapshot
+  }
+
+  # Every net that an edit's undo reads or writes: the nets it recorded, the
+  # nets of its recorded pins and the nets its text touched
+  proc undo_nets {record} {
+    lassign $record snapshot created nets
+    return [lsort -unique [concat [dict keys [dict get $snapshot nets]] [dict values [dict get $snapshot pins]] $nets]]
+  }
+
+  # Add to the undone edits (node to reason) every later applied edit that
+  # shares a net with one of them
+  # The edits are walked in the order of the round, so that an edit pulled
+  # in this way pulls in the later ones that share its own nets.
+  proc undo_closure {order undone applied undo} {
+    foreach node $order {
+      if {![dict exists $undone $node]} continue
+      set shared [undo_nets [dict get $undo $node]]
+      foreach later [lrange $order [expr {[lsearch -exact $order $node] + 1}] end] {
+        if {[dict exists $undone $later] || ![dict exists $applied $later]} continue
+        foreach net [undo_nets [dict get $undo $later]] {
+          if {$net in $shared} {
+            dict set undone $later "it shares net $net with the undone edit at $node"
+            break
+          }
+        }
+      }
+    }
+    return $undone
   }
 
   # Commands that bring back the nets, instances and connections of a
@@ -92,6 +127,13 @@ namespace eval nsukka_skew {
     }
 
     # Reconnect every recorded pin
+    # A pin's net is either in the block or recreated above. Stop before any
+    # command otherwise, rather than leave the undo half done.
+    dict for {pin net} [dict get $snapshot pins] {
+      if {[$block findNet $net] eq "NULL" && ![dict exists $snapshot nets $net]} {
+        fail "internal: the undo of $label would connect $pin to $net, which another edit has deleted"
+      }
+    }
     dict for {pin net} [dict get $snapshot pins] {
       set slash [string last / $pin]
       set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -459,22 +501,8 @@ namespace eval nsukka_skew {
         if {[dict exists $capped $node]} { lappend broken [dict get $capped $node] }
         dict set undone $node [join $broken {; }]
       }
+      set undone [undo_closure $order $undone $applied $undo]
       set reversed [lreverse $order]
-      foreach node $reversed {
-        if {![dict exists $undone $node]} continue
-        set shared [dict keys [dict get [lindex [dict get $undo $node] 0] nets]]
-        foreach later $reversed {
-          if {$later eq $node} break
-          if {[dict exists $undone $later] || ![dict exists $applied $later]} continue
-          set later_nets [dict keys [dict get [lindex [dict get $undo $later] 0] nets]]
-          foreach net [concat $later_nets [lindex [dict get $undo $later] 2]] {
-            if {$net in $shared || $net in [lindex [dict get $undo $node] 2]} {
-              dict set undone $later "it shares net $net with the undone edit at $node"
-              break
-            }
-          }
-        }
-      }
       lappend lines "" "# realization check of round $round, pass $pass"
       foreach node $reversed {
         if {![dict exists $undone $node]} continue
