@@ -6,7 +6,7 @@ repo=$(cd "$here/../.." && pwd)
 out=${NSUKKA_SKEW_TEST_OUT:-$repo/build/tcl/tests}
 database=$repo/build/tcl/skew_small/skew_small.odb
 routed=$repo/build/tcl/routed/skew_small_routed.odb
-tests=${*:-keep_rule port_mean schedule replay judge null errors promote signature guards targets slew_margin far_driver shares trim trim_slew caps eco_route}
+tests=${*:-keep_rule port_mean schedule replay judge null errors promote signature guards targets undo slew_margin far_driver shares trim trim_slew caps eco_route}
 threads=${PACKAGE_TEST_THREADS:-3}
 mkdir -p "$out"
 export NSUKKA_SKEW_TEST_OUT=$out
