@@ -627,9 +627,13 @@ open has no test or run in the repository yet.
      - high
      - Open.
      - ``runs/core_drop/compare.md`` (slew row unmet).
-   * - On the slice's second run, undoing a clone met a net that a removal
-       earlier in the round's undo order had destroyed, and the schedule
-       step stopped.
+   * - On the slice's second run, undoing a clone met a net that a later
+       move of the round had deleted, because the clone's snapshot recorded
+       every pin on its gate's ``test_mode`` net and the undo order compared
+       listed nets only. The schedule step stopped.
      - high
-     - Open.
-     - the slice's second skew run (known issues).
+     - A snapshot records only the pins on its nets, the undo order
+       follows chains through recorded pins and touched nets, and an undo
+       stops with a clear error before any command if a net cannot be
+       rebuilt.
+     - package test ``undo`` (fails on the old code with the slice's error).

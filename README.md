@@ -430,9 +430,13 @@ Each entry is a missed target, a failing test or a part not yet built.
   recorded placement script), gave the null run's steps in 350 s and 250 s
   (600 s against 2,422 s) at a load of about 5 to 8. Its skew run stopped
   in round 3 of the schedule step: undoing a clone at node K277 met a net
-  that a removal at G1 in the same round had destroyed (`undoing O3475 at
-  K277 failed: ODB-0440`), so it has no figures, and the bar stays unmet on
-  the slice until a skew run completes. Neither change has yet been run
+  that a later move at G15 in the same round had deleted (`undoing O3475 at
+  K277 failed: ODB-0440`), because the clone's snapshot recorded every pin
+  on the gate's `test_mode` net and the undo order compared listed nets
+  only. Snapshots now record only the pins on their nets, and the order
+  follows chains through recorded pins (package test `undo`, which fails on
+  the old code). The run has no figures, and the bar stays unmet on the
+  slice until a skew run completes. Neither change has yet been run
   again on the dropped core, whose records predate them.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in
   the baseline: 96 of the 105 registers on the memory port's paths lie

@@ -15,8 +15,12 @@ The skew run stopped in round 3 of the schedule step:
     [ERROR ODB-0440] Attempt to connect iterm u_miss.g_entry\[6\].u_gate/CLK to a null net
     Error: post_cts_step.tcl, 14 nsukka_skew: undoing O3475 at K277 failed: ODB-0440
 
-Undoing the clone met the gate's clock net, which the removal at G1 in the
-same round had destroyed. Before it stopped, the rounds began at setup TNS
+Undoing the clone met the gate's former clock net, which a later move at
+G15 in the same round had deleted: the clone's snapshot recorded every pin
+on the gate's `test_mode` net, and the undo order compared listed nets
+only. The package's `undo` test reproduces it, and the fix (snapshots of
+the pins on their nets only, and an order that follows chains) landed after
+this attempt. Before it stopped, the rounds began at setup TNS
 −535.83, −426.26 and −322.58 ns in the tool's own placement-estimated
 timing, with 73 and 112 edits applied in rounds 1 and 2. The run has no
 routed figures, so the run-time bar is not judged by this attempt.
