@@ -435,7 +435,10 @@ Each entry is a missed target, a failing test or a part not yet built.
   on the gate's `test_mode` net and the undo order compared listed nets
   only. Snapshots now record only the pins on their nets, and the order
   follows chains through recorded pins (package test `undo`, which fails on
-  the old code). The run has no figures, and the bar stays unmet on the
+  the old code). Started again with the fix at commit d73afe6, the skew
+  run's schedule step finished all three rounds in 1,261 s at a load of
+  about 3 (`runs/l2/runtime_2/README.md`), but the run had not reached
+  its trim step when this was written, so the bar stays unmet on the
   slice until a skew run completes. Neither change has yet been run
   again on the dropped core, whose records predate them.
 - In the L2 slice's skew run signoff's clock check fails, and it passes in

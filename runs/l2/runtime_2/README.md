@@ -24,3 +24,16 @@ this attempt. Before it stopped, the rounds began at setup TNS
 −535.83, −426.26 and −322.58 ns in the tool's own placement-estimated
 timing, with 73 and 112 edits applied in rounds 1 and 2. The run has no
 routed figures, so the run-time bar is not judged by this attempt.
+
+## Schedule step with the undo fix
+
+The skew run was started again at commit d73afe6, with the undo fix, on the
+same tree, and its schedule step finished: three rounds with 73, 106 and 162
+edits applied, none left out, and estimated setup TNS −535.83 ns at the
+start and −216.76 ns at the end of the step. It took 1,261 s at a mean load
+of about 3 (export 245 s, menu 294 s, engine 153 s of which reasons 101 s).
+The step's own check found no register on a port path beyond the limit
+(worst `u_memory.request_address[30]`, −0.293 ns from the mean against
+0.476 ns). The rest of the run (routing, wire stage, trim step) had not
+finished when this record was written, so the run has no routed figure,
+trim time or bars yet.
