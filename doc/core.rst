@@ -315,7 +315,6 @@ Instance path                                        Domain  Gated group
 ``u_dcache.u_gate_miss``                             core    data cache victim way and store hit way
 ``u_dcache.u_gate_store``                            core    store buffer entries
 ``u_dcache.u_array.g_way1.u_gate_lru``               core    data cache LRU bits (two ways only)
-``g_btb.u_btb.u_gate_update``                        core    branch target buffer update register
 ``u_bus.u_gate_command``                             core    bus command register
 ``u_bus.u_gate_request``                             bus     bus request register
 ``u_bus.u_gate_refill``                              bus     refill buffer

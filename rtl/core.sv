@@ -161,7 +161,6 @@ module core #(
     core_btb u_btb (
       .clock          (clock),
       .reset_n        (reset_n),
-      .test_mode      (test_mode),
       .fetch_next     (fetch_index),
       .fetch_address  (fetch_address[24:10]),
       .predict_taken  (predict_taken),

@@ -3,7 +3,6 @@
 module core_btb (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        test_mode,
 
   input  logic [9:2]  fetch_next,
   input  logic [24:10] fetch_address,
@@ -18,11 +17,6 @@ module core_btb (
   logic        initializing;
   logic [7:0]  counter;
   logic        read_valid;
-  logic        write_pending;
-  logic [24:2] write_pc;
-  logic [31:2] write_target;
-  logic        write_taken;
-  logic        update_clock;
   logic        ram_write;
   logic [7:0]  ram_address;
   // The low two bits of a target are always zero and are not read.
@@ -34,39 +28,20 @@ module core_btb (
   // Clear the tags after reset
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      initializing  <= 1'b1;
-      counter       <= 8'd0;
-      read_valid    <= 1'b0;
-      write_pending <= 1'b0;
+      initializing <= 1'b1;
+      counter      <= 8'd0;
+      read_valid   <= 1'b0;
     end else begin
       if (initializing) counter <= counter + 8'd1;
       if (counter == 8'd255) initializing <= 1'b0;
-      read_valid    <= !ram_write;
-      write_pending <= update_valid;
+      read_valid <= !ram_write;
     end
 
-  // Register an update and write it in the next cycle
-  // The write takes the read port, so the fetch in that cycle is not predicted.
-  sg13g2_slgcp_1 u_gate_update (
-    .GATE (update_valid || !reset_n),
-    .SCE  (test_mode),
-    .CLK  (clock),
-    .GCLK (update_clock)
-  );
-
-  always_ff @(posedge update_clock or negedge reset_n)
-    if (!reset_n) begin
-      write_pc     <= '0;
-      write_target <= '0;
-      write_taken  <= 1'b0;
-    end else begin
-      write_pc     <= update_pc;
-      write_target <= update_target;
-      write_taken  <= update_taken;
-    end
-
-  assign ram_write   = initializing || write_pending;
-  assign ram_address = initializing ? counter : write_pending ? write_pc[9:2] : fetch_next[9:2];
+  // Write an update in the redirect cycle
+  // The read of this cycle serves the fetch after the restart, so only that
+  // fetch goes unpredicted.
+  assign ram_write   = initializing || update_valid;
+  assign ram_address = initializing ? counter : update_valid ? update_pc[9:2] : fetch_next[9:2];
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_target_ram (
     .A_CLK       (clock),
@@ -74,7 +49,7 @@ module core_btb (
     .A_WEN       (ram_write),
     .A_REN       (!ram_write),
     .A_ADDR      (ram_address),
-    .A_DIN       ({write_target, 2'b00}),
+    .A_DIN       ({update_target, 2'b00}),
     .A_DLY       (1'b1),
     .A_DOUT      (target_out),
     .A_BM        ({32{1'b1}}),
@@ -94,7 +69,7 @@ module core_btb (
     .A_WEN       (ram_write),
     .A_REN       (!ram_write),
     .A_ADDR      (ram_address),
-    .A_DIN       ({write_taken && !initializing, write_pc[24:10]}),
+    .A_DIN       ({update_taken && !initializing, update_pc[24:10]}),
     .A_DLY       (1'b1),
     .A_DOUT      (tag_out),
     .A_BM        ({16{1'b1}}),
