@@ -182,7 +182,6 @@ module core #(
 
   core_bus u_bus (
     .clock          (clock),
-    .core_rst_n     (core_rst_n),
     .reset_n        (reset_n),
     .bus_clock      (bus_clock),
     .bus_reset_n    (bus_reset_n),

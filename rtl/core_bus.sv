@@ -3,7 +3,6 @@
 module core_bus (
   input  logic         clock,
   input  logic         reset_n,
-  input  logic         core_rst_n,
   input  logic         bus_clock,
   input  logic         bus_reset_n,
   input  logic         test_mode,
@@ -175,10 +174,11 @@ module core_bus (
     end
 
   // Return the toggle, kept through a bus reset
-  // This flop is reset by the core reset only, so a bus reset leaves the
-  // command pending and the bus port offers it again once it leaves reset.
-  always_ff @(posedge bus_clock or negedge core_rst_n)
-    if (!core_rst_n)                   done_toggle <= 1'b0;
+  // This flop is reset by the synchronized core reset only, so a bus reset
+  // leaves the command pending and the bus port offers it again once it
+  // leaves reset.
+  always_ff @(posedge bus_clock or negedge reset_n)
+    if (!reset_n)                      done_toggle <= 1'b0;
     else if (write_done || read_done)  done_toggle <= ~done_toggle;
 
   // Shift read words into the refill buffer
