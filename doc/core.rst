@@ -341,8 +341,26 @@ the func mode.
 Resets
 ------
 
-Each domain has its own reset. Both are asserted asynchronously and released
-through a two-flop synchronizer clocked in the domain they reset.
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in ``u_clocks``. Bit 0 of a synchronizer register is
+its first stage and bit 1 its second, whose output is the reset of the
+domain. Through combinational logic, the reset ports reach the reset pins of
+these four stages and nothing else. Every other register with an
+asynchronous reset is reset by a second stage.
+
+============================  ==========  ==============================  ===============================================
+Synchronizer                  Clock       Asserted by                     Resets
+============================  ==========  ==============================  ===============================================
+``u_clocks.core_reset_sync``  root clock  ``core_rst_n``                  the core domain and the done toggle
+``u_clocks.bus_reset_sync``   bus clock   ``core_rst_n``, ``bus_rst_n``   every other register with a reset in the bus domain
+============================  ==========  ==============================  ===============================================
+
+The done toggle (``u_bus.done_toggle``) is clocked by the bus clock, but only
+the core reset clears it, so that a request completed before a bus reset is
+not offered again. Its release is a crossing from the core domain (see Clock
+domain crossings). ``tests/flow/reset_structure.sh`` checks the synchronizers
+and the reset of every register against this table on the RTL of all three
+core tops and of the L2 slice, and CI runs it.
 
 A core reset (``core_rst_n`` low) resets the whole block, the bus domain
 included. The core domain leaves reset on the second rising edge of the root

@@ -481,11 +481,28 @@ divides ``test_clk`` by two, and both resets act as in the func mode.
 Resets
 ------
 
-Each domain has its own reset. Both are asserted asynchronously and released
-through a two-flop synchronizer clocked in the domain they reset. The
-slice domain holds the pipeline, the set state, the miss queue, the
-writeback buffer and the memory port. The bus domain holds the upstream
-port.
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in ``u_clocks``. Bit 0 of a synchronizer register is
+its first stage and bit 1 its second, whose output is the reset of the
+domain. Through combinational logic, the reset ports reach the reset pins of
+these four stages and nothing else. Every other register with an
+asynchronous reset is reset by a second stage. The slice domain holds the
+pipeline, the set state, the miss queue, the writeback buffer and the memory
+port. The bus domain holds the upstream port.
+
+=============================  ==========  ==============================  ==================================================
+Synchronizer                   Clock       Asserted by                     Resets
+=============================  ==========  ==============================  ==================================================
+``u_clocks.slice_reset_sync``  root clock  ``l2_rst_n``                    the slice domain, and the hand-off register,
+                                                                           request toggle and done toggle of the upstream port
+``u_clocks.bus_reset_sync``    bus clock   ``l2_rst_n``, ``bus_rst_n``     every other register with a reset in the bus domain
+=============================  ==========  ==============================  ==================================================
+
+The three upstream-port registers that only the slice reset clears are
+clocked by the bus clock. They keep an accepted request through a bus reset,
+and their release is a crossing from the slice domain (see Clock domain
+crossings). ``tests/flow/reset_structure.sh`` checks this table on the RTL,
+as it does for the core.
 
 Slice reset
 ~~~~~~~~~~~
