@@ -233,8 +233,9 @@ The bus ports are timed against the forwarded clock at the ``bus_clk`` pin.
 The device outside is given 30% of the bus period for setup on inputs and on
 outputs. It holds its outputs (the block's inputs) for at least 10% of the
 bus period after the edge, and needs no hold time on the block's outputs. Every input is driven by a sg13g2_buf_4 and every
-output carries 10 fF. The two reset inputs are asynchronous. Their paths to
-the synchronizers' first stages are bounded by P, and have no hold check.
+output carries 10 fF. The two reset inputs are asynchronous. Their paths,
+which end at the reset pins of both stages of each reset synchronizer, are
+bounded by P and have no removal check.
 All cell and net delays carry 5% early and late derates, and the clocks carry
 0.1 ns of setup and 0.05 ns of hold uncertainty.
 

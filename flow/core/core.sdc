@@ -91,8 +91,9 @@ set_output_delay -clock bus_clk_out -max [expr {0.3 * $bus_period}] $bus_outputs
 set_output_delay -clock bus_clk_out -min 0.0 $bus_outputs
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and released through synchronizers
-# on their own clocks. Bound the path to each first stage by one core period,
-# and drop its hold check.
+# Both resets are asserted asynchronously, and their paths end at the reset
+# pins of both stages of the two reset synchronizers. Bound each path by one
+# core period and drop its removal check, because a release near a clock edge
+# can only delay the synchronizer's output by one cycle.
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs

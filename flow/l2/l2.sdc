@@ -85,9 +85,10 @@ set_output_delay -clock $root_clock -max [expr {0.3 * $clk_period}] $memory_outp
 set_output_delay -clock $root_clock -min 0.0 $memory_outputs
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and released through synchronizers
-# on their own clocks. Bound the path to each first stage by one root period,
-# and drop its hold check.
+# Both resets are asserted asynchronously, and their paths end at the reset
+# pins of both stages of the two reset synchronizers. Bound each path by one
+# root period and drop its removal check, because a release near a clock edge
+# can only delay the synchronizer's output by one cycle.
 set reset_inputs [get_ports {l2_rst_n bus_rst_n}]
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
