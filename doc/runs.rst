@@ -120,7 +120,7 @@ Judging a run
 finished run in fresh processes:
 
 1. signoff runs ``signoff/B.toml -D run=R --only
-   timing,placement,routing,antenna,grid,equiv,drc --out
+   timing,placement,routing,antenna,grid,equiv,drc,crossings,structure --out
    build/signoff/B-R``. ``SIGNOFF_CHECKS`` replaces the list.
 2. The timing judge reads signoff's netlist and its parasitics at the slow
    and fast corners (``judge/judge.sh B R``). Beside the timing checks,
@@ -165,6 +165,79 @@ runs the comparison on four records that it writes, each with one planted
 fault (an antenna count past the band, a latency or spread past its cap, a
 missing figure or cap), all of which must fail their row. It takes a
 second.
+
+Checks that the record leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record runs the checks behind the tool's bars, and ``crossings`` and
+``structure``, which judge the final netlist that the tool edits and take
+seconds. It leaves out signoff's other block checks (``signoff help
+checks``) for the reasons below. The last column gives what each check
+printed on a ``core_small`` base run built from the sources of commit
+e23a9b9 on three cores, where ``crossings`` and ``structure`` passed in
+4 s and 3 s. You run any of them with ``signoff run signoff/B.toml -D run=R
+--only CHECKS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Check
+     - Why the record leaves it out
+     - ``core_small`` base run
+   * - ``design``, ``bench``
+     - They read only the RTL and the testbench, which every run of a block
+       shares. CI runs them for the slice and the dropped core, and runs
+       the ``core_small`` testbench with ``tb/run.sh``.
+     - pass, 14 and 15 items, 1 s and 68 s
+   * - ``coverage``, ``mutants``
+     - They read only the RTL and the testbench. You run them after a
+       change to the RTL.
+     - pass, 100% of lines and branches, 29 of 30 and 18 of 20 mutants
+       caught, 68 s and 197 s
+   * - ``size``
+     - It reads the tree run's synthesized netlist, which every run shares.
+     - fail, 7,503 cells against at most 7,500 (1.5 times the planned
+       5,000)
+   * - ``rtl``
+     - ``equiv`` proves the final netlist equal to the synthesized one in
+       every record, so the proof against the RTL is needed once for each
+       synthesized netlist.
+     - pass, 1,327 registers, 21 s
+   * - ``gatesim``
+     - It simulates the synthesized netlist, which every run shares, and
+       the final netlist, which ``equiv`` proves equal to it.
+     - pass, 22 of 22 items, 118 s
+   * - ``macros``
+     - The SRAMs' places, supplies and views come from the floorplan, which
+       every run of a block shares.
+     - pass, 7 of 7 items, 87 s
+   * - ``power``, ``ir``
+     - The project sets no power bar. With no ``[power]`` section, the
+       workload is the testbench's first run (``test=smoke``).
+     - pass, 13.53 mW, drop 0.065% of the supply, 94 s and 109 s
+   * - ``lvs``
+     - It is not among the tool's bars, and ``routing`` already traces
+       opens and shorts in the database. Unlike the flow's ``make lvs``,
+       which fails as installed, signoff's own check runs.
+     - pass, 10 of 10 items, 78 s
+   * - ``record``
+     - It compares figures with ``runs/signoff.csv``, which the project
+       does not keep. The records under ``runs/`` take its place, and CI
+       cannot record.
+     - error, no figure to compare
+   * - ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``goals``,
+       ``faults``
+     - Nothing is listed for them: no locked copy of the limits, frozen
+       start, rebuilt view, hardened block, bounded goal or signoff fault.
+       The project's planted faults run in CI (``tests/faults``).
+     - N/A
+
+On the synthesized netlists of the same commit, ``size`` passes on the
+core, the dropped core and the slice, with 18,679, 20,881 and 17,906 cells.
+The slice's mutant and gate-level runs are given in ``doc/l2.rst`` and
+``runs/l2/README.md``. The other checks have not been run on the full-size
+blocks, where ``rtl``, ``gatesim`` and ``lvs`` will take longer.
 
 Flow test
 ---------

@@ -17,7 +17,7 @@ set signoff_out build/signoff/$block-$run
 set scratch build/skewflow/$block-$run
 set record runs/$block/$run
 set checks [expr {[info exists ::env(SIGNOFF_CHECKS)] ? $::env(SIGNOFF_CHECKS)
-  : "timing,placement,routing,antenna,grid,equiv,drc"}]
+  : "timing,placement,routing,antenna,grid,equiv,drc,crossings,structure"}]
 set cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 proc fail {message} {
