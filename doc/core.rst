@@ -375,7 +375,11 @@ A reset assertion that coincides with a rising edge of ``bus_clk`` leaves it
 open whether that edge completed a handshake, so a testbench should change
 ``bus_rst_n`` away from that edge. In simulation, drive both resets from high
 to low after time zero, because an asynchronous reset that is low from time
-zero produces no edge.
+zero produces no edge. In a simulator that starts registers at random, first
+run the root clock for ten cycles with ``core_rst_n`` and ``bus_rst_n`` high.
+Otherwise a reset synchronizer that starts low gives its output no edge, and
+the bus domain, whose clock is held low during a core reset, keeps its random
+state.
 
 Clock domain crossings
 ----------------------

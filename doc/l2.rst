@@ -553,7 +553,11 @@ rules match when the core and the slice share the bus reset. A reset
 assertion that coincides with a rising edge of ``bus_clk`` leaves it open
 whether that edge completed a handshake, so a testbench should change
 ``bus_rst_n`` away from that edge. In simulation, drive both resets from
-high to low after time zero.
+high to low after time zero. In a simulator that starts registers at random,
+first run the root clock for ten cycles with ``l2_rst_n`` and ``bus_rst_n``
+high. Otherwise a reset synchronizer that starts low gives its output no
+edge, and the bus domain, whose clock is held low during a slice reset,
+keeps its random state.
 
 Clock domain crossings
 ----------------------
