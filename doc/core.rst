@@ -152,8 +152,8 @@ Multiplies use the full 64-bit product of the operands, each extended as
 signed or unsigned as the instruction requires. With ``MULTIPLIER_PIPELINED``
 = 1, four partial products are formed in EX and added in MEM, so no path is
 longer than one cycle and a multiply never holds the pipeline. With
-``MULTIPLIER_PIPELINED`` = 0, a radix-2 unit holds the multiply in EX for 35
-cycles, one step per cycle.
+``MULTIPLIER_PIPELINED`` = 0, a radix-2 unit keeps the multiply in EX for 35
+cycles in all, one step per cycle.
 
 Caches
 ------
