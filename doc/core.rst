@@ -358,7 +358,8 @@ A bus reset alone (``bus_rst_n`` low while ``core_rst_n`` is high) resets the
 bus port and leaves the core domain and ``bus_clk`` running:
 
 - ``bus_req_valid`` falls as soon as ``bus_rst_n`` is asserted and stays 0
-  until the bus domain has left reset as described above.
+  until the bus domain has left reset as described above. A request that is
+  pending when the bus domain leaves reset is offered right after E3.
 - No handshake and no response word is accepted at an edge at which the bus
   domain is in reset. A response word that arrives during the reset is lost.
 - The core keeps all of its state. A miss or store that was waiting for the
