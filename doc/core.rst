@@ -294,11 +294,11 @@ buffer above rather than by name.
 
 Every clock gate is a sg13g2_slgcp_1 with ``SCE`` tied to ``test_mode``, so
 in test mode every gate is open. ``GATE`` is the enable of the group, which
-the cell samples while its clock is low. The enable is or-ed with the reset of
-its domain, so every gate is also open during reset and a gated register sees
-its reset at a clock edge in every simulator. The register file has one gate
-per register. The brackets in those names are part of the instance name, so
-escape them in a Tcl pattern.
+the cell samples while its clock is low. The enable is or-ed with the reset
+that clears the group, so every such gate is open during that reset. The
+register file has one gate per register. The brackets in those names are part
+of the instance name, so escape them in a Tcl pattern.
+
 ===================================================  ======  ======================================================
 Instance path                                        Domain  Gated group
 ===================================================  ======  ======================================================
@@ -624,10 +624,8 @@ waits for the prefetch keeps waiting.
 
 A loaded prefetch or one being written when the bus domain is in reset, in
 any cycle from its acknowledge to its fourth write, runs its write to the
-end but leaves its entry invalid. The refill buffer is a bus-domain
-register whose clock gate opens while its domain is in reset, so its words
-can change under the write, and a line that may hold them must never be
-fetched. The line is asked for again by the next served miss before it.
+end but leaves its entry invalid. The line is asked for again by the next
+served miss before it.
 ``core_prefetch`` sees the bus domain's reset as the bus port does
 (``bus_reset``).
 
@@ -703,8 +701,8 @@ prefetch is in flight and no entry holds the next line, so ``line`` always
 names the prefetch in flight. ``u_line_ram`` is tied and clocked like the other macros (``A_DLY`` 1, BIST
 inputs 0, root clock without a gate). Both clock gates are in the core
 domain, with ``SCE`` tied to ``test_mode`` and the enable or'ed with the
-reset as for every other gate. The valid bits, pointer, state and counters
-are on the root clock without a gate.
+core reset, which clears both groups. The valid bits, pointer, state and
+counters are on the root clock without a gate.
 
 Bus traffic
 ~~~~~~~~~~~

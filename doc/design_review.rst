@@ -612,13 +612,18 @@ open has no test or run in the repository yet.
        at most half the room of its port registers, which keep the rest.
      - package test ``port_mean`` (fails on the old bounds); signoff's
        clocks check on the slice's second skew run.
-   * - The refill buffer's clock gate is enabled by the response alone, not
-       also by the bus reset, against the rule that every gate's enable
-       includes its domain's reset.
+   * - The core's rule for clock gates or-ed every enable with the reset of
+       its domain, which the refill buffer's gate, enabled by the response
+       alone, does not follow. The rule also promised every gated register
+       its reset at a clock edge, which the bus domain does not get during a
+       core reset, because ``bus_clk`` is held low.
      - low
-     - Open. No test fails on it, and changing ``rtl/core_bus.sv`` would
-       change the frozen netlists of every core block.
-     - known issues.
+     - The enable is or-ed with the reset that clears the group, as on the
+       slice. The refill buffer has no reset and needs no such term. A bus
+       reset clears the response flag that opens its gate, and the buffer
+       holds its words through the reset.
+     - the specification (section Clocks). No test reads the refill buffer
+       through a bus reset.
    * - In the tool's first run on the dropped core, 182 pins of the
        unbuffered ``test_mode`` net went over the slew limit after the stock
        antenna repair put 64 more diodes on it, once a cloned gate's test

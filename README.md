@@ -496,12 +496,9 @@ Each entry is a missed target, a failing test or a part not yet built.
   prefetch the netlist changes although the cells before ABC are the same,
   so the unchanged netlists could break on a later edit. The prefetch
   buffer samples the asynchronous bus reset flag without a synchronizer.
-  The refill buffer's clock gate (`u_gate_refill` in `rtl/core_bus.sv`) is
-  enabled by the response alone, not also by the bus reset, against the
-  specification's rule that every gate's enable includes its domain's
-  reset; no test fails on it. `line_pending` in the prefetch buffer's miss
-  hold changes nothing, because the bus arbiter's refill lock already holds
-  the miss, so its planted fault is equivalent and was replaced.
+  `line_pending` in the prefetch buffer's miss hold changes nothing,
+  because the bus arbiter's refill lock already holds the miss, so its
+  planted fault is equivalent and was replaced.
 - The dropped core's testbench: the inside top's sweeps use delays measured
   on the current RTL and fail with "sweep did not reach" after a timing
   change, while the port-only top would lose that coverage silently. The
