@@ -167,7 +167,7 @@ gives each run's figures and what limited them.
 | core_small flow in CI | schedule step, routing, wire stage, trim step, judge and confirm script; 1,025 s of the 1,144 s CI run of commit 960187e, beside the package tests (588 s) |
 | full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 60f8bcf (`runs/core`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
 | bars of the tool | `runs/core/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
-| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (55 of 55 runs of the bench with the inside view, 12 of 12 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, run once outside CI; mutants 29 of 30 over all modules and 19 of 20 in control logic, by signoff outside CI on a machine at a load of about 17); flow configuration `flow/l2` and period frozen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P); base and rerun recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2`, records at commits ff3c8cc and 38f5608) |
+| L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (55 of 55 runs of the bench with the inside view, 12 of 12 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, run once outside CI; mutants 29 of 30 over all modules and 19 of 20 in control logic, by signoff outside CI on a machine at a load of about 17); flow configuration `flow/l2`, whose period and runs on the second floorplan are in the second release's table; on the first floorplan the period was chosen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P), and its base and rerun were recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2/first_floorplan`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
 session; the test mode gives the same figures as the func mode:
