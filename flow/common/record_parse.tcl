@@ -70,3 +70,30 @@ proc setup_caps {file} {
   }
   return $caps
 }
+
+# Pins over each electrical limit from signoff's report, by kind, mode and
+# corner (slew/func/slow_1p08V_125C), and the number of items in error.
+# signoff writes an item for every mode and corner that it judged for a
+# kind, passing ones too, so a pair without an item was not judged and gets
+# no count. A check that stops part way adds an item in error and still
+# fails rather than errs when another item fails, so the items are counted
+# here. A check that did not run gives nothing.
+proc electrical_items {report} {
+  if {![dict exists $report checks electrical]} { return "" }
+  set counts [dict create]
+  set errors 0
+  foreach item [dict get $report checks electrical items] {
+    set name [dict get $item name]
+    if {[dict get $item status] eq "error"} {
+      incr errors
+      continue
+    }
+    if {![regexp {^(slew|capacitance|fanout)/} $name]} continue
+    if {![regexp {^[a-z]+/[^/]+/[^/]+$} $name]
+        || ![regexp {^(\d+) pins over} [dict get $item text] -> count]} {
+      error "unparsed electrical item: $name [dict get $item text]"
+    }
+    dict set counts $name $count
+  }
+  return [dict create counts $counts errors $errors]
+}

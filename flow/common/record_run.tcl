@@ -110,20 +110,15 @@ foreach name {cell_area_um2 placed_cells utilisation_pct router_violations drc_v
   }
 }
 
-# Count the electrical violations
-# Each kind takes its worst mode and corner, so a pin is not counted twice.
-if {[dict exists $report checks electrical]} {
-  foreach kind {slew capacitance fanout} {
-    set worst 0
-    foreach item [dict get $report checks electrical items] {
-      if {[string match $kind/* [dict get $item name]]} {
-        if {![regexp {^(\d+) pins over} [dict get $item text] -> count]} {
-          fail "unparsed electrical item: [dict get $item name] [dict get $item text]"
-        }
-        set worst [expr {max($worst, $count)}]
-      }
-    }
-    dict set figures electrical_${kind}_pins $worst
+# Count the electrical violations of each mode and corner
+if {[catch {electrical_items $report} electrical]} {
+  fail $electrical
+}
+if {$electrical ne ""} {
+  dict set figures electrical_error_items [dict get $electrical errors]
+  dict for {name count} [dict get $electrical counts] {
+    lassign [split $name /] kind mode corner
+    dict set figures electrical_${kind}_pins/$mode/$corner $count
   }
 }
 
