@@ -7,12 +7,16 @@ if {[llength $argv] ni {1 2}} {
 }
 set block [lindex $argv 0]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $root flow common record_parse.tcl]
 set folder [expr {[llength $argv] == 2 ? [file normalize [lindex $argv 1]] : "$root/runs/$block"}]
 set runs {base rerun null skew}
 
 # Read the records
 set figures [dict create]
 set from_reports {}
+set electrical_lines [dict create]
+set electrical_state [dict create]
+set electrical_errors {}
 foreach run $runs {
   set path $folder/$run/figures.tsv
   if {![file isfile $path]} {
@@ -41,6 +45,33 @@ foreach run $runs {
       dict set figures $run antenna_nets $count
       lappend from_reports $run
     }
+  }
+
+  # Keep the electrical lines of a record that predates the per-corner
+  # counts. They become counts once every record names its modes and corners.
+  if {![dict exists $figures $run electrical_error_items]} {
+    if {![file isfile $report]} {
+      dict set electrical_state $run "no report.txt"
+    } elseif {[catch {
+      set channel [open $report]
+      set text [read $channel]
+      close $channel
+      electrical_lines $text
+    } lines]} {
+      puts "compare: $block/$run: $lines"
+      dict set electrical_state $run "unread"
+      lappend electrical_errors $run $lines
+    } else {
+      dict set electrical_lines $run $lines
+      set status [dict get $lines status]
+      if {$status ni {pass fail open}} {
+        dict set electrical_state $run "check $status"
+      } elseif {[dict get $lines left_out] > 0} {
+        dict set electrical_state $run "[dict get $lines left_out] not listed"
+      }
+    }
+  } elseif {[dict get $figures $run electrical_error_items] != 0} {
+    dict set electrical_state $run "[dict get $figures $run electrical_error_items] in error"
   }
   puts "compare: read $block/$run"
 }
@@ -148,11 +179,65 @@ foreach mode {func test} {
   }
 }
 
-# Counts that may not grow beyond the band
+# Electrical violations in each mode and corner
+# Every mode and corner that a record names is judged against its own
+# baseline and band, so a corner cannot hide behind a worse one.
+set kinds {slew capacitance fanout}
+set pairs {}
+dict for {run values} $figures {
+  foreach name [dict keys $values electrical_*_pins/*] {
+    set pair [join [lrange [split $name /] 1 end] /]
+    if {$pair ni $pairs} { lappend pairs $pair }
+  }
+}
+dict for {run lines} $electrical_lines {
+  foreach name [dict keys [dict get $lines counts]] {
+    set pair [join [lrange [split $name /] 1 end] /]
+    if {$pair ni $pairs} { lappend pairs $pair }
+  }
+}
+dict for {run lines} $electrical_lines {
+  foreach kind $kinds {
+    foreach pair $pairs {
+      set count [electrical_count $lines $kind $pair]
+      if {$count ne ""} {
+        dict set figures $run electrical_${kind}_pins/$pair $count
+      }
+    }
+  }
+}
+foreach kind $kinds {
+  if {[llength $pairs] == 0} {
+    row "$kind violations (pins)" electrical_${kind}_pins "baseline plus band" "unmet (no figure)"
+  }
+  foreach pair $pairs {
+    lassign [split $pair /] mode corner
+    set name electrical_${kind}_pins/$pair
+    set missing [lmap run {base null skew} { expr {[figure $run $name] eq "" ? $run : [continue]} }]
+    if {[llength $missing] > 0} {
+      row "$kind violations, $mode, $corner (pins)" $name "baseline plus band" "unmet (no figure: [join $missing {, }])"
+    } else {
+      set bar [expr {[figure base $name] + [band $name]}]
+      row "$kind violations, $mode, $corner (pins)" $name "at most [show $bar]" [judged [expr {[figure skew $name] <= $bar}]]
+    }
+  }
+}
+
+# Check that every electrical item is on record
+# A mode and corner that no record names has no row above, so a record that
+# lacks some items fails here. The rerun enters no bar and is only shown.
+set short [lmap run {base null skew} { expr {[dict exists $electrical_state $run] ? $run : [continue]} }]
+if {[llength $short] > 0} {
+  set cells [list "signoff electrical items on record"]
+  foreach run {base rerun null skew} {
+    lappend cells [expr {[dict exists $electrical_state $run] ? [dict get $electrical_state $run] : "all"}]
+  }
+  lappend rows [concat $cells - all unmet]
+  dict incr verdicts unmet
+}
+
+# DRC counts that may not grow beyond the band
 foreach {label name} {
-  "slew violations (pins)" electrical_slew_pins
-  "capacitance violations (pins)" electrical_capacitance_pins
-  "fanout violations (pins)" electrical_fanout_pins
   "router DRC violations" router_violations
   "deck DRC violations" drc_violations
 } {
@@ -263,12 +348,23 @@ foreach run $runs {
   }
 }
 puts $channel "\nThe noise band of a figure is its difference between the null run and the baseline.\
-  The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate\
+  Slew, capacitance and fanout are judged in every mode and corner that signoff reports, each against its own\
+  baseline and band. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate\
   clock pin, without derate, and the spread of those arrivals.\n"
 puts $channel "| Figure | base | rerun | null | skew | band | Bar | Verdict |"
 puts $channel "|---|---|---|---|---|---|---|---|"
 foreach cells $rows {
   puts $channel "| [join $cells { | }] |"
+}
+if {[dict size $electrical_lines] > 0} {
+  puts $channel "\nThe electrical counts of [join [dict keys $electrical_lines] {, }] are read from the signoff lines\
+    of each report.txt, since those records predate the per-corner figures. The lines list failing items only, so a\
+    mode and corner without its own line counts 0 only where another line of the same record names it and no failing\
+    item was left out. A mode and corner that no line names has no row, since these records cannot tell whether it\
+    passed in every run or was not judged."
+}
+foreach {run error} $electrical_errors {
+  puts $channel "\nThe electrical lines of the $run record could not be read ($error)."
 }
 if {[llength $from_reports] > 0} {
   puts $channel "\nThe antenna count of each of [join $from_reports {, }] is read from the signoff lines of\

@@ -97,3 +97,50 @@ proc electrical_items {report} {
   }
   return [dict create counts $counts errors $errors]
 }
+
+# The electrical lines of a report.txt written before the per-corner
+# figures: the check's status, the counts of its failing items and how many
+# failing items the excerpt left out. The excerpt shows no item in error, so
+# a check that stopped part way after a failing item reads as finished.
+proc electrical_lines {text} {
+  set lines [split $text \n]
+  set start [lsearch -regexp $lines {^  electrical +[a-z/]+$}]
+  if {$start < 0} {
+    error "no electrical line in the signoff section"
+  }
+  set status [lindex [lindex $lines $start] end]
+  set counts [dict create]
+  set left_out 0
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {![string match "      *" $line]} break
+    set line [string trim $line]
+    if {[regexp {^\.\.\. (\d+) more failing items$} $line -> left_out]} continue
+    if {![regexp {^(\S+): (.*)$} $line -> name detail]} {
+      error "unparsed electrical line: '$line'"
+    }
+    if {![regexp {^(slew|capacitance|fanout)/} $name]} continue
+    if {![regexp {^[a-z]+/[^/]+/[^/]+$} $name] || ![regexp {^(\d+) pins over} $detail -> count]} {
+      error "unparsed electrical line: '$line'"
+    }
+    dict set counts $name $count
+  }
+  return [dict create status $status counts $counts left_out $left_out]
+}
+
+# Count of one kind at MODE/CORNER from electrical_lines, or nothing where
+# the lines cannot tell. The excerpt lists failing items only, so a missing
+# line counts 0 only when the check finished, no failing item was left out
+# and another line names that mode and corner, which shows it was judged.
+proc electrical_count {lines kind pair} {
+  set counts [dict get $lines counts]
+  if {[dict exists $counts $kind/$pair]} {
+    return [dict get $counts $kind/$pair]
+  }
+  if {[dict get $lines status] ni {pass fail open} || [dict get $lines left_out] > 0} {
+    return ""
+  }
+  foreach name [dict keys $counts] {
+    if {[string match */$pair $name]} { return 0 }
+  }
+  return ""
+}

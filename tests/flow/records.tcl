@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Run record readers and the antenna and clock rows of the comparison
+# Run record readers and the antenna, clock and electrical rows of the comparison
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow common record_parse.tcl]
@@ -147,6 +147,155 @@ foreach {run lines} {
 lassign [compare_rows $work/older] rows text
 check compare_reads_older_reports [expr {[lrange [dict get $rows $antenna] 1 5] eq {0 0 2 2 2}
   && [verdict $rows $antenna] eq "met" && [string match "*read from the signoff lines*" $text]}] [dict get $rows $antenna]
+
+# Check signoff's electrical items
+puts "records: electrical items"
+proc electrical_report {items} {
+  return [dict create checks [dict create electrical [dict create status fail items $items]]]
+}
+proc electrical_item {name status text} {
+  return [dict create name $name status $status text $text]
+}
+set items [list \
+  [electrical_item slew/func/slow_1p08V_125C fail {17 pins over; worst u_ram/A_DIN[31] 0.9147 ns (at most 0.5952)}] \
+  [electrical_item capacitance/func/fast_1p32V_m40C pass {0 pins over; worst u_ram/A_DOUT[6] 40.2 fF (at most 64)}] \
+  [electrical_item port_buffers pass {0 ports meet logic with no buffer or pad between}]]
+set read [electrical_items [electrical_report $items]]
+check electrical_every_item [expr {[dict get $read counts] eq {slew/func/slow_1p08V_125C 17 capacitance/func/fast_1p32V_m40C 0}
+  && [dict get $read errors] == 0}] $read
+check electrical_not_run [expr {[electrical_items [dict create checks [dict create drc {}]]] eq ""}]
+set read [electrical_items [electrical_report [concat $items [list [electrical_item run error {cannot read max_slew.rpt}]]]]]
+check electrical_counts_errors [expr {[dict get $read errors] == 1}] $read
+check electrical_unparsed [catch {electrical_items [electrical_report [list \
+  [electrical_item capacitance/func/slow_1p08V_125C fail {cannot read max_capacitance.rpt}]]]}]
+
+# Check the electrical lines of a report.txt that predates the per-corner counts
+puts "records: electrical lines of older reports"
+set cases [file join $root tests cases records]
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set lines [electrical_lines [read_file $cases/corner_worse_old/skew/report.txt]]
+check lines_counts [expr {[dict size [dict get $lines counts]] == 5 && [dict get $lines status] eq "fail"
+  && [dict get $lines left_out] == 0 && [electrical_count $lines capacitance func/fast_1p32V_m40C] == 15}] $lines
+check lines_zero_where_named [expr {[electrical_count $lines slew func/fast_1p32V_m40C] eq "0"}]
+check lines_nothing_where_unnamed [expr {[electrical_count $lines slew test/slow_1p08V_125C] eq ""}]
+set lines [electrical_lines [read_file $cases/corner_missing/skew/report.txt]]
+check lines_left_out [expr {[dict get $lines left_out] == 1 && [electrical_count $lines capacitance func/fast_1p32V_m40C] eq ""
+  && [electrical_count $lines fanout func/slow_1p08V_125C] eq ""}] $lines
+set lines [electrical_lines [string map {"electrical   fail" "electrical   error"} [read_file $cases/corner_worse_old/skew/report.txt]]]
+check lines_check_error [expr {[electrical_count $lines slew func/fast_1p32V_m40C] eq ""}]
+check lines_unparsed [catch {electrical_lines [read_file $cases/corner_unparsed/skew/report.txt]}]
+check lines_absent [catch {electrical_lines "signoff (--only drc): PASS\n  drc          pass\n"}]
+
+# Compare the electrical cases in each mode and corner
+# Every verdict of the table must enter the bar count on its last line.
+proc bar_count_agrees {text} {
+  set counted [dict create met 0 unmet 0 unchecked 0]
+  foreach line [lrange [split $text \n] 0 end] {
+    set cells [lmap cell [split [string trim $line |] |] { string trim $cell }]
+    if {[llength $cells] == 8 && [lindex $cells end] ne "" && [lindex $cells 0] ne "Figure"
+        && ![string match -* [lindex $cells 0]]} {
+      dict incr counted [lindex [lindex $cells end] 0]
+    }
+  }
+  return [regexp "\n[dict get $counted met] bars met, [dict get $counted unmet] unmet, [dict get $counted unchecked] unchecked.\n" $text]
+}
+proc compare_case {name {from ""}} {
+  global cases work
+  file delete -force $work/$name
+  file copy $cases/[expr {$from eq "" ? $name : $from}] $work/$name
+  return $work/$name
+}
+proc electrical_rows {rows} {
+  return [dict filter $rows key {*violations, *(pins)}]
+}
+proc cell {rows label {index ""}} {
+  if {![dict exists $rows $label]} { return "" }
+  return [expr {$index eq "" ? [dict get $rows $label] : [lindex [dict get $rows $label] $index]}]
+}
+proc show_rows {rows args} {
+  foreach label $args {
+    puts "  [expr {[dict exists $rows $label] ? [join [dict get $rows $label] { | }] : "$label: no row"}]"
+  }
+}
+proc edit_record {path from to} {
+  set text [read_file $path]
+  if {[string first $from $text] < 0} { error "$path holds no '$from'" }
+  write $path [string map [list $from $to] $text]
+}
+set slow "slow_1p08V_125C"
+set typ "typ_1p20V_25C"
+set fast "fast_1p32V_m40C"
+set on_record "signoff electrical items on record"
+
+puts "records: comparison in each mode and corner"
+lassign [compare_rows [compare_case corner_worse]] rows text
+show_rows $rows "capacitance violations, func, $slow (pins)" "capacitance violations, func, $fast (pins)"
+check corner_worse_fast_unmet [expr {[verdict $rows "capacitance violations, func, $fast (pins)"] eq "unmet"}] \
+  [verdict $rows "capacitance violations, func, $fast (pins)"]
+check corner_worse_own_band [expr {[cell $rows "capacitance violations, func, $slow (pins)" 6] eq "at most 26"
+  && [cell $rows "capacitance violations, func, $fast (pins)" 6] eq "at most 13"}] \
+  [dict keys [electrical_rows $rows]]
+check corner_worse_other_mode_met [expr {[verdict $rows "capacitance violations, test, $fast (pins)"] eq "met"}]
+check corner_worse_every_row [expr {[dict size [electrical_rows $rows]] == 18 && ![dict exists $rows $on_record]}] \
+  [dict keys [electrical_rows $rows]]
+check corner_worse_counted [bar_count_agrees $text]
+
+lassign [compare_rows [compare_case corner_worse_old]] rows text
+show_rows $rows "capacitance violations (pins)" "capacitance violations, func, $typ (pins)" "capacitance violations, func, $fast (pins)"
+check corner_worse_old_unmet [expr {[verdict $rows "capacitance violations, func, $typ (pins)"] eq "unmet"
+  && [verdict $rows "capacitance violations, func, $fast (pins)"] eq "unmet"
+  && [verdict $rows "capacitance violations, func, $slow (pins)"] eq "met"}]
+check corner_worse_old_zero_where_named [expr {[lrange [cell $rows "slew violations, func, $fast (pins)"] 1 4] eq {0 0 0 0}
+  && [verdict $rows "slew violations, func, $fast (pins)"] eq "met"}]
+check corner_worse_old_no_total [expr {![dict exists $rows "capacitance violations (pins)"]
+  && [dict size [electrical_rows $rows]] == 9 && [string match "*read from the signoff lines*" $text]}] [dict keys $rows]
+check corner_worse_old_counted [bar_count_agrees $text]
+
+lassign [compare_rows [compare_case corners_within]] rows text
+set unmet [dict keys [dict filter [electrical_rows $rows] script {label cells} { expr {[lindex $cells end] ne "met"} }]]
+check corners_within_met [expr {[dict size [electrical_rows $rows]] == 18 && [llength $unmet] == 0}] $unmet
+check corners_within_counted [bar_count_agrees $text]
+
+# Plant one fault at a time, each of which must fail a row
+lassign [compare_rows [compare_case corner_missing]] rows text
+check corner_missing_fails [expr {[verdict $rows "capacitance violations, func, $fast (pins)"] eq "unmet (no figure: skew)"
+  && [verdict $rows $on_record] eq "unmet" && [cell $rows $on_record 4] eq "1 not listed"}] \
+  "[verdict $rows "capacitance violations, func, $fast (pins)"]; [verdict $rows $on_record]"
+check corner_missing_counted [bar_count_agrees $text]
+lassign [compare_rows [compare_case corner_unparsed]] rows text
+check corner_unparsed_fails [expr {[verdict $rows "capacitance violations, func, $fast (pins)"] eq "unmet (no figure: skew)"
+  && [cell $rows $on_record 4] eq "unread" && [string match "*skew record could not be read*" $text]}] \
+  [verdict $rows "capacitance violations, func, $fast (pins)"]
+set folder [compare_case corner_figure_missing corner_worse]
+edit_record $folder/skew/figures.tsv "electrical_capacitance_pins/test/$fast\t13\n" ""
+lassign [compare_rows $folder] rows
+check corner_figure_missing_fails [expr {[verdict $rows "capacitance violations, test, $fast (pins)"] eq "unmet (no figure: skew)"}] \
+  [verdict $rows "capacitance violations, test, $fast (pins)"]
+set folder [compare_case corner_error_item corners_within]
+edit_record $folder/null/figures.tsv "electrical_error_items\t0" "electrical_error_items\t1"
+lassign [compare_rows $folder] rows
+check corner_error_item_fails [expr {[verdict $rows $on_record] eq "unmet" && [cell $rows $on_record 3] eq "1 in error"}] \
+  [cell $rows $on_record]
+set folder [compare_case corner_kind_missing corners_within]
+foreach run {base rerun null skew} {
+  write $folder/$run/figures.tsv [regsub -all -line {^electrical_fanout_pins/.*\n} [read_file $folder/$run/figures.tsv] ""]
+}
+lassign [compare_rows $folder] rows
+check corner_kind_missing_fails [expr {[verdict $rows "fanout violations, func, $slow (pins)"] eq "unmet (no figure: base, null, skew)"}] \
+  [verdict $rows "fanout violations, func, $slow (pins)"]
+set folder [compare_case corner_nothing corners_within]
+foreach run {base rerun null skew} {
+  write $folder/$run/figures.tsv [regsub -all -line {^electrical_.*\n} [read_file $folder/$run/figures.tsv] ""]
+}
+lassign [compare_rows $folder] rows text
+check corner_nothing_fails [expr {[verdict $rows "capacitance violations (pins)"] eq "unmet (no figure)"
+  && [cell $rows $on_record 1] eq "no report.txt"}] [verdict $rows "capacitance violations (pins)"]
+check corner_nothing_counted [bar_count_agrees $text]
 
 file delete -force $work
 puts "$passed passed, $failed failed"
