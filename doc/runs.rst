@@ -138,8 +138,16 @@ the record. The record is ``runs/B/R/figures.tsv`` (one figure a line) and
 confirm script's verdicts and the tool's log lines), both named with the
 commit they came from.
 
-The record keeps signoff's count of nets over an antenna rule
-(``antenna_nets``) and, from the judge's ``clocks.tsv``, the number of SRAM
+The record keeps, for each mode and corner that signoff's electrical check
+judged, the pins over the slew, capacitance and fanout limits
+(``electrical_capacitance_pins/func/fast_1p32V_m40C``), and the number of
+the check's items in error (``electrical_error_items``). signoff writes an
+item for every kind, mode and corner that it judges, passing ones with
+``0 pins over``, so a mode and corner without an item gets no figure rather
+than a zero. A check that stops part way adds an item in error but still
+reads ``fail`` when another item fails, which is why the record counts the
+items in error. The record also keeps signoff's count of nets over an
+antenna rule (``antenna_nets``) and, from the judge's ``clocks.tsv``, the number of SRAM
 and gate pins and their latest insertion delay and spread at the slow
 corner (``clock_node_latency_ns``, ``clock_node_spread_ns``). A pin's
 insertion delay is its latest arrival over the modes, as the tool counts it
@@ -147,24 +155,43 @@ for its caps. The caps (``cap_latency_max``, ``cap_spread_max``) come from
 the block's ``flow/B/skew_setup.tcl``, or, where the setup file sets none,
 as in every block so far, from the schedule step's log, which derives them
 from the tree it starts from. An unreadable antenna item, clock table or
-setup file stops the record. The readers are in
+setup file or electrical item stops the record. The readers are in
 ``flow/common/record_parse.tcl``.
 
 ``make compare BLOCK=B`` (``flow/common/compare_runs.tcl``) writes
 ``runs/B/compare.md`` from the four records, with the figure of each run,
-the noise band and a verdict for every bar of the user guide. The antenna
-count is judged like DRC, at most the baseline's count plus the band. The
-clock insertion delay and spread of the skew run must lie within its caps.
-A record without one of these figures fails its row rather than leave it
-unchecked. For a record written before the antenna figure existed, the
-count is read from the signoff lines of its ``report.txt``, and the table
-says so.
+the noise band and a verdict for every bar of the user guide. Slew,
+capacitance and fanout get one row for each mode and corner that any record
+names, each judged against the baseline's count at that corner plus that
+corner's band, so a corner that got worse cannot hide behind a worse corner
+elsewhere. The antenna count is judged like DRC, at most the baseline's
+count plus the band. The clock insertion delay and spread of the skew run
+must lie within its caps. A record without one of these figures fails its
+row rather than leave it unchecked, and a base, null or skew record with an
+electrical item in error, left out or unread fails the row ``signoff
+electrical items on record``.
+
+For a record written before the antenna figure existed, the count is read
+from the signoff lines of its ``report.txt``, and the table says so. For a
+record written before the per-corner electrical figures, the counts are read
+from the electrical lines of its ``report.txt``. Those lines show failing
+items only, at most five of them, so a mode and corner without a line counts
+0 only where the check finished, no failing item was left out and another
+line of that record names the mode and corner. Every other missing or
+unparsed line leaves the run without a figure, which fails the row. A mode
+and corner that no line of any record names has no row, and the table says
+so, since such records cannot tell a corner that passed in every run from
+one that was not judged.
 
 ``tests/flow/records.tcl`` checks the readers on good and bad inputs and
 runs the comparison on four records that it writes, each with one planted
 fault (an antenna count past the band, a latency or spread past its cap, a
-missing figure or cap), all of which must fail their row. It takes a
-second.
+missing figure or cap), all of which must fail their row. It also compares
+the record sets of ``tests/cases/records``: one corner worse while the worst
+corner is within its band (unmet), every corner within its own band (met),
+and older records with a left-out or an unparsed electrical line (unmet),
+and it checks that the count of bars on the last line of each table agrees
+with its rows. It takes a second.
 
 Flow test
 ---------

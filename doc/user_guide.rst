@@ -996,7 +996,8 @@ rejects, could not check or finds withheld, fails the bar.
      - no worse than the baseline beyond the noise band
      - judge
    * - slew, capacitance and fanout
-     - no more violations than the baseline beyond the noise band
+     - in every mode and corner that signoff reports, no more violations
+       than the baseline at that corner beyond that corner's noise band
      - signoff, electrical
    * - DRC and placement
      - no more DRC violations than the baseline beyond the noise band, and
