@@ -9,7 +9,7 @@
 | null | 60f8bcfad596 | FAIL |
 | skew | 60f8bcfad596 | FAIL |
 
-The noise band of a figure is its difference between the null run and the baseline. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
+The noise band of a figure is its difference between the null run and the baseline. Slew, capacitance and fanout are judged in every mode and corner that signoff reports, each against its own baseline and band. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
@@ -21,9 +21,16 @@ The noise band of a figure is its difference between the null run and the baseli
 | setup WNS, test, fast (ns) | 5.239 | 5.239 | 5.239 | 5.323 | 0.000 | at least 5.239 | met |
 | hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
 | hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
-| slew violations (pins) | 17 | 17 | 17 | 17 | 0 | at most 17 | met |
-| capacitance violations (pins) | 24 | 24 | 24 | 23 | 0 | at most 24 | met |
-| fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| slew violations, func, slow_1p08V_125C (pins) | 17 | 17 | 17 | 17 | 0 | at most 17 | met |
+| slew violations, func, typ_1p20V_25C (pins) | 9 | 9 | 9 | 9 | 0 | at most 9 | met |
+| slew violations, func, fast_1p32V_m40C (pins) | - | - | - | - | - | baseline plus band | unmet (no figure: base, null, skew) |
+| capacitance violations, func, slow_1p08V_125C (pins) | 24 | 24 | 24 | 23 | 0 | at most 24 | met |
+| capacitance violations, func, typ_1p20V_25C (pins) | 19 | 19 | 19 | 21 | 0 | at most 19 | unmet |
+| capacitance violations, func, fast_1p32V_m40C (pins) | 13 | 13 | 13 | 15 | 0 | at most 13 | unmet |
+| fanout violations, func, slow_1p08V_125C (pins) | - | - | - | - | - | baseline plus band | unmet (no figure: base, null, skew) |
+| fanout violations, func, typ_1p20V_25C (pins) | - | - | - | - | - | baseline plus band | unmet (no figure: base, null, skew) |
+| fanout violations, func, fast_1p32V_m40C (pins) | - | - | - | - | - | baseline plus band | unmet (no figure: base, null, skew) |
+| signoff electrical items on record | 5 not listed | 5 not listed | 5 not listed | 5 not listed | - | all | unmet |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | antenna nets (signoff) | 4 | 4 | 4 | 7 | 0 | at most 4 | unmet |
@@ -36,6 +43,8 @@ The noise band of a figure is its difference between the null run and the baseli
 | failing endpoints with an upheld reason | - | - | - | 142 of 142, 0 without one | - | all | met |
 | tool run time, both steps (s) | - | - | 2522.200 | 1735.800 | - | at most 2400 at full size | met |
 
+The electrical counts of base, rerun, null, skew are read from the signoff lines of each report.txt, since those records predate the per-corner figures. The lines list failing items only, so a mode and corner without its own line counts 0 only where another line of the same record names it and no failing item was left out. A mode and corner that no line names has no row, since these records cannot tell whether it passed in every run or was not judged.
+
 The antenna count of each of base, rerun, null, skew is read from the signoff lines of its report.txt, since its record predates the figure.
 
-18 bars met, 3 unmet, 0 unchecked.
+18 bars met, 10 unmet, 0 unchecked.

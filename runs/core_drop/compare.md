@@ -9,7 +9,7 @@
 | null | 57d431da2212 | FAIL |
 | skew | 57d431da2212 | FAIL |
 
-The noise band of a figure is its difference between the null run and the baseline. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
+The noise band of a figure is its difference between the null run and the baseline. Slew, capacitance and fanout are judged in every mode and corner that signoff reports, each against its own baseline and band. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
@@ -21,9 +21,12 @@ The noise band of a figure is its difference between the null run and the baseli
 | setup WNS, test, fast (ns) | 6.336 | 6.336 | 6.336 | 6.355 | 0.000 | at least 6.336 | met |
 | hold violations, func, fast | 5 | 5 | 5 | 0 | 0 | none unlisted | met |
 | hold violations, test, fast | 5 | 5 | 5 | 0 | 0 | none unlisted | met |
-| slew violations (pins) | 1 | 1 | 1 | 182 | 0 | at most 1 | unmet |
-| capacitance violations (pins) | 1 | 1 | 1 | 0 | 0 | at most 1 | met |
-| fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| slew violations, func, slow_1p08V_125C (pins) | 1 | 1 | 1 | 182 | 0 | at most 1 | unmet |
+| slew violations, test, slow_1p08V_125C (pins) | 1 | 1 | 1 | 182 | 0 | at most 1 | unmet |
+| capacitance violations, func, slow_1p08V_125C (pins) | 1 | 1 | 1 | 0 | 0 | at most 1 | met |
+| capacitance violations, test, slow_1p08V_125C (pins) | 1 | 1 | 1 | 0 | 0 | at most 1 | met |
+| fanout violations, func, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| fanout violations, test, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | antenna nets (signoff) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
@@ -36,4 +39,6 @@ The noise band of a figure is its difference between the null run and the baseli
 | failing endpoints with an upheld reason | - | - | - | 6 of 6, 0 without one | - | all | unmet |
 | tool run time, both steps (s) | - | - | 314.500 | 1251.100 | - | at most 2400 at full size | met |
 
-19 bars met, 2 unmet, 0 unchecked.
+The electrical counts of base, rerun, null, skew are read from the signoff lines of each report.txt, since those records predate the per-corner figures. The lines list failing items only, so a mode and corner without its own line counts 0 only where another line of the same record names it and no failing item was left out. A mode and corner that no line names has no row, since these records cannot tell whether it passed in every run or was not judged.
+
+21 bars met, 3 unmet, 0 unchecked.

@@ -9,7 +9,7 @@
 | null | 83b57eafe214+uncommitted | FAIL |
 | skew | 83b57eafe214+uncommitted | FAIL |
 
-The noise band of a figure is its difference between the null run and the baseline. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
+The noise band of a figure is its difference between the null run and the baseline. Slew, capacitance and fanout are judged in every mode and corner that signoff reports, each against its own baseline and band. The clock figures are the judge's latest slow-corner arrival over the modes at each SRAM and clock-gate clock pin, without derate, and the spread of those arrivals.
 
 | Figure | base | rerun | null | skew | band | Bar | Verdict |
 |---|---|---|---|---|---|---|---|
@@ -21,9 +21,12 @@ The noise band of a figure is its difference between the null run and the baseli
 | setup WNS, test, fast (ns) | 5.010 | 5.010 | 5.010 | 5.151 | 0.000 | at least 5.010 | met |
 | hold violations, func, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
 | hold violations, test, fast | 0 | 0 | 0 | 0 | 0 | none unlisted | met |
-| slew violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
-| capacitance violations (pins) | 1 | 1 | 1 | 1 | 0 | at most 1 | met |
-| fanout violations (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| slew violations, func, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| slew violations, test, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| capacitance violations, func, slow_1p08V_125C (pins) | 1 | 1 | 1 | 1 | 0 | at most 1 | met |
+| capacitance violations, test, slow_1p08V_125C (pins) | 1 | 1 | 1 | 1 | 0 | at most 1 | met |
+| fanout violations, func, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
+| fanout violations, test, slow_1p08V_125C (pins) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | router DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | deck DRC violations | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
 | antenna nets (signoff) | 0 | 0 | 0 | 0 | 0 | at most 0 | met |
@@ -36,4 +39,6 @@ The noise band of a figure is its difference between the null run and the baseli
 | failing endpoints with an upheld reason | - | - | - | 0 of 0, 0 without one | - | all | met |
 | tool run time, both steps (s) | - | - | 2421.900 | 3088.200 | - | at most 2400 at full size | unmet |
 
-20 bars met, 1 unmet, 0 unchecked.
+The electrical counts of base, rerun, null, skew are read from the signoff lines of each report.txt, since those records predate the per-corner figures. The lines list failing items only, so a mode and corner without its own line counts 0 only where another line of the same record names it and no failing item was left out. A mode and corner that no line names has no row, since these records cannot tell whether it passed in every run or was not judged.
+
+23 bars met, 1 unmet, 0 unchecked.
