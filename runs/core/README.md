@@ -45,7 +45,15 @@ skew  wires: deck_after: the deck found 0 markers in 337 s
 ```
 
 rerun and null logged the same counts as the base run. `compare.md` gives
-18 bars met and none unmet:
+18 bars met and 10 unmet. In the func mode the skew run has more
+capacitance pins than the baseline at the typical corner (21 against 19)
+and the fast corner (15 against 13), though fewer at the slow corner (23
+against 24). It has 7 nets over an antenna rule against 4. The clock
+insertion delay and spread rows have no figure, since these records
+predate them. Each record's `report.txt` lists 5 of its 10 failing
+electrical items and no passing one, so slew at the fast corner, fanout at
+every corner and the whole test mode cannot be judged from these records,
+and their rows fail. The figures beside those of earlier runs:
 
 | Figure | base, e696818 | base, 60f8bcf | skew, 2f84ca1 | skew, 8c8280e | skew, 60f8bcf |
 |---|---|---|---|---|---|

@@ -102,7 +102,9 @@ beside it. `placement_base_final.png` shows the baseline's placement.
 The skew run of the same release is the tool's first run on the dropped
 core, with the code of commit 57d431d and the core's setup rules
 (`flow/core_drop/skew_setup.tcl`), recorded as it came. `compare.md` gives
-19 bars met and 2 unmet:
+21 bars met and 3 unmet. The slew bar is missed at the slow corner in each
+mode, and the electrical rows cover only that corner, since the typical and
+fast corners have no line in any of these records' reports:
 
 | Figure | base | skew |
 |---|---|---|

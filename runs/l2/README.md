@@ -45,7 +45,9 @@ corner a session, and the confirm script on the tool runs). That commit's
 only flow change, the placement script's stop on a closed channel, was
 held back in the clone because it does not change this placement, so the
 rerun, null and skew records read `+uncommitted`. `compare.md` judges them:
-20 of 21 bars are met.
+23 of 24 bars are met. Its electrical rows cover the slow corner of each
+mode only, since the typical and fast corners have no line in any of these
+records' reports.
 
 | Run | Setup WNS, slow (ns) | Setup TNS, slow (ns) | Failing setup | Hold WNS, fast (ns) | Cell area (um²) |
 |---|---|---|---|---|---|
