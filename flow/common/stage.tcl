@@ -4,8 +4,13 @@
 package require yaml
 package require sha256
 
+# Print the hashes without running, with --hash-only
+set hash_only [expr {[lindex $argv 0] eq "--hash-only"}]
+if {$hash_only} {
+  set argv [lrange $argv 1 end]
+}
 if {[llength $argv] != 3} {
-  puts stderr "usage: stage.tcl BLOCK RUN STAGE"
+  puts stderr "usage: stage.tcl \[--hash-only\] BLOCK RUN STAGE"
   exit 2
 }
 lassign $argv block run stage
@@ -179,6 +184,20 @@ if {$folder ne "tree"} {
     [stage_hashes $work $run $run_stages [dict get $hashes cts]]]
 }
 set hash [dict get $hashes $stage]
+set sequence [concat $tree_stages $run_stages]
+
+# Print every hash up to the stage and the stage's inputs
+if {$hash_only} {
+  foreach name [lrange $sequence 0 [lsearch -exact $sequence $stage]] {
+    set name_folder [expr {$name in $tree_stages ? "tree" : $folder}]
+    puts "stage.tcl: $block/$name_folder $name hash [dict get $hashes $name]"
+  }
+  puts "stage.tcl: inputs of $block/$folder $stage"
+  foreach line [split [dict get $hash_inputs $stage] \n] {
+    puts "  $line"
+  }
+  exit 0
+}
 
 proc recorded_hash {stamp} {
   if {![file exists $stamp]} {
@@ -191,7 +210,6 @@ proc recorded_hash {stamp} {
 }
 
 # Check the stage before
-set sequence [concat $tree_stages $run_stages]
 set index [lsearch -exact $sequence $stage]
 if {$index > 0} {
   set before [lindex $sequence [expr {$index - 1}]]
