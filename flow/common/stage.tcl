@@ -43,6 +43,13 @@ set project_vars {
 set per_run_vars {WORK_HOME RESULTS_DIR LOG_DIR OBJECTS_DIR REPORTS_DIR FLOW_VARIANT NUM_CORES
   DESIGN_CONFIG UTILS_DIR SCRIPTS_DIR FLOW_HOME PLATFORM_DIR}
 
+# Stage scripts
+# ORFS runs these as RUN_SCRIPT, which no stage variable names, so each is
+# hashed in the stage that runs it.
+set stage_scripts {
+  post_cts {post_cts_step.tcl hold_step.tcl} grt grt_hold_step.tcl wires wire_step.tcl
+}
+
 # Tool runs
 # The skew and null runs call the schedule step at the top of the post-CTS
 # hook and trim the routed block before the final stage. The null run makes
@@ -54,6 +61,7 @@ if {$run in $tool_runs} {
   set run_stages {post_cts grt route wires trim final}
   dict set orfs_stage trim route
   dict set outputs trim 6_1_fill.odb
+  dict set stage_scripts trim {trim_step.tcl trim_fill.tcl}
   dict set project_vars SKEW_SETUP post_cts SKEW_NO_EDITS post_cts SKEW_TRIM_TCL trim
   set run_settings [list SKEW_SCHEDULE_TCL=$root/flow/common/skew_schedule.tcl \
     SKEW_TRIM_TCL=$root/flow/common/skew_trim.tcl SKEW_SETUP=$root/flow/$block/skew_setup.tcl \
@@ -99,22 +107,38 @@ proc orfs {work variant args} {
 
 # Hash the stage inputs
 # A stage's hash covers the flow variables that it reads, the content of
-# every file they name, and the hash of the stage before it, so a new
+# every file they name, its stage scripts, every checkout file that those
+# Tcl and SDC files source, and the hash of the stage before it, so a new
 # checkout with the same content reruns nothing.
+
+# Read the flow variables and the tools' environment
+# The recipe prints the environment after a marker that holds the output's
+# first NUL.
 proc variable_values {work variant names} {
   global flow_home
-  set rule "skew-dump-vars:\n\t@true"
+  set rule "skew-dump-vars:\n\t@printf 'SKEWENV\\0'; env -0"
   append rule {$(foreach v,$(SKEW_DUMP_VARS),$(info SKEWVAR $(v)=$($(v))))}
   set command [list make -s {*}[orfs_args $work $variant] \
     --eval $rule SKEW_DUMP_VARS=$names skew-dump-vars]
   cd $flow_home
+  set output [exec {*}$command 2>@ stderr]
+  set marker [string first \0 $output]
+  if {$marker < 7 || [string range $output $marker-7 $marker-1] ne "SKEWENV"} {
+    error "stage.tcl: the variable dump of $variant printed no environment"
+  }
   set values {}
-  foreach line [split [exec {*}$command 2>@ stderr] \n] {
+  foreach line [split [string range $output 0 $marker-8] \n] {
     if {[regexp {^SKEWVAR ([A-Za-z0-9_]+)=(.*)$} $line -> name value]} {
       dict set values $name [string trim $value]
     }
   }
-  return $values
+  set environment {}
+  foreach entry [split [string range $output $marker+1 end] \0] {
+    if {[regexp {^([^=]+)=(.*)$} $entry -> name value]} {
+      dict set environment $name $value
+    }
+  }
+  return [list $values $environment]
 }
 
 proc content_hash {path} {
@@ -126,6 +150,132 @@ proc content_hash {path} {
     lappend parts "[file tail $entry]:[content_hash $entry]"
   }
   return [sha2::sha256 -hex [join $parts \n]]
+}
+
+# Find the source commands of a Tcl script
+# The script is cut into commands where Tcl would end them, and every
+# braced word that mentions source is searched as a script too.
+proc source_commands {script} {
+  set commands {}
+  set start 0
+  foreach end [regexp -all -inline -indices {[\n;]} "$script\n"] {
+    set end [lindex $end 0]
+    set command [string range $script $start [expr {$end - 1}]]
+    set text [string trimleft $command]
+    if {![info complete $command] || [regexp {(^|[^\\])(\\\\)*\\$} $command]
+        || ([string index $text 0] eq "#" && [string index $script $end] eq ";")} {
+      continue
+    }
+    set start [expr {$end + 1}]
+    if {[string index $text 0] eq "#" || ![string match *source* $text]} {
+      continue
+    }
+    if {[catch {llength $text}]} {
+      if {[regexp {(^|[\s\[\{;])source\s} $text]} {
+        error "cannot read the command '[string trim $text]'"
+      }
+      continue
+    }
+    if {[lindex $text 0] eq "source" || [lrange $text 0 1] eq "log_cmd source"} {
+      lappend commands [string trim $text]
+      continue
+    }
+    foreach word [lrange $text 1 end] {
+      if {[string match *source* $word] && [string first "\{$word\}" $text] >= 0} {
+        lappend commands {*}[source_commands $word]
+      }
+    }
+  }
+  return $commands
+}
+
+proc path_only_file {command args} {
+  if {$command ni {dirname join tail rootname extension split normalize}} {
+    error "file $command is not allowed in a source path"
+  }
+  return [file $command {*}$args]
+}
+
+proc collect_source {args} {
+  lappend ::sourced_paths $args
+}
+
+# Find every checkout file that a Tcl file sources
+# Each source command runs in a safe interpreter that holds the tools'
+# environment, so $::env(...) and [info script] resolve as in the flow, and
+# a relative path starts at the flow folder, where ORFS runs its tools. A
+# source of an empty variable names no file in this run. A file of ORFS or
+# its platform must exist but is left out, as ORFS's own stage scripts are,
+# and so is a build output, which an earlier stage's hash covers.
+proc sourced_files {path environment} {
+  global root flow_home
+  set build [file dirname [file normalize $root/build/flow]]
+  set found {}
+  set pending [list $path]
+  while {[llength $pending]} {
+    set pending [lassign $pending file]
+    if {![string match $root/* $file] || [string match $root/build/* $file]
+        || [string match $build/* $file]} {
+      continue
+    }
+    set channel [open $file]
+    set script [read $channel]
+    close $channel
+    if {[catch {source_commands $script} commands]} {
+      error "stage.tcl: $file: $commands"
+    }
+    foreach command $commands {
+      set interp [interp create -safe]
+      $interp eval [list array set ::env $environment]
+      $interp eval [list info script $file]
+      $interp alias file path_only_file
+      $interp alias source collect_source
+      $interp eval {proc log_cmd {args} { uplevel 1 $args }}
+      set ::sourced_paths {}
+      set code [catch {$interp eval $command} message]
+      interp delete $interp
+      if {$code} {
+        error "stage.tcl: cannot resolve '$command' in $file: $message"
+      }
+      foreach words $::sourced_paths {
+        set target [lindex $words end]
+        if {$target eq ""} {
+          continue
+        }
+        set target [file normalize [file join $flow_home $target]]
+        if {![file isfile $target]} {
+          error "stage.tcl: '$command' in $file sources $target, which does not exist"
+        }
+        if {![string match $root/* $target] || [string match $root/build/* $target]
+            || [string match $build/* $target] || $target eq $path || $target in $found} {
+          continue
+        }
+        lappend found $target
+        lappend pending $target
+      }
+    }
+  }
+  return $found
+}
+
+# Hash what a stage's Tcl files source
+# A file that the stage hashes already, by a variable or as a stage script,
+# is left out of these lines.
+proc sources_line {name files named environment} {
+  set sourced {}
+  foreach file $files {
+    if {[file isfile $file] && [file extension $file] in {.tcl .sdc}} {
+      foreach target [sourced_files [file normalize $file] $environment] {
+        if {$target ni $sourced && $target ni $named} {
+          lappend sourced $target
+        }
+      }
+    }
+  }
+  if {![llength $sourced]} {
+    return {}
+  }
+  return [list "$name sources=[join [lmap file $sourced {string cat content: [content_hash $file]}] " "]"]
 }
 
 proc canonical {name value} {
@@ -141,14 +291,17 @@ proc canonical {name value} {
 }
 
 proc stage_hashes {work variant stages previous} {
-  global flow_home orfs_stage project_vars per_run_vars
+  global root flow_home orfs_stage project_vars per_run_vars stage_scripts
   set catalog [yaml::yaml2dict -file $flow_home/scripts/variables.yaml]
   set names [lsort [concat [dict keys $catalog] [dict keys $project_vars]]]
-  set values [variable_values $work $variant $names]
+  lassign [variable_values $work $variant $names] values environment
   set hashes {}
   foreach stage $stages {
     set lines [list "previous $previous" "stage $stage"]
+
+    # Pick the variables that the stage reads
     set wanted [dict get $orfs_stage $stage]
+    set hashed {}
     foreach name $names {
       if {$name in $per_run_vars || ![dict exists $values $name]} {
         continue
@@ -169,7 +322,31 @@ proc stage_hashes {work variant stages previous} {
           }
         }
       }
+      lappend hashed $name
+    }
+    set scripts {}
+    if {[dict exists $stage_scripts $stage]} {
+      set scripts [lmap name [dict get $stage_scripts $stage] { string cat $root/flow/common/$name }]
+    }
+
+    # List the files that the stage names
+    set named [lmap file $scripts { file normalize $file }]
+    foreach name $hashed {
+      foreach word [dict get $values $name] {
+        if {[file isfile $word]} {
+          lappend named [file normalize $word]
+        }
+      }
+    }
+
+    # Hash the variables, the stage scripts and what they source
+    foreach name $hashed {
       lappend lines "$name=[canonical $name [dict get $values $name]]"
+      lappend lines {*}[sources_line $name [dict get $values $name] $named $environment]
+    }
+    if {[llength $scripts]} {
+      lappend lines "scripts=[canonical scripts $scripts]"
+      lappend lines {*}[sources_line scripts $scripts $named $environment]
     }
     set previous [sha2::sha256 -hex [join $lines \n]]
     dict set hashes $stage $previous
@@ -178,10 +355,15 @@ proc stage_hashes {work variant stages previous} {
   return $hashes
 }
 
-set hashes [stage_hashes $root/build/flow/$block/tree tree $tree_stages ""]
-if {$folder ne "tree"} {
-  set hashes [dict merge $hashes \
-    [stage_hashes $work $run $run_stages [dict get $hashes cts]]]
+if {[catch {
+  set hashes [stage_hashes $root/build/flow/$block/tree tree $tree_stages ""]
+  if {$folder ne "tree"} {
+    set hashes [dict merge $hashes \
+      [stage_hashes $work $run $run_stages [dict get $hashes cts]]]
+  }
+} message]} {
+  puts stderr $message
+  exit 2
 }
 set hash [dict get $hashes $stage]
 set sequence [concat $tree_stages $run_stages]
@@ -197,6 +379,14 @@ if {$hash_only} {
     puts "  $line"
   }
   exit 0
+}
+
+proc stage_script {name} {
+  global root stage stage_scripts
+  if {$name ni [dict get $stage_scripts $stage]} {
+    error "stage.tcl: $name is not among the hashed scripts of $stage"
+  }
+  return $root/flow/common/$name
 }
 
 proc recorded_hash {stamp} {
@@ -256,11 +446,11 @@ switch $stage {
       file copy -force $file $results
     }
     file copy -force $tree_results/4_cts.sdc $results/4_1_cts.sdc
-    orfs $work $run run RUN_SCRIPT=$root/flow/common/post_cts_step.tcl \
+    orfs $work $run run RUN_SCRIPT=[stage_script post_cts_step.tcl] \
       RUN_LOG_NAME_STEM=4_2_post_cts
     # Repair hold one corner a session, slow first (hold_step.tcl).
     foreach corner {slow fast} {
-      orfs $work $run run RUN_SCRIPT=$root/flow/common/hold_step.tcl \
+      orfs $work $run run RUN_SCRIPT=[stage_script hold_step.tcl] \
         RUN_LOG_NAME_STEM=4_3_hold_$corner CORNERS=$corner
     }
   }
@@ -268,7 +458,7 @@ switch $stage {
     orfs $work $run do-5_1_grt
     # Repair hold on global-route parasitics one corner a session, slow first (grt_hold_step.tcl).
     foreach corner {slow fast} {
-      orfs $work $run run RUN_SCRIPT=$root/flow/common/grt_hold_step.tcl \
+      orfs $work $run run RUN_SCRIPT=[stage_script grt_hold_step.tcl] \
         RUN_LOG_NAME_STEM=5_1_hold_$corner CORNERS=$corner
     }
   }
@@ -279,13 +469,13 @@ switch $stage {
     # Make the flow's layer technology, with which the deck repair streams.
     orfs $work $run do-klayout_tech do-klayout
     foreach part {electrical deck} {
-      orfs $work $run run RUN_SCRIPT=$root/flow/common/wire_step.tcl \
+      orfs $work $run run RUN_SCRIPT=[stage_script wire_step.tcl] \
         RUN_LOG_NAME_STEM=5_4_wires_$part WIRE_PART=$part
     }
   }
   trim {
-    orfs $work $run run RUN_SCRIPT=$root/flow/common/trim_step.tcl RUN_LOG_NAME_STEM=5_4_trim
-    orfs $work $run run RUN_SCRIPT=$root/flow/common/trim_fill.tcl RUN_LOG_NAME_STEM=5_5_trim_fill
+    orfs $work $run run RUN_SCRIPT=[stage_script trim_step.tcl] RUN_LOG_NAME_STEM=5_4_trim
+    orfs $work $run run RUN_SCRIPT=[stage_script trim_fill.tcl] RUN_LOG_NAME_STEM=5_5_trim_fill
   }
   final {
     # A trimmed run leaves 6_1_fill.odb from its trim stage.
