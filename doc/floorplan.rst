@@ -248,10 +248,36 @@ Flow
 ----
 
 The flow runs in stages, each a set of ORFS steps, and records for each stage
-a hash of its inputs: the ORFS variables that the stage reads, the content of
-every file they name, and the hash of the stage before it. A stage runs again
-only when that hash changes, so a fresh checkout of the same sources rebuilds
-nothing, and a changed file rebuilds from the first stage that reads it.
+a hash of its inputs. A stage runs again only when that hash changes, so a
+fresh checkout of the same sources rebuilds nothing, and a changed file of the
+checkout rebuilds from the first stage that reads it. The hash of a stage
+covers these inputs:
+
+- the ORFS and project variables that the stage reads, with the content of
+  every file that they name
+- the stage scripts that ``flow/common/stage.tcl`` hands to ORFS as
+  ``RUN_SCRIPT`` in that stage
+- every file of the checkout that one of these Tcl or SDC files sources, and
+  every file that those source in turn (``flow/core/core.sdc`` for
+  ``core_drop``, for example)
+- the hash of the stage before
+
+A source command is resolved with the environment that ORFS gives the tools,
+so ``$::env(...)``, ``[info script]`` and paths relative to the ORFS flow
+folder point where they point in the run. A source that cannot be resolved,
+or that names a missing file, stops the stage before it runs. A source of an
+empty variable names no file (``SKEW_SCHEDULE_TCL`` in the baseline). A source
+built at run time, through ``eval`` for instance, is not seen, so stage files
+source their files by a plain ``source`` command. Build outputs are never
+hashed, because the hash of the stage that wrote them covers them. Files of
+ORFS and its platform are hashed only where a variable names them, and ORFS's
+own scripts are not hashed, so after an ORFS update you must remove the
+block's ``build/flow/BLOCK`` folder to rebuild it.
+
+To see what a stage hashes without running it, use the hash-only mode. It
+prints the hash of every stage up to the one named, then that stage's inputs::
+
+    tclsh flow/common/stage.tcl --hash-only core_drop skew trim
 
 ==========  ===============================  ==========================================
 Stage       ORFS steps                       Output
