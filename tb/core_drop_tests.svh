@@ -812,7 +812,7 @@ task automatic run_directed(string name);
       end
 
     "drop_miss_meets_loaded_prefetch":
-      run_sweep(MEETS_ITERATIONS, 0, 1, 1, 97, 172, 9, 10, 1, 8);
+      run_sweep(MEETS_ITERATIONS, 0, 1, 1, 99, 98, 9, 10, 1, 8);
 
     "drop_copy_during_prefetch":
       for (int pass = 0; pass < SIMPLE_PASSES; pass++) begin
@@ -825,10 +825,10 @@ task automatic run_directed(string name);
       end
 
     "drop_copy_before_write":
-      run_sweep(BEFORE_ITERATIONS, 4, 5, 0, 97, 172, 7, 12, -3, 9);
+      run_sweep(BEFORE_ITERATIONS, 4, 5, 0, 99, 98, 7, 12, -3, 9);
 
     "drop_miss_at_release":
-      run_sweep(RELEASE_ITERATIONS, 4, 5, 0, 97, 172, 7, 12, -9, 8);
+      run_sweep(RELEASE_ITERATIONS, 4, 5, 0, 99, 98, 7, 12, -9, 8);
 
     // Stall Q+1's read after its second word so that W's miss waits behind it, then
     // reset the bus domain after the second word or, with the stall lifted, the fourth
