@@ -220,6 +220,51 @@ function automatic void check_timing(logic [31:0] address);
   end
 endfunction
 
+// Time the restart cases from marker to marker in the last pass. The word writes of
+// the store buffer leave on bus edges, every second root cycle, so an even span shows
+// exactly and an odd one as one cycle more or less. Nothing else may use the bus in
+// the quiet time before a start marker or between the two markers.
+localparam int RESTART_QUIET_CYCLES = 16;
+
+longint      restart_start [int];
+int          restart_transfers [int];
+int          restart_judged = 0;
+longint      transfer_root_cycle = 0;
+longint      transfer_gap = 0;
+
+function automatic void check_restart(logic [31:0] address, logic [31:0] data);
+  int     index = int'((address - RESTART_BASE) / 8);
+  int     pass = RESTART_PASSES + 1 - int'(data);
+  int     transfers = writes_seen + reads_seen + words_delivered;
+  longint span;
+  if (test_name != "btb_restart" || address < RESTART_BASE || index >= restart_names.size())
+    return;
+  if (address[2] == 0) begin
+    restart_start[index] = root_cycle();
+    restart_transfers[index] = transfers;
+    if (pass == RESTART_PASSES && transfer_gap < RESTART_QUIET_CYCLES)
+      fail($sformatf("restart case %s: a bus transfer %0d root cycles before its start marker", restart_names[index],
+                     transfer_gap));
+    return;
+  end
+  span = root_cycle() - restart_start[index];
+  if (pass != RESTART_PASSES) begin
+    $display("bench: restart case %s, pass %0d: %0d root cycles from marker to marker", restart_names[index], pass,
+             span);
+    return;
+  end
+  $display("bench: restart case %s, pass %0d: %0d root cycles from marker to marker, %0d by the rules (%0d for the body)",
+           restart_names[index], pass, span, restart_spans[index], restart_bodies[index]);
+  restart_judged++;
+  if (transfers != restart_transfers[index] + 1)
+    fail($sformatf("restart case %s: %0d bus transfers between its markers", restart_names[index],
+                   transfers - restart_transfers[index] - 1));
+  if (restart_spans[index] % 2 == 0 ? span != restart_spans[index] : span != restart_spans[index] - 1
+                                                                      && span != restart_spans[index] + 1)
+    fail($sformatf("restart case %s took %0d root cycles from marker to marker, the rules give %0d",
+                   restart_names[index], span, restart_spans[index]));
+endfunction
+
 function automatic void check_write(logic [31:0] address, logic [31:0] data, logic [3:0] strobe);
   if (program_done) begin
     fail($sformatf("write after the program finished: %h <= %h strobe %b", address, data, strobe));
@@ -234,6 +279,7 @@ function automatic void check_write(logic [31:0] address, logic [31:0] data, log
   end
   expected_index++;
   check_timing(address);
+  check_restart({address[31:2], 2'b00}, data);
   if (expected_index == expected.size()) begin
     program_done = 1;
     tohost_value = data;
@@ -344,6 +390,7 @@ always @(bus_cb) begin
 
     // Deliver one response word
     if (response_driven) begin
+      transfer_root_cycle = cycle;
       read_words[read_words_taken] = response_words.pop_front();
       read_words_taken++;
       words_delivered++;
@@ -360,6 +407,8 @@ always @(bus_cb) begin
 
     // Accept a request
     if (valid && ready_driven) begin
+      transfer_gap = cycle - transfer_root_cycle;
+      transfer_root_cycle = cycle;
       last_transfer_cycle = bus_cycles;
       last_memory_cycle = cycle;
       if (write) begin
@@ -591,6 +640,9 @@ function automatic void configure(string name);
       response_delay_max = 2;
       spurious_percent = 20;
     end
+    "btb_restart":
+      if (!BTB_PRESENT)
+        fail("test btb_restart needs the branch target buffer");
     default:
       if (directed_cases(name)) begin
         directed = 1;
@@ -713,6 +765,8 @@ function automatic void finish_run();
     fail($sformatf("program reports %h at tohost", tohost_value));
   else if (read_index != expected_reads.size())
     fail($sformatf("%0d of %0d load misses reached the bus", read_index, expected_reads.size()));
+  else if (test_name == "btb_restart" && restart_judged != restart_names.size())
+    fail($sformatf("%0d of %0d restart cases were timed", restart_judged, restart_names.size()));
   $display("bench: test=%s seed=%0d writes=%0d reads=%0d bus_cycles=%0d errors=%0d",
            test_name, seed, writes_seen, reads_seen, bus_cycles, errors);
   if (errors == 0)
@@ -739,7 +793,12 @@ initial begin
   dcache_ways = DCACHE_WAYS;
 
   // Build the program and its expected writes
+  // The restart test replaces the program with its own. The call of build_program
+  // stays a statement of its own, because Verilator splits the inlined assembler
+  // only between statements and compiles it for minutes as one piece.
   build_program();
+  if (test_name == "btb_restart")
+    build_restart_program();
   if (program_errors != 0)
     fail("program does not assemble");
   model_reset(RESET_PC);

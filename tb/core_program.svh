@@ -25,6 +25,7 @@ localparam logic [31:0] TWIN_OFFSET    = 32'h0000_F000;
 localparam logic [31:0] CODE_PROBE     = 32'h3600_0000;
 localparam logic [31:0] DATA_PROBE     = 32'h5A00_0000;
 localparam logic [31:0] TABLE_WORDS    = 512;
+localparam logic [31:0] RESTART_BASE   = 32'h0A00_3C00;
 
 // Build-time pseudo-random numbers
 logic [31:0] build_state;
@@ -840,5 +841,122 @@ function automatic void build_program();
 
   if (asm_pc >= CODE_BASE + TWIN_OFFSET - 32'h1000)
     asm_error($sformatf("main code reaches %h and overlaps the twins", asm_pc));
+  asm_link();
+endfunction
+
+// Restart cases of the branch target buffer, on warm code
+// Each case stores x8 (the passes left) before and after its body, and the
+// bench times the two word writes in the last pass, when the instruction cache
+// and the buffer have seen the code twice.
+localparam int          RESTART_PASSES   = 3;
+localparam int          RESTART_COUNT    = 20;
+localparam int          RESTART_SETTLE   = 12;
+localparam int          RESTART_MIN_SPAN = 24;
+
+string       restart_names [$];
+int          restart_spans [$];
+int          restart_bodies [$];
+
+// Wait for the bus to go quiet, then store the start marker and run a lead of
+// no-ops so that the span from marker to marker is even and long enough for the
+// first word write to leave the bus before the second is made. The word after
+// the lead lands at word first_word of its line, or anywhere for -1.
+function automatic void restart_open(string name, int body_cycles, int first_word);
+  int index = restart_names.size();
+  int lead = RESTART_MIN_SPAN - 2 - body_cycles;
+  string settle = $sformatf("restart_settle_%0d", index);
+  if (lead < 1)
+    lead = 1;
+  if ((2 + lead + body_cycles) % 2 != 0)
+    lead++;
+
+  rv_addi(10, 0, RESTART_SETTLE);
+  label(settle);
+  rv_addi(10, 10, -1);
+  rv_bne(10, 0, settle);
+  while (first_word >= 0 && ((asm_pc >> 2) + 1 + lead) % 4 != first_word)
+    rv_addi(0, 0, 0);
+  rv_sw(8, 8 * index, 15);
+  repeat (lead) rv_addi(0, 0, 0);
+
+  // The store takes two cycles, each no-op one
+  restart_names.push_back(name);
+  restart_spans.push_back(2 + lead + body_cycles);
+  restart_bodies.push_back(body_cycles);
+endfunction
+
+function automatic void restart_close();
+  rv_sw(8, 8 * (restart_names.size() - 1) + 4, 15);
+endfunction
+
+// A loop of two instructions whose head sits at word head_word of its line.
+// The first pass through its branch and the exit are mispredicted.
+function automatic void restart_loop(int head_word);
+  string head = $sformatf("restart_loop_%0d", head_word);
+  restart_open($sformatf("loop with its head at word %0d", head_word), 1 + 2 * RESTART_COUNT + 2 + 2,
+               (head_word + 3) % 4);
+  rv_addi(11, 0, RESTART_COUNT);
+  label(head);
+  rv_addi(11, 11, -1);
+  rv_bne(11, 0, head);
+  restart_close();
+endfunction
+
+// A branch taken in the last pass only, whose target starts a chain of jumps
+// that the earlier passes trained. Each jump is the first fetch after a restart,
+// so none is predicted and each is mispredicted.
+function automatic void restart_jumps(int jumps);
+  string prefix = $sformatf("restart_jumps_%0d", jumps);
+  restart_open(jumps == 1 ? "branch into one trained jump" : "branch into two trained jumps", 3 + 3 * jumps + 1, -1);
+  rv_beq(8, 9, $sformatf("%s_0", prefix));
+  rv_jal(0, $sformatf("%s_0", prefix));
+  for (int jump = 0; jump < jumps; jump++) begin
+    label($sformatf("%s_%0d", prefix, jump));
+    rv_jal(0, jump + 1 < jumps ? $sformatf("%s_%0d", prefix, jump + 1) : $sformatf("%s_end", prefix));
+    rv_j("fail");
+  end
+  label($sformatf("%s_end", prefix));
+  rv_addi(0, 0, 0);
+  restart_close();
+endfunction
+
+// Whole program of the restart test
+function automatic void build_restart_program();
+  image.delete();
+  label_address.delete();
+  program_errors = 0;
+  far_branch_count = 0;
+  restart_names.delete();
+  restart_spans.delete();
+  restart_bodies.delete();
+
+  asm_origin(CODE_BASE);
+  label("start");
+  rv_li(15, RESTART_BASE);
+  rv_addi(9, 0, 1);
+  rv_addi(8, 0, RESTART_PASSES);
+  label("restart_pass");
+  for (int head_word = 0; head_word < 4; head_word++)
+    restart_loop(head_word);
+  restart_jumps(1);
+  restart_jumps(2);
+  rv_addi(8, 8, -1);
+  rv_bne(8, 0, "restart_pass");
+
+  rv_li(4, PASS_CODE);
+  rv_li(5, TOHOST);
+  rv_sw(4, 0, 5);
+  label("halt");
+  rv_j("halt");
+  label("fail");
+  rv_li(4, 3);
+  rv_li(5, TOHOST);
+  rv_sw(4, 0, 5);
+  label("fail_halt");
+  rv_j("fail_halt");
+
+  // Keep every branch on an entry of its own
+  if (asm_pc > CODE_BASE + 1024)
+    asm_error($sformatf("restart program reaches %h, so two of its branches can share a buffer entry", asm_pc));
   asm_link();
 endfunction

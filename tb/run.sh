@@ -24,6 +24,11 @@ runs=(
   "+test=test_mode +seed=10"
 )
 
+# Cycle counts of the branch target buffer on warm code, for the tops that have one
+btb_runs=(
+  "+test=btb_restart"
+)
+
 # Directed tests of the netlist drop, each alone and in the two groups that signoff runs
 drop_runs=(
   "+test=drop_store_buffer_full +seed=11"
@@ -60,7 +65,8 @@ drop_period=$(echo "package require json
 top_runs() {
   case $1 in
     core_drop) printf '%s\n' "$drop_signoff" ;;
-    core_drop_inside) printf '%s\n' "${runs[@]}" "${drop_runs[@]}" ;;
+    core) printf '%s\n' "${runs[@]}" "${btb_runs[@]}" ;;
+    core_drop_inside) printf '%s\n' "${runs[@]}" "${btb_runs[@]}" "${drop_runs[@]}" ;;
     *) printf '%s\n' "${runs[@]}" ;;
   esac | grep -v '^$' | grep -E -- "${ONLY:-.}"
   return 0
