@@ -216,6 +216,13 @@ write takes the read port, so the fetch in that cycle is not predicted. After
 a core reset the valid bits are cleared in 256 cycles, in parallel with the
 caches.
 
+Only the first fetch after a restart is left unpredicted. A loop of two
+instructions therefore takes two cycles an iteration once its branch is in
+the buffer, and a taken branch or jump that is the first fetch after a
+restart is always mispredicted. The testbench run ``btb_restart`` times both
+on warm code, on ``core`` and on ``core_drop_inside_tb``, and compares the
+counts with these rules.
+
 Parameters
 ----------
 
@@ -1013,7 +1020,7 @@ Run                                             CI   Time
 ==============================================  ===  ==========================================
 signoff design and bench checks, 12 runs        yes  41 s (build 32 s, runs 8 s)
 directed runs of ``core_drop_inside_tb``, 18    yes  53 s (build 50 s, runs 3 s)
-every run of both tops (``tb/run.sh``), 41      no   106 s (two builds, runs 15 s)
+every run of both tops (``tb/run.sh``), 42      no   112 s (two builds, runs 12 s)
 ``tb/drop_faults.sh``, 18 planted faults        no   116 s
 ``tb/netlist_unchanged.sh``                     no   103 s (four syntheses, structural match)
 ==============================================  ===  ==========================================
