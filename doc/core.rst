@@ -152,8 +152,8 @@ Multiplies use the full 64-bit product of the operands, each extended as
 signed or unsigned as the instruction requires. With ``MULTIPLIER_PIPELINED``
 = 1, four partial products are formed in EX and added in MEM, so no path is
 longer than one cycle and a multiply never holds the pipeline. With
-``MULTIPLIER_PIPELINED`` = 0, a radix-2 unit holds the multiply in EX for 35
-cycles, one step per cycle.
+``MULTIPLIER_PIPELINED`` = 0, a radix-2 unit keeps the multiply in EX for 35
+cycles in all, one step per cycle.
 
 Caches
 ------
@@ -215,6 +215,13 @@ other instruction, a branch that was not taken included, clears valid. The
 write takes the read port, so the fetch in that cycle is not predicted. After
 a core reset the valid bits are cleared in 256 cycles, in parallel with the
 caches.
+
+Only the first fetch after a restart is left unpredicted. A loop of two
+instructions therefore takes two cycles an iteration once its branch is in
+the buffer, and a taken branch or jump that is the first fetch after a
+restart is always mispredicted. The testbench run ``btb_restart`` times both
+on warm code, on ``core`` and on ``core_drop_inside_tb``, and compares the
+counts with these rules.
 
 Parameters
 ----------
@@ -294,11 +301,11 @@ buffer above rather than by name.
 
 Every clock gate is a sg13g2_slgcp_1 with ``SCE`` tied to ``test_mode``, so
 in test mode every gate is open. ``GATE`` is the enable of the group, which
-the cell samples while its clock is low. The enable is or-ed with the reset of
-its domain, so every gate is also open during reset and a gated register sees
-its reset at a clock edge in every simulator. The register file has one gate
-per register. The brackets in those names are part of the instance name, so
-escape them in a Tcl pattern.
+the cell samples while its clock is low. The enable is or-ed with the reset
+that clears the group, so every such gate is open during that reset. The
+register file has one gate per register. The brackets in those names are part
+of the instance name, so escape them in a Tcl pattern.
+
 ===================================================  ======  ======================================================
 Instance path                                        Domain  Gated group
 ===================================================  ======  ======================================================
@@ -376,7 +383,8 @@ A bus reset alone (``bus_rst_n`` low while ``core_rst_n`` is high) resets the
 bus port and leaves the core domain and ``bus_clk`` running:
 
 - ``bus_req_valid`` falls as soon as ``bus_rst_n`` is asserted and stays 0
-  until the bus domain has left reset as described above.
+  until the bus domain has left reset as described above. A request that is
+  pending when the bus domain leaves reset is offered right after E3.
 - No handshake and no response word is accepted at an edge at which the bus
   domain is in reset. A response word that arrives during the reset is lost.
 - The core keeps all of its state. A miss or store that was waiting for the
@@ -393,7 +401,11 @@ A reset assertion that coincides with a rising edge of ``bus_clk`` leaves it
 open whether that edge completed a handshake, so a testbench should change
 ``bus_rst_n`` away from that edge. In simulation, drive both resets from high
 to low after time zero, because an asynchronous reset that is low from time
-zero produces no edge.
+zero produces no edge. In a simulator that starts registers at random, first
+run the root clock for ten cycles with ``core_rst_n`` and ``bus_rst_n`` high.
+Otherwise a reset synchronizer that starts low gives its output no edge, and
+the bus domain, whose clock is held low during a core reset, keeps its random
+state.
 
 Clock domain crossings
 ----------------------
@@ -637,10 +649,8 @@ waits for the prefetch keeps waiting.
 
 A loaded prefetch or one being written when the bus domain is in reset, in
 any cycle from its acknowledge to its fourth write, runs its write to the
-end but leaves its entry invalid. The refill buffer is a bus-domain
-register whose clock gate opens while its domain is in reset, so its words
-can change under the write, and a line that may hold them must never be
-fetched. The line is asked for again by the next served miss before it.
+end but leaves its entry invalid. The line is asked for again by the next
+served miss before it.
 ``core_prefetch`` sees the bus domain's reset as the bus port does
 (``bus_reset``).
 
@@ -716,8 +726,8 @@ prefetch is in flight and no entry holds the next line, so ``line`` always
 names the prefetch in flight. ``u_line_ram`` is tied and clocked like the other macros (``A_DLY`` 1, BIST
 inputs 0, root clock without a gate). Both clock gates are in the core
 domain, with ``SCE`` tied to ``test_mode`` and the enable or'ed with the
-reset as for every other gate. The valid bits, pointer, state and counters
-are on the root clock without a gate.
+core reset, which clears both groups. The valid bits, pointer, state and
+counters are on the root clock without a gate.
 
 Bus traffic
 ~~~~~~~~~~~
@@ -1031,7 +1041,7 @@ Run                                             CI   Time
 ==============================================  ===  ==========================================
 signoff design and bench checks, 12 runs        yes  41 s (build 32 s, runs 8 s)
 directed runs of ``core_drop_inside_tb``, 18    yes  53 s (build 50 s, runs 3 s)
-every run of both tops (``tb/run.sh``), 41      no   106 s (two builds, runs 15 s)
+every run of both tops (``tb/run.sh``), 42      no   112 s (two builds, runs 12 s)
 ``tb/drop_faults.sh``, 18 planted faults        no   116 s
 ``tb/netlist_unchanged.sh``                     no   103 s (four syntheses, structural match)
 ==============================================  ===  ==========================================
