@@ -29,7 +29,7 @@ open has no test or run in the repository yet.
        ``engine.met_hold_small_margin``. The full-size runs (``runs/core``)
        give 686 post-CTS hold buffers in the baseline and 623 in the tool
        run, and 374,841 against 374,046 um2 of cell area, so the area bar
-       is met (``runs/core/compare.md``).
+       is met (``runs/core/records_60f8bcf/compare.md``).
    * - An ICG with a −0.40 ns gating check drives 64 sinks at −0.05 ns in
        ``R``. With ``R`` counted as one endpoint, the engine delayed the
        gate by 0.175 ns and booked a gain while the real TNS lost
@@ -42,7 +42,7 @@ open has no test or run in the repository yet.
      - ``engine.gate_sinks_as_endpoints``, ``engine.group_lends_slack_lp`` and
        ``engine.group_lends_slack_flow``, and the ``engine.random_*``
        batches against GLOP. The judge's TNS on the full-size runs is in
-       ``runs/core/compare.md``: the tool run takes setup TNS at the slow
+       ``runs/core/records_60f8bcf/compare.md``: the tool run takes setup TNS at the slow
        corner from −118.0 to −0.8 ns, so the TNS bar is met.
    * - A flop moved onto a full leaf gives 9 loads against the fanout limit
        of 8. A drive-1 delay cell ahead of 8 flops (about 33 fF) reaches
@@ -73,7 +73,7 @@ open has no test or run in the repository yet.
      - the realization test ``signature``, which offers only leaves behind
        another enable, behind the divider, on an inverted branch and on a
        second clock port. signoff's equivalence check passes on the
-       full-size tool run (``runs/core/skew``).
+       full-size tool run (``runs/core/records_60f8bcf/skew``).
    * - A 1 KiB way leaves a 22-bit tag and a valid bit for a 32-bit address,
        and the planned 256x16 tag macros held 16 bits, so only 32 MiB could
        be cached.
@@ -83,7 +83,7 @@ open has no test or run in the repository yet.
        edge, with a second row.
      - ``core_tb`` run ``smoke``, whose program runs code at 0x4200_0000
        and data at 0x4500_0000. The floorplan and area figures of the
-       routed baseline are in ``runs/core/base`` (374,841 um2, 62.5%).
+       routed baseline are in ``runs/core/records_60f8bcf/base`` (374,841 um2, 62.5%).
    * - ORFS runs ``repair_timing_helper`` and ``detailed_placement`` before
        it sources the post-CTS hook, so the schedule step would follow the
        stock repair. Turning that repair off in the tool flow alone would
@@ -111,7 +111,7 @@ open has no test or run in the repository yet.
        commit e696818 the confirm script upheld all 58 reasons of the
        trimmed block, which the trim step solves again after a kept trim,
        and on that of commit f61dfbd 128 with 2 withheld
-       (``runs/core/skew``).
+       (``runs/core/records_60f8bcf/skew``).
    * - An SRAM lends 0.30 ns to 32 read endpoints and leaves them at
        0.00 ns. The nearest cell gives 0.32 ns and the late derate adds
        16 ps, so the 32 pins end near −0.036 ns and TNS grows by 1.15 ns.
@@ -214,7 +214,7 @@ open has no test or run in the repository yet.
        replaced.
      - the realization test ``channel``, which failed on the package before
        the fix and passes after it, and the full-size tool run
-       (``runs/core/skew``), whose menu refused 20 such options.
+       (``runs/core/records_60f8bcf/skew``), whose menu refused 20 such options.
    * - A resized ``sg13g2_buf_1`` ahead of seven flip-flops passed the
        realization check at 145.8 ps of typical-corner slew and slewed
        153.9 ps routed, which failed signoff's clock check on those pins.
@@ -236,7 +236,7 @@ open has no test or run in the repository yet.
        missing an SRAM pin on the same net (the core's 263 um case), and
        the full-size tool run of commit 9fc8dd4 (``runs/core/skew_9fc8dd4``),
        which still carries that fault, and that of commit f61dfbd
-       (``runs/core/skew``), where no SRAM clock pin slewed past 150 ps but
+       (``runs/core/records_60f8bcf/skew``), where no SRAM clock pin slewed past 150 ps but
        the refusals cost three SRAM nodes their edits.
    * - The global-route stage repaired setup only, so the baseline kept 11
        fast-corner hold misses at the instruction cache's data inputs that
@@ -383,7 +383,7 @@ open has no test or run in the repository yet.
      - The floorplan guide now gives about 757,000 um2 blocked and
        600,000 um2 of rows.
      - the routed baseline's cell area and utilization
-       (``runs/core/base``).
+       (``runs/core/records_60f8bcf/base``).
    * - Five SRAM inputs tied to constants break the antenna rule after
        routing (ratios up to 445 against 200). Each pin faces a channel
        that the halos close, so its tie cell and every diode on its net
@@ -409,7 +409,7 @@ open has no test or run in the repository yet.
        drive 2.
      - the trim package test (``t1`` lone buffers, closed ``t2`` ranges,
        planted copies) and the full-size skew run of commit 2f84ca1
-       (``runs/core/skew``).
+       (``runs/core/records_60f8bcf/skew``).
    * - The first release's core stands its second-row SRAMs 80 um inside
        the edge rows, so the outer SRAMs of each edge row face a channel
        that the halos close. Their repair buffers, tie cells and diodes are
@@ -631,7 +631,7 @@ open has no test or run in the repository yet.
        but no limit on the enable and test nets that a clone joins.
      - high
      - Open.
-     - ``runs/core_drop/compare.md`` (slew row unmet).
+     - ``runs/core_drop/records_57d431d/compare.md`` (slew row unmet).
    * - On the slice's second run, undoing a clone met a net that a later
        move of the round had deleted, because the clone's snapshot recorded
        every pin on its gate's ``test_mode`` net and the undo order compared

@@ -61,7 +61,7 @@ to add about a quarter, to 350,000 um², which needs 535,000 um² of rows at
 repair, so the core is 1043.28 um high (276 rows of 3.78 um), or
 1,356,600 um². The SRAMs with their halos and channels block about
 757,000 um² of it and leave 600,000 um² of rows, as the routed baseline's
-374,841 um² of cells at 62.5% utilization confirms (``runs/core/base``). The die
+374,841 um² of cells at 62.5% utilization confirms (``runs/core/records_60f8bcf/base``). The die
 adds 17.76 um at the sides and 18.90 um at the top and bottom for the supply
 rings.
 

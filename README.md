@@ -44,7 +44,7 @@ The full-size runs are make targets outside CI, which take hours and most
 of the machine: `make core-base`, `core-rerun`, `core-skew` and `core-null`
 each rebuild one run of the core and record it under `runs/core/`, and
 `make core-release` makes all four and compares them against the bars
-(`runs/core/compare.md`). The runs guide (`doc/runs.rst`) describes the
+(`runs/core/records_60f8bcf/compare.md`). The runs guide (`doc/runs.rst`) describes the
 runs and their judging, and `doc/commands.rst` the two commands and the
 setup file.
 
@@ -96,7 +96,7 @@ not measured. `make model` runs the L2 slice's Murphi models outside CI
 
 Release 1.0 is the code of commit 960187e, which merged the tool and flows
 with which the core's four full-size runs were recorded at commit 60f8bcf
-(`runs/core`). Every bar of `runs/core/compare.md` is met in those runs, 18
+(`runs/core`). Every bar of `runs/core/records_60f8bcf/compare.md` is met in those runs, 18
 of 18: setup TNS improved by 86% (−145.17 to −19.89 ns) in both modes,
 fast-corner hold is met in both modes, WNS at both corners, slew,
 capacitance and deck DRC are no worse than the baseline's (slew 17 and
@@ -104,7 +104,7 @@ capacitance 23 pins against 17 and 24, deck 0 against 0), cell area grew
 by 0.3% against 3%, logic is proved equal, every failing endpoint's
 reason is upheld (142 of 142), and both steps took 1,736 s against
 2,400 s. The tool's outputs of that skew run (change lists, arrival tables
-and reason reports of both steps) are kept under `runs/core/skew`.
+and reason reports of both steps) are kept under `runs/core/records_60f8bcf/skew`.
 
 Release 1.0 leaves these open, each in the known issues below: the
 baseline's slow-corner WNS lies outside the band of 5% to 10% of P that the
@@ -151,7 +151,7 @@ stand as follows (figures name their commit and run):
 | floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
 | tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b; the engine's reasons probe each chunk's first programs and end a solve that a promotion repeats at its proofs (the slice's first solve 1,420 s to 42 s on three threads, identical schedules and reasons on the slice's and the core's recorded graphs, `doc/engine.rst`); the schedule step bounds the mean arrival of each clock's registers so that registers on port paths stay within signoff's distance of it (`doc/commands.rst`); an undo no longer meets a net that a later edit of its round deleted (package test `undo`) |
 | L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 20 of 21 bars met, setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
-| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/compare.md` 19 of 21 bars met, unmet: slew (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues) |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/records_57d431d/compare.md` 19 of 21 bars met, unmet: slew (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues) |
 
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
@@ -166,7 +166,7 @@ gives each run's figures and what limited them.
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 960187e in 1,144 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
 | core_small flow in CI | schedule step, routing, wire stage, trim step, judge and confirm script; 1,025 s of the 1,144 s CI run of commit 960187e, beside the package tests (588 s) |
 | full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 60f8bcf (`runs/core`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
-| bars of the tool | `runs/core/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
+| bars of the tool | `runs/core/records_60f8bcf/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (55 of 55 runs of the bench with the inside view, 12 of 12 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, run once outside CI; mutants 29 of 30 over all modules and 19 of 20 in control logic, by signoff outside CI on a machine at a load of about 17); flow configuration `flow/l2`, whose period and runs on the second floorplan are in the second release's table; on the first floorplan the period was chosen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P), and its base and rerun were recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2/first_floorplan`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -189,7 +189,7 @@ session; the test mode gives the same figures as the func mode:
 
 In the skew run of commit 60f8bcf the schedule step took 651 s at a mean
 load of 8.9 on 15 processors and the trim step 1,085 s
-(`runs/core/skew/figures.tsv`), 1,736 s in all. The trim step stood stopped
+(`runs/core/records_60f8bcf/skew/figures.tsv`), 1,736 s in all. The trim step stood stopped
 for 428 s of that while a CI run started, so it worked for about 657 s
 (799 s at commit 8c8280e, at a load of 6.2).
 
@@ -509,7 +509,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   the bus to keep a request in flight. `drop_core_reset_clears_buffer`
   uses a memory that is ready half the time, where the test table's
   default answers at once.
-- The tool's first run on the dropped core (`runs/core_drop/compare.md`,
+- The tool's first run on the dropped core (`runs/core_drop/records_57d431d/compare.md`,
   commit 57d431d) misses two bars. Slew: 182 pins over the limit against
   1 in the baseline, all on `test_mode`, which its port drives unbuffered
   through 50 clock-gate test enables and 168 antenna diodes (104 in the

@@ -28,7 +28,7 @@ back (2 to 3), which would have left its 66 capacitance pins against the
 baseline's 24, so that run was stopped in the wire stage. Commit 60f8bcf
 keeps the repair round and logs the count without letting it decide. All
 four runs were made again with it from the same routed blocks, and these
-are the records in `base`, `rerun`, `null` and `skew`. The stage logged:
+are the records in `records_60f8bcf` (`base`, `rerun`, `null` and `skew`). The stage logged:
 
 ```
 base  wires: 83 pins over a slew or capacitance limit on 69 signal nets
@@ -599,7 +599,7 @@ sessions), 588 s (global route and its repair), 3,044 s (detailed routing
 on four cores, with antenna rounds) and 54 s (final stage). signoff
 (`--only timing,placement,routing,antenna,grid,equiv,drc`, 706 s) wrote the
 netlist and the parasitics at its slow and fast RC corners, and the judge
-timed them one mode and corner a session (`runs/core/base/figures.tsv` and
+timed them one mode and corner a session (`runs/core/records_60f8bcf/base/figures.tsv` and
 `report.txt`, written by `make record BLOCK=core RUN=base`):
 
 | Mode | Corner | Setup WNS (ns) | Setup TNS (ns) | Failing setup | Hold WNS (ns) | Failing hold |
@@ -642,7 +642,7 @@ the spread of arrivals as 1.919 ns and the clock slew as at most 79 ps.
 
 The rerun repeated the base run from the same CTS database on three cores
 (post-CTS 148 s, global route 653 s, detailed routing 3,802 s, final stage
-52 s). Its record (`runs/core/rerun/`) equals the baseline's in every
+52 s). Its record (`runs/core/records_60f8bcf/rerun/`) equals the baseline's in every
 judged figure and in signoff's counts, so the flow's noise band between
 runs is zero.
 
@@ -656,7 +656,7 @@ the picosecond in the stage judge. Its trim step timed the routed block at
 setup WNS −1.2791 ns and TNS −236.04 ns over both modes, chose 74 edits,
 applied none, routed the whole block again in its ECO session (490 s, no
 router violation) and kept the copy: WNS −1.2798 ns, TNS −235.63 ns, the
-same 22 hold failures. Its record (`runs/core/null/`) reads, func mode at
+same 22 hold failures. Its record (`runs/core/records_60f8bcf/null/`) reads, func mode at
 the slow corner, setup WNS −1.280 ns, TNS −117.8 ns and 207 failing
 endpoints, and at the fast corner 11 hold misses (−0.059 ns), within
 1 ps of the baseline's WNS and 0.21 ns of its TNS; cell area and signoff's
@@ -670,7 +670,7 @@ the re-solve without edits, whose detail names no broken limit.
 
 ## Bars of the tool
 
-`runs/core/compare.md`, written by `make compare BLOCK=core` from the four
+`runs/core/records_60f8bcf/compare.md`, written by `make compare BLOCK=core` from the four
 records, meets 12 bars and misses 6: setup TNS and WNS in both modes, cell
 area, fanout, DRC, routing and logic equivalence are met; hold at the fast
 corner (46 violations against the baseline's 11), slew and capacitance pins
@@ -684,7 +684,7 @@ The skew run's stages ran from the same CTS database: the schedule step,
 the post-CTS repair and the two hold sessions (5,075 s), global route
 (239 s), detailed routing (2,956 s on five cores), the trim stage (463 s)
 and the final stage (49 s). signoff and the judge then timed the final
-block (`runs/core/skew/`, written by `make record BLOCK=core RUN=skew`):
+block (`runs/core/records_60f8bcf/skew/`, written by `make record BLOCK=core RUN=skew`):
 
 | Figure, func mode (test mode equal) | base | skew |
 |---|---|---|
@@ -807,7 +807,7 @@ slow-corner WNS lies between 5% and 10% of P. Three periods were tried:
 
 | P (ns) | Flow | Routed setup WNS, func, slow | Share of P | Record |
 |---|---|---|---|---|
-| 10.0 | hold repaired in the flow's two-corner session | −4.973 ns | 49.7% | commit 1f8f602, `runs/core/base` of that commit |
+| 10.0 | hold repaired in the flow's two-corner session | −4.973 ns | 49.7% | commit 1f8f602, `runs/core/records_60f8bcf/base` of that commit |
 | 9.4 | hold one corner a session, fast session guarded | −1.279 ns | 13.6% | this record |
 | 9.8 | the same | −0.286 ns | 2.9% | `runs/core/period_9.8` |
 

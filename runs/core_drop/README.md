@@ -58,7 +58,7 @@ placement of this attempt.
 `make core_drop-release NUM_CORES=16` ran in a clean clone of commit
 57d431d (the freeze), building the engine and the tree once and then the
 four runs side by side on four cores each. Base, rerun and null were
-recorded by it, with signoff and the judge one mode and corner a session.
+recorded by it (now in `records_57d431d`), with signoff and the judge one mode and corner a session.
 The three runs read the same figures, so the noise band of a rerun with no
 edits is zero on this block:
 
@@ -101,7 +101,7 @@ beside it. `placement_base_final.png` shows the baseline's placement.
 
 The skew run of the same release is the tool's first run on the dropped
 core, with the code of commit 57d431d and the core's setup rules
-(`flow/core_drop/skew_setup.tcl`), recorded as it came. `compare.md` gives
+(`flow/core_drop/skew_setup.tcl`), recorded as it came. `records_57d431d/compare.md` gives
 21 bars met and 3 unmet. The slew bar is missed at the slow corner in each
 mode, and the electrical rows cover only that corner, since the typical and
 fast corners have no line in any of these records' reports:
