@@ -70,7 +70,7 @@ marked with its lane:
 | Lane | Steps |
 |---|---|
 | flow | `make tree` and `make flow BLOCK=core_small RUN=skew` (schedule step, post-CTS repair, global and detailed routing, wire stage, trim step, final stage), `signoff run signoff/core_small.toml -D run=skew --only parasitics`, then the judge (`judge/judge.sh core_small skew`) and the confirm script (`confirm/flow.sh core_small skew`) on signoff's netlist and parasitics |
-| unit | engine unit tests, smoke testbench on `core_small`, judge and confirm self-tests, realization tests, the two-corner case, the L2 slice's bench (`tb/l2/run.sh`) and signoff's design and bench checks of the slice |
+| unit | engine unit tests, smoke testbench on `core_small`, the branch target buffer's restart test on `core`, judge and confirm self-tests, realization tests, the two-corner case, the SRAM floorplan, stage cache and reset structure tests, the record readers, the L2 slice's bench (`tb/l2/run.sh`), signoff's design and bench checks of the slice and of the dropped core, and the dropped core's directed tests |
 | package | package tests |
 | faults | planted-fault table, once the tree is built, and the L2 slice's planted faults |
 
@@ -94,10 +94,38 @@ not measured. `make model` runs the L2 slice's Murphi models outside CI
 
 ## Status
 
+The core's RTL was repaired after its records: the branch target buffer
+writes in the redirect cycle, so only the first fetch after a restart goes
+unpredicted (testbench run `btb_restart`, in CI), and the bus port's done
+toggle is reset from the synchronized core reset (`tests/flow/reset_structure.sh`,
+in CI). The core was laid out again at commit 04c702e and recorded at
+commit ab2e102 (`runs/core`, `runs/core/README.md`). Base, rerun and null
+agree (setup WNS −1.216 ns, TNS −78.235 ns over 196 endpoints in both
+modes, no fast hold failure), and signoff's crossing and structure checks
+pass in all four runs. On this netlist the tool's skew run misses six bars
+of `runs/core/compare.md` (25 met, 11 unmet): setup TNS improved by 33%
+(−52.286 ns) against 40%, WNS fell to −1.398 ns at the slow corner and to
+5.268 ns at the fast one, two fast-corner hold failures (−0.008 ns), 9 slew
+pins at the typical corner against 8, and 10 of 320 reasons withheld. Its
+trim step measured 87 edits that would have taken TNS to about −42.9 ns
+and undid them because 7 clock pins passed the 0.150 ns slew rule. The
+dropped core's layout of the same commit had not finished when these
+records were made, and its records in `runs/core_drop/records_57d431d`
+predate the repair.
+
+The electrical bar is now judged in each mode and corner against that
+corner's baseline and band (`flow/common/compare_runs.tcl`). Judged so,
+release 1.0's records do not meet every bar: capacitance at the typical
+corner (21 pins against 19) and at the fast corner (15 against 13) is
+unmet, and their reports list too few items to judge slew at the fast
+corner, fanout and the test mode, so
+`runs/core/records_60f8bcf/compare.md` gives 18 bars met and 10 unmet.
+
 Release 1.0 is the code of commit 960187e, which merged the tool and flows
 with which the core's four full-size runs were recorded at commit 60f8bcf
-(`runs/core`). Every bar of `runs/core/records_60f8bcf/compare.md` is met in those runs, 18
-of 18: setup TNS improved by 86% (−145.17 to −19.89 ns) in both modes,
+(`runs/core/records_60f8bcf`). As judged when it was released, with the
+largest electrical count over the corners, every bar was met, 18 of 18:
+setup TNS improved by 86% (−145.17 to −19.89 ns) in both modes,
 fast-corner hold is met in both modes, WNS at both corners, slew,
 capacitance and deck DRC are no worse than the baseline's (slew 17 and
 capacitance 23 pins against 17 and 24, deck 0 against 0), cell area grew
@@ -150,8 +178,8 @@ stand as follows (figures name their commit and run):
 |---|---|
 | floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
 | tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b; the engine's reasons probe each chunk's first programs and end a solve that a promotion repeats at its proofs (the slice's first solve 1,420 s to 42 s on three threads, identical schedules and reasons on the slice's and the core's recorded graphs, `doc/engine.rst`); the schedule step bounds the mean arrival of each clock's registers so that registers on port paths stay within signoff's distance of it (`doc/commands.rst`); an undo no longer meets a net that a later edit of its round deleted (package test `undo`) |
-| L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 20 of 21 bars met, setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
-| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/records_57d431d/compare.md` 19 of 21 bars met, unmet: slew (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues) |
+| L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 23 of 24 bars met (20 of 21 before the electrical bar was judged per corner), setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/records_57d431d/compare.md` 21 of 24 bars met judged per corner (19 of 21 before), unmet: slew at the slow corner in both modes (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues) |
 
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
@@ -165,8 +193,8 @@ gives each run's figures and what limited them.
 | core and core_small RTL, smoke testbench | landed; passes in CI (commit ce87ae4) |
 | engine, package, confirm script, judge | landed; CI passed in a clean clone of commit 960187e in 1,144 s on a machine otherwise idle (package 314 of 314, realization 108 of 108, engine 133 of 133, confirm 76 of 76) |
 | core_small flow in CI | schedule step, routing, wire stage, trim step, judge and confirm script; 1,025 s of the 1,144 s CI run of commit 960187e, beside the package tests (588 s) |
-| full-size core runs | base, rerun, null and skew at P = 9.4 ns recorded at commit 60f8bcf (`runs/core`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
-| bars of the tool | `runs/core/records_60f8bcf/compare.md` (all four runs at commit 60f8bcf): 18 met, 0 unmet; reasons 142 of 142 upheld; fast-corner hold met; both steps 1,736 s against 2,400 s |
+| full-size core runs | base, rerun, null and skew at P = 9.4 ns of the repaired RTL, built at commit 04c702e and recorded at ab2e102 (`runs/core`); those of release 1.0 recorded at commit 60f8bcf (`runs/core/records_60f8bcf`); the base runs of commits 8c8280e and e696818 in `runs/core/base_*` and the skew runs of commits 8c8280e, 2f84ca1, 33b2647, bd959c6, f61dfbd, 9fc8dd4 and 19564c3 in `runs/core/skew_*` |
+| bars of the tool | `runs/core/compare.md` (repaired RTL): 25 met, 11 unmet (setup TNS 33%, WNS at both corners, fast hold, typical-corner slew, 10 reasons withheld); `runs/core/records_60f8bcf/compare.md` (release 1.0): 18 met, 0 unmet as judged then, 18 met and 10 unmet judged per corner; both steps 1,815 s and 1,736 s against 2,400 s |
 | L2 slice | specification (`doc/l2.rst`), Murphi models (`make model`, 18 of 18 checks), RTL and testbench (55 of 55 runs of the bench with the inside view, 12 of 12 planted faults, and signoff's design and bench checks with 11 runs, in CI; coverage 100% of lines and branches, run once outside CI; mutants 29 of 30 over all modules and 19 of 20 in control logic, by signoff outside CI on a machine at a load of about 17); flow configuration `flow/l2`, whose period and runs on the second floorplan are in the second release's table; on the first floorplan the period was chosen at P = 9.0 ns after three attempts (routed slow-corner WNS −0.608 ns, 6.8% of P), and its base and rerun were recorded with signoff and the judge, the rerun's final database equal to the base run's byte for byte (`runs/l2/first_floorplan`, records at commits ff3c8cc and 38f5608) |
 
 The judge timed signoff's netlist and parasitics one mode and corner a
@@ -196,6 +224,52 @@ for 428 s of that while a CI run started, so it worked for about 657 s
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not yet built.
+
+- On the repaired core (built at commit 04c702e, `runs/core`) the tool's
+  first run misses six bars: setup TNS 33% better (−78.235 to −52.286 ns)
+  against 40%, slow-corner WNS −1.398 against −1.216 ns, fast-corner WNS
+  5.268 against 5.331 ns, two fast-corner hold failures of −0.008 ns at
+  registers, 9 slew pins at the typical corner against 8, and 10 reasons
+  withheld, where an option that the step did not apply would fix the
+  endpoint. The trim step measured 87 edits that would have taken TNS to
+  about −42.9 ns per mode and WNS to −1.261 ns, and rolled them back
+  because they took 7 clock pins past 0.150 ns of typical slew. The branch
+  target buffer's SRAM enables now follow the redirect, whose paths start
+  at the data cache's tag SRAM, and in the skew run they fail by up to
+  0.917 ns while no such pin fails in the baseline. Why the schedule step
+  gained less on this netlist than on release 1.0's was not traced; this
+  is the first attempt on it, and the run was made at a load of 25 to 48
+  on 15 processors.
+- The dropped core has not been laid out with the repaired RTL: its
+  release run of commit 04c702e was still routing when the core's records
+  were made, and `runs/core_drop/records_57d431d` predates the repairs.
+- Release 1.0's records (`runs/core/records_60f8bcf`) keep only the
+  failing electrical items that fit in their reports, five a check, so
+  `compare.md` cannot judge slew at the fast corner, fanout or the test
+  mode from them and lists those rows as unmet. The row that checks that
+  every electrical item is on record appears only when one is not, so the
+  bar count differs between blocks.
+- The branch target buffer's restart test times each case between two
+  stores on the bus, which leaves on every second root cycle, so a span
+  that is off by one cycle is caught only half the time. The failures that
+  the test was written for are even.
+- The reset structure test reads the RTL, not the netlist, and Yosys's
+  clean-up drops registers whose outputs are unused, so the test never
+  sees them. It accepts a bus-domain register reset by the core's
+  synchronizer and leaves the timing of that release to STA. Signoff's
+  crossing check, which the run records now include, covers the final
+  netlist.
+- The stage cache hashes the project's files that a stage's Tcl and SDC
+  files source, but not the flow scripts' or the platform's own files
+  (an update of the flow scripts reruns nothing), not a file that a
+  script reads without `source` (such as the kit's DRC deck in the wire
+  stage), and not a `source` that a script builds at run time. When the
+  engine is not built, its path in the checkout enters the tool runs'
+  hashes.
+- `core_small` failed signoff's size check in a base layout of the
+  repaired RTL on three processors (7,503 cells against at most 7,500);
+  the record of that layout was not kept, and the check was not run on
+  earlier netlists.
 
 - The baseline misses the WNS condition at three periods. Routed and
   extracted, the slow-corner setup WNS was −4.973 ns at P = 10.0 ns (49.7%,

@@ -1,5 +1,73 @@
 # Core runs
 
+## Repaired RTL (commit 04c702e)
+
+Commit 04c702e writes the branch target buffer in the redirect cycle and
+resets the bus port's done toggle from the synchronized core reset, so the
+core's netlist changed and the block was laid out again from the tree up.
+`make core-release NUM_CORES=16` ran in a clean clone of 04c702e beside the
+dropped core's release (`NUM_CORES=12`) and a CI run, at a load of 25 to 48
+on 15 processors; the four runs' flows took 154 min. The runs were then
+recorded in a clean clone of commit ab2e102, whose recorder keeps the
+electrical counts of each mode and corner and adds signoff's crossing and
+structure checks. Between the two commits the flow's inputs differ only
+in a comment of `flow/core/core.sdc`. The release 1.0 records are in
+`records_60f8bcf`.
+
+Base, rerun and null read the same figures, so every band is zero.
+Signoff's crossing and structure checks pass in all four runs, and its
+antenna, electrical and slack checks fail in all four. `compare.md` gives
+25 bars met and 11 unmet:
+
+| Figure (func mode; test mode reads the same) | base = rerun = null | skew | Bar |
+|---|---|---|---|
+| setup WNS, slow (ns) | −1.216 | −1.398 | unmet |
+| setup TNS, slow (ns) | −78.235 (196 endpoints) | −52.286 (160) | unmet, 33% against 40% |
+| setup WNS, fast (ns) | 5.331 | 5.268 | unmet |
+| hold failures, fast | 0 | 2 (−0.008 ns, registers) | unmet |
+| slew pins, slow / typical / fast | 10 / 8 / 0 | 10 / 9 / 0 | unmet at typical |
+| capacitance pins, slow / typical / fast | 23 / 18 / 13 | 18 / 14 / 13 | met |
+| antenna nets (signoff) | 3 | 2 | met |
+| cell area (um²) | 371,035.7 | 370,745.4 | met |
+| clock latency / spread, SRAM and gate pins (ns) | 2.736 / 1.595 | 3.169 / 2.045 | met (caps 4.577 / 2.737) |
+| reasons upheld | | 310, 10 withheld | unmet |
+| schedule + trim step (s) | 140 + 323 (null) | 1,221 + 595 = 1,815 | met |
+
+The baseline's worst path runs from the data cache's way-1 tag SRAM
+(`A_DOUT[2]`) to the clock gate enable of the multiplier, and 187 of its
+196 failing endpoints are SRAM reads. No pin of the branch target
+buffer's SRAMs fails in the baseline. The write and read enables of those
+SRAMs now follow the redirect, whose paths start at the data cache's tag
+SRAM, so in the skew run they sit on that SRAM's worst paths and fail by
+up to 0.917 ns (`g_btb.u_btb.u_tag_ram/A_WEN`). The schedule step logged:
+
+```
+r1: WNS -1.8841 ns, TNS -401.0020 ns, 490 failing setup endpoints, 330 failing hold endpoints, 83806 terms
+final: WNS -1.8592 ns, TNS -206.6948 ns, 384 failing setup endpoints, 290 failing hold endpoints
+```
+
+It moved no SRAM and few gates (`skew/schedule/arrivals.csv`), and 654
+of the 674 endpoints it left failing have a shortfall reason. The routed
+block reached the trim step at TNS −104.57 ns over both modes, where the
+release 1.0 run's had reached it at −43.16 ns. The trim step measured its
+87 edits and undid them on the clock slew rule:
+
+```
+trim: setup WNS -1.3982 -> -1.2611 ns, TNS -104.5724 -> -85.8987 ns, hold failures 4 -> 2, fixable hold failures 4 -> 2 (slow 0 -> 0, fast 4 -> 2)
+trim: keep rule: 7 clock pins past 0.150 ns of typical slew against 0
+trim: rolled back, the edits are kept in change.rejected.tcl
+```
+
+Kept, those edits would have given about −42.9 ns per mode (45% better
+than the baseline) and WNS −1.261 ns, still below the baseline's. The
+confirm script upheld 310 reasons and withheld 10 (five endpoints in both
+modes, among them `u_pipeline.execute_operand_a[20]`, where option O752 at
+K14 would take the term from −0.083 to +0.001 ns and the step applied no
+such edit). Why the schedule step gained so much less on this netlist was
+not traced further. The placement pictures are `placement_base_final.png`
+and `placement_skew_final.png`, and the tool's outputs are in
+`skew/schedule` and `skew/trim` (`skew/OUTPUTS.md`).
+
 ## Wire stage in both flows (commits 8c8280e and 60f8bcf)
 
 The last skew runs missed two bars that came from the flow's detailed route
