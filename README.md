@@ -109,9 +109,13 @@ of `runs/core/compare.md` (25 met, 11 unmet): setup TNS improved by 33%
 pins at the typical corner against 8, and 10 of 320 reasons withheld. Its
 trim step measured 87 edits that would have taken TNS to about −42.9 ns
 and undid them because 7 clock pins passed the 0.150 ns slew rule. The
-dropped core's layout of the same commit had not finished when these
-records were made, and its records in `runs/core_drop/records_57d431d`
-predate the repair.
+dropped core was laid out again at the same commit and recorded at commit
+281e8ad (`runs/core_drop`): its base, rerun and null agree (setup WNS
+−1.695 ns, 15.9% of P, TNS −8.848 ns over 47 endpoints), and the tool's
+run meets 35 of 36 bars of `runs/core_drop/compare.md` (setup TNS −3.517 ns,
+60% better, WNS −1.186 ns, one fast hold failure with an upheld reason,
+no electrical or antenna row worse, 22 of 22 reasons upheld). Its two
+steps took 2,694 s against 2,400 s at a load of 13 to 29.
 
 The electrical bar is now judged in each mode and corner against that
 corner's baseline and band (`flow/common/compare_runs.tcl`). Judged so,
@@ -238,11 +242,18 @@ Each entry is a missed target, a failing test or a part not yet built.
   at the data cache's tag SRAM, and in the skew run they fail by up to
   0.917 ns while no such pin fails in the baseline. Why the schedule step
   gained less on this netlist than on release 1.0's was not traced; this
-  is the first attempt on it, and the run was made at a load of 25 to 48
+  is the first attempt on it, and the run was made at a load of 16 to 73
   on 15 processors.
-- The dropped core has not been laid out with the repaired RTL: its
-  release run of commit 04c702e was still routing when the core's records
-  were made, and `runs/core_drop/records_57d431d` predates the repairs.
+- On the repaired dropped core (`runs/core_drop`, built at commit 04c702e)
+  the tool's two steps took 2,694 s against 2,400 s (schedule step 1,808 s
+  at a load of 25 to 29 beside both full-size releases, trim step 886 s at
+  13 to 22); every other bar of `compare.md` is met. The baseline's
+  slow-corner WNS moved to −1.695 ns, 15.9% of P = 10.65 ns, outside the
+  band in which the period was frozen (6.9% before the repair), and the
+  period was not chosen again. The baseline still fails signoff's
+  electrical check (five data SRAM `A_BM` inputs at 0.604 ns against
+  0.595 ns, one branch target buffer tag SRAM output at 64.5 fF against
+  64 fF) and has six fast-corner hold failures (−0.126 ns in all).
 - Release 1.0's records (`runs/core/records_60f8bcf`) keep only the
   failing electrical items that fit in their reports, five a check, so
   `compare.md` cannot judge slew at the fast corner, fanout or the test
@@ -584,7 +595,8 @@ Each entry is a missed target, a failing test or a part not yet built.
   uses a memory that is ready half the time, where the test table's
   default answers at once.
 - The tool's first run on the dropped core (`runs/core_drop/records_57d431d/compare.md`,
-  commit 57d431d) misses two bars. Slew: 182 pins over the limit against
+  commit 57d431d, before the RTL repairs) misses two bars; neither miss
+  recurred in the run of the repaired RTL. Slew: 182 pins over the limit against
   1 in the baseline, all on `test_mode`, which its port drives unbuffered
   through 50 clock-gate test enables and 168 antenna diodes (104 in the
   baseline); the stock antenna repair placed the extra diodes after a
@@ -597,11 +609,12 @@ Each entry is a missed target, a failing test or a part not yet built.
   apply, so the shortfall reason is withheld. The schedule step's round 2
   also left the estimated TNS worse than it found it (−8.80 to −13.91 ns),
   and no round-level rule undoes such a round.
-- The dropped core's baseline fails signoff's clocks check (three clock
+- The dropped core's baseline before the RTL repairs
+  (`runs/core_drop/records_57d431d`) fails signoff's clocks check (three clock
   pins of the instruction cache at 155.31 ps of slew at the typical corner
   against 150 ps) and its electrical check on two SRAM pins, in base, rerun
   and null alike (`runs/core_drop/README.md`); none is at a pin edge
-  without rows. Five fast-corner hold endpoints fail in the baseline by
+  without rows. The clocks check passes on the repaired RTL's layout. Five fast-corner hold endpoints fail in the baseline by
   0.044 ns in all at the judge's 5% derate.
 - core_small synthesizes to 8,338 cells. The figure of under 5,000 was an
   estimate; its flow runs in CI in 550 s of the 650 s total.

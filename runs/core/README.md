@@ -6,8 +6,8 @@ Commit 04c702e writes the branch target buffer in the redirect cycle and
 resets the bus port's done toggle from the synchronized core reset, so the
 core's netlist changed and the block was laid out again from the tree up.
 `make core-release NUM_CORES=16` ran in a clean clone of 04c702e beside the
-dropped core's release (`NUM_CORES=12`) and a CI run, at a load of 25 to 48
-on 15 processors; the four runs' flows took 154 min. The runs were then
+dropped core's release (`NUM_CORES=12`) and a CI run, at a load of 16 to 73
+on 15 processors (five-minute samples); the four runs' flows took 154 min. The runs were then
 recorded in a clean clone of commit ab2e102, whose recorder keeps the
 electrical counts of each mode and corner and adds signoff's crossing and
 structure checks. Between the two commits the flow's inputs differ only

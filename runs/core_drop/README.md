@@ -1,5 +1,63 @@
 # Dropped core runs
 
+## Repaired RTL (commit 04c702e)
+
+The branch target buffer's write and the done toggle's reset changed at
+commit 04c702e, so the dropped core was laid out again with its period,
+floorplan and settings unchanged: `make core_drop-release NUM_CORES=12` in
+a clean clone of 04c702e, beside the core's release and two CI runs, at a
+load of 13 to 73 on 15 processors (five-minute samples). Each run was recorded in a clean clone
+of commit 281e8ad, whose recorder keeps the electrical counts of each mode
+and corner and adds signoff's crossing and structure checks; between the
+two commits the flow's inputs differ only in a comment of
+`flow/core/core.sdc`, which `core_drop.sdc` sources. The first records
+are in `records_57d431d`.
+
+Base, rerun and null read the same figures. Signoff's crossing,
+structure, antenna and clocks checks pass in all four runs, and its slack
+and electrical checks fail in all four. `compare.md` gives 35 bars met and
+1 unmet:
+
+| Figure (func mode; test mode reads the same) | base = rerun = null | skew | Bar |
+|---|---|---|---|
+| setup WNS, slow (ns) | −1.695 | −1.186 | met |
+| setup TNS, slow (ns) | −8.848 (47 endpoints) | −3.517 | met, 60% better |
+| hold failures, fast | 6 (−0.126 ns in all) | 1 (−0.002 ns, upheld reason) | met |
+| slew pins, slow / typical / fast | 5 / 0 / 0 | 5 / 0 / 0 | met |
+| capacitance pins, slow / typical / fast | 1 / 0 / 0 | 0 / 0 / 0 | met |
+| antenna nets (signoff) | 0 | 0 | met |
+| cell area (um²) | 418,279.1 | 421,534.1 (+0.8%) | met |
+| clock latency / spread, SRAM and gate pins (ns) | 2.949 / 1.610 | 3.425 / 1.933 | met (caps 4.242 / 2.004) |
+| reasons upheld | | 22 of 22 | met |
+| schedule + trim step (s) | 306 + 211 (null) | 1,808 + 886 = 2,694 | unmet, 2,400 |
+
+The baseline's slow-corner WNS is now −1.695 ns, 15.9% of P = 10.65 ns,
+outside the band of 5% to 10% in which the period was frozen (−0.738 ns
+on the RTL before the repair). Its worst path runs from the data cache's
+way-1 tag SRAM (`A_DOUT[31]`) to the multiplier's clock gate enable, and
+the period was not chosen again. The electrical misses are five `A_BM`
+inputs of the data cache's data SRAMs (0.604 ns against 0.595 ns) and
+one output of the branch target buffer's tag SRAM (64.5 fF against
+64 fF). The clocks check, which failed in the first records at 155 ps of
+clock slew, passes (122 ps).
+
+The schedule step took TNS over both modes from −140.5 to −29.2 ns at its
+own estimate, and the trim step kept 25 edits:
+
+```
+trim: setup WNS -1.3409 -> -1.1863 ns, TNS -8.2464 -> -7.0339 ns, hold failures 12 -> 2, fixable hold failures 12 -> 2 (slow 0 -> 0, fast 12 -> 2)
+trim: keep rule: fixable hold failures 12 -> 2
+trim: kept, 25 edits in trim.odb
+```
+
+The wire stage rerouted 17 nets with 21 pins over a limit and left 5,
+and no cloned gate joined `test_mode`, so the first records' slew miss
+did not recur. The steps took 2,694 s, 294 s over the bar: the schedule step 1,808 s
+at a load of 25 to 29 while both releases ran, and the trim step 886 s at
+13 to 22, against 689 s and 562 s in the first records. The placement pictures are `placement_base_final.png` and
+`placement_skew_final.png`, and the tool's outputs are in `skew/schedule`
+and `skew/trim` (`skew/OUTPUTS.md`).
+
 The dropped core (`core_drop`, the core with `STORE_BUFFER_DEPTH` 8 and a
 four-line prefetch buffer in an eleventh SRAM) goes through the core's flow
 with `flow/core_drop/config.mk`: eleven SRAMs in four columns, rows in front
