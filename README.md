@@ -277,6 +277,12 @@ Each entry is a missed target, a failing test or a part not yet built.
   stage), and not a `source` that a script builds at run time. When the
   engine is not built, its path in the checkout enters the tool runs'
   hashes.
+- The core's bench checks a re-offer after a bus reset within 12 bus
+  cycles after E3, looser than the specification's "right after E3", and
+  the core's and the slice's benches drive their resets low a quarter
+  period after time zero without the ten root cycles with both resets
+  high that the specifications now give for a simulator that starts at
+  random; their port checks start at E2 instead.
 - `core_small` failed signoff's size check in a base layout of the
   repaired RTL on three processors (7,503 cells against at most 7,500);
   the record of that layout was not kept, and the check was not run on
