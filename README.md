@@ -98,7 +98,9 @@ The core's RTL was repaired after its records: the branch target buffer
 writes in the redirect cycle, so only the first fetch after a restart goes
 unpredicted (testbench run `btb_restart`, in CI), and the bus port's done
 toggle is reset from the synchronized core reset (`tests/flow/reset_structure.sh`,
-in CI). The core was laid out again at commit 04c702e and recorded at
+in CI). Each flow stage now hashes its own scripts and every project file
+that its Tcl and SDC files source (`tests/flow/stage_cache.sh`, in CI).
+The core was laid out again at commit 04c702e and recorded at
 commit ab2e102 (`runs/core`, `runs/core/README.md`). Base, rerun and null
 agree (setup WNS −1.216 ns, TNS −78.235 ns over 196 endpoints in both
 modes, no fast hold failure), and signoff's crossing and structure checks
