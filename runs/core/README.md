@@ -63,8 +63,15 @@ than the baseline) and WNS −1.261 ns, still below the baseline's. The
 confirm script upheld 310 reasons and withheld 10 (five endpoints in both
 modes, among them `u_pipeline.execute_operand_a[20]`, where option O752 at
 K14 would take the term from −0.083 to +0.001 ns and the step applied no
-such edit). Why the schedule step gained so much less on this netlist was
-not traced further. The placement pictures are `placement_base_final.png`
+such edit). In release 1.0 the schedule step delayed the pipeline's
+decode, execute, memory and register-file gates by 0.13 to 0.51 ns; here
+it left them in place. Its reasons most often name two limiting terms:
+30 endpoints stop at the execute gate (G10), whose move would break the
+setup of `u_pipeline.execute[24]` into the address of the instruction
+cache's way-1 data SRAM, and 28 at the instruction cache's miss gate (G8),
+whose move would break the hold of `u_icache.refill_address` behind
+`u_pipeline.fetch_pc`. Why these terms bind on this netlist and not on
+release 1.0's was not traced further. The placement pictures are `placement_base_final.png`
 and `placement_skew_final.png`, and the tool's outputs are in
 `skew/schedule` and `skew/trim` (`skew/OUTPUTS.md`).
 
