@@ -66,7 +66,7 @@ K14 would take the term from −0.083 to +0.001 ns and the step applied no
 such edit). In release 1.0 the schedule step delayed the pipeline's
 decode, execute, memory and register-file gates by 0.13 to 0.51 ns; here
 it left them in place. Its reasons most often name two limiting terms:
-30 endpoints stop at the execute gate (G10), whose move would break the
+30 of its reasons stop at the execute gate (G10), whose move would break the
 setup of `u_pipeline.execute[24]` into the address of the instruction
 cache's way-1 data SRAM, and 28 at the instruction cache's miss gate (G8),
 whose move would break the hold of `u_icache.refill_address` behind
