@@ -3,20 +3,20 @@ kit = "ihp-sg13g2"
 cells = 30000
 
 [timing]
-max_delay_ns = 10.65
+max_delay_ns = 11.45
 
 [[timing.clock]]
 name = "*"
-period_ns = 10.65
+period_ns = 11.45
 uncertainty_ns = [0.05, 0.1]
 
 [[timing.clock]]
 name = "bus_clk"
-period_ns = 21.3
+period_ns = 22.9
 
 [[timing.clock]]
 name = "bus_clk_out"
-period_ns = 21.3
+period_ns = 22.9
 
 [[timing.port]]
 name = "*"

@@ -5,7 +5,7 @@
 # core's constraints would give it core_small's period. The period is
 # frozen at the band rule's second attempt (routed WNS 6.9% of it); the
 # dropped core's run records give both attempts.
-set ::env(CORE_CLOCK_PERIOD) 10.65
+set ::env(CORE_CLOCK_PERIOD) 11.45
 
 # Read the core's constraints
 # The flow reads a copy of this file from its results folder, so the core's
