@@ -531,7 +531,8 @@ open has no test or run in the repository yet.
        again by the band rule, in at most three recorded attempts, the
        first derived from the reports.
      - the slice's attempts at 8.9 and 9.35 ns (``runs/l2/README.md``) and
-       the dropped core's at 10.1 and 10.65 ns (``runs/core_drop/README.md``).
+       the dropped core's at 10.1 and 10.65 ns and, on the repaired RTL, at
+       11.45, 11.1 and 10.85 ns (``runs/core_drop/README.md``).
    * - The dropped core's eleventh SRAM has no slot that leaves every
        channel open. Three columns give twelve slots, and the two free ones
        are the middle columns of the second rows, the only way from the

@@ -3,8 +3,9 @@
 # Core clock period
 # The dropped core holds the core as u_core, as core_small does, so the
 # core's constraints would give it core_small's period. The period is
-# frozen at the band rule's second attempt (routed WNS 6.9% of it); the
-# dropped core's run records give both attempts.
+# chosen by the band rule on the repaired RTL, frozen at the first of three
+# attempts (routed WNS 9.4% of it); the dropped core's run records give
+# every attempt.
 set ::env(CORE_CLOCK_PERIOD) 11.45
 
 # Read the core's constraints
