@@ -112,12 +112,19 @@ pins at the typical corner against 8, and 10 of 320 reasons withheld. Its
 trim step measured 87 edits that would have taken TNS to about −42.9 ns
 and undid them because 7 clock pins passed the 0.150 ns slew rule. The
 dropped core was laid out again at the same commit and recorded at commit
-281e8ad (`runs/core_drop`): its base, rerun and null agree (setup WNS
-−1.695 ns, 15.9% of P, TNS −8.848 ns over 47 endpoints), and the tool's
-run meets 35 of 36 bars of `runs/core_drop/compare.md` (setup TNS −3.517 ns,
-60% better, WNS −1.186 ns, one fast hold failure with an upheld reason,
-no electrical or antenna row worse, 22 of 22 reasons upheld). Its two
-steps took 2,694 s against 2,400 s at a load of 13 to 29.
+281e8ad (`runs/core_drop/records_281e8ad`): its baseline's setup WNS moved
+to −1.695 ns, 15.9% of P = 10.65 ns, outside the band of 5% to 10%. Its
+period was therefore chosen again on the repaired RTL: three attempts
+(11.45, 11.1 and 10.85 ns, their order set before any had routed) routed
+at 9.4%, 7.6% and 6.2% of P, and the period is frozen at the first,
+11.45 ns (commit 6e9b970, `runs/core_drop/README.md`). At that period base,
+rerun and null agree (setup WNS −1.082 ns, TNS −4.550 ns over 13 endpoints
+in each mode, 3 fast hold failures), and the tool's run meets 30 of 36 bars
+of `runs/core_drop/compare.md`: WNS −0.884 ns, no hold failure, area
+−0.3%, 30 of 30 reasons upheld and both steps in 971 s, but setup TNS
+−4.691 ns, 3% worse where the bar asks for 40% better, fast-corner setup
+WNS 0.116 ns lower and 6 slew pins at the slow corner against 1 (each
+unmet in both modes).
 
 The electrical bar is now judged in each mode and corner against that
 corner's baseline and band (`flow/common/compare_runs.tcl`). Judged so,
@@ -185,7 +192,7 @@ stand as follows (figures name their commit and run):
 | floorplan rule | `flow/common/sram_check.tcl` stops macro placement when an SRAM pin edge does not face rows one halo plus 40 um deep, and `sram_place.tcl` stands second rows a channel of rows inside the edge rows and stops on a second row that closes its channel; `tests/flow/sram_floorplan.sh` (CI) sees the check fail on the first release's core (7 faults) and pass on the slice's and the dropped core's plans |
 | tool fixes | slew limit from the setup; caps held at their entry value, a 0.14 ns guard band and a per-round cap check; menu guard against moves onto emptied nets; bounded trim route with antenna repair on rerouted nets and no route without an edit; antenna and clock latency/spread rows in `compare.md`, the latter measured by the judge; package tests 384 of 384 in the CI run of commit e613a6b; the engine's reasons probe each chunk's first programs and end a solve that a promotion repeats at its proofs (the slice's first solve 1,420 s to 42 s on three threads, identical schedules and reasons on the slice's and the core's recorded graphs, `doc/engine.rst`); the schedule step bounds the mean arrival of each clock's registers so that registers on port paths stay within signoff's distance of it (`doc/commands.rst`); an undo no longer meets a net that a later edit of its round deleted (package test `undo`) |
 | L2 slice | new floorplan (core 1300.32 x 1111.32 um), period frozen at 9.35 ns after two attempts (routed WNS −0.550 ns, 5.9% of P, `runs/l2/README.md`); setup file written from the user guide alone, which was corrected in eight places; base, rerun, null and the tool's first skew run recorded at commit 83b57ea: `runs/l2/compare.md` 23 of 24 bars met (20 of 21 before the electrical bar was judged per corner), setup TNS −60.23 ns to 0 in both modes, no hold failure, antenna 0, cell area +1.1%; unmet: both steps 3,088 s against 2,400 s (see known issues) |
-| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period is frozen there (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/records_57d431d/compare.md` 21 of 24 bars met judged per corner (19 of 21 before), unmet: slew at the slow corner in both modes (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues); laid out again with the repaired RTL (built at commit 04c702e, recorded at 281e8ad, `runs/core_drop`): 35 of 36 bars met, setup TNS −8.848 to −3.517 ns, unmet: both steps 2,694 s against 2,400 s |
+| netlist drop | specification (doc/core.rst, section Netlist drop) and its Murphi model (`make model`, 14 of 14 checks in 521 s on three threads), reviewed with eight findings taken into the specification; RTL (`core_drop`, 22,307 standard cells synthesized, `core` and `core_small` proved equal to their netlists before the drop); flow configuration `flow/core_drop` (four columns of SRAMs, core 1726.96 x 854.28 um); first period attempt at 10.1 ns routed at −1.773 ns (17.6% of P, `runs/core_drop/README.md`); the second, at 10.65 ns, routed at −0.738 ns (6.9%, inside the band) and the period was frozen there for the RTL before the repair (commit 57d431d); testbench with a port-only top (signoff's design and bench checks, 12 runs) and an inside top, every directed test of the specification passing and each seen to fail on a planted fault (`make core_drop-bench`, outside CI; CI runs the signoff bench checks and the inside top's 18 directed runs); `make core_drop-release NUM_CORES=16` run once in a clean clone of 57d431d (4 h 25 min on 15 processors): base, rerun and null identical (setup TNS −8.459 ns over 47 endpoints), and the tool's first run, as it came, took setup TNS to −0.301 ns in both modes (96% better) with no hold failure, area +0.3% and both steps in 1,251 s; `runs/core_drop/records_57d431d/compare.md` 21 of 24 bars met judged per corner (19 of 21 before), unmet: slew at the slow corner in both modes (182 pins on the unbuffered `test_mode` net) and one withheld option behind a reason (see known issues); laid out again with the repaired RTL (built at commit 04c702e, recorded at 281e8ad, `runs/core_drop/records_281e8ad`): baseline WNS 15.9% of P, outside the band, 35 of 36 bars met; period chosen again on the repaired RTL, three attempts at 11.45, 11.1 and 10.85 ns all inside the band (9.4%, 7.6%, 6.2%), frozen at 11.45 ns (commit 6e9b970); base, rerun and null there identical (setup TNS −4.550 ns over 13 endpoints), the tool's run 30 of 36 bars (`runs/core_drop/compare.md`), unmet: setup TNS −4.691 ns against a bar of −2.730 ns, fast-corner setup WNS 6.520 against 6.636 ns and 6 slow-corner slew pins against 1, each in both modes |
 
 The figures below name the commit and run that made them. Full-size runs are
 make targets outside CI (`make core-base`, `core-rerun`, `core-skew`,
@@ -246,16 +253,38 @@ Each entry is a missed target, a failing test or a part not yet built.
   gained less on this netlist than on release 1.0's was not traced; this
   is the first attempt on it, and the run was made at a load of 16 to 73
   on 15 processors.
-- On the repaired dropped core (`runs/core_drop`, built at commit 04c702e)
-  the tool's two steps took 2,694 s against 2,400 s (schedule step 1,808 s
-  at a load of 25 to 29 beside both full-size releases, trim step 886 s at
-  13 to 22); every other bar of `compare.md` is met. The baseline's
-  slow-corner WNS moved to −1.695 ns, 15.9% of P = 10.65 ns, outside the
-  band in which the period was frozen (6.9% before the repair), and the
-  period was not chosen again. The baseline still fails signoff's
-  electrical check (five data SRAM `A_BM` inputs at 0.604 ns against
-  0.595 ns, one branch target buffer tag SRAM output at 64.5 fF against
-  64 fF) and has six fast-corner hold failures (−0.126 ns in all).
+- On the dropped core at its new period of 11.45 ns (`runs/core_drop`,
+  commit 6e9b970), the tool's first run misses three bars, each in both
+  modes: setup TNS −4.691 ns against the baseline's −4.550 ns (the bar
+  asks for −2.730 ns), fast-corner setup WNS 6.520 ns against 6.636 ns,
+  and 6 slow-corner slew pins against 1. The schedule step's gain shows
+  after post-CTS repair (stage judge, setup TNS −0.301 ns against
+  −1.347 ns) and is gone after global route (−0.858 against −0.589 ns) and
+  detailed route: the routed block entered the trim step at −16.509 ns over
+  both modes against the baseline's −9.100 ns, with SRAM address inputs of
+  the branch target buffer and instruction cache failing from the
+  pipeline's `memory_valid`, and the trim step's 23 edits took it to
+  −9.382 ns. The step plans on placement-estimated parasitics, which read
+  the baseline's TNS at −0.589 ns where routing gives −4.550 ns. The slew
+  misses are the baseline's `A_DIN[31]` and five `A_BM` inputs of the data
+  cache's data SRAMs at 0.605 ns against 0.595 ns; how the skew run's
+  layout put them over the limit was not traced. This is the first attempt
+  at this period. The baseline fails signoff's electrical check on one
+  pin (`A_DIN[31]` of the instruction cache's way-0 tag SRAM, 0.626 ns
+  against 0.595 ns) and has three fast-corner hold failures (−0.026 ns in
+  all).
+- The dropped core's baseline WNS is set by one net: in every layout of
+  the repaired RTL the flow leaves `_37990_` (`sg13g2_o21ai_1`) driving the
+  multiplier's clock gate enable across about 450 um unbuffered (152 fF,
+  2.27 ns of slew at 11.45 ns), and its setup repair stops on that endpoint
+  after the tree. The gate enable's routed slack was −1.695, −0.377,
+  −0.838 and −1.082 ns at 10.65, 10.85, 11.1 and 11.45 ns, so the share of
+  P at which the period attempts routed depends more on how that net is
+  left than on P. Why repair leaves it unbuffered was not traced.
+- The repaired RTL's records at 10.65 ns (`runs/core_drop/records_281e8ad`)
+  start from a baseline outside the band (15.9% of P) and miss the
+  run-time bar (2,694 s against 2,400 s at a load of 13 to 29); the period
+  was chosen again and these records are kept as they came.
 - Release 1.0's records (`runs/core/records_60f8bcf`) keep only the
   failing electrical items that fit in their reports, five a check, so
   `compare.md` cannot judge slew at the fast corner, fanout or the test
@@ -401,7 +430,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   unchecked. The test matches the explaining solve's nodes to the trim's
   edited nodes by clock pin, and an edited group whose pins land in no
   node of that solve is counted, not failed (once on the full core).
-- CI misses its twenty-minute aim: a clean clone of commit f18393d passed in 1,498 s on an otherwise idle machine, 298 s over (core_small skew run 1,374 s, of it detailed route 730 s and wire stage 305 s, against 486 s and 358 s at commit d73afe6 before the RTL repairs changed core_small's netlist; package tests 434 s beside it), a clean clone of commit 281e8ad passed in 1,937 s beside the dropped core's four full-size runs (load 13 to 28 on 15 processors; core_small skew run 1,777 s, package tests 771 s), and one of commit 9874b24, beside both full-size releases at a load of about 40, failed only on the engine test `threads_large_311-312`, which timed out at 180 s and passed alone in 32 s at a load of about 15. A clean clone of commit d73afe6 had passed in 1,247 s on an idle machine, 47 s over. Its longest lane is the core_small flow (tree 103 s, then the skew run 1,111 s: detailed route 486 s, wire stage 358 s, post-CTS 115 s), and nothing was cut from it. It ran within the aim at commit 960187e (1,144 s) and past it in other runs (1,595 s at commit e613a6b, 1,236 s at commit 2c8de2d, 1,419 s at commit 3ae2b01 and 1,245 s at commit f8d6c1a, each beside full-size runs of the L2 slice or the dropped core, 1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
+- CI misses its twenty-minute aim: a clean clone of commit f18393d passed in 1,498 s on an otherwise idle machine, 298 s over (core_small skew run 1,374 s, of it detailed route 730 s and wire stage 305 s, against 486 s and 358 s at commit d73afe6 before the RTL repairs changed core_small's netlist; package tests 434 s beside it), a clean clone of commit 281e8ad passed in 1,937 s beside the dropped core's four full-size runs (load 13 to 28 on 15 processors; core_small skew run 1,777 s, package tests 771 s), a clean clone of commit 6e9b970 (the dropped core's new period) passed in 1,647 s beside the dropped core's rerun, null and skew runs (load 9 to 48; core_small skew run 1,489 s, package tests 827 s), and one of commit 9874b24, beside both full-size releases at a load of about 40, failed only on the engine test `threads_large_311-312`, which timed out at 180 s and passed alone in 32 s at a load of about 15. A clean clone of commit d73afe6 had passed in 1,247 s on an idle machine, 47 s over. Its longest lane is the core_small flow (tree 103 s, then the skew run 1,111 s: detailed route 486 s, wire stage 358 s, post-CTS 115 s), and nothing was cut from it. It ran within the aim at commit 960187e (1,144 s) and past it in other runs (1,595 s at commit e613a6b, 1,236 s at commit 2c8de2d, 1,419 s at commit 3ae2b01 and 1,245 s at commit f8d6c1a, each beside full-size runs of the L2 slice or the dropped core, 1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
   at commit a790e6b, 1,624 s at commit 46a15ea), against 650 s at commit
   ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,

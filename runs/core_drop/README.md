@@ -1,6 +1,149 @@
 # Dropped core runs
 
-## Repaired RTL (commit 04c702e)
+The dropped core (`core_drop`, the core with `STORE_BUFFER_DEPTH` 8 and a
+four-line prefetch buffer in an eleventh SRAM) goes through the core's flow
+with `flow/core_drop/config.mk`: eleven SRAMs in four columns, rows in front
+of every pin edge (see the floorplan and flow of the core blocks), and a
+core of 1726.96 x 854.28 um sized for about 65% utilization from the
+synthesized area (22,307 standard cells, 319,472 um², 12.5% over the
+core's).
+
+
+## Runs at P = 11.45 ns (commit 6e9b970)
+
+The period was chosen again on the repaired RTL and frozen at 11.45 ns
+(see the period on the repaired RTL below). Base is the frozen attempt
+itself (`make tree` and `make flow RUN=base` on five cores, then
+`make record`); rerun, null and skew ran in the same clone of commit
+6e9b970 with `make core_drop-rerun`, `core_drop-null` and `core_drop-skew`
+(`PREPARED=1`, as the release target runs them, on three, three and five
+cores), rerun and null beside the attempts' last forty minutes and skew
+beside them and a CI run, at a load of 3 to 48 on 15 processors. The
+records name commit 6e9b970; the commit that adds them changes the flow's
+inputs only in a comment of `flow/core_drop/core_drop.sdc`.
+
+Base, rerun and null read the same figures, so the noise band of a rerun
+is zero again. Signoff's equivalence, structure, crossing, placement, grid,
+routing, antenna, DRC and clocks checks pass in all four runs, and its
+slack and electrical checks fail in all four. `compare.md` gives 30 bars
+met and 6 unmet:
+
+| Figure (func mode; test mode reads the same) | base = rerun = null | skew | Bar |
+|---|---|---|---|
+| setup WNS, slow (ns) | −1.082 | −0.884 | met |
+| setup TNS, slow (ns) | −4.550 (13 endpoints) | −4.691 (15) | unmet, at least −2.730 |
+| setup WNS, fast (ns) | 6.636 | 6.520 | unmet, at least 6.636 |
+| hold failures, fast | 3 (−0.026 ns in all) | 0 | met |
+| slew pins, slow / typical / fast | 1 / 0 / 0 | 6 / 0 / 0 | unmet at slow, at most 1 |
+| capacitance and fanout pins, every corner | 0 | 0 | met |
+| antenna nets (signoff) | 0 | 0 | met |
+| cell area (um²) | 409,002.0 | 407,683.0 (−0.3%) | met |
+| clock latency / spread, SRAM and gate pins (ns) | 2.951 / 1.570 | 3.263 / 1.739 | met (caps 4.222 / 1.853) |
+| reasons upheld | | 30 of 30 | met |
+| schedule + trim step (s) | 336 (null) | 426 + 546 = 971 | met, 2,400 |
+
+Each unmet row is counted once per mode. The baseline's failing endpoints
+are 9 SRAM address inputs (−3.231 ns, from the pipeline's
+`writeback_rd[0]` to the instruction cache's SRAMs), 2 SRAM reads
+(−1.104 ns, the worst being the multiplier's clock gate enable) and 2 gate
+enables (−0.214 ns). Its one electrical miss is `A_DIN[31]` of the
+instruction cache's way-0 tag SRAM at 0.626 ns against 0.595 ns; the fast
+hold misses are data inputs of the data cache's way-1 data SRAM from the
+bus refill line.
+
+The schedule step took the estimated TNS over both modes from −23.16 to
+−7.62 ns in three rounds of 17, 12 and 10 edits, and the stage judge
+shows its gain after post-CTS repair (setup TNS −0.301 ns against the
+baseline's −1.347 ns, placement-estimated, func mode; `skew/stages` and
+`period_11.45`). The gain is gone after global route
+(−0.858 against −0.589 ns) and detailed route: the routed skew block
+entered the trim step at −16.509 ns over both modes in the trim step's
+own timing (which reads −9.382 ns at its end, as the judge does), against
+the baseline's −9.100 ns, its failing endpoints now the SRAM address inputs of the
+branch target buffer and the instruction cache from the pipeline's
+`memory_valid`. The trim step kept 23 edits:
+
+```
+trim: setup WNS -1.0425 -> -0.8838 ns, TNS -16.5090 -> -9.3823 ns, hold failures 8 -> 0, fixable hold failures 8 -> 0 (slow 0 -> 0, fast 8 -> 0)
+trim: keep rule: fixable hold failures 8 -> 0
+trim: kept, 23 edits in trim.odb
+```
+
+That leaves TNS 3% worse than the baseline's, where the bar asks for 40%
+better, and the fast corner's setup WNS 0.116 ns lower. The skew run's
+slew misses are the baseline's `A_DIN[31]` (0.645 ns) and five `A_BM`
+inputs of the data cache's data SRAMs at 0.605 ns against 0.595 ns, the
+pins that failed in the repaired RTL's baseline at 10.65 ns; how the skew
+run's layout put them back over the limit was not traced. This is the
+tool's first run at this period.
+
+Detailed routing took 2,884, 2,996 and 2,253 s (rerun, null, skew) and
+the wire stage 1,535, 1,381 and 976 s. The placement pictures are
+`placement_base_final.png` and `placement_skew_final.png`, and the tool's
+outputs are in `skew/schedule` and `skew/trim` (`skew/OUTPUTS.md`).
+
+## Period on the repaired RTL
+
+The repaired RTL's baseline at P = 10.65 ns (`records_281e8ad`) routed at
+−1.695 ns, 15.9% of P, outside the band of 5% to 10%, so the period was
+chosen again. Each attempt ran from synthesis on, in its own clone of
+commit c0b4f51 with the period set in the constraints, the limits file and
+the design file, on five cores, the three side by side; from the middle of their detailed
+routing on, the rerun and null runs at 11.45 ns ran beside them on three
+cores each. Their order was set before any of them had routed:
+
+1. 11.45 ns holds the routed critical delay of 12.345 ns, as the first
+   freeze took its first attempt from the critical delay; that puts WNS at
+   7.8% of P.
+2. 11.1 ns takes the slope between the two attempts before the repair
+   (the critical delay fell from 11.87 ns at 10.1 ns to 11.39 ns at
+   10.65 ns, 0.87 ns per ns of P), which puts the middle of the band at
+   11.1 ns.
+3. 10.85 ns allows for the worst path at 10.65 ns not coming back: it
+   stood 1.08 ns below the next (−0.620 ns). The bands of the three
+   periods abut, so together they cover a routed critical delay from
+   11.39 to 12.60 ns.
+
+Setup WNS at the slow corner in the func mode, in ns; the stage judge reads
+the placement-estimated figures and the judge the routed ones, on
+signoff's netlist and parasitics (test mode reads the same):
+
+| P (ns) | RTL | CTS | Post-CTS | Global route | Routed | Share of P | Routed TNS (endpoints) |
+|---|---|---|---|---|---|---|---|
+| 10.1 | before the repair | −2.166 | −1.560 | −1.425 | −1.773 | 17.6% | −28.324 (98) |
+| 10.65 | before the repair | −1.746 | −0.783 | −0.568 | −0.738 | 6.9% | −8.459 (47) |
+| 10.65 | repaired | −2.771 | −1.546 | −1.223 | −1.695 | 15.9% | −8.848 (47) |
+| 11.45 | repaired | −2.085 | −0.734 | −0.556 | −1.082 | 9.4% | −4.550 (13) |
+| 11.1 | repaired | −1.966 | −0.835 | −0.610 | −0.838 | 7.6% | −9.643 (46) |
+| 10.85 | repaired | −2.166 | −1.055 | −0.553 | −0.669 | 6.2% | −4.848 (17) |
+
+All three attempts land inside the band, so the period is frozen at the
+first of them, 11.45 ns (commit 6e9b970, which changes only the period).
+Their judge files are in `period_11.45`, `period_11.1` and
+`period_10.85`, and the repaired RTL's at 10.65 ns in
+`records_281e8ad/stages` and `records_281e8ad/base`.
+
+The worst path of the frozen attempt runs from the data cache's way-1 tag
+SRAM (`A_DOUT[21]`) to the multiplier's clock gate enable
+(`u_gate_product/GATE`), as at 10.65 ns, and the next stands at
+−0.772 ns (the pipeline's `writeback_rd[0]` to an instruction cache SRAM
+address). At 11.1 ns the same gate enable is worst (−0.838 ns, from the
+way-0 tag SRAM), and at 10.85 ns a multiplier register from the
+pipeline's `memory_valid` (−0.669 ns). The last cell of the gate enable's
+path, `_37990_` (`sg13g2_o21ai_1`), drives the enable across about 450 um
+unbuffered at both 10.65 and 11.45 ns (132 fF and 152 fF, 1.98 ns and
+2.27 ns of slew, 1.54 ns and 1.75 ns of delay), and the flow's setup repair
+stops on this endpoint after the tree (−1.275 ns at 10.65 ns). The gate
+enable's routed slack was −1.695, −0.377, −0.838 and −1.082 ns at 10.65,
+10.85, 11.1 and 11.45 ns: how slow that one net is left moves the routed
+WNS by more than the period does, and the three attempts' shares fall as P
+falls. Why repair leaves the net unbuffered was not traced.
+
+Detailed routing took 1,460, 1,550 and 1,688 s and the wire stage 1,067,
+1,022 and 770 s (11.45, 11.1 and 10.85 ns); the three attempts' flows took
+2,919, 3,012 and 2,900 s.
+
+## Repaired RTL at P = 10.65 ns (`records_281e8ad`)
 
 The branch target buffer's write and the done toggle's reset changed at
 commit 04c702e, so the dropped core was laid out again with its period,
@@ -10,12 +153,12 @@ load of 13 to 73 on 15 processors (five-minute samples). Each run was recorded i
 of commit 281e8ad, whose recorder keeps the electrical counts of each mode
 and corner and adds signoff's crossing and structure checks; between the
 two commits the flow's inputs differ only in a comment of
-`flow/core/core.sdc`, which `core_drop.sdc` sources. The first records
-are in `records_57d431d`.
+`flow/core/core.sdc`, which `core_drop.sdc` sources. These records are
+in `records_281e8ad` and the first ones in `records_57d431d`.
 
 Base, rerun and null read the same figures. Signoff's crossing,
 structure, antenna and clocks checks pass in all four runs, and its slack
-and electrical checks fail in all four. `compare.md` gives 35 bars met and
+and electrical checks fail in all four. Its `compare.md` gives 35 bars met and
 1 unmet:
 
 | Figure (func mode; test mode reads the same) | base = rerun = null | skew | Bar |
@@ -35,7 +178,7 @@ The baseline's slow-corner WNS is now −1.695 ns, 15.9% of P = 10.65 ns,
 outside the band of 5% to 10% in which the period was frozen (−0.738 ns
 on the RTL before the repair). Its worst path runs from the data cache's
 way-1 tag SRAM (`A_DOUT[31]`) to the multiplier's clock gate enable, and
-the period was not chosen again. The electrical misses are five `A_BM`
+the period was chosen again (see the period on the repaired RTL). The electrical misses are five `A_BM`
 inputs of the data cache's data SRAMs (0.604 ns against 0.595 ns) and
 one output of the branch target buffer's tag SRAM (64.5 fF against
 64 fF). The clocks check, which failed in the first records at 155 ps of
@@ -54,29 +197,15 @@ The wire stage rerouted 17 nets with 21 pins over a limit and left 5,
 and no cloned gate joined `test_mode`, so the first records' slew miss
 did not recur. The steps took 2,694 s, 294 s over the bar: the schedule step 1,808 s
 at a load of 25 to 29 while both releases ran, and the trim step 886 s at
-13 to 22, against 689 s and 562 s in the first records. The placement pictures are `placement_base_final.png` and
-`placement_skew_final.png`, and the tool's outputs are in `skew/schedule`
-and `skew/trim` (`skew/OUTPUTS.md`).
+13 to 22, against 689 s and 562 s in the first records. The placement pictures are `records_281e8ad/placement_base_final.png` and
+`records_281e8ad/placement_skew_final.png`, and the tool's outputs are in
+`records_281e8ad/skew/schedule` and `records_281e8ad/skew/trim`
+(`records_281e8ad/skew/OUTPUTS.md`).
 
-The dropped core (`core_drop`, the core with `STORE_BUFFER_DEPTH` 8 and a
-four-line prefetch buffer in an eleventh SRAM) goes through the core's flow
-with `flow/core_drop/config.mk`: eleven SRAMs in four columns, rows in front
-of every pin edge (see the floorplan and flow of the core blocks), and a
-core of 1726.96 x 854.28 um sized for about 65% utilization from the
-synthesized area (22,307 standard cells, 319,472 um², 12.5% over the
-core's).
+## Period before the repair
 
-## Period
-
-Each attempt runs from synthesis on in its own clone. The stage judge read
-the placement-estimated figures and the judge the routed ones, on signoff's
-netlist and parasitics. Setup WNS at the slow corner in the func mode, in
-ns:
-
-| P (ns) | CTS | Post-CTS | Global route | Routed | Share of P |
-|---|---|---|---|---|---|
-| 10.1 | −2.166 | −1.560 | −1.425 | −1.773 | 17.6% |
-| 10.65 | −1.746 | −0.568 | −0.783 | −0.738 | 6.9% |
+Each attempt runs from synthesis on in its own clone; the table of the
+period on the repaired RTL gives both attempts' figures at every stage.
 
 The first attempt took 10.1 ns from the first release's reports: the core's
 worst path took 10.84 ns at P = 9.4 ns, which puts the middle of the band
@@ -111,7 +240,7 @@ over a slew or capacitance limit before its reroute and 1 after it, placed
 kit's deck found no marker. `placement_base_p10.1_final.png` shows the
 placement of this attempt.
 
-## Runs at P = 10.65 ns
+## Runs at P = 10.65 ns before the repair
 
 `make core_drop-release NUM_CORES=16` ran in a clean clone of commit
 57d431d (the freeze), building the engine and the tree once and then the
