@@ -430,7 +430,7 @@ Each entry is a missed target, a failing test or a part not yet built.
   unchecked. The test matches the explaining solve's nodes to the trim's
   edited nodes by clock pin, and an edited group whose pins land in no
   node of that solve is counted, not failed (once on the full core).
-- CI misses its twenty-minute aim: a clean clone of commit f18393d passed in 1,498 s on an otherwise idle machine, 298 s over (core_small skew run 1,374 s, of it detailed route 730 s and wire stage 305 s, against 486 s and 358 s at commit d73afe6 before the RTL repairs changed core_small's netlist; package tests 434 s beside it), a clean clone of commit 281e8ad passed in 1,937 s beside the dropped core's four full-size runs (load 13 to 28 on 15 processors; core_small skew run 1,777 s, package tests 771 s), a clean clone of commit 6e9b970 (the dropped core's new period) passed in 1,647 s beside the dropped core's rerun, null and skew runs (load 9 to 48; core_small skew run 1,489 s, package tests 827 s), and one of commit 9874b24, beside both full-size releases at a load of about 40, failed only on the engine test `threads_large_311-312`, which timed out at 180 s and passed alone in 32 s at a load of about 15. A clean clone of commit d73afe6 had passed in 1,247 s on an idle machine, 47 s over. Its longest lane is the core_small flow (tree 103 s, then the skew run 1,111 s: detailed route 486 s, wire stage 358 s, post-CTS 115 s), and nothing was cut from it. It ran within the aim at commit 960187e (1,144 s) and past it in other runs (1,595 s at commit e613a6b, 1,236 s at commit 2c8de2d, 1,419 s at commit 3ae2b01 and 1,245 s at commit f8d6c1a, each beside full-size runs of the L2 slice or the dropped core, 1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
+- CI misses its twenty-minute aim: a clean clone of commit 14647f0 passed in 1,417 s on an otherwise idle machine, 217 s over (core_small skew run 1,310 s, package tests 375 s beside it), one of commit f18393d in 1,498 s on an otherwise idle machine, 298 s over (core_small skew run 1,374 s, of it detailed route 730 s and wire stage 305 s, against 486 s and 358 s at commit d73afe6 before the RTL repairs changed core_small's netlist; package tests 434 s beside it), a clean clone of commit 281e8ad passed in 1,937 s beside the dropped core's four full-size runs (load 13 to 28 on 15 processors; core_small skew run 1,777 s, package tests 771 s), a clean clone of commit 6e9b970 (the dropped core's new period) passed in 1,647 s beside the dropped core's rerun, null and skew runs (load 9 to 48; core_small skew run 1,489 s, package tests 827 s), and one of commit 9874b24, beside both full-size releases at a load of about 40, failed only on the engine test `threads_large_311-312`, which timed out at 180 s and passed alone in 32 s at a load of about 15. A clean clone of commit d73afe6 had passed in 1,247 s on an idle machine, 47 s over. Its longest lane is the core_small flow (tree 103 s, then the skew run 1,111 s: detailed route 486 s, wire stage 358 s, post-CTS 115 s), and nothing was cut from it. It ran within the aim at commit 960187e (1,144 s) and past it in other runs (1,595 s at commit e613a6b, 1,236 s at commit 2c8de2d, 1,419 s at commit 3ae2b01 and 1,245 s at commit f8d6c1a, each beside full-size runs of the L2 slice or the dropped core, 1,289 s at commit fd0a162, 1,572 s at commit da0d008, 1,337 s
   at commit a790e6b, 1,624 s at commit 46a15ea), against 650 s at commit
   ce87ae4. The core_small flow
   lane and the package tests (six trims with ECO routes in the trim test,
